@@ -12,6 +12,7 @@ module core_output_buffer #(
     output wire              hold,
     input  wire              write,
     input  wire [31:0]       write_data,
+    input  wire              write_soon,
     output wire              room,
     input  wire              record_write,
     input  wire [LOG2N-1:0]  record_line,
@@ -41,7 +42,9 @@ module core_output_buffer #(
     localparam N  = 1 << LOG2N;
     localparam PW = LOG2N + 2;
 
-    localparam [PW-1:0] LINE = N;
+    localparam [PW-1:0] LINE      = N;
+    localparam [PW-1:0] LINE_LESS = N - 1;
+    localparam [PW-1:0] LINE_TWO  = N - 2;
 
     function [LOG2N-1:0] reverse(input [LOG2N-1:0] value);
         integer bit_index;
@@ -112,10 +115,11 @@ module core_output_buffer #(
         .gray(sent_gray), .binary(lines_sent)
     );
 
-    // Room for the write of the next cycle. The occupancy is registered
-    // against the read count of the cycle before, which only makes it
-    // larger, and both outcomes of this cycle's write are formed so that
-    // write only picks one.
+    // Room for a write two cycles ahead, counting this cycle's write and
+    // taking the next cycle's advance (write_soon) as a write. The occupancy
+    // is registered against the read count of the cycle before. Both only
+    // make it larger, and the estimate is exact again once the writer
+    // stalls, so a full line always gets its last sample in.
     reg [PW-1:0] occupancy;
 
     always @(posedge clk or posedge rst)
@@ -124,7 +128,11 @@ module core_output_buffer #(
         else
             occupancy <= written + {{(PW - 1){1'b0}}, write & ~hold} - requested;
 
-    assign room          = ~hold & (write ? occupancy < LINE - 1'b1 : occupancy < LINE);
+    wire [1:0] coming = {1'b0, write} + {1'b0, write_soon};
+
+    assign room          = ~hold & (coming == 2'd0 ? occupancy < LINE :
+                                    coming == 2'd1 ? occupancy < LINE_LESS :
+                                                     occupancy < LINE_TWO);
     assign lines_written = written[PW-1:LOG2N];
 
     // Pointers are triplicated, their gray copies are reloaded every cycle

@@ -73,9 +73,12 @@ module core_pass12 #(
     // =======================================================================
     // Advance
     // =======================================================================
-    // One enable moves the whole pipeline. It is registered in one voted
-    // copy a block, so no copy fans out across the three transforms.
+    // One enable moves the whole pipeline. It is decided two cycles ahead
+    // and registered twice, first beside the control and then in one voted
+    // copy a block, so the long nets to the blocks start at registers and no
+    // copy fans out across the three transforms.
     wire en_next;
+    wire en_soon;
     wire en_reader;
     wire en_azimuth;
     wire en_range;
@@ -83,14 +86,17 @@ module core_pass12 #(
     wire en_phase_rd;
     wire en_phase_2d;
     wire en_store;
+    wire en_sets;
 
-    fft_tmr u_en_reader   (.clk(clk), .rst(rst), .en(1'b1), .d(en_next), .q(en_reader));
-    fft_tmr u_en_azimuth  (.clk(clk), .rst(rst), .en(1'b1), .d(en_next), .q(en_azimuth));
-    fft_tmr u_en_range    (.clk(clk), .rst(rst), .en(1'b1), .d(en_next), .q(en_range));
-    fft_tmr u_en_inverse  (.clk(clk), .rst(rst), .en(1'b1), .d(en_next), .q(en_inverse));
-    fft_tmr u_en_phase_rd (.clk(clk), .rst(rst), .en(1'b1), .d(en_next), .q(en_phase_rd));
-    fft_tmr u_en_phase_2d (.clk(clk), .rst(rst), .en(1'b1), .d(en_next), .q(en_phase_2d));
-    fft_tmr u_en_store    (.clk(clk), .rst(rst), .en(1'b1), .d(en_next), .q(en_store));
+    fft_tmr u_en_soon     (.clk(clk), .rst(rst), .en(1'b1), .d(en_next), .q(en_soon));
+    fft_tmr u_en_reader   (.clk(clk), .rst(rst), .en(1'b1), .d(en_soon), .q(en_reader));
+    fft_tmr u_en_azimuth  (.clk(clk), .rst(rst), .en(1'b1), .d(en_soon), .q(en_azimuth));
+    fft_tmr u_en_range    (.clk(clk), .rst(rst), .en(1'b1), .d(en_soon), .q(en_range));
+    fft_tmr u_en_inverse  (.clk(clk), .rst(rst), .en(1'b1), .d(en_soon), .q(en_inverse));
+    fft_tmr u_en_phase_rd (.clk(clk), .rst(rst), .en(1'b1), .d(en_soon), .q(en_phase_rd));
+    fft_tmr u_en_phase_2d (.clk(clk), .rst(rst), .en(1'b1), .d(en_soon), .q(en_phase_2d));
+    fft_tmr u_en_store    (.clk(clk), .rst(rst), .en(1'b1), .d(en_soon), .q(en_store));
+    fft_tmr u_en_sets     (.clk(clk), .rst(rst), .en(1'b1), .d(en_soon), .q(en_sets));
 
     // An abandoned pass leaves no line in the pipeline. The phase units
     // reset synchronously and take their own copy.
@@ -117,7 +123,7 @@ module core_pass12 #(
     wire [COUNT-1:0]  pushed;
 
     wire              all_pushed;
-    wire              queue_ready;
+    wire [2:0]        queue_level;
     wire              last_pop;
     wire              phase_ready;
     wire              ready_seen;
@@ -166,7 +172,14 @@ module core_pass12 #(
         .q({state, pass_two, read_set, write_set, read_max, running_max, pushed, all_pushed})
     );
 
-    assign en_next   = ((state_next == STATE_RUN) & queue_ready | (state_next == STATE_FLUSH)) &
+    // The advance two cycles ahead. The queue must still hold a sample after
+    // the pops of this cycle and the next, and takes of the next cycle are
+    // not counted. It follows the present state, not the next one, so a
+    // change of state costs at most a bubble or one more flush cycle.
+    wire pop_soon     = en_soon & (state == STATE_RUN);
+    wire queue_ahead  = (queue_level > 3'd1) | ((queue_level == 3'd1) & ~pop_soon);
+
+    assign en_next   = ((state == STATE_RUN) & queue_ahead | (state == STATE_FLUSH)) &
                        wr_space & ~abandon;
     assign busy      = ~idle;
     assign pair_mode = pass_two;
@@ -187,7 +200,6 @@ module core_pass12 #(
     // =======================================================================
     // Reader and alignment
     // =======================================================================
-    wire              pass_exponent_enable;
     wire [LOG2N-1:0]  pass_exponent_address;
     wire signed [7:0] pass_exponent;
     wire              pass_exponent_error;
@@ -200,6 +212,9 @@ module core_pass12 #(
     wire [LOG2N-1:0]  tag_line;
     wire              tag_error;
 
+    // The exponent sets take their own copy of the advance, the reader's
+    // look-up enable equals it
+    /* verilator lint_off PINCONNECTEMPTY */
     core_reader #(.LOG2N(LOG2N)) u_reader (
         .clk                 (clk),
         .rst                 (pipeline_reset),
@@ -217,11 +232,11 @@ module core_pass12 #(
         .stream_missing      (rd_missing),
         .stream_parity_error (rd_parity_error),
         .stream_take         (rd_take),
-        .exponent_enable     (pass_exponent_enable),
+        .exponent_enable     (),
         .exponent_address    (pass_exponent_address),
         .exponent            (pass_exponent),
         .exponent_error      (pass_exponent_error),
-        .queue_ready         (queue_ready),
+        .queue_level         (queue_level),
         .last_pop            (last_pop),
         .out_valid           (aligned_valid),
         .out_sol             (aligned_sol),
@@ -231,6 +246,7 @@ module core_pass12 #(
         .tag_line            (tag_line),
         .tag_error           (tag_error)
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     // =======================================================================
     // Route to the pass
@@ -622,7 +638,7 @@ module core_pass12 #(
         .write_line     (store_line),
         .write_exponent (exponent_value),
         .write_busy     (write_busy),
-        .pass_enable    (pass_exponent_enable),
+        .pass_enable    (en_sets & pass_two),
         .pass_active    (pass_two & ~idle),
         .pass_set       (read_set),
         .pass_address   (pass_exponent_address),
@@ -740,15 +756,23 @@ module core_pass12 #(
             end
         end
 
+    // Each source is registered beside it before the events are joined
+    reg [5:0] corrected_seen;
+    reg [5:0] uncorrectable_seen;
+
     always @(posedge clk or posedge rst)
         if (rst) begin
+            corrected_seen       <= 6'd0;
+            uncorrectable_seen   <= 6'd0;
             secded_corrected     <= 1'b0;
             secded_uncorrectable <= 1'b0;
         end else begin
-            secded_corrected     <= sets_corrected | azimuth_corrected | range_corrected |
-                                    inverse_corrected | rd_corrected | twod_corrected;
-            secded_uncorrectable <= sets_uncorrectable | azimuth_uncorrectable | range_uncorrectable |
-                                    inverse_uncorrectable | rd_uncorrectable | twod_uncorrectable;
+            corrected_seen       <= {sets_corrected, azimuth_corrected, range_corrected,
+                                     inverse_corrected, rd_corrected, twod_corrected};
+            uncorrectable_seen   <= {sets_uncorrectable, azimuth_uncorrectable, range_uncorrectable,
+                                     inverse_uncorrectable, rd_uncorrectable, twod_uncorrectable};
+            secded_corrected     <= |corrected_seen;
+            secded_uncorrectable <= |uncorrectable_seen;
         end
 
     // verilator lint_off UNUSEDSIGNAL

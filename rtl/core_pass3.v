@@ -67,15 +67,18 @@ module core_pass3 #(
     // =======================================================================
     // Advance
     // =======================================================================
-    // One voted copy of the advance a block
+    // The advance is decided two cycles ahead, registered beside the control
+    // and then in one voted copy a block
     wire en_next;
+    wire en_soon;
     wire en_reader;
     wire en_transform;
     wire en_output;
 
-    fft_tmr u_en_reader    (.clk(clk), .rst(rst), .en(1'b1), .d(en_next), .q(en_reader));
-    fft_tmr u_en_transform (.clk(clk), .rst(rst), .en(1'b1), .d(en_next), .q(en_transform));
-    fft_tmr u_en_output    (.clk(clk), .rst(rst), .en(1'b1), .d(en_next), .q(en_output));
+    fft_tmr u_en_soon      (.clk(clk), .rst(rst), .en(1'b1), .d(en_next), .q(en_soon));
+    fft_tmr u_en_reader    (.clk(clk), .rst(rst), .en(1'b1), .d(en_soon), .q(en_reader));
+    fft_tmr u_en_transform (.clk(clk), .rst(rst), .en(1'b1), .d(en_soon), .q(en_transform));
+    fft_tmr u_en_output    (.clk(clk), .rst(rst), .en(1'b1), .d(en_soon), .q(en_output));
 
     wire hold;
     wire hold_seen;
@@ -99,7 +102,7 @@ module core_pass3 #(
     wire              end_pending;
     wire [1:0]        end_mark;
 
-    wire        queue_ready;
+    wire [2:0]  queue_level;
     wire        last_pop;
     wire        room;
     wire        record_write;
@@ -149,7 +152,10 @@ module core_pass3 #(
 
     wire [7:0] output_exponent = top + EXPONENT_BASE + {{3{shift[4]}}, shift};
 
-    assign en_next = ((state_next == STATE_RUN) & queue_ready | (state_next == STATE_FLUSH)) &
+    wire pop_soon    = en_soon & (state == STATE_RUN);
+    wire queue_ahead = (queue_level > 3'd1) | ((queue_level == 3'd1) & ~pop_soon);
+
+    assign en_next = ((state == STATE_RUN) & queue_ahead | (state == STATE_FLUSH)) &
                      room & ~lose & ~hold;
     assign busy    = ~idle;
 
@@ -192,7 +198,7 @@ module core_pass3 #(
         .exponent_address    (exponent_address),
         .exponent            (exponent),
         .exponent_error      (exponent_error),
-        .queue_ready         (queue_ready),
+        .queue_level         (queue_level),
         .last_pop            (last_pop),
         .out_valid           (aligned_valid),
         .out_sol             (aligned_sol),
@@ -420,6 +426,7 @@ module core_pass3 #(
         .hold                (hold),
         .write               (write),
         .write_data          (out_sample),
+        .write_soon          (en_soon),
         .room                (room),
         .record_write        (record_write),
         .record_line         (line_now),

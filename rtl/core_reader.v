@@ -29,7 +29,7 @@ module core_reader #(
     input  wire signed [7:0]       exponent,
     input  wire                    exponent_error,
 
-    output wire                    queue_ready,
+    output wire [2:0]              queue_level,
     output wire                    last_pop,
 
     output reg                     out_valid,
@@ -52,9 +52,9 @@ module core_reader #(
     // =======================================================================
     // Queue control, triplicated
     // =======================================================================
-    // The pass advances on a registered enable, so a sample must be in the
-    // queue one cycle before it is popped. The queue decouples the take of
-    // the read side from that register.
+    // The pass advance is decided two cycles ahead, so a sample must be in
+    // the queue before it is popped. The queue decouples the take of the
+    // read side from that decision.
     wire [1:0]       head;
     wire [1:0]       tail;
     wire [2:0]       count;
@@ -69,14 +69,17 @@ module core_reader #(
     // The end of the pass is kept as two flags, so no counter compare sits
     // in front of the advance
     assign stream_take = accept & stream_valid & room & ~(stream_sol & taken_all);
-    assign queue_ready = (count + {2'b00, stream_take} - {2'b00, pop}) != 3'd0;
+    assign queue_level = count + {2'b00, stream_take} - {2'b00, pop};
     assign last_pop    = pop & at_last;
 
     wire [1:0]       head_next  = clear ? 2'd0 : head + {1'b0, pop};
     wire [1:0]       tail_next  = clear ? 2'd0 : tail + {1'b0, stream_take};
     wire [2:0]       count_next = clear ? 3'd0 : count + {2'b00, stream_take} - {2'b00, pop};
+    // The increments are formed from the registers alone, and the take only
+    // picks between them
+    wire [LOG2N:0]   taken_more = lines_taken + 1'b1;
     wire [LOG2N:0]   taken_next = clear ? {(LOG2N + 1){1'b0}} :
-                                  lines_taken + {{LOG2N{1'b0}}, stream_take & stream_sol};
+                                  (stream_take & stream_sol) ? taken_more : lines_taken;
     wire [COUNT-1:0] popped_next = clear ? {COUNT{1'b0}} : popped + {{(COUNT - 1){1'b0}}, pop};
 
     // The flags compare the counters as they are, beside the increments

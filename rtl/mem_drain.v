@@ -45,7 +45,7 @@ module mem_drain #(
     input  wire             dr_take
 );
 
-    localparam STATE_BITS  = 2 * LOG2N + 6;
+    localparam STATE_BITS  = 2 * LOG2N + 7;
     localparam OUTPUT_BITS = LOG2N + 38;
 
     // =======================================================================

@@ -6,7 +6,7 @@
 (* keep_hierarchy *)
 module mem_drain_copy #(
     parameter LOG2N       = 12,
-    parameter STATE_BITS  = 2 * LOG2N + 6,
+    parameter STATE_BITS  = 2 * LOG2N + 7,
     parameter OUTPUT_BITS = LOG2N + 38
 ) (
     input  wire                   clk,

@@ -5,7 +5,7 @@
 
 module mem_drain_next #(
     parameter LOG2N      = 12,
-    parameter STATE_BITS = 2 * LOG2N + 6
+    parameter STATE_BITS = 2 * LOG2N + 7
 ) (
     input  wire [STATE_BITS-1:0] state_q,
     output reg  [STATE_BITS-1:0] state_d,
@@ -46,18 +46,21 @@ module mem_drain_next #(
     wire [1:0] phase_q;
     wire [1:0] slot_q;
     wire [L:0] walks_q, done_q;
+    wire       flushed_q;
 
-    assign {phase_q, slot_q, walks_q, done_q} = state_q;
+    assign {phase_q, slot_q, walks_q, done_q, flushed_q} = state_q;
 
     reg [1:0] phase_d;
     reg [1:0] slot_d;
     reg [L:0] walks_d, done_d;
+    reg       flushed_d;
 
     always @* begin
         phase_d = phase_q;
         slot_d  = slot_q;
         walks_d = walks_q;
         done_d  = done_q;
+        flushed_d = 1'b0;
 
         case (phase_q)
             RUN: begin
@@ -76,10 +79,13 @@ module mem_drain_next #(
                 if (message_out_ready)
                     phase_d = IDLE;
 
-            // An abandoned drain reads nothing more of its slot
-            FLUSH:
-                if (idle && !buffer_hold)
+            // An abandoned drain reads nothing more of its slot. The flush
+            // lasts at least two cycles, see the read buffer's credits.
+            FLUSH: begin
+                flushed_d = 1'b1;
+                if (flushed_q && idle && !buffer_hold)
                     phase_d = IDLE;
+            end
 
             default: ;
         endcase
@@ -94,7 +100,7 @@ module mem_drain_next #(
         if (message_in_valid && message_in[31:28] == IN_RESET_SEEN && !message_in[0])
             phase_d = FLUSH;
 
-        state_d = {phase_d, slot_d, walks_d, done_d};
+        state_d = {phase_d, slot_d, walks_d, done_d, flushed_d};
     end
 
     // Outputs from the voted state

@@ -55,7 +55,7 @@ module mem_ingest #(
     output reg              parity_error
 );
 
-    localparam STATE_BITS  = 281 + 6 * LOG2N;
+    localparam STATE_BITS  = 315 + 6 * LOG2N;
     localparam OUTPUT_BITS = 63 + 3 * LOG2N;
 
     // =======================================================================
@@ -234,7 +234,10 @@ module mem_ingest #(
     wire [65:0] head_word = queue[head];
 
     assign room        = room_held;
-    assign pipe_empty  = in_pipe == 5'd0;
+    // Empty is registered. It is used only once reads have stopped, when a
+    // late empty holds a decision back by a cycle.
+    reg    pipe_drained;
+    assign pipe_empty  = pipe_drained;
     assign write_valid = count != 5'd0;
     assign write_data  = head_word[63:0];
 
@@ -251,6 +254,7 @@ module mem_ingest #(
             tail          <= 4'd0;
             count         <= 5'd0;
             room_held     <= 1'b0;
+            pipe_drained  <= 1'b1;
             popped        <= 1'b0;
             popped_parity <= 6'd0;
             parity_error  <= 1'b0;
@@ -273,6 +277,7 @@ module mem_ingest #(
                 head <= head + 4'd1;
             count        <= count + {4'd0, arrived_valid} - {4'd0, pop};
             room_held    <= count + in_pipe < 5'd14;
+            pipe_drained <= in_pipe == 5'd0;
             // The word taken is checked a cycle later, from partial parities
             popped        <= pop;
             popped_parity <= {head_word[65:64], ^head_word[63:48], ^head_word[47:32],

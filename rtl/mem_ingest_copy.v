@@ -6,8 +6,8 @@
 (* keep_hierarchy *)
 module mem_ingest_copy #(
     parameter LOG2N       = 12,
-    parameter STATE_BITS  = 281 + 6 * LOG2N,
-    parameter LOOK_BITS   = 49,
+    parameter STATE_BITS  = 315 + 6 * LOG2N,
+    parameter LOOK_BITS   = 52,
     parameter OUTPUT_BITS = 63 + 3 * LOG2N
 ) (
     input  wire                   clk,
@@ -48,8 +48,8 @@ module mem_ingest_copy #(
     // After reset the sdram side greets the core and waits for its answer.
     // The fields are the phase (idle), settle, up, greet, answer, the free
     // mask, the line period and the output shift of the settings.
-    localparam [STATE_BITS-1:0] STATE_RESET = {17'd1, 3'b111, 1'b0, 1'b1, 1'b0, 4'hf, 16'd21362, 5'd2,
-                                               {(STATE_BITS - 48){1'b0}}};
+    localparam [STATE_BITS-1:0] STATE_RESET = {19'd1, 3'b111, 1'b0, 1'b1, 1'b0, 4'hf, 16'd21362, 5'd2,
+                                               {(STATE_BITS - 50){1'b0}}};
 
     // Vote
     wire [STATE_BITS-1:0] voted;

@@ -5,8 +5,8 @@
 
 module mem_ingest_next #(
     parameter LOG2N      = 12,
-    parameter STATE_BITS = 281 + 6 * LOG2N,
-    parameter LOOK_BITS  = 49
+    parameter STATE_BITS = 315 + 6 * LOG2N,
+    parameter LOOK_BITS  = 52
 ) (
     input  wire [STATE_BITS-1:0] state_q,
     output reg  [STATE_BITS-1:0] state_d,
@@ -33,7 +33,7 @@ module mem_ingest_next #(
     input  wire [15:0]      message_kind,
     input  wire [31:0]      message_in,
     output reg              message_out_valid,
-    output reg  [31:0]      message_out,
+    output wire [31:0]      message_out,
     input  wire             message_out_ready,
 
     // Controller ingest port
@@ -89,7 +89,9 @@ module mem_ingest_next #(
     localparam integer COUNT      = 14;
     localparam integer COUNT2     = 15;
     localparam integer OPEN_LOAD  = 16;
-    localparam integer PHASES     = 17;
+    localparam integer CLOSED     = 17;
+    localparam integer OPEN_NEXT  = 18;
+    localparam integer PHASES     = 19;
 
     localparam [PHASES-1:0] ONE = 1;
 
@@ -112,7 +114,7 @@ module mem_ingest_next #(
     // State fields
     // =======================================================================
     // Flags {parity, overrun, crc, loss}, the partial bit is made at close
-    wire [16:0]  phase_q;
+    wire [18:0]  phase_q;
     wire [2:0]   settle_q;
     wire         up_q, greet_q, answer_q;
     wire [3:0]   free_q;
@@ -151,6 +153,7 @@ module mem_ingest_next #(
     wire [15:0]  map_bits_q;
     wire [1:0]   walks_out_q;
     wire         closing_q;
+    wire [31:0]  word_q;
 
     assign {phase_q, settle_q, up_q, greet_q, answer_q, free_q, period_q, shift_q, accept_q,
             take_expected_q, pending_q, open_q, slot_q, take_q, block_q, open_period_q,
@@ -158,9 +161,9 @@ module mem_ingest_next #(
             tick_q, tick_last_q, open_ticks_q, quiet_ticks_q, open_done_q, quiet_done_q, head_seen_q, held_q, held_block_q,
             last_valid_q, last_block_q, wait_valid_q, wait_block_q,
             pair_q, halves_q, source_q, issued_q, walk_sent_q, aborted_q, issue_done_q, map_step_q, map_pointer_q,
-            map_bits_q, walks_out_q, closing_q} = state_q;
+            map_bits_q, walks_out_q, closing_q, word_q} = state_q;
 
-    reg [16:0]  phase_d;
+    reg [18:0]  phase_d;
     reg [2:0]   settle_d;
     reg         up_d, greet_d, answer_d;
     reg [3:0]   free_d;
@@ -199,6 +202,7 @@ module mem_ingest_next #(
     reg [15:0]  map_bits_d;
     reg [1:0]   walks_out_d;
     reg         closing_d;
+    reg [31:0]  word_d;
 
     // =======================================================================
     // Look at the staging heads, registered in each copy
@@ -234,11 +238,12 @@ module mem_ingest_next #(
     // The partner of an even line is the next valid frame of the block. A
     // frame that cannot be placed (another take, a repeat) says nothing, so
     // the line behind it is looked at instead.
-    wire second_valid = lines_ready[1] && accept_q && second_take == take_expected_q
-                        && (second_line_wide >> L) == 16'd0;
-    wire second_own   = second_take == take_q && second_block == block_q;
-    wire look_second_pair  = second_valid && second_own && second_line == partner_line;
-    wire look_second_later = second_valid && !(second_own && second_line <= head_line);
+    // The comparisons are registered apart and combined in step two
+    wire look_second_valid = lines_ready[1] && accept_q && second_take == take_expected_q
+                             && (second_line_wide >> L) == 16'd0;
+    wire look_second_own   = second_take == take_q && second_block == block_q;
+    wire look_second_next  = second_line == partner_line;
+    wire look_second_older = second_line <= head_line;
     wire look_third_pair   = lines_ready == 2'd3 && accept_q && third_take == take_expected_q
                              && third_take == take_q && third_block == block_q
                              && third_line == partner_line;
@@ -251,8 +256,12 @@ module mem_ingest_next #(
     wire       head_last    = look_q[11];
     wire       head_wait    = look_q[10];
     wire [3:0] held_match   = look_q[9:6];
-    wire       second_pair  = look_q[5];
-    wire       second_later = look_q[4];
+    wire       second_valid = look_q[51];
+    wire       second_own   = look_q[50];
+    wire       second_next  = look_q[4];
+    wire       second_older = look_q[5];
+    wire       second_pair  = second_valid && second_own && second_next;
+    wire       second_later = second_valid && !(second_own && second_older);
     wire       third_pair   = look_q[3];
     wire       three_lines  = look_q[2];
     wire       head_even    = look_q[1];
@@ -337,12 +346,7 @@ module mem_ingest_next #(
     wire        look_forget     = message_kind[IN_CONT] && pending_q
                                   && message_in[15:0] != take_expected_q;
 
-    assign look_d = {look_map_behind, look_full, look_mask, look_forget,
-                     head_wait, action, action_halves, action_source, action_lost, lowest_free,
-                     look_present, look_valid, look_own, look_old, look_last, look_wait, look_held,
-                     look_second_pair, look_second_later, look_third_pair, lines_ready == 2'd3,
-                     !head_line[0], head_valid};
-
+    wire        execute    = look_q[49];
     wire        map_behind = look_q[48];
     wire        full       = look_q[47];
     wire [15:0] pair_mask  = look_q[46:31];
@@ -356,6 +360,19 @@ module mem_ingest_next #(
     wire       act_valid  = look_q[0];
     wire       deciding   = !settle_q[2];
 
+    // Whether the action will be taken in the next cycle: idle, settled and
+    // nothing changing in this cycle
+    wire look_execute = phase_q[IDLE] && !greet_q && !answer_q && !message_in_valid
+                        && !(execute && act != 6'd0) && !settle_q[1];
+
+    assign look_d = {look_second_valid, look_second_own,
+                     look_execute, look_map_behind, look_full, look_mask, look_forget,
+                     head_wait, action, action_halves, action_source, action_lost, lowest_free,
+                     look_present, look_valid, look_own, look_old, look_last, look_wait, look_held,
+                     look_second_older, look_second_next, look_third_pair, lines_ready == 2'd3,
+                     !head_line[0], head_valid};
+
+
     wire [L-1:0] pair_first = {pair_q, 1'b0};
     wire [15:0]  placed_wide = {{(15-L){1'b0}}, placed_q};
 
@@ -366,7 +383,10 @@ module mem_ingest_next #(
 
     always @* begin
         phase_d         = phase_q;
-        settle_d        = {settle_q[1:0], 1'b0};
+        // The decision waits three cycles after anything changed: a phase
+        // other than idle, a message or an action taken in idle
+        settle_d        = (!phase_q[IDLE] || message_in_valid || (execute && act != 6'd0))
+                          ? 3'b111 : {settle_q[1:0], 1'b0};
         up_d            = up_q;
         greet_d         = greet_q;
         answer_d        = answer_q;
@@ -412,10 +432,10 @@ module mem_ingest_next #(
         map_bits_d      = map_bits_q;
         walks_out_d     = walks_out_q;
         closing_d       = closing_q;
+        word_d          = word_q;
 
         release_line      = 1'b0;
         message_out_valid = 1'b0;
-        message_out       = 32'd0;
         map_write         = 1'b0;
         dropped           = 1'b0;
         lost              = 1'b0;
@@ -472,17 +492,20 @@ module mem_ingest_next #(
         // =================================================================
         // The action was taken with the greeting, the answer and the
         // settings in view, so only the settle gates it here
-        if (phase_q[IDLE] && greet_q)
+        // The word a phase sends is made when the phase is entered
+        if (phase_q[IDLE] && greet_q) begin
+            word_d  = {OUT_RESET_SEEN, 28'd0};
             phase_d = (ONE << GREET);
-        else if (phase_q[IDLE] && answer_q)
+        end else if (phase_q[IDLE] && answer_q) begin
+            word_d  = {OUT_RESET_SEEN, 27'd0, 1'b1};
             phase_d = (ONE << ANSWER);
+        end
 
-        if (phase_q[IDLE] && deciding) begin
+        if (execute) begin
             if (act[5]) begin
                 release_line = 1'b1;
                 dropped      = 1'b1;
                 head_seen_d  = 1'b0;
-                settle_d     = 3'b111;
             end else if (act[4]) begin
                 pair_d    = head_line[L-1:1];
                 halves_d  = act_halves;
@@ -499,13 +522,11 @@ module mem_ingest_next #(
                 dropped      = 1'b1;
                 lost         = act_lost;
                 head_seen_d  = 1'b0;
-                settle_d     = 3'b111;
                 wait_valid_d = 1'b1;
                 wait_block_d = head_block;
             end else if (act[0]) begin
                 lost         = 1'b1;
                 wait_valid_d = 1'b0;
-                settle_d     = 3'b111;
             end
         end
 
@@ -555,7 +576,6 @@ module mem_ingest_next #(
         // added by writing the word again.
         if (phase_q[PLACE]) begin
             head_seen_d = 1'b0;
-            settle_d    = 3'b111;
             if (aborted_q || staging_held)
                 phase_d = (ONE << IDLE);
             else begin
@@ -572,24 +592,20 @@ module mem_ingest_next #(
         if (phase_q[RELEASE3]) begin
             release_line = !staging_held;
             dropped      = !staging_held;
-            settle_d     = 3'b111;
             phase_d      = staging_held ? (ONE << IDLE) : (ONE << RELEASE2);
         end
 
         if (phase_q[RELEASE2]) begin
             release_line = !staging_held;
-            settle_d     = 3'b111;
             phase_d      = (ONE << COUNT);
         end
 
         // The placed count is checked a cycle after it was stepped
         if (phase_q[COUNT]) begin
-            settle_d = 3'b111;
             phase_d  = (ONE << COUNT2);
         end
 
         if (phase_q[COUNT2]) begin
-            settle_d  = 3'b111;
             closing_d = 1'b1;
             phase_d   = full ? (ONE << MAP) : (ONE << IDLE);
         end
@@ -599,25 +615,32 @@ module mem_ingest_next #(
                 phase_d = (ONE << CLOSE);
         end
 
+        // The close word follows the flags until the last walk is done
+        if (phase_q[FENCE]) begin
+            word_d = {OUT_SLOT_CLOSE, slot_q, placed_wide[12:0], 8'd0,
+                      flags_q[3], flags_q[2], flags_q[1], flags_q[0], !full};
+        end
+
         if (phase_q[CLOSE]) begin
             message_out_valid = 1'b1;
-            message_out = {OUT_SLOT_CLOSE, slot_q, placed_wide[12:0], 8'd0,
-                           flags_q[3], flags_q[2], flags_q[1], flags_q[0], placed_q != ALL_LINES};
-            if (message_out_ready) begin
-                open_d                        = 1'b0;
-                held_d[slot_q]                = 1'b1;
-                placed_any_d                  = 1'b0;
-                last_line_d                   = {L{1'b0}};
-                placed_d                      = {(L+1){1'b0}};
-                open_ticks_d                  = {(L+1){1'b0}};
-                open_done_d                   = 1'b0;
-                map_pointer_d                 = {(L-3){1'b0}};
-                held_block_d[16*slot_q +: 16] = block_q;
-                last_valid_d                  = 1'b1;
-                last_block_d                  = block_q;
-                settle_d                      = 3'b111;
-                phase_d                       = (ONE << IDLE);
-            end
+            if (message_out_ready)
+                phase_d = (ONE << CLOSED);
+        end
+
+        // The record of the closed slot is kept, the rest cleared
+        if (phase_q[CLOSED]) begin
+            open_d                        = 1'b0;
+            held_d[slot_q]                = 1'b1;
+            placed_any_d                  = 1'b0;
+            last_line_d                   = {L{1'b0}};
+            placed_d                      = {(L+1){1'b0}};
+            open_ticks_d                  = {(L+1){1'b0}};
+            open_done_d                   = 1'b0;
+            map_pointer_d                 = {(L-3){1'b0}};
+            held_block_d[16*slot_q +: 16] = block_q;
+            last_valid_d                  = 1'b1;
+            last_block_d                  = block_q;
+            phase_d                       = (ONE << IDLE);
         end
 
         // The slot found at the decision is still free, since messages only
@@ -633,41 +656,42 @@ module mem_ingest_next #(
             crc_pending_d    = 1'b0;
             if (act_wait)
                 wait_valid_d = 1'b0;
+            word_d  = {OUT_SLOT_OPEN, act_slot, 5'd0, shift_q, head_take};
             phase_d = (ONE << OPEN);
         end
 
         if (phase_q[OPEN]) begin
             message_out_valid = 1'b1;
-            message_out       = {OUT_SLOT_OPEN, slot_q, 5'd0, open_shift_q, take_q};
             if (message_out_ready)
-                phase_d = (ONE << OPEN_BLOCK);
+                phase_d = (ONE << OPEN_NEXT);
+        end
+
+        // The block number is made in a cycle of its own, after the take
+        // has left, so the word does not wait on the hand-over
+        if (phase_q[OPEN_NEXT]) begin
+            word_d  = {OUT_CONT, slot_q, 10'd0, block_q};
+            phase_d = (ONE << OPEN_BLOCK);
         end
 
         if (phase_q[OPEN_BLOCK]) begin
             message_out_valid = 1'b1;
-            message_out       = {OUT_CONT, slot_q, 10'd0, block_q};
             if (message_out_ready) begin
-                settle_d = 3'b111;
                 phase_d  = (ONE << IDLE);
             end
         end
 
         if (phase_q[GREET]) begin
             message_out_valid = 1'b1;
-            message_out       = {OUT_RESET_SEEN, 28'd0};
             if (message_out_ready) begin
                 greet_d  = 1'b0;
-                settle_d = 3'b111;
                 phase_d  = (ONE << IDLE);
             end
         end
 
         if (phase_q[ANSWER]) begin
             message_out_valid = 1'b1;
-            message_out       = {OUT_RESET_SEEN, 27'd0, 1'b1};
             if (message_out_ready) begin
                 answer_d = 1'b0;
-                settle_d = 3'b111;
                 phase_d  = (ONE << IDLE);
             end
         end
@@ -683,7 +707,6 @@ module mem_ingest_next #(
             map_pointer_d = {(L-3){1'b0}};
             map_bits_d    = 16'd0;
             walks_out_d = 2'd0;
-            settle_d    = 3'b111;
             if (walk_idle)
                 phase_d = (ONE << IDLE);
         end
@@ -704,7 +727,6 @@ module mem_ingest_next #(
         // =================================================================
         // The kind of a word comes decoded, one bit per type
         if (message_in_valid)
-            settle_d = 3'b111;
 
         if (message_kind[IN_SLOT_FREE]) begin
             free_d[message_slot] = 1'b1;
@@ -749,7 +771,7 @@ module mem_ingest_next #(
                    tick_d, tick_last_d, open_ticks_d, quiet_ticks_d, open_done_d, quiet_done_d, head_seen_d, held_d, held_block_d,
                    last_valid_d, last_block_d, wait_valid_d, wait_block_d,
                    pair_d, halves_d, source_d, issued_d, walk_sent_d, aborted_d, issue_done_d, map_step_d, map_pointer_d,
-                   map_bits_d, walks_out_d, closing_d};
+                   map_bits_d, walks_out_d, closing_d, word_d};
     end
 
     // =======================================================================
@@ -768,6 +790,7 @@ module mem_ingest_next #(
     assign map_address  = {slot_q, map_pointer_q[L-5:0]};
     assign map_bits_out = map_bits_q;
     assign slot_open    = open_q;
+    assign message_out  = word_q;
 
     // verilator lint_off UNUSED
     wire unused = &{1'b0, message_in[31:28], message_in[25:22], placed_wide[15:13]};

@@ -70,7 +70,7 @@ module mem_pass #(
     output wire             wr_error
 );
 
-    localparam STATE_BITS  = 4 * LOG2N + 9;
+    localparam STATE_BITS  = 4 * LOG2N + 10;
     localparam OUTPUT_BITS = 3 * LOG2N + 40;
 
     // =======================================================================
@@ -148,23 +148,27 @@ module mem_pass #(
     // =======================================================================
     // Read words, missing ingest lines replaced by zero in pass 1
     // =======================================================================
-    // The presence word of pair p is read as the word arrives and is ready
-    // three cycles later, so the word waits three cycles beside it.
-    reg [2:0]  valid_delay;
-    reg [63:0] data_delay [0:2];
-    reg [1:0]  parity_delay;
-    reg [2:0]  group_delay [0:2];
-    reg [2:0]  substitute_delay;
+    // The presence address of pair p is registered as the word arrives and
+    // its bits are ready four cycles after that, so the word waits five
+    // cycles beside them.
+    reg [4:0]        valid_delay;
+    reg [63:0]       data_delay [0:4];
+    reg [1:0]        parity_delay;
+    reg [2:0]        group_delay [0:4];
+    reg [4:0]        substitute_delay;
+    reg [LOG2N-3:0]  address_held;
 
-    assign presence_address = {walk_slot, arrived[LOG2N-2:3]};
+    assign presence_address = address_held;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            valid_delay      <= 3'd0;
-            substitute_delay <= 3'd0;
+            valid_delay      <= 5'd0;
+            substitute_delay <= 5'd0;
+            address_held     <= {(LOG2N-2){1'b0}};
         end else begin
-            valid_delay      <= {valid_delay[1:0], read_valid && accept};
-            substitute_delay <= {substitute_delay[1:0], substitute};
+            valid_delay      <= {valid_delay[3:0], read_valid && accept};
+            substitute_delay <= {substitute_delay[3:0], substitute};
+            address_held     <= {walk_slot, arrived[LOG2N-2:3]};
         end
     end
 
@@ -172,16 +176,20 @@ module mem_pass #(
         data_delay[0]  <= read_data;
         data_delay[1]  <= data_delay[0];
         data_delay[2]  <= data_delay[1];
-        parity_delay   <= {^data_delay[1][63:32], ^data_delay[1][31:0]};
+        data_delay[3]  <= data_delay[2];
+        data_delay[4]  <= data_delay[3];
+        parity_delay   <= {^data_delay[3][63:32], ^data_delay[3][31:0]};
         group_delay[0] <= arrived[2:0];
         group_delay[1] <= group_delay[0];
         group_delay[2] <= group_delay[1];
+        group_delay[3] <= group_delay[2];
+        group_delay[4] <= group_delay[3];
     end
 
-    wire        word_valid = valid_delay[2];
-    wire        replace    = substitute_delay[2];
-    wire [63:0] word       = data_delay[2];
-    wire [2:0]  group      = group_delay[2];
+    wire        word_valid = valid_delay[4];
+    wire        replace    = substitute_delay[4];
+    wire [63:0] word       = data_delay[4];
+    wire [2:0]  group      = group_delay[4];
     wire        missing_a  = replace && !presence_bits[{group, 1'b0}];
     wire        missing_b  = replace && !presence_bits[{group, 1'b1}];
     wire [31:0] sample_a   = missing_a ? 32'd0 : word[31:0];

@@ -6,7 +6,7 @@
 (* keep_hierarchy *)
 module mem_pass_copy #(
     parameter LOG2N       = 12,
-    parameter STATE_BITS  = 4 * LOG2N + 9,
+    parameter STATE_BITS  = 4 * LOG2N + 10,
     parameter OUTPUT_BITS = 3 * LOG2N + 40
 ) (
     input  wire                   clk,

@@ -5,7 +5,7 @@
 
 module mem_pass_next #(
     parameter LOG2N      = 12,
-    parameter STATE_BITS = 4 * LOG2N + 9
+    parameter STATE_BITS = 4 * LOG2N + 10
 ) (
     input  wire [STATE_BITS-1:0] state_q,
     output reg  [STATE_BITS-1:0] state_d,
@@ -60,17 +60,17 @@ module mem_pass_next #(
     wire [1:0]   slot_q;
     wire [L:0]   read_walks_q, write_walks_q, done_walks_q;
     wire [L-2:0] arrived_q;
-    wire         parity_q, uncorrectable_q;
+    wire         parity_q, uncorrectable_q, flushed_q;
 
     assign {phase_q, pass2_q, slot_q, read_walks_q, write_walks_q, done_walks_q,
-            arrived_q, parity_q, uncorrectable_q} = state_q;
+            arrived_q, parity_q, uncorrectable_q, flushed_q} = state_q;
 
     reg [1:0]   phase_d;
     reg         pass2_d;
     reg [1:0]   slot_d;
     reg [L:0]   read_walks_d, write_walks_d, done_walks_d;
     reg [L-2:0] arrived_d;
-    reg         parity_d, uncorrectable_d;
+    reg         parity_d, uncorrectable_d, flushed_d;
 
     wire [L:0] walks = pass2_q ? PAIRS : COLUMNS;
 
@@ -84,6 +84,7 @@ module mem_pass_next #(
         arrived_d       = arrived_q;
         parity_d        = parity_q;
         uncorrectable_d = uncorrectable_q;
+        flushed_d       = 1'b0;
 
         message_out_valid = 1'b0;
         message_out       = {OUT_WRITES_DONE, slot_q, 22'd0, uncorrectable_q, parity_q,
@@ -116,8 +117,10 @@ module mem_pass_next #(
                     phase_d = IDLE;
             end
 
+            // At least two cycles, see the read buffer's credits
             FLUSH: begin
-                if (read_idle && write_idle && !buffer_hold)
+                flushed_d = 1'b1;
+                if (flushed_q && read_idle && write_idle && !buffer_hold)
                     phase_d = IDLE;
             end
 
@@ -140,7 +143,7 @@ module mem_pass_next #(
             phase_d = FLUSH;
 
         state_d = {phase_d, pass2_d, slot_d, read_walks_d, write_walks_d, done_walks_d,
-                   arrived_d, parity_d, uncorrectable_d};
+                   arrived_d, parity_d, uncorrectable_d, flushed_d};
     end
 
     // Outputs from the voted state

@@ -90,52 +90,49 @@ module mem_presence #(
     end
 
     // =======================================================================
-    // Read port, corrected on read, three cycles from the address
+    // Read port, corrected on read, four cycles from the address
     // =======================================================================
-    wire [15:0] read_decoded;
-    wire        read_double;
-    wire [WORD_WIDTH-1:0] read_corrected_unused;
-    wire        read_single_unused;
+    wire [WORD_WIDTH-1:0] read_corrected;
+    wire                  read_single_unused;
+    wire                  read_double;
 
-    secded_decode #(.DATA_WIDTH(16)) decode_read (
+    mem_secded_pipe check_read (
+        .clk            (clk),
         .word           (port_b_held),
-        .data           (read_decoded),
-        .corrected_word (read_corrected_unused),
+        .corrected_word (read_corrected),
         .single_error   (read_single_unused),
         .double_error   (read_double)
     );
 
-    always @(posedge clk) begin
-        read_bits          <= read_decoded;
-        read_uncorrectable <= read_double;
+    always @* begin
+        read_bits          = read_corrected[15:0];
+        read_uncorrectable = read_double;
     end
 
     // =======================================================================
     // Scrubber
     // =======================================================================
-    // A word is read when the ingest port is quiet, decoded two cycles later,
-    // checked a cycle after that and written back corrected. The write-back is dropped when ingest wrote
+    // A word is read when the ingest port is quiet, decoded in the two cycles
+    // after its RAM registers, checked and written back corrected. The write-back is dropped when ingest wrote
     // the word after the scrub read, so an old value is never restored.
     localparam TIMER_WIDTH = $clog2(SCRUB_PERIOD);
 
     reg  [TIMER_WIDTH-1:0]   timer;
-    reg  [2:0]               reading;
-    reg                      found_single;
-    reg                      found_double;
+    reg  [3:0]               reading;
     reg                      repair;
     reg                      touched;
     reg                      hit;
-    wire [15:0]              scrub_data_unused;
-    wire [WORD_WIDTH-1:0]    scrub_corrected;
-    wire                     scrub_single;
-    wire                     scrub_double;
 
-    assign scrub_read  = timer == {TIMER_WIDTH{1'b0}} && !write_enable_held && !repair && reading == 3'd0;
+    assign scrub_read  = timer == {TIMER_WIDTH{1'b0}} && !write_enable_held && !repair && reading == 4'd0;
     assign scrub_write = repair && !write_enable_held && !touched && !hit;
 
-    secded_decode #(.DATA_WIDTH(16)) decode_scrub (
+    wire [WORD_WIDTH-1:0] scrub_corrected;
+    wire                  scrub_single;
+    wire                  scrub_double;
+
+    mem_secded_pipe check_scrub (
+        .clk            (clk),
         .word           (port_a_held),
-        .data           (scrub_data_unused),
         .corrected_word (scrub_corrected),
         .single_error   (scrub_single),
         .double_error   (scrub_double)
@@ -150,9 +147,7 @@ module mem_presence #(
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             timer         <= {TIMER_WIDTH{1'b0}};
-            reading       <= 3'd0;
-            found_single  <= 1'b0;
-            found_double  <= 1'b0;
+            reading       <= 4'd0;
             repair        <= 1'b0;
             touched       <= 1'b0;
             hit           <= 1'b0;
@@ -174,15 +169,11 @@ module mem_presence #(
                 touched <= 1'b1;
 
             // Check
-            reading <= {reading[1:0], scrub_read};
-            if (reading[1]) begin
-                found_single <= scrub_single;
-                found_double <= scrub_double;
-                scrub_word   <= scrub_corrected;
-            end
-            if (reading[2]) begin
-                uncorrectable <= found_double;
-                if (found_single && !touched && !hit)
+            reading <= {reading[2:0], scrub_read};
+            if (reading[3]) begin
+                uncorrectable <= scrub_double;
+                scrub_word    <= scrub_corrected;
+                if (scrub_single && !touched && !hit)
                     repair <= 1'b1;
                 else
                     scrub_address <= scrub_address + 1'b1;
@@ -198,7 +189,7 @@ module mem_presence #(
     end
 
     // verilator lint_off UNUSED
-    wire unused = &{1'b0, read_corrected_unused, read_single_unused, scrub_data_unused};
+    wire unused = &{1'b0, read_corrected[21:16], read_single_unused};
     // verilator lint_on UNUSED
 
 endmodule

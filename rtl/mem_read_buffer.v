@@ -101,11 +101,16 @@ module mem_read_buffer #(
     wire [PW-1:0] headroom   = LIMIT_WORDS - (credited + VISIT - written);
     reg           room_ok;
     reg           headroom_ok;
+    reg           accept_held;
+    reg           flush_held;
 
     // The room is judged on the pointers of a cycle before, registered. A
     // credit is never given two cycles running, so the credited count it
     // was judged on is current, and the far pointers only move on.
-    wire          may_credit = accept && !flush && !hold && !credit && room_ok && headroom_ok;
+    // The mover's accept and flush are registered here too. A flush lasts at
+    // least two cycles, so a credit given in its first cycle reaches the
+    // controller while it still clears the port's credits.
+    wire          may_credit = accept_held && !flush_held && !hold && !credit && room_ok && headroom_ok;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -116,6 +121,8 @@ module mem_read_buffer #(
             fetched      <= {PW{1'b0}};
             room_ok      <= 1'b0;
             headroom_ok  <= 1'b0;
+            accept_held  <= 1'b0;
+            flush_held   <= 1'b0;
         end else if (hold) begin
             written      <= {PW{1'b0}};
             written_gray <= {PW{1'b0}};
@@ -124,7 +131,11 @@ module mem_read_buffer #(
             fetched      <= {PW{1'b0}};
             room_ok      <= 1'b0;
             headroom_ok  <= 1'b0;
+            accept_held  <= 1'b0;
+            flush_held   <= 1'b0;
         end else begin
+            accept_held  <= accept;
+            flush_held   <= flush;
             room_ok      <= !room[PW-1];
             headroom_ok  <= !headroom[PW-1];
             credit       <= may_credit;
@@ -133,7 +144,7 @@ module mem_read_buffer #(
             if (store)
                 written <= written + 1'b1;
             // A flushed port forgets its credits, and so does the buffer
-            if (flush)
+            if (flush_held)
                 credited <= written;
             else if (may_credit)
                 credited <= credited + VISIT;

@@ -161,33 +161,50 @@ module mem_write_buffer #(
     wire [32:0] half_a;
     wire [32:0] half_b;
 
-    cdc_ram #(
-        .WIDTH         (33),
-        .ADDRESS_WIDTH (LOG2N)
-    ) storage_a (
-        .write_clk     (core_clk),
-        .write_enable  (store && !half),
-        .write_address (word[LOG2N-1:0]),
-        .write_data    (stored),
-        .read_clk      (clk),
-        .read_enable   (fetch),
-        .read_address  (fetched[LOG2N-1:0]),
-        .read_data     (half_a)
-    );
+    // Each half is kept in slices four bits wide and a whole buffer deep,
+    // which map onto single block RAMs without a cascade multiplexer after
+    // their outputs. The sdram side reads at 125 MHz straight from them.
+    localparam SLICES = 9;
 
-    cdc_ram #(
-        .WIDTH         (33),
-        .ADDRESS_WIDTH (LOG2N)
-    ) storage_b (
-        .write_clk     (core_clk),
-        .write_enable  (store && half),
-        .write_address (word[LOG2N-1:0]),
-        .write_data    (stored),
-        .read_clk      (clk),
-        .read_enable   (fetch),
-        .read_address  (fetched[LOG2N-1:0]),
-        .read_data     (half_b)
-    );
+    wire [4*SLICES-1:0] stored_wide = {{(4*SLICES-33){1'b0}}, stored};
+    wire [4*SLICES-1:0] read_a;
+    wire [4*SLICES-1:0] read_b;
+
+    genvar slice;
+    generate
+        for (slice = 0; slice < SLICES; slice = slice + 1) begin : storage
+            cdc_ram #(
+                .WIDTH         (4),
+                .ADDRESS_WIDTH (LOG2N)
+            ) half_0 (
+                .write_clk     (core_clk),
+                .write_enable  (store && !half),
+                .write_address (word[LOG2N-1:0]),
+                .write_data    (stored_wide[4*slice +: 4]),
+                .read_clk      (clk),
+                .read_enable   (fetch),
+                .read_address  (fetched[LOG2N-1:0]),
+                .read_data     (read_a[4*slice +: 4])
+            );
+
+            cdc_ram #(
+                .WIDTH         (4),
+                .ADDRESS_WIDTH (LOG2N)
+            ) half_1 (
+                .write_clk     (core_clk),
+                .write_enable  (store && half),
+                .write_address (word[LOG2N-1:0]),
+                .write_data    (stored_wide[4*slice +: 4]),
+                .read_clk      (clk),
+                .read_enable   (fetch),
+                .read_address  (fetched[LOG2N-1:0]),
+                .read_data     (read_b[4*slice +: 4])
+            );
+        end
+    endgenerate
+
+    assign half_a = read_a[32:0];
+    assign half_b = read_b[32:0];
 
     // =======================================================================
     // sdram side, fetch into a short queue
@@ -294,7 +311,7 @@ module mem_write_buffer #(
     assign out_parity_error = head_entry[64];
 
     // verilator lint_off UNUSED
-    wire unused = &{1'b0, core_peer_reset, peer_reset};
+    wire unused = &{1'b0, core_peer_reset, peer_reset, read_a[4*SLICES-1:33], read_b[4*SLICES-1:33]};
     // verilator lint_on UNUSED
 
 endmodule

@@ -15,9 +15,9 @@ their results are bit-exact to the model.
 
 Each engine is a lockstep pipeline with one advance signal. A sample enters
 when the read side holds it and the write side has room, and every stage
-moves with it. The transforms, phase units and aligners are the units of
-*Chirp-Scaling Engine: Streaming Transform* and the phase part, joined by
-the core datapath stream convention.
+moves with it. The transforms and phase units are those of *Chirp-Scaling
+Engine: Streaming Transform* and *Chirp-Scaling Engine: Phase Units*, joined
+by the core datapath stream convention.
 
 1 Ports
 =======
@@ -66,8 +66,8 @@ the generated twiddle and phase tables.
 --------------
 
 The ports of core_pass3 are listed below. The source ports are in the
-link_out domain and match the line source of the output formatter (link part,
-section 2.1) with READ_LATENCY = 2. All other ports are in the core domain.
+link_out domain and match the line source of the output formatter
+(*Chirp-Scaling Engine: Link Units*, section 2.1) with READ_LATENCY = 2. All other ports are in the core domain.
 
 =========================  ===  =======  ====================================================
 Port                       Dir  Width    Function
@@ -112,9 +112,9 @@ in the buffer.
 
 The write side pushes one stored sample per cycle with wr_push, wr_sol on
 sample 0 of a line and wr_line_index with every sample. wr_space must fall
-while room for 2 samples is left, because the advance is registered and one
-more push can follow its fall. The pass write buffer lowers it with 16 words
-left. A push error (wr_error) is counted as a flagged line.
+while room for 3 samples is left, because the advance is decided two cycles
+ahead and two more pushes can follow its fall. The pass write buffer lowers
+it with 16 words left. A push error (wr_error) is counted as a flagged line.
 
 2 Passes 1 and 2
 ================
@@ -139,19 +139,21 @@ tag pointers are triplicated and voted every cycle.
 2.2 Advance
 -----------
 
-The advance for the next cycle is
+The advance of the cycle after next is decided in each cycle as
 
-    en = (running and the queue holds a sample, or flushing) and wr_space
+    en = (running and the queue will hold a sample, or flushing) and wr_space
 
-where "the queue holds a sample" counts the sample taken and the sample
-popped in the current cycle. The end of the input and of the output are kept
-as registered flags, so no counter compare sits in front of the advance. The
-advance is registered in seven copies, one for the reader, each transform,
-each phase unit and the store, so no copy fans out across the three
-transforms. Each copy is three registers and a voter beside its block.
+where "the queue will hold a sample" counts the sample taken in this cycle
+and the pops of this cycle and the next, but no take of the next cycle, so
+the estimate can only cost a bubble. The end of the input and of the output
+are kept as registered flags, so no counter compare sits in front of the
+advance. The decision is registered twice: once beside the control, and then
+in eight copies, one for the reader, each transform, each phase unit, the
+store and the exponent sets, so the long nets to the blocks start at
+registers and no copy fans out across the three transforms. Each register is three copies and a voter.
 Nothing in the pipeline moves while en is low. The four-sample queue
 decouples the take of the read side, which must follow rd_valid in the same
-cycle, from the registered advance.
+cycle, from the advance.
 
 2.3 Alignment
 -------------
@@ -192,8 +194,8 @@ Pass    Units                                                       Latency, pop
 
 The output of the running pass is registered with the flags of its samples,
 and the store then forms m = sat16(rsh(y, 2)) with ties to even and pushes
-it one cycle later. At N = 4,096 pass 1 holds three lines and pass 2 five lines in
-flight, so the line tags (line number and input flags) wait in an eight-entry
+it one cycle later. Pass 1 holds up to three lines in flight and pass 2 up to
+five, so the line tags (line number and input flags) wait in an eight-entry
 queue and the range FFT's shift and flags in a four-entry queue.
 
 2.5 Line exponents
@@ -248,8 +250,8 @@ serves the user of the set and port b the scrubber.
 
 A set has one user at a time on port a, chosen as listed below. The
 sequencer gives distinct sets to the pass writer, the pass 2 reader and the
-drain reader (interface, section 5), and the order below only settles an
-illegal overlap.
+drain reader (*Chirp-Scaling Engine: Interface*, section 5), and the order
+below only settles an illegal overlap.
 
 ========================  ================================  ====================================
 User                      Access                            Timing
@@ -277,8 +279,9 @@ word of all three sets at once. It reads the word on port b, decodes it two
 cycles later and writes a corrected word back when it had a single error.
 The write-back waits while port a addresses that word, and it is dropped if
 port a wrote the word after the scrub read, so a scrub never restores an old
-exponent. Both tests compare the scrub word with registered addresses only. At one request every 64 cycles the three sets are swept in 1.5 ms
-at N = 4,096. The writer's read corrects too, so a written word is always
+exponent. Both tests compare the scrub word with registered addresses only.
+At one request every 64 cycles the three sets are swept in 1.5 ms at
+N = 4,096. The writer's read corrects too, so a written word is always
 clean.
 
 4 Pass 3 and the output crossing
@@ -296,9 +299,10 @@ because the reorder only permutes the samples, and the crossing then holds
 32 bits and parity instead of 37 bits. The latency from the pop to the write
 is N + 3n + 12 enabled cycles. The shift amounts and the sticky mask of S
 are formed once per block and held in voted registers beside the output
-stage. The advance is
+stage. The advance is decided two cycles ahead and registered as in section
+2.2, as
 
-    en = (running and the queue holds a sample, or flushing) and room
+    en = (running and the queue will hold a sample, or flushing) and room
 
 with room as in section 4.3. The output exponent eo = E2 − 2 + n + S is
 formed once per block.
@@ -330,8 +334,11 @@ goes into the word that read request p of line L has freed.
 
 The crossing counts samples written (core) and read requests (link_out) in
 pointers of n + 2 bits, which cross in gray code through two-flop
-synchronizers. A write is allowed when the writes so far, less the read
-requests seen one cycle earlier, are below N. The link_out side offers line L when the writes
+synchronizers. An advance is allowed when the writes so far, this cycle's
+write and one for the next cycle's advance, less the read requests seen one
+cycle earlier, stay below N. The estimate is exact again once the writer
+stalls, so the last sample of a line always goes in and the reader can
+start it. The link_out side offers line L when the writes
 seen reach (L + 1) · N. The record of a line (line number, block, take, eo
 and the core part of the status word) is written with its last sample into
 one of two entries and is published by the same pointer. The count of sent
@@ -345,32 +352,34 @@ The output link sets the pace. A frame of 2N + 10 words and the gap of 4 take
 8,206 link_out cycles, 109.41 µs, for N samples, while the core needs 45.5 µs
 for them at 90 MHz. Pass 3 therefore advances in about 42 % of the core
 cycles and waits for room in the rest. A block drains in 4,096 · 109.41 µs =
-0.448 s plus the fill of its first line (about 0.1 ms), well inside the
-0.63 s that the plan allows for the drain in the 0.7 s block period.
+0.448 s plus the fill of its first line (about 0.1 ms). This is the drain
+time of the schedule in the specification, section 5.3, and leaves 0.25 s of
+the 0.7 s block period. In the smoke test at N = 64 the 64 frames left in
+11,114 core cycles, against 10,906 for the frames alone at the link rate.
 
-The next line is published about 6 core cycles and 3 link_out cycles after
-the read request for the last sample of the current line, about 110 ns.
+The next line is published about 7 core cycles and 3 link_out cycles after
+the read request for the last sample of the current line, about 120 ns.
 The formatter spends at least 12 link_out cycles (160 ns) from that request
 to the start of the next frame, on the status word, the CRC and the gap, so
 the link does not wait at a line boundary while the read side keeps up. A
-gap in the read side is absorbed by the line held in the crossing (arithmetic
-of the specification, section 5.4).
+gap in the read side is absorbed by the line held in the crossing
+(specification, section 5.4).
 
 4.5 Status word
 ---------------
 
 The status word of a line is assembled from the parts below.
 
-=======  ==============================================================  =========
-Bits     Content                                                         Side
-=======  ==============================================================  =========
-0        parity error of the drain read, double error of an exponent,   core and
-         parity or table error in the IFFT, parity error in the          link_out
+=======  ===============================================================  =========
+Bits     Content                                                          Side
+=======  ===============================================================  =========
+0        parity error of the drain read, double error of an exponent,     core and
+         parity or table error in the IFFT, parity error in the           link_out
          crossing
-1        a clamp in the IFFT or by sat16 in the line                    core
-7:2      block flags of start_flags                                     core
-31:16    samples of the line clamped by sat16                           core
-=======  ==============================================================  =========
+1        a clamp in the IFFT or by sat16 in the line                      core
+7:2      block flags of start_flags                                       core
+31:16    samples of the line clamped by sat16                             core
+=======  ===============================================================  =========
 
 The IFFT hands over a line's flags in the first enabled cycle after its last
 sample, which is before that sample reaches the write, so the record is
@@ -403,10 +412,10 @@ contents through both.
 
 The state of the engines and its protection are listed below.
 
-==============================================  ===========================================
-State                                           Protection
-==============================================  ===========================================
-Pass and drain state, set numbers, E, S, block  triplicated, voted every cycle
+================================================  =========================================
+State                                             Protection
+================================================  =========================================
+Pass and drain state, set numbers, E, S, block    triplicated, voted every cycle
 settings, running maximum, counters, queue and
 tag pointers, line positions that push or pop
 tags or publish lines, exponent writer and
@@ -414,13 +423,13 @@ scrubber, owners of the set ports, crossing
 pointers and orphan flag, advance copies,
 pipeline resets, pass pulses, pass bit of the
 store, shift controls of S
-Exponent sets                                   SECDED, corrected on read, scrubbed
-Output crossing                                 parity per sample, line flagged
-Queues, line tags, records, reader address      none, one line at most
+Exponent sets                                     SECDED, corrected on read, scrubbed
+Output crossing                                   parity per sample, line flagged
+Queues, line tags, records, reader address        none, one line at most
 registers of the sets, gray copies of the
 pointers, occupancy, pipeline registers, result
 counts
-==============================================  ===========================================
+================================================  =========================================
 
 The gray copies of the crossing pointers and the occupancy are reloaded
 every cycle from voted state, so an upset in one of them lasts one cycle. At
@@ -432,19 +441,55 @@ which corrupts that sample of one line.
 
 Each engine was synthesized alone at LOG2N = 12 with synth_ecp5 -nowidelut
 and placed and routed out of context on the LFE5U-85F, speed grade 8, with
-the core clock at 120 MHz and out_clk at 100 MHz. The results are given in
-the following table, with LUT4 counted as the placed logic cells
-(TRELLIS_COMB, which holds both halves of a carry cell).
+the core clock at 120 MHz and out_clk at 100 MHz. The placed use is given
+below, with LUT4 as the TRELLIS_COMB count of nextpnr (a LUT4 or half a carry
+cell each).
 
-RESOURCE_TABLE
+=============  =======  ======  ===  ======
+Engine         LUT4     FF      EBR  MULT18
+=============  =======  ======  ===  ======
+core_pass12    27,554   24,602  95   76
+core_pass3     8,330    6,382   20   20
+=============  =======  ======  ===  ======
 
-The plan allows 6,000 LUTs for each transform and 3,200 for each phase unit,
-which gives 24,400 for core_pass12 and 6,000 for core_pass3 before the
-aligners, stores and control. The use of the parts alone is listed below.
+The parts synthesized alone are listed below in LUT4 before packing (a carry
+cell counts 2, a 16 × 4 LUT RAM 4), against the lines of the device budget in
+the specification, section 10.
 
-PARTS_TABLE
+=========================================  =======  ===  ======  ================
+Part                                       LUT4     EBR  MULT18  Budget line
+=========================================  =======  ===  ======  ================
+core_pass12, whole                         25,304   95   76
+fft_unit (3 in core_pass12)                5,382    22   20      transforms
+phase_unit_rd                              1,689    4    10      phase units
+phase_unit_2d                              3,594    16   6       phase units
+core_exponent_sets                         811      9    0       exponent sets
+core_reader (one in each engine)           555      0    0       aligners
+core_pass3, whole                          7,576    20   20      transforms
+core_output_buffer                         363      8    0       transforms
+=========================================  =======  ===  ======  ================
 
-TIMING_TEXT
+The fft_unit figure is that of the transform part, section 7.
+
+The transforms stay within 6,000 LUT4 each and the two phase units use 5,283
+of their 6,400. The exponent sets and the two readers use 1,921 against the
+1,000 of their line, because each reader keeps its queue pointers, counters
+and line position triplicated, which the budget counts under triplicated
+control. The output crossing holds 33-bit words in 8 EBR where the budget
+counts a 37-bit reorder buffer in 10.
+
+core_pass3 met both clocks on every seed that completed. core_pass12 met
+120 MHz on one of four seeds. On the others the slowest path lies inside a
+transform or a phase unit, on logic that takes the advance or a stream input
+in the same cycle, or on the routing of a transform's multiplier, as listed
+below. Every seed meets the 90 MHz core clock.
+
+OOC_TABLE
+
+The paths between the two clocks of core_pass3 are the gray pointers into
+their synchronizers, at most 0.98 ns after routing. The records of the
+crossing are read on out_clk only after the pointer that publishes them has
+crossed. The run record is kept in runs/core_ooc.md.
 
 8 Verification
 ==============

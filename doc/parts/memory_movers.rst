@@ -33,6 +33,7 @@ mem_drain_next     drain walks, next state
 mem_read_buffer    sdram to core buffer, azimuth lines or range line pairs
 mem_write_buffer   core to sdram buffer, azimuth lines or range line pairs
 mem_presence       presence map of the four slots, SECDED with scrubber
+mem_secded_pipe    two-cycle SECDED check of a presence word
 =================  ==========================================================
 
 1 Interfaces
@@ -220,9 +221,10 @@ It keeps the bits of the word it is filling in its control state and writes
 that word when a pair falls in a later word, writing empty words for the
 pairs skipped. At close it writes the rest of the slot. Its writes are
 registered once before the RAM. The pass mover reads the map on the second
-port, three cycles from address to corrected bits. A scrubber reads one word
-every 64 cycles on the ingest port when ingest is not writing, decodes it two
-cycles later and writes it back corrected a cycle after that. The write-back
+port, four cycles from address to corrected bits, because the RAM output
+takes a second register and the check takes two cycles (mem_secded_pipe). A
+scrubber reads one word every 64 cycles on the ingest port when ingest is not
+writing, checks it in the same way and writes it back corrected. The write-back
 is dropped when ingest wrote the word after the scrub read, so an old value
 is never restored. The scrub address is a plain counter, because an upset in
 it only changes the word scrubbed next.
@@ -314,9 +316,9 @@ reaches the reset).
 3.3 Missing lines in pass 1
 ---------------------------
 
-In pass 1 each word read is word p of an azimuth walk. The pass mover reads
-the presence word of pair p on the second port of the map as the word
-arrives and holds the word three cycles beside it. A sample of a missing line
+In pass 1 each word read is word p of an azimuth walk. The pass mover
+registers the presence address of pair p as the word arrives, reads the map
+on its second port and holds the word five cycles beside it. A sample of a missing line
 is replaced by zero and marked missing before it enters the read buffer, so a
 pair that ingest never wrote reads as zero. The core sees rd_missing. All
 ingested lines have the exponent −7, so no exponent is needed.
@@ -419,7 +421,7 @@ staging's margin for back-to-back frames is kept.
 ==================
 
 The control state of each mover is triplicated. Every copy votes the three
-copies' registers with tmr_vote, computes its next state in the *_next module
+copies' registers with tmr_vote, computes its next state in its next-state module (mem_ingest_next and the like)
 and registers it, so a single upset is removed in one cycle. The copies carry
 the keep_hierarchy attribute and each has its own reset input (rst_copy). The
 outputs of the copies are voted at their consumers. The state of one copy is
@@ -428,19 +430,19 @@ given below at N = 4,096.
 =========  ======================================================================  ======
 Mover      State                                                                   Bits
 =========  ======================================================================  ======
-ingest     phase, settings, open slot and its timers, closed, last and waiting     353
-           blocks, free mask, pair in progress, presence word being filled
-pass       phase, pass, slot, walks issued, walks done, arrival count, flags        57
-drain      phase, slot, walks issued, walks done                                    30
+ingest     phase, settings, open slot and its timers, closed, last and waiting     387
+           blocks, free mask, pair in progress, presence word being filled,
+           word being sent
+pass       phase, pass, slot, walks issued, walks done, arrival count, flags        58
+drain      phase, slot, walks issued, walks done                                    31
 =========  ======================================================================  ======
 
 Ingest takes its decision in two registered steps ahead of its use: the
-comparisons of the staging head with the slot table, then the action. These
-flags, with the checks of the presence pointer, the placed count and a
-change of take (49 bits), are registered in each copy and used by that copy
-unvoted. An upset
-there changes one copy's next state only, which the vote removes in the next
-cycle. The decision waits three cycles after any change, so its flags always
+comparisons of the staging head with the slot table, then the action and
+whether it will be taken. These flags, with the checks of the presence
+pointer, the placed count and a change of take (52 bits), are registered in
+each copy and used by that copy unvoted. An upset there changes one copy's
+next state only, which the vote removes in the next cycle. The decision waits three cycles after any change, so its flags always
 belong to the present head and state.
 
 The presence map carries SECDED and a scrubber (section 2.3). Every buffer
@@ -454,7 +456,64 @@ single, as in every crossing of the engine.
 8 Resources and timing
 ======================
 
-RESULTS
+mem_movers was synthesized alone with synth_ecp5 -nowidelut at N = 4,096 and
+placed and routed out of context with the sdram clock constrained to 166 MHz
+and the core clock to 120 MHz (``make -C tb/unit/mem_smoke ooc``). The
+resources are listed below, LUT4 counting logic, carry and RAM LUTs.
+
+=============================  =======  =====  ===  ==============
+Part                           LUT4     FF     EBR  LUT RAM (16x4)
+=============================  =======  =====  ===  ==============
+ingest control, one copy       1,457    439    0    0
+pass control, one copy         203      58     0    0
+drain control, one copy        113      31     0    0
+three copies of each           5,319    1,584  0    0
+buffers, queues, presence map  2,548    2,092  40   58
+and router
+mem_movers                     7,867    3,676  40   58
+=============================  =======  =====  ===  ==============
+
+The block RAMs are 16 for the pass read buffer, 18 for the pass write buffer
+(four-bit slices, see below), 2 for the drain buffer and 4 for the presence
+map, whose two ports Yosys maps onto four blocks. The specification's budget
+gives the pass staging 38 blocks and 2,400 LUTs and the presence map 2 blocks
+in the controller's line, 40 blocks in all, which the movers use exactly. The
+presence map takes 2 more than its line and the buffers 2 fewer. The LUTs
+exceed the 2,400, mostly for the triplicated ingest control: three copies of
+387 state bits, each with a voter per bit and the comparisons of the slot
+rules.
+
+The routed maximum frequencies of the last version over eight seeds are
+given below.
+
+=======  ==============  ==============
+Seed     clk (MHz)       core_clk (MHz)
+=======  ==============  ==============
+1        162.2           132.2
+2        140.6           133.6
+3        167.4           126.0
+4        170.0           126.2
+5        164.5           123.8
+6        167.8           129.9
+7        166.1           127.9
+8        162.5           135.3
+=======  ==============  ==============
+
+core_clk meets 120 MHz on every seed. clk meets 166 MHz on seeds 3, 4, 6
+and 7 and misses it on the other four, by 1.5 to 25 MHz. The failing paths
+run from one ingest copy's registers through the vote into the next state
+of the phase, the message word or the pending settings flag of another copy,
+five to seven LUTs with routes of 1.1 to 1.8 ns between the copies, which the
+out-of-context placer spreads over the die. The crossing paths between the
+two clocks routed in about 1.1 ns. The inputs from the SDRAM controller and
+the staging arrive from ports here, so the paths through the controller's
+voted outputs are timed only in the engine.
+
+The write buffer keeps each half in four-bit slices a whole buffer deep,
+because a 4,096-word RAM of nine-bit width is two block RAMs deep with a
+multiplexer after their outputs, and the block RAM output arrives about
+4.3 ns after the clock. The slices cost two block RAMs more than the
+nine-bit form.
 
 9 Verification
 ==============
@@ -495,12 +554,20 @@ checks the two dropped frames, no lost block, no parity, presence or message
 error event, no push error and no violation in the device models. It prints
 ``mem_smoke: 1 passed, 0 failed`` and takes about four minutes.
 
-``make -C tb/unit/mem_smoke fault`` runs the test with a wrong expectation
-and passes only if the test fails. With +fault=1 one sample of line 3 is
-expected with one bit changed, and the test fails with 3 errors (the pass 1
+A second test (``make -C tb/unit/mem_smoke presence``) writes every word of
+the presence map at N = 64, reads them back, inverts one data bit and one
+check bit in the RAM and checks that both read corrected, that the scrubber
+repairs both in one sweep and none on a clean map, and that a double error is
+flagged on a read and by the scrubber.
+
+``make -C tb/unit/mem_smoke fault`` runs the tests with a wrong expectation
+and passes only if they fail. With +fault=1 the presence test expects one
+word with a bit changed and fails on its read. With +fault=1 the smoke test expects one
+sample of line 3 with one bit changed and fails with 3 errors (the pass 1
 reads of blocks 7, 8 and 9). With +fault=2 line 40 of block 7 is expected
 missing, and the test fails with 64 errors.
 
 The cases below were not run: resets of each domain in mid-traffic, a block
-that finds no free slot (overrun and lost block), SECDED and parity error
-injection, N other than 64 and the full-length N = 4,096 runs.
+that finds no free slot (overrun and lost block), parity error injection into
+the buffers, upsets of the triplicated state, N other than 64 and the
+full-length N = 4,096 runs.

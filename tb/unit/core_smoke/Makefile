@@ -7,8 +7,8 @@ RTL     := $(ROOT)/rtl
 BUILD   := $(ROOT)/build/core
 MODEL   := $(ROOT)/build/model/csar_model
 HERE    := $(ROOT)/tb/unit/core_smoke
-SEEDS   := 1 2 3
-NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static
+SEEDS   := 1 2 3 4
+NEXTPNR := timeout 5400 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static
 
 TRANSFORM := $(wildcard $(RTL)/fft_*.v) $(RTL)/line_reorder.v $(RTL)/twiddle_rom.v \
              $(wildcard $(RTL)/secded_*.v) $(RTL)/tmr_vote.v
@@ -80,7 +80,8 @@ $(BUILD)/ooc/core_pass3.json: $(PASS3) $(TABLES)
 synth: $(BUILD)/ooc/core_pass12.json $(BUILD)/ooc/core_pass3.json
 
 # Seeds run side by side. A seed that misses its clock still leaves its
-# report, so the status is kept and the summary fails on it.
+# report, so the status is kept and the summary fails on it. The static
+# placer can stall with block RAMs stacked on one site, hence the time-out.
 ooc: synth
 	@cd $(BUILD)/ooc; \
 	for seed in $(SEEDS); do \

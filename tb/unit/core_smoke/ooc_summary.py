@@ -29,6 +29,8 @@ def read_seed(folder, unit, seed):
         match = USE.search(line)
         if match and match.group(1) not in use:
             use[match.group(1)] = int(match.group(2))
+    if code == "124":
+        return "time-out", routed, use
     return ("routed" if code == "0" else f"exit {code}"), routed, use
 
 

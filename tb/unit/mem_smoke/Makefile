@@ -8,7 +8,7 @@ BUILD  ?= $(ROOT)/build/mem
 SEEDS  ?= 1 2 3 4
 
 MOVERS := $(wildcard $(RTL)/mem_*.v)
-SHARED := $(RTL)/cdc_crossing_reset.v $(RTL)/cdc_sync.v $(RTL)/cdc_ram.v $(RTL)/gray_decode.v \
+COMMON := $(RTL)/cdc_crossing_reset.v $(RTL)/cdc_sync.v $(RTL)/cdc_ram.v $(RTL)/gray_decode.v \
           $(RTL)/secded_encode.v $(RTL)/secded_decode.v $(RTL)/tmr_vote.v
 SDRAM  := $(RTL)/sdram_controller.v $(RTL)/sdram_core.v $(RTL)/sdram_control.v \
           $(RTL)/sdram_copy.v $(RTL)/sdram_sched.v $(RTL)/sdram_walk.v $(RTL)/tile_addr.v \
@@ -16,26 +16,41 @@ SDRAM  := $(RTL)/sdram_controller.v $(RTL)/sdram_core.v $(RTL)/sdram_control.v \
 OTHERS := $(RTL)/lin_staging.v $(RTL)/ctl_msg_fifo.v $(RTL)/cdc_fifo.v
 MODEL  := $(ROOT)/sim/sdram/sdr_sdram.v
 
-.PHONY: all lint smoke fault synth ooc
+.PHONY: all lint smoke presence fault synth ooc
 
-all: lint smoke fault
+all: lint smoke presence fault
 
 lint:
-	verilator --lint-only -Wall -I$(RTL) --top-module mem_movers -GLOG2N=6 $(MOVERS) $(SHARED)
-	verilator --lint-only -Wall -I$(RTL) --top-module mem_movers -GLOG2N=12 $(MOVERS) $(SHARED)
+	verilator --lint-only -Wall -I$(RTL) --top-module mem_movers -GLOG2N=6 $(MOVERS) $(COMMON)
+	verilator --lint-only -Wall -I$(RTL) --top-module mem_movers -GLOG2N=12 $(MOVERS) $(COMMON)
 
-$(BUILD)/smoke/mem_smoke.vvp: mem_smoke_tb.v $(MOVERS) $(SHARED) $(SDRAM) $(OTHERS) $(MODEL)
+$(BUILD)/smoke/mem_smoke.vvp: mem_smoke_tb.v $(MOVERS) $(COMMON) $(SDRAM) $(OTHERS) $(MODEL)
 	@mkdir -p $(dir $@)
-	iverilog -g2005 -o $@ mem_smoke_tb.v $(MODEL) $(MOVERS) $(SHARED) $(SDRAM) $(OTHERS)
+	iverilog -g2005 -o $@ mem_smoke_tb.v $(MODEL) $(MOVERS) $(COMMON) $(SDRAM) $(OTHERS)
 
 # The run must print its own pass line, anything else fails the target
 smoke: $(BUILD)/smoke/mem_smoke.vvp
 	cd $(BUILD)/smoke && timeout 1800 vvp -n mem_smoke.vvp > smoke.log; \
 	    grep "^mem_smoke:" smoke.log; grep -q "^mem_smoke: 1 passed, 0 failed$$" smoke.log
 
+$(BUILD)/smoke/mem_presence.vvp: mem_presence_tb.v $(RTL)/mem_presence.v $(RTL)/mem_secded_pipe.v $(COMMON)
+	@mkdir -p $(dir $@)
+	iverilog -g2005 -o $@ mem_presence_tb.v $(RTL)/mem_presence.v $(RTL)/mem_secded_pipe.v $(COMMON)
+
+presence: $(BUILD)/smoke/mem_presence.vvp
+	cd $(BUILD)/smoke && timeout 600 vvp -n mem_presence.vvp > presence.log; \
+	    grep "^mem_presence:" presence.log; grep -q "^mem_presence: 1 passed, 0 failed$$" presence.log
+
 # Each fault run corrupts the expectation and must fail
-fault: $(BUILD)/smoke/mem_smoke.vvp
-	@set -e; cd $(BUILD)/smoke; for fault in 1 2; do \
+fault: $(BUILD)/smoke/mem_smoke.vvp $(BUILD)/smoke/mem_presence.vvp
+	@set -e; cd $(BUILD)/smoke; \
+	timeout 600 vvp -n mem_presence.vvp +fault=1 > presence_fault.log || true; \
+	if grep -q "^mem_presence: 0 passed, 1 failed" presence_fault.log; then \
+	    echo "presence fault: failed as it must"; \
+	else \
+	    echo "presence fault: not caught"; exit 1; \
+	fi; \
+	for fault in 1 2; do \
 	    timeout 1800 vvp -n mem_smoke.vvp +fault=$$fault > fault_$$fault.log || true; \
 	    grep "^mem_smoke:" fault_$$fault.log || { echo "fault $$fault: no result"; exit 1; }; \
 	    if grep -q "^mem_smoke: 0 passed, 1 failed" fault_$$fault.log; then \
@@ -50,9 +65,9 @@ fault: $(BUILD)/smoke/mem_smoke.vvp
 # ===========================================================================
 synth: $(BUILD)/ooc/mem_movers.json
 
-$(BUILD)/ooc/mem_movers.json: $(MOVERS) $(SHARED)
+$(BUILD)/ooc/mem_movers.json: $(MOVERS) $(COMMON)
 	@mkdir -p $(dir $@)
-	yosys -q -l $(BUILD)/ooc/synth.log -p "read_verilog -defer $(MOVERS) $(SHARED); \
+	yosys -q -l $(BUILD)/ooc/synth.log -p "read_verilog -defer $(MOVERS) $(COMMON); \
 	    hierarchy -top mem_movers -chparam LOG2N 12; \
 	    synth_ecp5 -nowidelut -top mem_movers -json $@; \
 	    tee -o $(BUILD)/ooc/utilization.txt stat"

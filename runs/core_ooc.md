@@ -1,0 +1,94 @@
+# core_ooc.md : pass engines alone, synthesis and placement at 120 MHz
+
+core_pass12 (passes 1 and 2 with their three transforms, both phase units and
+the exponent sets) and core_pass3 (pass 3 with the azimuth IFFT pipeline and
+the output crossing) were synthesized alone at LOG2N = 12 and placed out of
+context, the core clock at 120 MHz and out_clk at 100 MHz, a third above 90
+and 75 MHz. Yosys 0.69 and nextpnr-ecp5 0.11.1 were used. The twiddle and
+phase tables came from `tools/gen_twiddle.py` and `tools/gen_phase_table.py`.
+
+    make -C tb/unit/core_smoke ooc
+      yosys: read_verilog -defer ...; chparam -set LOG2N 12 ...; synth_ecp5 -nowidelut
+      nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static
+          --pre-pack clocks_core_pass12.py (or clocks_core_pass3.py) --seed N
+      python3 tb/unit/core_smoke/ooc_summary.py build/core/ooc 1 2 3 4
+
+## Runs
+
+The first complete engines missed 120 MHz in both units. In core_pass12 the
+scrubber of the exponent sets compared its word with a port address that was
+a multiplexer of the voted pass state, so a voter, the set owners, the
+address multiplexer and the scrub state sat in one cycle (12.0 ns). The set
+owners and the reader addresses were registered. In core_pass3 the advance
+waited on the adder of the line counter, which now only feeds registers.
+
+Synthesis had merged the seven copies of the advance into one register,
+which then drove every block of core_pass12 from 3 ns away. The copies were
+made voted registers in kept hierarchy (run 3), and the voted pass bit that
+gated the phase units' inputs went into a register stage. The registered
+ends of the input and output counters still had an adder in front of them,
+and the aligner and the pass 3 output stage formed d − 1 and a mask by
+subtraction in the sample path. The flags now compare the counters beside
+the increment (run 4), the output shift controls of S are formed once per
+block, and the aligner takes a >>> d and its half bit from one shift of
+{a, 0} with a thermometer mask for the sticky bits (run 5). Run 5 also
+triplicated every single register after a voter whose upset could shift a
+queue or publish a line at the wrong time.
+
+After run 5 the worst paths began at the voters of the advance: a copy could
+sit 3.5 ns from its voter, and the voter drives about 5,000 loads, so en
+reached the far end of a block 5 to 6 ns into the cycle. The advance is now
+decided two cycles ahead and registered beside the control before the copies
+(run 6), so the nets to the copies start at registers and each copy sits at
+its voter. SECDED events are registered beside their sources. The exponent
+sets got their own copy of the advance and the take counter its increment
+off the take path (run 7). The advance follows the present pass state rather
+than the next one (run 8), which removes the pass end from the advance path
+at the cost of one flush cycle.
+
+| Run | Change                                                | pass12 seeds 1-4 (MHz)          | pass3 seeds 1-4 (MHz)           |
+|-----|-------------------------------------------------------|---------------------------------|---------------------------------|
+| 1   | first complete engines                                | stopped, stopped, 83.1, -       | 114.5, stalled, 103.1, -        |
+| 2   | set owners and reader addresses registered            | 110.1, 119.5, 101.7, -          | stalled, 101.3, stalled, -      |
+| 3   | voted advance copies, routed pass stage               | 107.0, 110.8, 114.6, -          | 109.4, 110.6, 110.0, -          |
+| 4   | shift controls of S per block (pass3 only)            | -                               | 115.8, 131.2, stalled, -        |
+| 5   | ready and store select registered, aligner mask, TMR  | 106.7, 105.6, 91.3, -           | 125.2, 123.9, 128.7, -          |
+| 6   | advance decided two cycles ahead                      | 114.0, 106.0, 95.1, -           | stalled, 131.7, 127.1, -        |
+| 7   | own advance copy for the sets, take counter           | 121.9, 102.9, 114.0, 118.3      | stopped, 121.4, 130.3, 131.9    |
+| 8   | advance from the present state                        | not run                         | not run                         |
+
+"stalled" is a run whose static placer stopped making progress with block
+RAMs stacked on one site (20 % RAM overlap for more than 40 minutes), which
+was stopped by hand or by the time-out of 5,400 s. "stopped" runs were ended
+to start the next change.
+
+## Remaining paths of core_pass12
+
+Once the advance was fixed, the failing seeds of runs 6 to 8 ended inside
+other units, each on logic that takes the advance or a stream input in the
+same cycle. Their own out-of-context runs drive these inputs from ports,
+which nextpnr does not time, so they did not show there.
+
+- phase_unit_2d, take table: en (3.0 to 3.2 ns of fan-out to about 3,800
+  loads) or in_valid and in_sol from the range FFT, then the weight read
+  request, the port a row, the compare with the scrub row and the scrub
+  state, 8.8 to 9.7 ns.
+- fft_unit, pair 1 twiddle table: the SECDED correction of a read word into
+  the write-back address of the block RAM, 8.6 ns, the path that the
+  transform's own record names as its slowest.
+- fft_unit, pair 0 multiplier of the range FFT: the sum of a complex product
+  into the saturation clamp, 8.3 ns.
+
+A variant of run 6 with the advance of phase_unit_2d taken from a port (not
+committed) reached 119.7, 106.7 and 94.5 MHz. Its worst paths were the
+exponent sets' scrub on en (fixed in run 7), the range FFT's valid into the
+take table of phase_unit_2d, and the read-side take into the taken-lines
+counter of the reader (fixed in run 7).
+
+Run 8 was synthesized into the whole engine but not placed alone, so its
+figures come from the place and route of the whole device.
+
+Not checked here: hold time, the ports of the units (rd_*, wr_*, the source
+port and the control port are unconstrained out of context), and the
+placement of the voted copies of the advance, which the floorplan of the
+engine will have to keep beside their blocks.
