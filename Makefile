@@ -146,7 +146,7 @@ pnr: $(BUILD)/synth/engine.json
 	    | tee $(PNR)/summary.txt
 	exit $$(cat $(PNR)/status)
 
-TMR_COPIES := (\w+?)_copy([012])
+TMR_COPIES := ^(.*?)(?:copy\[|lane\[|u_copy_|copy_)([012abc])\b
 
 clean:
 	rm -rf $(BUILD)/*

@@ -530,7 +530,6 @@ module engine_top #(
         .clk                   (clk_sdram),
         .clk_read_a            (clk_capture_a),
         .clk_read_b            (clk_capture_b),
-        .rst                   (rst_sdram),
         .rst_copy              (rst_copy_sdram),
         .ingest_walk_valid     (ingest_walk_valid),
         .ingest_walk_ready     (ingest_walk_ready),

@@ -21,7 +21,6 @@ module sdram_controller #(
     input  wire               clk,
     input  wire               clk_read_a,
     input  wire               clk_read_b,
-    input  wire               rst,
     input  wire [2:0]         rst_copy,
 
     input  wire               ingest_walk_valid,
@@ -173,7 +172,6 @@ module sdram_controller #(
 
     sdram_phy phy (
         .clk      (clk),
-        .rst      (rst),
         .cke      (cke),
         .cs_n     (cs_n),
         .ras_n    (ras_n),

@@ -30,6 +30,9 @@ PORT_CLASSES = [
     (r"sd_clk_b|sd_dq_b", {"top", "bottom"}, "single"),
 ]
 
+# Ports driven or sampled by I/O-cell registers or DDR cells
+REGISTERED_PORTS = r"sd_\w+|lin_\w+|lout_\w+"
+
 # lin_clk must reach ECLKSYNCB, which only the PCLKT pins of its side can do
 CLOCK_PORTS = {"clk_osc": "left", "lin_clk": "left"}
 FREQUENCIES = {"clk_osc": 25.0, "lin_clk": 200.0}
@@ -150,6 +153,37 @@ class Device:
             self.lvds_outputs[side] |= outputs
         if not any(self.lvds_outputs.values()):
             raise Failure("no true LVDS output found in %s" % tiledata)
+
+        # I/O logic that the bitstream database can configure, per PIC tile.
+        # nextpnr writes the delay word of every I/O logic cell it uses, so a
+        # site whose tile lacks that word cannot take an I/O register.
+        self.pic_tiles = {}
+        delay_letters = {}
+        with open(tilegrid_path) as handle:
+            names = list(json.load(handle))
+        for name in names:
+            match = re.match(r"\w+_R(\d+)C(\d+):(\w+)$", name)
+            if not match or "PIC" not in match.group(3):
+                continue
+            tile_type = match.group(3)
+            if tile_type not in delay_letters:
+                bits = os.path.join(tiledata, tile_type, "bits.db")
+                if not os.path.exists(bits):
+                    raise Failure("missing %s" % bits)
+                with open(bits) as handle:
+                    delay_letters[tile_type] = set(re.findall(r"IOLOGIC([A-D])\.DELAY\.DEL_VALUE",
+                                                              handle.read()))
+            self.pic_tiles[(int(match.group(1)), int(match.group(2)))] = (
+                tile_type, delay_letters[tile_type])
+        if not self.pic_tiles:
+            raise Failure("no PIC tile found in %s" % tilegrid_path)
+
+    def io_logic_tile(self, pin):
+        # The top row's I/O logic sits one row in, and PIO B of the top and
+        # bottom rows has its logic in the next column's tile
+        row = pin.row + 1 if pin.side == "top" else pin.row
+        column = pin.col + 1 if pin.side in ("top", "bottom") and pin.pio == "B" else pin.col
+        return self.pic_tiles.get((row, column))
 
     def complement(self, pin):
         letter = COMPLEMENT.get(pin.pio)
@@ -419,6 +453,21 @@ def run_checks(device, ports, lpf):
             problems.append("%s also on %s, the complement of %s (%s)"
                             % (", ".join(users[other.name]), other.name, pin.name, bit))
     check("lvds complement", problems, "every complement pin free")
+
+    # I/O registers
+    problems = []
+    registered = 0
+    for bit, pin in sorted(placed.items()):
+        if not re.fullmatch(REGISTERED_PORTS, ports[bit][0]):
+            continue
+        registered += 1
+        tile = device.io_logic_tile(pin)
+        if tile is None:
+            problems.append("%s on %s, no I/O logic tile found" % (bit, pin.name))
+        elif pin.pio not in tile[1]:
+            problems.append("%s on %s, tile %s cannot be configured with I/O logic %s" % (
+                bit, pin.name, tile[0], pin.pio))
+    check("io register site", problems, "%d registered port bits on configurable I/O logic" % registered)
 
     # Clocks
     problems = []

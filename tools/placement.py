@@ -58,7 +58,7 @@ def main():
     parser.add_argument("--json", required=True, help="routed design from nextpnr --write")
     parser.add_argument("--png", required=True)
     parser.add_argument("--copies", default="", help="regex of triplicated instances, group 1 "
-                        "names the unit and group 2 the copy number")
+                        "names the unit and group 2 the copy (0 to 2 or a to c)")
     parser.add_argument("--scale", type=int, default=4)
     args = parser.parse_args()
 
@@ -100,7 +100,7 @@ def main():
         match = pattern.search(name)
         if not match:
             continue
-        key = (match.group(1), int(match.group(2)))
+        key = (match.group(1), "012abc".index(match.group(2)) % 3)
         low_x, low_y, high_x, high_y = boxes.get(key, (x, y, x, y))
         boxes[key] = (min(low_x, x), min(low_y, y), max(high_x, x), max(high_y, y))
     failures = 0

@@ -23,13 +23,13 @@ where a used pin is either a port or the complement pad of an LVDS port.
 Bank  Side    VCCIO  Bonded  Ports  Complements  Flash  Free  Use
 ====  ======  =====  ======  =====  ===========  =====  ====  ==========================================
 0     top     3.3 V  32      32     0            0      0     SDRAM channel A data
-1     top     3.3 V  40      30     0            0      10    SDRAM clocks, command, address, channel B
+1     top     3.3 V  40      31     0            0      9     SDRAM clocks, command, address, channel B
 2     right   2.5 V  32      6      6            0      20    output link
 3     right   2.5 V  48      0      0            0      48    none
 4     bottom  3.3 V  14      14     0            0      0     SDRAM channel B data
 6     left    2.5 V  48      6      6            0      36    input link
 7     left    2.5 V  32      8      0            0      24    oscillator, SPI port, reset, status
-8     bottom  3.3 V  13      10     0            3      0     SDRAM channel B data, configuration flash
+8     bottom  3.3 V  13      9      0            3      1     SDRAM channel B data, configuration flash
 All                  259     106    12           3      138
 ====  ======  =====  ======  =====  ===========  =====  ====  ==========================================
 
@@ -62,10 +62,13 @@ one 64-bit memory. Each channel keeps its own clock, so the SDRAM takes
 
 The top banks bond 72 pins and the bottom banks 27, of which 24 are usable.
 The shared bus, both clocks and channel A take 54 top pins. Channel B takes
-the 24 usable bottom pins and 8 top pins, and its clock sits on the top next
-to its top byte lane. Every byte lane lies on adjacent pads of one bank,
-except lane 1 of channel B (sd_dq_b[15:8]), which has 2 pins in bank 8 and
-6 in bank 4 because the bottom banks offer 10 and 14 usable pins.
+23 bottom pins and 9 top pins, and its clock sits on the top next to its top
+byte lane. Every byte lane lies on adjacent pads of one bank, except lane 1
+of channel B (sd_dq_b[15:8]). Its bit 9 sits on the top beside the channel B
+clock, bit 8 in bank 8 and bits 15 to 10 in bank 4. The bottom pad AD3 lies
+in a tile whose I/O logic the bitstream database cannot configure (ecppack
+stops on its delay word), so it cannot take the I/O registers of a data pin
+and stays free.
 
 3 Pin assignment
 ================
@@ -127,8 +130,8 @@ lout_data[3]  J21       PR38A  K21         PR38B
 3.3 Top side
 ------------
 
-Bank 1 holds the SDRAM clocks, the shared command and address bus and the
-top byte lane of channel B, as the following table shows.
+Bank 1 holds the SDRAM clocks, the shared command and address bus, the
+top byte lane of channel B and sd_dq_b[9], as the following table shows.
 
 ==============  ===================================  ==================
 Ports           Pins                                 Pads
@@ -144,7 +147,7 @@ sd_a[3:0]       A14 A15 D16 E16                      PT78A to PT80B
 sd_a[7:4]       B16 C16 A16 A17                      PT83A to PT85B
 sd_a[12:8]      B17 C17 D17 E17 C18                  PT96A to PT101A
 free            D18 E19 D19 C19 B19 A18 A19 A21 A22  PT101B to PT110B
-free            B21                                  PT112A
+sd_dq_b[9]      B21                                  PT112A
 sd_clk_b        C21                                  PT112B
 sd_dq_b[31:24]  D21 E21 C22 D22 A23 B23 A24 A25      PT114A to PT121B
 ==============  ===================================  ==================
@@ -173,7 +176,8 @@ sd_dq_b[7:0]      AA1 AB1 AC1 AD1 AE1 AF2 AB2 AC2  PB4A to PB13B     8
 flash MISO        AD2                              PB11A             8
 flash MOSI        AE2                              PB11B             8
 flash CSSPIN      AA2                              PB15A             8
-sd_dq_b[9:8]      AB3 AD3                          PB15B, PB18A      8
+sd_dq_b[8]        AB3                              PB15B             8
+free              AD3                              PB18A             8
 sd_dq_b[15:10]    AA22 AA23 AB24 AA24 AB25 AA25    PB107A to PB112B  4
 sd_dq_b[23:16]    AE25 AD25 AF25 AE26 AD26 AC26    PB114A to PB121B  4
                   AB26 AA26
@@ -231,7 +235,7 @@ wide. The flash connects to CSSPIN (AA2), MOSI (AE2) and MISO (AD2) in bank 8
 and to the dedicated clock ball. These three pins carry no port, and
 SYSCONFIG MASTER_SPI_PORT=ENABLE keeps them with the flash after
 configuration, so that the image can be reloaded after a configuration upset.
-The other ten bank 8 pins carry sd_dq_b[9:0]. They can be driven during
+Nine other bank 8 pins carry sd_dq_b[8:0]. They can be driven during
 configuration, which causes no contention because an SDRAM drives its data
 pins only after a read command.
 
@@ -265,6 +269,8 @@ bank voltage        an IO_TYPE, a BANK line or CONFIG_IOVOLTAGE contradicts
 lvds pair           an LVDS port is not on the A pad of a true LVDS pair
 lvds output         an LVDS output lies where no true LVDS driver exists
 lvds complement     another port uses the complement pad of an LVDS port
+io register site    an SDRAM or link port lies where the database cannot
+                    configure the I/O logic of its pad
 clock pins          lin_clk or clk_osc is not on a PCLKT pin of the left side
 frequency           clk_osc is not constrained to 25 MHz or lin_clk to 200 MHz
 ==================  ==========================================================

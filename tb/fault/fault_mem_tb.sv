@@ -84,7 +84,6 @@ module fault_mem_tb;
         .clk                   (clk),
         .clk_read_a            (clk_read_a),
         .clk_read_b            (clk_read_b),
-        .rst                   (rst),
         .rst_copy              ({3{rst}}),
         .ingest_walk_valid     (ingest_walk_valid),
         .ingest_walk_ready     (ingest_walk_ready),

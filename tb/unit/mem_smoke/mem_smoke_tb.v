@@ -77,7 +77,6 @@ module mem_smoke_tb;
         .clk                    (clk),
         .clk_read_a             (clk_read_a),
         .clk_read_b             (clk_read_b),
-        .rst                    (rst),
         .rst_copy               ({3{rst}}),
         .ingest_walk_valid      (ingest_walk_valid),
         .ingest_walk_ready      (ingest_walk_ready),

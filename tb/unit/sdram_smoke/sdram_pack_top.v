@@ -47,7 +47,6 @@ module sdram_pack_top (
         .clk                    (clk),
         .clk_read_a             (clk_read_a),
         .clk_read_b             (clk_read_b),
-        .rst                    (rst),
         .rst_copy               ({3{rst}}),
         .ingest_walk_valid      (noise[0]),
         .ingest_walk_ready      (walk_ready[0]),

@@ -83,7 +83,6 @@ module sdram_smoke_tb;
         .clk                    (clk),
         .clk_read_a             (clk_read_a),
         .clk_read_b             (clk_read_b),
-        .rst                    (rst),
         .rst_copy               ({3{rst}}),
         .ingest_walk_valid      (walk_valid[0]),
         .ingest_walk_ready      (walk_ready[0]),

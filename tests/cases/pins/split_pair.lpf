@@ -217,7 +217,7 @@ LOCATE COMP "sd_dq_b[5]"  SITE "AF2";
 LOCATE COMP "sd_dq_b[6]"  SITE "AB2";
 LOCATE COMP "sd_dq_b[7]"  SITE "AC2";
 LOCATE COMP "sd_dq_b[8]"  SITE "AB3";
-LOCATE COMP "sd_dq_b[9]"  SITE "AD3";
+LOCATE COMP "sd_dq_b[9]"  SITE "B21";
 LOCATE COMP "sd_dq_b[10]" SITE "AA22";
 LOCATE COMP "sd_dq_b[11]" SITE "AA23";
 LOCATE COMP "sd_dq_b[12]" SITE "AB24";
