@@ -62,33 +62,32 @@ module top_counters #(
     // result, so a step of the dropped count without a step of the CRC count
     // is a frame dropped with a good CRC (header, cut short or no staging
     // slot). A frame cut short by a new marker is counted as received too,
-    // because the link exports no separate count of those.
-    wire [15:0] crc_count;
-    wire [15:0] dropped_count;
+    // because the link exports no separate count of those. A gray count
+    // steps exactly when its binary value does, so the steps are found on
+    // the gray words and registered before the event adders, with the
+    // commit pulse kept in step.
     reg  [15:0] crc_last;
     reg  [15:0] dropped_last;
-
-    gray_decode #(.WIDTH(16)) decode_crc (
-        .gray   (crc_errors_gray),
-        .binary (crc_count)
-    );
-
-    gray_decode #(.WIDTH(16)) decode_dropped (
-        .gray   (dropped_frames_gray),
-        .binary (dropped_count)
-    );
+    reg         crc_step;
+    reg         dropped_step;
+    reg         committed;
 
     always @(posedge link_clk or posedge link_rst)
         if (link_rst) begin
             crc_last     <= 16'd0;
             dropped_last <= 16'd0;
+            crc_step     <= 1'b0;
+            dropped_step <= 1'b0;
+            committed    <= 1'b0;
         end else begin
-            crc_last     <= crc_count;
-            dropped_last <= dropped_count;
+            crc_last     <= crc_errors_gray;
+            dropped_last <= dropped_frames_gray;
+            crc_step     <= crc_errors_gray != crc_last;
+            dropped_step <= dropped_frames_gray != dropped_last;
+            committed    <= line_committed;
         end
 
-    wire crc_step   = crc_count != crc_last;
-    wire other_drop = (dropped_count != dropped_last) & ~crc_step;
+    wire other_drop = dropped_step & ~crc_step;
 
     wire [20:0] link_remaining;
     wire [2:0]  link_taken;
@@ -99,7 +98,7 @@ module top_counters #(
         .source_rst (link_rst),
         .amount     ({7'd0, other_drop,
                       7'd0, crc_step,
-                      7'd0, line_committed | other_drop}),
+                      7'd0, committed | other_drop}),
         .ctrl_clk   (clk),
         .ctrl_rst   (rst),
         .remaining  (link_remaining),
