@@ -14,7 +14,7 @@ RTL_FILES := $(sort $(wildcard rtl/*.v))
 
 UNIT_STAGES := unit-model unit-fft unit-link unit-sdram unit-reset unit-ctl
 
-.PHONY: all test lint model-test tools-test iq-small unit $(UNIT_STAGES) mutants tb-top pincheck synth pack \
+.PHONY: FORCE all test lint model-test tools-test iq-small unit $(UNIT_STAGES) mutants tb-top pincheck synth pack \
         model fault iq pnr ooc clean tables
 
 all: test
@@ -90,7 +90,17 @@ model:
 # ===========================================================================
 # Implementation
 # ===========================================================================
-$(BUILD)/synth/engine.json: $(RTL_FILES) flow/synth.tcl tools/gen_twiddle.py tools/gen_phase_table.py
+# Synthesis reruns when the content of its inputs changes, not their dates,
+# so that a build folder kept from an earlier checkout is reused
+SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl tools/gen_twiddle.py tools/gen_phase_table.py
+
+$(BUILD)/synth/inputs.sha: FORCE
+	mkdir -p $(@D)
+	{ echo LOG2N=$(LOG2N); cat $(SYNTH_INPUTS); } | sha256sum > $@.new
+	cmp -s $@.new $@ || mv $@.new $@
+	rm -f $@.new
+
+$(BUILD)/synth/engine.json: $(BUILD)/synth/inputs.sha
 	mkdir -p $(BUILD)/synth $(BUILD)/tables
 	$(PYTHON) tools/gen_twiddle.py --out $(BUILD)/tables > /dev/null
 	$(PYTHON) tools/gen_phase_table.py --out $(BUILD)/tables
@@ -128,23 +138,30 @@ tables:
 	mkdir -p $(BUILD)/tables
 	$(PYTHON) tools/gen_twiddle.py --out $(BUILD)/tables
 
-# Full device. nextpnr exits non-zero when a clock misses, and the report
-# and picture are still wanted then, so the status is kept and returned last.
-PNR := $(BUILD)/pnr/seed$(SEED)
+# Full device, one folder per seed, seeds side by side under make -j.
+# nextpnr exits non-zero when a clock misses, and the report, picture and
+# image are still wanted then, so its status is kept and returned last.
+SEEDS ?= $(SEED)
 
-pnr: $(BUILD)/synth/engine.json
-	mkdir -p $(PNR)
+pnr: $(addprefix pnr-seed,$(SEEDS))
+
+pnr-seed%: $(BUILD)/synth/engine.json
+	rm -rf $(BUILD)/pnr/seed$*
+	mkdir -p $(BUILD)/pnr/seed$*
+	PLACEMENT_DUMP=$(BUILD)/pnr/seed$*/placement.tsv \
 	nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf constraints/engine.lpf \
-	    --placer static --router router2 --seed $(SEED) --textcfg $(PNR)/engine.config \
-	    --write $(PNR)/routed.json --report $(PNR)/report.json \
-	    -l $(PNR)/nextpnr.log; echo $$? > $(PNR)/status
-	$(PYTHON) tools/placement.py --json $(PNR)/routed.json --png $(PNR)/placement.png \
-	    --copies '$(TMR_COPIES)' | tee $(PNR)/placement.txt
-	ecppack --compress $(PNR)/engine.config $(PNR)/engine.bit
-	$(PYTHON) tools/pnr_summary.py --report $(PNR)/report.json --log $(PNR)/nextpnr.log \
-	    --bitstream $(PNR)/engine.bit --utilization $(BUILD)/synth/utilization.txt \
-	    | tee $(PNR)/summary.txt
-	exit $$(cat $(PNR)/status)
+	    --placer static --router router2 --seed $* --pre-route flow/dump_placement.py \
+	    --textcfg $(BUILD)/pnr/seed$*/engine.config --write $(BUILD)/pnr/seed$*/routed.json \
+	    --report $(BUILD)/pnr/seed$*/report.json --detailed-timing-report \
+	    -l $(BUILD)/pnr/seed$*/nextpnr.log > /dev/null; echo $$? > $(BUILD)/pnr/seed$*/status
+	$(PYTHON) tools/placement.py --json $(BUILD)/pnr/seed$*/routed.json \
+	    --png $(BUILD)/pnr/seed$*/placement.png --copies '$(TMR_COPIES)' \
+	    > $(BUILD)/pnr/seed$*/placement.txt; echo "copy check exit $$?" >> $(BUILD)/pnr/seed$*/placement.txt
+	ecppack --compress $(BUILD)/pnr/seed$*/engine.config $(BUILD)/pnr/seed$*/engine.bit
+	$(PYTHON) tools/pnr_summary.py --report $(BUILD)/pnr/seed$*/report.json \
+	    --log $(BUILD)/pnr/seed$*/nextpnr.log --bitstream $(BUILD)/pnr/seed$*/engine.bit \
+	    --utilization $(BUILD)/synth/utilization.txt | tee $(BUILD)/pnr/seed$*/summary.txt
+	exit $$(cat $(BUILD)/pnr/seed$*/status)
 
 TMR_COPIES := ^(.*?)(?:copy\[|lane\[|u_copy_|copy_)([012abc])\b
 
