@@ -175,8 +175,7 @@ further cases found are listed below.
      - serious
      - The timeout applies only after the slot has been open for N line
        periods, and a fourth slot absorbs an early block change.
-     - tb_top_short_loss_no_slot (written, not yet passing on the engine);
-       ``make model``
+     - tb_top_short_loss_no_slot, bit-exact on the engine; ``make model``
    * - 2
      - One reset synchronizer feeds all three copies of a domain. A single
        upset in it resets the three copies at once, which the vote cannot
@@ -193,8 +192,7 @@ further cases found are listed below.
      - moderate
      - Ingest captures the settings into a record per slot when it opens
        the slot, and the passes and the drain use the record of their slot.
-     - tb_top_settings_change_in_drain (written, not yet passing on the
-       engine)
+     - tb_top_settings_change_in_drain, bit-exact on the engine
    * - 4
      - The single register after each voter turns one upset into lasting
        damage. A flip of the WE# pin register during REFRESH gives LOAD MODE
@@ -215,8 +213,9 @@ further cases found are listed below.
      - An sdram or core reset alone abandons all blocks in flight, frees
        all slots on both sides, reports the loss and restarts after both
        sides acknowledge.
-     - tb_top_reset_sdram, tb_top_reset_core (written, not yet passing on
-       the engine); ``make model``
+     - tb_top_reset_sdram and tb_top_reset_core, which pass on the engine
+       (a core reset keeps the take table valid, and the output crossing
+       drops the line it was writing); ``make model``
    * - 6
      - With a Doppler centroid of 200 Hz the wrap line W is 2,189, 13 lines
        into segment 34 (lines 2,176 to 2,239). Its cubic spans a jump of one
@@ -227,3 +226,156 @@ further cases found are listed below.
        segment, with its own seeds.
      - ``make iq`` at 200 Hz centroid (wrap line 2,189) with the seed
        generator's error report; phase unit cases with the wrap segment
+
+3 Changes during implementation
+===============================
+
+Four changes made during implementation were checked in the same way. The
+input staging grew to four lines and keeps its committed lines through a
+link_in reset. The take table's valid flag survives a core reset, and the
+output crossing steps back over a half-written line after abandon and cuts
+the frame on the wire at a core reset. Every unit of the sdram and core
+domains takes its reset through its own rst_fanout. The SDRAM pin registers
+lost their reset, and sd_dq_b[9] moved from AD3 to B21. The cases worked
+are listed below, with those that passed marked "none found".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Line 10 of a block is followed by repeats of lines 8 and 7 (good
+       CRC, expected take, own block) and then by line 11. The staging holds
+       10, 8 and 7 and takes 11 into its fourth line, which the port does
+       not show. Ingest reads three lines shown as proof that line 11 is
+       missing, writes line 10 alone and later drops line 11 as a repeat,
+       against the ingest rules of the specification, section 4.3. A copy of
+       the mover smoke test at N = 64 with the two repeats added closed the
+       block with 60 lines placed instead of 61, counted five dropped frames
+       instead of four, and pass 1 read line 11 as missing. The line period
+       does not matter, because the decision is taken when the second repeat
+       is committed.
+     - moderate
+     - The port shows all four lines, and an even head line is decided only
+       by a valid later line, by four lines held or by the close of its slot.
+       The specification states the limit that follows, two frames that
+       cannot be placed between the lines of a pair at the nominal line
+       period and one with frames back to back.
+     - mover smoke test with two repeats between lines 10 and 11 (not yet
+       written)
+   * - 2
+     - Five lines have been committed and three released, and ingest writes
+       the pair 2p (slot 3) and 2p + 1 (slot 0). A single upset sets
+       own_hold, the sdram side's hold of the staging, for one cycle. Ingest
+       abandons the pair, and the read-side counts restart from zero while
+       the link_in side's committed count stays at five, because it has no
+       link_in reset and sees no request. The read side then shows slots 0,
+       1, 2, 3 and 0 again as five new lines. Line 2p + 1 comes first and is
+       written alone, and line 2p, reached after it, is dropped as a repeat.
+       The block loses line 2p, is flagged partial, and DROPPED_FRAMES grows
+       by four.
+     - moderate
+     - own_hold is triplicated and voted at each use, together with the
+       read-side counts and write_gray, which are not triplicated yet either.
+     - ``make fault`` campaign on the input staging (not yet written)
+   * - 3
+     - none found. A link_in reset 300 ns into a frame, with two committed
+       lines waiting and a pair being written, keeps write_gray and the slot
+       headers, because neither has a link_in reset and write_held blocks any
+       commit. The read side finishes the pair, and the link_in side decides
+       on free lines again only after its hold of about eight link_in
+       cycles, when the released count (two synchronizer stages) is current.
+       An sdram reset or the board reset keeps the read side's request up
+       until the link_in side has seen it and cleared write_gray, also when
+       link_in is held by a clock loss at that time. At N = 4,096 with frames
+       back to back and one frame that cannot be placed, line 2p + 3 needs a
+       free line 41.1 µs after the hand-over. The pair write can wait behind
+       two pass visits already booked (about 73 cycles, where section 5.4 of
+       the specification counts one), and with five refreshes it takes about
+       36.2 µs, 4.9 µs inside.
+     - none found
+     - \-
+     - tb_top reset_link_in, clock_loss_boundary, clock_drift and
+       link_stall_crc; link smoke test (four lines held, a fifth dropped, the
+       held line read after the link_in reset)
+   * - 4
+     - none found. A core reset in pass 2 with TABLE_VALID set leaves
+       table_kept alone, and each copy reloads the flag from the vote of the
+       three table_kept registers in the first cycle after the reset, while
+       both message crossings are still held. The next block needs no load.
+       A core reset between TABLE_BEGIN and TABLE_COMMIT leaves the flag
+       clear, and the commit is refused. An upset in one table_kept register
+       or in one of the table's reset synchronizers is outvoted and rewritten
+       in the next cycle. An sdram reset in the middle of a drain line pulses
+       abandon, the pipeline reset clears out_valid a cycle later, and in
+       that cycle drop returns the write pointer to the start of the line.
+       A line whose last sample is written in the abandon cycle stays whole,
+       and the next drain's writes still trail the reads of the line being
+       sent. A core reset cuts the frame in every position from its first
+       read to its CRC, because the link_out side's hold outlasts the three
+       words between the marker and the first read, and no frame starts
+       during the hold.
+     - none found
+     - \-
+     - tb_top reset_core, reset_sdram and reset_ctrl; control smoke test
+       (table kept through the core reset); ``make fault`` ctl_sequencer
+       campaign (not run on this change)
+   * - 5
+     - The reset_sdram and reset_core cases take the end of a reset from the
+       vote of the domain's synchronizers (reset_sdram.rst, reset_core.rst).
+       Every unit of the two domains now leaves reset one cycle later,
+       through its rst_fanout, so the access meant for the first cycle after
+       the reset is made in the last cycle of the units' reset. It reaches
+       the domain only through crossings that are still held, so the outcome
+       does not change, but the cases no longer test what the requirements
+       ask.
+     - minor
+     - The testbench takes the release of the sdram and core domains from
+       the vote of one of their fanouts (fanout_sdram_movers.rst,
+       fanout_core_glue.rst).
+     - tb_top reset_sdram and reset_core
+   * - 6
+     - none found. An sdram or core reset alone in mid-traffic reaches every
+       unit of its domain through a rst_fanout fed by the same three
+       synchronizers, so all units leave reset on the same edge and none
+       sees a partner of its own domain running while it is held. Apart from
+       table_kept, whose own synchronizers carry the board reset alone, no
+       unit of the two domains takes a synchronizer directly. A single upset
+       in one fanout register, or in one synchronizer, resets one copy for a
+       cycle, which the fanout's vote and the copies' votes mask. The nets from the synchronizers to the fanouts still cross the
+       die, with 6 loads in sdram and 11 in core, and core_pass12 alone
+       spreads over most of the die (run 8e5ac95/s1), so its own reset net
+       does too. No routed run includes the change, so whether the reset
+       nets meet their clocks is not shown.
+     - none found
+     - \-
+     - tb_top reset_sdram and reset_core; tb/unit/reset_upset (synchronizers
+       only). No test flips a fanout register yet, and the upset runner of
+       ``make fault`` skips flops with a constant input, which they are.
+   * - 7
+     - none found. A probe with the sdram_io_reg data and enable registers
+       on B21 (PT112A, bank 1, 3.3 V) and the ODDRX1F clock on C21 (PT112B)
+       was placed and routed by nextpnr-ecp5 and packed by ecppack. The same
+       probe on AD3 stopped ecppack on IOLOGICA.DELAY.DEL_VALUE. The packed
+       I/O logic holds the INIT values as OUTREG RESET and TSREG SET. The top
+       side now carries 63 of its 72 pins. With the capture registers where
+       run 8e5ac95/s1 placed them, bit 9 sits beside the top byte, whose
+       capture paths routed in 0.8 to 1.3 ns, and the other 31 bits span
+       0.756 to 5.443 ns, a spread of 4.687 ns against 2.408 ns. Channel B
+       fails with bit 9 on either side, and capture registers beside their
+       pads remove the spread whatever side it is on. An sdram reset that
+       asserts during a command reaches the pins at the next edge with each
+       pin at its command or its reset value. The command pins reset high,
+       so the mix can give NOP, READ, ACTIVE or BURST TERMINATE, never LOAD
+       MODE REGISTER, and the start-up sequence then precharges every
+       bank.
+     - none found
+     - \-
+     - ``make pincheck`` (io register site case); SDRAM smoke test;
+       tb_top reset_sdram; ``make cdc`` for the read capture (fails on
+       channel B)

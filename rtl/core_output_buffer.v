@@ -13,6 +13,7 @@ module core_output_buffer #(
     input  wire              write,
     input  wire [31:0]       write_data,
     input  wire              write_soon,
+    input  wire              drop,
     output wire              room,
     input  wire              record_write,
     input  wire [LOG2N-1:0]  record_line,
@@ -36,7 +37,8 @@ module core_output_buffer #(
     output wire [31:0]       source_data,
     output wire              source_status_valid,
     output wire [31:0]       source_status,
-    input  wire              source_done
+    input  wire              source_done,
+    output wire              cut
 );
 
     localparam N  = 1 << LOG2N;
@@ -60,7 +62,7 @@ module core_output_buffer #(
     wire core_request, core_acknowledge, out_request, out_acknowledge;
     wire out_hold;
 
-    reg  [PW-1:0] written_gray;
+    reg  [1:0]    written_gray;
     reg  [PW-1:0] out_requested_gray;
     reg  [1:0]    out_lines_gray;
 
@@ -135,17 +137,23 @@ module core_output_buffer #(
                                                      occupancy < LINE_TWO);
     assign lines_written = written[PW-1:LOG2N];
 
-    // Pointers are triplicated, their gray copies are reloaded every cycle
+    // Pointers are triplicated, their gray copies are reloaded every cycle.
+    // A dropped drain leaves its half-written line behind, so the pointer
+    // returns to the start of that line and the next drain writes over it.
+    // Only whole lines are published, so the step back never crosses.
+    wire [PW-1:0] write_next = written + {{(PW - 1){1'b0}}, write};
+
     fft_tmr #(.WIDTH(PW)) u_written (
         .clk(clk), .rst(rst), .en(1'b1),
-        .d(hold ? {PW{1'b0}} : written + {{(PW - 1){1'b0}}, write}), .q(written)
+        .d(hold ? {PW{1'b0}} : {write_next[PW-1:LOG2N], drop ? {LOG2N{1'b0}} : write_next[LOG2N-1:0]}),
+        .q(written)
     );
 
     always @(posedge clk or posedge rst)
         if (rst)
-            written_gray <= {PW{1'b0}};
+            written_gray <= 2'd0;
         else
-            written_gray <= hold ? {PW{1'b0}} : written ^ (written >> 1);
+            written_gray <= hold ? 2'd0 : lines_written ^ (lines_written >> 1);
 
     // A record goes with the last sample of its line. It is read on out_clk
     // only after the pointer that publishes it has crossed, at least two
@@ -186,40 +194,37 @@ module core_output_buffer #(
     // =======================================================================
     wire [PW-1:0] out_requested;
     wire [1:0]    out_lines;
-    wire [PW-1:0] out_written;
-    wire [PW-1:0] out_written_gray;
+    wire [1:0]    out_written;
+    wire [1:0]    out_written_gray;
 
-    cdc_sync #(.WIDTH(PW)) sync_written (
+    cdc_sync #(.WIDTH(2)) sync_written (
         .clk(out_clk), .rst(out_rst), .d(written_gray), .q(out_written_gray)
     );
 
-    gray_decode #(.WIDTH(PW)) decode_written (
+    gray_decode #(.WIDTH(2)) decode_written (
         .gray(out_written_gray), .binary(out_written)
     );
 
-    // A frame that was running when the crossing was reset is an orphan.
-    // Its reads are not counted and its status goes out flagged late.
-    wire orphan;
+    // A frame that is running when the crossing is reset has lost the rest
+    // of its line. It is cut, so the receiver sees a frame without its CRC,
+    // as after a link_out reset. cut resets the formatter for one cycle.
     wire in_frame;
 
-    wire accepting = ~out_hold & ~orphan;
-    wire [PW-1:0] line_base = {out_lines, {LOG2N{1'b0}}};
-    wire [PW-1:0] held      = out_written - line_base;
-    wire          whole     = held >= LINE;
+    wire accepting = ~out_hold;
+    wire whole     = out_written != out_lines;
+    wire running   = in_frame | source_read;
 
-    wire in_frame_next = ~source_done & (in_frame | source_read);
-    wire orphan_next   = ~source_done & (orphan | (out_hold & (in_frame | source_read)));
-    wire count_read    = source_read & ~orphan;
-    wire count_done    = source_done & ~orphan;
+    wire in_frame_next = ~source_done & ~out_hold & running;
+    wire cut_next      = out_hold & running & ~source_done;
 
     wire [PW-1:0] requested_next = out_hold ? {PW{1'b0}} :
-                                   out_requested + {{(PW - 1){1'b0}}, count_read};
-    wire [1:0]    lines_next     = out_hold ? 2'd0 : out_lines + {1'b0, count_done};
+                                   out_requested + {{(PW - 1){1'b0}}, source_read};
+    wire [1:0]    lines_next     = out_hold ? 2'd0 : out_lines + {1'b0, source_done};
 
     fft_tmr #(.WIDTH(PW + 4)) u_read_side (
         .clk(out_clk), .rst(out_rst), .en(1'b1),
-        .d({requested_next, lines_next, in_frame_next, orphan_next}),
-        .q({out_requested, out_lines, in_frame, orphan})
+        .d({requested_next, lines_next, in_frame_next, cut_next}),
+        .q({out_requested, out_lines, in_frame, cut})
     );
 
     always @(posedge out_clk or posedge out_rst)
@@ -259,8 +264,7 @@ module core_output_buffer #(
 
     wire [87:0] record = records[out_lines[0]];
 
-    // The status of a line is complete with its record, so it is late only
-    // for an orphan frame.
+    // The status of a line is complete with its record
     assign source_ready        = accepting & whole;
     assign source_block        = record[55:40];
     assign source_take         = record[39:24];

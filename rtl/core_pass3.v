@@ -55,7 +55,8 @@ module core_pass3 #(
     output wire [31:0]             source_data,
     output wire                    source_status_valid,
     output wire [31:0]             source_status,
-    input  wire                    source_done
+    input  wire                    source_done,
+    output wire                    source_cut
 );
 
     localparam N = 1 << LOG2N;
@@ -87,6 +88,12 @@ module core_pass3 #(
     fft_tmr #(.WIDTH(2), .RESET_VALUE(2'b11)) u_resets (
         .clk(clk), .rst(rst), .en(1'b1), .d({abandon | hold, hold}), .q({pipeline_reset, hold_seen})
     );
+
+    // The output crossing drops a half-written line a cycle after abandon,
+    // when the pipeline reset has stopped the writes
+    wire drop_line;
+
+    fft_tmr u_drop (.clk(clk), .rst(rst), .en(1'b1), .d(abandon), .q(drop_line));
 
     // =======================================================================
     // Drain control, triplicated
@@ -427,6 +434,7 @@ module core_pass3 #(
         .write               (write),
         .write_data          (out_sample),
         .write_soon          (en_soon),
+        .drop                (drop_line),
         .room                (room),
         .record_write        (record_write),
         .record_line         (line_now),
@@ -448,7 +456,8 @@ module core_pass3 #(
         .source_data         (source_data),
         .source_status_valid (source_status_valid),
         .source_status       (source_status),
-        .source_done         (source_done)
+        .source_done         (source_done),
+        .cut                 (source_cut)
     );
 
     // =======================================================================

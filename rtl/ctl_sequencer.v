@@ -8,6 +8,7 @@ module ctl_sequencer #(
 ) (
     input  wire        clk,
     input  wire [2:0]  rst_copy,
+    input  wire [2:0]  rst_table_copy,
 
     input  wire        sdram_in_valid,
     input  wire [31:0] sdram_in_data,
@@ -76,9 +77,11 @@ module ctl_sequencer #(
     wire [STATE_WIDTH-1:0]  copy_state  [0:2];
     wire [55:0]             copy_head   [0:2];
     wire [OUTPUT_WIDTH-1:0] copy_output [0:2];
+    wire                    copy_table  [0:2];
 
     wire [2:0] table_capture;
     wire       table_stage_good;
+    wire       table_stage_settled;
 
     genvar copy;
     generate
@@ -114,12 +117,16 @@ module ctl_sequencer #(
             ctl_sequencer_copy #(.LOG2N(LOG2N), .STATE_WIDTH(STATE_WIDTH)) sequencer (
                 .clk                   (clk),
                 .rst                   (rst_copy[copy]),
+                .rst_table             (rst_table_copy[copy]),
                 .peer_b                (copy_state[PEER_B]),
                 .peer_c                (copy_state[PEER_C]),
                 .state                 (copy_state[copy]),
                 .peer_head_b           (copy_head[PEER_B]),
                 .peer_head_c           (copy_head[PEER_C]),
                 .head                  (copy_head[copy]),
+                .peer_table_b          (copy_table[PEER_B]),
+                .peer_table_c          (copy_table[PEER_C]),
+                .table_kept            (copy_table[copy]),
                 .sdram_in_valid        (sdram_in_valid),
                 .sdram_in_data         (sdram_in_data),
                 .sdram_in_parity_error (sdram_in_parity_error),
@@ -167,7 +174,8 @@ module ctl_sequencer #(
                 .abandon               (abandon_copy),
                 .table_capture         (table_capture_copy),
                 .table_write           (table_write_copy),
-                .table_stage_good      (table_stage_good)
+                .table_stage_good      (table_stage_good),
+                .table_stage_settled   (table_stage_settled)
             );
 
             assign copy_output[copy] = {
@@ -222,7 +230,18 @@ module ctl_sequencer #(
         end
     end
 
-    assign table_stage_good = stage_parity == {^stage_middle, ^stage_high, ^stage_address};
+    // The check is registered off the copies' next-state paths. It is
+    // current once a cycle has passed without a capture.
+    reg stage_good;
+    reg stage_captured;
+
+    always @(posedge clk) begin
+        stage_good     <= stage_parity == {^stage_middle, ^stage_high, ^stage_address};
+        stage_captured <= |table_capture;
+    end
+
+    assign table_stage_good    = stage_good;
+    assign table_stage_settled = ~stage_captured;
     assign table_address    = stage_address;
     assign table_data       = {stage_high, stage_middle, ctrl_in_data[15:0]};
 

@@ -10,6 +10,7 @@ module ctl_sequencer_copy #(
 ) (
     input  wire                   clk,
     input  wire                   rst,
+    input  wire                   rst_table,
 
     input  wire [STATE_WIDTH-1:0] peer_b,
     input  wire [STATE_WIDTH-1:0] peer_c,
@@ -17,6 +18,9 @@ module ctl_sequencer_copy #(
     input  wire [55:0]            peer_head_b,
     input  wire [55:0]            peer_head_c,
     output wire [55:0]            head,
+    input  wire                   peer_table_b,
+    input  wire                   peer_table_c,
+    output reg                    table_kept,
 
     // Messages from and to the sdram side
     input  wire                   sdram_in_valid,
@@ -77,7 +81,8 @@ module ctl_sequencer_copy #(
     // Take-table word staging, outside the copies
     output reg  [2:0]             table_capture,
     output reg                    table_write,
-    input  wire                   table_stage_good
+    input  wire                   table_stage_good,
+    input  wire                   table_stage_settled
 );
 
     localparam TABLE_WORDS = 2601 + (1 << LOG2N);
@@ -175,6 +180,11 @@ module ctl_sequencer_copy #(
     wire        abandon_flag;
     wire [5:0]  phase;
     wire [4:0]  position;
+
+    // TABLE_VALID as kept through a core reset. Only the board reset clears
+    // it, because the take table's RAM outlives a reset of the core alone.
+    wire kept_valid = (table_kept & peer_table_b) | (peer_table_b & peer_table_c) |
+                      (table_kept & peer_table_c);
 
     assign {slot_state, open_sequence, pass_sequence, pass_slot, read_set, write_set, engine_done,
             writes_done, set_busy, drain_busy, drain_slot, drain_set_held,
@@ -454,7 +464,7 @@ module ctl_sequencer_copy #(
         abandon_index_next     = abandon_index;
         sdram_dirty_next       = sdram_dirty;
         sdram_step_next        = sdram_step;
-        table_valid_next       = table_valid;
+        table_valid_next       = kept_valid;
         table_clean_next       = table_clean;
         ctrl_step_next         = ctrl_step;
         status_dirty_next      = status_dirty;
@@ -623,17 +633,20 @@ module ctl_sequencer_copy #(
                         ctrl_step_next   = CTRL_TABLE_LOW;
                     end
 
-                    CTRL_TABLE_LOW: begin
-                        ctrl_in_take   = 1'b1;
-                        ctrl_step_next = CTRL_IDLE;
-                        if (all_free && table_stage_good) begin
-                            table_write      = 1'b1;
-                            table_valid_next = 1'b0;
-                        end else begin
-                            refusal          = 1'b1;
-                            table_clean_next = 1'b0;
+                    // The staging check is registered, so the low word
+                    // waits a cycle when the middle word was just captured
+                    CTRL_TABLE_LOW:
+                        if (table_stage_settled) begin
+                            ctrl_in_take   = 1'b1;
+                            ctrl_step_next = CTRL_IDLE;
+                            if (all_free && table_stage_good) begin
+                                table_write      = 1'b1;
+                                table_valid_next = 1'b0;
+                            end else begin
+                                refusal          = 1'b1;
+                                table_clean_next = 1'b0;
+                            end
                         end
-                    end
 
                     CTRL_SHIFT:
                         if (at_settings && !sdram_step && !settings_due) begin
@@ -800,6 +813,15 @@ module ctl_sequencer_copy #(
                       refused_pending_next, status_dirty_next,
                       abandon_next, {phase[4:0], phase[5]}, {position[3:0], position[4]}};
     end
+
+    // The kept flag follows every change of TABLE_VALID. It holds through a
+    // core reset, because the held register-file crossing brings no table
+    // message then, and the flag in the state is restored from it after.
+    always @(posedge clk or posedge rst_table)
+        if (rst_table)
+            table_kept <= 1'b0;
+        else
+            table_kept <= table_valid_next;
 
     // =======================================================================
     // Drain parameters, taken with drain_start

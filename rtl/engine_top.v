@@ -108,7 +108,7 @@ module engine_top #(
     wire link_reset_request;
 
     wire [2:0] rst_copy_link_in, rst_copy_sdram, rst_copy_core, rst_copy_link_out, rst_copy_ctrl;
-    wire       rst_link_in, rst_sdram, rst_core, rst_link_out, rst_ctrl;
+    wire       rst_link_in, rst_link_out, rst_ctrl;
 
     rst_domain reset_link_in (
         .clk      (clk_link_in),
@@ -117,18 +117,176 @@ module engine_top #(
         .rst      (rst_link_in)
     );
 
+    /* verilator lint_off PINCONNECTEMPTY */
     rst_domain reset_sdram (
         .clk      (clk_sdram),
         .arst     (~rst_n | ~locked_a),
         .rst_copy (rst_copy_sdram),
-        .rst      (rst_sdram)
+        .rst      ()
     );
 
     rst_domain reset_core (
         .clk      (clk_core),
         .arst     (~rst_n | ~locked_b),
         .rst_copy (rst_copy_core),
-        .rst      (rst_core)
+        .rst      ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // One reset fanout per unit of the sdram and core domains, so that each
+    // unit's reset nets start beside it
+    wire       rst_sdram_link;
+    wire       rst_core_from_ctrl;
+    wire       rst_core_to_ctrl;
+    wire       rst_core_to_sdram;
+    wire       rst_sdram_from_core;
+    wire       rst_sdram_to_core;
+    wire       rst_core_from_sdram;
+    wire [2:0] rst_copy_core_sequencer;
+    wire [2:0] rst_copy_core_scrub;
+    wire [2:0] rst_copy_sdram_controller;
+    wire [2:0] rst_copy_sdram_movers;
+    wire       rst_sdram_movers;
+    wire       rst_core_movers;
+    wire       rst_core_pass12;
+    wire       rst_core_pass3;
+    wire       rst_core_glue;
+    wire       rst_sdram_counters;
+    wire       rst_core_counters;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    rst_fanout fanout_sdram_link (
+        .clk      (clk_sdram),
+        .rst_in   (rst_copy_sdram),
+        .rst_copy (),
+        .rst      (rst_sdram_link)
+    );
+
+    rst_fanout fanout_core_from_ctrl (
+        .clk      (clk_core),
+        .rst_in   (rst_copy_core),
+        .rst_copy (),
+        .rst      (rst_core_from_ctrl)
+    );
+
+    rst_fanout fanout_core_to_ctrl (
+        .clk      (clk_core),
+        .rst_in   (rst_copy_core),
+        .rst_copy (),
+        .rst      (rst_core_to_ctrl)
+    );
+
+    rst_fanout fanout_core_to_sdram (
+        .clk      (clk_core),
+        .rst_in   (rst_copy_core),
+        .rst_copy (),
+        .rst      (rst_core_to_sdram)
+    );
+
+    rst_fanout fanout_sdram_from_core (
+        .clk      (clk_sdram),
+        .rst_in   (rst_copy_sdram),
+        .rst_copy (),
+        .rst      (rst_sdram_from_core)
+    );
+
+    rst_fanout fanout_sdram_to_core (
+        .clk      (clk_sdram),
+        .rst_in   (rst_copy_sdram),
+        .rst_copy (),
+        .rst      (rst_sdram_to_core)
+    );
+
+    rst_fanout fanout_core_from_sdram (
+        .clk      (clk_core),
+        .rst_in   (rst_copy_core),
+        .rst_copy (),
+        .rst      (rst_core_from_sdram)
+    );
+
+    rst_fanout fanout_core_sequencer (
+        .clk      (clk_core),
+        .rst_in   (rst_copy_core),
+        .rst_copy (rst_copy_core_sequencer),
+        .rst      ()
+    );
+
+    rst_fanout fanout_core_scrub (
+        .clk      (clk_core),
+        .rst_in   (rst_copy_core),
+        .rst_copy (rst_copy_core_scrub),
+        .rst      ()
+    );
+
+    rst_fanout fanout_sdram_controller (
+        .clk      (clk_sdram),
+        .rst_in   (rst_copy_sdram),
+        .rst_copy (rst_copy_sdram_controller),
+        .rst      ()
+    );
+
+    rst_fanout fanout_sdram_movers (
+        .clk      (clk_sdram),
+        .rst_in   (rst_copy_sdram),
+        .rst_copy (rst_copy_sdram_movers),
+        .rst      (rst_sdram_movers)
+    );
+
+    rst_fanout fanout_core_movers (
+        .clk      (clk_core),
+        .rst_in   (rst_copy_core),
+        .rst_copy (),
+        .rst      (rst_core_movers)
+    );
+
+    rst_fanout fanout_core_pass12 (
+        .clk      (clk_core),
+        .rst_in   (rst_copy_core),
+        .rst_copy (),
+        .rst      (rst_core_pass12)
+    );
+
+    rst_fanout fanout_core_pass3 (
+        .clk      (clk_core),
+        .rst_in   (rst_copy_core),
+        .rst_copy (),
+        .rst      (rst_core_pass3)
+    );
+
+    rst_fanout fanout_core_glue (
+        .clk      (clk_core),
+        .rst_in   (rst_copy_core),
+        .rst_copy (),
+        .rst      (rst_core_glue)
+    );
+
+    rst_fanout fanout_sdram_counters (
+        .clk      (clk_sdram),
+        .rst_in   (rst_copy_sdram),
+        .rst_copy (),
+        .rst      (rst_sdram_counters)
+    );
+
+    rst_fanout fanout_core_counters (
+        .clk      (clk_core),
+        .rst_in   (rst_copy_core),
+        .rst_copy (),
+        .rst      (rst_core_counters)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // The board reset alone, on the core clock, for the take table's valid
+    // flag, which a reset of the core domain alone keeps
+    wire [2:0] rst_copy_table;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire       rst_table;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    rst_domain reset_table (
+        .clk      (clk_core),
+        .arst     (~rst_n),
+        .rst_copy (rst_copy_table),
+        .rst      (rst_table)
     );
 
     rst_domain reset_link_out (
@@ -199,7 +357,7 @@ module engine_top #(
         .dropped_frames_gray (dropped_frames_gray),
         .marker_errors_gray  (marker_errors_gray),
         .sdram_clk           (clk_sdram),
-        .sdram_rst           (rst_sdram),
+        .sdram_rst           (rst_sdram_link),
         .lines_ready         (lines_ready),
         .ready_line          (ready_line),
         .ready_take          (ready_take),
@@ -259,7 +417,7 @@ module engine_top #(
         .write_held        (to_core_held),
         .write_peer_reset  (to_core_peer_reset),
         .read_clk          (clk_core),
-        .read_rst          (rst_core),
+        .read_rst          (rst_core_from_ctrl),
         .read_valid        (from_ctrl_valid),
         .read_data         (from_ctrl_data),
         .read_parity_error (from_ctrl_parity_error),
@@ -283,7 +441,7 @@ module engine_top #(
 
     ctl_msg_fifo core_to_ctrl (
         .write_clk         (clk_core),
-        .write_rst         (rst_core),
+        .write_rst         (rst_core_to_ctrl),
         .write_valid       (to_ctrl_valid),
         .write_data        (to_ctrl_data),
         .write_ready       (to_ctrl_ready),
@@ -314,14 +472,14 @@ module engine_top #(
 
     ctl_msg_fifo core_to_sdram (
         .write_clk         (clk_core),
-        .write_rst         (rst_core),
+        .write_rst         (rst_core_to_sdram),
         .write_valid       (to_sdram_valid),
         .write_data        (to_sdram_data),
         .write_ready       (to_sdram_ready),
         .write_held        (to_sdram_held),
         .write_peer_reset  (to_sdram_peer_reset),
         .read_clk          (clk_sdram),
-        .read_rst          (rst_sdram),
+        .read_rst          (rst_sdram_from_core),
         .read_valid        (from_core_valid),
         .read_data         (from_core_data),
         .read_parity_error (from_core_parity_error),
@@ -345,14 +503,14 @@ module engine_top #(
 
     ctl_msg_fifo sdram_to_core (
         .write_clk         (clk_sdram),
-        .write_rst         (rst_sdram),
+        .write_rst         (rst_sdram_to_core),
         .write_valid       (to_core_message_valid),
         .write_data        (to_core_message_data),
         .write_ready       (to_core_message_ready),
         .write_held        (to_core_message_held),
         .write_peer_reset  (to_core_message_peer_reset),
         .read_clk          (clk_core),
-        .read_rst          (rst_core),
+        .read_rst          (rst_core_from_sdram),
         .read_valid        (from_sdram_valid),
         .read_data         (from_sdram_data),
         .read_parity_error (from_sdram_parity_error),
@@ -430,7 +588,8 @@ module engine_top #(
         .LOG2N (LOG2N)
     ) sequencer (
         .clk                   (clk_core),
-        .rst_copy              (rst_copy_core),
+        .rst_copy              (rst_copy_core_sequencer),
+        .rst_table_copy        (rst_copy_table),
         .sdram_in_valid        (from_sdram_valid),
         .sdram_in_data         (from_sdram_data),
         .sdram_in_parity_error (from_sdram_parity_error),
@@ -489,7 +648,7 @@ module engine_top #(
         .RAMS (2)
     ) scrub (
         .clk           (clk_core),
-        .rst_copy      (rst_copy_core),
+        .rst_copy      (rst_copy_core_scrub),
         .scrub_request (scrub_request),
         .scrub_address (scrub_address)
     );
@@ -530,7 +689,7 @@ module engine_top #(
         .clk                   (clk_sdram),
         .clk_read_a            (clk_capture_a),
         .clk_read_b            (clk_capture_b),
-        .rst_copy              (rst_copy_sdram),
+        .rst_copy              (rst_copy_sdram_controller),
         .ingest_walk_valid     (ingest_walk_valid),
         .ingest_walk_ready     (ingest_walk_ready),
         .ingest_walk_slot      (ingest_walk_slot),
@@ -611,8 +770,8 @@ module engine_top #(
         .LOG2N (LOG2N)
     ) movers (
         .clk                     (clk_sdram),
-        .rst                     (rst_sdram),
-        .rst_copy                (rst_copy_sdram),
+        .rst                     (rst_sdram_movers),
+        .rst_copy                (rst_copy_sdram_movers),
         .lines_ready             (lines_ready),
         .ready_line              (ready_line),
         .ready_take              (ready_take),
@@ -682,7 +841,7 @@ module engine_top #(
         .presence_uncorrectable  (presence_uncorrectable),
         .message_error           (message_error),
         .core_clk                (clk_core),
-        .core_rst                (rst_core),
+        .core_rst                (rst_core_movers),
         .core_pair_mode          (pair_mode),
         .core_drain_abandon      (abandon),
         .rd_valid                (rd_valid),
@@ -738,7 +897,7 @@ module engine_top #(
         .TABLE_DIR   (TABLE_DIR)
     ) pass12 (
         .clk                    (clk_core),
-        .rst                    (rst_core),
+        .rst                    (rst_core_pass12),
         .start                  (pass_start),
         .start_pass             (pass_number),
         .start_read_set         (pass_read_set),
@@ -803,13 +962,14 @@ module engine_top #(
     wire               source_status_valid;
     wire [31:0]        source_status;
     wire               source_done;
+    wire               source_cut;
 
     core_pass3 #(
         .LOG2N       (LOG2N),
         .TWIDDLE_DIR (TABLE_DIR)
     ) pass3 (
         .clk                 (clk_core),
-        .rst                 (rst_core),
+        .rst                 (rst_core_pass3),
         .start               (drain_start),
         .start_set           (drain_set),
         .start_max           (drain_max),
@@ -851,7 +1011,8 @@ module engine_top #(
         .source_data         (source_data),
         .source_status_valid (source_status_valid),
         .source_status       (source_status),
-        .source_done         (source_done)
+        .source_done         (source_done),
+        .source_cut          (source_cut)
     );
 
     wire [15:0]           lines_missing;
@@ -867,7 +1028,7 @@ module engine_top #(
         .CORE_WIDTH (CORE_WIDTH)
     ) core_glue (
         .clk                       (clk_core),
-        .rst                       (rst_core),
+        .rst                       (rst_core_glue),
         .pass_start                (pass_start),
         .pass_done_take            (pass_done_take),
         .pass_done                 (pass_done),
@@ -931,12 +1092,14 @@ module engine_top #(
     wire        out_frame;
     wire        status_late;
 
+    // The output crossing cuts a frame whose line it has lost by resetting
+    // the formatter for one cycle
     lout_format #(
         .LOG2N        (LOG2N),
         .READ_LATENCY (2)
     ) formatter (
         .clk                 (clk_link_out),
-        .rst                 (rst_link_out),
+        .rst                 (rst_link_out | source_cut),
         .source_ready        (source_ready),
         .source_block        (source_block),
         .source_line         (source_line),
@@ -976,7 +1139,7 @@ module engine_top #(
         .crc_errors_gray        (crc_errors_gray),
         .dropped_frames_gray    (dropped_frames_gray),
         .sdram_clk              (clk_sdram),
-        .sdram_rst              (rst_sdram),
+        .sdram_rst              (rst_sdram_counters),
         .frame_dropped          (frame_dropped),
         .block_lost             (block_lost),
         .ingest_parity_error    (ingest_parity_error),
@@ -985,7 +1148,7 @@ module engine_top #(
         .presence_uncorrectable (presence_uncorrectable),
         .message_error          (message_error),
         .core_clk               (clk_core),
-        .core_rst               (rst_core),
+        .core_rst               (rst_core_counters),
         .lines_missing          (lines_missing),
         .saturations_pass1      (saturations_pass1),
         .saturations_pass2      (saturations_pass2),
@@ -1059,7 +1222,7 @@ module engine_top #(
             file = $fopen(path, "r");
             if (file == 0)
                 $fatal(1, "engine_top: cannot read take table %s", path);
-            wait (rst_ctrl === 1'b0 && rst_core === 1'b0);
+            wait (rst_ctrl === 1'b0 && rst_copy_core_sequencer === 3'b000);
             @(negedge clk_ctrl);
             while (regfile_core_valid)
                 @(negedge clk_ctrl);

@@ -211,16 +211,33 @@ module top_core_glue #(
     // Take-table words
     // =======================================================================
     // The seed table is busy for a few cycles after each word, and the
-    // sequencer does not wait for it, so one word is held here.
+    // sequencer does not wait for it, so one word is held here. The voted
+    // write is registered first, because the sequencer copies sit far from
+    // the transform engines.
+    reg        word_write;
+    reg [12:0] word_address;
+    reg [47:0] word_data;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            word_write   <= 1'b0;
+            word_address <= 13'd0;
+            word_data    <= 48'd0;
+        end else begin
+            word_write   <= table_write;
+            word_address <= table_address;
+            word_data    <= table_data;
+        end
+
     always @(posedge clk or posedge rst)
         if (rst) begin
             engine_table_write   <= 1'b0;
             engine_table_address <= 13'd0;
             engine_table_data    <= 48'd0;
-        end else if (table_write && (!engine_table_write || engine_table_ready)) begin
+        end else if (word_write && (!engine_table_write || engine_table_ready)) begin
             engine_table_write   <= 1'b1;
-            engine_table_address <= table_address;
-            engine_table_data    <= table_data;
+            engine_table_address <= word_address;
+            engine_table_data    <= word_data;
         end else if (engine_table_ready)
             engine_table_write <= 1'b0;
 

@@ -382,16 +382,25 @@ Reset     Sequencer
 sdram     The crossing is held. Each owned slot is reported lost in BLOCK_END as its
           record passes, every slot and set is freed, abandon is pulsed, and the
           restart of section 5.4 follows.
-core      All sequencer state returns to reset, including TABLE_VALID, and STATUS is
+core      All sequencer state returns to reset except TABLE_VALID, and STATUS is
           sent again. The register file counts the slots its STATUS mirror held as
           lost and raises INT_STATUS.BLOCK_LOST. LAST_BLOCK is not changed, because
-          the block numbers are gone.
+          the block numbers are gone. A load in progress is broken, and its commit
+          is refused.
 link_out  The output side drops the rest of the draining block and reports it with
           output_end lost. The sequencer frees the slot at DRAIN_DONE and the set at
           drain_done as usual.
 ctrl      Blocks continue on their records. The sequencer sends STATUS again, and the
           register file sends its default settings, which only later slots capture.
 ========  =================================================================================
+
+The take table's RAM outlives a reset of the core domain alone, so its valid
+flag does too. Each copy keeps the flag in a register of its own
+(table_kept), reset only by rst_table_copy, three synchronizers of the board
+reset on the core clock. The register takes every change of TABLE_VALID and
+is voted with its peers, and the flag in the state vector is reloaded from
+that vote in the first cycle after a core reset. It holds through the reset
+because the register-file crossing is held then and brings no table message.
 
 6.6 Take-table loads
 --------------------

@@ -92,6 +92,8 @@ table_corrected            out  1        a twiddle word was corrected
 table_error                out  1        a twiddle word had a double error
 out_clk, out_rst           in   1        link_out clock and reset
 source_*                   --   --       line source of the output formatter
+source_cut                 out  1        link_out domain, one-cycle pulse that resets the
+                                         formatter to cut the frame on the wire
 =========================  ===  =======  ====================================================
 
 The done values are valid with written and hold until the next start. A
@@ -338,10 +340,11 @@ synchronizers. An advance is allowed when the writes so far, this cycle's
 write and one for the next cycle's advance, less the read requests seen one
 cycle earlier, stay below N. The estimate is exact again once the writer
 stalls, so the last sample of a line always goes in and the reader can
-start it. The link_out side offers line L when the writes
-seen reach (L + 1) · N. The record of a line (line number, block, take, eo
-and the core part of the status word) is written with its last sample into
-one of two entries and is published by the same pointer. The count of sent
+start it. Only the line part of the write pointer crosses, as a 2-bit gray
+count, and the link_out side offers line L when that count has passed L. The
+record of a line (line number, block, take, eo and the core part of the
+status word) is written with its last sample into one of two entries and is
+published by the same count. The count of sent
 frames (source_done) returns in a 2-bit gray count, so sent pulses when the
 last frame of a block has gone.
 
@@ -391,11 +394,20 @@ ORs a parity error into bit 0 before the formatter takes the status word.
 
 The crossing is reset as a whole (cdc_crossing_reset on both sides). A core
 reset, a link_out reset or abandon drops the drain and every line in flight.
-A crossing reset that cuts a block raises abandoned. A frame that the
-formatter was sending when the crossing was reset is an orphan: its reads
-are not counted, source_ready stays low and source_status_valid is low until
-its source_done, so the formatter sends it with bit 0 set and it cannot be
-mistaken for a good line. The sides restart with empty pointers.
+A crossing reset that cuts a block raises abandoned. The sides restart with
+empty pointers.
+
+A frame that the formatter is sending when the crossing is reset has lost
+the rest of its line. In the first cycle of the hold the link_out side
+raises source_cut for one cycle, which the top level ORs into the reset of
+the formatter. The frame lane drops, the frame ends without its CRC as after
+a link_out reset, and the formatter waits its gap before the next frame.
+
+abandon leaves the crossing running, so lines already whole in it are still
+sent. A cycle after abandon, when the pipeline reset has stopped the writes,
+the write pointer returns to the start of the half-written line, and the
+next drain writes over it. The published count does not move, so the step
+back never crosses.
 
 5 Resets of core_pass12
 =======================
@@ -420,7 +432,7 @@ settings, running maximum, counters, queue and
 tag pointers, line positions that push or pop
 tags or publish lines, exponent writer and
 scrubber, owners of the set ports, crossing
-pointers and orphan flag, advance copies,
+pointers and cut flag, advance copies,
 pipeline resets, pass pulses, pass bit of the
 store, shift controls of S
 Exponent sets                                     SECDED, corrected on read, scrubbed

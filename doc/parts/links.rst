@@ -24,7 +24,7 @@ lin_phy             link_in     edge clock, divider, input delays, 1:4 capture
 lin_link            link_in     alignment, deframer, staging write side, counters
 lin_align           link_in     bit offset search and word output
 lin_deframe         link_in     header, CRC and line result
-lin_staging         both        three-line staging RAM and its crossing
+lin_staging         both        four-line staging RAM and its crossing
 lin_monitor         ctrl        digitizer clock loss and return
 lout_clocks         link_out    edge clock gate and divider
 lout_format         link_out    output frame, CRC and status word
@@ -113,46 +113,58 @@ marker_errors_gray   frame-lane pulse without a marker (loss of marker sync)
 1.5 Staging
 -----------
 
-lin_staging holds three lines. Each line slot is its own N by 18-bit RAM
-(four DP16KD at N = 4,096, twelve in all), written on link_clk and read on
+lin_staging holds four lines. Each line slot is its own N by 18-bit RAM
+(four DP16KD at N = 4,096, sixteen in all), written on link_clk and read on
 sdram_clk. A sample is stored as its 16-bit input word with even parity over
 each byte in bits 17:16.
 
 A line is written into the next free slot from its first sample. Whether a
-slot is free is decided at sample 0. The line is committed when its result is
-line_good, and only then does the write side advance its line pointer. A line
-that is dropped, cut short or aborted by a reset is never committed, and its
-slot is written again by the next frame. A good line that found no free slot
+slot is free is decided at sample 0, from a choice registered a cycle behind
+the line counts, which the six words before sample 0 allow. The line is
+committed when its result is line_good, and only then does the write side
+advance its line pointer. A line that is dropped, cut short or aborted by a
+reset is never committed, and its slot is written again by the next frame. A good line that found no free slot
 at sample 0 is dropped and counted. The header of a slot is written at
 sample 0 and left alone until the slot is released.
 
 The write side's word pointer is its line count followed by the sample index.
 Only the line count crosses, as a 3-bit gray code taken at the commit, so the
 read side can only ever see whole good lines. The read side returns its count
-of released lines the same way. Both counts run modulo 8, and at most three
-lines are held. When the read side sees a new committed line it copies that
-slot's header into its own registers. The header registers have been stable
-for at least N cycles by then.
+of released lines the same way. Both counts run modulo 8, and at most four
+lines are held. The slot of a line is its count modulo 4. When the read side
+sees a new committed line it copies that slot's header into its own
+registers. The header registers have been stable for at least N cycles by
+then.
+
+The committed count is held only in its gray register, which has no reset in
+link_in, and the slot headers have none either. A link_in reset therefore
+leaves the committed lines and their count as the read side sees them. A
+commit that meets the asynchronous assertion of the reset settles to the old
+or the new count, which differ in one bit, and the read side agrees with
+either. The count is cleared when the write side sees the reset request of
+the read side, which every sdram reset and the board reset raise.
 
 The reader has time to spare. A line commits 41.0 µs after its frame starts
 (N + 8 words at 100 MHz), and a frame arrives every 170.9 µs. Line k can be
 paired with line k+1 from the commit of k+1, and its slot is needed again at
-sample 0 of line k+3. The reader therefore has 2 × 170.9 − 41.0 = 300.8 µs to
+sample 0 of line k+4. The reader therefore has 3 × 170.9 − 41.0 = 471.7 µs to
 read a pair and release its lines. One pair is 4,096 memory words, 32.8 µs at
-125 MHz.
+125 MHz. The fourth line covers frames back to back, including one frame
+between a pair that ingest cannot place (specification, section 5.4).
 
 1.6 Sdram-side port
 -------------------
 
 The ingest writer sees the staging through the ports below, all in the sdram
 domain. Position 0 is the oldest held line, position 1 the next and position 2
-the youngest. Vectors hold position p in bits [W·p + W − 1 : W·p] for a field
+the one after. A fourth held line is not shown until position 0 is
+released. Vectors hold position p in bits [W·p + W − 1 : W·p] for a field
 of W bits.
 
 ==================  =====  ===  ==============================================
 Port                Width  Dir  Meaning
 ==================  =====  ===  ==============================================
-lines_ready         2      out  number of held lines, 0 to 3
+lines_ready         2      out  number of lines shown, 0 to 3
 ready_line          36     out  line number of each position
 ready_take          48     out  take number of each position
 ready_block         48     out  block number of each position
@@ -160,7 +172,7 @@ read_index          LOG2N  in   sample index, read every cycle
 read_data           96     out  stored sample of each position at read_index
 read_parity_error   3      out  parity error of each position's sample
 line_release        1      in   release position 0
-staging_held        1      out  crossing in reset, lines_ready is zero
+staging_held        1      out  sdram side in crossing reset, lines_ready is zero
 link_reset_event    1      out  one-cycle pulse, the link_in side was reset
 ==================  =====  ===  ==============================================
 
@@ -178,19 +190,33 @@ The rules of the port follow.
   a stream (read_index counting up every cycle), until it is released.
 - While staging_held is high every line is gone. A pair being written to SDRAM
   when staging_held rises must be abandoned and its lines treated as missing.
-  link_reset_event marks the block in ingest for link loss.
+  staging_held rises only for a reset of the sdram side or the board reset.
+- link_reset_event marks the block in ingest for link loss. The lines shown
+  stay valid through a link_in reset.
 
 1.7 Crossing reset
 ------------------
 
-The staging is reset as a whole by cdc_crossing_reset on each side. A reset
-of either domain raises that side's request, which is synchronized into the
-other side. The other side clears its half and acknowledges. The request falls
-when the acknowledge is seen, and each side leaves hold only when both requests
-and both acknowledges have fallen. Neither side therefore runs while the other
-is in reset, and both restart from empty. A link_in reset alone drops the line
-in progress and every held line, and the sdram side sees staging_held and one
-link_reset_event. Ingest resumes at the next frame marker.
+The staging has cdc_crossing_reset on each side. A reset of either domain
+raises that side's request, which is synchronized into the other side. The
+other side acknowledges, the request falls when the acknowledge is seen, and
+each side's hold ends only when both requests and both acknowledges have
+fallen. The outcome depends on the side that was reset, as listed below.
+
+========  =====================================================================
+Reset     Outcome
+========  =====================================================================
+sdram     The write side clears its count, drops the line in progress and
+          writes nothing during the hold. The read side clears its counts and
+          shows staging_held until its hold ends. Both restart from empty.
+link_in   The write side drops the line in progress and writes nothing during
+          the hold. The read side shows one link_reset_event, keeps its counts
+          and the committed lines, and goes on reading and releasing them.
+          Ingest resumes at the next frame marker.
+========  =====================================================================
+
+The write side decides on free slots again only after its hold, when the
+synchronized count of released lines is current.
 
 1.8 Clock monitor
 -----------------
@@ -348,26 +374,34 @@ for four seeds. The LUT4 and FF counts are from synthesis at N = 4,096.
 ============  =========  ========  ===========================  ====  ===  ===
 Unit          Clock      Target    Routed Fmax, seeds 1 to 4    LUT4  FF   EBR
 ============  =========  ========  ===========================  ====  ===  ===
-lin_link      link_clk   133 MHz   162.1, 168.0, 169.3, 166.1   868   746  12
-lin_link      sdram_clk  166 MHz   178.7, 172.4, 174.5, 177.9
+lin_link      link_clk   133 MHz   157.5, 150.2, 154.3, 146.0   954   852  16
+lin_link      sdram_clk  166 MHz   178.1, 178.6, 178.7, 178.0
 lout_format   clk        100 MHz   141.8, 145.0, 141.1, 147.3   344   145  0
 lin_monitor   clk        66 MHz    264.6, 245.9, 252.4, 256.1   58    42   0
 ============  =========  ========  ===========================  ====  ===  ===
 
+With the three-line staging that came before, the same flow gave 162.1 to
+169.3 MHz for link_clk and 172.4 to 178.7 MHz for sdram_clk (868 LUT4,
+746 FF, 12 EBR). The longest link_clk path now lies in lin_align on all four
+seeds, with 1.84 ns of logic and 4.5 to 5.0 ns of routing, against 1.65 to
+1.78 ns and 4.2 to 4.5 ns before. The sixteen RAMs spread the fabric over a
+longer stretch of the EBR row.
+
 The input link was also placed in context on the engine's pin constraints,
-with lin_phy, lin_link and lin_monitor behind a test wrapper (seed 1). The
-DELAYG, IDDRX2F, ECLKSYNCB and CLKDIVF cells pack on bank 6 and its edge clock
-ECLK0, and link_clk routes at 150.2 MHz against 133 MHz, the paths out of the
-IDDRX2F cells included. The clock that stands in for ctrl and sdram routes at
+with lin_phy, lin_link and lin_monitor behind a test wrapper (seed 1), with
+the three-line staging, and this run was not repeated. The DELAYG, IDDRX2F,
+ECLKSYNCB and CLKDIVF cells pack on bank 6 and its edge clock ECLK0, and
+link_clk routes at 150.2 MHz against 133 MHz, the paths out of the IDDRX2F
+cells included. The clock that stands in for ctrl and sdram routes at
 171.2 MHz against 166 MHz. The output transmitter was not placed in context,
 because its edge clock comes from the PLL of the top level.
 
 The longest link_clk path is the marker search of lin_align into the offset
 select. The cross-domain paths of lin_link are single nets into synchronizer
-flops or header copy registers, at most 1.17 ns after routing on the four
+flops or header copy registers, at most 1.33 ns after routing on the four
 seeds. Hold time is not reported by this flow. The static placer of the
 installed nextpnr stalled on four of five seeds with part of the DP16KD cells
-stacked on one site, so the twelve staging RAMs are placed on one EBR row by a
+stacked on one site, so the sixteen staging RAMs are placed on one EBR row by a
 pre-place script.
 
 5 Verification
@@ -385,9 +419,10 @@ link_input_tb      input frames sent by lout_phy, received by lin_phy and
                    lin_link at bit offsets 0 to 7, read out on the sdram side
                    and compared sample by sample. A bad CRC, two bad line
                    numbers and a cut frame are dropped and counted. With the
-                   reader stopped, three lines are held and a fourth is dropped
-                   for want of a slot. The clock stops inside a frame and
-                   returns, and the loss and return times are checked. An sdram
+                   reader stopped, four lines are held and a fifth is dropped
+                   for want of a slot. The clock stops inside a frame while a
+                   line is held, the loss and return times are checked, and
+                   the held line is read after the link_in reset. An sdram
                    reset alone drops a held line and the line in progress, and
                    a release in the first cycle after the hold is ignored. The
                    following lines are received.

@@ -137,8 +137,8 @@ memory and the core.
 2.1 Pairs and writes
 --------------------
 
-Ingest reads whole lines from the input staging (three lines, handed over
-after their CRC) and writes range walks of N words. Word c of pair p holds
+Ingest reads whole lines from the input staging (four lines, handed over
+after their CRC, of which the oldest three are shown) and writes range walks of N words. Word c of pair p holds
 sample c of line 2p in channel A and of line 2p + 1 in channel B. The staging
 is read at one word per cycle into a queue of 16 words with a parity bit per
 half, and the queue offers the controller one word per cycle. Because the
@@ -154,8 +154,8 @@ The head line of the staging decides the pair as follows.
 - A frame that cannot be placed (another take, a repeated line) says nothing
   about line 2p + 1, so the frame behind it is looked at. The frame between
   is then dropped and counted.
-- A later line of the block, a frame of another block or a full staging of
-  three lines shows that line 2p + 1 is missing, and line 2p is written
+- A later line of the block, a frame of another block or three lines shown
+  by the staging show that line 2p + 1 is missing, and line 2p is written
   alone in channel A.
 - An even line that waits for its partner when the slot times out is
   written alone before the slot closes.
@@ -240,9 +240,11 @@ the abandoned block as the block closed last, so its remaining frames are
 dropped, and answers with bit 0 set. The sequencer counts the abandoned
 blocks.
 
-A link_in reset empties the staging. A pair being read is completed with
-zeros and left absent in the presence map, its staging lines are not
-released, and the open slot is flagged (link loss). Lines of the block that
+A link_in reset keeps the lines committed to the staging, so a pair being
+read completes, and the open slot is flagged (link loss). Only a reset of
+the sdram side empties the staging, and then ingest is in reset itself. A
+pair being read when staging_held rises is completed with zeros and left
+absent in the presence map, and its staging lines are not released. Lines of the block that
 return later are placed by their line numbers. A link reset while no slot is
 open concerns no block and sets no flag. A CRC drop while no slot is open is
 kept for the next slot opened.

@@ -29,6 +29,11 @@ module fault_ctl_tb;
 
     rst_domain ctrl_reset (.clk(ctrl_clk), .arst(ctrl_arst), .rst_copy(ctrl_rst_copy), .rst(ctrl_rst));
     rst_domain core_reset (.clk(core_clk), .arst(core_arst), .rst_copy(core_rst_copy), .rst(core_rst));
+
+    // Board reset on the core clock, for the take table's valid flag
+    reg        board_arst = 1'b1;
+    wire [2:0] table_rst_copy;
+    rst_domain table_reset (.clk(core_clk), .arst(board_arst), .rst_copy(table_rst_copy), .rst());
     rst_sync   sdram_reset (.clk(sdram_clk), .arst(sdram_arst), .rst(sdram_rst));
 
     // =======================================================================
@@ -169,6 +174,7 @@ module fault_ctl_tb;
     ctl_sequencer #(.LOG2N(LOG2N)) sequencer (
         .clk                   (core_clk),
         .rst_copy              (core_rst_copy),
+        .rst_table_copy        (table_rst_copy),
         .sdram_in_valid        (in_sdram_valid),
         .sdram_in_data         (in_sdram_data),
         .sdram_in_parity_error (in_sdram_parity),
@@ -407,6 +413,7 @@ module fault_ctl_tb;
         ctrl_arst  = 1'b0;
         core_arst  = 1'b0;
         sdram_arst = 1'b0;
+        board_arst = 1'b0;
         repeat (40) @(posedge ctrl_clk);
         restart;
 

@@ -26,6 +26,11 @@ module ctl_smoke_tb;
 
     rst_domain ctrl_reset (.clk(ctrl_clk), .arst(ctrl_arst), .rst_copy(ctrl_rst_copy), .rst(ctrl_rst));
     rst_domain core_reset (.clk(core_clk), .arst(core_arst), .rst_copy(core_rst_copy), .rst(core_rst));
+
+    // Board reset on the core clock, for the take table's valid flag
+    reg        board_arst = 1'b1;
+    wire [2:0] table_rst_copy;
+    rst_domain table_reset (.clk(core_clk), .arst(board_arst), .rst_copy(table_rst_copy), .rst());
     rst_sync   sdram_reset (.clk(sdram_clk), .arst(sdram_arst), .rst(sdram_rst));
 
     integer failures = 0;
@@ -173,6 +178,7 @@ module ctl_smoke_tb;
     ctl_sequencer #(.LOG2N(LOG2N)) sequencer (
         .clk                   (core_clk),
         .rst_copy              (core_rst_copy),
+        .rst_table_copy        (table_rst_copy),
         .sdram_in_valid        (in_sdram_valid),
         .sdram_in_data         (in_sdram_data),
         .sdram_in_parity_error (in_sdram_parity),
@@ -428,6 +434,7 @@ module ctl_smoke_tb;
         ctrl_arst  = 1'b0;
         core_arst  = 1'b0;
         sdram_arst = 1'b0;
+        board_arst = 1'b0;
         repeat (40) @(posedge ctrl_clk);
 
         // -------------------------------------------------------------------
@@ -670,7 +677,7 @@ module ctl_smoke_tb;
         wait_core(200);
         read_expect(16'h0045, 32'd1, "block lost to the core reset");
         read_mask(16'h0061, 32'h02, 32'h02, "INT_STATUS.BLOCK_LOST");
-        read_mask(16'h0002, 32'h000F_FF03, 32'h0000_0001, "idle, table gone with the core");
+        read_mask(16'h0002, 32'h000F_FF03, 32'h0000_0003, "idle, table kept through the core reset");
         skip_sdram;
 
         // -------------------------------------------------------------------
@@ -683,7 +690,7 @@ module ctl_smoke_tb;
         read_expect(16'h0010, 32'd2, "OUTPUT_SHIFT default after the ctrl reset");
         read_expect(16'h0001, 32'd0, "ENABLE clear after the ctrl reset");
         read_expect(16'h0045, 32'd0, "counters clear after the ctrl reset");
-        read_mask(16'h0002, 32'h000F_FF03, 32'h0000_0001, "STATUS known again");
+        read_mask(16'h0002, 32'h000F_FF03, 32'h0000_0003, "STATUS known again, table kept");
         expect_sdram(SETTINGS, 2'd0, {4'd0, 1'b0, 5'd2, 16'd21362}, "default settings again");
 
         // -------------------------------------------------------------------

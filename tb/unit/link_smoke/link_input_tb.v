@@ -414,13 +414,14 @@ module link_input_tb;
         frame(7, CUT);
         frame(8, GOOD);
 
-        // Reader stopped, three lines fill the staging and the fourth finds
-        // no free slot
+        // Reader stopped, four lines fill the staging and the fifth finds
+        // no free slot. The port shows three of the four.
         reader_pause = 1'b1;
         frame(20, GOOD);
         frame(21, GOOD);
         frame(22, GOOD);
-        frame(23, OVERFLOW);
+        frame(23, GOOD);
+        frame(24, OVERFLOW);
         if (lines_ready != 2'd3) begin
             $display("FAIL: %0d lines held with the reader stopped", lines_ready);
             failures = failures + 1;
@@ -438,7 +439,10 @@ module link_input_tb;
             send_idle(20);
         end
 
-        // Digitizer clock stops in the middle of a frame and returns
+        // Digitizer clock stops in the middle of a frame and returns. The
+        // line held in staging before the loss is kept and read after it.
+        reader_pause = 1'b1;
+        frame(25, GOOD);
         build_frame(16'h0007, 16'h0031, 10, LOST);
         fork
             send_frame(N + 8, -1);
@@ -465,6 +469,11 @@ module link_input_tb;
         $display("clock monitor: link_in running %0.1f ns after the clock returned", $realtime - stop_time);
         wait (!link_rst && !staging_held);
         wait (!link_held);
+        if (lines_ready != 2'd1) begin
+            $display("FAIL: %0d lines held after the link_in reset, 1 expected", lines_ready);
+            failures = failures + 1;
+        end
+        reader_pause = 1'b0;
         send_idle(40);
 
         for (line_count = 11; line_count < 14; line_count = line_count + 1)
@@ -541,15 +550,17 @@ module link_input_tb;
 
     // The read side copies a slot header without a synchronizer. The copy
     // is safe only if the header has been still for a few read cycles.
-    real header_change [0:2];
+    real header_change [0:3];
     initial begin
         header_change[0] = 0.0;
         header_change[1] = 0.0;
         header_change[2] = 0.0;
+        header_change[3] = 0.0;
     end
     always @(dut.staging.line_slot[0].slot_header) header_change[0] = $realtime;
     always @(dut.staging.line_slot[1].slot_header) header_change[1] = $realtime;
     always @(dut.staging.line_slot[2].slot_header) header_change[2] = $realtime;
+    always @(dut.staging.line_slot[3].slot_header) header_change[3] = $realtime;
 
     always @(posedge sdram_clk)
         if (!dut.staging.read_held && dut.staging.copy_now &&

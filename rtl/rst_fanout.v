@@ -1,0 +1,40 @@
+// ---------------------------------------------------------------------------
+// rst_fanout.v : local copy of a domain's voted resets
+// ---------------------------------------------------------------------------
+`default_nettype none
+
+// One per unit, so that each unit's reset nets start at registers beside it
+// instead of at the domain synchronizers across the die. Every unit of a
+// domain takes one, so all of them leave reset in the same cycle, one
+// cycle after the synchronizers. The three copies keep a single upset
+// masked, as in the synchronizers.
+(* keep_hierarchy *)
+module rst_fanout (
+    input  wire       clk,
+    input  wire [2:0] rst_in,
+    output wire [2:0] rst_copy,
+    output wire       rst
+);
+
+    genvar copy;
+    generate
+        for (copy = 0; copy < 3; copy = copy + 1) begin : stage
+            reg held;
+
+            always @(posedge clk or posedge rst_in[copy])
+                if (rst_in[copy])
+                    held <= 1'b1;
+                else
+                    held <= 1'b0;
+
+            assign rst_copy[copy] = held;
+        end
+    endgenerate
+
+    tmr_vote #(.WIDTH(1)) vote (
+        .a(rst_copy[0]), .b(rst_copy[1]), .c(rst_copy[2]), .y(rst)
+    );
+
+endmodule
+
+`default_nettype wire
