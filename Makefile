@@ -15,7 +15,7 @@ RTL_FILES := $(sort $(wildcard rtl/*.v))
 UNIT_STAGES := unit-model unit-fft unit-link unit-sdram unit-reset unit-ctl
 
 .PHONY: FORCE all test lint model-test tools-test iq-small unit $(UNIT_STAGES) mutants tb-top pincheck synth pack \
-        model fault iq pnr ooc clean tables
+        model fault iq pnr cdc ooc clean tables
 
 all: test
 
@@ -157,11 +157,20 @@ pnr-seed%: $(BUILD)/synth/engine.json
 	$(PYTHON) tools/placement.py --json $(BUILD)/pnr/seed$*/routed.json \
 	    --png $(BUILD)/pnr/seed$*/placement.png --copies '$(TMR_COPIES)' \
 	    > $(BUILD)/pnr/seed$*/placement.txt; echo "copy check exit $$?" >> $(BUILD)/pnr/seed$*/placement.txt
+	$(PYTHON) tools/timing_paths.py --netlist $(BUILD)/pnr/seed$*/routed.json \
+	    --report $(BUILD)/pnr/seed$*/report.json --log $(BUILD)/pnr/seed$*/nextpnr.log \
+	    > $(BUILD)/pnr/seed$*/paths.txt; echo "path report exit $$?" >> $(BUILD)/pnr/seed$*/paths.txt
 	ecppack --compress $(BUILD)/pnr/seed$*/engine.config $(BUILD)/pnr/seed$*/engine.bit
 	$(PYTHON) tools/pnr_summary.py --report $(BUILD)/pnr/seed$*/report.json \
 	    --log $(BUILD)/pnr/seed$*/nextpnr.log --bitstream $(BUILD)/pnr/seed$*/engine.bit \
 	    --utilization $(BUILD)/synth/utilization.txt | tee $(BUILD)/pnr/seed$*/summary.txt
 	exit $$(cat $(BUILD)/pnr/seed$*/status)
+
+# Routed crossing delays against flow/crossings.tsv, one log per seed
+cdc: $(addprefix cdc-seed,$(SEEDS))
+
+cdc-seed%:
+	$(PYTHON) tools/cdc_check.py --log $(BUILD)/pnr/seed$*/nextpnr.log --table flow/crossings.tsv
 
 TMR_COPIES := ^(.*?)(?:copy\[|lane\[|u_copy_|copy_)([012abc])\b
 

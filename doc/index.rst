@@ -22,6 +22,7 @@ Chirp-Scaling Engine: Arithmetic and Frames     fixed-point chain, formats, tabl
 Chirp-Scaling Engine: Interface                 ports, SPI register port, registers, link
                                                 frames and ordering rules
 Chirp-Scaling Engine: Pins and Banks            pin assignment, I/O settings and pin checks
+Chirp-Scaling Engine: I/O Timing                interface budgets and crossing bounds
 Chirp-Scaling Engine: Radar Geometry            assumed radar geometry, phase functions and
                                                 seed fit
 Chirp-Scaling Engine: Image Quality             point-target method and results
