@@ -10,6 +10,16 @@
 `define TB_RESET_LINK_OUT  dut.reset_link_out
 `define TB_RESET_CTRL      dut.reset_ctrl
 
+// Voted reset that the units of a domain leave last. The units of sdram and
+// core take their resets through a local fanout, one cycle after rst.
+`ifdef TB_STUB
+`define TB_RELEASE_SDRAM   dut.reset_sdram.rst
+`define TB_RELEASE_CORE    dut.reset_core.rst
+`else
+`define TB_RELEASE_SDRAM   dut.fanout_sdram_movers.rst
+`define TB_RELEASE_CORE    dut.fanout_core_glue.rst
+`endif
+
 // Slot state as STATUS.SLOT codes it (0 FREE ... 5 DRAIN), and a table load
 // without the SPI port. Without them the testbench polls STATUS and loads
 // the table over SPI.

@@ -311,8 +311,8 @@ module tb_top;
     task automatic wait_released(input string domain);
         begin
             if (domain == "link_in")       begin wait (`TB_RESET_LINK_IN.rst  === 1'b1); @(negedge `TB_RESET_LINK_IN.rst);  end
-            else if (domain == "sdram")    begin wait (`TB_RESET_SDRAM.rst    === 1'b1); @(negedge `TB_RESET_SDRAM.rst);    end
-            else if (domain == "core")     begin wait (`TB_RESET_CORE.rst     === 1'b1); @(negedge `TB_RESET_CORE.rst);     end
+            else if (domain == "sdram")    begin wait (`TB_RELEASE_SDRAM      === 1'b1); @(negedge `TB_RELEASE_SDRAM);      end
+            else if (domain == "core")     begin wait (`TB_RELEASE_CORE       === 1'b1); @(negedge `TB_RELEASE_CORE);       end
             else if (domain == "link_out") begin wait (`TB_RESET_LINK_OUT.rst === 1'b1); @(negedge `TB_RESET_LINK_OUT.rst); end
             else                           begin wait (`TB_RESET_CTRL.rst     === 1'b1); @(negedge `TB_RESET_CTRL.rst);     end
             note($sformatf("released %s", domain));
