@@ -5,7 +5,8 @@
 
 module sdram_controller #(
     parameter LOG2N            = 12,
-    parameter READ_LATENCY     = 6,
+    parameter OUTPUT_STAGES    = 2,
+    parameter READ_LATENCY     = 6 + OUTPUT_STAGES,
     parameter POWERUP_CYCLES   = 12500,
     parameter REFRESH_INTERVAL = 976,
     parameter T_RCD            = 3,
@@ -170,7 +171,7 @@ module sdram_controller #(
         .dq_in                  (dq_in)
     );
 
-    sdram_phy phy (
+    sdram_phy #(.OUTPUT_STAGES(OUTPUT_STAGES)) phy (
         .clk      (clk),
         .cke      (cke),
         .cs_n     (cs_n),

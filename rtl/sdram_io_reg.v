@@ -12,19 +12,43 @@
 // INIT holds the same values from configuration until the first clock.
 (* keep_hierarchy *)
 module sdram_io_reg #(
-    parameter INIT = 1'b0
+    parameter INIT   = 1'b0,
+    parameter STAGES = 0
 ) (
     input  wire clk,
     input  wire d,
     output wire q
 );
 
+    // Fabric stages ahead of the pad register, so that a pin on the far
+    // side of the die is reached in more than one cycle
+    wire staged;
+
+    generate
+        if (STAGES == 0) begin : g_direct
+            assign staged = d;
+        end else begin : g_stages
+            reg [STAGES-1:0] stage;
+            integer          index;
+
+            initial stage = {STAGES{INIT}};
+
+            always @(posedge clk) begin
+                stage[0] <= d;
+                for (index = 1; index < STAGES; index = index + 1)
+                    stage[index] <= stage[index - 1];
+            end
+
+            assign staged = stage[STAGES-1];
+        end
+    endgenerate
+
     (* syn_useioff *) reg pin;
 
     initial pin = INIT;
 
     always @(posedge clk)
-        pin <= d;
+        pin <= staged;
 
     assign q = pin;
 

@@ -3,7 +3,9 @@
 // ---------------------------------------------------------------------------
 `default_nettype none
 
-module sdram_phy (
+module sdram_phy #(
+    parameter OUTPUT_STAGES = 2
+) (
     input  wire        clk,
 
     input  wire        cke,
@@ -35,19 +37,19 @@ module sdram_phy (
     sdram_clock_out clock_b (.clk(clk), .sd_clk(sd_clk_b));
 
     // Command and address
-    sdram_io_reg #(.INIT(1'b0)) cke_reg   (.clk(clk), .d(cke),   .q(sd_cke));
-    sdram_io_reg #(.INIT(1'b1)) cs_reg    (.clk(clk), .d(cs_n),  .q(sd_cs_n));
-    sdram_io_reg #(.INIT(1'b1)) ras_reg   (.clk(clk), .d(ras_n), .q(sd_ras_n));
-    sdram_io_reg #(.INIT(1'b1)) cas_reg   (.clk(clk), .d(cas_n), .q(sd_cas_n));
-    sdram_io_reg #(.INIT(1'b1)) we_reg    (.clk(clk), .d(we_n),  .q(sd_we_n));
+    sdram_io_reg #(.INIT(1'b0), .STAGES(OUTPUT_STAGES)) cke_reg   (.clk(clk), .d(cke),   .q(sd_cke));
+    sdram_io_reg #(.INIT(1'b1), .STAGES(OUTPUT_STAGES)) cs_reg    (.clk(clk), .d(cs_n),  .q(sd_cs_n));
+    sdram_io_reg #(.INIT(1'b1), .STAGES(OUTPUT_STAGES)) ras_reg   (.clk(clk), .d(ras_n), .q(sd_ras_n));
+    sdram_io_reg #(.INIT(1'b1), .STAGES(OUTPUT_STAGES)) cas_reg   (.clk(clk), .d(cas_n), .q(sd_cas_n));
+    sdram_io_reg #(.INIT(1'b1), .STAGES(OUTPUT_STAGES)) we_reg    (.clk(clk), .d(we_n),  .q(sd_we_n));
 
     genvar i;
     generate
         for (i = 0; i < 2; i = i + 1) begin : bank_pin
-            sdram_io_reg #(.INIT(1'b0)) bank_reg (.clk(clk), .d(ba[i]), .q(sd_ba[i]));
+            sdram_io_reg #(.INIT(1'b0), .STAGES(OUTPUT_STAGES)) bank_reg (.clk(clk), .d(ba[i]), .q(sd_ba[i]));
         end
         for (i = 0; i < 13; i = i + 1) begin : address_pin
-            sdram_io_reg #(.INIT(1'b0)) address_reg (.clk(clk), .d(a[i]), .q(sd_a[i]));
+            sdram_io_reg #(.INIT(1'b0), .STAGES(OUTPUT_STAGES)) address_reg (.clk(clk), .d(a[i]), .q(sd_a[i]));
         end
     endgenerate
 
@@ -57,8 +59,8 @@ module sdram_phy (
 
     generate
         for (i = 0; i < 64; i = i + 1) begin : data_pin
-            sdram_io_reg #(.INIT(1'b0)) data_reg   (.clk(clk), .d(dq_out[i]), .q(pad_out[i]));
-            sdram_io_reg #(.INIT(1'b1)) enable_reg (.clk(clk), .d(!dq_drive), .q(pad_high_z[i]));
+            sdram_io_reg #(.INIT(1'b0), .STAGES(OUTPUT_STAGES)) data_reg   (.clk(clk), .d(dq_out[i]), .q(pad_out[i]));
+            sdram_io_reg #(.INIT(1'b1), .STAGES(OUTPUT_STAGES)) enable_reg (.clk(clk), .d(!dq_drive), .q(pad_high_z[i]));
             if (i < 32) begin : channel_a
                 sdram_pad buffer (.drive_data(pad_out[i]), .high_z(pad_high_z[i]), .receive_data(dq_in[i]),
                                   .pad(sd_dq_a[i]));

@@ -7,7 +7,7 @@
 module sdram_smoke_tb;
 
     parameter LOG2N            = 8;
-    parameter READ_LATENCY     = 6;
+    parameter READ_LATENCY     = 8;
     parameter REFRESH_INTERVAL = 976;
     parameter T_RFC            = 9;
     parameter PHASE_A          = 4.0;
