@@ -49,7 +49,8 @@ Runs outside CI, each rebuilding its results from committed files:
 |-----------------|---------------------------------------------------------------------|
 | `make iq`       | 4,096 by 4,096 image quality, model against float reference, into `runs/iq/` |
 | `make model`    | both Murphi models (Debian package rumur)                           |
-| `make pnr`      | synthesis, place and route (`SEED=n`), placement picture, compressed bitstream, summary |
+| `make pnr`      | synthesis, place and route (`SEEDS="1 2"` side by side), failing-path report, placement picture, compressed bitstream, summary |
+| `make cdc`      | routed delay of every clock-domain pair against `flow/crossings.tsv`, after `make pnr` |
 | `make ooc-fft`  | the transform alone at 120 MHz on three seeds                       |
 | `make fault`    | single upsets in every triplicated bit, single and double errors in every SECDED RAM |
 | `make -C tb/top all` | all 17 top-level cases at LOG2N 6                             |
@@ -60,7 +61,8 @@ Runs outside CI, each rebuilding its results from committed files:
 ## Status
 
 Each figure names the commit whose tree produced it. Out-of-context figures
-were measured on the tree that the named commit added.
+were measured on the tree that the named commit added. Routed figures come
+from the run records in `runs/`.
 
 | Target                                       | Figure                                        | Commit  | State |
 |----------------------------------------------|-----------------------------------------------|---------|-------|
@@ -68,83 +70,103 @@ were measured on the tree that the named commit added.
 | ISLR within 0.2 dB of the float reference    | worst difference 0.01 dB                      | 91f6577 | met   |
 | Resolution within 3 %                        | worst difference 0.04 %                       | 91f6577 | met   |
 | Seed expansion phase error (0.01 rad)        | 2.2e-5 rad                                    | 91f6577 | met   |
-| RTL bit-exact with the model, short blocks   | normal case exact (two blocks, LOG2N 6), 11 of 17 cases pass | 0a04aaf | open  |
+| RTL bit-exact with the model, short blocks   | 17 of 17 top-level cases exact at LOG2N 6     | e07bbd2 | met   |
 | Single upsets in triplicated state masked    | 19 campaigns, no output changed               | 9b93e0c | met for the units tested |
 | SECDED single errors corrected, doubles flagged | 1,026 injections, all as required          | 9b93e0c | met   |
 | Synthesized netlist matches RTL (units)      | transform and SDRAM controller, 8 cases       | 317728b | met for those units |
 | Transform alone at 120 MHz (core 90 MHz)     | 132.7 to 138.5 MHz, 3 seeds                   | ea88451 | met   |
 | Phase units alone at 120 MHz                 | 133.3 to 143.7 MHz, 4 seeds                   | 1ab96b6 | met   |
 | SDRAM controller alone at 166 MHz (125 MHz)  | 177.5 to 193.2 MHz, 8 seeds                   | c650635 | met   |
-| Input link alone at 133 / 166 MHz            | 162.1 / 172.4 MHz worst of 4 seeds            | 7c54c48 | met   |
+| Memory movers alone at 166 / 120 MHz         | 140.6 to 170.0 / 123.8 to 135.3 MHz, 8 seeds  | 8e5ac95 | sdram missed on 4 of 8 seeds |
+| Input link alone at 133 / 166 MHz            | 146.0 / 178.0 MHz worst of 4 seeds            | 05e8c90 | met   |
 | Output formatter alone at 100 MHz (75 MHz)   | 141.1 MHz worst of 4 seeds                    | 7c54c48 | met   |
 | Sequencer alone at 120 MHz, registers at 66  | 126.4 / 85.0 MHz worst of 3 seeds             | 681eaf8 | met   |
 | SDRAM efficiency with refresh (plan 70 %, target 85 %) | 86.6 to 92.7 % at N = 256 (unit test) | 7d62ae1 | met at N = 256 |
-| Whole device, every clock met                | before routing: sdram 63.3, core 58.0, link_in 98.4, ctrl 61.6, link_out 121.9 MHz; not routed | 3fc2360 | open  |
-| Logic against the requirements' 44,800 LUTs  | 56,430 TRELLIS_COMB after packing             | 3fc2360 | missed |
-| EBR, multipliers, PLLs                       | 165 of 208, 96 of 156, 2 of 4                 | 3fc2360 | within device |
-| Compressed image in the 16 Mbit flash slot   | not measured on the engine yet                | -       | open  |
+| Whole device routed, every clock met         | link_in 91.7, sdram 69.4, core 60.3 MHz missed; link_out 103.0, ctrl 53.8 MHz met (seed 1, runs/pnr_fourth.md) | 05e8c90 | missed |
+| Hold                                         | no violation printed by nextpnr (seed 1)      | 05e8c90 | no slack figure |
+| Routed crossing delays (`make cdc`)          | 23 of 26 clock pairs within their bounds      | 05e8c90 | missed |
+| Logic against the requirements' 44,800 LUTs  | 56,688 logic cells after packing              | 05e8c90 | missed |
+| EBR, multipliers, PLLs                       | 171 of 208, 96 of 156, 2 of 4                 | 05e8c90 | within device |
+| Compressed image in the 16 Mbit flash slot   | 13,176,864 bits                               | 05e8c90 | met   |
+| Copies in separate regions after routing     | 64 of 321 copy pairs apart                    | 05e8c90 | missed |
 
 ## Known issues
 
 Each item is a missed target, a failing test or a part not yet built, with
 its reason.
 
-1. **Whole-device timing is not met, and the device has not been routed.**
-   The first run (runs/pnr_first.md) estimated sdram 44 MHz, core 55, ctrl 29
-   and link_in 75 before routing, and router1 did not converge in an hour.
-   With router2 on commit 3fc2360 (runs/pnr_second.md) ctrl meets its clock
-   and link_in comes close before routing, but sdram (63 MHz) and core (58)
-   miss by about half, and router2 did not converge on either seed (the
-   overuse fell to 574 wires, then grew again). Every unit meets its clock alone, so the misses lie between units.
-   No routed figure, hold check, compressed image size or placement picture
-   exists yet.
-2. **Logic use exceeds the requirements' 44,800 LUTs** (56,430 logic cells
-   after packing, 67 % of the device). The largest growth is the transform's
-   ties-to-even rounding (663 LUT4 each), the register file and sequencer
-   at their budget, and about 1,800 LUT4 of top-level counter and report
-   glue.
-3. **Six of the 17 top-level cases fail** (`make -C tb/top all`):
-   `link_stall_crc` and `clock_drift` (the testbench sends lines about 1 µs
-   apart, and a pair write under pass load then misses the three-line input
-   staging; a fourth staging line or a longer test line period is needed),
-   `clock_loss_boundary` and `reset_link_in` (a link_in reset empties every
-   committed line of the input staging, not only the half-built one, against
-   the reset rules of the specification), `reset_sdram` (the output crossing
-   keeps a stale line after an abandonment, and a line is sent twice) and
-   `reset_core` (a core reset clears the table-valid state, so the next block
-   is refused until the table is loaded again).
-4. **Triplicated copies are not yet confined to separate regions.** No
-   floorplan constrains them, and the routed separation check of
-   `tools/placement.py` has not run on a routed design.
-5. **The SDRAM read-capture registers sit in the fabric,** because an ECP5
-   I/O cell has one clock for its input, output and enable registers. The
-   channel B pad-to-capture delay was 3.0 to 6.0 ns in placed checks.
-6. **Not triplicated although the plan lists them:** the link framers'
-   counters and staging pointers, the clock-loss monitor, and the pointers
-   of the control message FIFOs. The phase expander's arithmetic registers
-   are unprotected for about 60 of every N cycles.
-7. **The Murphi slot model and the RTL hand-off differ:** the model uses
+1. **Whole-device timing is not met.** The engine routes with the static
+   placer and router2 on one seed of two (runs/pnr_third.md,
+   runs/pnr_fourth.md). On commit 05e8c90, seed 1, link_in reaches 91.7 MHz
+   against 100, sdram 69.4 against 125 and core 60.3 against 90; link_out
+   and ctrl meet theirs. Every unit meets its clock alone, so the misses lie
+   between units and in the spread of the placement: the sdram output enable
+   and data cross the die to the channel B pads, the sequencer copies drive
+   the first-pass control through the message queue in one cycle, one vote
+   enables the whole pass 3 transform, and the static placer spreads single
+   transforms over half of the die. Two fabric stages before every SDRAM pad
+   register are the next fix; the core paths have none yet. Seeds 3 and 4
+   and the hold slack values are not measured (nextpnr prints hold only when
+   it fails).
+2. **Routing converges on only some seeds.** Seed 2 of each tree and the
+   HeAP placer left 700 to 5,000 overused wires that grew again, in the
+   middle of the die where the four transforms meet.
+3. **Logic use exceeds the requirements' 44,800 LUTs** (56,688 logic cells
+   after packing, 67.8 % of the device). The memory movers take about 7,600
+   LUT4 against 2,400 for the transpose buffers, the ingest mover alone 4,700
+   for its triplicated slot rules. The transforms (about 6,000 each) and the
+   phase units are within their lines.
+4. **Triplicated copies are not in separate regions.** The static placer
+   does not honour nextpnr region constraints (three regions on the
+   sequencer alone did not converge in 15 minutes, against 12 seconds
+   without them), and HeAP either found no legal place for a copy or gave a
+   placement that did not route. `tools/floorplan_gen.py` and
+   `flow/floorplan.py` build the regions but no routed run uses them; the
+   copy check of the routed run finds 257 of 321 copy pairs overlapping.
+5. **The SDRAM read capture has no working phase on channel B.** The
+   capture registers sit in the fabric (an ECP5 I/O cell has one clock for
+   its input and output registers), and the routed pad-to-capture delays of
+   channel B spread from 0.8 to 6.9 ns against the 2.4 ns the read budget
+   leaves (doc/parts/io_timing.rst). With the assumed board delays the read
+   latency would also be one cycle longer than built. `make cdc` fails on
+   both capture pairs and on the board reset route into an sdram
+   synchronizer (11.2 ns against 8 ns).
+6. **Input staging can lose a line** when two frames that cannot be placed
+   arrive between the two lines of a pair (design review, section 3, row 1):
+   the fourth staging line is not shown to the ingest mover, which then
+   writes the first line alone and drops the second as a repeat.
+7. **Not triplicated although the plan lists them:** the link framers'
+   counters and staging pointers (a single upset of the staging hold drops a
+   line, design review section 3, row 2), the clock-loss monitor, the
+   pointers of the control message FIFOs, and the crossing request and
+   acknowledge registers. The phase expander's arithmetic registers are
+   unprotected for about 60 of every N cycles.
+8. **The Murphi slot model and the RTL hand-off differ:** the model uses
    sequencer grants and a ctrl-to-sdram table-load lock, the RTL the message
    set of the specification. They are not yet reconciled.
-8. **The CLOCK_LOSS_TIMEOUT register has no consumer;** the monitor's loss
+9. **The CLOCK_LOSS_TIMEOUT register has no consumer;** the monitor's loss
    time is a parameter.
-9. **Release runs not done:** the full-length 4,096 by 4,096 Verilator run
-   with per-pass times, line coverage, the netlist smoke test of the whole
-   engine, the four-state run and four routed seeds.
-10. **Planted-fault checks cover units only:** the four rows fall in the
-    transform, framing RTL and pin constraints, none yet in the top level or
-    the flow settings.
-11. **Post-voter registers are not shown triplicated everywhere.** The
+10. **Release runs not done:** line coverage, the netlist smoke test of the
+    whole engine, the four-state run and four routed seeds. The full-length
+    4,096 by 4,096 Verilator run is reported in runs/ when it has run.
+11. **The top-level cases load the take table through a back door.** A load
+    of the whole table over SPI at 2.5 MHz takes about 140 ms of simulated
+    time at LOG2N 6, longer than a case's 8 ms limit, so the SPI table path
+    is tested in the control unit test only.
+12. **Post-voter registers are not shown triplicated everywhere.** The
     SDRAM command pins hold the mode word during refresh and the mode
     register is reloaded every 1,024 refreshes (checked by the SDRAM smoke
-    test), but no check yet shows that every internal register after a
-    voter is triplicated and voted at its consumer.
-12. **Fault injection covers units, not the engine:** the link units hold no
-    copies (item 6), the upsets are injected into unit testbenches, and
+    test), but no check shows that every internal register after a voter is
+    triplicated and voted at its consumer. The SDRAM pad registers and their
+    fabric stages are single.
+13. **Fault injection covers units, not the engine:** the link units hold no
+    copies (item 7), the upsets are injected into unit testbenches, and
     their stimulus sees some registers only weakly (register file 22 %,
-    ingest 25 % of bits visible when all three copies flip). The fault
-    testbenches repeat much of the smoke testbenches' stimulus code.
-13. **A single upset is removed within one enabled cycle or one ring turn,**
+    ingest 25 % of bits visible when all three copies flip). No campaign
+    flips the reset fanout registers.
+14. **A single upset is removed within one enabled cycle or one ring turn,**
     not always in one clock cycle as the specification states: enable-gated
     transform control waits for its next enabled cycle, and the register
     file's rings take up to 15 cycles. Outputs stay masked in both cases.
+15. **Planted-fault checks** cover the transform, the framing RTL and the pin
+    constraints (four rows), none yet in the top level or the flow settings.

@@ -59,13 +59,12 @@ The word belongs to tile MIB_R95C18:SPICB0, pad AD3, which carried
 sd_dq_b[9] with its I/O registers. The bitstream database has no delay
 setting for the I/O logic of that tile.
 
-The placement picture (`runs/placement_third.png`, one colour per top-level
-unit) shows the first-pass engine in dark red over most of the die, the
-pass 3 engine in light green scattered through it, the memory movers on the
-left, the register file at the top left and the SDRAM controller at the top
-right.
-
-![placement](placement_third.png)
+The placement picture of this run (one colour per top-level unit) showed
+the first-pass engine in dark red over most of the die, the pass 3 engine
+in light green scattered through it, the memory movers on the left, the
+register file at the top left and the SDRAM controller at the top right.
+`runs/placement.png` now holds the picture of the later run of
+runs/pnr_fourth.md, which looks much the same.
 
 The copy check of `tools/placement.py` found 53 of 318 copy pairs apart and
 265 overlapping, because no region keeps the copies apart yet.
