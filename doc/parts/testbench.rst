@@ -34,10 +34,10 @@ Scoreboard              tb_compare.py                inputs of a case, model run
 
 The SDRAM device models keep their default parameters. Their 8,192 rows
 stay, because slot s starts at row 2,048 · s whatever the block size. Their
-refresh window starts at the first clock edge and so includes the 100 µs
-power-up wait, which a window shorter than 64 ms would count as missed
-refreshes. The models count every timing or protocol violation, and a case
-fails on any.
+refresh window starts at the first LOAD MODE REGISTER, because a device
+holds no data before it is set up, so the 100 µs power-up wait does not
+count against the 64 ms window. The models count every timing or protocol
+violation, and a case fails on any.
 
 A case runs in three steps. The scoreboard first writes the inputs of the
 case into its folder: three raw blocks, the take table and the input frames
@@ -472,3 +472,116 @@ PASS2 and DRAIN with the first N frames. With --stub the scoreboard expects
 every frame tagged good to come back in order, allows frames tagged maybe,
 lost or dropped to be missing, and allows one missing frame for each cut
 frame after a link_out reset.
+
+9 Full-length run
+=================
+
+tb/full runs one block of 4,096 by 4,096 through engine_top at LOG2N = 12
+in Verilator, with the device models, link models and SPI host of the
+top-level testbench. Every output frame taken at the output pins is
+compared word for word with the frame of the bit-exact model, and the run
+reports the time of each step of the block and the SDRAM efficiency against
+the 0.7 s block period. ``make full`` runs it outside CI.
+
+9.1 Stimulus
+------------
+
+The block holds near, mid and far point targets at the range and azimuth
+fractions (0.125, 0.44), (0.5, 0.5) and (0.875, 0.56) of the block, with a
+Doppler centroid of 200 Hz, so the wrap segment of the take table is used,
+and Gaussian noise of 3 LSB rms (seed 2). full_report.py writes the raw
+block and the take table, and the model writes the input frames (take 7,
+block 0x100) and the expected output frames with S = 2.
+
+clk_osc runs at exactly 25 MHz and lin_clk at exactly 200 MHz. After the
+board reset the host reads ID, writes TAKE_EXPECTED = 7 and OUTPUT_SHIFT =
+2, loads the take table through the backdoor of section 3.2 and sets
+CONTROL.ENABLE. LINE_PERIOD keeps its default. The 4,096 frames are then
+sent back to back, 41.04 µs a line, which is the highest rate of the link.
+The ingest then takes 168 ms instead of 0.7 s, and every pair write meets
+the worst case of the input staging (*Chirp-Scaling Engine: Specification*,
+section 5.4). Each SDRAM model holds 2^(2 · LOG2N) words, twice its share
+of one slot.
+
+9.2 Monitors
+------------
+
+The step of the block is taken from the slot state that engine_top keeps
+for the testbench (slot_state[0]), which follows the sequencer a few ctrl
+cycles late. The SDRAM commands are counted at the pins on sd_clk_a for
+each slot state. A cycle is occupied while a bank is open or a refresh
+runs (9 cycles), and a row closes by PRECHARGE or by the auto precharge of
+a column command. The figures of the report are defined below.
+
+=============  ================================================================
+Figure         Definition
+=============  ================================================================
+Ingest         first input frame to READY
+Pass 1         PASS1 to PASS2
+Pass 2         PASS2 to DRAIN
+Pass 3         DRAIN to FREE, which follows the last pass 3 read
+Drain          start of the first output frame to the end of the last
+Use            READ and WRITE commands over all cycles of a slot state
+Efficiency     READ and WRITE commands over occupied cycles
+Occupied time  occupied cycles of the whole run at 125 MHz
+Pair write     first to last ingest WRITE of a run without a gap over 64 cycles
+=============  ================================================================
+
+9.3 Checks
+----------
+
+``full_report.py check`` passes a run only when all of the following hold.
+
+- The log ends without an error line, and every line of the log and of the
+  sink's list parses.
+- Exactly N output frames arrive, each equal to the model's frame word for
+  word.
+- The devices count no violation, and the sink sees no bad frame.
+- The pins carry 3 · N²/2 READ and 3 · N²/2 WRITE commands, and the ingest
+  writes N/2 pairs of N words each.
+- ID, STATUS = 0x7, LAST_BLOCK = 0x80000100, OUTPUT_SHIFT = 2,
+  FRAMES_RECEIVED = N and BLOCKS_DONE = 1 are read at the end, and every
+  other counter is zero.
+- The efficiency is at least 70 %, the occupied time, passes 1 and 2
+  together and the drain each fit in 0.7 s, and the longest pair write is
+  shorter than one input line (41.1 µs).
+
+Below LOG2N = 12 the time limits are scaled by (N / 4,096)² and the pair
+write limit by the input line time. A run stopped by LIMIT_MS of simulated
+time or WALL_LIMIT_S of wall clock (4 hours by default) is scored up to its
+last output frame, and the report states how far it got.
+``make -C tb/full selftest`` runs a LOG2N 8 block, which must pass, and
+copies of it with nine planted faults, each of which must fail: a flipped
+sample bit, a missing frame, a log without its end, an unparsable log line,
+SDRAM violations, a wrong register, a changed pair-write size, a changed
+read count and a missing sink list.
+
+9.4 Simulation rate
+-------------------
+
+The rate is set by the clock edges of the engine and its models, not by
+the block size, so it is nearly the same at every LOG2N. The rates measured
+with one thread on a shared machine are given below.
+
+=====  ===============  ============  ===========
+LOG2N  Simulated block  Wall clock    Rate (µs/s)
+=====  ===============  ============  ===========
+8      5.05 ms          33 to 46 s    110 to 153
+10     63.3 ms          420 s         151
+12     991 ms           7,544 s       131
+=====  ===============  ============  ===========
+
+Verilator threads do not help, because the threads meet at every clock
+edge. A LOG2N 8 block ran 1.7 times slower with --threads 2 and four times
+slower with --threads 4. Compiling with -O3 instead of -O2 gave no gain.
+Stopping lin_clk after the last frame made the passes about a quarter
+faster, but the clock monitor then took it as a link loss and dropped the
+last line, so the clock keeps running as the digitizer's does.
+
+9.5 Running
+-----------
+
+``make -C tb/full run BUILD=folder`` builds the model and the simulator,
+writes the inputs, runs the block and prints the report, which is also
+written to run-12/report.txt. LOG2N selects a shorter block, and LIMIT_MS
+and WALL_LIMIT_S set the limits of the run.

@@ -373,7 +373,7 @@ module sdr_sdram #(
         now   = $realtime;
         cycle = cycle + 1;
 
-        // power-up wait and refresh windows start at the first clock edge
+        // power-up wait starts at the first clock edge
         if (cycle == 1) begin
             first_edge = now;
             for (k = 0; k < REFRESH_COUNT; k = k + 1)
@@ -568,6 +568,11 @@ module sdr_sdram #(
                         violation("mode register reserved bits set");
                     if ((a[2:0] > 3'd3 && a[2:0] != 3'd7) || (a[2:0] == 3'd7 && a[3]))
                         violation("mode register burst length reserved");
+                    // The refresh window starts when the device is set up,
+                    // because it holds no data before
+                    if (!mode_set)
+                        for (k = 0; k < REFRESH_COUNT; k = k + 1)
+                            refresh_time[k] = now;
                     mode_set     = 1'b1;
                     cas_latency  = a[6:4];
                     full_page    = a[2:0] == 3'd7;
