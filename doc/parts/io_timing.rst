@@ -210,6 +210,11 @@ these delays. The SDRAM smoke test passes at READ_LATENCY 6 because it
 models no I/O buffer and no board flight, apart from 1 ns on the channel B
 clock.
 
+From commit e07bbd2 every SDRAM output passes two fabric stages before its
+pad register, so every time above moves two cycles (16 ns) later and the
+figures become READ_LATENCY 9 needed against 8 built. The finding is
+unchanged.
+
 The capture-to-re-timing paths routed in 1.376 ns (channel A) and 1.355 ns
 (channel B) after the capture clock, including the register's clock to
 output, within the 2 ns that the SDRAM Controller part, section 5.2, allows.

@@ -173,7 +173,7 @@ REFRESH_INTERVAL at most 1,024 and POWERUP_CYCLES at most 16,384.
 Parameter           Default    Meaning
 ==================  =========  ==================================================
 LOG2N               12         N = 2^LOG2N, even, 6 to 12
-READ_LATENCY        6          cycles from a READ decision to read data valid
+READ_LATENCY        8          cycles from a READ decision to read data valid
 POWERUP_CYCLES      12,500     power-up wait, 100 µs
 REFRESH_INTERVAL    976        cycles between refresh requests, 7.81 µs
 T_RCD               3          ACTIVE to READ or WRITE
@@ -255,7 +255,7 @@ Event                                                   Cycles
 ======================================================  ==========================
 walk accepted to the ACTIVE of its first visit          4
 ACTIVE to the first READ or WRITE                       3 (T_RCD)
-READ decision to read data valid                        READ_LATENCY (6 or 7)
+READ decision to read data valid                        READ_LATENCY (8 or 9)
 word taken (valid and ready) to WRITE at the pins       2
 last column of a visit to the first of the next         2, same port or not
 ======================================================  ==========================
@@ -423,7 +423,17 @@ the word leaves the devices about 5 cycles after the decision. READ_LATENCY
 is 6 when both capture edges fall in the second half of that cycle (as in the
 testbench) and 7 when the board's delays push them into the next. Both
 channels must be re-timed in the same cycle. The output and input delays of
-the board are assumed figures until the board is known.
+the board are assumed figures until the board is known. Every output passes
+two fabric stages before its pad register, so that the pads on the far side
+of the die are reached in three cycles. This adds two cycles to each of
+these figures, and the engine is built with READ_LATENCY 8.
+
+The budget of *Chirp-Scaling Engine: I/O Timing*, section 4, finds that
+with the assumed board delays the window of channel A is taken one cycle
+later than built (READ_LATENCY 9 with the fabric stages), and that the
+routed pad-to-capture delays of channel B spread from 0.8 to 6.9 ns, more
+than the 2.4 ns the window leaves, so channel B has no working capture
+phase until its capture registers are placed beside their pads.
 
 6 Efficiency
 ============
