@@ -70,13 +70,20 @@ module ctl_sequencer #(
 
     // Per-copy outputs, in the order of the voter below
     localparam OUTPUT_WIDTH = 1 + 1 + 32 + 1 + 1 + 32
-                            + 1 + 2 + 2 + 2 + 8 + 1
-                            + 1 + 2 + 8 + 5 + 16 + 16 + 6 + 1
-                            + 1 + 1 + 3 + 1;
+                            + 1
+                            + 1
+                            + 1 + 3 + 1;
+
+    // Pass and drain starts and the abandon, registered in each copy before
+    // the vote, in the order of the second voter below
+    localparam START_WIDTH = 1 + 2 + 2 + 2 + 8
+                           + 1 + 2 + 8 + 5 + 16 + 16 + 6
+                           + 1;
 
     wire [STATE_WIDTH-1:0]  copy_state  [0:2];
     wire [55:0]             copy_head   [0:2];
     wire [OUTPUT_WIDTH-1:0] copy_output [0:2];
+    wire [START_WIDTH-1:0]  copy_start  [0:2];
     wire                    copy_table  [0:2];
 
     wire [2:0] table_capture;
@@ -181,11 +188,26 @@ module ctl_sequencer #(
             assign copy_output[copy] = {
                 sdram_in_take_copy, sdram_out_valid_copy, sdram_out_data_copy,
                 ctrl_in_take_copy, ctrl_out_valid_copy, ctrl_out_data_copy,
-                pass_start_copy, pass_number_copy, pass_read_set_copy, pass_write_set_copy,
-                pass_read_max_copy, pass_done_take_copy,
-                drain_start_copy, drain_set_copy, drain_max_copy, drain_shift_copy,
-                drain_take_copy, drain_block_copy, drain_flags_copy, drain_done_take_copy,
-                output_end_take_copy, abandon_copy, table_capture_copy, table_write_copy};
+                pass_done_take_copy,
+                drain_done_take_copy,
+                output_end_take_copy, table_capture_copy, table_write_copy};
+
+            // The starts reach the pass engines across the die, so each copy
+            // registers its own before the vote. The engines answer with
+            // events that the copies wait for, so the cycle is not seen.
+            reg [START_WIDTH-1:0] start_held;
+
+            always @(posedge clk or posedge rst_copy[copy])
+                if (rst_copy[copy])
+                    start_held <= {START_WIDTH{1'b0}};
+                else
+                    start_held <= {pass_start_copy, pass_number_copy, pass_read_set_copy,
+                                   pass_write_set_copy, pass_read_max_copy,
+                                   drain_start_copy, drain_set_copy, drain_max_copy,
+                                   drain_shift_copy, drain_take_copy, drain_block_copy,
+                                   drain_flags_copy, abandon_copy};
+
+            assign copy_start[copy] = start_held;
         end
     endgenerate
 
@@ -197,11 +219,18 @@ module ctl_sequencer #(
         .c (copy_output[2]),
         .y ({sdram_in_take, sdram_out_valid, sdram_out_data,
              ctrl_in_take, ctrl_out_valid, ctrl_out_data,
-             pass_start, pass_number, pass_read_set, pass_write_set,
-             pass_read_max, pass_done_take,
-             drain_start, drain_set, drain_max, drain_shift,
-             drain_take, drain_block, drain_flags, drain_done_take,
-             output_end_take, abandon, table_capture, table_write})
+             pass_done_take,
+             drain_done_take,
+             output_end_take, table_capture, table_write})
+    );
+
+    tmr_vote #(.WIDTH(START_WIDTH)) vote_starts (
+        .a (copy_start[0]),
+        .b (copy_start[1]),
+        .c (copy_start[2]),
+        .y ({pass_start, pass_number, pass_read_set, pass_write_set, pass_read_max,
+             drain_start, drain_set, drain_max, drain_shift, drain_take, drain_block,
+             drain_flags, abandon})
     );
 
     // =======================================================================

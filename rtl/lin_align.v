@@ -19,19 +19,30 @@ module lin_align (
     localparam [15:0] MARKER_FIRST  = 16'h1ACF;
     localparam [15:0] MARKER_SECOND = 16'hFC1D;
 
-    // Four captures of history per lane, index 0 the earliest bit
+    // Four captures of history per lane, index 0 the earliest bit. The
+    // earliest capture of the frame lane is read only by the search, which
+    // takes it from the next history.
+    /* verilator lint_off UNUSEDSIGNAL */
     reg [15:0] frame_history;
+    /* verilator lint_on UNUSEDSIGNAL */
     reg [63:0] lane_history;
 
     integer lane;
+
+    wire [15:0] frame_next = {frame_bits, frame_history[15:4]};
+    reg  [63:0] lane_next;
+
+    always @(*)
+        for (lane = 0; lane < 4; lane = lane + 1)
+            lane_next[16*lane +: 16] = {lane_bits[4*lane +: 4], lane_history[16*lane+4 +: 12]};
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             frame_history <= 16'd0;
             lane_history  <= 64'd0;
         end else begin
-            frame_history <= {frame_bits, frame_history[15:4]};
-            for (lane = 0; lane < 4; lane = lane + 1)
-                lane_history[16*lane +: 16] <= {lane_bits[4*lane +: 4], lane_history[16*lane+4 +: 12]};
+            frame_history <= frame_next;
+            lane_history  <= lane_next;
         end
     end
 
@@ -48,22 +59,31 @@ module lin_align (
         end
     endfunction
 
-    // Marker search at the four offsets
-    wire [3:0]  hit;
+    // Marker search at the four offsets. The search runs on the history
+    // of the next cycle and is registered, so that the compare and the
+    // word select fall in different cycles.
+    wire [3:0]  hit_next;
+    reg  [3:0]  hit;
     wire [63:0] candidate;
     wire [3:0]  frame_candidate;
 
     genvar o;
     generate
         for (o = 0; o < 4; o = o + 1) begin : search
-            assign hit[o] = (frame_history[o +: 4] == 4'b0000) &&
-                            (frame_history[o+4 +: 4] == 4'b1111) &&
-                            (word_at(lane_history, o + 4) == MARKER_FIRST) &&
-                            (word_at(lane_history, o + 8) == MARKER_SECOND);
+            assign hit_next[o] = (frame_next[o +: 4] == 4'b0000) &&
+                                 (frame_next[o+4 +: 4] == 4'b1111) &&
+                                 (word_at(lane_next, o + 4) == MARKER_FIRST) &&
+                                 (word_at(lane_next, o + 8) == MARKER_SECOND);
             assign candidate[16*o +: 16] = word_at(lane_history, o + 8);
             assign frame_candidate[o]    = |frame_history[o+8 +: 4];
         end
     endgenerate
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            hit <= 4'd0;
+        else
+            hit <= hit_next;
 
     reg [1:0] hit_offset;
     always @(*) begin

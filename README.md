@@ -108,9 +108,10 @@ its reason.
    register are the next fix; the core paths have none yet. Seeds 3 and 4
    and the hold slack values are not measured (nextpnr prints hold only when
    it fails).
-2. **Routing converges on only some seeds.** Seed 2 of each tree and the
-   HeAP placer left 700 to 5,000 overused wires that grew again, in the
-   middle of the die where the four transforms meet.
+2. **Routing converges on only some seeds.** Of four seeds of commit
+   05e8c90 one routed; the others and the HeAP placer left 1,700 to 6,200
+   overused wires that grew again, in the middle of the die where the four
+   transforms meet (runs/pnr_fourth.md).
 3. **Logic use exceeds the requirements' 44,800 LUTs** (56,688 logic cells
    after packing, 67.8 % of the device). The memory movers take about 7,600
    LUT4 against 2,400 for the transpose buffers, the ingest mover alone 4,700

@@ -18,6 +18,8 @@ the copies with `tools/placement.py`.
 | 2a s2 | ca90ace                                | static, seed 2    | overuse 744 at 28, then 4,798 at 61, stopped  |
 | 2b s1 | 05e8c90 (reset fanouts, table staging) | static, seed 1    | routed after 186 iterations, 35 minutes       |
 | 2b s2 | 05e8c90                                | static, seed 2    | overuse 1,746 and rising at iteration 97      |
+| 2b s3 | 05e8c90                                | static, seed 3    | overuse 6,211 at iteration 13, stopped        |
+| 2b s4 | 05e8c90                                | static, seed 4    | overuse 3,643 at iteration 29, stopped        |
 | HeAP 1| 8e5ac95, 318 copy regions              | HeAP              | no progress in the first iteration, stopped   |
 | HeAP 2| ca90ace, 18 copy regions (35 % fill)   | HeAP, beta 0.7    | no legal place for a pass-mover copy cell     |
 | HeAP 3| ca90ace, 18 copy regions (15 % fill)   | HeAP, beta 0.7    | placed; overuse 23,381 at iteration 7, stopped|
@@ -96,5 +98,7 @@ either did not legalize the copy regions or gave a placement that did not
 route. The copies therefore still overlap. Routing converges on one seed of
 two with the static placer, so seeds are run side by side.
 
-Not done in these runs: hold slack values (nextpnr prints only violations),
-the seeds 3 and 4 of 05e8c90, and any change for the core paths.
+Seeds 3 and 4 were stopped while their overuse was still in the thousands,
+to free the machine for the next tree, so they may have converged later
+(seed 1 took 186 iterations). Not done in these runs: hold slack values
+(nextpnr prints only violations) and any change for the core paths.
