@@ -236,8 +236,12 @@ link_in reset. The take table's valid flag survives a core reset, and the
 output crossing steps back over a half-written line after abandon and cuts
 the frame on the wire at a core reset. Every unit of the sdram and core
 domains takes its reset through its own rst_fanout. The SDRAM pin registers
-lost their reset, and sd_dq_b[9] moved from AD3 to B21. The cases worked
-are listed below, with those that passed marked "none found".
+lost their reset, and sd_dq_b[9] moved from AD3 to B21. Three later changes
+follow them from case 8 on. Every SDRAM output passes two fabric stages before
+its pad register, with READ_LATENCY raised from 6 to 8. Each sequencer copy
+registers its pass and drain starts and the abandon before their vote. The
+word aligner registers its marker search, taken from the next history. The
+cases worked are listed below, with those that passed marked "none found".
 
 .. list-table::
    :header-rows: 1
@@ -379,3 +383,125 @@ are listed below, with those that passed marked "none found".
      - ``make pincheck`` (io register site case); SDRAM smoke test;
        tb_top reset_sdram; ``make cdc`` for the read capture (fails on
        channel B)
+   * - 8
+     - The two stages of each SDRAM output are single registers between the
+       vote of sdram_control and the pad register, where the specification,
+       section 9, allows only the pin register. An upset of either ras_reg
+       stage during a WRITE, or of either cas_reg stage during a forced
+       PRECHARGE ALL, gives LOAD MODE with the column on the address pins
+       (column 0x1E5 loads the reserved codes 5 for the burst length and 6
+       for the CAS latency) while rows are
+       open. Every read then takes the wrong latency until the next reload,
+       up to 1,024 · 976 cycles (8.0 ms), and the SDRAM words carry no check
+       bits, so the samples are wrong without a flag. An address stage upset
+       at the ACTIVE of a write visit sends its 32 words into another row.
+       The pin registers had the same cases, and the specification names
+       only the PRECHARGE one. The stages triple the exposed flops of the 84
+       output and 64 enable pins, from 148 to 444.
+     - moderate
+     - Each control copy feeds its own two stages per pin from its registered
+       command word, and the vote sits at the D input of the pad register, so
+       the pad register stays the only single flop after the copies. The write
+       data stages stay single, as datapath. The specification, section 9,
+       and the SDRAM Controller part, section 4, then name the WRITE case.
+     - SDRAM smoke test upsets run (control copies only); a run that flips
+       the stage and pin registers (not yet written)
+   * - 9
+     - none found. The write word and the command word are both registered at
+       the edge after the decision and both pass two stages, so the word and
+       its enable are at the pins with their WRITE, four cycles after the word
+       was taken. READ to WRITE stays 5 cycles apart at the pins, with the same
+       4.34 ns between the drivers. REFRESH and LOAD MODE take 0x030 and bank 0
+       from the same command word, the reload follows every 1,024th REFRESH,
+       and every command moves alike, so the refresh spacing is unchanged. The
+       two stages add 16 ns, exactly two periods, so the capture phases keep
+       their place and READ_LATENCY 8 = 6 + 2 holds, and the read pipeline of
+       3 · READ_LATENCY bits keeps idle low while a read word is in flight. At
+       an sdram reset the stages hold no reset, so the two commands already in
+       them leave whole with their own data and enable, each with its timing
+       met by the scheduler, and the reset word (CKE low, deselect, bus
+       released) reaches the pins at the third edge. The copies reset
+       asynchronously, so stage 0 can take a mix of one command and the reset
+       word, which the pin register took before. The command pins reset high,
+       so a mix only drops active lines, and a LOAD MODE in flight can keep its
+       command with address bits cleared (0x000, 0x010 or 0x020), which case 7
+       did not name. The power-up sequence loads the mode again before any
+       access. The enables drive only with a WRITE, and the engine does not
+       drive during the 100 µs power-up wait, so no bus contention follows.
+       The SDRAM Controller part, section 2.6, still gives 2 cycles from a
+       word taken to its WRITE and 13 or 14 cycles to the first read word (now
+       4, and 15 or 16), section 4 still has the vote going straight into the
+       pin registers, and the comment of sdram_io_reg.v still says that the
+       pads take the reset word one clock later.
+     - none found
+     - \-
+     - SDRAM smoke test (full, efficiency, reload, upsets at READ_LATENCY 8);
+       mover smoke test; tb_top normal and reset_sdram
+   * - 10
+     - The sdram side's RESET_SEEN (payload 0) is at the head of the queue
+       when the abandon scan ends in cycle t. This always holds when that
+       message started the abandon (run_reset in LINK_RUN), and it holds when
+       the crossing's hold ends before the scan of up to four owned slots
+       does. The copies answer in t + 1 and run again in t + 2, but abandon is
+       now registered in each copy and reaches core_glue, core_pass12 and
+       core_pass3 only in t + 2, one cycle after it did. core_glue therefore
+       still holds in t + 2 any pass_done, drain_done or output_end raised
+       during the scan, which it cleared in t + 1 before. In phase 1 or 2 the
+       sequencer takes the pass or drain report with every slot free, counts a
+       block error (SEQUENCE_ERRORS and INT_STATUS.SEQUENCE), and in phase 3
+       it sends a BLOCK_END for a block whose report the abandon otherwise
+       drops. Worked from the RTL, not simulated.
+     - minor
+     - peer_answer and peer_bad wait while abandon_flag is set, so that the
+       copies run again no earlier than t + 3, after core_glue has taken the
+       registered abandon. Taking abandon from the copies' state unregistered,
+       as before, also fixes it, because abandon_flag is already a register.
+     - unit-ctl with RESET_SEEN queued before the scan ends and a report held
+       in core_glue (not yet written). The sdram reset case of unit-ctl sends
+       RESET_SEEN 200 sdram cycles after the reset and does not reach it.
+   * - 11
+     - none found. Starts are decided only in LINK_RUN, and the abandon scan
+       takes at least five cycles after run_reset, so a start seen in s + 1 is
+       followed by abandon in s + 8 at the earliest, the same spacing as
+       before. After abandon every slot is free, and no start follows until a
+       new block closes. The takes stay unregistered: pass_done_take in phase
+       1, drain_done_take in phase 2 and output_end_take in phase 3, while a
+       start decided in phase 4 is seen in phase 5, so no take and start meet
+       in one cycle in core_glue. The drain parameters are registered with
+       drain_start from the same head record. A core reset between decision
+       and registered start clears start_held with the copy, and the engines
+       are reset from the same synchronizers. The START message already in the
+       crossing is emptied with it, as the engine's start was before. An sdram
+       reset in that cycle lets the engine start a cycle later and be
+       abandoned as before. core_pass3 takes a start only while idle and not
+       held by the output crossing, and a start that it does not take is freed
+       by core_glue (start_seen without busy) in either cycle. An upset of one
+       copy's start_held is outvoted by vote_starts and reloaded in the next
+       cycle.
+     - none found
+     - \-
+     - unit-ctl (starts, parameters and abandon count); tb_top all 17 cases,
+       reset_sdram, reset_core, reset_link_out and settings_change_in_drain
+       among them. No test flips start_held.
+   * - 12
+     - none found. The hit register loads the search of the next history, so
+       in every cycle it equals the search of the current history that the
+       old code formed. Reset clears both histories and hit, and the search
+       of a cleared history is zero, because it needs 1111 in frame bits 4
+       to 7. A marker can first be found three edges after the reset ends, so
+       histories and hit leaving a link_in reset up to two edges apart still
+       agree. marker_error and locked take hit, frame_seen and the candidate
+       words exactly as before. A co-simulation of the old and new aligner in
+       Icarus over 200,000 cycles on two seeds, with markers at all four
+       offsets, damaged markers and asynchronous resets in mid-cycle (12,172
+       frame starts and 113,179 marker errors), showed no output difference.
+       A copy with the hit register gated by a frame bit differed in 87,794
+       cycles. The co-simulation is not in the repository. The IDDRX2F
+       outputs now feed the compare directly, so the 0.857 to 2.304 ns of
+       *Chirp-Scaling Engine: I/O Timing*, section 5, no longer covers that
+       path until a routed run includes the change.
+     - none found
+     - \-
+     - unit-link (link input at all four bit offsets with its fault cases,
+       link output marker errors); tb_top reset_link_in, clock_loss_midline,
+       clock_loss_boundary, clock_drift and link_stall_crc

@@ -8,7 +8,8 @@
 //
 // The register has no reset. A reset net reaching every pad of two sides
 // cannot meet 125 MHz, and the controller's own reset state already drives
-// a deselect and released data pins, which the pads take one clock later.
+// a deselect and released data pins, which the pads take after the stages
+// and the pad register, three clocks later.
 // INIT holds the same values from configuration until the first clock.
 (* keep_hierarchy *)
 module sdram_io_reg #(

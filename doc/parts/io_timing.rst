@@ -252,8 +252,9 @@ clock insertion, so it cannot replace the pin-level figure. The skew
 between lanes inside the device is not measured.
 
 The IDDRX2F outputs reach the aligner registers 0.857 to 2.304 ns after the
-link_in clock (routed, run 8e5ac95/s1), a margin of 7.696 ns on the 10 ns
-period, or 7.343 ns if the 0.353 ns clock to output of the IDDRX2F in the
+link_in clock (routed, run 8e5ac95/s1; from commit 44564e5 the marker
+compare sits on this path and the figure is not yet measured again), a
+margin of 7.696 ns on the 10 ns period, or 7.343 ns if the 0.353 ns clock to output of the IDDRX2F in the
 database is not already counted in the routed figure. The link_in clock as
 a whole routed at 91.1 MHz in that run, on a counter path, not on the
 receive path.

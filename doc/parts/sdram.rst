@@ -159,7 +159,6 @@ Signal              Dir    Width        Function
 clk                 in     1            sdram clock, 125 MHz
 clk_read_a          in     1            read capture phase of channel A (PLL A)
 clk_read_b          in     1            read capture phase of channel B (PLL A)
-rst                 in     1            reset of the pin registers
 rst_copy            in     3            reset of each control copy, from its own synchronizer
 sd_*                                    SDRAM pins, as the top-level port list
 ==================  =====  ===========  =================================================
@@ -246,7 +245,7 @@ order walks of different ports by itself. A reader must wait for the writer's
 done (or idle) before it starts a walk over the same words.
 
 The latencies are given below in clk cycles. With the memory idle, the first
-word of a read walk is valid 13 or 14 cycles after the walk command was
+word of a read walk is valid 15 or 16 cycles after the walk command was
 accepted. A visit waits in addition for the visit of another port under way
 (34 cycles) and for a refresh in progress (about 20 cycles).
 
@@ -256,7 +255,7 @@ Event                                                   Cycles
 walk accepted to the ACTIVE of its first visit          4
 ACTIVE to the first READ or WRITE                       3 (T_RCD)
 READ decision to read data valid                        READ_LATENCY (8 or 9)
-word taken (valid and ready) to WRITE at the pins       2
+word taken (valid and ready) to WRITE at the pins       4
 last column of a visit to the first of the next         2, same port or not
 ======================================================  ==========================
 
@@ -372,10 +371,11 @@ outvote and restore a copy that is reset alone.
 
 Each copy also registers its command word (CKE, command, bank, address, data
 enable) and its two write-done pulses. sdram_control votes these and every
-other client output of the copies, and the voted command goes straight into
-the pin registers. The pin registers, the write data register and the read
-capture and re-timing registers are single. An upset there corrupts at most
-one command or word.
+other client output of the copies, and the voted command passes two fabric
+stages into the pin registers. The stages, the pin registers, the write data
+register and the read capture and re-timing registers are single. An upset
+there corrupts one command or word, or loads a wrong mode word (see the
+specification, section 9).
 
 5 Pins and I/O cells
 ====================
