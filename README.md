@@ -82,13 +82,13 @@ from the run records in `runs/`.
 | Output formatter alone at 100 MHz (75 MHz)   | 141.1 MHz worst of 4 seeds                    | 7c54c48 | met   |
 | Sequencer alone at 120 MHz, registers at 66  | 126.4 / 85.0 MHz worst of 3 seeds             | 681eaf8 | met   |
 | SDRAM efficiency with refresh (plan 70 %, target 85 %) | 86.6 to 92.7 % at N = 256 (unit test) | 7d62ae1 | met at N = 256 |
-| Whole device routed, every clock met         | link_in 91.7, sdram 69.4, core 60.3 MHz missed; link_out 103.0, ctrl 53.8 MHz met (seed 1, runs/pnr_fourth.md) | 05e8c90 | missed |
-| Hold                                         | no violation printed by nextpnr (seed 1)      | 05e8c90 | no slack figure |
-| Routed crossing delays (`make cdc`)          | 23 of 26 clock pairs within their bounds      | 05e8c90 | missed |
-| Logic against the requirements' 44,800 LUTs  | 56,688 logic cells after packing              | 05e8c90 | missed |
+| Whole device routed, every clock met         | link_in 108.5, link_out 109.8, ctrl 54.6 MHz met; sdram 82.1, core 59.4 MHz missed (seed 1, runs/pnr_fifth.md; core 66.6 on the seed 1 run of e07bbd2) | 44564e5 | missed |
+| Hold                                         | no violation printed by nextpnr (seed 1)      | 44564e5 | no slack figure |
+| Routed crossing delays (`make cdc`)          | 24 of 26 clock pairs within their bounds      | 44564e5 | missed |
+| Logic against the requirements' 44,800 LUTs  | 56,686 logic cells after packing              | e07bbd2 | missed |
 | EBR, multipliers, PLLs                       | 171 of 208, 96 of 156, 2 of 4                 | 05e8c90 | within device |
-| Compressed image in the 16 Mbit flash slot   | 13,176,864 bits                               | 05e8c90 | met   |
-| Copies in separate regions after routing     | 64 of 321 copy pairs apart                    | 05e8c90 | missed |
+| Compressed image in the 16 Mbit flash slot   | 13,132,776 bits                               | 44564e5 | met   |
+| Copies in separate regions after routing     | 58 of 321 copy pairs apart                    | 44564e5 | missed |
 
 ## Known issues
 
@@ -96,22 +96,22 @@ Each item is a missed target, a failing test or a part not yet built, with
 its reason.
 
 1. **Whole-device timing is not met.** The engine routes with the static
-   placer and router2 on one seed of two (runs/pnr_third.md,
-   runs/pnr_fourth.md). On commit 05e8c90, seed 1, link_in reaches 91.7 MHz
-   against 100, sdram 69.4 against 125 and core 60.3 against 90; link_out
-   and ctrl meet theirs. Every unit meets its clock alone, so the misses lie
-   between units and in the spread of the placement: the sdram output enable
-   and data cross the die to the channel B pads, the sequencer copies drive
-   the first-pass control through the message queue in one cycle, one vote
-   enables the whole pass 3 transform, and the static placer spreads single
-   transforms over half of the die. Two fabric stages before every SDRAM pad
-   register are the next fix; the core paths have none yet. Seeds 3 and 4
-   and the hold slack values are not measured (nextpnr prints hold only when
-   it fails).
-2. **Routing converges on only some seeds.** Of four seeds of commit
-   05e8c90 one routed; the others and the HeAP placer left 1,700 to 6,200
-   overused wires that grew again, in the middle of the die where the four
-   transforms meet (runs/pnr_fourth.md).
+   placer and router2 (runs/pnr_third.md to runs/pnr_fifth.md). On commit
+   44564e5, seed 1, sdram reaches 82.1 MHz against 125 and core 59.4 against
+   90; link_in (108.5), link_out and ctrl meet theirs. The core reached 66.6
+   MHz on the seed 1 run of e07bbd2, so placement alone moves it by 7 MHz.
+   Every unit meets its clock alone, so the misses lie between units and in
+   the spread of the placement: one voted enable drives each whole
+   transform, the static placer spreads single transforms over half of the
+   die, the message queue from sdram feeds the sequencer copies and queues
+   in one cycle, and the mover and controller copies hand over walks across
+   the top of the die in one cycle. The fixes named in runs/pnr_fifth.md are
+   not built yet. Hold slack values are not measured (nextpnr prints hold
+   only when it fails).
+2. **Routing converges on only some seeds.** One seed of two routed on
+   each of the last three trees, and one of four on 05e8c90; the others and
+   the HeAP placer left 100 to 6,200 overused wires that grew again, in the
+   middle of the die where the four transforms meet.
 3. **Logic use exceeds the requirements' 44,800 LUTs** (56,688 logic cells
    after packing, 67.8 % of the device). The memory movers take about 7,600
    LUT4 against 2,400 for the transpose buffers, the ingest mover alone 4,700
@@ -136,38 +136,43 @@ its reason.
    arrive between the two lines of a pair (design review, section 3, row 1):
    the fourth staging line is not shown to the ingest mover, which then
    writes the first line alone and drops the second as a repeat.
-7. **Not triplicated although the plan lists them:** the link framers'
+7. **The registered abandon can arrive a cycle late** (design review,
+   section 3, row 10): when the sdram side's answer to a reset is already
+   waiting, the sequencer copies may count a false sequence error or send a
+   BLOCK_END that the abandon would have dropped. Worked from the RTL; no
+   case drives it.
+8. **Not triplicated although the plan lists them:** the link framers'
    counters and staging pointers (a single upset of the staging hold drops a
    line, design review section 3, row 2), the clock-loss monitor, the
    pointers of the control message FIFOs, and the crossing request and
    acknowledge registers. The phase expander's arithmetic registers are
    unprotected for about 60 of every N cycles.
-8. **The Murphi slot model and the RTL hand-off differ:** the model uses
+9. **The Murphi slot model and the RTL hand-off differ:** the model uses
    sequencer grants and a ctrl-to-sdram table-load lock, the RTL the message
    set of the specification. They are not yet reconciled.
-9. **The CLOCK_LOSS_TIMEOUT register has no consumer;** the monitor's loss
+10. **The CLOCK_LOSS_TIMEOUT register has no consumer;** the monitor's loss
    time is a parameter.
-10. **Release runs not done:** line coverage, the netlist smoke test of the
+11. **Release runs not done:** line coverage, the netlist smoke test of the
     whole engine, the four-state run and four routed seeds. The full-length
     4,096 by 4,096 Verilator run is reported in runs/ when it has run.
-11. **The top-level cases load the take table through a back door.** A load
+12. **The top-level cases load the take table through a back door.** A load
     of the whole table over SPI at 2.5 MHz takes about 140 ms of simulated
     time at LOG2N 6, longer than a case's 8 ms limit, so the SPI table path
     is tested in the control unit test only.
-12. **Post-voter registers are not shown triplicated everywhere.** The
+13. **Post-voter registers are not shown triplicated everywhere.** The
     SDRAM command pins hold the mode word during refresh and the mode
     register is reloaded every 1,024 refreshes (checked by the SDRAM smoke
     test), but no check shows that every internal register after a voter is
     triplicated and voted at its consumer. The SDRAM pad registers and their
     fabric stages are single.
-13. **Fault injection covers units, not the engine:** the link units hold no
-    copies (item 7), the upsets are injected into unit testbenches, and
+14. **Fault injection covers units, not the engine:** the link units hold no
+    copies (item 8), the upsets are injected into unit testbenches, and
     their stimulus sees some registers only weakly (register file 22 %,
     ingest 25 % of bits visible when all three copies flip). No campaign
     flips the reset fanout registers.
-14. **A single upset is removed within one enabled cycle or one ring turn,**
+15. **A single upset is removed within one enabled cycle or one ring turn,**
     not always in one clock cycle as the specification states: enable-gated
     transform control waits for its next enabled cycle, and the register
     file's rings take up to 15 cycles. Outputs stay masked in both cases.
-15. **Planted-fault checks** cover the transform, the framing RTL and the pin
+16. **Planted-fault checks** cover the transform, the framing RTL and the pin
     constraints (four rows), none yet in the top level or the flow settings.
