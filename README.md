@@ -41,7 +41,7 @@ the model, link, SDRAM, control, reset-synchronizer upsets), the four
 planted faults of `tests/mutations/table.tsv`, the top-level testbench's
 normal case bit-exact against the model, synthesis of the whole engine at
 LOG2N 12 and a pack for the LFE5U-85F CABGA554. A clean clone passed it
-with an empty HOME in 808 s on a loaded machine (commit 681e780).
+with an empty HOME in 687 s on a loaded machine (commit 20d0fee).
 
 Runs outside CI, each rebuilding its results from committed files:
 
@@ -50,6 +50,7 @@ Runs outside CI, each rebuilding its results from committed files:
 | `make iq`       | 4,096 by 4,096 image quality, model against float reference, into `runs/iq/` |
 | `make model`    | both Murphi models (Debian package rumur)                           |
 | `make pnr`      | synthesis, place and route (`SEEDS="1 2"` side by side), failing-path report, placement picture, compressed bitstream, summary |
+| `make full`     | one 4,096 by 4,096 block through the engine in Verilator, bit-exact at the pins against the model, step times and SDRAM efficiency, about two hours (runs/full_block.md) |
 | `make cdc`      | routed delay of every clock-domain pair against `flow/crossings.tsv`, after `make pnr` |
 | `make ooc-fft`  | the transform alone at 120 MHz on three seeds                       |
 | `make fault`    | single upsets in every triplicated bit, single and double errors in every SECDED RAM |
