@@ -23,6 +23,8 @@ Chirp-Scaling Engine: Interface                 ports, SPI register port, regist
                                                 frames and ordering rules
 Chirp-Scaling Engine: Pins and Banks            pin assignment, I/O settings and pin checks
 Chirp-Scaling Engine: I/O Timing                interface budgets and crossing bounds
+Chirp-Scaling Engine: Floorplan                 placement of the units and the copy
+                                                regions
 Chirp-Scaling Engine: Radar Geometry            assumed radar geometry, phase functions and
                                                 seed fit
 Chirp-Scaling Engine: Image Quality             point-target method and results
