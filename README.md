@@ -109,8 +109,9 @@ its reason.
    the top of the die in one cycle. The fixes named in runs/pnr_fifth.md are
    not built yet. Hold slack values are not measured (nextpnr prints hold
    only when it fails).
-2. **Routing converges on only some seeds.** One seed of two routed on
-   each of the last three trees, and one of four on 05e8c90; the others and
+2. **Routing converges on only some seeds.** Seeds 1 and 3 of four routed
+   on 44564e5 (seed 3: sdram 78.5, core 62.1 MHz), one of two on e07bbd2 and
+   one of four on 05e8c90; the others and
    the HeAP placer left 100 to 6,200 overused wires that grew again, in the
    middle of the die where the four transforms meet.
 3. **Logic use exceeds the requirements' 44,800 LUTs** (56,688 logic cells

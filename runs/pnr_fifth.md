@@ -17,6 +17,8 @@ unconstrained paths, seeds side by side.
 | 3 s2  | e07bbd2                                   | 2    | overuse 113 and rising at iteration 298, stopped                                  |
 | 4 s1  | 44564e5 (marker search and sequencer starts registered) | 1 | routed after 64 iterations, 25 minutes                    |
 | 4 s2  | 44564e5                                   | 2    | overuse 2,114 and rising at iteration 28, stopped                                  |
+| 4 s3  | 44564e5                                   | 3    | routed, 28 minutes                           |
+| 4 s4  | 44564e5                                   | 4    | overuse 1,780 and rising at iteration 46, stopped |
 
 ## Routed figures
 
@@ -51,6 +53,11 @@ The crossing check passed 24 pairs and failed 2: the channel B read pads to
 their capture registers (5.76 ns against 2.40 ns) and the board reset pin
 to an sdram synchronizer (10.55 ns against 8.00 ns). The copy check found
 71 of 321 copy pairs apart.
+
+Seed 3 of 44564e5 also routed, with link_in 111.3, link_out 95.6 and ctrl
+57.9 MHz met, and sdram 78.5 and core 62.1 MHz missed; its crossing check
+failed one pair more than seed 1. So of the four seeds of this tree two
+routed, and on both the same three clocks meet and the same two miss.
 
 Run 4 s1 packed into a compressed image of 13,132,776 bits. Its path
 report lists 656 failing sdram endpoints (worst −4.18 ns) and 1,524 core
