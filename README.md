@@ -82,7 +82,9 @@ from the run records in `runs/`.
 | Input link alone at 133 / 166 MHz            | 146.0 / 178.0 MHz worst of 4 seeds            | 05e8c90 | met   |
 | Output formatter alone at 100 MHz (75 MHz)   | 141.1 MHz worst of 4 seeds                    | 7c54c48 | met   |
 | Sequencer alone at 120 MHz, registers at 66  | 126.4 / 85.0 MHz worst of 3 seeds             | 681eaf8 | met   |
-| SDRAM efficiency with refresh (plan 70 %, target 85 %) | 86.6 to 92.7 % at N = 256 (unit test) | 7d62ae1 | met at N = 256 |
+| SDRAM efficiency with refresh (plan 70 %, target 85 %) | 90.6 % over a 4,096 by 4,096 block (`make full`) | 7a0a24d | met   |
+| Full-length block bit-exact at the pins      | 4,096 of 4,096 lines (runs/full_block.md)     | 7a0a24d | met   |
+| Block period 0.7 s                           | passes 1 and 2 373.1 ms, drain 448.2 ms, SDRAM busy 444.5 ms | 7a0a24d | met   |
 | Whole device routed, every clock met         | link_in 108.5, link_out 109.8, ctrl 54.6 MHz met; sdram 82.1, core 59.4 MHz missed (seed 1, runs/pnr_fifth.md; core 66.6 on the seed 1 run of e07bbd2) | 44564e5 | missed |
 | Hold                                         | no violation printed by nextpnr (seed 1)      | 44564e5 | no slack figure |
 | Routed crossing delays (`make cdc`)          | 24 of 26 clock pairs within their bounds      | 44564e5 | missed |
@@ -155,8 +157,9 @@ its reason.
 10. **The CLOCK_LOSS_TIMEOUT register has no consumer;** the monitor's loss
    time is a parameter.
 11. **Release runs not done:** line coverage, the netlist smoke test of the
-    whole engine, the four-state run and four routed seeds. The full-length
-    4,096 by 4,096 Verilator run is reported in runs/ when it has run.
+    whole engine and the four-state run. The full-length run passed on
+    commit 7a0a24d (runs/full_block.md) with one block alone, so pass 1 did
+    not share the memory with the drain of a previous block.
 12. **The top-level cases load the take table through a back door.** A load
     of the whole table over SPI at 2.5 MHz takes about 140 ms of simulated
     time at LOG2N 6, longer than a case's 8 ms limit, so the SPI table path

@@ -2,7 +2,7 @@
      full_block.md : first full-length block in Verilator
      ------------------------------------------------------------------------- -->
 
-# Full-length block in Verilator, commit 8e5ac95 and its working tree
+# Full-length block in Verilator, commits 8e5ac95 (first run) and 7a0a24d
 
 ## Run
 
@@ -51,6 +51,34 @@ the start-up sequence. A run of the engine alone, with no traffic, shows
 the same report at 64.000 ms, and none when the window starts at the first
 LOAD MODE REGISTER. The model now starts the window at the first LOAD MODE
 REGISTER, and the run is repeated on the tree with that fix.
+
+## Run on commit 7a0a24d
+
+`make full` on a clean clone of commit 7a0a24d, which holds the reset
+fanouts, the two SDRAM output stages (READ_LATENCY 8) and the refresh window
+of the device models starting at the first LOAD MODE REGISTER, passed. The
+run took 7,567 s of wall clock for 991.2 ms of simulated time (131 µs/s).
+
+    Output lines: 4096 received, 4096 of 4096 bit-exact against the model.
+    PASS 4096 lines bit-exact, every figure within its target
+
+| Figure                              | Measured  | Target                       | State |
+|-------------------------------------|-----------|------------------------------|-------|
+| Output lines bit-exact              | 4,096     | 4,096                        | met   |
+| Ingest at 41.04 µs a line           | 168.1 ms  | paced by the input           | -     |
+| Pass 1                              | 186.5 ms  |                              | -     |
+| Pass 2                              | 186.6 ms  |                              | -     |
+| Passes 1 and 2                      | 373.1 ms  | 0.7 s (0.508 s schedule)     | met   |
+| Pass 3 (DRAIN to FREE)              | 448.0 ms  |                              | -     |
+| Drain at the pins                   | 448.2 ms  | 0.7 s (0.448 s schedule)     | met   |
+| Last input line to last output line | 821.4 ms  | 0.956 s schedule             | -     |
+| SDRAM efficiency, occupied cycles   | 90.6 %    | 70 % plan, 85 % expected     | met   |
+| SDRAM occupied time of the block    | 444.5 ms  | 0.7 s                        | met   |
+| Longest ingest pair write           | 35.5 µs   | under 41.1 µs                | met   |
+
+The device models counted no violation. The figures equal those of the
+first run to the tenth of a millisecond, because the fabric stages add only
+two cycles to each SDRAM access.
 
 ## Not checked
 
