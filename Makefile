@@ -71,7 +71,7 @@ mutants:
 	$(PYTHON) tools/mutate.py run
 
 tb-top: $(BUILD)/model/csar_model
-	$(MAKE) -C tb/top normal BUILD=$(abspath $(BUILD))/tb
+	$(MAKE) -C tb/top all BUILD=$(abspath $(BUILD))/tb
 
 # ===========================================================================
 # Full-size runs, outside CI

@@ -35,11 +35,11 @@ The test command, which CI runs from `.ci/run` as `make -j 6 test`, is
     make test
 
 It lints the whole RTL, runs the model self-tests, the Python tests, the
-256 by 256 image-quality run, the pin check and its 22 bad constraint files,
+256 by 256 image-quality run, the pin check and its 23 bad constraint files,
 the unit testbenches (transform, phase and framing units bit-exact against
 the model, link, SDRAM, control, reset-synchronizer upsets), the four
-planted faults of `tests/mutations/table.tsv`, the top-level testbench's
-normal case bit-exact against the model, synthesis of the whole engine at
+planted faults of `tests/mutations/table.tsv`, all 17 cases of the top-level
+testbench bit-exact against the model, synthesis of the whole engine at
 LOG2N 12 and a pack for the LFE5U-85F CABGA554. A clean clone passed it
 with an empty HOME in 687 s on a loaded machine (commit 20d0fee).
 
@@ -54,7 +54,6 @@ Runs outside CI, each rebuilding its results from committed files:
 | `make cdc`      | routed delay of every clock-domain pair against `flow/crossings.tsv`, after `make pnr` |
 | `make ooc-fft`  | the transform alone at 120 MHz on three seeds                       |
 | `make fault`    | single upsets in every triplicated bit, single and double errors in every SECDED RAM |
-| `make -C tb/top all` | all 17 top-level cases at LOG2N 6                             |
 | `python3 tb/netlist/run.py` | synthesized transform and SDRAM controller against their RTL |
 
 `build/` holds every product and is never committed.
