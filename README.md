@@ -41,7 +41,7 @@ the model, link, SDRAM, control, reset-synchronizer upsets), the four
 planted faults of `tests/mutations/table.tsv`, all 17 cases of the top-level
 testbench bit-exact against the model, synthesis of the whole engine at
 LOG2N 12 and a pack for the LFE5U-85F CABGA554. A clean clone passed it
-with an empty HOME in 687 s on a loaded machine (commit 20d0fee).
+with an empty HOME in 449 s (commit 9c09c2f).
 
 Runs outside CI, each rebuilding its results from committed files:
 
