@@ -74,41 +74,87 @@ module core_pass12 #(
     // Advance
     // =======================================================================
     // One enable moves the whole pipeline. It is decided two cycles ahead
-    // and registered twice, first beside the control and then in one voted
-    // copy a block, so the long nets to the blocks start at registers and no
-    // copy fans out across the three transforms.
+    // and registered beside the control as en_soon, with one more voted copy
+    // for each transform. The transforms, the phase units and the reader
+    // take it as en_ahead and register it again for each group of their
+    // own, so no voted enable net fans out across a whole unit.
     wire en_next;
     wire en_soon;
+    wire en_soon_azimuth;
+    wire en_soon_range;
+    wire en_soon_inverse;
     wire en_reader;
-    wire en_azimuth;
-    wire en_range;
-    wire en_inverse;
-    wire en_phase_rd;
-    wire en_phase_2d;
     wire en_store;
     wire en_sets;
 
-    fft_tmr u_en_soon     (.clk(clk), .rst(rst), .en(1'b1), .d(en_next), .q(en_soon));
-    fft_tmr u_en_reader   (.clk(clk), .rst(rst), .en(1'b1), .d(en_soon), .q(en_reader));
-    fft_tmr u_en_azimuth  (.clk(clk), .rst(rst), .en(1'b1), .d(en_soon), .q(en_azimuth));
-    fft_tmr u_en_range    (.clk(clk), .rst(rst), .en(1'b1), .d(en_soon), .q(en_range));
-    fft_tmr u_en_inverse  (.clk(clk), .rst(rst), .en(1'b1), .d(en_soon), .q(en_inverse));
-    fft_tmr u_en_phase_rd (.clk(clk), .rst(rst), .en(1'b1), .d(en_soon), .q(en_phase_rd));
-    fft_tmr u_en_phase_2d (.clk(clk), .rst(rst), .en(1'b1), .d(en_soon), .q(en_phase_2d));
-    fft_tmr u_en_store    (.clk(clk), .rst(rst), .en(1'b1), .d(en_soon), .q(en_store));
-    fft_tmr u_en_sets     (.clk(clk), .rst(rst), .en(1'b1), .d(en_soon), .q(en_sets));
+    fft_tmr u_en_soon         (.clk(clk), .rst(rst), .en(1'b1), .d(en_next), .q(en_soon));
+    fft_tmr u_en_soon_azimuth (.clk(clk), .rst(rst), .en(1'b1), .d(en_next), .q(en_soon_azimuth));
+    fft_tmr u_en_soon_range   (.clk(clk), .rst(rst), .en(1'b1), .d(en_next), .q(en_soon_range));
+    fft_tmr u_en_soon_inverse (.clk(clk), .rst(rst), .en(1'b1), .d(en_next), .q(en_soon_inverse));
+    fft_tmr u_en_reader       (.clk(clk), .rst(rst), .en(1'b1), .d(en_soon), .q(en_reader));
+    fft_tmr u_en_store        (.clk(clk), .rst(rst), .en(1'b1), .d(en_soon), .q(en_store));
+    fft_tmr u_en_sets         (.clk(clk), .rst(rst), .en(1'b1), .d(en_soon), .q(en_sets));
 
-    // An abandoned pass leaves no line in the pipeline. The phase units
-    // reset synchronously and take their own copy.
+    // The enable registers of each transform, and those of the reader and
+    // the phase units, are reset by a local copy of rst that is released
+    // one cycle later. That keeps them off the reset net of the engine and
+    // cannot change them, because en_soon is low in the first two cycles
+    // after the release of rst.
+    wire enable_reset;
+    wire enable_reset_azimuth;
+    wire enable_reset_range;
+    wire enable_reset_inverse;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    rst_fanout u_enable_reset (
+        .clk(clk), .rst_in({3{rst}}), .rst_copy(), .rst(enable_reset)
+    );
+
+    rst_fanout u_enable_reset_azimuth (
+        .clk(clk), .rst_in({3{rst}}), .rst_copy(), .rst(enable_reset_azimuth)
+    );
+
+    rst_fanout u_enable_reset_range (
+        .clk(clk), .rst_in({3{rst}}), .rst_copy(), .rst(enable_reset_range)
+    );
+
+    rst_fanout u_enable_reset_inverse (
+        .clk(clk), .rst_in({3{rst}}), .rst_copy(), .rst(enable_reset_inverse)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // An abandoned pass leaves no line in the pipeline. Each transform and
+    // phase unit takes its own copy of the reset, so no reset net spans the
+    // three transforms.
     wire pipeline_reset;
-    wire phase_reset;
+    wire reset_azimuth;
+    wire reset_range;
+    wire reset_inverse;
+    wire reset_phase_rd;
+    wire reset_phase_2d;
 
     fft_tmr #(.RESET_VALUE(1'b1)) u_pipeline_reset (
         .clk(clk), .rst(rst), .en(1'b1), .d(abandon), .q(pipeline_reset)
     );
 
-    fft_tmr #(.RESET_VALUE(1'b1)) u_phase_reset (
-        .clk(clk), .rst(rst), .en(1'b1), .d(abandon), .q(phase_reset)
+    fft_tmr #(.RESET_VALUE(1'b1)) u_reset_azimuth (
+        .clk(clk), .rst(rst), .en(1'b1), .d(abandon), .q(reset_azimuth)
+    );
+
+    fft_tmr #(.RESET_VALUE(1'b1)) u_reset_range (
+        .clk(clk), .rst(rst), .en(1'b1), .d(abandon), .q(reset_range)
+    );
+
+    fft_tmr #(.RESET_VALUE(1'b1)) u_reset_inverse (
+        .clk(clk), .rst(rst), .en(1'b1), .d(abandon), .q(reset_inverse)
+    );
+
+    fft_tmr #(.RESET_VALUE(1'b1)) u_reset_phase_rd (
+        .clk(clk), .rst(rst), .en(1'b1), .d(abandon), .q(reset_phase_rd)
+    );
+
+    fft_tmr #(.RESET_VALUE(1'b1)) u_reset_phase_2d (
+        .clk(clk), .rst(rst), .en(1'b1), .d(abandon), .q(reset_phase_2d)
     );
 
     // =======================================================================
@@ -218,7 +264,8 @@ module core_pass12 #(
     core_reader #(.LOG2N(LOG2N)) u_reader (
         .clk                 (clk),
         .rst                 (pipeline_reset),
-        .en                  (en_reader),
+        .enable_rst          (enable_reset),
+        .en_ahead            (en_soon),
         .clear               (idle),
         .accept              ((state == STATE_PREPARE) | (state == STATE_RUN)),
         .feeding             (state == STATE_RUN),
@@ -297,8 +344,9 @@ module core_pass12 #(
         .LOG2N(LOG2N), .INVERSE(0), .TOP_INVERT(0), .NORMALIZE(1), .TWIDDLE_DIR(TWIDDLE_DIR)
     ) u_azimuth (
         .clk             (clk),
-        .rst             (pipeline_reset),
-        .en              (en_azimuth),
+        .rst             (reset_azimuth),
+        .enable_rst      (enable_reset_azimuth),
+        .en_ahead        (en_soon_azimuth),
         .in_valid        (first_valid),
         .in_sol          (first_sol),
         .in_re           (routed_re),
@@ -347,8 +395,9 @@ module core_pass12 #(
 
     phase_unit_rd #(.TABLE_DIR(TABLE_DIR)) u_phase_rd (
         .clk                 (clk),
-        .rst                 (phase_reset),
-        .en                  (en_phase_rd),
+        .rst                 (reset_phase_rd),
+        .enable_rst          (enable_reset),
+        .en_ahead            (en_soon),
         .phi1_in_valid       (second_valid),
         .phi1_in_sol         (second_sol),
         .phi1_in_re          (routed_re),
@@ -396,8 +445,9 @@ module core_pass12 #(
         .LOG2N(LOG2N), .INVERSE(0), .TOP_INVERT(1), .NORMALIZE(1), .TWIDDLE_DIR(TWIDDLE_DIR)
     ) u_range (
         .clk             (clk),
-        .rst             (pipeline_reset),
-        .en              (en_range),
+        .rst             (reset_range),
+        .enable_rst      (enable_reset_range),
+        .en_ahead        (en_soon_range),
         .in_valid        (phi1_valid),
         .in_sol          (phi1_sol),
         .in_re           (phi1_re),
@@ -428,8 +478,9 @@ module core_pass12 #(
 
     phase_unit_2d #(.LOG2N(LOG2N), .TABLE_DIR(TABLE_DIR)) u_phase_2d (
         .clk            (clk),
-        .rst            (phase_reset),
-        .en             (en_phase_2d),
+        .rst            (reset_phase_2d),
+        .enable_rst     (enable_reset),
+        .en_ahead       (en_soon),
         .in_valid       (range_valid),
         .in_sol         (range_sol),
         .in_re          (range_re),
@@ -473,8 +524,9 @@ module core_pass12 #(
         .LOG2N(LOG2N), .INVERSE(1), .TOP_INVERT(0), .NORMALIZE(1), .TWIDDLE_DIR(TWIDDLE_DIR)
     ) u_inverse (
         .clk             (clk),
-        .rst             (pipeline_reset),
-        .en              (en_inverse),
+        .rst             (reset_inverse),
+        .enable_rst      (enable_reset_inverse),
+        .en_ahead        (en_soon_inverse),
         .in_valid        (phi2_valid),
         .in_sol          (phi2_sol),
         .in_re           (phi2_re),

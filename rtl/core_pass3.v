@@ -68,25 +68,43 @@ module core_pass3 #(
     // =======================================================================
     // Advance
     // =======================================================================
-    // The advance is decided two cycles ahead, registered beside the control
-    // and then in one voted copy a block
+    // The advance is decided two cycles ahead and registered beside the
+    // control as en_soon, with one more voted copy for the transform. The
+    // reader and the transform register it again for each group of their
+    // own, the output stage here.
     wire en_next;
     wire en_soon;
+    wire en_soon_transform;
     wire en_reader;
-    wire en_transform;
     wire en_output;
 
-    fft_tmr u_en_soon      (.clk(clk), .rst(rst), .en(1'b1), .d(en_next), .q(en_soon));
-    fft_tmr u_en_reader    (.clk(clk), .rst(rst), .en(1'b1), .d(en_soon), .q(en_reader));
-    fft_tmr u_en_transform (.clk(clk), .rst(rst), .en(1'b1), .d(en_soon), .q(en_transform));
-    fft_tmr u_en_output    (.clk(clk), .rst(rst), .en(1'b1), .d(en_soon), .q(en_output));
+    fft_tmr u_en_soon           (.clk(clk), .rst(rst), .en(1'b1), .d(en_next), .q(en_soon));
+    fft_tmr u_en_soon_transform (.clk(clk), .rst(rst), .en(1'b1), .d(en_next), .q(en_soon_transform));
+    fft_tmr u_en_reader         (.clk(clk), .rst(rst), .en(1'b1), .d(en_soon), .q(en_reader));
+    fft_tmr u_en_output         (.clk(clk), .rst(rst), .en(1'b1), .d(en_soon), .q(en_output));
 
+    // The enable registers of the reader and the transform are reset by a
+    // local copy of rst that is released one cycle late, as in core_pass12
+    wire enable_reset;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    rst_fanout u_enable_reset (
+        .clk(clk), .rst_in({3{rst}}), .rst_copy(), .rst(enable_reset)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // The transform takes its own copy of the pipeline reset
     wire hold;
     wire hold_seen;
     wire pipeline_reset;
+    wire reset_transform;
 
     fft_tmr #(.WIDTH(2), .RESET_VALUE(2'b11)) u_resets (
         .clk(clk), .rst(rst), .en(1'b1), .d({abandon | hold, hold}), .q({pipeline_reset, hold_seen})
+    );
+
+    fft_tmr #(.RESET_VALUE(1'b1)) u_reset_transform (
+        .clk(clk), .rst(rst), .en(1'b1), .d(abandon | hold), .q(reset_transform)
     );
 
     // The output crossing drops a half-written line a cycle after abandon,
@@ -187,7 +205,8 @@ module core_pass3 #(
     core_reader #(.LOG2N(LOG2N)) u_reader (
         .clk                 (clk),
         .rst                 (pipeline_reset),
-        .en                  (en_reader),
+        .enable_rst          (enable_reset),
+        .en_ahead            (en_soon),
         .clear               (idle),
         .accept              (state == STATE_RUN),
         .feeding             (state == STATE_RUN),
@@ -235,8 +254,9 @@ module core_pass3 #(
         .LOG2N(LOG2N), .INVERSE(1), .TWIDDLE_DIR(TWIDDLE_DIR)
     ) u_transform (
         .clk             (clk),
-        .rst             (pipeline_reset),
-        .en              (en_transform),
+        .rst             (reset_transform),
+        .enable_rst      (enable_reset),
+        .en_ahead        (en_soon_transform),
         .in_valid        (aligned_valid),
         .in_sol          (aligned_sol),
         .in_re           (aligned_re),

@@ -8,7 +8,8 @@ module core_reader #(
 ) (
     input  wire                    clk,
     input  wire                    rst,
-    input  wire                    en,
+    input  wire                    enable_rst,
+    input  wire                    en_ahead,
     input  wire                    clear,
     input  wire                    accept,
     input  wire                    feeding,
@@ -50,6 +51,15 @@ module core_reader #(
     localparam [LOG2N:0]   ALL_LINES   = N;
 
     // =======================================================================
+    // Enables
+    // =======================================================================
+    wire en_queue;
+    wire en_align;
+
+    fft_tmr u_en_queue (.clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_queue));
+    fft_tmr u_en_align (.clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_align));
+
+    // =======================================================================
     // Queue control, triplicated
     // =======================================================================
     // The pass advance is decided two cycles ahead, so a sample must be in
@@ -63,7 +73,7 @@ module core_reader #(
     wire             taken_all;
     wire             at_last;
 
-    wire pop  = en & feeding;
+    wire pop  = en_queue & feeding;
     wire room = ~count[2];
 
     // The end of the pass is kept as two flags, so no counter compare sits
@@ -119,7 +129,7 @@ module core_reader #(
         .clk(clk), .rst(rst), .en(1'b1), .d(pop ? position_now : position), .q(position)
     );
 
-    assign exponent_enable  = en & align_enable;
+    assign exponent_enable  = en_queue & align_enable;
     assign exponent_address = position_now;
 
     // =======================================================================
@@ -138,7 +148,7 @@ module core_reader #(
         if (rst) begin
             for (index = 0; index < 4; index = index + 1)
                 stage[index] <= {FIELDS{1'b0}};
-        end else if (en) begin
+        end else if (en_queue) begin
             stage[0] <= {pop, entry_sol, position_now == N - 1, entry_line, kept, entry_parity};
             for (index = 1; index < 4; index = index + 1)
                 stage[index] <= stage[index - 1];
@@ -172,11 +182,11 @@ module core_reader #(
     always @(posedge clk or posedge rst)
         if (rst)
             shift_valid <= 1'b0;
-        else if (en)
+        else if (en_align)
             shift_valid <= late_valid;
 
     always @(posedge clk)
-        if (en) begin
+        if (en_align) begin
             shift_sol      <= late_sol;
             shift_last     <= late_last;
             shift_error    <= late_error;
@@ -213,11 +223,11 @@ module core_reader #(
     always @(posedge clk or posedge rst)
         if (rst)
             round_valid <= 1'b0;
-        else if (en)
+        else if (en_align)
             round_valid <= shift_valid;
 
     always @(posedge clk)
-        if (en) begin
+        if (en_align) begin
             round_sol <= shift_sol;
             round_re  <= split(shift_sample[15:0], shift_distance);
             round_im  <= split(shift_sample[31:16], shift_distance);
@@ -246,13 +256,13 @@ module core_reader #(
         if (rst) begin
             out_valid <= 1'b0;
             out_sol   <= 1'b0;
-        end else if (en) begin
+        end else if (en_align) begin
             out_valid <= round_valid;
             out_sol   <= round_valid & round_sol;
         end
 
     always @(posedge clk)
-        if (en) begin
+        if (en_align) begin
             out_re <= finish(round_re);
             out_im <= finish(round_im);
         end

@@ -10,8 +10,10 @@ module fft_butterfly #(
 ) (
     input  wire                 clk,
     input  wire                 en,
-    // Address time base and stored parity, unused by short delays
+    // Delay line enable, equal to en in every cycle but registered on its
+    // own, address time base and stored parity, unused by short delays
     /* verilator lint_off UNUSEDSIGNAL */
+    input  wire                 en_line,
     input  wire [TIME_BITS-1:0] time_base,
     input  wire                 parity_in,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -123,7 +125,7 @@ module fft_butterfly #(
                 fft_delay #(
                     .DEPTH(LINE), .STORAGE(STORAGE), .PARITY(PARITY), .TIME_BITS(TIME_BITS)
                 ) u_line (
-                    .clk(clk), .en(en), .time_base(time_base),
+                    .clk(clk), .en(en_line), .time_base(time_base),
                     .din({feedback_im, feedback_re}), .dout({a_im, a_re}),
                     .parity_out(parity_out), .parity_in(parity_in), .error(line_error)
                 );

@@ -10,7 +10,8 @@ module fft_r22sdf #(
 ) (
     input  wire        clk,
     input  wire        rst,
-    input  wire        en,
+    input  wire        enable_rst,
+    input  wire        en_ahead,
     input  wire        in_valid,
     input  wire        in_sol,
     input  wire [17:0] in_re,
@@ -79,6 +80,22 @@ module fft_r22sdf #(
 
 
     // =======================================================================
+    // Enables
+    // =======================================================================
+    // The advance arrives one cycle early, and the input delay, the position
+    // with the line flags, the parity store and every stage pair register
+    // their own voted copy of it. These copies are reset with the block, not
+    // with the pipeline, so they keep following the advance while an
+    // abandoned line is cleared.
+    wire en_input;
+    wire en_position;
+    wire en_store;
+
+    fft_tmr u_en_input    (.clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_input));
+    fft_tmr u_en_position (.clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_position));
+    fft_tmr u_en_store    (.clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_store));
+
+    // =======================================================================
     // Input and position
     // =======================================================================
     reg  [35:0]      input_delay [0:INPUT_LAG];
@@ -88,15 +105,18 @@ module fft_r22sdf #(
 
     integer step;
     always @(posedge clk)
-        if (en) begin
+        if (en_input) begin
             input_delay[0] <= {in_im, in_re};
             for (step = 1; step <= INPUT_LAG; step = step + 1)
                 input_delay[step] <= input_delay[step - 1];
-            position <= input_position;
         end
 
+    always @(posedge clk)
+        if (en_position)
+            position <= input_position;
+
     fft_position #(.LOG2N(LOG2N)) u_position (
-        .clk(clk), .rst(rst), .en(en), .in_valid(in_valid), .in_sol(in_sol),
+        .clk(clk), .rst(rst), .en(en_position), .in_valid(in_valid), .in_sol(in_sol),
         .position(input_position), .line_valid(input_valid)
     );
 
@@ -127,7 +147,7 @@ module fft_r22sdf #(
                 .PARITY_LAST(parity_mode(quarter_of(stage))),
                 .TWIDDLE_DIR(TWIDDLE_DIR)
             ) u_stage (
-                .clk(clk), .en(en), .position(position),
+                .clk(clk), .enable_rst(enable_rst), .en_ahead(en_ahead), .position(position),
                 .x_re(stage_re[stage]), .x_im(stage_im[stage]),
                 .y_re(stage_re[stage + 1]), .y_im(stage_im[stage + 1]),
                 .parity_out(parity_to_store[2 * stage +: 2]),
@@ -145,7 +165,7 @@ module fft_r22sdf #(
             fft_parity_store #(
                 .LOG2N(LOG2N), .STREAMS(STREAMS)
             ) u_store (
-                .clk(clk), .en(en), .position(position),
+                .clk(clk), .en(en_store), .position(position),
                 .parity_in(parity_to_store[STREAMS-1:0]),
                 .parity_out(parity_from_store[STREAMS-1:0])
             );
@@ -181,7 +201,7 @@ module fft_r22sdf #(
             reg  [1:0] collected;
 
             fft_tmr u_valid (
-                .clk(clk), .rst(rst), .en(en),
+                .clk(clk), .rst(rst), .en(en_position),
                 .d(arriving ? valid_chain[point] : valid_chain[point + 1]),
                 .q(valid_chain[point + 1])
             );
@@ -193,7 +213,7 @@ module fft_r22sdf #(
                     start        <= 1'b0;
                     valid_before <= 1'b0;
                     collected    <= 2'b00;
-                end else if (en) begin
+                end else if (en_position) begin
                     start        <= arriving;
                     valid_before <= valid_chain[point + 1];
                     collected    <= start ? handover[point] : collected | flags | handover[point];
@@ -213,8 +233,8 @@ module fft_r22sdf #(
     assign out_sol        = valid_chain[POINTS] & line_start[POINTS-1];
     assign out_error      = handover[POINTS][0];
     assign out_saturation = handover[POINTS][1];
-    assign table_corrected = en & (|stage_corrected);
-    assign table_error     = en & (|stage_uncorrectable);
+    assign table_corrected = en_position & (|stage_corrected);
+    assign table_error     = en_position & (|stage_uncorrectable);
 
 endmodule
 

@@ -14,7 +14,8 @@ module fft_stage #(
     parameter TWIDDLE_DIR  = "build/fft/twiddle"
 ) (
     input  wire              clk,
-    input  wire              en,
+    input  wire              enable_rst,
+    input  wire              en_ahead,
     // Only the position within a block of 4 * QUARTER is used
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [LOG2N-1:0]  position,
@@ -42,6 +43,19 @@ module fft_stage #(
     localparam ROM_BLOCK    = QUARTER >= 256;
 
     // =======================================================================
+    // Enables
+    // =======================================================================
+    // The advance arrives one cycle early and each group registers its own
+    // voted copy, so no enable net spreads beyond its group
+    wire en_first;
+    wire en_line;
+    wire en_last;
+
+    fft_tmr u_en_first (.clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_first));
+    fft_tmr u_en_line  (.clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_line));
+    fft_tmr u_en_last  (.clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_last));
+
+    // =======================================================================
     // Block position
     // =======================================================================
     // ahead(t) is the position of the sample on x four cycles later. The
@@ -53,7 +67,7 @@ module fft_stage #(
     reg [1:0]            quarter_delay [1:6];
 
     always @(posedge clk)
-        if (en) begin
+        if (en_first) begin
             ahead            <= position[BLOCK_BITS-1:0] + AHEAD_OFFSET[BLOCK_BITS-1:0];
             quarter_delay[1] <= ahead[BLOCK_BITS-1 -: 2];
             quarter_delay[2] <= quarter_delay[1];
@@ -77,7 +91,8 @@ module fft_stage #(
     fft_butterfly #(
         .DELAY(2 * QUARTER), .PARITY(PARITY_FIRST), .TIME_BITS(BLOCK_BITS)
     ) u_first (
-        .clk(clk), .en(en), .time_base(ahead), .second_half(second_half_first),
+        .clk(clk), .en(en_first), .en_line(en_line), .time_base(ahead),
+        .second_half(second_half_first),
         .x_re(x_re), .x_im(x_im), .y_re(first_re), .y_im(first_im),
         .parity_out(parity_out[0]), .parity_in(parity_in[0]),
         .error(first_error), .saturation(first_bf_saturation)
@@ -99,7 +114,7 @@ module fft_stage #(
     assign first_saturation = first_bf_saturation | rotation_saturation;
 
     always @(posedge clk)
-        if (en) begin
+        if (en_last) begin
             rotation_saturation <= rotate & (INVERSE ? first_im == 18'h20000
                                                      : first_re == 18'h20000);
             if (!rotate) begin
@@ -125,7 +140,8 @@ module fft_stage #(
     fft_butterfly #(
         .DELAY(QUARTER), .PARITY(PARITY_LAST), .TIME_BITS(BLOCK_BITS)
     ) u_last (
-        .clk(clk), .en(en), .time_base(ahead), .second_half(second_half_last),
+        .clk(clk), .en(en_last), .en_line(en_last), .time_base(ahead),
+        .second_half(second_half_last),
         .x_re(rotated_re), .x_im(rotated_im), .y_re(last_re), .y_im(last_im),
         .parity_out(parity_out[1]), .parity_in(parity_in[1]),
         .error(last_bf_error), .saturation(last_bf_saturation)
@@ -141,6 +157,17 @@ module fft_stage #(
             localparam integer TENS      = 48 + QUARTER / 10 % 10;
             localparam integer UNITS     = 48 + QUARTER % 10;
 
+            wire en_twiddle;
+            wire en_multiply;
+
+            fft_tmr u_en_twiddle (
+                .clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_twiddle)
+            );
+
+            fft_tmr u_en_multiply (
+                .clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_multiply)
+            );
+
             // Exponent m * n with m = 0, 2, 1, 3 by quarter of the block
             wire [1:0]              quarter = ahead[BLOCK_BITS-1 -: 2] + 2'd1;
             wire [QUARTER_BITS-1:0] index   = ahead[QUARTER_BITS-1:0];
@@ -149,7 +176,7 @@ module fft_stage #(
             reg  [BLOCK_BITS-1:0]   exponent;
 
             always @(posedge clk)
-                if (en)
+                if (en_twiddle)
                     case (quarter)
                         2'd0:    exponent <= {BLOCK_BITS{1'b0}};
                         2'd1:    exponent <= double;
@@ -166,7 +193,7 @@ module fft_stage #(
                 .QUARTER(QUARTER), .INVERSE(INVERSE), .BLOCK(ROM_BLOCK),
                 .TABLE_FILE({TWIDDLE_DIR, "/twiddle_q", THOUSANDS[7:0], HUNDREDS[7:0], TENS[7:0], UNITS[7:0], ".hex"})
             ) u_rom (
-                .clk(clk), .en(en), .exponent(exponent),
+                .clk(clk), .en(en_twiddle), .exponent(exponent),
                 .coefficient_re(coefficient_re), .coefficient_im(coefficient_im),
                 .corrected(corrected), .uncorrectable(uncorrectable)
             );
@@ -176,7 +203,7 @@ module fft_stage #(
             wire               product_saturation;
 
             fft_twiddle_mult u_mult (
-                .clk(clk), .en(en),
+                .clk(clk), .en(en_multiply),
                 .x_re(last_re), .x_im(last_im),
                 .c_re(coefficient_re), .c_im(coefficient_im),
                 .y_re(product_re), .y_im(product_im), .saturation(product_saturation)
@@ -189,7 +216,7 @@ module fft_stage #(
             reg [3:0] table_error_delay;
 
             always @(posedge clk)
-                if (en) begin
+                if (en_multiply) begin
                     butterfly_error_delay      <= {butterfly_error_delay[1:0], last_bf_error};
                     butterfly_saturation_delay <= {butterfly_saturation_delay[1:0], last_bf_saturation};
                     table_error_delay          <= {table_error_delay[2:0], uncorrectable};

@@ -12,7 +12,8 @@ module fft_unit #(
 ) (
     input  wire              clk,
     input  wire              rst,
-    input  wire              en,
+    input  wire              enable_rst,
+    input  wire              en_ahead,
     input  wire              in_valid,
     input  wire              in_sol,
     input  wire [17:0]       in_re,
@@ -44,7 +45,7 @@ module fft_unit #(
     fft_r22sdf #(
         .LOG2N(LOG2N), .INVERSE(INVERSE), .TWIDDLE_DIR(TWIDDLE_DIR)
     ) u_core (
-        .clk(clk), .rst(rst), .en(en),
+        .clk(clk), .rst(rst), .enable_rst(enable_rst), .en_ahead(en_ahead),
         .in_valid(in_valid), .in_sol(in_sol), .in_re(in_re), .in_im(in_im),
         .out_valid(core_valid), .out_sol(core_sol), .out_re(core_re), .out_im(core_im),
         .out_error(core_error), .out_saturation(core_saturation),
@@ -54,7 +55,7 @@ module fft_unit #(
     line_reorder #(
         .LOG2N(LOG2N), .TOP_INVERT(TOP_INVERT), .NORMALIZE(NORMALIZE)
     ) u_reorder (
-        .clk(clk), .rst(rst), .en(en),
+        .clk(clk), .rst(rst), .enable_rst(enable_rst), .en_ahead(en_ahead),
         .in_valid(core_valid), .in_sol(core_sol), .in_re(core_re), .in_im(core_im),
         .in_error(core_error), .in_saturation(core_saturation),
         .out_valid(out_valid), .out_sol(out_sol), .out_re(out_re), .out_im(out_im),

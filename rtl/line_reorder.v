@@ -10,7 +10,8 @@ module line_reorder #(
 ) (
     input  wire              clk,
     input  wire              rst,
-    input  wire              en,
+    input  wire              enable_rst,
+    input  wire              en_ahead,
     input  wire              in_valid,
     input  wire              in_sol,
     input  wire [17:0]       in_re,
@@ -36,6 +37,17 @@ module line_reorder #(
     /* verilator lint_on UNUSEDPARAM */
 
     // =======================================================================
+    // Enables
+    // =======================================================================
+    wire en_write;
+    wire en_peak;
+    wire en_read;
+
+    fft_tmr u_en_write (.clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_write));
+    fft_tmr u_en_peak  (.clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_peak));
+    fft_tmr u_en_read  (.clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_read));
+
+    // =======================================================================
     // Write side
     // =======================================================================
     reg  [17:0]      write_re;
@@ -45,14 +57,14 @@ module line_reorder #(
     wire             write_valid;
 
     always @(posedge clk)
-        if (en) begin
+        if (en_write) begin
             write_re <= in_re;
             write_im <= in_im;
             upstream <= {in_saturation, in_error};
         end
 
     fft_position #(.LOG2N(LOG2N)) u_position (
-        .clk(clk), .rst(rst), .en(en), .in_valid(in_valid), .in_sol(in_sol),
+        .clk(clk), .rst(rst), .en(en_write), .in_valid(in_valid), .in_sol(in_sol),
         .position(position), .line_valid(write_valid)
     );
 
@@ -63,7 +75,7 @@ module line_reorder #(
     wire       read_valid;
 
     fft_tmr #(.WIDTH(3)) u_phase (
-        .clk(clk), .rst(rst), .en(en),
+        .clk(clk), .rst(rst), .en(en_write),
         .d(next_start ? {write_valid, phase + 2'd1} : {read_valid, phase}),
         .q({read_valid, phase})
     );
@@ -97,7 +109,7 @@ module line_reorder #(
             buffer[word] = 37'd0;
 
     always @(posedge clk)
-        if (en) begin
+        if (en_write) begin
             write_address <= address;
             write_data    <= {^{write_im, write_re}, write_im, write_re};
             buffer[write_address] <= write_data;
@@ -124,7 +136,7 @@ module line_reorder #(
     wire write_first = position == {LOG2N{1'b0}};
 
     always @(posedge clk)
-        if (en) begin
+        if (en_peak) begin
             key_re      <= key(write_re);
             key_im      <= key(write_im);
             key_max     <= key_re > key_im ? key_re : key_im;
@@ -150,7 +162,7 @@ module line_reorder #(
     reg signed [4:0] line_shift;
 
     always @(posedge clk)
-        if (en)
+        if (en_peak)
             line_shift <= NORMALIZE ? norm(line_peak) : 5'sd0;
 
     // =======================================================================
@@ -166,7 +178,7 @@ module line_reorder #(
 
     integer stage;
     always @(posedge clk)
-        if (en) begin
+        if (en_read) begin
             first[1]      <= write_first;
             line_flags[1] <= upstream;
             sample[2]     <= read_data;
@@ -206,7 +218,7 @@ module line_reorder #(
     reg              first_7;
 
     always @(posedge clk)
-        if (en) begin
+        if (en_peak) begin
             rounded_re <= round_term(sample[5][17:0], line_shift);
             rounded_im <= round_term(sample[5][35:18], line_shift);
             shift_6    <= line_shift;
@@ -228,7 +240,7 @@ module line_reorder #(
             out_peak       <= 18'd0;
             out_error      <= 1'b0;
             out_saturation <= 1'b0;
-        end else if (en) begin
+        end else if (en_read) begin
             valid <= {valid[6:1], read_valid};
             if (first[6]) begin
                 out_shift      <= shift_6;

@@ -8,7 +8,8 @@ module phase_rotator #(
 ) (
     input  wire               clk,
     input  wire               rst,
-    input  wire               en,
+    input  wire               enable_rst,
+    input  wire               en_ahead,
     input  wire               in_valid,
     input  wire               in_sol,
     input  wire signed [17:0] in_re,
@@ -42,10 +43,21 @@ module phase_rotator #(
     localparam LATENCY           = MULTIPLY_STAGE + 4;
 
     // =======================================================================
+    // Enables
+    // =======================================================================
+    wire en_recursion;
+    wire en_sample;
+    wire en_multiply;
+
+    fft_tmr u_en_recursion (.clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_recursion));
+    fft_tmr u_en_sample    (.clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_sample));
+    fft_tmr u_en_multiply  (.clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_multiply));
+
+    // =======================================================================
     // Along-line recursion
     // =======================================================================
     wire start = in_valid & in_sol;
-    assign line_taken = en & start;
+    assign line_taken = en_recursion & start;
 
     reg  [47:0] phase;
     reg  [47:0] step;
@@ -59,7 +71,7 @@ module phase_rotator #(
     reg  [13:0] index_2;
 
     always @(posedge clk)
-        if (en) begin
+        if (en_recursion) begin
             phase   <= phase_now + step_now;
             step    <= step_now + curve_now;
             curve   <= curve_now;
@@ -77,7 +89,7 @@ module phase_rotator #(
     integer quadrant_stage;
 
     always @(posedge clk)
-        if (en) begin
+        if (en_recursion) begin
             quadrant[3] <= index_2[13:12];
             for (quadrant_stage = 4; quadrant_stage <= 7; quadrant_stage = quadrant_stage + 1)
                 quadrant[quadrant_stage] <= quadrant[quadrant_stage - 1];
@@ -93,7 +105,7 @@ module phase_rotator #(
     reg signed [17:0] sine_8;
 
     always @(posedge clk)
-        if (en) begin
+        if (en_recursion) begin
             cosine_8 <= negate_re ? 18'd0 - pick_re : pick_re;
             sine_8   <= negate_im ? 18'd0 - pick_im : pick_im;
         end
@@ -101,17 +113,19 @@ module phase_rotator #(
     // =======================================================================
     // Sample and marker delay
     // =======================================================================
-    reg [35:0] sample [1:MULTIPLY_STAGE];
-    reg        valid  [1:LATENCY];
-    reg        sol    [1:LATENCY];
+    // A weighted rotator holds the sample two stages more beside its weight
+    reg  [35:0] sample [1:COEFFICIENT_STAGE];
+    reg         valid  [1:LATENCY];
+    reg         sol    [1:LATENCY];
+    wire [35:0] multiply_sample;
 
     integer sample_stage;
     integer marker_stage;
 
     always @(posedge clk)
-        if (en) begin
+        if (en_sample) begin
             sample[1] <= {in_re, in_im};
-            for (sample_stage = 2; sample_stage <= MULTIPLY_STAGE; sample_stage = sample_stage + 1)
+            for (sample_stage = 2; sample_stage <= COEFFICIENT_STAGE; sample_stage = sample_stage + 1)
                 sample[sample_stage] <= sample[sample_stage - 1];
         end
 
@@ -121,7 +135,7 @@ module phase_rotator #(
                 valid[marker_stage] <= 1'b0;
                 sol[marker_stage]   <= 1'b0;
             end
-        end else if (en) begin
+        end else if (en_recursion) begin
             valid[1] <= in_valid;
             sol[1]   <= start;
             for (marker_stage = 2; marker_stage <= LATENCY; marker_stage = marker_stage + 1) begin
@@ -138,10 +152,24 @@ module phase_rotator #(
 
     generate
         if (WEIGHT == 0) begin : g_plain
-            assign coefficient_re = cosine_8;
-            assign coefficient_im = sine_8;
+            assign coefficient_re  = cosine_8;
+            assign coefficient_im  = sine_8;
+            assign multiply_sample = sample[COEFFICIENT_STAGE];
         end else begin : g_weight
+            wire       en_weight;
             reg [16:0] weight_8;
+            reg [35:0] sample_9;
+            reg [35:0] sample_10;
+
+            fft_tmr u_en_weight (.clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_weight));
+
+            always @(posedge clk)
+                if (en_weight) begin
+                    sample_9  <= sample[COEFFICIENT_STAGE];
+                    sample_10 <= sample_9;
+                end
+
+            assign multiply_sample = sample_10;
 
             if (WEIGHT == 1) begin : g_line
                 reg [16:0] next_weight;
@@ -149,7 +177,7 @@ module phase_rotator #(
                 // The weight changes when the line's first sample reaches
                 // the multiplier, so the tail of the previous line keeps its own.
                 always @(posedge clk)
-                    if (en) begin
+                    if (en_weight) begin
                         if (start)
                             next_weight <= line_weight;
                         if (sol[COEFFICIENT_STAGE - 1])
@@ -160,7 +188,7 @@ module phase_rotator #(
                 integer    weight_stage;
 
                 always @(posedge clk)
-                    if (en) begin
+                    if (en_weight) begin
                         weight_delay[SAMPLE_WEIGHT_LAG + 1] <= sample_weight;
                         for (weight_stage = SAMPLE_WEIGHT_LAG + 2; weight_stage < COEFFICIENT_STAGE;
                              weight_stage = weight_stage + 1)
@@ -183,7 +211,7 @@ module phase_rotator #(
             /* verilator lint_on UNUSEDSIGNAL */
 
             always @(posedge clk)
-                if (en) begin
+                if (en_weight) begin
                     product_re_9   <= $signed({1'b0, weight_8}) * cosine_8;
                     product_im_9   <= $signed({1'b0, weight_8}) * sine_8;
                     weighted_re_10 <= round_re[17:0];
@@ -204,9 +232,9 @@ module phase_rotator #(
 
     fft_twiddle_mult u_multiply (
         .clk        (clk),
-        .en         (en),
-        .x_re       (sample[MULTIPLY_STAGE][35:18]),
-        .x_im       (sample[MULTIPLY_STAGE][17:0]),
+        .en         (en_multiply),
+        .x_re       (multiply_sample[35:18]),
+        .x_im       (multiply_sample[17:0]),
         .c_re       (coefficient_re),
         .c_im       (coefficient_im),
         .y_re       (product_re),
@@ -217,7 +245,7 @@ module phase_rotator #(
     // The multiplier flags a sample one cycle after its product, which is
     // when the product sits in out_re and out_im.
     always @(posedge clk)
-        if (en) begin
+        if (en_multiply) begin
             out_re <= product_re;
             out_im <= product_im;
         end

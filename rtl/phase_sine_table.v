@@ -10,6 +10,11 @@ module phase_sine_table #(
     input  wire        clk,
     input  wire        rst,
     input  wire        en,
+    // Reader b enable, equal to en but registered on its own, unused
+    // without a shared table
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire        b_en,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     input  wire [11:0] a_index,
     output wire [16:0] a_near,
@@ -36,6 +41,10 @@ module phase_sine_table #(
     wire [11:0] index [0:1];
     assign index[0] = a_index;
     assign index[1] = b_index;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [1:0] reader_en = {b_en, en};
+    /* verilator lint_on UNUSEDSIGNAL */
 
     reg  [10:0] address_1 [0:1];
     reg  [1:0]  side_1    [0:1];
@@ -67,7 +76,7 @@ module phase_sine_table #(
             wire [10:0] fold = swap ? 11'd0 - r[10:0] : r[10:0];
 
             always @(posedge clk)
-                if (en) begin
+                if (reader_en[reader]) begin
                     address_1[reader] <= fold;
                     side_1[reader]    <= {swap, swap & (r[10:0] == 11'd0)};
                     slope_2[reader]   <= {1'b0, address_1[reader], 4'd0} + {2'b00, address_1[reader], 3'd0};
@@ -81,7 +90,7 @@ module phase_sine_table #(
             wire [WORD_WIDTH-1:0] fresh = (reader == 1 && stale) ? held : read_2[reader];
 
             always @(posedge clk)
-                if (en)
+                if (reader_en[reader])
                     word_3[reader] <= fresh;
 
             wire [DATA_WIDTH-1:0] data;
@@ -95,7 +104,7 @@ module phase_sine_table #(
             );
 
             always @(posedge clk)
-                if (en)
+                if (reader_en[reader])
                     data_4[reader] <= data;
 
             // Unfold
@@ -107,7 +116,7 @@ module phase_sine_table #(
             wire [16:0] cosine     = 17'h10000 - {2'b00, complement};
 
             always @(posedge clk)
-                if (en) begin
+                if (reader_en[reader]) begin
                     near_5[reader] <= middle_4 ? MIDPOINT : swap_4 ? cosine : {1'b0, sine};
                     far_5[reader]  <= middle_4 ? MIDPOINT : swap_4 ? {1'b0, sine} : cosine;
                 end

@@ -9,7 +9,8 @@ module phase_unit_2d #(
 ) (
     input  wire               clk,
     input  wire               rst,
-    input  wire               en,
+    input  wire               enable_rst,
+    input  wire               en_ahead,
 
     input  wire               in_valid,
     input  wire               in_sol,
@@ -46,6 +47,14 @@ module phase_unit_2d #(
 );
 
     // =======================================================================
+    // Table enable
+    // =======================================================================
+    // The rotator registers the advance itself, the two tables here
+    wire en_table;
+
+    fft_tmr u_en_table (.clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_table));
+
+    // =======================================================================
     // Take table and expander
     // =======================================================================
     wire [11:0] wrap_line;
@@ -69,7 +78,7 @@ module phase_unit_2d #(
         .seed_read     (seed_read),
         .seed_row      (seed_row),
         .seed_data     (seed_data),
-        .en            (en),
+        .en            (en_table),
         .weight_valid  (in_valid),
         .weight_sol    (in_sol),
         .weight        (weight),
@@ -123,7 +132,8 @@ module phase_unit_2d #(
     phase_rotator #(.WEIGHT(2)) u_phi2 (
         .clk            (clk),
         .rst            (rst),
-        .en             (en),
+        .enable_rst     (enable_rst),
+        .en_ahead       (en_ahead),
         .in_valid       (in_valid),
         .in_sol         (in_sol),
         .in_re          (in_re),
@@ -150,7 +160,8 @@ module phase_unit_2d #(
     ) u_sine (
         .clk           (clk),
         .rst           (rst),
-        .en            (en),
+        .en            (en_table),
+        .b_en          (1'b0),
         .a_index       (phi2_index),
         .a_near        (phi2_near),
         .a_far         (phi2_far),

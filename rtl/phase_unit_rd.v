@@ -8,7 +8,8 @@ module phase_unit_rd #(
 ) (
     input  wire               clk,
     input  wire               rst,
-    input  wire               en,
+    input  wire               enable_rst,
+    input  wire               en_ahead,
 
     input  wire               phi1_in_valid,
     input  wire               phi1_in_sol,
@@ -45,6 +46,14 @@ module phase_unit_rd #(
     output wire               uncorrectable
 );
 
+    // The rotators register the advance themselves, the table and its two
+    // readers here
+    wire en_table;
+    wire en_reader_b;
+
+    fft_tmr u_en_table    (.clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_table));
+    fft_tmr u_en_reader_b (.clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_reader_b));
+
     wire [11:0] phi1_index;
     wire [11:0] phi3_index;
     wire [16:0] phi1_near;
@@ -55,7 +64,8 @@ module phase_unit_rd #(
     phase_rotator #(.WEIGHT(0)) u_phi1 (
         .clk            (clk),
         .rst            (rst),
-        .en             (en),
+        .enable_rst     (enable_rst),
+        .en_ahead       (en_ahead),
         .in_valid       (phi1_in_valid),
         .in_sol         (phi1_in_sol),
         .in_re          (phi1_in_re),
@@ -79,7 +89,8 @@ module phase_unit_rd #(
     phase_rotator #(.WEIGHT(1)) u_phi3 (
         .clk            (clk),
         .rst            (rst),
-        .en             (en),
+        .enable_rst     (enable_rst),
+        .en_ahead       (en_ahead),
         .in_valid       (phi3_in_valid),
         .in_sol         (phi3_in_sol),
         .in_re          (phi3_in_re),
@@ -106,7 +117,8 @@ module phase_unit_rd #(
     ) u_sine (
         .clk           (clk),
         .rst           (rst),
-        .en            (en),
+        .en            (en_table),
+        .b_en          (en_reader_b),
         .a_index       (phi1_index),
         .a_near        (phi1_near),
         .a_far         (phi1_far),

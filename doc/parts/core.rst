@@ -149,13 +149,41 @@ where "the queue will hold a sample" counts the sample taken in this cycle
 and the pops of this cycle and the next, but no take of the next cycle, so
 the estimate can only cost a bubble. The end of the input and of the output
 are kept as registered flags, so no counter compare sits in front of the
-advance. The decision is registered twice: once beside the control, and then
-in eight copies, one for the reader, each transform, each phase unit, the
-store and the exponent sets, so the long nets to the blocks start at
-registers and no copy fans out across the three transforms. Each register is three copies and a voter.
+advance. The decision is registered beside the control as en_soon, one
+cycle ahead of the enable, together with one more copy for each transform.
+The reader, the phase units and the transforms take it there as en_ahead
+and register it once more for each group of their own, and the engine
+registers it for the routing of the aligned sample, the store and the
+exponent sets. Every register is three copies and a voter, and the vote of
+each copy enables its own group of at most about 300 pins, so no voted
+enable net spans a whole transform. All copies hold the same value in every
+cycle, and none is reset by the pipeline reset. The registers are listed
+below with the input pins that their votes drive in the synthesized engine
+at LOG2N = 12.
+
+=================================  ========  ==================================  ===========
+Register                           Input     Drives                              Loads
+=================================  ========  ==================================  ===========
+en_soon                            decision  control, reader, phase units        58
+en_soon_azimuth, _range, _inverse  decision  en_ahead of one transform           99
+en_reader                          en_soon   routing to the pass, tag pushes     under 50
+en_store                           en_soon   store input, store, line positions  81
+en_sets                            en_soon   pass 2 exponent reads               under 50
+group registers                    en_ahead  one group of a unit each            294 at most
+=================================  ========  ==================================  ===========
+
 Nothing in the pipeline moves while en is low. The four-sample queue
 decouples the take of the read side, which must follow rd_valid in the same
 cycle, from the advance.
+
+The enable registers of each transform, and those of the reader and the
+phase units together, are reset by a local copy of rst (rst_fanout) that
+is released one cycle later than rst. They cannot differ from registers on
+rst itself, because en_soon is low in the first two cycles after the
+release, and they stay off the reset net of the engine. An abandon is
+registered into the pipeline reset of the reader and store and into one copy
+for each transform and each phase unit, so no reset net spans the three
+transforms.
 
 2.3 Alignment
 -------------
@@ -302,7 +330,8 @@ because the reorder only permutes the samples, and the crossing then holds
 is N + 3n + 12 enabled cycles. The shift amounts and the sticky mask of S
 are formed once per block and held in voted registers beside the output
 stage. The advance is decided two cycles ahead and registered as in section
-2.2, as
+2.2, with one copy of en_soon for the transform, a register for the output
+stage (100 loads) and a pipeline reset copy of the transform's own, as
 
     en = (running and the queue will hold a sample, or flushing) and room
 

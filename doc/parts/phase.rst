@@ -43,12 +43,15 @@ with the transforms.
 ----------------------
 
 Both streams of phase_unit_rd follow the core datapath stream convention and
-share one en. The ports are given below.
+share one advance, which arrives one cycle early as en_ahead (section 2.4).
+The ports are given below.
 
 =========================  ===  =====  =================================================
 Port                       Dir  Width  Function
 =========================  ===  =====  =================================================
-clk, rst, en               in   1      core clock, reset (active high), advance
+clk, rst                   in   1      core clock, reset (active high)
+enable_rst                 in   1      reset of the enable registers, active high
+en_ahead                   in   1      advance of the next cycle
 phi1_in_valid, _sol        in   1      φ1 input stream markers
 phi1_in_re, phi1_in_im     in   18     φ1 input sample
 phi1_out_valid, _sol       out  1      φ1 output stream markers
@@ -73,6 +76,8 @@ name of phase_unit_rd, and phi1_taken and phi3_taken come back from it.
 =========================  ===  =====  =================================================
 Port                       Dir  Width  Function
 =========================  ===  =====  =================================================
+clk, rst, enable_rst       in   1      as for phase_unit_rd
+en_ahead                   in   1      as for phase_unit_rd
 in_*, out_*                ...  ...    φ2 stream, as for φ1 above, with out_saturation
 load_address               in   13     take table word index (section 3.1)
 load_data                  in   48     take table word
@@ -154,6 +159,29 @@ the same buffer starts only when the sample eight places later enters stage 1,
 so a row is never replaced before both its samples have used it, whatever en
 does. The weight reaches the rotator 6 enabled cycles after its
 sample.
+
+2.4 Advance
+-----------
+
+Each unit takes the advance one cycle early as en_ahead and registers it in
+one triplicated register (fft_tmr) for each group below. The vote of a copy
+is the clock enable of its group alone, and en in this part means that
+registered advance. Every copy holds the same value in every cycle, so the
+units behave exactly as with one shared enable, and the copies are reset by
+enable_rst, not by rst. The groups and the input pins that their votes drive
+in the synthesized engine at LOG2N = 12 are given below. phase_unit_rd has
+nine such registers and phase_unit_2d five.
+
+=========  ==========================================================================  ==========
+Group      Contents                                                                    Loads
+=========  ==========================================================================  ==========
+Recursion  along-line recursion, quadrant, cosine and sine, stream markers, line take  246 to 250
+Sample     sample delay up to the coefficient stage                                    256 to 288
+Weight     weight, its products, two more sample stages (φ2 and φ3)                    180 to 212
+Multiply   complex multiply and output register                                        282 to 294
+Table      phase table port a and scrubber, weight stream of phase_unit_2d             183 to 212
+Reader b   phase table reader of φ3 (phase_unit_rd)                                    158
+=========  ==========================================================================  ==========
 
 3 Take table
 ============
@@ -334,7 +362,9 @@ counted in TRELLIS_DPR16X4 cells. The maximum frequency on four placement
 seeds was 133.3, 139.3, 143.7 and 142.9 MHz against the 120 MHz target. The
 slowest paths are the rounding and saturation of the complex multiply and
 the feedback vote of the expander's control. Hold time, the unit ports and
-the placement of the triplicated copies were not checked out of context.
+the placement of the triplicated copies were not checked out of context. These
+runs predate the enable registers of section 2.4, which add 42 flip-flops
+and 14 voters to the two units, and they were not repeated.
 
 7 Verification
 ==============
@@ -342,7 +372,8 @@ the placement of the triplicated copies were not checked out of context.
 The smoke test tb/unit/phase_smoke/run_smoke.py builds both units with
 Icarus, loads a random take table through the load port, starts a pass and
 streams lines of random samples through φ1, φ2 and φ3 at the same time,
-under one en with random stalls and random scrub requests. An independent
+under one advance with random stalls and random scrub requests, given to
+the units one cycle ahead. An independent
 Python transcription of the arithmetic part (phase_model.py) computes every
 output sample and its saturation flag, and every sample and out_sol must
 match. The cases are listed below.

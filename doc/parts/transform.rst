@@ -25,8 +25,9 @@ below.
 Port             Dir  Width  Function
 ===============  ===  =====  ===================================================
 clk              in   1      core clock
-rst              in   1      reset, active high
-en               in   1      advance, nothing moves while it is low
+rst              in   1      reset of the line state, active high
+enable_rst       in   1      reset of the enable registers, active high
+en_ahead         in   1      advance of the next cycle (section 3.6)
 in_valid         in   1      sample of a line (low for flush samples)
 in_sol           in   1      first sample of a line
 in_re, in_im     in   18     input sample, two's complement
@@ -62,7 +63,9 @@ TWIDDLE_DIR  "build/fft/twiddle"  folder of the twiddle table files
 2.1 Lines and latency
 ---------------------
 
-A line is N consecutive enabled samples that start with in_valid and in_sol.
+An enabled cycle is one in which the advance given on en_ahead in the cycle
+before is high. A line is N consecutive enabled samples that start with
+in_valid and in_sol.
 Lines may follow each other without a gap. The unit keeps its own line
 position, which a valid in_sol restarts, so a pass may begin after a flush of
 any length. Flush samples (in_valid low) produce out_valid low, and a flush of
@@ -84,7 +87,9 @@ formula  N + 3 · LOG2N + 3    N + 8            2N + 3 · LOG2N + 11
 
 rst clears the line state of the unit. Lines in flight are lost, a line being
 sent stops with out_valid low, and a new line may start in the first enabled
-cycle after rst is released.
+cycle after rst is released. rst leaves the enable registers running, so
+that cycle can be the first one after the release. enable_rst clears them,
+and the first enabled cycle then follows the release by at least one cycle.
 
 2.2 Line results
 ----------------
@@ -210,6 +215,43 @@ upset in it lasts one cycle. A delay line writes at the address that it read
 3 or 4 cycles earlier. The input lag of 6 cycles keeps both addresses of every
 sample of a new line after the restart of the position.
 
+3.6 Advance
+-----------
+
+The advance reaches the unit one cycle early as en_ahead, and every group of
+the pipeline registers it in a triplicated register of its own (fft_tmr)
+whose vote is the clock enable of that group alone. All copies hold the same
+value in every cycle, so the unit behaves exactly as with one shared enable.
+A single voted enable of a whole unit would drive about 5,700 clock-enable
+and RAM pins over a large part of the die, which the core clock cannot carry.
+The copies are reset by enable_rst and not by rst, so they keep following
+the advance while the line state is cleared.
+
+The groups and their loads at LOG2N = 12 are listed below, counted as the
+input pins that each vote drives in the synthesized engine. Stage pair 5
+has no twiddle and no multiplier.
+
+====================  =====================================================  ==========
+Group                 Contents                                               Loads
+====================  =====================================================  ==========
+Input                 input delay registers                                  224 to 252
+Position              line position, line flags of every point, table flags  137
+Parity store          shared store of delay-line parity                      65
+Stage pair, first     butterfly 1 and the block position of the pair         126 to 137
+Stage pair, line      delay line of butterfly 1                              55 to 223
+Stage pair, last      rotation and butterfly 2 with its delay line           115 to 237
+Stage pair, twiddle   exponent, twiddle table, flag delays                   100 to 211
+Stage pair, multiply  complex multiply, butterfly flag delays                264 to 268
+Reorder write         write side, position, line phase, buffer               156
+Reorder peak          line peak, shift, normalization                        181
+Reorder read          read pipeline, line results                            176
+====================  =====================================================  ==========
+
+A unit has 33 such registers, since butterfly 1 of the last pair has no
+delay line, so en_ahead drives 99 flip-flops and no group vote drives more
+than 268 loads. The transform of core_pass3, without its reorder buffer, has
+30.
+
 4 Reorder buffer
 ================
 
@@ -320,15 +362,19 @@ Reorder buffer, peak, normalization    436    10   0
 =====================================  =====  ===  ======
 
 The unit met 120 MHz on every seed run, as the following table shows. The
-slowest path is a multiplier output routed to its product register.
+first column is the unit as first placed, the second the same tree just
+before the enable groups of section 3.6, and the third the unit with them,
+which places 5,946 flip-flops and 6,623 logic cells against 5,695 and 6,608.
+In the third run the slowest path on every seed is the rounding and
+saturation of a twiddle product, and no enable lies on it.
 
-=====  =============
-Seed   Fmax (MHz)
-=====  =============
-1      138.0
-2      155.8
-3      158.1
-=====  =============
+=====  ==================  ==================  ==================
+Seed   First (MHz)         One enable (MHz)    Enable groups (MHz)
+=====  ==================  ==================  ==================
+1      138.0               131.8               139.6
+2      155.8               141.2               136.2
+3      158.1               135.6               135.8
+=====  ==================  ==================  ==================
 
 8 Verification
 ==============
@@ -337,11 +383,12 @@ The smoke testbench streams lines through fft_unit in Icarus and compares
 every output sample, shift, peak and flag with an independent Python
 transcription of the arithmetic part, sections 1, 3.1, 4 and 5. The lines are
 random at up to 65,535 per component, full-scale random, an impulse, a tone, a
-zero line, a small line and an alternating full-scale line, with random
-stalls of en. It runs N = 64, 256 and 1,024 forward and inverse, with and
-without the top bit inverted and with and without normalization, a new pass
-after a flush that is not a whole number of lines, a reset in mid-line with a
-line in the first cycle after it, and the latency of every line. Upsets are
+zero line, a small line and an alternating full-scale line, with random stalls
+of the advance, which the testbench gives one cycle ahead on en_ahead. It runs
+N = 64, 256 and 1,024 forward and inverse, with and without the top bit
+inverted and with and without normalization, a new pass after a flush that is
+not a whole number of lines, a reset of the line state in mid-line with a line
+in the first cycle after it, and the latency of every line. Upsets are
 injected into a delay line in registers, in LUT RAM, in block RAM with its
 parity in a register chain and in the shared store, into the reorder buffer,
 and into the twiddle table as one flipped bit in every word (outputs exact,

@@ -26,17 +26,34 @@ module fault_fft_tb #(
     wire signed [4:0] out_shift;
     wire              table_corrected, table_error;
 
+    // The unit registers its own enables, so it takes the advance one cycle
+    // ahead of the samples
+    reg         enable_rst = 1'b1;
+    reg         valid_q    = 1'b0;
+    reg         sol_q      = 1'b0;
+    reg  [17:0] re_q       = 18'd0;
+    reg  [17:0] im_q       = 18'd0;
+
+    always @(posedge clk) begin
+        enable_rst <= rst;
+        valid_q    <= in_valid;
+        sol_q      <= in_sol;
+        re_q       <= in_re;
+        im_q       <= in_im;
+    end
+
     fft_unit #(
         .LOG2N       (LOG2N),
         .TWIDDLE_DIR ({`FAULT_TABLES, "/twiddle"})
     ) transform (
         .clk             (clk),
         .rst             (rst),
-        .en              (en),
-        .in_valid        (in_valid),
-        .in_sol          (in_sol),
-        .in_re           (in_re),
-        .in_im           (in_im),
+        .enable_rst      (enable_rst),
+        .en_ahead        (en),
+        .in_valid        (valid_q),
+        .in_sol          (sol_q),
+        .in_re           (re_q),
+        .in_im           (im_q),
         .out_valid       (out_valid),
         .out_sol         (out_sol),
         .out_re          (out_re),

@@ -24,6 +24,7 @@ module fault_sine_tb;
         .clk           (clk),
         .rst           (rst),
         .en            (en),
+        .b_en          (en),
         .a_index       (a_index),
         .a_near        (a_near),
         .a_far         (a_far),

@@ -11,7 +11,7 @@ SEEDS   := 1 2 3 4
 NEXTPNR := timeout 5400 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static
 
 TRANSFORM := $(wildcard $(RTL)/fft_*.v) $(RTL)/line_reorder.v $(RTL)/twiddle_rom.v \
-             $(wildcard $(RTL)/secded_*.v) $(RTL)/tmr_vote.v
+             $(wildcard $(RTL)/secded_*.v) $(RTL)/tmr_vote.v $(RTL)/rst_fanout.v
 PHASE     := $(wildcard $(RTL)/phase_*.v)
 CROSSING  := $(RTL)/cdc_crossing_reset.v $(RTL)/cdc_sync.v $(RTL)/cdc_ram.v $(RTL)/gray_decode.v
 PASS12    := $(addprefix $(RTL)/,core_pass12.v core_reader.v core_line_tags.v \

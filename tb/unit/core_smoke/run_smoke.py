@@ -13,7 +13,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 BENCH = ROOT / "tb/unit/core_smoke/core_smoke_tb.v"
 RTL_PATTERNS = ["core_*.v", "fft_*.v", "line_reorder.v", "twiddle_rom.v", "secded_*.v",
-                "phase_*.v", "tmr_vote.v", "cdc_*.v", "gray_*.v", "lout_format.v",
+                "phase_*.v", "tmr_vote.v", "rst_fanout.v", "cdc_*.v", "gray_*.v", "lout_format.v",
                 "crc32_bzip2.v"]
 
 SEED_WORDS = 2600
@@ -341,12 +341,16 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(max_workers=len(cases)) as pool:
         runs = [pool.submit(run_case, args, case, twiddle, tables, args.bad_input) for case in cases]
         for case, future in zip(cases, runs):
+            # A run that could not finish is an error, never the failure that
+            # the bad-input check looks for
             try:
                 problems, work = future.result()
                 print(f"  {case[0]}:")
                 problems += compare(work, n, read_info(work / "info.txt"), case[5])
             except (RuntimeError, ValueError, OSError) as error:
-                problems = [str(error)]
+                failed += 1
+                print(f"ERROR core_smoke {case[0]}: {error}")
+                continue
             if problems:
                 failed += 1
                 print(f"FAIL core_smoke {case[0]}" + (" (bad input)" if args.bad_input else ""))

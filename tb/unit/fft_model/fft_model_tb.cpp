@@ -327,22 +327,47 @@ int main(int argc, char** argv)
         }
     };
 
-    auto tick = [&](bool en, bool valid, bool sol, Sample s) {
-        dut->en = en;
-        dut->in_valid = valid;
-        dut->in_sol = sol;
-        dut->in_re = uint32_t(s.re) & 0x3FFFF;
-        dut->in_im = uint32_t(s.im) & 0x3FFFF;
+    // The unit takes its advance one cycle ahead, so every cycle is held
+    // back until the next one is known and then run with en_ahead set to
+    // the advance of that next cycle
+    struct Step {
+        bool rst;
+        bool en;
+        bool valid;
+        bool sol;
+        Sample s;
+    };
+    Step held{true, false, false, false, {0, 0}};
+    bool holding = false;
+
+    auto run = [&](const Step& step, bool en_ahead) {
+        dut->rst = step.rst;
+        dut->en_ahead = en_ahead;
+        dut->in_valid = step.valid;
+        dut->in_sol = step.sol;
+        dut->in_re = uint32_t(step.s.re) & 0x3FFFF;
+        dut->in_im = uint32_t(step.s.im) & 0x3FFFF;
         dut->eval();
-        if (en && !dut->rst)
+        if (step.en && !step.rst)
             observe();
         dut->clk = clock;
         dut->eval();
         dut->clk = 0;
         dut->eval();
         cycles++;
-        if (en)
+        if (step.en)
             enabled++;
+    };
+
+    // Enabled cycles asked for so far, which a line's start is counted from
+    bool reset = true;
+    int64_t requested = 0;
+    auto tick = [&](bool en, bool valid, bool sol, Sample s) {
+        if (holding)
+            run(held, en);
+        held = {reset, en, valid, sol, s};
+        holding = true;
+        requested += en;
     };
 
     // Stalled cycles carry garbage, which the unit must ignore
@@ -354,19 +379,28 @@ int main(int argc, char** argv)
     };
 
     // The table flag pipeline has no reset, so the reset runs enabled long
-    // enough to fill it from the table
+    // enough to fill it from the table. The enable registers are cleared
+    // first and load the advance of the first reset cycle in one more edge.
     dut->clk = 0;
     dut->rst = 1;
+    dut->enable_rst = 1;
+    dut->en_ahead = 1;
+    dut->eval();
+    dut->enable_rst = 0;
+    dut->clk = clock;
+    dut->eval();
+    dut->clk = 0;
+    dut->eval();
     for (int i = 0; i < 8; i++)
         tick(true, 0, 0, {0, 0});
-    dut->rst = 0;
+    reset = false;
 
     bool planted = false;
     for (int pass = 0; pass < options.passes; pass++) {
         for (int number = 0; number < options.lines; number++) {
             Line line = lines.pick(options.kind, sent);
             Expected expected = expect(transform, config, line);
-            expected.input_cycle = enabled;
+            expected.input_cycle = requested;
             // Planted bad expectation, to show that a mismatch fails
             if (options.plant && !planted && sent == 1) {
                 expected.samples[size / 2].re ^= 1;
@@ -388,6 +422,8 @@ int main(int argc, char** argv)
             enabled_tick(false, lines.uniform(0, 1),
                          {lines.uniform(-131072, 131071), lines.uniform(-131072, 131071)});
     }
+
+    run(held, false);
 
     if (received != sent || !pending.empty() || in_line)
         fail("%d lines sent, %d received, %zu pending", sent, received, pending.size());

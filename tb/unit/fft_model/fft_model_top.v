@@ -12,7 +12,8 @@ module fft_model_top #(
 ) (
     input  wire [7:0]        clk,
     input  wire              rst,
-    input  wire              en,
+    input  wire              enable_rst,
+    input  wire              en_ahead,
     input  wire [2:0]        select,
     input  wire              in_valid,
     input  wire              in_sol,
@@ -52,7 +53,7 @@ module fft_model_top #(
                 .LOG2N(LOG2N), .INVERSE(INVERSE), .TOP_INVERT(TOP_INVERT),
                 .NORMALIZE(NORMALIZE), .TWIDDLE_DIR(TWIDDLE_DIR)
             ) u_unit (
-                .clk(clk[i]), .rst(rst), .en(en),
+                .clk(clk[i]), .rst(rst), .enable_rst(enable_rst), .en_ahead(en_ahead),
                 .in_valid(in_valid), .in_sol(in_sol), .in_re(in_re), .in_im(in_im),
                 .out_valid(valid[i]), .out_sol(sol[i]), .out_re(re[i]), .out_im(im[i]),
                 .out_shift(shift[i]), .out_peak(peak[i]), .out_error(error[i]),

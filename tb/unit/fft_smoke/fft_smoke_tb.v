@@ -13,16 +13,35 @@ module fft_smoke_tb;
     parameter STALL       = 1;
     parameter TWIDDLE_DIR = "build/fft/twiddle";
 
-    reg clk = 1'b0;
-    reg rst = 1'b1;
-    reg en  = 1'b0;
+    reg clk        = 1'b0;
+    reg enable_rst = 1'b1;
 
     always #5 clk = ~clk;
 
+    // The stimulus is written one cycle ahead and registered here, so the
+    // unit sees en_ahead one cycle before the enable and samples of a cycle
+    reg         rst_ahead   = 1'b1;
+    reg         en_ahead    = 1'b0;
+    reg         valid_ahead = 1'b0;
+    reg         sol_ahead   = 1'b0;
+    reg  [17:0] re_ahead    = 18'd0;
+    reg  [17:0] im_ahead    = 18'd0;
+
+    reg         rst      = 1'b1;
+    reg         en       = 1'b0;
     reg         in_valid = 1'b0;
     reg         in_sol   = 1'b0;
     reg  [17:0] in_re    = 18'd0;
     reg  [17:0] in_im    = 18'd0;
+
+    always @(posedge clk) begin
+        rst      <= rst_ahead;
+        en       <= en_ahead;
+        in_valid <= valid_ahead;
+        in_sol   <= sol_ahead;
+        in_re    <= re_ahead;
+        in_im    <= im_ahead;
+    end
 
     wire              out_valid;
     wire              out_sol;
@@ -39,7 +58,7 @@ module fft_smoke_tb;
         .LOG2N(LOG2N), .INVERSE(INVERSE), .TOP_INVERT(TOP_INVERT),
         .NORMALIZE(NORMALIZE), .TWIDDLE_DIR(TWIDDLE_DIR)
     ) dut (
-        .clk(clk), .rst(rst), .en(en),
+        .clk(clk), .rst(rst), .enable_rst(enable_rst), .en_ahead(en_ahead),
         .in_valid(in_valid), .in_sol(in_sol), .in_re(in_re), .in_im(in_im),
         .out_valid(out_valid), .out_sol(out_sol), .out_re(out_re), .out_im(out_im),
         .out_shift(out_shift), .out_peak(out_peak),
@@ -99,42 +118,45 @@ module fft_smoke_tb;
         start_count     = 0;
         end_count       = 0;
         repeat (4) @(posedge clk);
-        rst <= 1'b0;
+        rst_ahead  <= 1'b0;
+        enable_rst <= 1'b0;
         repeat (2) @(posedge clk);
 
-        // A row with valid = 2 resets the unit for three cycles; the next row
-        // is presented in the first cycle after the release.
+        // A row with valid = 2 resets the pipeline for three cycles, as an
+        // abandoned pass does, and the next row is presented in the first
+        // cycle after the release. The enable registers keep running.
         while (!done) begin
             noise = {noise[30:0], noise[31] ^ noise[21] ^ noise[1] ^ noise[0]};
             if (STALL && noise[2:0] < 3'd2) begin
-                en <= 1'b0;
+                en_ahead <= 1'b0;
             end else begin
                 fields = $fscanf(stimulus, "%d %d %d %d\n", sample_valid, sample_sol, sample_re, sample_im);
                 if (fields != 4) begin
                     done = 1'b1;
-                    en <= 1'b0;
+                    en_ahead <= 1'b0;
                 end else if (sample_valid == 2) begin
-                    en  <= 1'b0;
-                    rst <= 1'b1;
+                    en_ahead  <= 1'b0;
+                    rst_ahead <= 1'b1;
                     repeat (3) @(posedge clk);
-                    rst <= 1'b0;
+                    rst_ahead <= 1'b0;
                     fields = $fscanf(stimulus, "%d %d %d %d\n", sample_valid, sample_sol, sample_re, sample_im);
-                    en       <= 1'b1;
-                    in_valid <= sample_valid[0];
-                    in_sol   <= sample_sol[0];
-                    in_re    <= sample_re[17:0];
-                    in_im    <= sample_im[17:0];
+                    en_ahead    <= 1'b1;
+                    valid_ahead <= sample_valid[0];
+                    sol_ahead   <= sample_sol[0];
+                    re_ahead    <= sample_re[17:0];
+                    im_ahead    <= sample_im[17:0];
                 end else begin
-                    en       <= 1'b1;
-                    in_valid <= sample_valid[0];
-                    in_sol   <= sample_sol[0];
-                    in_re    <= sample_re[17:0];
-                    in_im    <= sample_im[17:0];
+                    en_ahead    <= 1'b1;
+                    valid_ahead <= sample_valid[0];
+                    sol_ahead   <= sample_sol[0];
+                    re_ahead    <= sample_re[17:0];
+                    im_ahead    <= sample_im[17:0];
                 end
             end
             @(posedge clk);
             cycles = cycles + 1;
         end
+        @(posedge clk);
         table_mismatch = 0;
 `ifdef TABLE_CHECK
         for (table_index = 0; table_index < `INJECT_WORDS; table_index = table_index + 1)

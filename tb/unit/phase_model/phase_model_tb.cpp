@@ -178,16 +178,23 @@ int main(int argc, char** argv)
         cycle++;
     };
 
+    // The units take their advance one cycle ahead. It stays high outside
+    // the line loop, so en_ahead is set only where it changes. The enable
+    // registers are cleared first, and the ninth reset edge keeps eight
+    // enabled ones.
     dut->select = uint8_t(options.config);
     dut->clk = 0;
     dut->rst = 1;
-    dut->en = 1;
+    dut->enable_rst = 1;
+    dut->en_ahead = 1;
+    dut->eval();
+    dut->enable_rst = 0;
     dut->in_valid = 0;
     dut->in_sol = 0;
     dut->start = 0;
     dut->load_write = 0;
     dut->scrub_request = 0;
-    for (int i = 0; i < 8; i++) {
+    for (int i = 0; i < 9; i++) {
         dut->eval();
         edge();
     }
@@ -230,7 +237,6 @@ int main(int argc, char** argv)
     for (int pass = 0; pass < options.passes; pass++) {
         // Start, then the first in_sol waits for ready
         dut->start = 1;
-        dut->en = 1;
         for (int s = 0; s < 3; s++)
             taken_count[s] = 0;
         dut->in_valid = 0;
@@ -258,10 +264,14 @@ int main(int argc, char** argv)
                 end = options.offset[s] + line_samples;
         end += 14 + 16;
 
+        // The first cycle of the loop was announced high, and the last
+        // announces a high cycle for the next pass
         int64_t enabled = 0;
+        bool en_next = true;
         while (enabled < end) {
-            bool en = !chance(options.stall);
-            dut->en = en;
+            bool en = en_next;
+            en_next = (en && enabled + 1 >= end) || !chance(options.stall);
+            dut->en_ahead = en_next;
             dut->scrub_request = chance(options.scrub);
             scrubs += dut->scrub_request;
             uint8_t valid = 0;

@@ -11,7 +11,8 @@ module phase_model_top #(
 ) (
     input  wire [2:0]         clk,
     input  wire               rst,
-    input  wire               en,
+    input  wire               enable_rst,
+    input  wire               en_ahead,
     input  wire [1:0]         select,
 
     input  wire [2:0]         in_valid,
@@ -84,7 +85,7 @@ module phase_model_top #(
             wire [17:0] sample [0:5];
 
             phase_unit_2d #(.LOG2N(LOG2N), .TABLE_DIR(TABLE_DIR)) u_2d (
-                .clk(clk[i]), .rst(rst), .en(en),
+                .clk(clk[i]), .rst(rst), .enable_rst(enable_rst), .en_ahead(en_ahead),
                 .in_valid(in_valid[1]), .in_sol(in_sol[1]),
                 .in_re(phi2_in_re), .in_im(phi2_in_im),
                 .out_valid(c_out_valid[i][1]), .out_sol(c_out_sol[i][1]),
@@ -103,7 +104,7 @@ module phase_model_top #(
             );
 
             phase_unit_rd #(.TABLE_DIR(TABLE_DIR)) u_rd (
-                .clk(clk[i]), .rst(rst), .en(en),
+                .clk(clk[i]), .rst(rst), .enable_rst(enable_rst), .en_ahead(en_ahead),
                 .phi1_in_valid(in_valid[0]), .phi1_in_sol(in_sol[0]),
                 .phi1_in_re(phi1_in_re), .phi1_in_im(phi1_in_im),
                 .phi1_out_valid(c_out_valid[i][0]), .phi1_out_sol(c_out_sol[i][0]),

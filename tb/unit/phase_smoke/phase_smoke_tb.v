@@ -18,7 +18,14 @@ module phase_smoke_tb;
     always #5.555 clk = ~clk;
 
     reg rst = 1'b1;
-    reg en  = 1'b0;
+
+    // The units register the advance themselves, so the sequence below sets
+    // en_ahead a cycle early and en follows it here
+    reg en_ahead = 1'b0;
+    reg en       = 1'b0;
+
+    always @(posedge clk)
+        en <= en_ahead;
 
     // =======================================================================
     // Settings
@@ -90,7 +97,8 @@ module phase_smoke_tb;
     phase_unit_rd #(.TABLE_DIR(TABLE_DIR)) u_rd (
         .clk                 (clk),
         .rst                 (rst),
-        .en                  (en),
+        .enable_rst          (rst),
+        .en_ahead            (en_ahead),
         .phi1_in_valid       (in_valid_1),
         .phi1_in_sol         (in_sol_1),
         .phi1_in_re          (in_1[35:18]),
@@ -126,7 +134,8 @@ module phase_smoke_tb;
     phase_unit_2d #(.LOG2N(LOG2N), .TABLE_DIR(TABLE_DIR)) u_2d (
         .clk            (clk),
         .rst            (rst),
-        .en             (en),
+        .enable_rst     (rst),
+        .en_ahead       (en_ahead),
         .in_valid       (in_valid_2),
         .in_sol         (in_sol_2),
         .in_re          (in_2[35:18]),
@@ -286,7 +295,7 @@ module phase_smoke_tb;
             flip_double;
 
         while (cycle < offset_3 + SAMPLES + 40) begin
-            en = ($unsigned($random(seed)) % 100) >= stall;
+            en_ahead = ($unsigned($random(seed)) % 100) >= stall;
             scrub_request = scrub_every > 0 && ($unsigned($random(seed)) % scrub_every) == 0;
             if (inject == 1 && cycle == offset_1 + N + 3 && en)
                 flip_singles;
@@ -294,7 +303,7 @@ module phase_smoke_tb;
         end
 
         // Quiet time for the scrubbers to finish their visits
-        en = 1'b0;
+        en_ahead = 1'b0;
         repeat (200) begin
             scrub_request = 1'b1;
             @(negedge clk);
