@@ -61,18 +61,23 @@ module ctl_sequencer #(
 
     output wire        abandon,
 
+    output wire        close_taken,
+    output wire [12:0] close_lines,
+
     output wire        table_write,
     output wire [12:0] table_address,
     output wire [47:0] table_data
 );
 
-    localparam STATE_WIDTH = 70;
+    localparam STATE_WIDTH = 77;
 
-    // Per-copy outputs, in the order of the voter below
+    // Per-copy outputs, all registered in the copies, in the order of the
+    // voter below
     localparam OUTPUT_WIDTH = 1 + 1 + 32 + 1 + 1 + 32
                             + 1
                             + 1
-                            + 1 + 3 + 1;
+                            + 1 + 3 + 1
+                            + 1 + 13;
 
     // Pass and drain starts and the abandon, registered in each copy before
     // the vote, in the order of the second voter below
@@ -118,71 +123,75 @@ module ctl_sequencer #(
             wire        drain_done_take_copy;
             wire        output_end_take_copy;
             wire        abandon_copy;
+            wire        close_taken_copy;
+            wire [12:0] close_lines_copy;
             wire [2:0]  table_capture_copy;
             wire        table_write_copy;
 
             ctl_sequencer_copy #(.LOG2N(LOG2N), .STATE_WIDTH(STATE_WIDTH)) sequencer (
-                .clk                   (clk),
-                .rst                   (rst_copy[copy]),
-                .rst_table             (rst_table_copy[copy]),
-                .peer_b                (copy_state[PEER_B]),
-                .peer_c                (copy_state[PEER_C]),
-                .state                 (copy_state[copy]),
-                .peer_head_b           (copy_head[PEER_B]),
-                .peer_head_c           (copy_head[PEER_C]),
-                .head                  (copy_head[copy]),
-                .peer_table_b          (copy_table[PEER_B]),
-                .peer_table_c          (copy_table[PEER_C]),
-                .table_kept            (copy_table[copy]),
-                .sdram_in_valid        (sdram_in_valid),
-                .sdram_in_data         (sdram_in_data),
-                .sdram_in_parity_error (sdram_in_parity_error),
-                .sdram_in_held         (sdram_in_held),
-                .sdram_in_take         (sdram_in_take_copy),
-                .sdram_out_valid       (sdram_out_valid_copy),
-                .sdram_out_data        (sdram_out_data_copy),
-                .sdram_out_ready       (sdram_out_ready),
-                .sdram_out_held        (sdram_out_held),
-                .ctrl_in_valid         (ctrl_in_valid),
-                .ctrl_in_data          (ctrl_in_data),
-                .ctrl_in_parity_error  (ctrl_in_parity_error),
-                .ctrl_in_held          (ctrl_in_held),
-                .ctrl_in_peer_reset    (ctrl_in_peer_reset),
-                .ctrl_in_take          (ctrl_in_take_copy),
-                .ctrl_out_valid        (ctrl_out_valid_copy),
-                .ctrl_out_data         (ctrl_out_data_copy),
-                .ctrl_out_ready        (ctrl_out_ready),
-                .ctrl_out_held         (ctrl_out_held),
-                .pass_start            (pass_start_copy),
-                .pass_number           (pass_number_copy),
-                .pass_read_set         (pass_read_set_copy),
-                .pass_write_set        (pass_write_set_copy),
-                .pass_read_max         (pass_read_max_copy),
-                .pass_done             (pass_done),
-                .pass_write_max        (pass_write_max),
-                .pass_parity           (pass_parity),
-                .pass_saturated        (pass_saturated),
-                .pass_uncorrectable    (pass_uncorrectable),
-                .pass_done_take        (pass_done_take_copy),
-                .drain_start           (drain_start_copy),
-                .drain_set             (drain_set_copy),
-                .drain_max             (drain_max_copy),
-                .drain_shift           (drain_shift_copy),
-                .drain_take            (drain_take_copy),
-                .drain_block           (drain_block_copy),
-                .drain_flags           (drain_flags_copy),
-                .drain_done            (drain_done),
-                .drain_done_take       (drain_done_take_copy),
-                .output_end            (output_end),
-                .output_end_lost       (output_end_lost),
-                .output_end_block      (output_end_block),
-                .output_end_flags      (output_end_flags),
-                .output_end_take       (output_end_take_copy),
-                .abandon               (abandon_copy),
-                .table_capture         (table_capture_copy),
-                .table_write           (table_write_copy),
-                .table_stage_good      (table_stage_good),
-                .table_stage_settled   (table_stage_settled)
+                .clk                     (clk),
+                .rst                     (rst_copy[copy]),
+                .rst_table               (rst_table_copy[copy]),
+                .peer_b                  (copy_state[PEER_B]),
+                .peer_c                  (copy_state[PEER_C]),
+                .state                   (copy_state[copy]),
+                .peer_head_b             (copy_head[PEER_B]),
+                .peer_head_c             (copy_head[PEER_C]),
+                .head                    (copy_head[copy]),
+                .peer_table_b            (copy_table[PEER_B]),
+                .peer_table_c            (copy_table[PEER_C]),
+                .table_kept              (copy_table[copy]),
+                .sdram_head_valid        (sdram_in_valid),
+                .sdram_head_data         (sdram_in_data),
+                .sdram_head_parity_error (sdram_in_parity_error),
+                .sdram_head_held         (sdram_in_held),
+                .sdram_in_take           (sdram_in_take_copy),
+                .sdram_out_valid         (sdram_out_valid_copy),
+                .sdram_out_data          (sdram_out_data_copy),
+                .sdram_out_ready         (sdram_out_ready),
+                .sdram_out_held          (sdram_out_held),
+                .ctrl_in_valid           (ctrl_in_valid),
+                .ctrl_in_data            (ctrl_in_data),
+                .ctrl_in_parity_error    (ctrl_in_parity_error),
+                .ctrl_in_held            (ctrl_in_held),
+                .ctrl_in_peer_reset      (ctrl_in_peer_reset),
+                .ctrl_in_take            (ctrl_in_take_copy),
+                .ctrl_out_valid          (ctrl_out_valid_copy),
+                .ctrl_out_data           (ctrl_out_data_copy),
+                .ctrl_out_ready          (ctrl_out_ready),
+                .ctrl_out_held           (ctrl_out_held),
+                .pass_start              (pass_start_copy),
+                .pass_number             (pass_number_copy),
+                .pass_read_set           (pass_read_set_copy),
+                .pass_write_set          (pass_write_set_copy),
+                .pass_read_max           (pass_read_max_copy),
+                .pass_done               (pass_done),
+                .pass_write_max          (pass_write_max),
+                .pass_parity             (pass_parity),
+                .pass_saturated          (pass_saturated),
+                .pass_uncorrectable      (pass_uncorrectable),
+                .pass_done_take          (pass_done_take_copy),
+                .drain_start             (drain_start_copy),
+                .drain_set               (drain_set_copy),
+                .drain_max               (drain_max_copy),
+                .drain_shift             (drain_shift_copy),
+                .drain_take              (drain_take_copy),
+                .drain_block             (drain_block_copy),
+                .drain_flags             (drain_flags_copy),
+                .drain_done              (drain_done),
+                .drain_done_take         (drain_done_take_copy),
+                .output_end              (output_end),
+                .output_end_lost         (output_end_lost),
+                .output_end_block        (output_end_block),
+                .output_end_flags        (output_end_flags),
+                .output_end_take         (output_end_take_copy),
+                .abandon                 (abandon_copy),
+                .close_taken             (close_taken_copy),
+                .close_lines             (close_lines_copy),
+                .table_capture           (table_capture_copy),
+                .table_write             (table_write_copy),
+                .table_stage_good        (table_stage_good),
+                .table_stage_settled     (table_stage_settled)
             );
 
             assign copy_output[copy] = {
@@ -190,7 +199,8 @@ module ctl_sequencer #(
                 ctrl_in_take_copy, ctrl_out_valid_copy, ctrl_out_data_copy,
                 pass_done_take_copy,
                 drain_done_take_copy,
-                output_end_take_copy, table_capture_copy, table_write_copy};
+                output_end_take_copy, table_capture_copy, table_write_copy,
+                close_taken_copy, close_lines_copy};
 
             // The starts reach the pass engines across the die, so each copy
             // registers its own before the vote. The engines answer with
@@ -221,7 +231,8 @@ module ctl_sequencer #(
              ctrl_in_take, ctrl_out_valid, ctrl_out_data,
              pass_done_take,
              drain_done_take,
-             output_end_take, table_capture, table_write})
+             output_end_take, table_capture, table_write,
+             close_taken, close_lines})
     );
 
     tmr_vote #(.WIDTH(START_WIDTH)) vote_starts (
@@ -260,7 +271,9 @@ module ctl_sequencer #(
     end
 
     // The check is registered off the copies' next-state paths. It is
-    // current once a cycle has passed without a capture.
+    // current once a cycle has passed without a capture. A capture reaches
+    // the staging a cycle after the copies decide it, so a capture in this
+    // cycle holds the check back too.
     reg stage_good;
     reg stage_captured;
 
@@ -270,7 +283,7 @@ module ctl_sequencer #(
     end
 
     assign table_stage_good    = stage_good;
-    assign table_stage_settled = ~stage_captured;
+    assign table_stage_settled = ~stage_captured & ~|table_capture;
     assign table_address    = stage_address;
     assign table_data       = {stage_high, stage_middle, ctrl_in_data[15:0]};
 

@@ -6,7 +6,7 @@
 (* keep_hierarchy *)
 module ctl_sequencer_copy #(
     parameter LOG2N       = 12,
-    parameter STATE_WIDTH = 70
+    parameter STATE_WIDTH = 77
 ) (
     input  wire                   clk,
     input  wire                   rst,
@@ -23,12 +23,12 @@ module ctl_sequencer_copy #(
     output reg                    table_kept,
 
     // Messages from and to the sdram side
-    input  wire                   sdram_in_valid,
-    input  wire [31:0]            sdram_in_data,
-    input  wire                   sdram_in_parity_error,
-    input  wire                   sdram_in_held,
-    output reg                    sdram_in_take,
-    output reg                    sdram_out_valid,
+    input  wire                   sdram_head_valid,
+    input  wire [31:0]            sdram_head_data,
+    input  wire                   sdram_head_parity_error,
+    input  wire                   sdram_head_held,
+    output wire                   sdram_in_take,
+    output wire                   sdram_out_valid,
     output reg  [31:0]            sdram_out_data,
     input  wire                   sdram_out_ready,
     input  wire                   sdram_out_held,
@@ -39,8 +39,8 @@ module ctl_sequencer_copy #(
     input  wire                   ctrl_in_parity_error,
     input  wire                   ctrl_in_held,
     input  wire                   ctrl_in_peer_reset,
-    output reg                    ctrl_in_take,
-    output reg                    ctrl_out_valid,
+    output wire                   ctrl_in_take,
+    output wire                   ctrl_out_valid,
     output reg  [31:0]            ctrl_out_data,
     input  wire                   ctrl_out_ready,
     input  wire                   ctrl_out_held,
@@ -56,7 +56,7 @@ module ctl_sequencer_copy #(
     input  wire                   pass_parity,
     input  wire                   pass_saturated,
     input  wire                   pass_uncorrectable,
-    output reg                    pass_done_take,
+    output wire                   pass_done_take,
 
     // Pass 3
     output reg                    drain_start,
@@ -67,16 +67,20 @@ module ctl_sequencer_copy #(
     output wire [15:0]            drain_block,
     output wire [5:0]             drain_flags,
     input  wire                   drain_done,
-    output reg                    drain_done_take,
+    output wire                   drain_done_take,
 
     // Outcome of a block at the output link
     input  wire                   output_end,
     input  wire                   output_end_lost,
     input  wire [15:0]            output_end_block,
     input  wire [5:0]             output_end_flags,
-    output reg                    output_end_take,
+    output wire                   output_end_take,
 
     output wire                   abandon,
+
+    // SLOT_CLOSE taken, with its count of placed lines
+    output reg                    close_taken,
+    output reg  [12:0]            close_lines,
 
     // Take-table word staging, outside the copies
     output reg  [2:0]             table_capture,
@@ -149,6 +153,15 @@ module ctl_sequencer_copy #(
     // =======================================================================
     wire [STATE_WIDTH-1:0] voted = (state & peer_b) | (peer_b & peer_c) | (state & peer_c);
 
+    // Takes and writes leave registered, one cycle after the decision
+    wire        sdram_take_pending;
+    wire        ctrl_take_pending;
+    wire        pass_take_pending;
+    wire        drain_take_pending;
+    wire        output_take_pending;
+    wire        sdram_write_pending;
+    wire        ctrl_write_pending;
+
     wire [11:0] slot_state;
     wire [1:0]  open_sequence;
     wire [1:0]  pass_sequence;
@@ -186,12 +199,17 @@ module ctl_sequencer_copy #(
     wire kept_valid = (table_kept & peer_table_b) | (peer_table_b & peer_table_c) |
                       (table_kept & peer_table_c);
 
-    assign {slot_state, open_sequence, pass_sequence, pass_slot, read_set, write_set, engine_done,
+    assign {sdram_take_pending, ctrl_take_pending, pass_take_pending, drain_take_pending,
+            output_take_pending, sdram_write_pending, ctrl_write_pending,
+            slot_state, open_sequence, pass_sequence, pass_slot, read_set, write_set, engine_done,
             writes_done, set_busy, drain_busy, drain_slot, drain_set_held,
             drain_memory_done, drain_engine_done, open_pending, open_slot, link_state,
             abandon_index, sdram_dirty, sdram_step, table_valid, table_clean, ctrl_step,
             error_pending, errors_seen, refusal_seen, refused_pending, status_dirty, abandon_flag,
             phase, position} = voted;
+
+    assign {sdram_in_take, ctrl_in_take, pass_done_take, drain_done_take, output_end_take,
+            sdram_out_valid, ctrl_out_valid} = state[STATE_WIDTH-1 -: 7];
 
     // =======================================================================
     // Record ring
@@ -277,6 +295,43 @@ module ctl_sequencer_copy #(
     endfunction
 
     // =======================================================================
+    // Inputs
+    // =======================================================================
+    // The head of the sdram message FIFO sits far from the copies, so each
+    // copy registers it. A word stays at the head for two more cycles after
+    // its take is decided, and it is masked then, so it is never taken twice.
+    reg        sdram_in_seen;
+    reg [31:0] sdram_in_data;
+    reg        sdram_in_parity_error;
+    reg        sdram_in_held;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            sdram_in_seen         <= 1'b0;
+            sdram_in_data         <= 32'd0;
+            sdram_in_parity_error <= 1'b0;
+            sdram_in_held         <= 1'b1;
+        end else begin
+            sdram_in_seen         <= sdram_head_valid & ~sdram_take_pending;
+            sdram_in_data         <= sdram_head_data;
+            sdram_in_parity_error <= sdram_head_parity_error;
+            sdram_in_held         <= sdram_head_held;
+        end
+
+    wire sdram_in_valid = sdram_in_seen & ~sdram_take_pending;
+
+    // The other heads and reports are seen directly, and for one cycle after
+    // their take, which leaves registered, they still show the old word
+    wire ctrl_valid    = ctrl_in_valid & ~ctrl_take_pending;
+    wire pass_report   = pass_done & ~pass_take_pending;
+    wire drain_report  = drain_done & ~drain_take_pending;
+    wire output_report = output_end & ~output_take_pending;
+
+    // A queue's ready does not yet count a write that is on its way
+    wire sdram_ready = sdram_out_ready & ~sdram_write_pending;
+    wire ctrl_ready  = ctrl_out_ready & ~ctrl_write_pending;
+
+    // =======================================================================
     // Message fields
     // =======================================================================
     wire [3:0]  sdram_type       = sdram_in_data[31:28];
@@ -299,14 +354,15 @@ module ctl_sequencer_copy #(
     // Background reports and settings go first, so the block lane waits on
     // them and not the other way round, which keeps the decision shallow.
     // A report for a register file in reset is dropped.
-    wire report_due = ctrl_out_ready & ~ctrl_out_held &
+    wire report_due = ctrl_ready & ~ctrl_out_held &
                       (error_pending != 2'd0 || refused_pending != 2'd0 || status_dirty);
-    wire settings_due = link_state == LINK_RUN & ~sdram_held & ~first_reset & sdram_out_ready &
-                        at_settings & (sdram_step | (sdram_dirty & ctrl_step != CTRL_SHIFT &
-                                                     ctrl_step != CTRL_PERIOD));
+    wire settings_wanted = at_settings & (sdram_step | (sdram_dirty & ctrl_step != CTRL_SHIFT &
+                                                        ctrl_step != CTRL_PERIOD));
+    wire settings_due    = link_state == LINK_RUN & ~sdram_held & ~first_reset & sdram_ready &
+                           settings_wanted;
 
-    wire can_tell_ctrl  = (ctrl_out_ready & ~report_due) | ctrl_out_held;
-    wire can_tell_sdram = sdram_out_ready & ~sdram_out_held & ~sdram_step & ~settings_due;
+    wire can_tell_ctrl  = (ctrl_ready & ~report_due) | ctrl_out_held;
+    wire can_tell_sdram = sdram_ready & ~sdram_out_held & ~sdram_step & ~settings_due;
 
     // =======================================================================
     // Requests of the block lane
@@ -321,7 +377,7 @@ module ctl_sequencer_copy #(
     wire link_run      = link_state == LINK_RUN;
 
     // Crossing restart, one link state each
-    wire start_note    = link_start & ~sdram_held & sdram_out_ready;
+    wire start_note    = link_start & ~sdram_held & sdram_ready;
     wire wait_again    = link_wait & sdram_held;
     wire wait_bad      = link_wait & ~sdram_held & sdram_in_valid & ~reset_seen;
     wire wait_done     = link_wait & ~sdram_held & reset_seen & sdram_payload[0];
@@ -368,11 +424,11 @@ module ctl_sequencer_copy #(
 
     // Pass engines and output
     wire pass_ok      = pass_stage_busy & ~engine_done & (pass_state == PASS1 | pass_state == PASS2);
-    wire e_pass_bad   = run & pass_done & ~pass_ok;
-    wire e_pass       = run & pass_done & pass_ok & at_slot(position, pass_slot);
-    wire e_drain      = run & drain_done;
+    wire e_pass_bad   = run & pass_report & ~pass_ok;
+    wire e_pass       = run & pass_report & pass_ok & at_slot(position, pass_slot);
+    wire e_drain      = run & drain_report;
     wire drain_engine_ok = drain_busy & ~drain_engine_done;
-    wire e_output     = run & output_end & can_tell_ctrl;
+    wire e_output     = run & output_report & can_tell_ctrl;
 
     // Scheduling
     wire pass_finished = pass_stage_busy & engine_done & writes_done & at_slot(position, pass_slot);
@@ -442,6 +498,9 @@ module ctl_sequencer_copy #(
     reg        ctrl_error;
     reg        refusal;
     reg        settings_sent;
+    reg        ctrl_take_next;
+    reg [2:0]  table_capture_next;
+    reg        table_write_next;
 
     always @(*) begin : next_state
         slot_state_next        = slot_state;
@@ -602,17 +661,17 @@ module ctl_sequencer_copy #(
         // ===================================================================
         // Register file lane
         // ===================================================================
-        ctrl_in_take     = 1'b0;
-        table_capture    = 3'd0;
-        table_write      = 1'b0;
-        ctrl_error       = 1'b0;
-        refusal          = 1'b0;
+        ctrl_take_next     = 1'b0;
+        table_capture_next = 3'd0;
+        table_write_next   = 1'b0;
+        ctrl_error         = 1'b0;
+        refusal            = 1'b0;
 
         if (ctrl_in_held) begin
             ctrl_step_next = CTRL_IDLE;
-        end else if (ctrl_in_valid) begin
+        end else if (ctrl_valid) begin
             if (ctrl_in_parity_error) begin
-                ctrl_in_take   = 1'b1;
+                ctrl_take_next = 1'b1;
                 ctrl_step_next = CTRL_IDLE;
                 ctrl_error     = 1'b1;
             end else if (ctrl_step != CTRL_IDLE && ctrl_type != CONTINUATION) begin
@@ -622,25 +681,25 @@ module ctl_sequencer_copy #(
             end else begin
                 case (ctrl_step)
                     CTRL_TABLE_HIGH: begin
-                        ctrl_in_take     = 1'b1;
-                        table_capture[1] = 1'b1;
-                        ctrl_step_next   = CTRL_TABLE_MID;
+                        ctrl_take_next        = 1'b1;
+                        table_capture_next[1] = 1'b1;
+                        ctrl_step_next        = CTRL_TABLE_MID;
                     end
 
                     CTRL_TABLE_MID: begin
-                        ctrl_in_take     = 1'b1;
-                        table_capture[2] = 1'b1;
-                        ctrl_step_next   = CTRL_TABLE_LOW;
+                        ctrl_take_next        = 1'b1;
+                        table_capture_next[2] = 1'b1;
+                        ctrl_step_next        = CTRL_TABLE_LOW;
                     end
 
                     // The staging check is registered, so the low word
                     // waits a cycle when the middle word was just captured
                     CTRL_TABLE_LOW:
                         if (table_stage_settled) begin
-                            ctrl_in_take   = 1'b1;
+                            ctrl_take_next = 1'b1;
                             ctrl_step_next = CTRL_IDLE;
                             if (all_free && table_stage_good) begin
-                                table_write      = 1'b1;
+                                table_write_next = 1'b1;
                                 table_valid_next = 1'b0;
                             end else begin
                                 refusal          = 1'b1;
@@ -650,14 +709,14 @@ module ctl_sequencer_copy #(
 
                     CTRL_SHIFT:
                         if (at_settings && !sdram_step && !settings_due) begin
-                            ctrl_in_take       = 1'b1;
+                            ctrl_take_next     = 1'b1;
                             record_next[20:16] = ctrl_payload[4:0];
                             ctrl_step_next     = CTRL_PERIOD;
                         end
 
                     CTRL_PERIOD:
                         if (at_settings && !sdram_step && !settings_due) begin
-                            ctrl_in_take       = 1'b1;
+                            ctrl_take_next     = 1'b1;
                             record_next[37:22] = ctrl_payload[15:0];
                             sdram_dirty_next   = 1'b1;
                             ctrl_step_next     = CTRL_IDLE;
@@ -666,7 +725,7 @@ module ctl_sequencer_copy #(
                     default:
                         case (ctrl_type)
                             TABLE_BEGIN: begin
-                                ctrl_in_take = 1'b1;
+                                ctrl_take_next = 1'b1;
                                 if (all_free) begin
                                     table_valid_next = 1'b0;
                                     table_clean_next = ctrl_payload[12:0] == 13'd0;
@@ -677,13 +736,13 @@ module ctl_sequencer_copy #(
                             end
 
                             TABLE_WORD: begin
-                                ctrl_in_take     = 1'b1;
-                                table_capture[0] = 1'b1;
-                                ctrl_step_next   = CTRL_TABLE_HIGH;
+                                ctrl_take_next        = 1'b1;
+                                table_capture_next[0] = 1'b1;
+                                ctrl_step_next        = CTRL_TABLE_HIGH;
                             end
 
                             TABLE_COMMIT: begin
-                                ctrl_in_take = 1'b1;
+                                ctrl_take_next = 1'b1;
                                 if (all_free && table_clean &&
                                     ctrl_payload[12:0] == TABLE_WORDS[12:0])
                                     table_valid_next = 1'b1;
@@ -693,15 +752,15 @@ module ctl_sequencer_copy #(
 
                             NEW_SETTINGS:
                                 if (at_settings && !sdram_step && !settings_due) begin
-                                    ctrl_in_take      = 1'b1;
+                                    ctrl_take_next    = 1'b1;
                                     record_next[15:0] = ctrl_payload[15:0];
                                     record_next[21]   = ctrl_payload[16];
                                     ctrl_step_next    = CTRL_SHIFT;
                                 end
 
                             default: begin
-                                ctrl_in_take = 1'b1;
-                                ctrl_error   = 1'b1;
+                                ctrl_take_next = 1'b1;
+                                ctrl_error     = 1'b1;
                             end
                         endcase
                 endcase
@@ -755,13 +814,16 @@ module ctl_sequencer_copy #(
     // =======================================================================
     // Outputs of the block lane
     // =======================================================================
+    reg        sdram_take_next;
+    reg        sdram_write_next;
+    reg [31:0] sdram_data_next;
+    reg        ctrl_write_next;
+    reg [31:0] ctrl_data_next;
+
     always @(*) begin
-        sdram_in_take   = wait_bad | wait_done | wait_answer | peer_bad | peer_answer |
+        sdram_take_next = wait_bad | wait_done | wait_answer | peer_bad | peer_answer |
                           m_unexpected | m_block | m_open | m_close | m_reject | m_writes |
                           m_drain;
-        pass_done_take  = g_pass_bad | g_pass;
-        drain_done_take = g_drain;
-        output_end_take = g_output;
         pass_start      = g_pass1 | g_pass2;
         pass_number     = g_pass2 ? 2'd2 : 2'd1;
         pass_read_set   = write_set;
@@ -769,33 +831,67 @@ module ctl_sequencer_copy #(
         pass_read_max   = g_pass2 ? record_max : 8'hF9;
         drain_start     = g_drain_start;
 
-        sdram_out_valid = told_sdram | settings_sent;
-        case (1'b1)
-            start_note:              sdram_out_data = {RESET_NOTE, 2'd0, 26'd0};
-            wait_answer | peer_answer: sdram_out_data = {RESET_NOTE, 2'd0, 26'd1};
-            m_reject | m_drain:      sdram_out_data = {SLOT_FREE, sdram_slot, 26'd0};
-            g_pass2:                 sdram_out_data = {START_PASS, pass_slot, 26'd2};
-            g_drain_start:           sdram_out_data = {START_DRAIN, head_slot, 26'd0};
-            g_pass1:                 sdram_out_data = {START_PASS, head_slot, 26'd1};
-            sdram_step:              sdram_out_data = {CONTINUATION, 2'd0, 10'd0, setting_take};
-            default:                 sdram_out_data = {SETTINGS, 2'd0, 4'd0,
-                                                       setting_enable & table_valid,
-                                                       setting_shift, setting_period};
-        endcase
+        sdram_write_next = told_sdram | settings_sent;
+        ctrl_write_next  = ~ctrl_out_held & (told_ctrl | report_due);
+    end
+
+    // The message words are selected from the state and the phase, not from
+    // the grants, which are deep. Where a write happens the selection equals
+    // that of the grant: the restart notes have their own link states, the
+    // settings exclude every block lane message while their entry is at the
+    // head, SLOT_FREE goes out only in the message phase, and the starts of
+    // the scheduling phase exclude one another by the state at the head.
+    always @(*) begin
+        if (link_start)
+            sdram_data_next = {RESET_NOTE, 2'd0, 26'd0};
+        else if (!link_run)
+            sdram_data_next = {RESET_NOTE, 2'd0, 26'd1};
+        else if (settings_wanted)
+            sdram_data_next = sdram_step ? {CONTINUATION, 2'd0, 10'd0, setting_take} :
+                                           {SETTINGS, 2'd0, 4'd0, setting_enable & table_valid,
+                                            setting_shift, setting_period};
+        else if (phase[0])
+            sdram_data_next = {SLOT_FREE, sdram_slot, 26'd0};
+        else if (head_state == PASS1)
+            sdram_data_next = {START_PASS, pass_slot, 26'd2};
+        else if (head_state == WAIT)
+            sdram_data_next = {START_DRAIN, head_slot, 26'd0};
+        else
+            sdram_data_next = {START_PASS, head_slot, 26'd1};
 
         // Block reports meant for a register file in reset are dropped
-        ctrl_out_valid = ~ctrl_out_held & (told_ctrl | report_due);
         if (report_due)
-            ctrl_out_data = error_pending != 2'd0   ? {ERROR, 2'd0, 24'd0, error_pending} :
-                            refused_pending != 2'd0 ? {REFUSED, 2'd0, 24'd0, refused_pending} :
-                                                      {STATUS, 2'd0, 13'd0, table_valid,
-                                                       reported_states};
-        else if (g_output)
-            ctrl_out_data = {BLOCK_END, 2'd0, 3'd0, output_end_lost, output_end_flags,
-                             output_end_block};
+            ctrl_data_next = error_pending != 2'd0   ? {ERROR, 2'd0, 24'd0, error_pending} :
+                             refused_pending != 2'd0 ? {REFUSED, 2'd0, 24'd0, refused_pending} :
+                                                       {STATUS, 2'd0, 13'd0, table_valid,
+                                                        reported_states};
+        else if (link_run & phase[3])
+            ctrl_data_next = {BLOCK_END, 2'd0, 3'd0, output_end_lost, output_end_flags,
+                              output_end_block};
         else
-            ctrl_out_data = {BLOCK_END, 2'd0, 3'd0, 1'b1, record_flags, record_block};
+            ctrl_data_next = {BLOCK_END, 2'd0, 3'd0, 1'b1, record_flags, record_block};
     end
+
+    // Words and pulses that leave for other units are registered here and
+    // voted at their consumers. They are reloaded every cycle, so an upset
+    // lasts one cycle and is outvoted. The takes and write enables are part
+    // of the voted state instead, because the copies mask with them.
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            sdram_out_data <= 32'd0;
+            ctrl_out_data  <= 32'd0;
+            table_capture  <= 3'd0;
+            table_write    <= 1'b0;
+            close_taken    <= 1'b0;
+            close_lines    <= 13'd0;
+        end else begin
+            sdram_out_data <= sdram_data_next;
+            ctrl_out_data  <= ctrl_data_next;
+            table_capture  <= table_capture_next;
+            table_write    <= table_write_next;
+            close_taken    <= sdram_take_next & message_good & sdram_type == SLOT_CLOSE;
+            close_lines    <= sdram_in_data[25:13];
+        end
 
     always @(posedge clk or posedge rst) begin
         if (rst)
@@ -803,7 +899,9 @@ module ctl_sequencer_copy #(
             // slots and the table state again
             state <= {{(STATE_WIDTH-13){1'b0}}, 1'b1, 1'b0, 6'b000001, 5'b00001};
         else
-            state <= {slot_state_next, open_sequence_next, pass_sequence_next, pass_slot_next,
+            state <= {sdram_take_next, ctrl_take_next, g_pass_bad | g_pass, g_drain, g_output,
+                      sdram_write_next, ctrl_write_next,
+                      slot_state_next, open_sequence_next, pass_sequence_next, pass_slot_next,
                       read_set_next, write_set_next, engine_done_next, writes_done_next,
                       set_busy_next, drain_busy_next, drain_slot_next, drain_set_next,
                       drain_memory_done_next, drain_engine_done_next, open_pending_next,

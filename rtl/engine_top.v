@@ -580,6 +580,8 @@ module engine_top #(
     wire [5:0]  output_end_flags;
     wire        output_end_take;
     wire        abandon;
+    wire        close_taken;
+    wire [12:0] close_lines;
     wire        table_write;
     wire [12:0] table_address;
     wire [47:0] table_data;
@@ -635,6 +637,8 @@ module engine_top #(
         .output_end_flags      (output_end_flags),
         .output_end_take       (output_end_take),
         .abandon               (abandon),
+        .close_taken           (close_taken),
+        .close_lines           (close_lines),
         .table_write           (table_write),
         .table_address         (table_address),
         .table_data            (table_data)
@@ -1049,10 +1053,8 @@ module engine_top #(
         .table_write               (table_write),
         .table_address             (table_address),
         .table_data                (table_data),
-        .message_valid             (from_sdram_valid),
-        .message_data              (from_sdram_data),
-        .message_parity_error      (from_sdram_parity_error),
-        .message_take              (from_sdram_take),
+        .close_taken               (close_taken),
+        .close_lines               (close_lines),
         .pass_busy                 (engine_pass_busy),
         .pass_end                  (engine_pass_done),
         .pass_two                  (pair_mode),

@@ -1,10 +1,11 @@
 // ---------------------------------------------------------------------------
-// sdram_io_reg.v : one register for an SDRAM pin's I/O cell
+// sdram_io_reg.v : fabric stages and I/O-cell register of an SDRAM pin
 // ---------------------------------------------------------------------------
 `default_nettype none
 
 // Kept as its own hierarchy so that synthesis never merges the equal
-// enables of the DQ pins, each of which needs its own I/O-cell register.
+// enables of the DQ pins, each of which needs its own I/O-cell register,
+// nor the equal shared enable stages of the pin groups.
 //
 // The register has no reset. A reset net reaching every pad of two sides
 // cannot meet 125 MHz, and the controller's own reset state already drives
@@ -14,7 +15,8 @@
 (* keep_hierarchy *)
 module sdram_io_reg #(
     parameter INIT   = 1'b0,
-    parameter STAGES = 0
+    parameter STAGES = 0,
+    parameter PAD    = 1
 ) (
     input  wire clk,
     input  wire d,
@@ -44,14 +46,22 @@ module sdram_io_reg #(
         end
     endgenerate
 
-    (* syn_useioff *) reg pin;
+    // PAD = 0 leaves the fabric stages alone, for a stage that several pins
+    // share
+    generate
+        if (PAD != 0) begin : g_pad
+            (* syn_useioff *) reg pin;
 
-    initial pin = INIT;
+            initial pin = INIT;
 
-    always @(posedge clk)
-        pin <= staged;
+            always @(posedge clk)
+                pin <= staged;
 
-    assign q = pin;
+            assign q = pin;
+        end else begin : g_fabric
+            assign q = staged;
+        end
+    endgenerate
 
 endmodule
 

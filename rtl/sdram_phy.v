@@ -53,14 +53,65 @@ module sdram_phy #(
         end
     endgenerate
 
+    // =======================================================================
+    // Data enable groups
+    // =======================================================================
+    // The enable is the only output that fans out, to 64 pins on three
+    // sides. Its first stage is one register per group of nearby pads, so
+    // that it can be placed between the controller and a far group and the
+    // route is split over two cycles. The groups follow the pin plan, and a
+    // moved DQ pin needs its group checked: channel A by byte lane on the
+    // top side, channel B bits 0 to 8 bottom left, 10 to 23 bottom right,
+    // 9 and 24 to 31 top right.
+    localparam ENABLE_GROUPS = 7;
+
+    function integer enable_group(input integer pin);
+        if (pin < 32)
+            enable_group = pin / 8;
+        else if (pin <= 40)
+            enable_group = 4;
+        else if (pin == 41 || pin >= 56)
+            enable_group = 6;
+        else
+            enable_group = 5;
+    endfunction
+
+    wire [ENABLE_GROUPS-1:0] enable_shared;
+
+    generate
+        for (i = 0; i < ENABLE_GROUPS; i = i + 1) begin : enable_group_reg
+            if (OUTPUT_STAGES == 0) begin : g_direct
+                assign enable_shared[i] = !dq_drive;
+            end else begin : g_shared
+                sdram_io_reg #(.INIT(1'b1), .STAGES(1), .PAD(0)) shared_reg (
+                    .clk (clk),
+                    .d   (!dq_drive),
+                    .q   (enable_shared[i])
+                );
+            end
+        end
+    endgenerate
+
+    localparam PIN_STAGES = OUTPUT_STAGES == 0 ? 0 : OUTPUT_STAGES - 1;
+
+    // =======================================================================
     // Data, channel A in bits 31:0, channel B in bits 63:32
+    // =======================================================================
     wire [63:0] pad_out;
     wire [63:0] pad_high_z;
 
     generate
         for (i = 0; i < 64; i = i + 1) begin : data_pin
-            sdram_io_reg #(.INIT(1'b0), .STAGES(OUTPUT_STAGES)) data_reg   (.clk(clk), .d(dq_out[i]), .q(pad_out[i]));
-            sdram_io_reg #(.INIT(1'b1), .STAGES(OUTPUT_STAGES)) enable_reg (.clk(clk), .d(!dq_drive), .q(pad_high_z[i]));
+            sdram_io_reg #(.INIT(1'b0), .STAGES(OUTPUT_STAGES)) data_reg (
+                .clk (clk),
+                .d   (dq_out[i]),
+                .q   (pad_out[i])
+            );
+            sdram_io_reg #(.INIT(1'b1), .STAGES(PIN_STAGES)) enable_reg (
+                .clk (clk),
+                .d   (enable_shared[enable_group(i)]),
+                .q   (pad_high_z[i])
+            );
             if (i < 32) begin : channel_a
                 sdram_pad buffer (.drive_data(pad_out[i]), .high_z(pad_high_z[i]), .receive_data(dq_in[i]),
                                   .pad(sd_dq_a[i]));

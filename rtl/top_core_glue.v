@@ -32,13 +32,9 @@ module top_core_glue #(
     input  wire [12:0]            table_address,
     input  wire [47:0]            table_data,
 
-    // Messages from sdram, as the sequencer takes them
-    input  wire                   message_valid,
-    /* verilator lint_off UNUSED */
-    input  wire [31:0]            message_data,
-    /* verilator lint_on UNUSED */
-    input  wire                   message_parity_error,
-    input  wire                   message_take,
+    // SLOT_CLOSE as the sequencer takes it
+    input  wire                   close_taken,
+    input  wire [12:0]            close_lines,
 
     // Pass 1 and 2 engine
     input  wire                   pass_busy,
@@ -244,11 +240,7 @@ module top_core_glue #(
     // =======================================================================
     // Counter events
     // =======================================================================
-    localparam [3:0] SLOT_CLOSE = 4'd2;
-
-    wire        close_taken = message_valid & message_take & ~message_parity_error &
-                              message_data[31:28] == SLOT_CLOSE;
-    wire [13:0] missing     = N[13:0] - {1'b0, message_data[25:13]};
+    wire [13:0] missing = N[13:0] - {1'b0, close_lines};
 
     assign lines_missing     = close_taken ? {2'b00, missing} : 16'd0;
     assign saturations_pass1 = (pass_end & ~pass_two) ?

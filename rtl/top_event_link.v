@@ -40,6 +40,14 @@ module top_event_link #(
 
     wire load = request_sync != acknowledge;
 
+    // The events are registered before the sums, because their sources sit
+    // across the die. A transfer is taken off the sums one cycle after it
+    // leaves, so the compare that sizes it is not in series with the adders.
+    // Loads are a whole handshake apart, so no load finds a share still to
+    // be taken off.
+    reg  [FIELDS*WIDTH-1:0] arrived;
+    reg  [FIELDS*7-1:0]     sent;
+
     wire [FIELDS*WIDTH-1:0] pending_next;
     wire [FIELDS*7-1:0]     chunk;
 
@@ -47,11 +55,11 @@ module top_event_link #(
     generate
         for (field = 0; field < FIELDS; field = field + 1) begin : add
             wire [WIDTH-1:0] held = pending[field*WIDTH +: WIDTH];
-            wire [WIDTH-1:0] part = (held > CHUNK) ? CHUNK : held;
-            wire [WIDTH:0]   sum  = {1'b0, held - (load ? part : {WIDTH{1'b0}})} +
-                                    {1'b0, amount[field*WIDTH +: WIDTH]};
+            wire [6:0]       part = (held > CHUNK) ? CHUNK[6:0] : held[6:0];
+            wire [WIDTH:0]   sum  = {1'b0, held - {{(WIDTH-7){1'b0}}, sent[field*7 +: 7]}} +
+                                    {1'b0, arrived[field*WIDTH +: WIDTH]};
 
-            assign chunk[field*7 +: 7]                = part[6:0];
+            assign chunk[field*7 +: 7]                = part;
             assign pending_next[field*WIDTH +: WIDTH] = sum[WIDTH] ? FULL : sum[WIDTH-1:0];
         end
     endgenerate
@@ -64,8 +72,12 @@ module top_event_link #(
             acknowledge <= 1'b0;
             pending     <= {(FIELDS*WIDTH){1'b0}};
             transfer    <= {(FIELDS*7){1'b0}};
+            arrived     <= {(FIELDS*WIDTH){1'b0}};
+            sent        <= {(FIELDS*7){1'b0}};
         end else begin
             pending <= pending_next;
+            arrived <= amount;
+            sent    <= load ? chunk : {(FIELDS*7){1'b0}};
             if (load) begin
                 acknowledge <= request_sync;
                 transfer    <= chunk;

@@ -14,7 +14,9 @@ is triplicated. Each copy is a module of its own kept through synthesis,
 takes its reset from its own synchronizer (rst_copy of rst_domain), and
 computes its next state from the vote of the three copies. Outputs are voted
 again at their consumer, and the pins take the vote without a register after
-it. The register map and the SPI frame are those of *Chirp-Scaling Engine:
+it. Every output of a sequencer copy leaves a register of that copy, so no
+path runs from one unit through the sequencer's decision into another unit
+in one cycle (section 6.7). The register map and the SPI frame are those of *Chirp-Scaling Engine:
 Interface*, sections 2 and 3.
 
 1 Units
@@ -31,7 +33,7 @@ ctl_spi             ctrl    SPI frame engine, copy
 ctl_regfile_copy    ctrl    registers, counters, interrupts, window, copy
 ctl_sequencer       core    three sequencer copies, voters, table word staging
 ctl_sequencer_copy  core    slot table, exponent sets, pass and drain control,
-                            copy
+                            input and output registers, copy
 ctl_scrub           any     three scrub walks, voters, one request per RAM
 ctl_scrub_copy      any     scrub timer and address, copy
 ctl_msg_fifo        two     32-bit message FIFO of depth 8 with parity and
@@ -164,7 +166,10 @@ the head, cleared if a CLEAR sweep is running, increased by count_delta and by
 its own pending events, and saturated at 2^32 − 1. Events from another domain
 arrive through count_delta. The source presents, while count_select names its
 counter, the events it has not yet handed over, and treats them as taken in
-that cycle. Events of the register file itself (blocks done and lost, link
+that cycle. In its own domain each source registers its events before its
+saturating sums and takes a handed-over share off the sums one cycle after
+the share leaves, so neither the event sources nor the compare that sizes
+the share are in series with the adders. Events of the register file itself (blocks done and lost, link
 losses, refusals, sequence errors) wait in pending sums of 4 bits. Messages
 arrive at most every second cycle, so a sum holds at most 12 between two
 visits. A REFUSED or ERROR message from the core waits until its counter
@@ -202,7 +207,8 @@ words deep, with gray pointers and the whole-crossing reset of that FIFO.
 The read side shows its head word with a valid flag, and read_take removes
 it. The write side's ready and both held flags leave registered. Ready falls
 for the cycle after every write, so a writer sends one word every second
-cycle at most. Each direction and domain pair has its own FIFO: ctrl to core,
+cycle at most. The sequencer's writes leave a register, so it sends one word
+every third cycle at most on each queue (section 6.7). Each direction and domain pair has its own FIFO: ctrl to core,
 core to ctrl, core to sdram and sdram to core.
 
 5.2 Between ctrl and core
@@ -365,6 +371,9 @@ output_end          in   1      the block's last frame was sent, or the block wa
                                 output, held until output_end_take
 output_end_*        in   23     lost, block and flags of that block
 abandon             out  1      pulse: drop the pass and the drain, report nothing for them
+close_taken         out  1      pulse: a SLOT_CLOSE without parity error was taken, for
+                                LINES_MISSING
+close_lines         out  13     lines placed, from that SLOT_CLOSE
 table_write         out  1      take-table word, with table_address and table_data
 ==================  ===  =====  ================================================================
 
@@ -414,6 +423,55 @@ it before the withdrawal arrived) is not processed. It is freed and reported
 lost when ingest closes it. It is always the only block, because a load
 begins only when every slot is FREE.
 
+6.7 Latency of sends and takes
+------------------------------
+
+The message heads and the units that the sequencer serves sit far from its
+three copies, so each copy registers what it sends and takes. The head of
+the sdram to core FIFO is registered in each copy as well, because its route
+to the copies is long and the sdram lane's decision is the deepest. The
+resulting latencies are listed below in core cycles, counted from the cycle
+in which the copies decide (cycle 0).
+
+=============================================================  =====
+Event                                                          Cycle
+=============================================================  =====
+sdram message shown to the copies (FIFO head of cycle −1)      0
+ctrl message shown to the copies                               0
+take at either FIFO head (read_take)                           1
+next sdram message shown to the copies, earliest               4
+next ctrl message shown to the copies, earliest                3
+message written into the sdram or ctrl queue                   1
+next write into the same queue, earliest decision              3
+take of pass_done, drain_done or output_end at core_glue       1
+table_capture and table_write at the staging registers         1
+staging check settled for the low word of a table word         3
+pass_start, drain_start and abandon at the engines             1
+close_taken at core_glue                                       1
+=============================================================  =====
+
+A taken word stays at its FIFO head until the end of the cycle in which the
+take arrives, so the copies mask it while their own take is on its way. The
+sdram head register loads an empty head in cycle 1, which covers the second
+cycle of the registered head. A report of core_glue is masked alike in the
+cycle of its take. A write on its way counts as a full queue. The queue's
+registered ready cannot show that write before cycle 2, so the next
+decision waits until cycle 3. The write of cycle 1 is then accepted unless
+the crossing has become held, and a write into a held crossing is dropped
+as before.
+
+The takes and write enables are part of the voted state, so every copy masks
+with the same vote. The message words, the table strobes, the close pulse
+and the head registers are reloaded every cycle and are not fed back. An
+upset in one of them lasts one cycle in one copy, the vote at the consumer
+masks it, and the next state that it disturbs in that copy is restored by
+the vote at the next edge.
+
+The registers add latency only, and the message set and its order are
+unchanged. A crossing that becomes held in cycle −1 or 0 lets the copies act
+on a word that the crossing reset then discards. That is the order in which
+the word arrives one cycle before the reset, which the slot model covers.
+
 7 Scrub walks
 =============
 
@@ -445,21 +503,23 @@ listed below.
 =====================  =====  =====  =====  ==============
 Unit                   LUT4   CCU2C  FF     Other
 =====================  =====  =====  =====  ==============
-ctl_sequencer_copy     701    9      350
-ctl_sequencer          2,274  27     1,098  voters 171 LUT4
+ctl_sequencer_copy     681    9      465
+ctl_sequencer          2,230  27     1,655  voters 187 LUT4
 ctl_spi                181    4      66
 ctl_regfile_copy       692    33     784
 ctl_regfile            2,668  111    2,550  voters 49 LUT4
 ctl_scrub, five RAMs   81     33     54
-Total                  5,023  171    3,702
+Total                  4,979  171    4,259
 ctl_msg_fifo, each     60     0      115    9 TRELLIS_DPR16X4
 =====================  =====  =====  =====  ==============
 
 Counting a CCU2C as two LUTs, the triplicated sequencer, registers and scrub
-walks take 5,365 LUTs against the 5,400 of the requirements. After placement
-nextpnr counts 2,366 and 2,952 TRELLIS_COMB for the sequencer and the register
-file, 5,465 with the scrub walks, because it adds route-through LUTs. The four message FIFOs add 240 LUT4
-and 36 distributed RAM cells.
+walks take 5,321 LUTs against the 5,400 of the requirements. After placement
+nextpnr counts 2,322 and 2,952 TRELLIS_COMB for the sequencer and the register
+file, 5,421 with the scrub walks, because it adds route-through LUTs. The
+four message FIFOs add 240 LUT4 and 36 distributed RAM cells. Of the 465
+flops of a sequencer copy, 114 hold its registered inputs and outputs
+(section 6.7).
 
 Each unit was placed and routed alone with nextpnr-ecp5 --85k --package
 CABGA554 --speed 8 --out-of-context --placer static, at a third above its
@@ -468,13 +528,15 @@ clock. The results are listed below.
 ===============  ========  ==========  ==========  ==========
 Unit             Target    Seed 1      Seed 2      Seed 3
 ===============  ========  ==========  ==========  ==========
-ctl_sequencer    120 MHz   126.4 MHz   129.5 MHz   129.1 MHz
+ctl_sequencer    120 MHz   125.7 MHz   124.8 MHz   121.0 MHz
 ctl_regfile      66 MHz    85.0 MHz    99.8 MHz    89.3 MHz
 ===============  ========  ==========  ==========  ==========
 
-The longest sequencer path runs from a copy's state through the vote of a
-peer to a record bit, 1.84 ns of logic and 6.08 ns of routing. Out of context
-the copies are not confined to their regions.
+The longest sequencer paths run from a copy's registered sdram head or its
+state through the vote of a peer to a state bit, 1.84 ns of logic and about
+6.1 ns of routing. Out of context the copies are not confined to their
+regions, and the routes from the message FIFOs and to the other units, which
+the registers of section 6.7 cut, are not part of the run.
 
 9 Verification
 ==============
@@ -484,15 +546,20 @@ scrub walk and four message FIFOs at LOG2N = 6 in Icarus, with the SPI host
 model of the testbench, the sdram side and the engines modelled in the test.
 It covers register writes and reads, refused out-of-range writes, a cut
 write, interrupts and irq, counting from an outside source, table words and
-a refused early commit, a commit, settings snapshots, one block through
+a refused early commit, a commit, settings snapshots, five settings pairs
+into the core to sdram queue while its reader stalls (four fill it, the
+fifth waits, and all ten words must arrive in order), one block through
 INGEST, PASS1, PASS2 and DRAIN with its messages and engine parameters, a
 table load and a late setting while the slot is owned, a single upset in one
 copy of the sequencer state, the record ring, the register state and the
 counter ring, an unexpected message, an sdram reset and a core reset, each
 with a block in flight, and the restarts that follow, CLEAR, and a ctrl
-reset. With +bad the same upset is put into two copies, and the test fails. tools/tmr_check.py confirms three live copies of every
-copy module in the three netlists and fails on a netlist with one copy
-removed.
+reset. Throughout the run a monitor counts every sequencer write offered to
+a queue whose ready is low and every take of an empty head, outside a held
+crossing, and the test fails on any. With +bad the same upset is put into
+two copies, and the test fails. tools/tmr_check.py confirms three live
+copies of every copy module in the three netlists and fails on a netlist
+with one copy removed.
 
 The table commit in the smoke test follows two real words, after which the
 address entry of each copy is set to 2,601 + N instead of storing the rest.

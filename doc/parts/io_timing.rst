@@ -213,7 +213,9 @@ clock.
 From commit e07bbd2 every SDRAM output passes two fabric stages before its
 pad register, so every time above moves two cycles (16 ns) later and the
 figures become READ_LATENCY 9 needed against 8 built. The finding is
-unchanged.
+unchanged. The DQ enable's first stage is shared by a group of nearby pads
+(SDRAM Controller, section 5.1), which keeps the count of stages, so the
+bus turnaround of section 3 and these figures hold for it too.
 
 The capture-to-re-timing paths routed in 1.376 ns (channel A) and 1.355 ns
 (channel B) after the capture clock, including the register's clock to

@@ -395,6 +395,34 @@ then stays in the fabric. sd_clk_a and sd_clk_b are forwarded by ODDRX1F with
 D0 low and D1 high, so the SDRAM clock rises at the middle of each sdram
 cycle, half a period after the command, address and write data change.
 
+Every output passes OUTPUT_STAGES = 2 fabric stages before its pin
+register, so a pin is reached three cycles after the controller's command
+register. The command, address and write data bits each have their own
+chain of two registers. The DQ enable is one voted bit for 64 pins on three
+sides of the die, and a first stage per pin would be placed beside its pad,
+which leaves the whole route from the vote to a far pad in one cycle. Its
+first stage is therefore shared by a group of nearby pads, and only the
+second stage is per pin. The shared register drives a short net to its group
+and can be placed between the controller and the pads. The stage count and
+the latency are the same as for the other pins. The groups follow the pin
+plan, as the following table shows, and must be revised when a DQ pin moves.
+
+=====  ====================  ====  ====================
+Group  Pins                  Size  Side
+=====  ====================  ====  ====================
+0      sd_dq_a[7:0]          8     top
+1      sd_dq_a[15:8]         8     top
+2      sd_dq_a[23:16]        8     top
+3      sd_dq_a[31:24]        8     top
+4      sd_dq_b[8:0]          9     bottom, left corner
+5      sd_dq_b[23:10]        14    bottom, right corner
+6      sd_dq_b[9], [31:24]   9     top, right corner
+=====  ====================  ====  ====================
+
+The shared stages are instances of sdram_io_reg with PAD = 0, kept as
+hierarchy like the pin registers, so synthesis does not merge the seven
+equal registers.
+
 In simulation sdram_pad and sdram_clock_out use behavioural code. Synthesis
 (where the SYNTHESIS macro is defined) uses BB and ODDRX1F.
 

@@ -85,7 +85,8 @@ module ctl_smoke_tb;
         .read_held (at_ctrl_held), .read_peer_reset (at_ctrl_peer)
     );
 
-    // Sequencer to the sdram side
+    // Sequencer to the sdram side, whose reader can be stalled
+    reg         sdram_stall = 1'b0;
     wire        to_sdram_valid, to_sdram_ready, to_sdram_held, to_sdram_write_peer;
     wire [31:0] to_sdram_data;
     wire        at_sdram_valid, at_sdram_parity, at_sdram_held, at_sdram_peer;
@@ -96,7 +97,8 @@ module ctl_smoke_tb;
         .write_data (to_sdram_data), .write_ready (to_sdram_ready), .write_held (to_sdram_held),
         .write_peer_reset (to_sdram_write_peer),
         .read_clk (sdram_clk), .read_rst (sdram_rst), .read_valid (at_sdram_valid),
-        .read_data (at_sdram_data), .read_parity_error (at_sdram_parity), .read_take (at_sdram_valid),
+        .read_data (at_sdram_data), .read_parity_error (at_sdram_parity),
+        .read_take (at_sdram_valid & ~sdram_stall),
         .read_held (at_sdram_held), .read_peer_reset (at_sdram_peer)
     );
 
@@ -265,7 +267,7 @@ module ctl_smoke_tb;
     integer    sdram_checked = 0;
 
     always @(posedge sdram_clk)
-        if (at_sdram_valid) begin
+        if (at_sdram_valid && !sdram_stall) begin
             sdram_log[sdram_count] <= at_sdram_data;
             sdram_count            <= sdram_count + 1;
         end
@@ -370,6 +372,24 @@ module ctl_smoke_tb;
             last_table_address <= table_address;
             last_table_data    <= table_data;
         end
+
+    // =======================================================================
+    // Handshake monitors
+    // =======================================================================
+    // The sequencer's takes and writes leave registered. A write must never
+    // meet a queue that cannot take it, and a take never an empty head,
+    // unless the crossing is held and drops the transfer by design.
+    integer dropped_writes = 0;
+    integer empty_takes    = 0;
+
+    always @(posedge core_clk) begin
+        if ((to_sdram_valid && !to_sdram_ready && !to_sdram_held) ||
+            (to_ctrl_valid && !to_ctrl_ready && !to_ctrl_held))
+            dropped_writes <= dropped_writes + 1;
+        if ((in_sdram_take && !in_sdram_valid && !in_sdram_held) ||
+            (at_core_take && !at_core_valid && !at_core_held))
+            empty_takes <= empty_takes + 1;
+    end
 
     // =======================================================================
     // Register access
@@ -525,6 +545,35 @@ module ctl_smoke_tb;
         host.write(16'h0001, 32'd1);
         expect_sdram(SETTINGS, 2'd0, {4'd0, 1'b1, 5'd5, 16'd30000}, "settings with enable");
         expect_sdram(CONTINUATION, 2'd0, 26'h1234, "take expected");
+
+        // -------------------------------------------------------------------
+        // A full queue to the sdram side
+        // -------------------------------------------------------------------
+        // Four settings pairs fill the eight words of the queue while its
+        // reader stalls, and the fifth waits for room. All five arrive in
+        // order once the reader runs again.
+        @(negedge sdram_clk);
+        sdram_stall = 1'b1;
+        host.write(16'h0011, 32'h0000_1001);
+        host.write(16'h0011, 32'h0000_1002);
+        host.write(16'h0011, 32'h0000_1003);
+        host.write(16'h0011, 32'h0000_1004);
+        host.write(16'h0011, 32'h0000_1234);
+        wait_core(200);
+        check(!to_sdram_ready, "sdram queue full while its reader stalls");
+        @(negedge sdram_clk);
+        sdram_stall = 1'b0;
+        expect_sdram(SETTINGS, 2'd0, {4'd0, 1'b1, 5'd5, 16'd30000}, "first queued settings");
+        expect_sdram(CONTINUATION, 2'd0, 26'h1001, "first queued take");
+        expect_sdram(SETTINGS, 2'd0, {4'd0, 1'b1, 5'd5, 16'd30000}, "second queued settings");
+        expect_sdram(CONTINUATION, 2'd0, 26'h1002, "second queued take");
+        expect_sdram(SETTINGS, 2'd0, {4'd0, 1'b1, 5'd5, 16'd30000}, "third queued settings");
+        expect_sdram(CONTINUATION, 2'd0, 26'h1003, "third queued take");
+        expect_sdram(SETTINGS, 2'd0, {4'd0, 1'b1, 5'd5, 16'd30000}, "fourth queued settings");
+        expect_sdram(CONTINUATION, 2'd0, 26'h1004, "fourth queued take");
+        expect_sdram(SETTINGS, 2'd0, {4'd0, 1'b1, 5'd5, 16'd30000}, "settings sent after the stall");
+        expect_sdram(CONTINUATION, 2'd0, 26'h1234, "take sent after the stall");
+        expect_sdram_quiet("nothing more after the stall");
 
         // -------------------------------------------------------------------
         // A block through its slot states
@@ -699,6 +748,8 @@ module ctl_smoke_tb;
         check(scrub_address !== 12'bx, "scrub address known");
 
         check(sequencer_copies_agree(1'b0), "sequencer copies agree at the end");
+        check(dropped_writes == 0, "no write offered to a queue that cannot take it");
+        check(empty_takes == 0, "no take of an empty head");
         if (failures == 0)
             $display("PASS ctl_smoke");
         else
