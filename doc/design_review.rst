@@ -505,3 +505,147 @@ cases worked are listed below, with those that passed marked "none found".
      - unit-link (link input at all four bit offsets with its fault cases,
        link output marker errors); tb_top reset_link_in, clock_loss_midline,
        clock_loss_boundary, clock_drift and link_stall_crc
+
+4 Registered controller ports
+=============================
+
+The ports between the SDRAM controller and the memory movers were registered
+on both sides, because the controller is placed beside the SDRAM pins and
+the movers beside the input link, and the single-cycle paths between them
+missed the 8 ns of the sdram clock by up to 4.2 ns in the routed engine.
+Walks are handed over with request and accept toggles, write words pass a
+16-word queue in the controller under credits, read valid and data gain one
+register, idle answers a flush only, and each mover takes its resets from a
+fanout of its own. The cases worked are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Double take. With walk_valid and walk_ready each a register away from
+       the other side, the drain raises valid for column 5, the controller
+       takes it in cycle t and drops ready, but the drain still shows valid
+       in t + 1 and t + 2 while ready is on its way. When the generator frees
+       in t + 2 on a one-visit walk (N = 64), column 5 is loaded again, read
+       twice and counted as column 6.
+     - serious
+     - A walk is a change of the request toggle. The controller loads it
+       only while request differs from accept and sets accept level with it
+       in the same cycle, and the mover inverts request again only after it
+       sees accept level. However late either side sees the other, one
+       change is one walk.
+     - unit-sdram full and upsets (every read word and 3·N/2 + 1 done pulses
+       per port checked); mem_smoke (every sample of every pass); tb_top all
+       17 cases
+   * - 2
+     - Lost walk. Ingest requests pair 20 while the generator still holds
+       pair 19, so the request waits in the controller's registers. Ingest,
+       counting the walk as sent, moves through PLACE and IDLE and loads pair
+       21 into the field that the controller samples. Pair 20 is never
+       written and pair 21 twice. The pass and drain movers, stepping their
+       walk counter on the request, send index c + 1 with the toggle of
+       walk c.
+     - serious
+     - Ingest stays in STREAM until accept comes back level, and pass and
+       drain step their walk counter, which is the index sent, only when
+       they see the request taken. The fields and the toggle leave the same
+       copy registers in the same cycle, and the controller registers them
+       together.
+     - mem_smoke (pair placement checked through pass 2 and the drain);
+       unit-sdram full (walks of every port back to back)
+   * - 3
+     - Stale idle after a flush. The pass mover flushes at a core reset in
+       cycle t. The controller's idle, formed before it saw the flush, is
+       high in t because the read port is between walks, while a request
+       issued in t − 1 and the last words of a read visit are still on their
+       way. The mover leaves FLUSH in t + 1, the walk is loaded after it, and
+       read words of the abandoned pass land in the read buffer of the next.
+       An idle still high from a flush that ended two cycles earlier does
+       the same.
+     - serious
+     - idle is formed only while the controller sees the port's flush, and
+       leaves the copy register stage of done, valid and the credits, so it
+       follows every one of them. A mover takes idle only after seeing it low
+       during the same flush, with accept level with its request, which the
+       flush makes so. The order of events is in *Chirp-Scaling Engine: SDRAM
+       Controller*, section 2.5.
+     - unit-sdram full (flush of a write walk inside a visit and of a read
+       walk, then traffic checked word by word); tb_top reset_core,
+       reset_sdram, take_ends_midblock and clock loss cases. No case starts
+       a flush less than a round trip after the last one.
+   * - 4
+     - Write queue overrun. With a full flag registered in the controller and
+       again in ingest, ingest pushes on a flag two cycles old: the queue
+       holds 15 words, ingest pushes in t and t + 1, and the flag that stops
+       it arrives in t + 2, so 17 words meet 16 places and the oldest one
+       unread is overwritten.
+     - serious
+     - Credits per word. Ingest starts with 16, spends one on each push and
+       gets one back after each word leaves the queue, so queue, words on
+       their way and credits always add up to 16 (the words on their way
+       hold their credits, so no margin is taken off the 16). The count
+       takes the registered push, so its full flag looks one push ahead. At
+       a flush the controller empties the queue and drops pushes while it
+       sees the flush, the mover resets its count, and the last credit of
+       the queue reaches the mover before the idle that ends the flush.
+     - unit-sdram full (ingest stall of three refresh intervals inside a
+       visit, pass write flushed after 40 of 64 words); mem_smoke
+   * - 5
+     - Read credit lost or doubled at a flush. The drain's read buffer gives
+       a credit in the first cycle of a flush, which now reaches the
+       controller's count one cycle later than before. If the flush were
+       gone by then, the controller would keep a credit that the buffer has
+       forgotten and read 32 words into room that is not set aside.
+     - moderate
+     - The credit arrives in t + 2 and the controller sees the flush from
+       t + 1 to at least t + 4, because the mover waits for the answering
+       idle, so the credit is cleared with the count. Worked from the RTL,
+       section 2.5 of the controller's document.
+     - unit-sdram full (drain flushed after 20 words, credits sent again,
+       then reads checked)
+   * - 6
+     - Parity error of a slot's last word missing from SLOT_CLOSE. The
+       controller checks the word a cycle after it leaves the queue. Had the
+       error travelled after the walk's done, ingest would reach FENCE with
+       no walk out and build the close word from flags without it. The same
+       race was present before, a cycle wide, between the popped word's
+       check in ingest and the done pulse.
+     - minor
+     - done leaves each controller copy a cycle later, beside word_error,
+       and ingest registers both in the same cycle, so the error is in its
+       flags when the done lets it close.
+     - unit-sdram corrupt (word_error raised, run fails as it must). No test
+       injects a parity error in the ingest path and checks SLOT_CLOSE (not
+       yet written).
+   * - 7
+     - Upset of a port register. One copy's request toggle flips, which
+       alone would start a walk, or one copy's accept flips, which alone
+       would let the mover send its next walk over the one waiting.
+     - serious
+     - Every request, flush, field, accept, idle, done, valid and credit
+       leaves all three copies of its side and is voted by the receiver.
+       The controller and the movers take the vote into registers of each
+       copy, which the copies vote again, and the read valid into the
+       mover's first datapath register, as before.
+       The push strobes, the read credit pulse of the buffers and the data
+       words are single, as the buffer pointers are. An upset there adds or
+       drops one word, which parity does not see.
+     - unit-sdram upsets (one bit of one copy every 23 cycles, port
+       registers included). The mover campaigns of make fault were not run,
+       and their testbench still has the old port list.
+   * - 8
+     - Efficiency. A walk now takes 2 cycles from request to the generator
+       and 3 back, so a one-visit walk (azimuth at N = 64) frees its
+       generator before the mover's next request arrives.
+     - none found
+     - \-
+     - The next visit is picked only when the next-visit record frees, at
+       least 32 cycles after the walk loaded, and the request arrives within
+       5. unit-sdram full and efficiency give the same figures as before the
+       change (*Chirp-Scaling Engine: SDRAM Controller*, section 6).

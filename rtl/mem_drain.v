@@ -8,45 +8,73 @@ module mem_drain #(
     parameter ADDRESS_WIDTH = 9
 ) (
     // sdram domain
-    input  wire             clk,
-    input  wire             rst,
-    input  wire [2:0]       rst_copy,
+    input  wire               clk,
+    input  wire               rst,
+    input  wire [2:0]         rst_copy,
 
-    input  wire             message_in_valid,
-    input  wire [31:0]      message_in,
-    output wire             message_out_valid,
-    output wire [31:0]      message_out,
-    input  wire             message_out_ready,
+    input  wire               message_in_valid,
+    input  wire [31:0]        message_in,
+    output wire               message_out_valid,
+    output wire [31:0]        message_out,
+    input  wire               message_out_ready,
 
-    output wire             walk_valid,
-    input  wire             walk_ready,
-    output wire [1:0]       walk_slot,
-    output wire             walk_range,
-    output wire [LOG2N-1:0] walk_index,
-    output wire             flush,
-    input  wire             idle,
-    input  wire             done,
-    output wire             credit,
-    input  wire [63:0]      read_data,
-    input  wire             read_valid,
+    // Controller port, one field per copy on each side
+    output wire [2:0]         request,
+    output wire [5:0]         walk_slot,
+    output wire [2:0]         walk_range,
+    output wire [3*LOG2N-1:0] walk_index,
+    output wire [2:0]         flush,
+    input  wire [2:0]         accept,
+    input  wire [2:0]         idle,
+    input  wire [2:0]         done,
+    output wire               credit,
+    input  wire [63:0]        read_data,
+    input  wire [2:0]         read_valid,
 
     // core domain
-    input  wire             core_clk,
-    input  wire             core_rst,
-    input  wire             core_abandon,
+    input  wire               core_clk,
+    input  wire               core_rst,
+    input  wire               core_abandon,
 
-    output wire             dr_valid,
-    output wire             dr_line_ready,
-    output wire             dr_sol,
-    output wire [11:0]      dr_line_index,
-    output wire [15:0]      dr_sample_re,
-    output wire [15:0]      dr_sample_im,
-    output wire             dr_parity_error,
-    input  wire             dr_take
+    output wire               dr_valid,
+    output wire               dr_line_ready,
+    output wire               dr_sol,
+    output wire [11:0]        dr_line_index,
+    output wire [15:0]        dr_sample_re,
+    output wire [15:0]        dr_sample_im,
+    output wire               dr_parity_error,
+    input  wire               dr_take
 );
 
-    localparam STATE_BITS  = 2 * LOG2N + 7;
-    localparam OUTPUT_BITS = LOG2N + 38;
+    localparam STATE_BITS  = 2 * LOG2N + 12;
+    localparam OUTPUT_BITS = 35;
+
+    // =======================================================================
+    // Controller answers, voted here
+    // =======================================================================
+    wire [3:0] answer_copy [0:2];
+    wire [3:0] answer;
+
+    genvar k;
+    generate
+        for (k = 0; k < 3; k = k + 1) begin : answers
+            assign answer_copy[k] = {accept[k], idle[k], done[k], read_valid[k]};
+        end
+    endgenerate
+
+    tmr_vote #(
+        .WIDTH (4)
+    ) vote_answer (
+        .a (answer_copy[0]),
+        .b (answer_copy[1]),
+        .c (answer_copy[2]),
+        .y (answer)
+    );
+
+    wire port_accept = answer[3];
+    wire port_idle   = answer[2];
+    wire port_done   = answer[1];
+    wire port_valid  = answer[0];
 
     // =======================================================================
     // Triplicated control
@@ -57,9 +85,10 @@ module mem_drain #(
     wire                   hold;
     reg                    buffer_hold;
 
-    genvar k;
     generate
         for (k = 0; k < 3; k = k + 1) begin : copy
+            wire [LOG2N+3:0] link;
+
             mem_drain_copy #(
                 .LOG2N       (LOG2N),
                 .STATE_BITS  (STATE_BITS),
@@ -74,12 +103,16 @@ module mem_drain #(
                 .message_in_valid  (message_in_valid),
                 .message_in        (message_in),
                 .message_out_ready (message_out_ready),
-                .walk_ready        (walk_ready),
-                .idle              (idle),
-                .done              (done),
+                .accept            (port_accept),
+                .idle              (port_idle),
+                .done              (port_done),
                 .buffer_hold       (buffer_hold),
+                .link              (link),
                 .outputs           (outputs[k])
             );
+
+            assign {request[k], flush[k], walk_slot[2*k +: 2], walk_index[LOG2N*k +: LOG2N]} = link;
+            assign walk_range[k] = 1'b0;
         end
     endgenerate
 
@@ -92,10 +125,10 @@ module mem_drain #(
         .y (voted)
     );
 
-    wire accept;
+    wire flushing;
+    wire accept_words;
 
-    assign {message_out_valid, message_out, walk_valid, walk_slot, walk_index, flush, accept} = voted;
-    assign walk_range = 1'b0;
+    assign {message_out_valid, message_out, flushing, accept_words} = voted;
 
     // =======================================================================
     // Read buffer
@@ -112,7 +145,7 @@ module mem_drain #(
 
     wire core_side_rst = core_rst | abandon;
 
-    // Words are taken into a register, gated by the accept of the control
+    // Words are taken into a register, gated by the control
     reg        word_valid;
     reg [63:0] word;
 
@@ -122,7 +155,7 @@ module mem_drain #(
             word        <= 64'd0;
             buffer_hold <= 1'b1;
         end else begin
-            word_valid  <= read_valid && accept;
+            word_valid  <= port_valid && accept_words;
             word        <= read_data;
             buffer_hold <= hold;
         end
@@ -136,8 +169,8 @@ module mem_drain #(
         .clk              (clk),
         .rst              (rst),
         .hold             (hold),
-        .accept           (accept),
-        .flush            (flush),
+        .accept           (accept_words),
+        .flush            (flushing),
         .write_valid      (word_valid),
         .write_data       ({1'b0, ^word[63:32], word[63:32],
                             1'b0, ^word[31:0], word[31:0]}),

@@ -6,8 +6,8 @@
 (* keep_hierarchy *)
 module mem_drain_copy #(
     parameter LOG2N       = 12,
-    parameter STATE_BITS  = 2 * LOG2N + 7,
-    parameter OUTPUT_BITS = LOG2N + 38
+    parameter STATE_BITS  = 2 * LOG2N + 12,
+    parameter OUTPUT_BITS = 35
 ) (
     input  wire                   clk,
     input  wire                   rst,
@@ -20,11 +20,12 @@ module mem_drain_copy #(
     input  wire                   message_in_valid,
     input  wire [31:0]            message_in,
     input  wire                   message_out_ready,
-    input  wire                   walk_ready,
+    input  wire                   accept,
     input  wire                   idle,
     input  wire                   done,
     input  wire                   buffer_hold,
 
+    output wire [LOG2N+3:0]       link,
     output wire [OUTPUT_BITS-1:0] outputs
 );
 
@@ -42,13 +43,10 @@ module mem_drain_copy #(
     );
 
     // Next state
-    wire             message_out_valid;
-    wire [31:0]      message_out;
-    wire             walk_valid;
-    wire [1:0]       walk_slot;
-    wire [LOG2N-1:0] walk_index;
-    wire             flush;
-    wire             accept;
+    wire        message_out_valid;
+    wire [31:0] message_out;
+    wire        flush;
+    wire        accept_words;
 
     mem_drain_next #(
         .LOG2N      (LOG2N),
@@ -56,23 +54,22 @@ module mem_drain_copy #(
     ) walk_control (
         .state_q           (voted),
         .state_d           (next),
+        .own_q             (state),
         .message_in_valid  (message_in_valid),
         .message_in        (message_in),
         .message_out_valid (message_out_valid),
         .message_out       (message_out),
         .message_out_ready (message_out_ready),
-        .walk_valid        (walk_valid),
-        .walk_ready        (walk_ready),
-        .walk_slot         (walk_slot),
-        .walk_index        (walk_index),
-        .flush             (flush),
+        .link              (link),
+        .accept            (accept),
         .idle              (idle),
         .done              (done),
+        .flush             (flush),
         .buffer_hold       (buffer_hold),
-        .accept            (accept)
+        .accept_words      (accept_words)
     );
 
-    assign outputs = {message_out_valid, message_out, walk_valid, walk_slot, walk_index, flush, accept};
+    assign outputs = {message_out_valid, message_out, flush, accept_words};
 
     // State register
     always @(posedge clk or posedge rst) begin

@@ -6,57 +6,80 @@
 module mem_ingest #(
     parameter LOG2N = 12
 ) (
-    input  wire             clk,
-    input  wire             rst,
-    input  wire [2:0]       rst_copy,
+    input  wire               clk,
+    input  wire               rst,
+    input  wire [2:0]         rst_copy,
 
     // Input staging, sdram side
-    input  wire [1:0]       lines_ready,
-    input  wire [35:0]      ready_line,
-    input  wire [47:0]      ready_take,
-    input  wire [47:0]      ready_block,
-    output wire [LOG2N-1:0] read_index,
-    input  wire [95:0]      read_data,
-    input  wire [2:0]       read_parity_error,
-    output wire             line_release,
-    input  wire             staging_held,
-    input  wire             link_reset_event,
-    input  wire [15:0]      crc_errors_gray,
+    input  wire [1:0]         lines_ready,
+    input  wire [35:0]        ready_line,
+    input  wire [47:0]        ready_take,
+    input  wire [47:0]        ready_block,
+    output wire [LOG2N-1:0]   read_index,
+    input  wire [95:0]        read_data,
+    input  wire [2:0]         read_parity_error,
+    output wire               line_release,
+    input  wire               staging_held,
+    input  wire               link_reset_event,
+    input  wire [15:0]        crc_errors_gray,
 
     // Messages
-    input  wire             message_in_valid,
-    input  wire [15:0]      message_kind,
-    input  wire [31:0]      message_in,
-    output wire             message_out_valid,
-    output wire [31:0]      message_out,
-    input  wire             message_out_ready,
+    input  wire               message_in_valid,
+    input  wire [15:0]        message_kind,
+    input  wire [31:0]        message_in,
+    output wire               message_out_valid,
+    output wire [31:0]        message_out,
+    input  wire               message_out_ready,
 
-    // Controller ingest port
-    output wire             walk_valid,
-    input  wire             walk_ready,
-    output wire [1:0]       walk_slot,
-    output wire             walk_range,
-    output wire [LOG2N-1:0] walk_index,
-    output wire             flush,
-    input  wire             walk_idle,
-    input  wire             walk_done,
-    output wire [63:0]      write_data,
-    output wire             write_valid,
-    input  wire             write_ready,
+    // Controller ingest port, one field per copy on each side
+    output wire [2:0]         request,
+    output wire [5:0]         walk_slot,
+    output wire [2:0]         walk_range,
+    output wire [3*LOG2N-1:0] walk_index,
+    output wire [2:0]         flush,
+    input  wire [2:0]         accept,
+    input  wire [2:0]         idle,
+    input  wire [2:0]         done,
+    output reg                write_push,
+    output reg  [65:0]        write_word,
+    input  wire [2:0]         write_credit,
+    input  wire               write_word_error,
 
     // Presence map
-    output wire             map_write,
-    output wire [LOG2N-3:0] map_address,
-    output wire [15:0]      map_bits,
+    output wire               map_write,
+    output wire [LOG2N-3:0]   map_address,
+    output wire [15:0]        map_bits,
 
     // Events
-    output wire             frame_dropped,
-    output wire             block_lost,
-    output reg              parity_error
+    output wire               frame_dropped,
+    output wire               block_lost,
+    output reg                parity_error
 );
 
-    localparam STATE_BITS  = 315 + 6 * LOG2N;
-    localparam OUTPUT_BITS = 63 + 3 * LOG2N;
+    localparam STATE_BITS  = 328 + 6 * LOG2N;
+    localparam OUTPUT_BITS = 60 + 2 * LOG2N;
+
+    // =======================================================================
+    // Controller answers, voted here
+    // =======================================================================
+    wire [3:0] answer_copy [0:2];
+    wire [3:0] answer;
+
+    genvar k;
+    generate
+        for (k = 0; k < 3; k = k + 1) begin : answers
+            assign answer_copy[k] = {accept[k], idle[k], done[k], write_credit[k]};
+        end
+    endgenerate
+
+    tmr_vote #(
+        .WIDTH (4)
+    ) vote_answer (
+        .a (answer_copy[0]),
+        .b (answer_copy[1]),
+        .c (answer_copy[2]),
+        .y (answer)
+    );
 
     // =======================================================================
     // Triplicated control
@@ -69,10 +92,12 @@ module mem_ingest #(
     wire pipe_empty;
     reg  held;
     reg  crc_event;
+    wire push;
 
-    genvar k;
     generate
         for (k = 0; k < 3; k = k + 1) begin : copy
+            wire [LOG2N+2:0] link;
+
             mem_ingest_copy #(
                 .LOG2N       (LOG2N),
                 .STATE_BITS  (STATE_BITS),
@@ -100,15 +125,22 @@ module mem_ingest #(
                 .message_kind      (message_kind),
                 .message_in        (message_in),
                 .message_out_ready (message_out_ready),
-                .walk_ready        (walk_ready),
-                .walk_idle         (walk_idle),
-                .walk_done         (walk_done),
+                .walk_accept       (answer[3]),
+                .walk_idle         (answer[2]),
+                .walk_done         (answer[1]),
+                .write_credit      (answer[0]),
+                .pushed            (write_push),
                 .room              (room),
                 .pipe_empty        (pipe_empty),
-                .parity_event      (parity_error),
+                .parity_event      (parity_error || write_word_error),
                 .crc_event         (crc_event),
+                .link              (link),
                 .outputs           (outputs[k])
             );
+
+            assign {request[k], flush[k], walk_slot[2*k +: 2]} = link[LOG2N+2:LOG2N-1];
+            assign walk_index[LOG2N*k +: LOG2N] = {1'b0, link[LOG2N-2:0]};
+            assign walk_range[k] = 1'b1;
         end
     endgenerate
 
@@ -122,6 +154,7 @@ module mem_ingest #(
         .y (voted)
     );
 
+    wire             credit_ok;
     wire             read_issue;
     wire [1:0]       read_halves;
     wire [1:0]       read_source;
@@ -129,12 +162,9 @@ module mem_ingest #(
     wire             queue_clear;
     wire             slot_open;
 
-    assign {line_release, message_out_valid, message_out,
-            walk_valid, walk_slot, walk_index, flush, read_issue, read_index,
+    assign {line_release, message_out_valid, message_out, credit_ok, read_issue, read_index,
             read_halves, read_source, read_zero, queue_clear, map_write, map_address,
             map_bits, frame_dropped, block_lost, slot_open} = voted;
-
-    assign walk_range = 1'b1;
 
     // The staging hold is registered. A read in its first cycle is still
     // good, because the link side writes no word before both sides of the
@@ -218,6 +248,8 @@ module mem_ingest #(
     // The word is registered once before the queue. Room is registered too:
     // it allows a read only while fourteen words or fewer are queued or on
     // their way, so a read on the strength of last cycle's room still fits.
+    // The head word is pushed to the controller's queue under its credits,
+    // and its parity is checked where the controller sends it.
     reg  [65:0] queue [0:15];
     reg  [65:0] arrived;
     reg         arrived_valid;
@@ -226,24 +258,22 @@ module mem_ingest #(
     reg  [3:0]  tail;
     reg  [4:0]  count;
     reg         room_held;
-    reg         popped;
-    reg  [5:0]  popped_parity;
 
-    wire        pop      = write_valid && write_ready;
     wire [4:0]  in_pipe  = {4'd0, tag[0][3]} + {4'd0, tag[1][3]} + {4'd0, tag[2][3]} + {4'd0, arrived_valid};
-    wire [65:0] head_word = queue[head];
+
+    assign push = count != 5'd0 && credit_ok && !queue_clear;
 
     assign room        = room_held;
     // Empty is registered. It is used only once reads have stopped, when a
     // late empty holds a decision back by a cycle.
     reg    pipe_drained;
     assign pipe_empty  = pipe_drained;
-    assign write_valid = count != 5'd0;
-    assign write_data  = head_word[63:0];
 
-    always @(posedge clk)
+    always @(posedge clk) begin
         if (arrived_valid)
             queue[tail] <= arrived;
+        write_word <= queue[head];
+    end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -255,8 +285,7 @@ module mem_ingest #(
             count         <= 5'd0;
             room_held     <= 1'b0;
             pipe_drained  <= 1'b1;
-            popped        <= 1'b0;
-            popped_parity <= 6'd0;
+            write_push    <= 1'b0;
             parity_error  <= 1'b0;
         end else if (queue_clear) begin
             arrived_valid <= 1'b0;
@@ -265,7 +294,7 @@ module mem_ingest #(
             tail          <= 4'd0;
             count         <= 5'd0;
             room_held     <= 1'b0;
-            popped        <= 1'b0;
+            write_push    <= 1'b0;
             parity_error  <= 1'b0;
         end else begin
             arrived       <= {^half_b, ^half_a, half_b, half_a};
@@ -273,18 +302,13 @@ module mem_ingest #(
             arrived_bad   <= arrived_valid_next && (bad_a || bad_b);
             if (arrived_valid)
                 tail <= tail + 4'd1;
-            if (pop)
+            if (push)
                 head <= head + 4'd1;
-            count        <= count + {4'd0, arrived_valid} - {4'd0, pop};
+            count        <= count + {4'd0, arrived_valid} - {4'd0, push};
             room_held    <= count + in_pipe < 5'd14;
             pipe_drained <= in_pipe == 5'd0;
-            // The word taken is checked a cycle later, from partial parities
-            popped        <= pop;
-            popped_parity <= {head_word[65:64], ^head_word[63:48], ^head_word[47:32],
-                              ^head_word[31:16], ^head_word[15:0]};
-            parity_error  <= arrived_bad
-                          || (popped && (^{popped_parity[5], popped_parity[3:2]}
-                                         || ^{popped_parity[4], popped_parity[1:0]}));
+            write_push   <= push;
+            parity_error <= arrived_bad || write_word_error;
         end
     end
 

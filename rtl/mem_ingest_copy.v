@@ -6,9 +6,9 @@
 (* keep_hierarchy *)
 module mem_ingest_copy #(
     parameter LOG2N       = 12,
-    parameter STATE_BITS  = 315 + 6 * LOG2N,
+    parameter STATE_BITS  = 328 + 6 * LOG2N,
     parameter LOOK_BITS   = 52,
-    parameter OUTPUT_BITS = 63 + 3 * LOG2N
+    parameter OUTPUT_BITS = 60 + 2 * LOG2N
 ) (
     input  wire                   clk,
     input  wire                   rst,
@@ -34,14 +34,17 @@ module mem_ingest_copy #(
     input  wire [15:0]            message_kind,
     input  wire [31:0]            message_in,
     input  wire                   message_out_ready,
-    input  wire                   walk_ready,
+    input  wire                   walk_accept,
     input  wire                   walk_idle,
     input  wire                   walk_done,
+    input  wire                   write_credit,
+    input  wire                   pushed,
     input  wire                   room,
     input  wire                   pipe_empty,
     input  wire                   parity_event,
     input  wire                   crc_event,
 
+    output reg  [LOG2N+2:0]       link,
     output wire [OUTPUT_BITS-1:0] outputs
 );
 
@@ -70,10 +73,8 @@ module mem_ingest_copy #(
     wire             release_line;
     wire             message_out_valid;
     wire [31:0]      message_out;
-    wire             walk_valid;
-    wire [1:0]       walk_slot;
-    wire [LOG2N-1:0] walk_index;
-    wire             flush;
+    wire [LOG2N+2:0] link_next;
+    wire             credit_ok;
     wire             read_issue;
     wire [LOG2N-1:0] read_index;
     wire [1:0]       read_halves;
@@ -114,13 +115,13 @@ module mem_ingest_copy #(
         .message_out_valid (message_out_valid),
         .message_out       (message_out),
         .message_out_ready (message_out_ready),
-        .walk_valid        (walk_valid),
-        .walk_ready        (walk_ready),
-        .walk_slot         (walk_slot),
-        .walk_index        (walk_index),
-        .flush             (flush),
+        .link_d            (link_next),
+        .walk_accept       (walk_accept),
         .walk_idle         (walk_idle),
         .walk_done         (walk_done),
+        .write_credit      (write_credit),
+        .pushed            (pushed),
+        .credit_ok         (credit_ok),
         .room              (room),
         .pipe_empty        (pipe_empty),
         .parity_event      (parity_event),
@@ -139,19 +140,20 @@ module mem_ingest_copy #(
         .slot_open         (slot_open)
     );
 
-    assign outputs = {release_line, message_out_valid, message_out,
-                      walk_valid, walk_slot, walk_index, flush, read_issue, read_index,
+    assign outputs = {release_line, message_out_valid, message_out, credit_ok, read_issue, read_index,
                       read_halves, read_source, read_zero, queue_clear, map_write, map_address,
                       map_bits, dropped, lost, slot_open};
 
-    // State and look registers
+    // State, look and link registers
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             state <= STATE_RESET;
             look  <= {LOOK_BITS{1'b0}};
+            link  <= {(LOG2N+3){1'b0}};
         end else begin
             state <= next;
             look  <= look_next;
+            link  <= link_next;
         end
     end
 

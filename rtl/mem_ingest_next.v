@@ -5,7 +5,7 @@
 
 module mem_ingest_next #(
     parameter LOG2N      = 12,
-    parameter STATE_BITS = 315 + 6 * LOG2N,
+    parameter STATE_BITS = 328 + 6 * LOG2N,
     parameter LOOK_BITS  = 52
 ) (
     input  wire [STATE_BITS-1:0] state_q,
@@ -36,14 +36,14 @@ module mem_ingest_next #(
     output wire [31:0]      message_out,
     input  wire             message_out_ready,
 
-    // Controller ingest port
-    output wire             walk_valid,
-    input  wire             walk_ready,
-    output wire [1:0]       walk_slot,
-    output wire [LOG2N-1:0] walk_index,
-    output wire             flush,
+    // Controller ingest port, registered both ways
+    output wire [LOG2N+2:0] link_d,
+    input  wire             walk_accept,
     input  wire             walk_idle,
     input  wire             walk_done,
+    input  wire             write_credit,
+    input  wire             pushed,
+    output wire             credit_ok,
 
     // Word path
     input  wire             room,
@@ -154,6 +154,9 @@ module mem_ingest_next #(
     wire [1:0]   walks_out_q;
     wire         closing_q;
     wire [31:0]  word_q;
+    wire         request_q, walk_accept_q, walk_idle_q, idle_low_q;
+    wire [4:0]   used_q;
+    wire         full_q, done_q, credit_q, parity_q;
 
     assign {phase_q, settle_q, up_q, greet_q, answer_q, free_q, period_q, shift_q, accept_q,
             take_expected_q, pending_q, open_q, slot_q, take_q, block_q, open_period_q,
@@ -161,7 +164,8 @@ module mem_ingest_next #(
             tick_q, tick_last_q, open_ticks_q, quiet_ticks_q, open_done_q, quiet_done_q, head_seen_q, held_q, held_block_q,
             last_valid_q, last_block_q, wait_valid_q, wait_block_q,
             pair_q, halves_q, source_q, issued_q, walk_sent_q, aborted_q, issue_done_q, map_step_q, map_pointer_q,
-            map_bits_q, walks_out_q, closing_q, word_q} = state_q;
+            map_bits_q, walks_out_q, closing_q, word_q, request_q, walk_accept_q, walk_idle_q,
+            idle_low_q, used_q, full_q, done_q, credit_q, parity_q} = state_q;
 
     reg [18:0]  phase_d;
     reg [2:0]   settle_d;
@@ -203,6 +207,9 @@ module mem_ingest_next #(
     reg [1:0]   walks_out_d;
     reg         closing_d;
     reg [31:0]  word_d;
+    reg         request_d, idle_low_d;
+    reg [4:0]   used_d;
+    reg         full_d;
 
     // =======================================================================
     // Look at the staging heads, registered in each copy
@@ -374,6 +381,12 @@ module mem_ingest_next #(
 
 
     wire [L-1:0] pair_first = {pair_q, 1'b0};
+
+    wire [4:0] used_more = used_q + 5'd1;
+    wire [4:0] used_less = used_q - 5'd1;
+
+    wire walk_pending = request_q != walk_accept_q;
+    wire walk_taken   = phase_q[STREAM] && !walk_sent_q && !walk_pending;
     wire [15:0]  placed_wide = {{(15-L){1'b0}}, placed_q};
 
     // =======================================================================
@@ -433,6 +446,8 @@ module mem_ingest_next #(
         walks_out_d     = walks_out_q;
         closing_d       = closing_q;
         word_d          = word_q;
+        request_d       = request_q;
+        idle_low_d      = 1'b0;
 
         release_line      = 1'b0;
         message_out_valid = 1'b0;
@@ -481,11 +496,12 @@ module mem_ingest_next #(
             else if (up_q)
                 crc_pending_d = 1'b1;
         end
-        if (parity_event && open_q)
+        if (parity_q && open_q)
             flags_d[3] = 1'b1;
 
-        // Outstanding walks
-        walks_out_d = walks_out_q + {1'b0, walk_valid && walk_ready} - {1'b0, walk_done};
+        // Outstanding walks, counted from the cycle the controller's accept
+        // toggle is seen back level with the request
+        walks_out_d = walks_out_q + {1'b0, walk_taken} - {1'b0, done_q};
 
         // =================================================================
         // Phases
@@ -546,13 +562,16 @@ module mem_ingest_next #(
                 issued_d     = {(L+1){1'b0}};
                 issue_done_d = 1'b0;
                 walk_sent_d  = 1'b0;
+                request_d    = !request_q;
                 aborted_d   = staging_held;
                 phase_d     = (ONE << STREAM);
             end
         end
 
+        // The walk is requested on the way into STREAM, which is not left
+        // before the controller has taken it, so the pair stays put
         if (phase_q[STREAM]) begin
-            if (walk_valid && walk_ready)
+            if (walk_taken)
                 walk_sent_d = 1'b1;
             if (read_issue) begin
                 issued_d     = issued_q + 1'b1;
@@ -707,7 +726,10 @@ module mem_ingest_next #(
             map_pointer_d = {(L-3){1'b0}};
             map_bits_d    = 16'd0;
             walks_out_d = 2'd0;
-            if (walk_idle)
+            // The port's idle is taken only after it was seen low during
+            // this flush, so it answers this flush
+            idle_low_d = idle_low_q || !walk_idle_q;
+            if (idle_low_q && walk_idle_q && !walk_pending)
                 phase_d = (ONE << IDLE);
         end
 
@@ -765,23 +787,42 @@ module mem_ingest_next #(
             phase_d      = (ONE << FLUSH);
         end
 
+        // Write queue credits, all back once the flush has emptied the queue.
+        // The count takes the registered push, so the push a cycle before
+        // is not in it yet, and full is set one push ahead of the count of
+        // 16 that it guards.
+        if (phase_q[FLUSH]) begin
+            used_d = 5'd0;
+            full_d = 1'b0;
+        end else begin
+            if (pushed && !credit_q)
+                used_d = used_more;
+            else if (!pushed && credit_q)
+                used_d = used_less;
+            else
+                used_d = used_q;
+            full_d = used_q[4] || used_q == 5'd15 || (used_q == 5'd14 && pushed);
+        end
+
         state_d = {phase_d, settle_d, up_d, greet_d, answer_d, free_d, period_d, shift_d, accept_d,
                    take_expected_d, pending_d, open_d, slot_d, take_d, block_d, open_period_d,
                    open_shift_d, placed_any_d, last_line_d, placed_d, flags_d, crc_pending_d,
                    tick_d, tick_last_d, open_ticks_d, quiet_ticks_d, open_done_d, quiet_done_d, head_seen_d, held_d, held_block_d,
                    last_valid_d, last_block_d, wait_valid_d, wait_block_d,
                    pair_d, halves_d, source_d, issued_d, walk_sent_d, aborted_d, issue_done_d, map_step_d, map_pointer_d,
-                   map_bits_d, walks_out_d, closing_d, word_d};
+                   map_bits_d, walks_out_d, closing_d, word_d, request_d, walk_accept, walk_idle,
+                   idle_low_d, used_d, full_d, walk_done, write_credit, parity_event};
     end
+
+    // The fields the controller sees, registered in each copy beside the
+    // state bits they repeat
+    assign link_d = {request_d, phase_d[FLUSH], slot_d, pair_d};
 
     // =======================================================================
     // Outputs from the voted state
     // =======================================================================
-    assign walk_valid   = phase_q[STREAM] && !walk_sent_q;
-    assign walk_slot    = slot_q;
-    assign walk_index   = {1'b0, pair_q};
-    assign flush        = phase_q[FLUSH];
     assign queue_clear  = phase_q[FLUSH];
+    assign credit_ok    = !full_q;
     assign read_issue   = phase_q[STREAM] && !issue_done_q && room;
     assign read_index   = issued_q[L-1:0];
     assign read_halves  = halves_q;

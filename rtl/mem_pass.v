@@ -7,71 +7,98 @@ module mem_pass #(
     parameter LOG2N = 12
 ) (
     // sdram domain
-    input  wire             clk,
-    input  wire             rst,
-    input  wire [2:0]       rst_copy,
+    input  wire               clk,
+    input  wire               rst,
+    input  wire [2:0]         rst_copy,
 
-    input  wire             message_in_valid,
-    input  wire [31:0]      message_in,
-    output wire             message_out_valid,
-    output wire [31:0]      message_out,
-    input  wire             message_out_ready,
+    input  wire               message_in_valid,
+    input  wire [31:0]        message_in,
+    output wire               message_out_valid,
+    output wire [31:0]        message_out,
+    input  wire               message_out_ready,
 
-    output wire             read_walk_valid,
-    input  wire             read_walk_ready,
-    output wire [1:0]       read_walk_slot,
-    output wire             read_walk_range,
-    output wire [LOG2N-1:0] read_walk_index,
-    output wire             read_flush,
-    input  wire             read_idle,
-    output wire             read_credit,
-    input  wire [63:0]      read_data,
-    input  wire             read_valid,
+    // Controller ports, one field per copy on each side
+    output wire [2:0]         read_request,
+    output wire [5:0]         read_walk_slot,
+    output wire [2:0]         read_walk_range,
+    output wire [3*LOG2N-1:0] read_walk_index,
+    output wire [2:0]         read_flush,
+    input  wire [2:0]         read_accept,
+    input  wire [2:0]         read_idle,
+    output wire               read_credit,
+    input  wire [63:0]        read_data,
+    input  wire [2:0]         read_valid,
 
-    output wire             write_walk_valid,
-    input  wire             write_walk_ready,
-    output wire [1:0]       write_walk_slot,
-    output wire             write_walk_range,
-    output wire [LOG2N-1:0] write_walk_index,
-    output wire             write_flush,
-    input  wire             write_idle,
-    input  wire             write_done,
-    output wire [63:0]      write_data,
-    output wire             write_valid,
-    input  wire             write_ready,
+    output wire [2:0]         write_request,
+    output wire [5:0]         write_walk_slot,
+    output wire [2:0]         write_walk_range,
+    output wire [3*LOG2N-1:0] write_walk_index,
+    output wire [2:0]         write_flush,
+    input  wire [2:0]         write_accept,
+    input  wire [2:0]         write_idle,
+    input  wire [2:0]         write_done,
+    output reg                write_push,
+    output reg  [65:0]        write_word,
+    input  wire [2:0]         write_credit,
+    input  wire               write_word_error,
 
-    output wire [LOG2N-3:0] presence_address,
-    input  wire [15:0]      presence_bits,
-    input  wire             presence_uncorrectable,
+    output wire [LOG2N-3:0]   presence_address,
+    input  wire [15:0]        presence_bits,
+    input  wire               presence_uncorrectable,
 
-    output reg              parity_error,
-    output wire             uncorrectable,
+    output reg                parity_error,
+    output wire               uncorrectable,
 
     // core domain
-    input  wire             core_clk,
-    input  wire             core_rst,
-    input  wire             core_pair_mode,
+    input  wire               core_clk,
+    input  wire               core_rst,
+    input  wire               core_pair_mode,
 
-    output wire             rd_valid,
-    output wire             rd_line_ready,
-    output wire             rd_sol,
-    output wire [11:0]      rd_line_index,
-    output wire [15:0]      rd_sample_re,
-    output wire [15:0]      rd_sample_im,
-    output wire             rd_missing,
-    output wire             rd_parity_error,
-    input  wire             rd_take,
+    output wire               rd_valid,
+    output wire               rd_line_ready,
+    output wire               rd_sol,
+    output wire [11:0]        rd_line_index,
+    output wire [15:0]        rd_sample_re,
+    output wire [15:0]        rd_sample_im,
+    output wire               rd_missing,
+    output wire               rd_parity_error,
+    input  wire               rd_take,
 
-    input  wire             wr_push,
-    input  wire             wr_sol,
-    input  wire [15:0]      wr_sample_re,
-    input  wire [15:0]      wr_sample_im,
-    output wire             wr_space,
-    output wire             wr_error
+    input  wire               wr_push,
+    input  wire               wr_sol,
+    input  wire [15:0]        wr_sample_re,
+    input  wire [15:0]        wr_sample_im,
+    output wire               wr_space,
+    output wire               wr_error
 );
 
-    localparam STATE_BITS  = 4 * LOG2N + 10;
-    localparam OUTPUT_BITS = 3 * LOG2N + 40;
+    localparam STATE_BITS  = 4 * LOG2N + 26;
+    localparam OUTPUT_BITS = LOG2N + 38;
+
+    // =======================================================================
+    // Controller answers, voted here
+    // =======================================================================
+    wire [6:0] answer_copy [0:2];
+    wire [6:0] answer;
+
+    genvar k;
+    generate
+        for (k = 0; k < 3; k = k + 1) begin : answers
+            assign answer_copy[k] = {read_accept[k], write_accept[k], read_idle[k], write_idle[k],
+                                     write_done[k], write_credit[k], read_valid[k]};
+        end
+    endgenerate
+
+    tmr_vote #(
+        .WIDTH (7)
+    ) vote_answer (
+        .a (answer_copy[0]),
+        .b (answer_copy[1]),
+        .c (answer_copy[2]),
+        .y (answer)
+    );
+
+    wire port_read_valid = answer[0];
 
     // =======================================================================
     // Triplicated control
@@ -84,12 +111,14 @@ module mem_pass #(
     wire write_hold;
     reg  buffer_hold;
     wire uncorrectable_event;
+    wire push;
 
     assign uncorrectable = uncorrectable_event;
 
-    genvar k;
     generate
         for (k = 0; k < 3; k = k + 1) begin : copy
+            wire [2*LOG2N+5:0] link;
+
             mem_pass_copy #(
                 .LOG2N       (LOG2N),
                 .STATE_BITS  (STATE_BITS),
@@ -104,17 +133,27 @@ module mem_pass #(
                 .message_in_valid    (message_in_valid),
                 .message_in          (message_in),
                 .message_out_ready   (message_out_ready),
-                .read_walk_ready     (read_walk_ready),
-                .write_walk_ready    (write_walk_ready),
-                .read_idle           (read_idle),
-                .write_idle          (write_idle),
-                .write_done          (write_done),
-                .arrival             (read_valid),
+                .read_accept         (answer[6]),
+                .write_accept        (answer[5]),
+                .read_idle           (answer[4]),
+                .write_idle          (answer[3]),
+                .write_done          (answer[2]),
+                .write_credit        (answer[1]),
+                .pushed              (write_push),
+                .arrival             (port_read_valid),
                 .buffer_hold         (buffer_hold),
                 .parity_event        (parity_error),
                 .uncorrectable_event (uncorrectable_event),
+                .link                (link),
                 .outputs             (outputs[k])
             );
+
+            assign {read_request[k], write_request[k], read_flush[k], read_walk_slot[2*k +: 2],
+                    read_walk_range[k], read_walk_index[LOG2N*k +: LOG2N],
+                    write_walk_index[LOG2N*k +: LOG2N]} = link;
+            assign write_flush[k]             = read_flush[k];
+            assign write_walk_slot[2*k +: 2]  = read_walk_slot[2*k +: 2];
+            assign write_walk_range[k]        = read_walk_range[k];
         end
     endgenerate
 
@@ -127,23 +166,15 @@ module mem_pass #(
         .y (voted)
     );
 
+    wire             credit_ok;
     wire [1:0]       walk_slot;
-    wire             walk_range;
     wire             flush;
     wire             accept;
     wire             substitute;
     wire [LOG2N-2:0] arrived;
 
-    assign {message_out_valid, message_out, read_walk_valid, write_walk_valid, walk_slot,
-            walk_range, read_walk_index, write_walk_index, flush, accept, substitute,
+    assign {message_out_valid, message_out, credit_ok, walk_slot, flush, accept, substitute,
             arrived} = voted;
-
-    assign read_walk_slot   = walk_slot;
-    assign write_walk_slot  = walk_slot;
-    assign read_walk_range  = walk_range;
-    assign write_walk_range = walk_range;
-    assign read_flush       = flush;
-    assign write_flush      = flush;
 
     // =======================================================================
     // Read words, missing ingest lines replaced by zero in pass 1
@@ -166,7 +197,7 @@ module mem_pass #(
             substitute_delay <= 5'd0;
             address_held     <= {(LOG2N-2){1'b0}};
         end else begin
-            valid_delay      <= {valid_delay[3:0], read_valid && accept};
+            valid_delay      <= {valid_delay[3:0], port_read_valid && accept};
             substitute_delay <= {substitute_delay[3:0], substitute};
             address_held     <= {walk_slot, arrived[LOG2N-2:3]};
         end
@@ -253,11 +284,15 @@ module mem_pass #(
     // =======================================================================
     // Write words, a row visit starts only with its 32 words at hand
     // =======================================================================
-    wire       out_valid;
-    wire       out_burst;
-    wire       out_parity_error;
-    wire       take = write_valid && write_ready;
-    reg  [4:0] visit_words;
+    // Words are pushed to the controller's queue under its credits. The
+    // words of a visit are pushed only once all 32 are in the buffer, so the
+    // queue does not run dry inside a row visit. Each word leaves with a
+    // parity bit per half, checked where the controller sends it.
+    wire        out_valid;
+    wire        out_burst;
+    wire        out_parity_error;
+    wire [63:0] out_data;
+    reg  [4:0]  visit_words;
 
     mem_write_buffer #(
         .LOG2N (LOG2N)
@@ -276,27 +311,32 @@ module mem_pass #(
         .out_valid        (out_valid),
         .out_burst        (out_burst),
         .visit_end        (visit_words == 5'd31),
-        .out_data         (write_data),
+        .out_data         (out_data),
         .out_parity_error (out_parity_error),
-        .take             (take)
+        .take             (push)
     );
 
-    // A flushed visit writes whatever is offered, so valid needs no flush
-    assign write_valid = out_valid && (visit_words != 5'd0 || out_burst);
+    assign push = out_valid && (visit_words != 5'd0 || out_burst) && credit_ok && !flush;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             visit_words  <= 5'd0;
             parity_error <= 1'b0;
+            write_push   <= 1'b0;
         end else if (write_hold) begin
             visit_words  <= 5'd0;
             parity_error <= 1'b0;
+            write_push   <= 1'b0;
         end else begin
-            if (take)
+            if (push)
                 visit_words <= visit_words + 5'd1;
-            parity_error <= take && out_parity_error;
+            parity_error <= (push && out_parity_error) || write_word_error;
+            write_push   <= push;
         end
     end
+
+    always @(posedge clk)
+        write_word <= {^out_data[63:32], ^out_data[31:0], out_data};
 
 endmodule
 

@@ -6,8 +6,8 @@
 (* keep_hierarchy *)
 module mem_pass_copy #(
     parameter LOG2N       = 12,
-    parameter STATE_BITS  = 4 * LOG2N + 10,
-    parameter OUTPUT_BITS = 3 * LOG2N + 40
+    parameter STATE_BITS  = 4 * LOG2N + 26,
+    parameter OUTPUT_BITS = LOG2N + 38
 ) (
     input  wire                   clk,
     input  wire                   rst,
@@ -20,16 +20,19 @@ module mem_pass_copy #(
     input  wire                   message_in_valid,
     input  wire [31:0]            message_in,
     input  wire                   message_out_ready,
-    input  wire                   read_walk_ready,
-    input  wire                   write_walk_ready,
+    input  wire                   read_accept,
+    input  wire                   write_accept,
     input  wire                   read_idle,
     input  wire                   write_idle,
     input  wire                   write_done,
+    input  wire                   write_credit,
+    input  wire                   pushed,
     input  wire                   arrival,
     input  wire                   buffer_hold,
     input  wire                   parity_event,
     input  wire                   uncorrectable_event,
 
+    output wire [2*LOG2N+5:0]     link,
     output wire [OUTPUT_BITS-1:0] outputs
 );
 
@@ -49,14 +52,10 @@ module mem_pass_copy #(
     // Next state
     wire             message_out_valid;
     wire [31:0]      message_out;
-    wire             read_walk_valid;
-    wire             write_walk_valid;
+    wire             credit_ok;
     wire [1:0]       walk_slot;
-    wire             walk_range;
-    wire [LOG2N-1:0] read_walk_index;
-    wire [LOG2N-1:0] write_walk_index;
     wire             flush;
-    wire             accept;
+    wire             accept_words;
     wire             substitute;
     wire [LOG2N-2:0] arrived;
 
@@ -66,35 +65,34 @@ module mem_pass_copy #(
     ) walk_control (
         .state_q             (voted),
         .state_d             (next),
+        .own_q               (state),
         .message_in_valid    (message_in_valid),
         .message_in          (message_in),
         .message_out_valid   (message_out_valid),
         .message_out         (message_out),
         .message_out_ready   (message_out_ready),
-        .read_walk_valid     (read_walk_valid),
-        .read_walk_ready     (read_walk_ready),
-        .write_walk_valid    (write_walk_valid),
-        .write_walk_ready    (write_walk_ready),
-        .walk_slot           (walk_slot),
-        .walk_range          (walk_range),
-        .read_walk_index     (read_walk_index),
-        .write_walk_index    (write_walk_index),
-        .flush               (flush),
+        .link                (link),
+        .read_accept         (read_accept),
+        .write_accept        (write_accept),
         .read_idle           (read_idle),
         .write_idle          (write_idle),
         .write_done          (write_done),
+        .write_credit        (write_credit),
+        .pushed              (pushed),
+        .credit_ok           (credit_ok),
+        .walk_slot           (walk_slot),
+        .flush               (flush),
         .arrival             (arrival),
         .buffer_hold         (buffer_hold),
         .parity_event        (parity_event),
         .uncorrectable_event (uncorrectable_event),
-        .accept              (accept),
+        .accept_words        (accept_words),
         .substitute          (substitute),
         .arrived             (arrived)
     );
 
-    assign outputs = {message_out_valid, message_out, read_walk_valid, write_walk_valid, walk_slot,
-                      walk_range, read_walk_index, write_walk_index, flush, accept, substitute,
-                      arrived};
+    assign outputs = {message_out_valid, message_out, credit_ok, walk_slot, flush, accept_words,
+                      substitute, arrived};
 
     // State register
     always @(posedge clk or posedge rst) begin

@@ -21,26 +21,26 @@ module sdram_control #(
     input  wire               clk,
     input  wire [2:0]         rst_copy,
 
-    input  wire [3:0]         walk_valid,
-    output wire [3:0]         walk_ready,
+    input  wire [3:0]         walk_request,
     input  wire [7:0]         walk_slot,
     input  wire [3:0]         walk_range,
     input  wire [4*LOG2N-1:0] walk_index,
     input  wire [3:0]         flush,
-    output wire [3:0]         idle,
-
-    input  wire [1:0]         write_valid,
-    output wire [1:0]         write_ready,
-    output wire               write_select,
+    input  wire [1:0]         write_push,
     input  wire [1:0]         read_credit,
-    output wire [1:0]         read_valid,
-    output wire [1:0]         read_last,
 
-    output wire [22:0]        out
+    output wire [47:0]        link,
+
+    output wire [1:0]         write_enable,
+    output wire [7:0]         write_address,
+    output wire [7:0]         read_address,
+    output wire [1:0]         popped,
+    output wire               write_select,
+    output wire [20:0]        out
 );
 
-    localparam STATE_BITS = 4 * (2 * LOG2N) + 182 + 3 * READ_LATENCY;
-    localparam PORT_BITS  = 4 + 4 + 2 + 1 + 2 + 2 + 23;
+    localparam STATE_BITS = 12 * LOG2N + 238 + 3 * READ_LATENCY;
+    localparam PORT_BITS  = 2 + 8 + 8 + 2 + 1 + 21;
 
     wire [STATE_BITS-1:0] state [0:2];
     wire [PORT_BITS-1:0]  ports [0:2];
@@ -48,13 +48,12 @@ module sdram_control #(
     genvar k;
     generate
         for (k = 0; k < 3; k = k + 1) begin : copy
-            wire [3:0]  copy_walk_ready;
-            wire [3:0]  copy_idle;
-            wire [1:0]  copy_write_ready;
+            wire [1:0]  copy_write_enable;
+            wire [7:0]  copy_write_address;
+            wire [7:0]  copy_read_address;
+            wire [1:0]  copy_popped;
             wire        copy_write_select;
-            wire [1:0]  copy_read_valid;
-            wire [1:0]  copy_read_last;
-            wire [22:0] copy_out;
+            wire [20:0] copy_out;
 
             sdram_copy #(
                 .LOG2N            (LOG2N),
@@ -71,30 +70,30 @@ module sdram_control #(
                 .READ_TO_WRITE    (READ_TO_WRITE),
                 .PASS_RUN         (PASS_RUN)
             ) control (
-                .clk          (clk),
-                .rst          (rst_copy[k]),
-                .state_0      (state[0]),
-                .state_1      (state[1]),
-                .state_2      (state[2]),
-                .state        (state[k]),
-                .walk_valid   (walk_valid),
-                .walk_ready   (copy_walk_ready),
-                .walk_slot    (walk_slot),
-                .walk_range   (walk_range),
-                .walk_index   (walk_index),
-                .flush        (flush),
-                .idle         (copy_idle),
-                .write_valid  (write_valid),
-                .write_ready  (copy_write_ready),
-                .write_select (copy_write_select),
-                .read_credit  (read_credit),
-                .read_valid   (copy_read_valid),
-                .read_last    (copy_read_last),
-                .out          (copy_out)
+                .clk           (clk),
+                .rst           (rst_copy[k]),
+                .state_0       (state[0]),
+                .state_1       (state[1]),
+                .state_2       (state[2]),
+                .state         (state[k]),
+                .walk_request  (walk_request),
+                .walk_slot     (walk_slot),
+                .walk_range    (walk_range),
+                .walk_index    (walk_index),
+                .flush         (flush),
+                .write_push    (write_push),
+                .read_credit   (read_credit),
+                .link          (link[16*k +: 16]),
+                .write_enable  (copy_write_enable),
+                .write_address (copy_write_address),
+                .read_address  (copy_read_address),
+                .popped        (copy_popped),
+                .write_select  (copy_write_select),
+                .out           (copy_out)
             );
 
-            assign ports[k] = {copy_walk_ready, copy_idle, copy_write_ready, copy_write_select,
-                               copy_read_valid, copy_read_last, copy_out};
+            assign ports[k] = {copy_write_enable, copy_write_address, copy_read_address, copy_popped,
+                               copy_write_select, copy_out};
         end
     endgenerate
 
@@ -110,7 +109,7 @@ module sdram_control #(
         .y (voted)
     );
 
-    assign {walk_ready, idle, write_ready, write_select, read_valid, read_last, out} = voted;
+    assign {write_enable, write_address, read_address, popped, write_select, out} = voted;
 
 endmodule
 

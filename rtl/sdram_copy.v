@@ -18,7 +18,7 @@ module sdram_copy #(
     parameter T_MRD            = 2,
     parameter READ_TO_WRITE    = 5,
     parameter PASS_RUN         = 8,
-    parameter STATE_BITS       = 4 * (2 * LOG2N) + 182 + 3 * READ_LATENCY
+    parameter STATE_BITS       = 12 * LOG2N + 238 + 3 * READ_LATENCY
 ) (
     input  wire                  clk,
     input  wire                  rst,
@@ -28,26 +28,29 @@ module sdram_copy #(
     input  wire [STATE_BITS-1:0] state_2,
     output reg  [STATE_BITS-1:0] state,
 
-    input  wire [3:0]            walk_valid,
-    output wire [3:0]            walk_ready,
+    input  wire [3:0]            walk_request,
     input  wire [7:0]            walk_slot,
     input  wire [3:0]            walk_range,
     input  wire [4*LOG2N-1:0]    walk_index,
     input  wire [3:0]            flush,
-    output wire [3:0]            idle,
-
-    input  wire [1:0]            write_valid,
-    output wire [1:0]            write_ready,
-    output wire                  write_select,
+    input  wire [1:0]            write_push,
     input  wire [1:0]            read_credit,
-    output wire [1:0]            read_valid,
-    output wire [1:0]            read_last,
 
-    output reg  [22:0]           out
+    output wire [15:0]           link,
+
+    output wire [1:0]            write_enable,
+    output wire [7:0]            write_address,
+    output wire [7:0]            read_address,
+    output wire [1:0]            popped,
+    output wire                  write_select,
+
+    output wire [20:0]           out
 );
 
     localparam WALK_BITS  = 2 * LOG2N;
     localparam SCHED_BITS = 182 + 3 * READ_LATENCY;
+    localparam PORT_BITS  = 4 * LOG2N + 56;
+    localparam PORT_BASE  = SCHED_BITS + 4 * WALK_BITS;
 
     // Vote
     wire [STATE_BITS-1:0] voted;
@@ -64,7 +67,30 @@ module sdram_copy #(
     wire [STATE_BITS-1:0] next;
     wire [22:0]           out_next;
 
+    // =======================================================================
+    // Port registers
+    // =======================================================================
+    // Everything the movers send is registered here first, and the walk
+    // generators and the scheduler see only these registers. Each write
+    // port has a 16-word queue whose pointers are kept here.
+    wire [3:0]         request_q;
+    wire [7:0]         slot_q;
+    wire [3:0]         range_q;
+    wire [4*LOG2N-1:0] index_q;
+    wire [3:0]         flush_q;
+    wire [3:0]         accept_q;
+    wire [1:0]         push_q;
+    wire [1:0]         credit_q;
+    wire [7:0]         head_q;
+    wire [7:0]         tail_q;
+    wire [9:0]         count_q;
+    wire [1:0]         filled_q;
+
+    assign {request_q, slot_q, range_q, index_q, flush_q, accept_q, push_q, credit_q,
+            head_q, tail_q, count_q, filled_q} = voted[PORT_BASE +: PORT_BITS];
+
     // Walk address generators
+    wire [3:0]  walk_ready;
     wire [3:0]  offer_valid;
     wire [7:0]  offer_bank;
     wire [51:0] offer_row;
@@ -81,12 +107,12 @@ module sdram_copy #(
             ) generator (
                 .state_q     (voted[SCHED_BITS + p*WALK_BITS +: WALK_BITS]),
                 .state_d     (next[SCHED_BITS + p*WALK_BITS +: WALK_BITS]),
-                .walk_valid  (walk_valid[p]),
+                .walk_valid  (request_q[p] != accept_q[p]),
                 .walk_ready  (walk_ready[p]),
-                .walk_slot   (walk_slot[2*p +: 2]),
-                .walk_range  (walk_range[p]),
-                .walk_index  (walk_index[LOG2N*p +: LOG2N]),
-                .flush       (flush[p]),
+                .walk_slot   (slot_q[2*p +: 2]),
+                .walk_range  (range_q[p]),
+                .walk_index  (index_q[LOG2N*p +: LOG2N]),
+                .flush       (flush_q[p]),
                 .offer_valid (offer_valid[p]),
                 .offer_bank  (offer_bank[2*p +: 2]),
                 .offer_row   (offer_row[13*p +: 13]),
@@ -99,6 +125,10 @@ module sdram_copy #(
     endgenerate
 
     // Command scheduler
+    wire [1:0] write_valid = filled_q;
+    wire [1:0] write_ready;
+    wire [1:0] read_valid;
+    wire [1:0] read_last;
     wire [3:0] engaged;
 
     sdram_sched #(
@@ -126,8 +156,8 @@ module sdram_copy #(
         .take         (take),
         .write_valid  (write_valid),
         .write_ready  (write_ready),
-        .read_credit  (read_credit),
-        .flush        (flush),
+        .read_credit  (credit_q),
+        .flush        (flush_q),
         .read_valid   (read_valid),
         .read_last    (read_last),
         .engaged      (engaged),
@@ -135,18 +165,110 @@ module sdram_copy #(
         .out_d        (out_next)
     );
 
-    assign idle = ~offer_valid & ~engaged;
+    wire [3:0] idle = ~offer_valid & ~engaged;
+
+    // =======================================================================
+    // Port next state
+    // =======================================================================
+    // The accept toggle follows the request whenever the generator is free
+    // to load it or the port is flushed, so a request is taken exactly once
+    // and a flush cancels one that has not been taken.
+    wire [3:0] accept_d;
+
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : accept
+            assign accept_d[p] = (walk_ready[p] || flush_q[p]) ? request_q[p] : accept_q[p];
+        end
+    endgenerate
+
+    // Write queues, cleared while their port is flushed. The pop comes late
+    // from the scheduler, so it only selects between pointers made ahead,
+    // and the not-empty flag is registered from the old count.
+    wire [1:0] write_flush = {flush_q[3], flush_q[0]};
+    wire [1:0] pop         = write_ready & write_valid & ~write_flush;
+    wire [1:0] push        = push_q & ~write_flush;
+
+    reg [7:0] head_d;
+    reg [7:0] tail_d;
+    reg [9:0] count_d;
+    reg [1:0] filled_d;
+    reg [3:0] head_more;
+    reg [3:0] tail_more;
+    reg [4:0] count_more;
+    reg [4:0] count_less;
+    integer   q;
+
+    always @* begin
+        for (q = 0; q < 2; q = q + 1) begin
+            head_more  = head_q[4*q +: 4] + 4'd1;
+            tail_more  = tail_q[4*q +: 4] + 4'd1;
+            count_more = count_q[5*q +: 5] + 5'd1;
+            count_less = count_q[5*q +: 5] - 5'd1;
+
+            head_d[4*q +: 4]  = pop[q] ? head_more : head_q[4*q +: 4];
+            tail_d[4*q +: 4]  = push[q] ? tail_more : tail_q[4*q +: 4];
+            count_d[5*q +: 5] = (push[q] && !pop[q]) ? count_more
+                              : (!push[q] && pop[q]) ? count_less : count_q[5*q +: 5];
+            filled_d[q]       = push[q] || count_q[5*q+1 +: 4] != 4'd0 || (count_q[5*q] && !pop[q]);
+            if (write_flush[q]) begin
+                head_d[4*q +: 4]  = 4'd0;
+                tail_d[4*q +: 4]  = 4'd0;
+                count_d[5*q +: 5] = 5'd0;
+                filled_d[q]       = 1'b0;
+            end
+        end
+    end
+
+    assign next[PORT_BASE +: PORT_BITS] = {walk_request, walk_slot, walk_range, walk_index, flush,
+                                           accept_d, write_push, read_credit, head_d, tail_d, count_d,
+                                           filled_d};
+
+    assign write_enable  = push;
+    assign write_address = tail_q;
+    assign read_address  = head_q;
+    assign popped        = pop;
+
+    // =======================================================================
+    // Registered outputs to the movers
+    // =======================================================================
+    // Per port {accept, idle, done, valid or credit}. Idle is reported only
+    // while the port's flush is seen, so an idle from before the flush never
+    // reaches the mover as the answer to it. Write done is taken from the
+    // command register a cycle late, beside the parity check of its word.
+    reg  [22:0] command;
+    reg  [1:0]  write_done;
+    reg  [3:0]  idle_out;
+    reg  [1:0]  read_valid_out;
+    reg  [1:0]  read_last_out;
+    reg  [1:0]  credit_out;
+    wire [3:0]  own_accept = state[PORT_BASE + 32 +: 4];
 
     // State and command registers
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            state <= {STATE_BITS{1'b0}};
-            out   <= 23'd0;
+            state          <= {STATE_BITS{1'b0}};
+            command        <= 23'd0;
+            write_done     <= 2'd0;
+            idle_out       <= 4'd0;
+            read_valid_out <= 2'd0;
+            read_last_out  <= 2'd0;
+            credit_out     <= 2'd0;
         end else begin
-            state <= next;
-            out   <= out_next;
+            state          <= next;
+            command        <= out_next;
+            write_done     <= command[22:21];
+            idle_out       <= idle & flush_q;
+            read_valid_out <= read_valid;
+            read_last_out  <= read_last;
+            credit_out     <= pop;
         end
     end
+
+    assign out  = command[20:0];
+    assign link = {own_accept[3], idle_out[3], write_done[1],    credit_out[1],
+                   own_accept[2], idle_out[2], read_last_out[1], read_valid_out[1],
+                   own_accept[1], idle_out[1], read_last_out[0], read_valid_out[0],
+                   own_accept[0], idle_out[0], write_done[0],    credit_out[0]};
 
 endmodule
 

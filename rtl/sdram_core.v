@@ -23,53 +23,55 @@ module sdram_core #(
     input  wire               clk_read_b,
     input  wire [2:0]         rst_copy,
 
-    input  wire               ingest_walk_valid,
-    output wire               ingest_walk_ready,
-    input  wire [1:0]         ingest_walk_slot,
-    input  wire               ingest_walk_range,
-    input  wire [LOG2N-1:0]   ingest_walk_index,
-    input  wire               ingest_flush,
-    output wire               ingest_idle,
-    output wire               ingest_done,
-    input  wire [63:0]        ingest_data,
-    input  wire               ingest_valid,
-    output wire               ingest_ready,
+    input  wire [2:0]         ingest_request,
+    input  wire [5:0]         ingest_walk_slot,
+    input  wire [2:0]         ingest_walk_range,
+    input  wire [3*LOG2N-1:0] ingest_walk_index,
+    input  wire [2:0]         ingest_flush,
+    output wire [2:0]         ingest_accept,
+    output wire [2:0]         ingest_idle,
+    output wire [2:0]         ingest_done,
+    input  wire               ingest_push,
+    input  wire [65:0]        ingest_word,
+    output wire [2:0]         ingest_credit,
+    output wire               ingest_word_error,
 
-    input  wire               drain_walk_valid,
-    output wire               drain_walk_ready,
-    input  wire [1:0]         drain_walk_slot,
-    input  wire               drain_walk_range,
-    input  wire [LOG2N-1:0]   drain_walk_index,
-    input  wire               drain_flush,
-    output wire               drain_idle,
-    output wire               drain_done,
+    input  wire [2:0]         drain_request,
+    input  wire [5:0]         drain_walk_slot,
+    input  wire [2:0]         drain_walk_range,
+    input  wire [3*LOG2N-1:0] drain_walk_index,
+    input  wire [2:0]         drain_flush,
+    output wire [2:0]         drain_accept,
+    output wire [2:0]         drain_idle,
+    output wire [2:0]         drain_done,
     input  wire               drain_credit,
     output wire [63:0]        drain_data,
-    output wire               drain_valid,
+    output wire [2:0]         drain_valid,
 
-    input  wire               pass_read_walk_valid,
-    output wire               pass_read_walk_ready,
-    input  wire [1:0]         pass_read_walk_slot,
-    input  wire               pass_read_walk_range,
-    input  wire [LOG2N-1:0]   pass_read_walk_index,
-    input  wire               pass_read_flush,
-    output wire               pass_read_idle,
-    output wire               pass_read_done,
+    input  wire [2:0]         pass_read_request,
+    input  wire [5:0]         pass_read_walk_slot,
+    input  wire [2:0]         pass_read_walk_range,
+    input  wire [3*LOG2N-1:0] pass_read_walk_index,
+    input  wire [2:0]         pass_read_flush,
+    output wire [2:0]         pass_read_accept,
+    output wire [2:0]         pass_read_idle,
+    output wire [2:0]         pass_read_done,
     input  wire               pass_read_credit,
     output wire [63:0]        pass_read_data,
-    output wire               pass_read_valid,
+    output wire [2:0]         pass_read_valid,
 
-    input  wire               pass_write_walk_valid,
-    output wire               pass_write_walk_ready,
-    input  wire [1:0]         pass_write_walk_slot,
-    input  wire               pass_write_walk_range,
-    input  wire [LOG2N-1:0]   pass_write_walk_index,
-    input  wire               pass_write_flush,
-    output wire               pass_write_idle,
-    output wire               pass_write_done,
-    input  wire [63:0]        pass_write_data,
-    input  wire               pass_write_valid,
-    output wire               pass_write_ready,
+    input  wire [2:0]         pass_write_request,
+    input  wire [5:0]         pass_write_walk_slot,
+    input  wire [2:0]         pass_write_walk_range,
+    input  wire [3*LOG2N-1:0] pass_write_walk_index,
+    input  wire [2:0]         pass_write_flush,
+    output wire [2:0]         pass_write_accept,
+    output wire [2:0]         pass_write_idle,
+    output wire [2:0]         pass_write_done,
+    input  wire               pass_write_push,
+    input  wire [65:0]        pass_write_word,
+    output wire [2:0]         pass_write_credit,
+    output wire               pass_write_word_error,
 
     output wire               cke,
     output wire               cs_n,
@@ -83,12 +85,63 @@ module sdram_core #(
     input  wire [63:0]        dq_in
 );
 
+    localparam WALK = LOG2N + 5;
+
+    // =======================================================================
+    // Walk requests, voted from the three mover copies
+    // =======================================================================
+    // Fields of one copy {request, flush, slot, range, index}, ports from
+    // pass write down to ingest
+    wire [4*WALK-1:0] request_copy [0:2];
+    wire [4*WALK-1:0] request_voted;
+
+    genvar k;
+    generate
+        for (k = 0; k < 3; k = k + 1) begin : request
+            assign request_copy[k] = {
+                pass_write_request[k], pass_write_flush[k], pass_write_walk_slot[2*k +: 2],
+                pass_write_walk_range[k], pass_write_walk_index[LOG2N*k +: LOG2N],
+                pass_read_request[k], pass_read_flush[k], pass_read_walk_slot[2*k +: 2],
+                pass_read_walk_range[k], pass_read_walk_index[LOG2N*k +: LOG2N],
+                drain_request[k], drain_flush[k], drain_walk_slot[2*k +: 2],
+                drain_walk_range[k], drain_walk_index[LOG2N*k +: LOG2N],
+                ingest_request[k], ingest_flush[k], ingest_walk_slot[2*k +: 2],
+                ingest_walk_range[k], ingest_walk_index[LOG2N*k +: LOG2N]};
+        end
+    endgenerate
+
+    tmr_vote #(
+        .WIDTH (4 * WALK)
+    ) vote_request (
+        .a (request_copy[0]),
+        .b (request_copy[1]),
+        .c (request_copy[2]),
+        .y (request_voted)
+    );
+
+    reg [3:0]         walk_request;
+    reg [3:0]         walk_flush;
+    reg [7:0]         walk_slot;
+    reg [3:0]         walk_range;
+    reg [4*LOG2N-1:0] walk_index;
+    integer           p;
+
+    always @* begin
+        for (p = 0; p < 4; p = p + 1)
+            {walk_request[p], walk_flush[p], walk_slot[2*p +: 2], walk_range[p],
+             walk_index[LOG2N*p +: LOG2N]} = request_voted[WALK*p +: WALK];
+    end
+
+    // =======================================================================
     // Triplicated control
-    wire [1:0]  write_ready;
+    // =======================================================================
+    wire [47:0] link;
+    wire [1:0]  write_enable;
+    wire [7:0]  write_address;
+    wire [7:0]  read_address;
+    wire [1:0]  popped;
     wire        write_select;
-    wire [1:0]  read_valid;
-    wire [1:0]  read_last;
-    wire [22:0] out;
+    wire [20:0] out;
 
     sdram_control #(
         .LOG2N            (LOG2N),
@@ -105,32 +158,33 @@ module sdram_core #(
         .READ_TO_WRITE    (READ_TO_WRITE),
         .PASS_RUN         (PASS_RUN)
     ) control (
-        .clk          (clk),
-        .rst_copy     (rst_copy),
-        .walk_valid   ({pass_write_walk_valid, pass_read_walk_valid, drain_walk_valid, ingest_walk_valid}),
-        .walk_ready   ({pass_write_walk_ready, pass_read_walk_ready, drain_walk_ready, ingest_walk_ready}),
-        .walk_slot    ({pass_write_walk_slot, pass_read_walk_slot, drain_walk_slot, ingest_walk_slot}),
-        .walk_range   ({pass_write_walk_range, pass_read_walk_range, drain_walk_range, ingest_walk_range}),
-        .walk_index   ({pass_write_walk_index, pass_read_walk_index, drain_walk_index, ingest_walk_index}),
-        .flush        ({pass_write_flush, pass_read_flush, drain_flush, ingest_flush}),
-        .idle         ({pass_write_idle, pass_read_idle, drain_idle, ingest_idle}),
-        .write_valid  ({pass_write_valid, ingest_valid}),
-        .write_ready  (write_ready),
-        .write_select (write_select),
-        .read_credit  ({pass_read_credit, drain_credit}),
-        .read_valid   (read_valid),
-        .read_last    (read_last),
-        .out          (out)
+        .clk           (clk),
+        .rst_copy      (rst_copy),
+        .walk_request  (walk_request),
+        .walk_slot     (walk_slot),
+        .walk_range    (walk_range),
+        .walk_index    (walk_index),
+        .flush         (walk_flush),
+        .write_push    ({pass_write_push, ingest_push}),
+        .read_credit   ({pass_read_credit, drain_credit}),
+        .link          (link),
+        .write_enable  (write_enable),
+        .write_address (write_address),
+        .read_address  (read_address),
+        .popped        (popped),
+        .write_select  (write_select),
+        .out           (out)
     );
 
-    assign ingest_ready     = write_ready[0];
-    assign pass_write_ready = write_ready[1];
-    assign ingest_done      = out[21];
-    assign pass_write_done  = out[22];
-    assign drain_valid      = read_valid[0];
-    assign pass_read_valid  = read_valid[1];
-    assign drain_done       = read_last[0];
-    assign pass_read_done   = read_last[1];
+    // Registered outputs of each copy, voted by the movers
+    generate
+        for (k = 0; k < 3; k = k + 1) begin : answer
+            assign {ingest_accept[k], ingest_idle[k], ingest_done[k], ingest_credit[k]}             = link[16*k +: 4];
+            assign {drain_accept[k], drain_idle[k], drain_done[k], drain_valid[k]}                  = link[16*k + 4 +: 4];
+            assign {pass_read_accept[k], pass_read_idle[k], pass_read_done[k], pass_read_valid[k]}  = link[16*k + 8 +: 4];
+            assign {pass_write_accept[k], pass_write_idle[k], pass_write_done[k], pass_write_credit[k]} = link[16*k + 12 +: 4];
+        end
+    endgenerate
 
     // Command to the pin registers
     assign cke      = out[20];
@@ -142,18 +196,57 @@ module sdram_core #(
     assign ba       = out[14:13];
     assign a        = out[12:0];
 
+    // =======================================================================
+    // Write queues, 16 words with a parity bit per half
+    // =======================================================================
+    // The pushed word is registered on arrival and written a cycle later,
+    // beside the pointer update in the control copies.
+    reg  [65:0] ingest_held;
+    reg  [65:0] pass_held;
+    reg  [65:0] ingest_queue [0:15];
+    reg  [65:0] pass_queue   [0:15];
+
+    always @(posedge clk) begin
+        ingest_held <= ingest_word;
+        pass_held   <= pass_write_word;
+        if (write_enable[0])
+            ingest_queue[write_address[3:0]] <= ingest_held;
+        if (write_enable[1])
+            pass_queue[write_address[7:4]] <= pass_held;
+    end
+
     // Write data, aligned with the command register
-    reg [63:0] write_data;
+    reg [65:0] write_data;
 
     always @(posedge clk)
-        write_data <= write_select ? pass_write_data : ingest_data;
+        write_data <= write_select ? pass_queue[read_address[7:4]] : ingest_queue[read_address[3:0]];
 
-    assign dq_out = write_data;
+    assign dq_out = write_data[63:0];
 
+    // The word sent is checked a cycle later, and the error leaves with the
+    // port's done pulse
+    reg [1:0] checked;
+    reg [1:0] word_error;
+
+    wire word_bad = ^{write_data[64], write_data[31:0]} || ^{write_data[65], write_data[63:32]};
+
+    always @(posedge clk) begin
+        checked    <= popped;
+        word_error <= checked & {2{word_bad}};
+    end
+
+    assign ingest_word_error     = word_error[0];
+    assign pass_write_word_error = word_error[1];
+
+    // =======================================================================
     // Read capture, one phase per channel, then re-timing
+    // =======================================================================
+    // The word is registered once more beside the registered read valid of
+    // the copies
     reg [31:0] capture_a;
     reg [31:0] capture_b;
     reg [63:0] read_data;
+    reg [63:0] read_word;
 
     always @(posedge clk_read_a)
         capture_a <= dq_in[31:0];
@@ -161,11 +254,13 @@ module sdram_core #(
     always @(posedge clk_read_b)
         capture_b <= dq_in[63:32];
 
-    always @(posedge clk)
+    always @(posedge clk) begin
         read_data <= {capture_b, capture_a};
+        read_word <= read_data;
+    end
 
-    assign drain_data     = read_data;
-    assign pass_read_data = read_data;
+    assign drain_data     = read_word;
+    assign pass_read_data = read_word;
 
 endmodule
 

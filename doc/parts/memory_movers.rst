@@ -13,14 +13,16 @@ the drain mover reads it for pass 3. All three run in the sdram domain
 (125 MHz) and reach the core (90 MHz) through dual-clock buffers whose word
 pointers cross in gray code. Their control state is triplicated, the
 presence map carries SECDED, and every buffer carries a parity bit per
-sample.
+sample. The ports to the SDRAM controller are registered on both sides, so
+the movers may be placed on the far side of the die from it.
 
 The modules are listed below.
 
 =================  ==========================================================
 Module             Function
 =================  ==========================================================
-mem_movers         the three movers, the presence map and the message router
+mem_movers         the three movers, their reset fanouts, the presence map and
+                   the message router
 mem_ingest         ingest datapath (staging reads, word queue) and its copies
 mem_ingest_copy    one copy of the ingest control, kept as its own hierarchy
 mem_ingest_next    ingest slot rules, next state from the voted state
@@ -128,6 +130,63 @@ wr_error            out    1      a push without room or with a wrong wr_sol
 
 wr_space looks 16 samples ahead in push order and is registered, so a core
 that pushes only while it is high never overruns. It is not a whole line.
+
+1.4 Controller ports
+--------------------
+
+The movers meet the controller's four client ports as *Chirp-Scaling Engine:
+SDRAM Controller*, section 2, describes them. Each control copy of a mover
+drives its own field of every signal toward the controller straight from its
+registers, so the controller votes the three copies. The controller's answers
+are voted once per mover, beside it, and each copy takes the vote into
+registers of its state, or into the state that it counts with. The registers
+of one copy for the controller are listed below.
+
+=====================  =========  =============================================
+Register               Mover      Function
+=====================  =========  =============================================
+request                all        request toggle of each walk port
+walk index and slot    all        walk under request, sent with the toggle
+flush                  all        the mover's flush, set with its FLUSH phase
+accept, idle, done     all        the controller's answers, voted
+idle seen low          all        idle was low during the present flush
+credit, word error     ingest,    the controller's credit pulse and parity
+                       pass       error, voted (pass takes the error through
+                                  its parity event register)
+credits used           ingest,    words pushed and not yet credited back, 0 to 16
+                       pass
+full                   ingest,    credits used would reach 16 with one more push
+                       pass
+=====================  =========  =============================================
+
+A mover asks for a walk by inverting its request with the walk's fields, and
+steps to its next walk in the cycle it sees accept back level with the
+request. Ingest requests the walk of a pair on entering STREAM and stays
+there until the walk is taken, so the pair it sends does not change under the
+request. The pass and drain movers keep one request out per port from the
+start of the pass until its last walk, and send the walk counter as the
+index, which steps only with the accept. The write words (ingest queue, pass
+write buffer) are pushed from a register with a parity bit per half while
+full is clear. The copies count the registered push, so full looks one push
+ahead and at most 16 words are ever out. Read words and their valid come from
+registers of the controller and are taken into the movers' first register,
+as before, and the pass mover's copies count the voted valid as arrivals.
+Every other answer of the controller is taken into the copies' registers
+after its vote, with no other logic than the OR that joins ingest's word
+error to the parity events of its own queue.
+
+A mover in FLUSH pushes nothing and requests nothing. It leaves FLUSH when
+each of its ports has shown idle low and then high during the flush and its
+accept is level with its request, and it clears its credits used while in
+FLUSH. The controller's idle leaves after every read word, done and credit of
+the port, so nothing of the flushed work reaches a mover that has left
+FLUSH.
+
+Each mover takes its resets from an rst_fanout of its own (fanout_ingest,
+fanout_pass, fanout_drain), fed by the three synchronizers of the sdram
+domain (rst_sync), so the movers leave reset in the same cycle as the other
+units of the domain. The message router and the presence map keep the
+mover's shared reset (rst).
 Pass 2 words need line 2p + 1, so a whole-line hand-over would serialize the
 memory and the core.
 
@@ -141,7 +200,8 @@ Ingest reads whole lines from the input staging (four lines, handed over
 after their CRC, of which the oldest three are shown) and writes range walks of N words. Word c of pair p holds
 sample c of line 2p in channel A and of line 2p + 1 in channel B. The staging
 is read at one word per cycle into a queue of 16 words with a parity bit per
-half, and the queue offers the controller one word per cycle. Because the
+half, and the queue pushes one word per cycle into the controller's write
+queue while it holds a credit (section 1.4). Because the
 staging holds both lines of the pair, the queue refills faster than the
 controller takes words, and a row visit never waits for data.
 
@@ -257,10 +317,11 @@ kept for the next slot opened.
 
 On START_PASS the pass mover issues the read walks and the write walks of the
 pass, azimuth walks c = 0 to N−1 for pass 1 and range walks p = 0 to N/2 − 1
-for pass 2. Both lists are issued as fast as the controller takes them. The
+for pass 2. Both lists are requested as fast as the controller takes them. The
 controller serves a read visit only when the read buffer has credited room
-for it. A write visit starts only when its 32 words are in the write buffer
-or its queue, so a row is never held open waiting for the core. The writes of a walk always follow its
+for it. The words of a write visit are pushed to the controller's queue only
+when all 32 are in the write buffer or its queue, so a row is never held open
+waiting for the core. The writes of a walk always follow its
 reads, because the core can only write a line that it has read.
 
 WRITES_DONE is sent when the controller has reported done for every write
@@ -311,7 +372,7 @@ to five cycles late, which only holds a word back.
 Each crossing is reset as a whole (cdc_crossing_reset). When either side is
 reset, both halves empty and restart after both acknowledgements. A pass
 mover that sees its buffers held abandons its pass and flushes both
-controller ports until they are idle. The drain buffer is reset the same way
+controller ports until both answer the flush (section 1.4). The drain buffer is reset the same way
 when the core abandons a drain (core_drain_abandon, registered before it
 reaches the reset).
 
@@ -347,6 +408,7 @@ Pass write buffer (2 RAMs)  core, sdram   N        33      a pass 2 word carries
 Drain buffer                sdram, core   512      68      one ingest pair write without service
 Ingest word queue           sdram         16       66      staging read latency
 Write word queue (pass)     sdram         8        65      block RAM read latency
+Controller write queue      sdram         16       66      credit round trip of 5 cycles
 Presence map                sdram         N/4      22      4 slots of N bits
 ==========================  ============  =======  ======  ======================================
 
@@ -371,7 +433,12 @@ link does not idle, and 512 words let the memory stream whole visits.
 The ingest queue covers the three cycles of the staging read and one
 register, with room registered a cycle ahead. The write word queue of the
 pass mover covers the three cycles of the block RAM read and its two
-registers. Both refill at one word per cycle.
+registers. Both refill at one word per cycle. Each controller write queue
+holds 16 words. A word leaving it is counted back by the mover 3 cycles
+later, the mover can push again a cycle after that, and the word is in the
+queue 3 cycles later, so the loop takes 7 cycles against the 15 words that
+full leaves to the mover. The queue streams one word a cycle, and a visit
+granted on the first word finds its next words in time.
 
 6 Memory time
 =============
@@ -432,11 +499,12 @@ given below at N = 4,096.
 =========  ======================================================================  ======
 Mover      State                                                                   Bits
 =========  ======================================================================  ======
-ingest     phase, settings, open slot and its timers, closed, last and waiting     387
+ingest     phase, settings, open slot and its timers, closed, last and waiting     400
            blocks, free mask, pair in progress, presence word being filled,
-           word being sent
-pass       phase, pass, slot, walks issued, walks done, arrival count, flags        58
-drain      phase, slot, walks issued, walks done                                    31
+           word being sent, controller port registers (section 1.4)
+pass       phase, pass, slot, walks issued, walks done, arrival count, flags,       74
+           controller port registers
+drain      phase, slot, walks issued, walks done, controller port registers         36
 =========  ======================================================================  ======
 
 Ingest takes its decision in two registered steps ahead of its use: the
@@ -452,8 +520,13 @@ carries parity: one bit per sample in the read and write buffers and in the
 drain buffer, one bit per half in the ingest queue and the write word queue.
 A parity error in the read buffers reaches the core with the sample. A parity
 error in the ingest path or the write buffer is reported in SLOT_CLOSE or
-WRITES_DONE and as an event. The crossing pointers and the word queues are
-single, as in every crossing of the engine.
+WRITES_DONE and as an event. The controller checks the parity of every
+written word and returns the error with the walk's done (word_error), and
+ingest registers both in the same cycle, so SLOT_CLOSE carries an error of
+the slot's last word. The crossing pointers, the word
+queues, the push strobes and the read credit pulses are single, as in every
+crossing of the engine. Ingest's 15 request fields are registered in each
+copy beside the state bits they repeat.
 
 8 Resources and timing
 ======================
@@ -510,6 +583,31 @@ out-of-context placer spreads over the die. The crossing paths between the
 two clocks routed in about 1.1 ns. The inputs from the SDRAM controller and
 the staging arrive from ports here, so the paths through the controller's
 voted outputs are timed only in the engine.
+
+With the registered controller ports, mem_movers was synthesized again at
+N = 4,096. The cell counts of Yosys before and after are given below (LUT4
+without the carry cells, each CCU2C holding two LUTs).
+
+==========  =========  ===========
+Cells       Before     Registered
+==========  =========  ===========
+LUT4        6,499      6,809
+CCU2C       510        548
+FF          3,676      3,914
+DP16KD      40         40
+DPR16X4     58         58
+==========  =========  ===========
+
+The eight-seed run of the movers alone was not repeated. The movers were
+placed and routed with the controller core instead, far apart
+(``make -C tb/unit/mem_smoke bridge``, three seeds, *Chirp-Scaling Engine:
+SDRAM Controller*, section 7). No path between the movers and the
+controller misses 166 MHz there. clk reached 141.8, 149.3 and 149.9 MHz and
+core_clk 132.2, 135.9 and 122.3 MHz. The slowest paths of clk lie inside
+the movers. In ingest a copy's FLUSH bit runs through the vote of the queue
+clear into the push and on into the queue count and the registers that
+follow it (7.05 ns, eight LUTs). In the pass mover the voted reset of its
+fanout reaches the datapath's registers (about 6.6 ns). Both meet 8 ns.
 
 The write buffer keeps each half in four-bit slices a whole buffer deep,
 because a 4,096-word RAM of nine-bit width is two block RAMs deep with a

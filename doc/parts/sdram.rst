@@ -21,13 +21,22 @@ It is triplicated, and every copy computes its next state from the vote of all
 three. Every SDRAM pin has its register in the I/O cell, and each channel is
 captured on its own read clock phase and re-timed into the sdram clock.
 
+The client ports are registered on both sides, because the placer puts the
+controller beside the SDRAM pins and the movers beside the input link, on the
+far side of the die. Every control signal leaves a register of each control
+copy and is voted by the receiver into registers of its own, so no path
+between the controller and a mover crosses the die with logic at both ends.
+Walks are handed over with a request and an accept toggle, write words pass
+through a 16-word queue in the controller under credits, and read words and
+their valid leave through one more register stage.
+
 The modules are listed below.
 
 =================  ======================================================
 Module             Function
 =================  ======================================================
 sdram_controller   top level, core and pin cells
-sdram_core         fabric logic, write data register, read capture
+sdram_core         request vote, write queues, write data, read capture
 sdram_control      three control copies and the voters of their outputs
 sdram_copy         one control copy, kept as its own hierarchy
 sdram_sched        command scheduler, bank table, refresh, arbiter
@@ -111,23 +120,25 @@ reads and writes range walks, and the drain reads azimuth walks.
 
 Four client ports share the controller: ingest (write), drain (read), pass
 read and pass write. Every port carries the walk and status signals of the
-table below, with the port's name as prefix (ingest_walk_valid,
-pass_read_walk_valid and so on). All signals belong to clk. The outputs are
-formed from the control registers through the voters and about four LUT
-levels, without a register of their own, so a client should take them into
-registers or shallow logic.
+table below, with the port's name as prefix (ingest_request,
+pass_read_walk_index and so on). All signals belong to clk. A signal of
+width 3·w carries one field of w bits from each of the client's three control
+copies (copy k in bits k·w to k·w + w − 1) into the controller, or from each
+of the controller's three copies out to the client. Every such signal leaves
+a register of its copy and is voted by the receiver. The receiver must take
+the vote into a register, with at most a little logic between.
 
 ==================  =====  ===========  =================================================
 Signal              Dir    Width        Function
 ==================  =====  ===========  =================================================
-walk_valid          in     1            a walk command is offered
-walk_ready          out    1            the port's walk generator is free
-walk_slot           in     2            frame slot s
-walk_range          in     1            1 for a range walk, 0 for an azimuth walk
-walk_index          in     LOG2N        c of an azimuth walk, p of a range walk
-flush               in     1            abandon the port's walks (section 2.5)
-idle                out    1            no walk, visit or read word of the port in flight
-done                out    1            one-cycle pulse at the end of each walk
+request             in     3            request toggle, a new walk when it differs from accept
+walk_slot           in     6            frame slot s
+walk_range          in     3            1 for a range walk, 0 for an azimuth walk
+walk_index          in     3·LOG2N      c of an azimuth walk, p of a range walk
+flush               in     3            abandon the port's walks (section 2.5)
+accept              out    3            accept toggle, set level with request when taken
+idle                out    3            the port's flush is seen and nothing of it is left
+done                out    3            one-cycle pulse at the end of each walk
 ==================  =====  ===========  =================================================
 
 The write ports (ingest, pass_write) add the data signals below.
@@ -135,9 +146,11 @@ The write ports (ingest, pass_write) add the data signals below.
 ==================  =====  ===========  =================================================
 Signal              Dir    Width        Function
 ==================  =====  ===========  =================================================
-data                in     64           write word, channel B in 63:32
-valid               in     1            the word on data is offered
-ready               out    1            the controller takes the word this cycle
+push                in     1            the word on word enters the port's queue
+word                in     66           write word, channel B in 63:32, even parity of
+                                        channel A in bit 64 and of channel B in bit 65
+credit              out    3            one pulse for each word that has left the queue
+word_error          out    1            parity error in the word of the last done walk
 ==================  =====  ===========  =================================================
 
 The read ports (drain, pass_read) add the signals below. Both read ports see
@@ -148,7 +161,7 @@ Signal              Dir    Width        Function
 ==================  =====  ===========  =================================================
 credit              in     1            one pulse grants room for one row visit (32 words)
 data                out    64           read word, channel B in 63:32
-valid               out    1            data holds the port's next word
+valid               out    3            data holds the port's next word
 ==================  =====  ===========  =================================================
 
 The controller ports below are common to all clients.
@@ -189,52 +202,115 @@ PASS_RUN            8          row visits of one pass port before the other gets
 2.2 Walk commands
 -----------------
 
-A walk command moves when walk_valid and walk_ready are both high. walk_ready
-is high while the port's generator holds no walk. The generator is free again
-once the scheduler has taken the last row visit of the walk, so the next walk
-can be accepted while the words of the previous one still stream. Walks of one
-port are served in the order accepted. The upper bit of walk_index is ignored
-for a range walk.
+A client asks for a walk by setting walk_slot, walk_range and walk_index and
+inverting request in the same cycle, and only while request is level with
+the voted accept. Each control copy registers the vote of request and the
+fields, and the port's walk generator loads them when it is free, the
+request differs from its accept and the port is not flushed. In that cycle
+accept is set level with the request, so a request is taken exactly once,
+however late either side sees the other. The client must hold the fields
+until accept comes back level, which is its sign that the walk was taken.
+At most one request per port is in flight, and the controller's registered
+copy of it waits there while the generator still holds the walk before, so
+back-to-back walks lose no time.
+
+The generator is free again once the scheduler has taken the last row visit
+of the walk, so the next walk can be loaded while the words of the previous
+one still stream. Walks of one port are served in the order requested. The
+upper bit of walk_index is ignored for a range walk.
 
 2.3 Write data
 --------------
 
-A write port must raise valid only while it holds the words of the port's next
-row visit, which is 32 words, because the arbiter grants a write visit only to
-a port whose valid is high. Inside a visit the controller raises ready in the
-cycles where it can issue a WRITE, and a word moves when valid and ready are
-both high. ready depends on the controller's state only, never on valid. The
-words of a walk are taken in walk order. valid may drop inside a visit, which
-is legal, but it holds the row open and stops every other port until valid
-returns or a forced refresh interrupts the visit (section 3.4).
+Each write port has a queue of 16 words of 66 bits in the controller, in
+LUT RAM. The client pushes a word by raising push with the word, both from
+registers, and the controller registers them once more before the queue. A
+client may push only while it holds a credit. It starts with 16 and gets one
+back with every credit pulse, which the controller sends from each copy in
+the cycle after a word has left the queue. A word on its way in holds its
+credit, so the queue, the words and credits in flight and the client's
+credits always add up to 16, and the queue never overflows however long the
+paths are.
+
+The arbiter grants a write visit only to a port whose queue is not empty,
+and a WRITE goes out in every cycle of the visit in which the queue holds a
+word. A pass write client therefore starts pushing the words of a visit only
+when it holds all 32, so the queue refills faster than the visit takes
+words and a row is never held open waiting. The words of a walk are taken in
+walk order. A queue that runs dry inside a visit is legal, but it holds the
+row open and stops every other port until the next word or a forced refresh
+interrupts the visit (section 3.4).
+
+The word leaving the queue goes into the write data register with its
+parity bits, and the parity is checked there. An error is sent as a pulse on
+word_error in the same cycle as the done of a walk whose last word it is, or
+earlier, so a client that reports a walk at its done has seen every error of
+it.
 
 2.4 Read data and credits
 -------------------------
 
-A read port grants room with credit pulses, one pulse for 32 words. The
-controller keeps a count of up to 15 visits per read port, starts a read
-visit only while the count is not zero and takes one from it at the start.
-After reset and after a flush the count is zero, so the client sends the
-credits of its free room first. The client must hold at most 15 unused
-credits. A read port takes every word in the cycle its valid is high. The
-words of a walk arrive in walk order, each with valid, and never faster than
-one a cycle.
+A read port grants room with credit pulses, one pulse for 32 words. Each
+control copy registers the pulse, keeps a count of up to 15 visits per read
+port, starts a read visit only while the count is not zero and takes one from
+it at the start. After reset and after a flush the count is zero, so the
+client sends the credits of its free room first. The client must hold at
+most 15 unused credits, counting those on their way. Since a credit is room
+that the client has set aside, the paths of the credit and of the words only
+delay its use and never overrun it. A read port takes every word in the cycle
+its voted valid is high. The words of a walk arrive in walk order, each with
+valid, and never faster than one a cycle. valid and done leave each copy's
+registers and data leaves one more register, so the three reach the client in
+the same cycle.
 
 2.5 Done, idle and flush
 ------------------------
 
-done pulses once per walk. On a write port it follows the cycle in which the
-last word of the walk was taken, and by then the last WRITE command has left
-the scheduler, so any walk accepted afterwards on any port sees the data. On a
-read port done comes with the valid of the last word of the walk.
+done pulses once per walk. On a write port it comes two cycles after the last
+WRITE command of the walk has left the scheduler, so any walk requested after
+the client has seen it, on any port, sees the data. On a read port done comes
+with the valid of the last word of the walk.
 
-flush is a level. While it is high the port's generator drops its walk and
-takes no new one, the port is not granted new visits and a read port's credit
-count is cleared. A visit already granted runs to its end: a flushed write
-visit writes whatever is on data, and a flushed read visit still raises valid.
-The client must hold flush until idle is high. done may or may not pulse for
-the flushed walk. A client whose logic is in reset holds flush, so no
-transfer is made with it.
+flush is a level. While the controller sees it the port's generator drops its
+walk and loads none, accept follows request, so a request not yet taken is
+cancelled, the port is not granted new visits, a read port's credit count is
+cleared and a write port's queue is emptied and takes no push. A visit
+already granted runs to its end: a flushed write visit writes whatever is in
+the write data register, and a flushed read visit still raises valid. done
+may or may not pulse for the flushed walk.
+
+idle is raised only while the controller sees the port's flush and the port
+has no walk, no visit and no read word in flight, and it leaves the same
+copy register stage as done, valid and the write credits. A client holds
+flush until it has seen idle low and then high during the same flush, with
+accept level with request. An idle that is high when the flush starts may
+be the answer to an earlier flush that ended less than a round trip before,
+so it is not taken. The order of events after a client raises flush in cycle
+t is listed below for the shortest case, with the port idle and nothing on
+its way back.
+
+=======  ===================================================================
+Cycle    Event
+=======  ===================================================================
+t        client: flush register set, no more requests, pushes or credits
+t + 1    controller: flush seen, accept set level with request, queue
+         cleared, credit count cleared. A read credit the client gave in
+         cycle t (its last) arrives in t + 2 and is cleared too.
+t + 1    controller: idle with the flush seen, registered for t + 2
+t + 2    client: last credit, done, valid and word_error of the port arrive,
+         all before or with the idle they precede
+t + 3    client: idle registered in its copies, seen high after it was seen
+         low in t or t + 1
+t + 4    client: flush dropped, so the controller keeps the flush for t + 1
+         to t + 4 at least
+=======  ===================================================================
+
+Every read word, done, credit and word_error of the port leaves the
+controller before or with the idle that answers the flush, and all take the
+same path to the client, so none arrives after the client has left its
+flush. A client whose logic is in reset holds its registers at zero, with
+request level with the controller's reset accept, so no transfer is made
+with it.
 
 2.6 Ordering and latency
 ------------------------
@@ -242,20 +318,25 @@ transfer is made with it.
 Commands leave in the order the scheduler decides them, so a READ decided
 after a WRITE to the same word returns the new data. The controller does not
 order walks of different ports by itself. A reader must wait for the writer's
-done (or idle) before it starts a walk over the same words.
+done before it requests a walk over the same words.
 
-The latencies are given below in clk cycles. With the memory idle, the first
-word of a read walk is valid 15 or 16 cycles after the walk command was
-accepted. A visit waits in addition for the visit of another port under way
-(34 cycles) and for a refresh in progress (about 20 cycles).
+The latencies are given below in clk cycles, counted from the client's
+register or the controller's decision to the event at the client's port. With the memory idle, the first word of a read walk
+reaches the client's port about 18 cycles after it inverted request. A visit waits
+in addition for the visit of another port under way (34 cycles) and for a
+refresh in progress (about 20 cycles).
 
 ======================================================  ==========================
 Event                                                   Cycles
 ======================================================  ==========================
-walk accepted to the ACTIVE of its first visit          4
+request inverted to the walk loaded in the generator    2
+walk loaded to the ACTIVE of its first visit            4
 ACTIVE to the first READ or WRITE                       3 (T_RCD)
-READ decision to read data valid                        READ_LATENCY (8 or 9)
-word taken (valid and ready) to WRITE at the pins       4
+READ decision to read data valid at the client's port   READ_LATENCY + 1
+word pushed to the queue, ready for a WRITE             2
+WRITE of a word to its credit at the client's port      1
+last WRITE of a walk to its done at the client's port   2
+request inverted to accept at the client's port         2
 last column of a visit to the first of the next         2, same port or not
 ======================================================  ==========================
 
@@ -360,8 +441,11 @@ after every sdram reset, which abandons the memory contents.
 ==================
 
 The control state of one copy is the 182 + 3 · READ_LATENCY bits of the
-scheduler and 2 · LOG2N bits per walk generator, 296 bits at LOG2N = 12.
-sdram_sched and sdram_walk are combinational. Each takes its voted state as
+scheduler, 2 · LOG2N bits per walk generator and 4 · LOG2N + 56 bits of port
+registers, 400 bits at LOG2N = 12 and READ_LATENCY 6. The port registers
+hold the voted requests, walk fields, flushes, pushes and read credits of
+the clients, the four accept toggles and the pointers, counts and not-empty
+flags of the two write queues. sdram_sched and sdram_walk are combinational. Each takes its voted state as
 state_q and returns state_d, so the same modules serve any number of copies.
 sdram_copy votes the three copies' registers with tmr_vote, computes the next
 state and registers it, so a single upset is removed in one cycle. It carries
@@ -370,12 +454,15 @@ instances. Each copy has its own reset input (rst_copy), so the two others
 outvote and restore a copy that is reset alone.
 
 Each copy also registers its command word (CKE, command, bank, address, data
-enable) and its two write-done pulses. sdram_control votes these and every
-other client output of the copies, and the voted command passes two fabric
-stages into the pin registers. The stages, the pin registers, the write data
-register and the read capture and re-timing registers are single. An upset
-there corrupts one command or word, or loads a wrong mode word (see the
-specification, section 9).
+enable) and the outputs to the clients (idle, done, read valid and write
+credits, with its own accept toggles). sdram_control votes the command and the
+queue addresses, and the voted command passes two fabric stages into the pin
+registers. The client outputs are voted by the clients. The stages, the pin
+registers, the write queues and write data register (which carry parity), the
+registered push strobes and words, and the read capture and re-timing
+registers are single. An upset there corrupts one command or word, or loads a
+wrong mode word (see the specification, section 9). An upset of a push strobe
+adds or drops one queued word, which is not detected.
 
 5 Pins and I/O cells
 ====================
@@ -447,17 +534,25 @@ target of 85 %.
 
 The smoke test measures the efficiency as data cycles over all cycles from
 the first to the last column command of a phase, with refresh running, at
-N = 256. The results are given below.
+N = 256. The results are given below, with the client ports registered and
+as they were before. The registered ports cost no cycle here, because a
+port's next request arrives long before its next visit is picked, and the
+write queues refill faster than a visit takes words.
 
-=====================================  ==========  =================
-Phase (N = 256, refresh every 976)     Words       Efficiency
-=====================================  ==========  =================
-range write (ingest)                   32,768      92.6 %
-azimuth read (drain)                   8,192       92.7 %
-range read (pass read)                 8,192       92.7 %
-azimuth pass read and write, ingest    10,240      92.2 %
-range pass read and write              8,192       92.1 %
-=====================================  ==========  =================
+=====================================  ==========  ===========  ============
+Phase (N = 256, refresh every 976)     Words       Registered   Before
+=====================================  ==========  ===========  ============
+range write (ingest)                   32,768      92.6 %       92.6 %
+azimuth read (drain)                   8,192       92.7 %       92.7 %
+range read (pass read)                 8,192       92.7 %       92.7 %
+azimuth pass read and write, ingest    10,240      87.7 %       87.7 %
+range pass read and write              8,192       86.6 %       86.6 %
+=====================================  ==========  ===========  ============
+
+The two pass rows were given as 92.2 % and 92.1 % in an earlier version of this
+table. The efficiency run of the unregistered controller gives 87.7 % and
+86.6 %, as above, so the earlier figures do not describe that design either.
+The cause of the difference was not examined.
 
 At N = 64 an azimuth walk is one visit, and consecutive azimuth walks hit the
 same bank, so an azimuth read there reaches only 82 %. This does not occur at
@@ -468,9 +563,9 @@ N of 256 or more.
 
 sdram_core (the controller without its pin cells) was synthesized alone with
 synth_ecp5 -nowidelut at LOG2N = 12 and placed and routed out of context with
-the sdram clock constrained to 166 MHz. The resources are listed below. No
-block RAM or multiplier is used, against the specification's 3,600 LUTs and
-8 block RAMs.
+the sdram clock constrained to 166 MHz. The resources of the unregistered
+ports are listed below. No block RAM or multiplier is used, against the
+specification's 3,600 LUTs and 8 block RAMs.
 
 ==========================  =========  =========
 Part                        LUT4       FF
@@ -499,7 +594,51 @@ Seed     Fmax (MHz)
 =======  ==========
 
 Every seed meets 166 MHz. The capture-to-re-timing paths of the read clocks
-routed in 1.6 to 1.7 ns. The whole controller, placed with the engine's SDRAM
+routed in 1.6 to 1.7 ns.
+
+The registered client ports were synthesized the same way. The cell counts
+of Yosys before and after are given below (LUT4 without the carry cells,
+each CCU2C holding two LUTs, each TRELLIS_DPR16X4 a 16 × 4 LUT RAM).
+
+==========================  ==============  ==============
+Cells                       Before          Registered
+==========================  ==============  ==============
+one control copy, LUT4      949             1,106
+one control copy, CCU2C     36              48
+one control copy, FF        318             434
+sdram_core, LUT4            2,949           3,519
+sdram_core, CCU2C           108             144
+sdram_core, FF              1,146           1,696
+sdram_core, DPR16X4         0               34
+==========================  ==============  ==============
+
+The controller thus holds about 3,800 LUTs and 34 LUT RAM blocks, over the
+specification's 3,600 LUTs. The 8 seeds of the timing run above were not
+repeated for the registered ports. pack_check on the engine's SDRAM pins
+routed the whole controller at 182.1 MHz (seed 1).
+
+The ports themselves were timed with the movers attached
+(``make -C tb/unit/mem_smoke bridge``, section 8 of *Chirp-Scaling Engine:
+Memory Movers*). The controller's registers and RAMs were confined to the
+top right corner (x 88 to 124, y 2 to 40) and the movers' to the left
+(x 2 to 62, y 16 to 93), as the engine places them, and clk was constrained
+to 166 MHz. Registers that take the name of a port of the harness, such as
+the pushed words, were left free. The results are given below, each path
+with its logic between the two registers.
+
+=======  ==========  ===========================  ===========================
+Seed     clk (MHz)   worst controller to movers   worst movers to controller
+=======  ==========  ===========================  ===========================
+1        141.8       5.06 ns, 1 LUT               4.18 ns
+2        149.3       5.16 ns, 1 LUT               4.29 ns
+3        149.9       5.94 ns, 1 LUT               4.30 ns
+=======  ==========  ===========================  ===========================
+
+No path between the two misses 6.02 ns on any seed. Each crosses from a
+register of a controller copy through the mover's vote into a register of a
+mover copy, or back, and about 90 % of it is routing. The paths that keep
+clk below 166 MHz lie inside the ingest and pass movers (section 8 of their
+document). The whole controller, placed with the engine's SDRAM
 pins (pack_check, section 8), packs 84 output registers, 64 enable registers
 and 2 ODDRX1F into the I/O cells and meets 125 MHz (138.8 MHz, seed 1). Its
 slowest path runs from a copy's data enable bit through the vote to the
@@ -516,8 +655,11 @@ four instances of the device model sim/sdram/sdr_sdram.v in Icarus, with the
 model's default timing. The instances sit in sdram_smoke_devices.vh, and the
 violations that the models count fail the run. Channel B's devices see their
 clock 1 ns late and are captured 1 ns later than channel A. The test drives
-the four ports from walk lists and checks every read word against an
-expected copy of the memory. A bus monitor at the
+the four ports from walk lists, as three equal copies of each client field,
+and votes the controller's copies as the movers do. It requests walks with
+the request toggle, pushes write words with their parity under the queue
+credits and checks every read word against an expected copy of the memory
+and that word_error stays low. A bus monitor at the
 devices records every written word at its bank, row and column, and the test
 then checks each word of the slots against the mapping of section 1.2,
 written apart from the RTL. The monitor also checks the mode word and bank 0
@@ -546,7 +688,8 @@ upsets       the full run with one state bit of one control copy inverted
 make smoke runs the seven runs side by side in about five minutes on the
 development machine, make pack takes about two minutes and make ooc about
 five. Three runs must fail. With +corrupt=700 one bit of the 701st ingest word is
-flipped, and the word at pair 10, column 60 is reported on both read ports.
+flipped with the parity of the good word, so word_error is raised and the
+word at pair 10, column 60 is reported on both read ports.
 With +double each upset bit is inverted in two copies at once, which the vote
 cannot mask (more than 1,000 model violations). With T_RFC = 5 the models
 report "tRFC violated by AUTO REFRESH". A run also fails when no column

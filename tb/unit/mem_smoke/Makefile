@@ -9,14 +9,14 @@ SEEDS  ?= 1 2 3 4
 
 MOVERS := $(wildcard $(RTL)/mem_*.v)
 COMMON := $(RTL)/cdc_crossing_reset.v $(RTL)/cdc_sync.v $(RTL)/cdc_ram.v $(RTL)/gray_decode.v \
-          $(RTL)/secded_encode.v $(RTL)/secded_decode.v $(RTL)/tmr_vote.v
+          $(RTL)/secded_encode.v $(RTL)/secded_decode.v $(RTL)/tmr_vote.v $(RTL)/rst_fanout.v
 SDRAM  := $(RTL)/sdram_controller.v $(RTL)/sdram_core.v $(RTL)/sdram_control.v \
           $(RTL)/sdram_copy.v $(RTL)/sdram_sched.v $(RTL)/sdram_walk.v $(RTL)/tile_addr.v \
           $(RTL)/sdram_phy.v $(RTL)/sdram_io_reg.v $(RTL)/sdram_pad.v $(RTL)/sdram_clock_out.v
 OTHERS := $(RTL)/lin_staging.v $(RTL)/ctl_msg_fifo.v $(RTL)/cdc_fifo.v
 MODEL  := $(ROOT)/sim/sdram/sdr_sdram.v
 
-.PHONY: all lint smoke presence fault synth ooc
+.PHONY: all lint smoke presence fault synth ooc bridge
 
 all: lint smoke presence fault
 
@@ -84,4 +84,50 @@ ooc: $(BUILD)/ooc/mem_movers.json
 	        echo "seed $$seed: $$line"; \
 	        echo "$$line" | grep -q PASS || fail=1; \
 	    done; \
+	done; exit $$fail
+
+# ===========================================================================
+# Controller core and movers together, far apart, at LOG2N = 12
+# ===========================================================================
+# The path report groups the routed paths by unit pair. The run fails when
+# any path between the movers and the controller core misses BRIDGE_PERIOD
+# (166 MHz), whatever the paths inside either unit do, and both clocks'
+# figures are printed for the record. BRIDGE_PERIOD=3.0 must make it fail.
+BRIDGE_RTL := $(MOVERS) $(COMMON) $(RTL)/sdram_core.v $(RTL)/sdram_control.v $(RTL)/sdram_copy.v \
+              $(RTL)/sdram_sched.v $(RTL)/sdram_walk.v $(RTL)/tile_addr.v mem_bridge_ooc.v
+BRIDGE_PERIOD ?= 6.024
+BRIDGE_PAIRS  := (core[^ ]* -> movers|movers[^ ]* -> core)
+
+$(BUILD)/bridge/bridge.json: $(BRIDGE_RTL)
+	@mkdir -p $(dir $@)
+	yosys -q -l $(BUILD)/bridge/synth.log -p "read_verilog -defer $(BRIDGE_RTL); \
+	    hierarchy -top mem_bridge_ooc -chparam LOG2N 12; \
+	    synth_ecp5 -nowidelut -top mem_bridge_ooc -json $@; \
+	    tee -o $(BUILD)/bridge/utilization.txt stat"
+
+bridge: $(BUILD)/bridge/bridge.json
+	for seed in $(SEEDS); do \
+	    test -s $(BUILD)/bridge/routed_$$seed.json -a $(BUILD)/bridge/routed_$$seed.json -nt $< || \
+	    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
+	        --pre-pack $(ROOT)/tb/unit/mem_smoke/bridge_place.py --seed $$seed --json $< \
+	        --write $(BUILD)/bridge/routed_$$seed.json --report $(BUILD)/bridge/report_$$seed.json \
+	        --detailed-timing-report -l $(BUILD)/bridge/pnr_$$seed.log > /dev/null 2>&1 & \
+	done; wait
+	@fail=0; for seed in $(SEEDS); do \
+	    for clock in clk core_clk; do \
+	        line=$$(grep "Max frequency for clock *'$$clock'" $(BUILD)/bridge/pnr_$$seed.log | tail -1); \
+	        echo "seed $$seed: $$line"; \
+	        test -n "$$line" || fail=1; \
+	    done; \
+	    python3 $(ROOT)/tools/timing_paths.py --netlist $(BUILD)/bridge/routed_$$seed.json \
+	        --report $(BUILD)/bridge/report_$$seed.json --log $(BUILD)/bridge/pnr_$$seed.log \
+	        --period clk=$(BRIDGE_PERIOD) --period core_clk=8.333 --period clk_read_a=6.024 \
+	        --period clk_read_b=6.024 --pairs 200 > $(BUILD)/bridge/paths_$$seed.txt || fail=1; \
+	    grep -q "^Failing endpoints by unit pair" $(BUILD)/bridge/paths_$$seed.txt || fail=1; \
+	    if sed -n '/^Failing endpoints by unit pair/,/^Worst/p' $(BUILD)/bridge/paths_$$seed.txt \
+	        | grep -E "$(BRIDGE_PAIRS)"; then \
+	        echo "seed $$seed: paths between the movers and the controller miss $(BRIDGE_PERIOD) ns"; fail=1; \
+	    else \
+	        echo "seed $$seed: no path between the movers and the controller misses $(BRIDGE_PERIOD) ns"; \
+	    fi; \
 	done; exit $$fail

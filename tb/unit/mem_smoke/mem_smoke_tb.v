@@ -44,26 +44,30 @@ module mem_smoke_tb;
     // =======================================================================
     // SDRAM controller and devices
     // =======================================================================
-    wire             ingest_walk_valid, ingest_walk_ready, ingest_walk_range, ingest_flush;
-    wire [1:0]       ingest_walk_slot;
-    wire [LOG2N-1:0] ingest_walk_index;
-    wire             ingest_idle, ingest_done, ingest_valid, ingest_ready;
-    wire [63:0]      ingest_data;
-    wire             drain_walk_valid, drain_walk_ready, drain_walk_range, drain_flush;
-    wire [1:0]       drain_walk_slot;
-    wire [LOG2N-1:0] drain_walk_index;
-    wire             drain_idle, drain_done, drain_credit, drain_valid;
-    wire [63:0]      drain_data;
-    wire             pass_read_walk_valid, pass_read_walk_ready, pass_read_walk_range, pass_read_flush;
-    wire [1:0]       pass_read_walk_slot;
-    wire [LOG2N-1:0] pass_read_walk_index;
-    wire             pass_read_idle, pass_read_done, pass_read_credit, pass_read_valid;
-    wire [63:0]      pass_read_data;
-    wire             pass_write_walk_valid, pass_write_walk_ready, pass_write_walk_range, pass_write_flush;
-    wire [1:0]       pass_write_walk_slot;
-    wire [LOG2N-1:0] pass_write_walk_index;
-    wire             pass_write_idle, pass_write_done, pass_write_valid, pass_write_ready;
-    wire [63:0]      pass_write_data;
+    wire [2:0]         ingest_request, ingest_walk_range, ingest_flush, ingest_accept, ingest_idle, ingest_done;
+    wire [2:0]         ingest_credit;
+    wire [5:0]         ingest_walk_slot;
+    wire [3*LOG2N-1:0] ingest_walk_index;
+    wire               ingest_push, ingest_word_error;
+    wire [65:0]        ingest_word;
+    wire [2:0]         drain_request, drain_walk_range, drain_flush, drain_accept, drain_idle, drain_done;
+    wire [2:0]         drain_valid;
+    wire [5:0]         drain_walk_slot;
+    wire [3*LOG2N-1:0] drain_walk_index;
+    wire               drain_credit;
+    wire [63:0]        drain_data;
+    wire [2:0]         pass_read_request, pass_read_walk_range, pass_read_flush, pass_read_accept;
+    wire [2:0]         pass_read_idle, pass_read_done, pass_read_valid;
+    wire [5:0]         pass_read_walk_slot;
+    wire [3*LOG2N-1:0] pass_read_walk_index;
+    wire               pass_read_credit;
+    wire [63:0]        pass_read_data;
+    wire [2:0]         pass_write_request, pass_write_walk_range, pass_write_flush, pass_write_accept;
+    wire [2:0]         pass_write_idle, pass_write_done, pass_write_credit;
+    wire [5:0]         pass_write_walk_slot;
+    wire [3*LOG2N-1:0] pass_write_walk_index;
+    wire               pass_write_push, pass_write_word_error;
+    wire [65:0]        pass_write_word;
 
     wire        sd_clk_a, sd_clk_b, sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n;
     wire [1:0]  sd_ba;
@@ -78,50 +82,52 @@ module mem_smoke_tb;
         .clk_read_a             (clk_read_a),
         .clk_read_b             (clk_read_b),
         .rst_copy               ({3{rst}}),
-        .ingest_walk_valid      (ingest_walk_valid),
-        .ingest_walk_ready      (ingest_walk_ready),
+        .ingest_request         (ingest_request),
         .ingest_walk_slot       (ingest_walk_slot),
         .ingest_walk_range      (ingest_walk_range),
         .ingest_walk_index      (ingest_walk_index),
         .ingest_flush           (ingest_flush),
+        .ingest_accept          (ingest_accept),
         .ingest_idle            (ingest_idle),
         .ingest_done            (ingest_done),
-        .ingest_data            (ingest_data),
-        .ingest_valid           (ingest_valid),
-        .ingest_ready           (ingest_ready),
-        .drain_walk_valid       (drain_walk_valid),
-        .drain_walk_ready       (drain_walk_ready),
+        .ingest_push            (ingest_push),
+        .ingest_word            (ingest_word),
+        .ingest_credit          (ingest_credit),
+        .ingest_word_error      (ingest_word_error),
+        .drain_request          (drain_request),
         .drain_walk_slot        (drain_walk_slot),
         .drain_walk_range       (drain_walk_range),
         .drain_walk_index       (drain_walk_index),
         .drain_flush            (drain_flush),
+        .drain_accept           (drain_accept),
         .drain_idle             (drain_idle),
         .drain_done             (drain_done),
         .drain_credit           (drain_credit),
         .drain_data             (drain_data),
         .drain_valid            (drain_valid),
-        .pass_read_walk_valid   (pass_read_walk_valid),
-        .pass_read_walk_ready   (pass_read_walk_ready),
+        .pass_read_request      (pass_read_request),
         .pass_read_walk_slot    (pass_read_walk_slot),
         .pass_read_walk_range   (pass_read_walk_range),
         .pass_read_walk_index   (pass_read_walk_index),
         .pass_read_flush        (pass_read_flush),
+        .pass_read_accept       (pass_read_accept),
         .pass_read_idle         (pass_read_idle),
         .pass_read_done         (pass_read_done),
         .pass_read_credit       (pass_read_credit),
         .pass_read_data         (pass_read_data),
         .pass_read_valid        (pass_read_valid),
-        .pass_write_walk_valid  (pass_write_walk_valid),
-        .pass_write_walk_ready  (pass_write_walk_ready),
+        .pass_write_request     (pass_write_request),
         .pass_write_walk_slot   (pass_write_walk_slot),
         .pass_write_walk_range  (pass_write_walk_range),
         .pass_write_walk_index  (pass_write_walk_index),
         .pass_write_flush       (pass_write_flush),
+        .pass_write_accept      (pass_write_accept),
         .pass_write_idle        (pass_write_idle),
         .pass_write_done        (pass_write_done),
-        .pass_write_data        (pass_write_data),
-        .pass_write_valid       (pass_write_valid),
-        .pass_write_ready       (pass_write_ready),
+        .pass_write_push        (pass_write_push),
+        .pass_write_word        (pass_write_word),
+        .pass_write_credit      (pass_write_credit),
+        .pass_write_word_error  (pass_write_word_error),
         .sd_clk_a               (sd_clk_a),
         .sd_clk_b               (sd_clk_b),
         .sd_cke                 (sd_cke),
@@ -291,7 +297,7 @@ module mem_smoke_tb;
     ) dut (
         .clk                     (clk),
         .rst                     (rst),
-        .rst_copy                ({3{rst}}),
+        .rst_sync                ({3{rst}}),
         .lines_ready             (lines_ready),
         .ready_line              (ready_line),
         .ready_take              (ready_take),
@@ -310,49 +316,51 @@ module mem_smoke_tb;
         .message_out_valid       (mover_out_valid),
         .message_out_data        (mover_out_data),
         .message_out_ready       (mover_out_ready),
-        .ingest_walk_valid       (ingest_walk_valid),
-        .ingest_walk_ready       (ingest_walk_ready),
+        .ingest_request          (ingest_request),
         .ingest_walk_slot        (ingest_walk_slot),
         .ingest_walk_range       (ingest_walk_range),
         .ingest_walk_index       (ingest_walk_index),
         .ingest_flush            (ingest_flush),
+        .ingest_accept           (ingest_accept),
         .ingest_idle             (ingest_idle),
         .ingest_done             (ingest_done),
-        .ingest_data             (ingest_data),
-        .ingest_valid            (ingest_valid),
-        .ingest_ready            (ingest_ready),
-        .drain_walk_valid        (drain_walk_valid),
-        .drain_walk_ready        (drain_walk_ready),
+        .ingest_push             (ingest_push),
+        .ingest_word             (ingest_word),
+        .ingest_credit           (ingest_credit),
+        .ingest_word_error       (ingest_word_error),
+        .drain_request           (drain_request),
         .drain_walk_slot         (drain_walk_slot),
         .drain_walk_range        (drain_walk_range),
         .drain_walk_index        (drain_walk_index),
         .drain_flush             (drain_flush),
+        .drain_accept            (drain_accept),
         .drain_idle              (drain_idle),
         .drain_done              (drain_done),
         .drain_credit            (drain_credit),
         .drain_data              (drain_data),
         .drain_valid             (drain_valid),
-        .pass_read_walk_valid    (pass_read_walk_valid),
-        .pass_read_walk_ready    (pass_read_walk_ready),
+        .pass_read_request       (pass_read_request),
         .pass_read_walk_slot     (pass_read_walk_slot),
         .pass_read_walk_range    (pass_read_walk_range),
         .pass_read_walk_index    (pass_read_walk_index),
         .pass_read_flush         (pass_read_flush),
+        .pass_read_accept        (pass_read_accept),
         .pass_read_idle          (pass_read_idle),
         .pass_read_credit        (pass_read_credit),
         .pass_read_data          (pass_read_data),
         .pass_read_valid         (pass_read_valid),
-        .pass_write_walk_valid   (pass_write_walk_valid),
-        .pass_write_walk_ready   (pass_write_walk_ready),
+        .pass_write_request      (pass_write_request),
         .pass_write_walk_slot    (pass_write_walk_slot),
         .pass_write_walk_range   (pass_write_walk_range),
         .pass_write_walk_index   (pass_write_walk_index),
         .pass_write_flush        (pass_write_flush),
+        .pass_write_accept       (pass_write_accept),
         .pass_write_idle         (pass_write_idle),
         .pass_write_done         (pass_write_done),
-        .pass_write_data         (pass_write_data),
-        .pass_write_valid        (pass_write_valid),
-        .pass_write_ready        (pass_write_ready),
+        .pass_write_push         (pass_write_push),
+        .pass_write_word         (pass_write_word),
+        .pass_write_credit       (pass_write_credit),
+        .pass_write_word_error   (pass_write_word_error),
         .frame_dropped           (frame_dropped),
         .block_lost              (block_lost),
         .ingest_parity_error     (ingest_parity_error),

@@ -33,11 +33,12 @@ module sdram_pack_top (
             noise <= {noise[62:0], noise[63] ^ noise[62] ^ noise[60] ^ noise[59]};
     end
 
-    wire [3:0]  walk_ready;
-    wire [3:0]  idle;
-    wire [3:0]  done;
-    wire [1:0]  write_ready;
-    wire [1:0]  read_valid;
+    wire [11:0] accept;
+    wire [11:0] idle;
+    wire [11:0] done;
+    wire [5:0]  credit;
+    wire [1:0]  word_error;
+    wire [5:0]  read_valid;
     wire [63:0] drain_data;
     wire [63:0] pass_read_data;
 
@@ -48,50 +49,52 @@ module sdram_pack_top (
         .clk_read_a             (clk_read_a),
         .clk_read_b             (clk_read_b),
         .rst_copy               ({3{rst}}),
-        .ingest_walk_valid      (noise[0]),
-        .ingest_walk_ready      (walk_ready[0]),
-        .ingest_walk_slot       (noise[2:1]),
-        .ingest_walk_range      (noise[3]),
-        .ingest_walk_index      (noise[15:4]),
-        .ingest_flush           (noise[16] & noise[17] & noise[18]),
-        .ingest_idle            (idle[0]),
-        .ingest_done            (done[0]),
-        .ingest_data            (noise),
-        .ingest_valid           (noise[19]),
-        .ingest_ready           (write_ready[0]),
-        .drain_walk_valid       (noise[20]),
-        .drain_walk_ready       (walk_ready[1]),
-        .drain_walk_slot        (noise[22:21]),
-        .drain_walk_range       (noise[23]),
-        .drain_walk_index       (noise[35:24]),
-        .drain_flush            (noise[36] & noise[37] & noise[38]),
-        .drain_idle             (idle[1]),
-        .drain_done             (done[1]),
+        .ingest_request         ({3{noise[0]}}),
+        .ingest_walk_slot       ({3{noise[2:1]}}),
+        .ingest_walk_range      ({3{noise[3]}}),
+        .ingest_walk_index      ({3{noise[15:4]}}),
+        .ingest_flush           ({3{noise[16] & noise[17] & noise[18]}}),
+        .ingest_accept          (accept[2:0]),
+        .ingest_idle            (idle[2:0]),
+        .ingest_done            (done[2:0]),
+        .ingest_push            (noise[19]),
+        .ingest_word            ({noise[1:0], noise}),
+        .ingest_credit          (credit[2:0]),
+        .ingest_word_error      (word_error[0]),
+        .drain_request          ({3{noise[20]}}),
+        .drain_walk_slot        ({3{noise[22:21]}}),
+        .drain_walk_range       ({3{noise[23]}}),
+        .drain_walk_index       ({3{noise[35:24]}}),
+        .drain_flush            ({3{noise[36] & noise[37] & noise[38]}}),
+        .drain_accept           (accept[5:3]),
+        .drain_idle             (idle[5:3]),
+        .drain_done             (done[5:3]),
         .drain_credit           (noise[39]),
         .drain_data             (drain_data),
-        .drain_valid            (read_valid[0]),
-        .pass_read_walk_valid   (noise[40]),
-        .pass_read_walk_ready   (walk_ready[2]),
-        .pass_read_walk_slot    (noise[42:41]),
-        .pass_read_walk_range   (noise[43]),
-        .pass_read_walk_index   (noise[55:44]),
-        .pass_read_flush        (noise[56] & noise[57] & noise[58]),
-        .pass_read_idle         (idle[2]),
-        .pass_read_done         (done[2]),
+        .drain_valid            (read_valid[2:0]),
+        .pass_read_request      ({3{noise[40]}}),
+        .pass_read_walk_slot    ({3{noise[42:41]}}),
+        .pass_read_walk_range   ({3{noise[43]}}),
+        .pass_read_walk_index   ({3{noise[55:44]}}),
+        .pass_read_flush        ({3{noise[56] & noise[57] & noise[58]}}),
+        .pass_read_accept       (accept[8:6]),
+        .pass_read_idle         (idle[8:6]),
+        .pass_read_done         (done[8:6]),
         .pass_read_credit       (noise[59]),
         .pass_read_data         (pass_read_data),
-        .pass_read_valid        (read_valid[1]),
-        .pass_write_walk_valid  (noise[60]),
-        .pass_write_walk_ready  (walk_ready[3]),
-        .pass_write_walk_slot   (noise[62:61]),
-        .pass_write_walk_range  (noise[63]),
-        .pass_write_walk_index  (noise[11:0]),
-        .pass_write_flush       (noise[12] & noise[13] & noise[14]),
-        .pass_write_idle        (idle[3]),
-        .pass_write_done        (done[3]),
-        .pass_write_data        ({noise[31:0], noise[63:32]}),
-        .pass_write_valid       (noise[50]),
-        .pass_write_ready       (write_ready[1]),
+        .pass_read_valid        (read_valid[5:3]),
+        .pass_write_request     ({3{noise[60]}}),
+        .pass_write_walk_slot   ({3{noise[62:61]}}),
+        .pass_write_walk_range  ({3{noise[63]}}),
+        .pass_write_walk_index  ({3{noise[11:0]}}),
+        .pass_write_flush       ({3{noise[12] & noise[13] & noise[14]}}),
+        .pass_write_accept      (accept[11:9]),
+        .pass_write_idle        (idle[11:9]),
+        .pass_write_done        (done[11:9]),
+        .pass_write_push        (noise[50]),
+        .pass_write_word        ({noise[3:2], noise[31:0], noise[63:32]}),
+        .pass_write_credit      (credit[5:3]),
+        .pass_write_word_error  (word_error[1]),
         .sd_clk_a               (sd_clk_a),
         .sd_clk_b               (sd_clk_b),
         .sd_cke                 (sd_cke),
@@ -107,14 +110,14 @@ module sdram_pack_top (
 
     // Register every output, as a client would, then fold them into one pin
     // through registers, so that no harness path limits the clock
-    reg [79:0] taken;
-    reg [4:0]  part;
-    reg        fold;
+    reg [111:0] taken;
+    reg [6:0]   part;
+    reg         fold;
 
     integer g;
     always @(posedge clk) begin
-        taken <= {walk_ready, idle, done, write_ready, read_valid, read_valid[0] ? drain_data : pass_read_data};
-        for (g = 0; g < 5; g = g + 1)
+        taken <= {accept, idle, done, credit, word_error, read_valid, read_valid[0] ? drain_data : pass_read_data};
+        for (g = 0; g < 7; g = g + 1)
             part[g] <= ^taken[16*g +: 16];
         fold <= ^part;
     end

@@ -45,22 +45,44 @@ module sdram_smoke_tb;
     // =======================================================================
     // Controller
     // =======================================================================
-    reg  [3:0]        walk_valid;
-    wire [3:0]        walk_ready;
+    reg  [3:0]        request;
+    wire [11:0]       accept_copies;
     reg  [1:0]        walk_slot  [0:3];
     reg  [3:0]        walk_range;
     reg  [LOG2N-1:0]  walk_index [0:3];
     reg  [3:0]        flush;
-    wire [3:0]        idle;
-    wire [3:0]        done;
-    reg  [63:0]       ingest_data;
-    reg  [63:0]       pass_write_data;
-    wire [1:0]        write_valid;
-    wire [1:0]        write_ready;
+    wire [11:0]       idle_copies;
+    wire [11:0]       done_copies;
+    reg  [1:0]        push;
+    reg  [65:0]       ingest_word;
+    reg  [65:0]       pass_write_word;
+    wire [5:0]        credit_copies;
+    wire [1:0]        word_error;
     reg  [1:0]        read_credit;
     wire [63:0]       drain_data;
     wire [63:0]       pass_read_data;
-    wire [1:0]        read_valid;
+    wire [5:0]        valid_copies;
+
+    // The client side votes the copies as the movers do
+    function [3:0] vote4;
+        input [11:0] copies;
+        begin
+            vote4 = (copies[3:0] & copies[7:4]) | (copies[7:4] & copies[11:8]) | (copies[3:0] & copies[11:8]);
+        end
+    endfunction
+
+    function [1:0] vote2;
+        input [5:0] copies;
+        begin
+            vote2 = (copies[1:0] & copies[3:2]) | (copies[3:2] & copies[5:4]) | (copies[1:0] & copies[5:4]);
+        end
+    endfunction
+
+    wire [3:0] accept       = vote4(accept_copies);
+    wire [3:0] idle         = vote4(idle_copies);
+    wire [3:0] done         = vote4(done_copies);
+    wire [1:0] write_credit = vote2(credit_copies);
+    wire [1:0] read_valid   = vote2(valid_copies);
 
     wire        sd_clk_a;
     wire        sd_clk_b;
@@ -84,50 +106,52 @@ module sdram_smoke_tb;
         .clk_read_a             (clk_read_a),
         .clk_read_b             (clk_read_b),
         .rst_copy               ({3{rst}}),
-        .ingest_walk_valid      (walk_valid[0]),
-        .ingest_walk_ready      (walk_ready[0]),
-        .ingest_walk_slot       (walk_slot[0]),
-        .ingest_walk_range      (walk_range[0]),
-        .ingest_walk_index      (walk_index[0]),
-        .ingest_flush           (flush[0]),
-        .ingest_idle            (idle[0]),
-        .ingest_done            (done[0]),
-        .ingest_data            (ingest_data),
-        .ingest_valid           (write_valid[0]),
-        .ingest_ready           (write_ready[0]),
-        .drain_walk_valid       (walk_valid[1]),
-        .drain_walk_ready       (walk_ready[1]),
-        .drain_walk_slot        (walk_slot[1]),
-        .drain_walk_range       (walk_range[1]),
-        .drain_walk_index       (walk_index[1]),
-        .drain_flush            (flush[1]),
-        .drain_idle             (idle[1]),
-        .drain_done             (done[1]),
+        .ingest_request         ({3{request[0]}}),
+        .ingest_walk_slot       ({3{walk_slot[0]}}),
+        .ingest_walk_range      ({3{walk_range[0]}}),
+        .ingest_walk_index      ({3{walk_index[0]}}),
+        .ingest_flush           ({3{flush[0]}}),
+        .ingest_accept          ({accept_copies[8], accept_copies[4], accept_copies[0]}),
+        .ingest_idle            ({idle_copies[8], idle_copies[4], idle_copies[0]}),
+        .ingest_done            ({done_copies[8], done_copies[4], done_copies[0]}),
+        .ingest_push            (push[0]),
+        .ingest_word            (ingest_word),
+        .ingest_credit          ({credit_copies[4], credit_copies[2], credit_copies[0]}),
+        .ingest_word_error      (word_error[0]),
+        .drain_request          ({3{request[1]}}),
+        .drain_walk_slot        ({3{walk_slot[1]}}),
+        .drain_walk_range       ({3{walk_range[1]}}),
+        .drain_walk_index       ({3{walk_index[1]}}),
+        .drain_flush            ({3{flush[1]}}),
+        .drain_accept           ({accept_copies[9], accept_copies[5], accept_copies[1]}),
+        .drain_idle             ({idle_copies[9], idle_copies[5], idle_copies[1]}),
+        .drain_done             ({done_copies[9], done_copies[5], done_copies[1]}),
         .drain_credit           (read_credit[0]),
         .drain_data             (drain_data),
-        .drain_valid            (read_valid[0]),
-        .pass_read_walk_valid   (walk_valid[2]),
-        .pass_read_walk_ready   (walk_ready[2]),
-        .pass_read_walk_slot    (walk_slot[2]),
-        .pass_read_walk_range   (walk_range[2]),
-        .pass_read_walk_index   (walk_index[2]),
-        .pass_read_flush        (flush[2]),
-        .pass_read_idle         (idle[2]),
-        .pass_read_done         (done[2]),
+        .drain_valid            ({valid_copies[4], valid_copies[2], valid_copies[0]}),
+        .pass_read_request      ({3{request[2]}}),
+        .pass_read_walk_slot    ({3{walk_slot[2]}}),
+        .pass_read_walk_range   ({3{walk_range[2]}}),
+        .pass_read_walk_index   ({3{walk_index[2]}}),
+        .pass_read_flush        ({3{flush[2]}}),
+        .pass_read_accept       ({accept_copies[10], accept_copies[6], accept_copies[2]}),
+        .pass_read_idle         ({idle_copies[10], idle_copies[6], idle_copies[2]}),
+        .pass_read_done         ({done_copies[10], done_copies[6], done_copies[2]}),
         .pass_read_credit       (read_credit[1]),
         .pass_read_data         (pass_read_data),
-        .pass_read_valid        (read_valid[1]),
-        .pass_write_walk_valid  (walk_valid[3]),
-        .pass_write_walk_ready  (walk_ready[3]),
-        .pass_write_walk_slot   (walk_slot[3]),
-        .pass_write_walk_range  (walk_range[3]),
-        .pass_write_walk_index  (walk_index[3]),
-        .pass_write_flush       (flush[3]),
-        .pass_write_idle        (idle[3]),
-        .pass_write_done        (done[3]),
-        .pass_write_data        (pass_write_data),
-        .pass_write_valid       (write_valid[1]),
-        .pass_write_ready       (write_ready[1]),
+        .pass_read_valid        ({valid_copies[5], valid_copies[3], valid_copies[1]}),
+        .pass_write_request     ({3{request[3]}}),
+        .pass_write_walk_slot   ({3{walk_slot[3]}}),
+        .pass_write_walk_range  ({3{walk_range[3]}}),
+        .pass_write_walk_index  ({3{walk_index[3]}}),
+        .pass_write_flush       ({3{flush[3]}}),
+        .pass_write_accept      ({accept_copies[11], accept_copies[7], accept_copies[3]}),
+        .pass_write_idle        ({idle_copies[11], idle_copies[7], idle_copies[3]}),
+        .pass_write_done        ({done_copies[11], done_copies[7], done_copies[3]}),
+        .pass_write_push        (push[1]),
+        .pass_write_word        (pass_write_word),
+        .pass_write_credit      ({credit_copies[5], credit_copies[3], credit_copies[1]}),
+        .pass_write_word_error  (word_error[1]),
         .sd_clk_a               (sd_clk_a),
         .sd_clk_b               (sd_clk_b),
         .sd_cke                 (sd_cke),
@@ -245,26 +269,30 @@ module sdram_smoke_tb;
         end
     endfunction
 
-    reg [1:0] write_valid_q;
-
-    assign write_valid = write_valid_q;
-
     integer port;
     integer k;
     reg [63:0] got;
+    reg [63:0] good;
+    reg [63:0] word;
 
     integer credits_to_send [1:2];
+    integer write_credits   [0:1];
     integer stall_at;
     integer stall_left;
     integer write_limit;
+    integer phase_done      [0:3];
+    reg     writing;
 
     initial begin
         credits_to_send[1] = CREDITS;
         credits_to_send[2] = CREDITS;
+        write_credits[0]   = 16;
+        write_credits[1]   = 16;
     end
 
     always @(posedge clk) begin
         read_credit <= 2'b00;
+        push        <= 2'b00;
         for (port = 1; port < 3; port = port + 1)
             if (!rst && credits_to_send[port] > 0) begin
                 read_credit[port - 1] <= 1'b1;
@@ -272,30 +300,45 @@ module sdram_smoke_tb;
             end
         for (port = 0; port < 4; port = port + 1) begin
 
-            // Walk commands
-            if (walk_valid[port] && walk_ready[port]) begin
-                walk_valid[port] <= 1'b0;
-                list_issued[port] = list_issued[port] + 1;
-            end else if (!walk_valid[port] && list_issued[port] < list_count[port]
-                         && !(port == 3 && pass_in_place && data_walk[2] <= list_issued[3])) begin
-                walk_valid[port]  <= 1'b1;
+            // Walk requests, one outstanding per port
+            if (!rst && request[port] == accept[port] && list_issued[port] < list_count[port] && !flush[port]
+                && !(port == 3 && pass_in_place && data_walk[2] <= list_issued[3])) begin
+                request[port]     <= !request[port];
                 walk_slot[port]   <= list_slot[LIST*port + list_issued[port]];
                 walk_range[port]  <= list_range[LIST*port + list_issued[port]];
                 walk_index[port]  <= list_index[LIST*port + list_issued[port]];
+                list_issued[port]  = list_issued[port] + 1;
             end
 
-            // Write data
-            if ((port == 0 || port == 3) && write_valid[port == 3] && write_ready[port == 3]) begin
-                expected[word_index(list_slot[LIST*port + data_walk[port]], word_pair(port), word_column(port))] =
-                    port == 0 ? pattern(list_tag[LIST*port + data_walk[port]], list_slot[LIST*port + data_walk[port]],
-                                        word_pair(port), word_column(port))
-                              : write_word(port);
-                if (port == 0)
-                    word_count = word_count + 1;
-                data_word[port] = data_word[port] + 1;
-                if (data_word[port] == walk_words(port)) begin
-                    data_word[port] = 0;
-                    data_walk[port] = data_walk[port] + 1;
+            // Write words, pushed under credits and written in push order
+            if (port == 0 || port == 3) begin
+                if (write_credit[port == 3])
+                    write_credits[port == 3] = write_credits[port == 3] + 1;
+                writing = !rst && !flush[port] && write_credits[port == 3] > 0 && data_walk[port] < list_issued[port]
+                          && (port == 3 ? data_word[3] < write_limit : !(word_count == stall_at && stall_left > 0));
+                if (flush[port])
+                    write_credits[port == 3] = 16;
+                if (writing) begin
+                    good = write_word(port);
+                    expected[word_index(list_slot[LIST*port + data_walk[port]], word_pair(port), word_column(port))] = good;
+                    // A corrupted word keeps the parity of the good one
+                    word = (port == 0 && word_count == corrupt_at) ? good ^ 64'h20000 : good;
+                    if (port == 0) begin
+                        ingest_word <= {^good[63:32], ^good[31:0], word};
+                        word_count   = word_count + 1;
+                    end else
+                        pass_write_word <= {^good[63:32], ^good[31:0], word};
+                    push[port == 3]          <= 1'b1;
+                    write_credits[port == 3]  = write_credits[port == 3] - 1;
+                    data_word[port]           = data_word[port] + 1;
+                    if (data_word[port] == walk_words(port)) begin
+                        data_word[port] = 0;
+                        data_walk[port] = data_walk[port] + 1;
+                    end
+                end
+                if (word_error[port == 3]) begin
+                    errors = errors + 1;
+                    $display("%t ERROR: port %0d parity error in a written word", $realtime, port);
                 end
             end
 
@@ -326,24 +369,20 @@ module sdram_smoke_tb;
                 read_credit[port - 1] <= 1'b1;
             end
 
-            if (done[port])
+            if (done[port]) begin
                 done_count[port] = done_count[port] + 1;
+                phase_done[port] = phase_done[port] + 1;
+            end
         end
 
-        // Next write words, with an optional stall inside a row visit
         if (word_count == stall_at && stall_left > 0)
             stall_left = stall_left - 1;
-        write_valid_q[0] <= data_walk[0] < list_issued[0] && !(word_count == stall_at && stall_left > 0);
-        write_valid_q[1] <= data_walk[3] < list_issued[3] && data_word[3] < write_limit;
-        ingest_data      <= data_walk[0] < list_issued[0] ? write_word(0) ^ (word_count == corrupt_at ? 64'h20000 : 64'd0)
-                                                          : 64'd0;
-        pass_write_data  <= data_walk[3] < list_issued[3] ? write_word(3) : 64'd0;
     end
 
     // =======================================================================
     // Upsets of one control copy at a time, which the vote must mask
     // =======================================================================
-    localparam STATE_BITS = 4 * (2 * LOG2N) + 182 + 3 * READ_LATENCY;
+    localparam STATE_BITS = 12 * LOG2N + 238 + 3 * READ_LATENCY;
 
     integer upset_every;
     integer upset_count = 0;
@@ -497,6 +536,7 @@ module sdram_smoke_tb;
                 list_issued[k] = 0;
                 data_walk[k]   = 0;
                 data_word[k]   = 0;
+                phase_done[k]  = 0;
             end
         end
     endtask
@@ -510,7 +550,7 @@ module sdram_smoke_tb;
             measure     = 1'b1;
             wait (data_walk[0] == list_count[0] && data_walk[1] == list_count[1]
                   && data_walk[2] == list_count[2] && data_walk[3] == list_count[3]);
-            wait (idle == 4'hf);
+            wait (phase_done[0] == list_count[0] && phase_done[3] == list_count[3]);
             repeat (16) @(posedge clk);
             measure = 1'b0;
             $display("%0s: %0d data cycles in %0d cycles, efficiency %0.1f %%, %0d refreshes",
@@ -538,13 +578,13 @@ module sdram_smoke_tb;
         stall_at     = -1;
         stall_left   = 0;
         write_limit  = 1 << 30;
-        walk_valid   = 4'b0000;
+        request      = 4'b0000;
         walk_range   = 4'b0000;
         flush        = 4'b0000;
         read_credit  = 2'b00;
-        write_valid_q = 2'b00;
-        ingest_data = 64'd0;
-        pass_write_data = 64'd0;
+        push         = 2'b00;
+        ingest_word  = 66'd0;
+        pass_write_word = 66'd0;
         pass_in_place = 1'b0;
         for (k = 0; k < 4; k = k + 1) begin
             walk_slot[k]  = 2'd0;
