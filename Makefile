@@ -92,6 +92,26 @@ model:
 	$(MAKE) -C murphi model
 
 # ===========================================================================
+# Release checks, outside CI
+# ===========================================================================
+.PHONY: coverage fourstate netlist-engine
+
+# Line coverage of rtl/ under every top-level case, 90 % required
+coverage: $(BUILD)/model/csar_model
+	$(MAKE) -C tb/coverage coverage BUILD=$(abspath $(BUILD))/coverage \
+	    MODEL=$(abspath $(BUILD))/model/csar_model
+
+# Icarus run of the normal and reset_link_in cases, no unknown control pin
+fourstate: $(BUILD)/model/csar_model
+	$(MAKE) -C tb/fourstate fourstate BUILD=$(abspath $(BUILD))/fourstate \
+	    MODEL=$(abspath $(BUILD))/model/csar_model
+
+# Whole engine synthesized at LOG2N 6, normal case bit-exact
+netlist-engine: $(BUILD)/model/csar_model
+	$(PYTHON) tb/netlist/engine.py --build $(BUILD)/netlist-engine \
+	    --model $(BUILD)/model/csar_model
+
+# ===========================================================================
 # Implementation
 # ===========================================================================
 # Synthesis reruns when the content of its inputs changes, not their dates,

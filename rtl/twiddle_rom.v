@@ -41,6 +41,11 @@ module twiddle_rom #(
     reg                    zero_1;
     reg                    region_1;
 
+    // The address and every stage of the check flags start at zero, as the
+    // flip-flops and the block RAM output latch do after configuration.
+    // Without it the flags are unknown for the first enabled cycles.
+    initial address_1 = {ADDRESS_BITS{1'b0}};
+
     always @(posedge clk)
         if (en) begin
             address_1  <= point[ADDRESS_BITS-1:0];
@@ -68,6 +73,11 @@ module twiddle_rom #(
     reg                   corrected_4;
     reg                   uncorrectable_4;
 
+    initial begin
+        corrected_4     = 1'b0;
+        uncorrectable_4 = 1'b0;
+    end
+
     generate
         if (BLOCK) begin : g_block
             (* no_rw_check *)
@@ -78,6 +88,13 @@ module twiddle_rom #(
             reg [ADDRESS_BITS-1:0] address_3;
 
             initial $readmemh(TABLE_FILE, table_words);
+
+            initial begin
+                read_2    = {WORD_WIDTH{1'b0}};
+                word_3    = {WORD_WIDTH{1'b0}};
+                address_2 = {ADDRESS_BITS{1'b0}};
+                address_3 = {ADDRESS_BITS{1'b0}};
+            end
 
             wire [DATA_WIDTH-1:0] data;
             wire [WORD_WIDTH-1:0] repaired;
@@ -175,6 +192,11 @@ module twiddle_rom #(
     reg [35:0] operands_im;
     reg [1:0]  flags_5;
     reg [1:0]  flags_6;
+
+    initial begin
+        flags_5 = 2'b00;
+        flags_6 = 2'b00;
+    end
 
     always @(posedge clk)
         if (en) begin

@@ -308,7 +308,91 @@ fft_n1024_forward      52         9        584          685
 fft_n4096_inverse      103        42       2,331        2,521
 =====================  =========  =======  ===========  =====
 
-7 Findings in the cell library
+7 Whole-engine smoke test
+=========================
+
+The whole engine is synthesized at LOG2N = 6 with the flow's own script
+(flow/synth.tcl, synth_ecp5 -nowidelut), and the netlist is simulated in
+the top-level testbench on the normal case. Its output frames must equal
+the model's, word for word, as the RTL's do.
+
+7.1 Netlist and wrapper
+-----------------------
+
+The JSON netlist of the script is written as Verilog with the top renamed
+engine_top_netlist, and tb/netlist/engine.py writes a wrapper named
+engine_top that provides the names the testbench reaches (section 7 of
+*Chirp-Scaling Engine: Top-Level Testbench*). They are built as listed
+below.
+
+=================================  ==================================================
+Name                               In the wrapper
+=================================  ==================================================
+reset_DOMAIN.rst                   vote of the three synchronizer copies of the
+                                   netlist (reset_DOMAIN.rst_copy)
+reset_DOMAIN.syncK.chain           a register of the wrapper. A force of it stops the
+                                   simulation, because the netlist cell cannot be
+                                   reset through it, so cases with a domain reset
+                                   cannot run on the netlist
+fanout_UNIT.rst                    the voted output of the kept rst_fanout instance
+slot_state[s]                      taken from the status messages, as in the RTL
+load_table(path)                   each message forced into the flip-flops of the
+                                   head register of the ctrl to core crossing
+=================================  ==================================================
+
+The multiplexer that the RTL puts in front of the ctrl to core crossing for
+the take-table load is not synthesized. The runner therefore finds the head
+register of the crossing as the three sequencer copies read it, checks that
+every copy reads the same bits and that each bit is a flip-flop output or a
+constant, and forces each message into those flip-flops until the voted
+take has been seen. A message whose bits differ from a constant head bit
+stops the simulation, and so does a register-file message that meets the
+load.
+
+7.2 Simulator
+-------------
+
+Verilator is the default, because Icarus needs 15 minutes to compile the
+netlist and runs it about 20 times slower than the RTL, several hours for
+the normal case. Three changes make the netlist build in Verilator, where a
+comparison with z is taken as a tristate that it cannot build:
+
+- The models of DP16KD and MULT18X18D give an unconnected pin its default
+  by comparing it with z. The runner writes copies without that test,
+  which is exact only where the pin is connected, and it stops unless every
+  DP16KD connects its enables, resets and chip selects, every MULT18X18D
+  connects SIGNEDA, SIGNEDB, SOURCEA and SOURCEB, and no multiplier sets
+  a register clock, whose pins are left open.
+- TRELLIS_IO of the cell library compares its enable with z. A pad model
+  that reads T alone is compiled ahead of the cell library, and the runner
+  checks that Verilator reports the library's TRELLIS_IO, and nothing else,
+  as a duplicate that it ignores. Every other cell model is read from the
+  library where it lies.
+- The C++ is compiled at -O0 with functions split at 2,000 statements,
+  because the default level spent more than 50 minutes on the largest
+  file. The netlist then builds in about 7 minutes and runs the normal
+  case in about 14.
+
+``--simulator icarus`` runs the same test in Icarus with the unchanged
+models.
+
+7.3 Running
+-----------
+
+``make netlist-engine`` runs the test into build/netlist-engine, and
+``python3 tb/netlist/engine.py --plant`` runs it on a netlist with bits 0
+and 17 of the A operand of the first multiplier of the azimuth transform
+swapped. Every sample passes that multiplier, and the frames keep their
+form and a good CRC, so only the scoreboard can see the fault. The planted
+run passes only when the case runs to its end and the scoreboard reports
+differing frames. A netlist synthesized from the same RTL, script, table
+generators and LOG2N is reused, so the planted run does not synthesize
+again. The runner prints one line with the cell counts and the times, and
+"1 passed, 0 failed" or "0 passed, 1 failed". A missing tool, a failed
+synthesis or compile, a missing net, a simulation past --timeout (12 hours
+by default) or a case log without its end fails it.
+
+8 Findings in the cell library
 ==============================
 
 The installed cell library was read against the netlists. What it lacks or

@@ -585,3 +585,95 @@ last line, so the clock keeps running as the digitizer's does.
 writes the inputs, runs the block and prints the report, which is also
 written to run-12/report.txt. LOG2N selects a shorter block, and LIMIT_MS
 and WALL_LIMIT_S set the limits of the run.
+
+10 Line coverage
+================
+
+The top-level cases are run once more in a Verilator build with line
+coverage (--coverage-line), and their counts are merged and compared with
+the release target of 90 % of the RTL's lines. Each case is also scored, so
+the coverage comes from a testbench that passes.
+
+10.1 What is counted
+--------------------
+
+Verilator places a line point on every statement of a procedural block,
+one for each branch of an if or case statement. A line counts as run when
+any point on it has a count above zero in any instance. Continuous
+assignments and instance connections carry no points, so the files that
+hold nothing else (tmr_vote.v, rst_domain.v and the other structural files)
+are listed in the report and not counted.
+
+Every file of rtl/ is counted, including modules that engine_top does not
+build at LOG2N = 6. A second Verilator build, the inventory, elaborates
+every module at its default parameters, with engine_top at LOG2N = 12 and
+every module that nothing instantiates as a top of its own
+(tb/coverage/coverage_inventory.v ends it at time zero). Its line points are
+added to those of the cases, and its counts are ignored. A line that only
+the inventory has was not built by any case, for example a generate branch
+for the block RAM delay lines of the 4,096-point transform. Such a line
+counts as missed and is shown as not built.
+
+No line is excluded. Lines of constant functions, which the simulator
+evaluates during elaboration only, are therefore counted as missed as
+well.
+
+10.2 Running
+------------
+
+``make -j 5 coverage`` builds the model and both Verilator builds, runs
+every case of tb/top/Makefile with its coverage file, merges the files with
+verilator_coverage and runs tools/coverage_report.py. The report is
+written to build/coverage/report.txt, the scores to scores.txt, and the
+annotated sources to annotated/. The report lists every file with its
+lines, lines run, lines not built and coverage, then every line not run.
+
+The target fails when the total is below TARGET (90 by default), when a
+case fails its scoreboard, when a case leaves no coverage file (a crash, or
+CASE_TIMEOUT of 1,800 s of wall clock), or when the report finds an
+unparsable trace line, a file with procedural code but no line point, or
+coverage data of a file that is no longer in rtl/.
+
+11 Four-state run
+=================
+
+Verilator gives every unknown bit a value, so a register that is read
+before it is written looks defined there. The four-state run plays top-level
+cases under Icarus, where such a register stays unknown, and counts unknown
+or floating bits on the output pins of engine_top. The case must also stay
+bit-exact against the model.
+
+11.1 Monitor
+------------
+
+tb/fourstate/fourstate_top.sv instantiates tb_top and watches the pin
+groups below. A group is checked at both edges of its clock and at every
+change of a pin, from the first fall of its reset to zero after it has been
+high, and not while the reset is high again.
+
+==========  ====================================================  =================================
+Group       Pins                                                  Clock and reset
+==========  ====================================================  =================================
+sdram       sd_clk_a, sd_clk_b, sd_cke, sd_cs_n, sd_ras_n,         clk_sdram,
+            sd_cas_n, sd_we_n, sd_ba, sd_a                        fanout_sdram_controller.rst
+link_out    lout_clk, lout_frame, lout_data                       eclk_out, reset_link_out.rst
+ctrl        spi_miso, irq, fault                                  clk_ctrl, reset_ctrl.rst
+==========  ====================================================  =================================
+
+The SDRAM data pins sd_dq_a and sd_dq_b float whenever the engine does not
+write, so they are not watched. Their written data is covered by the
+bit-exact output. A group passes with no unknown and at least 1,000 clock
+edges, so a domain held in reset cannot pass. The verdict and the count of
+every group are written to fourstate.txt, and the first ten unknowns of a
+group are printed with their time.
+
+11.2 Running
+------------
+
+``make fourstate`` runs the normal and reset_link_in cases side by side
+(CASES selects others) and passes only when both have a PASS verdict and
+the scoreboard line "1 passed, 0 failed". A run that crashes or passes
+CASE_TIMEOUT (7,200 s) writes no verdict and fails.
+``make -C tb/fourstate plant`` runs the normal case for 0.2 ms with one
+pin of each group forced unknown or floating for 100 ns, and passes only
+when the verdict is FAIL and every group has counted its unknown.
