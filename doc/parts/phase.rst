@@ -340,6 +340,12 @@ Weights of φ2 and φ3    2 products each                  0      4
 Total                                                    20     16
 ======================  ===============================  =====  ======
 
+Every multiplier holds its product in the output register of its block,
+clocked by the core clock with the enable of its stage, as in *Chirp-Scaling
+Engine: Streaming Transform*, section 3.4. A weight product takes the weight,
+extended by a zero bit, on port A and the cosine or sine on port B, both
+signed.
+
 6.2 Synthesis and placement
 ---------------------------
 
@@ -364,7 +370,8 @@ slowest paths are the rounding and saturation of the complex multiply and
 the feedback vote of the expander's control. Hold time, the unit ports and
 the placement of the triplicated copies were not checked out of context. These
 runs predate the enable registers of section 2.4, which add 42 flip-flops
-and 14 voters to the two units, and they were not repeated.
+and 14 voters to the two units, and the move of the products into the
+multiplier blocks, which removes 576 flip-flops, and they were not repeated.
 
 7 Verification
 ==============

@@ -199,10 +199,24 @@ fits its fields and decodes back to the table of section 3.1.
 3.4 Complex multiply
 --------------------
 
-Each multiplier uses four MULT18X18D for the products of section 4. The
-products are registered, the sums of 37 bits are registered, and rsh(·, 16) is
-one increment of bits 36:16 by bit 15 before sat18. The multiplier adds 3
-cycles.
+Each multiplier uses four MULT18X18D for the products of section 4, with the
+sample on port A and the coefficient on port B, both signed. Each product is
+held in the output register of its block (REG_OUTPUT_CLK = CLK0, CE0 driven by
+the multiplier's enable, no reset), and no fabric register is placed for it.
+The blocks sit in fixed rows, so a fabric product register would take the
+route into the block, the multiply and the route back in one cycle. With the
+register in the block, the path into it ends at the input pins with the
+multiply in the setup time, and the path out of it starts at the output
+register. The sums of 37 bits are registered, and rsh(·, 16) is one increment
+of bits 36:16 by bit 15 before sat18. The multiplier adds 3 cycles.
+
+The blocks are instantiated when the SYNTHESIS macro is defined, as Yosys
+defines it. Otherwise a behavioural register takes the same product on the
+same enable, so the testbenches that read no primitive models run the same
+cycles. The multiplier self-check of *Chirp-Scaling Engine: Netlist
+Simulation* compares the block model in this configuration with that
+register, and the netlist smoke tests compare the synthesized unit with its
+RTL.
 
 3.5 Control
 -----------
@@ -366,15 +380,21 @@ first column is the unit as first placed, the second the same tree just
 before the enable groups of section 3.6, and the third the unit with them,
 which places 5,946 flip-flops and 6,623 logic cells against 5,695 and 6,608.
 In the third run the slowest path on every seed is the rounding and
-saturation of a twiddle product, and no enable lies on it.
+saturation of a twiddle product, and no enable lies on it. The fourth column
+is the unit with the product registers in the multiplier blocks (section
+3.4), which places 5,226 flip-flops and 6,625 logic cells. Its slowest path
+on every seed is still the rounding and saturation, from a sum register to
+the clamp of y_re or y_im (7.35 to 7.78 ns), and no path through a
+multiplier block is the slowest. Seed 3 is lower because one route of that
+path takes 1.8 ns.
 
-=====  ==================  ==================  ==================
-Seed   First (MHz)         One enable (MHz)    Enable groups (MHz)
-=====  ==================  ==================  ==================
-1      138.0               131.8               139.6
-2      155.8               141.2               136.2
-3      158.1               135.6               135.8
-=====  ==================  ==================  ==================
+=====  ============  ================  ===================  ====================
+Seed   First (MHz)   One enable (MHz)  Enable groups (MHz)  Block products (MHz)
+=====  ============  ================  ===================  ====================
+1      138.0         131.8             139.6                136.1
+2      155.8         141.2             136.2                135.2
+3      158.1         135.6             135.8                128.5
+=====  ============  ================  ===================  ====================
 
 8 Verification
 ==============

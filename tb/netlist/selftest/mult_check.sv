@@ -89,6 +89,25 @@ module mult_check;
         .REG_OUTPUT_CLK("CLK0")
     ) unconnected (`MULT_PINS(5, floating, floating));
 
+    // 6: as the core uses it, signed, output register on CLK0 and CE0 only,
+    // with the other pins tied as in the RTL
+    reg         core_clock  = 1'b0;
+    reg         core_enable = 1'b0;
+    reg  [17:0] left        = 18'd0;
+    reg  [17:0] right       = 18'd0;
+    wire [35:0] core_product;
+
+    MULT18X18D #(
+        .REG_OUTPUT_CLK("CLK0"), .REG_OUTPUT_CE("CE0"), .REG_OUTPUT_RST("RST0")
+    ) core (`MULT_CORE_PINS(left, right, core_clock, core_enable, core_product));
+
+    // The product register of the RTL, which the block replaces
+    reg signed [35:0] core_reference = 36'd0;
+
+    always @(posedge core_clock)
+        if (core_enable)
+            core_reference <= $signed(left) * $signed(right);
+
     // =======================================================================
     // Reference
     // =======================================================================
@@ -173,6 +192,13 @@ module mult_check;
     integer    mode;
     integer    cycle;
     reg [35:0] held_product;
+
+    task core_edge;
+        begin
+            #1 core_clock = 1'b1;
+            #1 core_clock = 1'b0;
+        end
+    endtask
 
     initial begin
         corner[0] = 18'h00000;  corner[1] = 18'h00001;  corner[2] = 18'h3ffff;
@@ -309,6 +335,48 @@ module mult_check;
         a = 18'd12;
         pulse(3);
         check("cascade shift-out", shift_out_a[4] === 18'd11 && operand_a[4] === 18'd12);
+
+        // Core configuration against the RTL product register: every pair
+        // of corners, then random operands under a random enable
+        core_enable = 1'b1;
+        for (i = 0; i < 8; i = i + 1)
+            for (j = 0; j < 8; j = j + 1) begin
+                left  = corner[i];
+                right = corner[j];
+                core_edge;
+                check("core corner product", core_product === core_reference &&
+                                             core_product === expected(left, 1'b1, right, 1'b1));
+            end
+        for (cycle = 0; cycle < 4000; cycle = cycle + 1) begin
+            left        = $random;
+            right       = $random;
+            core_enable = {$random} % 4 != 0;
+            core_edge;
+            check("core random product", core_product === core_reference);
+        end
+
+        // -131,072 squared, then held while CE0 is low
+        core_enable = 1'b1;
+        left        = 18'h20000;
+        right       = 18'h20000;
+        core_edge;
+        check("core largest product", core_product === 36'h4_0000_0000 &&
+                                      core_reference === 36'h4_0000_0000);
+        core_enable = 1'b0;
+        left        = 18'h00003;
+        right       = 18'h3fffe;
+        core_edge;
+        check("core CE0 low holds", core_product === 36'h4_0000_0000);
+        core_enable = 1'b1;
+        core_edge;
+        check("core CE0 high loads", core_product === 36'hf_ffff_fffa);
+
+        // Weight times coefficient of the phase rotator, weight zero-extended
+        left  = {1'b0, 17'h1ffff};
+        right = 18'h20000;
+        core_edge;
+        check("core weight product", core_product === 36'hc_0002_0000 &&
+                                     core_product === core_reference);
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)

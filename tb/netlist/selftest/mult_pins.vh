@@ -43,3 +43,23 @@
     .SROB6(shift_out_b[k][6]), .SROB7(shift_out_b[k][7]), .SROB8(shift_out_b[k][8]), .SROB9(shift_out_b[k][9]), .SROB10(shift_out_b[k][10]), .SROB11(shift_out_b[k][11]), \
     .SROB12(shift_out_b[k][12]), .SROB13(shift_out_b[k][13]), .SROB14(shift_out_b[k][14]), .SROB15(shift_out_b[k][15]), .SROB16(shift_out_b[k][16]), .SROB17(shift_out_b[k][17]), \
     .SIGNEDP(signed_product[k])
+
+// Signed operands, output register on CLK0 and CE0, the rest tied off
+`define MULT_CORE_PINS(left, right, clock, enable, result) \
+    .A0(left[0]), .A1(left[1]), .A2(left[2]), .A3(left[3]), .A4(left[4]), .A5(left[5]), \
+    .A6(left[6]), .A7(left[7]), .A8(left[8]), .A9(left[9]), .A10(left[10]), .A11(left[11]), \
+    .A12(left[12]), .A13(left[13]), .A14(left[14]), .A15(left[15]), .A16(left[16]), .A17(left[17]), \
+    .B0(right[0]), .B1(right[1]), .B2(right[2]), .B3(right[3]), .B4(right[4]), .B5(right[5]), \
+    .B6(right[6]), .B7(right[7]), .B8(right[8]), .B9(right[9]), .B10(right[10]), .B11(right[11]), \
+    .B12(right[12]), .B13(right[13]), .B14(right[14]), .B15(right[15]), .B16(right[16]), .B17(right[17]), \
+    .C0(1'b0), .C1(1'b0), .C2(1'b0), .C3(1'b0), .C4(1'b0), .C5(1'b0), \
+    .C6(1'b0), .C7(1'b0), .C8(1'b0), .C9(1'b0), .C10(1'b0), .C11(1'b0), \
+    .C12(1'b0), .C13(1'b0), .C14(1'b0), .C15(1'b0), .C16(1'b0), .C17(1'b0), \
+    .SIGNEDA(1'b1), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0), \
+    .CLK0(clock), .CE0(enable), .RST0(1'b0), \
+    .P0(result[0]), .P1(result[1]), .P2(result[2]), .P3(result[3]), .P4(result[4]), .P5(result[5]), \
+    .P6(result[6]), .P7(result[7]), .P8(result[8]), .P9(result[9]), .P10(result[10]), .P11(result[11]), \
+    .P12(result[12]), .P13(result[13]), .P14(result[14]), .P15(result[15]), .P16(result[16]), .P17(result[17]), \
+    .P18(result[18]), .P19(result[19]), .P20(result[20]), .P21(result[21]), .P22(result[22]), .P23(result[23]), \
+    .P24(result[24]), .P25(result[25]), .P26(result[26]), .P27(result[27]), .P28(result[28]), .P29(result[29]), \
+    .P30(result[30]), .P31(result[31]), .P32(result[32]), .P33(result[33]), .P34(result[34]), .P35(result[35])
