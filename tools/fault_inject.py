@@ -12,6 +12,7 @@ import re
 import shutil
 import subprocess
 import sys
+import threading
 import time
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
@@ -26,6 +27,37 @@ LATCHES = ("$dlatch", "$adlatch", "$dlatchsr")
 # beside the neighbouring ones in every sampled RAM word
 FULL_TIMES = 4
 RANDOM_PAIRS = 4
+
+
+class Slots:
+    """Processors shared by every build, elaboration and simulation, so that
+    --jobs bounds them all."""
+
+    def __init__(self, count):
+        self.count = count
+        self.free = count
+        self.condition = threading.Condition()
+
+    def take(self, wanted):
+        wanted = max(1, min(wanted, self.count))
+        slots = self
+
+        class Held:
+            def __enter__(self):
+                with slots.condition:
+                    slots.condition.wait_for(lambda: slots.free >= wanted)
+                    slots.free -= wanted
+                return wanted
+
+            def __exit__(self, *error):
+                with slots.condition:
+                    slots.free += wanted
+                    slots.condition.notify_all()
+
+        return Held()
+
+
+SLOTS = Slots(max(1, (os.cpu_count() or 2) - 1))
 
 
 # ===========================================================================
@@ -59,6 +91,8 @@ class Campaign:
     rewritten: bool = False      # no scrubber: a word put right without a flag was rewritten
     drift: str = r""             # scrub walk state that may stay behind after a repair
     drift_tail: int = 4000       # cycles outputs are still compared once only drift is left
+    voted: tuple = ()            # outputs of 3 x W bits, field k from copy k, voted by the consumer
+    exposed: str = r""           # single registers of the controller interface, planted run only
     tables: tuple = ()
 
     def clocks(self):
@@ -84,21 +118,28 @@ def campaigns(tables):
                  settle=200, window=200),
         Campaign("mem_ingest", "tmr", "fault_mem_tb", "mem_ingest", "movers.ingest",
                  {"LOG2N": 6}, "clk", r"^copy\[\d\]\.", r"^copy\[(\d)\]",
-                 settle=300, window=400, plant=r"^(tag|head|tail|count)"),
+                 settle=300, window=400, plant=r"^(tag|head|tail|count)",
+                 exposed=r"^(write_push|write_word)$",
+                 voted=("request", "walk_slot", "walk_range", "walk_index", "flush")),
         Campaign("mem_pass", "tmr", "fault_mem_tb", "mem_pass", "movers.pass",
                  {"LOG2N": 6}, "clk", r"^copy\[\d\]\.", r"^copy\[(\d)\]",
                  compare_clocks=("clk", "core_clk"), settle=300, window=400,
-                 plant=r"^(group_|valid_|visit_words)"),
+                 plant=r"^(group_|valid_|visit_words)",
+                 exposed=r"^(write_push|write_word|read_buffer\.credit)$",
+                 voted=("read_request", "read_walk_slot", "read_walk_range", "read_walk_index",
+                        "read_flush", "write_request", "write_walk_slot", "write_walk_range",
+                        "write_walk_index", "write_flush")),
         Campaign("mem_drain", "tmr", "fault_mem_tb", "mem_drain", "movers.drain",
                  {"LOG2N": 6, "ADDRESS_WIDTH": 9}, "clk", r"^copy\[\d\]\.", r"^copy\[(\d)\]",
                  compare_clocks=("clk", "core_clk"), settle=300, window=400,
-                 plant=r"^abandon"),
+                 plant=r"^abandon", exposed=r"^read_buffer\.credit$",
+                 voted=("request", "walk_slot", "walk_range", "walk_index", "flush")),
         # READ_LATENCY as sdram_controller passes it (6 + OUTPUT_STAGES), or
         # the copies under test run out of step with the bench's controller
         Campaign("sdram_control", "tmr", "fault_mem_tb", "sdram_control",
                  "controller.core.control",
                  {"LOG2N": 6, "POWERUP_CYCLES": 200, "READ_LATENCY": 8}, "clk", r"^copy\[\d\]\.",
-                 r"^copy\[(\d)\]", settle=300, window=400),
+                 r"^copy\[(\d)\]", settle=300, window=400, voted=("link",)),
         Campaign("fft_tmr", "tmr", "fault_fft_tb", "fft_unit", "transform",
                  {"LOG2N": 6, "TWIDDLE_DIR": f'"{twiddle}"'}, "clk",
                  r"(^|\.)u_copy_[abc]\.", r"\.u_copy_([abc])\.",
@@ -191,6 +232,7 @@ class Design:
     unnamed: list
     latches: list
     skipped: list = dataclasses.field(default_factory=list)
+    fields: dict = dataclasses.field(default_factory=dict)  # voted port: register bit behind each bit
 
 
 def elaborate(campaign, folder):
@@ -206,8 +248,9 @@ def elaborate(campaign, folder):
         "memory_collect",
         f"write_rtlil {netlist}",
     ]) + "\n")
-    result = subprocess.run(["yosys", "-q", "-l", str(folder / "elaborate.log"), "-s", str(script)],
-                            capture_output=True, text=True, cwd=folder)
+    with SLOTS.take(1):
+        result = subprocess.run(["yosys", "-q", "-l", str(folder / "elaborate.log"), "-s", str(script)],
+                                capture_output=True, text=True, cwd=folder)
     if result.returncode != 0:
         raise RuntimeError(f"yosys failed: {(result.stderr or result.stdout).strip()[-400:]}")
     modules, top = read_rtlil(netlist.read_text())
@@ -225,6 +268,12 @@ def elaborate(campaign, folder):
 
     design = Design(inputs, outputs, [], [], [], [])
     walk(modules, top, "", design)
+
+    # Ports that carry one field per copy are voted before they are compared
+    if campaign.kind == "tmr":
+        copies = sorted({copy_of(campaign, variable.path) for variable in design.registers + design.memories
+                         if re.search(campaign.targets, variable.path)} - {"-"})
+        design.fields = per_copy_ports(campaign, modules[top], outputs, copies)
     return design
 
 
@@ -269,6 +318,8 @@ def read_rtlil(text):
             cell["parameters"][words[1].lstrip("\\")] = " ".join(words[2:])
         elif keyword == "connect" and cell is not None:
             cell["connections"][words[1].lstrip("\\")] = " ".join(words[2:])
+        elif keyword == "connect" and module is not None:
+            module.setdefault("connects", []).append(line.strip()[len("connect"):].strip())
         elif keyword == "end":
             if cell is not None:
                 cell = None
@@ -394,6 +445,167 @@ def walk(modules, module_name, prefix, design):
 
 
 # ===========================================================================
+# Per-copy ports
+# ===========================================================================
+SIGNAL_TOKEN = re.compile(r"\{|\}|\[\d+(?::\d+)?\]|\d+'[01xzm-]*|[\\$]\S+|-?\d+")
+
+# Cells whose output bit i depends on bit i of these inputs only, and on
+# every bit of the select
+BITWISE = {"$buf": ("A",), "$pos": ("A",), "$not": ("A",), "$and": ("A", "B"), "$or": ("A", "B"),
+           "$xor": ("A", "B"), "$xnor": ("A", "B"), "$mux": ("A", "B"), "$bwmux": ("A", "B")}
+CELL_OUTPUTS = ("Y", "Q", "RD_DATA", "X", "CO")
+
+
+def signal_bits(tokens, wires):
+    """One RTLIL signal from the front of tokens, as bits from bit 0 up.
+    A bit is (wire, internal index) or None for a constant."""
+    token = tokens.pop(0)
+    if token == "{":
+        chunks = []
+        while tokens[0] != "}":
+            chunks.append(signal_bits(tokens, wires))
+        tokens.pop(0)
+        return [bit for chunk in reversed(chunks) for bit in chunk]
+    if "'" in token:
+        return [None] * int(token.split("'")[0])
+    if re.fullmatch(r"-?\d+", token):
+        return [None] * 32
+    name = unescape(token)
+    wire = wires[name]
+    if tokens and tokens[0].startswith("["):
+        bounds = [int(value) for value in tokens.pop(0).strip("[]").split(":")]
+        if wire["upto"]:
+            internal = [wire["offset"] + wire["width"] - 1 - bound for bound in bounds]
+        else:
+            internal = [bound - wire["offset"] for bound in bounds]
+        return [(name, index) for index in range(min(internal), max(internal) + 1)]
+    return [(name, index) for index in range(wire["width"])]
+
+
+def parse_signal(text, wires):
+    tokens = SIGNAL_TOKEN.findall(text)
+    bits = signal_bits(tokens, wires)
+    if tokens:
+        raise RuntimeError(f"unparsed RTLIL signal '{text[:80]}'")
+    return bits
+
+
+def fan_in(module):
+    """Per driven bit: the bits it is computed from, or a state element
+    (register bit or memory) or an input port that ends the cone."""
+    wires = module["wires"]
+    sources = {}
+    for name, wire in wires.items():
+        if wire["direction"] == "input":
+            for index in range(wire["width"]):
+                sources[(name, index)] = ("input", name, index)
+    for text in module.get("connects", []):
+        tokens = SIGNAL_TOKEN.findall(text)
+        left, right = signal_bits(tokens, wires), signal_bits(tokens, wires)
+        for target, source in zip(left, right):
+            if target is not None:
+                sources[target] = [source] if source is not None else []
+    for cell_name, cell in module["cells"].items():
+        kind = cell["type"]
+        ports = {port: parse_signal(text, wires) for port, text in cell["connections"].items()}
+        outputs = [port for port in ports if port in CELL_OUTPUTS]
+        if kind in FLOPS or kind in LATCHES:
+            for bit in ports.get("Q", []):
+                if bit is not None:
+                    sources[bit] = ("state",) + bit
+            continue
+        if kind == "$mem_v2":
+            memory = cell["parameters"]["MEMID"].strip('"').lstrip("\\")
+            for bit in ports.get("RD_DATA", []):
+                if bit is not None:
+                    sources[bit] = ("state", memory, -1)
+            continue
+        inputs = [bit for port, bits in ports.items() if port not in outputs for bit in bits
+                  if bit is not None]
+        for port in outputs:
+            for position, bit in enumerate(ports[port]):
+                if bit is None:
+                    continue
+                if kind in BITWISE and port == "Y":
+                    chosen = [bit for bit in ports.get("S", []) if bit is not None]
+                    for operand in BITWISE[kind]:
+                        bits = ports.get(operand, [])
+                        signed = rtlil_number(cell["parameters"].get(f"{operand}_SIGNED", "0")) if \
+                            f"{operand}_SIGNED" in cell["parameters"] else 0
+                        if position < len(bits):
+                            chosen.append(bits[position])
+                        elif bits and signed:
+                            chosen.append(bits[-1])
+                    sources[bit] = [source for source in chosen if source is not None]
+                else:
+                    sources[bit] = inputs
+    return sources
+
+
+def cone(sources, start, memo):
+    """State elements and input bits behind one bit."""
+    stack, open_bits = [(start, False)], set()
+    while stack:
+        bit, expanded = stack.pop()
+        if bit in memo or (bit in open_bits and not expanded):
+            continue
+        driver = sources.get(bit, [])
+        if isinstance(driver, tuple):
+            memo[bit] = frozenset([driver])
+        elif expanded:
+            found = set()
+            for source in driver:
+                found |= memo.get(source, frozenset())
+            memo[bit] = frozenset(found)
+        else:
+            open_bits.add(bit)
+            stack.append((bit, True))
+            stack.extend((source, False) for source in driver if source not in memo)
+    return memo[start]
+
+
+def per_copy_ports(campaign, module, outputs, copies):
+    """Checks the campaign's voted ports against the netlist. A voted port
+    of width 3 W must carry in bits k W to k W + W - 1 only state of copy k,
+    and an output that does so must be voted. Returns the register bits
+    that drive the fields one to one, per port and field bit."""
+    sources = fan_in(module)
+    memo = {}
+    widths = dict(outputs)
+    problems = []
+    drivers = {}
+    voted = set(campaign.voted)
+    for name in campaign.voted:
+        if name not in widths:
+            problems.append(f"voted port {name} is not an output of {campaign.unit}")
+        elif widths[name] % 3:
+            problems.append(f"voted port {name} is {widths[name]} bits wide, not three fields")
+    for name, width in outputs:
+        if width % 3 or (name not in voted and not campaign.copy):
+            continue
+        field = width // 3
+        cones = [cone(sources, (name, index), memo) for index in range(width)]
+        wrong = []
+        for index, items in enumerate(cones):
+            for item in sorted(items):
+                copy = copy_of(campaign, item[1]) if item[0] == "state" else "-"
+                if item[0] == "input" or copy == "-" or len(copies) != 3 or copy != copies[index // field]:
+                    wrong.append(f"bit {index} from {item[1]}" + (f"[{item[2]}]" if item[2] >= 0 else ""))
+                    break
+        carries = any(cones)
+        if name in voted and wrong:
+            problems.append(f"voted port {name} is not one field per copy: {', '.join(wrong[:3])}")
+        elif name not in voted and carries and not wrong:
+            problems.append(f"port {name} carries one field per copy and is not voted in the campaign")
+        elif name in voted:
+            drivers[name] = [next(iter(items)) if len(items) == 1 and next(iter(items))[2] >= 0 else None
+                             for items in cones]
+    if problems:
+        raise RuntimeError("; ".join(problems))
+    return drivers
+
+
+# ===========================================================================
 # Targets
 # ===========================================================================
 @dataclasses.dataclass
@@ -404,6 +616,9 @@ class Upset:
     group: str = ""
     identity: int = 0
     probe: bool = False
+    hold: bool = False   # kept wrong for the whole window
+    spread: bool = False  # planted in two copies, to be reported as SPREAD
+    copy_index: int = -1
 
 
 def copy_of(campaign, path):
@@ -488,13 +703,28 @@ def harness_module(campaign, design, variables):
     lines.append("    );")
     lines.append("")
 
-    flag_names = set(campaign.corrected) | set(campaign.uncorrectable)
-    compared = [(name, width) for name, width in design.outputs if name not in flag_names]
-    compare_width = sum(width for _, width in compared)
-    lines.append(f"    wire [{compare_width - 1}:0] golden_outputs = "
-                 f"{{{', '.join(f'{golden}.{name}' for name, _ in compared)}}};")
-    lines.append(f"    wire [{compare_width - 1}:0] faulty_outputs = "
-                 f"{{{', '.join(f'unit_out_{name}' for name, _ in compared)}}};")
+    # Ports of one field per copy are voted bitwise, as their consumer does
+    compared = compared_ports(campaign, design)
+    compare_width = sum(width for _, width, _ in compared)
+    for name, width, voted in compared:
+        if not voted:
+            continue
+        for side, signal in (("golden", f"{golden}.{name}"), ("faulty", f"unit_out_{name}")):
+            fields = [f"{signal}[{k * width + width - 1}:{k * width}]" for k in range(3)]
+            lines.append(f"    wire [{width - 1}:0] {side}_voted_{name} = ({fields[0]} & {fields[1]}) | "
+                         f"({fields[0]} & {fields[2]}) | ({fields[1]} & {fields[2]});")
+    lines.append(f"    wire [{compare_width - 1}:0] golden_outputs = {{" + ", ".join(
+        f"golden_voted_{name}" if voted else f"{golden}.{name}" for name, _, voted in compared) + "};")
+    lines.append(f"    wire [{compare_width - 1}:0] faulty_outputs = {{" + ", ".join(
+        f"faulty_voted_{name}" if voted else f"unit_out_{name}" for name, _, voted in compared) + "};")
+
+    # Field k of every voted port, unvoted, for the checks on each copy
+    field_width = sum(width for _, width, voted in compared if voted)
+    for k in range(3):
+        for side, prefix in (("golden", f"{golden}."), ("faulty", "unit_out_")):
+            parts = [f"{prefix}{name}[{k * width + width - 1}:{k * width}]"
+                     for name, width, voted in compared if voted] or ["1'b0"]
+            lines.append(f"    wire [{max(1, field_width) - 1}:0] {side}_field_{k} = {{{', '.join(parts)}}};")
     corrected = " | ".join(f"(|unit_out_{name})" for name in campaign.corrected) or "1'b0"
     uncorrectable = " | ".join(f"(|unit_out_{name})" for name in campaign.uncorrectable) or "1'b0"
     lines.append(f"    wire harness_corrected     = {corrected};")
@@ -591,13 +821,22 @@ def harness_module(campaign, design, variables):
     lines.append("    endtask")
     lines.append("")
 
+    # Hold a bit at the inverse of the clean value, a register never rewritten
+    case_function("    task automatic hold(input integer target, input integer word, input integer position);",
+                  "",
+                  [f"            {index}: faulty.{v.path}{variable_select(v)} = "
+                   f"~{golden}.{v.path}{variable_select(v)};" for index, v in enumerate(variables)])
+
     compare_edges = " or ".join(f"posedge {golden}.{name}" for name in campaign.clocks())
     lines.append(HARNESS_BODY.format(name=campaign.name, secded="1'b1" if campaign.kind == "secded" else "1'b0",
                                      clock=f"{golden}.{campaign.clock}", compare_edges=compare_edges,
-                                     window=campaign.window, width=compare_width,
+                                     window=campaign.window,
+                                     width=max(compare_width, 3 * max(1, field_width)),
                                      drift="1'b1" if campaign.drift else "1'b0",
                                      drift_tail=campaign.drift_tail,
-                                     rewritten="1'b1" if campaign.rewritten else "1'b0"))
+                                     rewritten="1'b1" if campaign.rewritten else "1'b0",
+                                     hold_block=HOLD_BLOCK.format(clock=f"{golden}.{campaign.clock}")
+                                     if design.fields else ""))
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
 
@@ -620,6 +859,18 @@ def write_top(bench, bench_parameters, blocks, folder):
     (folder / "fault_top.sv").write_text("\n".join(lines))
 
 
+HOLD_BLOCK = """\
+    // A held bit is also put back 1 ps after every rising edge, so that the
+    // register shows no rewritten value at any check, as if never written
+    always @(posedge {clock}) begin
+        #0.001;
+        if (running != 0 && held(next))
+            for (int k = 0; k < field(next, 2); k++)
+                hold(field(next, 3 + 3 * k), field(next, 4 + 3 * k), field(next, 5 + 3 * k));
+    end
+
+"""
+
 HARNESS_BODY = """\
     // =======================================================================
     // Upset list, twelve words an entry: id, earliest cycle, bit count and
@@ -637,6 +888,7 @@ HARNESS_BODY = """\
     integer     mismatch_cycle;
     integer     drift_since;
     reg         mismatch;
+    reg         spread;
     reg         check_deposit;
     reg         deposit_failed;
     reg         seen_corrected;
@@ -662,6 +914,7 @@ HARNESS_BODY = """\
         cycle          = 0;
         running        = 0;
         mismatch       = 1'b0;
+        spread         = 1'b0;
         check_deposit  = 1'b0;
         deposit_failed = 1'b0;
         unknown_target = 1'b0;
@@ -677,13 +930,40 @@ HARNESS_BODY = """\
     end
 
     // The bit count carries a probe flag in bit 8: a probe only checks that
-    // the flip took and is then undone by the next copy
+    // the flip took and is then undone by the next copy. Bit 9 holds the
+    // flipped bits wrong for the whole window, and bits 15:12 give the
+    // upset copy plus one, 0 for state outside the copies.
     function automatic integer field(input integer entry, input integer index);
         field = index == 2 ? upsets[entry * ENTRY + 2] & 255 : upsets[entry * ENTRY + index];
     endfunction
 
     function automatic bit probe(input integer entry);
         probe = upsets[entry * ENTRY + 2][8];
+    endfunction
+
+    function automatic bit held(input integer entry);
+        held = upsets[entry * ENTRY + 2][9];
+    endfunction
+
+    function automatic integer upset_copy(input integer entry);
+        upset_copy = upsets[entry * ENTRY + 2][15:12] - 1;
+    endfunction
+
+    // Fields of voted ports, before the vote
+    function automatic bit fields_equal;
+        fields_equal = golden_field_0 == faulty_field_0 && golden_field_1 == faulty_field_1 &&
+                       golden_field_2 == faulty_field_2;
+    endfunction
+
+    function automatic bit other_fields_equal(input integer copy);
+        other_fields_equal = (copy == 0 || golden_field_0 == faulty_field_0) &&
+                             (copy == 1 || golden_field_1 == faulty_field_1) &&
+                             (copy == 2 || golden_field_2 == faulty_field_2);
+    endfunction
+
+    function automatic logic [{width}-1:0] field_difference;
+        field_difference = {{golden_field_2 ^ faulty_field_2, golden_field_1 ^ faulty_field_1,
+                             golden_field_0 ^ faulty_field_0}};
     endfunction
 
     task automatic finish_upset(input string code, input integer latency);
@@ -703,7 +983,7 @@ HARNESS_BODY = """\
     endfunction
 
     function automatic bit converged;
-        converged = touched_equal() && state_equal();
+        converged = touched_equal() && state_equal() && fields_equal();
     endfunction
 
     // A repair may leave a scrub walk a few cycles behind the clean one for
@@ -715,6 +995,10 @@ HARNESS_BODY = """\
     // Upsets land on the falling edge, between the edges that sample them
     always @(negedge {clock}) begin
         cycle = cycle + 1;
+
+        if (running != 0 && held(next))
+            for (int k = 0; k < field(next, 2); k++)
+                hold(field(next, 3 + 3 * k), field(next, 4 + 3 * k), field(next, 5 + 3 * k));
 
         // A word that the clean instance rewrites took the upset away
         // unread, so such an upset tested nothing and goes again later
@@ -732,6 +1016,8 @@ HARNESS_BODY = """\
                 finish_upset("PASS", cycle - started);
             else if (mismatch && !(SECDED && field(next, 2) == 2))
                 finish_upset("ESCAPE", cycle - started);
+            else if (spread)
+                finish_upset("SPREAD", cycle - started);
             else if (SECDED && seen_uncorrectable)
                 finish_upset("FALSEDOUBLE", cycle - started);
             else if (converged()) begin
@@ -756,8 +1042,13 @@ HARNESS_BODY = """\
                 finish_upset("DRIFT", cycle - started);
             else if (drift_since == 0 && cycle - started > WINDOW) begin
                 // A copy whose register only loads while its enable is high
-                // keeps the upset until then, and nothing else differs
-                if (!SECDED && field(next, 2) == 1 && others_equal(field(next, 3)))
+                // keeps the upset until then, and nothing else differs. A
+                // field of a voted port that still differs is never held,
+                // because the vote masks it only while the other two agree.
+                if (!fields_equal()) begin
+                    difference = field_difference();
+                    finish_upset("STUCK", cycle - started);
+                end else if (!SECDED && field(next, 2) == 1 && others_equal(field(next, 3)))
                     finish_upset("HELD", cycle - started);
                 else
                     finish_upset(SECDED && field(next, 2) == 2 ? "NOFLAG" : "LATENT", cycle - started);
@@ -769,6 +1060,7 @@ HARNESS_BODY = """\
             started            = cycle;
             running            = 1;
             mismatch           = 1'b0;
+            spread             = 1'b0;
             mismatch_cycle     = 0;
             difference         = '0;
             seen_corrected     = 1'b0;
@@ -784,7 +1076,7 @@ HARNESS_BODY = """\
         end
     end
 
-    // Outputs are compared where their consumers sample them
+{hold_block}    // Outputs are compared where their consumers sample them
     always @({compare_edges}) begin
         if (running != 0) begin
             if (check_deposit) begin
@@ -799,6 +1091,13 @@ HARNESS_BODY = """\
                 difference            = golden_outputs ^ faulty_outputs;
                 flagged_with_mismatch = seen_uncorrectable || harness_uncorrectable;
             end
+
+            // Only the upset copy's own field may differ
+            if (!mismatch && !spread && upset_copy(next) >= 0 && !other_fields_equal(upset_copy(next))) begin
+                spread         = 1'b1;
+                mismatch_cycle = cycle;
+                difference     = field_difference();
+            end
             if (harness_corrected)
                 seen_corrected = 1'b1;
             if (harness_uncorrectable)
@@ -808,7 +1107,7 @@ HARNESS_BODY = """\
 
     final begin
         if (running != 0)
-            finish_upset(mismatch ? "ESCAPE" : "END", cycle - started);
+            finish_upset(mismatch ? "ESCAPE" : spread ? "SPREAD" : "END", cycle - started);
         $fdisplay(log, "E %0d %0d", cycle, next);
         $fclose(log);
     end
@@ -834,6 +1133,7 @@ def core_inputs(folder, log2n=6):
 
 
 def build(bench, bench_file, folder, jobs, tables):
+    jobs = max(1, min(jobs, SLOTS.count))
     binary = folder / "obj" / "Vfault_top"
     command = ["verilator", "--binary", "--timing", "-O3", "--x-assign", "fast", "--x-initial", "fast",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD",
@@ -842,7 +1142,8 @@ def build(bench, bench_file, folder, jobs, tables):
                "-y", str(RTL), "-y", str(ROOT / "sim" / "sdram"), "-y", str(ROOT / "sim" / "spi"),
                "+libext+.v+.sv", f"+define+FAULT_TABLES=\"{tables}\"",
                str(folder / "fault_top.sv"), str(ROOT / bench_file) if bench_file else str(BENCHES / f"{bench}.sv")]
-    result = subprocess.run(command, capture_output=True, text=True, cwd=folder)
+    with SLOTS.take(jobs):
+        result = subprocess.run(command, capture_output=True, text=True, cwd=folder)
     (folder / "build.log").write_text(result.stdout + result.stderr)
     if result.returncode != 0 or not binary.exists():
         errors = [line for line in (result.stdout + result.stderr).splitlines()
@@ -854,7 +1155,8 @@ def build(bench, bench_file, folder, jobs, tables):
 def write_list(path, entries):
     with open(path, "w") as handle:
         for identity, earliest, upset in entries:
-            words = [identity, earliest, len(upset.bits) | (256 if upset.probe else 0)]
+            words = [identity, earliest, len(upset.bits) | (256 if upset.probe else 0) |
+                     (512 if upset.hold else 0) | (upset.copy_index + 1) << 12]
             for variable, word, position in (upset.bits + [(0, 0, 0)] * 3)[:3]:
                 words += [variable, word, position]
             handle.write(" ".join(f"{word:x}" for word in words) + "\n")
@@ -873,7 +1175,8 @@ def run_lists(binary, folder, tag, plans, names, timeout):
             log_path.unlink()
         arguments += [f"+{name}_list={list_path}", f"+{name}_count={len(entries)}", f"+{name}_log={log_path}"]
     try:
-        result = subprocess.run(arguments, capture_output=True, text=True, timeout=timeout, cwd=folder)
+        with SLOTS.take(1):
+            result = subprocess.run(arguments, capture_output=True, text=True, timeout=timeout, cwd=folder)
         (folder / f"{tag}.out").write_text(result.stdout + result.stderr)
         failure = None
     except subprocess.TimeoutExpired:
@@ -915,6 +1218,10 @@ class Outcome:
     failures: list
 
 
+# Results that show an upset, in the planted and observing runs
+REPORTED = ("ESCAPE", "STUCK", "SPREAD")
+
+
 def schedule(upsets, first, last, processes, offset):
     """Upsets spread over processes, each spread evenly over the run."""
     chunks = [[] for _ in range(processes)]
@@ -935,27 +1242,40 @@ def schedule(upsets, first, last, processes, offset):
     return plans
 
 
-def differing_ports(block, difference):
-    """Output ports behind the set bits of the harness's xor of the outputs."""
-    campaign = block.campaign
+def compared_ports(campaign, design):
+    """Outputs compared between the instances: name, compared width and
+    whether the port is voted from three fields first."""
     flags = set(campaign.corrected) | set(campaign.uncorrectable)
-    compared = [(name, width) for name, width in block.design.outputs if name not in flags]
+    return [(name, width // 3 if name in design.fields else width, name in design.fields)
+            for name, width in design.outputs if name not in flags]
+
+
+def differing_ports(block, difference, fields=False):
+    """Output ports behind the set bits of the harness's xor of the outputs,
+    or of its xor of the unvoted fields, three of them, field 0 lowest."""
+    compared = compared_ports(block.campaign, block.design)
     value = int(difference, 16)
     names, position = [], 0
-    for name, width in reversed(compared):
-        if (value >> position) & ((1 << width) - 1):
-            names.append(name)
-        position += width
+    for k in range(3 if fields else 1):
+        for name, width, voted in reversed(compared):
+            if fields and not voted:
+                continue
+            if (value >> position) & ((1 << width) - 1):
+                names.append(f"{name} of copy {k}" if fields else name)
+            position += width
     return ", ".join(reversed(names)) or "none"
 
 
 def describe(code, result, upset, variables, block=None):
     _, started, latency, mismatch, difference, different = result
     text = f"{code} {upset.label} at cycle {started}"
-    if code in ("ESCAPE", "UNFLAGGED"):
-        ports = differing_ports(block, difference) if block else difference
+    if code in ("ESCAPE", "UNFLAGGED", "SPREAD"):
+        ports = differing_ports(block, difference, code == "SPREAD") if block else difference
         verb = "differ" if "," in ports else "differs"
         text += f", {ports} {verb} from cycle {mismatch}"
+    elif code == "STUCK":
+        ports = differing_ports(block, difference, True) if block else difference
+        text += f", {ports} still {'differ' if ',' in ports else 'differs'} after {latency} cycles"
     elif code in ("LATENT", "END", "NOFLAG"):
         text += f", after {latency} cycles"
     if 0 <= different < len(variables):
@@ -981,12 +1301,14 @@ def prepare(block, folder, options):
     design = elaborate(campaign, folder / campaign.name)
     variables = design.registers + design.memories
     generator = random.Random(campaign.name)
+    copies = []
     if campaign.kind == "tmr":
         upsets = tmr_upsets(campaign, variables)
+        copies = sorted({upset.copy for upset in upsets} - {"-"})
         if mode == "plant":
-            upsets = planted_upsets(campaign, variables, upsets, generator, 24)
+            upsets = planted_upsets(campaign, design, variables, upsets, generator, 24)
         elif mode == "observe":
-            upsets = planted_upsets(campaign, variables, upsets, generator, None)
+            upsets = planted_upsets(campaign, design, variables, upsets, generator, None)
     else:
         singles, doubles = secded_upsets(campaign, variables,
                                          campaign.full_words if options.full else campaign.words,
@@ -996,6 +1318,8 @@ def prepare(block, folder, options):
         raise RuntimeError(f"no targets match {campaign.targets}")
     for identity, upset in enumerate(upsets):
         upset.identity = identity
+        if campaign.kind == "tmr" and len(copies) == 3 and upset.copy in copies:
+            upset.copy_index = copies.index(upset.copy)
     block.design = design
     block.variables = variables
     block.upsets = upsets
@@ -1156,7 +1480,7 @@ def summarize(block, mode, seconds, folder):
             counts[code] = counts.get(code, 0) + 1
             if code == "PASS":
                 latencies.append(result[2])
-            elif mode != "check" and code == "ESCAPE":
+            elif mode != "check" and code in REPORTED:
                 observed.append(upset)
             elif mode == "check" and code not in ("DRIFT", "HELD"):
                 failures.append(describe(code, result, upset, block.variables, block))
@@ -1166,18 +1490,40 @@ def summarize(block, mode, seconds, folder):
     if mode != "check":
         unreported = [upset.label for upset in block.upsets if upset not in observed]
         line = (f"{campaign.name}: {len(block.upsets)} upsets outside the protection, "
-                f"{len(observed)} escaped, {len(unreported)} left the outputs unchanged, {seconds:.0f} s")
-        (report / f"{mode}.txt").write_text(line + "\n" + "".join(
-            [f"reported {upset.label}\n" for upset in observed] +
-            [f"not reported {label}\n" for label in unreported]))
+                f"{len(observed)} reported, {len(unreported)} left the outputs unchanged")
+        listing = "".join([f"reported {upset.label}\n" for upset in observed] +
+                          [f"not reported {label}\n" for label in unreported])
+        missed = []
         if mode == "plant":
             # Planted upsets are reported exactly as real escapes would be.
-            # One that leaves the outputs alone is only listed in the file.
-            failures = [describe("ESCAPE", result, upset, block.variables, block)
+            # One that leaves the outputs alone is only listed in the file,
+            # except a held field register, which the harness must report.
+            failures = [describe(result[0], result, upset, block.variables, block)
                         for upset in observed for result in block.results[upset.identity]
-                        if result[0] == "ESCAPE"] + failures
-            with open(report / f"{mode}.txt", "a") as handle:
-                handle.write("".join(f"{failure}\n" for failure in failures))
+                        if result[0] in REPORTED]
+            missed = [f"HARNESS not reported as {'SPREAD' if upset.spread else 'STUCK'}: {upset.label}"
+                      for upset in block.upsets if upset.hold and
+                      not any(result[0] == ("SPREAD" if upset.spread else "STUCK")
+                              for result in block.results.get(upset.identity, []))]
+            held = [upset for upset in block.upsets if upset.hold and not upset.spread]
+            spread = [upset for upset in block.upsets if upset.spread]
+            exposed = [upset for upset in block.upsets if upset.label.endswith("(single interface register)")]
+            if held or spread:
+                found = [upset for upset in held + spread if not any(upset.label in text for text in missed)]
+                line += (f", {sum(1 for upset in found if not upset.spread)} of {len(held)} held field "
+                         f"registers and {sum(1 for upset in found if upset.spread)} of {len(spread)} "
+                         "spread fields found")
+            if exposed:
+                line += (f", {sum(1 for upset in exposed if upset in observed)} of {len(exposed)} "
+                         "single interface register bits escaped")
+            line += f", {seconds:.0f} s"
+            (report / f"{mode}.txt").write_text(line + "\n" + listing +
+                                                "".join(f"{failure}\n" for failure in missed + failures))
+            # The planted run passes where the harness reported its plants
+            return Outcome(campaign.name, line, bool(observed) and not missed and not block.failures,
+                           missed + block.failures + failures)
+        line += f", {seconds:.0f} s"
+        (report / f"{mode}.txt").write_text(line + "\n" + listing)
         return Outcome(campaign.name, line, not failures, failures)
     if campaign.kind == "tmr":
         copies = sorted({upset.copy for upset in block.upsets})
@@ -1198,9 +1544,12 @@ def summarize(block, mode, seconds, folder):
     return Outcome(campaign.name, line, not failures, failures)
 
 
-def planted_upsets(campaign, variables, upsets, generator, sample):
+def planted_upsets(campaign, design, variables, upsets, generator, sample):
     """Upsets outside the protection: the same bit in all three copies, and
-    registers of the unit that are not triplicated."""
+    registers of the unit that are not triplicated. The planted run adds the
+    registers behind the first copy's field of every voted port, each held
+    wrong for the whole window as if never rewritten, and the single
+    registers of the controller interface."""
     planted = []
     groups = {}
     for upset in upsets:
@@ -1211,12 +1560,41 @@ def planted_upsets(campaign, variables, upsets, generator, sample):
     for members in triples:
         planted.append(Upset([member.bits[0] for member in members],
                              f"{members[0].group} in all three copies"))
-    if campaign.plant and sample is not None:
+    if sample is None:
+        return planted
+    for pattern, note in ((campaign.plant, "unprotected"), (campaign.exposed, "single interface register")):
+        if not pattern:
+            continue
         for index, variable in enumerate(variables):
-            if variable.words == 0 and re.search(campaign.plant, variable.path):
+            if variable.words == 0 and re.search(pattern, variable.path):
                 for position in range(variable.width):
                     planted.append(Upset([(index, 0, variable.index(position))],
-                                         f"{variable.path}[{variable.index(position)}] (unprotected)"))
+                                         f"{variable.path}[{variable.index(position)}] ({note})"))
+
+    # Field registers of copy 0, held
+    registers = {variable.path: index for index, variable in enumerate(variables) if variable.words == 0}
+    held = {}
+    for name, drivers in design.fields.items():
+        width = len(drivers) // 3
+        for position, driver in enumerate(drivers[:width]):
+            if driver is not None and driver[1] in registers:
+                held.setdefault(driver[1:], f"{name}[{position}]")
+    for (path, internal), port in sorted(held.items()):
+        variable = variables[registers[path]]
+        bit = variable.index(internal)
+        planted.append(Upset([(registers[path], 0, bit)], f"{path}[{bit}] held wrong (drives {port})",
+                             copy_of(campaign, path), hold=True))
+
+    # Two copies wrong in different bits of one port, which the vote masks
+    for name, drivers in design.fields.items():
+        width = len(drivers) // 3
+        pair = [drivers[0], drivers[width + 1]] if width > 1 else []
+        if all(driver is not None and driver[1] in registers for driver in pair) and pair:
+            bits = [(registers[driver[1]], 0, variables[registers[driver[1]]].index(driver[2]))
+                    for driver in pair]
+            planted.append(Upset(bits, f"{name}[0] of copy 0 and {name}[1] of copy 1 held wrong",
+                                 copy_of(campaign, pair[0][1]), hold=True, spread=True))
+            break
     return planted
 
 
@@ -1246,14 +1624,23 @@ def main():
                         help="upsets outside the protection, which the campaign must report")
     parser.add_argument("--observe", action="store_true",
                         help="every bit in all three copies at once, to measure what the stimulus sees")
+    parser.add_argument("--voted", action="append", default=[], metavar="CAMPAIGN=PORT,...",
+                        help="replaces a campaign's voted ports, to check that a wrong list fails")
     parser.add_argument("--jobs", type=int, default=max(1, (os.cpu_count() or 2) - 1))
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--list", action="store_true")
     options = parser.parse_args()
 
+    SLOTS.count = SLOTS.free = max(1, options.jobs)
     build_folder = pathlib.Path(options.build).resolve()
     tables = build_folder / "tables"
-    selected = [campaign for campaign in campaigns(tables)
+    replaced = {}
+    for text in options.voted:
+        name, _, ports = text.partition("=")
+        replaced[name] = tuple(port for port in ports.split(",") if port)
+    selected = [dataclasses.replace(campaign, voted=replaced.get(campaign.name, campaign.voted))
+                for campaign in campaigns(tables)]
+    selected = [campaign for campaign in selected
                 if any(re.search(pattern, campaign.name) for pattern in options.only)
                 or (not options.only and (options.full or not campaign.full_only))]
     if options.list:

@@ -11,7 +11,7 @@ outputs do not change. Every state bit of every copy of the triplicated
 control is flipped, one at a time, in a running unit. Single errors are
 written into sampled words of the SECDED RAMs, in every bit position, and
 double errors beside them. A single upset must leave every output of its
-unit unchanged, cycle by cycle. A single RAM error must also raise the
+unit unchanged, cycle by cycle, as the output's consumer sees it. A single RAM error must also raise the
 unit's corrected-error flag and be repaired, and a double error must raise
 the uncorrectable flag no later than the first output that it changes. The
 protection being checked is given in Chirp-Scaling Engine: Specification,
@@ -29,6 +29,7 @@ tb/fault/Makefile (targets fault, full, plant and observe).
 
     python3 tools/fault_inject.py [--full] [--plant] [--observe]
                                   [--only PATTERN] [--jobs J] [--list]
+                                  [--voted CAMPAIGN=PORT,...]
 
 Its options are given below.
 
@@ -38,27 +39,36 @@ Option      Function
 --full      every bit at four times instead of one, four to six times the
             sampled RAM words, and the pass 1 and 2 engine campaign
 --plant     upsets outside the protection (section 5), which must be
-            reported as escapes
+            reported
 --observe   every triplicated bit flipped in all three copies at once, to
             measure what the stimulus can see (section 6)
 --only      runs the campaigns whose name matches the regular expression,
             may be repeated
---jobs      simulations run at once (default: one less than the cores)
+--jobs      processors used at once by elaborations, builds and
+            simulations together (default: one less than the cores)
 --list      lists the campaigns and stops
+--voted     replaces the voted ports of a campaign, used by the voting
+            target to check that a wrong list stops the campaign
 ==========  ==================================================================
 
-The runner exits with status 1 when an upset escapes or is not removed, and
-also when a tool or a testbench is missing, Yosys or Verilator fails, a
-simulation crashes, runs past its time-out or writes a line the runner
-cannot parse, a flop cannot be named or deposited on, or an upset finds no
-room in the stimulus. Each of these is a failed campaign, never a skipped
+The Makefile passes JOBS as --jobs. The runner exits with status 1 when an
+upset escapes or is not removed, and also when a tool or a testbench is
+missing, a list of voted ports does not match the netlist (section 2.2),
+Yosys or Verilator fails, a simulation crashes, runs past its time-out or
+writes a line the runner cannot parse, a flop cannot be named or deposited
+on, or an upset finds no room in the stimulus. Each of these is a failed campaign, never a skipped
 one. The build products go to build/fault.
 
-On the shared 15-core machine the default set of 19 campaigns took 2 min
-30 s from an empty build folder, most of it in the Verilator builds. The
-full set took 7 min 22 s with the builds of the default set in place. The
-pass 1 and 2 engine alone needs about 4 min to build, which is why it runs
-only with --full.
+The default set of 19 campaigns is run with the command below. On the
+shared 15-core machine with JOBS=4 it took 6 min 24 s from an empty build
+folder, most of it in the Verilator builds. An earlier run with every
+processor took 2 min 30 s. The full set, with --full, was not run on the
+current RTL. The pass 1 and 2 engine alone needs about 4 min to build,
+which is why it runs only with --full.
+
+::
+
+    make fault JOBS=4
 
 2 Method
 ========
@@ -97,7 +107,55 @@ hundreds of upsets in sequence, and each starts from the state of a clean
 run at that cycle. A second instance that has not converged, or has escaped,
 is simply overwritten by the next copy.
 
-2.2 Enumeration
+2.2 Voted ports
+---------------
+
+The SDRAM controller and the memory movers pass every walk, flush and
+answer signal to the other side as three fields, one from each control
+copy, and the receiver votes them (Chirp-Scaling Engine: SDRAM Controller,
+section 2.1). An upset of one copy's field is masked only at that vote,
+which lies outside the unit under test. The harness therefore votes these
+ports bitwise, field k being bits k·W to k·W + W − 1 of a port of 3·W bits,
+for the clean and the injected instance alike, and compares the vote. Every
+other output is compared as it is.
+
+The voted ports are listed per campaign in the runner and checked against
+the netlist. Each bit of every output of 3·W bits is traced back through
+the logic to the registers and inputs that feed it. A listed port must have
+field k fed only by registers of copy k or by constants, and an output that
+meets this rule without being listed must be listed. Either mismatch stops
+the campaign as unable to run. The voted ports are given below, with the
+registers of copy 0 that drive its fields one to one.
+
+=============  ==========================================  ===================
+Campaign       Voted ports                                 Field registers
+=============  ==========================================  ===================
+mem_ingest     request, walk_slot, walk_range,             link, 9 bits
+               walk_index, flush
+mem_pass       the same five for read and for write        state, 18 bits
+mem_drain      request, walk_slot, walk_range,             state, 10 bits
+               walk_index, flush
+sdram_control  link (accept, idle, done, valid and         16 bits
+               credits of the four ports)
+=============  ==========================================  ===================
+
+walk_range is a constant in ingest and drain, so its fields are fed by no
+register. The voting target of tb/fault/Makefile runs two wrong lists, with
+flush left out of mem_drain and with the already voted port out added to
+sdram_control, and fails unless both campaigns stop with the matching
+message.
+
+The vote alone would let a field stay wrong for good. Three checks keep the
+rule that an upset must be removed and not only masked.
+
+* An upset in copy k may change field k only. A difference in the field of
+  another copy ends the upset as SPREAD.
+* An upset is removed only when the state and all three fields equal the
+  clean ones, so the removal time includes the field registers.
+* A field that still differs after the window ends the upset as STUCK,
+  never as HELD.
+
+2.3 Enumeration
 ---------------
 
 The state bits come from the RTL, not from a list. Yosys reads the unit with
@@ -117,7 +175,7 @@ are written before they are read, loop indices of clocked blocks, and flops
 whose input is a constant. They are listed in the campaign's summary file.
 A flop that has no register name, or a latch, fails the campaign.
 
-2.3 Checks of the harness
+2.4 Checks of the harness
 -------------------------
 
 Every simulation set also carries 40 null upsets, which copy the state and
@@ -129,7 +187,7 @@ would then miss state. The probes were added after a copy into an output
 port, a net assigned from its register, was silently undone by the
 continuous assignment and showed as a false double-error escape.
 
-2.4 Results
+2.5 Results
 -----------
 
 The outcome of each upset is one of the codes below. Only the first three
@@ -146,7 +204,9 @@ HELD           outputs unchanged, and after the window only the upset copy
                enable is high and the enable stayed low
 DRIFT          SECDED single error corrected, flagged and repaired, and only
                the scrub walk differs afterwards (section 4.2)
-ESCAPE         an output changed
+ESCAPE         an output changed, after the vote for a voted port
+SPREAD         the field of a copy other than the upset one changed
+STUCK          a field of a voted port still differed after the window
 UNFLAGGED      a double error changed an output before the uncorrectable
                flag rose
 NOFLAG         a RAM error went without its flag
@@ -164,36 +224,54 @@ Each campaign, its unit, its testbench and its results on the current RTL
 are listed below. Bits counts the state bits of the copies, which are the
 targets. The default run flips every bit once, at one time spread evenly
 over the stimulus, and the full run flips every bit at four times. Removal
-is the longest time in the full run, in cycles, from an upset to equal
-state.
+is the longest time in the default run, in cycles, from an upset to equal
+state and equal fields.
 
 ===============  ==================  ===========  =====  =======  ========  =======
 Campaign         Unit                Testbench    Bits   Default  Full      Removal
 ===============  ==================  ===========  =====  =======  ========  =======
 ctl_regfile      ctl_regfile         control      2,577  2,577    10,308    15
-ctl_sequencer    ctl_sequencer       control      1,050  1,050    4,200     5
+ctl_sequencer    ctl_sequencer       control      1,635  1,635    6,540     5
 ctl_scrub        ctl_scrub           control      54     54       216       1
-mem_ingest       mem_ingest          memory       1,098  1,098    4,392     3
-mem_pass         mem_pass            memory       99     99       396       1
-mem_drain        mem_drain           memory       54     54       216       1
-sdram_control    sdram_control       memory       813    813      3,252     1
-fft_tmr          fft_unit, N = 64    transform    69     69       276       8
+mem_ingest       mem_ingest          memory       1,275  1,275    5,100     3
+mem_pass         mem_pass            memory       150    150      600       1
+mem_drain        mem_drain           memory       72     72       288       1
+sdram_control    sdram_control       memory       1,107  1,107    4,428     2
+fft_tmr          fft_unit, N = 64    transform    126    126      504       5
 seed_tmr         phase_seed_table    seed table   144    144      576       1
 sine_tmr         phase_sine_table    sine table   45     45       180       1
 exponent_tmr     core_exponent_sets  exponents    102    102      408       1
 expander_tmr     phase_expander      expander     210    210      840       1
-core_pass3_tmr   core_pass3          core         537    537      2,148     18
+core_pass3_tmr   core_pass3          core         600    600      2,400     2,899
 core_pass12_tmr  core_pass12         core         999    (1)      3,996     5
 ===============  ==================  ===========  =====  =======  ========  =======
 
 (1) runs with --full only.
 
-Every upset in the table passed. In core_pass12_tmr 552 of the 3,996 upsets
-ended as HELD. They hit the copies of a transform's valid pipeline while the
-transform waited for its pass, and were removed at its next enabled cycle.
-The ring registers of the register file (15 entries) and the enable-gated
-transform control take longer to reach equal state than the copies voted
-every cycle, which the removal column shows.
+Every upset of the default run passed, none as HELD. The full column gives
+the upsets of a full run, which was not repeated on the current RTL. The
+core_pass12_tmr row is from the last full run, on an earlier RTL, in which
+552 of its 3,996 upsets ended as HELD. They hit the copies of a transform's
+valid pipeline while the transform waited for its pass, and were removed at
+its next enabled cycle. Removal in core_pass3_tmr waits in the same way for
+the transform's next enabled cycle. The ring registers of the register file
+(15 entries) also take longer to reach equal state than the copies voted
+every cycle.
+
+Before the ports between the SDRAM controller and the movers were voted in
+the harness (section 2.2), the four memory campaigns compared the three
+fields of each port as they were, and upsets of a copy's field registers
+were counted as escapes although the receiver's vote masks them. The
+figures are given below.
+
+=============  ==========================  ==========================
+Campaign       Raw fields compared         Fields voted
+=============  ==========================  ==========================
+mem_ingest     1,248 removed, 27 escaped   1,275 removed within 3
+mem_pass       96 removed, 54 escaped      150 removed within 1
+mem_drain      42 removed, 30 escaped      72 removed within 1
+sdram_control  1,053 removed, 54 escaped   1,107 removed within 2
+=============  ==========================  ==========================
 
 The testbenches are in tb/fault, except the core one, which is the core
 smoke testbench of Chirp-Scaling Engine: Pass Engines fed with a random
@@ -299,15 +377,54 @@ word staging of the sequencer (stage_address, stage_high, stage_middle,
 stage_parity), the read tags and word queue pointers of ingest, the read
 pipeline and write visit registers of the pass movers, the abandon register
 of the drain, the registers of one transform stage, and the load registers of
-the seed table.
-These upsets must be reported as escapes, and the runner must fail. It
-failed on all 13 campaigns with status 1. The first planted register escapes
-of the sequencer read as follows.
+the seed table. Campaigns with voted ports add three kinds of upset.
+
+* Every field register of copy 0 in section 2.2, held at the inverse of
+  the clean value for the whole window, as a register that is never
+  written again. Each must end as STUCK.
+* Bit 0 of one copy 0 field and bit 1 of the same port's copy 1 field,
+  both held, which the vote masks. It must end as SPREAD.
+* The single registers between the movers and the controller (section 8).
+
+A campaign of the planted run passes when it reports at least one planted
+upset and every held field ends as required, and fails when it cannot run.
+The command is given below. It runs the voting target of section 2.2 first.
 
 ::
 
-    FAIL ctl_sequencer: 72 upsets outside the protection, 64 escaped, 8 left the outputs unchanged
-    ESCAPE stage_address[0] (unprotected) at cycle 33412, table_address differs from cycle 33412
+    make -C tb/fault plant JOBS=4
+
+All 13 campaigns passed, and the voting target stopped both wrong lists.
+The figures are listed below. Single counts the bits of the single
+interface registers, and every one of them escaped.
+
+===============  =======  ========  ================  ======
+Campaign         Planted  Reported  Held and spread   Single
+                                    fields found      bits
+===============  =======  ========  ================  ======
+ctl_regfile      24       9         \-                \-
+ctl_sequencer    74       61        \-                \-
+ctl_scrub        18       18        \-                \-
+mem_ingest       114      88        9 + 1 of 10       67
+mem_pass         121      103       18 + 1 of 19      68
+mem_drain        37       25        10 + 1 of 11      1
+sdram_control    41       24        16 + 1 of 17      \-
+fft_tmr          884      574       \-                \-
+seed_tmr         170      6         \-                \-
+sine_tmr         15       1         \-                \-
+exponent_tmr     24       4         \-                \-
+expander_tmr     24       11        \-                \-
+core_pass3_tmr   24       3         \-                \-
+===============  =======  ========  ================  ======
+
+With the STUCK check removed from the harness, the 10 held field registers
+of mem_drain ended as HELD, which the default run counts as a pass. Two
+lines of the planted run read as follows.
+
+::
+
+    STUCK copy[0].control.credit_out[0] held wrong (drives link[0]) at cycle 197685, link of copy 0 still differs after 401 cycles
+    SPREAD walk_slot[0] of copy 0 and walk_slot[1] of copy 1 held wrong at cycle 328386, walk_slot of copy 1, walk_slot of copy 0 differ from cycle 328386
 
 The planted upsets that left the outputs unchanged are listed in the
 campaign's plant.txt. They are upsets that the stimulus could not see at the
@@ -319,7 +436,10 @@ time, and section 6 measures how common that is.
 A masked upset shows nothing, so a campaign is only as strong as its
 stimulus. The option --observe flips every triplicated bit in all three
 copies at the same cycle, which the vote cannot mask, and counts the bits
-whose flip changed an output. The results are given below.
+whose flip changed an output. The results below were measured before the
+controller ports were registered, and --observe was not run again since,
+so the bit counts of the control and memory campaigns are those of the
+earlier RTL.
 
 ===============  =======  ===========
 Campaign         Bits     Observable
@@ -368,6 +488,12 @@ The following is not covered by the campaigns.
   so there is nothing to enumerate (section 8).
 * SDRAM pin registers and SDRAM contents, which the specification leaves
   unprotected.
+* The controller side of the write queue, the read data register and the
+  received push strobes. They lie in sdram_core, outside the sdram_control
+  unit of its campaign.
+* The consumer's own vote of a voted port. The harness votes the fields as
+  the specification says the receiver does, and the receiver's RTL is not
+  part of the campaign.
 * Upsets in the same bit at several cycles, and multiple upsets in
   different copies, which the protection does not claim to mask.
 * The pass 1 and 2 engine runs with --full only. Its phase units and exponent
@@ -378,8 +504,8 @@ The following is not covered by the campaigns.
 8 Findings
 ==========
 
-No upset in the protected state escaped, in the default or the full run.
-The following was found on the way.
+No upset in the protected state escaped in the default run on the current
+RTL. The following was found on the way.
 
 * The specification (section 9) lists the link framer counters and the
   clock monitor as triplicated. The link units in the RTL (lin_deframe,
@@ -387,6 +513,18 @@ The following was found on the way.
 * The twiddle tables are SECDED only where they are block RAM, from 256
   quarter-wave points up. The smaller ones are logic tables without check
   bits.
+* The push strobes and write words of ingest and the pass movers and the
+  read credit pulse of the pass and drain read buffers are single registers
+  between the control copies and the controller. In the planted run every
+  bit of them reached the unit's port unmasked: 67 bits in ingest
+  (write_push, write_word), 68 in the pass movers (write_push, write_word,
+  read_buffer.credit) and 1 in the drain (read_buffer.credit). A flipped
+  push strobe or credit pulse adds or drops a whole word or a visit's room,
+  with good parity, so no parity check sees it. A flip of the write word
+  breaks its parity, which the controller checks outside the campaign. The
+  harness shows the escape at the port only,
+  because the injected instance drives nothing, so the effect on the block
+  was not simulated.
 * With two injected instances in one build, the core smoke testbench stalled
   in pass 3 under Verilator, while each instance alone and the testbench
   alone ran to the end. The two core campaigns are therefore built

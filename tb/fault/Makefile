@@ -4,9 +4,10 @@
 ROOT   := $(abspath ../..)
 BUILD  ?= $(ROOT)/build/fault
 PYTHON ?= python3
-RUNNER := $(PYTHON) $(ROOT)/tools/fault_inject.py --build $(BUILD)
+JOBS   ?=
+RUNNER := $(PYTHON) $(ROOT)/tools/fault_inject.py --build $(BUILD) $(if $(JOBS),--jobs $(JOBS))
 
-.PHONY: fault full plant observe
+.PHONY: fault full plant voting observe
 
 fault:
 	$(RUNNER)
@@ -14,9 +15,18 @@ fault:
 full:
 	$(RUNNER) --full
 
-# Upsets outside the protection: the runner must report them and fail
-plant:
-	! $(RUNNER) --plant
+# Upsets outside the protection, each campaign passes when it reports them
+plant: voting
+	$(RUNNER) --plant
+
+# Wrong lists of voted ports, which must stop their campaigns
+voting:
+	mkdir -p $(BUILD)
+	! $(RUNNER) --only '^mem_drain$$' --voted mem_drain=request,walk_slot,walk_index \
+	    --only '^sdram_control$$' --voted sdram_control=link,out > $(BUILD)/voting.txt
+	cat $(BUILD)/voting.txt
+	grep -q "mem_drain: cannot run (port flush carries one field per copy" $(BUILD)/voting.txt
+	grep -q "sdram_control: cannot run (voted port out is not one field per copy" $(BUILD)/voting.txt
 
 observe:
 	$(RUNNER) --observe
