@@ -637,8 +637,11 @@ fanout of its own. The cases worked are listed below.
        words are single, as the buffer pointers are. An upset there adds or
        drops one word, which parity does not see.
      - unit-sdram upsets (one bit of one copy every 23 cycles, port
-       registers included). The mover campaigns of make fault were not run,
-       and their testbench still has the old port list.
+       registers included); make fault, the mem_ingest, mem_pass, mem_drain
+       and sdram_control campaigns with the per-copy ports voted as the
+       receiver votes them (all upsets removed within 3 cycles). The single
+       strobe, word and credit registers stay unprotected, and the planted
+       run shows each of them reaching the port.
    * - 8
      - Efficiency. A walk now takes 2 cycles from request to the generator
        and 3 back, so a one-visit walk (azimuth at N = 64) frees its
