@@ -523,7 +523,8 @@ flops of a sequencer copy, 114 hold its registered inputs and outputs
 
 Each unit was placed and routed alone with nextpnr-ecp5 --85k --package
 CABGA554 --speed 8 --out-of-context --placer static, at a third above its
-clock. The results are listed below.
+clock. The results are listed below (sequencer on the tree of commit
+68500ca, register file on that of commit 681eaf8).
 
 ===============  ========  ==========  ==========  ==========
 Unit             Target    Seed 1      Seed 2      Seed 3

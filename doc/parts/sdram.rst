@@ -651,8 +651,9 @@ Memory Movers*). The controller's registers and RAMs were confined to the
 top right corner (x 88 to 124, y 2 to 40) and the movers' to the left
 (x 2 to 62, y 16 to 93), as the engine places them, and clk was constrained
 to 166 MHz. Registers that take the name of a port of the harness, such as
-the pushed words, were left free. The results are given below, each path
-with its logic between the two registers.
+the pushed words, were left free. The results, on the tree of commit
+65404ce, are given below, each path with its logic between the two
+registers.
 
 =======  ==========  ===========================  ===========================
 Seed     clk (MHz)   worst controller to movers   worst movers to controller
@@ -668,12 +669,10 @@ mover copy, or back, and about 90 % of it is routing. The paths that keep
 clk below 166 MHz lie inside the ingest and pass movers (section 8 of their
 document). The whole controller, placed with the engine's SDRAM
 pins (pack_check, section 8), packs 84 output registers, 64 enable registers
-and 2 ODDRX1F into the I/O cells and meets 125 MHz (138.8 MHz, seed 1). Its
-slowest path runs from a copy's data enable bit through the vote to the
-enable register of a channel B pin in the bottom bank, 7.2 ns of which 6.5 ns
-is routing. Should the engine's floorplan lengthen it, a register per bank
-side after the vote, with the command and write data delayed alike, restores
-the margin.
+and 2 ODDRX1F into the I/O cells. With one data enable register per group of
+nearby pads (section 5.1) it meets 125 MHz at 182.1 MHz (seed 1, commit
+65404ce), against 138.8 MHz with the enable fanned out from the vote to
+every pin.
 
 8 Verification
 ==============

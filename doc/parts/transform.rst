@@ -376,13 +376,14 @@ Reorder buffer, peak, normalization    436    10   0
 =====================================  =====  ===  ======
 
 The unit met 120 MHz on every seed run, as the following table shows. The
-first column is the unit as first placed, the second the same tree just
-before the enable groups of section 3.6, and the third the unit with them,
+first column is the unit as first placed (commit ea88451), the second the
+tree of commit a830915, just before the enable groups of section 3.6, and
+the third the unit with them (commit 2873854),
 which places 5,946 flip-flops and 6,623 logic cells against 5,695 and 6,608.
 In the third run the slowest path on every seed is the rounding and
 saturation of a twiddle product, and no enable lies on it. The fourth column
 is the unit with the product registers in the multiplier blocks (section
-3.4), which places 5,226 flip-flops and 6,625 logic cells. Its slowest path
+3.4, commit 92cf551), which places 5,226 flip-flops and 6,625 logic cells. Its slowest path
 on every seed is still the rounding and saturation, from a sum register to
 the clamp of y_re or y_im (7.35 to 7.78 ns), and no path through a
 multiplier block is the slowest. Seed 3 is lower because one route of that
