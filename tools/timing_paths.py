@@ -47,6 +47,7 @@ CLOCK_TO_OUT = {
     ("IOLOGIC", "OUT"):          0.500,  # fixed in nextpnr for I/O registers
     ("EBR_NOREG", "DOA"):        4.099,  # Trellis, DP16KD NOREG CLKA to DOA
     ("EBR_NOREG", "DOB"):        4.263,  # Trellis, DP16KD NOREG CLKB to DOB
+    ("MULT_OUT", "P"):           0.578,  # Trellis, MULT18X18D REGS=OUTPUT CLK0 to P
 }
 
 # Setup, by register kind and input group
@@ -73,7 +74,17 @@ SETUP = {
     ("EBR_NOREG", "OCEB"):       0.196,
     ("EBR_NOREG", "RSTB"):       0.449,
     ("EBR_NOREG", "WEB"):        0.000,
+    ("MULT_OUT", "A"):           2.635,  # Trellis, MULT18X18D REGS=OUTPUT, multiply included
+    ("MULT_OUT", "B"):           2.635,
+    ("MULT_OUT", "SIGNEDA"):     2.489,
+    ("MULT_OUT", "SIGNEDB"):     2.489,
+    ("MULT_OUT", "CE"):          0.210,
+    ("MULT_OUT", "RST"):         0.116,
 }
+
+# Register settings of a multiplier with only its output register, the one
+# clocked configuration that the table above covers
+MULT_INPUT_REGISTERS = ("REG_INPUTA_CLK", "REG_INPUTB_CLK", "REG_INPUTC_CLK", "REG_PIPELINE_CLK")
 
 # TRELLIS_RAMW passes write address and data to the DPRAM halves unchanged
 RAMW_ARCS = {"A0": "WADO3", "A1": "WDO1", "B0": "WADO1", "B1": "WDO3",
@@ -499,7 +510,21 @@ def classify(name, cell, model):
             key.startswith("REG_") and key.endswith("_CLK") and value != "NONE"
             for key, value in params.items())
         if clocked:
-            raise TimingError("registered MULT18X18D %s has no entry in the delay table" % name)
+            # nextpnr times every register of the block from CLK0
+            if params.get("REG_OUTPUT_CLK", "NONE") != "CLK0" or any(
+                    params.get(key, "NONE") != "NONE" for key in MULT_INPUT_REGISTERS):
+                raise TimingError("registered MULT18X18D %s has no entry in the delay table" % name)
+            for port in ports:
+                if port == "CLK0":
+                    roles[port] = Pin(name, port, "clock")
+                elif re.fullmatch(r"[AB]\d+", port) or port.startswith(("CE", "RST", "SIGNED")):
+                    register(port, "CLK0", "posedge", model.setup, ("MULT_OUT", port_group(port)),
+                             False)
+                elif re.fullmatch(r"P\d+", port):
+                    register(port, "CLK0", "posedge", model.clock_to_out, ("MULT_OUT", "P"), True)
+                else:
+                    roles[port] = Pin(name, port, "ignore")
+            return roles
         for port in ports:
             if re.fullmatch(r"[AB]\d+", port) or port.startswith(("CE", "RST", "SIGNED")):
                 roles[port] = Pin(name, port, "in", kind="MULT")

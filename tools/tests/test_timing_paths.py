@@ -216,3 +216,33 @@ def test_log_from_another_run_fails():
             handle.write(text.replace("6.82", "7.12"))
         status, output = run(folder)
     assert status == 2 and "differs between log and report" in output, output
+
+
+# A multiplier with only its output register is timed as a register on
+# every data and control pin, and any other register setting is refused
+def multiplier_cell(parameters):
+    ports = {"CLK0": [1], "CE0": [2], "RST0": [3], "SIGNEDA": [4], "A0": [5], "B0": [6],
+             "P0": [7], "C0": [8]}
+    directions = {port: "output" if port == "P0" else "input" for port in ports}
+    return {"type": "MULT18X18D", "ports": ports, "dirs": directions, "params": parameters}
+
+
+def test_output_registered_multiplier():
+    cell = multiplier_cell({"REG_OUTPUT_CLK": "CLK0"})
+    roles = timing_paths.classify("mult", cell, timing_paths.Model())
+    assert roles["CLK0"].role == "clock"
+    assert roles["P0"].role == "launch" and abs(roles["P0"].value - 0.578) < 1e-9
+    assert roles["A0"].role == "capture" and abs(roles["A0"].value - 2.635) < 1e-9
+    assert roles["CE0"].role == "capture" and roles["SIGNEDA"].role == "capture"
+    assert roles["C0"].role == "ignore"
+
+
+def test_input_registered_multiplier_fails():
+    for key in ("REG_INPUTA_CLK", "REG_PIPELINE_CLK"):
+        cell = multiplier_cell({"REG_OUTPUT_CLK": "CLK0", key: "CLK0"})
+        try:
+            timing_paths.classify("mult", cell, timing_paths.Model())
+        except timing_paths.TimingError as error:
+            assert "no entry in the delay table" in str(error)
+        else:
+            raise AssertionError("a multiplier with %s was timed" % key)
