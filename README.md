@@ -54,6 +54,9 @@ Runs outside CI, each rebuilding its results from committed files:
 | `make cdc`      | routed delay of every clock-domain pair against `flow/crossings.tsv`, after `make pnr` |
 | `make ooc-fft`  | the transform alone at 120 MHz on three seeds                       |
 | `make fault`    | single upsets in every triplicated bit, single and double errors in every SECDED RAM |
+| `make coverage` | line coverage of `rtl/` under the 17 top-level cases, 90 % required |
+| `make fourstate` | normal and link-reset cases under Icarus, unknowns counted on every control pin after reset |
+| `make netlist-engine` | the synthesized engine at LOG2N 6 in the top-level testbench, normal case |
 | `python3 tb/netlist/run.py` | synthesized transform and SDRAM controller against their RTL |
 
 `build/` holds every product and is never committed.
@@ -70,27 +73,30 @@ from the run records in `runs/`.
 | ISLR within 0.2 dB of the float reference    | worst difference 0.01 dB                      | 91f6577 | met   |
 | Resolution within 3 %                        | worst difference 0.04 %                       | 91f6577 | met   |
 | Seed expansion phase error (0.01 rad)        | 2.2e-5 rad                                    | 91f6577 | met   |
-| RTL bit-exact with the model, short blocks   | 17 of 17 top-level cases exact at LOG2N 6     | e07bbd2 | met   |
-| Single upsets in triplicated state masked    | 19 campaigns, no output changed               | 9b93e0c | met for the units tested |
-| SECDED single errors corrected, doubles flagged | 1,026 injections, all as required          | 9b93e0c | met   |
-| Synthesized netlist matches RTL (units)      | transform and SDRAM controller, 8 cases       | 317728b | met for those units |
-| Transform alone at 120 MHz (core 90 MHz)     | 132.7 to 138.5 MHz, 3 seeds                   | ea88451 | met   |
+| RTL bit-exact with the model, short blocks   | 17 of 17 top-level cases exact at LOG2N 6     | b92ee6a | met   |
+| Single upsets in triplicated state masked    | 19 campaigns, every upset masked and removed, per-copy ports voted as the receiver votes them | 58c5d21 | met for the units tested |
+| SECDED single errors corrected, doubles flagged | 1,034 injections, all as required          | 58c5d21 | met   |
+| Synthesized netlist matches RTL (units)      | transform and multiplier cases, 7 of 8 (the SDRAM case no longer binds its reset) | 92cf551 | partly |
+| Line coverage of the RTL (90 %)              | 92.2 % of 3,592 lines, nothing excluded (`make coverage`) | 97988d9 | met   |
+| Four-state run, no unknown control output    | unknowns on spi_miso in reads of 0x004A and 0x004B (`make fourstate`) | 97988d9 | missed |
+| Netlist smoke test of the whole engine       | frames and CRCs right, every sample zero (`make netlist-engine`) | 97988d9 | missed |
+| Transform alone at 120 MHz (core 90 MHz)     | 128.5 to 136.1 MHz, 3 seeds                   | 92cf551 | met   |
 | Phase units alone at 120 MHz                 | 133.3 to 143.7 MHz, 4 seeds                   | 1ab96b6 | met   |
-| SDRAM controller alone at 166 MHz (125 MHz)  | 177.5 to 193.2 MHz, 8 seeds                   | c650635 | met   |
-| Memory movers alone at 166 / 120 MHz         | 140.6 to 170.0 / 123.8 to 135.3 MHz, 8 seeds  | 8e5ac95 | sdram missed on 4 of 8 seeds |
+| SDRAM controller alone at 166 MHz (125 MHz)  | 177.5 to 193.2 MHz, 8 seeds; with the movers far apart, no path between them over 6.02 ns | c650635, 65404ce | met   |
+| Controller and movers together at 166 / 120 MHz | 141.8 to 149.9 / 122.3 to 135.9 MHz, 3 seeds | 65404ce | sdram missed |
 | Input link alone at 133 / 166 MHz            | 146.0 / 178.0 MHz worst of 4 seeds            | 05e8c90 | met   |
 | Output formatter alone at 100 MHz (75 MHz)   | 141.1 MHz worst of 4 seeds                    | 7c54c48 | met   |
-| Sequencer alone at 120 MHz, registers at 66  | 126.4 / 85.0 MHz worst of 3 seeds             | 681eaf8 | met   |
+| Sequencer alone at 120 MHz, registers at 66  | 121.0 / 85.0 MHz worst of 3 seeds             | 68500ca, 681eaf8 | met   |
 | SDRAM efficiency with refresh (plan 70 %, target 85 %) | 90.6 % over a 4,096 by 4,096 block (`make full`) | 7a0a24d | met   |
 | Full-length block bit-exact at the pins      | 4,096 of 4,096 lines (runs/full_block.md)     | 7a0a24d | met   |
 | Block period 0.7 s                           | passes 1 and 2 373.1 ms, drain 448.2 ms, SDRAM busy 444.5 ms | 7a0a24d | met   |
-| Whole device routed, every clock met         | link_in 108.5, link_out 109.8, ctrl 54.6 MHz met; sdram 82.1, core 59.4 MHz missed (seed 1, runs/pnr_fifth.md; core 66.6 on the seed 1 run of e07bbd2) | 44564e5 | missed |
-| Hold                                         | no violation printed by nextpnr (seed 1)      | 44564e5 | no slack figure |
-| Routed crossing delays (`make cdc`)          | 24 of 26 clock pairs within their bounds      | 44564e5 | missed |
-| Logic against the requirements' 44,800 LUTs  | 56,686 logic cells after packing              | e07bbd2 | missed |
-| EBR, multipliers, PLLs                       | 171 of 208, 96 of 156, 2 of 4                 | 05e8c90 | within device |
-| Compressed image in the 16 Mbit flash slot   | 13,132,776 bits                               | 44564e5 | met   |
-| Copies in separate regions after routing     | 58 of 321 copy pairs apart                    | 44564e5 | missed |
+| Whole device routed, every clock met         | seed 2: link_in 116.3, link_out 111.2, ctrl 59.2 MHz met; core 81.9, sdram 79.3 MHz missed. Best sdram 92.7 MHz (seed 4). Seeds 1, 2, 4 of 4 routed (runs/pnr_sixth.md) | b92ee6a | missed |
+| Hold                                         | no violation printed by nextpnr (seeds 1, 2, 4) | b92ee6a | no slack figure |
+| Routed crossing delays (`make cdc`)          | 23 of 26 clock pairs within their bounds (seed 2) | b92ee6a | missed |
+| Logic against the requirements' 44,800 LUTs  | 58,056 logic cells after packing              | b92ee6a | missed |
+| EBR, multipliers, PLLs                       | 171 of 208, 96 of 156, 2 of 4                 | b92ee6a | within device |
+| Compressed image in the 16 Mbit flash slot   | 13,191,336 bits (seed 2)                      | b92ee6a | met   |
+| Copies in separate regions after routing     | 107 of 771 copy pairs apart (seed 2)          | b92ee6a | missed |
 
 ## Known issues
 
@@ -98,43 +104,48 @@ Each item is a missed target, a failing test or a part not yet built, with
 its reason.
 
 1. **Whole-device timing is not met.** The engine routes with the static
-   placer and router2 (runs/pnr_third.md to runs/pnr_fifth.md). On commit
-   44564e5, seed 1, sdram reaches 82.1 MHz against 125 and core 59.4 against
-   90; link_in (108.5), link_out and ctrl meet theirs. The core reached 66.6
-   MHz on the seed 1 run of e07bbd2, so placement alone moves it by 7 MHz.
-   Every unit meets its clock alone, so the misses lie between units and in
-   the spread of the placement: one voted enable drives each whole
-   transform, the static placer spreads single transforms over half of the
-   die, the message queue from sdram feeds the sequencer copies and queues
-   in one cycle, and the mover and controller copies hand over walks across
-   the top of the die in one cycle. The fixes named in runs/pnr_fifth.md are
-   not built yet. Hold slack values are not measured (nextpnr prints hold
-   only when it fails).
-2. **Routing converges on only some seeds.** Seeds 1 and 3 of four routed
-   on 44564e5 (seed 3: sdram 78.5, core 62.1 MHz), one of two on e07bbd2 and
-   one of four on 05e8c90; the others and
-   the HeAP placer left 100 to 6,200 overused wires that grew again, in the
-   middle of the die where the four transforms meet.
-3. **Logic use exceeds the requirements' 44,800 LUTs** (56,688 logic cells
-   after packing, 67.8 % of the device). The memory movers take about 7,600
-   LUT4 against 2,400 for the transpose buffers, the ingest mover alone 4,700
-   for its triplicated slot rules. The transforms (about 6,000 each) and the
-   phase units are within their lines.
+   placer and router2 (runs/pnr_sixth.md). On commit b92ee6a the core
+   reaches 81.9 MHz against 90 (seed 2) and sdram 92.7 against 125 (seed 4);
+   link_in, link_out and ctrl meet theirs on seeds 1 and 2, and seed 4
+   misses link_in (90.8) and ctrl (39.0). The enable groups of the
+   transforms, the product registers in the multiplier blocks, the
+   registered sequencer outputs and the registered controller-to-mover
+   ports took the core from 59.4 and the sdram clock from 82.1 MHz and the
+   failing endpoints from about 2,200 to between 62 and 399. What remains
+   is named in runs/pnr_sixth.md: voted resets of sdram_core and of each
+   mover spanning the unit, the input staging's header multiplexer into
+   the ingest copies, paths inside the range-Doppler phase unit, the scrub
+   request into the phase units, and on seed 4 the register file's counter
+   round trip through top_counters (25.6 ns against 20). Hold slack values
+   are not measured (nextpnr prints hold only when it fails).
+2. **Routing converges on three seeds of four.** Seeds 1, 2 and 4 routed on
+   b92ee6a in 6 to 27 minutes of router2; seed 3 was stopped with 556
+   overused wires at iteration 75. The trees before the multiplier change
+   (runs 6 to 8 of runs/pnr_sixth.md) did not route on any seed.
+3. **Logic use exceeds the requirements' 44,800 LUTs** (58,056 logic cells
+   after packing, 69.4 % of the device, commit b92ee6a). The memory movers
+   take about 7,600 LUT4 against 2,400 for the transpose buffers, the
+   ingest mover alone 4,700 for its triplicated slot rules, and the SDRAM
+   controller with its port queues about 3,800 LUTs against 3,600. The
+   transforms (about 6,000 each) and the phase units are within their
+   lines.
 4. **Triplicated copies are not in separate regions.** The static placer
    does not honour nextpnr region constraints (three regions on the
    sequencer alone did not converge in 15 minutes, against 12 seconds
    without them), and HeAP either found no legal place for a copy or gave a
    placement that did not route. `tools/floorplan_gen.py` and
    `flow/floorplan.py` build the regions but no routed run uses them; the
-   copy check of the routed run finds 257 of 321 copy pairs overlapping.
+   copy check of seed 2 of b92ee6a finds 664 of 771 copy pairs
+   overlapping. The enable groups added many small triplicated registers,
+   whose copies sit together beside the group they drive.
 5. **The SDRAM read capture has no working phase on channel B.** The
    capture registers sit in the fabric (an ECP5 I/O cell has one clock for
    its input and output registers), and the routed pad-to-capture delays of
    channel B spread from 0.8 to 6.9 ns against the 2.4 ns the read budget
    leaves (doc/parts/io_timing.rst). With the assumed board delays the read
-   latency would also be one cycle longer than built. `make cdc` fails on
-   both capture pairs and on the board reset route into an sdram
-   synchronizer (11.2 ns against 8 ns).
+   latency would also be one cycle longer than built. `make cdc` on seed 2
+   of b92ee6a fails on both capture pairs (channel B 5.7 ns) and on the
+   board reset route into an sdram synchronizer (8.9 ns against 8 ns).
 6. **Input staging can lose a line** when two frames that cannot be placed
    arrive between the two lines of a pair (design review, section 3, row 1):
    the fourth staging line is not shown to the ingest mover, which then
@@ -149,16 +160,29 @@ its reason.
    line, design review section 3, row 2), the clock-loss monitor, the
    pointers of the control message FIFOs, and the crossing request and
    acknowledge registers. The phase expander's arithmetic registers are
-   unprotected for about 60 of every N cycles.
+   unprotected for about 60 of every N cycles. Between the movers and the
+   SDRAM controller the push strobes, the write words and the read credit
+   pulses are single registers: an upset adds or drops one word with good
+   parity, and the planted upset run shows each of them reaching the port.
 9. **The Murphi slot model and the RTL hand-off differ:** the model uses
    sequencer grants and a ctrl-to-sdram table-load lock, the RTL the message
    set of the specification. They are not yet reconciled.
 10. **The CLOCK_LOSS_TIMEOUT register has no consumer;** the monitor's loss
    time is a parameter.
-11. **Release runs not done:** line coverage, the netlist smoke test of the
-    whole engine and the four-state run. The full-length run passed on
-    commit 7a0a24d (runs/full_block.md) with one block alone, so pass 1 did
-    not share the memory with the drain of a previous block.
+11. **Two release runs fail.** `make fourstate` (commit 97988d9) shows
+    unknowns on spi_miso in every read of SECDED_CORRECTED and
+    SECDED_UNCORRECTABLE in both cases: an unknown corrected flag of a
+    table without a start value reaches the counters once and stays. The
+    twiddle table now starts at zero; the range-Doppler phase unit's flag is
+    the next source and is not found. `make netlist-engine` runs the
+    synthesized engine in Verilator with copies of the block RAM and
+    multiplier models, and every frame arrives with good CRCs but every
+    sample zero; the cause is not found. No planted fault has been shown to
+    fail the netlist run, because the clean run does not pass. Line coverage
+    is met (92.2 %). The full-length run passed on commit 7a0a24d
+    (runs/full_block.md) with one block alone, so pass 1 did not share the
+    memory with the drain of a previous block, and it was not repeated on
+    the later trees.
 12. **The top-level cases load the take table through a back door.** A load
     of the whole table over SPI at 2.5 MHz takes about 140 ms of simulated
     time at LOG2N 6, longer than a case's 8 ms limit, so the SPI table path
@@ -173,10 +197,22 @@ its reason.
     copies (item 8), the upsets are injected into unit testbenches, and
     their stimulus sees some registers only weakly (register file 22 %,
     ingest 25 % of bits visible when all three copies flip). No campaign
-    flips the reset fanout registers.
+    flips the reset fanout registers or the registers of sdram_core (port
+    queues, read data, received strobes). The campaigns vote the per-copy
+    ports of the movers and the controller the way the receiving document
+    states, not with the receiver's own RTL.
 15. **A single upset is removed within one enabled cycle or one ring turn,**
     not always in one clock cycle as the specification states: enable-gated
     transform control waits for its next enabled cycle, and the register
     file's rings take up to 15 cycles. Outputs stay masked in both cases.
 16. **Planted-fault checks** cover the transform, the framing RTL and the pin
     constraints (four rows), none yet in the top level or the flow settings.
+17. **The multiplier blocks are simulated only in the netlist tests.** The
+    core multipliers keep their product in the MULT18X18D output register,
+    which is instantiated for synthesis only; RTL simulation uses a fabric
+    register with the same enable. The multiplier self-check compares both
+    on 8,346 operand pairs and the netlist transform cases match the RTL,
+    but the phase units' weight products are not simulated as blocks.
+18. **The SDRAM netlist case no longer runs:** `tb/netlist/run.py` binds the
+    controller's reset as rst, which became rst_copy; it fails on that,
+    and the other seven netlist cases pass.
