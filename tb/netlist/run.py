@@ -427,7 +427,7 @@ def sdram_case(name, log2n):
         wrappers = {kind: folder / f"sdram_controller_{kind}_wrapper.v" for kind in ("rtl", "netlist")}
         for kind, wrapper in wrappers.items():
             write_wrapper(wrapper, "sdram_controller", "sdram_controller_inner", ports, parameters,
-                          trace_clock="clk", trace_when="!rst", extra=SDRAM_UPSET_NAMES,
+                          trace_clock="clk", trace_when="rst_copy == 3'b000", extra=SDRAM_UPSET_NAMES,
                           pass_parameters=kind == "rtl")
 
         # The RTL runs inside the same wrapper under the inner name
