@@ -76,7 +76,7 @@ from the run records in `runs/`.
 | RTL bit-exact with the model, short blocks   | 17 of 17 top-level cases exact at LOG2N 6     | b92ee6a | met   |
 | Single upsets in triplicated state masked    | 19 campaigns, every upset masked and removed, per-copy ports voted as the receiver votes them | 58c5d21 | met for the units tested |
 | SECDED single errors corrected, doubles flagged | 1,034 injections, all as required          | 58c5d21 | met   |
-| Synthesized netlist matches RTL (units)      | transform and multiplier cases, 7 of 8 (the SDRAM case no longer binds its reset) | 92cf551 | partly |
+| Synthesized netlist matches RTL (units)      | transform, multiplier and SDRAM controller, 8 cases | 92cf551, 6c74005 | met for those units |
 | Line coverage of the RTL (90 %)              | 92.2 % of 3,592 lines, nothing excluded (`make coverage`) | 97988d9 | met   |
 | Four-state run, no unknown control output    | unknowns on spi_miso in reads of 0x004A and 0x004B (`make fourstate`) | 97988d9 | missed |
 | Netlist smoke test of the whole engine       | frames and CRCs right, every sample zero (`make netlist-engine`) | 97988d9 | missed |
@@ -213,6 +213,3 @@ its reason.
     register with the same enable. The multiplier self-check compares both
     on 8,346 operand pairs and the netlist transform cases match the RTL,
     but the phase units' weight products are not simulated as blocks.
-18. **The SDRAM netlist case no longer runs:** `tb/netlist/run.py` binds the
-    controller's reset as rst, which became rst_copy; it fails on that,
-    and the other seven netlist cases pass.
