@@ -119,8 +119,8 @@ its reason.
    round trip through top_counters (25.6 ns against 20). Hold slack values
    are not measured (nextpnr prints hold only when it fails).
 2. **Routing converges on three seeds of four.** Seeds 1, 2 and 4 routed on
-   b92ee6a in 6 to 27 minutes of router2; seed 3 was stopped with 556
-   overused wires at iteration 75. The trees before the multiplier change
+   b92ee6a in 6 to 27 minutes of router2; seed 3 was stopped with 1,619
+   overused wires and rising at iteration 91. The trees before the multiplier change
    (runs 6 to 8 of runs/pnr_sixth.md) did not route on any seed.
 3. **Logic use exceeds the requirements' 44,800 LUTs** (58,056 logic cells
    after packing, 69.4 % of the device, commit b92ee6a). The memory movers

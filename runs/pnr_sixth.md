@@ -18,7 +18,7 @@ Each tree was checked first with the 17 top-level cases, all bit-exact.
 | 6   | 2873854 (enable groups in the transforms and phase units)   | 1, 3    | overuse 6,882 at iteration 20 and 4,433 at 35, rising, stopped |
 | 7   | 5dba125 (run 6 and registered sequencer outputs, DQ enable groups) | 1, 3 | overuse 1,944 at iteration 91 and 5,433 at 58, stopped      |
 | 8   | 2bc5904 (run 7 and the registered controller-to-mover ports) | 1 to 4 | overuse 2,400 to 7,400 after 17 to 66 iterations, stopped     |
-| 9   | b92ee6a (run 8 and the products in the multiplier blocks)    | 1 to 4 | seeds 1, 2 and 4 routed, seed 3 overuse 556 at iteration 75 |
+| 9   | b92ee6a (run 8 and the products in the multiplier blocks)    | 1 to 4 | seeds 1, 2 and 4 routed, seed 3 overuse 1,619 at iteration 91, rising, stopped |
 
 Run 5 repeated the routed tree on a new machine and gave the same figures
 to the last digit, so placement and routing are repeatable for a seed.
@@ -107,8 +107,9 @@ reports of run 9 were made after the run with that model, whose arrivals
 agree with nextpnr's on all 104,704 endpoints of seed 4.
 
 Not done in these runs: hold slack values (nextpnr prints violations only),
-and seed 3 of run 9, which was stopped with 556 overused wires. The copies
-are still not placed in separate regions.
+and seed 3 of run 9, which was stopped with 1,619 overused wires and
+rising at iteration 91. The copies are still not placed in separate
+regions.
 
 The placement picture of run 9 seed 2, one colour per top-level unit, is
 `runs/placement.png`: the first-pass engine (lilac) fills the lower half
