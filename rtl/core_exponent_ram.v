@@ -33,6 +33,12 @@ module core_exponent_ram #(
         for (index = 0; index < (1 << ADDRESS_WIDTH); index = index + 1)
             memory[index] = {WIDTH{1'b0}};
 
+    // The output latches of the block start at zero after configuration
+    initial begin
+        a_read_data = {WIDTH{1'b0}};
+        b_read_data = {WIDTH{1'b0}};
+    end
+
     always @(posedge clk)
         if (a_enable) begin
             if (a_write)

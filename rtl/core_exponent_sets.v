@@ -197,6 +197,19 @@ module core_exponent_sets #(
     wire             drain_single;
     wire             drain_double_now;
 
+    // The set selects and checked words start at zero, as the flip-flops do
+    // after configuration. The first enabled cycle of a reader checks its
+    // word before the word is loaded, and an unknown start would reach the
+    // error flags in simulation.
+    initial begin
+        pass_set_0   = 2'd0;
+        pass_set_1   = 2'd0;
+        pass_word_2  = {WIDTH{1'b0}};
+        drain_set_0  = 2'd0;
+        drain_set_1  = 2'd0;
+        drain_word_2 = {WIDTH{1'b0}};
+    end
+
     /* verilator lint_off PINCONNECTEMPTY */
     secded_decode #(.DATA_WIDTH(16)) u_pass (
         .word(pass_word_2), .data(pass_data), .corrected_word(),

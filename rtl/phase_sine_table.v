@@ -68,6 +68,18 @@ module phase_sine_table #(
     reg                  stale;
     reg [WORD_WIDTH-1:0] held;
 
+    // The table address, the checked word and the kept word start at zero,
+    // as the flip-flops do after configuration. The first enabled cycles
+    // check these registers before they are loaded, and an unknown start
+    // would reach the error flags in simulation.
+    initial begin
+        address_1[0] = 11'd0;
+        address_1[1] = 11'd0;
+        word_3[0]    = {WORD_WIDTH{1'b0}};
+        word_3[1]    = {WORD_WIDTH{1'b0}};
+        held         = {WORD_WIDTH{1'b0}};
+    end
+
     genvar reader;
     generate
         for (reader = 0; reader < READERS; reader = reader + 1) begin : g_reader

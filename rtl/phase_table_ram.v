@@ -28,6 +28,12 @@ module phase_table_ram #(
     (* no_rw_check *)
     reg [WIDTH-1:0] memory [0:(1 << ADDRESS_WIDTH)-1];
 
+    // The output latches of the block start at zero after configuration
+    initial begin
+        a_read_data = {WIDTH{1'b0}};
+        b_read_data = {WIDTH{1'b0}};
+    end
+
     generate
         if (TABLE_FILE != "") begin : g_file
             initial $readmemh(TABLE_FILE, memory);

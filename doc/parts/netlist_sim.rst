@@ -337,7 +337,8 @@ reset_DOMAIN.syncK.chain           a register of the wrapper. A force of it stop
 fanout_UNIT.rst                    the voted output of the kept rst_fanout instance
 slot_state[s]                      taken from the status messages, as in the RTL
 load_table(path)                   each message forced into the flip-flops of the
-                                   head register of the ctrl to core crossing
+                                   head register of the ctrl to core crossing, no
+                                   closer than two ctrl cycles apart
 =================================  ==================================================
 
 The multiplexer that the RTL puts in front of the ctrl to core crossing for
@@ -348,6 +349,17 @@ constant, and forces each message into those flip-flops until the voted
 take has been seen. A message whose bits differ from a constant head bit
 stops the simulation, and so does a register-file message that meets the
 load.
+
+The messages are placed no closer than two ctrl clock cycles apart, the
+pace at which the RTL load writes the crossing. The seed table needs
+several core cycles for each word (a read-modify-write, twice for a word
+that spans two rows), and neither the sequencer nor the core glue waits
+for it. The core glue holds one word, and a word that arrives while the
+one before is still pending is lost without a flag. A load forced at one
+message every three core cycles lost most seed words in this way. The
+seed table then held zeros, the phase terms and the azimuth weight came
+out zero, and every output sample was zero while the headers, exponents
+and CRCs stayed correct.
 
 7.2 Simulator
 -------------
@@ -391,6 +403,10 @@ again. The runner prints one line with the cell counts and the times, and
 "1 passed, 0 failed" or "0 passed, 1 failed". A missing tool, a failed
 synthesis or compile, a missing net, a simulation past --timeout (12 hours
 by default) or a case log without its end fails it.
+
+With the paced load the normal case matches the model in all 128 frames
+(1,668 s with two compile jobs), and the planted run is caught with 8,360
+differing words (1,273 s, reusing the netlist).
 
 8 Findings in the cell library
 ==============================

@@ -667,7 +667,29 @@ edges, so a domain held in reset cannot pass. The verdict and the count of
 every group are written to fourstate.txt, and the first ten unknowns of a
 group are printed with their time.
 
-11.2 Running
+11.2 Start values
+-----------------
+
+Flip-flops and block RAM output latches are zero after configuration, while
+Icarus starts every register without a reset as unknown. A register that is
+checked before its first load therefore makes an unknown that the hardware
+never has. On the SECDED flag paths such an unknown is added to the
+SECDED_CORRECTED or SECDED_UNCORRECTABLE counter once and stays there. The
+RTL gives those registers a zero start in an initial block (twiddle_rom,
+phase_sine_table, phase_table_ram, core_exponent_sets and
+core_exponent_ram). The recursion registers of phase_rotator (phase, step,
+curve, phase_1 and index_2) have no start value in the RTL, so the
+testbench clears them at time zero in each of the three rotators. A RAM
+word that configuration leaves undefined, or SDRAM contents that were
+never written, must not be given a start value, because the hardware
+would read an unknown there as well.
+
+The testbench prints the first unknown of each counter flag input after
+its domain's reset (pass12.corrected_seen and uncorrectable_seen, the
+pass 3 table flags and the presence flags) as a line "fourstate: first
+unknown". These lines are for tracing only and do not enter the verdict.
+
+11.3 Running
 ------------
 
 ``make fourstate`` runs the normal and reset_link_in cases side by side

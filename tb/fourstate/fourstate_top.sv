@@ -52,6 +52,35 @@ module fourstate_group #(
 
 endmodule
 
+// First unknown of a signal after its domain's reset, printed once
+module fourstate_first #(
+    parameter NAME  = "",
+    parameter WIDTH = 1
+) (
+    input wire             clock,
+    input wire             reset,
+    input wire [WIDTH-1:0] value
+);
+
+    reg asserted = 1'b0;
+    reg released = 1'b0;
+    reg reported = 1'b0;
+
+    always @(reset) begin
+        if (reset === 1'b1)
+            asserted = 1'b1;
+        else if (reset === 1'b0 && asserted)
+            released = 1'b1;
+    end
+
+    always @(posedge clock)
+        if (released && !reported && ^value === 1'bx) begin
+            reported = 1'b1;
+            $display("fourstate: first unknown %0.3f ns %s = %b", $realtime, NAME, value);
+        end
+
+endmodule
+
 module fourstate_top;
 
     parameter LOG2N = 6;
@@ -99,6 +128,73 @@ module fourstate_top;
         .clock (bench.dut.clk_ctrl),
         .reset (bench.dut.reset_ctrl.rst),
         .pins  ({bench.spi_miso, bench.irq, bench.fault})
+    );
+
+    // =======================================================================
+    // Rotator start values
+    // =======================================================================
+    // The along-line recursion of the phase rotators has no reset and no
+    // start value, and it runs with the enable before the first line start
+    // loads it. Its table index is then unknown, and so is the table word
+    // that the SECDED check flags. Configuration clears these flip-flops,
+    // so they are cleared here at time zero.
+    initial begin
+        bench.dut.pass12.u_phase_rd.u_phi1.phase   = 48'd0;
+        bench.dut.pass12.u_phase_rd.u_phi1.step    = 48'd0;
+        bench.dut.pass12.u_phase_rd.u_phi1.curve   = 48'd0;
+        bench.dut.pass12.u_phase_rd.u_phi1.phase_1 = 15'd0;
+        bench.dut.pass12.u_phase_rd.u_phi1.index_2 = 14'd0;
+        bench.dut.pass12.u_phase_rd.u_phi3.phase   = 48'd0;
+        bench.dut.pass12.u_phase_rd.u_phi3.step    = 48'd0;
+        bench.dut.pass12.u_phase_rd.u_phi3.curve   = 48'd0;
+        bench.dut.pass12.u_phase_rd.u_phi3.phase_1 = 15'd0;
+        bench.dut.pass12.u_phase_rd.u_phi3.index_2 = 14'd0;
+        bench.dut.pass12.u_phase_2d.u_phi2.phase   = 48'd0;
+        bench.dut.pass12.u_phase_2d.u_phi2.step    = 48'd0;
+        bench.dut.pass12.u_phase_2d.u_phi2.curve   = 48'd0;
+        bench.dut.pass12.u_phase_2d.u_phi2.phase_1 = 15'd0;
+        bench.dut.pass12.u_phase_2d.u_phi2.index_2 = 14'd0;
+    end
+
+    // =======================================================================
+    // Counter flags
+    // =======================================================================
+    // An unknown SECDED flag is added to its counter once and stays there,
+    // so the first unknown of each flag input is printed to find its source
+    fourstate_first #(.NAME("presence_corrected")) first_presence_corrected (
+        .clock (bench.dut.clk_sdram),
+        .reset (bench.dut.fanout_sdram_counters.rst),
+        .value (bench.dut.counters.presence_corrected)
+    );
+
+    fourstate_first #(.NAME("presence_uncorrectable")) first_presence_uncorrectable (
+        .clock (bench.dut.clk_sdram),
+        .reset (bench.dut.fanout_sdram_counters.rst),
+        .value (bench.dut.counters.presence_uncorrectable)
+    );
+
+    fourstate_first #(.NAME("pass12.corrected_seen"), .WIDTH(6)) first_pass12_corrected (
+        .clock (bench.dut.clk_core),
+        .reset (bench.dut.fanout_core_counters.rst),
+        .value (bench.dut.pass12.corrected_seen)
+    );
+
+    fourstate_first #(.NAME("pass12.uncorrectable_seen"), .WIDTH(6)) first_pass12_uncorrectable (
+        .clock (bench.dut.clk_core),
+        .reset (bench.dut.fanout_core_counters.rst),
+        .value (bench.dut.pass12.uncorrectable_seen)
+    );
+
+    fourstate_first #(.NAME("pass3.table_corrected")) first_pass3_corrected (
+        .clock (bench.dut.clk_core),
+        .reset (bench.dut.fanout_core_counters.rst),
+        .value (bench.dut.pass3.table_corrected)
+    );
+
+    fourstate_first #(.NAME("pass3.table_error")) first_pass3_error (
+        .clock (bench.dut.clk_core),
+        .reset (bench.dut.fanout_core_counters.rst),
+        .value (bench.dut.pass3.table_error)
     );
 
     // =======================================================================

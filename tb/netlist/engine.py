@@ -377,9 +377,14 @@ def wrapper_text(heads, fanouts):
     reg        backdoor_active = 1'b0;
     reg        backdoor_valid  = 1'b0;
     reg        backdoor_taken  = 1'b0;
+    integer    ctrl_edges      = 0;
+    integer    placed_edge     = -2;
 
     always @(posedge inner.clk_core)
         backdoor_taken <= backdoor_valid & table_take;
+
+    always @(posedge inner.clk_ctrl)
+        ctrl_edges <= ctrl_edges + 1;
 
     // A message of the register file would meet the forced head
     always @(posedge inner.clk_ctrl)
@@ -392,12 +397,19 @@ def wrapper_text(heads, fanouts):
         end
     endtask
 
+    // The seed table takes a word only every few core cycles, and neither
+    // the sequencer nor the core glue waits for it, so a faster load drops
+    // words. Messages are therefore placed no closer than two ctrl cycles
+    // apart, the pace at which the RTL load writes the crossing.
     task automatic backdoor_send(input [31:0] message);
         begin
             if ((message & 32'h{mask:08x}) != 32'h{value:08x})
                 $fatal(1, "engine_top: message %h differs from the constant head bits", message);
+            while (ctrl_edges - placed_edge < 2)
+                @(negedge inner.clk_ctrl);
             @(negedge inner.clk_core);
             place(1'b1, message);
+            placed_edge = ctrl_edges;
             backdoor_valid = 1'b1;
             @(negedge inner.clk_core);
             while (!backdoor_taken)

@@ -5,17 +5,21 @@
 # Release checks on commit a830915
 
 The three release runs of the sign-off were made on the tree of commit
-a830915 with one RTL change, the zero start of the twiddle table pipeline
-described below (rtl/twiddle_rom.v). Runs were made on a 15-core machine
-shared with other synthesis and simulation jobs.
+a830915 with the RTL changes described below, the zero start values of the
+registers on the SECDED flag paths (twiddle_rom, phase_sine_table,
+phase_table_ram, core_exponent_sets and core_exponent_ram). The line
+coverage was measured before those changes and was not run again. Runs
+were made on a 15-core machine shared with other synthesis and simulation
+jobs.
 
 | Check                          | Command                  | Result                                   | Wall clock        | State  |
 |--------------------------------|--------------------------|------------------------------------------|-------------------|--------|
 | Line coverage, target 90 %     | `make -j 2 coverage`     | 92.2 % of 3,592 lines, 17 of 17 cases pass | 597 s (214 s at -j 4) | met    |
-| Four-state run, normal         | `make -j 2 fourstate`    | 2,562 unknowns on spi_miso, bit-exact run not scored | 986 s (both cases) | failed |
-| Four-state run, reset_link_in  | same                     | 2,562 unknowns on spi_miso               | same              | failed |
-| Four-state monitor, planted    | `make -C tb/fourstate plant` | all three planted unknowns seen      | 94 s              | passed |
-| Netlist smoke test, normal     | `tb/netlist/engine.py`   | every output sample zero                 | 1,630 s           | failed |
+| Four-state run, normal         | `make -j 2 fourstate`    | no unknown pin, 1 passed, 0 failed       | 1,178 s (both cases) | passed |
+| Four-state run, reset_link_in  | same                     | no unknown pin, 1 passed, 0 failed       | same              | passed |
+| Four-state monitor, planted    | `make -C tb/fourstate plant` | all three planted unknowns seen      | 123 s             | passed |
+| Netlist smoke test, normal     | `make netlist-engine`    | 128 frames bit-exact, 1 passed, 0 failed | 1,668 s           | passed |
+| Netlist smoke test, planted    | `tb/netlist/engine.py --plant` | 8,360 words differ, fault caught   | 1,273 s           | passed |
 
 ## Line coverage
 
@@ -52,37 +56,51 @@ lines.
     1455869.650 reg 004a xxxxxxxx
     fourstate group ctrl edges 155748 unknown 2562
 
-A probe of the counter inputs found the first unknown at 651.3 µs, the
-start of pass 1, in the table flags of all three transforms of pass 1 and
-of pass 3. The twiddle table registers its check flags through four
-stages without a reset, so the flags stay unknown until the stage enable
-has been high for that many cycles, and `en & flags` in the transform is
-then unknown. The counters add that unknown once and keep it. The
-flip-flops and the block RAM output latch start at zero after
-configuration, so the address, the table read registers and the flag
-stages of twiddle_rom now start at zero in an initial block. Block RAM
-inference keeps the read register, because the DP16KD mapping of the cell
-library declares a zero initial value for it.
+Each counter adds an unknown flag once and keeps it, so every register on
+a flag path that is checked before it is first loaded had to be found.
+Probes of the flag inputs and a trace of the range-Doppler sine table
+found three groups, in the order they appeared.
 
-The run after that change still fails in the same reads. The next unknown
-is the corrected flag of the range-Doppler phase unit (bit 1 of
-pass12.corrected_seen, 651.4 µs). The sine table there has the same
-pipeline without a start value (phase_sine_table, with the read registers
-of phase_table_ram). Those files belong to the phase units and were not
-changed here. A trial copy with zero start values for address_1 and
-word_3 of phase_sine_table and for both read registers of
-phase_table_ram did not remove the unknown, so at least one more register
-of that path starts unknown. It has not been found.
+| First unknown | Flag                                   | Registers read before their first load                              |
+|---------------|----------------------------------------|---------------------------------------------------------------------|
+| 651.3 µs      | table flags of the pass 1 and 3 transforms | twiddle_rom address, read registers and flag stages             |
+| 651.7 µs      | range-Doppler phase unit (corrected_seen bit 1) | recursion of phase_rotator (phase, step, curve, phase_1, index_2), address_1, word_3 and held of phase_sine_table, both read registers of phase_table_ram |
+| 711.7 µs      | exponent sets (corrected_seen bit 5)   | pass_set_0, pass_set_1, pass_word_2 and the drain copies in core_exponent_sets, both read registers of core_exponent_ram |
 
-| Run                            | First unknown at a pin    | Unknowns (ctrl) | sdram | link_out |
-|--------------------------------|---------------------------|-----------------|-------|----------|
-| normal, tree of a830915        | 1,442,525 ns, spi_miso    | 2,562           | 0     | 0        |
-| normal, twiddle_rom start zero | 1,442,525 ns, spi_miso    | 2,562           | 0     | 0        |
-| reset_link_in, same            | 1,443,885 ns, spi_miso    | 2,562           | 0     | 0        |
+The table enable of the range-Doppler unit rises at 651,665 ns, and the
+trace shows both rotator indices still unknown then, because no line start
+has loaded the recursion yet. The unknown address then reads an unknown
+table word. Zero start values for the sine table alone could not remove
+that, which is why the earlier trial failed. The exponent sets check the
+word of their first enabled pass read before that word has come from the
+RAM. In the hardware every one of these registers is zero after
+configuration, the block RAM output latch included, and a zero word is a
+valid code word, so no flag is raised there.
 
-The SDRAM command pins and the output link carried no unknown over 389,498
-and 467,321 checked edges. The planted run counted 49, 60 and 10 unknowns
-in the sdram, link_out and ctrl groups.
+The files now give these registers a zero start in an initial block. The
+phase rotator is the exception. Its recursion registers are cleared by
+tb/fourstate/fourstate_top.sv at time zero, and rtl/phase_rotator.v still
+needs the same five start values so that the other simulations and the
+netlist carry them too. No RAM word that configuration leaves undefined
+was read on these paths, and the SDRAM contents never reached a flag.
+
+The testbench now also prints the first unknown of each counter flag input
+(pass12.corrected_seen, pass12.uncorrectable_seen, the pass 3 table flags
+and the presence flags), so a new source is found without a rebuild.
+
+| Run                                     | Unknowns (ctrl) | sdram | link_out | Score              |
+|-----------------------------------------|-----------------|-------|----------|--------------------|
+| normal, tree of a830915                 | 2,562           | 0     | 0        | register lines unparsed |
+| normal, twiddle_rom and phase unit only | 2,562           | 0     | 0        | register lines unparsed |
+| normal, all start values                | 0               | 0     | 0        | 1 passed, 0 failed |
+| reset_link_in, all start values         | 0               | 0     | 0        | 1 passed, 0 failed |
+| planted, 0.2 ms                         | 10              | 49    | 60       | FAIL as required   |
+
+`make -j 2 fourstate` took 1,178 s for both cases and ended with
+"fourstate: 2 cases without unknown pins and bit-exact". The normal case
+checked 389,748 sdram, 467,621 link_out and 155,848 ctrl edges.
+`make -C tb/fourstate plant` took 123 s and counted the planted unknowns
+in every group. `make lint` passes with the changed files.
 
 ## Netlist smoke test
 
@@ -94,30 +112,65 @@ of the netlist simulation part, section 7.2. Verilator spent more than 50
 minutes at its default C++ level on one file without finishing. At -O0
 with split functions it builds in minutes.
 
-The run was `python3 tb/netlist/engine.py --build build/netlist-engine
---model build/model/csar_model --jobs 2`, which is `make netlist-engine`
-with two compile jobs instead of four.
+The first runs failed with every output sample zero, while every frame
+arrived with a good CRC and the model's header and exponent.
 
     normal                     FAIL  block 0: 7587 words differ in 64 lines, first line 0 word 6 (sample 0 I) 0000, expected FFFB
-    FAIL engine_n64_normal     1630 s  LUT4 16899, TRELLIS_FF 21953, DP16KD 53, MULT18X18D 48; verilator, synthesis 364 s (0 when reused), compile 470 s, netlist run 790 s
 
-Every frame arrived with a good CRC and the model's header and exponent
-(128 good frames, no SDRAM violation), but every sample was zero. An
-earlier build of the same netlist without the twiddle_rom change gave the
-same result. The cause has not been found. The suspects are the Verilator
-copies of the DP16KD and MULT18X18D models (pins read as zero where Icarus
-gives them their defaults), the take-table load forced into the flip-flops
-of the crossing head, and two-state evaluation of the netlist. The planted
-run was not made, because the clean run does not pass. No Icarus run of
-the netlist reached the end of the case.
+Probes of the pass 1 and pass 2 streams in an RTL run and a netlist run of
+the same case located the cause. The input of pass 1, the input of pass 2
+and the range transform output were equal sample for sample, so the block
+RAM and multiplier models and the transforms were not at fault. The
+azimuth weight of the phase expander differed (0x1FA6A in the RTL, zero in
+the netlist), and so did every later stage. The take-table words that the
+sequencer wrote were equal in both runs, address and data. At the seed
+table they were not. In the netlist run the data register of the core
+glue was loaded while a word was still pending, so most seed words were
+lost and each load started with zero data.
+
+| Signal                          | RTL run                   | Netlist run, forced load    |
+|---------------------------------|---------------------------|-----------------------------|
+| table writes of the sequencer   | one word every 14 to 15 core cycles | one word every 12 core cycles |
+| load data at the start of word 0x00C | 0x680000000000       | 0                           |
+| phi3_weight during pass 2       | 0x1FA6A                   | 0                           |
+| output samples                  | equal to the model        | all zero                    |
+
+The seed table takes several core cycles for each word, and neither the
+sequencer nor the core glue waits for it. The core glue holds one word,
+and a word that arrives while the one before is pending is dropped without
+a flag. The RTL load writes the crossing at most every second ctrl cycle,
+and the words arrive slowly enough. The wrapper forced one message every
+three core cycles, so the netlist was loaded faster than the design
+accepts. The wrapper now places the messages no closer than two ctrl
+cycles apart. It is a fault of the test, not a synthesis mismatch, because
+a standalone netlist of phase_seed_table gave the RTL's seed rows in
+Icarus for the same words.
+
+    normal                     pass  b0 64 lines exact eo 9, b1 64 lines exact eo 9, 3 registers
+    ok   engine_n64_normal     1668 s  LUT4 17046, TRELLIS_FF 22577, DP16KD 53, MULT18X18D 48; verilator, synthesis 375 s (0 when reused), compile 385 s, netlist run 901 s
+
+The netlist of this run includes the zero start values of the four-state
+work and still has 53 DP16KD, so block RAM inference kept every read
+register. The planted run then swapped A0 and A17 of the first multiplier
+under pass12.u_azimuth and was caught by the scoreboard.
+
+    normal                     FAIL  block 0: 8360 words differ in 64 lines, first line 0 word 4 (exponent) 000B, expected 0009
+    ok   engine_n64_normal_planted     1273 s  [...] [planted: A0 and A17 of [...]coefficient_im_MULT18X18D_B9 swapped, caught]
+
+The dropped word is also a weakness of the design. A burst of table
+messages from the ctrl to core crossing, for example after the core side
+has stalled, would be taken by the sequencer at the same fast pace, and
+take-table words would be lost with no error flag. The load path needs
+back-pressure from the seed table, or a check of the loaded table.
 
 ## Not run or not checked
 
-- The four-state run does not pass, and the bit-exact score of the Icarus
-  runs was not obtained, because the register lines with unknown bits do
-  not parse.
-- The netlist smoke test fails, so its planted fault has not been shown to
-  be caught.
+- The line coverage was not run again after the start values were added.
+- rtl/phase_rotator.v has no start value for its recursion registers
+  (phase, step, curve, phase_1 and index_2). The four-state testbench
+  clears them, and the RTL file still needs the same zero start.
 - No reset case can run on the netlist, because a synchronizer flip-flop
   cannot be reset through the names that the testbench forces.
 - The SDRAM data pins are not watched by the four-state monitor.
+- The standalone netlist check of phase_seed_table was a one-off Icarus
+  run with seven load words, and it is not part of the project.
