@@ -70,6 +70,17 @@ module phase_rotator #(
     reg  [14:0] phase_1;
     reg  [13:0] index_2;
 
+    // The table is read before the first line start loads the recursion,
+    // so it starts at zero as after configuration, which keeps the check
+    // flags of that read known
+    initial begin
+        phase   = 48'd0;
+        step    = 48'd0;
+        curve   = 48'd0;
+        phase_1 = 15'd0;
+        index_2 = 14'd0;
+    end
+
     always @(posedge clk)
         if (en_recursion) begin
             phase   <= phase_now + step_now;

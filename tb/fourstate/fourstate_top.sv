@@ -131,32 +131,6 @@ module fourstate_top;
     );
 
     // =======================================================================
-    // Rotator start values
-    // =======================================================================
-    // The along-line recursion of the phase rotators has no reset and no
-    // start value, and it runs with the enable before the first line start
-    // loads it. Its table index is then unknown, and so is the table word
-    // that the SECDED check flags. Configuration clears these flip-flops,
-    // so they are cleared here at time zero.
-    initial begin
-        bench.dut.pass12.u_phase_rd.u_phi1.phase   = 48'd0;
-        bench.dut.pass12.u_phase_rd.u_phi1.step    = 48'd0;
-        bench.dut.pass12.u_phase_rd.u_phi1.curve   = 48'd0;
-        bench.dut.pass12.u_phase_rd.u_phi1.phase_1 = 15'd0;
-        bench.dut.pass12.u_phase_rd.u_phi1.index_2 = 14'd0;
-        bench.dut.pass12.u_phase_rd.u_phi3.phase   = 48'd0;
-        bench.dut.pass12.u_phase_rd.u_phi3.step    = 48'd0;
-        bench.dut.pass12.u_phase_rd.u_phi3.curve   = 48'd0;
-        bench.dut.pass12.u_phase_rd.u_phi3.phase_1 = 15'd0;
-        bench.dut.pass12.u_phase_rd.u_phi3.index_2 = 14'd0;
-        bench.dut.pass12.u_phase_2d.u_phi2.phase   = 48'd0;
-        bench.dut.pass12.u_phase_2d.u_phi2.step    = 48'd0;
-        bench.dut.pass12.u_phase_2d.u_phi2.curve   = 48'd0;
-        bench.dut.pass12.u_phase_2d.u_phi2.phase_1 = 15'd0;
-        bench.dut.pass12.u_phase_2d.u_phi2.index_2 = 14'd0;
-    end
-
-    // =======================================================================
     // Counter flags
     // =======================================================================
     // An unknown SECDED flag is added to its counter once and stays there,
