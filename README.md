@@ -41,7 +41,7 @@ the model, link, SDRAM, control, reset-synchronizer upsets), the four
 planted faults of `tests/mutations/table.tsv`, all 17 cases of the top-level
 testbench bit-exact against the model, synthesis of the whole engine at
 LOG2N 12 and a pack for the LFE5U-85F CABGA554. A clean clone passed it
-with an empty HOME in 449 s (commit 9c09c2f).
+with an empty HOME in 721 s (commit 9fb4d50).
 
 Runs outside CI, each rebuilding its results from committed files:
 
@@ -78,7 +78,7 @@ from the run records in `runs/`.
 | SECDED single errors corrected, doubles flagged | 1,034 injections, all as required          | 58c5d21 | met   |
 | Synthesized netlist matches RTL (units)      | transform, multiplier and SDRAM controller, 8 cases | 92cf551, 6c74005 | met for those units |
 | Line coverage of the RTL (90 %)              | 92.2 % of 3,592 lines, nothing excluded (`make coverage`) | 97988d9 | met   |
-| Four-state run, no unknown control output    | unknowns on spi_miso in reads of 0x004A and 0x004B (`make fourstate`) | 97988d9 | missed |
+| Four-state run, no unknown control output    | normal and reset_link_in: no unknown pin after reset, both bit-exact (`make fourstate`) | 9fb4d50 | met   |
 | Netlist smoke test of the whole engine       | frames and CRCs right, every sample zero (`make netlist-engine`) | 97988d9 | missed |
 | Transform alone at 120 MHz (core 90 MHz)     | 128.5 to 136.1 MHz, 3 seeds                   | 92cf551 | met   |
 | Phase units alone at 120 MHz                 | 133.3 to 143.7 MHz, 4 seeds                   | 1ab96b6 | met   |
@@ -213,3 +213,10 @@ its reason.
     register with the same enable. The multiplier self-check compares both
     on 8,346 operand pairs and the netlist transform cases match the RTL,
     but the phase units' weight products are not simulated as blocks.
+18. **A take-table word can be lost without a flag.** The core glue holds
+    one table word and drops a word that arrives while the previous one is
+    still pending. The SPI load paces words far apart, so no case loses
+    one, but a burst of table messages through the ctrl-to-core crossing
+    would; the netlist smoke test lost words this way until its back-door
+    load kept the RTL's pace. There is no back-pressure and no check of the
+    loaded table.

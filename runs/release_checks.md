@@ -2,10 +2,10 @@
      release_checks.md : line coverage, four-state run, netlist smoke test
      ------------------------------------------------------------------------- -->
 
-# Release checks on commit a830915
+# Release checks
 
-The three release runs of the sign-off were made on the tree of commit
-a830915 with the RTL changes described below, the zero start values of the
+The runs below the first table were made on the tree of commit 2bc5904
+(which holds a830915) with the RTL changes described below, the zero start values of the
 registers on the SECDED flag paths (twiddle_rom, phase_sine_table,
 phase_table_ram, core_exponent_sets and core_exponent_ram). The line
 coverage was measured before those changes and was not run again. Runs
@@ -174,3 +174,16 @@ back-pressure from the seed table, or a check of the loaded table.
 - The SDRAM data pins are not watched by the four-state monitor.
 - The standalone netlist check of phase_seed_table was a one-off Icarus
   run with seven load words, and it is not part of the project.
+
+## Runs on commit 9fb4d50
+
+The final tree adds the product registers in the multiplier blocks and a
+zero start value for the phase rotators' recursion, which the four-state
+testbench had set at time zero until then. The four-state run was repeated
+on it, and the netlist smoke test with the registered multipliers allowed
+where their clock and enable lines are connected.
+
+| Check                          | Command                  | Result                                   | Wall clock | State  |
+|--------------------------------|--------------------------|------------------------------------------|------------|--------|
+| Four-state run, normal         | `make -j 2 fourstate`    | 0 unknown in 389,748 / 467,621 / 155,848 edges (sdram, link_out, ctrl), bit-exact | 1,092 s (both cases) | passed |
+| Four-state run, reset_link_in  | same                     | 0 unknown in 389,838 / 467,729 / 155,884 edges, bit-exact | same | passed |
