@@ -4,13 +4,14 @@
 
 # Release checks
 
-The runs below the first table were made on the tree of commit 2bc5904
-(which holds a830915) with the RTL changes described below, the zero start values of the
-registers on the SECDED flag paths (twiddle_rom, phase_sine_table,
-phase_table_ram, core_exponent_sets and core_exponent_ram). The line
-coverage was measured before those changes and was not run again. Runs
-were made on a 15-core machine shared with other synthesis and simulation
-jobs.
+The runs of the first table were made on the tree of commit 2bc5904 with
+the RTL changes described below, the zero start values of the registers on
+the SECDED flag paths (twiddle_rom, phase_sine_table, phase_table_ram,
+core_exponent_sets and core_exponent_ram), and a start value of the phase
+rotators' recursion set by the four-state testbench. The line coverage was
+measured on commit 97988d9, before those changes, and was not run again.
+The last section repeats the runs on the final tree. Runs were made on a
+15-core machine shared with other synthesis and simulation jobs.
 
 | Check                          | Command                  | Result                                   | Wall clock        | State  |
 |--------------------------------|--------------------------|------------------------------------------|-------------------|--------|
