@@ -263,10 +263,20 @@ def verilator_models(folder, body):
             missing = [pin for pin in pins if pin not in connected]
             if missing:
                 raise CaseError(f"a {kind} leaves {', '.join(missing)} unconnected")
-            # Every register of the multiplier must stay bypassed, because
-            # its clock, enable and reset pins are left open
-            if kind == "MULT18X18D" and re.search(r"\.REG_\w+_CLK\(\"(?!NONE)", parameters or ""):
-                raise CaseError("a MULT18X18D uses one of its registers")
+            # A register of the multiplier needs its clock and enable lines
+            # connected, because the copy reads an open pin as low, which
+            # leaves an open reset released
+            if kind == "MULT18X18D":
+                settings = dict(re.findall(r"\.(REG_\w+)\(\"(\w+)\"\)", parameters or ""))
+                for register in ("INPUTA", "INPUTB", "INPUTC", "PIPELINE", "OUTPUT"):
+                    if settings.get(f"REG_{register}_CLK", "NONE") == "NONE":
+                        continue
+                    lines = [settings[f"REG_{register}_CLK"],
+                             settings.get(f"REG_{register}_CE", "CE0")]
+                    open_lines = [line for line in lines if line not in connected]
+                    if open_lines:
+                        raise CaseError(f"a MULT18X18D register leaves {', '.join(open_lines)} "
+                                        "unconnected")
 
     folder.mkdir(parents=True, exist_ok=True)
     files = []

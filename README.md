@@ -79,7 +79,7 @@ from the run records in `runs/`.
 | Synthesized netlist matches RTL (units)      | transform, multiplier and SDRAM controller, 8 cases | 92cf551, 6c74005 | met for those units |
 | Line coverage of the RTL (90 %)              | 92.2 % of 3,592 lines, nothing excluded (`make coverage`) | 97988d9 | met   |
 | Four-state run, no unknown control output    | normal and reset_link_in: no unknown pin after reset, both bit-exact (`make fourstate`) | 9fb4d50 | met   |
-| Netlist smoke test of the whole engine       | frames and CRCs right, every sample zero (`make netlist-engine`) | 97988d9 | missed |
+| Netlist smoke test of the whole engine       | normal case bit-exact on the synthesized engine at LOG2N 6 (`make netlist-engine`); a planted netlist fault caught on 2bc5904 | 9fb4d50 | met   |
 | Transform alone at 120 MHz (core 90 MHz)     | 128.5 to 136.1 MHz, 3 seeds                   | 92cf551 | met   |
 | Phase units alone at 120 MHz                 | 133.3 to 143.7 MHz, 4 seeds                   | 1ab96b6 | met   |
 | SDRAM controller alone at 166 MHz (125 MHz)  | 177.5 to 193.2 MHz, 8 seeds; with the movers far apart, no path between them over 6.02 ns | c650635, 65404ce | met   |
@@ -169,17 +169,11 @@ its reason.
    set of the specification. They are not yet reconciled.
 10. **The CLOCK_LOSS_TIMEOUT register has no consumer;** the monitor's loss
    time is a parameter.
-11. **Two release runs fail.** `make fourstate` (commit 97988d9) shows
-    unknowns on spi_miso in every read of SECDED_CORRECTED and
-    SECDED_UNCORRECTABLE in both cases: an unknown corrected flag of a
-    table without a start value reaches the counters once and stays. The
-    twiddle table now starts at zero; the range-Doppler phase unit's flag is
-    the next source and is not found. `make netlist-engine` runs the
-    synthesized engine in Verilator with copies of the block RAM and
-    multiplier models, and every frame arrives with good CRCs but every
-    sample zero; the cause is not found. No planted fault has been shown to
-    fail the netlist run, because the clean run does not pass. Line coverage
-    is met (92.2 %). The full-length run passed on commit 7a0a24d
+11. **Release runs are partial.** Line coverage (92.2 %) was measured on
+    commit 97988d9 and not repeated on the final tree. The netlist smoke
+    test runs the normal case only, with the take table loaded through a
+    back door at the RTL's pace, and its planted fault was shown on the tree
+    of 2bc5904. The full-length run passed on commit 7a0a24d
     (runs/full_block.md) with one block alone, so pass 1 did not share the
     memory with the drain of a previous block, and it was not repeated on
     the later trees.

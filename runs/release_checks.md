@@ -188,3 +188,6 @@ where their clock and enable lines are connected.
 |--------------------------------|--------------------------|------------------------------------------|------------|--------|
 | Four-state run, normal         | `make -j 2 fourstate`    | 0 unknown in 389,748 / 467,621 / 155,848 edges (sdram, link_out, ctrl), bit-exact | 1,092 s (both cases) | passed |
 | Four-state run, reset_link_in  | same                     | 0 unknown in 389,838 / 467,729 / 155,884 edges, bit-exact | same | passed |
+| Netlist smoke test, normal     | `make netlist-engine`    | 128 frames bit-exact, 1 passed, 0 failed (48 MULT18X18D with output registers, 53 DP16KD) | 1,324 s | passed |
+
+The planted-fault run of the netlist test was not repeated on this tree.
