@@ -79,7 +79,7 @@ from the run records in `runs/`.
 | Synthesized netlist matches RTL (units)      | transform, multiplier and SDRAM controller, 8 cases | 92cf551, 6c74005 | met for those units |
 | Line coverage of the RTL (90 %)              | 92.2 % of 3,592 lines, nothing excluded (`make coverage`) | 97988d9 | met   |
 | Four-state run, no unknown control output    | normal and reset_link_in: no unknown pin after reset, both bit-exact (`make fourstate`) | 9fb4d50 | met   |
-| Netlist smoke test of the whole engine       | normal case bit-exact on the synthesized engine at LOG2N 6 (`make netlist-engine`); a planted netlist fault caught on 2bc5904 | 9fb4d50 | met   |
+| Netlist smoke test of the whole engine       | normal case bit-exact on the synthesized engine at LOG2N 6 (`make netlist-engine`); a planted netlist fault caught on c170fb4 | 9fb4d50 | met   |
 | Transform alone at 120 MHz (core 90 MHz)     | 128.5 to 136.1 MHz, 3 seeds                   | 92cf551 | met   |
 | Phase units alone at 120 MHz                 | 133.3 to 143.7 MHz, 4 seeds                   | 1ab96b6 | met   |
 | SDRAM controller alone at 166 MHz (125 MHz)  | 177.5 to 193.2 MHz, 8 seeds; with the movers far apart, no path between them over 6.02 ns | c650635, 65404ce | met   |
@@ -173,7 +173,7 @@ its reason.
     commit 97988d9 and not repeated on the final tree. The netlist smoke
     test runs the normal case only, with the take table loaded through a
     back door at the RTL's pace, and its planted fault was shown on the tree
-    of 2bc5904. The full-length run passed on commit 7a0a24d
+    of c170fb4. The full-length run passed on commit 7a0a24d
     (runs/full_block.md) with one block alone, so pass 1 did not share the
     memory with the drain of a previous block, and it was not repeated on
     the later trees.
@@ -205,8 +205,9 @@ its reason.
     core multipliers keep their product in the MULT18X18D output register,
     which is instantiated for synthesis only; RTL simulation uses a fabric
     register with the same enable. The multiplier self-check compares both
-    on 8,346 operand pairs and the netlist transform cases match the RTL,
-    but the phase units' weight products are not simulated as blocks.
+    on 8,346 operand pairs, and the netlist transform cases and the
+    whole-engine netlist test (48 blocks at LOG2N 6) match the RTL, but the
+    top-level cases and the unit testbenches run the stand-in.
 18. **A take-table word can be lost without a flag.** The core glue holds
     one table word and drops a word that arrives while the previous one is
     still pending. The SPI load paces words far apart, so no case loses
