@@ -14,7 +14,7 @@ RTL_FILES := $(sort $(wildcard rtl/*.v))
 
 UNIT_STAGES := unit-model unit-fft unit-link unit-sdram unit-reset unit-ctl
 
-.PHONY: FORCE all test lint model-test tools-test iq-small unit $(UNIT_STAGES) mutants tb-top pincheck synth pack \
+.PHONY: FORCE all test lint model-test tools-test iq-small unit $(UNIT_STAGES) mutants tb-top pincheck synth pack units \
         model fault full iq pnr cdc ooc clean tables
 
 all: test
@@ -23,7 +23,7 @@ all: test
 # CI
 # ===========================================================================
 # The stages are independent and run side by side under make -j.
-test: lint model-test tools-test iq-small pincheck unit mutants tb-top synth pack
+test: lint model-test tools-test iq-small pincheck unit mutants tb-top synth pack units
 	@echo "test: all stages passed"
 
 lint:
@@ -132,6 +132,10 @@ $(BUILD)/synth/engine.json: $(BUILD)/synth/inputs.sha
 	    RTL_FILES="$(RTL_FILES)" yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
 
 synth: $(BUILD)/synth/engine.json
+
+# Logic of each unit against the estimates of the requirements' unit table
+units: $(BUILD)/synth/engine.json
+	$(PYTHON) tools/unit_usage.py --netlist $< | tee $(BUILD)/synth/units.txt
 
 pack: $(BUILD)/synth/engine.json
 	nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf constraints/engine.lpf \
