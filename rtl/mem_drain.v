@@ -152,14 +152,16 @@ module mem_drain #(
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             word_valid  <= 1'b0;
-            word        <= 64'd0;
             buffer_hold <= 1'b1;
         end else begin
             word_valid  <= port_valid && accept_words;
-            word        <= read_data;
             buffer_hold <= hold;
         end
     end
+
+    always @(posedge clk)
+        word <= read_data;
+
     wire dr_missing;
 
     mem_read_buffer #(

@@ -179,12 +179,18 @@ module mem_ingest #(
     // CRC drops seen by the link, counted in gray code there
     // =======================================================================
     // Only increments count. A link reset clears the far counter, and the
-    // first values after an sdram reset are taken without an event.
+    // first values after an sdram reset are taken without an event. The
+    // count is decoded in two halves over two cycles and its step is
+    // registered, to keep the XOR chain and the subtraction apart.
     wire [15:0] crc_gray_sync;
-    wire [15:0] crc_decoded;
+    wire [7:0]  crc_upper_decoded;
+    wire [7:0]  crc_lower_decoded;
+    reg  [7:0]  crc_upper;
+    reg  [7:0]  crc_lower_gray;
     reg  [15:0] crc_count;
     reg  [15:0] crc_seen;
-    reg  [2:0]  crc_primed;
+    reg  [15:0] crc_step;
+    reg  [4:0]  crc_primed;
 
     cdc_sync #(.WIDTH(16)) sync_crc (
         .clk (clk),
@@ -193,24 +199,33 @@ module mem_ingest #(
         .q   (crc_gray_sync)
     );
 
-    gray_decode #(.WIDTH(16)) decode_crc (
-        .gray   (crc_gray_sync),
-        .binary (crc_decoded)
+    gray_decode #(.WIDTH(8)) decode_upper (
+        .gray   (crc_gray_sync[15:8]),
+        .binary (crc_upper_decoded)
     );
 
-    wire [15:0] crc_step = crc_count - crc_seen;
+    gray_decode #(.WIDTH(8)) decode_lower (
+        .gray   (crc_lower_gray),
+        .binary (crc_lower_decoded)
+    );
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            crc_count  <= 16'd0;
-            crc_seen   <= 16'd0;
-            crc_primed <= 3'd0;
-            crc_event  <= 1'b0;
+            crc_upper      <= 8'd0;
+            crc_lower_gray <= 8'd0;
+            crc_count      <= 16'd0;
+            crc_seen       <= 16'd0;
+            crc_step       <= 16'd0;
+            crc_primed     <= 5'd0;
+            crc_event      <= 1'b0;
         end else begin
-            crc_count  <= crc_decoded;
-            crc_seen   <= crc_count;
-            crc_primed <= {crc_primed[1:0], 1'b1};
-            crc_event  <= crc_primed[2] && crc_step != 16'd0 && !crc_step[15];
+            crc_upper      <= crc_upper_decoded;
+            crc_lower_gray <= crc_gray_sync[7:0];
+            crc_count      <= {crc_upper, crc_lower_decoded ^ {8{crc_upper[0]}}};
+            crc_seen       <= crc_count;
+            crc_step       <= crc_count - crc_seen;
+            crc_primed     <= {crc_primed[3:0], 1'b1};
+            crc_event      <= crc_primed[4] && crc_step != 16'd0 && !crc_step[15];
         end
     end
 
@@ -261,6 +276,11 @@ module mem_ingest #(
 
     wire [4:0]  in_pipe  = {4'd0, tag[0][3]} + {4'd0, tag[1][3]} + {4'd0, tag[2][3]} + {4'd0, arrived_valid};
 
+    // Both counts are formed before the push is known, because the push
+    // comes late from the vote. The push then only selects.
+    wire [4:0]  count_kept   = count + {4'd0, arrived_valid};
+    wire [4:0]  count_popped = count_kept - 5'd1;
+
     assign push = count != 5'd0 && credit_ok && !queue_clear;
 
     assign room        = room_held;
@@ -270,6 +290,7 @@ module mem_ingest #(
     assign pipe_empty  = pipe_drained;
 
     always @(posedge clk) begin
+        arrived <= {^half_b, ^half_a, half_b, half_a};
         if (arrived_valid)
             queue[tail] <= arrived;
         write_word <= queue[head];
@@ -277,7 +298,6 @@ module mem_ingest #(
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            arrived       <= 66'd0;
             arrived_valid <= 1'b0;
             arrived_bad   <= 1'b0;
             head          <= 4'd0;
@@ -297,14 +317,13 @@ module mem_ingest #(
             write_push    <= 1'b0;
             parity_error  <= 1'b0;
         end else begin
-            arrived       <= {^half_b, ^half_a, half_b, half_a};
             arrived_valid <= arrived_valid_next;
             arrived_bad   <= arrived_valid_next && (bad_a || bad_b);
             if (arrived_valid)
                 tail <= tail + 4'd1;
             if (push)
                 head <= head + 4'd1;
-            count        <= count + {4'd0, arrived_valid} - {4'd0, push};
+            count        <= push ? count_popped : count_kept;
             room_held    <= count + in_pipe < 5'd14;
             pipe_drained <= in_pipe == 5'd0;
             write_push   <= push;

@@ -234,31 +234,79 @@ module mem_movers #(
     assign presence_uncorrectable = scrub_uncorrectable || pass_uncorrectable;
 
     // =======================================================================
-    // Reset fanouts, one beside each mover
+    // Reset fanouts, two stages for each mover
     // =======================================================================
+    // The second stage is split, so that the copies and the mover's own
+    // logic each take their reset from registers placed beside them. The
+    // split stages are separate instances to keep their registers apart.
     wire       ingest_rst, pass_rst, drain_rst;
     wire [2:0] ingest_rst_copy, pass_rst_copy, drain_rst_copy;
+    wire [2:0] ingest_rst_stage, pass_rst_stage, drain_rst_stage;
 
+    /* verilator lint_off PINCONNECTEMPTY */
     rst_fanout fanout_ingest (
         .clk      (clk),
         .rst_in   (rst_sync),
+        .rst_copy (ingest_rst_stage),
+        .rst      ()
+    );
+
+    rst_fanout fanout_ingest_copies (
+        .clk      (clk),
+        .rst_in   (ingest_rst_stage),
         .rst_copy (ingest_rst_copy),
+        .rst      ()
+    );
+
+    rst_fanout fanout_ingest_logic (
+        .clk      (clk),
+        .rst_in   (ingest_rst_stage),
+        .rst_copy (),
         .rst      (ingest_rst)
     );
 
     rst_fanout fanout_pass (
         .clk      (clk),
         .rst_in   (rst_sync),
+        .rst_copy (pass_rst_stage),
+        .rst      ()
+    );
+
+    rst_fanout fanout_pass_copies (
+        .clk      (clk),
+        .rst_in   (pass_rst_stage),
         .rst_copy (pass_rst_copy),
+        .rst      ()
+    );
+
+    rst_fanout fanout_pass_logic (
+        .clk      (clk),
+        .rst_in   (pass_rst_stage),
+        .rst_copy (),
         .rst      (pass_rst)
     );
 
     rst_fanout fanout_drain (
         .clk      (clk),
         .rst_in   (rst_sync),
+        .rst_copy (drain_rst_stage),
+        .rst      ()
+    );
+
+    rst_fanout fanout_drain_copies (
+        .clk      (clk),
+        .rst_in   (drain_rst_stage),
         .rst_copy (drain_rst_copy),
+        .rst      ()
+    );
+
+    rst_fanout fanout_drain_logic (
+        .clk      (clk),
+        .rst_in   (drain_rst_stage),
+        .rst_copy (),
         .rst      (drain_rst)
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     // =======================================================================
     // Movers

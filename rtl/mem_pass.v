@@ -239,15 +239,16 @@ module mem_pass #(
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             store_valid <= 1'b0;
-            store_word  <= 68'd0;
             buffer_hold <= 1'b1;
         end else begin
             store_valid <= word_valid;
-            store_word  <= {missing_b, missing_b | parity_delay[1], sample_b,
-                            missing_a, missing_a | parity_delay[0], sample_a};
             buffer_hold <= read_hold || write_hold;
         end
     end
+
+    always @(posedge clk)
+        store_word <= {missing_b, missing_b | parity_delay[1], sample_b,
+                       missing_a, missing_a | parity_delay[0], sample_a};
 
     mem_read_buffer #(
         .LOG2N         (LOG2N),

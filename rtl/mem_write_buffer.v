@@ -246,7 +246,19 @@ module mem_write_buffer #(
     wire [PW-1:0] ready     = ahead + {{(PW-4){1'b0}}, pending} - VISIT - {{(PW-1){1'b0}}, visit_end};
     reg           burst;
 
-    assign fetch = !hold && available && pending < 4'd8;
+    // The fetch takes the hold a cycle late, because the hold comes from the
+    // voted reset through the crossing. In the cycle the hold rises, every
+    // register a fetch would move is cleared by the hold instead, so the
+    // late fetch only reads the RAM.
+    reg           hold_held;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            hold_held <= 1'b1;
+        else
+            hold_held <= hold;
+
+    assign fetch = !hold_held && available && pending < 4'd8;
 
     // The block RAM words are registered once more before the parity check
     always @(posedge clk) begin

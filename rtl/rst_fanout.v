@@ -6,8 +6,10 @@
 // One per unit, so that each unit's reset nets start at registers beside it
 // instead of at the domain synchronizers across the die. Every unit of a
 // domain takes one, so all of them leave reset in the same cycle, one
-// cycle after the synchronizers. The three copies keep a single upset
-// masked, as in the synchronizers.
+// cycle after the synchronizers. The movers chain a second stage and the
+// SDRAM controller copies register their reset once more, so both leave
+// reset a cycle later. The three copies keep a single upset masked, as in
+// the synchronizers.
 (* keep_hierarchy *)
 module rst_fanout (
     input  wire       clk,

@@ -223,9 +223,12 @@ module sdram_copy #(
                                            accept_d, write_push, read_credit, head_d, tail_d, count_d,
                                            filled_d};
 
+    // The queue pointers leave from this copy's own registers, because the
+    // queue votes the three copies anyway and a second vote here would
+    // lengthen the read of the LUT RAM
     assign write_enable  = push;
-    assign write_address = tail_q;
-    assign read_address  = head_q;
+    assign write_address = state[PORT_BASE + 12 +: 8];
+    assign read_address  = state[PORT_BASE + 20 +: 8];
     assign popped        = pop;
 
     // =======================================================================
@@ -243,9 +246,21 @@ module sdram_copy #(
     reg  [1:0]  credit_out;
     wire [3:0]  own_accept = state[PORT_BASE + 32 +: 4];
 
+    // Local reset
+    // The copy's reset is registered again inside the copy, so its wide
+    // net starts beside the registers it clears. It asserts at once and
+    // releases a cycle after rst.
+    reg rst_local;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            rst_local <= 1'b1;
+        else
+            rst_local <= 1'b0;
+
     // State and command registers
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge rst_local) begin
+        if (rst_local) begin
             state          <= {STATE_BITS{1'b0}};
             command        <= 23'd0;
             write_done     <= 2'd0;

@@ -182,11 +182,19 @@ FLUSH. The controller's idle leaves after every read word, done and credit of
 the port, so nothing of the flushed work reaches a mover that has left
 FLUSH.
 
-Each mover takes its resets from an rst_fanout of its own (fanout_ingest,
-fanout_pass, fanout_drain), fed by the three synchronizers of the sdram
-domain (rst_sync), so the movers leave reset in the same cycle as the other
-units of the domain. The message router and the presence map keep the
-mover's shared reset (rst).
+Each mover takes its resets from two stages of rst_fanout. The first
+(fanout_ingest, fanout_pass, fanout_drain) is fed by the three synchronizers
+of the sdram domain (rst_sync). Its three registers feed two fanouts of the
+second stage, one whose copies reset the mover's control copies
+(fanout_ingest_copies and the like) and one whose vote resets the mover's
+own queues, pipelines and buffers (fanout_ingest_logic and the like). Each
+reset net thus starts at registers placed beside its loads. The movers leave
+reset one cycle after the other units of the domain, in the same cycle as
+the control copies of the SDRAM controller. The message router and the
+presence map keep the shared reset (rst) and leave reset a cycle earlier.
+Data words that are only used with their valid bit (the ingest word before
+its queue, the pass word before the read buffer, the drain word) have no
+reset.
 Pass 2 words need line 2p + 1, so a whole-line hand-over would serialize the
 memory and the core.
 
@@ -608,6 +616,13 @@ the movers. In ingest a copy's FLUSH bit runs through the vote of the queue
 clear into the push and on into the queue count and the registers that
 follow it (7.05 ns, eight LUTs). In the pass mover the voted reset of its
 fanout reaches the datapath's registers (about 6.6 ns). Both meet 8 ns.
+
+With the second reset stage of section 1.4 and the changes recorded in
+*SDRAM controller, out-of-context timing* (section Controller with the
+movers, local resets, main at dcbe771 plus those changes), clk reached 160.4, 150.7 and 161.5 MHz on the same three seeds
+and core_clk 127.2, 128.3 and 123.8 MHz. No reset path fails there. The
+slowest paths run through the ingest slot rules, the pass write buffer's
+take and the controller's scheduler.
 
 The write buffer keeps each half in four-bit slices a whole buffer deep,
 because a 4,096-word RAM of nine-bit width is two block RAMs deep with a

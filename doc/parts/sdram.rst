@@ -451,7 +451,11 @@ sdram_copy votes the three copies' registers with tmr_vote, computes the next
 state and registers it, so a single upset is removed in one cycle. It carries
 the keep_hierarchy attribute, and the synthesized netlist holds three
 instances. Each copy has its own reset input (rst_copy), so the two others
-outvote and restore a copy that is reset alone.
+outvote and restore a copy that is reset alone. The copy registers its reset
+once more (rst_local) and clears its state from that register, so the reset
+net of each copy starts inside the copy. Reset is asserted at once and
+released one cycle after rst_copy, and the power-up count of section 3.5
+starts a cycle later.
 
 Each copy also registers its command word (CKE, command, bank, address, data
 enable) and the outputs to the clients (idle, done, read valid and write

@@ -114,3 +114,96 @@ The cross-clock paths from clk_read_a and clk_read_b to clk were routed (0.9 to
 1.7 ns) but nextpnr does not time them against the phase of PLL A. The pad to
 capture delay of channel B reached 3.0 to 5.96 ns in the placed checks,
 because the capture registers are not yet constrained beside their pads.
+
+## Controller with the movers, local resets
+
+Command: `make -C tb/unit/mem_smoke bridge SEEDS="1 2 3"` (controller core and
+movers far apart, clk and the read clocks at 166 MHz, core_clk at 120 MHz,
+`--placer static`). Tree: main at dcbe771 plus the changes of this section.
+The first row repeats the tree of dcbe771 unchanged, which gives the
+figures recorded for 65404ce. The three seeds of each run are given below.
+
+| Run | Change                                                  | clk (MHz)               | core_clk (MHz)          |
+|-----|---------------------------------------------------------|-------------------------|-------------------------|
+| 0   | dcbe771                                                 | 141.8, 149.3, 149.9     | 132.2, 135.9, 122.3     |
+| 1   | local reset stages, no reset on mover data words        | 147.2, 149.9, 146.8     | 125.2, 129.8, 131.9     |
+| 2   | ingest count and CRC step ahead, own queue pointers,    | 160.4, 150.7, 161.5     | 127.2, 128.3, 123.8     |
+|     | write buffer fetch on the registered hold               |                         |                         |
+
+clk still misses 166 MHz on every seed, and no path between the movers and
+the controller misses 6.02 ns on any seed of run 2. core_clk meets 120 MHz.
+
+### Cause and fix
+
+In the routed engine (*Routed runs with the enable groups, registered ports
+and block products*, seed 2 of b92ee6a) the reset register of
+controller copy 1 sat in fanout_sdram_controller and reached the 430 state
+registers of its copy through a 12 ns route. Each sdram_copy now registers
+its reset again (rst_local) and clears its state from that register. Each
+mover takes a second rst_fanout stage in two instances, one for its control
+copies and one voted for its own logic, so that every reset net starts at
+registers placed beside its loads. Both the controller copies and the movers
+leave reset one cycle later than before. The ingest word before its queue,
+the pass word before the read buffer and the drain word lost their reset.
+
+In run 2 the widest reset nets route in at most 2.74 ns (rst_local, 440
+loads) and 4.30 ns (the voted logic reset of ingest, 140 loads), so no reset
+path is among the failing ones. The out-of-context placement keeps each
+unit compact, so the 12 ns route of the engine does not appear here and the
+reset change alone moved clk little (run 1).
+
+The limits of run 1 were logic paths. In ingest the voted queue clear
+reached the push and through it the three-input sum of the queue count. The
+count with and without the push is now formed ahead and the push selects.
+The CRC count was decoded through a 16-bit XOR chain and subtracted in the
+same cycle as the event. It is now decoded in two halves over two cycles and
+the step is registered, which delays the CRC event by two cycles. In the pass
+write buffer the voted reset reached the fetch through the crossing's hold
+and on to the enables of 16 block RAMs. The fetch now takes the hold a cycle
+late. In the cycle the hold rises the hold clears every register a fetch
+would move, so the late fetch only reads the RAM. The controller's write
+queue read its address through two votes (the copy's vote of the state, then
+the queue's vote of the copies), and each copy now sends its own pointer
+registers.
+
+The worst paths of run 2 are listed below.
+
+    seed 1  -0.21 ns  core.control.copy[0] state -> copy[1] scheduler -> copy[1] state, 5 LUTs, 79 % routing
+    seed 2  -0.61 ns  movers.pass.copy[2] state -> flush vote -> write buffer take -> pointer carry chain, 7 LUTs
+    seed 3  -0.17 ns  movers.ingest.copy[0] link -> copy[2] slot rules -> phase, 6 LUTs
+
+The remaining failing endpoints (4 to 19 per seed) lie in the ingest slot
+rules, the pass write buffer's take, the controller scheduler and one block
+RAM output into the write buffer's raw register (6.17 ns with no logic, of
+which 4.26 ns is the RAM's clock to output).
+
+A run 3 formed the write buffer's queued count ahead of the take as in
+ingest. Yosys then named some registers of the pass mover after the
+controller's pass_write_word_error net, so the harness constrained them to
+the controller's corner (x 88 to 124) and clk fell to 136.7, 143.9 and
+138.1 MHz on paths between the corners. The change was taken out again. The
+region script matches registers by name prefix, and this run shows that a
+register can take the other unit's prefix.
+
+### Tests
+
+On the tree of run 2 `make lint`, `make unit-reset`, the seven runs of
+`make unit-sdram` (run three at a time with run_smoke.py) and
+`make tb-top` (17 of 17 cases bit-exact) passed, and so did the movers'
+smoke test (`make -C tb/unit/mem_smoke smoke`). The synthesized bridge
+netlist of the final tree has the same cells and connections as that of
+run 2.
+
+A local reset upset was tried once outside the committed tests. The full
+smoke run was repeated with rst_local of one controller copy forced high
+for three cycles every 20 µs, in turn over the copies (15 times), and it
+passed every check. With two copies forced at once it failed as it must
+(no column command for 50,000 cycles).
+
+### Not checked
+
+The routed engine was not rerun, so the 12 ns reset route of the engine is
+expected to be gone but was not measured. Hold was not examined. The
+fault campaigns, the movers' fault runs and the four-state run were not
+run, so upsets in the movers' new reset stages and the unknowns of the data
+words that lost their reset are not checked beyond the top-level cases.
