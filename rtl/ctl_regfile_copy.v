@@ -147,8 +147,15 @@ module ctl_regfile_copy #(
     reg  [COUNTERS*32-1:0] counters;
     reg  [ENTRIES*32-1:0]  entries;
 
-    assign heads        = {entries[31:0], counters[31:0]};
-    assign count_select = counter_position;
+    assign heads = {entries[31:0], counters[31:0]};
+
+    // The counters take their events a cycle before the counter reaches the
+    // head, so count_delta arrives registered. Both sides leave reset
+    // together, and count_delta is zero in the first cycle.
+    wire [3:0] counter_following = counter_position == COUNTERS - 1 ? 4'd0
+                                                                     : counter_position + 4'd1;
+
+    assign count_select = counter_following;
 
     wire [63:0] heads_voted = (heads & peer_heads_b) | (peer_heads_b & peer_heads_c) |
                               (heads & peer_heads_c);
@@ -330,8 +337,7 @@ module ctl_regfile_copy #(
         events                  = 8'd0;
         write_done              = 1'b0;
 
-        counter_position_next = counter_position == COUNTERS - 1 ? 4'd0
-                                                                  : counter_position + 4'd1;
+        counter_position_next = counter_following;
         entry_position_next   = entry_position == ENTRIES - 1 ? 3'd0 : entry_position + 3'd1;
         if (clear_sweep != 4'd0)
             clear_sweep_next = clear_sweep - 4'd1;

@@ -15,7 +15,7 @@ module ctl_scrub_copy #(
     input  wire [ADDRESS_WIDTH+PERIOD_LOG2-1:0]  peer_c,
     output reg  [ADDRESS_WIDTH+PERIOD_LOG2-1:0]  state,
 
-    output wire                                  tick,
+    output reg                                   tick,
     output wire [ADDRESS_WIDTH-1:0]              address
 );
 
@@ -28,13 +28,18 @@ module ctl_scrub_copy #(
     wire [PERIOD_LOG2-1:0] timer = voted[PERIOD_LOG2-1:0];
 
     assign address = voted[WIDTH-1:PERIOD_LOG2];
-    assign tick    = timer == {PERIOD_LOG2{1'b0}};
 
+    // The tick is registered, set as the timer wraps, because it crosses the
+    // die to every scrubbed RAM. It is not fed back, so the next cycle
+    // rewrites an upset one from the voted timer.
     always @(posedge clk or posedge rst) begin
-        if (rst)
+        if (rst) begin
             state <= {WIDTH{1'b0}};
-        else
+            tick  <= 1'b1;
+        end else begin
             state <= voted + {{(WIDTH-1){1'b0}}, 1'b1};
+            tick  <= timer == {PERIOD_LOG2{1'b1}};
+        end
     end
 
 endmodule

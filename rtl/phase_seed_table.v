@@ -156,7 +156,8 @@ module phase_seed_table #(
     localparam TAG_WEIGHT = 2'd1;
     localparam TAG_LOAD   = 2'd2;
 
-    wire load_access = ~weight_issue & ((load_state == LOAD_READ) | (load_state == LOAD_WRITE));
+    wire load_busy   = (load_state == LOAD_READ) | (load_state == LOAD_WRITE);
+    wire load_access = ~weight_issue & load_busy;
     wire load_store  = load_access & (load_state == LOAD_WRITE);
     wire load_back   = (tag_a_3 == TAG_LOAD);
 
@@ -315,8 +316,14 @@ module phase_seed_table #(
     wire        port_a_access  = weight_issue | load_access;
     wire [10:0] port_a_row     = weight_issue ? sample[11:1] : load_row;
     wire        scrub_read     = ~seed_read & scrub_pending & (scrub_state == SCRUB_IDLE);
-    wire        scrub_slot     = ~seed_read & (scrub_state == SCRUB_WRITE) &
-                                 ~(port_a_access & (port_a_row == scrub_row));
+
+    // Both row compares run beside the weight decision, so en only picks
+    // one of them at the end
+    wire        sample_on_scrub = sample[11:1] == scrub_row;
+    wire        load_on_scrub   = load_busy & (load_row == scrub_row);
+    wire        port_a_on_scrub = weight_issue ? sample_on_scrub : load_on_scrub;
+
+    wire        scrub_slot     = ~seed_read & (scrub_state == SCRUB_WRITE) & ~port_a_on_scrub;
     wire        scrub_save     = scrub_slot & ~scrub_dirty;
     wire        scrub_returned = tag_b_3 == TAG_SCRUB;
     wire        row_stored     = load_store & (load_row == scrub_row);

@@ -55,29 +55,36 @@ module phase_sine_table #(
     reg  [15:0] slope_3   [0:1];
     reg  [15:0] slope_4   [0:1];
 
-    wire [WORD_WIDTH-1:0] read_2 [0:1];
-    reg  [WORD_WIDTH-1:0] word_3 [0:1];
-    reg  [DATA_WIDTH-1:0] data_4 [0:1];
-    reg  [16:0]           near_5 [0:1];
-    reg  [16:0]           far_5  [0:1];
+    wire [WORD_WIDTH-1:0] read_2     [0:1];
+    reg  [WORD_WIDTH-1:0] word_3     [0:1];
+    reg  [DATA_WIDTH-1:0] data_4     [0:1];
+    reg  [5:0]            syndrome_4 [0:1];
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg  [1:0]            odd_4;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg  [16:0]           near_5     [0:1];
+    reg  [16:0]           far_5      [0:1];
 
-    wire [1:0] single_3;
-    wire [1:0] double_3;
+    wire [1:0] single_4;
+    wire [1:0] double_4;
 
     // Steal recovery for reader b
     reg                  stale;
     reg [WORD_WIDTH-1:0] held;
 
-    // The table address, the checked word and the kept word start at zero,
-    // as the flip-flops do after configuration. The first enabled cycles
-    // check these registers before they are loaded, and an unknown start
-    // would reach the error flags in simulation.
+    // The table address, the checked word, its syndrome and the kept word
+    // start at zero, as the flip-flops do after configuration. The first
+    // enabled cycles check these registers before they are loaded, and an
+    // unknown start would reach the error flags in simulation.
     initial begin
-        address_1[0] = 11'd0;
-        address_1[1] = 11'd0;
-        word_3[0]    = {WORD_WIDTH{1'b0}};
-        word_3[1]    = {WORD_WIDTH{1'b0}};
-        held         = {WORD_WIDTH{1'b0}};
+        address_1[0]  = 11'd0;
+        address_1[1]  = 11'd0;
+        word_3[0]     = {WORD_WIDTH{1'b0}};
+        word_3[1]     = {WORD_WIDTH{1'b0}};
+        syndrome_4[0] = 6'd0;
+        syndrome_4[1] = 6'd0;
+        odd_4         = 2'b00;
+        held          = {WORD_WIDTH{1'b0}};
     end
 
     genvar reader;
@@ -105,25 +112,46 @@ module phase_sine_table #(
                 if (reader_en[reader])
                     word_3[reader] <= fresh;
 
-            wire [DATA_WIDTH-1:0] data;
+            // Correction split over stage 4. The syndrome and parity are
+            // registered with the raw data, and the bit select is applied in
+            // the unfold, because the whole decoder behind the block RAM
+            // word did not fit one core cycle in the engine.
             /* verilator lint_off UNUSEDSIGNAL */
-            wire [WORD_WIDTH-1:0] repaired;
+            wire [WORD_WIDTH-1:0] recomputed;
             /* verilator lint_on UNUSEDSIGNAL */
 
-            secded_decode #(.DATA_WIDTH(DATA_WIDTH)) u_decode (
-                .word(word_3[reader]), .data(data), .corrected_word(repaired),
-                .single_error(single_3[reader]), .double_error(double_3[reader])
+            secded_encode #(.DATA_WIDTH(DATA_WIDTH)) u_recompute (
+                .data(word_3[reader][DATA_WIDTH-1:0]), .word(recomputed)
             );
 
             always @(posedge clk)
-                if (reader_en[reader])
-                    data_4[reader] <= data;
+                if (reader_en[reader]) begin
+                    data_4[reader]     <= word_3[reader][DATA_WIDTH-1:0];
+                    syndrome_4[reader] <= word_3[reader][DATA_WIDTH +: 6] ^ recomputed[DATA_WIDTH +: 6];
+                    odd_4[reader]      <= ^word_3[reader];
+                end
+
+            // The decoder sees zero data with the syndrome as its check
+            // bits, so only its bit select is left
+            wire [WORD_WIDTH-1:0] pattern = {odd_4[reader] ^ (^syndrome_4[reader]), syndrome_4[reader],
+                                             {DATA_WIDTH{1'b0}}};
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [WORD_WIDTH-1:0] flipped;
+            wire [DATA_WIDTH-1:0] located;
+            /* verilator lint_on UNUSEDSIGNAL */
+
+            secded_decode #(.DATA_WIDTH(DATA_WIDTH)) u_decode (
+                .word(pattern), .data(located), .corrected_word(flipped),
+                .single_error(single_4[reader]), .double_error(double_4[reader])
+            );
+
+            wire [DATA_WIDTH-1:0] data = data_4[reader] ^ flipped[DATA_WIDTH-1:0];
 
             // Unfold
             wire        swap_4     = side_4[reader][1];
             wire        middle_4   = side_4[reader][0];
-            wire [12:0] residue    = data_4[reader][12:0];
-            wire [14:0] complement = data_4[reader][27:13];
+            wire [12:0] residue    = data[12:0];
+            wire [14:0] complement = data[27:13];
             wire [15:0] sine       = {{3{residue[12]}}, residue} + slope_4[reader];
             wire [16:0] cosine     = 17'h10000 - {2'b00, complement};
 
@@ -138,8 +166,8 @@ module phase_sine_table #(
             assign b_near = near_5[1];
             assign b_far  = far_5[1];
         end else begin : g_single
-            assign single_3[1] = 1'b0;
-            assign double_3[1] = 1'b0;
+            assign single_4[1] = 1'b0;
+            assign double_4[1] = 1'b0;
             assign b_near      = 17'd0;
             assign b_far       = 17'd0;
         end
@@ -286,22 +314,17 @@ module phase_sine_table #(
     // =======================================================================
     // Error events
     // =======================================================================
+    // A read is flagged as its corrected data enters stage 5, no later than
+    // the data leaves the table
     wire scrub_decided = scrub_state == SCRUB_DECIDE;
-
-    reg [1:0] read_single;
-    reg [1:0] read_double;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            read_single   <= 2'b00;
-            read_double   <= 2'b00;
             corrected     <= 1'b0;
             uncorrectable <= 1'b0;
         end else begin
-            read_single   <= {2{en}} & single_3;
-            read_double   <= {2{en}} & double_3;
-            corrected     <= |read_single | (scrub_decided & scrub_found_single);
-            uncorrectable <= |read_double | (scrub_decided & scrub_found_double);
+            corrected     <= |({2{en}} & single_4) | (scrub_decided & scrub_found_single);
+            uncorrectable <= |({2{en}} & double_4) | (scrub_decided & scrub_found_double);
         end
 
 endmodule

@@ -49,10 +49,23 @@ module phase_unit_2d #(
     // =======================================================================
     // Table enable
     // =======================================================================
-    // The rotator registers the advance itself, the two tables here
+    // The rotator registers the advance itself. Each table takes its own
+    // copy, because one enable for both spread over the unit and led the
+    // port decisions of the take table.
     wire en_table;
+    wire en_sine;
 
     fft_tmr u_en_table (.clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_table));
+    fft_tmr u_en_sine  (.clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_sine));
+
+    // =======================================================================
+    // Scrub request
+    // =======================================================================
+    // The request comes from the scrub walk across the die and is
+    // registered here, one voted stage per copy.
+    wire scrub_local;
+
+    fft_tmr u_scrub_request (.clk(clk), .rst(rst), .en(1'b1), .d(scrub_request), .q(scrub_local));
 
     // =======================================================================
     // Take table and expander
@@ -82,7 +95,7 @@ module phase_unit_2d #(
         .weight_valid  (in_valid),
         .weight_sol    (in_sol),
         .weight        (weight),
-        .scrub_request (scrub_request),
+        .scrub_request (scrub_local),
         .corrected     (table_corrected),
         .uncorrectable (table_uncorrectable)
     );
@@ -160,7 +173,7 @@ module phase_unit_2d #(
     ) u_sine (
         .clk           (clk),
         .rst           (rst),
-        .en            (en_table),
+        .en            (en_sine),
         .b_en          (1'b0),
         .a_index       (phi2_index),
         .a_near        (phi2_near),
@@ -168,7 +181,7 @@ module phase_unit_2d #(
         .b_index       (12'd0),
         .b_near        (),
         .b_far         (),
-        .scrub_request (scrub_request),
+        .scrub_request (scrub_local),
         .corrected     (sine_corrected),
         .uncorrectable (sine_uncorrectable)
     );

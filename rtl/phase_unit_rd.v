@@ -54,6 +54,12 @@ module phase_unit_rd #(
     fft_tmr u_en_table    (.clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_table));
     fft_tmr u_en_reader_b (.clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_reader_b));
 
+    // The request comes from the scrub walk across the die and is
+    // registered here, one voted stage per copy.
+    wire scrub_local;
+
+    fft_tmr u_scrub_request (.clk(clk), .rst(rst), .en(1'b1), .d(scrub_request), .q(scrub_local));
+
     wire [11:0] phi1_index;
     wire [11:0] phi3_index;
     wire [16:0] phi1_near;
@@ -125,7 +131,7 @@ module phase_unit_rd #(
         .b_index       (phi3_index),
         .b_near        (phi3_near),
         .b_far         (phi3_far),
-        .scrub_request (scrub_request),
+        .scrub_request (scrub_local),
         .corrected     (corrected),
         .uncorrectable (uncorrectable)
     );

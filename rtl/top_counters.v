@@ -39,7 +39,7 @@ module top_counters #(
     input  wire                   clk,
     input  wire                   rst,
     input  wire [3:0]             count_select,
-    output wire [7:0]             count_delta
+    output reg  [7:0]             count_delta
 );
 
     localparam [3:0] FRAMES_RECEIVED   = 4'd0;
@@ -163,8 +163,9 @@ module top_counters #(
     // Hand-over
     // =======================================================================
     // A field holds at most 127 events, so two fields of one counter never
-    // exceed the 8 bits of count_delta. A field is taken whole when its
-    // counter is at the head of the ring.
+    // exceed the 8 bits of count_delta. A field is taken whole in the cycle
+    // before its counter reaches the head of the ring, and count_delta is
+    // registered, so it meets the head in the next cycle.
     assign link_taken       = {count_select == DROPPED_FRAMES, count_select == CRC_ERRORS,
                                count_select == FRAMES_RECEIVED};
     assign sdram_taken      = {count_select == SEQUENCE_ERRORS, count_select == UNCORRECTABLE,
@@ -189,15 +190,21 @@ module top_counters #(
                          share(core_remaining[21 +: 7], core_taken[3]);
 
     // Only one counter is selected at a time, so the rest are merged
-    assign count_delta = dropped | parity | fixed | double |
-                         share(link_remaining[0 +: 7], link_taken[0]) |
-                         share(link_remaining[7 +: 7], link_taken[1]) |
-                         share(sdram_remaining[7 +: 7], sdram_taken[1]) |
-                         share(sdram_remaining[35 +: 7], sdram_taken[5]) |
-                         share(core_remaining[0 +: 7], core_taken[0]) |
-                         share(saturation_remaining[0 +: 7], saturation_taken[0]) |
-                         share(saturation_remaining[7 +: 7], saturation_taken[1]) |
-                         share(saturation_remaining[14 +: 7], saturation_taken[2]);
+    wire [7:0] delta = dropped | parity | fixed | double |
+                       share(link_remaining[0 +: 7], link_taken[0]) |
+                       share(link_remaining[7 +: 7], link_taken[1]) |
+                       share(sdram_remaining[7 +: 7], sdram_taken[1]) |
+                       share(sdram_remaining[35 +: 7], sdram_taken[5]) |
+                       share(core_remaining[0 +: 7], core_taken[0]) |
+                       share(saturation_remaining[0 +: 7], saturation_taken[0]) |
+                       share(saturation_remaining[7 +: 7], saturation_taken[1]) |
+                       share(saturation_remaining[14 +: 7], saturation_taken[2]);
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            count_delta <= 8'd0;
+        else
+            count_delta <= delta;
 
 endmodule
 

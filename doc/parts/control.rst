@@ -146,8 +146,8 @@ clk                  in   1      ctrl clock
 rst_copy             in   3      reset of each copy
 spi_*                i/o  4      SPI pins, spi_miso voted
 irq, fault           out  1      voted, no register after the vote
-count_select         out  4      counter at the head of the ring
-count_delta          in   8      events of that counter since it was last selected
+count_select         out  4      counter that reaches the head of the ring in the next cycle
+count_delta          in   8      registered events of the counter selected one cycle earlier
 link_loss_event      in   1      one-cycle pulse per loss of the digitizer clock
 link_clock_present   in   1      STATUS.LINK_CLOCK
 clock_loss_timeout   out  8      CLOCK_LOSS_TIMEOUT, voted
@@ -160,22 +160,26 @@ status_*             i/o  bus    messages from the core (valid, data, parity err
 ------------
 
 The counters of the interface, section 3.6, occupy ring entries 0 to 13 in
-address order. Entry 14 holds SEQUENCE_ERRORS at 0x004E, which counts
-messages that their receiver did not expect. A counter is voted as it passes
-the head, cleared if a CLEAR sweep is running, increased by count_delta and by
-its own pending events, and saturated at 2^32 − 1. Events from another domain
-arrive through count_delta. The source presents, while count_select names its
-counter, the events it has not yet handed over, and treats them as taken in
-that cycle. In its own domain each source registers its events before its
-saturating sums and takes a handed-over share off the sums one cycle after
-the share leaves, so neither the event sources nor the compare that sizes
-the share are in series with the adders. Events of the register file itself (blocks done and lost, link
-losses, refusals, sequence errors) wait in pending sums of 4 bits. Messages
-arrive at most every second cycle, so a sum holds at most 12 between two
-visits. A REFUSED or ERROR message from the core waits until its counter
-passes the head and adds its count there. CLEAR starts a sweep of 15 cycles
-that clears each counter as it passes. An event in the same cycle as the
-clear is kept.
+address order. Entry 14 holds SEQUENCE_ERRORS at 0x004E, which counts messages
+that their receiver did not expect. A counter is voted as it passes the head,
+cleared if a CLEAR sweep is running, increased by count_delta and by its own
+pending events, and saturated at 2^32 − 1. Events from another domain arrive
+through count_delta. count_select names the counter one cycle before it
+reaches the head. The source takes the events of that counter that it has not
+yet handed over in that cycle and presents them on count_delta from a register
+in the next, when the counter is at the head, so the round trip holds a
+register at each end. The register file and top_counters leave reset on the
+same edge and count_delta is zero in the first cycle, so no event is added to
+the wrong counter. In its own domain each source registers its events before
+its saturating sums and takes a handed-over share off the sums one cycle after
+the share leaves, so neither the event sources nor the compare that sizes the
+share are in series with the adders. Events of the register file itself
+(blocks done and lost, link losses, refusals, sequence errors) wait in pending
+sums of 4 bits. Messages arrive at most every second cycle, so a sum holds at
+most 12 between two visits. A REFUSED or ERROR message from the core waits
+until its counter passes the head and adds its count there. CLEAR starts a
+sweep of 15 cycles that clears each counter as it passes. An event in the same
+cycle as the clear is kept.
 
 4.3 Window and refusals
 -----------------------
@@ -477,9 +481,11 @@ the word arrives one cycle before the reset, which the slot model covers.
 
 A scrub walk raises scrub_request for each of its RAMs once every 64 cycles
 and holds scrub_address for the 64 cycles that follow, so the RAM has a whole
-period to read, correct and write back under its own race rule. One address
-walks 0 to 4,095 for every RAM of a domain, and a RAM smaller than the walk
-takes no request beyond its end. The sweep times are listed below.
+period to read, correct and write back under its own race rule. Each copy
+registers its tick as its timer wraps, and the request crosses the die from
+those registers through the vote alone. One address walks 0 to 4,095 for every
+RAM of a domain, and a RAM smaller than the walk takes no request beyond its
+end. The sweep times are listed below.
 
 =======================================  =======  ==========  ==========
 RAMs                                     Clock    Walk        Sweep

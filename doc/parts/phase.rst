@@ -134,8 +134,8 @@ Stage   Content
 3       octant fold, table address
 4       block RAM word
 5       word held aside while the shared port is lent (section 4.2)
-6       corrected word (28 bits)
-7       q[r] and q[4096 − r]
+6       syndrome and parity of the word, its 28 data bits
+7       corrected data, q[r] and q[4096 − r]
 8       cosine and sine of the quadrant (Q1.16)
 9, 10   weighted rotators only: w · c, then rsh(·, 17)
 +1      products of the complex multiply
@@ -170,7 +170,9 @@ registered advance. Every copy holds the same value in every cycle, so the
 units behave exactly as with one shared enable, and the copies are reset by
 enable_rst, not by rst. The groups and the input pins that their votes drive
 in the synthesized engine at LOG2N = 12 are given below. phase_unit_rd has
-nine such registers and phase_unit_2d five.
+nine such registers and phase_unit_2d six. In phase_unit_2d the phase table
+and the take table have one register each, so that no vote drives both
+tables across the unit.
 
 =========  ==========================================================================  ==========
 Group      Contents                                                                    Loads
@@ -285,6 +287,8 @@ Expander arithmetic registers, load data    none (section 5.3)
 -------------
 
 A scrub_request pulse lets the scrubber of each table visit its next word.
+The pulse comes from the scrub walk across the die, so each unit registers it
+in a triplicated register (fft_tmr) before its scrubbers, one cycle later.
 One request is held while a visit waits for its port. A visit reads the word,
 and if it holds a single error it writes the corrected word back. The
 write-back waits while port a addresses the word, and it is dropped if port a

@@ -118,13 +118,17 @@ module ctl_smoke_tb;
         .read_held (in_sdram_held), .read_peer_reset (in_sdram_peer)
     );
 
-    // Counter events of one outside source, frames received
+    // Counter events of one outside source, frames received, answered a
+    // cycle after the select as top_counters answers
     wire [3:0] count_select;
     integer    frames_pending = 0;
-    wire [7:0] count_delta = count_select == 4'd0 ?
-                             (frames_pending > 255 ? 8'd255 : frames_pending[7:0]) : 8'd0;
-    always @(posedge ctrl_clk)
-        frames_pending <= frames_pending - count_delta;
+    wire [7:0] frames_taken = count_select == 4'd0 ?
+                              (frames_pending > 255 ? 8'd255 : frames_pending[7:0]) : 8'd0;
+    reg  [7:0] count_delta = 8'd0;
+    always @(posedge ctrl_clk) begin
+        frames_pending <= frames_pending - frames_taken;
+        count_delta    <= frames_taken;
+    end
 
     reg        link_loss_event = 1'b0;
     wire [7:0] clock_loss_timeout;

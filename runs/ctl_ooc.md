@@ -100,6 +100,57 @@ copies are placed freely and mixed, and each path starts with a vote across
 copies, so the figure in the floorplanned design, with each copy in its own
 region, can differ either way.
 
+## Counter hand-over with top_counters
+
+In the routed engine (runs/pnr_sixth.md, seed 4) the ctrl clock reached
+39.0 MHz. Its 35 failing endpoints per copy ran from the voted ring position
+of one copy, through count_select and the compare and sums of
+top_counters, back into the counter adder and saturation of every copy, in
+one 20 ns cycle over 46 levels:
+
+    registers.lane[0].registers.state_TRELLIS_FF_Q_46 -> registers.lane[0].registers.counters_TRELLIS_FF_Q_161
+    25.64 ns, 46 levels, 83 % routing
+
+The register file now announces the counter that reaches the head in the
+next cycle, and top_counters registers count_delta, so each half of the round
+trip ends in a register. The count taken in one cycle is added at the head in
+the next, and both sides leave reset on the same edge with count_delta at
+zero, so no event is lost or counted twice. The smoke test's counter source
+answers one cycle after the select in the same way. Run against the earlier
+combinational source model, the new register file fails the smoke test on
+FRAMES_RECEIVED and SEQUENCE_ERRORS, because the events land one counter
+early.
+
+The register file and top_counters were placed together out of context
+under the wrapper `flow/ctl_ooc.v`, through the `flow/ooc_synth.tcl` and
+`flow/ooc_clocks.py` steps of the `ooc-%` target, with ctrl at 66 MHz and
+the source clocks at 133 (link_in), 166 (sdram) and 120 MHz (core):
+
+    OOC_TOP=ctl_ooc OOC_PARAMS="LOG2N 12" yosys -c flow/ooc_synth.tcl
+    OOC_CLOCKS="clk:66 link_clk:133 sdram_clk:166 core_clk:120" nextpnr-ecp5 --85k \
+        --package CABGA554 --speed 8 --out-of-context --placer static --seed N \
+        --json unit.json --pre-pack flow/ooc_clocks.py
+
+The routed ctrl figures are listed below.
+
+| Tree                              | FF    | COMB  | Seed 1 | Seed 2 | Seed 3 |
+|-----------------------------------|-------|-------|--------|--------|--------|
+| main dcbe771                      | 3,315 | 4,588 | 73.0   | 65.7   | 74.1   |
+| main dcbe771 plus these changes   | 3,323 | 4,585 | 96.1   | 92.7   | 101.2  |
+
+Fmax is in MHz, and seed 2 of main dcbe771 failed 66 MHz. Its worst path ran
+from a copy's ring position through the counters' hand-over into a counter
+(4.02 ns logic, 11.19 ns routing). After the change the worst paths end at
+count_delta (seed 2), at an SPI state bit (seed 1) and at the interrupt
+output (seed 3), 9.9 to 10.8 ns. The source clocks passed on every seed
+(179 MHz and above). Lines from the reports:
+
+    nextpnr1.log Max frequency for clock       'clk': 96.10 MHz (PASS at 66.00 MHz)
+    nextpnr2.log Max frequency for clock       'clk': 92.66 MHz (PASS at 66.00 MHz)
+    nextpnr3.log Max frequency for clock       'clk': 101.16 MHz (PASS at 66.00 MHz)
+
+The sequencer was not changed here and was not placed again.
+
 ## Copies in the netlist
 
 `tools/tmr_check.py` found three live instances of `ctl_sequencer_copy`,

@@ -86,3 +86,88 @@ Not checked here: hold time, the ports of the units (out of context, en and
 the inputs are unconstrained), the fan-out of en once the units sit in the
 engine, and the placement of the triplicated copies in separate regions,
 which the floorplan of the whole engine sets.
+
+## Engine paths of the phase units
+
+In the routed engine of runs/pnr_sixth.md (b92ee6a) three groups of failing
+core paths touched phase_unit_2d. The path report of seeds 1, 2 and 4 was
+made again with the period cut to 10 ns, so that paths within 10 % of the
+90 MHz clock show too (`tools/timing_paths.py --period clk_core=10.0
+--paths 400 --depth 3 --pairs 80`):
+
+    seed 1  35  -1.61  pass12.u_phase_2d.u_en_table -> pass12.u_phase_2d.u_sine
+    seed 1  30  -3.42  pass12.u_phase_2d.u_sine -> pass12.u_phase_2d.u_sine
+    seed 2  70  -2.22  pass12.u_phase_2d.u_en_table -> pass12.u_phase_2d.u_table
+    seed 4  28  -0.62  pass12.u_phase_2d.u_en_table -> pass12.u_phase_2d.u_table
+
+The enable register of phase_unit_2d drove both the phase table and the take
+table, and its vote sat beside the phase table, 4.6 ns of routing from the
+take table. From there the weight decision selected the port a row, which was
+compared with the scrub row before the scrub write-back was allowed, nine
+levels in all (12.22 ns on seed 2). Each table now has its own enable
+register, and the take table compares the sample row and the load row with
+the scrub row beside the weight decision, so en only selects one of the two
+results.
+
+Inside the phase table the whole SECDED decoder of the 35-bit word sat
+between the word register behind the block RAM and the data register, and on
+seed 1 the placer stretched it to 13.42 ns (6.07 ns from the word register
+alone). The syndrome and parity are now registered with the raw data bits,
+and the bit select is applied in the unfold stage ahead of its adders, as
+phase_secded_pipe does for the take table. The latency is unchanged. The
+read error flags are taken from the registered syndrome in the cycle the
+corrected data moves on, without the extra flag register, because the
+planted double errors of the `sine_secded` campaign otherwise reached the
+readers' outputs one cycle before their flag, which the campaign reported.
+
+The scrub request reached the scrubbers of both tables through the scrub
+walk's vote, 7.7 ns across the die on seed 4 (12.29 ns in all). The walk now
+registers its request in each copy, and each phase unit registers the voted
+request in its own triplicated register before its scrubbers.
+
+The units were placed again together under the wrapper `flow/phase_ooc.v`
+with the `flow/ooc_synth.tcl` and `flow/ooc_clocks.py` steps of the `ooc-%`
+target, at 120 MHz:
+
+    OOC_TOP=phase_ooc OOC_PARAMS="LOG2N 12 TABLE_DIR build/tables" yosys -c flow/ooc_synth.tcl
+    OOC_CLOCKS="clk:120" nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
+        --placer static --seed N --json unit.json --pre-pack flow/ooc_clocks.py
+
+The routed figures of both trees are listed below.
+
+| Tree                              | COMB  | FF    | EBR | MULT18 | Seed 1 | Seed 2 | Seed 3 |
+|-----------------------------------|-------|-------|-----|--------|--------|--------|--------|
+| main dcbe771                      | 5,675 | 5,623 | 20  | 16     | 138.9  | 136.7  | 141.0  |
+| main dcbe771 plus these changes   | 5,704 | 5,647 | 20  | 16     | 139.7  | 135.3  | 141.7  |
+
+Fmax is in MHz. Out of context the units already met 120 MHz, and the
+figure is set by the complex multiply's rounding (2.8 ns logic, 4.4 ns
+routing) and by the expander's control vote, which the changes do not touch,
+so it moved by no more than the spread between seeds. The worst path of
+seed 1 of main dcbe771 ran from the enable register into the take table's
+scrub control (1.84 ns logic, 5.37 ns routing), and no path of that kind is
+the worst on any seed after the change. Seed 1 of both trees was placed
+again with `--detailed-timing-report` and its paths listed against a 7 ns
+period (`tools/timing_paths.py --period clk=7.0 --depth 2`). Before the
+change 6 endpoints failed from u_2d.u_en_table into u_2d.u_table (worst
+-0.20 ns), after it none did.
+
+The split of the phase table correction moves work, it does not remove it.
+Out of context the slowest correction stage of main dcbe771 was 5.83 ns (word
+register to data register, 6 levels), and after the change the slowest is
+6.35 ns (syndrome register through the bit select and the unfold adder to
+near_5, 7 levels), 0.5 ns longer. In the engine the unfold stage never came
+within 10 % of the clock on seeds 1, 2 and 4, while the stage behind the
+block RAM failed on seeds 1 and 4, so the split is meant to balance the two
+there. Lines from the reports:
+
+    nextpnr1.log Max frequency for clock 'clk': 139.65 MHz (PASS at 120.00 MHz)
+    nextpnr2.log Max frequency for clock 'clk': 135.30 MHz (PASS at 120.00 MHz)
+    nextpnr3.log Max frequency for clock 'clk': 141.72 MHz (PASS at 120.00 MHz)
+
+The phase cases of `make unit-model` (eight, bit-exact against the model, with
+random stalls and scrub requests) and the `seed_tmr`, `sine_tmr`,
+`seed_secded` and `sine_secded` fault campaigns passed on the changed tree.
+Whether the groups above close in the engine is known only from the next
+full-device run. The new enable and request registers are not in a fault
+campaign of their own, because the campaigns take the tables alone.
