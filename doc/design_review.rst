@@ -265,13 +265,17 @@ cases worked are listed below, with those that passed marked "none found".
        does not matter, because the decision is taken when the second repeat
        is committed.
      - moderate
-     - The port shows all four lines, and an even head line is decided only
-       by a valid later line, by four lines held or by the close of its slot.
-       The specification states the limit that follows, two frames that
-       cannot be placed between the lines of a pair at the nominal line
-       period and one with frames back to back.
-     - mover smoke test with two repeats between lines 10 and 11 (not yet
-       written)
+     - The staging shows the fourth line in position 2 when the third says
+       nothing about the head's partner (another take, or the head's block
+       at or below its line number), and shows two lines while three are
+       held and the third says nothing. An even head line is then decided
+       only by a valid later line, by four lines held or by the close of its
+       slot, and the ingest rules are unchanged. The limit that follows is
+       two frames that cannot be placed between the lines of a pair at the
+       nominal line period and one with frames back to back.
+     - mover smoke test with two repeats between lines 10 and 11 (target
+       repeats of ``make unit-link``). On commit dcbe771, before the fix,
+       it closed block 7 with 60 lines and counted five dropped frames.
    * - 2
      - Five lines have been committed and three released, and ingest writes
        the pair 2p (slot 3) and 2p + 1 (slot 0). A single upset sets
@@ -284,9 +288,16 @@ cases worked are listed below, with those that passed marked "none found".
        The block loses line 2p, is flagged partial, and DROPPED_FRAMES grows
        by four.
      - moderate
-     - own_hold is triplicated and voted at each use, together with the
-       read-side counts and write_gray, which are not triplicated yet either.
-     - ``make fault`` campaign on the input staging (not yet written)
+     - own_hold, the read-side counts, write_gray and the write side's slot
+       state are triplicated and voted, each count crosses with one
+       synchronizer per copy, and the staging takes its resets through
+       local stages of three copies. The framers' state, the link counters
+       and the clock monitor are triplicated the same way.
+     - link smoke test, target upsets of ``make unit-link``: one random bit
+       of one copy flipped every 97 or 41 ns over every triplicated register
+       of the input link must leave the run passing, and own_hold or the
+       committed count flipped in two copies must fail it. No ``make fault``
+       campaign covers the link.
    * - 3
      - none found. A link_in reset 300 ns into a frame, with two committed
        lines waiting and a pair being written, keeps write_gray and the slot

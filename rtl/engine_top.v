@@ -369,9 +369,10 @@ module engine_top #(
         .link_reset_event    (link_reset_event)
     );
 
-    wire link_clock_present;
-    wire link_loss_event;
-    wire link_return_event;
+    wire       link_clock_present;
+    wire       link_loss_event;
+    wire       link_return_event;
+    wire [7:0] clock_loss_timeout;
 
     lin_monitor #(
         .RETURN_CYCLES (LINK_RETURN_CYCLES)
@@ -379,6 +380,7 @@ module engine_top #(
         .clk                (clk_ctrl),
         .rst                (rst_ctrl),
         .beacon             (beacon),
+        .loss_cycles        (clock_loss_timeout),
         .link_reset_request (link_reset_request),
         .eclk_stop          (link_eclk_stop),
         .divider_reset      (link_divider_reset),
@@ -523,7 +525,6 @@ module engine_top #(
     // =======================================================================
     wire [3:0] count_select;
     wire [7:0] count_delta;
-    wire [7:0] clock_loss_timeout;
 
     ctl_regfile #(
         .LOG2N (LOG2N)
@@ -1172,11 +1173,9 @@ module engine_top #(
     // =======================================================================
     // Unused unit outputs
     // =======================================================================
-    // The clock monitor takes its loss time as a parameter, so the voted
-    // CLOCK_LOSS_TIMEOUT register has no consumer yet.
     /* verilator lint_off UNUSED */
     wire unused = &{1'b0, rst_copy_link_in, rst_copy_link_out, link_locked, link_offset, link_held, marker_errors_gray,
-                    link_return_event, clock_loss_timeout, status_held, to_sdram_peer_reset,
+                    link_return_event, status_held, to_sdram_peer_reset,
                     from_core_held, from_core_peer_reset, to_core_message_held,
                     to_core_message_peer_reset, from_sdram_peer_reset, to_ctrl_peer_reset,
                     rd_line_ready, dr_line_ready, wr_line_index, pass_read_done,

@@ -10,10 +10,10 @@ module lin_align (
     input  wire [15:0] lane_bits,
 
     output reg  [15:0] word,
-    output reg         frame_start,
-    output reg         locked,
-    output reg  [1:0]  offset,
-    output reg         marker_error
+    output wire        frame_start,
+    output wire        locked,
+    output wire [1:0]  offset,
+    output wire        marker_error
 );
 
     localparam [15:0] MARKER_FIRST  = 16'h1ACF;
@@ -63,7 +63,7 @@ module lin_align (
     // of the next cycle and is registered, so that the compare and the
     // word select fall in different cycles.
     wire [3:0]  hit_next;
-    reg  [3:0]  hit;
+    wire [3:0]  hit;
     wire [63:0] candidate;
     wire [3:0]  frame_candidate;
 
@@ -78,12 +78,6 @@ module lin_align (
             assign frame_candidate[o]    = |frame_history[o+8 +: 4];
         end
     endgenerate
-
-    always @(posedge clk or posedge rst)
-        if (rst)
-            hit <= 4'd0;
-        else
-            hit <= hit_next;
 
     reg [1:0] hit_offset;
     always @(*) begin
@@ -100,29 +94,36 @@ module lin_align (
 
     // A frame lane pulse that is not followed by a marker at the locked
     // offset means loss of marker sync. The offset is kept until the next
-    // marker is found at any offset.
-    reg frame_seen;
+    // marker is found at any offset. The search hits and the alignment
+    // state are triplicated, the word is checked by the frame CRC.
+    wire [2:0] rst_copy;
+    wire       rst_local;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            word         <= 16'd0;
-            frame_start  <= 1'b0;
-            locked       <= 1'b0;
-            offset       <= 2'd0;
-            marker_error <= 1'b0;
-            frame_seen   <= 1'b0;
-        end else begin
-            word         <= candidate[16*select +: 16];
-            frame_start  <= any_hit;
-            offset       <= select;
-            frame_seen   <= frame_candidate[select];
-            marker_error <= frame_seen & ~any_hit;
-            if (any_hit)
-                locked <= 1'b1;
-            else if (frame_seen)
-                locked <= 1'b0;
-        end
-    end
+    rst_fanout fanout (
+        .clk      (clk),
+        .rst_in   ({3{rst}}),
+        .rst_copy (rst_copy),
+        .rst      (rst_local)
+    );
+
+    wire frame_seen;
+    wire locked_next = any_hit || (locked && !frame_seen);
+
+    lin_triple #(
+        .WIDTH (10)
+    ) control (
+        .clk      (clk),
+        .rst_copy (rst_copy),
+        .d        ({hit_next, any_hit, locked_next, select, frame_candidate[select],
+                    frame_seen & ~any_hit}),
+        .q        ({hit, frame_start, locked, offset, frame_seen, marker_error})
+    );
+
+    always @(posedge clk or posedge rst_local)
+        if (rst_local)
+            word <= 16'd0;
+        else
+            word <= candidate[16*select +: 16];
 
 endmodule
 

@@ -11,19 +11,19 @@ module lin_deframe #(
     input  wire [15:0]      word,
     input  wire             frame_start,
 
-    output reg              frame_begin,
-    output reg              sample_valid,
-    output reg  [LOG2N-1:0] sample_index,
-    output reg  [15:0]      sample_word,
-    output reg  [15:0]      take,
-    output reg  [15:0]      block,
-    output reg  [11:0]      line_number,
+    output wire             frame_begin,
+    output wire             sample_valid,
+    output wire [LOG2N-1:0] sample_index,
+    output wire [15:0]      sample_word,
+    output wire [15:0]      take,
+    output wire [15:0]      block,
+    output wire [11:0]      line_number,
 
-    output reg              line_end,
-    output reg              line_good,
-    output reg              crc_error,
-    output reg              header_error,
-    output reg              aborted
+    output wire             line_end,
+    output wire             line_good,
+    output wire             crc_error,
+    output wire             header_error,
+    output wire             aborted
 );
 
     localparam N  = 1 << LOG2N;
@@ -37,10 +37,35 @@ module lin_deframe #(
     localparam [PW-1:0] WORD_CRC_HIGH  = N + 6;
     localparam [PW-1:0] WORD_CRC_LOW   = N + 7;
 
-    reg          active;
-    reg [PW-1:0] position;
-    reg          header_bad;
-    reg [15:0]   crc_high;
+    // Local reset stage
+    wire [2:0] rst_copy;
+    wire       rst_local;
+
+    rst_fanout fanout (
+        .clk      (clk),
+        .rst_in   ({3{rst}}),
+        .rst_copy (rst_copy),
+        .rst      (rst_local)
+    );
+
+    // ------------------------------------------------------------------------
+    // Triplicated state
+    // ------------------------------------------------------------------------
+    // {active, position, take, block, line, header_bad, crc_high, index,
+    // sample, frame_begin, sample_valid, line_end, line_good, crc_error,
+    // header_error, aborted}. The sample is voted too, because its parity
+    // is formed only in the staging.
+    localparam STATE = 1 + PW + 16 + 16 + 12 + 1 + 16 + LOG2N + 16 + 7;
+
+    wire [STATE-1:0] state;
+    wire             active;
+    wire [PW-1:0]    position;
+    wire             header_bad;
+    wire [15:0]      crc_high;
+
+    assign {active, position, take, block, line_number, header_bad, crc_high, sample_index,
+            sample_word, frame_begin, sample_valid, line_end, line_good, crc_error, header_error,
+            aborted} = state;
 
     wire [31:0] crc;
     wire        in_crc  = active && position >= WORD_TAKE && position <= WORD_LAST;
@@ -49,7 +74,7 @@ module lin_deframe #(
 
     crc32_bzip2 checksum (
         .clk    (clk),
-        .rst    (rst),
+        .rst    (rst_local),
         .clear  (frame_start),
         .enable (in_crc & ~frame_start),
         .data   (word),
@@ -57,68 +82,50 @@ module lin_deframe #(
     );
 
     // Frame position, word 2 follows the start
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            active   <= 1'b0;
-            position <= {PW{1'b0}};
-        end else if (frame_start) begin
-            active   <= 1'b1;
-            position <= WORD_TAKE;
-        end else if (closing) begin
-            active   <= 1'b0;
-        end else if (active) begin
-            position <= position + {{(PW-1){1'b0}}, 1'b1};
-        end
+    reg          active_next;
+    reg [PW-1:0] position_next;
+
+    always @* begin
+        active_next   = active;
+        position_next = position;
+        if (frame_start) begin
+            active_next   = 1'b1;
+            position_next = WORD_TAKE;
+        end else if (closing)
+            active_next   = 1'b0;
+        else if (active)
+            position_next = position + {{(PW-1){1'b0}}, 1'b1};
     end
 
     // Header
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            take        <= 16'd0;
-            block       <= 16'd0;
-            line_number <= 12'd0;
-            header_bad  <= 1'b0;
-            crc_high    <= 16'd0;
-        end else if (active && !frame_start) begin
-            if (position == WORD_TAKE)
-                take <= word;
-            if (position == WORD_BLOCK)
-                block <= word;
-            if (position == WORD_LINE) begin
-                line_number <= word[11:0];
-                header_bad  <= |word[15:LOG2N];
-            end
-            if (position == WORD_CRC_HIGH)
-                crc_high <= word;
-        end
-    end
+    wire        header_word = active && !frame_start;
+    wire [15:0] take_next   = header_word && position == WORD_TAKE ? word : take;
+    wire [15:0] block_next  = header_word && position == WORD_BLOCK ? word : block;
+    wire [11:0] line_next   = header_word && position == WORD_LINE ? word[11:0] : line_number;
+    wire        bad_next    = header_word && position == WORD_LINE ? |word[15:LOG2N] : header_bad;
+    wire [15:0] high_next   = header_word && position == WORD_CRC_HIGH ? word : crc_high;
 
-    // Samples and line result
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            frame_begin  <= 1'b0;
-            sample_valid <= 1'b0;
-            sample_index <= {LOG2N{1'b0}};
-            sample_word  <= 16'd0;
-            line_end     <= 1'b0;
-            line_good    <= 1'b0;
-            crc_error    <= 1'b0;
-            header_error <= 1'b0;
-            aborted      <= 1'b0;
-        end else begin
-            frame_begin  <= frame_start;
-            sample_valid <= active && !frame_start && position >= WORD_FIRST && position <= WORD_LAST;
-            sample_index <= position[LOG2N-1:0] - WORD_FIRST[LOG2N-1:0];
-            sample_word  <= word;
+    // Samples and line result. A new marker inside a frame cuts the frame
+    // short.
+    wire             ending      = closing && !frame_start;
+    wire [LOG2N-1:0] index_next  = position[LOG2N-1:0] - WORD_FIRST[LOG2N-1:0];
+    wire [6:0]       events_next = {frame_start,
+                                    header_word && position >= WORD_FIRST && position <= WORD_LAST,
+                                    (active && frame_start) || ending,
+                                    ending && crc_ok && !header_bad,
+                                    ending && !crc_ok,
+                                    ending && crc_ok && header_bad,
+                                    active && frame_start};
 
-            // A new marker inside a frame cuts the frame short
-            line_end     <= (active && frame_start) || (closing && !frame_start);
-            line_good    <= closing && !frame_start && crc_ok && !header_bad;
-            crc_error    <= closing && !frame_start && !crc_ok;
-            header_error <= closing && !frame_start && crc_ok && header_bad;
-            aborted      <= active && frame_start;
-        end
-    end
+    lin_triple #(
+        .WIDTH (STATE)
+    ) control (
+        .clk      (clk),
+        .rst_copy (rst_copy),
+        .d        ({active_next, position_next, take_next, block_next, line_next, bad_next,
+                    high_next, index_next, word, events_next}),
+        .q        (state)
+    );
 
 endmodule
 

@@ -130,29 +130,50 @@ module lin_link #(
         .link_reset_event  (link_reset_event)
     );
 
-    // Counters
+    // Counters, triplicated with a local reset stage
+    wire [2:0] count_reset;
+    wire       count_reset_voted;
+
+    rst_fanout count_fanout (
+        .clk      (link_clk),
+        .rst_in   ({3{link_rst}}),
+        .rst_copy (count_reset),
+        .rst      (count_reset_voted)
+    );
+
     wire        dropped = crc_error | header_error | aborted | overflow;
+    wire [2:0]  events  = {crc_error, dropped, marker_error};
+    wire [95:0] counts;
+    wire [95:0] counts_next;
 
-    gray_counter #(.WIDTH(16)) count_crc (
-        .clk        (link_clk),
-        .rst        (link_rst),
-        .increment  (crc_error),
-        .count_gray (crc_errors_gray)
+    // Each count is {binary, gray}. The gray half changes in one bit per
+    // event, so the vote of the three copies can be sampled by cdc_sync.
+    genvar c;
+    generate
+        for (c = 0; c < 3; c = c + 1) begin : step
+            wire [15:0] stepped = counts[32*c + 16 +: 16] + 16'd1;
+
+            assign counts_next[32*c +: 32] = events[c] ? {stepped, stepped ^ (stepped >> 1)}
+                                                       : counts[32*c +: 32];
+        end
+    endgenerate
+
+    lin_triple #(
+        .WIDTH (96)
+    ) counters (
+        .clk      (link_clk),
+        .rst_copy (count_reset),
+        .d        (counts_next),
+        .q        (counts)
     );
 
-    gray_counter #(.WIDTH(16)) count_dropped (
-        .clk        (link_clk),
-        .rst        (link_rst),
-        .increment  (dropped),
-        .count_gray (dropped_frames_gray)
-    );
+    assign crc_errors_gray     = counts[79:64];
+    assign dropped_frames_gray = counts[47:32];
+    assign marker_errors_gray  = counts[15:0];
 
-    gray_counter #(.WIDTH(16)) count_marker (
-        .clk        (link_clk),
-        .rst        (link_rst),
-        .increment  (marker_error),
-        .count_gray (marker_errors_gray)
-    );
+    // verilator lint_off UNUSED
+    wire unused = count_reset_voted;
+    // verilator lint_on UNUSED
 
 endmodule
 

@@ -18,8 +18,8 @@ module lin_staging #(
     input  wire [11:0]      line_number,
     input  wire             line_end,
     input  wire             line_good,
-    output reg              committed,
-    output reg              overflow,
+    output wire             committed,
+    output wire             overflow,
     output wire             write_held,
 
     // sdram side
@@ -37,8 +37,31 @@ module lin_staging #(
     output wire             link_reset_event
 );
 
-    localparam HEADER = 44;
+    // Header {parity, line, block, take}
+    localparam HEADER = 45;
     localparam SLOTS  = 4;
+
+    // ------------------------------------------------------------------------
+    // Local reset stages
+    // ------------------------------------------------------------------------
+    // Each side takes its reset through registers of its own, so the reset
+    // nets that gate the staging enables start beside the staging.
+    wire [2:0] write_reset_copy, read_reset_copy;
+    wire       write_reset, read_reset;
+
+    rst_fanout write_fanout (
+        .clk      (write_clk),
+        .rst_in   ({3{write_rst}}),
+        .rst_copy (write_reset_copy),
+        .rst      (write_reset)
+    );
+
+    rst_fanout read_fanout (
+        .clk      (read_clk),
+        .rst_in   ({3{read_rst}}),
+        .rst_copy (read_reset_copy),
+        .rst      (read_reset)
+    );
 
     // ------------------------------------------------------------------------
     // Whole-crossing reset
@@ -46,9 +69,9 @@ module lin_staging #(
     wire write_request, write_acknowledge, write_peer_seen;
     wire read_request, read_acknowledge, read_hold;
 
-    cdc_crossing_reset write_reset (
+    cdc_crossing_reset write_crossing (
         .clk              (write_clk),
-        .rst              (write_rst),
+        .rst              (write_reset),
         .peer_request     (read_request),
         .peer_acknowledge (read_acknowledge),
         .request          (write_request),
@@ -57,9 +80,9 @@ module lin_staging #(
         .peer_reset_seen  (write_peer_seen)
     );
 
-    cdc_crossing_reset read_reset (
+    cdc_crossing_reset read_crossing (
         .clk              (read_clk),
-        .rst              (read_rst),
+        .rst              (read_reset),
         .peer_request     (write_request),
         .peer_acknowledge (write_acknowledge),
         .request          (read_request),
@@ -68,45 +91,86 @@ module lin_staging #(
         .peer_reset_seen  (link_reset_event)
     );
 
-    // Committed lines belong to the read side. Only an sdram reset empties
-    // them, and a link_in reset alone leaves the read side running.
-    reg own_hold;
-
-    always @(posedge read_clk or posedge read_rst)
-        if (read_rst)
-            own_hold <= 1'b1;
-        else if (!read_hold)
-            own_hold <= 1'b0;
-
-    assign read_held = own_hold;
-
     // ------------------------------------------------------------------------
-    // Write side
+    // Line counts, one copy each, synchronized per copy
     // ------------------------------------------------------------------------
     // The committed count is kept in gray code only and has no reset, so a
     // link_in reset leaves it, and the lines it counts, as the read side
     // sees them. A commit that meets the assertion of the reset settles to
     // either count, which moves one bit. The count is cleared when the read
     // side reports its own reset.
-    reg  [2:0] write_gray;
+    wire [2:0] write_gray_next;
+    wire [2:0] read_gray_next;
+    wire [2:0] written_copy   [0:2];
+    wire [2:0] released_copy  [0:2];
+    wire [2:0] committed_sync [0:2];
+    wire [2:0] released_sync  [0:2];
+
+    genvar k;
+    generate
+        for (k = 0; k < 3; k = k + 1) begin : copy
+            lin_copy #(
+                .WIDTH (3),
+                .RESET (0)
+            ) written (
+                .clk (write_clk),
+                .rst (1'b0),
+                .d   (write_gray_next),
+                .q   (written_copy[k])
+            );
+
+            lin_copy #(
+                .WIDTH (3)
+            ) released (
+                .clk (read_clk),
+                .rst (read_reset_copy[k]),
+                .d   (read_gray_next),
+                .q   (released_copy[k])
+            );
+
+            cdc_sync #(.WIDTH(3)) sync_committed (
+                .clk (read_clk),
+                .rst (read_reset_copy[k]),
+                .d   (written_copy[k]),
+                .q   (committed_sync[k])
+            );
+
+            cdc_sync #(.WIDTH(3)) sync_released (
+                .clk (write_clk),
+                .rst (write_reset_copy[k]),
+                .d   (released_copy[k]),
+                .q   (released_sync[k])
+            );
+        end
+    endgenerate
+
+    wire [2:0] write_gray, committed_gray, released_gray;
+
+    tmr_vote #(.WIDTH(3)) vote_written (
+        .a (written_copy[0]), .b (written_copy[1]), .c (written_copy[2]), .y (write_gray)
+    );
+
+    tmr_vote #(.WIDTH(3)) vote_committed (
+        .a (committed_sync[0]), .b (committed_sync[1]), .c (committed_sync[2]), .y (committed_gray)
+    );
+
+    tmr_vote #(.WIDTH(3)) vote_freed (
+        .a (released_sync[0]), .b (released_sync[1]), .c (released_sync[2]), .y (released_gray)
+    );
+
+    // ------------------------------------------------------------------------
+    // Write side
+    // ------------------------------------------------------------------------
     wire [2:0] write_lines;
-    reg  [1:0] fill_slot;
-    reg        slot_free;
-    reg        have_slot;
-    wire [2:0] released_gray;
     wire [2:0] released_lines;
-    reg  [2:0] read_lines_gray;
+    wire [5:0] write_state;
+    wire [1:0] fill_slot;
+    wire       slot_free;
+    wire       have_slot;
 
     gray_decode #(.WIDTH(3)) decode_written (
         .gray   (write_gray),
         .binary (write_lines)
-    );
-
-    cdc_sync #(.WIDTH(3)) sync_released (
-        .clk (write_clk),
-        .rst (write_rst),
-        .d   (read_lines_gray),
-        .q   (released_gray)
     );
 
     gray_decode #(.WIDTH(3)) decode_released (
@@ -114,57 +178,49 @@ module lin_staging #(
         .binary (released_lines)
     );
 
+    assign {fill_slot, slot_free, have_slot, committed, overflow} = write_state;
+
     wire [2:0] occupied     = write_lines - released_lines;
     wire       first_sample = sample_valid && sample_index == {LOG2N{1'b0}};
     wire       store        = !write_held && sample_valid && (first_sample ? slot_free : have_slot);
     wire       commit       = !write_held && line_end && line_good && have_slot;
     wire [2:0] lines_next   = write_lines + 3'd1;
 
-    always @(posedge write_clk)
-        if (write_peer_seen)
-            write_gray <= 3'd0;
-        else if (commit)
-            write_gray <= lines_next ^ (lines_next >> 1);
+    assign write_gray_next = write_peer_seen ? 3'd0
+                           : commit          ? lines_next ^ (lines_next >> 1)
+                           : write_gray;
 
     // Slot choice a cycle behind the counts. A frame has six words before
     // its first sample, so the choice is current when it is used.
-    always @(posedge write_clk or posedge write_rst)
-        if (write_rst) begin
-            fill_slot <= 2'd0;
-            slot_free <= 1'b0;
-        end else begin
-            fill_slot <= write_lines[1:0];
-            slot_free <= occupied != 3'd4;
-        end
+    reg have_slot_next;
 
-    always @(posedge write_clk or posedge write_rst) begin
-        if (write_rst) begin
-            have_slot <= 1'b0;
-            committed <= 1'b0;
-            overflow  <= 1'b0;
-        end else if (write_held) begin
-            have_slot <= 1'b0;
-            committed <= 1'b0;
-            overflow  <= 1'b0;
-        end else begin
-            committed <= commit;
-            overflow  <= line_end && line_good && !have_slot;
-
-            if (line_end)
-                have_slot <= 1'b0;
-            else if (first_sample)
-                have_slot <= slot_free;
-            else if (frame_begin)
-                have_slot <= 1'b0;
-        end
+    always @* begin
+        have_slot_next = have_slot;
+        if (write_held || line_end)
+            have_slot_next = 1'b0;
+        else if (first_sample)
+            have_slot_next = slot_free;
+        else if (frame_begin)
+            have_slot_next = 1'b0;
     end
+
+    lin_triple #(
+        .WIDTH (6)
+    ) write_control (
+        .clk      (write_clk),
+        .rst_copy (write_reset_copy),
+        .d        ({write_lines[1:0], occupied != 3'd4, have_slot_next,
+                    commit, !write_held && line_end && line_good && !have_slot}),
+        .q        (write_state)
+    );
 
     // ------------------------------------------------------------------------
     // Storage, one RAM per line slot, even parity per byte in bits 17:16
     // ------------------------------------------------------------------------
-    wire [17:0]           stored = {^sample_word[15:8], ^sample_word[7:0], sample_word};
-    wire [18*SLOTS-1:0]   raw;
+    wire [17:0]             stored = {^sample_word[15:8], ^sample_word[7:0], sample_word};
+    wire [18*SLOTS-1:0]     raw;
     wire [HEADER*SLOTS-1:0] header;
+    wire [HEADER-2:0]       header_fields = {line_number, block, take};
 
     genvar slot;
     generate
@@ -174,7 +230,7 @@ module lin_staging #(
 
             always @(posedge write_clk)
                 if (!write_held && first_sample && slot_free && fill_slot == slot)
-                    slot_header <= {line_number, block, take};
+                    slot_header <= {^header_fields, header_fields};
 
             assign header[HEADER*slot +: HEADER] = slot_header;
 
@@ -197,117 +253,193 @@ module lin_staging #(
     // ------------------------------------------------------------------------
     // Read side
     // ------------------------------------------------------------------------
-    wire [2:0] committed_gray;
-    wire [2:0] committed_lines;
-    reg  [2:0] seen_lines;
-    reg  [2:0] read_lines;
-    reg  [2:0] ready_count;
-    wire [1:0] seen_slot = seen_lines[1:0];
-    wire [1:0] head_slot = read_lines[1:0];
-    wire       copy_now  = seen_lines != committed_lines;
-    wire       take_line = line_release && ready_count != 3'd0;
-    wire [2:0] read_next = read_lines + 3'd1;
-    wire [HEADER*SLOTS-1:0] header_copy;
+    // State {own_hold, seen, read, ready, arriving, quiet, shown, skip}.
+    // Committed lines belong to the read side. Only an sdram reset empties
+    // them, and a link_in reset alone leaves the read side running.
+    wire [17:0] read_state;
+    wire        own_hold;
+    wire [2:0]  seen_lines;
+    wire [2:0]  read_lines;
+    wire [2:0]  ready_count;
+    wire        arriving;
+    wire [3:0]  quiet;
+    wire [1:0]  shown;
+    wire        skip;
+    wire [2:0]  committed_lines;
 
-    cdc_sync #(.WIDTH(3)) sync_committed (
-        .clk (read_clk),
-        .rst (read_rst),
-        .d   (write_gray),
-        .q   (committed_gray)
-    );
+    assign {own_hold, seen_lines, read_lines, ready_count, arriving, quiet, shown, skip} = read_state;
+    assign read_held = own_hold;
 
     gray_decode #(.WIDTH(3)) decode_committed (
         .gray   (committed_gray),
         .binary (committed_lines)
     );
 
-    // The header registers of a slot are written at its first sample and
-    // left alone until the slot is released, so they are stable whenever the
-    // committed pointer shows the line.
-    always @(posedge read_clk or posedge read_rst) begin
-        if (read_rst) begin
-            seen_lines      <= 3'd0;
-            read_lines      <= 3'd0;
-            read_lines_gray <= 3'd0;
-            ready_count     <= 3'd0;
-        end else if (own_hold) begin
-            seen_lines      <= 3'd0;
-            read_lines      <= 3'd0;
-            read_lines_gray <= 3'd0;
-            ready_count     <= 3'd0;
-        end else begin
-            if (copy_now)
-                seen_lines <= seen_lines + 3'd1;
+    wire [1:0] seen_slot = seen_lines[1:0];
+    wire [1:0] head_slot = read_lines[1:0];
+    wire       copy_now  = !own_hold && seen_lines != committed_lines;
+    wire       take_line = !own_hold && line_release && shown != 2'd0;
+    wire [2:0] read_next = read_lines + 3'd1;
 
-            if (take_line) begin
-                read_lines      <= read_next;
-                read_lines_gray <= read_next ^ (read_next >> 1);
-            end
-
-            ready_count <= ready_count + {2'd0, copy_now} - {2'd0, take_line};
-        end
-    end
+    // Read-side header copies. The header registers of a slot are written
+    // at its first sample and left alone until the slot is released, so
+    // they are stable whenever the committed pointer shows the line.
+    reg [HEADER-1:0] slot_copy [0:SLOTS-1];
 
     generate
         for (slot = 0; slot < SLOTS; slot = slot + 1) begin : copy_slot
-            reg [HEADER-1:0] slot_copy;
-
-            always @(posedge read_clk or posedge read_rst)
-                if (read_rst)
-                    slot_copy <= {HEADER{1'b0}};
-                else if (!own_hold && copy_now && seen_slot == slot)
-                    slot_copy <= header[HEADER*slot +: HEADER];
-
-            assign header_copy[HEADER*slot +: HEADER] = slot_copy;
+            always @(posedge read_clk or posedge read_reset)
+                if (read_reset)
+                    slot_copy[slot] <= {HEADER{1'b0}};
+                else if (copy_now && seen_slot == slot)
+                    slot_copy[slot] <= header[HEADER*slot +: HEADER];
         end
     endgenerate
 
-    // The port shows the three oldest lines. A fourth stays out of view
-    // until the head is released.
-    assign lines_ready = own_hold ? 2'd0 : ready_count[2] ? 2'd3 : ready_count[1:0];
+    // A line that cannot pair with the head (another take, or a line of the
+    // head's block at or below the head's number) says nothing about the
+    // head's partner. quiet[a] compares the line two slots after slot a.
+    function says_nothing;
+        input [HEADER-2:0] later;
+        input [HEADER-2:0] head;
+        begin
+            says_nothing = later[15:0] != head[15:0]
+                        || (later[31:16] == head[31:16] && later[43:32] <= head[43:32]);
+        end
+    endfunction
 
-    genvar position;
+    wire [3:0] quiet_next;
+
     generate
-        for (position = 0; position < 3; position = position + 1) begin : ready_header
-            wire [1:0]        pick  = head_slot + position[1:0];
-            wire [HEADER-1:0] entry = header_copy[HEADER*pick +: HEADER];
-            assign ready_take [16*position +: 16] = entry[15:0];
-            assign ready_block[16*position +: 16] = entry[31:16];
-            assign ready_line [12*position +: 12] = entry[43:32];
+        for (slot = 0; slot < SLOTS; slot = slot + 1) begin : compare
+            assign quiet_next[slot] = says_nothing(slot_copy[(slot + 2) % SLOTS][HEADER-2:0],
+                                                   slot_copy[slot][HEADER-2:0]);
         end
     endgenerate
 
+    // The port shows up to three lines. Position 2 is the third held line,
+    // or the fourth when the third says nothing, so that an even head is
+    // never decided on two lines that cannot pair with it while its partner
+    // waits in the fourth slot. With three lines held and the third saying
+    // nothing, two are shown until the fourth arrives.
+    function [2:0] view;
+        input [2:0] count;
+        input       third_quiet;
+        begin
+            case (count)
+                3'd0:    view = 3'b00_0;
+                3'd1:    view = 3'b01_0;
+                3'd2:    view = 3'b10_0;
+                3'd3:    view = third_quiet ? 3'b10_0 : 3'b11_0;
+                default: view = {2'b11, third_quiet};
+            endcase
+        end
+    endfunction
+
+    // The view is registered. It is formed from the counts after a release
+    // in the same cycle, so no stale header follows a release, and a new
+    // line joins it one cycle after its count, when its comparison is
+    // registered.
+    wire [1:0] head_moved  = head_slot + 2'd1;
+    wire [2:0] view_stay   = view(ready_count, quiet[head_slot]);
+    wire [2:0] view_moved  = view(ready_count - 3'd1, quiet[head_moved]);
+    wire [2:0] view_next   = own_hold ? 3'd0 : take_line ? view_moved : view_stay;
+
+    wire [2:0] ready_next  = own_hold ? 3'd0 : ready_count + {2'd0, arriving} - {2'd0, take_line};
+    wire [2:0] seen_next   = own_hold ? 3'd0 : seen_lines + {2'd0, copy_now};
+    wire [2:0] lines_read  = own_hold ? 3'd0 : take_line ? read_next : read_lines;
+    wire [2:0] gray_moved  = read_next ^ (read_next >> 1);
+    wire [2:0] gray_stay   = read_lines ^ (read_lines >> 1);
+
+    assign read_gray_next = own_hold ? 3'd0 : take_line ? gray_moved : gray_stay;
+
+    lin_triple #(
+        .WIDTH (18),
+        .INIT  (18'h2_0000)
+    ) read_control (
+        .clk      (read_clk),
+        .rst_copy (read_reset_copy),
+        .d        ({own_hold && read_hold, seen_next, lines_read, ready_next, copy_now,
+                    quiet_next, view_next}),
+        .q        (read_state)
+    );
+
+    // Registered header view
+    wire [1:0]        head_next = take_line ? head_moved : head_slot;
+    reg  [HEADER-1:0] view_entry [0:2];
+
+    integer position;
+    always @(posedge read_clk or posedge read_reset)
+        if (read_reset) begin
+            for (position = 0; position < 3; position = position + 1)
+                view_entry[position] <= {HEADER{1'b0}};
+        end else begin
+            view_entry[0] <= slot_copy[head_next];
+            view_entry[1] <= slot_copy[head_next + 2'd1];
+            view_entry[2] <= slot_copy[head_next + 2'd2 + {1'b0, view_next[0]}];
+        end
+
+    assign lines_ready = shown;
+
+    genvar p;
+    generate
+        for (p = 0; p < 3; p = p + 1) begin : ready_header
+            assign ready_take [16*p +: 16] = view_entry[p][15:0];
+            assign ready_block[16*p +: 16] = view_entry[p][31:16];
+            assign ready_line [12*p +: 12] = view_entry[p][43:32];
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
     // Read pipeline, three cycles from read_index to read_data
-    reg [1:0]          map_address;
-    reg [1:0]          map_data;
+    // ------------------------------------------------------------------------
+    // The map {header bad, skip, head} follows the view of the cycle in which
+    // read_index was given. A header upset flags the samples of its line.
+    wire [2:0] header_bad = {^view_entry[2], ^view_entry[1], ^view_entry[0]};
+    wire [5:0] map_address;
+    wire [5:0] map_data;
+
+    lin_triple #(
+        .WIDTH (6)
+    ) map_first (
+        .clk      (read_clk),
+        .rst_copy (read_reset_copy),
+        .d        ({header_bad, skip, head_slot}),
+        .q        (map_address)
+    );
+
+    lin_triple #(
+        .WIDTH (6)
+    ) map_second (
+        .clk      (read_clk),
+        .rst_copy (read_reset_copy),
+        .d        (map_address),
+        .q        (map_data)
+    );
+
     reg [18*SLOTS-1:0] raw_held;
 
-    always @(posedge read_clk or posedge read_rst) begin
-        if (read_rst) begin
-            map_address <= 2'd0;
-            map_data    <= 2'd0;
-            raw_held    <= {(18*SLOTS){1'b0}};
-        end else begin
-            map_address <= head_slot;
-            map_data    <= map_address;
-            raw_held    <= raw;
-        end
-    end
+    always @(posedge read_clk or posedge read_reset)
+        if (read_reset)
+            raw_held <= {(18*SLOTS){1'b0}};
+        else
+            raw_held <= raw;
 
     generate
-        for (position = 0; position < 3; position = position + 1) begin : read_out
-            wire [1:0]  source = map_data + position[1:0];
+        for (p = 0; p < 3; p = p + 1) begin : read_out
+            wire [1:0]  source = map_data[1:0] + p[1:0] + {1'b0, p == 2 && map_data[2]};
             wire [17:0] entry  = raw_held[18*source +: 18];
 
             // Stored format, 128 times each 8-bit component
-            always @(posedge read_clk or posedge read_rst) begin
-                if (read_rst) begin
-                    read_data[32*position +: 32] <= 32'd0;
-                    read_parity_error[position]  <= 1'b0;
+            always @(posedge read_clk or posedge read_reset) begin
+                if (read_reset) begin
+                    read_data[32*p +: 32] <= 32'd0;
+                    read_parity_error[p]  <= 1'b0;
                 end else begin
-                    read_data[32*position +: 32] <= {entry[7], entry[7:0], 7'd0,
-                                                     entry[15], entry[15:8], 7'd0};
-                    read_parity_error[position]  <= (^entry[15:8] ^ entry[17]) | (^entry[7:0] ^ entry[16]);
+                    read_data[32*p +: 32] <= {entry[7], entry[7:0], 7'd0,
+                                              entry[15], entry[15:8], 7'd0};
+                    read_parity_error[p]  <= (^entry[15:8] ^ entry[17]) | (^entry[7:0] ^ entry[16])
+                                             | map_data[3 + p];
                 end
             end
         end

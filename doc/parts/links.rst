@@ -26,6 +26,8 @@ lin_align           link_in     bit offset search and word output
 lin_deframe         link_in     header, CRC and line result
 lin_staging         both        four-line staging RAM and its crossing
 lin_monitor         ctrl        digitizer clock loss and return
+lin_triple          any         triplicated register with its vote
+lin_copy            any         one copy of a triplicated register
 lout_clocks         link_out    edge clock gate and divider
 lout_format         link_out    output frame, CRC and status word
 lout_phy            link_out    4:1 transmitters and forwarded clock
@@ -100,7 +102,9 @@ aborted       a new marker arrived before word N+7
 
 lin_link counts the events below in the link_in domain. The counters are
 16 bits, wrap, and are output in gray code, so another domain can sample them
-through cdc_sync. They restart at zero with every link_in reset.
+through cdc_sync. They restart at zero with every link_in reset. Each counter
+is held in three copies of its binary and gray values, and the gray output is
+the vote of the three, which changes in one bit per event as each copy does.
 
 ===================  ============================================================
 Counter              Event
@@ -125,7 +129,9 @@ committed when its result is line_good, and only then does the write side
 advance its line pointer. A line that is dropped, cut short or aborted by a
 reset is never committed, and its slot is written again by the next frame. A good line that found no free slot
 at sample 0 is dropped and counted. The header of a slot is written at
-sample 0 and left alone until the slot is released.
+sample 0 and left alone until the slot is released. It holds the line
+number, block and take with an even parity bit over the three, which
+follows the header into the read side.
 
 The write side's word pointer is its line count followed by the sample index.
 Only the line count crosses, as a 3-bit gray code taken at the commit, so the
@@ -144,6 +150,12 @@ or the new count, which differ in one bit, and the read side agrees with
 either. The count is cleared when the write side sees the reset request of
 the read side, which every sdram reset and the board reset raise.
 
+Each side of the staging takes its reset through a local stage
+(rst_fanout) of its own, so the reset nets that gate the header and RAM
+write enables start beside the staging and not at the domain's
+synchronizers. The stage delays the end of the staging's reset by one cycle
+of its clock.
+
 The reader has time to spare. A line commits 41.0 µs after its frame starts
 (N + 8 words at 100 MHz), and a frame arrives every 170.9 µs. Line k can be
 paired with line k+1 from the commit of k+1, and its slot is needed again at
@@ -156,9 +168,28 @@ between a pair that ingest cannot place (specification, section 5.4).
 -------------------
 
 The ingest writer sees the staging through the ports below, all in the sdram
-domain. Position 0 is the oldest held line, position 1 the next and position 2
-the one after. A fourth held line is not shown until position 0 is
-released. Vectors hold position p in bits [W·p + W − 1 : W·p] for a field
+domain. Position 0 is the oldest held line and position 1 the next. Position
+2 is the third held line, unless that line says nothing about the partner of
+the head line, in which case it is the fourth. A line says nothing about the
+head when its take differs from the head's, or when it has the head's take
+and block and a line number at or below the head's. Ingest drops such a
+line unread as another take or a repeat, and an even head must not be
+decided on it while its partner waits in the fourth held line. The lines
+shown follow from the number held, as listed below.
+
+=============  ============================  ===========  ======================
+Lines held     Third held line               lines_ready  Position 2
+=============  ============================  ===========  ======================
+0, 1 or 2      \-                            as held      \-
+3              says something                3            third line
+3              says nothing                  2            \-
+4              says something                3            third line
+4              says nothing                  3            fourth line
+=============  ============================  ===========  ======================
+
+An even head with two lines that say nothing behind it is therefore decided
+only when a fourth line arrives, by a valid later line, or by the close of
+its slot. Vectors hold position p in bits [W·p + W − 1 : W·p] for a field
 of W bits.
 
 ==================  =====  ===  ==============================================
@@ -170,7 +201,7 @@ ready_take          48     out  take number of each position
 ready_block         48     out  block number of each position
 read_index          LOG2N  in   sample index, read every cycle
 read_data           96     out  stored sample of each position at read_index
-read_parity_error   3      out  parity error of each position's sample
+read_parity_error   3      out  parity error of each position's sample or header
 line_release        1      in   release position 0
 staging_held        1      out  sdram side in crossing reset, lines_ready is zero
 link_reset_event    1      out  one-cycle pulse, the link_in side was reset
@@ -178,14 +209,23 @@ link_reset_event    1      out  one-cycle pulse, the link_in side was reset
 
 The rules of the port follow.
 
+- lines_ready and the header ports are registers, so ingest sees no
+  multiplexer from the read pointer. They are formed from the counts that
+  follow a release, so they change at the edge of the release, and a line
+  joins them two cycles after its header is copied to the read side, three
+  sdram cycles after the synchronized committed count shows it, where an
+  unregistered view took one.
 - read_data and read_parity_error show the samples at the read_index given
   three cycles earlier, for the positions as they were in that cycle. A
-  position at or above lines_ready reads undefined data.
+  position at or above lines_ready reads undefined data. A parity error of
+  a position's header, in any register from the link_in side to the port,
+  sets read_parity_error of that position for every sample read.
 - read_data is the stored sample format of Arithmetic and Frames, section 6.1:
   bits 15:0 hold 128 · I8 and bits 31:16 hold 128 · Q8.
 - line_release drops position 0 at the next clock edge. Positions 1 and 2
-  move down at once. A release with lines_ready at zero is ignored. A released
-  line must not be read again.
+  move down at once, and position 2 is chosen again for the new head. A
+  release with lines_ready at zero is ignored. A released line must not be
+  read again.
 - A line can be read any number of times, in any order and by word index or as
   a stream (read_index counting up every cycle), until it is released.
 - While staging_held is high every line is gone. A pair being written to SDRAM
@@ -223,21 +263,26 @@ synchronized count of released lines is current.
 
 lin_monitor runs on ctrl. Bit 3 of a free-running, never-reset counter on
 link_clk (beacon) toggles every 8 link_clk cycles, and the monitor counts ctrl
-cycles between its synchronized edges. Its parameters are given below.
+cycles between its synchronized edges. The loss time L is taken from the
+CLOCK_LOSS_TIMEOUT register (8 to 255, reset value 16) through the port
+loss_cycles. The register file and the monitor share the ctrl clock, so the
+voted register drives the port directly, and a new value acts at once. The
+return time is a parameter, as listed below.
 
 =============  =======  ======================================================
 Parameter      Default  Meaning
 =============  =======  ======================================================
-LOSS_CYCLES    16       ctrl cycles without a beacon edge that mean loss
 RETURN_CYCLES  1,024    ctrl cycles of steady edges that mean return
 =============  =======  ======================================================
 
 At 100 MHz a beacon edge comes every 80 ns, four ctrl cycles. A loss is found
-within 80 + 320 + 60 = 460 ns of the last clock edge, and any clock below
-25 MHz counts as lost. On loss the monitor raises link_reset_request, which the
-top level ORs with the board reset and synchronizes into link_in with
-cdc_reset_sync. The assertion is asynchronous, so it takes effect without the
-lost clock.
+within 80 + 20·L + 60 ns of the last clock edge, 460 ns at L = 16, and any
+clock below 25 MHz counts as lost at that value. The register file refuses
+a value below 8, which keeps L above the four ctrl cycles between the beacon
+edges of a running clock. On loss the monitor raises link_reset_request,
+which the top level ORs with the board reset and synchronizes into link_in
+with cdc_reset_sync. The assertion is asynchronous, so it takes effect
+without the lost clock.
 
 The clock has returned when edges have come without a gap for 20.5 µs. The
 monitor then stops the edge clock (eclk_stop to ECLKSYNCB STOP) for
@@ -266,6 +311,7 @@ beacon                 lin_link     lin_monitor
 eclk_stop              lin_monitor  lin_phy (ECLKSYNCB STOP)
 divider_reset          lin_monitor  lin_phy (CLKDIVF and IDDRX2F RST)
 link_reset_request     lin_monitor  link_in reset, ORed with the board reset
+clock_loss_timeout     ctl_regfile  lin_monitor (loss_cycles)
 link_rst               top          lin_link, after cdc_reset_sync on link_clk
 sdram_rst              top          lin_link (staging read side)
 =====================  ===========  ==========================================
@@ -273,6 +319,44 @@ sdram_rst              top          lin_link (staging read side)
 The link_in-side outputs of lin_link are locked and offset (alignment state),
 link_held (staging write side in crossing reset), line_committed (one-cycle
 pulse per good line) and the three gray-coded counters of section 1.4.
+
+1.10 Upset protection
+---------------------
+
+The control state of the input link is triplicated. Every copy is a lin_copy
+instance named copy[k], loaded from the vote of the three, so an upset is
+outvoted at once and removed at the next edge of the copy's clock. Each copy
+takes its reset from a local rst_fanout stage, and every count that crosses
+a domain has one synchronizer per copy, voted after the synchronizer. The
+protection of each part is listed below.
+
+=====================  =====================================================  ===========
+Unit                   State                                                  Protection
+=====================  =====================================================  ===========
+lin_align              search hits, frame start, locked, offset, frame seen,  triplicated
+                       marker error
+lin_align              lane histories, word                                   frame CRC
+lin_deframe            active, position, take, block, line, header error,     triplicated
+                       received CRC half, sample index and word, results
+crc32_bzip2            CRC state                                              frame CRC
+lin_link               three event counters, binary and gray                  triplicated
+lin_staging, link_in   committed count (write_gray, no reset), slot choice,   triplicated
+                       slot free, slot held, committed, overflow
+lin_staging, sdram     own_hold, copied, released and held counts, released   triplicated
+                       count in gray code, comparisons, shown count, position
+                       2 choice, read map of two stages
+lin_staging            slot headers, read-side copies, header view            parity
+lin_staging            line RAMs, read pipeline                               byte parity
+lin_monitor            beacon, gap, return count, state, restart step,        triplicated
+                       outputs
+=====================  =====================================================  ===========
+
+An upset of the aligner's history or word, or of the CRC state, fails the
+frame's CRC, so the frame is dropped and counted as for a bit error on the
+wire. A header parity error flags every sample read from that position, and
+ingest then flags the block. The request, acknowledge and seen registers of
+the two cdc_crossing_reset halves, and the last register of read_data,
+remain single.
 
 2 Output link
 =============
@@ -380,6 +464,19 @@ lout_format   clk        100 MHz   141.8, 145.0, 141.1, 147.3   344   145  0
 lin_monitor   clk        66 MHz    264.6, 245.9, 252.4, 256.1   58    42   0
 ============  =========  ========  ===========================  ====  ===  ===
 
+These figures were taken before the registered header view, the local reset
+stages and the triplication of section 1.10, and were not repeated on them.
+With those changes, synthesis of lin_link at N = 4,096 gives 1,637 LUT4,
+61 CCU2C, 1,554 FF and 16 EBR, and of lin_monitor 100 LUT4 and 123 FF
+(tree of commit dcbe771 with the changes). About 260 of the added LUT4 are
+voters, and most of the rest hold registers that had a clock enable before,
+because a copy is reloaded from the vote in every cycle. The same flow on
+seed 1 alone gave 153.0 MHz for link_clk and 151.2 MHz for sdram_clk, which
+misses the 166 MHz target but meets the 125 MHz of the engine. The sdram_clk
+path runs from the vote of the read counts through the head slot into the
+header view, with 5.1 ns of its 6.6 ns in routing. The cross-domain paths
+were at most 1.31 ns. Seeds 2 to 4 were not run.
+
 With the three-line staging that came before, the same flow gave 162.1 to
 169.3 MHz for link_clk and 172.4 to 178.7 MHz for sdram_clk (868 LUT4,
 746 FF, 12 EBR). The longest link_clk path now lies in lin_align on all four
@@ -421,11 +518,24 @@ link_input_tb      input frames sent by lout_phy, received by lin_phy and
                    numbers and a cut frame are dropped and counted. With the
                    reader stopped, four lines are held and a fifth is dropped
                    for want of a slot. The clock stops inside a frame while a
-                   line is held, the loss and return times are checked, and
-                   the held line is read after the link_in reset. An sdram
-                   reset alone drops a held line and the line in progress, and
-                   a release in the first cycle after the hold is ignored. The
-                   following lines are received.
+                   line is held, the loss and return times are checked with
+                   a loss time of 16 ctrl cycles (offsets 0 to 3) or 40
+                   (offsets 4 to 7), and the held line is read after the
+                   link_in reset. An sdram reset alone drops a held line and
+                   the line in progress, and a release in the first cycle
+                   after the hold is ignored. The following lines are
+                   received.
+link_input_tb      target upsets: the same test at offsets 3 and 5 with one
+                   random bit of one random copy flipped every 97 and 41 ns,
+                   over every triplicated register, synchronizer and reset
+                   stage of section 1.10. It must pass. Six chosen bits
+                   (committed count, own_hold, CRC count, frame active, word
+                   offset, link_in reset request) flipped in two copies must
+                   fail it.
+mem_smoke_tb       target repeats: the mover smoke test with lines 8 and 7
+                   sent again between lines 10 and 11 of block 7, which puts
+                   line 11 in the fourth staging line. Block 7 must close
+                   with 61 lines placed and four frames dropped.
 link_output_tb     three output frames from lout_format through the loop into
                    lin_phy and lin_align, compared word by word with frames
                    built by the testbench, one with a late status word.
@@ -435,6 +545,9 @@ cdc_fifo_tb        distributed and block FIFOs at 100 and 77 MHz with random
 =================  ============================================================
 
 Each testbench has a planted fault (a bit flipped on the wire, a wrong
-expected word) and the make target fault checks that it fails. The tests do
-not cover a digitizer clock at the wrong frequency, jitter or skew between
-lanes, a link_out reset inside a frame, or a netlist simulation.
+expected word) and the make target fault checks that it fails. The targets
+upsets and repeats of the link smoke test run the upset and repeat cases,
+and make unit-link runs all of them. The tests do not cover a digitizer
+clock at the wrong frequency, jitter or skew between lanes, a link_out reset
+inside a frame, a CLOCK_LOSS_TIMEOUT write over SPI at the top level, or a
+netlist simulation.

@@ -8,7 +8,8 @@ BUILD   := $(ROOT)/build/links
 CELLS   := /usr/local/share/yosys/ecp5
 HERE    := $(ROOT)/tb/unit/link_smoke
 
-CDC     := $(wildcard $(RTL)/cdc_*.v) $(wildcard $(RTL)/gray_*.v) $(RTL)/crc32_bzip2.v
+CDC     := $(wildcard $(RTL)/cdc_*.v) $(wildcard $(RTL)/gray_*.v) $(RTL)/crc32_bzip2.v \
+           $(RTL)/rst_fanout.v $(RTL)/tmr_vote.v
 LIN     := $(wildcard $(RTL)/lin_*.v)
 LOUT    := $(wildcard $(RTL)/lout_*.v)
 PHY     := $(RTL)/lin_phy.v $(RTL)/lout_phy.v $(RTL)/lout_clocks.v
@@ -16,9 +17,9 @@ MODELS  := $(addprefix $(ROOT)/sim/ecp5/,ECLKSYNCB.v CLKDIVF.v DELAYG.v IDDRX2F.
 SEEDS   := 1 2 3 4
 NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static
 
-.PHONY: all lint sim fault synth ooc io clean
+.PHONY: all lint sim fault upsets repeats synth ooc io clean
 
-all: lint sim fault
+all: lint sim fault upsets repeats
 
 # ---------------------------------------------------------------------------
 # Lint
@@ -42,17 +43,20 @@ $(BUILD)/sim/input.vvp: link_input_tb.v link_loop.v $(CDC) $(LIN) $(LOUT) $(MODE
 
 $(BUILD)/sim/output.vvp: link_output_tb.v link_loop.v $(CDC) $(LIN) $(LOUT) $(MODELS)
 	@mkdir -p $(dir $@)
-	iverilog -g2012 -o $@ -I$(RTL) link_output_tb.v link_loop.v $(CDC) $(RTL)/lin_phy.v $(RTL)/lin_align.v $(LOUT) $(MODELS)
+	iverilog -g2012 -o $@ -I$(RTL) link_output_tb.v link_loop.v $(CDC) $(RTL)/lin_phy.v $(RTL)/lin_align.v \
+	    $(RTL)/lin_triple.v $(RTL)/lin_copy.v $(LOUT) $(MODELS)
 
 $(BUILD)/sim/fifo.vvp: cdc_fifo_tb.v $(CDC)
 	@mkdir -p $(dir $@)
 	iverilog -g2012 -o $@ cdc_fifo_tb.v $(CDC)
 
 # Every run must print its own PASS line, anything else fails the target.
+# Offsets 4 to 7 set a clock loss time of 40 ctrl cycles instead of 16.
 sim: $(BUILD)/sim/input.vvp $(BUILD)/sim/output.vvp $(BUILD)/sim/fifo.vvp
 	@set -e; cd $(BUILD)/sim; \
 	for offset in 0 1 2 3 4 5 6 7; do \
-	    timeout 600 vvp -n input.vvp +offset=$$offset +seed=$$((offset + 11)) > input_$$offset.log; \
+	    timeout 600 vvp -n input.vvp +offset=$$offset +seed=$$((offset + 11)) +loss=$$((16 + 24 * (offset / 4))) \
+	        > input_$$offset.log; \
 	    grep -q "^PASS link_input offset $$offset$$" input_$$offset.log || { tail -20 input_$$offset.log; exit 1; }; \
 	    grep "^PASS" input_$$offset.log; \
 	done; \
@@ -78,6 +82,29 @@ fault: $(BUILD)/sim/input.vvp $(BUILD)/sim/output.vvp $(BUILD)/sim/fifo.vvp
 	grep -q "^FAIL cdc_fifo" fault_fifo.log || { echo "fifo fault not caught"; exit 1; }; \
 	echo "planted faults caught: input, header copy, output, fifo"
 
+# Single upsets in every triplicated register of the input link must leave
+# the run passing, and two copies of a chosen bit flipped together must not
+UPSET_TARGETS := 0 5 10 12 14 16
+
+upsets: $(BUILD)/sim/input.vvp
+	@set -e; cd $(BUILD)/sim; \
+	for run in "3 97" "5 41"; do \
+	    set -- $$run; \
+	    timeout 600 vvp -n input.vvp +offset=$$1 +seed=$$(($$1 + 11)) +upsets=$$2 > upsets_$$1.log; \
+	    grep "^upsets: [1-9]" upsets_$$1.log || { echo "upset run at offset $$1 made no upset"; exit 1; }; \
+	    grep -q "^PASS link_input offset $$1$$" upsets_$$1.log || { tail -20 upsets_$$1.log; exit 1; }; \
+	done; \
+	for target in $(UPSET_TARGETS); do \
+	    timeout 600 vvp -n input.vvp +offset=1 +seed=12 +double=$$target > double_$$target.log; \
+	    grep -q "^double upset of target $$target" double_$$target.log || { echo "double upset $$target not made"; exit 1; }; \
+	    grep -q "^FAIL link_input" double_$$target.log || { echo "double upset $$target not caught"; exit 1; }; \
+	done; \
+	echo "single upsets masked at offsets 3 and 5, double upsets caught: $(UPSET_TARGETS)"
+
+# The mover smoke test with two repeats between lines 10 and 11
+repeats:
+	$(MAKE) -C $(ROOT)/tb/unit/mem_smoke repeats
+
 # ---------------------------------------------------------------------------
 # Synthesis and out-of-context timing of the fabric
 # ---------------------------------------------------------------------------
@@ -91,7 +118,8 @@ $(BUILD)/ooc/lout_format.json: $(RTL)/lout_format.v $(RTL)/crc32_bzip2.v
 	yosys -q -l $(BUILD)/ooc/synth_lout_format.log -p "read_verilog $^; \
 	    chparam -set LOG2N 12 lout_format; synth_ecp5 -nowidelut -top lout_format -json $@; stat"
 
-$(BUILD)/ooc/lin_monitor.json: $(RTL)/lin_monitor.v $(RTL)/cdc_sync.v
+$(BUILD)/ooc/lin_monitor.json: $(RTL)/lin_monitor.v $(RTL)/cdc_sync.v $(RTL)/rst_fanout.v $(RTL)/tmr_vote.v \
+                               $(RTL)/lin_triple.v $(RTL)/lin_copy.v
 	@mkdir -p $(dir $@)
 	yosys -q -l $(BUILD)/ooc/synth_lin_monitor.log -p "read_verilog $^; \
 	    synth_ecp5 -nowidelut -top lin_monitor -json $@; stat"

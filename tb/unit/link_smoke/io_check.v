@@ -37,6 +37,7 @@ module io_check (
         .clk                (clk_osc),
         .rst                (osc_rst),
         .beacon             (beacon),
+        .loss_cycles        (8'd16),
         .link_reset_request (link_reset_request),
         .eclk_stop          (eclk_stop),
         .divider_reset      (divider_reset),

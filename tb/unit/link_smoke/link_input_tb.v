@@ -90,13 +90,16 @@ module link_input_tb;
         .lane_bits     (lane_bits)
     );
 
+    reg [7:0] loss_cycles = 8'd16;
+    integer   loss_value;
+
     lin_monitor #(
-        .LOSS_CYCLES   (16),
         .RETURN_CYCLES (64)
     ) monitor (
         .clk                (ctrl_clk),
         .rst                (ctrl_rst),
         .beacon             (beacon),
+        .loss_cycles        (loss_cycles),
         .link_reset_request (link_reset_request),
         .eclk_stop          (eclk_stop),
         .divider_reset      (divider_reset),
@@ -356,6 +359,140 @@ module link_input_tb;
         end
     end
 
+
+    // ------------------------------------------------------------------------
+    // Upsets in the triplicated state
+    // ------------------------------------------------------------------------
+    // +upsets=T flips one random bit of one random copy every T ns and the
+    // run must still pass. +double=K flips one chosen bit of target K in two
+    // copies during line 2, and the run must fail.
+    integer upset_period = 0;
+    integer double_target = -1;
+    integer upsets_done = 0;
+    integer upset_seed = 5;
+    real    link_edge = 0.0;
+
+    always @(posedge link_clk)
+        link_edge = $realtime;
+
+    `define FLIP(path) begin path[place % $bits(path)] = ~path[place % $bits(path)]; end
+    `define FLIP_ONE(path) begin path = ~path; end
+
+    task flip;
+        input integer target;
+        input integer copy;
+        input integer place;
+        begin
+            case (target * 3 + copy)
+                 0: `FLIP(dut.staging.copy[0].written.q)
+                 1: `FLIP(dut.staging.copy[1].written.q)
+                 2: `FLIP(dut.staging.copy[2].written.q)
+                 3: `FLIP(dut.staging.copy[0].released.q)
+                 4: `FLIP(dut.staging.copy[1].released.q)
+                 5: `FLIP(dut.staging.copy[2].released.q)
+                 6: `FLIP(dut.staging.copy[0].sync_committed.chain)
+                 7: `FLIP(dut.staging.copy[1].sync_committed.chain)
+                 8: `FLIP(dut.staging.copy[2].sync_committed.chain)
+                 9: `FLIP(dut.staging.copy[0].sync_released.chain)
+                10: `FLIP(dut.staging.copy[1].sync_released.chain)
+                11: `FLIP(dut.staging.copy[2].sync_released.chain)
+                12: `FLIP(dut.staging.write_control.copy[0].bank.q)
+                13: `FLIP(dut.staging.write_control.copy[1].bank.q)
+                14: `FLIP(dut.staging.write_control.copy[2].bank.q)
+                15: `FLIP(dut.staging.read_control.copy[0].bank.q)
+                16: `FLIP(dut.staging.read_control.copy[1].bank.q)
+                17: `FLIP(dut.staging.read_control.copy[2].bank.q)
+                18: `FLIP(dut.staging.map_first.copy[0].bank.q)
+                19: `FLIP(dut.staging.map_first.copy[1].bank.q)
+                20: `FLIP(dut.staging.map_first.copy[2].bank.q)
+                21: `FLIP(dut.staging.map_second.copy[0].bank.q)
+                22: `FLIP(dut.staging.map_second.copy[1].bank.q)
+                23: `FLIP(dut.staging.map_second.copy[2].bank.q)
+                24: `FLIP_ONE(dut.staging.write_fanout.stage[0].held)
+                25: `FLIP_ONE(dut.staging.write_fanout.stage[1].held)
+                26: `FLIP_ONE(dut.staging.write_fanout.stage[2].held)
+                27: `FLIP_ONE(dut.staging.read_fanout.stage[0].held)
+                28: `FLIP_ONE(dut.staging.read_fanout.stage[1].held)
+                29: `FLIP_ONE(dut.staging.read_fanout.stage[2].held)
+                30: `FLIP(dut.counters.copy[0].bank.q)
+                31: `FLIP(dut.counters.copy[1].bank.q)
+                32: `FLIP(dut.counters.copy[2].bank.q)
+                33: `FLIP_ONE(dut.count_fanout.stage[0].held)
+                34: `FLIP_ONE(dut.count_fanout.stage[1].held)
+                35: `FLIP_ONE(dut.count_fanout.stage[2].held)
+                36: `FLIP(dut.deframe.control.copy[0].bank.q)
+                37: `FLIP(dut.deframe.control.copy[1].bank.q)
+                38: `FLIP(dut.deframe.control.copy[2].bank.q)
+                39: `FLIP_ONE(dut.deframe.fanout.stage[0].held)
+                40: `FLIP_ONE(dut.deframe.fanout.stage[1].held)
+                41: `FLIP_ONE(dut.deframe.fanout.stage[2].held)
+                42: `FLIP(dut.align.control.copy[0].bank.q)
+                43: `FLIP(dut.align.control.copy[1].bank.q)
+                44: `FLIP(dut.align.control.copy[2].bank.q)
+                45: `FLIP_ONE(dut.align.fanout.stage[0].held)
+                46: `FLIP_ONE(dut.align.fanout.stage[1].held)
+                47: `FLIP_ONE(dut.align.fanout.stage[2].held)
+                48: `FLIP(monitor.control.copy[0].bank.q)
+                49: `FLIP(monitor.control.copy[1].bank.q)
+                50: `FLIP(monitor.control.copy[2].bank.q)
+                51: `FLIP(monitor.copy[0].sync_beacon.chain)
+                52: `FLIP(monitor.copy[1].sync_beacon.chain)
+                53: `FLIP(monitor.copy[2].sync_beacon.chain)
+                54: `FLIP_ONE(monitor.fanout.stage[0].held)
+                55: `FLIP_ONE(monitor.fanout.stage[1].held)
+                56: `FLIP_ONE(monitor.fanout.stage[2].held)
+                default: ;
+            endcase
+        end
+    endtask
+
+    // Targets on link_clk, which is stopped during a clock loss, when two
+    // upsets of one register would meet before its next edge
+    function on_link_clock;
+        input integer target;
+        begin
+            on_link_clock = target == 0 || target == 3 || target == 4 || target == 8
+                         || (target >= 10 && target <= 15);
+        end
+    endfunction
+
+    initial begin : upsets
+        integer target, copy, place;
+        if (!$value$plusargs("upsets=%d", upset_period))
+            upset_period = 0;
+        if (upset_period > 0)
+            forever begin
+                #(upset_period + 0.37);
+                target = {$random(upset_seed)} % 19;
+                copy   = {$random(upset_seed)} % 3;
+                place  = {$random(upset_seed)} % 128;
+                if (!on_link_clock(target) || $realtime - link_edge < 12.0) begin
+                    flip(target, copy, place);
+                    upsets_done = upsets_done + 1;
+                end
+            end
+    end
+
+    // Chosen bits: the committed count, own_hold, the binary CRC count,
+    // the frame's active flag, the word offset and the link_in reset request
+    task double_upset;
+        integer place;
+        begin
+            case (double_target)
+                0:  place = 0;
+                5:  place = 17;
+                10: place = 80;
+                12: place = $bits(dut.deframe.control.copy[0].bank.q) - 1;
+                14: place = 2;
+                16: place = 5;
+                default: place = 0;
+            endcase
+            $display("double upset of target %0d bit %0d at %0t", double_target, place, $time);
+            flip(double_target, 0, place);
+            flip(double_target, 1, place);
+        end
+    endtask
+
     // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
@@ -383,6 +520,11 @@ module link_input_tb;
             seed = 1;
         if (!$value$plusargs("fault=%d", fault))
             fault = 0;
+        if (!$value$plusargs("double=%d", double_target))
+            double_target = -1;
+        if (!$value$plusargs("loss=%d", loss_value))
+            loss_value = 16;
+        loss_cycles = loss_value[7:0];
 
         // Reference CRC against the catalogued check value
         begin : check_crc
@@ -405,8 +547,13 @@ module link_input_tb;
         resets_seen = 0;
 
         // Normal lines, then each kind of bad frame
-        for (line_count = 0; line_count < 4; line_count = line_count + 1)
+        for (line_count = 0; line_count < 4; line_count = line_count + 1) begin
+            if (line_count == 2 && double_target >= 0)
+                fork
+                    #300 double_upset;
+                join_none
             frame(line_count, GOOD);
+        end
         frame(4, BAD_CRC);
         frame(5, GOOD);
         frame(N, BAD_LINE);
@@ -453,8 +600,10 @@ module link_input_tb;
         join_any
         stop_time = $realtime;
         wait (!clock_present);
-        $display("clock monitor: loss found %0.1f ns after the clock stopped", $realtime - stop_time);
-        if ($realtime - stop_time > 460.0) begin
+        $display("clock monitor: loss found %0.1f ns after the clock stopped, %0d ctrl cycles set",
+                 $realtime - stop_time, loss_cycles);
+        if ($realtime - stop_time > 60.0 + (loss_cycles + 4) * 20.0 ||
+            $realtime - stop_time < (loss_cycles - 4) * 20.0) begin
             $display("FAIL: loss found %0.1f ns after the clock stopped", $realtime - stop_time);
             failures = failures + 1;
         end
@@ -523,6 +672,8 @@ module link_input_tb;
         dropped    = from_gray(dropped_frames_gray);
         $display("offset %0d: lines expected %0d received %0d, crc errors %0d, dropped %0d, link resets %0d",
                  loop.bit_offset, expected, received, crc_errors, dropped, resets_seen);
+        if (upset_period > 0)
+            $display("upsets: %0d single bits flipped, one every %0d ns", upsets_done, upset_period);
         if (received != expected) begin
             $display("FAIL: %0d lines expected, %0d received", expected, received);
             failures = failures + 1;

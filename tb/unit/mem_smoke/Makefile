@@ -13,10 +13,10 @@ COMMON := $(RTL)/cdc_crossing_reset.v $(RTL)/cdc_sync.v $(RTL)/cdc_ram.v $(RTL)/
 SDRAM  := $(RTL)/sdram_controller.v $(RTL)/sdram_core.v $(RTL)/sdram_control.v \
           $(RTL)/sdram_copy.v $(RTL)/sdram_sched.v $(RTL)/sdram_walk.v $(RTL)/tile_addr.v \
           $(RTL)/sdram_phy.v $(RTL)/sdram_io_reg.v $(RTL)/sdram_pad.v $(RTL)/sdram_clock_out.v
-OTHERS := $(RTL)/lin_staging.v $(RTL)/ctl_msg_fifo.v $(RTL)/cdc_fifo.v
+OTHERS := $(RTL)/lin_staging.v $(RTL)/lin_triple.v $(RTL)/lin_copy.v $(RTL)/ctl_msg_fifo.v $(RTL)/cdc_fifo.v
 MODEL  := $(ROOT)/sim/sdram/sdr_sdram.v
 
-.PHONY: all lint smoke presence fault synth ooc bridge
+.PHONY: all lint smoke repeats presence fault synth ooc bridge
 
 all: lint smoke presence fault
 
@@ -32,6 +32,11 @@ $(BUILD)/smoke/mem_smoke.vvp: mem_smoke_tb.v $(MOVERS) $(COMMON) $(SDRAM) $(OTHE
 smoke: $(BUILD)/smoke/mem_smoke.vvp
 	cd $(BUILD)/smoke && timeout 1800 vvp -n mem_smoke.vvp > smoke.log; \
 	    grep "^mem_smoke:" smoke.log; grep -q "^mem_smoke: 1 passed, 0 failed$$" smoke.log
+
+# Two repeats between lines 10 and 11 of a block, the fourth staging line
+repeats: $(BUILD)/smoke/mem_smoke.vvp
+	cd $(BUILD)/smoke && timeout 1800 vvp -n mem_smoke.vvp +repeats=1 > repeats.log; \
+	    grep "^mem_smoke:" repeats.log; grep -q "^mem_smoke: 1 passed, 0 failed$$" repeats.log
 
 $(BUILD)/smoke/mem_presence.vvp: mem_presence_tb.v $(RTL)/mem_presence.v $(RTL)/mem_secded_pipe.v $(COMMON)
 	@mkdir -p $(dir $@)

@@ -404,6 +404,7 @@ module mem_smoke_tb;
     reg        present  [0:4*N-1];
     integer    errors;
     integer    fault;
+    integer    repeats;
 
     function [15:0] input_word;
         input [15:0] block;
@@ -740,6 +741,8 @@ module mem_smoke_tb;
         receive_take  = 1'b0;
         if (!$value$plusargs("fault=%d", fault))
             fault = 0;
+        if (!$value$plusargs("repeats=%d", repeats))
+            repeats = 0;
         for (k = 0; k < 4 * N; k = k + 1)
             present[k] = 1'b0;
 
@@ -794,6 +797,13 @@ module mem_smoke_tb;
                 frame(16'h9999, 16'd7, 13, 1'b1, 1'b0);
             if (line == 30)
                 frame(TAKE, 16'd7, 30, 1'b1, 1'b0);
+
+            // Two repeats between the lines of pair 5 put line 11 in the
+            // fourth staging line
+            if (line == 10 && repeats != 0) begin
+                frame(TAKE, 16'd7, 8, 1'b1, 1'b0);
+                frame(TAKE, 16'd7, 7, 1'b1, 1'b0);
+            end
         end
         expect_message(4'd1, 2'd0, {5'd0, 5'd2, TAKE}, 26'h3ffffff);
         expect_message(4'd15, 2'd0, 26'd7, 26'h3ffffff);
@@ -834,9 +844,10 @@ module mem_smoke_tb;
         run_pass(1, 0);
 
         repeat (100) @(posedge clk);
-        if (dropped_count != 2 || lost_count != 0) begin
+        if (dropped_count != (repeats != 0 ? 4 : 2) || lost_count != 0) begin
             errors = errors + 1;
-            $display("ERROR: %0d frames dropped, %0d blocks lost, expected 2 and 0", dropped_count, lost_count);
+            $display("ERROR: %0d frames dropped, %0d blocks lost, expected %0d and 0", dropped_count, lost_count,
+                     repeats != 0 ? 4 : 2);
         end
         if (inbox_used != inbox_count) begin
             errors = errors + 1;
