@@ -240,8 +240,11 @@ lost their reset, and sd_dq_b[9] moved from AD3 to B21. Three later changes
 follow them from case 8 on. Every SDRAM output passes two fabric stages before
 its pad register, with READ_LATENCY raised from 6 to 8. Each sequencer copy
 registers its pass and drain starts and the abandon before their vote. The
-word aligner registers its marker search, taken from the next history. The
-cases worked are listed below, with those that passed marked "none found".
+word aligner registers its marker search, taken from the next history. Two
+changes follow from case 13 on. core_glue holds back the take-table load
+while it holds a word, and the message FIFOs and crossing handshakes are
+triplicated. The cases worked are listed below, with those that passed
+marked "none found".
 
 .. list-table::
    :header-rows: 1
@@ -450,15 +453,16 @@ cases worked are listed below, with those that passed marked "none found".
        sequencer takes the pass or drain report with every slot free, counts a
        block error (SEQUENCE_ERRORS and INT_STATUS.SEQUENCE), and in phase 3
        it sends a BLOCK_END for a block whose report the abandon otherwise
-       drops. Worked from the RTL, not simulated.
+       drops. The core test of unit-ctl reproduced it: 36 blocks abandoned
+       in pass 1 with a pass report raised during the scan, all 36 reports
+       still held when the copies ran again, and 4 sequence errors sent.
      - minor
      - peer_answer and peer_bad wait while abandon_flag is set, so that the
        copies run again no earlier than t + 3, after core_glue has taken the
-       registered abandon. Taking abandon from the copies' state unregistered,
-       as before, also fixes it, because abandon_flag is already a register.
-     - unit-ctl with RESET_SEEN queued before the scan ends and a report held
-       in core_glue (not yet written). The sdram reset case of unit-ctl sends
-       RESET_SEEN 200 sdram cycles after the reset and does not reach it.
+       registered abandon.
+     - unit-ctl core test (ctl_core_tb): the 36 abandons with RESET_SEEN at
+       the head when the scan ends, no report held and no sequence error.
+       The phase 3 variant (BLOCK_END of an output report) is not driven.
    * - 11
      - none found. Starts are decided only in LINK_RUN, and the abandon scan
        takes at least five cycles after run_reset, so a start seen in s + 1 is
@@ -505,6 +509,40 @@ cases worked are listed below, with those that passed marked "none found".
      - unit-link (link input at all four bit offsets with its fault cases,
        link output marker errors); tb_top reset_link_in, clock_loss_midline,
        clock_loss_boundary, clock_drift and link_stall_crc
+
+   * - 13
+     - Take-table word lost in core_glue. core_glue holds one word while the
+       seed table stores the one before, which takes up to 16 cycles, and a
+       word arriving then overwrites the one held. The SPI load spaces words
+       far apart, but the ctrl to core crossing takes a message every second
+       ctrl cycle, a word every 14.4 core cycles. The core test sent the
+       2,665 words of a LOG2N 6 table back to back into a seed table model
+       busy 16 cycles per word. 407 words were dropped, and 2,258 were
+       stored. No flag was raised, and the commit was accepted.
+     - serious
+     - core_glue raises table_ready while it holds no word, and the
+       sequencer takes the low word of a TABLE_WORD only then, so the words
+       wait in the crossing. table_ready lags table_write by a cycle, and
+       the next low word comes at least four takes later.
+     - unit-ctl core test, every word stored in order and the commit
+       accepted
+   * - 14
+     - Upset of a message FIFO pointer, flag or crossing handshake. A flip
+       of the write pointer repeats or skips a message with good parity, a
+       flip of the head's valid shows a taken word again, and a flip of a
+       crossing request empties both halves of the crossing while the far
+       side runs.
+     - serious
+     - The pointers, their synchronizers, the FIFO flags and the request,
+       acknowledge and peer-reset registers are triplicated in cdc_copy
+       modules, and each copy reloads from its own vote of the three. Copy k of a
+       side synchronizes copy k of the other side's pointer. The head word
+       itself keeps its parity, taken when it is loaded, so an upset of the
+       head register later passes unseen.
+     - unit-ctl upset test, 3,000 single flips masked, and each of the six
+       register groups failing with two copies flipped (bad target). The
+       extra vote on hold and on the flags has not been timed in a routed
+       run.
 
 4 Registered controller ports
 =============================

@@ -325,6 +325,12 @@ must accept either.
    * - A take-table write or commit while a slot is owned
      - Refused, counted in REFUSED_WRITES and raising INT_STATUS.REFUSED.
        The stored table and TABLE_VALID are unchanged.
+   * - A take-table word and the seed table still storing the one before
+     - The word waits in the ctrl to core crossing until the seed table has
+       stored the one before, so words are stored in order and none is
+       lost. A window write made while an earlier table message is still
+       waiting to enter the crossing is refused as above, and the load's
+       commit is then refused.
    * - A block-setting write and the opening of a slot
      - The settings cross to the sdram domain as one snapshot. The slot
        captures either every old value or every new one, never a mix, and
@@ -354,3 +360,8 @@ must accept either.
    * - A reset of one domain and a transfer at a port behind it
      - The port accepts nothing until the reset and the crossing
        acknowledgements are over (specification, section 8).
+   * - An sdram reset and the end of a pass, a drain or the last output
+       frame of a block whose slot is owned
+     - The abandon wins. The block is reported lost once, in BLOCK_END and
+       LAST_BLOCK. Its pass, drain or output report is dropped and is not
+       counted in SEQUENCE_ERRORS.

@@ -9,6 +9,9 @@ CC      ?= cc
 CFLAGS  := -std=c11 -O2 -mcx16
 TIMEOUT ?= 900
 
+# Threads of a design run, 0 takes every hardware thread
+THREADS ?= 0
+
 # 0 checks the design, any other value runs one broken variant, which fails
 SLOTS_FAULT ?= 0
 SCHED_FAULT ?= 0
@@ -58,11 +61,11 @@ define judge_fault
 endef
 
 slots: rumur
-	$(call verifier,slots,$(SLOTS_FAULT),)
+	$(call verifier,slots,$(SLOTS_FAULT),--threads $(THREADS))
 	$(call judge_pass,slots,$(SLOTS_FAULT))
 
 sched: rumur
-	$(call verifier,sdram_sched,$(SCHED_FAULT),)
+	$(call verifier,sdram_sched,$(SCHED_FAULT),--threads $(THREADS))
 	$(call judge_pass,sdram_sched,$(SCHED_FAULT))
 
 # ===========================================================================

@@ -8,47 +8,54 @@ module cdc_crossing_reset (
     input  wire rst,
     input  wire peer_request,
     input  wire peer_acknowledge,
-    output reg  request,
-    output reg  acknowledge,
+    output wire request,
+    output wire acknowledge,
     output wire hold,
-    output reg  peer_reset_seen
+    output wire peer_reset_seen
 );
 
-    wire peer_request_sync;
-    wire peer_acknowledge_sync;
+    // A false request or acknowledge would empty both halves of the
+    // crossing, so the registers and the synchronizers are triplicated.
+    // Each copy holds {request, acknowledge, seen, the synchronized peer
+    // request and acknowledge, and their first stages}, and forms its next
+    // value from its vote. The first stages settle on their own.
+    wire [6:0] copy_q     [0:2];
+    wire [4:0] copy_voted [0:2];
 
-    cdc_sync sync_request (
-        .clk (clk),
-        .rst (rst),
-        .d   (peer_request),
-        .q   (peer_request_sync)
-    );
+    genvar k;
+    generate
+        for (k = 0; k < 3; k = k + 1) begin : copy
+            // Own reset raises the request, which stays up until the peer has
+            // seen it and cleared its half. The acknowledge follows the peer's
+            // request.
+            wire [2:0] registers_next = {copy_voted[k][4] & ~copy_voted[k][0],
+                                         copy_voted[k][1],
+                                         copy_voted[k][1] & ~copy_voted[k][3]};
 
-    cdc_sync sync_acknowledge (
-        .clk (clk),
-        .rst (rst),
-        .d   (peer_acknowledge),
-        .q   (peer_acknowledge_sync)
-    );
-
-    // Own reset raises the request, which stays up until the peer has seen
-    // it and cleared its half. The acknowledge follows the peer's request.
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            request         <= 1'b1;
-            acknowledge     <= 1'b0;
-            peer_reset_seen <= 1'b0;
-        end else begin
-            if (peer_acknowledge_sync)
-                request <= 1'b0;
-            acknowledge     <= peer_request_sync;
-            peer_reset_seen <= peer_request_sync & ~acknowledge;
+            cdc_copy #(.WIDTH(7), .VOTED(5), .RESET_VALUE(7'b1000000)) register (
+                .clk    (clk),
+                .rst    (rst),
+                .d      ({registers_next, copy_q[k][1:0], peer_request, peer_acknowledge}),
+                .q      (copy_q[k]),
+                .peer_b (copy_q[(k + 1) % 3][6:2]),
+                .peer_c (copy_q[(k + 2) % 3][6:2]),
+                .voted  (copy_voted[k])
+            );
         end
-    end
+    endgenerate
+
+    // The request and acknowledge leave through a vote into the peer's
+    // synchronizers. It cannot glitch, because the copies load one value at
+    // one edge.
+    wire [4:0] voted = copy_voted[0];
+
+    assign request         = voted[4];
+    assign acknowledge     = voted[3];
+    assign peer_reset_seen = voted[2];
 
     // The half stays cleared until both requests and both acknowledges have
     // fallen, so neither side restarts while the other is still in reset.
-    assign hold = rst | request | acknowledge | peer_request_sync | peer_acknowledge_sync;
+    assign hold = rst | |voted[4:3] | |voted[1:0];
 
 endmodule
 

@@ -20,7 +20,7 @@ module cdc_fifo #(
     input  wire             read_rst,
     input  wire             read_enable,
     output wire [WIDTH-1:0] read_data,
-    output reg              read_valid,
+    output wire             read_valid,
     output wire             read_empty,
     output wire             read_held,
     output wire             read_peer_reset
@@ -54,70 +54,75 @@ module cdc_fifo #(
         .peer_reset_seen  (read_peer_reset)
     );
 
-    reg  [PW-1:0] write_binary;
-    reg  [PW-1:0] write_gray;
-    reg  [PW-1:0] read_binary;
-    reg  [PW-1:0] read_gray;
+    // The pointers and their synchronizers are triplicated, because an
+    // upset pointer repeats or loses words. Each copy forms its next value
+    // from its own vote. Copy k of each side synchronizes the gray pointer of
+    // copy k of the other side, so no logic sits in front of a synchronizer,
+    // and the synchronized pointers are voted after the second stage.
 
-    // Write pointer
-    wire [PW-1:0] read_gray_sync;
-    wire [PW-1:0] write_binary_next = write_binary + {{(PW-1){1'b0}}, 1'b1};
-    wire          write_accept = write_enable & ~write_full;
+    // Write side {binary, gray, read gray synchronized, first stage}, read
+    // side {valid, binary, gray, write gray synchronized, first stage}
+    wire [4*PW-1:0] write_copy  [0:2];
+    wire [3*PW-1:0] write_voted [0:2];
+    wire [4*PW:0]   read_copy   [0:2];
+    wire [3*PW:0]   read_voted  [0:2];
 
-    cdc_sync #(.WIDTH(PW)) sync_read_pointer (
-        .clk (write_clk),
-        .rst (write_rst),
-        .d   (read_gray),
-        .q   (read_gray_sync)
-    );
+    // Copy 0's vote drives the flags and the storage
+    wire [ADDRESS_WIDTH-1:0] write_address   = write_voted[0][2*PW+ADDRESS_WIDTH-1:2*PW];
+    wire [PW-1:0]            write_gray      = write_voted[0][2*PW-1:PW];
+    wire [PW-1:0]            read_gray_sync  = write_voted[0][PW-1:0];
+    wire [ADDRESS_WIDTH-1:0] read_address    = read_voted[0][2*PW+ADDRESS_WIDTH-1:2*PW];
+    wire [PW-1:0]            read_gray       = read_voted[0][2*PW-1:PW];
+    wire [PW-1:0]            write_gray_sync = read_voted[0][PW-1:0];
 
-    always @(posedge write_clk or posedge write_rst) begin
-        if (write_rst) begin
-            write_binary <= {PW{1'b0}};
-            write_gray   <= {PW{1'b0}};
-        end else if (write_held) begin
-            write_binary <= {PW{1'b0}};
-            write_gray   <= {PW{1'b0}};
-        end else if (write_accept) begin
-            write_binary <= write_binary_next;
-            write_gray   <= write_binary_next ^ (write_binary_next >> 1);
-        end
-    end
+    wire write_accept = write_enable & ~write_full;
+    wire read_accept  = read_enable & ~read_empty;
 
     assign write_full = write_held |
         (write_gray == {~read_gray_sync[PW-1:PW-2], read_gray_sync[PW-3:0]});
-
-    // Read pointer
-    wire [PW-1:0] write_gray_sync;
-    wire [PW-1:0] read_binary_next = read_binary + {{(PW-1){1'b0}}, 1'b1};
-    wire          read_accept = read_enable & ~read_empty;
-
-    cdc_sync #(.WIDTH(PW)) sync_write_pointer (
-        .clk (read_clk),
-        .rst (read_rst),
-        .d   (write_gray),
-        .q   (write_gray_sync)
-    );
-
-    always @(posedge read_clk or posedge read_rst) begin
-        if (read_rst) begin
-            read_binary <= {PW{1'b0}};
-            read_gray   <= {PW{1'b0}};
-            read_valid  <= 1'b0;
-        end else if (read_held) begin
-            read_binary <= {PW{1'b0}};
-            read_gray   <= {PW{1'b0}};
-            read_valid  <= 1'b0;
-        end else begin
-            read_valid <= read_accept;
-            if (read_accept) begin
-                read_binary <= read_binary_next;
-                read_gray   <= read_binary_next ^ (read_binary_next >> 1);
-            end
-        end
-    end
-
     assign read_empty = read_held | (read_gray == write_gray_sync);
+    assign read_valid = read_voted[0][3*PW];
+
+    genvar k;
+    generate
+        for (k = 0; k < 3; k = k + 1) begin : copy
+            // Write pointer
+            wire [PW-1:0] write_own  = write_voted[k][3*PW-1:2*PW];
+            wire [PW-1:0] write_step = write_own + {{(PW-1){1'b0}}, 1'b1};
+            wire [2*PW-1:0] write_next =
+                write_held   ? {2*PW{1'b0}} :
+                write_accept ? {write_step, write_step ^ (write_step >> 1)} :
+                               write_voted[k][3*PW-1:PW];
+
+            cdc_copy #(.WIDTH(4 * PW), .VOTED(3 * PW)) write_pointer (
+                .clk    (write_clk),
+                .rst    (write_rst),
+                .d      ({write_next, write_copy[k][PW-1:0], read_copy[k][3*PW-1:2*PW]}),
+                .q      (write_copy[k]),
+                .peer_b (write_copy[(k + 1) % 3][4*PW-1:PW]),
+                .peer_c (write_copy[(k + 2) % 3][4*PW-1:PW]),
+                .voted  (write_voted[k])
+            );
+
+            // Read pointer
+            wire [PW-1:0] read_own  = read_voted[k][3*PW-1:2*PW];
+            wire [PW-1:0] read_step = read_own + {{(PW-1){1'b0}}, 1'b1};
+            wire [2*PW:0] read_next =
+                read_held   ? {(2*PW+1){1'b0}} :
+                read_accept ? {1'b1, read_step, read_step ^ (read_step >> 1)} :
+                              {1'b0, read_voted[k][3*PW-1:PW]};
+
+            cdc_copy #(.WIDTH(4 * PW + 1), .VOTED(3 * PW + 1)) read_pointer (
+                .clk    (read_clk),
+                .rst    (read_rst),
+                .d      ({read_next, read_copy[k][PW-1:0], write_copy[k][3*PW-1:2*PW]}),
+                .q      (read_copy[k]),
+                .peer_b (read_copy[(k + 1) % 3][4*PW:PW]),
+                .peer_c (read_copy[(k + 2) % 3][4*PW:PW]),
+                .voted  (read_voted[k])
+            );
+        end
+    endgenerate
 
     // Storage
     cdc_ram #(
@@ -127,11 +132,11 @@ module cdc_fifo #(
     ) storage (
         .write_clk     (write_clk),
         .write_enable  (write_accept),
-        .write_address (write_binary[ADDRESS_WIDTH-1:0]),
+        .write_address (write_address),
         .write_data    (write_data),
         .read_clk      (read_clk),
         .read_enable   (read_accept),
-        .read_address  (read_binary[ADDRESS_WIDTH-1:0]),
+        .read_address  (read_address),
         .read_data     (read_data)
     );
 

@@ -66,7 +66,8 @@ module ctl_sequencer #(
 
     output wire        table_write,
     output wire [12:0] table_address,
-    output wire [47:0] table_data
+    output wire [47:0] table_data,
+    input  wire        table_ready
 );
 
     localparam STATE_WIDTH = 77;
@@ -191,7 +192,8 @@ module ctl_sequencer #(
                 .table_capture           (table_capture_copy),
                 .table_write             (table_write_copy),
                 .table_stage_good        (table_stage_good),
-                .table_stage_settled     (table_stage_settled)
+                .table_stage_settled     (table_stage_settled),
+                .table_ready             (table_ready)
             );
 
             assign copy_output[copy] = {

@@ -86,7 +86,8 @@ module ctl_sequencer_copy #(
     output reg  [2:0]             table_capture,
     output reg                    table_write,
     input  wire                   table_stage_good,
-    input  wire                   table_stage_settled
+    input  wire                   table_stage_settled,
+    input  wire                   table_ready
 );
 
     localparam TABLE_WORDS = 2601 + (1 << LOG2N);
@@ -387,8 +388,11 @@ module ctl_sequencer_copy #(
     wire abandon_skip  = link_abandon & ~abandon_index[2] & abandon_slot_free;
     wire abandon_tell  = link_abandon & ~abandon_index[2] & ~abandon_slot_free &
                          at_slot(position, abandon_index[1:0]) & can_tell_ctrl;
-    wire peer_bad      = link_peer & ~sdram_held & sdram_in_valid & ~first_reset;
-    wire peer_answer   = link_peer & ~sdram_held & first_reset & can_tell_sdram;
+    // The registered abandon reaches core_glue two cycles after the scan
+    // ends, so the answer waits out the cycle of abandon_flag. Otherwise a
+    // report that the abandon clears would still be seen in LINK_RUN.
+    wire peer_bad      = link_peer & ~abandon_flag & ~sdram_held & sdram_in_valid & ~first_reset;
+    wire peer_answer   = link_peer & ~abandon_flag & ~sdram_held & first_reset & can_tell_sdram;
     wire run_reset     = link_run & (sdram_held | first_reset);
     wire run           = link_run & ~run_reset;
 
@@ -693,9 +697,11 @@ module ctl_sequencer_copy #(
                     end
 
                     // The staging check is registered, so the low word
-                    // waits a cycle when the middle word was just captured
+                    // waits a cycle when the middle word was just captured.
+                    // It also waits while core_glue holds a word, so a
+                    // burst fills the crossing instead of losing words.
                     CTRL_TABLE_LOW:
-                        if (table_stage_settled) begin
+                        if (table_stage_settled && table_ready) begin
                             ctrl_take_next = 1'b1;
                             ctrl_step_next = CTRL_IDLE;
                             if (all_free && table_stage_good) begin

@@ -584,6 +584,7 @@ module engine_top #(
     wire        table_write;
     wire [12:0] table_address;
     wire [47:0] table_data;
+    wire        table_ready;
 
     ctl_sequencer #(
         .LOG2N (LOG2N)
@@ -640,7 +641,8 @@ module engine_top #(
         .close_lines           (close_lines),
         .table_write           (table_write),
         .table_address         (table_address),
-        .table_data            (table_data)
+        .table_data            (table_data),
+        .table_ready           (table_ready)
     );
 
     // Seed and weight tables and the exponent sets, on the core clock
@@ -1058,6 +1060,7 @@ module engine_top #(
         .table_write               (table_write),
         .table_address             (table_address),
         .table_data                (table_data),
+        .table_ready               (table_ready),
         .close_taken               (close_taken),
         .close_lines               (close_lines),
         .pass_busy                 (engine_pass_busy),

@@ -31,6 +31,7 @@ module top_core_glue #(
     input  wire                   table_write,
     input  wire [12:0]            table_address,
     input  wire [47:0]            table_data,
+    output reg                    table_ready,
 
     // SLOT_CLOSE as the sequencer takes it
     input  wire                   close_taken,
@@ -206,10 +207,11 @@ module top_core_glue #(
     // =======================================================================
     // Take-table words
     // =======================================================================
-    // The seed table is busy for a few cycles after each word, and the
-    // sequencer does not wait for it, so one word is held here. The voted
-    // write is registered first, because the sequencer copies sit far from
-    // the transform engines.
+    // The seed table is busy for up to 16 cycles after each word. One word
+    // is held here, and table_ready tells the sequencer to take the next
+    // low word only once nothing is held, so a burst waits in the crossing.
+    // The voted write is registered first, because the sequencer copies sit
+    // far from the transform engines.
     reg        word_write;
     reg [12:0] word_address;
     reg [47:0] word_data;
@@ -236,6 +238,14 @@ module top_core_glue #(
             engine_table_data    <= word_data;
         end else if (engine_table_ready)
             engine_table_write <= 1'b0;
+
+    // Ready is one cycle late, which the sequencer covers: its next low word
+    // follows at least four message takes, 12 cycles, after a write.
+    always @(posedge clk or posedge rst)
+        if (rst)
+            table_ready <= 1'b1;
+        else
+            table_ready <= ~table_write & ~word_write & ~engine_table_write;
 
     // =======================================================================
     // Counter events

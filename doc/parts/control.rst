@@ -37,7 +37,11 @@ ctl_sequencer_copy  core    slot table, exponent sets, pass and drain control,
 ctl_scrub           any     three scrub walks, voters, one request per RAM
 ctl_scrub_copy      any     scrub timer and address, copy
 ctl_msg_fifo        two     32-bit message FIFO of depth 8 with parity and
-                            whole-crossing reset
+                            whole-crossing reset, triplicated flags
+cdc_fifo            two     gray-pointer FIFO, triplicated pointers and
+                            synchronizers
+cdc_crossing_reset  one     whole-crossing reset handshake, triplicated
+cdc_copy            any     register of one copy with its vote of the peers
 ==================  ======  =====================================================
 
 2 Triplication
@@ -81,16 +85,38 @@ State                          Protection
 =============================  ==============================================================
 Message words in the FIFOs     one parity bit per word, a word with a parity error is
                                taken, dropped and counted as a sequence error
-Message FIFO pointers          none, an upset repeats or loses messages. A repeated or
-                               misplaced message is counted as a sequence error, and a
-                               lost one can hold its block until a reset.
+Message FIFO head word         parity taken when the word is loaded into the head, so
+                               an upset of the head register afterwards is not seen
 Take-table word staging        parity per held part, a word whose staging fails is
                                refused and counted
+Take-table word in core_glue   none, held only until the seed table takes it
 Pin synchronizers              one per copy, voted after the crossing
 =============================  ==============================================================
 
 The staging registers hold the parts of a table word only while its four
 messages arrive, at most 50 core cycles.
+
+2.4 Message FIFOs and crossings
+-------------------------------
+
+The pointers of every message FIFO and of the cdc_fifo under it, the flags
+of the FIFO (write_ready, write_held, and the head's valid, held and parity
+error) and the request, acknowledge and peer-reset registers of both sides of
+each whole-crossing reset are held in three cdc_copy modules. Each copy votes
+its register with those of its peers and forms its next value from its own
+vote, so a single upset is removed at the next edge of its clock, and the
+vote of copy 0 goes to the users. The synchronizers are triplicated as well.
+Copy k of one side synchronizes the gray pointer of copy k of the other side,
+and the synchronized pointers are voted after the second stage, so no logic
+sits in front of a pointer synchronizer. The three synchronizers of a
+crossing-reset side sample the voted request and acknowledge of the other
+side. A vote cannot glitch there, because its three copies load the same
+value at one edge. The copies take the single voted reset of their domain.
+
+cdc_crossing_reset is also used by the movers' buffers, the input staging and
+the output buffer, which gain the same protection. The vote adds a LUT level
+to hold and to the flags seen by the sequencer and the register file. No
+routed run has timed the change.
 
 3 SPI port
 ==========
@@ -203,13 +229,15 @@ takes a nonzero count_delta.
 ----------------
 
 ctl_msg_fifo carries a 32-bit word and its parity through cdc_fifo, eight
-words deep, with gray pointers and the whole-crossing reset of that FIFO.
-The read side shows its head word with a valid flag, and read_take removes
-it. The write side's ready and both held flags leave registered. Ready falls
-for the cycle after every write, so a writer sends one word every second
-cycle at most. The sequencer's writes leave a register, so it sends one word
-every third cycle at most on each queue (section 6.7). Each direction and domain pair has its own FIFO: ctrl to core,
-core to ctrl, core to sdram and sdram to core.
+words deep, with gray pointers and the whole-crossing reset of that FIFO,
+triplicated as section 2.4 describes. The read side shows its head word with
+a valid flag, and read_take removes it. The write side's ready and both held
+flags leave the vote of their three registers. Ready falls for the cycle
+after every write, so a writer sends one word every second cycle at most.
+The sequencer's writes leave a register, so it sends one word every third
+cycle at most on each queue (section 6.7). Each direction and domain pair
+has its own FIFO: ctrl to core, core to ctrl, core to sdram and sdram to
+core.
 
 5.2 Between ctrl and core
 -------------------------
@@ -281,7 +309,10 @@ SLOT_OPEN, so the slot record holds the values of one snapshot.
 A side that leaves its own reset sends RESET_SEEN with bit 0 clear as soon as
 the crossing is up, and waits for RESET_SEEN with bit 0 set. A side that
 receives RESET_SEEN with bit 0 clear abandons every block in flight and
-answers with bit 0 set. The sequencer also abandons when its crossing is held
+answers with bit 0 set. The sequencer answers, or counts an unexpected
+message, no earlier than the second cycle after its abandon scan ends, so
+core_glue and the engines have dropped every report of the abandoned blocks
+before the sequencer runs again (section 6.7). The sequencer also abandons when its crossing is held
 by a reset of the far side. After a restart it sends SETTINGS. Ingest opens
 no slot before it has received SETTINGS after a restart. Any other message
 during the restart is a sequence error.
@@ -375,6 +406,7 @@ close_taken         out  1      pulse: a SLOT_CLOSE without parity error was tak
                                 LINES_MISSING
 close_lines         out  13     lines placed, from that SLOT_CLOSE
 table_write         out  1      take-table word, with table_address and table_data
+table_ready         in   1      core_glue holds no table word, the next low word may be taken
 ==================  ===  =====  ================================================================
 
 6.5 Errors and resets
@@ -418,7 +450,13 @@ A TABLE_BEGIN, TABLE_WORD or TABLE_COMMIT is accepted only while every slot
 is FREE, and is refused otherwise. A commit also needs a load that began at
 address 0 with no word refused since, and the address 2,601 + N. A word
 accepted or TABLE_BEGIN clears TABLE_VALID, and the SETTINGS that follows
-withdraws the permission to open slots. A slot that SLOT_OPEN brings while TABLE_VALID is clear (ingest opened
+withdraws the permission to open slots. The low word of a TABLE_WORD is
+taken only while core_glue shows table_ready. core_glue clears it from the
+cycle after table_write until the seed table has taken the word, which takes
+up to 16 cycles. A burst of table messages therefore waits in the ctrl to
+core crossing, whose ready holds the register file, and no word is dropped.
+table_ready is registered and lags table_write by one cycle, which no low
+word can use, because the next one follows at least four takes later. A slot that SLOT_OPEN brings while TABLE_VALID is clear (ingest opened
 it before the withdrawal arrived) is not processed. It is freed and reported
 lost when ingest closes it. It is always the only block, because a load
 begins only when every slot is FREE.
@@ -448,6 +486,10 @@ table_capture and table_write at the staging registers         1
 staging check settled for the low word of a table word         3
 pass_start, drain_start and abandon at the engines             1
 close_taken at core_glue                                       1
+table_ready low at the sequencer after table_write             2
+abandon at core_glue, counted from the end of the abandon scan  2
+reports of the abandoned blocks cleared in core_glue            3
+first decision in LINK_RUN after the scan, earliest             3
 =============================================================  =====
 
 A taken word stays at its FIFO head until the end of the cycle in which the
@@ -504,20 +546,26 @@ listed below.
 Unit                   LUT4   CCU2C  FF     Other
 =====================  =====  =====  =====  ==============
 ctl_sequencer_copy     681    9      465
-ctl_sequencer          2,230  27     1,655  voters 187 LUT4
+ctl_sequencer          2,270  27     1,655  voters 187 LUT4
 ctl_spi                181    4      66
 ctl_regfile_copy       692    33     784
 ctl_regfile            2,668  111    2,550  voters 49 LUT4
 ctl_scrub, five RAMs   81     33     54
-Total                  4,979  171    4,259
-ctl_msg_fifo, each     60     0      115    9 TRELLIS_DPR16X4
+Total                  5,019  171    4,259
+ctl_msg_fifo, each     275    0      221    9 TRELLIS_DPR16X4
 =====================  =====  =====  =====  ==============
 
+The sequencer and FIFO rows come from the tree of main at dcbe771 with the
+take-table back-pressure, the abandon wait and the triplicated FIFOs
+(``make -C tb/unit/ctl_smoke synth``), and the other rows from earlier trees.
 Counting a CCU2C as two LUTs, the triplicated sequencer, registers and scrub
-walks take 5,321 LUTs against the 5,400 of the requirements. After placement
-nextpnr counts 2,322 and 2,952 TRELLIS_COMB for the sequencer and the register
-file, 5,421 with the scrub walks, because it adds route-through LUTs. The
-four message FIFOs add 240 LUT4 and 36 distributed RAM cells. Of the 465
+walks take 5,361 LUTs against the 5,400 of the requirements. After placement
+nextpnr counted 2,322 and 2,952 TRELLIS_COMB for the sequencer and the
+register file before these changes, 5,421 with the scrub walks, because it
+adds route-through LUTs. The four message FIFOs add 1,100 LUT4 and 36
+distributed RAM cells, against 240 LUT4 before their pointers, flags and
+handshakes were triplicated, so the control plane with its FIFOs takes 6,461
+LUTs. No placement of the changed units has been run. Of the 465
 flops of a sequencer copy, 114 hold its registered inputs and outputs
 (section 6.7).
 
@@ -565,3 +613,37 @@ with one copy removed.
 The table commit in the smoke test follows two real words, after which the
 address entry of each copy is set to 2,601 + N instead of storing the rest.
 The full load over SPI and a link_out reset are not covered by this test.
+
+The core test (ctl_core_tb) runs the sequencer with core_glue and four
+message FIFOs, with the register file and the sdram side modelled. It sends
+the whole take table at LOG2N = 6 (2,665 words) through the ctrl to core
+crossing as fast as the crossing takes it, into a seed table model whose
+ready falls for 16 cycles after each word, and checks every word and the
+commit. It then abandons 36 blocks in pass 1, each with RESET_SEEN at the
+head of the sdram queue when the scan ends and a pass report raised in
+core_glue during the scan, the arrival moved by one sdram cycle per block.
+No report may be left in core_glue when the copies return to LINK_RUN, and no
+sequence error may be sent. Last, TABLE_BEGIN clears TABLE_VALID before a
+SLOT_OPEN arrives, and that block must be freed with SLOT_FREE at its close
+and reported lost without a START_PASS.
+
+The upset test (ctl_fifo_upset_tb) passes a count through one message FIFO
+between the core and sdram clocks, with both sides stalling at random, and
+flips 3,000 single bits of one copy each in the pointers, the synchronizers,
+both crossing-reset sides and the flags. Every word must arrive once and in
+order, held must never rise, and the copies must agree at the end. With
++bad=g two copies of one bit of group g are flipped, and the test fails for
+each of the six groups (``make -C tb/unit/ctl_smoke bad``).
+
+The results on the tree of main at dcbe771 with these changes are listed
+below.
+
+==========================================  ==================================  ==================
+Case                                        Before the fix                      After
+==========================================  ==================================  ==================
+table burst, words stored                   2,258 of 2,665, 407 dropped         2,665, in order
+abandon trials, reports seen in LINK_RUN    36 of 36                            0
+abandon trials, sequence errors             4                                   0
+single upsets in the message FIFO           not run                             3,000, all masked
+two copies upset, per group                 \-                                  6 of 6 fail
+==========================================  ==================================  ==================

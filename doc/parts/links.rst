@@ -236,7 +236,7 @@ At 100 MHz a beacon edge comes every 80 ns, four ctrl cycles. A loss is found
 within 80 + 320 + 60 = 460 ns of the last clock edge, and any clock below
 25 MHz counts as lost. On loss the monitor raises link_reset_request, which the
 top level ORs with the board reset and synchronizes into link_in with
-cdc_reset_sync. The assertion is asynchronous, so it takes effect without the
+rst_domain. The assertion is asynchronous, so it takes effect without the
 lost clock.
 
 The clock has returned when edges have come without a gap for 20.5 µs. The
@@ -266,7 +266,7 @@ beacon                 lin_link     lin_monitor
 eclk_stop              lin_monitor  lin_phy (ECLKSYNCB STOP)
 divider_reset          lin_monitor  lin_phy (CLKDIVF and IDDRX2F RST)
 link_reset_request     lin_monitor  link_in reset, ORed with the board reset
-link_rst               top          lin_link, after cdc_reset_sync on link_clk
+link_rst               top          lin_link, after rst_domain on link_clk
 sdram_rst              top          lin_link (staging read side)
 =====================  ===========  ==========================================
 
@@ -343,15 +343,13 @@ The primitives below are generic and are reused by other units.
 Module              Function
 ==================  ===========================================================
 cdc_sync            STAGES-flop synchronizer (default 2) for levels or gray code
-cdc_pulse           pulse crossing by four-phase handshake, source_busy while
-                    in flight, a pulse offered while busy is ignored
-cdc_reset_sync      reset with asynchronous assertion and synchronous release
-                    (default 3 stages)
-cdc_crossing_reset  one side of a whole-crossing reset (section 1.7)
+cdc_crossing_reset  one side of a whole-crossing reset (section 1.7), triplicated
+cdc_copy            register of one copy with its vote of the peers
 cdc_ram             dual-clock simple dual-port RAM, block or distributed,
                     one cycle read latency
 cdc_fifo            dual-clock FIFO with gray-coded word pointers, whole-crossing
-                    reset, read_valid one cycle after an accepted read_enable
+                    reset, read_valid one cycle after an accepted read_enable,
+                    triplicated pointers
 gray_encode         binary to gray code
 gray_decode         gray code to binary
 gray_counter        event counter with registered gray output
@@ -430,8 +428,7 @@ link_output_tb     three output frames from lout_format through the loop into
                    lin_phy and lin_align, compared word by word with frames
                    built by the testbench, one with a late status word.
 cdc_fifo_tb        distributed and block FIFOs at 100 and 77 MHz with random
-                   traffic and a reset of each side in traffic, and pulses
-                   through cdc_pulse counted at both ends.
+                   traffic and a reset of each side in traffic.
 =================  ============================================================
 
 Each testbench has a planted fault (a bit flipped on the wire, a wrong

@@ -11,8 +11,9 @@ relied on. The slot model follows the messages that pass frame slots between
 ingest, the block sequencer, the pass engine, the drain and the SDRAM write
 completion, with every clock domain reset alone. The scheduler model follows
 the SDRAM command scheduler cycle by cycle, with its bank table, timers,
-arbiter and refresh. Both models use the smallest sizes at which requests
-collide, and both are checked with rumur (Debian package rumur, version
+arbiter and refresh. The scheduler model uses the smallest sizes at which
+requests collide, and the slot model is cut to two slots (section 1.6). Both
+are checked with rumur (Debian package rumur, version
 2025.02.02), whose generated C is compiled with -O2 -mcx16.
 
 The models run outside CI. The targets of murphi/Makefile are listed below.
@@ -29,15 +30,17 @@ make faults            every broken variant, fails unless each one is caught
 
 Each model holds a constant FAULT. Zero is the design, and every other value
 breaks one rule, so that the checker can be seen to fail. The Makefile writes
-the chosen value into a copy of the model under build/murphi. The results of
-the design runs are given below, measured on 15 threads of a machine shared
-with other jobs, so the time varies with its load.
+the chosen value into a copy of the model under build/murphi. THREADS sets
+the threads of a design run (0, the default, takes every hardware thread),
+and the broken variants run on one thread. The results of the design runs
+are given below, measured with THREADS=3 on a machine shared with other
+jobs, on the tree of main at dcbe771 with the reconciled slot model.
 
 ==============  ==========  ==============  ============
 Model           States      Rules fired     Time
 ==============  ==========  ==============  ============
-slots.m         3,528,116   29,906,845      34 to 112 s
-sdram_sched.m   399,788     5,430,392       8 to 32 s
+slots.m         1,644,530   13,868,773      45 s
+sdram_sched.m   399,788     5,430,392       31 s
 ==============  ==========  ==============  ============
 
 1 Slot hand-off model
@@ -46,19 +49,25 @@ sdram_sched.m   399,788     5,430,392       8 to 32 s
 1.1 Agents and channels
 -----------------------
 
-The model holds the agents below. The pass engine and the drain share the
-core domain with the sequencer, so the sequencer starts them and reads their
-done flags as registers, the way the RTL does within one clock.
+The model follows the message set of *Chirp-Scaling Engine: Control Plane*,
+section 5, between ingest and the sdram-side walks on one side and the block
+sequencer, the pass engine and the drain on the other, with every clock
+domain reset alone. The pass engine and the drain share the core domain with
+the sequencer, so the sequencer starts them and reads their done flags as
+registers, the way the RTL does within one clock. The agents are listed
+below.
 
 ==================  ==========  ========================================================
 Agent               Domain      State
 ==================  ==========  ========================================================
-ingest              sdram       slots lent to it, open slot, lines placed, capture,
-                                load lock
+ingest              sdram       free slots, open slot, lines placed, settings capture,
+                                permission from the last SETTINGS, restart state
+walks               sdram       pass walk (slot, pass) and drain reader (slot)
 write completion    sdram       ingest and pass write queues, served ingest first
-block sequencer     core        slot table, settings copies, exponent sets, block order
+block sequencer     core        slot table with records, exponent sets, block order,
+                                TABLE_VALID, ENABLE, restart state
 pass engine         core        slot, pass, read and write sets, line count
-drain               core        slot, set, settings copy, line count
+drain               core        slot, set, settings copy, line count, sinking
 output stage        link_out    one line in the reorder buffer
 register file       ctrl        block setting register, load state
 ==================  ==========  ========================================================
@@ -69,18 +78,19 @@ receiving state does not expect is an error of the model.
 ================  ==============  =====  =====================================================
 Channel           Crossing        Depth  Messages
 ================  ==============  =====  =====================================================
-grant_q           core to sdram   1      slot s is free and lent to ingest
-complete_q        sdram to core   1      write fence of ingest (close of slot s, with the
-                                         settings copy) or of pass 1 or 2
+to_core           sdram to core   2      SLOT_OPEN (with the settings copy), SLOT_CLOSE,
+                                         WRITES_DONE, DRAIN_DONE, RESET_SEEN
+to_sdram          core to sdram   2      START_PASS, START_DRAIN, SLOT_FREE, RESET_SEEN,
+                                         SETTINGS (the permission to open slots)
 pass_wr           core to sdram   2      pass line writes, then the pass end marker
 ingest_wr         within sdram    2      ingest line writes, then the close marker
 out_q             core to         1      one output line with its block's settings
                   link_out
-unlock_q          ctrl to sdram   1      end of a table load
 ================  ==============  =====  =====================================================
 
-The control channels have depth 1 because control crosses through two-flop
-synchronizers with a handshake, one message at a time.
+A depth of 2 lets both sides announce a restart at once. With a depth of 1,
+each side's answer would wait for the other's announcement to leave, which
+the RTL queues of 8 words never do.
 
 1.2 Environment
 ---------------
@@ -92,14 +102,14 @@ until it falls quiet for the deadlock check (section 1.3).
 Event                          Abstraction
 =============================  ===============================================================
 frame of the open block        a whole frame with a good CRC and line number l, placed once
-frame of a new block           another take or block number, closes the open slot (rule b)
-                               and opens the next, or waits when no slot is lent
-no slot free                   the block waits, its frames are dropped, and it opens partial
-                               when a slot arrives or is lost at the next block or timeout
-timeout                        any time a slot is open (rule c), the counts of line periods
-                               are not modelled
+frame of a new block           another take or block number, closes the open slot and opens
+                               the next, or waits when no slot is free or SETTINGS withholds
+                               the permission
+timeout                        any time a slot is open, the counts of line periods are not
+                               modelled
 block setting written          the register takes any value
-table load                     ingest locks when it holds all four slots and none is open
+table load                     TABLE_BEGIN while every slot is FREE in the sequencer's
+                               table, any number of words, then TABLE_COMMIT
 link_in reset                  the input crossing is reset, ingest keeps its slot
 sdram, core, link_out, ctrl    the domain's state is cleared and its crossings are held
 reset                          until the far side has emptied its half
@@ -114,62 +124,72 @@ that they concern.
 ==================================================  =============================================
 Property                                            Check
 ==================================================  =============================================
-a slot has exactly one owner                        invariant over ingest, grants in flight,
-                                                    the pass engine and the drain, and the
-                                                    sequencer table while the crossing is up
+a slot has exactly one owner                        invariant over ingest, SLOT_FREE in flight,
+                                                    the pass engine and the drain
+the sequencer's table agrees with the holders       invariant while both sides run
 no pass reads a slot before every write of the      at every read, no write of an earlier pass
 previous pass completed                             is queued for the slot
-no exponent set is overwritten while a reader       at every set write, no drain, waiting block
-needs it                                            or drain start holds the set
+the sdram side is told only about slots it does     at every START_PASS, START_DRAIN and
+not hold                                            SLOT_FREE
+no exponent set is overwritten while a reader       at every set write, no drain or waiting
+needs it                                            block holds the set
+pass 2 never waits for an exponent set              invariant
 a block's settings do not change from open to       the settings used for every output line
 its last output                                     equal those captured at open
 blocks leave in order                               pass 1 and drain start only on the oldest
-                                                    block, a slot is released only at the head
-                                                    of the block order
+                                                    block, a slot is released only as the
+                                                    oldest block
 no output of a block after it was abandoned         an output line marked at the abandonment
                                                     must not leave
-a table load runs only while every slot is free     invariant
+no block opened while the table was not valid is    at every pass 1 start
+processed
+no table load runs while a pass or the drain runs   invariant, and at every table word
 no deadlock                                         after the environment falls quiet, every
-                                                    state reaches idle with all four slots
-                                                    lent to ingest, checked as stuck states
+                                                    state reaches idle with every slot free at
+                                                    ingest and both sides running, checked as
+                                                    stuck states
 ==================================================  =============================================
 
-Eight covers must be reached as well, among them four blocks in flight,
-pass 2 waiting for an exponent set, an output line still in the reorder
-buffer while its slot is open again, and a link_out reset during the drain.
+Eight covers must be reached as well, among them every slot holding a block,
+an output line still in the reorder buffer while its slot is open again, a
+link_out reset during the drain and a slot opened during a table load.
 
 1.4 Decisions
 -------------
 
 The writer of the model had to decide the rules below. The RTL follows them.
 
-1. The sequencer owns the slot table and lends every free slot to ingest
-   ahead of need with a grant, so that a frame opens a slot in its own domain
-   without a round trip. A released slot is lent again at once.
-2. Ingest closes a slot by queueing a close marker behind its last line write.
-   The write completion turns the marker into the close message once every
+1. Every slot is free at both sides after a restart. Ingest opens a free slot
+   on its own and tells the sequencer with SLOT_OPEN, so a frame opens a slot
+   without a round trip. The sequencer returns a slot with SLOT_FREE when it
+   takes DRAIN_DONE, or at the close of a rejected block.
+2. Ingest closes a slot by queueing a close marker behind its last line
+   write. The write completion turns the marker into SLOT_CLOSE once every
    write before it has completed, so the slot is READY only with its data in
-   SDRAM. A pass ends the same way with an end marker, and the sequencer
-   starts the next pass or the drain only after both the engine's done and
-   this write fence.
-3. The drain releases the slot with its last read, as the specification
-   rules. The output line still waits in the reorder buffer then, so every
-   line carries the block's output shift, take and block number with it. The
+   SDRAM. A pass ends the same way with WRITES_DONE, and the sequencer starts
+   the next pass or the drain only after both the engine's done and this
+   write fence.
+3. DRAIN_DONE follows the drain's last read, and the sequencer frees the slot
+   then. The output line still waits in the reorder buffer, so every line
+   carries the block's output shift, take and block number with it. The
    output stage never reads them from the slot record or the register file.
 4. Pass 1 takes a free exponent set X, pass 2 reads X and takes a free set Y,
-   X is freed at the end of pass 2, and Y with the drain's last read.
-5. A table load takes a lock from ingest, which grants it only while it holds
-   all four slots and none is open. The lock belongs to the ctrl crossing. It
-   is released by the unlock message or a reset of that crossing, never by an
-   abandonment of slots.
-6. A frame that opens a slot waits in staging while the ctrl crossing is
-   reset, so that every open slot holds a captured copy of the settings.
+   X is freed at the end of pass 2, and Y with the drain's last read. A
+   block waiting for the drain counts in the pass stage, so the next pass 1
+   waits for the drain to start, and pass 2 always finds a free set.
+5. A table load needs every slot FREE in the sequencer's table. TABLE_BEGIN
+   clears TABLE_VALID, and the next SETTINGS withdraws the permission to open
+   slots. A slot whose SLOT_OPEN arrives while TABLE_VALID is clear is not
+   processed. It is freed at its close and reported lost.
+6. A side that leaves its own reset sends RESET_SEEN with the flag clear and
+   waits for the answer. A side that sees the far side's reset abandons
+   every block and answers the far side's RESET_SEEN. Ingest opens no slot
+   before a SETTINGS after a restart.
 7. A reset of sdram or core abandons every block. The core's abandonment also
    resets the core to link_out crossing, so that a line of an abandoned block
    waiting in the reorder buffer is dropped.
-8. A crossing carries messages again only after both sides have emptied their
-   halves. A link_out reset alone ends the drain, and the drain returns its
-   slot to the sequencer when it sees the crossing reset.
+8. A drain cut by a link_out reset keeps reading its slot and drops the
+   lines, so that the sdram side still sends DRAIN_DONE and the slot returns.
 
 1.5 Findings
 ------------
@@ -179,31 +199,37 @@ The runs found the points below.
 =====================================================  =================================================
 Finding                                                Consequence
 =====================================================  =================================================
-The first run failed. A core reset during a table      Rule 5. A lock released with the slots lets a
-load made ingest drop its lock with the slots, and     block open while the table is written.
-the unlock then met no lock.
-A slot released at the drain's last read can be        Rule 3. An output stage that reads S from the
-opened again while its last line waits in the          slot record or from the register emits the
-reorder buffer.                                        last lines with another block's settings.
-With three sets, pass 2 of block k+1 waits until the   A constraint of the schedule. The drain must
-drain of block k−1 has read its last line.             read its last line before pass 2 of the next
-                                                       block but one may start.
+A slot released at DRAIN_DONE can be opened again      Rule 3. An output stage that reads S from the
+while its last line waits in the reorder buffer.       slot record or from the register emits the
+                                                       last lines with another block's settings.
 The last pass 2 writes can still be queued when pass   Rule 2 covers the drain as well as pass 2.
 2 reports done, and the drain would read the slot
 before them.
 An sdram reset reaches link_out only through core.     Rule 7.
-Freeing X when pass 2 starts instead of when it ends   No finding. One engine allocates sets, and it
-gives the same state count and no error.               is busy. The RTL keeps the rule of section 1.4.
+A first version let pass 1 start while a block         Rule 4. The RTL counts WAIT in the pass stage,
+waited for the drain. The drain could then start on    and the model now does too.
+the younger block.
+A SLOT_OPEN sent before TABLE_BEGIN is taken by the    The sequencer's check of every slot FREE does
+sequencer after it. If the whole load and its commit   not see a SLOT_OPEN in flight. A load takes
+came first, the block would be processed on the new    about 0.3 s and a SLOT_OPEN is taken within
+table although it opened under the old one.            microseconds, so the model guards the commit
+                                                       with this timing and the RTL relies on it.
 =====================================================  =================================================
 
 1.6 Sizes and what the model leaves out
 ---------------------------------------
 
-The model runs four slots, three exponent sets and two lines per block. A
+The model runs two slots, three exponent sets and two lines per block. A
 setting is a symmetric two-valued datum, and only one block at a time carries
 a defined copy of it, which the others leave undefined, because the protocol
 never branches on its value. Slots, sets and setting values are scalarsets.
-Idle fields are undefined.
+Idle fields are undefined. Three slots with two lines ran past five minutes
+on three threads (more than 8.4 million states without an end), so the model
+was cut to two slots. Three slots with one line ended in 53 s with 1,930,202
+states and no error, but one line per block cannot hold a slot open, so three
+covers were unreachable there. Two slots leave out the collisions of a third
+and fourth block, such as four blocks in flight and a pass 1 waiting behind
+a block in ingest and one in the drain.
 
 The model leaves out the following.
 
@@ -213,8 +239,12 @@ The model leaves out the following.
   new block, or of a closed block, and the last kind is dropped without effect.
 * The pairing of lines in staging. A line is placed as a whole.
 * The counts of the timeout (N line periods and 16 idle periods).
-* A refused table load and the crossing delay of the lock request, because
-  ingest decides the request in its own domain.
+* The choice of the lowest free slot and the lowest free set. Any free one is
+  taken.
+* The path of the settings values through SETTINGS. Ingest captures the
+  register when it opens a slot. SETTINGS carries the permission only.
+* The registered abandon and its two cycles to core_glue, the take-table
+  words and their back-pressure, and the refusals of the register file.
 * The two-flop delay of a crossing reset. Transfers stop on both sides at
   once, and each side empties its half at its own later step.
 * SECDED, scrubbing and triplication.
@@ -343,52 +373,48 @@ upsets of the command state.
 =====================================
 
 Each broken variant and its counterexample, found on one thread as the
-shortest trace, is listed below with the testbench case that turns it into a
-test. The variants s1 to s8 are the FAULT values of slots.m, and d1 to d4
-those of sdram_sched.m. The cases named slot_* belong to the top-level testbench and the cases
-named sdram_* to the SDRAM controller smoke test, which runs with the device
-model of sim/sdram.
+shortest trace, is listed below with the test that covers the rule in the
+RTL. The variants s1 to s8 are the FAULT values of slots.m, and d1 to d4
+those of sdram_sched.m. ``make -C murphi faults``
+caught all twelve on the tree of main at dcbe771 with these changes.
 
 =====  ==============================  ==========================================  ==============================
-FAULT  Broken rule                     Counterexample                              Testbench case
+FAULT  Broken rule                     Counterexample                              Test
 =====  ==============================  ==========================================  ==============================
-s1     the sequencer starts the next   one block through passes 1 and 2, the       slot_fence_before_drain: hold
-       step on the engine's done       drain starts while the last pass 2 write    the pass write port at the end
-       alone                           is queued, and that write lands in a slot   of pass 2, the drain must read
-                                       owned by the drain (23 steps)               the new data
-s2     core restarts before the        a slot lent to ingest, core reset, and      slot_core_reset_restart: core
-       sdram side acknowledges         the crossing is up while ingest still       reset with slots lent, no slot
-                                       holds the slot the table shows FREE         granted twice, no sequence
-                                       (4 steps)                                   error after the restart
-s3     the drain's set is freed when   block k in the drain reads Y, pass 1 of     slot_set_held_by_drain: lines
-       the drain starts                block k+1 takes Y and writes it (34 steps)  of unequal exponents, block k
-                                                                                   bit-exact
-s4     the output stage applies the    block opened with one shift, register       slot_setting_during_drain:
-       live register                   written while its line waits, line leaves   write OUTPUT_SHIFT during the
-                                       with the new shift (29 steps)               drain, output unchanged
-s5     core abandons without           sdram reset while a line waits in the       slot_sdram_reset_in_drain: no
-       resetting the output crossing   reorder buffer, the line leaves after the   whole frame of the block after
-                                       abandonment (30 steps)                      the reset, block reported lost
-s6     the load lock is dropped with   load locked and ended, core reset, ingest   slot_core_reset_in_load: core
-       the slots                       drops the lock and then meets the unlock    reset during a take-table load,
-                                       (14 steps)                                  no slot opens before its end
-s7     the drain's slot is not         link_out reset during the drain, then no    slot_link_out_reset_drain:
-       returned at a link_out reset    more frames, and the engine never returns   next block ingested and drained
-                                       to idle (deadlock, 35 steps)                after the reset
-s8     the output stage reads the      the drain's last read releases the slot,    slot_reopen_before_last_line:
-       sequencer's slot record         and the waiting line finds no settings      next block opens the slot with
-                                       (30 steps)                                  another shift while the last
-                                                                                   lines leave
-d1     the next row is opened without  one pass read visit streams, the next       sdram_interleave_trrd: two
-       the tRRD and tRFC checks        visit's ACTIVE follows one clock after its  clients on adjacent banks,
-                                       own (3 steps)                               device errors stay 0
-d2     refresh waits until no visit    refresh requested as a visit starts,        sdram_refresh_under_load: all
-       is pending                      passes keep requesting, the REFRESH is      ports busy, refresh gap within
-                                       later than 15 clocks (18 steps)             the bound
-d3     no READ to WRITE turnaround     read visit then write visit of the passes,  sdram_read_then_write: device
-                                       WRITE one clock after the last READ         errors stay 0 on every
-                                       (10 steps)                                  read-to-write change
-d4     the passes win the arbiter      ingest and a pass request in one clock,     sdram_ingest_first: all ports
-                                       the pass is chosen (3 steps)                request, the next visit is
-                                                                                   ingest's
+s1     the sequencer starts the next   one block through pass 1, START_PASS of     unit-ctl smoke test: pass 2
+       step on the engine's done       pass 2 meets the walk of pass 1 whose       waits for WRITES_DONE, the
+       alone                           writes are still queued (25 steps)          drain for the pass 2 engine
+s2     core restarts before the        core reset, the core's crossing half is     unit-ctl restarts; tb_top
+       sdram side acknowledges         up while the sdram side still runs, which   reset_core
+                                       takes a message in its restart (7 steps)
+s3     the drain's set is freed when   block k drains set Y, pass 1 of block       tb_top strong_target (blocks
+       the drain starts                k+1 takes Y and writes it (45 steps)        of unequal exponents), the
+                                                                                   closest case
+s4     the output stage applies the    block opened with one setting, register     tb_top settings_change_in_drain
+       live register                   written while its line waits, line leaves
+                                       with the new value (41 steps)
+s5     core abandons without           sdram reset while a line waits in the       tb_top reset_sdram, no whole
+       resetting the output crossing   reorder buffer, the line leaves after the   frame of the block after the
+                                       abandonment (42 steps)                      reset
+s6     a slot opened while the table   SLOT_OPEN in flight when TABLE_BEGIN is     unit-ctl core test, slot
+       is not valid is processed       taken, the block is closed and starts       opened after TABLE_BEGIN freed
+                                       pass 1 (19 steps)                           and lost, no START_PASS
+s7     a drain cut by a link_out       link_out reset during the drain, no         tb_top reset_link_out
+       reset stops reading             DRAIN_DONE, the slot never returns
+                                       (deadlock, 41 steps)
+s8     the output stage reads the      DRAIN_DONE frees the slot and its record,   no case reopens the slot of a
+       sequencer's slot record         and the waiting line finds no settings      waiting line,
+                                       (43 steps)                                  settings_change_in_drain is
+                                                                                   the closest
+d1     the next row is opened without  one pass read visit streams, the next       unit-sdram, the device model
+       the tRRD and tRFC checks        visit's ACTIVE follows one clock after its  of sim/sdram stops at a tRRD
+                                       own (3 steps)                               or tRFC violation
+d2     refresh waits until no visit    refresh requested as a visit starts,        unit-sdram, longest refresh
+       is pending                      passes keep requesting, the REFRESH is      gap checked under load
+                                       later than 15 clocks (18 steps)
+d3     no READ to WRITE turnaround     read visit then write visit of the passes,  unit-sdram, the device model
+                                       WRITE one clock after the last READ         stops on a WRITE while read
+                                       (10 steps)                                  data is still due
+d4     the passes win the arbiter      ingest and a pass request in one clock,     none, the arbiter order is not
+                                       the pass is chosen (3 steps)                checked in a testbench
 =====  ==============================  ==========================================  ==============================

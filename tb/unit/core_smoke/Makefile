@@ -13,7 +13,8 @@ NEXTPNR := timeout 5400 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of
 TRANSFORM := $(wildcard $(RTL)/fft_*.v) $(RTL)/line_reorder.v $(RTL)/twiddle_rom.v \
              $(wildcard $(RTL)/secded_*.v) $(RTL)/tmr_vote.v $(RTL)/rst_fanout.v
 PHASE     := $(wildcard $(RTL)/phase_*.v)
-CROSSING  := $(RTL)/cdc_crossing_reset.v $(RTL)/cdc_sync.v $(RTL)/cdc_ram.v $(RTL)/gray_decode.v
+CROSSING  := $(RTL)/cdc_crossing_reset.v $(RTL)/cdc_copy.v $(RTL)/cdc_sync.v $(RTL)/cdc_ram.v \
+             $(RTL)/gray_decode.v
 PASS12    := $(addprefix $(RTL)/,core_pass12.v core_reader.v core_line_tags.v \
              core_exponent_sets.v core_exponent_ram.v) $(TRANSFORM) $(PHASE)
 PASS3     := $(addprefix $(RTL)/,core_pass3.v core_reader.v core_line_tags.v \

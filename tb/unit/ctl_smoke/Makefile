@@ -6,10 +6,18 @@ BUILD  ?= $(ROOT)/build/ctl
 PYTHON ?= python3
 RTL    := $(ROOT)/rtl
 
+CROSSING := $(addprefix $(RTL)/, ctl_msg_fifo.v cdc_fifo.v cdc_ram.v cdc_sync.v cdc_crossing_reset.v \
+                                 cdc_copy.v tmr_vote.v)
+
 SOURCES := $(ROOT)/tb/unit/ctl_smoke/ctl_smoke_tb.sv $(ROOT)/sim/spi/spi_master.sv \
-           $(wildcard $(RTL)/ctl_*.v) \
-           $(addprefix $(RTL)/, cdc_fifo.v cdc_ram.v cdc_sync.v cdc_crossing_reset.v \
-                                rst_domain.v rst_sync.v tmr_vote.v)
+           $(filter-out $(RTL)/ctl_msg_fifo.v, $(wildcard $(RTL)/ctl_*.v)) $(CROSSING) \
+           $(addprefix $(RTL)/, rst_domain.v rst_sync.v)
+
+CORE_SOURCES := $(ROOT)/tb/unit/ctl_smoke/ctl_core_tb.sv $(RTL)/ctl_sequencer.v \
+                $(RTL)/ctl_sequencer_copy.v $(RTL)/top_core_glue.v $(CROSSING) \
+                $(addprefix $(RTL)/, rst_domain.v rst_sync.v)
+
+UPSET_SOURCES := $(ROOT)/tb/unit/ctl_smoke/ctl_fifo_upset_tb.sv $(CROSSING) $(RTL)/rst_sync.v
 
 DEVICE := --85k --package CABGA554 --speed 8 --out-of-context --placer static
 
@@ -22,15 +30,34 @@ $(BUILD)/smoke/ctl_smoke.vvp: $(SOURCES)
 	mkdir -p $(BUILD)/smoke
 	iverilog -g2012 -Wall -Wno-timescale -o $@ -s ctl_smoke_tb $(SOURCES)
 
-# The log must end in PASS
-run: $(BUILD)/smoke/ctl_smoke.vvp
+$(BUILD)/smoke/ctl_core.vvp: $(CORE_SOURCES)
+	mkdir -p $(BUILD)/smoke
+	iverilog -g2012 -Wall -Wno-timescale -o $@ -s ctl_core_tb $(CORE_SOURCES)
+
+$(BUILD)/smoke/ctl_fifo_upset.vvp: $(UPSET_SOURCES)
+	mkdir -p $(BUILD)/smoke
+	iverilog -g2012 -Wall -Wno-timescale -o $@ -s ctl_fifo_upset_tb $(UPSET_SOURCES)
+
+# Each log must end in PASS: the smoke test, the table burst and abandon
+# races with the core glue, and single upsets in the message queue
+run: $(BUILD)/smoke/ctl_smoke.vvp $(BUILD)/smoke/ctl_core.vvp $(BUILD)/smoke/ctl_fifo_upset.vvp
+	vvp -n $(BUILD)/smoke/ctl_core.vvp | tee $(BUILD)/smoke/core.log
+	grep -q "^PASS ctl_core" $(BUILD)/smoke/core.log
+	vvp -n $(BUILD)/smoke/ctl_fifo_upset.vvp | tee $(BUILD)/smoke/upset.log
+	grep -q "^PASS ctl_fifo_upset" $(BUILD)/smoke/upset.log
 	vvp -n $< | tee $(BUILD)/smoke/run.log
 	grep -q "^PASS ctl_smoke" $(BUILD)/smoke/run.log
 
-# Two copies upset at once, outside the protection: the test must fail
-bad: $(BUILD)/smoke/ctl_smoke.vvp
+# Two copies upset at once, outside the protection: every test must fail,
+# the queue test once per group of registers
+bad: $(BUILD)/smoke/ctl_smoke.vvp $(BUILD)/smoke/ctl_fifo_upset.vvp
 	vvp -n $< +bad | tee $(BUILD)/smoke/bad.log
 	grep -q "^FAIL ctl_smoke" $(BUILD)/smoke/bad.log
+	for group in 0 1 2 3 4 5; do \
+	    vvp -n $(BUILD)/smoke/ctl_fifo_upset.vvp +bad=$$group > $(BUILD)/smoke/bad_upset_$$group.log; \
+	    grep "^FAIL ctl_fifo_upset" $(BUILD)/smoke/bad_upset_$$group.log || \
+	        { echo "group $$group: double upset not seen"; exit 1; }; \
+	done
 
 # ===========================================================================
 # Synthesis, each unit alone
@@ -54,8 +81,7 @@ $(BUILD)/synth/scrub.json: $(addprefix $(RTL)/, ctl_scrub.v ctl_scrub_copy.v tmr
 	    chparam -set RAMS 5 -set DEPTHS 80'h0A29_1000_0800_0800_0800 ctl_scrub; \
 	    synth_ecp5 -nowidelut -top ctl_scrub -json $@; tee -o $(BUILD)/synth/scrub.txt stat"
 
-$(BUILD)/synth/fifo.json: $(addprefix $(RTL)/, ctl_msg_fifo.v cdc_fifo.v cdc_ram.v cdc_sync.v \
-                                              cdc_crossing_reset.v)
+$(BUILD)/synth/fifo.json: $(CROSSING)
 	mkdir -p $(BUILD)/synth
 	yosys -q -l $(BUILD)/synth/fifo.log -p "read_verilog $^; \
 	    synth_ecp5 -nowidelut -top ctl_msg_fifo -json $@; tee -o $(BUILD)/synth/fifo.txt stat"
@@ -75,6 +101,8 @@ tmr: synth
 	    --require ctl_spi --require ctl_regfile_copy
 	$(PYTHON) $(ROOT)/tools/tmr_check.py $(BUILD)/synth/scrub.json --top ctl_scrub \
 	    --require ctl_scrub_copy
+	$(PYTHON) $(ROOT)/tools/tmr_check.py $(BUILD)/synth/fifo.json --top ctl_msg_fifo \
+	    --require cdc_copy
 	$(PYTHON) -c "import json, sys; n = json.load(open(sys.argv[1])); \
 	    top = next(m for m in n['modules'] if n['modules'][m]['attributes'].get('top')); \
 	    del n['modules'][top]['cells']['lane[2].sequencer']; \

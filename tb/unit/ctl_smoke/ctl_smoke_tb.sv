@@ -228,7 +228,8 @@ module ctl_smoke_tb;
         .abandon               (abandon),
         .table_write           (table_write),
         .table_address         (table_address),
-        .table_data            (table_data)
+        .table_data            (table_data),
+        .table_ready           (1'b1)
     );
 
     wire [1:0]  scrub_request;

@@ -8,7 +8,8 @@ BUILD   := $(ROOT)/build/links
 CELLS   := /usr/local/share/yosys/ecp5
 HERE    := $(ROOT)/tb/unit/link_smoke
 
-CDC     := $(wildcard $(RTL)/cdc_*.v) $(wildcard $(RTL)/gray_*.v) $(RTL)/crc32_bzip2.v
+CDC     := $(wildcard $(RTL)/cdc_*.v) $(wildcard $(RTL)/gray_*.v) $(RTL)/crc32_bzip2.v $(RTL)/tmr_vote.v
+RESET   := $(RTL)/rst_sync.v
 LIN     := $(wildcard $(RTL)/lin_*.v)
 LOUT    := $(wildcard $(RTL)/lout_*.v)
 PHY     := $(RTL)/lin_phy.v $(RTL)/lout_phy.v $(RTL)/lout_clocks.v
@@ -36,17 +37,17 @@ lint:
 # ---------------------------------------------------------------------------
 # Simulation
 # ---------------------------------------------------------------------------
-$(BUILD)/sim/input.vvp: link_input_tb.v link_loop.v $(CDC) $(LIN) $(LOUT) $(MODELS)
+$(BUILD)/sim/input.vvp: link_input_tb.v link_loop.v $(CDC) $(RESET) $(LIN) $(LOUT) $(MODELS)
 	@mkdir -p $(dir $@)
-	iverilog -g2012 -o $@ -I$(RTL) link_input_tb.v link_loop.v $(CDC) $(LIN) $(RTL)/lout_phy.v $(RTL)/lout_clocks.v $(MODELS)
+	iverilog -g2012 -o $@ -I$(RTL) link_input_tb.v link_loop.v $(CDC) $(RESET) $(LIN) $(RTL)/lout_phy.v $(RTL)/lout_clocks.v $(MODELS)
 
-$(BUILD)/sim/output.vvp: link_output_tb.v link_loop.v $(CDC) $(LIN) $(LOUT) $(MODELS)
+$(BUILD)/sim/output.vvp: link_output_tb.v link_loop.v $(CDC) $(RESET) $(LIN) $(LOUT) $(MODELS)
 	@mkdir -p $(dir $@)
-	iverilog -g2012 -o $@ -I$(RTL) link_output_tb.v link_loop.v $(CDC) $(RTL)/lin_phy.v $(RTL)/lin_align.v $(LOUT) $(MODELS)
+	iverilog -g2012 -o $@ -I$(RTL) link_output_tb.v link_loop.v $(CDC) $(RESET) $(RTL)/lin_phy.v $(RTL)/lin_align.v $(LOUT) $(MODELS)
 
-$(BUILD)/sim/fifo.vvp: cdc_fifo_tb.v $(CDC)
+$(BUILD)/sim/fifo.vvp: cdc_fifo_tb.v $(CDC) $(RESET)
 	@mkdir -p $(dir $@)
-	iverilog -g2012 -o $@ cdc_fifo_tb.v $(CDC)
+	iverilog -g2012 -o $@ cdc_fifo_tb.v $(CDC) $(RESET)
 
 # Every run must print its own PASS line, anything else fails the target.
 sim: $(BUILD)/sim/input.vvp $(BUILD)/sim/output.vvp $(BUILD)/sim/fifo.vvp
@@ -124,9 +125,9 @@ io: $(BUILD)/io/io_check.json
 	grep "Max frequency" io_check.log | tail -3; \
 	! grep -q "^ERROR" io_check.log
 
-$(BUILD)/io/io_check.json: io_check.v $(CDC) $(LIN)
+$(BUILD)/io/io_check.json: io_check.v $(CDC) $(RESET) $(LIN)
 	@mkdir -p $(dir $@)
-	yosys -q -l $(BUILD)/io/synth_io_check.log -p "read_verilog -I$(RTL) io_check.v $(CDC) $(LIN); \
+	yosys -q -l $(BUILD)/io/synth_io_check.log -p "read_verilog -I$(RTL) io_check.v $(CDC) $(RESET) $(LIN); \
 	    synth_ecp5 -nowidelut -top io_check -json $@"
 
 clean:

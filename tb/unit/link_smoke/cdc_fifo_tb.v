@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// cdc_fifo_tb.v : dual-clock FIFO and pulse crossing smoke test
+// cdc_fifo_tb.v : dual-clock FIFO smoke test
 // ---------------------------------------------------------------------------
 `timescale 1ns / 1ps
 `default_nettype none
@@ -12,8 +12,8 @@ module cdc_fifo_tb;
     always #6.5 read_clk  = ~read_clk;
 
     wire write_rst, read_rst;
-    cdc_reset_sync write_reset (.clk(write_clk), .rst_in(write_rst_in), .rst_out(write_rst));
-    cdc_reset_sync read_reset  (.clk(read_clk),  .rst_in(read_rst_in),  .rst_out(read_rst));
+    rst_sync write_reset (.clk(write_clk), .arst(write_rst_in), .rst(write_rst));
+    rst_sync read_reset  (.clk(read_clk),  .arst(read_rst_in),  .rst(read_rst));
 
     reg         write_enable = 1'b0, read_enable = 1'b0;
     reg  [17:0] write_data = 18'd0;
@@ -75,31 +75,6 @@ module cdc_fifo_tb;
         end
     end
 
-    // Pulse crossing, every pulse offered while idle arrives exactly once
-    reg     pulse_in = 1'b0;
-    wire    pulse_busy, pulse_out;
-    integer pulses_sent = 0, pulses_seen = 0;
-
-    cdc_pulse crossing (
-        .source_clk   (write_clk),
-        .source_rst   (write_rst),
-        .source_pulse (pulse_in),
-        .source_busy  (pulse_busy),
-        .target_clk   (read_clk),
-        .target_rst   (read_rst),
-        .target_pulse (pulse_out)
-    );
-
-    always @(posedge write_clk) begin
-        pulse_in <= running && !pulse_busy && !pulse_in && ($random(seed) % 2 == 0);
-        if (pulse_in && !pulse_busy)
-            pulses_sent = pulses_sent + 1;
-    end
-
-    always @(posedge read_clk)
-        if (pulse_out)
-            pulses_seen = pulses_seen + 1 + fault;
-
     task restart;
         input integer side;
         begin
@@ -125,14 +100,6 @@ module cdc_fifo_tb;
         wait (!held_lut && !read_held_lut);
         running = 1'b1;
         #20000;
-        running = 1'b0;
-        #500;
-        if (pulses_seen != pulses_sent || pulses_sent < 100) begin
-            $display("FAIL: %0d pulses sent, %0d arrived", pulses_sent, pulses_seen);
-            failures = failures + 1;
-        end
-        $display("pulses sent %0d, arrived %0d", pulses_sent, pulses_seen);
-        running = 1'b1;
         restart(0);
         #20000;
         restart(1);

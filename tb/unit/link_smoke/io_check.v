@@ -30,8 +30,8 @@ module io_check (
         .lane_bits     (lane_bits)
     );
 
-    cdc_reset_sync osc_reset (.clk(clk_osc), .rst_in(1'b0), .rst_out(osc_rst));
-    cdc_reset_sync link_reset (.clk(link_clk), .rst_in(link_reset_request), .rst_out(link_rst));
+    rst_sync osc_reset (.clk(clk_osc), .arst(1'b0), .rst(osc_rst));
+    rst_sync link_reset (.clk(link_clk), .arst(link_reset_request), .rst(link_rst));
 
     lin_monitor monitor (
         .clk                (clk_osc),

@@ -35,9 +35,9 @@ module link_input_tb;
         .sclk          (tx_sclk)
     );
 
-    cdc_reset_sync tx_reset    (.clk(tx_sclk),   .rst_in(board_rst), .rst_out(tx_rst));
-    cdc_reset_sync sdram_reset (.clk(sdram_clk), .rst_in(board_rst | sdram_rst_in), .rst_out(sdram_rst));
-    cdc_reset_sync ctrl_reset  (.clk(ctrl_clk),  .rst_in(board_rst), .rst_out(ctrl_rst));
+    rst_sync tx_reset    (.clk(tx_sclk),   .arst(board_rst), .rst(tx_rst));
+    rst_sync sdram_reset (.clk(sdram_clk), .arst(board_rst | sdram_rst_in), .rst(sdram_rst));
+    rst_sync ctrl_reset  (.clk(ctrl_clk),  .arst(board_rst), .rst(ctrl_rst));
 
     // ------------------------------------------------------------------------
     // Transmitter and loop
@@ -105,10 +105,10 @@ module link_input_tb;
         .return_event       (return_event)
     );
 
-    cdc_reset_sync link_reset (
+    rst_sync link_reset (
         .clk     (link_clk),
-        .rst_in  (board_rst | link_reset_request),
-        .rst_out (link_rst)
+        .arst    (board_rst | link_reset_request),
+        .rst     (link_rst)
     );
 
     wire             locked, link_held, line_committed, staging_held, link_reset_event;

@@ -30,7 +30,7 @@ module link_output_tb;
         .sclk          (sclk)
     );
 
-    cdc_reset_sync out_reset (.clk(sclk), .rst_in(board_rst), .rst_out(out_rst));
+    rst_sync out_reset (.clk(sclk), .arst(board_rst), .rst(out_rst));
 
     // ------------------------------------------------------------------------
     // Line source, two cycles of read latency
@@ -128,7 +128,7 @@ module link_output_tb;
         .lane_bits     (lane_bits)
     );
 
-    cdc_reset_sync rx_reset (.clk(rx_clk), .rst_in(board_rst), .rst_out(rx_rst));
+    rst_sync rx_reset (.clk(rx_clk), .arst(board_rst), .rst(rx_rst));
 
     wire [15:0] rx_word;
     wire        frame_start, locked, marker_error;

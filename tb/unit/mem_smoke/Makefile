@@ -8,7 +8,7 @@ BUILD  ?= $(ROOT)/build/mem
 SEEDS  ?= 1 2 3 4
 
 MOVERS := $(wildcard $(RTL)/mem_*.v)
-COMMON := $(RTL)/cdc_crossing_reset.v $(RTL)/cdc_sync.v $(RTL)/cdc_ram.v $(RTL)/gray_decode.v \
+COMMON := $(RTL)/cdc_crossing_reset.v $(RTL)/cdc_copy.v $(RTL)/cdc_sync.v $(RTL)/cdc_ram.v $(RTL)/gray_decode.v \
           $(RTL)/secded_encode.v $(RTL)/secded_decode.v $(RTL)/tmr_vote.v $(RTL)/rst_fanout.v
 SDRAM  := $(RTL)/sdram_controller.v $(RTL)/sdram_core.v $(RTL)/sdram_control.v \
           $(RTL)/sdram_copy.v $(RTL)/sdram_sched.v $(RTL)/sdram_walk.v $(RTL)/tile_addr.v \
