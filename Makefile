@@ -14,7 +14,7 @@ RTL_FILES := $(sort $(wildcard rtl/*.v))
 
 UNIT_STAGES := unit-model unit-fft unit-link unit-sdram unit-reset unit-ctl
 
-.PHONY: FORCE all test lint model-test tools-test iq-small unit $(UNIT_STAGES) mutants tb-top pincheck synth pack units \
+.PHONY: FORCE all test lint model-test tools-test iq-small unit $(UNIT_STAGES) mutants tb-top pincheck synth pack units postvoter \
         model fault full iq pnr cdc ooc clean tables
 
 all: test
@@ -23,7 +23,7 @@ all: test
 # CI
 # ===========================================================================
 # The stages are independent and run side by side under make -j.
-test: lint model-test tools-test iq-small pincheck unit mutants tb-top synth pack units
+test: lint model-test tools-test iq-small pincheck unit mutants tb-top synth pack units postvoter
 	@echo "test: all stages passed"
 
 lint:
@@ -137,6 +137,10 @@ synth: $(BUILD)/synth/engine.json
 units: $(BUILD)/synth/engine.json
 	$(PYTHON) tools/unit_usage.py --netlist $< | tee $(BUILD)/synth/units.txt
 
+# Every register after a voter is one of three copies or is waived
+postvoter: $(BUILD)/synth/engine.json
+	$(PYTHON) tools/postvoter_check.py --netlist $< --waivers flow/postvoter_waivers.tsv
+
 pack: $(BUILD)/synth/engine.json
 	nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf constraints/engine.lpf \
 	    --pack-only -l $(BUILD)/synth/pack.log
@@ -190,7 +194,7 @@ pnr-seed%: $(BUILD)/synth/engine.json
 	    > $(BUILD)/pnr/seed$*/paths.txt; echo "path report exit $$?" >> $(BUILD)/pnr/seed$*/paths.txt
 	ecppack --compress $(BUILD)/pnr/seed$*/engine.config $(BUILD)/pnr/seed$*/engine.bit
 	$(PYTHON) tools/pnr_summary.py --report $(BUILD)/pnr/seed$*/report.json \
-	    --log $(BUILD)/pnr/seed$*/nextpnr.log --bitstream $(BUILD)/pnr/seed$*/engine.bit \
+	    --paths $(BUILD)/pnr/seed$*/paths.txt --bitstream $(BUILD)/pnr/seed$*/engine.bit \
 	    --utilization $(BUILD)/synth/utilization.txt | tee $(BUILD)/pnr/seed$*/summary.txt
 	exit $$(cat $(BUILD)/pnr/seed$*/status)
 

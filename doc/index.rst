@@ -44,6 +44,8 @@ Chirp-Scaling Engine: Protocol Models           Murphi models of the slot hand-o
 Chirp-Scaling Engine: Top-Level Testbench       harness, cases and scoreboard
 Chirp-Scaling Engine: Unit Model Testbenches    unit testbenches against the model
 Chirp-Scaling Engine: Netlist Simulation        primitive models and netlist tests
+Chirp-Scaling Engine: Hold and Voter Checks     hold slack of routed runs and single
+                                                registers after a voter
 Chirp-Scaling Engine: Upset Injection           single upsets in triplicated state and
                                                 errors in SECDED RAMs
 ==============================================  ==============================================

@@ -27,11 +27,46 @@ RESOURCES = [
 ]
 
 
+HOLD_ROW = re.compile(r"^  (\S+)\s+(-?\d+\.\d+)\s+(\d+)\s+(\d+)\s+(.+)$")
+HOLD_CHECK = re.compile(r"^  (ok|FAIL)\s+hold\s+(.*)$")
+
+
+def hold_rows(path, failures):
+    """Worst hold slack per clock from the path report, and its agreement with nextpnr."""
+    try:
+        with open(path) as handle:
+            lines = handle.read().split("\n")
+    except OSError as error:
+        failures.append("hold not reported")
+        return ["no path report (%s)" % error]
+    if "Hold" not in lines:
+        failures.append("hold not reported")
+        return ["the path report has no hold section"]
+    rows = []
+    worst = None
+    for line in lines[lines.index("Hold") + 2:]:
+        match = HOLD_ROW.match(line)
+        if not match:
+            break
+        clock, slack, negative, endpoints, arrival = match.groups()
+        worst = float(slack) if worst is None else min(worst, float(slack))
+        rows.append("%-26s worst %7.3f ns  %5s of %6s endpoints negative  (clock %s)"
+                    % (clock, float(slack), negative, endpoints, arrival))
+    check = [HOLD_CHECK.match(line) for line in lines if HOLD_CHECK.match(line)]
+    if not rows or not check:
+        failures.append("hold not reported")
+        return rows + ["the path report has no hold rows or no hold check"]
+    rows.append("against nextpnr: %s, %s" % (check[0].group(1), check[0].group(2)))
+    if worst < 0 or check[0].group(1) != "ok":
+        failures.append("hold")
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", required=True)
-    parser.add_argument("--log", required=True)
     parser.add_argument("--bitstream", required=True)
+    parser.add_argument("--paths", required=True, help="output of timing_paths.py")
     parser.add_argument("--utilization")
     args = parser.parse_args()
 
@@ -73,14 +108,8 @@ def main():
                                                 100.0 * entry["used"] / entry["available"]))
 
     print("Hold")
-    with open(args.log) as handle:
-        log = handle.read()
-    hold = re.findall(r"(?im)^.*hold.*(?:violation|slack).*$", log)
-    if hold:
-        for line in hold[:8]:
-            print("  " + line.strip())
-    else:
-        print("  no hold line in the nextpnr log")
+    for line in hold_rows(args.paths, failures):
+        print("  " + line)
 
     print("Image")
     size = os.path.getsize(args.bitstream) * 8
@@ -89,7 +118,7 @@ def main():
         failures.append("image %d bits" % size)
     print("  compressed %d bits against the %d-bit flash slot: %s" % (size, FLASH_SLOT_BITS,
                                                                     state))
-    print("%d passed, %d failed" % (len(TARGETS) + 1 - len(failures), len(failures)))
+    print("%d passed, %d failed" % (len(TARGETS) + 2 - len(failures), len(failures)))
     return 1 if failures else 0
 
 

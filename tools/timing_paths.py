@@ -95,7 +95,7 @@ IO_REGISTER_IGNORED = {"IOLDO", "IOLDOI", "IOLDOD", "IOLTO", "PADDI", "DQSR90", 
 ASYNC_CELLS = {"DTR", "USRMCLK", "SEDGA", "GSR", "JTAGG", "DQSBUFM", "DDRDLL"}
 CLOCK_CELLS = {"DCCA", "DCSC", "ECLKSYNCB", "ECLKBRIDGECS", "TRELLIS_ECLKBUF", "CLKDIVF",
                "EHXPLLL", "OSCG", "ALU54B"}
-STEP_TYPES = ("clk-to-q", "routing", "logic", "setup", "source", "clk-skew")
+STEP_TYPES = ("clk-to-q", "routing", "logic", "setup", "hold", "source", "clk-skew")
 
 
 class TimingError(Exception):
@@ -292,8 +292,10 @@ def pin_wires(cell, port):
             names = ["WRE%d_SLICE" % index]
         elif kind == "TRELLIS_FF" and port in ("DI", "M"):
             names = ["%s%d_SLICE" % (port, lut)]
-        elif kind == "TRELLIS_FF" and port in ("CE", "LSR"):
+        elif kind == "TRELLIS_FF" and port in ("CE", "LSR", "CLK"):
             names = ["%s%d_SLICE" % (port, index)]
+        elif kind == "TRELLIS_COMB" and port == "WCK":
+            names = ["WCK%d_SLICE" % index]
     elif kind == "DP16KD":
         names = ["J%s_EBR" % port]
     elif kind == "MULT18X18D":
@@ -369,10 +371,10 @@ class Routing:
 # Cell timing model
 # ===========================================================================
 class Pin:
-    __slots__ = ("cell", "port", "role", "clock", "edge", "value", "kind", "group")
+    __slots__ = ("cell", "port", "role", "clock", "edge", "value", "kind", "group", "clock_port")
 
     def __init__(self, cell, port, role, clock=None, edge=None, value=0.0, kind=None,
-                 group=None):
+                 group=None, clock_port=None):
         self.cell = cell
         self.port = port
         self.role = role
@@ -381,6 +383,7 @@ class Pin:
         self.value = value
         self.kind = kind
         self.group = group
+        self.clock_port = clock_port
 
 
 def comb_type(cell):
@@ -446,10 +449,12 @@ def classify(name, cell, model):
             return
         if output:
             value = lookup(table, key, "clock-to-output")
-            roles[port] = Pin(name, port, "launch", clock, edge, value, key[0], key[1])
+            roles[port] = Pin(name, port, "launch", clock, edge, value, key[0], key[1],
+                              clock_port)
         else:
             value = lookup(table, key, "setup")
-            roles[port] = Pin(name, port, "capture", clock, edge, value, key[0], key[1])
+            roles[port] = Pin(name, port, "capture", clock, edge, value, key[0], key[1],
+                              clock_port)
 
     if kind == "TRELLIS_COMB":
         timing_type = comb_type(cell)
@@ -592,75 +597,123 @@ def split_pin(text):
     return tuple(text.rsplit(".", 1))
 
 
-def parse_log(path):
-    """Last critical path of every clock, as lists of steps."""
+def read_path(lines, index, title):
+    """Steps of one path report from line index on, and the line after it."""
+    steps = []
+    total = 0.0
+    complete = False
+    while index < len(lines):
+        line = lines[index]
+        index += 1
+        if line.strip() in ("", "Info:"):
+            break
+        step = STEP.match(line)
+        if step:
+            kind, current, running, label, text = step.groups()
+            entry = {"type": kind, "delay": float(current), "total": float(running)}
+            if label == "Net":
+                net = NET_TEXT.match(text)
+                if not net:
+                    raise TimingError("log line %d: net step does not parse" % index)
+                entry["net"] = net.group(1)
+            else:
+                entry["cell"], entry["port"] = split_pin(text)
+            # Three figures rounded to 10 ps each
+            if abs(total + entry["delay"] - entry["total"]) > 0.016:
+                raise TimingError("log line %d: running total %.2f does not follow"
+                                  % (index, entry["total"]))
+            total = entry["total"]
+            steps.append(entry)
+            continue
+        sink = SINK.match(line)
+        if sink:
+            if not steps or "net" not in steps[-1]:
+                raise TimingError("log line %d: sink without a net" % index)
+            steps[-1]["cell"], steps[-1]["port"] = split_pin(sink.group(1))
+            continue
+        if SUMMARY.match(line):
+            complete = True
+            continue
+        if re.match(r"^Info:\s+type curr\s+total name$", line) or \
+           re.match(r"^Info:\s+Defined in:$", line) or re.match(r"^Info:\s{20,}\S+$", line):
+            continue
+        raise TimingError("log line %d in a path report does not parse: %s"
+                          % (index, line.strip()))
+    if not complete or not steps:
+        raise TimingError("log path '%s' ends early" % title)
+    if any("cell" not in step for step in steps):
+        raise TimingError("log path '%s' has a net without a sink" % title)
+    return steps, index
+
+
+def read_log(path):
     try:
         with open(path, errors="replace") as handle:
-            lines = handle.read().split("\n")
+            return handle.read().split("\n")
     except OSError as error:
         raise TimingError("log %s: %s" % (path, error))
+
+
+def parse_log(path):
+    """Last critical path of every clock, as lists of steps."""
+    lines = read_log(path)
     paths = {}
     index = 0
     while index < len(lines):
-        line = lines[index]
-        match = SECTION.match(line)
+        match = SECTION.match(lines[index])
         index += 1
         if not match:
             continue
         title = match.group(2)
+        key = None
         if match.group(1) == "clock":
             clock = re.fullmatch(r"'([^']+)' \((\w+) -> (\w+)\)", title)
             if not clock:
                 raise TimingError("log line %d: clock section '%s' does not parse" % (index, title))
             key = (clock.group(1), clock.group(2), clock.group(3))
-        else:
-            key = None
-        steps = []
-        total = 0.0
-        complete = False
-        while index < len(lines):
-            line = lines[index]
-            index += 1
-            if line.strip() in ("", "Info:"):
-                break
-            step = STEP.match(line)
-            if step:
-                kind, current, running, label, text = step.groups()
-                entry = {"type": kind, "delay": float(current), "total": float(running)}
-                if label == "Net":
-                    net = NET_TEXT.match(text)
-                    if not net:
-                        raise TimingError("log line %d: net step does not parse" % index)
-                    entry["net"] = net.group(1)
-                else:
-                    entry["cell"], entry["port"] = split_pin(text)
-                if abs(total + entry["delay"] - entry["total"]) > 0.011:
-                    raise TimingError("log line %d: running total %.2f does not follow"
-                                      % (index, entry["total"]))
-                total = entry["total"]
-                steps.append(entry)
-                continue
-            sink = SINK.match(line)
-            if sink:
-                if not steps or "net" not in steps[-1]:
-                    raise TimingError("log line %d: sink without a net" % index)
-                steps[-1]["cell"], steps[-1]["port"] = split_pin(sink.group(1))
-                continue
-            if SUMMARY.match(line):
-                complete = True
-                continue
-            if re.match(r"^Info:\s+type curr\s+total name$", line) or \
-               re.match(r"^Info:\s+Defined in:$", line) or re.match(r"^Info:\s{20,}\S+$", line):
-                continue
-            raise TimingError("log line %d in a critical path report does not parse: %s"
-                              % (index, line.strip()))
-        if not complete or not steps:
-            raise TimingError("log critical path '%s' ends early" % title)
-        if any("cell" not in step for step in steps):
-            raise TimingError("log critical path '%s' has a net without a sink" % title)
+        steps, index = read_path(lines, index, title)
         if key is not None:
             paths[key] = steps
     return paths
+
+
+HOLD_COUNT = re.compile(r"^Info: (\d+) Hold/min time violations")
+HOLD_SECTION = re.compile(r"^(?:ERROR|Warning|Info): Hold/min time violation for "
+                          r"(clock|path) '([^']+)'(?: -> '([^']+)')?:$")
+
+
+def parse_holds(path):
+    """nextpnr's count of hold violations and the paths it prints."""
+    lines = read_log(path)
+    routed = [number for number, line in enumerate(lines) if line == "Info: Routing complete."]
+    if not routed:
+        raise TimingError("log %s does not show routing complete" % path)
+    count = None
+    shown = []
+    index = routed[-1]
+    while index < len(lines):
+        line = lines[index]
+        index += 1
+        match = HOLD_COUNT.match(line)
+        if match:
+            if count is not None:
+                raise TimingError("log line %d: a second hold count after routing" % index)
+            count = int(match.group(1))
+            continue
+        match = HOLD_SECTION.match(line)
+        if not match:
+            if "Hold/min time violation" in line:
+                raise TimingError("log line %d: hold line does not parse: %s" % (index, line))
+            continue
+        if count is None:
+            raise TimingError("log line %d: hold path without a violation count" % index)
+        steps, index = read_path(lines, index, match.group(2))
+        if steps[-1]["type"] != "hold":
+            raise TimingError("log line %d: hold path does not end in a hold step" % index)
+        launch = match.group(2)
+        capture = match.group(3) or launch
+        shown.append({"launch": launch, "capture": capture, "steps": steps})
+    return count or 0, shown
 
 
 def load_report(path):
@@ -676,13 +729,17 @@ def load_report(path):
     # nextpnr 0.11 lists, for every net into an endpoint, the earliest and
     # latest arrival at the endpoint from each launching clock.
     arrivals = defaultdict(list)
+    earliest = defaultdict(list)
     try:
         for entry in report["detailed_net_timings"]:
             for end in entry["endpoints"]:
                 delay = end["delay"]
                 latest = max(delay) if isinstance(delay, list) else delay
+                first = min(delay) if isinstance(delay, list) else delay
                 arrivals[(end["cell"], end["port"])].append(
                     (float(latest), entry["event"], end["event"]))
+                earliest[(end["cell"], end["port"])].append(
+                    (float(first), entry["event"], end["event"]))
         constraints = {net: float(value["constraint"]) for net, value in report["fmax"].items()
                        if "constraint" in value}
         critical = []
@@ -698,7 +755,7 @@ def load_report(path):
             critical.append((path["from"], path["to"], steps))
     except (KeyError, TypeError, ValueError, AttributeError) as error:
         raise TimingError("report %s does not parse: %s" % (path, error))
-    return arrivals, constraints, critical
+    return arrivals, earliest, constraints, critical
 
 
 # ===========================================================================
@@ -1010,6 +1067,152 @@ def compare_arrivals(graph, results, reported):
 
 
 # ===========================================================================
+# Hold
+# ===========================================================================
+# nextpnr takes hold times from the Trellis database at the slow corner, and
+# zero for the I/O registers and for a pin the database does not list.
+HOLD_CELLS = {
+    "TRELLIS_FF":   "SLOGICB",
+    "TRELLIS_COMB": "SDPRAME",
+    "DP16KD":       "DP16KD:REGMODE_A=NOREG,REGMODE_B=NOREG",
+    "MULT18X18D":   "MULT18X18D:REGS=OUTPUT",
+}
+
+
+def load_hold_times(root):
+    path = os.path.join(root, "ECP5", "timing", "speed_8", "cells.json")
+    table = {}
+    try:
+        with open(path) as handle:
+            data = json.load(handle)
+        for kind, entry_name in HOLD_CELLS.items():
+            for entry in data[entry_name]:
+                if entry["type"] == "SetupHold":
+                    key = (kind, entry["pin"])
+                    table[key] = max(table.get(key, 0.0), entry["hold"][2] / 1000.0)
+    except (OSError, ValueError, KeyError, TypeError, IndexError) as error:
+        raise TimingError("Trellis cell timing %s does not parse: %s" % (path, error))
+    return table
+
+
+def hold_time(table, cell, port):
+    kind = cell["type"]
+    if kind in ("IOLOGIC", "SIOLOGIC"):
+        return 0.0
+    if kind not in HOLD_CELLS:
+        raise TimingError("no hold time known for %s pin %s" % (kind, port))
+    names = [port, port_group(port), port_group(port) + "0"]
+    if kind in ("TRELLIS_FF", "TRELLIS_COMB"):
+        names.insert(0, port + cell["bel"][-1])
+    for name in names:
+        if (kind, name) in table:
+            return table[(kind, name)]
+    return 0.0
+
+
+class ClockTree:
+    """Routed arrival of a clock at a register's clock pin."""
+
+    def __init__(self, netlist, routing):
+        self.netlist = netlist
+        self.routing = routing
+        self.trees = {}
+
+    @staticmethod
+    def is_global(net):
+        return net.startswith("$glbnet$")
+
+    def arrival(self, cell_name, clock_port):
+        cell = self.netlist.cells[cell_name]
+        net = cell["ports"].get(clock_port)
+        if net is None:
+            raise TimingError("register %s has no net on %s" % (cell_name, clock_port))
+        # nextpnr gives a promoted clock no delay on the global network, and
+        # its hold report is matched only so.
+        if self.is_global(net):
+            return 0.0
+        if net not in self.trees:
+            text = self.netlist.routing.get(net)
+            if not text:
+                raise TimingError("clock net %s has no ROUTING attribute" % net)
+            self.trees[net] = self.routing.tree(net, text)[0]
+        delays = self.trees[net]
+        for wire in pin_wires(cell, clock_port):
+            if wire in delays:
+                return delays[wire]
+        raise TimingError("no wire of %s.%s is in the routing of clock %s"
+                          % (cell_name, clock_port, net))
+
+
+def event_clock(event):
+    edge, _, clock = event.partition(" ")
+    return (clock, edge) if clock else (None, None)
+
+
+def analyse_hold(graph, earliest, periods, holds, clocks, netlist):
+    """Worst hold slack of every endpoint launched and captured on one clock."""
+    results = defaultdict(dict)
+    untimed = set()
+    for (cell, port), entries in earliest.items():
+        for first, launch, capture in entries:
+            launch_clock, launch_edge = event_clock(launch)
+            capture_clock, capture_edge = event_clock(capture)
+            if launch_clock is None or launch_clock != capture_clock:
+                continue
+            pin_id = graph.index.get((cell, port))
+            if pin_id is None or graph.pins[pin_id].role != "capture":
+                untimed.add("%s.%s" % (cell, port))
+                continue
+            pin = graph.pins[pin_id]
+            skew = clocks.arrival(cell, pin.clock_port)
+            slack = first - skew - hold_time(holds, netlist.cells[cell], port)
+            if launch_edge != capture_edge:
+                slack += periods.get(capture_clock, 0.0) / 2
+            best = results[capture_clock].get(pin_id)
+            if best is None or slack < best:
+                results[capture_clock][pin_id] = slack
+    return results, sorted(untimed)
+
+
+def check_holds(graph, hold_results, clocks, count, shown):
+    """Tool's hold slacks against the violations that nextpnr prints."""
+    problems = []
+    cross = 0
+    for path in shown:
+        if path["launch"] != path["capture"]:
+            cross += 1
+            continue
+        steps = path["steps"]
+        end = (steps[-1]["cell"], steps[-1]["port"])
+        clock = event_clock(path["capture"])[0]
+        pin_id = graph.index.get(end)
+        mine = hold_results.get(clock, {}).get(pin_id)
+        if mine is None:
+            problems.append("%s.%s has no hold slack in the tool" % end)
+            continue
+        if abs(mine - steps[-1]["total"]) > 0.015:
+            problems.append("%s.%s nextpnr %.2f ns, tool %.3f ns" % (end + (steps[-1]["total"],
+                                                                      mine)))
+        launch = [step for step in steps if step["type"] == "clk-to-q"]
+        if launch:
+            start = graph.pins[graph.index[(launch[0]["cell"], launch[0]["port"])]]
+            skew = clocks.arrival(start.cell, start.clock_port) - \
+                clocks.arrival(end[0], graph.pins[pin_id].clock_port)
+            printed = sum(step["delay"] for step in steps if step["type"] == "clk-skew")
+            if abs(skew - printed) > 0.006:
+                problems.append("%s.%s clock skew nextpnr %.2f ns, tool %.3f ns"
+                                % (end + (printed, skew)))
+    negative = sum(1 for paths in hold_results.values() for slack in paths.values() if slack < 0)
+    message = "nextpnr prints %d violations (%d shown, %d across clocks), tool finds %d" % (
+        count, len(shown), cross, negative)
+    if negative != count - cross:
+        problems.append("counts differ")
+    if problems:
+        message += ", " + "; ".join(problems[:3])
+    return not problems, message
+
+
+# ===========================================================================
 # Report
 # ===========================================================================
 def parse_periods(items, known):
@@ -1050,10 +1253,12 @@ def main(argv=None):
 
 def run(args):
     log_paths = parse_log(args.log)
-    reported, constraints, critical = load_report(args.report)
+    reported, earliest, constraints, critical = load_report(args.report)
     report_paths = check_log_against_report(log_paths, critical)
+    hold_count, hold_shown = parse_holds(args.log)
     netlist = Netlist(args.netlist)
-    routing = Routing(find_trellis(args.trellis_db))
+    trellis = find_trellis(args.trellis_db)
+    routing = Routing(trellis)
 
     model = Model()
     for key, (table, seen) in sorted(learn_delays(critical, netlist, model).items()):
@@ -1063,6 +1268,13 @@ def run(args):
     if graph.looped:
         raise TimingError("%d pins lie on combinational loops and cannot be timed"
                           % graph.looped)
+
+    # Clock skew on fabric clocks, launch later and capture later
+    clocks = ClockTree(netlist, routing)
+    for pin in graph.pins:
+        if pin.role in ("launch", "capture") and not ClockTree.is_global(pin.clock):
+            delay = clocks.arrival(pin.cell, pin.clock_port)
+            pin.value += delay if pin.role == "launch" else -delay
     periods = parse_periods(args.period, {net: 1000.0 / value
                                           for net, value in constraints.items() if value > 0})
     results, arrivals = analyse(graph, periods, args.depth)
@@ -1089,6 +1301,20 @@ def run(args):
     checks.append(("arrivals", not untimed and (not differ or differ[0][0] <= args.tolerance),
                    message))
 
+    # Hold, from nextpnr's earliest arrivals
+    hold_results, hold_untimed = analyse_hold(graph, earliest, periods, load_hold_times(trellis),
+                                              clocks, netlist)
+    good, message = check_holds(graph, hold_results, clocks, hold_count, hold_shown)
+    if hold_untimed:
+        good = False
+        message += ", %d endpoints are not registers here (%s)" % (len(hold_untimed),
+                                                                   hold_untimed[0])
+    missing = sorted(set(results) - set(hold_results))
+    if missing:
+        good = False
+        message += ", no earliest arrivals for %s" % missing[0]
+    checks.append(("hold", good, message))
+
     # Clocks
     print("Clocks")
     print("  %-26s %9s %10s %8s %9s %8s %9s" % ("clock", "target", "period", "worst",
@@ -1099,6 +1325,14 @@ def run(args):
         print("  %-26s %5.1f MHz %7.3f ns %8.2f %9.1f %8d %9d" % (
             clock, 1000.0 / periods[clock], periods[clock], min(slacks), sum(failing),
             len(failing), len(slacks)))
+    print("Hold")
+    print("  %-26s %8s %9s %9s  %s" % ("clock", "worst", "negative", "endpoints",
+                                        "clock arrival"))
+    for clock in sorted(hold_results):
+        slacks = list(hold_results[clock].values())
+        print("  %-26s %8.3f %9d %9d  %s" % (
+            clock, min(slacks), sum(1 for slack in slacks if slack < 0), len(slacks),
+            "global, taken as zero" if ClockTree.is_global(clock) else "routed"))
     print("Calibration against nextpnr's critical paths")
     for clock, good, message in checks:
         print("  %-4s %-26s %s" % ("ok" if good else "FAIL", clock, message))

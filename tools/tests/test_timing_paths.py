@@ -7,12 +7,14 @@ import json
 import os
 import re
 import shutil
+import subprocess
 import tempfile
 
 import timing_paths
 
-CASE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "tests", "cases",
-                    "timing")
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "tests", "cases")
+CASE = os.path.join(CASES, "timing")
+HOLD_CASE = os.path.join(CASES, "hold")
 
 # Two nets of a routed whole-device run and the delay that nextpnr's critical
 # path report gave for one sink of each
@@ -116,7 +118,9 @@ def test_failing_paths_and_unit_pairs():
     assert "core.table:ram 0.71> core:pick_LUT4_Z 0.85> sequencer:carry$CCU2_COMB0 0.00> " \
            "carry$CCU2_COMB1 0.33> state_TRELLIS_FF_Q" in text
     assert "5 endpoints against the detailed report, 0 differ" in text
-    assert "2 passed, 0 failed" in text
+    assert re.search(r"^\s+\$glbnet\$clk_core\s+0\.711\s+0\s+5\s+global, taken as zero$", text,
+                     re.M), text
+    assert "3 passed, 0 failed" in text
 
 
 def test_cross_domain_path_left_out():
@@ -246,3 +250,87 @@ def test_input_registered_multiplier_fails():
             assert "no entry in the delay table" in str(error)
         else:
             raise AssertionError("a multiplier with %s was timed" % key)
+
+
+# ===========================================================================
+# Hold
+# ===========================================================================
+def edit_log(folder, change):
+    path = os.path.join(folder, "nextpnr.log")
+    with open(path) as handle:
+        text = handle.read()
+    with open(path, "w") as handle:
+        handle.write(change(text))
+
+
+def test_hold_count_differs_fails():
+    with copy_of_case() as folder:
+        edit_log(folder, lambda text: text + "\nInfo: 2 Hold/min time violations "
+                                              "(showing 10 worst paths):\n")
+        status, output = run(folder)
+    assert status == 1, output
+    assert re.search(r"FAIL\s+hold\s+nextpnr prints 2 violations .* tool finds 0, counts differ",
+                     output), output
+
+
+def test_unrouted_log_fails():
+    with copy_of_case() as folder:
+        edit_log(folder, lambda text: text.replace("Info: Routing complete.\n", ""))
+        status, output = run(folder)
+    assert status == 2 and "does not show routing complete" in output, output
+
+
+def test_unparsed_hold_line_fails():
+    with copy_of_case() as folder:
+        edit_log(folder, lambda text: text + "\nWarning: Hold/min time violation for clock\n")
+        status, output = run(folder)
+    assert status == 2 and "hold line does not parse" in output, output
+
+
+def place_and_route_hold_case(folder):
+    """Route the hold case with its clock on fabric, as nextpnr then prints hold."""
+    netlist = os.path.join(folder, "hold_skew.json")
+    subprocess.run(["yosys", "-q", "-p", "read_verilog %s; synth_ecp5 -top hold_skew -json %s"
+                    % (os.path.join(HOLD_CASE, "hold_skew.v"), netlist)],
+                   check=True, env=dict(os.environ, TMPDIR=tempfile.gettempdir()))
+    # nextpnr exits non-zero on the hold violations it reports
+    subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "8",
+                    "--json", netlist, "--lpf", os.path.join(HOLD_CASE, "hold_skew.lpf"),
+                    "--no-promote-globals", "--write", os.path.join(folder, "routed.json"),
+                    "--report", os.path.join(folder, "report.json"), "--detailed-timing-report",
+                    "-l", os.path.join(folder, "nextpnr.log")],
+                   stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+    for name in ("routed.json", "report.json", "nextpnr.log"):
+        assert os.path.isfile(os.path.join(folder, name)), "nextpnr wrote no %s" % name
+
+
+def test_hold_against_nextpnr():
+    folder = tempfile.mkdtemp(prefix="hold_case_")
+    try:
+        place_and_route_hold_case(folder)
+        with open(os.path.join(folder, "nextpnr.log")) as handle:
+            log = handle.read()
+        count = int(re.search(r"^Info: (\d+) Hold/min time violations", log, re.M).group(1))
+        printed = re.search(r"violation for clock '[^']+':\n(?:Info:.*\n)*?"
+                            r"Info:\s+hold\s+\S+\s+(\S+)", log)
+        assert count > 0 and printed, "nextpnr printed no hold violation"
+
+        # The first path printed is the worst
+        status, text = run(folder, ["--paths", "0"])
+        assert status == 0, text
+        assert re.search(r"ok\s+hold\s+nextpnr prints %d violations .* tool finds %d$"
+                         % (count, count), text, re.M), text
+        row = re.search(r"^\s+clk\$TRELLIS_IO_IN\s+(-?\d+\.\d+)\s+(\d+)\s+\d+\s+routed$",
+                        text, re.M)
+        assert row, text
+        assert abs(float(row.group(1)) - float(printed.group(1))) < 0.006, \
+            (row.group(1), printed.group(1))
+        assert int(row.group(2)) == count
+
+        # One violation fewer in the log is a disagreement
+        edit_log(folder, lambda text: text.replace("Info: %d Hold/min" % count,
+                                                   "Info: %d Hold/min" % (count - 1)))
+        status, text = run(folder, ["--paths", "0"])
+        assert status == 1 and re.search(r"FAIL\s+hold\s.*counts differ", text), text
+    finally:
+        shutil.rmtree(folder)
