@@ -6,13 +6,15 @@
 // Unused PLL outputs (INTLOCK, REFCLK, CLKINTFB) are left open
 /* verilator lint_off PINMISSING */
 module clock_gen #(
-    parameter CAPTURE_A_CPHASE = 7,
-    parameter CAPTURE_B_CPHASE = 7
+    parameter FORWARD_A_CPHASE = 7,
+    parameter FORWARD_A_FPHASE = 4,
+    parameter FORWARD_B_CPHASE = 7,
+    parameter FORWARD_B_FPHASE = 4
 ) (
     input  wire clk_osc,
     output wire clk_sdram,
-    output wire clk_capture_a,
-    output wire clk_capture_b,
+    output wire clk_forward_a,
+    output wire clk_forward_b,
     output wire clk_edge_out,
     output wire clk_core,
     output wire clk_ctrl,
@@ -24,8 +26,10 @@ module clock_gen #(
     // PLL A, VCO 750 MHz
     // =======================================================================
     // Feedback from CLKOP (125 MHz) with CLKFB_DIV 5 from the 25 MHz input.
-    // The capture phases step by one VCO period (60 degrees at 125 MHz) per
-    // CPHASE above the divider's own value of 5.
+    // CLKOS2 and CLKOS3 drive only the forwarded SDRAM clocks, and their
+    // phase places the read window on the sdram clock. A phase is
+    // CPHASE - 5 VCO periods (1.333 ns) plus FPHASE eighths of one, so the
+    // default 7 and 4 put the forwarded clocks 3.333 ns after clk_sdram.
     (* FREQUENCY_PIN_CLKI = "25" *)
     (* FREQUENCY_PIN_CLKOP = "125" *)
     (* FREQUENCY_PIN_CLKOS = "150" *)
@@ -55,20 +59,20 @@ module clock_gen #(
         .CLKOS_FPHASE     (0),
         .CLKOS2_ENABLE    ("ENABLED"),
         .CLKOS2_DIV       (6),
-        .CLKOS2_CPHASE    (CAPTURE_A_CPHASE),
-        .CLKOS2_FPHASE    (0),
+        .CLKOS2_CPHASE    (FORWARD_A_CPHASE),
+        .CLKOS2_FPHASE    (FORWARD_A_FPHASE),
         .CLKOS3_ENABLE    ("ENABLED"),
         .CLKOS3_DIV       (6),
-        .CLKOS3_CPHASE    (CAPTURE_B_CPHASE),
-        .CLKOS3_FPHASE    (0)
+        .CLKOS3_CPHASE    (FORWARD_B_CPHASE),
+        .CLKOS3_FPHASE    (FORWARD_B_FPHASE)
     ) pll_a (
         .RST          (1'b0),
         .STDBY        (1'b0),
         .CLKI         (clk_osc),
         .CLKOP        (clk_sdram),
         .CLKOS        (clk_edge_out),
-        .CLKOS2       (clk_capture_a),
-        .CLKOS3       (clk_capture_b),
+        .CLKOS2       (clk_forward_a),
+        .CLKOS3       (clk_forward_b),
         .CLKFB        (clk_sdram),
         .PHASESEL0    (1'b0),
         .PHASESEL1    (1'b0),

@@ -56,8 +56,8 @@ module engine_top #(
     // Clocks
     // =======================================================================
     wire clk_sdram;
-    wire clk_capture_a;
-    wire clk_capture_b;
+    wire clk_forward_a;
+    wire clk_forward_b;
     wire clk_edge_out;
     wire clk_core;
     wire clk_ctrl;
@@ -70,8 +70,8 @@ module engine_top #(
     clock_gen clocks (
         .clk_osc       (clk_osc),
         .clk_sdram     (clk_sdram),
-        .clk_capture_a (clk_capture_a),
-        .clk_capture_b (clk_capture_b),
+        .clk_forward_a (clk_forward_a),
+        .clk_forward_b (clk_forward_b),
         .clk_edge_out  (clk_edge_out),
         .clk_core      (clk_core),
         .clk_ctrl      (clk_ctrl),
@@ -79,13 +79,27 @@ module engine_top #(
         .locked_b      (locked_b)
     );
 
+    // Board reset, three copies for each of link_in, sdram, core, table,
+    // link_out and ctrl, then one for the output start-up
+    wire [18:0] board_reset;
+
+    rst_board #(
+        .COPIES (19)
+    ) board (
+        .clk         (clk_sdram),
+        .rst_n       (rst_n),
+        .board_reset (board_reset)
+    );
+
+    wire lout_start_reset = board_reset[18] | ~locked_a;
+
     wire lout_eclk_stop;
     wire lout_divider_reset;
     wire lout_starting;
 
     top_lout_start lout_start (
         .clk           (clk_sdram),
-        .arst          (~rst_n | ~locked_a),
+        .arst          (lout_start_reset),
         .eclk_stop     (lout_eclk_stop),
         .divider_reset (lout_divider_reset),
         .starting      (lout_starting)
@@ -112,7 +126,7 @@ module engine_top #(
 
     rst_domain reset_link_in (
         .clk      (clk_link_in),
-        .arst     (~rst_n | link_reset_request),
+        .arst     (board_reset[2:0] | {3{link_reset_request}}),
         .rst_copy (rst_copy_link_in),
         .rst      (rst_link_in)
     );
@@ -120,14 +134,14 @@ module engine_top #(
     /* verilator lint_off PINCONNECTEMPTY */
     rst_domain reset_sdram (
         .clk      (clk_sdram),
-        .arst     (~rst_n | ~locked_a),
+        .arst     (board_reset[5:3] | {3{~locked_a}}),
         .rst_copy (rst_copy_sdram),
         .rst      ()
     );
 
     rst_domain reset_core (
         .clk      (clk_core),
-        .arst     (~rst_n | ~locked_b),
+        .arst     (board_reset[8:6] | {3{~locked_b}}),
         .rst_copy (rst_copy_core),
         .rst      ()
     );
@@ -283,21 +297,21 @@ module engine_top #(
 
     rst_domain reset_table (
         .clk      (clk_core),
-        .arst     (~rst_n),
+        .arst     (board_reset[11:9]),
         .rst_copy (rst_copy_table),
         .rst      (rst_table)
     );
 
     rst_domain reset_link_out (
         .clk      (clk_link_out),
-        .arst     (~rst_n | ~locked_a | lout_starting),
+        .arst     (board_reset[14:12] | {3{~locked_a | lout_starting}}),
         .rst_copy (rst_copy_link_out),
         .rst      (rst_link_out)
     );
 
     rst_domain reset_ctrl (
         .clk      (clk_ctrl),
-        .arst     (~rst_n | ~locked_b),
+        .arst     (board_reset[17:15] | {3{~locked_b}}),
         .rst_copy (rst_copy_ctrl),
         .rst      (rst_ctrl)
     );
@@ -687,13 +701,20 @@ module engine_top #(
     wire               pass_write_push, pass_write_word_error;
     wire [65:0]        pass_write_word;
 
+    // Read data arrive in the I/O-cell registers on clk_sdram, so the
+    // controller's read clocks are clk_sdram too. READ_LATENCY follows from
+    // the forwarded clock phase and the pin stages (I/O Timing, section 4).
+    wire sd_clk_unused_a;
+    wire sd_clk_unused_b;
+
     sdram_controller #(
         .LOG2N          (LOG2N),
+        .READ_LATENCY   (11),
         .POWERUP_CYCLES (SDRAM_POWERUP_CYCLES)
     ) sdram (
         .clk                   (clk_sdram),
-        .clk_read_a            (clk_capture_a),
-        .clk_read_b            (clk_capture_b),
+        .clk_read_a            (clk_sdram),
+        .clk_read_b            (clk_sdram),
         .rst_copy              (rst_copy_sdram_controller),
         .ingest_request        (ingest_request),
         .ingest_walk_slot      (ingest_walk_slot),
@@ -741,8 +762,8 @@ module engine_top #(
         .pass_write_word       (pass_write_word),
         .pass_write_credit     (pass_write_credit),
         .pass_write_word_error (pass_write_word_error),
-        .sd_clk_a              (sd_clk_a),
-        .sd_clk_b              (sd_clk_b),
+        .sd_clk_a              (sd_clk_unused_a),
+        .sd_clk_b              (sd_clk_unused_b),
         .sd_cke                (sd_cke),
         .sd_cs_n               (sd_cs_n),
         .sd_ras_n              (sd_ras_n),
@@ -753,6 +774,10 @@ module engine_top #(
         .sd_dq_a               (sd_dq_a),
         .sd_dq_b               (sd_dq_b)
     );
+
+    // Forwarded SDRAM clocks, each on its own PLL phase
+    sdram_clock_out clock_out_a (.clk(clk_forward_a), .sd_clk(sd_clk_a));
+    sdram_clock_out clock_out_b (.clk(clk_forward_b), .sd_clk(sd_clk_b));
 
     wire        frame_dropped;
     wire        block_lost;
@@ -1177,6 +1202,7 @@ module engine_top #(
     /* verilator lint_off UNUSED */
     wire unused = &{1'b0, rst_copy_link_in, rst_copy_link_out, link_locked, link_offset, link_held, marker_errors_gray,
                     link_return_event, clock_loss_timeout, status_held, to_sdram_peer_reset,
+                    sd_clk_unused_a, sd_clk_unused_b,
                     from_core_held, from_core_peer_reset, to_core_message_held,
                     to_core_message_peer_reset, from_sdram_peer_reset, to_ctrl_peer_reset,
                     rd_line_ready, dr_line_ready, wr_line_index, pass_read_done,

@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// sdram_clock_out.v : forwarded SDRAM clock, inverted system clock
+// sdram_clock_out.v : forwarded SDRAM clock on its PLL phase
 // ---------------------------------------------------------------------------
 `default_nettype none
 
@@ -12,12 +12,12 @@ module sdram_clock_out (
     ODDRX1F forward (
         .SCLK (clk),
         .RST  (1'b0),
-        .D0   (1'b0),
-        .D1   (1'b1),
+        .D0   (1'b1),
+        .D1   (1'b0),
         .Q    (sd_clk)
     );
 `else
-    assign sd_clk = ~clk;
+    assign sd_clk = clk;
 `endif
 
 endmodule

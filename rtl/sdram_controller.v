@@ -6,7 +6,7 @@
 module sdram_controller #(
     parameter LOG2N            = 12,
     parameter OUTPUT_STAGES    = 2,
-    parameter READ_LATENCY     = 6 + OUTPUT_STAGES,
+    parameter READ_LATENCY     = 9 + OUTPUT_STAGES,
     parameter POWERUP_CYCLES   = 12500,
     parameter REFRESH_INTERVAL = 976,
     parameter T_RCD            = 3,

@@ -1,10 +1,11 @@
 // ---------------------------------------------------------------------------
-// sdram_phy.v : SDRAM pin registers, pads and clock outputs
+// sdram_phy.v : SDRAM pin registers, pads and pin stages
 // ---------------------------------------------------------------------------
 `default_nettype none
 
 module sdram_phy #(
-    parameter OUTPUT_STAGES = 2
+    parameter OUTPUT_STAGES = 2,
+    parameter INPUT_STAGES  = 1
 ) (
     input  wire        clk,
 
@@ -32,9 +33,10 @@ module sdram_phy #(
     inout  wire [31:0] sd_dq_b
 );
 
-    // Clocks
-    sdram_clock_out clock_a (.clk(clk), .sd_clk(sd_clk_a));
-    sdram_clock_out clock_b (.clk(clk), .sd_clk(sd_clk_b));
+    // The forwarded clocks leave from engine_top on their own PLL phase, so
+    // these two outputs only keep the controller's port list and stay low.
+    assign sd_clk_a = 1'b0;
+    assign sd_clk_b = 1'b0;
 
     // Command and address
     sdram_io_reg #(.INIT(1'b0), .STAGES(OUTPUT_STAGES)) cke_reg   (.clk(clk), .d(cke),   .q(sd_cke));
@@ -99,6 +101,8 @@ module sdram_phy #(
     // =======================================================================
     wire [63:0] pad_out;
     wire [63:0] pad_high_z;
+    wire [63:0] pad_in;
+    wire [63:0] sampled;
 
     generate
         for (i = 0; i < 64; i = i + 1) begin : data_pin
@@ -113,12 +117,44 @@ module sdram_phy #(
                 .q   (pad_high_z[i])
             );
             if (i < 32) begin : channel_a
-                sdram_pad buffer (.drive_data(pad_out[i]), .high_z(pad_high_z[i]), .receive_data(dq_in[i]),
+                sdram_pad buffer (.drive_data(pad_out[i]), .high_z(pad_high_z[i]), .receive_data(pad_in[i]),
                                   .pad(sd_dq_a[i]));
             end else begin : channel_b
-                sdram_pad buffer (.drive_data(pad_out[i]), .high_z(pad_high_z[i]), .receive_data(dq_in[i]),
+                sdram_pad buffer (.drive_data(pad_out[i]), .high_z(pad_high_z[i]), .receive_data(pad_in[i]),
                                   .pad(sd_dq_b[i-32]));
             end
+
+            // Read sample in the I/O cell, on the same clock as the output
+            // and enable registers of the pin
+            (* syn_useioff *) reg sample;
+
+            always @(posedge clk)
+                sample <= pad_in[i];
+
+            assign sampled[i] = sample;
+        end
+    endgenerate
+
+    // =======================================================================
+    // Read stages
+    // =======================================================================
+    // Channel B's bottom pins are far from the controller, so the read word
+    // passes INPUT_STAGES fabric registers on its way, channel A as many to
+    // keep the two halves aligned.
+    generate
+        if (INPUT_STAGES == 0) begin : g_read_direct
+            assign dq_in = sampled;
+        end else begin : g_read_stages
+            reg [63:0] stage [0:INPUT_STAGES-1];
+            integer    index;
+
+            always @(posedge clk) begin
+                stage[0] <= sampled;
+                for (index = 1; index < INPUT_STAGES; index = index + 1)
+                    stage[index] <= stage[index - 1];
+            end
+
+            assign dq_in = stage[INPUT_STAGES-1];
         end
     endgenerate
 

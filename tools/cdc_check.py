@@ -18,6 +18,12 @@ ENDPOINT = re.compile(r"^(?:(?P<edge>posedge|negedge) )?(?P<net>\S+)$")
 PATH_TITLE = re.compile(r"^Info: Critical path report for cross-domain path '(?P<from>[^']+)' -> '(?P<to>[^']+)':\s*$")
 PATH_CELL = re.compile(r"^Info:\s+(?:\S+\s+-?\d+\.\d+\s+-?\d+\.\d+ )?(?P<kind>Source|Sink) (?P<cell>\S+)\s*$")
 
+# Pads are TRELLIS_IO cells (name$tr_io or a BB instance) and I/O-cell
+# registers are IOLOGIC cells (name$IOL). A path between the two alone is a
+# pin path, whose timing is its interface budget, not a crossing.
+PAD_PORT = re.compile(r"\$tr_io\.(?:O|I|T)$|\.(?:B|O|I|T)$")
+IOL_PORT = re.compile(r"\$IOL\.\w+$")
+
 
 class Failure(Exception):
     pass
@@ -123,7 +129,7 @@ def read_log(path):
         if match:
             try:
                 title = (clock_net(match.group("from"))[0], clock_net(match.group("to"))[0])
-                ends[title] = ["", ""]
+                ends[title] = ["", "", 0]
             except Failure:
                 title = None
             continue
@@ -132,8 +138,10 @@ def read_log(path):
                 title = None
                 continue
             match = PATH_CELL.match(text)
-            if match and match.group("kind") == "Source" and not ends[title][0]:
-                ends[title][0] = match.group("cell")
+            if match and match.group("kind") == "Source":
+                ends[title][2] += 1
+                if not ends[title][0]:
+                    ends[title][0] = match.group("cell")
             elif match and match.group("kind") == "Sink":
                 ends[title][1] = match.group("cell")
 
@@ -145,6 +153,21 @@ def read_log(path):
 # ---------------------------------------------------------------------------
 # Check
 # ---------------------------------------------------------------------------
+def pin_path(ends, pair):
+    """Whether the critical path of a pair is one net between a pad and an I/O-cell register."""
+    source, sink, sources = ends.get(pair, ("", "", 0))
+    if sources > 2:
+        return False
+
+    def pad(cell):
+        return bool(PAD_PORT.search(cell)) and not IOL_PORT.search(cell)
+
+    def io_register(cell):
+        return bool(IOL_PORT.search(cell))
+
+    return (pad(source) and io_register(sink)) or (io_register(source) and pad(sink))
+
+
 def run_checks(crossings, delays, ends):
     results = []
     listed = {}
@@ -160,6 +183,10 @@ def run_checks(crossings, delays, ends):
             continue
         delay, number = delays[pair]
         if not rows:
+            if pin_path(ends, pair):
+                results.append((name, [], "%.2f ns, pin path into or out of an I/O-cell register, "
+                                          "no crossing" % delay))
+                continue
             results.append((name, ["%.2f ns on log line %d, pair not in the crossing table" % (delay, number)]
                             + path_ends(ends, pair), ""))
             continue
@@ -174,7 +201,7 @@ def run_checks(crossings, delays, ends):
 
 
 def path_ends(ends, pair):
-    source, sink = ends.get(pair, ("", ""))
+    source, sink, _ = ends.get(pair, ("", "", 0))
     if not source and not sink:
         return []
     return ["from %s" % (source or "?"), "to   %s" % (sink or "?")]

@@ -6,13 +6,15 @@
 Chirp-Scaling Engine: I/O Timing
 =================================
 
-The SDRAM pins are registered in the I/O cells on the sdram clock, with
-the SDRAM clocks forwarded from DDR cells on the same clock and the read
-data captured on two phases of the same PLL. Both links carry DDR data
-beside a forwarded clock, through IDDRX2F and ODDRX2F cells on edge clocks.
-The SPI port, the reset and the status pins have no clock relation to the
-engine and are sampled or driven on the ctrl clock. Inside, the five domains
-meet only through the crossings of the specification, section 7.2.
+The SDRAM pins are registered in the I/O cells on the sdram clock, read
+data included, and the two SDRAM clocks are forwarded from ODDRX1F cells on
+their own outputs of PLL A, whose phase places the read window on the sdram
+clock. Both links carry DDR data beside a forwarded clock, through IDDRX2F
+and ODDRX2F cells on edge clocks. The SPI port and the status pins have no
+clock relation to the engine and are sampled or driven on the ctrl clock.
+The reset pin is sampled in its I/O cell on the sdram clock. Inside, the
+five domains meet only through the crossings of the specification,
+section 7.2.
 
 Each interface has a budget below that starts from its period or bit time,
 takes off every term on the path and ends with the margin. Each pair of
@@ -29,6 +31,9 @@ Source                          Meaning
 ==============================  ============================================================
 specification                   a period, phase step or rule that the specification fixes
 routed, run 8e5ac95/s1          taken from the routed design of that run
+placed, run capture/s1          estimate that nextpnr prints after placement, before routing
+routed, pack check s1, s2       the SDRAM controller alone on the engine's SDRAM pins
+                                (SDRAM Controller, section 8), seeds 1 and 2
 assumed (database)              device figure of the Trellis timing database that nextpnr
                                 is built from, speed grade 8, not measured by the project
 assumed (technical note)        pin-level example figure of the *ECP5 and ECP5-5G High-Speed
@@ -44,15 +49,25 @@ Run 8e5ac95/s1 is the place and route of commit 8e5ac95 with the static
 placer and router2 on seed 1 (*First routed run of the whole engine*, run 1).
 It was repeated with the detailed timing report, which gives the routed
 delay of every net. The repeat printed the same cross-domain and frequency
-lines, so both are cited under one name. Two changes came after the run.
-sd_dq_b[9] moved from pad AD3 to B21, and the SDRAM pin registers lost their
-reset. The channel B figures below are given with and without that bit.
+lines, so both are cited under one name. Its SDRAM and reset figures
+describe the fabric read capture that the I/O-cell registers replaced, and
+they are no longer quoted here. Run capture/s1 is the place and route of
+the whole engine with the read data and the reset pin registered in the I/O
+cells (sections 3, 4 and 8), with the same flow on seed 1, from the tree of
+commit dcbe771 with that change. Its router had not converged when it was
+stopped (router2 at iteration 14 with 6,960 overused wires after about 52
+minutes, on a shared machine), so only the estimates after placement are quoted
+from it. The pack checks place and route the controller of the same tree
+alone, with its pins where the engine has them, and were repeated with the
+detailed timing report.
 
 The database gives a minimum and a maximum over operating conditions, and
 both are used. It has one figure per I/O type, so the drive and slew
 settings of the pins are not reflected. The routed reports of nextpnr hold
-no I/O buffer delay and no clock skew term, so the buffers are taken from
-the database, and the clock skew between cells is an allowance.
+no I/O buffer delay, no clock skew term and no delay from a pad into its own
+I/O cell, so the buffers are taken from the database, the clock skew between
+cells is an allowance and the pad-to-register wire inside the cell is not
+counted.
 
 2 Clocks and common terms
 =========================
@@ -63,13 +78,13 @@ section 7.1).
 =============  =========  ===========  ==========================================
 Clock          MHz        Period (ns)  Interface
 =============  =========  ===========  ==========================================
-sdram          125        8.000        SDRAM command, address and data
-capture A, B   125        8.000        SDRAM read capture, in 60° steps
+sdram          125        8.000        SDRAM command, address and data, rst_n
+forward A, B   125        8.000        forwarded SDRAM clocks, 3.333 ns after sdram
 link_in edge   200        5.000        input link, data on both edges
 link_in        100        10.000       input link fabric
 link_out edge  150        6.667        output link, data on both edges
 link_out       75         13.333       output link fabric
-ctrl           50         20.000       SPI port, reset, status pins
+ctrl           50         20.000       SPI port, status pins
 =============  =========  ===========  ==========================================
 
 The terms below recur in several budgets.
@@ -79,6 +94,8 @@ Term                                                    Value (ns)        Source
 ======================================================  ================  =====================
 I/O output register (OREG), clock to output             1.018             assumed (database)
 I/O enable register (TSREG), clock to output            0.763             assumed (database)
+I/O input register (IREG), setup and hold at DI         0.317 and 0.258   assumed (database)
+I/O input register (IREG), clock to output              0.364             assumed (database)
 ODDRX1F, clock to output                                0.739 to 0.743    assumed (database)
 LVCMOS33 output buffer                                  1.819 to 2.193    assumed (database)
 LVCMOS33 output buffer, enable to pad                   2.113 to 2.542    assumed (database)
@@ -87,62 +104,72 @@ LVCMOS25 output buffer                                  1.736 to 1.766    assume
 LVCMOS25 input buffer                                   0.826 to 0.876    assumed (database)
 Fabric register, setup and hold at M                    0 and 0.232       assumed (database)
 PLL output jitter, peak to peak                         0.20              assumed
-Duty-cycle error of the sdram clock, total spread       0.20              assumed
-Clock skew between cells on one global clock            0.30              assumed
-Capture phase step (one VCO period of 750 MHz)          1.333             specification
+Clock skew between cells on the global clocks           0.30              assumed
+Forwarded clock phase after the sdram clock             3.333             specification
+PLL phase step (one eighth of a 750 MHz VCO period)     0.167             specification
 ======================================================  ================  =====================
 
 3 SDRAM command, address and write data
 =======================================
 
-The command, address and DQ registers sit in the I/O cells and change on
-the sdram clock edge. The forwarded clocks come from ODDRX1F cells on the
-same clock, with D0 low and D1 high, so the SDRAM clock rises half a period
-after the command. The budget below is taken at the device pins, with time
-counted from the sdram clock edge that launches a command. The shared
-command and address pins drive four devices and a DQ pin one, and the
-budget is the same for both because the board figures are assumed alike.
+The command, address, DQ and DQ enable registers sit in the I/O cells and
+change on the sdram clock edge. The forwarded clocks come from ODDRX1F cells
+clocked by PLL A's CLKOS2 (sd_clk_a) and CLKOS3 (sd_clk_b), with D0 high
+and D1 low, so each SDRAM clock rises with its PLL output, 3.333 ns after
+the sdram clock (CPHASE 7 and FPHASE 4 against CLKOP's CPHASE 5). Only
+rising edges are used, so the duty cycle of the sdram clock drops out. The
+budget below is taken at the device pins, with time counted from the sdram
+clock edge that launches a command. The shared command and address pins
+drive four devices and a DQ pin one, and the budget is the same for both
+because the board figures are assumed alike.
 
 =================================================  ================  ===========================
 Term                                               Value (ns)        Source
 =================================================  ================  ===========================
 Period                                             8.000             specification
-Forwarded clock rises after half a period          4.000             specification
-Duty-cycle error at that edge                      ±0.100            assumed
+Forwarded clock phase                              3.333             specification
 ODDRX1F and output buffer, clock                   2.558 to 2.936    assumed (database)
+Board flight of the clock                          1.000             assumed (board)
+Device clock edge                                  6.891 to 7.269    sum of the above
 OREG and output buffer, command or data            2.837 to 3.211    assumed (database)
-Board flight, clock and each command or DQ net     1.000             assumed (board)
-Board skew of a net against its clock              ±0.100            assumed (board)
-Device clock edge                                  7.458 to 8.036    sum of the above
+Board flight of each command or DQ net             0.900 to 1.100    assumed (board)
 Command valid at the device                        4.311 to 11.737   sum of the above
-Device input setup, tIS                            1.500             assumed (SDRAM class)
-Device input hold, tIH                             0.800             assumed (SDRAM class)
+TSREG and enable to pad, first word of a write     2.876 to 3.305    assumed (database)
+First write word valid at the device               4.405 to 11.737   sum of the above
+Device input setup, tIS and tDS                    1.500             assumed (SDRAM class)
+Device input hold, tIH and tDH                     0.800             assumed (SDRAM class)
 PLL jitter                                         0.200             assumed
 Clock skew, ODDRX1F against the pin registers      0.300             assumed
-Setup margin                                       1.147
-Hold margin                                        2.401
+Setup margin, command and data                     0.580
+Setup margin, first word of a write                0.486
+Hold margin                                        3.168
 =================================================  ================  ===========================
 
-The setup margin is 7.458 − 4.311 − 1.5 − 0.2 − 0.3 ns and the hold margin
-11.737 − 8.036 − 0.8 − 0.2 − 0.3 ns. sd_clk_b sits on the top side while
+The setup margin is 6.891 − 4.311 − 1.5 − 0.2 − 0.3 ns, or 6.891 − 4.405 ns
+less the same terms for the first word, whose pad is switched on by the
+enable register in the same cycle. The hold margin is
+11.737 − 7.269 − 0.8 − 0.2 − 0.3 ns. sd_clk_b sits on the top side while
 most of its data pins sit on the bottom, so for channel B the clock skew
 allowance also stands for the difference between the top and bottom I/O clock
-trees, which is not measured.
+trees, which is not measured. Each channel has its own PLL output, so its
+phase can be moved in steps of 0.167 ns once the board is known. One step
+later moves 0.167 ns from the read setup margin of section 4 to the setup
+margin here.
 
-The path from the fabric into the pin registers is timed by nextpnr in the
-sdram domain. In run 8e5ac95/s1 the latest write data arrived at the pin
-register of sd_dq_b[22] (bottom side) 6.878 ns after the clock, against
-8.000 − 0.113 ns of period less the register's setup, a margin of 1.01 ns.
-The sdram clock as a whole routed at 71.9 MHz in that run, on a path from a
-reset synchronizer to the reset of the channel B pin registers, which the
-pin registers no longer have.
+The paths from the fabric into the pin registers are timed by nextpnr in
+the sdram domain against 8.000 ns less the setup of the cell (0.113 ns for
+OREG, 0.155 ns for TSREG). Every output passes OUTPUT_STAGES = 2 fabric
+registers between the controller's command register and its pin register,
+so a far pad is reached in three cycles. The routed figures are given in
+section 4.3.
 
 The bus turns from reading to writing in READ_TO_WRITE = 5 cycles. The last
 read word leaves the bus at most tHZ = 5.4 ns (assumed, SDRAM class) after
-the device edge three cycles after its READ, 37.44 ns after the READ leaves
-the pin register, or 38.54 ns at the engine's pins. The engine drives the
-bus again 40 + 0.763 + 2.113 = 42.88 ns after the same edge at the earliest,
-so 4.34 ns separate the two drivers.
+the device edge three cycles after its READ, 7.269 + 24 + 5.4 = 36.669 ns
+after the READ leaves the pin register, or 37.769 ns at the engine's pins.
+The engine drives the bus again 40 + 0.763 + 2.113 = 42.876 ns after the same
+edge at the earliest, so 5.107 ns separate the two drivers at the engine's
+pins and 7.107 ns at the devices.
 
 4 SDRAM read data
 =================
@@ -150,78 +177,85 @@ so 4.34 ns separate the two drivers.
 4.1 Read window
 ---------------
 
-Each channel is captured on its own phase of PLL A by fabric registers and
-re-timed on the sdram clock (SDRAM Controller, section 5.2). The window of
-one word is 5.300 ns at the devices. It is narrowed by every spread on the
-path and by the phase step, because the capture edge can only be placed on
-the 60° grid. What is left is the largest spread of the pad-to-capture
-routing that a channel can carry, as the following table shows.
+Each DQ pin has its input register (IREG) in its I/O cell on the sdram clock,
+beside the output and enable registers, so no capture clock and no crossing
+is left on the read path. The window is placed by the phase of the
+forwarded clock. The word of a READ leaves the devices tAC after the device
+edge three cycles later and holds until tOH after the edge that follows. The
+budget below is taken at the input register, with time counted from the
+sdram edge that launches the READ.
 
 ====================================================  ==============  ===========================
 Term                                                  Value (ns)      Source
 ====================================================  ==============  ===========================
-Window at the devices, tCK − tAC + tOH                5.300           assumed (SDRAM class)
-Forwarded clock, spread of ODDRX1F and buffer         0.378           assumed (database)
-Duty-cycle error of the sdram clock                   0.200           assumed
-Board, DQ flight against the clock, spread            0.200           assumed (board)
-Input buffer, spread                                  0.049           assumed (database)
-Capture register setup and hold                       0.232           assumed (database)
+Device clock edge of the READ (section 3)             6.891 to 7.269  assumed (database, board)
+CAS latency, three periods                            24.000          specification
+Device output valid after the edge, tAC               5.400           assumed (SDRAM class)
+Device output hold after the next edge, tOH           2.700           assumed (SDRAM class)
+Board flight of each DQ net                           0.900 to 1.100  assumed (board)
+LVCMOS33 input buffer                                 0.921 to 0.970  assumed (database)
+Word valid at the input register                      38.739 to 43.412
+Sampling edge, five periods after the READ            40.000          specification
+IREG setup and hold                                   0.317, 0.258    assumed (database)
 PLL jitter                                            0.200           assumed
-Clock skew, capture registers against pin registers   0.300           assumed
-Capture phase step                                    1.333           specification
-Left for the pad-to-capture routing spread            2.408
+Clock skew, ODDRX1F against the pin registers         0.300           assumed
+Setup margin                                          0.444
+Hold margin                                           2.654
 ====================================================  ==============  ===========================
 
-The routed pad-to-capture delays of run 8e5ac95/s1 and the margins that
-follow are given below.
+The word is valid from 7.269 + 24 + 5.4 + 1.1 + 0.970 ns to
+6.891 + 32 + 2.7 + 0.9 + 0.921 ns, a window of 4.673 ns, and the setup
+margin is 40 − 38.739 − 0.317 − 0.2 − 0.3 ns. The phase was chosen to give
+the read setup and the command setup of section 3 about the same margin,
+because they move in opposite directions with the phase and their sum is
+fixed at 1.024 ns by the assumed figures. A fixed input delay (DELAYG) on the
+DQ pins would move the window later and take from the read setup margin,
+which is the short side, so none is used. The routing inside the device no
+longer enters the read window. The pad-to-register wire of the I/O cell is
+fixed and the same for every pin.
 
-================================  ===============  =======  ==========  ===========================
-Bits                              Routed (ns)      Spread   Margin      Source
-================================  ===============  =======  ==========  ===========================
-Channel A, all 32                 0.987 to 3.000   2.013    0.395       routed, run 8e5ac95/s1
-Channel B, all 32                 0.756 to 5.537   4.781    −2.373      routed, run 8e5ac95/s1
-Channel B, without sd_dq_b[9]     0.756 to 5.443   4.687    −2.279      routed, run 8e5ac95/s1
-Channel B, top byte only          0.756 to 1.271   0.515    1.893       routed, run 8e5ac95/s1
-Channel B, bottom 24 bits only    3.378 to 5.537   2.159    0.249       routed, run 8e5ac95/s1
-================================  ===============  =======  ==========  ===========================
+4.2 Read latency
+----------------
 
-Channel A fits its window. Channel B does not, whatever its phase, because
-its top byte reaches the capture registers 0.8 to 1.3 ns after the pads and
-its bottom bits 3.4 to 5.5 ns after them. Its capture registers must be
-placed beside their pads, which the engine's flow does not yet do. The move
-of sd_dq_b[9] to the top side changes the worst bit but not the result.
+The READ decision reaches the pin registers after the controller's command
+register and the two fabric stages, four cycles after the decision (SDRAM
+Controller, section 5.1). The input registers take the word five cycles
+after that (section 4.1), and the word then passes INPUT_STAGES = 1 fabric
+stage and enters sdram_core's first read register two cycles later. That is
+READ_LATENCY = 4 + 5 + 2 = 11, which engine_top sets. The cycle count holds
+while the word is valid at the input register across the sampling edge at
+40 ns, that is for any board whose delays keep the window of section 4.1
+around that edge. The smoke test fails at READ_LATENCY 10 and 12 (SDRAM
+Controller, section 8).
 
-4.2 Capture edge and read latency
----------------------------------
+4.3 Routed paths of the pin registers
+-------------------------------------
 
-The position of the window follows from the assumed flight times. The
-command reaches the pins two cycles after the READ decision (SDRAM
-Controller, section 5.2), so with 1.000 ns of flight each way the window at
-the capture registers of channel A lies between 49.756 and 51.484 ns after
-the decision, once the jitter and clock skew allowances are taken from both
-ends. The capture edges of CLKOS2 at the built phase (CLKOS2_CPHASE 7, 120°
-after the sdram clock) fall at 42.667, 50.667 and 58.667 ns. The edge at
-50.667 ns lies in the window with 0.911 ns of setup margin and 0.817 ns of
-hold margin, and the word is re-timed at 56.000 ns, 5.333 ns later. That is
-READ_LATENCY 7. The engine is built with READ_LATENCY 6, whose re-timing
-edge at 48.000 ns takes the capture of 42.667 ns, 7.1 ns before the window,
-so the engine would return the word of the column before on a board with
-these delays. The SDRAM smoke test passes at READ_LATENCY 6 because it
-models no I/O buffer and no board flight, apart from 1 ns on the channel B
-clock.
+The read word leaves the input registers on the sdram clock, and the paths
+from the fabric into the output and enable registers end there too, so
+nextpnr times all of them in the sdram domain against 8 ns less the setup
+of the receiving register. The routed figures are given below as the latest
+arrival after the launching clock edge, clock to output included, for the
+controller alone, the worst of the two seeds.
 
-From commit e07bbd2 every SDRAM output passes two fabric stages before its
-pad register, so every time above moves two cycles (16 ns) later and the
-figures become READ_LATENCY 9 needed against 8 built. The finding is
-unchanged. The DQ enable's first stage is shared by a group of nearby pads
-(SDRAM Controller, section 5.1), which keeps the count of stages, so the
-bus turnaround of section 3 and these figures hold for it too.
+==========================================  ===========  ===========================
+Path                                        Arrival      Source
+==========================================  ===========  ===========================
+last stage to command and address OREG      2.130        routed, pack check s1, s2
+last stage to DQ OREG, channel A            1.982        routed, pack check s1, s2
+last stage to DQ OREG, channel B            4.091        routed, pack check s1, s2
+last stage to DQ TSREG, channel A           1.230        routed, pack check s1, s2
+last stage to DQ TSREG, channel B           1.853        routed, pack check s1, s2
+IREG to read stage, channel A               1.368        routed, pack check s1, s2
+IREG to read stage, channel B               1.917        routed, pack check s1, s2
+read stage to sdram_core, channel A         1.004        routed, pack check s1, s2
+read stage to sdram_core, channel B         2.980        routed, pack check s1, s2
+==========================================  ===========  ===========================
 
-The capture-to-re-timing paths routed in 1.376 ns (channel A) and 1.355 ns
-(channel B) after the capture clock, including the register's clock to
-output, within the 2 ns that the SDRAM Controller part, section 5.2, allows.
-nextpnr does not relate the capture clocks to the sdram clock, so these
-paths are checked only by the crossing bounds of section 9.
+The worst path, 4.091 ns, leaves 3.796 ns of the 7.887 ns that the OREG
+setup allows. The controller alone meets 125 MHz at 167.3 and 174.1 MHz on
+the two seeds. In the whole engine the controller sits farther from the
+bottom pins, and the same paths were not routed there (section 1).
 
 5 Input link
 ============
@@ -360,30 +394,51 @@ with no timing relation to its own clock.
 8 Reset and status pins
 =======================
 
-rst_n asserts every domain reset at once through the input buffer and an OR
-gate per domain, without a clock. Each domain has three synchronizers of
-three stages (rst_sync), so a release reaches the domain two to three
-cycles after rst_n rises, and the three copies of a domain may leave reset
-one cycle apart, which their vote repairs. The routed delays from rst_n to
-the synchronizers of each domain are given below, each with its bound of
-one destination period (section 9).
+rst_n is sampled by the input register of its I/O cell on the sdram clock
+(specification, section 8.1), so the pad is no longer routed into the
+fabric. The pin register feeds 19 filters (rst_board), one per reset
+synchronizer copy, and each filter drives the asynchronous preset of its
+synchronizer through the OR with the domain's own sources. The route from
+the pad into the sdram synchronizers, which missed its 8 ns bound on every
+seed of the fabric design, is thereby cut into two sdram paths that nextpnr
+times against the 8 ns period. The filters of the other domains reach their
+synchronizers through crossings from sdram, bounded by one sdram period as
+every asynchronous assertion into another domain (section 9).
 
-=============  ==============  ==============  ==========  ===========================
-Domain         Routed (ns)     Bound (ns)      Margin      Source
-=============  ==============  ==============  ==========  ===========================
-sdram          6.86            8.00            1.14        routed, run 8e5ac95/s1
-core           3.86            11.11           7.25        routed, run 8e5ac95/s1
-ctrl           3.42            20.00           16.58       routed, run 8e5ac95/s1
-link_in        3.00            10.00           7.00        routed, run 8e5ac95/s1
-link_out       7.08            13.33           6.25        routed, run 8e5ac95/s1
-=============  ==============  ==============  ==========  ===========================
+A falling rst_n is sampled at the next sdram edge and asserts every filter
+at the edge after the second low sample, so every domain is in reset within
+three sdram cycles and 8 ns of routing. A rising rst_n releases the filters
+one edge after its first high sample, and each domain then leaves reset two
+to three of its own cycles later through its three-stage synchronizers. The
+three copies of a domain may leave one cycle apart, which their vote
+repairs.
 
-The Interface gives no minimum width for rst_n. Any pulse that the input
-buffer passes resets the engine, because no filter follows the pin, so the
-board must drive rst_n free of glitches. The shortest pulse that the
-registers accept is not measured. clk_osc feeds both PLLs, and its jitter is
-part of the PLL jitter allowance of section 2. The status pins irq and fault
-are treated in section 7.2.
+The whole engine was placed but not routed (section 1). After placement the
+filters of run capture/s1 sit beside the synchronizers that they drive, from
+column 2 for ctrl to column 106 for link_out, with the pad at column 0. The
+paths from the pin register to the filters and from the sdram filters to
+the sdram synchronizers are sdram paths, which nextpnr times against the
+period. The other domains are reached through the pairs from sdram, whose
+estimates after placement are given below. Each estimate is the longest
+path of its pair, the board reset copies among others.
+
+=============  ==================  ==============  ==========  ===========================
+Domain         Pair                Estimate (ns)   Bound (ns)  Source
+=============  ==================  ==============  ==========  ===========================
+sdram          inside sdram        not reported    8.00        timed as the sdram clock
+core, table    sdram to core       2.35            8.00        placed, run capture/s1
+ctrl           sdram to ctrl       2.10            8.00        placed, run capture/s1
+link_in        sdram to link_in    2.23            8.00        placed, run capture/s1
+link_out       sdram to link_out   1.85            8.00        placed, run capture/s1
+=============  ==================  ==============  ==========  ===========================
+
+rst_n must be held low for at least three sdram cycles (24 ns). A low pulse
+of one cycle or less is sampled at most once and is ignored, and a pulse
+between one and three cycles may or may not reset the engine. The Interface
+gives no minimum width for rst_n, so this figure is new at the pin. An
+upset of the pin register is a one-sample pulse and is ignored the same way.
+clk_osc feeds both PLLs, and its jitter is part of the PLL jitter allowance
+of section 2. The status pins irq and fault are treated in section 7.2.
 
 9 Crossing bounds
 =================
@@ -397,59 +452,61 @@ Each pair of clocks that the routed log reports has a bound in
   never shows two changed bits in one sample, and held data settles before
   the request that announces it.
 - An asynchronous assertion into another domain (a crossing reset, the
-  clock-loss reset, ECLKSYNCB stop, CLKDIVF reset) is bounded the same way,
-  so every flop that it reaches sees it within one cycle of the others.
-- The board reset into the synchronizers of a domain is bounded by one
-  period of that domain.
-- The transfer from a capture register to the re-timing register is
-  bounded by 2 ns (SDRAM Controller, section 5.2).
-- A pin path is bounded by its budget. The SDRAM read pads take the
-  2.408 ns of section 4.1, rounded down to 2.40 ns. The SPI inputs take one
-  ctrl cycle (section 7.1). The spi_miso, irq and fault outputs take 8.2 ns,
+  clock-loss reset, ECLKSYNCB stop, CLKDIVF reset, the board reset copies of
+  section 8) is bounded the same way, so every flop that it reaches sees it
+  within one cycle of the others.
+- A pin path through the fabric is bounded by its budget. The SPI inputs
+  take one ctrl cycle (section 7.1). The spi_miso, irq and fault outputs take 8.2 ns,
   the 10 ns beyond three ctrl cycles that the Control Plane, section 3.1,
   allows for spi_miso, less the 1.766 ns buffer. The input side of spi_sck
   is counted in section 7.2 against the limit of the interface.
+- A path from a pad into a register of its own I/O cell, or from such a
+  register to its pad, is no crossing. Its timing is the budget of its
+  interface (sections 3, 4 and 8). nextpnr 0.11 does not report these
+  paths, and ``tools/cdc_check.py`` accepts a pair that has no line in the
+  table only when the critical path that the log gives for it is one net
+  between a pad and an I/O-cell register.
 
 In the table below, async stands for the pins and the unclocked cell
 inputs, which nextpnr reports as <async>. The log reports only the longest
-path of each pair, so a pair that holds
-several crossings takes the smallest of their bounds. A pad bound applies
-to the longest path, although the read budget limits the spread. The bound
-is therefore sufficient but not necessary, and it fails channel A, whose
-spread fits (section 4.1). The pairs and their bounds are listed below with
-the routed figures of run 8e5ac95/s1.
+path of each pair, so a pair that holds several crossings takes the
+smallest of their bounds. The PLL lock outputs are unclocked too, but
+nextpnr reports no path from them. The pairs and their bounds are listed
+below with the estimates after placement of run capture/s1, because its
+route was not finished (section 1).
 
 ================  ================  ==========  ==========  =========================================
-From              To                Bound (ns)  Routed      Crossings
+From              To                Bound (ns)  Estimate    Crossings
 ================  ================  ==========  ==========  =========================================
-link_in           sdram             8.00        2.24        input staging, line counts, slot headers
-sdram             link_in           8.00        1.12        input staging, released count, reset
-sdram             core              8.00        1.37        pass 1 and 3 read FIFO, pass 2 read
-                                                            pairs, pass start
-core              sdram             8.00        1.37        pass 1 write FIFO, pass 2 write pairs,
+link_in           sdram             8.00        1.51        input staging, line counts, slot headers
+sdram             link_in           8.00        2.23        input staging, released count, reset,
+                                                            board reset copies
+sdram             core              8.00        2.35        pass 1 and 3 read FIFO, pass 2 read
+                                                            pairs, pass start, board reset copies
+core              sdram             8.00        1.82        pass 1 write FIFO, pass 2 write pairs,
                                                             pass done
-core              link_out          11.11       1.11        output lines, line header
-link_out          core              11.11       1.30        read pointer, frame sent, drain done
-ctrl              sdram             8.00        1.02        block settings snapshot
-sdram             ctrl              8.00        1.79        counter events, outcomes, status
-ctrl              core              11.11       1.02        take-table words and commit
-core              ctrl              11.11       1.59        counter events, outcomes, status
-link_in           ctrl              10.00       1.58        frame events, clock beacon, counters
-ctrl              link_in           10.00       3.55        clock-loss reset, CLKDIVF and IDDRX2F
+core              link_out          11.11       0.89        output lines, line header
+link_out          core              11.11       1.01        read pointer, frame sent, drain done
+ctrl              sdram             8.00        0.89        block settings snapshot
+sdram             ctrl              8.00        2.10        counter events, outcomes, status, board
+                                                            reset copies
+ctrl              core              11.11       2.75        take-table words and commit
+core              ctrl              11.11       2.75        counter events, outcomes, status
+link_in           ctrl              10.00       1.44        frame events, clock beacon, counters
+ctrl              link_in           10.00       3.35        clock-loss reset, CLKDIVF and IDDRX2F
                                                             reset
-sdram             link_out          8.00        2.25        link_out reset during the output start
-sdram             async             8.00        1.10        ECLKSYNCB stop of the output edge clock
-capture A         sdram             2.00        1.38        read re-timing, channel A
-capture B         sdram             2.00        1.36        read re-timing, channel B
-async             capture A         2.40        3.00        SDRAM read data, channel A
-async             capture B         2.40        5.54        SDRAM read data, channel B
-async             sdram             8.00        6.86        board reset
-async             core              11.11       3.86        board reset
-async             ctrl              20.00       3.42        board reset, SPI inputs
-async             link_in           10.00       3.00        board reset
-async             link_out          13.33       7.08        board reset
-ctrl              async             8.20        4.40        spi_miso, irq, fault
+sdram             link_out          8.00        1.85        link_out reset during the output start,
+                                                            board reset copies
+sdram             async             8.00        3.49        ECLKSYNCB stop of the output edge clock
+async             ctrl              20.00       3.35        SPI inputs
+ctrl              async             8.20        4.23        spi_miso, irq, fault
 ================  ================  ==========  ==========  =========================================
+
+The capture clocks, their four pairs and the board reset pairs from async
+into sdram, core, link_in and link_out are gone. The board reset now
+reaches core, link_in, link_out and ctrl from the sdram filters and is
+carried by the existing pairs from sdram, under the one-period bound of an
+asynchronous assertion.
 
 Two pairs carry crossings that the specification, section 7.2, does not
 list. The output start-up (Link Units, section 2.2) runs on the sdram clock,
@@ -467,21 +524,28 @@ complete." line and fails in the cases below.
 - The log has no routed report, or its report has no cross-domain line.
 - A "Max delay" line cannot be parsed, names a pair twice or involves a
   falling edge, for which no bound is derived.
-- A pair of the log is not in the table, or a pair of the table has no line.
+- A pair of the log is not in the table, unless its critical path is one
+  net between a pad and an I/O-cell register (section 9), or a pair of the
+  table has no line.
 - A routed delay exceeds the bound of its pair.
 - The table cannot be read.
 
-On run 8e5ac95/s1 the check fails. Its 24 pairs match the table exactly,
-and 22 are within their bounds. The two SDRAM read pads are not, at
-3.00 ns for channel A and 5.54 ns for channel B against 2.40 ns. The test
-of the tool (tools/tests/test_cdc_check.py) runs it on an excerpt of that
-log, which must fail on exactly these two pairs, and on copies of the
-excerpt doctored for each case of failure above, with a passing copy as the
-reference.
+``make cdc`` was not run on run capture/s1, because its route was not
+finished, so the crossing bounds of the I/O-cell design are not checked on
+routed figures. Its estimates after placement name the 16 pairs of the table
+exactly, and each is within its bound. The test of the tool
+(tools/tests/test_cdc_check.py) runs it on an excerpt of run 8e5ac95/s1,
+which must fail on exactly the four pairs of its capture clocks and its four
+pairs of the board reset into sdram, core, link_in and link_out, on a copy
+without these eight pairs, which must pass, and on copies of that one
+doctored for each case of failure above. One copy adds a pair whose path
+runs from a pad into its I/O-cell register alone and must pass, and another
+routes the same pair through a LUT and must fail.
 
 The check does not see the following. nextpnr reports no hold figures, no
 clock skew and no insertion delay of the global and edge clocks, and it
-does not time the pin side of the IDDRX2F and ODDRX2F cells. A pair's line
+does not time the pin side of the IDDRX2F and ODDRX2F cells, nor of the
+SDRAM and rst_n I/O-cell registers, which sections 3, 4 and 8 budget. A pair's line
 names only its longest path, so a shorter crossing of the same pair is
 checked against the tightest bound of the pair, never against its own
 budget. Every assumed figure of sections 3 to 8 stands until the board, the

@@ -96,6 +96,11 @@ irq       J6   PL38A
 fault     K6   PL38B
 ========  ===  =====  ============
 
+rst_n is sampled by the input register of its own I/O cell on the sdram
+clock (specification, section 8.1). Its pad therefore needs I/O logic, and
+it must feed no other cell, because nextpnr packs an input register only
+for a pad that drives nothing else.
+
 Bank 6 holds the input link. Every LVDS port is placed on the A pad of a true
 LVDS pair, and the B pad of the pair carries its complement, as listed below.
 

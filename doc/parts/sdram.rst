@@ -18,8 +18,9 @@ visit is opened in another bank while the current one streams.
 
 The scheduler and the four walk address generators form the control state.
 It is triplicated, and every copy computes its next state from the vote of all
-three. Every SDRAM pin has its register in the I/O cell, and each channel is
-captured on its own read clock phase and re-timed into the sdram clock.
+three. Every SDRAM pin has its registers in the I/O cell on the sdram clock,
+the read data included, and the read window is placed by the phase of the
+forwarded SDRAM clocks.
 
 The client ports are registered on both sides, because the placer puts the
 controller beside the SDRAM pins and the movers beside the input link, on the
@@ -36,16 +37,16 @@ The modules are listed below.
 Module             Function
 =================  ======================================================
 sdram_controller   top level, core and pin cells
-sdram_core         request vote, write queues, write data, read capture
+sdram_core         request vote, write queues, write data, read registers
 sdram_control      three control copies and the voters of their outputs
 sdram_copy         one control copy, kept as its own hierarchy
 sdram_sched        command scheduler, bank table, refresh, arbiter
 sdram_walk         walk address generator, one per client port
 tile_addr          tiled address of one memory word
-sdram_phy          pin registers, data pads, clock outputs
+sdram_phy          pin registers, data pads, fabric pin stages
 sdram_io_reg       one I/O-cell register
 sdram_pad          bidirectional data pad
-sdram_clock_out    forwarded SDRAM clock
+sdram_clock_out    forwarded SDRAM clock, placed in engine_top
 tmr_vote           bitwise two-of-three majority
 =================  ======================================================
 
@@ -170,8 +171,8 @@ The controller ports below are common to all clients.
 Signal              Dir    Width        Function
 ==================  =====  ===========  =================================================
 clk                 in     1            sdram clock, 125 MHz
-clk_read_a          in     1            read capture phase of channel A (PLL A)
-clk_read_b          in     1            read capture phase of channel B (PLL A)
+clk_read_a          in     1            clock of sdram_core's channel A read register, clk
+clk_read_b          in     1            clock of sdram_core's channel B read register, clk
 rst_copy            in     3            reset of each control copy, from its own synchronizer
 sd_*                                    SDRAM pins, as the top-level port list
 ==================  =====  ===========  =================================================
@@ -185,7 +186,7 @@ REFRESH_INTERVAL at most 1,024 and POWERUP_CYCLES at most 16,384.
 Parameter           Default    Meaning
 ==================  =========  ==================================================
 LOG2N               12         N = 2^LOG2N, even, 6 to 12
-READ_LATENCY        8          cycles from a READ decision to read data valid
+READ_LATENCY        11         cycles from a READ decision to read data valid
 POWERUP_CYCLES      12,500     power-up wait, 100 µs
 REFRESH_INTERVAL    976        cycles between refresh requests, 7.81 µs
 T_RCD               3          ACTIVE to READ or WRITE
@@ -459,7 +460,7 @@ credits, with its own accept toggles). sdram_control votes the command and the
 queue addresses, and the voted command passes two fabric stages into the pin
 registers. The client outputs are voted by the clients. The stages, the pin
 registers, the write queues and write data register (which carry parity), the
-registered push strobes and words, and the read capture and re-timing
+registered push strobes and words, and the read input, stage and data
 registers are single. An upset there corrupts one command or word, or loads a
 wrong mode word (see the specification, section 9). An upset of a push strobe
 adds or drops one queued word, which is not detected.
@@ -467,20 +468,29 @@ adds or drops one queued word, which is not detected.
 5 Pins and I/O cells
 ====================
 
-5.1 Output registers
---------------------
+5.1 Pin registers
+-----------------
 
-The command, address, CKE and DQ output registers and one DQ enable register
-per pin sit in the I/O cells (SIOLOGIC on the top and bottom banks). They are
-plain registers with the syn_useioff attribute in sdram_io_reg, which
-nextpnr-ecp5 packs into the cell. Each sdram_io_reg is kept as its own
-hierarchy, because synthesis would otherwise merge the 64 equal enable
-registers into one, which cannot sit in 64 cells. The DQ pad is an explicit BB
+The command, address, CKE and DQ output registers, one DQ enable register
+per pin and one DQ input register per pin sit in the I/O cells (SIOLOGIC on
+the top and bottom banks), all on clk. They are plain registers with the
+syn_useioff attribute, which nextpnr-ecp5 0.11 packs into the cell: an
+output register that drives only its pad becomes OREG, an enable register
+that drives only the pad's T input TSREG, and an input register fed only by
+its pad IREG. A register with the attribute that cannot be packed stops
+nextpnr with "Failed to pack flipflop ... with 'syn_useioff' set into
+IOLOGIC", so the attribute is also a check. The primitives IFS1P3DX and
+OFS1P3DX are mapped by Yosys to the same register with the attribute and
+give the same cells. The ODDRX1F of the forwarded clocks is packed as the
+cell's DDR mode (IDDRX1_ODDRX1). The DDR cells used as single-rate registers
+were not tried, because the plain registers fill every pin. An I/O cell has
+one clock for its input, output and enable registers, and all three run on
+clk here. Each sdram_io_reg is kept as its own hierarchy, because synthesis
+would otherwise merge the 64 equal enable registers into one, which cannot
+sit in 64 cells. The DQ pad is an explicit BB
 buffer driven by the enable register's output as T, since an inferred
 tristate puts an inverter between the register and the buffer and the enable
-then stays in the fabric. sd_clk_a and sd_clk_b are forwarded by ODDRX1F with
-D0 low and D1 high, so the SDRAM clock rises at the middle of each sdram
-cycle, half a period after the command, address and write data change.
+then stays in the fabric.
 
 Every output passes OUTPUT_STAGES = 2 fabric stages before its pin
 register, so a pin is reached three cycles after the controller's command
@@ -510,45 +520,38 @@ The shared stages are instances of sdram_io_reg with PAD = 0, kept as
 hierarchy like the pin registers, so synthesis does not merge the seven
 equal registers.
 
-In simulation sdram_pad and sdram_clock_out use behavioural code. Synthesis
-(where the SYNTHESIS macro is defined) uses BB and ODDRX1F.
+The forwarded clocks sd_clk_a and sd_clk_b leave ODDRX1F cells with D0 high
+and D1 low, clocked by PLL A's CLKOS2 and CLKOS3, which run 3.333 ns after
+clk (specification, section 7.1). engine_top instantiates them, because the
+controller has no port for the two PLL outputs. sdram_phy keeps its
+sd_clk_a and sd_clk_b outputs for the controller's port list and drives
+them low, and engine_top leaves them open.
 
-5.2 Read capture
-----------------
+In simulation sdram_pad and sdram_clock_out use behavioural code, and
+sdram_clock_out passes its clock straight through. Synthesis (where the
+SYNTHESIS macro is defined) uses BB and ODDRX1F.
 
-The I/O cells of ECP5 have one clock for their input, output and tristate
-registers, and nextpnr refuses a cell whose input register runs on another
-clock than its output register ("conflicting clocks"). The DQ cells hold the
-output and enable registers on clk, so the read capture registers of each
-channel are fabric registers on the channel's clock (clk_read_a, clk_read_b),
-followed by one re-timing register on clk. The capture registers must be
-placed beside their pads, which is a floorplan constraint of the engine's
-flow. Without it the routed pad-to-capture delay of channel B reached 3.0 to
-6.0 ns in the placed checks (section 7).
+5.2 Read path and latency
+-------------------------
 
-The capture edge of each channel is set by PLL A's phase for that channel to
-the middle of the read window at the pins. The window of one word is
-tCK − tAC + tOH = 8 − 5.4 + 2.7 = 5.3 ns at the devices, of which the
-pad-to-capture skew and the capture register's setup and hold must be
-subtracted. The re-timing register on clk needs the capture edge at least
-2 ns before the clk edge that takes it (up to 1.7 ns was routed). READ_LATENCY
-counts the cycles from the decision to the re-timed word. The command reaches
-the pins two cycles after the decision and the devices half a cycle later, so
-the word leaves the devices about 5 cycles after the decision. READ_LATENCY
-is 6 when both capture edges fall in the second half of that cycle (as in the
-testbench) and 7 when the board's delays push them into the next. Both
-channels must be re-timed in the same cycle. The output and input delays of
-the board are assumed figures until the board is known. Every output passes
-two fabric stages before its pad register, so that the pads on the far side
-of the die are reached in three cycles. This adds two cycles to each of
-these figures, and the engine is built with READ_LATENCY 8.
+The DQ input registers take the read word on clk, five cycles after the
+READ left the pin registers, because the forwarded clock phase puts the
+device edge about 7.1 ns after clk and the word reaches the pads CL = 3
+cycles and tAC later (*Chirp-Scaling Engine: I/O Timing*, section 4). The
+word then passes INPUT_STAGES = 1 fabric stage in sdram_phy, for both
+channels so that the halves stay aligned, because channel B's bottom pins
+sit across the die from the controller. sdram_core takes it into the
+register that was the capture register, now on clk through clk_read_a and
+clk_read_b, and then into its read data register.
 
-The budget of *Chirp-Scaling Engine: I/O Timing*, section 4, finds that
-with the assumed board delays the window of channel A is taken one cycle
-later than built (READ_LATENCY 9 with the fabric stages), and that the
-routed pad-to-capture delays of channel B spread from 0.8 to 6.9 ns, more
-than the 2.4 ns the window leaves, so channel B has no working capture
-phase until its capture registers are placed beside their pads.
+READ_LATENCY counts the cycles from the READ decision to sdram_core's first
+read register: 2 to the pin register plus OUTPUT_STAGES, 5 to the input
+register, INPUT_STAGES and one more, so 2 + 2 + 5 + 1 + 1 = 11. engine_top
+sets 11, and the controller's default is 9 + OUTPUT_STAGES for the one input
+stage. The count holds for any board whose delays keep the read window
+around the sampling edge, which the budget of the I/O Timing part checks
+with the assumed figures. A board that moves the window by a cycle needs
+both the forwarded clock phase and READ_LATENCY changed.
 
 6 Efficiency
 ============
@@ -622,7 +625,7 @@ Seed     Fmax (MHz)
 =======  ==========
 
 Every seed meets 166 MHz. The capture-to-re-timing paths of the read clocks
-routed in 1.6 to 1.7 ns.
+of that design, which had fabric capture registers, routed in 1.6 to 1.7 ns.
 
 The registered client ports were synthesized the same way. The cell counts
 of Yosys before and after are given below (LUT4 without the carry cells,
@@ -680,8 +683,14 @@ every pin.
 The smoke test (tb/unit/sdram_smoke, make smoke) runs the controller with
 four instances of the device model sim/sdram/sdr_sdram.v in Icarus, with the
 model's default timing. The instances sit in sdram_smoke_devices.vh, and the
-violations that the models count fail the run. Channel B's devices see their
-clock 1 ns late and are captured 1 ns later than channel A. The test drives
+violations that the models count fail the run. The model places the device
+behind its paths to the pin registers: the clock arrives 3.747 ns and the
+command, address and write data 4.024 ns after they leave the engine's
+cells, and read data reach the input registers 1.945 ns after the device
+drives them (the nominal database and board figures of the I/O Timing part,
+sections 3 and 4). It checks tIS, tIH, tDS and tDH at the device. The test
+runs the forwarded clocks 3.333 ns after clk, as PLL A does, and channel B's
+devices see their clock 1 ns later still. The test drives
 the four ports from walk lists, as three equal copies of each client field,
 and votes the controller's copies as the movers do. It requests walks with
 the request toggle, pushes write words with their parity under the queue
@@ -710,11 +719,18 @@ reload       N = 64, refresh every 12 cycles, so that the mode is reloaded
 upsets       the full run with one state bit of one control copy inverted
              every 23 cycles, in turn over the copies and the bits. Every
              check must still pass.
+early_read   N = 64, READ_LATENCY 10, must fail
+late_read    N = 64, READ_LATENCY 12, must fail
+late_clock   N = 64, channel B's forwarded clock 2 ns late, must fail
+early_clock  N = 64, channel A's forwarded clock 2 ns early, must fail
 ===========  ===================================================================
 
-make smoke runs the seven runs side by side in about five minutes on the
+make smoke runs the eleven runs side by side in about five minutes on the
 development machine, make pack takes about two minutes and make ooc about
-five. Three runs must fail. With +corrupt=700 one bit of the 701st ingest word is
+five. Seven runs must fail. A READ_LATENCY one cycle off returns the
+neighbouring column's word, a forwarded clock 2 ns late puts the sampling
+edge outside the read window, where the model drives unknown bits, and a
+forwarded clock 2 ns early breaks tIS at the devices. With +corrupt=700 one bit of the 701st ingest word is
 flipped with the parity of the good word, so word_error is raised and the
 word at pair 10, column 60 is reported on both read ports.
 With +double each upset bit is inverted in two copies at once, which the vote
@@ -722,5 +738,6 @@ cannot mask (more than 1,000 model violations). With T_RFC = 5 the models
 report "tRFC violated by AUTO REFRESH". A run also fails when no column
 command has been issued for 50,000 cycles or after 100 errors. pack_check.py
 places the whole controller on the engine's SDRAM pins and checks that every
-pin's register sits in its I/O cell. With --strip it removes the I/O register
+pin's registers sit in its I/O cell, the input register of every DQ pin
+included. With --strip it removes the I/O register
 attribute and must fail.

@@ -429,7 +429,7 @@ Check        Content
 pll_check    clock_gen with clk_osc 100 ppm fast: lock after 66 input cycles (PLL A)
              and 78 (PLL B), every rising edge of all six checked outputs within
              1.5 ps of its grid over 4,000 input cycles, high times of half a
-             period, capture clocks 2 VCO periods (2.667 ns) late. A PLL with
+             period, forward clocks 2.5 VCO periods (3.333 ns) late. A PLL with
              phases of +3/8, +1 and −1/4 VCO period. Free running and LOCK low
              without input, relock, reset
 cells_check  I/O registers of the cell library (capture, enable, set, clear), pad,

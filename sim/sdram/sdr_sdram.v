@@ -14,6 +14,12 @@ module sdr_sdram #(
     parameter real    T_LZ           = 1.0,
     parameter real    T_HZ           = 5.4,
     parameter real    T_DS           = 1.5,
+    parameter real    T_DH           = 0.8,
+    parameter real    T_IS           = 1.5,
+    parameter real    T_IH           = 0.8,
+    parameter real    T_CLOCK_PATH   = 3.747,
+    parameter real    T_COMMAND_PATH = 4.024,
+    parameter real    T_READ_PATH    = 1.945,
     parameter real    T_RCD          = 15.0,
     parameter real    T_RP           = 15.0,
     parameter real    T_RAS          = 42.0,
@@ -123,6 +129,60 @@ module sdr_sdram #(
 
     assign dq[7:0]  = dq_oe[0] ? dq_out[7:0]  : 8'bzzzzzzzz;
     assign dq[15:8] = dq_oe[1] ? dq_out[15:8] : 8'bzzzzzzzz;
+
+    // =======================================================================
+    // Paths between the controller's pin registers and the device
+    // =======================================================================
+    // The ports sit at the controller's pin registers. The clock, command
+    // and write data reach the device T_CLOCK_PATH and T_COMMAND_PATH
+    // later (output cell, buffer and board), and read data reach the input
+    // register T_READ_PATH after the device drives them. The delays are
+    // transport delays, so a path longer than a clock phase keeps its edges.
+    reg        device_clk = 1'b0;
+    reg        device_cke;
+    reg        device_cs_n;
+    reg        device_ras_n;
+    reg        device_cas_n;
+    reg        device_we_n;
+    reg [1:0]  device_ba;
+    reg [12:0] device_a;
+    reg [15:0] device_dq;
+
+    always @(clk)
+        device_clk <= #(T_CLOCK_PATH) clk;
+
+    always @(cke, cs_n, ras_n, cas_n, we_n, ba, a)
+        {device_cke, device_cs_n, device_ras_n, device_cas_n, device_we_n, device_ba, device_a}
+            <= #(T_COMMAND_PATH) {cke, cs_n, ras_n, cas_n, we_n, ba, a};
+
+    always @(dq)
+        device_dq <= #(T_COMMAND_PATH) dq;
+
+    // Setup and hold of the command and the write data at the device. Write
+    // data are checked only around the edges that store them.
+    real last_edge;
+    real last_command_change;
+    real last_data_change;
+    real last_write_edge;
+
+    initial begin
+        last_edge           = -1.0e9;
+        last_command_change = -1.0e9;
+        last_data_change    = -1.0e9;
+        last_write_edge     = -1.0e9;
+    end
+
+    always @(device_cke, device_cs_n, device_ras_n, device_cas_n, device_we_n, device_ba, device_a) begin
+        last_command_change = $realtime;
+        if ($realtime - last_edge < T_IH - MARGIN)
+            violation("command or address changed inside tIH");
+    end
+
+    always @(device_dq) begin
+        last_data_change = $realtime;
+        if ($realtime - last_write_edge < T_DH - MARGIN)
+            violation("write data changed inside tDH");
+    end
 
     integer i;
     initial begin
@@ -317,7 +377,10 @@ module sdr_sdram #(
         begin
             column = burst_column(burst_start, burst_index);
             if (burst_write) begin
-                store_word(burst_bank, open_row[burst_bank], column, dq, dqm);
+                if (now - last_data_change < T_DS - MARGIN)
+                    violation("write data changed inside tDS");
+                last_write_edge = now;
+                store_word(burst_bank, open_row[burst_bank], column, device_dq, dqm);
                 write_cycle[burst_bank] = cycle;
             end else begin
                 pipe_valid[cas_latency] = 1'b1;
@@ -369,9 +432,12 @@ module sdr_sdram #(
     // The model updates its state in program order within one edge, as a
     // behavioral description, so blocking assignments are intended here.
     /* verilator lint_off BLKSEQ */
-    always @(posedge clk) begin
+    always @(posedge device_clk) begin
         now   = $realtime;
         cycle = cycle + 1;
+        if (now - last_command_change < T_IS - MARGIN)
+            violation("command or address changed inside tIS");
+        last_edge = now;
 
         // power-up wait starts at the first clock edge
         if (cycle == 1) begin
@@ -406,13 +472,13 @@ module sdr_sdram #(
 
             // decode
             command_known = 1'b1;
-            if (cs_n === 1'b1)
+            if (device_cs_n === 1'b1)
                 command = CMD_NOP;
-            else if (cs_n !== 1'b0 || ^{ras_n, cas_n, we_n} === 1'bx) begin
+            else if (device_cs_n !== 1'b0 || ^{device_ras_n, device_cas_n, device_we_n} === 1'bx) begin
                 command       = CMD_NOP;
                 command_known = 1'b0;
             end else
-                case ({ras_n, cas_n, we_n})
+                case ({device_ras_n, device_cas_n, device_we_n})
                     3'b111: command = CMD_NOP;
                     3'b011: command = CMD_ACT;
                     3'b101: command = CMD_READ;
@@ -428,9 +494,9 @@ module sdr_sdram #(
             // a WRITE on this edge is reported by its own bus checks
             if (contention && command != CMD_WRITE)
                 violation("DQ does not hold the read word, bus contention");
-            if (command != CMD_NOP && command != CMD_BST && ^{ba, a} === 1'bx)
+            if (command != CMD_NOP && command != CMD_BST && ^{device_ba, device_a} === 1'bx)
                 violation("unknown level on BA or A with a command");
-            bank = ba;
+            bank = device_ba;
 
             if (command != CMD_NOP && now - first_edge < T_INIT - MARGIN)
                 violation("command before the power-up wait has passed");
@@ -439,7 +505,7 @@ module sdr_sdram #(
             // burst's bank ends the burst before this edge's word
             interrupt = burst_on && (command == CMD_READ || command == CMD_WRITE
                                      || command == CMD_BST
-                                     || (command == CMD_PRE && (a[10] || bank == burst_bank)));
+                                     || (command == CMD_PRE && (device_a[10] || bank == burst_bank)));
             if (interrupt)
                 end_burst(1'b1);
 
@@ -477,7 +543,7 @@ module sdr_sdram #(
                     // an ACTIVE to a bank in use is reported and not applied
                     if (!active[bank] && !ap_pending[bank]) begin
                         active[bank]   = 1'b1;
-                        open_row[bank] = a;
+                        open_row[bank] = device_a;
                         act_time[bank] = now;
                     end
                     last_act_any = now;
@@ -492,7 +558,7 @@ module sdr_sdram #(
                         bank_violation("READ or WRITE to a bank without an open row", bank);
                     else if (now - act_time[bank] < T_RCD - MARGIN)
                         bank_violation("tRCD violated", bank);
-                    if ({22'd0, a[9:0]} >= COLUMNS)
+                    if ({22'd0, device_a[9:0]} >= COLUMNS)
                         bank_violation("column address beyond the COLUMNS parameter", bank);
                     if (command == CMD_WRITE) begin
                         read_due = 1'b0;
@@ -504,14 +570,14 @@ module sdr_sdram #(
                         else if (release_time > now - T_DS + MARGIN)
                             violation("WRITE data set up before DQ was released (tHZ)");
                     end
-                    if (a[10] && full_page)
+                    if (device_a[10] && full_page)
                         violation("auto precharge with a full-page burst");
                     burst_on    = 1'b1;
                     burst_write = command == CMD_WRITE;
                     burst_bank  = bank;
-                    burst_start = a[9:0];
+                    burst_start = device_a[9:0];
                     burst_index = 0;
-                    burst_ap    = a[10];
+                    burst_ap    = device_a[10];
                     if (full_page)
                         burst_words = COLUMNS;
                     else if (burst_write && single_write)
@@ -526,7 +592,7 @@ module sdr_sdram #(
 
                 CMD_PRE: begin
                     for (k = 0; k < 4; k = k + 1)
-                        if (a[10] || k[1:0] == bank) begin
+                        if (device_a[10] || k[1:0] == bank) begin
                             if (ap_pending[k])
                                 bank_violation("PRECHARGE to a bank in auto precharge", k[1:0]);
                             else if (active[k]) begin
@@ -538,7 +604,7 @@ module sdr_sdram #(
                 end
 
                 CMD_REF: begin
-                    if (!cke)
+                    if (!device_cke)
                         violation("self refresh is not modelled");
                     if (!all_idle(now))
                         violation("AUTO REFRESH with a bank not idle");
@@ -562,11 +628,11 @@ module sdr_sdram #(
                         violation("tRFC violated by LOAD MODE REGISTER");
                     if (cycle - lmr_cycle < T_MRD_CK)
                         violation("tMRD violated by LOAD MODE REGISTER");
-                    if (a[6:4] != 3'd2 && a[6:4] != 3'd3)
+                    if (device_a[6:4] != 3'd2 && device_a[6:4] != 3'd3)
                         violation("mode register CAS latency other than 2 or 3");
-                    if (a[8:7] != 2'b00 || a[12:10] != 3'b000)
+                    if (device_a[8:7] != 2'b00 || device_a[12:10] != 3'b000)
                         violation("mode register reserved bits set");
-                    if ((a[2:0] > 3'd3 && a[2:0] != 3'd7) || (a[2:0] == 3'd7 && a[3]))
+                    if ((device_a[2:0] > 3'd3 && device_a[2:0] != 3'd7) || (device_a[2:0] == 3'd7 && device_a[3]))
                         violation("mode register burst length reserved");
                     // The refresh window starts when the device is set up,
                     // because it holds no data before
@@ -574,11 +640,11 @@ module sdr_sdram #(
                         for (k = 0; k < REFRESH_COUNT; k = k + 1)
                             refresh_time[k] = now;
                     mode_set     = 1'b1;
-                    cas_latency  = a[6:4];
-                    full_page    = a[2:0] == 3'd7;
-                    burst_length = 1 << a[1:0];
-                    interleaved  = a[3];
-                    single_write = a[9];
+                    cas_latency  = device_a[6:4];
+                    full_page    = device_a[2:0] == 3'd7;
+                    burst_length = 1 << device_a[1:0];
+                    interleaved  = device_a[3];
+                    single_write = device_a[9];
                     lmr_cycle    = cycle;
                 end
 
@@ -592,17 +658,17 @@ module sdr_sdram #(
             // parameters above zero.
             /* verilator lint_off ZERODLY */
             if (pipe_valid[1] && pipe_mask[1] != 2'b11) begin
-                dq_oe  <= #(driving ? T_OH : T_LZ) ~pipe_mask[1];
-                dq_out <= #(driving ? T_OH : T_LZ) 16'hxxxx;
-                dq_out <= #(T_AC) pipe_data[1];
+                dq_oe  <= #((driving ? T_OH : T_LZ) + T_READ_PATH) ~pipe_mask[1];
+                dq_out <= #((driving ? T_OH : T_LZ) + T_READ_PATH) 16'hxxxx;
+                dq_out <= #(T_AC + T_READ_PATH) pipe_data[1];
                 driving      = 1'b1;
                 driven_data  = pipe_data[1];
                 driven_mask  = pipe_mask[1];
                 release_time = 1.0e18;
             end else begin
                 if (driving) begin
-                    dq_out <= #(T_OH) 16'hxxxx;
-                    dq_oe  <= #(T_HZ) 2'b00;
+                    dq_out <= #(T_OH + T_READ_PATH) 16'hxxxx;
+                    dq_oe  <= #(T_HZ + T_READ_PATH) 2'b00;
                     release_time = now + T_HZ;
                 end
                 driving = 1'b0;
@@ -610,7 +676,7 @@ module sdr_sdram #(
             /* verilator lint_on ZERODLY */
         end
 
-        cke_prev = cke;
+        cke_prev = device_cke;
     end
     /* verilator lint_on BLKSEQ */
 

@@ -16,10 +16,10 @@ module fault_mem_tb;
     // =======================================================================
     // The core and link clocks are offset so that no edge of theirs meets a
     // falling edge of the sdram clock, where upsets land
-    reg clk        = 1'b0;
-    reg clk_read_a = 1'b0;
-    reg clk_read_b = 1'b0;
-    reg core_clk   = 1'b0;
+    reg clk           = 1'b0;
+    reg clk_forward_a = 1'b0;
+    reg clk_forward_b = 1'b0;
+    reg core_clk      = 1'b0;
     reg link_clk   = 1'b0;
     reg rst        = 1'b1;
     reg core_rst   = 1'b1;
@@ -37,14 +37,15 @@ module fault_mem_tb;
         forever #5.0 link_clk = ~link_clk;
     end
 
+    // Forwarded SDRAM clocks on the phase of PLL A's CLKOS2 and CLKOS3
     initial begin
-        #4.0;
-        forever #4.0 clk_read_a = ~clk_read_a;
+        #3.333;
+        forever #4.0 clk_forward_a = ~clk_forward_a;
     end
 
     initial begin
-        #5.0;
-        forever #4.0 clk_read_b = ~clk_read_b;
+        #3.333;
+        forever #4.0 clk_forward_b = ~clk_forward_b;
     end
 
     // =======================================================================
@@ -85,8 +86,8 @@ module fault_mem_tb;
         .POWERUP_CYCLES (200)
     ) controller (
         .clk                   (clk),
-        .clk_read_a            (clk_read_a),
-        .clk_read_b            (clk_read_b),
+        .clk_read_a            (clk),
+        .clk_read_b            (clk),
         .rst_copy              ({3{rst}}),
         .ingest_request        (ingest_request),
         .ingest_walk_slot      (ingest_walk_slot),
@@ -134,8 +135,8 @@ module fault_mem_tb;
         .pass_write_word       (pass_write_word),
         .pass_write_credit     (pass_write_credit),
         .pass_write_word_error (pass_write_word_error),
-        .sd_clk_a              (sd_clk_a),
-        .sd_clk_b              (sd_clk_b),
+        .sd_clk_a              (),
+        .sd_clk_b              (),
         .sd_cke                (sd_cke),
         .sd_cs_n               (sd_cs_n),
         .sd_ras_n              (sd_ras_n),
@@ -149,6 +150,8 @@ module fault_mem_tb;
 
     wire device_clk_b;
 
+    assign sd_clk_a = clk_forward_a;
+    assign sd_clk_b = clk_forward_b;
     assign #(1.0) device_clk_b = sd_clk_b;
 
     sdr_sdram #(.T_INIT(1000.0), .FILL(16'h0000)) device_a0 (

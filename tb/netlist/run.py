@@ -413,7 +413,7 @@ SDRAM_UPSET_NAMES = """    genvar copy_index;
 
 
 def sdram_case(name, log2n):
-    parameters = {"LOG2N": log2n, "READ_LATENCY": 8, "REFRESH_INTERVAL": 976, "T_RFC": 9}
+    parameters = {"LOG2N": log2n, "READ_LATENCY": 11, "REFRESH_INTERVAL": 976, "T_RFC": 9}
 
     def body(context):
         folder = context.build / "sdram" / name

@@ -13,11 +13,32 @@ import cdc_check
 CASE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "tests", "cases", "cdc",
                     "routed_8e5ac95_s1.log")
 
-# The first routed run misses only the read-capture bounds
-CAPTURE_A = "Max delay <async>                       -> posedge $glbnet$clk_capture_a: 3.00 ns"
-CAPTURE_B = "Max delay <async>                       -> posedge $glbnet$clk_capture_b: 5.54 ns"
+# The first routed run had fabric read capture on two clocks of its own and
+# routed the board reset pin into every domain. Those pairs are gone.
+GONE = ["<async> -> clk_capture_a", "<async> -> clk_capture_b", "<async> -> clk_core",
+        "<async> -> clk_link_in", "<async> -> clk_link_out", "<async> -> clk_sdram",
+        "clk_capture_a -> clk_sdram", "clk_capture_b -> clk_sdram"]
 CTRL_LINK_IN = "Max delay posedge $glbnet$clk_ctrl      -> posedge $glbnet$clk_link_in  : 3.55 ns"
 LINK_IN_SDRAM = "Max delay posedge $glbnet$clk_link_in   -> posedge $glbnet$clk_sdram    : 2.24 ns"
+LAST_LINE = "Info: Max delay posedge $glbnet$clk_sdram     -> <async>"
+
+# A pad into its own I/O-cell register, one net, and the same through a LUT
+PIN_PATH = """Info: Critical path report for cross-domain path '<async>' -> 'posedge $glbnet$clk_sdram':
+Info:       type curr  total name
+Info:     source  0.00  0.00 Source rst_n$tr_io.O
+Info:    routing  0.95  0.95 Net rst_n$TRELLIS_IO_IN (0,44) -> (0,44)
+Info:                          Sink rst_n$tr_io$IOL.DI
+Info:      setup  0.32  1.27 Source rst_n$tr_io$IOL.DI
+Info: 0.32 ns logic, 0.95 ns routing
+
+"""
+FABRIC_PATH = PIN_PATH.replace("""Info:                          Sink rst_n$tr_io$IOL.DI
+""", """Info:                          Sink board.gate_LUT4_Z.A
+Info:      logic  0.18  1.13 Source board.gate_LUT4_Z.F
+Info:    routing  0.14  1.27 Net board.gate (1,44) -> (0,44)
+Info:                          Sink rst_n$tr_io$IOL.DI
+""")
+PIN_LINE = "Info: Max delay <async>                      -> posedge $glbnet$clk_sdram   : 1.27 ns\n"
 
 
 def run(text=None, table=None):
@@ -48,11 +69,20 @@ def case_text():
 
 
 def passing_text():
-    """The routed excerpt with both capture paths inside their bound."""
-    text = case_text()
-    assert text.count(CAPTURE_A) == 1 and text.count(CAPTURE_B) == 1
-    return text.replace(CAPTURE_A, CAPTURE_A.replace("3.00", "2.30")).replace(
-        CAPTURE_B, CAPTURE_B.replace("5.54", "2.35"))
+    """The routed excerpt without the pairs that the I/O-cell registers removed."""
+    lines = case_text().splitlines(keepends=True)
+    kept = []
+    for line in lines:
+        match = cdc_check.MAX_DELAY.match(line.rstrip("\n"))
+        if match:
+            pair = "%s -> %s" % (cdc_check.clock_net(match.group("from"))[0],
+                                 cdc_check.clock_net(match.group("to"))[0])
+            if pair in GONE:
+                continue
+        kept.append(line)
+    text = "".join(kept)
+    assert text.count(CTRL_LINK_IN) == 1 and text.count(LINK_IN_SDRAM) == 1
+    return text
 
 
 def routed_part(text):
@@ -61,24 +91,40 @@ def routed_part(text):
     return head, mark, tail
 
 
-def test_first_routed_run():
-    status, failures, _ = run()
-    assert status == 1
-    assert failures == ["<async> -> clk_capture_a", "<async> -> clk_capture_b"], failures
+def test_fabric_capture_run():
+    status, failures, output = run()
+    assert status == 1 and failures == GONE, failures
+    assert "pair not in the crossing table" in output
 
 
 def test_passing_copy():
     status, failures, output = run(passing_text())
     assert status == 0 and not failures, output
-    assert "25 crossings" in output and "24 Max delay lines" in output
+    assert "16 crossings" in output and "16 Max delay lines" in output
 
 
 def test_placement_report_ignored():
     # The same pairs before routing are slower, and only the routed figures count
     head, mark, tail = routed_part(passing_text())
-    assert "clk_capture_b: 7.56 ns" in head
+    assert "clk_link_in  : 4.53 ns" in head
     status, failures, _ = run(head + mark + tail)
     assert status == 0 and not failures
+
+
+def test_pin_path_is_no_crossing():
+    head, mark, tail = routed_part(passing_text())
+    tail = tail.replace(LAST_LINE, PIN_LINE + LAST_LINE, 1) + PIN_PATH
+    status, failures, output = run(head + mark + tail)
+    assert status == 0 and not failures, output
+    assert "pin path into or out of an I/O-cell register" in output
+
+
+def test_fabric_path_into_pin_register():
+    head, mark, tail = routed_part(passing_text())
+    tail = tail.replace(LAST_LINE, PIN_LINE + LAST_LINE, 1) + FABRIC_PATH
+    status, failures, output = run(head + mark + tail)
+    assert status == 1 and failures == ["<async> -> clk_sdram"], failures
+    assert "pair not in the crossing table" in output and "to   rst_n$tr_io$IOL.DI" in output
 
 
 def test_over_bound():

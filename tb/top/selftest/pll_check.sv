@@ -50,14 +50,14 @@ module pll_check;
     // =======================================================================
     // Devices
     // =======================================================================
-    wire clk_sdram, clk_capture_a, clk_capture_b, eclk_out, clk_link_out, clk_core, clk_ctrl;
+    wire clk_sdram, clk_forward_a, clk_forward_b, eclk_out, clk_link_out, clk_core, clk_ctrl;
     wire locked_a, locked_b;
 
     clock_gen clocks (
         .clk_osc       (clk_osc),
         .clk_sdram     (clk_sdram),
-        .clk_capture_a (clk_capture_a),
-        .clk_capture_b (clk_capture_b),
+        .clk_forward_a (clk_forward_a),
+        .clk_forward_b (clk_forward_b),
         .eclk_out      (eclk_out),
         .clk_link_out  (clk_link_out),
         .clk_core      (clk_core),
@@ -186,8 +186,8 @@ module pll_check;
     // PLL A: VCO 30 periods per 40 ns, outputs 125, 150, 125, 125 MHz
     `PLL_PROBE(sdram,     clk_sdram,     anchor_a, 1, 5,  0.0, 30)
     `PLL_PROBE(edge,      eclk_out,      anchor_a, 1, 6,  0.0, 30)
-    `PLL_PROBE(capture_a, clk_capture_a, anchor_a, 1, 5,  2.0, 30)
-    `PLL_PROBE(capture_b, clk_capture_b, anchor_a, 1, 5,  2.0, 30)
+    `PLL_PROBE(forward_a, clk_forward_a, anchor_a, 1, 5,  2.5, 30)
+    `PLL_PROBE(forward_b, clk_forward_b, anchor_a, 1, 5,  2.5, 30)
     // PLL B: VCO 90 periods per 200 ns, outputs 90 and 50 MHz
     `PLL_PROBE(core,      clk_core,      anchor_b, 5, 18, 0.0, 90)
     `PLL_PROBE(ctrl,      clk_ctrl,      anchor_b, 5, 10, 0.0, 90)
@@ -227,8 +227,8 @@ module pll_check;
         checking = 1'b0;
         check("sdram 125 MHz",          sdram_bad == 0 && sdram_edges > 4900);
         check("edge 150 MHz",           edge_bad == 0 && edge_edges > 5900);
-        check("capture A +120 degrees", capture_a_bad == 0 && capture_a_edges > 4900);
-        check("capture B +120 degrees", capture_b_bad == 0 && capture_b_edges > 4900);
+        check("forward A +150 degrees", forward_a_bad == 0 && forward_a_edges > 4900);
+        check("forward B +150 degrees", forward_b_bad == 0 && forward_b_edges > 4900);
         check("core 90 MHz",            core_bad == 0 && core_edges > 3500);
         check("ctrl 50 MHz",            ctrl_bad == 0 && ctrl_edges > 1900);
         check("fine CLKOP",             fine0_bad == 0 && fine0_edges > 1900);

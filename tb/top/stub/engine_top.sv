@@ -50,14 +50,14 @@ module engine_top #(
     // =======================================================================
     // Clocks and resets
     // =======================================================================
-    wire clk_sdram, clk_capture_a, clk_capture_b, eclk_out, clk_link_out, clk_core, clk_ctrl;
+    wire clk_sdram, clk_forward_a, clk_forward_b, eclk_out, clk_link_out, clk_core, clk_ctrl;
     wire locked_a, locked_b;
 
     clock_gen clocks (
         .clk_osc       (clk_osc),
         .clk_sdram     (clk_sdram),
-        .clk_capture_a (clk_capture_a),
-        .clk_capture_b (clk_capture_b),
+        .clk_forward_a (clk_forward_a),
+        .clk_forward_b (clk_forward_b),
         .eclk_out      (eclk_out),
         .clk_link_out  (clk_link_out),
         .clk_core      (clk_core),
@@ -80,11 +80,11 @@ module engine_top #(
     wire board_reset = !rst_n || !locked_a || !locked_b;
     wire [2:0] unused_copies [0:4];
 
-    rst_domain reset_link_in  (.clk(link_clk),     .arst(board_reset), .rst_copy(unused_copies[0]), .rst());
-    rst_domain reset_sdram    (.clk(clk_sdram),    .arst(board_reset), .rst_copy(unused_copies[1]), .rst());
-    rst_domain reset_core     (.clk(clk_core),     .arst(board_reset), .rst_copy(unused_copies[2]), .rst());
-    rst_domain reset_link_out (.clk(clk_link_out), .arst(board_reset), .rst_copy(unused_copies[3]), .rst());
-    rst_domain reset_ctrl     (.clk(clk_ctrl),     .arst(board_reset), .rst_copy(unused_copies[4]), .rst());
+    rst_domain reset_link_in  (.clk(link_clk),     .arst({3{board_reset}}), .rst_copy(unused_copies[0]), .rst());
+    rst_domain reset_sdram    (.clk(clk_sdram),    .arst({3{board_reset}}), .rst_copy(unused_copies[1]), .rst());
+    rst_domain reset_core     (.clk(clk_core),     .arst({3{board_reset}}), .rst_copy(unused_copies[2]), .rst());
+    rst_domain reset_link_out (.clk(clk_link_out), .arst({3{board_reset}}), .rst_copy(unused_copies[3]), .rst());
+    rst_domain reset_ctrl     (.clk(clk_ctrl),     .arst({3{board_reset}}), .rst_copy(unused_copies[4]), .rst());
 
     // =======================================================================
     // Input frames

@@ -7,7 +7,7 @@ BUILD ?= $(ROOT)/build/unit/reset_upset
 run:
 	mkdir -p $(BUILD)
 	iverilog -g2012 -o $(BUILD)/tb.vvp reset_upset_tb.v $(ROOT)/rtl/rst_domain.v \
-	    $(ROOT)/rtl/rst_sync.v $(ROOT)/rtl/tmr_vote.v
+	    $(ROOT)/rtl/rst_sync.v $(ROOT)/rtl/tmr_vote.v $(ROOT)/rtl/rst_board.v $(ROOT)/rtl/rst_filter.v
 	vvp -n $(BUILD)/tb.vvp | tee $(BUILD)/result.txt
 	grep -q "^PASS" $(BUILD)/result.txt
 	! grep -q "^FAIL" $(BUILD)/result.txt

@@ -18,7 +18,49 @@ module reset_upset_tb;
 
     always #5 clk = ~clk;
 
-    rst_domain dut (.clk(clk), .arst(arst), .rst_copy(rst_copy), .rst(rst));
+    rst_domain dut (.clk(clk), .arst({3{arst}}), .rst_copy(rst_copy), .rst(rst));
+
+    // Board reset pin, its filters and a second domain behind them
+    reg        rst_n = 1'b0;
+    wire [2:0] board_reset;
+    wire [2:0] board_copy;
+    wire       board_rst;
+
+    rst_board #(.COPIES(3)) board (.clk(clk), .rst_n(rst_n), .board_reset(board_reset));
+    rst_domain board_domain (.clk(clk), .arst(board_reset), .rst_copy(board_copy), .rst(board_rst));
+
+    task flip_board(input integer which, input integer register);
+        begin
+            case (which)
+                0: if (register == 0) board.copy[0].filter.earlier = ~board.copy[0].filter.earlier;
+                   else               board.copy[0].filter.reset   = ~board.copy[0].filter.reset;
+                1: if (register == 0) board.copy[1].filter.earlier = ~board.copy[1].filter.earlier;
+                   else               board.copy[1].filter.reset   = ~board.copy[1].filter.reset;
+                2: if (register == 0) board.copy[2].filter.earlier = ~board.copy[2].filter.earlier;
+                   else               board.copy[2].filter.reset   = ~board.copy[2].filter.reset;
+                default: board.pin = ~board.pin;
+            endcase
+        end
+    endtask
+
+    task board_quiet(input integer which, input integer register);
+        integer wait_cycle;
+        begin
+            for (wait_cycle = 0; wait_cycle < 8; wait_cycle = wait_cycle + 1) begin
+                #1;
+                if (board_rst !== 1'b0) begin
+                    $display("FAIL board register %0d.%0d: voted reset asserted", which, register);
+                    failures = failures + 1;
+                end
+                if (which < 3 && (board_copy & ~(3'b001 << which)) !== 3'b000
+                        || which == 3 && board_copy !== 3'b000) begin
+                    $display("FAIL board register %0d.%0d: copies %b reset", which, register, board_copy);
+                    failures = failures + 1;
+                end
+                @(negedge clk);
+            end
+        end
+    endtask
 
     task flip(input integer which, input integer bit_index);
         begin
@@ -71,8 +113,39 @@ module reset_upset_tb;
             failures = failures + 1;
         end
 
+        // Board reset: release, then every filter register and the pad
+        // register flipped once
+        @(negedge clk);
+        rst_n = 1'b1;
+        repeat (8) @(negedge clk);
+        if (board_rst !== 1'b0 || board_copy !== 3'b000) begin
+            $display("FAIL board release: rst %b copies %b", board_rst, board_copy);
+            failures = failures + 1;
+        end
+        for (copy = 0; copy < 3; copy = copy + 1)
+            for (stage = 0; stage < 2; stage = stage + 1) begin
+                flip_board(copy, stage);
+                board_quiet(copy, stage);
+            end
+        flip_board(3, 0);
+        board_quiet(3, 0);
+
+        // A pulse of one cycle is dropped, one of three cycles resets all
+        rst_n = 1'b0;
+        @(negedge clk);
+        rst_n = 1'b1;
+        board_quiet(3, 1);
+        rst_n = 1'b0;
+        repeat (3) @(negedge clk);
+        rst_n = 1'b1;
+        #1;
+        if (board_rst !== 1'b1 || board_copy !== 3'b111) begin
+            $display("FAIL board assertion: rst %b copies %b", board_rst, board_copy);
+            failures = failures + 1;
+        end
+
         if (failures == 0)
-            $display("PASS reset_upset: 9 single upsets masked");
+            $display("PASS reset_upset: 16 single upsets masked, board pulse filtered");
         $finish;
     end
 

@@ -19,18 +19,18 @@ RTL = ["sdram_controller.v", "sdram_core.v", "sdram_control.v", "sdram_copy.v", 
 # Harness pins outside the SDRAM banks, free in the engine constraints
 HARNESS = """
 LOCATE COMP "clk"        SITE "H2";
-LOCATE COMP "clk_read_a" SITE "J3";
-LOCATE COMP "clk_read_b" SITE "K3";
+LOCATE COMP "clk_forward_a" SITE "J3";
+LOCATE COMP "clk_forward_b" SITE "K3";
 LOCATE COMP "rst"        SITE "P1";
 LOCATE COMP "status"     SITE "P2";
 IOBUF PORT "clk"        IO_TYPE=LVCMOS25;
-IOBUF PORT "clk_read_a" IO_TYPE=LVCMOS25;
-IOBUF PORT "clk_read_b" IO_TYPE=LVCMOS25;
+IOBUF PORT "clk_forward_a" IO_TYPE=LVCMOS25;
+IOBUF PORT "clk_forward_b" IO_TYPE=LVCMOS25;
 IOBUF PORT "rst"        IO_TYPE=LVCMOS25;
 IOBUF PORT "status"     IO_TYPE=LVCMOS25;
 FREQUENCY PORT "clk"        125 MHZ;
-FREQUENCY PORT "clk_read_a" 125 MHZ;
-FREQUENCY PORT "clk_read_b" 125 MHZ;
+FREQUENCY PORT "clk_forward_a" 125 MHZ;
+FREQUENCY PORT "clk_forward_b" 125 MHZ;
 """
 
 
@@ -82,6 +82,13 @@ def main():
     # Every SDRAM pin and the register behind it
     design = json.loads((build / "routed.json").read_text())
     module = next(iter(design["modules"].values()))
+    # The I/O logic cell of a pad sits at the same tile, PIOA with IOLOGICA
+    input_register = {}
+    for name, cell in module["cells"].items():
+        bel = cell["attributes"].get("NEXTPNR_BEL", "")
+        if cell["type"] in ("IOLOGIC", "SIOLOGIC") and bel:
+            input_register[re.sub(r"S?IOLOGIC", "PIO", bel)] = \
+                cell["parameters"].get("FF.INREGMODE", "").strip() == "FF"
     found = {}
     for name, cell in module["cells"].items():
         if cell["type"] != "TRELLIS_IO":
@@ -92,7 +99,8 @@ def main():
         parameters = cell["parameters"]
         found[pin] = (parameters.get("DATAMUX_OREG", "").strip() == "IOLDO",
                       parameters.get("TRIMUX_TSREG", "").strip() == "IOLTO",
-                      parameters.get("DATAMUX_ODDR", "").strip() == "IOLDO")
+                      parameters.get("DATAMUX_ODDR", "").strip() == "IOLDO",
+                      input_register.get(cell["attributes"].get("NEXTPNR_BEL", ""), False))
 
     expected = {"sd_clk_a": "ODDR", "sd_clk_b": "ODDR"}
     for pin in ["sd_cke", "sd_cs_n", "sd_ras_n", "sd_cas_n", "sd_we_n"]:
@@ -100,20 +108,21 @@ def main():
     expected.update({f"sd_ba[{i}]": "OREG" for i in range(2)})
     expected.update({f"sd_a[{i}]": "OREG" for i in range(13)})
     for channel in "ab":
-        expected.update({f"sd_dq_{channel}[{i}]": "OREG+TSREG" for i in range(32)})
+        expected.update({f"sd_dq_{channel}[{i}]": "OREG+TSREG+IREG" for i in range(32)})
 
     bad = 0
-    counts = {"OREG": 0, "TSREG": 0, "ODDR": 0}
+    counts = {"OREG": 0, "TSREG": 0, "ODDR": 0, "IREG": 0}
     for pin, kind in sorted(expected.items()):
         if pin not in found:
             print(f"FAIL: {pin} has no I/O cell")
             bad += 1
             continue
-        oreg, tsreg, oddr = found[pin]
+        oreg, tsreg, oddr, ireg = found[pin]
         counts["OREG"] += oreg
         counts["TSREG"] += tsreg
         counts["ODDR"] += oddr
-        ok = {"ODDR": oddr, "OREG": oreg, "OREG+TSREG": oreg and tsreg}[kind]
+        counts["IREG"] += ireg
+        ok = {"ODDR": oddr, "OREG": oreg, "OREG+TSREG+IREG": oreg and tsreg and ireg}[kind]
         if not ok:
             print(f"FAIL: {pin} lacks its {kind} in the I/O cell")
             bad += 1
@@ -123,7 +132,7 @@ def main():
     for clock, mhz in routed.items():
         print(f"routed in context, clock {clock}: {mhz} MHz")
     print(f"pins {len(expected)}, output registers {counts['OREG']}, enable registers {counts['TSREG']}, "
-          f"clock outputs {counts['ODDR']}")
+          f"input registers {counts['IREG']}, clock outputs {counts['ODDR']}")
     if bad:
         print(f"pack_check: 0 passed, 1 failed ({bad} pins)")
         sys.exit(1)

@@ -25,6 +25,10 @@ RUNS = {
     "double":     ({"LOG2N": 6}, ["+upsets=23", "+double"], False),
     "corrupt":    ({"LOG2N": 6}, ["+corrupt=700"], False),
     "short_rfc":  ({"LOG2N": 6, "FULL": 0, "T_RFC": 5}, [], False),
+    "early_read": ({"LOG2N": 6, "FULL": 0, "READ_LATENCY": 10}, [], False),
+    "late_read":  ({"LOG2N": 6, "FULL": 0, "READ_LATENCY": 12}, [], False),
+    "late_clock": ({"LOG2N": 6, "FULL": 0, "FORWARD_PHASE_B": 5.333}, [], False),
+    "early_clock": ({"LOG2N": 6, "FULL": 0, "FORWARD_PHASE_A": 1.333}, [], False),
 }
 
 

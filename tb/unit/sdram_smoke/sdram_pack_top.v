@@ -5,8 +5,8 @@
 
 module sdram_pack_top (
     input  wire        clk,
-    input  wire        clk_read_a,
-    input  wire        clk_read_b,
+    input  wire        clk_forward_a,
+    input  wire        clk_forward_b,
     input  wire        rst,
     output wire        status,
 
@@ -42,12 +42,16 @@ module sdram_pack_top (
     wire [63:0] drain_data;
     wire [63:0] pass_read_data;
 
+    wire sd_clk_unused_a;
+    wire sd_clk_unused_b;
+
     sdram_controller #(
-        .LOG2N (12)
+        .LOG2N        (12),
+        .READ_LATENCY (11)
     ) controller (
         .clk                    (clk),
-        .clk_read_a             (clk_read_a),
-        .clk_read_b             (clk_read_b),
+        .clk_read_a             (clk),
+        .clk_read_b             (clk),
         .rst_copy               ({3{rst}}),
         .ingest_request         ({3{noise[0]}}),
         .ingest_walk_slot       ({3{noise[2:1]}}),
@@ -95,8 +99,8 @@ module sdram_pack_top (
         .pass_write_word        ({noise[3:2], noise[31:0], noise[63:32]}),
         .pass_write_credit      (credit[5:3]),
         .pass_write_word_error  (word_error[1]),
-        .sd_clk_a               (sd_clk_a),
-        .sd_clk_b               (sd_clk_b),
+        .sd_clk_a               (sd_clk_unused_a),
+        .sd_clk_b               (sd_clk_unused_b),
         .sd_cke                 (sd_cke),
         .sd_cs_n                (sd_cs_n),
         .sd_ras_n               (sd_ras_n),
@@ -107,6 +111,9 @@ module sdram_pack_top (
         .sd_dq_a                (sd_dq_a),
         .sd_dq_b                (sd_dq_b)
     );
+
+    sdram_clock_out clock_out_a (.clk(clk_forward_a), .sd_clk(sd_clk_a));
+    sdram_clock_out clock_out_b (.clk(clk_forward_b), .sd_clk(sd_clk_b));
 
     // Register every output, as a client would, then fold them into one pin
     // through registers, so that no harness path limits the clock

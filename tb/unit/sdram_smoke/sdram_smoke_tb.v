@@ -7,11 +7,11 @@
 module sdram_smoke_tb;
 
     parameter LOG2N            = 8;
-    parameter READ_LATENCY     = 8;
+    parameter READ_LATENCY     = 11;
     parameter REFRESH_INTERVAL = 976;
     parameter T_RFC            = 9;
-    parameter PHASE_A          = 4.0;
-    parameter PHASE_B          = 5.0;
+    parameter FORWARD_PHASE_A  = 3.333;
+    parameter FORWARD_PHASE_B  = 3.333;
     parameter CLOCK_B_DELAY    = 1.0;
     parameter CREDITS          = 8;
     parameter FULL             = 1;
@@ -25,21 +25,23 @@ module sdram_smoke_tb;
     // =======================================================================
     // Clocks and resets
     // =======================================================================
-    reg clk        = 1'b0;
-    reg clk_read_a = 1'b0;
-    reg clk_read_b = 1'b0;
-    reg rst        = 1'b1;
+    // The forwarded clocks run FORWARD_PHASE after clk, as the PLL's
+    // CLKOS2 and CLKOS3 do
+    reg clk           = 1'b0;
+    reg clk_forward_a = 1'b0;
+    reg clk_forward_b = 1'b0;
+    reg rst           = 1'b1;
 
     always #4.0 clk = ~clk;
 
     initial begin
-        #(PHASE_A);
-        forever #4.0 clk_read_a = ~clk_read_a;
+        #(FORWARD_PHASE_A);
+        forever #4.0 clk_forward_a = ~clk_forward_a;
     end
 
     initial begin
-        #(PHASE_B);
-        forever #4.0 clk_read_b = ~clk_read_b;
+        #(FORWARD_PHASE_B);
+        forever #4.0 clk_forward_b = ~clk_forward_b;
     end
 
     // =======================================================================
@@ -86,6 +88,8 @@ module sdram_smoke_tb;
 
     wire        sd_clk_a;
     wire        sd_clk_b;
+    wire        sd_clk_unused_a;
+    wire        sd_clk_unused_b;
     wire        sd_cke;
     wire        sd_cs_n;
     wire        sd_ras_n;
@@ -103,8 +107,8 @@ module sdram_smoke_tb;
         .T_RFC            (T_RFC)
     ) dut (
         .clk                    (clk),
-        .clk_read_a             (clk_read_a),
-        .clk_read_b             (clk_read_b),
+        .clk_read_a             (clk),
+        .clk_read_b             (clk),
         .rst_copy               ({3{rst}}),
         .ingest_request         ({3{request[0]}}),
         .ingest_walk_slot       ({3{walk_slot[0]}}),
@@ -152,8 +156,8 @@ module sdram_smoke_tb;
         .pass_write_word        (pass_write_word),
         .pass_write_credit      ({credit_copies[5], credit_copies[3], credit_copies[1]}),
         .pass_write_word_error  (word_error[1]),
-        .sd_clk_a               (sd_clk_a),
-        .sd_clk_b               (sd_clk_b),
+        .sd_clk_a               (sd_clk_unused_a),
+        .sd_clk_b               (sd_clk_unused_b),
         .sd_cke                 (sd_cke),
         .sd_cs_n                (sd_cs_n),
         .sd_ras_n               (sd_ras_n),
@@ -164,6 +168,10 @@ module sdram_smoke_tb;
         .sd_dq_a                (sd_dq_a),
         .sd_dq_b                (sd_dq_b)
     );
+
+    // sdram_clock_out passes its clock straight through in simulation
+    assign sd_clk_a = clk_forward_a;
+    assign sd_clk_b = clk_forward_b;
 
     // =======================================================================
     // Devices, two per channel, channel B clock arrives later
