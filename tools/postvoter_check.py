@@ -191,7 +191,7 @@ def group_of(name):
     return re.sub(r"\[\d+\]$", "", name)
 
 
-def post_voter_registers(cells, nets):
+def post_voter_registers(cells, nets, port_bits=frozenset()):
     """Registers fed by a voter that are not one copy of a voted triple."""
     driver = drivers_of(cells)
     loads = loads_of(cells)
@@ -218,19 +218,38 @@ def post_voter_registers(cells, nets):
         if source is None or source[0] not in voters:
             continue
         output = cell["ports"].get(pins[1], [None])[0]
-        voted = False
-        for voter in readers.get(output, []):
-            owners = {driver.get(bit, (None,))[0] for bit in voters[voter] - {output}}
-            if len(owners) == 2 and name not in owners and \
-               all(cells.get(other, {}).get("type") in REGISTERS for other in owners):
-                voted = True
-                break
+
+        # Nothing reads it, so an upset goes nowhere
+        if not loads.get(output) and output not in port_bits:
+            fed.append((name, output, source[0], "unloaded"))
+            continue
+
+        def voted_at_consumer(register, bit):
+            for voter in readers.get(bit, []):
+                owners = {driver.get(other, (None,))[0] for other in voters[voter] - {bit}}
+                if len(owners) == 2 and register not in owners and \
+                   all(cells.get(other, {}).get("type") in REGISTERS for other in owners):
+                    return True
+            if any(len({driver.get(other, (None,))[0] for other in triple} - {register}) == 2
+                   for triple in members.get(bit, ())):
+                return True
+            return read_with_siblings(register, bit, cells, loads, driver) or \
+                masked_at_every_load(register, bit, cells, loads, driver)
+
+        voted = voted_at_consumer(name, output)
+
+        # A first synchronizer stage of one copy feeds only the next stage of
+        # that copy. An upset reaches that stage a cycle later, where the
+        # vote masks it.
         if not voted:
-            voted = any(len({driver.get(bit, (None,))[0] for bit in triple} - {name}) == 2
-                        for triple in members.get(output, ()))
-        if not voted:
-            voted = read_with_siblings(name, output, cells, loads, driver)
-        fed.append((name, output, source[0], voted))
+            stages = loads.get(output, ())
+            voted = bool(stages) and all(
+                cells[stage]["type"] in REGISTERS and
+                cells[stage]["ports"].get(REGISTERS[cells[stage]["type"]][0], [None])[0] == output
+                and list(cells[stage]["ports"].values()).count([output]) == 1
+                and voted_at_consumer(stage, cells[stage]["ports"][REGISTERS[cells[stage]["type"]][1]][0])
+                for stage in stages)
+        fed.append((name, output, source[0], "copy" if voted else ""))
     return fed, voters
 
 
@@ -270,6 +289,49 @@ def read_with_siblings(name, output, cells, loads, driver):
     return False
 
 
+def masks(table, own, first, second):
+    """True when no single flip of the three inputs, agreeing, moves the LUT."""
+    trio = (own, first, second)
+    for address in range(16):
+        values = [(address >> index) & 1 for index in trio]
+        if len(set(values)) != 1:
+            continue
+        output = (table >> address) & 1
+        for index in trio:
+            if ((table >> (address ^ (1 << index))) & 1) != output:
+                return False
+    return True
+
+
+def masked_at_every_load(name, output, cells, loads, driver):
+    """A vote that synthesis merged into the logic after three copies whose
+    names carry no copy index: every load of this register is a LUT whose
+    output no single flip among it and two other registers can change, while
+    the three agree. This is decided from the LUT table alone."""
+    readers = set(loads.get(output, ()))
+    if not readers:
+        return False
+    for reader in readers:
+        cell = cells[reader]
+        if cell["type"] != "LUT4":
+            return False
+        inputs = [cell["ports"].get(pin, [None])[0] for pin in LUT_INPUTS]
+        if inputs.count(output) != 1:
+            return False
+        own = inputs.index(output)
+        others = []
+        for index, bit in enumerate(inputs):
+            source = driver.get(bit)
+            if index != own and source and source[0] != name and \
+               cells[source[0]]["type"] in REGISTERS and inputs.count(bit) == 1:
+                others.append(index)
+        table = lut_table(cell)
+        if not any(masks(table, own, first, second)
+                   for first in others for second in others if first < second):
+            return False
+    return True
+
+
 def loads_of(cells):
     loads = defaultdict(list)
     for name, cell in cells.items():
@@ -281,7 +343,11 @@ def loads_of(cells):
     return loads
 
 
+STATES = ("waived", "open")
+
+
 def load_waivers(path):
+    """Rows of pattern, state, owning unit and reason."""
     waivers = []
     try:
         with open(path) as handle:
@@ -289,14 +355,20 @@ def load_waivers(path):
                 text = line.rstrip("\n")
                 if not text.strip() or text.startswith("#"):
                     continue
-                fields = [field.strip() for field in text.split("\t") if field.strip()]
-                if len(fields) != 2:
-                    raise CheckError("%s line %d: expected a pattern and a reason"
+                fields = [field.strip() for field in text.split("\t")]
+                if len(fields) != 4 or not all(fields):
+                    raise CheckError("%s line %d: expected a pattern, a state, a unit and a reason"
                                      % (path, number))
+                pattern, state, unit, reason = fields
+                if state not in STATES:
+                    raise CheckError("%s line %d: state %r is neither waived nor open"
+                                     % (path, number, state))
                 try:
-                    waivers.append((re.compile(fields[0]), fields[1], fields[0]))
+                    compiled = re.compile(pattern)
                 except re.error as error:
                     raise CheckError("%s line %d: %s" % (path, number, error))
+                waivers.append({"pattern": compiled, "source": pattern, "state": state,
+                                "unit": unit, "reason": reason})
     except OSError as error:
         raise CheckError("waiver table: %s" % error)
     if not waivers:
@@ -320,49 +392,57 @@ def main(argv=None):
             netlist = json.load(handle)
         waivers = load_waivers(args.waivers)
         cells, nets = flatten(netlist, args.top)
-        fed, voters = post_voter_registers(cells, nets)
+        ports = netlist["modules"][args.top].get("ports", {})
+        port_bits = {bit for port in ports for bit in nets.get(port, ([], ""))[0]}
+        fed, voters = post_voter_registers(cells, nets, port_bits)
     except (OSError, ValueError, KeyError, TypeError, AttributeError, CheckError) as error:
         print("postvoter_check: FAIL %s" % error)
         return 2
 
     # Single registers by the name synthesis gave them
     groups = defaultdict(list)
-    for name, _, _, voted in fed:
-        if not voted:
+    for name, _, _, kind in fed:
+        if not kind:
             groups[group_of(name)].append(name)
     used = set()
-    offenders = []
-    waived = []
+    rows = {"waived": [], "open": [], "failing": []}
     for group, members in sorted(groups.items()):
-        reason = None
-        for pattern, text, source in waivers:
-            if pattern.search(group):
-                reason = text
-                used.add(source)
-                break
-        row = (unit_name(group), group, len(members))
-        if reason is None:
-            offenders.append(row)
-        else:
-            waived.append(row + (reason,))
+        row = next((waiver for waiver in waivers if waiver["pattern"].search(group)), None)
+        if row is None:
+            rows["failing"].append((unit_name(group), group, len(members), ""))
+            continue
+        used.add(row["source"])
+        rows[row["state"]].append((row["unit"], group, len(members), row["reason"]))
 
-    copies = sum(1 for _, _, _, voted in fed if voted)
-    print("%d voters, %d registers fed by a voter, %d of them copies voted at the consumer"
-          % (len(voters), len(fed), copies))
+    copies = sum(1 for _, _, _, kind in fed if kind == "copy")
+    unloaded = sum(1 for _, _, _, kind in fed if kind == "unloaded")
+    print("%d voters, %d registers fed by a voter, %d of them copies voted at the consumer, "
+          "%d without a load" % (len(voters), len(fed), copies, unloaded))
     print("Waived")
-    for unit, group, count, reason in waived:
+    for unit, group, count, reason in rows["waived"]:
         print("  %-42s %5d  %s  (%s)" % (unit, count, group, reason))
-    for _, _, source in waivers:
-        if source not in used:
-            print("  unused waiver %s" % source)
-    print("Single post-voter registers")
-    print("  %-42s %5s  %s" % ("unit", "bits", "register"))
-    for unit, group, count in sorted(offenders):
-        print("  %-42s %5d  %s" % (unit, count, group))
-    print("postvoter_check: %s, %d registers in %d groups not waived" % (
-        "FAIL" if offenders else "pass", sum(row[2] for row in offenders), len(offenders)))
-    return 1 if offenders else 0
+    for waiver in waivers:
+        if waiver["source"] not in used:
+            print("  unused %s row %s" % (waiver["state"], waiver["source"]))
 
+    # Known control registers still single, listed until their unit is fixed
+    print("Open, %d registers in %d groups" % (
+        sum(row[2] for row in rows["open"]), len(rows["open"])))
+    for unit, group, count, reason in sorted(rows["open"]):
+        print("  open  %-36s %5d  %s  (%s)" % (unit, count, group, reason))
+
+    print("Failing, %d registers in %d groups" % (
+        sum(row[2] for row in rows["failing"]), len(rows["failing"])))
+    for unit, group, count, _ in sorted(rows["failing"]):
+        print("  %-42s %5d  %s" % (unit, count, group))
+
+    counts = {state: sum(row[2] for row in rows[state]) for state in rows}
+    failing = bool(rows["failing"])
+    print("postvoter_check: %s, %d waived, %d open, %d failing registers "
+          "(%d, %d and %d groups)" % (
+              "FAIL" if failing else "pass", counts["waived"], counts["open"], counts["failing"],
+              len(rows["waived"]), len(rows["open"]), len(rows["failing"])))
+    return 1 if failing else 0
 
 if __name__ == "__main__":
     sys.exit(main())

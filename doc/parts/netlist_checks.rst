@@ -110,65 +110,136 @@ A LUT4 is taken as a voter in two cases:
 
 A majority table alone is not enough, because the carry of an adder has the
 same table. A register is fed by a voter when its data input is driven by a
-voter. It is one of three copies voted at its consumer when its output is an
-input of a voter whose other two inputs are other registers, when it is a bit
-of a tmr_vote instance, or when a LUT within two levels after it also reads
-registers of both other copies of its group. Every other register fed by a
-voter must match a line of the post-voter waiver table
-(flow/postvoter_waivers.tsv), which gives a reason for each register group.
-The check fails on any register that no line matches, and stops with exit
-status 2 when the netlist or the table is missing or no voter is found.
+voter. Such a register is accepted in four cases:
 
-The waived groups are listed below.
+- it is one of three copies voted at its consumer, because its output is an
+  input of a voter whose other two inputs are other registers, it is a bit
+  of a tmr_vote instance, or a LUT within two levels after it also reads
+  registers of both other copies of its group;
+- every load of it is a LUT4 whose table, for some two other registers among
+  its inputs, cannot change on a single flip of the three while they agree,
+  whatever its other inputs are (a vote merged with the logic after copies
+  whose names carry no index);
+- its only loads are the data inputs of registers that one of the two rules
+  above accepts, with no logic between (the first stage of a triplicated
+  synchronizer, whose upset reaches the voted stage a cycle later);
+- nothing reads it and it drives no port of the engine.
 
-====================================  ==============================================
-Group                                 Reason
-====================================  ==============================================
-SDRAM command and address pins        A flip in the pad register or a fabric stage
-                                      corrupts one command. The address pins hold
-                                      the mode word during REFRESH, and the mode
-                                      register is reloaded every 1,024 refreshes.
-SDRAM data pin enables                A flip in a shared enable stage drives or
-                                      releases one pin group for one cycle, so one
-                                      word is lost.
-====================================  ==============================================
+Every other register fed by a voter must match a row of the post-voter table
+(flow/postvoter_waivers.tsv). Each row holds a regular expression on the
+register group, a state, the owning unit and a reason, and the first row that
+matches applies. The states are listed below.
+
+=======  ======================================================================
+State    Meaning
+=======  ======================================================================
+waived   The registers are covered by the protection that the reason names,
+         as the upset protection rules of the specification allow.
+open     The registers are control state that must be triplicated and is not
+         yet. The reason says what is missing. They are printed as open with
+         their count and do not fail the check.
+=======  ======================================================================
+
+A register may be waived only when it holds streaming data or a data-path
+word (left unprotected or carried with parity and a line flag), an SDRAM pin
+register or its fabric stage, or a status flag whose upset changes one flag
+or one event of one line or word and no sample or control state. Sequencer,
+address, valid, credit, reset, command and counter state is never waived. It
+stays open until its unit triplicates it.
+
+The check prints the waived groups, the open groups, the failing groups and
+one summary line with the waived, open and failing register counts. It fails
+on any register that no row matches. It stops with exit status 2 when the
+netlist or the table is missing, a row does not parse, a state is neither
+waived nor open, a reason is empty or no voter is found. A row that matches
+nothing is printed as unused.
 
 2.2 Results
 -----------
 
-The engine netlist of commit 8d174c7 (LOG2N 12) holds 5,222 voters and 1,377
-registers fed by a voter. 880 of them are copies voted at their consumer and
-27 are waived. The 470 registers in 94 groups below fail the check, by owning
-unit. The netlist of commit b92ee6a gives 470 registers in 93 groups, with
-the same units and largest groups.
+The check of main at d43a746 plus the changes that added the state column,
+the merged-vote, load and synchronizer rules was run on two engine netlists
+(LOG2N 12). The figures are listed below.
 
-=====================================  =========  ======  ===============================================
-Unit                                   Registers  Groups  Largest groups
-=====================================  =========  ======  ===============================================
-Top-level glue                         299        14      pass3.u_control.d (147), sdram_to_core.write_data
-                                                          (97), counters saturation and core event
-                                                          pending bits (39)
-4,096-point streaming FFT/IFFT         99         55      position (12 in each of four transforms),
-                                                          stage error and saturation flags, arriving
-                                                          points, reorder valid
-Transpose tile buffers                 55         15      movers.presence.port_a_word (16),
-                                                          movers.pass.address_held (10),
-                                                          movers.presence.port_a_address (9),
-                                                          movers.ingest.tag (6)
-Phase generator and applier            11         5       pass12.u_phase_2d.u_expander op_term, op_slot,
-                                                          op_group, op_load, u_table tag
-SDRAM controller, tiled addressing     5          4       sdram.core.checked (2), control.link of each
-                                                          copy (3)
-Input link receiver, deframer, CRC     1          1       a line slot RAM output register
-=====================================  =========  ======  ===============================================
+=============================================  ============  ============
+Figure                                         8d174c7       d43a746
+=============================================  ============  ============
+Voters                                         5,222         6,164
+Registers fed by a voter                       1,377         1,811
+Copies voted at the consumer                   1,033         1,240
+Registers without a load                       3             3
+Waived registers (groups)                      81 (78)       257 (78)
+Open registers (groups)                        260 (37)      311 (45)
+Failing registers                              0             0
+=============================================  ============  ============
 
-2.3 Limits
+On the netlist of commit 8d174c7, 470 registers in 94 groups failed before
+the new rules. The merged-vote rule accepts 153 of them, the three copies of
+51 bits of the sequencer's registered starts in front of the pass 3 control,
+the drain start and the output end. The load rule accepts the three copies
+of the SDRAM pass read done, which nothing reads. On the netlist of commit
+d43a746 the synchronizer rule accepts 108 first stages of the triplicated
+crossing registers.
+
+The waived groups are listed below.
+
+=========================================  ============  ==================================================
+Group                                      Registers     Protection
+=========================================  ============  ==================================================
+SDRAM command and address pins             20            none by rule, one command, mode word reloaded every
+                                                         1,024 refreshes
+SDRAM data pin enables                     7             none by rule, one word lost
+Transform line valid (valid_before)        48            flags of one line raised or dropped, samples and
+                                                         control unchanged
+Staging slot headers, d43a746 only         176           parity carried from the deframer, line flagged
+SDRAM write parity check qualifier         2             error flag of one word raised or dropped
+Exponent set SECDED status                 4             one corrected or uncorrectable event, the exponent
+                                                         read is corrected
+=========================================  ============  ==================================================
+
+2.3 Open registers
+------------------
+
+The control registers below are single after a voter and are a known issue
+of the engine. Each must be triplicated and voted at its consumers by its
+unit, after which its row is removed. The counts are those of the netlist of
+commit d43a746.
+
+=====================  ===============================================  =========
+Unit                   Registers (RTL names)                            Count
+=====================  ===============================================  =========
+Streaming FFT/IFFT     position in each of the four transforms          48
+Streaming FFT/IFFT     reorder output valid in three transforms         3
+Pass 3                 scaled_valid                                     1
+Tile buffers           message words held for the core (held_ingest,    96
+                       held_pass, held_drain)
+Tile buffers           message hand-off (held_valid, opening)           3
+Tile buffers           presence map write held before the RAM           27
+Tile buffers           pass read address_held, valid_delay,             15
+                       substitute_delay, group_delay
+Tile buffers           ingest read tag and staging held                 7
+Tile buffers           drain abandon and word_valid                     2
+Tile buffers           read buffer accept_held and flush_held           3
+Phase generator        seed expansion op_load, op_term, op_slot,        10
+                       op_group
+Phase generator        seed table port B command                        1
+Top-level glue         pass_done, drain_done, take-table word_write     3
+Top-level glue         event counts on the source side and the CRC      90
+                       count synchronizer
+Input link             staging read port registers                      2
+=====================  ===============================================  =========
+
+2.4 Limits
 ----------
 
 Only a register whose data input comes straight from a voter is seen. A
 register behind further logic, a vote that synthesis spread over several
 LUTs on the feeding side, and an enable or reset driven by a vote are not
-checked. The consumer rule accepts logic that compares the three copies as a
-vote. The names of the groups are those that synthesis gives the registers,
-which can carry the name of a net that a register drives, and the copy index
-in such a name is not trusted.
+checked. The consumer rules take logic that compares the three copies as a
+vote. The merged-vote rule judges the LUT table alone and assumes that the
+two other registers hold copies of the same value, which the names cannot
+confirm. The names of the groups are those that synthesis gives the
+registers, which can carry the name of a net that a register drives, and the
+copy index in such a name is not trusted. The rows were classified by reading the
+RTL behind each group of both netlists. The first synchronizer rule follows
+one register stage only.

@@ -44,11 +44,12 @@ def test_single_register_fails():
     status, text = run(os.path.join(CASE, "single.json"))
     assert status == 1, text
     assert re.search(r"^\s+top-level glue\s+1\s+port\.hold$", text, re.M), text
-    assert "FAIL, 1 registers in 1 groups not waived" in text, text
+    assert "FAIL, 0 waived, 0 open, 1 failing registers" in text, text
 
 
 def test_unvoted_copies_fail():
-    # Three copies whose consumer reads only one of them are single registers
+    # Three copies whose consumer reads only one of them: that one is a
+    # single register, and the other two go nowhere
     def drop_vote(module):
         vote = module["cells"].pop("port.vote.y_LUT4_Z")
         module["cells"]["sdram.phy.cs_reg"]["connections"]["d"] = vote["connections"]["A"]
@@ -57,7 +58,8 @@ def test_unvoted_copies_fail():
         status, text = run(path)
     finally:
         os.unlink(path)
-    assert status == 1 and "FAIL, 3 registers in 3 groups" in text, text
+    assert status == 1 and "2 without a load" in text, text
+    assert "0 waived, 0 open, 1 failing registers" in text, text
 
 
 def test_majority_of_unrelated_registers_is_no_voter():
@@ -84,3 +86,149 @@ def test_missing_waiver_table_fails():
 def test_missing_netlist_fails():
     status, text = run(os.path.join(CASE, "none.json"))
     assert status == 2 and "FAIL" in text, text
+
+
+def test_open_row_passes_and_is_listed():
+    status, text = run(os.path.join(CASE, "single.json"), os.path.join(CASE, "open_waivers.tsv"))
+    assert status == 0, text
+    assert "Open, 1 registers in 1 groups" in text, text
+    assert re.search(r"^\s+open\s+Top-level glue\s+1\s+port\.hold\s+\(Held port", text, re.M), text
+    assert "pass, 0 waived, 1 open, 0 failing registers" in text, text
+
+
+def table_of(lines):
+    handle = tempfile.NamedTemporaryFile("w", suffix=".tsv", delete=False)
+    with handle:
+        handle.write("\n".join(lines) + "\n")
+    return handle.name
+
+
+def test_bad_table_rows_stop_the_check():
+    for row in ("^port\\.hold$\tpending\tTop-level glue\tunknown state",
+                "^port\\.hold$\twaived\tTop-level glue",
+                "^port\\.hold$\twaived\tTop-level glue\t "):
+        path = table_of([row])
+        try:
+            status, text = run(os.path.join(CASE, "single.json"), path)
+        finally:
+            os.unlink(path)
+        assert status == 2 and "line 1" in text, (row, text)
+
+
+def table_bits(function):
+    """LUT4 INIT string, address bit i being pin A, B, C, D in turn."""
+    return "".join(str(function(*[(address >> pin) & 1 for pin in range(4)]))
+                   for address in reversed(range(16)))
+
+
+def merged_vote(function):
+    # Three unnamed copies after the vote, read together by one LUT
+    def change(module):
+        cells = module["cells"]
+        hold = cells["port.hold_TRELLIS_FF_Q"]
+        for index, bit in ((1, 20), (2, 21)):
+            copy = json.loads(json.dumps(hold))
+            copy["connections"]["Q"] = [bit]
+            cells["port.hold_TRELLIS_FF_Q_%d" % index] = copy
+        cells["port.use_LUT4_Z"] = {
+            "type": "LUT4", "parameters": {"INIT": table_bits(function)},
+            "port_directions": {"A": "input", "B": "input", "C": "input", "D": "input",
+                                "Z": "output"},
+            "connections": {"A": [11], "B": [20], "C": [21], "D": [10], "Z": [22]}}
+        cells["sdram.phy.cs_reg"]["connections"]["d"] = [22]
+    return change
+
+
+def test_vote_merged_with_logic_is_a_consumer_vote():
+    def gated_majority(a, b, c, d):
+        return d & (1 if a + b + c >= 2 else 0)
+    path = rewritten("single.json", merged_vote(gated_majority))
+    try:
+        status, text = run(path)
+    finally:
+        os.unlink(path)
+    assert status == 0, text
+    assert "3 registers fed by a voter, 3 of them copies voted" in text, text
+
+
+def test_select_between_copies_is_no_vote():
+    def select(a, b, c, d):
+        return a if d else b
+    path = rewritten("single.json", merged_vote(select))
+    try:
+        status, text = run(path)
+    finally:
+        os.unlink(path)
+    assert status == 1 and "3 failing registers" in text, text
+
+
+def test_register_without_load():
+    def unload(module):
+        module["cells"]["sdram.phy.cs_reg"]["connections"]["d"] = [10]
+    path = rewritten("single.json", unload)
+    try:
+        status, text = run(path)
+    finally:
+        os.unlink(path)
+    assert status == 0 and "1 without a load" in text, text
+
+
+def test_register_on_a_port_is_loaded():
+    def to_port(module):
+        module["cells"]["sdram.phy.cs_reg"]["connections"]["d"] = [10]
+        module["ports"]["q"]["bits"] = [11]
+        module["netnames"]["q"]["bits"] = [11]
+    path = rewritten("single.json", to_port)
+    try:
+        status, text = run(path)
+    finally:
+        os.unlink(path)
+    assert status == 1 and "1 failing registers" in text, text
+
+
+def synchronizer(table, inputs=(30, 31, 32)):
+    # Three first stages after the vote, each feeding the second stage of
+    # its own copy, and the second stages read by one LUT
+    def change(module):
+        cells = module["cells"]
+        hold = cells["port.hold_TRELLIS_FF_Q"]
+        for index, (first, second) in enumerate(((11, 30), (20, 31), (21, 32))):
+            if index:
+                copy = json.loads(json.dumps(hold))
+                copy["connections"]["Q"] = [first]
+                cells["port.hold_TRELLIS_FF_Q_%d" % index] = copy
+            stage = json.loads(json.dumps(hold))
+            stage["connections"]["DI"] = [first]
+            stage["connections"]["Q"] = [second]
+            cells["port.copy_%s.stage_TRELLIS_FF_Q" % "abc"[index]] = stage
+        cells["port.vote_LUT4_Z"] = {
+            "type": "LUT4", "parameters": {"INIT": table_bits(table)},
+            "port_directions": {"A": "input", "B": "input", "C": "input", "D": "input",
+                                "Z": "output"},
+            "connections": {"A": [inputs[0]], "B": [inputs[1]], "C": [inputs[2]], "D": ["0"],
+                            "Z": [22]}}
+        cells["sdram.phy.cs_reg"]["connections"]["d"] = [22]
+    return change
+
+
+def test_first_synchronizer_stages_before_a_vote():
+    def majority(a, b, c, d):
+        return 1 if a + b + c >= 2 else 0
+    path = rewritten("single.json", synchronizer(majority))
+    try:
+        status, text = run(path)
+    finally:
+        os.unlink(path)
+    assert status == 0, text
+    assert "3 of them copies voted at the consumer" in text, text
+
+
+def test_first_synchronizer_stages_without_a_vote():
+    def first(a, b, c, d):
+        return a
+    path = rewritten("single.json", synchronizer(first, (30, "0", "0")))
+    try:
+        status, text = run(path)
+    finally:
+        os.unlink(path)
+    assert status == 1 and "3 failing registers" in text, text
