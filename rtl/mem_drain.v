@@ -27,7 +27,7 @@ module mem_drain #(
     input  wire [2:0]         accept,
     input  wire [2:0]         idle,
     input  wire [2:0]         done,
-    output wire               credit,
+    output wire [2:0]         credit,
     input  wire [63:0]        read_data,
     input  wire [2:0]         read_valid,
 
@@ -84,6 +84,7 @@ module mem_drain #(
     wire [OUTPUT_BITS-1:0] voted;
     wire                   hold;
     reg                    buffer_hold;
+    wire                   credit_next;
 
     generate
         for (k = 0; k < 3; k = k + 1) begin : copy
@@ -113,6 +114,17 @@ module mem_drain #(
 
             assign {request[k], flush[k], walk_slot[2*k +: 2], walk_index[LOG2N*k +: LOG2N]} = link;
             assign walk_range[k] = 1'b0;
+
+            // Read credit, one register per copy
+            reg credit_pulse;
+
+            always @(posedge clk or posedge rst_copy[k])
+                if (rst_copy[k])
+                    credit_pulse <= 1'b0;
+                else
+                    credit_pulse <= credit_next;
+
+            assign credit[k] = credit_pulse;
         end
     endgenerate
 
@@ -176,7 +188,7 @@ module mem_drain #(
         .write_valid      (word_valid),
         .write_data       ({1'b0, ^word[63:32], word[63:32],
                             1'b0, ^word[31:0], word[31:0]}),
-        .credit           (credit),
+        .credit_next      (credit_next),
         .core_clk         (core_clk),
         .core_rst         (core_side_rst),
         .pair_mode        (1'b0),

@@ -40,7 +40,7 @@ module mem_ingest #(
     input  wire [2:0]         accept,
     input  wire [2:0]         idle,
     input  wire [2:0]         done,
-    output reg                write_push,
+    output wire [2:0]         write_push,
     output reg  [65:0]        write_word,
     input  wire [2:0]         write_credit,
     input  wire               write_word_error,
@@ -129,7 +129,7 @@ module mem_ingest #(
                 .walk_idle         (answer[2]),
                 .walk_done         (answer[1]),
                 .write_credit      (answer[0]),
-                .pushed            (write_push),
+                .pushed            (write_push[k]),
                 .room              (room),
                 .pipe_empty        (pipe_empty),
                 .parity_event      (parity_error || write_word_error),
@@ -137,6 +137,17 @@ module mem_ingest #(
                 .link              (link),
                 .outputs           (outputs[k])
             );
+
+            // Push strobe, one register per copy
+            reg push_strobe;
+
+            always @(posedge clk or posedge rst_copy[k])
+                if (rst_copy[k])
+                    push_strobe <= 1'b0;
+                else
+                    push_strobe <= push;
+
+            assign write_push[k] = push_strobe;
 
             assign {request[k], flush[k], walk_slot[2*k +: 2]} = link[LOG2N+2:LOG2N-1];
             assign walk_index[LOG2N*k +: LOG2N] = {1'b0, link[LOG2N-2:0]};
@@ -305,7 +316,6 @@ module mem_ingest #(
             count         <= 5'd0;
             room_held     <= 1'b0;
             pipe_drained  <= 1'b1;
-            write_push    <= 1'b0;
             parity_error  <= 1'b0;
         end else if (queue_clear) begin
             arrived_valid <= 1'b0;
@@ -314,7 +324,6 @@ module mem_ingest #(
             tail          <= 4'd0;
             count         <= 5'd0;
             room_held     <= 1'b0;
-            write_push    <= 1'b0;
             parity_error  <= 1'b0;
         end else begin
             arrived_valid <= arrived_valid_next;
@@ -326,7 +335,6 @@ module mem_ingest #(
             count        <= push ? count_popped : count_kept;
             room_held    <= count + in_pipe < 5'd14;
             pipe_drained <= in_pipe == 5'd0;
-            write_push   <= push;
             parity_error <= arrived_bad || write_word_error;
         end
     end

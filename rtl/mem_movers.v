@@ -41,7 +41,7 @@ module mem_movers #(
     input  wire [2:0]         ingest_accept,
     input  wire [2:0]         ingest_idle,
     input  wire [2:0]         ingest_done,
-    output wire               ingest_push,
+    output wire [2:0]         ingest_push,
     output wire [65:0]        ingest_word,
     input  wire [2:0]         ingest_credit,
     input  wire               ingest_word_error,
@@ -55,7 +55,7 @@ module mem_movers #(
     input  wire [2:0]         drain_accept,
     input  wire [2:0]         drain_idle,
     input  wire [2:0]         drain_done,
-    output wire               drain_credit,
+    output wire [2:0]         drain_credit,
     input  wire [63:0]        drain_data,
     input  wire [2:0]         drain_valid,
 
@@ -67,7 +67,7 @@ module mem_movers #(
     output wire [2:0]         pass_read_flush,
     input  wire [2:0]         pass_read_accept,
     input  wire [2:0]         pass_read_idle,
-    output wire               pass_read_credit,
+    output wire [2:0]         pass_read_credit,
     input  wire [63:0]        pass_read_data,
     input  wire [2:0]         pass_read_valid,
 
@@ -80,7 +80,7 @@ module mem_movers #(
     input  wire [2:0]         pass_write_accept,
     input  wire [2:0]         pass_write_idle,
     input  wire [2:0]         pass_write_done,
-    output wire               pass_write_push,
+    output wire [2:0]         pass_write_push,
     output wire [65:0]        pass_write_word,
     input  wire [2:0]         pass_write_credit,
     input  wire               pass_write_word_error,
@@ -186,21 +186,27 @@ module mem_movers #(
         end else begin
             if (send_ingest)
                 opening <= held_ingest[31:28] == 4'd1;
-            if (ingest_message_valid && ingest_message_ready) begin
+            if (ingest_message_valid && ingest_message_ready)
                 held_valid[0] <= 1'b1;
-                held_ingest   <= ingest_message;
-            end else if (send_ingest)
+            else if (send_ingest)
                 held_valid[0] <= 1'b0;
-            if (pass_message_valid && pass_message_ready) begin
+            if (pass_message_valid && pass_message_ready)
                 held_valid[1] <= 1'b1;
-                held_pass     <= pass_message;
-            end else if (send_pass)
+            else if (send_pass)
                 held_valid[1] <= 1'b0;
-            if (drain_message_valid && drain_message_ready) begin
+            if (drain_message_valid && drain_message_ready)
                 held_valid[2] <= 1'b1;
-                held_drain    <= drain_message;
-            end else if (send_drain)
+            else if (send_drain)
                 held_valid[2] <= 1'b0;
+
+            // An empty holding register follows its mover's word, so its
+            // enable does not wait on the vote of the valid
+            if (ingest_message_ready)
+                held_ingest <= ingest_message;
+            if (pass_message_ready)
+                held_pass <= pass_message;
+            if (drain_message_ready)
+                held_drain <= drain_message;
         end
     end
 

@@ -25,7 +25,7 @@ module mem_pass #(
     output wire [2:0]         read_flush,
     input  wire [2:0]         read_accept,
     input  wire [2:0]         read_idle,
-    output wire               read_credit,
+    output wire [2:0]         read_credit,
     input  wire [63:0]        read_data,
     input  wire [2:0]         read_valid,
 
@@ -37,7 +37,7 @@ module mem_pass #(
     input  wire [2:0]         write_accept,
     input  wire [2:0]         write_idle,
     input  wire [2:0]         write_done,
-    output reg                write_push,
+    output wire [2:0]         write_push,
     output reg  [65:0]        write_word,
     input  wire [2:0]         write_credit,
     input  wire               write_word_error,
@@ -112,6 +112,7 @@ module mem_pass #(
     reg  buffer_hold;
     wire uncorrectable_event;
     wire push;
+    wire credit_next;
 
     assign uncorrectable = uncorrectable_event;
 
@@ -139,7 +140,7 @@ module mem_pass #(
                 .write_idle          (answer[3]),
                 .write_done          (answer[2]),
                 .write_credit        (answer[1]),
-                .pushed              (write_push),
+                .pushed              (write_push[k]),
                 .arrival             (port_read_valid),
                 .buffer_hold         (buffer_hold),
                 .parity_event        (parity_error),
@@ -154,6 +155,28 @@ module mem_pass #(
             assign write_flush[k]             = read_flush[k];
             assign write_walk_slot[2*k +: 2]  = read_walk_slot[2*k +: 2];
             assign write_walk_range[k]        = read_walk_range[k];
+
+            // Push strobe, one register per copy
+            reg push_strobe;
+
+            always @(posedge clk or posedge rst_copy[k])
+                if (rst_copy[k])
+                    push_strobe <= 1'b0;
+                else
+                    push_strobe <= push && !write_hold;
+
+            assign write_push[k] = push_strobe;
+
+            // Read credit, one register per copy
+            reg credit_pulse;
+
+            always @(posedge clk or posedge rst_copy[k])
+                if (rst_copy[k])
+                    credit_pulse <= 1'b0;
+                else
+                    credit_pulse <= credit_next;
+
+            assign read_credit[k] = credit_pulse;
         end
     endgenerate
 
@@ -261,7 +284,7 @@ module mem_pass #(
         .flush            (flush),
         .write_valid      (store_valid),
         .write_data       (store_word),
-        .credit           (read_credit),
+        .credit_next      (credit_next),
         .core_clk         (core_clk),
         .core_rst         (core_rst),
         .pair_mode        (core_pair_mode),
@@ -323,16 +346,13 @@ module mem_pass #(
         if (rst) begin
             visit_words  <= 5'd0;
             parity_error <= 1'b0;
-            write_push   <= 1'b0;
         end else if (write_hold) begin
             visit_words  <= 5'd0;
             parity_error <= 1'b0;
-            write_push   <= 1'b0;
         end else begin
             if (push)
                 visit_words <= visit_words + 5'd1;
             parity_error <= (push && out_parity_error) || write_word_error;
-            write_push   <= push;
         end
     end
 

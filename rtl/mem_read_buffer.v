@@ -16,7 +16,7 @@ module mem_read_buffer #(
     input  wire             flush,
     input  wire             write_valid,
     input  wire [67:0]      write_data,
-    output reg              credit,
+    output wire             credit_next,
 
     // core domain
     input  wire             core_clk,
@@ -110,14 +110,15 @@ module mem_read_buffer #(
     // The mover's accept and flush are registered here too. A flush lasts at
     // least two cycles, so a credit given in its first cycle reaches the
     // controller while it still clears the port's credits.
-    wire          may_credit = accept_held && !flush_held && !hold && !credit && room_ok && headroom_ok;
+    reg           credit_given;
+    wire          may_credit = accept_held && !flush_held && !hold && !credit_given && room_ok && headroom_ok;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             written      <= {PW{1'b0}};
             written_gray <= {PW{1'b0}};
             credited     <= {PW{1'b0}};
-            credit       <= 1'b0;
+            credit_given <= 1'b0;
             fetched      <= {PW{1'b0}};
             room_ok      <= 1'b0;
             headroom_ok  <= 1'b0;
@@ -127,7 +128,7 @@ module mem_read_buffer #(
             written      <= {PW{1'b0}};
             written_gray <= {PW{1'b0}};
             credited     <= {PW{1'b0}};
-            credit       <= 1'b0;
+            credit_given <= 1'b0;
             fetched      <= {PW{1'b0}};
             room_ok      <= 1'b0;
             headroom_ok  <= 1'b0;
@@ -138,7 +139,7 @@ module mem_read_buffer #(
             flush_held   <= flush;
             room_ok      <= !room[PW-1];
             headroom_ok  <= !headroom[PW-1];
-            credit       <= may_credit;
+            credit_given <= may_credit;
             fetched      <= fetched_decoded;
             written_gray <= written ^ (written >> 1);
             if (store)
@@ -150,6 +151,9 @@ module mem_read_buffer #(
                 credited <= credited + VISIT;
         end
     end
+
+    // Registered by each copy of the mover, one pulse per controller copy
+    assign credit_next = may_credit;
 
     // =======================================================================
     // Storage, two samples of 34 bits a word

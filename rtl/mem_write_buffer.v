@@ -226,6 +226,7 @@ module mem_write_buffer #(
     );
 
     reg  [3:0]  queued;
+    reg  [3:0]  pending;
     reg  [2:0]  stage_valid;
     reg  [65:0] raw;
     reg  [64:0] staged;
@@ -241,10 +242,18 @@ module mem_write_buffer #(
     reg           two_ahead;
     reg           fetched_last;
     wire          available  = fetched_last ? two_ahead : one_ahead;
-    wire [3:0]    pending   = queued + {3'd0, stage_valid[0]} + {3'd0, stage_valid[1]} + {3'd0, stage_valid[2]};
     wire          pop       = take && queued != 4'd0;
     wire [PW-1:0] ready     = ahead + {{(PW-4){1'b0}}, pending} - VISIT - {{(PW-1){1'b0}}, visit_end};
     reg           burst;
+
+    // The queue count and the count of words fetched and not yet taken
+    // (pending) are formed for both outcomes before the take is known,
+    // because the take comes late from the vote of the flush. The take then
+    // only selects.
+    wire [3:0]    queued_kept    = queued + {3'd0, stage_valid[2]};
+    wire [3:0]    queued_popped  = queued_kept - 4'd1;
+    wire [3:0]    pending_kept   = pending + {3'd0, fetch};
+    wire [3:0]    pending_popped = pending_kept - 4'd1;
 
     // The fetch takes the hold a cycle late, because the hold comes from the
     // voted reset through the crossing. In the cycle the hold rises, every
@@ -281,6 +290,7 @@ module mem_write_buffer #(
             burst        <= 1'b0;
             stage_valid  <= 3'd0;
             queued       <= 4'd0;
+            pending      <= 4'd0;
             head         <= 3'd0;
             tail         <= 3'd0;
         end else if (hold) begin
@@ -293,6 +303,7 @@ module mem_write_buffer #(
             burst        <= 1'b0;
             stage_valid  <= 3'd0;
             queued       <= 4'd0;
+            pending      <= 4'd0;
             head         <= 3'd0;
             tail         <= 3'd0;
         end else begin
@@ -307,7 +318,8 @@ module mem_write_buffer #(
             stage_valid <= {stage_valid[1:0], fetch};
             if (stage_valid[2])
                 tail <= tail + 1'b1;
-            queued <= queued + {3'd0, stage_valid[2]} - {3'd0, pop};
+            queued  <= pop ? queued_popped : queued_kept;
+            pending <= pop ? pending_popped : pending_kept;
             if (pop)
                 head <= head + 1'b1;
         end

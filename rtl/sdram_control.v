@@ -26,8 +26,8 @@ module sdram_control #(
     input  wire [3:0]         walk_range,
     input  wire [4*LOG2N-1:0] walk_index,
     input  wire [3:0]         flush,
-    input  wire [1:0]         write_push,
-    input  wire [1:0]         read_credit,
+    input  wire [5:0]         write_push,
+    input  wire [5:0]         read_credit,
 
     output wire [47:0]        link,
 
@@ -45,6 +45,9 @@ module sdram_control #(
     wire [STATE_BITS-1:0] state [0:2];
     wire [PORT_BITS-1:0]  ports [0:2];
 
+    // Each copy registers its own copy of the push strobes and read credits.
+    // The port registers are voted with the rest of the state, so one bad
+    // strobe adds or drops no word.
     genvar k;
     generate
         for (k = 0; k < 3; k = k + 1) begin : copy
@@ -81,8 +84,8 @@ module sdram_control #(
                 .walk_range    (walk_range),
                 .walk_index    (walk_index),
                 .flush         (flush),
-                .write_push    (write_push),
-                .read_credit   (read_credit),
+                .write_push    ({write_push[3+k], write_push[k]}),
+                .read_credit   ({read_credit[3+k], read_credit[k]}),
                 .link          (link[16*k +: 16]),
                 .write_enable  (copy_write_enable),
                 .write_address (copy_write_address),

@@ -167,8 +167,12 @@ request. The pass and drain movers keep one request out per port from the
 start of the pass until its last walk, and send the walk counter as the
 index, which steps only with the accept. The write words (ingest queue, pass
 write buffer) are pushed from a register with a parity bit per half while
-full is clear. The copies count the registered push, so full looks one push
-ahead and at most 16 words are ever out. Read words and their valid come from
+full is clear. Each copy registers the push strobe in a register of its own
+(push_strobe), sends it as its field of push and counts it, so full looks
+one push ahead and at most 16 words are ever out. The read credits of the
+pass and drain movers leave the same way, one credit_pulse register per
+copy, loaded from the read buffer's decision of that cycle. Read words and
+their valid come from
 registers of the controller and are taken into the movers' first register,
 as before, and the pass mover's copies count the voted valid as arrivals.
 Every other answer of the controller is taken into the copies' registers
@@ -531,9 +535,20 @@ error in the ingest path or the write buffer is reported in SLOT_CLOSE or
 WRITES_DONE and as an event. The controller checks the parity of every
 written word and returns the error with the walk's done (word_error), and
 ingest registers both in the same cycle, so SLOT_CLOSE carries an error of
-the slot's last word. The crossing pointers, the word
-queues, the push strobes and the read credit pulses are single, as in every
-crossing of the engine. Ingest's 15 request fields are registered in each
+the slot's last word. The write words are thus protected by their parity
+alone, and an upset in a word is flagged with the block in SLOT_CLOSE or
+WRITES_DONE, not with the line that holds it.
+
+The push strobes and read credits toward the controller are triplicated:
+each control copy drives its field from its own register, reset by its own
+rst_copy, and each controller copy registers its field and votes it with the
+other copies' port registers (*Chirp-Scaling Engine: SDRAM Controller*,
+section 4). One upset of a strobe register thus adds or drops no word. The
+crossing pointers, the word queues and the counts behind the strobes (the
+ingest queue count, the write buffer's queue and the read buffer's credited
+pointer) are single, as in every crossing of the engine, and an upset there
+can still add or drop a word. Ingest's 15 request fields are registered in
+each
 copy beside the state bits they repeat.
 
 8 Resources and timing
@@ -624,6 +639,20 @@ and core_clk 127.2, 128.3 and 123.8 MHz. No reset path fails there. The
 slowest paths run through the ingest slot rules, the pass write buffer's
 take and the controller's scheduler.
 
+With the strobes of section 7 triplicated, the message holding registers
+loaded without the vote in their enable, the write buffer's counts formed
+ahead of the take and the regions of the run assigned by source file
+(*SDRAM controller, out-of-context timing*, section Controller with the
+movers, strobes per copy, main at 84b7273 plus those changes), clk reached
+156.5, 159.1 and 157.6 MHz and core_clk 125.7, 124.6 and 136.6 MHz on the
+same seeds. The worst paths run from a pass copy through the vote of the
+flush and the take into the write buffer's queue registers (7 LUTs, up to
+0.36 ns short of 6.02 ns), through the ingest slot rules, and from the
+write buffer's block RAMs into its raw register (no logic, 0.15 ns short).
+The movers' logic in the bridge netlist is unchanged at about 7,900 LUT
+equivalents (ingest 4,936, pass 1,813, drain 852, presence map 260, router
+34).
+
 The write buffer keeps each half in four-bit slices a whole buffer deep,
 because a 4,096-word RAM of nine-bit width is two block RAMs deep with a
 multiplexer after their outputs, and the block RAM output arrives about
@@ -682,7 +711,19 @@ sample of line 3 with one bit changed and fails with 3 errors (the pass 1
 reads of blocks 7, 8 and 9). With +fault=2 line 40 of block 7 is expected
 missing, and the test fails with 64 errors.
 
+``make -C tb/unit/mem_smoke upset`` runs the smoke test twice with upsets
+of the strobes toward the controller. Every 1,009 sdram cycles one of the
+twelve registers (the push_strobe of each copy of ingest and pass, the
+credit_pulse of each copy of pass and drain) is inverted between two clock
+edges, in turn over the strobes and the copies, which gives 41 upsets in a
+run. With +upset=1 one copy is inverted at a time and every check must still
+pass. With +upset=2 two copies of the same strobe are inverted together,
+which the vote cannot mask, and the run must fail. The upset campaigns of
+mem_ingest, mem_pass and mem_drain (``make fault``) list the push and
+credit fields among the voted ports, so they invert every bit of the strobe
+registers as well.
+
 The cases below were not run: resets of each domain in mid-traffic, a block
 that finds no free slot (overrun and lost block), parity error injection into
-the buffers, upsets of the triplicated state, N other than 64 and the
-full-length N = 4,096 runs.
+the buffers, upsets of the triplicated state other than the strobes, N other
+than 64 and the full-length N = 4,096 runs.

@@ -146,7 +146,7 @@ The write ports (ingest, pass_write) add the data signals below.
 ==================  =====  ===========  =================================================
 Signal              Dir    Width        Function
 ==================  =====  ===========  =================================================
-push                in     1            the word on word enters the port's queue
+push                in     3            the word on word enters the port's queue
 word                in     66           write word, channel B in 63:32, even parity of
                                         channel A in bit 64 and of channel B in bit 65
 credit              out    3            one pulse for each word that has left the queue
@@ -159,7 +159,7 @@ the same data register.
 ==================  =====  ===========  =================================================
 Signal              Dir    Width        Function
 ==================  =====  ===========  =================================================
-credit              in     1            one pulse grants room for one row visit (32 words)
+credit              in     3            one pulse grants room for one row visit (32 words)
 data                out    64           read word, channel B in 63:32
 valid               out    3            data holds the port's next word
 ==================  =====  ===========  =================================================
@@ -224,8 +224,12 @@ upper bit of walk_index is ignored for a range walk.
 
 Each write port has a queue of 16 words of 66 bits in the controller, in
 LUT RAM. The client pushes a word by raising push with the word, both from
-registers, and the controller registers them once more before the queue. A
-client may push only while it holds a credit. It starts with 16 and gets one
+registers, and the controller registers them once more before the queue.
+Each control copy registers its own field of push into its port registers,
+and the queue is written on the vote of those registers, so one wrong push
+field neither adds nor drops a word. The word itself is single and carries
+its parity (section 4). A client may push only while it holds a credit. It
+starts with 16 and gets one
 back with every credit pulse, which the controller sends from each copy in
 the cycle after a word has left the queue. A word on its way in holds its
 credit, so the queue, the words and credits in flight and the client's
@@ -251,7 +255,8 @@ it.
 -------------------------
 
 A read port grants room with credit pulses, one pulse for 32 words. Each
-control copy registers the pulse, keeps a count of up to 15 visits per read
+control copy registers its own field of the pulse, votes the three
+registered fields, keeps a count of up to 15 visits per read
 port, starts a read visit only while the count is not zero and takes one from
 it at the start. After reset and after a flush the count is zero, so the
 client sends the credits of its free room first. The client must hold at
@@ -443,8 +448,9 @@ after every sdram reset, which abandons the memory contents.
 The control state of one copy is the 182 + 3 · READ_LATENCY bits of the
 scheduler, 2 · LOG2N bits per walk generator and 4 · LOG2N + 56 bits of port
 registers, 400 bits at LOG2N = 12 and READ_LATENCY 6. The port registers
-hold the voted requests, walk fields, flushes, pushes and read credits of
-the clients, the four accept toggles and the pointers, counts and not-empty
+hold the voted requests, walk fields and flushes of the clients, each
+copy's own field of their push strobes and read credits, the four accept
+toggles and the pointers, counts and not-empty
 flags of the two write queues. sdram_sched and sdram_walk are combinational. Each takes its voted state as
 state_q and returns state_d, so the same modules serve any number of copies.
 sdram_copy votes the three copies' registers with tmr_vote, computes the next
@@ -463,10 +469,22 @@ credits, with its own accept toggles). sdram_control votes the command and the
 queue addresses, and the voted command passes two fabric stages into the pin
 registers. The client outputs are voted by the clients. The stages, the pin
 registers, the write queues and write data register (which carry parity), the
-registered push strobes and words, and the read capture and re-timing
+registered write words, and the read capture and re-timing
 registers are single. An upset there corrupts one command or word, or loads a
-wrong mode word (see the specification, section 9). An upset of a push strobe
-adds or drops one queued word, which is not detected.
+wrong mode word (see the specification, section 9).
+
+The push strobes and read credits arrive as three fields, one from each
+control copy of the client, and each copy of the controller registers its
+own field beside its other port registers. The next cycle's vote of the port
+registers masks a wrong field, so one upset of a strobe register at either
+end adds or drops no word. The write words are single registers that carry a
+parity bit per half. An upset in a word, in its queue entry or in the write
+data register is found by the parity check of section 2.3 and reported with
+the walk's done on word_error, and the client reports it with the walk
+(ingest in SLOT_CLOSE, the pass mover in WRITES_DONE). The word is still
+written, so the error marks the block rather than the line that holds it.
+word_error and its checked flag are single, and an upset there reports an
+error that did not happen.
 
 5 Pins and I/O cells
 ====================
@@ -667,7 +685,16 @@ Seed     clk (MHz)   worst controller to movers   worst movers to controller
 3        149.9       5.94 ns, 1 LUT               4.30 ns
 =======  ==========  ===========================  ===========================
 
-No path between the two misses 6.02 ns on any seed. Each crosses from a
+With the push strobes and read credits triplicated and the harness's
+regions assigned by source file instead of name (main at 84b7273 plus those
+changes), clk reached 156.5, 159.1 and 157.6 MHz on seeds 1 to 3. On seed 3
+one path from the answer register of controller copy 0 through an ingest
+vote into a copy register misses 6.02 ns by 0.14 ns, with 4.02 ns of its
+6.17 ns in the route between the two corners. The other seeds have no
+failing path between the units.
+
+On the tree of 65404ce no path between the two misses 6.02 ns on any seed.
+Each crosses from a
 register of a controller copy through the mover's vote into a register of a
 mover copy, or back, and about 90 % of it is routing. The paths that keep
 clk below 166 MHz lie inside the ingest and pass movers (section 8 of their

@@ -16,9 +16,9 @@ SDRAM  := $(RTL)/sdram_controller.v $(RTL)/sdram_core.v $(RTL)/sdram_control.v \
 OTHERS := $(RTL)/lin_staging.v $(RTL)/ctl_msg_fifo.v $(RTL)/cdc_fifo.v
 MODEL  := $(ROOT)/sim/sdram/sdr_sdram.v
 
-.PHONY: all lint smoke presence fault synth ooc bridge
+.PHONY: all lint smoke presence fault upset synth ooc bridge
 
-all: lint smoke presence fault
+all: lint smoke presence fault upset
 
 lint:
 	verilator --lint-only -Wall -I$(RTL) --top-module mem_movers -GLOG2N=6 $(MOVERS) $(COMMON)
@@ -59,6 +59,20 @@ fault: $(BUILD)/smoke/mem_smoke.vvp $(BUILD)/smoke/mem_presence.vvp
 	        echo "fault $$fault: not caught"; exit 1; \
 	    fi; \
 	done
+
+# Strobe upsets, one copy at a time must pass and two copies at once must fail
+upset: $(BUILD)/smoke/mem_smoke.vvp
+	@set -e; cd $(BUILD)/smoke; \
+	timeout 1800 vvp -n mem_smoke.vvp +upset=1 > upset_1.log || true; \
+	grep "strobe upsets\|^mem_smoke:" upset_1.log || { echo "upset 1: no result"; exit 1; }; \
+	grep -q "^mem_smoke: 1 passed, 0 failed$$" upset_1.log || { echo "upset 1: not masked"; exit 1; }; \
+	timeout 1800 vvp -n mem_smoke.vvp +upset=2 > upset_2.log || true; \
+	grep "strobe upsets\|^mem_smoke:" upset_2.log || { echo "upset 2: no result"; exit 1; }; \
+	if grep -q "^mem_smoke: 0 passed, 1 failed" upset_2.log; then \
+	    echo "upset 2: failed as it must"; \
+	else \
+	    echo "upset 2: not caught"; exit 1; \
+	fi
 
 # ===========================================================================
 # Synthesis and timing alone at LOG2N = 12, clk 166 MHz, core_clk 120 MHz

@@ -80,25 +80,27 @@ module mem_bridge_ooc #(
     wire [2:0]         ingest_credit;
     wire [5:0]         ingest_walk_slot;
     wire [3*LOG2N-1:0] ingest_walk_index;
-    wire               ingest_push, ingest_word_error;
+    wire [2:0]         ingest_push;
+    wire               ingest_word_error;
     wire [65:0]        ingest_word;
     wire [2:0]         drain_request, drain_walk_range, drain_flush, drain_accept, drain_idle, drain_done;
     wire [2:0]         drain_valid;
     wire [5:0]         drain_walk_slot;
     wire [3*LOG2N-1:0] drain_walk_index;
-    wire               drain_credit;
+    wire [2:0]         drain_credit;
     wire [63:0]        drain_data;
     wire [2:0]         pass_read_request, pass_read_walk_range, pass_read_flush, pass_read_accept;
     wire [2:0]         pass_read_idle, pass_read_done, pass_read_valid;
     wire [5:0]         pass_read_walk_slot;
     wire [3*LOG2N-1:0] pass_read_walk_index;
-    wire               pass_read_credit;
+    wire [2:0]         pass_read_credit;
     wire [63:0]        pass_read_data;
     wire [2:0]         pass_write_request, pass_write_walk_range, pass_write_flush, pass_write_accept;
     wire [2:0]         pass_write_idle, pass_write_done, pass_write_credit;
     wire [5:0]         pass_write_walk_slot;
     wire [3*LOG2N-1:0] pass_write_walk_index;
-    wire               pass_write_push, pass_write_word_error;
+    wire [2:0]         pass_write_push;
+    wire               pass_write_word_error;
     wire [65:0]        pass_write_word;
 
     sdram_core #(

@@ -48,25 +48,27 @@ module mem_smoke_tb;
     wire [2:0]         ingest_credit;
     wire [5:0]         ingest_walk_slot;
     wire [3*LOG2N-1:0] ingest_walk_index;
-    wire               ingest_push, ingest_word_error;
+    wire [2:0]         ingest_push;
+    wire               ingest_word_error;
     wire [65:0]        ingest_word;
     wire [2:0]         drain_request, drain_walk_range, drain_flush, drain_accept, drain_idle, drain_done;
     wire [2:0]         drain_valid;
     wire [5:0]         drain_walk_slot;
     wire [3*LOG2N-1:0] drain_walk_index;
-    wire               drain_credit;
+    wire [2:0]         drain_credit;
     wire [63:0]        drain_data;
     wire [2:0]         pass_read_request, pass_read_walk_range, pass_read_flush, pass_read_accept;
     wire [2:0]         pass_read_idle, pass_read_done, pass_read_valid;
     wire [5:0]         pass_read_walk_slot;
     wire [3*LOG2N-1:0] pass_read_walk_index;
-    wire               pass_read_credit;
+    wire [2:0]         pass_read_credit;
     wire [63:0]        pass_read_data;
     wire [2:0]         pass_write_request, pass_write_walk_range, pass_write_flush, pass_write_accept;
     wire [2:0]         pass_write_idle, pass_write_done, pass_write_credit;
     wire [5:0]         pass_write_walk_slot;
     wire [3*LOG2N-1:0] pass_write_walk_index;
-    wire               pass_write_push, pass_write_word_error;
+    wire [2:0]         pass_write_push;
+    wire               pass_write_word_error;
     wire [65:0]        pass_write_word;
 
     wire        sd_clk_a, sd_clk_b, sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n;
@@ -396,6 +398,54 @@ module mem_smoke_tb;
         .dr_parity_error         (dr_parity_error),
         .dr_take                 (dr_take)
     );
+
+    // =======================================================================
+    // Upsets of the push strobes and read credits
+    // =======================================================================
+    // With +upset=1 one copy of one strobe is inverted for a cycle every
+    // 1,009 cycles, in turn over the four strobes and their three copies,
+    // and the run must pass. With +upset=2 two copies of the same strobe are
+    // inverted at once, which the vote cannot mask, and the run must fail.
+    integer upset;
+    integer upset_cycle;
+    integer upset_count;
+
+    task invert;
+        input integer strobe;
+        input integer copy;
+        case (3 * strobe + copy)
+            0:  dut.ingest.copy[0].push_strobe = !dut.ingest.copy[0].push_strobe;
+            1:  dut.ingest.copy[1].push_strobe = !dut.ingest.copy[1].push_strobe;
+            2:  dut.ingest.copy[2].push_strobe = !dut.ingest.copy[2].push_strobe;
+            3:  dut.pass.copy[0].push_strobe   = !dut.pass.copy[0].push_strobe;
+            4:  dut.pass.copy[1].push_strobe   = !dut.pass.copy[1].push_strobe;
+            5:  dut.pass.copy[2].push_strobe   = !dut.pass.copy[2].push_strobe;
+            6:  dut.pass.copy[0].credit_pulse  = !dut.pass.copy[0].credit_pulse;
+            7:  dut.pass.copy[1].credit_pulse  = !dut.pass.copy[1].credit_pulse;
+            8:  dut.pass.copy[2].credit_pulse  = !dut.pass.copy[2].credit_pulse;
+            9:  dut.drain.copy[0].credit_pulse = !dut.drain.copy[0].credit_pulse;
+            10: dut.drain.copy[1].credit_pulse = !dut.drain.copy[1].credit_pulse;
+            11: dut.drain.copy[2].credit_pulse = !dut.drain.copy[2].credit_pulse;
+            default: ;
+        endcase
+    endtask
+
+    // Inverted between edges, so the receivers take the wrong value once
+    always @(negedge clk) begin
+        if (rst || upset == 0) begin
+            upset_cycle = 0;
+            upset_count = 0;
+        end else begin
+            upset_cycle = upset_cycle + 1;
+            if (upset_cycle == 1009) begin
+                upset_cycle = 0;
+                invert((upset_count / 3) % 4, upset_count % 3);
+                if (upset == 2)
+                    invert((upset_count / 3) % 4, (upset_count + 1) % 3);
+                upset_count = upset_count + 1;
+            end
+        end
+    end
 
     // =======================================================================
     // Expected slot contents, range line r, sample c, stored format
@@ -740,6 +790,8 @@ module mem_smoke_tb;
         receive_take  = 1'b0;
         if (!$value$plusargs("fault=%d", fault))
             fault = 0;
+        if (!$value$plusargs("upset=%d", upset))
+            upset = 0;
         for (k = 0; k < 4 * N; k = k + 1)
             present[k] = 1'b0;
 
@@ -843,6 +895,8 @@ module mem_smoke_tb;
             $display("ERROR: %0d messages left over", inbox_count - inbox_used);
         end
         errors = errors + device_a0.errors + device_a1.errors + device_b0.errors + device_b1.errors;
+        if (upset != 0)
+            $display("%0d strobe upsets", upset_count);
         if (errors == 0)
             $display("mem_smoke: 1 passed, 0 failed");
         else
@@ -854,6 +908,16 @@ module mem_smoke_tb;
         #20_000_000;
         $display("mem_smoke: 0 passed, 1 failed (time-out)");
         $finish;
+    end
+
+    // A run with two copies upset may stall, so it stops at three times the
+    // length of a clean run
+    initial begin
+        #1_000_000;
+        if (upset == 2) begin
+            $display("mem_smoke: 0 passed, 1 failed (time-out)");
+            $finish;
+        end
     end
 
 endmodule

@@ -207,3 +207,145 @@ expected to be gone but was not measured. Hold was not examined. The
 fault campaigns, the movers' fault runs and the four-state run were not
 run, so upsets in the movers' new reset stages and the unknowns of the data
 words that lost their reset are not checked beyond the top-level cases.
+
+## Controller with the movers, strobes per copy
+
+Command: `make -C tb/unit/mem_smoke bridge SEEDS="1 2 3"` as in the section
+above. Tree: main 84b7273 plus the changes of this section. Row 2 of the
+section above is the starting point. The three seeds of each run are given
+below. A seed whose static placement did not converge (the overlap of the
+block RAMs stayed at 20 % and the penalty rose for over 2,000 iterations)
+was stopped and is shown as a dash.
+
+| Run | Change                                                  | clk (MHz)               | core_clk (MHz)          |
+|-----|---------------------------------------------------------|-------------------------|-------------------------|
+| 2   | 84b7273                                                 | 160.4, 150.7, 161.5     | 127.2, 128.3, 123.8     |
+| 3   | strobes per copy, regions by source file (RAMs left     | 159.9, 163.8, -         | 124.0, 129.2, -         |
+|     | free by mistake)                                        |                         |                         |
+| 4   | regions corrected, message holding registers without    | -, 154.2, 157.8         | -, 132.4, 128.4         |
+|     | the vote in their enable, write buffer queue count      |                         |                         |
+|     | ahead, a second RAM output register                     |                         |                         |
+| 5   | second RAM output register taken out, fetched word      | 156.5, 159.1, 157.6     | 125.7, 124.6, 136.6     |
+|     | count (pending) kept as a register                      |                         |                         |
+
+clk misses 166 MHz on every seed of the final tree (run 5), by 6.9 to
+9.5 MHz. core_clk meets 120 MHz. On seed 3 of run 5 one path from a
+controller copy's answer register to an ingest copy misses 6.02 ns, so the
+bridge target fails there.
+
+### Cause and fix
+
+The push strobes (ingest, pass write) and the read credits (drain, pass
+read) now leave the movers as three fields, one register per control copy
+(push_strobe, credit_pulse), each reset by the copy's own rst_copy. Each
+controller copy registers its own field among its port registers, whose vote
+drives the queue write and the credit counts. The mover copies count their
+own push field. The distinct resets keep Yosys from merging the three
+registers, which a keep attribute alone did not prevent in a trial synthesis.
+
+bridge_place.py now assigns a register or RAM to a region by the RTL file
+named in its src attribute (sdram_* and tile_addr to the controller, mem_*,
+cdc_*, gray_decode and secded_* to the movers) and falls back to the name
+prefix where src names only a mapping library (the RAMs) or a file both units
+use (rst_fanout). Run 3 used the first src entry only, which left the 40
+block RAMs and 58 LUT RAMs of the movers and the controller's queue RAMs
+unconstrained. In runs 4 and 5, 145 registers of the movers that Yosys had named
+after top-level nets (the message holding registers, the core side of the
+write buffer) are placed in the movers' region, which the name rule left free.
+After run 5 the harness's own file (mem_bridge_ooc.v) was excluded from the
+mover files. A pack-only run of the script on the netlist of run 5 printed
+the same assignment (1,751 controller cells, 4,015 mover cells, 145 placed
+by source against their name).
+
+In the message router the holding register of each mover now follows the
+mover's word while it is empty, so its enable is the registered empty flag
+and no longer the vote of the mover's valid (run 2, 14 failing endpoints on
+seed 2). In the pass write buffer the queue count and the count of fetched
+words not yet taken are formed for both outcomes of the take, which comes
+late through the vote of the pass flush.
+
+The block RAM output into the write buffer's raw register still misses by
+up to 0.15 ns (1.9 ns of route after 4.26 ns of clock to output). A second
+register with no enable after the RAM (run 4) was placed as far away and
+did not help, so it was taken out. The output register of the DP16KD would
+remove the 4.26 ns, but Yosys maps no output register, and an instantiated
+DP16KD is not elaborated by the upset campaigns (read_slang with the RTL
+folder only), so it was not tried.
+
+The worst paths of run 5 are listed below.
+
+    seed 1  -0.36 ns  movers.pass.copy[2] state -> flush vote -> take -> write buffer queue registers, 7 LUTs
+    seed 2  -0.26 ns  movers.ingest pipe_drained -> copy[0] slot rules -> phase, 6 LUTs
+    seed 3  -0.32 ns  movers.pass.copy[1] state -> flush vote -> take -> write buffer queue registers, 7 LUTs
+    seed 3  -0.14 ns  core.control.copy[0] link -> movers.ingest answer vote -> copy[1] state, 1 LUT, 4.02 ns route
+
+The remaining failing endpoints (4 to 7 per seed) lie in the ingest slot
+rules, the RAM output path above and the controller scheduler.
+
+### Logic
+
+The movers were counted in the bridge netlists by the RTL file of each cell
+(LUT equivalents as tools/unit_usage.py counts them: LUT4, two per CCU2C, six
+per DPR16X4). Cells that carry no RTL file in src are counted by name
+prefix, and 311 LUT equivalents with neither are left out of both columns.
+
+| Mover          | 84b7273 | final tree | FF before | FF after |
+|----------------|---------|------------|-----------|----------|
+| ingest         | 4,937   | 4,936      | 1,628     | 1,630    |
+| pass           | 1,810   | 1,813      | 1,397     | 1,407    |
+| drain          | 850     | 852        | 428       | 431      |
+| presence map   | 260     | 260        | 266       | 266      |
+| message router | 31      | 34         | 176       | 176      |
+| movers         | 7,888   | 7,895      | 3,895     | 3,910    |
+
+The whole engine was synthesized too (`make synth units`), on 84b7273 and on
+the final tree. tools/unit_usage.py gives the lines below, and the movers
+split by RTL file as above follow them.
+
+| Part                                  | 84b7273 | final tree |
+|---------------------------------------|---------|------------|
+| Transpose tile buffers (movers)       | 7,939   | 7,872      |
+| SDRAM controller, tiled addressing    | 4,033   | 4,033      |
+| ingest                                | 4,886   | 4,888      |
+| pass                                  | 1,831   | 1,861      |
+| drain                                 | 950     | 853        |
+| presence map                          | 267     | 261        |
+| message router                        | 45      | 49         |
+
+No logic was removed. The movers stay at about 7,900 LUT equivalents
+against the 2,400 of the requirements' table, and the differences above are
+within the scatter of synthesis.
+
+### Tests
+
+On the final tree (run 5) `make lint`, `make unit-reset`, the seven runs of
+`make unit-sdram` (run two or three at a time with run_smoke.py), the movers'
+smoke test and `make tb-top` (17 of 17 cases bit-exact) passed. The
+controller's own test drives the three push and credit fields of each port
+with one value.
+
+`make -C tb/unit/mem_smoke upset` passed. With one copy of a strobe
+inverted every 1,009 cycles (41 upsets) the smoke run passed every check.
+With two copies of the same strobe inverted together it failed as it must,
+with wrong samples in pass 1 from 57.7 µs and then the time-out.
+
+The upset campaigns of mem_ingest, mem_pass, mem_drain and sdram_control
+(`tools/fault_inject.py --only`, the part of `make fault` that concerns
+these units) passed. They now list the push and credit fields among the
+voted ports and inverted 1,278, 156, 75 and 1,107 bits, each masked and
+removed within three cycles. The planted run of the same four passed, and
+it reports the push_strobe and credit_pulse registers inverted in all three
+copies as escapes. `make -C tb/fault voting` passed.
+
+### Not checked
+
+clk misses 166 MHz on all three seeds and the bridge target fails on seed 3.
+The movers' logic was not reduced. The campaigns of the other units, the
+movers' `make -C tb/unit/mem_smoke fault` and `presence` runs, the
+four-state run and the routed engine were not run. The queue counts and
+pointers behind the strobes stay single (the write buffer's new pending
+count among them), so an upset there can still add or drop a word.
+tools/timing_paths.py also assigns paths to units by name, and on seed 2 of
+run 4 it named a register of the pass mover after a controller net
+(core.pass_write_word_error), so one movers-to-controller path it listed
+there lies inside the movers.
