@@ -15,7 +15,7 @@ RTL_FILES := $(sort $(wildcard rtl/*.v))
 UNIT_STAGES := unit-model unit-fft unit-link unit-sdram unit-reset unit-ctl
 
 .PHONY: FORCE all test lint model-test tools-test iq-small unit $(UNIT_STAGES) mutants tb-top pincheck synth pack \
-        model fault full iq pnr cdc ooc clean tables
+        model fault fault-engine fault-engine-short full iq pnr cdc ooc clean tables
 
 all: test
 
@@ -23,7 +23,7 @@ all: test
 # CI
 # ===========================================================================
 # The stages are independent and run side by side under make -j.
-test: lint model-test tools-test iq-small pincheck unit mutants tb-top synth pack
+test: lint model-test tools-test iq-small pincheck unit mutants tb-top fault-engine-short synth pack
 	@echo "test: all stages passed"
 
 lint:
@@ -73,6 +73,10 @@ mutants:
 tb-top: $(BUILD)/model/csar_model
 	$(MAKE) -C tb/top all BUILD=$(abspath $(BUILD))/tb
 
+# Engine upsets, a drawn subset of the campaign below
+fault-engine-short: $(BUILD)/model/csar_model
+	$(MAKE) -C tb/fault engine-short BUILD=$(abspath $(BUILD))/fault JOBS=4 TMR_COPIES='$(TMR_COPIES)'
+
 # ===========================================================================
 # Full-size runs, outside CI
 # ===========================================================================
@@ -80,8 +84,12 @@ iq: $(BUILD)/model/csar_model
 	$(PYTHON) tools/iq_run.py --log2n 12 --model $(BUILD)/model/csar_model \
 	    --build $(BUILD)/iq12
 
-fault:
+fault: fault-engine
 	$(MAKE) -C tb/fault fault BUILD=$(abspath $(BUILD))/fault
+
+# Every copy bit of the engine flipped once in the top-level testbench
+fault-engine: $(BUILD)/model/csar_model
+	$(MAKE) -C tb/fault engine BUILD=$(abspath $(BUILD))/fault TMR_COPIES='$(TMR_COPIES)'
 
 # One 4,096 by 4,096 block in Verilator, about two hours
 full: $(BUILD)/model/csar_model

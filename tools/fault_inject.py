@@ -238,12 +238,15 @@ class Design:
 def elaborate(campaign, folder):
     """Flops and memories of every instance under the unit, from Yosys."""
     # Modules come from the RTL folder by name, so that a file being edited
-    # elsewhere in it does not stop the campaign
+    # elsewhere in it does not stop the campaign. SYNTHESIS is undefined so
+    # that the netlist holds the registers that the simulation runs, such as
+    # the fabric product registers in place of MULT18X18D.
     script = folder / "elaborate.ys"
     netlist = folder / "unit.il"
     overrides = " ".join(f"-G {name}={value}" for name, value in campaign.parameters.items())
     script.write_text("\n".join([
-        f"read_slang {RTL / (campaign.unit + '.v')} -y {RTL} --libext .v --top {campaign.unit} {overrides}",
+        f"read_slang {RTL / (campaign.unit + '.v')} -y {RTL} --libext .v --top {campaign.unit} "
+        f"-U SYNTHESIS {overrides}",
         "proc",
         "memory_collect",
         f"write_rtlil {netlist}",

@@ -15,7 +15,8 @@ unit unchanged, cycle by cycle, as the output's consumer sees it. A single RAM e
 unit's corrected-error flag and be repaired, and a double error must raise
 the uncorrectable flag no later than the first output that it changes. The
 protection being checked is given in Chirp-Scaling Engine: Specification,
-section 9 (Upset protection).
+section 9 (Upset protection). The engine campaign of section 9 flips the
+same copies in engine_top, in the top-level testbench.
 
 1 Running
 =========
@@ -160,7 +161,10 @@ rule that an upset must be removed and not only masked.
 
 The state bits come from the RTL, not from a list. Yosys reads the unit with
 read_slang, which flattens its hierarchy under the parameters of the
-campaign, runs proc and memory_collect and writes the netlist as RTLIL. The
+campaign, runs proc and memory_collect and writes the netlist as RTLIL.
+SYNTHESIS is left undefined, so the netlist holds the registers that the
+simulation runs (the fabric product registers of the transforms, not
+MULT18X18D). The
 runner reads every flop cell and names the register on its Q output, and
 reads every memory cell with its depth and width. Slang names the flops of an
 unpacked array by element, and these are taken as arrays. A triplicated
@@ -479,10 +483,10 @@ The following is not covered by the campaigns.
   parity, crossing pointers and the take-table word staging are not
   triplicated by design, and section 5 shows that an upset there reaches
   the outputs.
-* Reset synchronizers and the reset vote. The campaigns run at unit level
-  with their resets as inputs, so a false reset of one copy is not injected.
-* The top level. engine_top is not run, so voters placed there, the links
-  and the crossings between units are not covered.
+* Reset synchronizers and the reset vote in the unit campaigns, which take
+  their resets as inputs. The engine campaign flips them (section 9).
+* The top level in the unit campaigns. The engine campaign runs engine_top
+  with its voters, links and crossings, in the normal case only.
 * Link framer counters and the clock monitor. The specification lists them
   as triplicated, but the RTL of the link units holds no copies or voters,
   so there is nothing to enumerate (section 8).
@@ -491,9 +495,9 @@ The following is not covered by the campaigns.
 * The controller side of the write queue, the read data register and the
   received push strobes. They lie in sdram_core, outside the sdram_control
   unit of its campaign.
-* The consumer's own vote of a voted port. The harness votes the fields as
-  the specification says the receiver does, and the receiver's RTL is not
-  part of the campaign.
+* The consumer's own vote of a voted port in the unit campaigns. The
+  harness votes the fields as the specification says the receiver does.
+  The engine campaign runs the receiver's own RTL.
 * Upsets in the same bit at several cycles, and multiple upsets in
   different copies, which the protection does not claim to mask.
 * The pass 1 and 2 engine runs with --full only. Its phase units and exponent
@@ -529,3 +533,230 @@ RTL. The following was found on the way.
   in pass 3 under Verilator, while each instance alone and the testbench
   alone ran to the end. The two core campaigns are therefore built
   separately. The cause was not found.
+
+9 Engine campaign
+=================
+
+9.1 Method
+----------
+
+The engine campaign flips the copies of engine_top itself, inside the
+top-level testbench of *Chirp-Scaling Engine: Top-Level Testbench*. It
+plays the normal case at LOG2N = 6 under Verilator, two blocks back to back
+followed by the register reads, and scores every run with the same
+scoreboard against the bit-exact model. The receivers' own voters are in
+the simulation, so no port is voted by the harness.
+
+A wrapper module (fault_engine_tb) instantiates tb_top unchanged beside the
+flip logic, so tb_top carries no hook. Checkpoints are taken by forking the
+simulator process. The clean run forks at each flip time, and the child
+takes the upset and plays the rest of the case. The child first copies what
+the clean run has written to its log, frame and sink files and then appends
+to its own copies. A file that is being read at the fork (the take table
+during its load) is opened again at the same offset, because parent and
+child would otherwise share the offset. At most J − 1 children run at once,
+and the clean run waits for a free one.
+
+A child passes when all of the following hold.
+
+* The scoreboard passes the case, every output frame bit-exact.
+* All 19 registers read at the end of the case equal those of the clean run.
+* The fault and irq pins change at the same times as in the clean run.
+* Every flipped bit returns to agreement with the same bit of both peer
+  copies.
+
+Removal is polled every 1 ns for 5 µs after the flip, then every 50 ns up to
+200 µs, and checked once more when the case ends. A bit that agrees only at
+the end is reported as returned after more than 200 µs, and one that never
+agrees again ends its batch as STUCK. Two checks guard the harness. The
+peers of every flipped bit must agree before the flip, or the names do not
+denote copies, and every flipped bit must read back inverted, or the deposit
+did not take. Either one fails the batch.
+
+9.2 Targets
+-----------
+
+The targets come from the RTL by name, not from a list. Yosys reads
+engine_top with read_slang at LOG2N = 6 with TB_HOOKS defined and SYNTHESIS
+undefined, the I/O and
+clock primitives as black boxes, and writes the flattened netlist after
+proc and memory_collect. The runner reads every flop as in section 2.3, and
+also keeps the flops with an asynchronous reset and a constant input, which
+hold the reset value until the next clock (the stages of rst_fanout). A
+register belongs to a copy when its path matches the TMR_COPIES pattern of
+the Makefile, or one of the names that the pattern misses: sync0 to sync2 of
+rst_domain, stage[0] to stage[2] of rst_fanout and u_wrap_a to u_wrap_c of
+phase_hold_copy. Every group must hold exactly one register of each copy,
+all of one width, or the run stops as unable to run.
+
+The bits found on main at dcbe771 plus the campaign are listed below, per
+instance of engine_top.
+
+====================  =========  ======  ===================================
+Instance              Registers  Bits    Copies
+====================  =========  ======  ===================================
+registers             24         2,577   lane[0] to lane[2]
+sequencer             42         1,635   lane[0] to lane[2]
+scrub                 3          54      lane[0] to lane[2]
+movers                15         1,497   copy[0] to copy[2]
+sdram                 21         1,107   copy[0] to copy[2] of sdram_control
+pass12                390        1,269   u_copy_a to u_copy_c, u_wrap_a to
+                                         u_wrap_c
+pass3                 123        600     u_copy_a to u_copy_c
+reset synchronizers   18         54      sync0 to sync2, six domains
+reset fanouts         75         75      stage[0] to stage[2], 25 fanouts
+Total                 711        8,868   2,956 per copy
+====================  =========  ======  ===================================
+
+The pattern alone finds 8,700 bits. The other 168 bits are the reset
+synchronizers and fanouts and the 39 bits of u_wrap_a to u_wrap_c. The link
+units (lin_deframe, lin_link, lin_monitor, lout_format) and the single
+registers of sdram_core hold no copies on this tree, so they give no
+targets. Copies added to them later are found by the same names.
+
+9.3 Flip times
+--------------
+
+The flip times are a committed list in tests/cases, drawn by the runner
+from the slot states of a clean run (option --draw with seed 1). Every
+stretch of constant slot states longer than 1 µs gets two times, the set-up
+over SPI and the final register reads included, and the other times are
+spread by length over the stretches in which a block is in flight. The 96
+times of the list hit the slot states below.
+
+=========================  =====
+Slots 0 and 1              Times
+=========================  =====
+FREE, FREE                 4
+INGEST, FREE               10
+PASS1, INGEST              15
+PASS2, INGEST              2
+PASS2, READY               14
+DRAIN, PASS1               18
+DRAIN, PASS2               5
+FREE, PASS2                8
+FREE, DRAIN                20
+=========================  =====
+
+Slots 2 and 3 stay FREE in the normal case. Slot 0 is READY for 80 ns only,
+so no time falls in it, while slot 1 is READY at 14 times.
+
+9.4 Batches
+-----------
+
+The bits of each copy are shuffled with seed 1 and dealt into 32 batches,
+one for each third of the times, so batch j of copy k is flipped at time
+3j + k of the list. A batch flips all its bits in one copy at once, which
+is a harder condition than one bit at a time because the vote still has two
+good copies for every bit. A batch that fails is split in two halves at the
+same time, again and again, down to the single bits that fail.
+
+Flipping bits of two copies at once is not a single upset. It is used only
+to show that the testbench sees an upset that the vote cannot mask. Three
+batches are flipped again in their own copy and in the next one, and at
+least one of them must fail. In addition 48 bits, drawn with their times,
+are flipped in copies 0 and 1 at once, one bit to a run, which estimates how
+many bits an upset could reach the outputs from.
+
+9.5 SECDED RAMs
+---------------
+
+The SECDED RAMs are found in the netlist as the memories of eight words or
+more that are read into the syndrome logic (secded_decode, mem_secded_pipe
+and phase_secded_pipe) directly or through up to two registers. Eight are
+found at LOG2N = 6. The twiddle tables are logic tables at this size
+(section 8), and fft_parity_store carries parity, not SECDED.
+
+Every bit position of every RAM takes one single error, each in a different
+word, with up to eight words of each RAM changed in one run. Several single
+errors in different words are still correctable one by one. A run of single
+errors passes as in section 9.1, except that SECDED_CORRECTED may differ.
+Two double errors per RAM are written, one to a run, at random words and
+bit pairs. A double error passes when STATUS.FAULT and SECDED_UNCORRECTABLE
+are set when the case ends (*Chirp-Scaling Engine: Interface*, sections
+3.2 and 3.6). A double error that leaves the outputs unchanged and raises no flag
+was not read before the case ended, and it is listed as unread, which tests
+nothing.
+
+9.6 Running
+-----------
+
+The full campaign is run by the command below, which make fault also runs.
+The runner exits with status 1 when a batch fails, when no batch of two
+copies changes the outputs, when a double error changes an output unflagged,
+and when it cannot run (a missing tool, a failing elaboration or build, a
+group without its three copies, a clean run that fails its own case, or a
+child that ends without its report).
+
+::
+
+    make fault-engine
+
+The full campaign exits with status 1 on the current RTL, because of the 52
+bits of section 9.7 that never return, so make fault fails until they do.
+
+CI runs a drawn subset with make fault-engine-short: four copy batches, one
+batch in two copies, one run of single errors and two double errors. From
+an empty build folder it took 5 min 55 s with J = 4 on the loaded machine,
+most of it in the Verilator build and the clean run, and it passed with 371
+bits flipped and masked. The products go to build/fault/engine and
+build/fault/engine-short.
+
+9.7 Results
+-----------
+
+The full campaign was run once on main at dcbe771 plus the campaign, on the
+shared 15-core machine with J = 5 and a load average of 20 to 30. The 177
+runs took 55 min. The scoring was then repeated on the stored runs with
+--rescore after the removal check was changed to count a bit that agrees
+only at the end of the case as late rather than stuck (2 min). Its figures
+are given below.
+
+==================================  =========================================
+Item                                Result
+==================================  =========================================
+Bits in copies                      8,868 in 711 registers (2,956 per copy)
+Bits flipped, 96 batches            8,868
+Masked (outputs, registers, pins)   8,868
+Returned to the peers               8,813, of which 182 after more than 20 ns
+                                    and 3 after more than 200 µs
+Never returned within the case      52
+Batches in two copies               3 of 3 changed the outputs
+Observable, sampled                 9 of 48 bits
+SECDED single errors                319 in 14 runs, all bit-exact
+                                    (SECDED_CORRECTED summed to 1,431)
+SECDED double errors                16, of which 10 flagged and 6 unread
+==================================  =========================================
+
+The 52 bits that never returned are all in the control copies of the three
+transforms of pass 1 and 2 (u_position, g_point[k].u_valid and u_phase of
+u_azimuth, u_range and u_inverse, in u_core and u_reorder). They were
+flipped after 890 µs, in the last lines of pass 2 of the last block or
+later, and these registers load only while their transform is enabled, which it is not again
+before the case ends. The outputs stayed bit-exact. The same registers
+flipped while their transform runs returned within 151.8 µs, and those of
+pass 3 within 180.8 µs. This is the enable-gated removal of section 3 and
+misses the one cycle of the specification.
+
+Among the registers that are voted every cycle, the longest times were 57 ns
+for the counters of the register file (its ring), 45 ns for the sequencer
+state, 35 ns for the SDRAM command state and the mover states, and 33 ns
+for a stage of a reset fanout. Removal is measured per batch, so a bit's
+time includes the effect of the other bits of its copy that were flipped
+with it, such as a reset fanout stage that resets its whole copy for a
+cycle. These times are therefore upper bounds for a single upset, and the
+clock of each register is not taken into account, so a register on the
+125 MHz clock that takes two cycles is not singled out.
+
+The observable bits were a read-valid field of the SDRAM control, state
+bits of the SDRAM control, enable copies of pass 1, 2 and 3, two reset
+synchronizer stages and the irq copy of the register file. Nine of 48 is
+19 % (a 95 % interval of about 10 % to 32 %), so about 560 of the 2,956
+bits per copy reach the outputs of this case when the vote is defeated.
+The rest are not seen by this stimulus at their drawn time.
+
+Six double errors were not read before the case ended: three in the phase
+tables of 2,048 words, one in the seed table and two in the expander state.
+The scrubber visits one word every 64 cycles, so a sweep of a 2,048-word
+table takes 1.46 ms, longer than the rest of the case. No double error
+changed an output without the flags.

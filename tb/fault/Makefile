@@ -7,7 +7,7 @@ PYTHON ?= python3
 JOBS   ?=
 RUNNER := $(PYTHON) $(ROOT)/tools/fault_inject.py --build $(BUILD) $(if $(JOBS),--jobs $(JOBS))
 
-.PHONY: fault full plant voting observe
+.PHONY: fault full plant voting observe engine engine-short
 
 fault:
 	$(RUNNER)
@@ -30,3 +30,16 @@ voting:
 
 observe:
 	$(RUNNER) --observe
+
+# Engine upsets in the top-level testbench, every copy bit once
+ENGINE := $(PYTHON) $(ROOT)/tools/fault_engine.py --copies '$(TMR_COPIES)' --jobs $(or $(JOBS),5)
+
+engine:
+	test -n '$(TMR_COPIES)' || { echo "engine: TMR_COPIES is not set"; exit 1; }
+	$(ENGINE) --build $(BUILD)/engine
+
+# Four copy batches, one batch in two copies, one batch of single errors
+# and two double errors, drawn from the same list
+engine-short:
+	test -n '$(TMR_COPIES)' || { echo "engine-short: TMR_COPIES is not set"; exit 1; }
+	$(ENGINE) --build $(BUILD)/engine-short --subset 4 --mirrored 1 --doubles 0
