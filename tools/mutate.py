@@ -5,6 +5,7 @@
 """Planted-fault draw and check for the engine's own checks."""
 
 import argparse
+import concurrent.futures
 import os
 import random
 import re
@@ -161,10 +162,15 @@ def is_candidate(text):
 # ===========================================================================
 # Draw
 # ===========================================================================
-def draw(count, seed, only):
+def draw(count, seed, only, kinds):
     _, pools = read_tsv(POOLS)
     if only:
         pools = [pool for pool in pools if pool["file"] in only]
+    if kinds:
+        for pool in pools:
+            pool["operators"] = ",".join(name for name in pool["operators"].split(",")
+                                         if name in kinds)
+        pools = [pool for pool in pools if pool["operators"]]
     if not pools:
         sys.exit("draw: no pool to draw from")
     rows = read_tsv(TABLE)[1] if os.path.exists(TABLE) else []
@@ -227,55 +233,62 @@ def plant(row, work):
     return None
 
 
-def run(selected, timeout):
+def run_row(row, files, timeout):
+    work = os.path.join(ROOT, "build", "mutants", row["id"])
+    shutil.rmtree(work, ignore_errors=True)
+    for name in files:
+        source = os.path.join(ROOT, name)
+        if not os.path.isfile(source):
+            continue
+        target = os.path.join(work, name)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        shutil.copy2(source, target)
+    os.makedirs(os.path.join(work, "build"), exist_ok=True)
+    problem = plant(row, work)
+    if problem:
+        return False, "row %s: FAIL, %s in %s" % (row["id"], problem, row["file"])
+
+    start = time.time()
+    try:
+        result = subprocess.run(row["check"], shell=True, cwd=work, timeout=timeout,
+                                capture_output=True, text=True)
+        code = result.returncode
+    except subprocess.TimeoutExpired:
+        code = None
+    seconds = time.time() - start
+    if code is None:
+        return False, "row %s: FAIL, check timed out after %.0f s" % (row["id"], seconds)
+    if code in (126, 127):
+        return False, "row %s: FAIL, check could not run (exit %d)" % (row["id"], code)
+    if code == 0:
+        return False, "row %s: FAIL, fault survived: %s %s:%s" % (
+            row["id"], row["operator"], row["file"], row["anchor"])
+    shutil.rmtree(work, ignore_errors=True)
+    return True, "row %s: caught (%s, %s, %.0f s)" % (row["id"], row["operator"], row["file"],
+                                                     seconds)
+
+
+def run(selected, timeout, jobs):
     _, rows = read_tsv(TABLE)
     files = tracked_files()
-    caught = 0
-    failed = 0
+    chosen = []
     for row in rows:
         if selected and row["id"] not in selected:
             continue
         if row["status"] == "equivalent":
             print("row %s: listed as equivalent, not run" % row["id"])
             continue
-        work = os.path.join(ROOT, "build", "mutants", row["id"])
-        shutil.rmtree(work, ignore_errors=True)
-        for name in files:
-            source = os.path.join(ROOT, name)
-            if not os.path.isfile(source):
-                continue
-            target = os.path.join(work, name)
-            os.makedirs(os.path.dirname(target), exist_ok=True)
-            shutil.copy2(source, target)
-        os.makedirs(os.path.join(work, "build"), exist_ok=True)
-        problem = plant(row, work)
-        if problem:
-            print("row %s: FAIL, %s in %s" % (row["id"], problem, row["file"]))
-            failed += 1
-            continue
-        start = time.time()
-        try:
-            result = subprocess.run(row["check"], shell=True, cwd=work, timeout=timeout,
-                                    capture_output=True, text=True)
-            code = result.returncode
-        except subprocess.TimeoutExpired:
-            code = None
-        seconds = time.time() - start
-        if code is None:
-            print("row %s: FAIL, check timed out after %.0f s" % (row["id"], seconds))
-            failed += 1
-        elif code in (126, 127):
-            print("row %s: FAIL, check could not run (exit %d)" % (row["id"], code))
-            failed += 1
-        elif code == 0:
-            print("row %s: FAIL, fault survived: %s %s:%s" % (
-                row["id"], row["operator"], row["file"], row["anchor"]))
-            failed += 1
-        else:
-            print("row %s: caught (%s, %s, %.0f s)" % (row["id"], row["operator"],
-                                                        row["file"], seconds))
-            caught += 1
-            shutil.rmtree(work, ignore_errors=True)
+        chosen.append(row)
+
+    caught = 0
+    failed = 0
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, jobs)) as pool:
+        for passed, message in pool.map(lambda row: run_row(row, files, timeout), chosen):
+            print(message, flush=True)
+            if passed:
+                caught += 1
+            else:
+                failed += 1
     print("%d passed, %d failed" % (caught, failed))
     return 0 if failed == 0 and caught > 0 else 1
 
@@ -288,14 +301,17 @@ def main():
     draw_parser.add_argument("--seed", type=int, required=True)
     draw_parser.add_argument("--file", action="append", default=[],
                              help="draw only from the pools of these files")
+    draw_parser.add_argument("--operator", action="append", default=[],
+                             help="draw only faults of these operators")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--rows", nargs="*", default=[])
     run_parser.add_argument("--timeout", type=int, default=900)
+    run_parser.add_argument("--jobs", type=int, default=1, help="rows run at once")
     args = parser.parse_args()
     if args.command == "draw":
-        draw(args.count, args.seed, args.file)
+        draw(args.count, args.seed, args.file, args.operator)
         return 0
-    return run(set(args.rows), args.timeout)
+    return run(set(args.rows), args.timeout, args.jobs)
 
 
 if __name__ == "__main__":
