@@ -68,7 +68,7 @@ unit-ctl:
 	$(MAKE) -C tb/unit/ctl_smoke run
 
 mutants:
-	$(PYTHON) tools/mutate.py run
+	$(PYTHON) tools/mutate.py run --jobs $(JOBS)
 
 tb-top: $(BUILD)/model/csar_model
 	$(MAKE) -C tb/top all BUILD=$(abspath $(BUILD))/tb

@@ -43,6 +43,8 @@ Chirp-Scaling Engine: Protocol Models           Murphi models of the slot hand-o
                                                 the SDRAM scheduler
 Chirp-Scaling Engine: Top-Level Testbench       harness, cases and scoreboard
 Chirp-Scaling Engine: Unit Model Testbenches    unit testbenches against the model
+Chirp-Scaling Engine: Planted Faults            faults planted in copies of the RTL and
+                                                constraints, and the checks that catch them
 Chirp-Scaling Engine: Netlist Simulation        primitive models and netlist tests
 Chirp-Scaling Engine: Hold and Voter Checks     hold slack of routed runs and single
                                                 registers after a voter

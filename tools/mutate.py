@@ -10,6 +10,7 @@ import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import time
@@ -248,21 +249,27 @@ def run_row(row, files, timeout):
     if problem:
         return False, "row %s: FAIL, %s in %s" % (row["id"], problem, row["file"])
 
+    # The check runs in its own process group, so a time-out also stops the
+    # simulators that make started under it
     start = time.time()
-    try:
-        result = subprocess.run(row["check"], shell=True, cwd=work, timeout=timeout,
-                                capture_output=True, text=True)
-        code = result.returncode
-    except subprocess.TimeoutExpired:
-        code = None
+    with open(work + ".log", "w") as log:
+        process = subprocess.Popen(row["check"], shell=True, cwd=work, stdout=log,
+                                   stderr=subprocess.STDOUT, start_new_session=True)
+        try:
+            code = process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            code = None
     seconds = time.time() - start
     if code is None:
-        return False, "row %s: FAIL, check timed out after %.0f s" % (row["id"], seconds)
+        return False, "row %s: FAIL, check timed out after %.0f s, see %s.log" % (
+            row["id"], seconds, work)
     if code in (126, 127):
         return False, "row %s: FAIL, check could not run (exit %d)" % (row["id"], code)
     if code == 0:
-        return False, "row %s: FAIL, fault survived: %s %s:%s" % (
-            row["id"], row["operator"], row["file"], row["anchor"])
+        return False, "row %s: FAIL, fault survived: %s %s:%s, see %s.log" % (
+            row["id"], row["operator"], row["file"], row["anchor"], work)
     shutil.rmtree(work, ignore_errors=True)
     return True, "row %s: caught (%s, %s, %.0f s)" % (row["id"], row["operator"], row["file"],
                                                      seconds)
@@ -280,10 +287,16 @@ def run(selected, timeout, jobs):
             continue
         chosen.append(row)
 
+    # Newest rows first, because the later draws check with top-level cases,
+    # which take longest, and the short unit checks then fill the other jobs
+    chosen.sort(key=lambda row: -int(row["id"]))
+
     caught = 0
     failed = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, jobs)) as pool:
-        for passed, message in pool.map(lambda row: run_row(row, files, timeout), chosen):
+        futures = [pool.submit(run_row, row, files, timeout) for row in chosen]
+        for future in concurrent.futures.as_completed(futures):
+            passed, message = future.result()
             print(message, flush=True)
             if passed:
                 caught += 1
