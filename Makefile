@@ -14,7 +14,7 @@ RTL_FILES := $(sort $(wildcard rtl/*.v))
 
 UNIT_STAGES := unit-model unit-fft unit-link unit-sdram unit-reset unit-ctl
 
-.PHONY: FORCE all test lint model-test tools-test iq-small unit $(UNIT_STAGES) mutants tb-top pincheck synth pack \
+.PHONY: FORCE all test lint model-test tools-test iq-small unit $(UNIT_STAGES) mutants tb-top pincheck synth pack tmr \
         model fault full iq pnr cdc ooc clean tables
 
 all: test
@@ -23,7 +23,7 @@ all: test
 # CI
 # ===========================================================================
 # The stages are independent and run side by side under make -j.
-test: lint model-test tools-test iq-small pincheck unit mutants tb-top synth pack
+test: lint model-test tools-test iq-small pincheck unit mutants tb-top synth pack tmr
 	@echo "test: all stages passed"
 
 lint:
@@ -137,6 +137,13 @@ pack: $(BUILD)/synth/engine.json
 	nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf constraints/engine.lpf \
 	    --pack-only -l $(BUILD)/synth/pack.log
 
+# Three live copies of every copy module in the engine netlist
+tmr: $(BUILD)/synth/engine.json
+	$(PYTHON) tools/tmr_check.py $< $(foreach module,$(TMR_MODULES),--require $(module))
+
+TMR_MODULES := ctl_spi ctl_regfile_copy ctl_sequencer_copy ctl_scrub_copy mem_ingest_copy \
+               mem_pass_copy mem_drain_copy sdram_copy phase_hold_copy fft_tmr_reg
+
 # Units alone, each clock a third faster than its own
 OOC_UNITS := fft
 
@@ -172,14 +179,15 @@ pnr: $(addprefix pnr-seed,$(SEEDS))
 pnr-seed%: $(BUILD)/synth/engine.json
 	rm -rf $(BUILD)/pnr/seed$*
 	mkdir -p $(BUILD)/pnr/seed$*
-	PLACEMENT_DUMP=$(BUILD)/pnr/seed$*/placement.tsv \
+	PLACEMENT_DUMP=$(BUILD)/pnr/seed$*/placement.tsv COPY_REGIONS=$(BUILD)/pnr/seed$*/regions.tsv \
 	nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf constraints/engine.lpf \
-	    --placer static --router router2 --seed $* --pre-route flow/dump_placement.py \
+	    --placer static --router router2 --seed $* \
+	    --pre-route flow/copy_regions.py --pre-route flow/dump_placement.py \
 	    --textcfg $(BUILD)/pnr/seed$*/engine.config --write $(BUILD)/pnr/seed$*/routed.json \
 	    --report $(BUILD)/pnr/seed$*/report.json --detailed-timing-report \
 	    -l $(BUILD)/pnr/seed$*/nextpnr.log > /dev/null; echo $$? > $(BUILD)/pnr/seed$*/status
 	$(PYTHON) tools/placement.py --json $(BUILD)/pnr/seed$*/routed.json \
-	    --png $(BUILD)/pnr/seed$*/placement.png --copies '$(TMR_COPIES)' \
+	    --png $(BUILD)/pnr/seed$*/placement.png --regions $(BUILD)/pnr/seed$*/regions.tsv \
 	    > $(BUILD)/pnr/seed$*/placement.txt; echo "copy check exit $$?" >> $(BUILD)/pnr/seed$*/placement.txt
 	$(PYTHON) tools/timing_paths.py --netlist $(BUILD)/pnr/seed$*/routed.json \
 	    --report $(BUILD)/pnr/seed$*/report.json --log $(BUILD)/pnr/seed$*/nextpnr.log \
@@ -196,7 +204,6 @@ cdc: $(addprefix cdc-seed,$(SEEDS))
 cdc-seed%:
 	$(PYTHON) tools/cdc_check.py --log $(BUILD)/pnr/seed$*/nextpnr.log --table flow/crossings.tsv
 
-TMR_COPIES := ^(.*?)(?:copy\[|lane\[|u_copy_|copy_)([012abc])\b
 
 clean:
 	rm -rf $(BUILD)/*

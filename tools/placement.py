@@ -4,7 +4,6 @@
 # ---------------------------------------------------------------------------
 import argparse
 import json
-import os
 import re
 import struct
 import sys
@@ -16,8 +15,16 @@ PALETTE = [
     (70, 153, 144), (220, 190, 255), (154, 99, 36), (255, 250, 200), (128, 0, 0),
     (170, 255, 195), (128, 128, 0), (255, 216, 177), (0, 0, 117), (169, 169, 169),
 ]
+REGION_COLOURS = [(255, 0, 0), (0, 200, 0), (0, 80, 255)]
 BEL = re.compile(r"X(\d+)/Y(\d+)/")
-COPY = re.compile(r"(.*?)(?:copy|_c)([012])\b")
+
+# Control copies (rule 1) are instances copy[N] or lane[N]. Register copies
+# (rule 2) are the flip-flops of instances u_copy_a to _c and u_wrap_a to _c.
+# Each such instance is kept as its own hierarchy in synthesis, so the three
+# copies share one module and the flip-flop of one bit has the same name in
+# each of them.
+CONTROL = re.compile(r"^((?:.*\.)?)(?:copy|lane)\[([012])\]\.")
+REGISTER_CELL = re.compile(r"^(.*\.u_(?:copy|wrap)_)([abc])(\..*)$")
 
 
 def write_rgb(path, pixels, width, height):
@@ -36,37 +43,115 @@ def write_rgb(path, pixels, width, height):
         out.write(chunk(b"IEND", b""))
 
 
-def cell_sites(design):
-    top = next(module for module in design["modules"].values()
-               if module.get("attributes", {}).get("top"))
+def top_module(design):
+    return next(module for module in design["modules"].values()
+                if module.get("attributes", {}).get("top"))
+
+
+def cell_sites(top):
     for name, cell in top["cells"].items():
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
         if not bel:
             continue
         match = BEL.match(bel)
         if match:
-            yield name, int(match.group(1)), int(match.group(2))
+            yield name, cell, int(match.group(1)), int(match.group(2))
 
 
 def hierarchy(name):
-    parts = [part for part in re.split(r"[./]", name.lstrip("\\")) if part]
-    return parts
+    return [part for part in re.split(r"[./]", name.lstrip("\\")) if part]
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--json", required=True, help="routed design from nextpnr --write")
-    parser.add_argument("--png", required=True)
-    parser.add_argument("--copies", default="", help="regex of triplicated instances, group 1 "
-                        "names the unit and group 2 the copy (0 to 2 or a to c)")
-    parser.add_argument("--scale", type=int, default=4)
-    args = parser.parse_args()
+def read_regions(path):
+    regions = []
+    with open(path) as handle:
+        for text in handle:
+            text = text.split("#")[0].strip()
+            if text:
+                domain, copy, x0, y0, x1, y1 = text.split("\t")
+                regions.append((domain, int(copy), int(x0), int(y0), int(x1), int(y1)))
+    return regions
 
-    with open(args.json) as handle:
-        design = json.load(handle)
-    sites = list(cell_sites(design))
+
+def apart(a, b):
+    return a[2] < b[0] or b[2] < a[0] or a[3] < b[1] or b[3] < a[1]
+
+
+# Rule 1: the bounding boxes of the three copies of a control group are
+# disjoint. Rule 2: no two copies of one register bit share a logic tile.
+def check(design):
+    top = top_module(design)
+    lines = []
+    failures = 0
+
+    # A LUT that feeds a flip-flop on DI sits at its slice position and
+    # counts with the copy of that flip-flop, or with none
+    drivers = {}
+    for name, cell in top["cells"].items():
+        if cell.get("type") == "TRELLIS_COMB" and cell.get("parameters", {}).get("MODE") != "CCU2":
+            for bit in cell.get("connections", {}).get("F", []):
+                drivers[bit] = name
+    labels = {}
+    for name, cell in top["cells"].items():
+        if cell.get("type") == "TRELLIS_FF":
+            for bit in cell.get("connections", {}).get("DI", []):
+                if bit in drivers:
+                    labels[drivers[bit]] = name
+
+    boxes = {}
+    bits = {}
+    for name, cell, x, y in cell_sites(top):
+        match = CONTROL.match(labels.get(name, name))
+        if match:
+            key = (match.group(1), int(match.group(2)))
+            low_x, low_y, high_x, high_y = boxes.get(key, (x, y, x, y))
+            boxes[key] = (min(low_x, x), min(low_y, y), max(high_x, x), max(high_y, y))
+            continue
+        instance = REGISTER_CELL.match(name)
+        if cell.get("type") == "TRELLIS_FF" and instance:
+            key = instance.group(1) + "*" + instance.group(3)
+            bits.setdefault(key, {})[instance.group(2)] = (x, y)
+
+    groups = sorted({group for group, _ in boxes})
+    if not groups:
+        lines.append("placement: FAIL, no control copy in the design")
+        failures += 1
+    for group in groups:
+        copies = [boxes.get((group, copy)) for copy in range(3)]
+        if any(box is None for box in copies):
+            lines.append("placement: FAIL, %s has fewer than three placed copies" % group)
+            failures += 1
+            continue
+        for first in range(3):
+            for second in range(first + 1, 3):
+                a, b = copies[first], copies[second]
+                state = "apart" if apart(a, b) else "FAIL, overlapping"
+                failures += not apart(a, b)
+                lines.append("placement: rule 1 %s copies %d and %d %s (%s, %s)"
+                             % (group, first, second, state, a, b))
+
+    shared = 0
+    for key, tiles in sorted(bits.items()):
+        if len(tiles) != 3:
+            lines.append("placement: FAIL, %s has %d placed copies" % (key, len(tiles)))
+            failures += 1
+        elif len(set(tiles.values())) < 3:
+            lines.append("placement: FAIL, rule 2 %s share a tile (%s)"
+                         % (key, ", ".join("%s X%d/Y%d" % (letter, x, y)
+                                          for letter, (x, y) in sorted(tiles.items()))))
+            shared += 1
+    failures += shared
+    lines.append("placement: rule 1 %d groups, rule 2 %d register bits, %d bits sharing a tile"
+                 % (len(groups), len(bits), shared))
+    lines.append("%d failed" % failures)
+    return lines, failures
+
+
+def draw(design, path, regions, scale):
+    top = top_module(design)
+    sites = [(name, x, y) for name, _, x, y in cell_sites(top)]
     if not sites:
-        sys.exit("placement: no placed cells in %s" % args.json)
+        raise ValueError("no placed cells")
     width = max(x for _, x, _ in sites) + 2
     height = max(y for _, _, y in sites) + 2
 
@@ -77,53 +162,59 @@ def main():
     for index, unit in enumerate(sorted(units)):
         units[unit] = PALETTE[index % len(PALETTE)]
 
-    scale = args.scale
     pixels = bytearray(width * scale * height * scale * 3)
+
+    def paint(px, py, colour):
+        if 0 <= px < width * scale and 0 <= py < height * scale:
+            offset = (py * width * scale + px) * 3
+            pixels[offset:offset + 3] = bytes(colour)
+
     for name, x, y in sites:
         parts = hierarchy(name)
         colour = units[parts[0] if len(parts) > 1 else "(top)"]
         for dy in range(scale - 1):
             for dx in range(scale - 1):
-                offset = ((y * scale + dy) * width * scale + x * scale + dx) * 3
-                pixels[offset:offset + 3] = bytes(colour)
-    write_rgb(args.png, pixels, width * scale, height * scale)
+                paint(x * scale + dx, y * scale + dy, colour)
+
+    # Region outlines, one colour per copy
+    for _, copy, x0, y0, x1, y1 in regions:
+        colour = REGION_COLOURS[copy % 3]
+        left, right = x0 * scale, (x1 + 1) * scale - 1
+        upper, lower = y0 * scale, (y1 + 1) * scale - 1
+        for px in range(left, right + 1):
+            paint(px, upper, colour)
+            paint(px, lower, colour)
+        for py in range(upper, lower + 1):
+            paint(left, py, colour)
+            paint(right, py, colour)
+
+    write_rgb(path, pixels, width * scale, height * scale)
+    return units
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--json", required=True, help="routed design from nextpnr --write")
+    parser.add_argument("--png", required=True)
+    parser.add_argument("--regions", help="copy regions written by flow/copy_regions.py")
+    parser.add_argument("--scale", type=int, default=4)
+    args = parser.parse_args()
+
+    try:
+        with open(args.json) as handle:
+            design = json.load(handle)
+        regions = read_regions(args.regions) if args.regions else []
+        units = draw(design, args.png, regions, args.scale)
+        lines, failures = check(design)
+    except (OSError, ValueError, KeyError, StopIteration, json.JSONDecodeError) as error:
+        print("placement: FAIL, %s" % (error or "no top module"))
+        return 2
     for unit, colour in sorted(units.items()):
         print("placement: %-24s rgb%s" % (unit, colour))
-
-    if not args.copies:
-        return 0
-
-    # Copy separation
-    pattern = re.compile(args.copies)
-    boxes = {}
-    for name, x, y in sites:
-        match = pattern.search(name)
-        if not match:
-            continue
-        key = (match.group(1), "012abc".index(match.group(2)) % 3)
-        low_x, low_y, high_x, high_y = boxes.get(key, (x, y, x, y))
-        boxes[key] = (min(low_x, x), min(low_y, y), max(high_x, x), max(high_y, y))
-    failures = 0
-    units_seen = sorted({unit for unit, _ in boxes})
-    if not units_seen:
-        print("placement: FAIL, no cell matches the copy pattern")
-        return 1
-    for unit in units_seen:
-        copies = [boxes.get((unit, copy)) for copy in range(3)]
-        if any(box is None for box in copies):
-            print("placement: FAIL, %s has fewer than three placed copies" % unit)
-            failures += 1
-            continue
-        for first in range(3):
-            for second in range(first + 1, 3):
-                a, b = copies[first], copies[second]
-                apart = a[2] < b[0] or b[2] < a[0] or a[3] < b[1] or b[3] < a[1]
-                state = "apart" if apart else "FAIL, overlapping"
-                if not apart:
-                    failures += 1
-                print("placement: %s copies %d and %d %s (%s, %s)" % (unit, first, second,
-                                                                        state, a, b))
-    print("%d passed, %d failed" % (len(units_seen) * 3 - failures, failures))
+    for domain, copy, x0, y0, x1, y1 in regions:
+        print("placement: region %-22s copy %d  X%d/Y%d to X%d/Y%d  outline rgb%s"
+              % (domain, copy, x0, y0, x1, y1, REGION_COLOURS[copy % 3]))
+    print("\n".join(lines))
     return 1 if failures else 0
 
 

@@ -6,9 +6,13 @@
 
 import argparse
 import json
+import re
 import sys
 
-DEFAULT_MODULES = ("ctl_spi", "ctl_regfile_copy", "ctl_sequencer_copy", "ctl_scrub_copy")
+DEFAULT_MODULES = ("ctl_spi", "ctl_regfile_copy", "ctl_sequencer_copy", "ctl_scrub_copy",
+                   "mem_ingest_copy", "mem_pass_copy", "mem_drain_copy", "sdram_copy",
+                   "phase_hold_copy", "fft_tmr_reg")
+COPY_MARK = re.compile(r"\b(?:copy|lane)\[[012]\]|(?<=_)[abc](?=$|\.)")
 FLIP_FLOPS = ("TRELLIS_FF", "$_DFF_", "$_SDFF", "$_DFFE", "$dff", "$adff", "$sdff")
 LOGIC = ("LUT4", "CCU2C", "TRELLIS_DPR16X4", "PFUMX", "L6MUX21", "$_AND_", "$_OR_",
          "$_XOR_", "$_MUX_", "$_NOT_")
@@ -62,15 +66,24 @@ def census(netlist, top):
     return found
 
 
-def cell_counts(module):
+def cell_counts(modules, name):
     flops = logic = 0
-    for cell in module.get("cells", {}).values():
+    for cell in modules[name].get("cells", {}).values():
         kind = cell.get("type", "")
         if kind.startswith(FLIP_FLOPS):
             flops += 1
         elif kind.startswith(LOGIC):
             logic += 1
+        elif kind in modules:
+            inner = cell_counts(modules, kind)
+            flops += inner[0]
+            logic += inner[1]
     return flops, logic
+
+
+def group_of(parent, name):
+    """Instance path with its copy letter or index replaced, shared by the three copies."""
+    return COPY_MARK.sub(lambda match: "*", base_name(parent) + "/" + name)
 
 
 def resolve_top(netlist, top):
@@ -87,10 +100,11 @@ def resolve_top(netlist, top):
     return tops[0]
 
 
-# A copy is live when its instance is under the top, its module holds
-# flip-flops and logic, and every bit of its state output has a load outside
-# the copy (the voters of its peers). A copy whose outputs lead nowhere was
-# optimized away in all but name.
+# A copy is live when its instance is under the top, it holds flip-flops,
+# and its outputs reach a load outside the copy (the voters of its peers). A
+# copy whose outputs lead nowhere was optimized away in all but name. The
+# copies of one instance share their path once the copy index or letter is
+# replaced, and every such group must hold the given number of live copies.
 def check(netlist, top, wanted, required, copies):
     modules = netlist["modules"]
     instances = census(netlist, top)
@@ -101,32 +115,40 @@ def check(netlist, top, wanted, required, copies):
         if not present:
             continue
         checked += 1
-        live = 0
+        groups = {}
         notes = []
         for parent, name, cell in present:
-            module = modules[cell["type"]]
-            flops, logic = cell_counts(module)
+            flops, logic = cell_counts(modules, cell["type"])
             loads = loaded_bits(modules[parent])
+            reached = total = 0
             dead_outputs = []
             for port, connection in cell.get("connections", {}).items():
                 if cell.get("port_directions", {}).get(port) != "output":
                     continue
-                unloaded = [bit for bit in bits_of(connection)
-                            if not (loads.get(bit, set()) - {name})]
+                bits = bits_of(connection)
+                unloaded = [bit for bit in bits if not (loads.get(bit, set()) - {name})]
+                total += len(bits)
+                reached += len(bits) - len(unloaded)
                 if unloaded and port == "state":
                     dead_outputs.append(f"{port} {len(unloaded)} bits")
-                elif unloaded and len(unloaded) == len(bits_of(connection)):
-                    dead_outputs.append(f"{port} unused")
-            if flops == 0 or logic == 0:
+            group = groups.setdefault(group_of(parent, name), [0, 0])
+            group[0] += 1
+            if flops == 0:
                 notes.append(f"{parent}/{name}: {flops} flip-flops, {logic} logic cells")
             elif dead_outputs:
                 notes.append(f"{parent}/{name}: no load on " + ", ".join(dead_outputs))
+            elif total and not reached:
+                notes.append(f"{parent}/{name}: no output reaches a load")
             else:
-                live += 1
-        verdict = "ok" if live >= copies else "FAIL"
-        if live < copies:
+                group[1] += 1
+        short = {key: value for key, value in groups.items() if value[1] < copies}
+        if short:
             failed = True
-        print(f"{verdict:4s} {base:24s} instances {len(present)}  live {live}")
+        verdict = "FAIL" if short else "ok"
+        print(f"{verdict:4s} {base:24s} instances {len(present):4d}  groups {len(groups):4d}"
+              f"  short {len(short)}")
+        for key, (count, live) in sorted(short.items()):
+            print(f"     {key}: {count} instances, {live} live")
         for note in notes:
             print(f"     {note}")
 
