@@ -22,7 +22,7 @@ REGISTER_RADIUS = 10
 regions_path = os.environ.get("COPY_REGIONS", "regions.tsv")
 
 # Rules to apply: regions (rule 1) and tiles (rule 2)
-rules = set(os.environ.get("COPY_RULES", "regions,tiles").split(","))
+rules = set(filter(None, os.environ.get("COPY_RULES", "regions,tiles").split(",")))
 if not rules <= {"regions", "tiles"}:
     raise RuntimeError("copy_regions: unknown rule in COPY_RULES %s" % sorted(rules))
 movable = (STRENGTH_NONE, STRENGTH_WEAK, STRENGTH_STRONG)
