@@ -30,8 +30,8 @@ module lin_staging #(
     output wire [47:0]      ready_take,
     output wire [47:0]      ready_block,
     input  wire [LOG2N-1:0] read_index,
-    output reg  [95:0]      read_data,
-    output reg  [2:0]       read_parity_error,
+    output wire [95:0]      read_data,
+    output wire [2:0]       read_parity_error,
     input  wire             line_release,
     output wire             read_held,
     output wire             link_reset_event
@@ -253,21 +253,25 @@ module lin_staging #(
     // ------------------------------------------------------------------------
     // Read side
     // ------------------------------------------------------------------------
-    // State {own_hold, seen, read, ready, arriving, quiet, shown, skip}.
+    // State {own_hold, seen, read, ready, arriving, counted, quiet, head
+    // quiet, shown, skip}.
     // Committed lines belong to the read side. Only an sdram reset empties
     // them, and a link_in reset alone leaves the read side running.
-    wire [17:0] read_state;
+    wire [20:0] read_state;
     wire        own_hold;
     wire [2:0]  seen_lines;
     wire [2:0]  read_lines;
     wire [2:0]  ready_count;
     wire        arriving;
+    wire        counted;
+    wire [1:0]  head_quiet;
     wire [3:0]  quiet;
     wire [1:0]  shown;
     wire        skip;
     wire [2:0]  committed_lines;
 
-    assign {own_hold, seen_lines, read_lines, ready_count, arriving, quiet, shown, skip} = read_state;
+    assign {own_hold, seen_lines, read_lines, ready_count, arriving, counted, quiet, head_quiet,
+            shown, skip} = read_state;
     assign read_held = own_hold;
 
     gray_decode #(.WIDTH(3)) decode_committed (
@@ -275,15 +279,16 @@ module lin_staging #(
         .binary (committed_lines)
     );
 
-    wire [1:0] seen_slot = seen_lines[1:0];
     wire [1:0] head_slot = read_lines[1:0];
     wire       copy_now  = !own_hold && seen_lines != committed_lines;
     wire       take_line = !own_hold && line_release && shown != 2'd0;
     wire [2:0] read_next = read_lines + 3'd1;
 
-    // Read-side header copies. The header registers of a slot are written
-    // at its first sample and left alone until the slot is released, so
-    // they are stable whenever the committed pointer shows the line.
+    // Read-side header copies, taken in every cycle. The header registers
+    // of a slot are written at its first sample and left alone until the
+    // slot is released, so a copy is settled and exact whenever the
+    // committed pointer shows the line. No enable means no copy decision
+    // fanning out to every header bit.
     reg [HEADER-1:0] slot_copy [0:SLOTS-1];
 
     generate
@@ -291,7 +296,7 @@ module lin_staging #(
             always @(posedge read_clk or posedge read_reset)
                 if (read_reset)
                     slot_copy[slot] <= {HEADER{1'b0}};
-                else if (copy_now && seen_slot == slot)
+                else
                     slot_copy[slot] <= header[HEADER*slot +: HEADER];
         end
     endgenerate
@@ -337,15 +342,21 @@ module lin_staging #(
     endfunction
 
     // The view is registered. It is formed from the counts after a release
-    // in the same cycle, so no stale header follows a release, and a new
-    // line joins it one cycle after its count, when its comparison is
-    // registered.
+    // in the same cycle, so no stale header follows a release. The
+    // comparisons of the head and the next line (head_quiet) are picked
+    // from quiet a cycle ahead, so a new line is counted two cycles after
+    // its copy and joins the view one cycle after its count.
     wire [1:0] head_moved  = head_slot + 2'd1;
-    wire [2:0] view_stay   = view(ready_count, quiet[head_slot]);
-    wire [2:0] view_moved  = view(ready_count - 3'd1, quiet[head_moved]);
+    wire [1:0] head_third  = head_slot + 2'd2;
+    wire [2:0] view_stay   = view(ready_count, head_quiet[0]);
+    wire [2:0] view_moved  = view(ready_count - 3'd1, head_quiet[1]);
     wire [2:0] view_next   = own_hold ? 3'd0 : take_line ? view_moved : view_stay;
 
-    wire [2:0] ready_next  = own_hold ? 3'd0 : ready_count + {2'd0, arriving} - {2'd0, take_line};
+    wire [1:0] quiet_stay  = {quiet[head_moved], quiet[head_slot]};
+    wire [1:0] quiet_moved = {quiet[head_third], quiet[head_moved]};
+    wire [1:0] head_quiet_next = take_line ? quiet_moved : quiet_stay;
+
+    wire [2:0] ready_next  = own_hold ? 3'd0 : ready_count + {2'd0, counted} - {2'd0, take_line};
     wire [2:0] seen_next   = own_hold ? 3'd0 : seen_lines + {2'd0, copy_now};
     wire [2:0] lines_read  = own_hold ? 3'd0 : take_line ? read_next : read_lines;
     wire [2:0] gray_moved  = read_next ^ (read_next >> 1);
@@ -354,19 +365,43 @@ module lin_staging #(
     assign read_gray_next = own_hold ? 3'd0 : take_line ? gray_moved : gray_stay;
 
     lin_triple #(
-        .WIDTH (18),
-        .INIT  (18'h2_0000)
+        .WIDTH (21),
+        .INIT  (21'h10_0000)
     ) read_control (
         .clk      (read_clk),
         .rst_copy (read_reset_copy),
         .d        ({own_hold && read_hold, seen_next, lines_read, ready_next, copy_now,
-                    quiet_next, view_next}),
+                    arriving && !own_hold, quiet_next, head_quiet_next, view_next}),
         .q        (read_state)
     );
 
     // Registered header view
-    wire [1:0]        head_next = take_line ? head_moved : head_slot;
-    reg  [HEADER-1:0] view_entry [0:2];
+    // Each position picks between two slots fixed by the registered head,
+    // and the release only steers that last choice. A view after a release
+    // never skips (at most three lines are then held), so position 2 is
+    // then the slot three after the old head. Positions at or above
+    // lines_ready may hold any header, including during own_hold.
+    // The multiplexers take the head from a copy of their own (view_head),
+    // so the wide select is placed beside them and not in the control.
+    wire [1:0] view_head;
+
+    lin_triple #(
+        .WIDTH (2)
+    ) view_select (
+        .clk      (read_clk),
+        .rst_copy (read_reset_copy),
+        .d        (lines_read[1:0]),
+        .q        (view_head)
+    );
+
+    wire       third_skip  = take_line || view_stay[0];
+
+    wire [HEADER-1:0] at_head   = slot_copy[view_head];
+    wire [HEADER-1:0] at_second = slot_copy[view_head + 2'd1];
+    wire [HEADER-1:0] at_third  = slot_copy[view_head + 2'd2];
+    wire [HEADER-1:0] at_fourth = slot_copy[view_head + 2'd3];
+
+    reg [HEADER-1:0] view_entry [0:2];
 
     integer position;
     always @(posedge read_clk or posedge read_reset)
@@ -374,9 +409,9 @@ module lin_staging #(
             for (position = 0; position < 3; position = position + 1)
                 view_entry[position] <= {HEADER{1'b0}};
         end else begin
-            view_entry[0] <= slot_copy[head_next];
-            view_entry[1] <= slot_copy[head_next + 2'd1];
-            view_entry[2] <= slot_copy[head_next + 2'd2 + {1'b0, view_next[0]}];
+            view_entry[0] <= take_line  ? at_second : at_head;
+            view_entry[1] <= take_line  ? at_third  : at_second;
+            view_entry[2] <= third_skip ? at_fourth : at_third;
         end
 
     assign lines_ready = shown;
@@ -425,23 +460,29 @@ module lin_staging #(
         else
             raw_held <= raw;
 
+    // The last sample register keeps the stored byte parity, and the check
+    // follows it, so an upset of that register flags its sample too. The
+    // header result is registered beside it.
     generate
         for (p = 0; p < 3; p = p + 1) begin : read_out
             wire [1:0]  source = map_data[1:0] + p[1:0] + {1'b0, p == 2 && map_data[2]};
-            wire [17:0] entry  = raw_held[18*source +: 18];
+            reg  [17:0] sample;
+            reg         header_error;
+
+            always @(posedge read_clk or posedge read_reset)
+                if (read_reset) begin
+                    sample       <= 18'd0;
+                    header_error <= 1'b0;
+                end else begin
+                    sample       <= raw_held[18*source +: 18];
+                    header_error <= map_data[3 + p];
+                end
 
             // Stored format, 128 times each 8-bit component
-            always @(posedge read_clk or posedge read_reset) begin
-                if (read_reset) begin
-                    read_data[32*p +: 32] <= 32'd0;
-                    read_parity_error[p]  <= 1'b0;
-                end else begin
-                    read_data[32*p +: 32] <= {entry[7], entry[7:0], 7'd0,
-                                              entry[15], entry[15:8], 7'd0};
-                    read_parity_error[p]  <= (^entry[15:8] ^ entry[17]) | (^entry[7:0] ^ entry[16])
-                                             | map_data[3 + p];
-                end
-            end
+            assign read_data[32*p +: 32] = {sample[7], sample[7:0], 7'd0,
+                                            sample[15], sample[15:8], 7'd0};
+            assign read_parity_error[p]  = (^sample[15:8] ^ sample[17]) | (^sample[7:0] ^ sample[16])
+                                           | header_error;
         end
     endgenerate
 

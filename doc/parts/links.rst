@@ -137,10 +137,13 @@ The write side's word pointer is its line count followed by the sample index.
 Only the line count crosses, as a 3-bit gray code taken at the commit, so the
 read side can only ever see whole good lines. The read side returns its count
 of released lines the same way. Both counts run modulo 8, and at most four
-lines are held. The slot of a line is its count modulo 4. When the read side
-sees a new committed line it copies that slot's header into its own
-registers. The header registers have been stable for at least N cycles by
-then.
+lines are held. The slot of a line is its count modulo 4. The read side
+copies the header registers of all four slots into its own registers in
+every sdram cycle, without an enable. A copy is used only once the
+committed count shows its line, and the header registers have then been
+stable for at least N cycles. A copy taken while the write side loads a
+free slot may be wrong, but it is replaced in the next cycle and is never
+shown.
 
 The committed count is held only in its gray register, which has no reset in
 link_in, and the slot headers have none either. A link_in reset therefore
@@ -211,15 +214,18 @@ The rules of the port follow.
 
 - lines_ready and the header ports are registers, so ingest sees no
   multiplexer from the read pointer. They are formed from the counts that
-  follow a release, so they change at the edge of the release, and a line
-  joins them two cycles after its header is copied to the read side, three
-  sdram cycles after the synchronized committed count shows it, where an
-  unregistered view took one.
+  follow a release, so they change at the edge of the release. A line
+  joins them at the fourth sdram edge after the synchronized committed
+  count shows it, where an unregistered view took one.
 - read_data and read_parity_error show the samples at the read_index given
   three cycles earlier, for the positions as they were in that cycle. A
   position at or above lines_ready reads undefined data. A parity error of
   a position's header, in any register from the link_in side to the port,
   sets read_parity_error of that position for every sample read.
+- read_data comes straight from the last sample register. read_parity_error
+  is the byte parity check of that register, done after it, ORed with the
+  registered header result, so a path from read_parity_error starts with
+  up to three LUT levels inside the staging.
 - read_data is the stored sample format of Arithmetic and Frames, section 6.1:
   bits 15:0 hold 128 · I8 and bits 31:16 hold 128 · Q8.
 - line_release drops position 0 at the next clock edge. Positions 1 and 2
@@ -343,10 +349,11 @@ lin_link               three event counters, binary and gray                  tr
 lin_staging, link_in   committed count (write_gray, no reset), slot choice,   triplicated
                        slot free, slot held, committed, overflow
 lin_staging, sdram     own_hold, copied, released and held counts, released   triplicated
-                       count in gray code, comparisons, shown count, position
-                       2 choice, read map of two stages
+                       count in gray code, comparisons, comparisons at the
+                       head, shown count, position 2 choice, view head,
+                       read map of two stages
 lin_staging            slot headers, read-side copies, header view            parity
-lin_staging            line RAMs, read pipeline                               byte parity
+lin_staging            line RAMs, read pipeline, last sample register         byte parity
 lin_monitor            beacon, gap, return count, state, restart step,        triplicated
                        outputs
 =====================  =====================================================  ===========
@@ -354,9 +361,21 @@ lin_monitor            beacon, gap, return count, state, restart step,        tr
 An upset of the aligner's history or word, or of the CRC state, fails the
 frame's CRC, so the frame is dropped and counted as for a bit error on the
 wire. A header parity error flags every sample read from that position, and
-ingest then flags the block. The request, acknowledge and seen registers of
-the two cdc_crossing_reset halves, and the last register of read_data,
-remain single.
+ingest then flags the block. An upset of a read-side header copy is also
+removed at the next sdram edge, because the copies are taken in every
+cycle.
+
+The last sample register of each position holds the 16 stored bits with
+their two byte parity bits as read from the RAM. The parity is checked
+after that register, so an upset of the register, like an error in the RAM,
+gives read_parity_error for that sample and ingest flags the line. The
+register is not triplicated, because the requirements allow a streaming
+buffer to flag a line on a parity error, and the single register keeps the
+data path to ingest free of a voter. The header result beside it is a
+single register. An upset there flags the samples of one cycle, or hides
+a header error for one sample only when the header is also bad. The
+request, acknowledge and seen registers of the two cdc_crossing_reset
+halves remain single.
 
 2 Output link
 =============
@@ -466,16 +485,30 @@ lin_monitor   clk        66 MHz    264.6, 245.9, 252.4, 256.1   58    42   0
 
 These figures were taken before the registered header view, the local reset
 stages and the triplication of section 1.10, and were not repeated on them.
-With those changes, synthesis of lin_link at N = 4,096 gives 1,637 LUT4,
-61 CCU2C, 1,554 FF and 16 EBR, and of lin_monitor 100 LUT4 and 123 FF
-(tree of commit dcbe771 with the changes). About 260 of the added LUT4 are
-voters, and most of the rest hold registers that had a clock enable before,
-because a copy is reloaded from the vote in every cycle. The same flow on
-seed 1 alone gave 153.0 MHz for link_clk and 151.2 MHz for sdram_clk, which
-misses the 166 MHz target but meets the 125 MHz of the engine. The sdram_clk
-path runs from the vote of the read counts through the head slot into the
-header view, with 5.1 ns of its 6.6 ns in routing. The cross-domain paths
-were at most 1.31 ns. Seeds 2 to 4 were not run.
+With those changes (tree of commit a22c46b), synthesis of lin_link at
+N = 4,096 gives 1,637 LUT4, 61 CCU2C, 1,554 FF and 16 EBR, and of lin_monitor
+100 LUT4 and 123 FF. About 260 of the added LUT4 are voters, and most of the
+rest hold registers that had a clock enable before, because a copy is
+reloaded from the vote in every cycle. That tree routed sdram_clk at
+151.2 MHz on seed 1, through the vote of the read counts, the release and
+the head slot into the header view.
+
+The header view of section 1.6 was then rebuilt so that the release and the
+line comparisons no longer reach the multiplexer selects, and the last
+sample register was given its parity (tree of commit a22c46b with these
+changes). The results for seeds 1 to 4 are listed below. lout_format and
+lin_monitor were not run on this tree.
+
+============  =========  ========  ==========================  ====  ====  ===
+Unit          Clock      Target    Routed Fmax, seeds 1 to 4   LUT4  FF    EBR
+============  =========  ========  ==========================  ====  ====  ===
+lin_link      link_clk   133 MHz   147.4, 150.0, 150.0, 144.0  1813  1575  16
+lin_link      sdram_clk  166 MHz   174.3, 168.4, 169.6, 173.1
+============  =========  ========  ==========================  ====  ====  ===
+
+The worst sdram_clk path of seed 2 has 0.08 ns of slack. It runs from a
+read-side header copy through a line comparison into the registered
+comparison at the head.
 
 With the three-line staging that came before, the same flow gave 162.1 to
 169.3 MHz for link_clk and 172.4 to 178.7 MHz for sdram_clk (868 LUT4,
@@ -545,7 +578,9 @@ cdc_fifo_tb        distributed and block FIFOs at 100 and 77 MHz with random
 =================  ============================================================
 
 Each testbench has a planted fault (a bit flipped on the wire, a wrong
-expected word) and the make target fault checks that it fails. The targets
+expected word) and the make target fault checks that it fails. The target
+also flips one bit of the last sample register of position 0 during a read,
+and the reader must see that sample with read_parity_error set. The targets
 upsets and repeats of the link smoke test run the upset and repeat cases,
 and make unit-link runs all of them. The tests do not cover a digitizer
 clock at the wrong frequency, jitter or skew between lanes, a link_out reset

@@ -343,8 +343,8 @@ module link_input_tb;
                             stored = {sample[7], sample[7:0], 7'd0, sample[15], sample[15:8], 7'd0};
                             if (read_data[31:0] !== stored || read_parity_error[0] !== 1'b0) begin
                                 if (failures < 10)
-                                    $display("FAIL: line %0d sample %0d read %h expected %h",
-                                             received, k, read_data[31:0], stored);
+                                    $display("FAIL: line %0d sample %0d read %h expected %h, parity error %b",
+                                             received, k, read_data[31:0], stored, read_parity_error[0]);
                                 failures = failures + 1;
                             end
                         end
@@ -441,6 +441,9 @@ module link_input_tb;
                 54: `FLIP_ONE(monitor.fanout.stage[0].held)
                 55: `FLIP_ONE(monitor.fanout.stage[1].held)
                 56: `FLIP_ONE(monitor.fanout.stage[2].held)
+                57: `FLIP(dut.staging.view_select.copy[0].bank.q)
+                58: `FLIP(dut.staging.view_select.copy[1].bank.q)
+                59: `FLIP(dut.staging.view_select.copy[2].bank.q)
                 default: ;
             endcase
         end
@@ -463,7 +466,7 @@ module link_input_tb;
         if (upset_period > 0)
             forever begin
                 #(upset_period + 0.37);
-                target = {$random(upset_seed)} % 19;
+                target = {$random(upset_seed)} % 20;
                 copy   = {$random(upset_seed)} % 3;
                 place  = {$random(upset_seed)} % 128;
                 if (!on_link_clock(target) || $realtime - link_edge < 12.0) begin
@@ -480,7 +483,7 @@ module link_input_tb;
         begin
             case (double_target)
                 0:  place = 0;
-                5:  place = 17;
+                5:  place = $bits(dut.staging.read_control.copy[0].bank.q) - 1;
                 10: place = 80;
                 12: place = $bits(dut.deframe.control.copy[0].bank.q) - 1;
                 14: place = 2;
@@ -715,11 +718,23 @@ module link_input_tb;
 
     always @(posedge sdram_clk)
         if (!dut.staging.read_held && dut.staging.copy_now &&
-            $realtime - header_change[dut.staging.seen_slot] < (fault == 2 ? 1.0e9 : 40.0)) begin
+            $realtime - header_change[dut.staging.seen_lines[1:0]] < (fault == 2 ? 1.0e9 : 40.0)) begin
             $display("FAIL: header of slot %0d copied %0.1f ns after it changed",
-                     dut.staging.seen_slot, $realtime - header_change[dut.staging.seen_slot]);
+                     dut.staging.seen_lines[1:0], $realtime - header_change[dut.staging.seen_lines[1:0]]);
             failures = failures + 1;
         end
+
+    // Planted fault 3 flips one bit of the last sample register of
+    // position 0 during line 1, and the reader must see it flagged
+    initial begin
+        #1;
+        if (fault == 3) begin
+            wait (received == 1 && read_index == 40);
+            @(negedge sdram_clk);
+            dut.staging.read_out[0].sample[5] = ~dut.staging.read_out[0].sample[5];
+            $display("sample register upset at %0t", $time);
+        end
+    end
 
     // Counters before the loss
     integer crc_before = -1, dropped_before = -1;

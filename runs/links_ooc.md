@@ -10,7 +10,98 @@ Command: `make -C tb/unit/link_smoke ooc` (seeds 1 to 4 side by side, 900 s
 time-out per run). Clocks a third above nominal: link_clk 133 MHz, sdram_clk
 166 MHz (staging read side), link_out 100 MHz, ctrl 66 MHz. N = 4,096.
 
-## Result
+## Staging read side after the triplication
+
+Tree: main a22c46b plus the changes below. Same tools and options, lin_link
+only, seeds 1 to 4, with the nextpnr command of the `ooc` target run by hand
+on the json of `make -C tb/unit/link_smoke synth`.
+
+With the control triplicated, sdram_clk of lin_link fell from 178 to
+151.2 MHz on seed 1. The worst path started at a copy of the read counts,
+passed their vote, the release, the next head slot and the position 2
+choice, and ended at the 4-to-1 header multiplexer in front of the view
+registers, six LUT levels in 6.6 ns:
+
+```
+Info:   clk-to-q  0.40  0.40 Source staging.read_control.copy[2].bank.q_TRELLIS_FF_Q.Q
+Info:    routing  0.97  1.37 Net staging.read_control.held[2][3] (71,44) -> (68,41)
+...
+Info:      setup  0.00  6.61 Source ready_block_TRELLIS_FF_Q_1.DI
+Info: 1.48 ns logic, 5.14 ns routing
+```
+
+The fix took the release and the comparisons out of the multiplexer selects
+in four steps.
+
+1. The view registers pick between two slots that the registered head
+   fixes, and the release steers only that last 2-to-1 step. Alone this
+   gave 153.1, 149.3 and 137.2 MHz on seeds 1 to 3, because the position 2
+   choice still chained the vote, the comparison lookup and the release.
+2. The comparisons of the head and the next line are picked from quiet one
+   cycle ahead (head_quiet), and a new line is counted one cycle later to
+   match, so it now joins the view at the fourth sdram edge after the
+   committed count shows it. This gave 164.2, 158.0 and 161.3 MHz on the
+   same seeds.
+3. The head for the header multiplexers comes from a triplicated register
+   of its own (view_select). The shared head vote had been pulled towards
+   the wide multiplexers and away from the control it also drives.
+4. The 180 read-side header copies are loaded in every cycle without an
+   enable, which removes the path from copy_now into their enables.
+
+The last sample register of read_data now keeps the two byte parity bits
+from the RAM, and read_parity_error is checked after it. This adds six
+flip-flops and moves the parity check from before that register to after
+it.
+
+The table below gives the routed Fmax before and after. Before is main
+a22c46b. Its seed 1 figure is the run given in Link Units, section 4, and
+seeds 2 to 4 were placed for this record from a synthesis of that tree's
+files. On seed 3 of that tree the worst path ended at the read_parity_error
+register behind the byte parity check, 6.67 ns.
+
+| Clock     | Target  | Seed | Before    | After     |
+|-----------|---------|------|-----------|-----------|
+| sdram_clk | 166 MHz | 1    | 151.2     | 174.3     |
+| sdram_clk | 166 MHz | 2    | 146.3     | 168.4     |
+| sdram_clk | 166 MHz | 3    | 150.0     | 169.6     |
+| sdram_clk | 166 MHz | 4    | 152.3     | 173.1     |
+| link_clk  | 133 MHz | 1    | 153.0     | 147.4     |
+| link_clk  | 133 MHz | 2    | 144.1     | 150.0     |
+| link_clk  | 133 MHz | 3    | 140.6     | 150.0     |
+| link_clk  | 133 MHz | 4    | 153.3     | 144.0     |
+
+Synthesis at N = 4,096 gives the cells below.
+
+| Cell       | Before | After |
+|------------|--------|-------|
+| LUT4       | 1,637  | 1,813 |
+| CCU2C      | 61     | 61    |
+| TRELLIS_FF | 1,554  | 1,575 |
+| DP16KD     | 16     | 16    |
+
+Most of the 176 added LUT4 are the four head-relative header multiplexers
+and the 2-to-1 step behind them. The worst sdram_clk paths after the change
+are the view head into ready_line (seed 1, 5.74 ns) and a header copy
+through the comparison into head_quiet (seed 2, 5.94 ns), with 4.4 to 4.6 ns
+of routing. Seed 2 has 0.08 ns of slack. The cross-domain paths are at most
+0.40 ns logic and 1.27 ns routing on the four seeds.
+
+Seed 2, the closest:
+
+```
+Info: Max frequency for clock 'sdram_clk': 168.41 MHz (PASS at 166.00 MHz)
+Info: Max frequency for clock  'link_clk': 149.95 MHz (PASS at 133.01 MHz)
+```
+
+The write side is unchanged, so the spread of link_clk from 144.0 to
+150.0 MHz comes from placement. Not run on this tree: lout_format and
+lin_monitor (both unchanged), the in-context pin check of
+`make -C tb/unit/link_smoke io`, and any full-design place and route.
+read_parity_error now reaches ingest through up to three LUT levels of the
+parity check, and the timing of that path into mem_ingest was not checked.
+Hold time is not reported by this flow.
+
+## Result with the three-line staging
 
 Every unit met every clock on all four seeds.
 
