@@ -25,8 +25,8 @@ module ctl_core_tb;
     wire [2:0] core_rst_copy, table_rst_copy;
     wire       ctrl_rst, core_rst, sdram_rst;
 
-    rst_domain core_reset  (.clk(core_clk), .arst(arst), .rst_copy(core_rst_copy), .rst(core_rst));
-    rst_domain table_reset (.clk(core_clk), .arst(arst), .rst_copy(table_rst_copy), .rst());
+    rst_domain core_reset  (.clk(core_clk), .arst({3{arst}}), .rst_copy(core_rst_copy), .rst(core_rst));
+    rst_domain table_reset (.clk(core_clk), .arst({3{arst}}), .rst_copy(table_rst_copy), .rst());
     rst_sync   ctrl_reset  (.clk(ctrl_clk), .arst(arst), .rst(ctrl_rst));
     rst_sync   sdram_reset (.clk(sdram_clk), .arst(arst), .rst(sdram_rst));
 
