@@ -5,27 +5,49 @@
 
 // Separate hierarchy keeps synthesis from merging the copies. The upper
 // VOTED bits are voted with the peers, and the bits below them (first
-// synchronizer stages) are not.
+// synchronizer stages) are not. The lowest SYNC bits are synchronizer
+// stages and carry async_reg like those of cdc_sync.
 (* keep_hierarchy *)
 module cdc_copy #(
     parameter             WIDTH       = 1,
     parameter             VOTED       = WIDTH,
+    parameter             SYNC        = 0,
     parameter [WIDTH-1:0] RESET_VALUE = {WIDTH{1'b0}}
 ) (
     input  wire             clk,
     input  wire             rst,
     input  wire [WIDTH-1:0] d,
-    output reg  [WIDTH-1:0] q,
+    output wire [WIDTH-1:0] q,
     input  wire [VOTED-1:0] peer_b,
     input  wire [VOTED-1:0] peer_c,
     output wire [VOTED-1:0] voted
 );
 
+    // Logic bits
+    reg [WIDTH-1:SYNC] value;
+
     always @(posedge clk or posedge rst)
         if (rst)
-            q <= RESET_VALUE;
+            value <= RESET_VALUE[WIDTH-1:SYNC];
         else
-            q <= d;
+            value <= d[WIDTH-1:SYNC];
+
+    assign q[WIDTH-1:SYNC] = value;
+
+    // Synchronizer stages
+    generate
+        if (SYNC > 0) begin : synchronizer
+            (* async_reg = "true" *) reg [SYNC-1:0] stages;
+
+            always @(posedge clk or posedge rst)
+                if (rst)
+                    stages <= RESET_VALUE[SYNC-1:0];
+                else
+                    stages <= d[SYNC-1:0];
+
+            assign q[SYNC-1:0] = stages;
+        end
+    endgenerate
 
     wire [VOTED-1:0] own = q[WIDTH-1 -: VOTED];
 

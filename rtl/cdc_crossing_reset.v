@@ -32,7 +32,7 @@ module cdc_crossing_reset (
                                          copy_voted[k][1],
                                          copy_voted[k][1] & ~copy_voted[k][3]};
 
-            cdc_copy #(.WIDTH(7), .VOTED(5), .RESET_VALUE(7'b1000000)) register (
+            cdc_copy #(.WIDTH(7), .VOTED(5), .SYNC(4), .RESET_VALUE(7'b1000000)) register (
                 .clk    (clk),
                 .rst    (rst),
                 .d      ({registers_next, copy_q[k][1:0], peer_request, peer_acknowledge}),

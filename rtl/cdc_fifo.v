@@ -94,7 +94,7 @@ module cdc_fifo #(
                 write_accept ? {write_step, write_step ^ (write_step >> 1)} :
                                write_voted[k][3*PW-1:PW];
 
-            cdc_copy #(.WIDTH(4 * PW), .VOTED(3 * PW)) write_pointer (
+            cdc_copy #(.WIDTH(4 * PW), .VOTED(3 * PW), .SYNC(2 * PW)) write_pointer (
                 .clk    (write_clk),
                 .rst    (write_rst),
                 .d      ({write_next, write_copy[k][PW-1:0], read_copy[k][3*PW-1:2*PW]}),
@@ -112,7 +112,7 @@ module cdc_fifo #(
                 read_accept ? {1'b1, read_step, read_step ^ (read_step >> 1)} :
                               {1'b0, read_voted[k][3*PW-1:PW]};
 
-            cdc_copy #(.WIDTH(4 * PW + 1), .VOTED(3 * PW + 1)) read_pointer (
+            cdc_copy #(.WIDTH(4 * PW + 1), .VOTED(3 * PW + 1), .SYNC(2 * PW)) read_pointer (
                 .clk    (read_clk),
                 .rst    (read_rst),
                 .d      ({read_next, read_copy[k][PW-1:0], write_copy[k][3*PW-1:2*PW]}),

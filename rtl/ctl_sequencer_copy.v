@@ -321,6 +321,30 @@ module ctl_sequencer_copy #(
 
     wire sdram_in_valid = sdram_in_seen & ~sdram_take_pending;
 
+    // The held and peer-reset flags of the other queues also come from
+    // across the die and feed the slot-state carry chain, so they are
+    // registered here as well. Held then rises and falls a cycle late, which
+    // the handshake allows because its own latency is not fixed. Ready falls
+    // with held and stays low until held has risen here, so nothing is
+    // written into a held queue.
+    reg sdram_out_held_seen;
+    reg ctrl_in_held_seen;
+    reg ctrl_out_held_seen;
+    reg ctrl_in_peer_reset_seen;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            sdram_out_held_seen     <= 1'b1;
+            ctrl_in_held_seen       <= 1'b1;
+            ctrl_out_held_seen      <= 1'b1;
+            ctrl_in_peer_reset_seen <= 1'b0;
+        end else begin
+            sdram_out_held_seen     <= sdram_out_held;
+            ctrl_in_held_seen       <= ctrl_in_held;
+            ctrl_out_held_seen      <= ctrl_out_held;
+            ctrl_in_peer_reset_seen <= ctrl_in_peer_reset;
+        end
+
     // The other heads and reports are seen directly, and for one cycle after
     // their take, which leaves registered, they still show the old word
     wire ctrl_valid    = ctrl_in_valid & ~ctrl_take_pending;
@@ -346,7 +370,7 @@ module ctl_sequencer_copy #(
     wire [16:0] ctrl_payload = ctrl_in_data[16:0];
     wire        ctrl_unused  = ^ctrl_in_data[27:17];
 
-    wire sdram_held = sdram_in_held | sdram_out_held;
+    wire sdram_held = sdram_in_held | sdram_out_held_seen;
 
     wire message_good  = sdram_in_valid & ~sdram_in_parity_error;
     wire reset_seen    = message_good & sdram_type == RESET_SEEN;
@@ -355,15 +379,15 @@ module ctl_sequencer_copy #(
     // Background reports and settings go first, so the block lane waits on
     // them and not the other way round, which keeps the decision shallow.
     // A report for a register file in reset is dropped.
-    wire report_due = ctrl_ready & ~ctrl_out_held &
+    wire report_due = ctrl_ready & ~ctrl_out_held_seen &
                       (error_pending != 2'd0 || refused_pending != 2'd0 || status_dirty);
     wire settings_wanted = at_settings & (sdram_step | (sdram_dirty & ctrl_step != CTRL_SHIFT &
                                                         ctrl_step != CTRL_PERIOD));
     wire settings_due    = link_state == LINK_RUN & ~sdram_held & ~first_reset & sdram_ready &
                            settings_wanted;
 
-    wire can_tell_ctrl  = (ctrl_ready & ~report_due) | ctrl_out_held;
-    wire can_tell_sdram = sdram_ready & ~sdram_out_held & ~sdram_step & ~settings_due;
+    wire can_tell_ctrl  = (ctrl_ready & ~report_due) | ctrl_out_held_seen;
+    wire can_tell_sdram = sdram_ready & ~sdram_out_held_seen & ~sdram_step & ~settings_due;
 
     // =======================================================================
     // Requests of the block lane
@@ -671,7 +695,7 @@ module ctl_sequencer_copy #(
         ctrl_error         = 1'b0;
         refusal            = 1'b0;
 
-        if (ctrl_in_held) begin
+        if (ctrl_in_held_seen) begin
             ctrl_step_next = CTRL_IDLE;
         end else if (ctrl_valid) begin
             if (ctrl_in_parity_error) begin
@@ -803,7 +827,7 @@ module ctl_sequencer_copy #(
         end
 
         if (m_open | m_close | m_reject | m_drain | g_pass2 | g_wait | g_drain_start | g_pass1 |
-            abandon_end | table_valid_next != table_valid | ctrl_in_peer_reset)
+            abandon_end | table_valid_next != table_valid | ctrl_in_peer_reset_seen)
             status_dirty_next = 1'b1;
 
         // Errors and refusals are counted a cycle after they are seen. Counts
@@ -838,7 +862,7 @@ module ctl_sequencer_copy #(
         drain_start     = g_drain_start;
 
         sdram_write_next = told_sdram | settings_sent;
-        ctrl_write_next  = ~ctrl_out_held & (told_ctrl | report_due);
+        ctrl_write_next  = ~ctrl_out_held_seen & (told_ctrl | report_due);
     end
 
     // The message words are selected from the state and the phase, not from

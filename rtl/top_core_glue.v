@@ -31,7 +31,7 @@ module top_core_glue #(
     input  wire                   table_write,
     input  wire [12:0]            table_address,
     input  wire [47:0]            table_data,
-    output reg                    table_ready,
+    output wire                   table_ready,
 
     // SLOT_CLOSE as the sequencer takes it
     input  wire                   close_taken,
@@ -47,9 +47,9 @@ module top_core_glue #(
     input  wire                   pass_secded_corrected,
     input  wire                   pass_secded_uncorrectable,
     input  wire                   engine_table_ready,
-    output reg                    engine_table_write,
-    output reg  [12:0]            engine_table_address,
-    output reg  [47:0]            engine_table_data,
+    output wire                   engine_table_write,
+    output wire [12:0]            engine_table_address,
+    output wire [47:0]            engine_table_data,
 
     // Pass 3 engine
     input  wire                   drain_busy,
@@ -212,40 +212,66 @@ module top_core_glue #(
     // low word only once nothing is held, so a burst waits in the crossing.
     // The voted write is registered first, because the sequencer copies sit
     // far from the transform engines.
-    reg        word_write;
     reg [12:0] word_address;
     reg [47:0] word_data;
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
-            word_write   <= 1'b0;
-            word_address <= 13'd0;
-            word_data    <= 48'd0;
-        end else begin
-            word_write   <= table_write;
-            word_address <= table_address;
-            word_data    <= table_data;
+    always @(posedge clk) begin
+        word_address <= table_address;
+        word_data    <= table_data;
+    end
+
+    // The held word and the flags outlive a cycle, and an upset would lose,
+    // repeat or corrupt a table word, so they are kept in three copies. The
+    // flags {ready, staged, writing} form their next value from their own
+    // vote. The word copies load only with their own copy's write and are
+    // voted at the output, because every load rewrites all three. The staged
+    // word above lives for one cycle only and has one copy.
+    wire [2:0]  flag_q     [0:2];
+    wire [2:0]  flag_voted [0:2];
+    wire [60:0] word_copy  [0:2];
+
+    assign table_ready        = flag_voted[0][2];
+    assign engine_table_write = flag_voted[0][0];
+
+    assign {engine_table_address, engine_table_data} =
+        (word_copy[0] & word_copy[1]) | (word_copy[1] & word_copy[2]) |
+        (word_copy[0] & word_copy[2]);
+
+    genvar k;
+    generate
+        for (k = 0; k < 3; k = k + 1) begin : kept_copy
+            wire staged  = flag_voted[k][1];
+            wire writing = flag_voted[k][0];
+            wire load    = staged & (~writing | engine_table_ready);
+
+            // Ready is one cycle late, which the sequencer covers: its next
+            // low word follows at least four message takes, 12 cycles, after
+            // a write.
+            wire ready_next   = ~table_write & ~staged & ~writing;
+            wire writing_next = load | (writing & ~engine_table_ready);
+
+            cdc_copy #(.WIDTH(3), .RESET_VALUE(3'b100)) flags (
+                .clk    (clk),
+                .rst    (rst),
+                .d      ({ready_next, table_write, writing_next}),
+                .q      (flag_q[k]),
+                .peer_b (flag_q[(k + 1) % 3]),
+                .peer_c (flag_q[(k + 2) % 3]),
+                .voted  (flag_voted[k])
+            );
+
+            // Separate loads keep synthesis from merging the copies
+            reg [60:0] word;
+
+            always @(posedge clk or posedge rst)
+                if (rst)
+                    word <= 61'd0;
+                else if (load)
+                    word <= {word_address, word_data};
+
+            assign word_copy[k] = word;
         end
-
-    always @(posedge clk or posedge rst)
-        if (rst) begin
-            engine_table_write   <= 1'b0;
-            engine_table_address <= 13'd0;
-            engine_table_data    <= 48'd0;
-        end else if (word_write && (!engine_table_write || engine_table_ready)) begin
-            engine_table_write   <= 1'b1;
-            engine_table_address <= word_address;
-            engine_table_data    <= word_data;
-        end else if (engine_table_ready)
-            engine_table_write <= 1'b0;
-
-    // Ready is one cycle late, which the sequencer covers: its next low word
-    // follows at least four message takes, 12 cycles, after a write.
-    always @(posedge clk or posedge rst)
-        if (rst)
-            table_ready <= 1'b1;
-        else
-            table_ready <= ~table_write & ~word_write & ~engine_table_write;
+    endgenerate
 
     // =======================================================================
     // Counter events

@@ -89,7 +89,9 @@ Message FIFO head word         parity taken when the word is loaded into the hea
                                an upset of the head register afterwards is not seen
 Take-table word staging        parity per held part, a word whose staging fails is
                                refused and counted
-Take-table word in core_glue   none, held only until the seed table takes it
+Take-table word in core_glue   three copies, voted, the flags rewritten from their vote
+                               and the word by each load, except the one-cycle register
+                               behind table_write
 Pin synchronizers              one per copy, voted after the crossing
 =============================  ==============================================================
 
@@ -115,8 +117,22 @@ value at one edge. The copies take the single voted reset of their domain.
 
 cdc_crossing_reset is also used by the movers' buffers, the input staging and
 the output buffer, which gain the same protection. The vote adds a LUT level
-to hold and to the flags seen by the sequencer and the register file. No
-routed run has timed the change.
+to hold and to the flags seen by the sequencer and the register file. The
+sequencer therefore registers the held and peer-reset flags of its queues in
+each copy (section 6.7), so their routes from the FIFOs end at a register.
+The synchronizer stages inside each cdc_copy are a register of their own and
+carry the async_reg attribute, as in cdc_sync.
+
+The take-table word that core_glue holds for the seed table lives up to 16
+cycles, and an upset of it or of table_ready would lose, repeat or corrupt a
+word. Its flags (table_ready, the registered table_write and the write to
+the seed table) are therefore held in three cdc_copy modules, and the vote
+of copy 0 drives the seed table and the sequencer. The word itself is held
+in three registers that load only when their own copy of the flags starts
+a write, and it is voted at the seed table. An upset word copy is outvoted
+until the next load rewrites all three, which keeps the word free of
+feedback multiplexers. The register behind table_write lives for one cycle
+and has one copy.
 
 3 SPI port
 ==========
@@ -475,26 +491,27 @@ to the copies is long and the sdram lane's decision is the deepest. The
 resulting latencies are listed below in core cycles, counted from the cycle
 in which the copies decide (cycle 0).
 
-=============================================================  =====
-Event                                                          Cycle
-=============================================================  =====
-sdram message shown to the copies (FIFO head of cycle −1)      0
-ctrl message shown to the copies                               0
-take at either FIFO head (read_take)                           1
-next sdram message shown to the copies, earliest               4
-next ctrl message shown to the copies, earliest                3
-message written into the sdram or ctrl queue                   1
-next write into the same queue, earliest decision              3
-take of pass_done, drain_done or output_end at core_glue       1
-table_capture and table_write at the staging registers         1
-staging check settled for the low word of a table word         3
-pass_start, drain_start and abandon at the engines             1
-close_taken at core_glue                                       1
-table_ready low at the sequencer after table_write             2
-abandon at core_glue, counted from the end of the abandon scan  2
-reports of the abandoned blocks cleared in core_glue            3
-first decision in LINK_RUN after the scan, earliest             3
-=============================================================  =====
+================================================================  =====
+Event                                                             Cycle
+================================================================  =====
+sdram message shown to the copies (FIFO head of cycle −1)         0
+ctrl message shown to the copies                                  0
+take at either FIFO head (read_take)                              1
+next sdram message shown to the copies, earliest                  4
+next ctrl message shown to the copies, earliest                   3
+message written into the sdram or ctrl queue                      1
+next write into the same queue, earliest decision                 3
+take of pass_done, drain_done or output_end at core_glue          1
+table_capture and table_write at the staging registers            1
+staging check settled for the low word of a table word            3
+pass_start, drain_start and abandon at the engines                1
+close_taken at core_glue                                          1
+table_ready low at the sequencer after table_write                2
+held or peer reset of a queue seen by the copies                  1
+abandon at core_glue, counted from the end of the abandon scan    2
+reports of the abandoned blocks cleared in core_glue              3
+first decision in LINK_RUN after the scan, earliest               3
+================================================================  =====
 
 A taken word stays at its FIFO head until the end of the cycle in which the
 take arrives, so the copies mask it while their own take is on its way. The
@@ -512,6 +529,17 @@ and the head registers are reloaded every cycle and are not fed back. An
 upset in one of them lasts one cycle in one copy, the vote at the consumer
 masks it, and the next state that it disturbs in that copy is restored by
 the vote at the next edge.
+
+The held and peer-reset flags of the sdram, ctrl to core and core to ctrl
+queues are registered in each copy like the sdram head, so held rises and
+falls at the copies one cycle after the queue shows it. A queue's ready, or
+the valid of its head, falls in the cycle its held rises and stays low while
+it is held, so the copies neither write into nor take from a held queue in
+the cycle that they have not yet seen. The cycle after held falls behaves as
+a hold one cycle longer, in which a report for the register file is dropped
+as in any held cycle. The handshake of a crossing reset has no fixed
+latency, so both cases are orders that the unregistered flags can also
+produce.
 
 The registers add latency only, and the message set and its order are
 unchanged. A crossing that becomes held in cycle −1 or 0 lets the copies act
@@ -627,11 +655,21 @@ crossing as fast as the crossing takes it, into a seed table model whose
 ready falls for 16 cycles after each word, and checks every word and the
 commit. It then abandons 36 blocks in pass 1, each with RESET_SEEN at the
 head of the sdram queue when the scan ends and a pass report raised in
-core_glue during the scan, the arrival moved by one sdram cycle per block.
-No report may be left in core_glue when the copies return to LINK_RUN, and no
-sequence error may be sent. Last, TABLE_BEGIN clears TABLE_VALID before a
-SLOT_OPEN arrives, and that block must be freed with SLOT_FREE at its close
-and reported lost without a START_PASS.
+core_glue during the scan, the arrival moved by one sdram cycle per block. No
+report may be left in core_glue when the copies return to LINK_RUN, and no
+sequence error may be sent. The same is done for 30 blocks in pass 3. Each
+runs both passes and starts its drain, and the modelled pass 3 engine writes
+and sends its last line early in the abandon scan, so core_glue
+holds drain_done and output_end while the scan reports the block. Exactly one
+BLOCK_END, marked lost, may reach the register file for each block. Last,
+TABLE_BEGIN clears TABLE_VALID before a SLOT_OPEN arrives, and that block
+must be freed with SLOT_FREE at its close and reported lost without a
+START_PASS.
+
+During the table burst one bit of one copy of the word that core_glue holds
+is flipped every 37 core cycles, and every word must still be stored in
+order. With +bad the same bit is flipped in two copies, and the burst check
+fails.
 
 The upset test (ctl_fifo_upset_tb) passes a count through one message FIFO
 between the core and sdram clocks, with both sides stalling at random, and
@@ -653,3 +691,19 @@ abandon trials, sequence errors             4                                   
 single upsets in the message FIFO           not run                             3,000, all masked
 two copies upset, per group                 \-                                  6 of 6 fail
 ==========================================  ==================================  ==================
+
+The cases added on the tree of main at 9283e7d with these changes are listed
+below. The planted fault keeps the output entries of core_glue through the
+abandon. The last row is the ctl_sequencer campaign of the upset injection
+(tools/fault_inject.py), which now includes the registered held flags.
+
+=============================================  ============================================
+Case                                           Result
+=============================================  ============================================
+table burst with 1,277 single upsets in glue   2,665 of 2,665 stored, in order
+same, two copies upset (+bad)                  2,651 stored, 2,618 wrong, test fails
+pass 3 abandon trials                          30, 0 reports in LINK_RUN, 0 errors
+pass 3 abandon, BLOCK_END                      30, all lost
+pass 3 abandon, planted fault                  30 reports in LINK_RUN, 60 BLOCK_END, fails
+single upsets in the sequencer copies          1,647 bits, all masked within 5 cycles
+=============================================  ============================================

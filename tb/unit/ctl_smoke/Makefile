@@ -50,9 +50,11 @@ run: $(BUILD)/smoke/ctl_smoke.vvp $(BUILD)/smoke/ctl_core.vvp $(BUILD)/smoke/ctl
 
 # Two copies upset at once, outside the protection: every test must fail,
 # the queue test once per group of registers
-bad: $(BUILD)/smoke/ctl_smoke.vvp $(BUILD)/smoke/ctl_fifo_upset.vvp
+bad: $(BUILD)/smoke/ctl_smoke.vvp $(BUILD)/smoke/ctl_core.vvp $(BUILD)/smoke/ctl_fifo_upset.vvp
 	vvp -n $< +bad | tee $(BUILD)/smoke/bad.log
 	grep -q "^FAIL ctl_smoke" $(BUILD)/smoke/bad.log
+	vvp -n $(BUILD)/smoke/ctl_core.vvp +bad | tee $(BUILD)/smoke/core_bad.log
+	grep -q "^FAIL ctl_core" $(BUILD)/smoke/core_bad.log
 	for group in 0 1 2 3 4 5; do \
 	    vvp -n $(BUILD)/smoke/ctl_fifo_upset.vvp +bad=$$group > $(BUILD)/smoke/bad_upset_$$group.log; \
 	    grep "^FAIL ctl_fifo_upset" $(BUILD)/smoke/bad_upset_$$group.log || \

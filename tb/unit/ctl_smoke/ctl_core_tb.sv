@@ -173,6 +173,17 @@ module ctl_core_tb;
     );
 
     reg         pass_end = 1'b0;
+
+    // Pass 3 engine, modelled: busy from its start until the test ends it
+    reg         drain_busy_model = 1'b0;
+    reg         drain_end        = 1'b0;
+
+    always @(posedge core_clk)
+        if (drain_start)
+            drain_busy_model <= 1'b1;
+        else if (drain_end)
+            drain_busy_model <= 1'b0;
+
     wire        engine_write;
     wire [12:0] engine_address;
     wire [47:0] engine_data;
@@ -217,9 +228,9 @@ module ctl_core_tb;
         .engine_table_write        (engine_write),
         .engine_table_address      (engine_address),
         .engine_table_data         (engine_data),
-        .drain_busy                (1'b0),
-        .drain_written             (1'b0),
-        .drain_sent                (1'b0),
+        .drain_busy                (drain_busy_model),
+        .drain_written             (drain_end),
+        .drain_sent                (drain_end),
         .drain_abandoned           (1'b0),
         .drain_saturations         ({(2 * LOG2N + 1){1'b0}}),
         .drain_parity_lines        ({(LOG2N + 1){1'b0}}),
@@ -270,6 +281,49 @@ module ctl_core_tb;
     end
 
     // =======================================================================
+    // Upsets in the held table word
+    // =======================================================================
+    // While the burst runs, one bit of one copy of the word that core_glue
+    // holds is flipped every 37 core cycles, between edges. With +bad the
+    // same bit of two copies is flipped, which the vote cannot mask, so the
+    // burst check must fail.
+    reg     upsets_on   = 1'b0;
+    integer upsets      = 0;
+    integer upset_cycle = 0;
+    integer upset_copy;
+    integer upset_bit;
+    integer seed        = 7;
+
+    // Bits 63 to 61 are the flags {ready, staged, writing}, the rest the word
+    task flip_glue(input integer copy, input integer position);
+        case (copy)
+            0: if (position >= 61)
+                   glue.kept_copy[0].flags.value[position - 61] = ~glue.kept_copy[0].flags.value[position - 61];
+               else
+                   glue.kept_copy[0].word[position] = ~glue.kept_copy[0].word[position];
+            1: if (position >= 61)
+                   glue.kept_copy[1].flags.value[position - 61] = ~glue.kept_copy[1].flags.value[position - 61];
+               else
+                   glue.kept_copy[1].word[position] = ~glue.kept_copy[1].word[position];
+            default:
+               if (position >= 61)
+                   glue.kept_copy[2].flags.value[position - 61] = ~glue.kept_copy[2].flags.value[position - 61];
+               else
+                   glue.kept_copy[2].word[position] = ~glue.kept_copy[2].word[position];
+        endcase
+    endtask
+
+    always @(negedge core_clk)
+        if (upsets_on && ++upset_cycle % 37 == 0) begin
+            upset_copy = $unsigned($random(seed)) % 3;
+            upset_bit  = $unsigned($random(seed)) % 64;
+            flip_glue(upset_copy, upset_bit);
+            if ($test$plusargs("bad"))
+                flip_glue((upset_copy + 1) % 3, upset_bit);
+            upsets = upsets + 1;
+        end
+
+    // =======================================================================
     // Register file side, modelled
     // =======================================================================
     localparam [3:0] STATUS = 4'd1, BLOCK_END = 4'd2, REFUSED = 4'd3, ERROR = 4'd4;
@@ -311,7 +365,8 @@ module ctl_core_tb;
     // The sdram side, modelled
     // =======================================================================
     localparam [3:0] SLOT_OPEN = 4'd1, SLOT_CLOSE = 4'd2, RESET_SEEN = 4'd5, CONTINUATION = 4'd15;
-    localparam [3:0] START_PASS = 4'd1, SLOT_FREE = 4'd3, RESET_NOTE = 4'd4;
+    localparam [3:0] WRITES_DONE = 4'd3;
+    localparam [3:0] START_PASS = 4'd1, START_DRAIN = 4'd2, SLOT_FREE = 4'd3, RESET_NOTE = 4'd4;
 
     task send_sdram(input [3:0] kind, input [1:0] slot, input [25:0] payload);
         begin
@@ -398,6 +453,7 @@ module ctl_core_tb;
         // is faster than the seed table stores words. Every word must arrive
         // in order, and the commit must be accepted.
         send_ctrl({4'd1, 2'd0, 26'd0});
+        upsets_on = 1'b1;
         for (index = 0; index < TABLE_WORDS; index = index + 1) begin
             word = word_of(index);
             send_ctrl({4'd2, 2'd0, 13'd0, index[12:0]});
@@ -407,9 +463,11 @@ module ctl_core_tb;
         end
         send_ctrl({4'd3, 2'd0, 13'd0, TABLE_WORDS[12:0]});
         repeat (2000) @(posedge core_clk);
+        upsets_on = 1'b0;
+        @(posedge core_clk);
 
-        $display("     table burst: %0d of %0d words stored, %0d wrong, %0d refused", table_stored,
-                 TABLE_WORDS, table_wrong, refusals);
+        $display("     table burst: %0d of %0d words stored, %0d wrong, %0d refused, %0d upsets",
+                 table_stored, TABLE_WORDS, table_wrong, refusals, upsets);
         check(table_stored == TABLE_WORDS, "every table word of the burst stored");
         check(table_wrong == 0, "table words stored in order with their data");
         check(refusals == 0, "no table message refused");
@@ -447,6 +505,54 @@ module ctl_core_tb;
         check(stale_reports == 0, "no report left in core_glue when the copies run again");
         check(errors == 0, "no sequence error from an abandoned pass");
         check(block_ends == 36 && lost_ends == 36, "one lost BLOCK_END per abandoned block");
+
+        // -------------------------------------------------------------------
+        // Abandon of a block in pass 3
+        // -------------------------------------------------------------------
+        // The block runs both passes and starts its drain. The pass 3 engine
+        // writes and sends its last line during the abandon scan, so
+        // core_glue holds the output end and the drain report until the
+        // registered abandon clears them. Only the scan's lost BLOCK_END
+        // may reach the register file.
+        sent_before = block_ends;
+        for (trial = 0; trial < 30; trial = trial + 1) begin
+            send_sdram(SLOT_OPEN, 2'd0, {5'd0, 5'd2, 16'd7});
+            send_sdram(CONTINUATION, 2'd0, 26'd100 + trial);
+            send_sdram(SLOT_CLOSE, 2'd0, {13'd64, 9'd0, 4'd0});
+            wait_sdram(START_PASS, 26'd1, "pass 1 starts before a drain");
+            @(posedge core_clk);
+            pass_end <= 1'b1;
+            @(posedge core_clk);
+            pass_end <= 1'b0;
+            send_sdram(WRITES_DONE, 2'd0, 26'd1);
+            wait_sdram(START_PASS, 26'd2, "pass 2 starts before a drain");
+            @(posedge core_clk);
+            pass_end <= 1'b1;
+            @(posedge core_clk);
+            pass_end <= 1'b0;
+            send_sdram(WRITES_DONE, 2'd0, 26'd2);
+            wait_sdram(START_DRAIN, 26'd0, "drain starts");
+            repeat (trial) @(posedge sdram_clk);
+            send_sdram(RESET_SEEN, 2'd0, 26'd0);
+
+            while (link_state != 3'd3)
+                @(posedge core_clk);
+            @(posedge core_clk);
+            drain_end <= 1'b1;
+            @(posedge core_clk);
+            drain_end <= 1'b0;
+
+            wait_sdram(RESET_NOTE, 26'd1, "core answers RESET_SEEN in pass 3");
+            repeat (100) @(posedge core_clk);
+        end
+
+        repeat (200) @(posedge ctrl_clk);
+        $display("     pass 3 abandon trials: %0d, reports seen after the abandon %0d, sequence errors %0d, block ends %0d (%0d lost)",
+                 trial, stale_reports, errors, block_ends - sent_before, lost_ends - 36);
+        check(stale_reports == 0, "no pass 3 report left in core_glue when the copies run again");
+        check(errors == 0, "no sequence error from an abandoned drain");
+        check(block_ends == sent_before + 30 && lost_ends == 66,
+              "one lost BLOCK_END per block abandoned in pass 3");
         // -------------------------------------------------------------------
         // A slot that opens after a table load began
         // -------------------------------------------------------------------
@@ -463,7 +569,7 @@ module ctl_core_tb;
         send_sdram(SLOT_CLOSE, 2'd0, {13'd64, 9'd0, 4'd0});
         wait_sdram(SLOT_FREE, 26'd0, "slot freed after a load began");
         repeat (200) @(posedge ctrl_clk);
-        check(block_ends == sent_before + 1 && lost_ends == 37, "block opened during the load lost");
+        check(block_ends == sent_before + 1 && lost_ends == 67, "block opened during the load lost");
         begin : no_start
             integer message;
             for (message = starts_before; message < sdram_count; message = message + 1)
@@ -475,6 +581,9 @@ module ctl_core_tb;
         check(sequencer.lane[0].sequencer.state == sequencer.lane[1].sequencer.state &&
               sequencer.lane[1].sequencer.state == sequencer.lane[2].sequencer.state,
               "sequencer copies agree");
+        check(glue.kept_copy[0].flags.q == glue.kept_copy[1].flags.q &&
+              glue.kept_copy[1].flags.q == glue.kept_copy[2].flags.q,
+              "core_glue flag copies agree");
 
         if (failures == 0)
             $display("PASS ctl_core");

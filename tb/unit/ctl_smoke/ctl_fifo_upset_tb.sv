@@ -107,27 +107,37 @@ module ctl_fifo_upset_tb;
         endcase
     endfunction
 
+    // The synchronizer stages of a copy are a register of their own, below
+    // the logic bits
+`define FLIP_LOGIC(copy_path) \
+    copy_path.value[position] = ~copy_path.value[position]
+`define FLIP_ANY(copy_path, sync) \
+    if (position >= sync) \
+        copy_path.value[position] = ~copy_path.value[position]; \
+    else \
+        copy_path.synchronizer.stages[position] = ~copy_path.synchronizer.stages[position]
+
     task flip(input integer group, input integer copy, input integer position);
         case (group * 3 + copy)
-            0:  fifo.queue.copy[0].write_pointer.q[position] = ~fifo.queue.copy[0].write_pointer.q[position];
-            1:  fifo.queue.copy[1].write_pointer.q[position] = ~fifo.queue.copy[1].write_pointer.q[position];
-            2:  fifo.queue.copy[2].write_pointer.q[position] = ~fifo.queue.copy[2].write_pointer.q[position];
-            3:  fifo.queue.copy[0].read_pointer.q[position] = ~fifo.queue.copy[0].read_pointer.q[position];
-            4:  fifo.queue.copy[1].read_pointer.q[position] = ~fifo.queue.copy[1].read_pointer.q[position];
-            5:  fifo.queue.copy[2].read_pointer.q[position] = ~fifo.queue.copy[2].read_pointer.q[position];
-            6:  fifo.queue.write_reset.copy[0].register.q[position] = ~fifo.queue.write_reset.copy[0].register.q[position];
-            7:  fifo.queue.write_reset.copy[1].register.q[position] = ~fifo.queue.write_reset.copy[1].register.q[position];
-            8:  fifo.queue.write_reset.copy[2].register.q[position] = ~fifo.queue.write_reset.copy[2].register.q[position];
-            9:  fifo.queue.read_reset.copy[0].register.q[position] = ~fifo.queue.read_reset.copy[0].register.q[position];
-            10: fifo.queue.read_reset.copy[1].register.q[position] = ~fifo.queue.read_reset.copy[1].register.q[position];
-            11: fifo.queue.read_reset.copy[2].register.q[position] = ~fifo.queue.read_reset.copy[2].register.q[position];
-            12: fifo.write_copy[0].register.q[position] = ~fifo.write_copy[0].register.q[position];
-            13: fifo.write_copy[1].register.q[position] = ~fifo.write_copy[1].register.q[position];
-            14: fifo.write_copy[2].register.q[position] = ~fifo.write_copy[2].register.q[position];
-            15: fifo.head_copy[0].register.q[position] = ~fifo.head_copy[0].register.q[position];
-            16: fifo.head_copy[1].register.q[position] = ~fifo.head_copy[1].register.q[position];
+            0:  `FLIP_ANY(fifo.queue.copy[0].write_pointer, 8);
+            1:  `FLIP_ANY(fifo.queue.copy[1].write_pointer, 8);
+            2:  `FLIP_ANY(fifo.queue.copy[2].write_pointer, 8);
+            3:  `FLIP_ANY(fifo.queue.copy[0].read_pointer, 8);
+            4:  `FLIP_ANY(fifo.queue.copy[1].read_pointer, 8);
+            5:  `FLIP_ANY(fifo.queue.copy[2].read_pointer, 8);
+            6:  `FLIP_ANY(fifo.queue.write_reset.copy[0].register, 4);
+            7:  `FLIP_ANY(fifo.queue.write_reset.copy[1].register, 4);
+            8:  `FLIP_ANY(fifo.queue.write_reset.copy[2].register, 4);
+            9:  `FLIP_ANY(fifo.queue.read_reset.copy[0].register, 4);
+            10: `FLIP_ANY(fifo.queue.read_reset.copy[1].register, 4);
+            11: `FLIP_ANY(fifo.queue.read_reset.copy[2].register, 4);
+            12: `FLIP_LOGIC(fifo.write_copy[0].register);
+            13: `FLIP_LOGIC(fifo.write_copy[1].register);
+            14: `FLIP_LOGIC(fifo.write_copy[2].register);
+            15: `FLIP_LOGIC(fifo.head_copy[0].register);
+            16: `FLIP_LOGIC(fifo.head_copy[1].register);
             default:
-                fifo.head_copy[2].register.q[position] = ~fifo.head_copy[2].register.q[position];
+                `FLIP_LOGIC(fifo.head_copy[2].register);
         endcase
     endtask
 

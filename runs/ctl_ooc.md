@@ -164,9 +164,75 @@ A synthesized variant whose voter took copy 1 twice lost copy 2 in synthesis
 and left copy 0 without loads, and the check failed as well (instances 2,
 live 1).
 
+## Held flags registered at the sequencer
+
+In the routed engine of b92ee6a (seed 4) the core clock missed 90 MHz by
+0.73 ns on 11 endpoints that started at the held flag of the core to sdram
+queue:
+
+    core_to_sdram:write_held_TRELLIS_FF_Q 3.37> sequencer.lane[2].sequencer:sdram_out_held_LUT4_D
+      0.98> g_drain 0.85> g_pass2 0.52> slot_state CCU2C 4.07> record_next 0.45> ring_TRELLIS_FF_Q_143
+    11.84 ns, 6 levels, 88 % routing
+
+The flag was then still a single register. It now leaves the vote of the
+FIFO's three flag registers, which adds a LUT level in front of the same
+route. Each sequencer copy now registers the held flags of the core to
+sdram, ctrl to core and core to ctrl queues and the peer-reset flag of the
+ctrl to core queue, as it already did for the sdram head. Ready and the head's
+valid are still seen directly, because a registered ready would stretch the
+gap between two writes into one queue from three cycles to four and would
+need a longer write mask.
+
+Out of context the held flags are ports, so the runs below cannot show the
+cross-die route. They show that the change costs nothing inside the
+sequencer. The commands are those of the `ooc` target, and the FIFO
+(ctl_msg_fifo as core_to_sdram) was run with
+`OOC_CLOCKS="write_clk:120 read_clk:166"` and `--pre-pack flow/ooc_clocks.py`.
+The register file with top_counters was run under `flow/ctl_ooc.v` as in the
+section above. Its sources are unchanged from main 9283e7d, so one set of
+runs stands for both trees.
+
+| Unit, clock                    | Tree                            | LUT4  | FF    | Seed 1 | Seed 2 | Seed 3 |
+|--------------------------------|---------------------------------|-------|-------|--------|--------|--------|
+| sequencer, core 120 MHz        | main 9283e7d                    | 2,270 | 1,655 | 124.5  | 125.6  | 118.0  |
+| sequencer, core 120 MHz        | main 9283e7d plus these changes | 2,252 | 1,667 | 122.2  | 125.3  | 124.9  |
+| FIFO, write (core) 120 MHz     | main 9283e7d                    | 275   | 221   | 195.4  | 189.8  | 195.2  |
+| FIFO, read (sdram) 166 MHz     | main 9283e7d                    |       |       | 184.5  | 183.6  | 179.7  |
+| FIFO, write (core) 120 MHz     | main 9283e7d plus these changes | 275   | 221   | 189.0  | 195.1  | 198.8  |
+| FIFO, read (sdram) 166 MHz     | main 9283e7d plus these changes |       |       | 198.6  | 185.4  | 191.8  |
+| register file, ctrl 66 MHz     | both                            |       |       | 96.1   | 92.7   | 101.2  |
+
+Fmax is in MHz, routed. Seed 3 of the sequencer on main 9283e7d failed
+120 MHz on a path between state registers of two copies, through the table
+capture and the sdram message word (1.84 ns logic, 6.64 ns routing), which
+the registered flags do not touch, so the difference is one of placement.
+Lines from the reports:
+
+    before/seq_3.log ERROR: Max frequency for clock 'clk': 117.99 MHz (FAIL at 120.00 MHz)
+    after/seq_1.log  Info: Max frequency for clock 'clk': 122.19 MHz (PASS at 120.00 MHz)
+    after/seq_2.log  Info: Max frequency for clock 'clk': 125.28 MHz (PASS at 120.00 MHz)
+    after/seq_3.log  Info: Max frequency for clock 'clk': 124.94 MHz (PASS at 120.00 MHz)
+    after/fifo_3.log Info: Max frequency for clock  'read_clk': 191.79 MHz (PASS at 166.00 MHz)
+
+The FIFO's worst cross-domain paths run from a crossing-reset copy through
+its vote into the peer's first synchronizer stage, 1.6 to 1.9 ns on the
+three seeds. They are not timed against a budget here. The synchronizer
+stages inside cdc_copy are now a register of their own with `async_reg`,
+which the FIFO netlist keeps on the `synchronizer.stages` wires of its
+three cdc_copy variants (8, 8 and 4 bits). Size and timing are unchanged.
+
+The triplicated take-table word in core_glue, synthesized alone, grew from
+281 to 667 LUT4 and from 207 to 335 FF in its first form, in which every
+copy voted all 64 bits and fed its vote back through the load multiplexer.
+Only the three flags now vote their own feedback. The word copies load
+with their own copy's write and are voted once at the output, which brought
+core_glue to 360 LUT4 and 335 FF. The separate loads keep the three word
+copies apart in synthesis (three flip-flops per bit feed each output vote).
+
 ## Not run
 
-Hold timing is not reported out of context. The four message FIFOs were
-synthesized (60 LUT4, 115 FF and 9 TRELLIS_DPR16X4 each) but not placed. The
-units have not been placed in their floorplan regions, which waits for the
-top level.
+Hold timing is not reported out of context. The units have not been placed
+in their floorplan regions, which waits for the top level, and the routed
+engine has not been run with the registered held flags, so the 0.73 ns miss
+is not yet shown closed. The ready flags of the queues still reach the
+copies' decisions unregistered and may show up in their place.
