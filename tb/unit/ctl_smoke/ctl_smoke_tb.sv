@@ -24,13 +24,13 @@ module ctl_smoke_tb;
     wire [2:0] ctrl_rst_copy, core_rst_copy;
     wire       ctrl_rst, core_rst, sdram_rst;
 
-    rst_domain ctrl_reset (.clk(ctrl_clk), .arst(ctrl_arst), .rst_copy(ctrl_rst_copy), .rst(ctrl_rst));
-    rst_domain core_reset (.clk(core_clk), .arst(core_arst), .rst_copy(core_rst_copy), .rst(core_rst));
+    rst_domain ctrl_reset (.clk(ctrl_clk), .arst({3{ctrl_arst}}), .rst_copy(ctrl_rst_copy), .rst(ctrl_rst));
+    rst_domain core_reset (.clk(core_clk), .arst({3{core_arst}}), .rst_copy(core_rst_copy), .rst(core_rst));
 
     // Board reset on the core clock, for the take table's valid flag
     reg        board_arst = 1'b1;
     wire [2:0] table_rst_copy;
-    rst_domain table_reset (.clk(core_clk), .arst(board_arst), .rst_copy(table_rst_copy), .rst());
+    rst_domain table_reset (.clk(core_clk), .arst({3{board_arst}}), .rst_copy(table_rst_copy), .rst());
     rst_sync   sdram_reset (.clk(sdram_clk), .arst(sdram_arst), .rst(sdram_rst));
 
     integer failures = 0;
