@@ -66,6 +66,20 @@ module core_pass3 #(
     localparam [1:0] STATE_FLUSH = 2'd3;
 
     // =======================================================================
+    // Local reset
+    // =======================================================================
+    // Every register of the unit takes rst through this stage, so that the
+    // engine's reset net ends here and the unit leaves reset one cycle after
+    // the other units of the core, all of it in the same cycle.
+    wire unit_reset;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    rst_fanout u_unit_reset (
+        .clk(clk), .rst_in({3{rst}}), .rst_copy(), .rst(unit_reset)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // =======================================================================
     // Advance
     // =======================================================================
     // The advance is decided two cycles ahead and registered beside the
@@ -78,18 +92,19 @@ module core_pass3 #(
     wire en_reader;
     wire en_output;
 
-    fft_tmr u_en_soon           (.clk(clk), .rst(rst), .en(1'b1), .d(en_next), .q(en_soon));
-    fft_tmr u_en_soon_transform (.clk(clk), .rst(rst), .en(1'b1), .d(en_next), .q(en_soon_transform));
-    fft_tmr u_en_reader         (.clk(clk), .rst(rst), .en(1'b1), .d(en_soon), .q(en_reader));
-    fft_tmr u_en_output         (.clk(clk), .rst(rst), .en(1'b1), .d(en_soon), .q(en_output));
+    fft_tmr u_en_soon           (.clk(clk), .rst(unit_reset), .en(1'b1), .d(en_next), .q(en_soon));
+    fft_tmr u_en_soon_transform (.clk(clk), .rst(unit_reset), .en(1'b1), .d(en_next), .q(en_soon_transform));
+    fft_tmr u_en_reader         (.clk(clk), .rst(unit_reset), .en(1'b1), .d(en_soon), .q(en_reader));
+    fft_tmr u_en_output         (.clk(clk), .rst(unit_reset), .en(1'b1), .d(en_soon), .q(en_output));
 
     // The enable registers of the reader and the transform are reset by a
-    // local copy of rst that is released one cycle late, as in core_pass12
+    // local copy of unit_reset that is released one cycle late, as in
+    // core_pass12
     wire enable_reset;
 
     /* verilator lint_off PINCONNECTEMPTY */
     rst_fanout u_enable_reset (
-        .clk(clk), .rst_in({3{rst}}), .rst_copy(), .rst(enable_reset)
+        .clk(clk), .rst_in({3{unit_reset}}), .rst_copy(), .rst(enable_reset)
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
@@ -100,18 +115,18 @@ module core_pass3 #(
     wire reset_transform;
 
     fft_tmr #(.WIDTH(2), .RESET_VALUE(2'b11)) u_resets (
-        .clk(clk), .rst(rst), .en(1'b1), .d({abandon | hold, hold}), .q({pipeline_reset, hold_seen})
+        .clk(clk), .rst(unit_reset), .en(1'b1), .d({abandon | hold, hold}), .q({pipeline_reset, hold_seen})
     );
 
     fft_tmr #(.RESET_VALUE(1'b1)) u_reset_transform (
-        .clk(clk), .rst(rst), .en(1'b1), .d(abandon | hold), .q(reset_transform)
+        .clk(clk), .rst(unit_reset), .en(1'b1), .d(abandon | hold), .q(reset_transform)
     );
 
     // The output crossing drops a half-written line a cycle after abandon,
     // when the pipeline reset has stopped the writes
     wire drop_line;
 
-    fft_tmr u_drop (.clk(clk), .rst(rst), .en(1'b1), .d(abandon), .q(drop_line));
+    fft_tmr u_drop (.clk(clk), .rst(unit_reset), .en(1'b1), .d(abandon), .q(drop_line));
 
     // =======================================================================
     // Drain control, triplicated
@@ -161,7 +176,7 @@ module core_pass3 #(
     localparam signed [7:0] EXPONENT_BASE = LOG2N - 2;
 
     fft_tmr #(.WIDTH(2 + 2 + 8 + 5 + 16 + 16 + 6 + LOG2N + 1 + 1 + 2)) u_control (
-        .clk(clk), .rst(rst), .en(1'b1),
+        .clk(clk), .rst(unit_reset), .en(1'b1),
         .d({state_next,
             begin_pass ? start_set   : set,
             begin_pass ? start_max   : top,
@@ -185,7 +200,7 @@ module core_pass3 #(
     assign busy    = ~idle;
 
     fft_tmr #(.WIDTH(3)) u_pulses (
-        .clk(clk), .rst(rst), .en(1'b1),
+        .clk(clk), .rst(unit_reset), .en(1'b1),
         .d({mark_end, end_pending & (lines_sent == end_mark) & ~lose,
             hold & ~hold_seen & (~idle | end_pending)}),
         .q({written, sent, abandoned})
@@ -271,8 +286,8 @@ module core_pass3 #(
         .table_error     (transform_uncorrectable)
     );
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge unit_reset)
+        if (unit_reset) begin
             table_corrected <= 1'b0;
             table_error     <= 1'b0;
         end else begin
@@ -315,7 +330,7 @@ module core_pass3 #(
     wire [3:0] right_now = shift[3:0] - 4'd1;
 
     fft_tmr #(.WIDTH(2 + 4 + 4 + 18)) u_shift_controls (
-        .clk(clk), .rst(rst), .en(1'b1),
+        .clk(clk), .rst(unit_reset), .en(1'b1),
         .d({shift[4], shift == 5'sd0, right_now, 4'd0 - shift[3:0],
             (18'd1 << right_now) - 18'd1}),
         .q({shift_left, shift_none, right_amount, left_amount, sticky_mask})
@@ -358,16 +373,16 @@ module core_pass3 #(
         end
     endfunction
 
-    reg        scaled_valid;
+    // The valid bits of both output stages are triplicated, because a flip
+    // would add or drop a sample of the line
+    wire       scaled_valid;
     reg        scaled_sol;
     reg [27:0] scaled_re;
     reg [27:0] scaled_im;
 
-    always @(posedge clk or posedge pipeline_reset)
-        if (pipeline_reset)
-            scaled_valid <= 1'b0;
-        else if (en_output)
-            scaled_valid <= transform_valid;
+    fft_tmr u_scaled_valid (
+        .clk(clk), .rst(pipeline_reset), .en(en_output), .d(transform_valid), .q(scaled_valid)
+    );
 
     always @(posedge clk)
         if (en_output) begin
@@ -381,16 +396,14 @@ module core_pass3 #(
     wire [16:0] clamped_re = clamp(scaled_re);
     wire [16:0] clamped_im = clamp(scaled_im);
 
-    reg         out_valid;
+    wire        out_valid;
     reg         out_sol;
     reg         out_clamped;
     reg  [31:0] out_sample;
 
-    always @(posedge clk or posedge pipeline_reset)
-        if (pipeline_reset)
-            out_valid <= 1'b0;
-        else if (en_output)
-            out_valid <= scaled_valid;
+    fft_tmr u_out_valid (
+        .clk(clk), .rst(pipeline_reset), .en(en_output), .d(scaled_valid), .q(out_valid)
+    );
 
     always @(posedge clk)
         if (en_output) begin
@@ -428,7 +441,7 @@ module core_pass3 #(
     );
 
     fft_tmr #(.WIDTH(LOG2N)) u_out_position (
-        .clk(clk), .rst(rst), .en(1'b1), .d(write ? out_at + 1'b1 : out_position), .q(out_position)
+        .clk(clk), .rst(unit_reset), .en(1'b1), .d(write ? out_at + 1'b1 : out_position), .q(out_position)
     );
 
     always @(posedge clk)
@@ -449,7 +462,7 @@ module core_pass3 #(
 
     core_output_buffer #(.LOG2N(LOG2N)) u_buffer (
         .clk                 (clk),
-        .rst                 (rst),
+        .rst                 (unit_reset),
         .hold                (hold),
         .write               (write),
         .write_data          (out_sample),
@@ -483,8 +496,8 @@ module core_pass3 #(
     // =======================================================================
     // Drain results
     // =======================================================================
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge unit_reset)
+        if (unit_reset) begin
             done_saturations  <= {(2 * LOG2N + 1){1'b0}};
             done_parity_lines <= {(LOG2N + 1){1'b0}};
         end else if (begin_pass) begin

@@ -101,7 +101,7 @@ module fft_r22sdf #(
     reg  [35:0]      input_delay [0:INPUT_LAG];
     wire [LOG2N-1:0] input_position;
     wire             input_valid;
-    reg  [LOG2N-1:0] position;
+    wire [LOG2N-1:0] position;
 
     integer step;
     always @(posedge clk)
@@ -111,9 +111,11 @@ module fft_r22sdf #(
                 input_delay[step] <= input_delay[step - 1];
         end
 
-    always @(posedge clk)
-        if (en_position)
-            position <= input_position;
+    // Every stage pair takes its own voted copy of the position, and the
+    // parity store and the line flags share this one
+    fft_tmr #(.WIDTH(LOG2N)) u_position_copy (
+        .clk(clk), .rst(rst), .en(en_position), .d(input_position), .q(position)
+    );
 
     fft_position #(.LOG2N(LOG2N)) u_position (
         .clk(clk), .rst(rst), .en(en_position), .in_valid(in_valid), .in_sol(in_sol),
@@ -141,13 +143,19 @@ module fft_r22sdf #(
     genvar stage;
     generate
         for (stage = 0; stage < PAIRS; stage = stage + 1) begin : g_stage
+            wire [LOG2N-1:0] stage_position;
+
+            fft_tmr #(.WIDTH(LOG2N)) u_position_copy (
+                .clk(clk), .rst(rst), .en(en_position), .d(input_position), .q(stage_position)
+            );
+
             fft_stage #(
                 .LOG2N(LOG2N), .STAGE(stage), .INVERSE(INVERSE), .LAG(stage_lag(stage)),
                 .PARITY_FIRST(parity_mode(2 * quarter_of(stage))),
                 .PARITY_LAST(parity_mode(quarter_of(stage))),
                 .TWIDDLE_DIR(TWIDDLE_DIR)
             ) u_stage (
-                .clk(clk), .enable_rst(enable_rst), .en_ahead(en_ahead), .position(position),
+                .clk(clk), .enable_rst(enable_rst), .en_ahead(en_ahead), .position(stage_position),
                 .x_re(stage_re[stage]), .x_im(stage_im[stage]),
                 .y_re(stage_re[stage + 1]), .y_im(stage_im[stage + 1]),
                 .parity_out(parity_to_store[2 * stage +: 2]),

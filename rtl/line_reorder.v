@@ -231,17 +231,21 @@ module line_reorder #(
     // =======================================================================
     // Line results
     // =======================================================================
-    reg [7:1] valid;
+    // The valid pipeline is triplicated, because a flip would add or drop
+    // an output sample and shift the line
+    wire [7:1] valid;
+
+    fft_tmr #(.WIDTH(7)) u_valid (
+        .clk(clk), .rst(rst), .en(en_read), .d({valid[6:1], read_valid}), .q(valid)
+    );
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            valid          <= 7'd0;
             out_shift      <= 5'sd0;
             out_peak       <= 18'd0;
             out_error      <= 1'b0;
             out_saturation <= 1'b0;
         end else if (en_read) begin
-            valid <= {valid[6:1], read_valid};
             if (first[6]) begin
                 out_shift      <= shift_6;
                 out_peak       <= peak_6;

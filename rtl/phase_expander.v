@@ -217,43 +217,36 @@ module phase_expander #(
     localparam COMPUTE = 5;
     localparam FINISH  = COMPUTE + 3;
 
-    reg        op_valid [1:FINISH];
-    reg        op_load  [1:FINISH];
-    reg [3:0]  op_term  [1:FINISH];
-    reg [2:0]  op_slot  [1:FINISH];
-    reg [1:0]  op_group [1:FINISH];
-    reg        op_last  [1:FINISH];
+    // Every stage of the operation fields is triplicated and voted, because
+    // a flip would expand or store the wrong term
+    localparam FIELDS = 12;
 
-    integer valid_stage;
-    integer field_stage;
+    wire       op_valid [1:FINISH];
+    wire       op_load  [1:FINISH];
+    wire [3:0] op_term  [1:FINISH];
+    wire [2:0] op_slot  [1:FINISH];
+    wire [1:0] op_group [1:FINISH];
+    wire       op_last  [1:FINISH];
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
-            for (valid_stage = 1; valid_stage <= FINISH; valid_stage = valid_stage + 1)
-                op_valid[valid_stage] <= 1'b0;
-        end else if (start) begin
-            for (valid_stage = 1; valid_stage <= FINISH; valid_stage = valid_stage + 1)
-                op_valid[valid_stage] <= 1'b0;
-        end else begin
-            op_valid[1] <= job_active;
-            for (valid_stage = 2; valid_stage <= FINISH; valid_stage = valid_stage + 1)
-                op_valid[valid_stage] <= op_valid[valid_stage - 1];
+    wire [FIELDS-1:0] op_fields [0:FINISH];
+
+    assign op_fields[0] = {job_active, job_load, job_term, job_slot, job_group, last_op};
+
+    genvar op_stage;
+    generate
+        for (op_stage = 1; op_stage <= FINISH; op_stage = op_stage + 1) begin : g_op
+            wire [FIELDS-1:0] previous_fields = op_fields[op_stage - 1];
+
+            fft_tmr #(.WIDTH(FIELDS)) u_fields (
+                .clk(clk), .rst(rst), .en(1'b1),
+                .d({previous_fields[FIELDS-1] & ~start, previous_fields[FIELDS-2:0]}),
+                .q(op_fields[op_stage])
+            );
+
+            assign {op_valid[op_stage], op_load[op_stage], op_term[op_stage], op_slot[op_stage],
+                    op_group[op_stage], op_last[op_stage]} = op_fields[op_stage];
         end
-
-    always @(posedge clk) begin
-        op_load[1]  <= job_load;
-        op_term[1]  <= job_term;
-        op_slot[1]  <= job_slot;
-        op_group[1] <= job_group;
-        op_last[1]  <= last_op;
-        for (field_stage = 2; field_stage <= FINISH; field_stage = field_stage + 1) begin
-            op_load[field_stage]  <= op_load[field_stage - 1];
-            op_term[field_stage]  <= op_term[field_stage - 1];
-            op_slot[field_stage]  <= op_slot[field_stage - 1];
-            op_group[field_stage] <= op_group[field_stage - 1];
-            op_last[field_stage]  <= op_last[field_stage - 1];
-        end
-    end
+    endgenerate
 
     // Seed rows come back COMPUTE cycles after the read
     assign seed_read = job_active & job_load & (job_slot != 3'd3);
@@ -309,8 +302,8 @@ module phase_expander #(
     reg  [63:16] last_row;
     reg  [47:0]  previous;
     reg  [47:0]  value_6;
-    reg          write_6;
-    reg  [5:0]   address_6;
+    wire         write_6;
+    wire [5:0]   address_6;
 
     wire [2:0]  slot_5 = op_slot[COMPUTE];
     wire        load_5 = op_load[COMPUTE];
@@ -329,8 +322,6 @@ module phase_expander #(
             last_row <= seed_data[63:16];
         previous <= word_5;
 
-        write_6   <= op_valid[COMPUTE] & (load_5 | (slot_5 != 3'd0));
-        address_6 <= {op_term[COMPUTE], load_5 ? slot_5[1:0] : slot_5[1:0] - 2'd1};
         if (load_5)
             value_6 <= seed_word;
         else if (slot_5 == 3'd4)
@@ -338,6 +329,15 @@ module phase_expander #(
         else
             value_6 <= previous + word_5;
     end
+
+    // The state write command is voted, because a flip would store a word
+    // with a good code at the wrong place
+    fft_tmr #(.WIDTH(7)) u_write_6 (
+        .clk(clk), .rst(rst), .en(1'b1),
+        .d({op_valid[COMPUTE] & (load_5 | (slot_5 != 3'd0)),
+            op_term[COMPUTE], load_5 ? slot_5[1:0] : slot_5[1:0] - 2'd1}),
+        .q({write_6, address_6})
+    );
 
     wire [WORD_WIDTH-1:0] write_word;
 
@@ -365,7 +365,11 @@ module phase_expander #(
     // g = clamp(rsh(v9, 30), 0, 131,071), rsh with ties to even
     wire        weight_up   = value_6[29] & ((|value_6[28:0]) | value_6[30]);
     reg  [18:0] weight_half;
-    reg         weight_7;
+    wire        weight_7;
+
+    fft_tmr u_weight_7 (
+        .clk(clk), .rst(rst), .en(1'b1), .d(term_6 & (op_term[COMPUTE + 1] == 4'd9)), .q(weight_7)
+    );
 
     integer term;
 
@@ -375,7 +379,6 @@ module phase_expander #(
                 if (op_term[COMPUTE + 1] == term[3:0])
                     term_value[term] <= value_6;
 
-        weight_7    <= term_6 & (op_term[COMPUTE + 1] == 4'd9);
         weight_half <= {value_6[47], value_6[47:30]} + {18'd0, weight_up};
         if (weight_7)
             phi3_weight <= weight_half[18] ? 17'd0 : weight_half[17] ? 17'h1FFFF : weight_half[16:0];

@@ -126,12 +126,11 @@ module phase_rotator #(
     // =======================================================================
     // A weighted rotator holds the sample two stages more beside its weight
     reg  [35:0] sample [1:COEFFICIENT_STAGE];
-    reg         valid  [1:LATENCY];
-    reg         sol    [1:LATENCY];
+    wire [LATENCY:1] valid;
+    wire [LATENCY:1] sol;
     wire [35:0] multiply_sample;
 
     integer sample_stage;
-    integer marker_stage;
 
     always @(posedge clk)
         if (en_sample) begin
@@ -140,20 +139,13 @@ module phase_rotator #(
                 sample[sample_stage] <= sample[sample_stage - 1];
         end
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
-            for (marker_stage = 1; marker_stage <= LATENCY; marker_stage = marker_stage + 1) begin
-                valid[marker_stage] <= 1'b0;
-                sol[marker_stage]   <= 1'b0;
-            end
-        end else if (en_recursion) begin
-            valid[1] <= in_valid;
-            sol[1]   <= start;
-            for (marker_stage = 2; marker_stage <= LATENCY; marker_stage = marker_stage + 1) begin
-                valid[marker_stage] <= valid[marker_stage - 1];
-                sol[marker_stage]   <= sol[marker_stage - 1];
-            end
-        end
+    // The markers are triplicated, because a flip would add or drop a
+    // sample of the line
+    fft_tmr #(.WIDTH(2 * LATENCY)) u_markers (
+        .clk(clk), .rst(rst), .en(en_recursion),
+        .d({valid[LATENCY-1:1], in_valid, sol[LATENCY-1:1], start}),
+        .q({valid, sol})
+    );
 
     // =======================================================================
     // Weight

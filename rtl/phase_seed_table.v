@@ -287,9 +287,9 @@ module phase_seed_table #(
     localparam SCRUB_WRITE = 2'd2;
 
     reg  [WORD_WIDTH-1:0] scrub_word;
-    reg  [1:0]            tag_b_1;
-    reg  [1:0]            tag_b_2;
-    reg  [1:0]            tag_b_3;
+    wire [1:0]            tag_b_1;
+    wire [1:0]            tag_b_2;
+    wire [1:0]            tag_b_3;
 
     localparam TAG_SEED  = 2'd1;
     localparam TAG_SCRUB = 2'd2;
@@ -386,38 +386,43 @@ module phase_seed_table #(
     // and the stream decisions do not drive the twelve blocks directly. Every
     // access therefore happens one cycle after its decision, on both ports
     // alike, and the collision and write-order rules above hold unchanged.
+    // The port b command and its tags are triplicated and voted at the port,
+    // because a flip could write a good code word to the wrong row. Only the
+    // vote lies between those registers and the blocks.
     reg        command_a_enable;
     reg        command_a_write;
     reg [10:0] command_a_row;
     reg [1:0]  command_a_tag;
     reg [1:0]  command_a_buffer;
-    reg        command_b_enable;
-    reg        command_b_write;
-    reg [10:0] command_b_row;
-    reg [1:0]  command_b_tag;
+    wire       command_b_enable;
+    wire       command_b_write;
+    wire [10:0] command_b_row;
+    wire [1:0] command_b_tag;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             command_a_enable <= 1'b0;
             command_a_write  <= 1'b0;
             command_a_tag    <= TAG_NONE;
-            command_b_enable <= 1'b0;
-            command_b_write  <= 1'b0;
-            command_b_tag    <= TAG_NONE;
         end else begin
             command_a_enable <= port_a_access;
             command_a_write  <= ~weight_issue & load_store;
             command_a_tag    <= weight_issue ? TAG_WEIGHT : (load_access & ~load_store) ? TAG_LOAD : TAG_NONE;
-            command_b_enable <= seed_read | scrub_read | scrub_save;
-            command_b_write  <= ~seed_read & scrub_save;
-            command_b_tag    <= seed_read ? TAG_SEED : scrub_read ? TAG_SCRUB : TAG_NONE;
         end
 
     always @(posedge clk) begin
         command_a_row    <= port_a_row;
         command_a_buffer <= sample[2:1];
-        command_b_row    <= seed_read ? seed_row : scrub_row;
     end
+
+    fft_tmr #(.WIDTH(1 + 1 + 11 + 2), .RESET_VALUE({2'b00, 11'd0, TAG_NONE})) u_command_b (
+        .clk(clk), .rst(rst), .en(1'b1),
+        .d({seed_read | scrub_read | scrub_save,
+            ~seed_read & scrub_save,
+            seed_read ? seed_row : scrub_row,
+            seed_read ? TAG_SEED : scrub_read ? TAG_SCRUB : TAG_NONE}),
+        .q({command_b_enable, command_b_write, command_b_row, command_b_tag})
+    );
 
     phase_table_ram #(.WIDTH(WORD_WIDTH), .ADDRESS_WIDTH(11)) u_ram (
         .clk          (clk),
@@ -444,17 +449,17 @@ module phase_seed_table #(
             tag_a_1 <= TAG_NONE;
             tag_a_2 <= TAG_NONE;
             tag_a_3 <= TAG_NONE;
-            tag_b_1 <= TAG_NONE;
-            tag_b_2 <= TAG_NONE;
-            tag_b_3 <= TAG_NONE;
         end else begin
             tag_a_1 <= command_a_tag;
             tag_a_2 <= tag_a_1;
             tag_a_3 <= tag_a_2;
-            tag_b_1 <= command_b_tag;
-            tag_b_2 <= tag_b_1;
-            tag_b_3 <= tag_b_2;
         end
+
+    fft_tmr #(.WIDTH(6), .RESET_VALUE({3{TAG_NONE}})) u_tag_b (
+        .clk(clk), .rst(rst), .en(1'b1),
+        .d({command_b_tag, tag_b_1, tag_b_2}),
+        .q({tag_b_1, tag_b_2, tag_b_3})
+    );
 
     always @(posedge clk) begin
         buffer_a_1 <= command_a_buffer;

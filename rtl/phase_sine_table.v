@@ -46,6 +46,7 @@ module phase_sine_table #(
     wire [1:0] reader_en = {b_en, en};
     /* verilator lint_on UNUSEDSIGNAL */
 
+    wire [10:0] folded    [0:1];
     reg  [10:0] address_1 [0:1];
     reg  [1:0]  side_1    [0:1];
     reg  [1:0]  side_2    [0:1];
@@ -93,6 +94,8 @@ module phase_sine_table #(
             wire [11:0] r    = index[reader];
             wire        swap = r[11];
             wire [10:0] fold = swap ? 11'd0 - r[10:0] : r[10:0];
+
+            assign folded[reader] = fold;
 
             always @(posedge clk)
                 if (reader_en[reader]) begin
@@ -166,6 +169,7 @@ module phase_sine_table #(
             assign b_near = near_5[1];
             assign b_far  = far_5[1];
         end else begin : g_single
+            assign folded[1]   = 11'd0;
             assign single_4[1] = 1'b0;
             assign double_4[1] = 1'b0;
             assign b_near      = 17'd0;
@@ -218,8 +222,20 @@ module phase_sine_table #(
     // With a shared table port b belongs to reader b while en is high, so
     // the scrubber only takes it in cycles where en is low. Reader a is
     // then idle too, and a write-back cannot meet one of its reads.
+    //
+    // Reader a's next address is compared with the scrub address a cycle
+    // ahead, to keep the compare off the vote of the scrubber state. The
+    // scrub address holds from the decision through every write cycle, so
+    // the voted match is exact whenever a write-back is due.
+    wire [10:0] next_address_a = en ? folded[0] : address_1[0];
+    wire        same_word;
+
+    fft_tmr u_same_word (
+        .clk(clk), .rst(rst), .en(1'b1), .d(next_address_a == scrub_address), .q(same_word)
+    );
+
     wire port_free  = SHARED ? ~en : 1'b1;
-    wire collision  = en & (address_1[0] == scrub_address);
+    wire collision  = en & same_word;
     wire scrub_read = port_free & scrub_pending & (scrub_state == SCRUB_IDLE);
     wire scrub_save = port_free & ~collision & (scrub_state == SCRUB_WRITE);
 

@@ -106,11 +106,23 @@ module twiddle_rom #(
                 .single_error(single_error), .double_error(double_error)
             );
 
-            // The repaired word is written back through the second port. The
-            // write is skipped when the read port samples the same word in the
-            // same cycle, because that collision returns undefined data; the
-            // next read of the word repairs it again.
-            wire write_back = single_error & (address_1 != address_3);
+            // The repaired word is registered and written back through the
+            // second port a cycle after the check, so the decoder does not
+            // drive the block RAM's address and enable pins. The write is
+            // skipped when the read port samples the same word in the same
+            // cycle, because that collision returns undefined data; the next
+            // read of the word repairs it again.
+            reg                    repair_4;
+            reg [WORD_WIDTH-1:0]   repaired_4;
+            reg [ADDRESS_BITS-1:0] address_4;
+
+            initial begin
+                repair_4   = 1'b0;
+                repaired_4 = {WORD_WIDTH{1'b0}};
+                address_4  = {ADDRESS_BITS{1'b0}};
+            end
+
+            wire write_back = repair_4 & (address_1 != address_4);
 
             always @(posedge clk)
                 if (en) begin
@@ -118,7 +130,14 @@ module twiddle_rom #(
                     address_3 <= address_2;
                     read_2    <= table_words[address_1];
                     if (write_back)
-                        table_words[address_3] <= repaired;
+                        table_words[address_4] <= repaired_4;
+                end
+
+            always @(posedge clk)
+                if (en) begin
+                    repair_4   <= single_error;
+                    repaired_4 <= repaired;
+                    address_4  <= address_3;
                 end
 
             always @(posedge clk)

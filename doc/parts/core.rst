@@ -426,6 +426,11 @@ reset, a link_out reset or abandon drops the drain and every line in flight.
 A crossing reset that cuts a block raises abandoned. The sides restart with
 empty pointers.
 
+Every register of core_pass3 takes rst through a local stage of its own
+(rst_fanout), so the engine's reset net ends beside the unit. The whole
+unit therefore leaves reset one cycle after the other units of the core,
+and its enable registers one cycle after that.
+
 A frame that the formatter is sending when the crossing is reset has lost
 the rest of its line. In the first cycle of the hold the link_out side
 raises source_cut for one cycle, which the top level ORs into the reset of
@@ -463,7 +468,8 @@ tags or publish lines, exponent writer and
 scrubber, owners of the set ports, crossing
 pointers and cut flag, advance copies,
 pipeline resets, pass pulses, pass bit of the
-store, shift controls of S
+store, shift controls of S, valid bits of the
+pass 3 output stage
 Exponent sets                                     SECDED, corrected on read, scrubbed
 Output crossing                                   parity per sample, line flagged
 Queues, line tags, records, reader address        none, one line at most

@@ -232,7 +232,9 @@ use rows 0 to 1,949, and a row read returns its corrected 98 data bits five
 cycles after the request. Port a serves the weight stream and the loads, and
 port b serves the expander, which has priority, and the scrubber. Both ports
 take their commands from registers, so every access follows its decision by
-one cycle on either port and the ordering rules of section 5.1 hold.
+one cycle on either port and the ordering rules of section 5.1 hold. The
+port b command (enable, write, row and tag) and its read tags are
+triplicated and voted at the port.
 
 The wrap register is triplicated and voted with feedback every cycle. It is
 not reset, so a core reset alone leaves the wrap line with the seeds it
@@ -264,7 +266,10 @@ enabled stage takes that copy instead of the port output until φ3 reads
 again, so a lent port never changes the stream. A write-back in such a cycle
 cannot meet a read of port a, because port a is idle while en is low.
 phase_unit_2d gives port b of its table to the scrubber alone, and a
-write-back waits while port a reads the same word.
+write-back waits while port a reads the same word. The match of port a's
+next address with the scrub address is registered a cycle ahead in a
+triplicated register, because the scrub address holds from the decision
+until the write-back is done.
 
 5 Upset protection
 ==================
@@ -278,6 +283,9 @@ Take table, phase tables                    SECDED, corrected on read, scrubbed 
 Expander state v, Δ1, Δ2, Δ3 (40 words)     SECDED in LUT RAM, every word rewritten each line
 Wrap register                               triplicated, voted with feedback
 Expander line counters and job sequencer    triplicated, voted with feedback
+Expander operation fields, state write      triplicated, voted at every stage
+Seed table port b command and read tags     triplicated, voted at the port
+Rotator sample markers (valid, sol)         triplicated, voted at every stage
 Scrubber and load sequencers, addresses     triplicated, voted with feedback
 Next-line terms, recursions, pipeline       none, one line at most
 Expander arithmetic registers, load data    none (section 5.3)

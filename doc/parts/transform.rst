@@ -184,11 +184,13 @@ pair 1 a quarter of one.
 
 Tables of 128 words or more are in block RAM. A word is corrected on read, and
 a corrected word is written back through the second port, so the transform's
-own reads scrub every word once per line. The write-back is skipped in a
-cycle when the read port samples the same word. A double error is flagged on
-table_error and on the lines that used the word. Smaller tables are LUT ROM,
-which the device's configuration scrubbing covers, and they keep no check
-bits. The coefficient is finished by one adder as (magnitude XOR invert) +
+own reads scrub every word once per line. The corrected word, its address and
+the repair flag are registered, and the write-back takes place one cycle
+after the check, so the decoder does not drive the block's pins. The
+write-back is skipped in a cycle when the read port samples the same word.
+A double error is flagged on table_error and on the lines that used the
+word. Smaller tables are LUT ROM, which the device's configuration
+scrubbing covers, and they keep no check bits. The coefficient is finished by one adder as (magnitude XOR invert) +
 constant, which gives ±s and ±(65,536 − complement).
 
 The tables are generated at build time by tools/gen_twiddle.py into
@@ -223,9 +225,11 @@ RTL.
 
 The line position of the input register and its line-valid bit are held in a
 triplicated counter, voted every cycle, that a valid in_sol restarts at 0.
-Every control of a stage pair (half-block selects, rotation, twiddle exponent,
-delay-line addresses) is a registered function of the voted position, so an
-upset in it lasts one cycle. A delay line writes at the address that it read
+Each stage pair, and the parity store with the line flags, take the position
+one cycle later through a triplicated copy of their own. Every control of
+a stage pair (half-block selects, rotation, twiddle exponent, delay-line
+addresses) is a registered function of the voted position, so an upset in
+it lasts one cycle. A delay line writes at the address that it read
 3 or 4 cycles earlier. The input lag of 6 cycles keeps both addresses of every
 sample of a new line after the restart of the position.
 
@@ -298,7 +302,8 @@ The state of the unit and its protection are listed below.
 ================================================  =========================================
 State                                             Protection
 ================================================  =========================================
-Line positions, line phase, line-valid bits       triplicated, voted every cycle
+Line positions, line phase, line-valid bits,     triplicated, voted every cycle
+position copies, reorder output valid
 Delay lines of 256 samples and more               parity per sample in the shared store
 Delay line of 128 samples                         parity per sample in a register chain
 Shorter delay lines, reorder buffer               parity per sample in the stored word
