@@ -88,6 +88,39 @@ module mem_ingest_copy #(
     wire             lost;
     wire             slot_open;
 
+    // Staging view, registered in each copy
+    // The view reaches the rules a cycle after the staging shows it. The
+    // settle after a release or a phase change outlasts that cycle, so no
+    // action is taken on a line that has already gone.
+    reg [1:0]  view_ready;
+    reg [11:0] view_head_line;
+    reg [15:0] view_head_take;
+    reg [15:0] view_head_block;
+    reg [11:0] view_second_line;
+    reg [15:0] view_second_take;
+    reg [15:0] view_second_block;
+    reg [11:0] view_third_line;
+    reg [15:0] view_third_take;
+    reg [15:0] view_third_block;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            view_ready <= 2'd0;
+        else
+            view_ready <= lines_ready;
+
+    always @(posedge clk) begin
+        view_head_line    <= head_line;
+        view_head_take    <= head_take;
+        view_head_block   <= head_block;
+        view_second_line  <= second_line;
+        view_second_take  <= second_take;
+        view_second_block <= second_block;
+        view_third_line   <= third_line;
+        view_third_take   <= third_take;
+        view_third_block  <= third_block;
+    end
+
     mem_ingest_next #(
         .LOG2N      (LOG2N),
         .STATE_BITS (STATE_BITS)
@@ -96,16 +129,16 @@ module mem_ingest_copy #(
         .state_d           (next),
         .look_q            (look),
         .look_d            (look_next),
-        .lines_ready       (lines_ready),
-        .head_line         (head_line),
-        .head_take         (head_take),
-        .head_block        (head_block),
-        .second_line       (second_line),
-        .second_take       (second_take),
-        .second_block      (second_block),
-        .third_line        (third_line),
-        .third_take        (third_take),
-        .third_block       (third_block),
+        .lines_ready       (view_ready),
+        .head_line         (view_head_line),
+        .head_take         (view_head_take),
+        .head_block        (view_head_block),
+        .second_line       (view_second_line),
+        .second_take       (view_second_take),
+        .second_block      (view_second_block),
+        .third_line        (view_third_line),
+        .third_take        (view_third_take),
+        .third_block       (view_third_block),
         .staging_held      (staging_held),
         .link_reset_event  (link_reset_event),
         .release_line      (release_line),

@@ -59,6 +59,23 @@ module mem_pass_copy #(
     wire             substitute;
     wire [LOG2N-2:0] arrived;
 
+    // Message, registered in each copy
+    // Only the kind, the slot and the low two bits are read by the rules.
+    reg       message_valid;
+    reg [7:0] message_fields;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            message_valid <= 1'b0;
+        else
+            message_valid <= message_in_valid;
+
+    always @(posedge clk)
+        message_fields <= {message_in[31:26], message_in[1:0]};
+
+    wire [31:0] message = {message_fields[7:2], 24'd0, message_fields[1:0]};
+    wire        unused  = &{1'b0, message_in[25:2]};
+
     mem_pass_next #(
         .LOG2N      (LOG2N),
         .STATE_BITS (STATE_BITS)
@@ -66,8 +83,8 @@ module mem_pass_copy #(
         .state_q             (voted),
         .state_d             (next),
         .own_q               (state),
-        .message_in_valid    (message_in_valid),
-        .message_in          (message_in),
+        .message_in_valid    (message_valid),
+        .message_in          (message),
         .message_out_valid   (message_out_valid),
         .message_out         (message_out),
         .message_out_ready   (message_out_ready),

@@ -8,8 +8,9 @@
 // domain takes one, so all of them leave reset in the same cycle, one
 // cycle after the synchronizers. The movers chain a second stage and the
 // SDRAM controller copies register their reset once more, so both leave
-// reset a cycle later. The three copies keep a single upset masked, as in
-// the synchronizers.
+// reset a cycle later. A controller copy drives all three inputs from its
+// own reset and uses the three outputs as separate local resets. The three
+// copies keep a single upset masked, as in the synchronizers.
 (* keep_hierarchy *)
 module rst_fanout (
     input  wire       clk,

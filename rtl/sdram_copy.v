@@ -26,7 +26,7 @@ module sdram_copy #(
     input  wire [STATE_BITS-1:0] state_0,
     input  wire [STATE_BITS-1:0] state_1,
     input  wire [STATE_BITS-1:0] state_2,
-    output reg  [STATE_BITS-1:0] state,
+    output wire [STATE_BITS-1:0] state,
 
     input  wire [3:0]            walk_request,
     input  wire [7:0]            walk_slot,
@@ -246,22 +246,40 @@ module sdram_copy #(
     reg  [1:0]  credit_out;
     wire [3:0]  own_accept = state[PORT_BASE + 32 +: 4];
 
-    // Local reset
-    // The copy's reset is registered again inside the copy, so its wide
-    // net starts beside the registers it clears. It asserts at once and
-    // releases a cycle after rst.
-    reg rst_local;
+    // Local resets
+    // The copy's reset is registered again inside the copy, in three
+    // registers that each clear one part of the state, so no single reset
+    // net spans the copy. They sit in their own instance because
+    // synthesis merges equal registers of one module even when they are
+    // marked keep. They assert at once and release a cycle after rst.
+    localparam WALK_STATE = 4 * WALK_BITS;
 
-    always @(posedge clk or posedge rst)
-        if (rst)
-            rst_local <= 1'b1;
+    wire rst_schedule, rst_walk, rst_port;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    rst_fanout local_reset (
+        .clk      (clk),
+        .rst_in   ({3{rst}}),
+        .rst_copy ({rst_port, rst_walk, rst_schedule}),
+        .rst      ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // Scheduler state
+    reg [SCHED_BITS-1:0] schedule_state;
+
+    always @(posedge clk or posedge rst_schedule)
+        if (rst_schedule)
+            schedule_state <= {SCHED_BITS{1'b0}};
         else
-            rst_local <= 1'b0;
+            schedule_state <= next[0 +: SCHED_BITS];
 
-    // State and command registers
-    always @(posedge clk or posedge rst_local) begin
-        if (rst_local) begin
-            state          <= {STATE_BITS{1'b0}};
+    // Walk state and command registers
+    reg [WALK_STATE-1:0] walk_state;
+
+    always @(posedge clk or posedge rst_walk) begin
+        if (rst_walk) begin
+            walk_state     <= {WALK_STATE{1'b0}};
             command        <= 23'd0;
             write_done     <= 2'd0;
             idle_out       <= 4'd0;
@@ -269,7 +287,7 @@ module sdram_copy #(
             read_last_out  <= 2'd0;
             credit_out     <= 2'd0;
         end else begin
-            state          <= next;
+            walk_state     <= next[SCHED_BITS +: WALK_STATE];
             command        <= out_next;
             write_done     <= command[22:21];
             idle_out       <= idle & flush_q;
@@ -278,6 +296,17 @@ module sdram_copy #(
             credit_out     <= pop;
         end
     end
+
+    // Port registers
+    reg [PORT_BITS-1:0] port_state;
+
+    always @(posedge clk or posedge rst_port)
+        if (rst_port)
+            port_state <= {PORT_BITS{1'b0}};
+        else
+            port_state <= next[PORT_BASE +: PORT_BITS];
+
+    assign state = {port_state, walk_state, schedule_state};
 
     assign out  = command[20:0];
     assign link = {own_accept[3], idle_out[3], write_done[1],    credit_out[1],

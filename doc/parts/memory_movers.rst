@@ -527,6 +527,21 @@ each copy and used by that copy unvoted. An upset there changes one copy's
 next state only, which the vote removes in the next cycle. The decision waits three cycles after any change, so its flags always
 belong to the present head and state.
 
+Each ingest copy registers the staging view (lines_ready and the line,
+take and block of the three positions) at its input, and the comparisons
+are formed from that register. The staging's own header view is already
+registered, so the copies see a line two cycles after its release has
+taken effect in the staging. The settle of three cycles that follows a
+release, a phase change or a message outlasts that delay, so no decision
+is taken on a released line. The hold (staging_held) is registered once,
+as before, and masks the view in the cycle it arrives.
+
+Each pass copy registers the message word's kind, slot and low bits and
+its valid flag at its input. The pass mover thus acts on a message one
+cycle later than ingest and drain. This changes no order, because START_PASS
+concerns the pass mover alone and each mover flushes its own walks on a
+RESET_SEEN without waiting for the others.
+
 The presence map carries SECDED and a scrubber (section 2.3). Every buffer
 carries parity: one bit per sample in the read and write buffers and in the
 drain buffer, one bit per half in the ingest queue and the write word queue.

@@ -459,10 +459,13 @@ state and registers it, so a single upset is removed in one cycle. It carries
 the keep_hierarchy attribute, and the synthesized netlist holds three
 instances. Each copy has its own reset input (rst_copy), so the two others
 outvote and restore a copy that is reset alone. The copy registers its reset
-once more (rst_local) and clears its state from that register, so the reset
-net of each copy starts inside the copy. Reset is asserted at once and
-released one cycle after rst_copy, and the power-up count of section 3.5
-starts a cycle later.
+once more in three registers of its own rst_fanout instance, which clear the
+scheduler state, the walk state with the command and client output
+registers, and the port registers. Each reset net thus starts inside the
+copy and covers about a third of it. The registers sit in a separate
+instance because synthesis merges equal registers of one module even when
+they carry keep. Reset is asserted at once and released one cycle after
+rst_copy, and the power-up count of section 3.5 starts a cycle later.
 
 Each copy also registers its command word (CKE, command, bank, address, data
 enable) and the outputs to the clients (idle, done, read valid and write

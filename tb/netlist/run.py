@@ -31,7 +31,7 @@ FFT_RTL = [
 SDRAM_RTL = [
     "sdram_controller.v", "sdram_core.v", "sdram_control.v", "sdram_copy.v", "sdram_sched.v",
     "sdram_walk.v", "tile_addr.v", "tmr_vote.v", "sdram_phy.v", "sdram_io_reg.v", "sdram_pad.v",
-    "sdram_clock_out.v",
+    "sdram_clock_out.v", "rst_fanout.v",
 ]
 FFT_BENCH = ROOT / "tb" / "unit" / "fft_smoke" / "fft_smoke_tb.v"
 SDRAM_BENCH = ROOT / "tb" / "unit" / "sdram_smoke"

@@ -19,8 +19,8 @@ module mem_smoke_tb;
     // Clocks and resets
     // =======================================================================
     reg clk        = 1'b0;
-    reg clk_read_a = 1'b0;
-    reg clk_read_b = 1'b0;
+    reg clk_forward_a = 1'b0;
+    reg clk_forward_b = 1'b0;
     reg core_clk   = 1'b0;
     reg link_clk   = 1'b0;
     reg rst        = 1'b1;
@@ -31,14 +31,15 @@ module mem_smoke_tb;
     always #5.55 core_clk = ~core_clk;
     always #5.0 link_clk = ~link_clk;
 
+    // Forwarded SDRAM clocks on the phase of PLL A's CLKOS2 and CLKOS3
     initial begin
-        #4.0;
-        forever #4.0 clk_read_a = ~clk_read_a;
+        #3.333;
+        forever #4.0 clk_forward_a = ~clk_forward_a;
     end
 
     initial begin
-        #5.0;
-        forever #4.0 clk_read_b = ~clk_read_b;
+        #3.333;
+        forever #4.0 clk_forward_b = ~clk_forward_b;
     end
 
     // =======================================================================
@@ -81,8 +82,8 @@ module mem_smoke_tb;
         .POWERUP_CYCLES (200)
     ) controller (
         .clk                    (clk),
-        .clk_read_a             (clk_read_a),
-        .clk_read_b             (clk_read_b),
+        .clk_read_a             (clk),
+        .clk_read_b             (clk),
         .rst_copy               ({3{rst}}),
         .ingest_request         (ingest_request),
         .ingest_walk_slot       (ingest_walk_slot),
@@ -130,8 +131,8 @@ module mem_smoke_tb;
         .pass_write_word        (pass_write_word),
         .pass_write_credit      (pass_write_credit),
         .pass_write_word_error  (pass_write_word_error),
-        .sd_clk_a               (sd_clk_a),
-        .sd_clk_b               (sd_clk_b),
+        .sd_clk_a               (),
+        .sd_clk_b               (),
         .sd_cke                 (sd_cke),
         .sd_cs_n                (sd_cs_n),
         .sd_ras_n               (sd_ras_n),
@@ -146,6 +147,8 @@ module mem_smoke_tb;
     // Channel B clock arrives later on the board
     wire device_clk_b;
 
+    assign sd_clk_a = clk_forward_a;
+    assign sd_clk_b = clk_forward_b;
     assign #(1.0) device_clk_b = sd_clk_b;
 
     // Two x16 devices per channel, with the power-up wait of the short start

@@ -7,7 +7,7 @@ BUILD  ?= $(ROOT)/build/sdram
 PYTHON ?= python3
 SEEDS  ?= 1 2 3 4 5 6 7 8
 
-CORE := sdram_core sdram_control sdram_copy sdram_sched sdram_walk tile_addr tmr_vote
+CORE := sdram_core sdram_control sdram_copy sdram_sched sdram_walk tile_addr tmr_vote rst_fanout
 
 .PHONY: all smoke pack ooc
 

@@ -14,7 +14,7 @@ ROOT = HERE.parents[2]
 
 RTL = ["sdram_controller.v", "sdram_core.v", "sdram_control.v", "sdram_copy.v", "sdram_sched.v",
        "sdram_walk.v", "tile_addr.v", "tmr_vote.v", "sdram_phy.v", "sdram_io_reg.v", "sdram_pad.v",
-       "sdram_clock_out.v"]
+       "sdram_clock_out.v", "rst_fanout.v"]
 
 # Harness pins outside the SDRAM banks, free in the engine constraints
 HARNESS = """

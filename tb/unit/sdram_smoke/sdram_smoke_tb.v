@@ -391,6 +391,20 @@ module sdram_smoke_tb;
     // Upsets of one control copy at a time, which the vote must mask
     // =======================================================================
     localparam STATE_BITS = 12 * LOG2N + 238 + 3 * READ_LATENCY;
+    localparam SCHED_BITS = 182 + 3 * READ_LATENCY;
+    localparam PORT_BASE  = SCHED_BITS + 8 * LOG2N;
+
+    // The copy's state sits in three registers, one per local reset
+`define SDRAM_FLIP(k) \
+    if (upset_bit < SCHED_BITS) \
+        dut.core.control.copy[k].control.schedule_state[upset_bit] = \
+            !dut.core.control.copy[k].control.schedule_state[upset_bit]; \
+    else if (upset_bit < PORT_BASE) \
+        dut.core.control.copy[k].control.walk_state[upset_bit - SCHED_BITS] = \
+            !dut.core.control.copy[k].control.walk_state[upset_bit - SCHED_BITS]; \
+    else \
+        dut.core.control.copy[k].control.port_state[upset_bit - PORT_BASE] = \
+            !dut.core.control.copy[k].control.port_state[upset_bit - PORT_BASE];
 
     integer upset_every;
     integer upset_count = 0;
@@ -410,11 +424,11 @@ module sdram_smoke_tb;
         if (upset_every > 0 && !rst && upset_cycle % upset_every == 0) begin
             upset_bit = (upset_count * 37) % STATE_BITS;
             if (upset_count % 3 == 0 || upset_double)
-                dut.core.control.copy[0].control.state[upset_bit] = !dut.core.control.copy[0].control.state[upset_bit];
+                begin `SDRAM_FLIP(0) end
             if (upset_count % 3 == 1 || upset_double)
-                dut.core.control.copy[1].control.state[upset_bit] = !dut.core.control.copy[1].control.state[upset_bit];
+                begin `SDRAM_FLIP(1) end
             if (upset_count % 3 == 2)
-                dut.core.control.copy[2].control.state[upset_bit] = !dut.core.control.copy[2].control.state[upset_bit];
+                begin `SDRAM_FLIP(2) end
             upset_count = upset_count + 1;
         end
     end

@@ -349,3 +349,87 @@ tools/timing_paths.py also assigns paths to units by name, and on seed 2 of
 run 4 it named a register of the pass mover after a controller net
 (core.pass_write_word_error), so one movers-to-controller path it listed
 there lies inside the movers.
+
+## Controller with the movers, registered inputs of the copies
+
+Command: `make -C tb/unit/mem_smoke bridge SEEDS="1 2 3"`, one seed at a time.
+Tree: main at dae55ae plus the changes of this section. The row before is
+run 5 of the section above, which was not repeated on dae55ae.
+
+| Run | Change                                                  | clk (MHz)               | core_clk (MHz)          |
+|-----|---------------------------------------------------------|-------------------------|-------------------------|
+| 5   | 84b7273 with the strobes per copy                       | 156.5, 159.1, 157.6     | 125.7, 124.6, 136.6     |
+| 6   | staging view and pass message registered in each copy, | 151.5, 148.8, 157.1     | 130.8, 129.4, 129.5     |
+|     | three local resets in each controller copy              |                         |                         |
+
+clk still misses 166 MHz on every seed. On all three seeds of run 6 the
+worst clk path is a pure route from a block RAM of the pass write buffer to
+its raw register, with no logic between them:
+
+    Info:   clk-to-q  4.26  4.26 Source movers.pass.write_buffer.storage[8].half_0.block_ram.memory.0.0.DOB0
+    Info:    routing  2.46  6.72 Net movers.pass.write_buffer.half_a[32] (8,22) -> (54,21)
+
+The static placer put the RAMs at x 8 to 15 and the raw register at x 52 to
+54, inside the movers' region of the harness. The path does not depend on
+the changes of this section, and the lower figures of seeds 1 and 2 come
+from that route (2.1 to 2.5 ns).
+
+### Cause and fix
+
+Routed run A of the engine (main at 8d174c7, four seeds) failed in four
+groups of the sdram domain. The ingest rules compared the staging header
+after a route across the die and five to eight LUT levels. A pass copy took
+the router's message register into its flush and phase logic over a route
+of 2.9 ns. Seed 3 lost 1.69 ns on the single local reset of a controller
+copy, a 9.01 ns route to 101 endpoints.
+
+Each ingest copy now registers the staging view (lines_ready and the line,
+take and block of three positions, 134 bits) at its input. The decision
+settles for three cycles after every release, phase change and message, so
+the extra cycle of the view is covered and no decision is taken on a
+released line. Each pass copy registers the message valid, kind, slot and
+low bits (9 bits) at its input. Each controller copy registers its reset in
+three registers of a rst_fanout instance of its own, one each for the
+scheduler state, the walk state with the command and client outputs, and
+the port registers. Equal registers in one module are merged by synthesis,
+so the separate instance is what keeps them apart. The bridge netlist grew
+from 10,292 LUT4 and 5,634 FF (run 5) to 10,383 LUT4 and 6,159 FF.
+
+### Tests
+
+On the final tree `make lint`, `make unit-reset`, the eleven runs of
+`make unit-sdram` (three at a time with run_smoke.py), the movers' smoke,
+repeats and upset runs and `make tb-top` (17 of 17 cases bit-exact, with
+the same case summaries as the previous record) passed. sdram_core alone
+(`make -C tb/unit/sdram_smoke ooc`, seed 1 only) reached 166.4 MHz on clk,
+with the scheduler's wait counter as the worst path.
+
+The upset campaigns of mem_ingest, mem_pass and mem_drain passed with 1,680,
+183 and 75 bits inverted, each masked and removed within four, two and one
+cycles. The new view and message registers are among them. The campaign of
+sdram_control failed: every one of its 40 null upsets escaped, which means
+that the instance under test does not follow the bench's controller even
+without an upset. The campaign builds its copies with READ_LATENCY 8, while
+the bench's controller now passes 11 since the capture moved into the I/O
+cells. dae55ae unchanged fails in the same way (1,107 of 1,107 escaped).
+With READ_LATENCY 11 set in a scratch copy of the campaign script, not in
+the tree, the final tree passed: 1,134 bits inverted, each masked and
+removed within two cycles. The controller's upset run now inverts the
+bits in the three state registers of each copy, and the run with two copies
+hit at once still fails as it must. The movers' smoke test had failed on
+dae55ae itself, reading high impedance in pass 1, because its devices took
+the controller's SDRAM clock outputs, which are driven low since the
+capture moved into the I/O cells. Its devices now take forwarded clocks at
+3.333 ns, as in the upset campaign's testbench.
+
+### Not checked
+
+The routed engine was not run, so the ingest and pass groups of run A are
+not confirmed closed. The staging is outside the bridge netlist, and
+tools/timing_paths.py stopped on every seed of run 6 because the routed
+clock net carries an empty ROUTING attribute, so no grouped path report was
+taken and the bridge target fails for that reason too. The reset nets of the
+pass and drain logic (fanout_pass_logic, fanout_drain_logic), the pass
+flush vote into the write buffer's queue, the ingest slot rules and the
+scheduler were not changed. The old capture registers in sdram_core were
+left in place with the read latency of 11.
