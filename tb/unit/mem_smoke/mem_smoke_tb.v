@@ -18,10 +18,10 @@ module mem_smoke_tb;
     // =======================================================================
     // Clocks and resets
     // =======================================================================
-    reg clk           = 1'b0;
+    reg clk        = 1'b0;
     reg clk_forward_a = 1'b0;
     reg clk_forward_b = 1'b0;
-    reg core_clk      = 1'b0;
+    reg core_clk   = 1'b0;
     reg link_clk   = 1'b0;
     reg rst        = 1'b1;
     reg core_rst   = 1'b1;
@@ -31,8 +31,7 @@ module mem_smoke_tb;
     always #5.55 core_clk = ~core_clk;
     always #5.0 link_clk = ~link_clk;
 
-    // The forwarded SDRAM clocks run 3.333 ns after clk, as the PLL's
-    // CLKOS2 and CLKOS3 do
+    // Forwarded SDRAM clocks on the phase of PLL A's CLKOS2 and CLKOS3
     initial begin
         #3.333;
         forever #4.0 clk_forward_a = ~clk_forward_a;
@@ -145,12 +144,11 @@ module mem_smoke_tb;
         .sd_dq_b                (sd_dq_b)
     );
 
-    assign sd_clk_a = clk_forward_a;
-    assign sd_clk_b = clk_forward_b;
-
     // Channel B clock arrives later on the board
     wire device_clk_b;
 
+    assign sd_clk_a = clk_forward_a;
+    assign sd_clk_b = clk_forward_b;
     assign #(1.0) device_clk_b = sd_clk_b;
 
     // Two x16 devices per channel, with the power-up wait of the short start
