@@ -223,9 +223,11 @@ module top_core_glue #(
     // The held word and the flags outlive a cycle, and an upset would lose,
     // repeat or corrupt a table word, so they are kept in three copies. The
     // flags {ready, staged, writing} form their next value from their own
-    // vote. The word copies load only with their own copy's write and are
-    // voted at the output, because every load rewrites all three. The staged
-    // word above lives for one cycle only and has one copy.
+    // vote. The word copies hold only while their own copy's write waits
+    // for the seed table and reload from the staged word in every other
+    // cycle, so an upset in a copy is gone within the 16 busy cycles of one
+    // write. They are voted at the output. The staged word above lives for
+    // one cycle only and has one copy.
     wire [2:0]  flag_q     [0:2];
     wire [2:0]  flag_voted [0:2];
     wire [60:0] word_copy  [0:2];
@@ -260,13 +262,15 @@ module top_core_glue #(
                 .voted  (flag_voted[k])
             );
 
-            // Separate loads keep synthesis from merging the copies
+            // Separate holds keep synthesis from merging the copies
+            wire hold = writing & ~engine_table_ready;
+
             reg [60:0] word;
 
             always @(posedge clk or posedge rst)
                 if (rst)
                     word <= 61'd0;
-                else if (load)
+                else if (~hold)
                     word <= {word_address, word_data};
 
             assign word_copy[k] = word;

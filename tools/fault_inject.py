@@ -134,11 +134,11 @@ def campaigns(tables):
                  compare_clocks=("clk", "core_clk"), settle=300, window=400,
                  plant=r"^abandon",
                  voted=("request", "walk_slot", "walk_range", "walk_index", "flush", "credit")),
-        # READ_LATENCY as sdram_controller passes it (6 + OUTPUT_STAGES), or
+        # READ_LATENCY as sdram_controller passes it (9 + OUTPUT_STAGES), or
         # the copies under test run out of step with the bench's controller
         Campaign("sdram_control", "tmr", "fault_mem_tb", "sdram_control",
                  "controller.core.control",
-                 {"LOG2N": 6, "POWERUP_CYCLES": 200, "READ_LATENCY": 8}, "clk", r"^copy\[\d\]\.",
+                 {"LOG2N": 6, "POWERUP_CYCLES": 200, "READ_LATENCY": 11}, "clk", r"^copy\[\d\]\.",
                  r"^copy\[(\d)\]", settle=300, window=400, voted=("link",)),
         Campaign("fft_tmr", "tmr", "fault_fft_tb", "fft_unit", "transform",
                  {"LOG2N": 6, "TWIDDLE_DIR": f'"{twiddle}"'}, "clk",
