@@ -15,7 +15,7 @@ RTL_FILES := $(sort $(wildcard rtl/*.v))
 UNIT_STAGES := unit-model unit-fft unit-link unit-sdram unit-reset unit-ctl
 
 .PHONY: FORCE all test lint model-test tools-test iq-small unit $(UNIT_STAGES) mutants tb-top pincheck synth pack \
-        model fault full iq pnr cdc ooc clean tables
+        model fault full spi-table iq pnr cdc ooc clean tables
 
 all: test
 
@@ -83,9 +83,14 @@ iq: $(BUILD)/model/csar_model
 fault:
 	$(MAKE) -C tb/fault fault BUILD=$(abspath $(BUILD))/fault
 
-# One 4,096 by 4,096 block in Verilator, about two hours
+# Three 4,096 by 4,096 blocks at the sustained rate in Verilator, about
+# eight hours, with checkpoints (tb/full/Makefile has resume)
 full: $(BUILD)/model/csar_model
 	$(MAKE) -C tb/full run BUILD=$(abspath $(BUILD))/full MODEL=$(abspath $(BUILD))/model/csar_model
+
+# The normal case with the take table loaded over SPI, about 45 minutes
+spi-table: $(BUILD)/model/csar_model
+	$(MAKE) -C tb/top spi-table BUILD=$(abspath $(BUILD))/tb
 
 model:
 	command -v rumur >/dev/null || { echo "model: rumur is missing (apt-get install rumur)"; exit 1; }

@@ -201,6 +201,17 @@ top level must offer, given in tb_paths.vh as TB_TABLE_BACKDOOR. Without that
 task the testbench loads over SPI. The SPI load adds 123 ms of simulated time
 to each case.
 
+``make spi-table`` runs the normal case with +table=spi, so the whole table
+goes through ctl_spi at 2.5 MHz and no back door is used. The case has a
+limit of SPI_TABLE_LIMIT_MS (400 ms) in place of the 8 ms of the others and
+runs in build/tb/spi_table. It fails unless the log holds the load of all
+2,601 + N words and no back-door load, and the blocks are then scored as in
+the normal case. It is outside CI because of its length. On main at
+dcbe771 with the testbench changes of the full-length run it passed, both
+blocks exact, with the load ending at 122.8 ms and the case at 123.8 ms of
+simulated time, after 43 minutes of wall clock on a machine with a load of
+about 25 on its 15 cores.
+
 3.3 Blocks
 ----------
 
@@ -380,6 +391,7 @@ check             scores the cases already run
 stub              all with the harness stub
 selftest          the model self-checks under both simulators
 scoreboard        the scoreboard self-test
+spi-table         the normal case with the take table loaded over SPI (section 3.2)
 ================  =================================================================
 
 Case folders are build/tb/CASE for the RTL under Verilator, with stub/ and
@@ -476,56 +488,93 @@ frame after a link_out reset.
 9 Full-length run
 =================
 
-tb/full runs one block of 4,096 by 4,096 through engine_top at LOG2N = 12
-in Verilator, with the device models, link models and SPI host of the
-top-level testbench. Every output frame taken at the output pins is
-compared word for word with the frame of the bit-exact model, and the run
-reports the time of each step of the block and the SDRAM efficiency against
-the 0.7 s block period. ``make full`` runs it outside CI.
+tb/full runs three consecutive blocks of 4,096 by 4,096 through engine_top
+at LOG2N = 12 in Verilator, with the device models, link models and SPI
+host of the top-level testbench. The input comes at the sustained rate, so
+the ingest of the third block overlaps the passes of the second and the
+drain of the first, as in the schedule of *Chirp-Scaling Engine:
+Specification*, section 5.3. Every output frame taken at the output pins is
+compared word for word with the frame of the bit-exact model. The run
+reports the steps of each block, the block period, the SDRAM efficiency by
+load and the fill of the input staging. ``make full`` runs it outside CI.
 
 9.1 Stimulus
 ------------
 
-The block holds near, mid and far point targets at the range and azimuth
+Every block holds near, mid and far point targets at the range and azimuth
 fractions (0.125, 0.44), (0.5, 0.5) and (0.875, 0.56) of the block, with a
-Doppler centroid of 200 Hz, so the wrap segment of the take table is used,
-and Gaussian noise of 3 LSB rms (seed 2). full_report.py writes the raw
-block and the take table, and the model writes the input frames (take 7,
-block 0x100) and the expected output frames with S = 2.
+Doppler centroid of 200 Hz, so the wrap segment of the take table is used.
+Block k (0, 1, 2) has Gaussian noise of 3 LSB rms with seed 2 + k and the
+block number 0x100 + k, so no two blocks have the same samples.
+full_report.py writes the take table and the raw blocks, and the model
+writes the input frames (take 7) and the expected output frames with S = 2
+into frames\ *k*.txt and expected\ *k*.txt. The three blocks are made side
+by side in three processes.
 
 clk_osc runs at exactly 25 MHz and lin_clk at exactly 200 MHz. After the
 board reset the host reads ID, writes TAKE_EXPECTED = 7 and OUTPUT_SHIFT =
 2, loads the take table through the backdoor of section 3.2 and sets
-CONTROL.ENABLE. LINE_PERIOD keeps its default. The 4,096 frames are then
-sent back to back, 41.04 µs a line, which is the highest rate of the link.
-The ingest then takes 168 ms instead of 0.7 s, and every pair write meets
-the worst case of the input staging (*Chirp-Scaling Engine: Specification*,
-section 5.4). Each SDRAM model holds 2^(2 · LOG2N) words, twice its share
-of one slot.
+CONTROL.ENABLE. LINE_PERIOD keeps its default of 21,362 sdram cycles.
+
+Each frame is sent at the highest rate of the link, 41.04 µs, and a new
+line starts every 170.9 µs (0.7 s / 4,096). The starts lie on an exact grid
+from the first frame, rounded to whole idle words of 10 ns, so the rate does
+not drift. The input then carries 24.0 Msample/s on average and the three
+blocks take 2.1 s. Below LOG2N = 12 the line period is scaled by
+N / 4,096, so the block period is scaled by (N / 4,096)². The source holds
+one block at a time and reads the next file after the last frame of a
+block.
+
+Each SDRAM model has a sparse store of 2 · N² places and holds N²/2 words
+of each of three slots, so it is at most three quarters full.
 
 9.2 Monitors
 ------------
 
-The step of the block is taken from the slot state that engine_top keeps
-for the testbench (slot_state[0]), which follows the sequencer a few ctrl
-cycles late. The SDRAM commands are counted at the pins on sd_clk_a for
-each slot state. A cycle is occupied while a bank is open or a refresh
-runs (9 cycles), and a row closes by PRECHARGE or by the auto precharge of
-a column command. The figures of the report are defined below.
+The state of all four slots is taken from slot_state in engine_top, which
+follows the sequencer a few ctrl cycles late. Block k is the k-th slot to
+enter INGEST, because blocks are ingested in order.
 
-=============  ================================================================
-Figure         Definition
-=============  ================================================================
-Ingest         first input frame to READY
-Pass 1         PASS1 to PASS2
-Pass 2         PASS2 to DRAIN
-Pass 3         DRAIN to FREE, which follows the last pass 3 read
-Drain          start of the first output frame to the end of the last
-Use            READ and WRITE commands over all cycles of a slot state
-Efficiency     READ and WRITE commands over occupied cycles
-Occupied time  occupied cycles of the whole run at 125 MHz
-Pair write     first to last ingest WRITE of a run without a gap over 64 cycles
-=============  ================================================================
+The SDRAM commands are counted at the pins on sd_clk_a for each load, the
+set of steps in progress in any slot at that cycle. The loads are listed
+below.
+
+=====  ================================================
+Bit    Set while a slot is in
+=====  ================================================
+0      INGEST or READY (ingest)
+1      PASS1 or PASS2 (passes)
+2      DRAIN (drain)
+=====  ================================================
+
+A cycle is occupied while a bank is open or a refresh runs (9 cycles), and
+a row closes by PRECHARGE or by the auto precharge of a column command. A
+WRITE belongs to the ingest when the slot of its open row (row bits 12:11)
+is in INGEST or READY, so pass write-backs to the other slots do not enter
+the pair-write figures.
+
+The input staging fill is sampled on every link_in clock as the lines
+committed and not yet released, as the writer sees them through its
+synchronizer, plus the line being filled. The greatest fill, its time, the
+share of cycles at each fill and the number of overflows are logged. The
+figures of the report are defined below.
+
+================  ================================================================
+Figure            Definition
+================  ================================================================
+Ingest            first input frame of the block to READY
+Pass 1            PASS1 to PASS2
+Pass 2            PASS2 to DRAIN
+Pass 3            DRAIN to FREE, which follows the last pass 3 read
+Drain             start of the first output frame to the end of the last
+Wait for pass 1   READY to PASS1
+Block period      PASS1 of one block to PASS1 of the next
+Use               READ and WRITE commands over all cycles of a load
+Efficiency        READ and WRITE commands over occupied cycles
+Occupied time     occupied cycles of the whole run at 125 MHz, per block
+Pair write        first to last ingest WRITE of a run without a gap over 64 cycles
+Staging margin    four lines less the greatest fill
+================  ================================================================
 
 9.3 Checks
 ----------
@@ -534,57 +583,125 @@ Pair write     first to last ingest WRITE of a run without a gap over 64 cycles
 
 - The log ends without an error line, and every line of the log and of the
   sink's list parses.
-- Exactly N output frames arrive, each equal to the model's frame word for
-  word.
-- The devices count no violation, and the sink sees no bad frame.
-- The pins carry 3 · N²/2 READ and 3 · N²/2 WRITE commands, and the ingest
-  writes N/2 pairs of N words each.
-- ID, STATUS = 0x7, LAST_BLOCK = 0x80000100, OUTPUT_SHIFT = 2,
-  FRAMES_RECEIVED = N and BLOCKS_DONE = 1 are read at the end, and every
+- Exactly 3 · N output frames arrive, and frame N · k + i equals frame i of
+  block k of the model word for word.
+- The devices count no violation, the sink sees no bad frame and the input
+  staging never overflows.
+- The pins carry 9 · N²/2 READ and 9 · N²/2 WRITE commands, and the ingest
+  writes 3 · N/2 pairs of N words each.
+- Every block reaches the end of every step.
+- ID, STATUS = 0x7, LAST_BLOCK = 0x80000102, OUTPUT_SHIFT = 2,
+  FRAMES_RECEIVED = 3 · N and BLOCKS_DONE = 3 are read at the end, and every
   other counter is zero.
-- The efficiency is at least 70 %, the occupied time, passes 1 and 2
-  together and the drain each fit in 0.7 s, and the longest pair write is
-  shorter than one input line (41.1 µs).
+- The efficiency of the whole run and of the load with ingest, passes and
+  drain together is at least 70 %. The occupied time per block, passes 1
+  and 2 of each block together and the drain of each block fit in 0.7 s.
+- No block period exceeds the input's 0.7 s by more than 0.1 %, which
+  covers the line grid and the lag of the slot states. A longer period
+  means that pass 1 waited for the block before it.
+- The longest pair write is shorter than one input line (41.1 µs).
 
 Below LOG2N = 12 the time limits are scaled by (N / 4,096)² and the pair
 write limit by the input line time. A run stopped by LIMIT_MS of simulated
-time or WALL_LIMIT_S of wall clock (4 hours by default) is scored up to its
-last output frame, and the report states how far it got.
-``make -C tb/full selftest`` runs a LOG2N 8 block, which must pass, and
-copies of it with nine planted faults, each of which must fail: a flipped
-sample bit, a missing frame, a log without its end, an unparsable log line,
-SDRAM violations, a wrong register, a changed pair-write size, a changed
-read count and a missing sink list.
+time (4,000 ms) or WALL_LIMIT_S of run time (24 hours), or one that is still
+running, is scored up to its last output frame, and the report states how
+far it got. ``make -C tb/full selftest`` runs three LOG2N 8 blocks, which
+must pass, and copies of the run with 14 planted faults, each of which must
+fail: a flipped sample bit, a missing frame, the first lines of two blocks
+exchanged, a log without its end, an unparsable log line, SDRAM violations,
+a wrong register, a changed pair-write size, a changed read count, a
+staging overflow, missing staging figures, a missing PASS2 entry, a
+missing sink list and a missing model file.
 
-9.4 Simulation rate
+9.4 Checkpoints
+---------------
+
+Verilator 5.046 does not build --savable together with --timing, and the
+testbench needs --timing for its clocks, PLL, link and device models. The
+simulation loop of sim_main.cpp therefore saves the whole process image.
+A checkpoint holds every private writable mapping without its zero pages,
+the program break, and the descriptor, path and offset of every open file.
+It is written to checkpoint.img.new and renamed to checkpoint.img, so a
+run killed while writing keeps the one before. The program starts itself
+again with address randomization off, so the binary, its libraries, its
+heap and its stack lie at the same addresses in every run.
+
+A resume maps the saved regions back, opens the files again at their
+offsets and cuts them there, and returns into the loop, so the log goes on
+as if the run had not stopped. It refuses an image unless the content hash
+of the binary, the hash of the frames files and the take table, and the
+addresses of every read-only mapping equal those saved. The plusargs of the
+first start stay in force, because they are part of the image. Run time
+(wall_seconds) counts only the time that the simulation ran.
+
+A checkpoint is written every CHECKPOINT_S of wall clock (300 s) and on
+SIGTERM or SIGINT, after which the run stops with status 4. Only a build
+with one thread can be saved, because the image cannot hold the worker
+threads of a threaded model. The image is tied to Linux on x86-64 and to
+the libraries installed when the binary was built.
+
+9.5 Simulation rate
 -------------------
 
 The rate is set by the clock edges of the engine and its models, not by
 the block size, so it is nearly the same at every LOG2N. The rates measured
 with one thread on a shared machine are given below.
 
-=====  ===============  ============  ===========
-LOG2N  Simulated block  Wall clock    Rate (µs/s)
-=====  ===============  ============  ===========
-8      5.05 ms          33 to 46 s    110 to 153
-10     63.3 ms          420 s         151
-12     991 ms           7,544 s       131
-=====  ===============  ============  ===========
+=====  ==========================  ============  ===========
+LOG2N  Simulated                   Wall clock    Rate (µs/s)
+=====  ==========================  ============  ===========
+8      5.05 ms, one block          33 to 46 s    110 to 153
+8      12.6 ms, three blocks       99 to 113 s   112 to 127
+10     63.3 ms, one block          420 s         151
+12     991 ms, one block           7,544 s       131
+=====  ==========================  ============  ===========
 
-Verilator threads do not help, because the threads meet at every clock
-edge. A LOG2N 8 block ran 1.7 times slower with --threads 2 and four times
-slower with --threads 4. Compiling with -O3 instead of -O2 gave no gain.
-Stopping lin_clk after the last frame made the passes about a quarter
-faster, but the clock monitor then took it as a link loss and dropped the
-last line, so the clock keeps running as the digitizer's does.
+Threads do not help, because they meet at every clock edge. Builds of the
+one-block testbench of main at dcbe771 with 1, 2, 4 and 6 threads were run
+at LOG2N 12 on the same ingest of back-to-back frames, one after the other,
+on a machine with a load of 20 to 30 on its 15 cores. The rates are given
+below. The 6-thread run had not reached 1.024 ms after 300 s and was
+stopped. On an idle machine the threaded builds may lose less.
 
-9.5 Running
+=======  ===========
+Threads  Rate (µs/s)
+=======  ===========
+1        99.8
+2        45.7
+4        5.4
+6        under 3.4
+=======  ===========
+
+Compiling with -O3 instead of -O2 gave no gain. Stopping lin_clk after the
+last frame made the passes about a quarter faster, but the clock monitor
+then took it as a link loss and dropped the last line, so the clock keeps
+running as the digitizer's does. At 100 to 130 µs/s the three blocks, about
+2.9 s of simulated time, take six to eight hours.
+
+9.6 Running
 -----------
 
-``make -C tb/full run BUILD=folder`` builds the model and the simulator,
-writes the inputs, runs the block and prints the report, which is also
-written to run-12/report.txt. LOG2N selects a shorter block, and LIMIT_MS
-and WALL_LIMIT_S set the limits of the run.
+The targets of tb/full/Makefile are listed below. LOG2N selects a shorter
+block, BLOCKS the number of blocks (3), RUN_DIR the run folder
+(BUILD/run-LOG2N), and LIMIT_MS, WALL_LIMIT_S and CHECKPOINT_S the limits.
+
+==========  ====================================================================
+Target      Function
+==========  ====================================================================
+run         builds the model and the simulator, writes the inputs, runs and
+            reports
+build       the simulator, in BUILD/sim-LOG2N
+prepare     the inputs, in RUN_DIR
+sim         a new run from time zero, which removes the checkpoint
+resume      goes on from RUN_DIR/checkpoint.img with the same binary, then
+            reports
+report      scores the run folder, also while the run goes on
+selftest    three LOG2N 8 blocks, then the planted faults of section 9.3
+==========  ====================================================================
+
+resume has no rule that could rebuild the binary, so a binary under a
+checkpoint is never replaced by it. The report is written to
+RUN_DIR/report.txt.
 
 10 Line coverage
 ================

@@ -138,3 +138,25 @@ scoreboard: $(MODEL)
 
 clean-cases:
 	rm -rf $(addprefix $(CASE_ROOT)/,$(CASES))
+
+# ===========================================================================
+# Take table over SPI, outside CI
+# ===========================================================================
+# The normal case with the take table written word by word through ctl_spi
+# at 2.5 MHz. The load alone takes 123 ms at LOG2N 6, so the case has its
+# own limit in place of the 8 ms of the others.
+SPI_TABLE_LIMIT_MS ?= 400
+SPI_TABLE_DIR      := $(CASE_ROOT)/spi_table
+
+.PHONY: spi-table
+
+spi-table: $(SIM_DIR)/tb_top $(MODEL)
+	rm -rf $(SPI_TABLE_DIR)
+	$(COMPARE) prepare --case normal --dir $(SPI_TABLE_DIR) --log2n $(LOG2N) --seed $(SEED)
+	-$(RUN) +case=normal +dir=$(SPI_TABLE_DIR) +seed=$(SEED) +table=spi +limit_ms=$(SPI_TABLE_LIMIT_MS) \
+	    > $(SPI_TABLE_DIR)/sim.log 2>&1
+	grep -q " table loaded $$(( 2601 + (1 << $(LOG2N)) ))$$" $(SPI_TABLE_DIR)/tb_log.txt \
+	    || { echo "spi-table: the log holds no complete table load over SPI"; exit 1; }
+	! grep -q " table backdoor" $(SPI_TABLE_DIR)/tb_log.txt \
+	    || { echo "spi-table: the table was loaded through the back door"; exit 1; }
+	$(COMPARE) check --log2n $(LOG2N) $(CHECK_FLAGS) $(SPI_TABLE_DIR)

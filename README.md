@@ -50,7 +50,8 @@ Runs outside CI, each rebuilding its results from committed files:
 | `make iq`       | 4,096 by 4,096 image quality, model against float reference, into `runs/iq/` |
 | `make model`    | both Murphi models (Debian package rumur)                           |
 | `make pnr`      | synthesis, place and route (`SEEDS="1 2"` side by side), failing-path report, placement picture, compressed bitstream, summary |
-| `make full`     | one 4,096 by 4,096 block through the engine in Verilator, bit-exact at the pins against the model, step times and SDRAM efficiency, about two hours (runs/full_block.md) |
+| `make full`     | three 4,096 by 4,096 blocks through the engine in Verilator at the sustained input rate, bit-exact at the pins against the model, block period, step times, SDRAM efficiency and input staging fill, about eight hours, with a checkpoint every 5 minutes and `make -C tb/full resume` (runs/full_block.md) |
+| `make spi-table` | the normal top-level case with the whole take table loaded over SPI at 2.5 MHz, bit-exact against the model, about 45 minutes |
 | `make cdc`      | routed delay of every clock-domain pair against `flow/crossings.tsv`, after `make pnr` |
 | `make ooc-fft`  | the transform alone at 120 MHz on three seeds                       |
 | `make fault`    | single upsets in every triplicated bit, single and double errors in every SECDED RAM |

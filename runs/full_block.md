@@ -1,8 +1,8 @@
 <!-- -------------------------------------------------------------------------
-     full_block.md : first full-length block in Verilator
+     full_block.md : full-length blocks in Verilator
      ------------------------------------------------------------------------- -->
 
-# Full-length block in Verilator, commits 8e5ac95 (first run) and 7a0a24d
+# Full-length blocks in Verilator, commits 8e5ac95, 7a0a24d and dcbe771
 
 ## Run
 
@@ -85,3 +85,92 @@ two cycles to each SDRAM access.
 The block ran alone, so pass 1 did not share the memory with the drain of a
 previous block as in the schedule of the specification, section 5.3, and
 the staging margin under pass load was not exercised.
+
+## Three blocks at the sustained rate, main at dcbe771 with testbench changes
+
+The one-block run left pass 1 alone in the memory and the input staging
+without pass traffic. The testbench now sends three blocks with one line
+start every 170.9 µs and each frame at the link's peak rate, so the ingest
+of the third block overlaps the passes of the second and the drain of the
+first. Each block has its own noise seed and block number. The SDRAM
+commands are counted by the steps in progress in any slot, and the input
+staging fill is sampled on every link_in clock.
+
+Verilator 5.046 refuses `--savable` with `--timing` ("Unsupported:
+--timing and --savable not supported together"), so the simulation loop
+saves the whole process image every 5 minutes and on SIGTERM, and `make -C
+tb/full resume` goes on from it with the same binary. The tree was main at
+dcbe771 with the changes to tb/full, tools/full_report.py and the
+Makefiles. No RTL was changed.
+
+### LOG2N 8, three blocks
+
+`make -C tb/full sim LOG2N=8` was killed with SIGKILL after 60 s and
+resumed from the checkpoint written at 40 s of run time (4.18 ms
+simulated). That build did not yet write the SDRAM counts during the run. The resumed run ended and passed. A second run without a stop,
+then `make -C tb/full selftest`, passed with the same figures, and the
+self-test failed each of its 14 planted faults.
+
+    Output lines: 768 received, 256 + 256 + 256 of 256 bit-exact against the model, by block.
+    PASS 3 blocks, 768 lines bit-exact, every figure within its target
+
+The figures are given below. Times are at LOG2N 8, where the period is
+0.7 s · (256 / 4,096)² = 2.734 ms.
+
+| Figure                               | Block 1  | Block 2  | Block 3  |
+|--------------------------------------|----------|----------|----------|
+| Pass 1                               | 0.735 ms | 0.795 ms | 0.735 ms |
+| Pass 2                               | 0.779 ms | 0.776 ms | 0.743 ms |
+| Drain at the pins                    | 1.795 ms | 1.795 ms | 1.795 ms |
+| Wait for pass 1                      | 0        | 0        | 0        |
+| Block period (pass 1 to pass 1)      |          | 2.734 ms | 2.734 ms |
+
+Pass 1 of block 2 is 8 % longer than that of block 1, because it shares
+the memory with the drain of block 1. The efficiency was 90.0 % over the
+run and 90.4 % while ingest, passes and drain ran together. The longest
+pair write took 2.3 µs against a line of 2.6 µs, and the input staging held
+at most 2 of its 4 lines, with no overflow.
+
+### LOG2N 12, three blocks
+
+`make -C tb/full sim report BUILD=/var/cache/iwaki-sar/full3` started at
+03:41 UTC with CHECKPOINT_S=300. A second copy of the same binary in
+another folder was killed with SIGKILL at 16.4 ms and resumed from its
+checkpoint at 13.7 ms (1.0 GB). Its log, without the run-time fields, was
+identical to the log of the uninterrupted run up to 21.5 ms, where it was
+stopped. A checkpoint of another binary and one of a folder whose take
+table had been changed were refused.
+
+At 06:04 UTC, after 8,550 s of run time (120 µs/s), the run had reached
+1,026.0 ms. Block 1 was in pass 2 and block 2 in ingest. Block 1 closed at
+701.09 ms and its pass 1 started in the same ctrl cycles and took 186.51 ms,
+the core's own time, as in the one-block run. Its pass 2 was expected to
+end at about 1.07 s. No output line had come out yet. The counts of the
+report at 1,015.8 ms are given below.
+
+    ingest          87483098  0         8388608   89634      9.6 %   86.2 %
+    ingest, passes  39322327  13760622  17524864  40290      79.6 %  91.1 %
+    SDRAM efficiency, whole run      90.0 %             70 % plan, 85 % expected  met
+    Longest ingest pair write        35.5 us            41.1 us, one input line   met
+    Input staging, most lines taken  2 of 4 (margin 2)  no overflow               met
+
+The progress is shown by `tail -1 /var/cache/iwaki-sar/full3/run-12/tb_log.txt`
+and scored so far by `make -C tb/full report BUILD=/var/cache/iwaki-sar/full3`.
+A stopped run goes on with `make -C tb/full resume
+BUILD=/var/cache/iwaki-sar/full3`.
+
+### Threads
+
+Builds of the one-block testbench with 1, 2, 4 and 6 threads ran the same
+ingest at LOG2N 12 one after the other, on a machine with a load of 20 to
+30 on its 15 cores. One thread ran at 99.8 µs/s, two at 45.7, four at 5.4,
+and six had not reached 1.024 ms after 300 s. The run uses one thread,
+which is also the only build whose image can be saved.
+
+### Not checked
+
+The LOG2N 12 run had not finished when this was written, so its output
+lines, SDRAM counts under full load, block periods and the drain of every
+block are open. The checkpoint was tested by one kill and resume at each
+size, and only on this machine. The threaded rates were measured on a
+loaded machine and may be less poor on an idle one.
