@@ -682,15 +682,15 @@ fanout of its own. The cases worked are listed below.
        The controller and the movers take the vote into registers of each
        copy, which the copies vote again, and the read valid into the
        mover's first datapath register, as before.
-       The push strobes, the read credit pulse of the buffers and the data
-       words are single, as the buffer pointers are. An upset there adds or
-       drops one word, which parity does not see.
+       The push strobes and read credit pulses are held in one register per
+       mover copy, and each controller copy takes its own field. The data
+       words carry parity. The queue counts and pointers behind the strobes
+       are single, so an upset there can still add or drop one word.
      - unit-sdram upsets (one bit of one copy every 23 cycles, port
        registers included); make fault, the mem_ingest, mem_pass, mem_drain
        and sdram_control campaigns with the per-copy ports voted as the
-       receiver votes them (all upsets removed within 3 cycles). The single
-       strobe, word and credit registers stay unprotected, and the planted
-       run shows each of them reaching the port.
+       receiver votes them (all upsets removed within 4 cycles); mem_smoke
+       upset (one strobe copy flipped 41 times passes, two copies fail).
    * - 8
      - Efficiency. A walk now takes 2 cycles from request to the generator
        and 3 back, so a one-visit walk (azimuth at N = 64) frees its
@@ -701,3 +701,73 @@ fanout of its own. The cases worked are listed below.
        least 32 cycles after the walk loaded, and the request arrives within
        5. unit-sdram full and efficiency give the same figures as before the
        change (*Chirp-Scaling Engine: SDRAM Controller*, section 6).
+
+5 I/O-cell capture and registered views
+=======================================
+
+The SDRAM data pins were given input, output and enable registers in their
+I/O cells on the sdram clock, with the read window placed by the phase of
+the forwarded SDRAM clocks (*Chirp-Scaling Engine: I/O Timing*, section 4).
+The board reset is registered in its I/O cell and filtered per synchronizer
+copy. The ingest copies register the staging view at their input, the pass
+copies register the message fields they act on, and pass 3 takes its reset
+through a local stage. The cases worked are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Read latency. The capture moved from two PLL phases into the I/O
+       cells, and one fabric stage was added for channel B's distance. A
+       controller that still counted 8 cycles would take the word before
+       or after the one read.
+     - serious
+     - READ_LATENCY is 11 (4 cycles from the decision to the pins, 5 to
+       the input registers, 2 to the first read register of sdram_core) in
+       engine_top, the controller default, the upset campaign and the
+       netlist test.
+     - unit-sdram early_read and late_read (latency 10 and 12 must fail);
+       tb_top all 17 cases; the SDRAM netlist case
+   * - 2
+     - Short board reset. A low pulse of rst_n shorter than one sdram cycle
+       is sampled by some filters and missed by others, so some copies
+       reset and others do not.
+     - minor
+     - Each filter needs two low samples in a row, so a pulse of one cycle
+       or less resets no copy, and 24 ns always resets all of them.
+       doc/interface.rst gives the 24 ns minimum.
+     - unit-reset (pulse filtering and 16 upsets); a one-sample filter
+       variant fails it
+   * - 3
+     - Stale staging view. The ingest copies see the staging view a cycle
+       later than before, so just after a release a copy could still see
+       the released line at the head and write it twice.
+     - serious
+     - Every copy already waits 3 cycles after a release, a phase change or
+       a message before it decides again, which covers the extra cycle.
+     - mem_smoke smoke and repeats (every sample of every pass);
+       tb_top all 17 cases. No assertion checks the wait alone.
+   * - 4
+     - Late pass message. The pass copies act on START_PASS and RESET_SEEN
+       one cycle after the ingest and drain copies.
+     - none found
+     - \-
+     - START_PASS is for the pass mover only, and each mover flushes on its
+       own after RESET_SEEN, so no decision depends on the order of the
+       three. tb_top all 17 cases, the reset cases included.
+   * - 5
+     - Held table word. An upset in one core_glue word copy stayed until
+       the next table load, so a second upset in another copy of the same
+       bit later would have written a wrong table word.
+     - serious
+     - The word copies hold only while their own write waits for the seed
+       table and reload from the staged word in every other cycle.
+     - ctl_core (table burst with glue upsets); the engine upset subset of
+       make test, which saw four word bits never return before the fix
+

@@ -22,7 +22,7 @@ given in *Chirp-Scaling Engine: Pins and Banks*.
 Port                   Dir    Width  I/O type  Side         Function
 =====================  =====  =====  ========  ===========  ==========================================
 clk_osc                in     1      LVCMOS25  left         25 MHz board oscillator (assumed figure)
-rst_n                  in     1      LVCMOS25  left         board reset, active low
+rst_n                  in     1      LVCMOS25  left         board reset, active low, at least 24 ns
 spi_sck                in     1      LVCMOS25  left         SPI clock, mode 0
 spi_cs_n               in     1      LVCMOS25  left         SPI chip select, active low
 spi_mosi               in     1      LVCMOS25  left         SPI data in
@@ -51,6 +51,12 @@ sd_dq_b                inout  32     LVCMOS33  bottom, top  SDRAM data, channel 
 The LVDS ports are single ports placed on the A pad of a true-LVDS pair, and
 the B pad carries the complement. The SDRAM byte masks are tied low on the
 board.
+
+rst_n is sampled on the 125 MHz sdram clock, so the oscillator must run
+while it is low. A low level of at least 24 ns resets every domain two to
+three sdram cycles after the falling edge, and a low pulse of one sdram
+cycle or less is ignored. A loss of PLL lock resets the engine without
+rst_n (*Chirp-Scaling Engine: Specification*, section 8.1).
 
 2 SPI register port
 ===================
