@@ -196,15 +196,29 @@ SEEDS ?= $(SEED)
 # Copy placement rules applied before routing (flow/copy_regions.py)
 COPY_RULES ?= regions,tiles
 
+# With rule 1 the engine is placed twice. The regions are cut from a first
+# placement without them, and the second placement keeps every control copy
+# inside its region, so that the placer and not the moves puts the other
+# logic around them.
+COPY_PLACE := $(findstring regions,$(COPY_RULES))
+
 pnr: $(addprefix pnr-seed,$(SEEDS))
 
 pnr-seed%: $(BUILD)/synth/engine.json
 	rm -rf $(BUILD)/pnr/seed$*
 	mkdir -p $(BUILD)/pnr/seed$*
+	$(if $(COPY_PLACE),nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf constraints/engine.lpf \
+	    --placer static --router router2 --seed $* --no-route \
+	    --write $(BUILD)/pnr/seed$*/free.json -l $(BUILD)/pnr/seed$*/free.log > /dev/null)
+	$(if $(COPY_PLACE),COPY_RULES= COPY_REGIONS=$(BUILD)/pnr/seed$*/bands.tsv \
+	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(BUILD)/pnr/seed$*/free.json --lpf constraints/engine.lpf \
+	    --no-pack --run flow/copy_regions.py -l $(BUILD)/pnr/seed$*/bands.log > /dev/null)
+	rm -f $(BUILD)/pnr/seed$*/free.json
 	PLACEMENT_DUMP=$(BUILD)/pnr/seed$*/placement.tsv COPY_REGIONS=$(BUILD)/pnr/seed$*/regions.tsv \
-	COPY_RULES=$(COPY_RULES) \
+	COPY_RULES=$(COPY_RULES) COPY_BANDS=$(if $(COPY_PLACE),$(BUILD)/pnr/seed$*/bands.tsv) \
 	nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf constraints/engine.lpf \
 	    --placer static --router router2 --seed $* \
+	    $(if $(COPY_PLACE),--pre-place flow/copy_constraints.py) \
 	    --pre-route flow/copy_regions.py --pre-route flow/dump_placement.py \
 	    --textcfg $(BUILD)/pnr/seed$*/engine.config --write $(BUILD)/pnr/seed$*/routed.json \
 	    --report $(BUILD)/pnr/seed$*/report.json --detailed-timing-report \

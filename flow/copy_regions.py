@@ -16,6 +16,9 @@ SLICE_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 # few stray cells do not stretch them across the die
 TRIM = 0.01
 
+# LUTs and flip-flops of one logic tile
+TILE_CELLS = 16
+
 # Search radius in tiles for rule 2 swaps
 REGISTER_RADIUS = 10
 
@@ -141,29 +144,56 @@ for name, key in owner.items():
     site = SITE.match(str(cells[name].bel))
     domain_points[key[0]].append((int(site.group(1)), int(site.group(2)), key[1]))
 
+# Regions come from an earlier placement of the same netlist when one is
+# given, and from this placement otherwise
+bands_path = os.environ.get("COPY_BANDS", "")
 bands = {}
-for domain, points in sorted(domain_points.items()):
-    xs = sorted(p[0] for p in points)
-    ys = sorted(p[1] for p in points)
-    trim = int(len(points) * TRIM)
-    x0, x1 = xs[trim], xs[-1 - trim]
-    y0, y1 = ys[trim], ys[-1 - trim]
-    axis = 0 if x1 - x0 >= y1 - y0 else 1
-    along = xs if axis == 0 else ys
-    cuts = [along[trim], along[len(along) // 3], along[2 * len(along) // 3],
-            along[-1 - trim] + 1]
+if bands_path:
+    with open(bands_path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 6:
+                raise RuntimeError("copy_regions: bad line in %s: %s" % (bands_path, line))
+            bands[(fields[0], int(fields[1]))] = tuple(int(v) for v in fields[2:])
+    unknown = set(owner.values()) - set(bands)
+    if unknown:
+        raise RuntimeError("copy_regions: no region for %s" % sorted(unknown))
+else:
+    for domain, points in sorted(domain_points.items()):
+        xs = sorted(p[0] for p in points)
+        ys = sorted(p[1] for p in points)
+        trim = int(len(points) * TRIM)
+        x0, x1 = xs[trim], xs[-1 - trim]
+        y0, y1 = ys[trim], ys[-1 - trim]
+        axis = 0 if x1 - x0 >= y1 - y0 else 1
+        along = xs if axis == 0 else ys
+        cuts = [along[trim], along[len(along) // 3], along[2 * len(along) // 3],
+                along[-1 - trim] + 1]
 
-    # Copies in the order of their mean position, nearest band first
-    means = []
-    for copy in range(3):
-        own = [p[axis] for p in points if p[2] == copy]
-        means.append((sum(own) / len(own), copy))
-    for index, (_, copy) in enumerate(sorted(means)):
-        low, high = cuts[index], cuts[index + 1] - 1
-        if axis == 0:
-            bands[(domain, copy)] = (low, y0, high, y1)
-        else:
-            bands[(domain, copy)] = (x0, low, x1, high)
+        # A band holds its copy at a quarter of the slice capacity or less.
+        # The few copy cells of a link domain otherwise give bands of no width.
+        copy_cells = max(sum(1 for p in points if p[2] == copy) for copy in range(3))
+        across = (y1 - y0 + 1) if axis == 0 else (x1 - x0 + 1)
+        width = max(1, -(-copy_cells * 4 // (TILE_CELLS * across)))
+        for index in range(1, 4):
+            cuts[index] = max(cuts[index], cuts[index - 1] + width)
+        edge = max(tile[axis] for tile in logic_tiles) + 1
+        if cuts[3] > edge:
+            cuts = [cut - (cuts[3] - edge) for cut in cuts]
+
+        # Copies in the order of their mean position, nearest band first
+        means = []
+        for copy in range(3):
+            own = [p[axis] for p in points if p[2] == copy]
+            means.append((sum(own) / len(own), copy))
+        for index, (_, copy) in enumerate(sorted(means)):
+            low, high = cuts[index], cuts[index + 1] - 1
+            if axis == 0:
+                bands[(domain, copy)] = (low, y0, high, y1)
+            else:
+                bands[(domain, copy)] = (x0, low, x1, high)
 
 
 def inside(key, x, y):
@@ -311,7 +341,7 @@ def tile_of(name):
 
 
 cell_moves = 0
-for site in list(slices):
+for site in list(slices) if "regions" in rules else ():
     owners = site_owners(site)
     if len(owners) < 2:
         continue

@@ -6,8 +6,9 @@
 Chirp-Scaling Engine: Floorplan
 =================================
 
-The engine is placed by nextpnr's static placer without region constraints,
-and the triplicated copies are then moved into their regions before routing.
+The engine is placed by nextpnr's static placer. The control copies are
+kept in regions by region constraints in a second placement, and the
+register copies are moved apart before routing.
 The die of the LFE5U-85F has logic tiles in columns 2 to 124 and rows 2 to
 93, block RAM rows at 22, 46, 70 and 82 and multiplier rows at 10, 34 and
 58. The SDRAM pads lie on the top and bottom rows, the input link on the
@@ -82,39 +83,61 @@ with the copy of that flip-flop, or with none.
 
 Each clock domain gets three regions for its control copies, one per copy.
 The copies of the sdram domain (movers and SDRAM controller), of the core
-domain (sequencer and scrubber) and of the ctrl domain (register file and
-SPI port) take part of the die each in the unconstrained placement, and
-that area is cut into three adjacent bands, so that each copy stays near its
-consumers. The area is the bounding box of the domain's copy cells without
-the outer 1 % of cells on each side. It is cut across its longer side at
-the first and second thirds of the copy cells, so each band holds as many
-copy cells as one copy has. The copy whose cells lie furthest to the low
-side gets the low band.
+domain (sequencer and scrubber), of the ctrl domain (register file and SPI
+port) and of the two link domains take part of the die each in a placement
+without regions, and that area is cut into three adjacent bands, so that
+each copy stays near its consumers. The area is the bounding box of the
+domain's copy cells without the outer 1 % of cells on each side. It is cut
+across its longer side at the first and second thirds of the copy cells,
+so each band holds as many copy cells as one copy has. The copy whose cells
+lie furthest to the low side gets the low band.
 
-The regions of seed 2 on the netlist of commit b92ee6a, placed by the
-flow of this tree, are listed below with the number of control copy cells
-of each domain (tile columns X and rows Y, inclusive).
+The regions of seed 1 on the netlist of this tree (main at 96290f0 with
+the flow of this tree) are listed below with the number of control copy
+cells of each copy (tile columns X and rows Y, inclusive).
 
-======  ======  ================  ================  ================
-Domain  Cells   Copy 0            Copy 1            Copy 2
-======  ======  ================  ================  ================
-sdram   12,436  X74-97, Y2-69     X4-25, Y2-69      X26-73, Y2-69
-core     3,574  X55-68, Y8-38     X47-54, Y8-38     X2-46, Y8-38
-ctrl     5,391  X25-37, Y2-23     X2-14, Y2-23      X15-24, Y2-23
-======  ======  ================  ================  ================
+========  ====================  ================  ================  ================
+Domain    Cells (copy 0, 1, 2)  Copy 0            Copy 1            Copy 2
+========  ====================  ================  ================  ================
+sdram     4,344, 4,418, 4,415   X41-120, Y2-18    X41-120, Y19-75   X41-120, Y76-93
+core      1,445, 1,472, 1,686   X14-97, Y2-93     X98-106, Y2-93    X107-120, Y2-93
+ctrl      1,959, 1,957, 1,999   X2-37, Y16-29     X2-37, Y30-43     X2-37, Y2-15
+link_in   261, 258, 454         X40-54, Y67-93    X27-39, Y67-93    X4-26, Y67-93
+link_out  12, 14, 16            X115-116, Y2-3    X117-118, Y2-3    X119-120, Y2-3
+========  ====================  ================  ================  ================
 
-The regions are chosen anew on every seed from its own placement.
-``flow/copy_regions.py`` writes them, with the number of moves, to
-``regions.tsv`` in the folder of the seed, and the placement picture
-outlines them in red, green and blue for copies 0, 1 and 2.
+A band is made wide enough that its copy fills at most a quarter of the
+LUT and flip-flop sites in it (16 per tile), and bands that would then run
+off the die are shifted back inside. Without this the few copy cells of
+the link_out domain gave bands of no width, and the static placer stopped
+on an assertion (``placer_static.cc:916``).
 
-2.2 Moves after placement
--------------------------
+The regions are chosen anew on every seed from its own first placement.
+They are kept in ``bands.tsv`` in the folder of the seed, the regions and
+moves of the final placement in ``regions.tsv``, and the placement picture
+outlines the regions in red, green and blue for copies 0, 1 and 2.
 
-The engine is placed by the static placer without regions, and the script
-``flow/copy_regions.py`` then moves the copies in nextpnr before routing
-(``--pre-route``). It works on whole slices, so that a LUT keeps the
-flip-flop it feeds, in the steps below.
+2.2 Placement with regions
+--------------------------
+
+With rule 1 in ``COPY_RULES`` (the default), ``make pnr`` places every
+seed twice in the steps below. Without it the engine is placed once,
+without regions.
+
+1. The static placer places the engine without regions and the placement
+   is written out.
+2. ``flow/copy_regions.py`` runs on the written placement with no rule
+   applied (``--run``) and writes the regions to ``bands.tsv``.
+3. The engine is placed again from the netlist with the same seed.
+   ``flow/copy_constraints.py`` (``--pre-place``) creates the regions and
+   constrains every control copy cell to its region, so the
+   legaliser and the annealing refinement keep the copies inside and place
+   the other logic around them.
+4. ``flow/copy_regions.py`` (``--pre-route``) takes the regions of step 2,
+   moves the few copy cells left outside, and applies rule 2.
+
+The moves of step 4 work on whole slices, so that a LUT keeps the
+flip-flop it feeds, in the order below.
 
 1. A cell of a second copy leaves a shared slice for a free site in its
    own region.
@@ -138,69 +161,99 @@ the slice. Every move is checked with nextpnr's own legality check of the
 tiles it touches and undone if illegal. The script fails if any logic tile
 is illegal at the end or any flip-flop fed on DI has left its LUT.
 
-The moves of both seeds are listed below (netlist of b92ee6a, flow of this
-tree). The script takes about a minute.
+Moving the copies of an unconstrained placement into their regions was
+tried first. It needed about 3,000 slice moves and 500 tile swaps per seed
+on the netlist of commit b92ee6a, displaced logic travelled far from its
+nets, and router2 started at 1.7 times the overuse of the same placement
+without moves and did not finish its second iteration in 45 minutes.
 
-====  =====  ======  ======  ======  ================  ==============
-Seed  Tiles  Slices  Chains  Cells   Outside a region  Register moves
-====  =====  ======  ======  ======  ================  ==============
-1     514    2,802   92      3,112   0                 1,457
-2     599    2,777   88      3,280   0                 1,457
-====  =====  ======  ======  ======  ================  ==============
+Refining the moved placement in nextpnr 0.11.1 is not possible, for the
+reasons below, which were found on a small test design and, for the
+settings, on the engine.
 
-Region constraints in nextpnr were tried first and dropped for the
-reasons below.
+- A placement written with ``--write`` and read back with ``--no-pack``
+  keeps every cell on its bel, but the SA placer moves only cells without
+  a bel, so it moved none, and nextpnr then stopped with an internal error
+  (``dict::at()``). The static and HeAP placers stopped with the same
+  error.
+- The settings stored in a written design override ``--placer`` and
+  ``--router`` when it is read back, so the placer and router of the
+  first run are used unless the stored settings are edited.
 
-- The static placer does not converge with region constraints. The
-  sequencer alone with three regions did not place in 15 minutes, against
-  12 seconds without them.
-- HeAP with 318 regions (every group) made no progress in its first
-  iteration, with 18 regions at 35 % fill found no legal place for a cell of
-  a pass mover copy, and with 18 regions at 15 % fill placed the engine but
-  left 23,381 overused wires after 7 routing iterations.
-- Without regions, HeAP's placement of the engine did not route either.
+The static placer does honour regions in its legaliser, and its
+annealing refinement keeps every move inside a cell's region. An earlier
+trial, with three regions on the sequencer alone, did not place in 15
+minutes. On the netlist of commit 8d174c7 the second placement took about
+as long as the first, but on the netlist of this tree its final
+legalisation had not finished after 15 minutes (section 2.3). HeAP with
+318 regions (every group) made no progress in its first iteration, and
+with 18 regions it either found no legal place for a copy or left a
+placement that did not route.
 
 2.3 Routed results
 ------------------
 
-Seeds 1 and 2 were run with ``make pnr SEEDS="1 2"`` on the netlist of
-commit b92ee6a with the flow of this tree, and are compared below with the
-routed runs of the same netlist and seeds without the moves. The placer's
-estimates before the moves equal those of the runs without them on both
-seeds, so the placement is the same up to the moves. The first router
-iteration shows what the moves cost in wiring.
+Seed 1 was placed and routed with and without regions on two netlists,
+each with router2 on a machine shared with other runs. The first pair
+uses the netlist of commit 8d174c7 with the flow of this tree. The run
+without regions was placed once, written, and routed from the written
+placement. The run with regions took its regions from seed 1 of commit
+b92ee6a, since no placement of 8d174c7 existed yet, so they fit that
+netlist less well than regions of its own would.
 
-====================================  ==============  ==============
-Figure                                Seed 1          Seed 2
-====================================  ==============  ==============
-Wires, first iteration, without       1,099,788       1,094,057
-Wires, first iteration, with          1,240,435       1,239,806
-Overuse, first iteration, without     96,610          91,079
-Overuse, first iteration, with        166,471         164,261
-Rule 1 pairs overlapping, without     21 of 21        21 of 21
-Rule 1 pairs overlapping, with        0 of 21         0 of 21
-Rule 2 bits sharing a tile, without   849 of 871      852 of 871
-Rule 2 bits sharing a tile, with      0 of 871        0 of 871
-====================================  ==============  ==============
+====================================  ==================  ================
+Figure (netlist 8d174c7, seed 1)      Without regions     With regions
+====================================  ==================  ================
+Placer wire length after refinement   510,681             656,353
+Refinement time                       747 s               537 s
+Placer estimate, sdram (MHz)          91.45               77.21
+Placer estimate, core (MHz)           80.68               76.93
+Moves before routing, tiles           none                47
+Moves before routing, slices, chains  none                101, 7
+Moves before routing, cells           none                370
+Register copies moved, not moved      none                1,504, 8
+Wires, first iteration                1,095,271           1,138,072
+Overuse, first iteration              95,420              111,881
+Routed                                yes, 96 iterations  not known
+====================================  ==================  ================
 
-An earlier form of the script moved single flip-flops away from the LUT
-that fed them on DI. nextpnr accepted the placement as legal, and router2
-stopped at once on both seeds (``Failed to route arc 43.0 of net
-'pair_mode'``, a LUT output to the DI input of another slice). The script
-now moves such pairs together and checks every pair at the end.
+The run with regions starts routing at 1.17 times the overuse of the run
+without them, against 1.7 times for the moves alone on b92ee6a. Its
+router iterations took 3 to 15 minutes each against about 9 seconds
+without regions, and it stood at 35,154 overused wires after iteration 5,
+about 35 minutes into routing, when this was written. Whether it routes
+is not known. Rule 2 was left unmet on 8 register bits of that run, for
+which no free or matching flip-flop site was found within 10 tiles. The
+run without regions lost the clock constraints when its
+placement was read back (nextpnr reports every clock against 12 MHz), so
+its routed clocks (sdram 96.06 MHz, core 86.60 MHz) come from a router
+that was not driven by the real targets and are not comparable with a
+normal run.
 
-The copy figures with the moves come from the placement that the script
-hands to the router, checked by the placement check against the netlist of
-the routed run without moves, since the routed designs were not written.
-Routing did not finish in these runs. After 45 minutes router2 had not
-completed its second iteration on either seed, on a machine shared with
-other runs, where the same seeds without the moves routed whole in 6 to
-27 minutes. Whether the moved placement routes, and the clocks it reaches,
-are not known yet, so the cost of the moves in timing is not measured. The
-first iteration shows 13 % more wire in use and 1.7 to 1.8 times the
-overuse. The regions of the sdram domain span 56 to 68 rows and most of the
-die's width, so the slices swapped out of them travel far, and smaller
-regions for that domain are the first thing to try.
+On the netlist of this tree (main at 96290f0), ``make pnr-seed1
+COPY_RULES=`` places once without regions and routed in 88 router2
+iterations (1,047 s). The copy check fails on it as expected (rule 1 on
+40 groups, 851 of 874 register bits sharing a tile). Its clocks are
+listed below.
+
+========  ============  ===================
+Clock     Target (MHz)  Without regions
+========  ============  ===================
+link_in   100           107.00
+sdram     125           84.05
+core      90            80.81
+link_out  75            100.44
+ctrl      50            77.38
+========  ============  ===================
+
+The same seed with ``make pnr-seed1`` (both rules) stopped in the second
+placement, because the regions of the link_out domain had no width and
+the static placer failed an assertion. With the band width rule of
+section 2.1 the regions were cut again from the placement of the run
+without regions and the second placement was started by hand with the
+commands of the flow. Its final legalisation had not finished after more
+than 15 minutes, so no routing figure exists for the netlist of this tree
+with regions, and ``make pnr`` has not been run through with this flow.
 
 2.4 Copies in the netlist
 -------------------------
