@@ -35,13 +35,17 @@ The test command, which CI runs from `.ci/run` as `make -j 6 test`, is
     make test
 
 It lints the whole RTL, runs the model self-tests, the Python tests, the
-256 by 256 image-quality run, the pin check and its 23 bad constraint files,
+256 by 256 image-quality run, the pin check and its bad constraint files,
 the unit testbenches (transform, phase and framing units bit-exact against
-the model, link, SDRAM, control, reset-synchronizer upsets), the four
-planted faults of `tests/mutations/table.tsv`, all 17 cases of the top-level
-testbench bit-exact against the model, synthesis of the whole engine at
-LOG2N 12 and a pack for the LFE5U-85F CABGA554. A clean clone passed it
-with an empty HOME in 721 s (commit 9fb4d50).
+the model, link, SDRAM, movers, control, reset-synchronizer upsets), the
+eight planted faults of `tests/mutations/table.tsv`, all 17 cases of the
+top-level testbench bit-exact against the model, a drawn subset of the
+engine upset campaign, synthesis of the whole engine at LOG2N 12, the logic
+of each unit against the requirements' table, the check of single
+registers after voters, the check that every copy module has three live
+copies in the engine netlist, and a pack for the LFE5U-85F CABGA554.
+A clean clone passed it with an empty HOME in 1,572 s on a machine
+shared with place-and-route runs (commit c7e032f).
 
 Runs outside CI, each rebuilding its results from committed files:
 
@@ -49,16 +53,21 @@ Runs outside CI, each rebuilding its results from committed files:
 |-----------------|---------------------------------------------------------------------|
 | `make iq`       | 4,096 by 4,096 image quality, model against float reference, into `runs/iq/` |
 | `make model`    | both Murphi models (Debian package rumur)                           |
-| `make pnr`      | synthesis, place and route (`SEEDS="1 2"` side by side), failing-path report, placement picture, compressed bitstream, summary |
+| `make pnr`      | synthesis, place and route (`SEEDS="1 2"` side by side), copy moves of `COPY_RULES`, failing-path and hold report, copy placement check and picture, compressed bitstream, summary |
 | `make full`     | three 4,096 by 4,096 blocks through the engine in Verilator at the sustained input rate, bit-exact at the pins against the model, block period, step times, SDRAM efficiency and input staging fill, about eight hours, with a checkpoint every 5 minutes and `make -C tb/full resume` (runs/full_block.md) |
 | `make spi-table` | the normal top-level case with the whole take table loaded over SPI at 2.5 MHz, bit-exact against the model, about 45 minutes |
 | `make cdc`      | routed delay of every clock-domain pair against `flow/crossings.tsv`, after `make pnr` |
 | `make ooc-fft`  | the transform alone at 120 MHz on three seeds                       |
-| `make fault`    | single upsets in every triplicated bit, single and double errors in every SECDED RAM |
+| `make fault`    | the unit upset campaigns and the engine campaign: every triplicated bit flipped in the top-level testbench, single and double errors in every SECDED RAM |
 | `make coverage` | line coverage of `rtl/` under the 17 top-level cases, 90 % required |
 | `make fourstate` | normal and link-reset cases under Icarus, unknowns counted on every control pin after reset |
 | `make netlist-engine` | the synthesized engine at LOG2N 6 in the top-level testbench, normal case |
 | `python3 tb/netlist/run.py` | synthesized transform and SDRAM controller against their RTL |
+
+`make pnr` applies both copy rules with `COPY_RULES=regions,tiles`, which
+places each seed twice (section 2 of doc/parts/floorplan.rst). That flow has not
+yet finished a routed run, so the routed figures below were made with
+`COPY_RULES=` (no copy moves), as run 12 of runs/pnr_seventh.md records.
 
 `build/` holds every product and is never committed.
 
@@ -74,145 +83,187 @@ from the run records in `runs/`.
 | ISLR within 0.2 dB of the float reference    | worst difference 0.01 dB                      | 91f6577 | met   |
 | Resolution within 3 %                        | worst difference 0.04 %                       | 91f6577 | met   |
 | Seed expansion phase error (0.01 rad)        | 2.2e-5 rad                                    | 91f6577 | met   |
-| RTL bit-exact with the model, short blocks   | 17 of 17 top-level cases exact at LOG2N 6     | b92ee6a | met   |
-| Single upsets in triplicated state masked    | 19 campaigns, every upset masked and removed, per-copy ports voted as the receiver votes them | 58c5d21 | met for the units tested |
-| SECDED single errors corrected, doubles flagged | 1,034 injections, all as required          | 58c5d21 | met   |
+| RTL bit-exact with the model, short blocks   | 17 of 17 top-level cases exact at LOG2N 6     | c7e032f | met   |
+| Every triplicated bit of the engine flipped in the top-level testbench | 8,868 copy bits in 96 one-copy batches, all masked, 52 not removed before the case ended (runs/fault_engine.md); subset of 456 of 10,911 bits on the final RTL, all masked and removed | dcbe771 RTL, 8612795 | masked; removal missed |
+| Unit upset campaigns                         | 19 of 19 campaigns pass, every upset masked       | c7e032f | met for the units tested |
+| SECDED single errors corrected, doubles flagged | engine: 319 singles bit-exact, 10 of 16 doubles flagged and 6 never read (dcbe771 RTL); subset: 64 singles, 2 of 2 doubles flagged | dcbe771 RTL, 8612795 | met where read |
+| Single registers after voters                | 0 unlisted; 259 waived with their protection, 352 open (`make postvoter`) | 1a7915b | open rows listed |
+| Three live copies of every copy module in the engine netlist | 10 modules, fft_tmr_reg 906 instances in 302 groups (`make tmr`) | c7e032f | met   |
+| Planted faults caught by CI's checks         | 8 of 8 (transform, framing, sequencer, drain mover, SDRAM scheduler, two constraints) | e1c32d0 | met   |
 | Synthesized netlist matches RTL (units)      | transform, multiplier and SDRAM controller, 8 cases | 92cf551, 6c74005 | met for those units |
-| Line coverage of the RTL (90 %)              | 92.2 % of 3,592 lines, nothing excluded (`make coverage`) | 97988d9 | met   |
-| Four-state run, no unknown control output    | normal and reset_link_in: no unknown pin after reset, both bit-exact (`make fourstate`) | 9fb4d50 | met   |
-| Netlist smoke test of the whole engine       | normal case bit-exact on the synthesized engine at LOG2N 6 (`make netlist-engine`); a planted netlist fault caught on c170fb4 | 9fb4d50 | met   |
+| Line coverage of the RTL (90 %)              | 92.4 % of 3,651 lines, nothing excluded (`make coverage`) | a403a0c | met   |
+| Four-state run, no unknown control output    | normal and reset_link_in: no unknown pin after reset, both bit-exact (`make fourstate`) | a403a0c | met |
+| Netlist smoke test of the whole engine       | normal case bit-exact on the synthesized engine at LOG2N 6 (`make netlist-engine`); a planted netlist fault caught on c170fb4 | 9fb4d50 | met, not repeated |
 | Transform alone at 120 MHz (core 90 MHz)     | 128.5 to 136.1 MHz, 3 seeds                   | 92cf551 | met   |
-| Phase units alone at 120 MHz                 | 133.3 to 143.7 MHz, 4 seeds                   | 1ab96b6 | met   |
-| SDRAM controller alone at 166 MHz (125 MHz)  | 177.5 to 193.2 MHz, 8 seeds; with the movers far apart, no path between them over 6.02 ns | c650635, 65404ce | met   |
-| Controller and movers together at 166 / 120 MHz | 141.8 to 149.9 / 122.3 to 135.9 MHz, 3 seeds | 65404ce | sdram missed |
-| Input link alone at 133 / 166 MHz            | 146.0 / 178.0 MHz worst of 4 seeds            | 05e8c90 | met   |
+| Phase units alone at 120 MHz                 | 135.3 to 141.7 MHz, 3 seeds                   | 36134f9 | met   |
+| SDRAM controller core alone at 166 MHz (125 MHz) | 166.4 MHz, seed 1                         | 7cfc9a8 | met   |
+| Controller and movers together at 166 / 120 MHz | 148.8 to 157.1 / 129.4 to 130.8 MHz, 3 seeds | 7cfc9a8 | sdram missed |
+| Input link alone at 133 / 166 MHz            | 144.0 to 150.0 / 168.4 to 174.3 MHz, 4 seeds  | 065fb80 | met   |
 | Output formatter alone at 100 MHz (75 MHz)   | 141.1 MHz worst of 4 seeds                    | 7c54c48 | met   |
-| Sequencer alone at 120 MHz, registers at 66  | 121.0 / 85.0 MHz worst of 3 seeds             | 68500ca, 681eaf8 | met   |
-| SDRAM efficiency with refresh (plan 70 %, target 85 %) | 90.6 % over a 4,096 by 4,096 block (`make full`) | 7a0a24d | met   |
-| Full-length block bit-exact at the pins      | 4,096 of 4,096 lines (runs/full_block.md)     | 7a0a24d | met   |
-| Block period 0.7 s                           | passes 1 and 2 373.1 ms, drain 448.2 ms, SDRAM busy 444.5 ms | 7a0a24d | met   |
-| Whole device routed, every clock met         | seed 2: link_in 116.3, link_out 111.2, ctrl 59.2 MHz met; core 81.9, sdram 79.3 MHz missed. Best sdram 92.7 MHz (seed 4). Seeds 1, 2, 4 of 4 routed (runs/pnr_sixth.md) | b92ee6a | missed |
-| Hold                                         | no violation printed by nextpnr (seeds 1, 2, 4) | b92ee6a | no slack figure |
-| Routed crossing delays (`make cdc`)          | 23 of 26 clock pairs within their bounds (seed 2) | b92ee6a | missed |
-| Logic against the requirements' 44,800 LUTs  | 58,056 logic cells after packing              | b92ee6a | missed |
-| EBR, multipliers, PLLs                       | 171 of 208, 96 of 156, 2 of 4                 | b92ee6a | within device |
-| Compressed image in the 16 Mbit flash slot   | 13,191,336 bits (seed 2)                      | b92ee6a | met   |
-| Copies in separate regions after routing     | 107 of 771 copy pairs apart (seed 2)          | b92ee6a | missed |
+| Sequencer alone at 120 MHz, registers at 66  | 122.2 to 125.3 / 92.7 to 101.2 MHz, 3 seeds   | 48d730c, 36134f9 | met   |
+| SDRAM efficiency with refresh (plan 70 %, target 85 %) | 90.6 % over one 4,096 by 4,096 block; 90.0 % over three blocks at LOG2N 8, 90.4 % with ingest, passes and drain overlapping | 7a0a24d, d9c6d05 | met   |
+| Full-length blocks bit-exact at the pins     | one block alone: 4,096 of 4,096 lines; three blocks in steady state: run not finished (item 9) | 7a0a24d | one block met |
+| Block period 0.7 s                           | one block: passes 1 and 2 373.1 ms, drain 448.2 ms; three blocks at LOG2N 8 keep the input's period (2.734 ms) | 7a0a24d, d9c6d05 | met at LOG2N 12 for one block |
+| Take table loaded over SPI at 2.5 MHz        | whole table, normal case bit-exact (`make spi-table`, 43 minutes) | dcbe771 RTL | met   |
+| Murphi slot and scheduler models             | 1,644,530 and 399,788 states, 12 broken variants caught | 9283e7d | met, two slots |
+| Whole device routed, every clock met         | final RTL without copy moves (run 12): core 69.7 to 77.3, sdram 83.6 to 100.9, link_in 89.9 to 102.7 MHz missed; link_out 105.6 to 112.6, ctrl 72.2 to 81.1 MHz met; all four seeds routed. Before the added copies (run 10, 8d174c7) the core met 91.4 MHz on seed 1 and all four seeds routed | c7e032f | missed |
+| Hold, worst slack per clock                  | 0.327 ns core, 0.407 to 0.409 ns every other clock, no negative endpoint, agreeing with nextpnr (run 12, four seeds) | c7e032f | met   |
+| Routed crossing delays (`make cdc`)          | 18 of 18 clock pairs within their bounds, the board reset and SDRAM pins included (run 12, all four seeds) | c7e032f | met   |
+| Logic against the requirements' unit table   | 57,617 LUT equivalents in synthesis, 60,709 logic cells after packing (72.6 %); each unit in the table below | a403a0c | estimates, see table |
+| EBR, multipliers, PLLs                       | 171 of 208, 96 of 156, 2 of 4                 | c7e032f | within device |
+| Compressed image in the 16 Mbit flash slot   | 13,629,216 to 13,833,184 bits (run 12)        | c7e032f | met   |
+| Copies in separate regions after routing     | no routed run with the copy rules; without moves 41 region groups overlap and about 1,320 of 1,439 register bits share a tile (run 12) | c7e032f | missed |
+
+The logic of each unit, from `make units` on the synthesized engine of
+a403a0c, is listed below against the estimates of the requirements' unit
+table. A LUT equivalent counts a LUT4 as one, a carry cell as two and a
+16 by 4 RAM as six. The estimates are not targets.
+
+| Unit (requirements' line)                   | LUT eq. | Estimate | FF     | EBR | Reason for the difference |
+|---------------------------------------------|---------|----------|--------|-----|---------------------------|
+| Input link receiver, deframer, CRC          | 2,090   | 1,500    | 1,671  | 16  | framer, staging pointers, header view and clock-loss monitor held in three voted copies with one synchronizer per copy |
+| SDRAM controller, tiled addressing          | 4,033   | 3,600    | 2,263  | 0   | three controller copies with registered ports and 16-word write queues |
+| Transpose tile buffers                      | 8,040   | 2,400    | 4,356  | 40  | the line counts here include the three movers' triplicated slot rules and walks (ingest about 4,900), which the estimate leaves to the address generators, and the presence map with SECDED |
+| 4,096-point streaming FFT/IFFT (4)          | 24,484  | 24,000   | 21,564 | 78  | within 2 % |
+| Phase generator and applier (2)             | 5,635   | 6,400    | 6,235  | 20  | within the line |
+| Output formatter and link transmitter       | 40      | 1,500    | 73     | 0   | most of its cells are named after top-level nets and fall under Other |
+| Triplicated sequencer, registers, scrubber  | 5,410   | 5,400    | 4,140  | 0   | within the line |
+| Other (pass control and readers, exponent sets, output buffer, four triplicated crossings, counters, resets) | 7,885 | - | 5,107 | 17 | not in the table |
+| Total                                       | 57,617  | 44,800   | 45,409 | 171 | nextpnr packs 60,709 logic cells (72.6 %) |
 
 ## Known issues
 
 Each item is a missed target, a failing test or a part not yet built, with
 its reason.
 
-1. **Whole-device timing is not met.** The engine routes with the static
-   placer and router2 (runs/pnr_sixth.md). On commit b92ee6a the core
-   reaches 81.9 MHz against 90 (seed 2) and sdram 92.7 against 125 (seed 4);
-   link_in, link_out and ctrl meet theirs on seeds 1 and 2, and seed 4
-   misses link_in (90.8) and ctrl (39.0). The enable groups of the
-   transforms, the product registers in the multiplier blocks, the
-   registered sequencer outputs and the registered controller-to-mover
-   ports took the core from 59.4 and the sdram clock from 82.1 MHz and the
-   failing endpoints from about 2,200 to between 62 and 399. What remains
-   is named in runs/pnr_sixth.md: voted resets of sdram_core and of each
-   mover spanning the unit, the input staging's header multiplexer into
-   the ingest copies, paths inside the range-Doppler phase unit, the scrub
-   request into the phase units, and on seed 4 the register file's counter
-   round trip through top_counters (25.6 ns against 20). Hold slack values
-   are not measured (nextpnr prints hold only when it fails).
-2. **Routing converges on three seeds of four.** Seeds 1, 2 and 4 routed on
-   b92ee6a in 6 to 27 minutes of router2; seed 3 was stopped with 1,619
-   overused wires and rising at iteration 91. The trees before the multiplier change
-   (runs 6 to 8 of runs/pnr_sixth.md) did not route on any seed.
-3. **Logic use exceeds the requirements' 44,800 LUTs** (58,056 logic cells
-   after packing, 69.4 % of the device, commit b92ee6a). The memory movers
-   take about 7,600 LUT4 against 2,400 for the transpose buffers, the
-   ingest mover alone 4,700 for its triplicated slot rules, and the SDRAM
-   controller with its port queues about 3,800 LUTs against 3,600. The
-   transforms (about 6,000 each) and the phase units are within their
-   lines.
-4. **Triplicated copies are not in separate regions.** The static placer
-   does not honour nextpnr region constraints (three regions on the
-   sequencer alone did not converge in 15 minutes, against 12 seconds
-   without them), and HeAP either found no legal place for a copy or gave a
-   placement that did not route. `tools/floorplan_gen.py` and
-   `flow/floorplan.py` build the regions but no routed run uses them; the
-   copy check of seed 2 of b92ee6a finds 664 of 771 copy pairs
-   overlapping. The enable groups added many small triplicated registers,
-   whose copies sit together beside the group they drive.
-5. **The SDRAM read capture has no working phase on channel B.** The
-   capture registers sit in the fabric (an ECP5 I/O cell has one clock for
-   its input and output registers), and the routed pad-to-capture delays of
-   channel B spread from 0.8 to 6.9 ns against the 2.4 ns the read budget
-   leaves (doc/parts/io_timing.rst). With the assumed board delays the read
-   latency would also be one cycle longer than built. `make cdc` on seed 2
-   of b92ee6a fails on both capture pairs (channel B 5.7 ns) and on the
-   board reset route into an sdram synchronizer (8.9 ns against 8 ns).
-6. **Input staging can lose a line** when two frames that cannot be placed
-   arrive between the two lines of a pair (design review, section 3, row 1):
-   the fourth staging line is not shown to the ingest mover, which then
-   writes the first line alone and drops the second as a repeat.
-7. **The registered abandon can arrive a cycle late** (design review,
-   section 3, row 10): when the sdram side's answer to a reset is already
-   waiting, the sequencer copies may count a false sequence error or send a
-   BLOCK_END that the abandon would have dropped. Worked from the RTL; no
-   case drives it.
-8. **Not triplicated although the plan lists them:** the link framers'
-   counters and staging pointers (a single upset of the staging hold drops a
-   line, design review section 3, row 2), the clock-loss monitor, the
-   pointers of the control message FIFOs, and the crossing request and
-   acknowledge registers. The phase expander's arithmetic registers are
-   unprotected for about 60 of every N cycles. Between the movers and the
-   SDRAM controller the push strobes, the write words and the read credit
-   pulses are single registers: an upset adds or drops one word with good
-   parity, and the planted upset run shows each of them reaching the port.
-9. **The Murphi slot model and the RTL hand-off differ:** the model uses
-   sequencer grants and a ctrl-to-sdram table-load lock, the RTL the message
-   set of the specification. They are not yet reconciled.
-10. **The CLOCK_LOSS_TIMEOUT register has no consumer;** the monitor's loss
-   time is a parameter.
-11. **Release runs are partial.** Line coverage (92.2 %) was measured on
-    commit 97988d9 and not repeated on the final tree. The netlist smoke
-    test runs the normal case only, with the take table loaded through a
-    back door at the RTL's pace, and its planted fault was shown on the tree
-    of c170fb4. The full-length run passed on commit 7a0a24d
-    (runs/full_block.md) with one block alone, so pass 1 did not share the
-    memory with the drain of a previous block, and it was not repeated on
-    the later trees.
-12. **The top-level cases load the take table through a back door.** A load
-    of the whole table over SPI at 2.5 MHz takes about 140 ms of simulated
-    time at LOG2N 6, longer than a case's 8 ms limit, so the SPI table path
-    is tested in the control unit test only.
-13. **Post-voter registers are not shown triplicated everywhere.** The
-    SDRAM command pins hold the mode word during refresh and the mode
-    register is reloaded every 1,024 refreshes (checked by the SDRAM smoke
-    test), but no check shows that every internal register after a voter is
-    triplicated and voted at its consumer. The SDRAM pad registers and their
-    fabric stages are single.
-14. **Fault injection covers units, not the engine:** the link units hold no
-    copies (item 8), the upsets are injected into unit testbenches, and
-    their stimulus sees some registers only weakly (register file 22 %,
-    ingest 25 % of bits visible when all three copies flip). No campaign
-    flips the reset fanout registers or the registers of sdram_core (port
-    queues, read data, received strobes). The campaigns vote the per-copy
-    ports of the movers and the controller the way the receiving document
-    states, not with the receiver's own RTL.
-15. **A single upset is removed within one enabled cycle or one ring turn,**
-    not always in one clock cycle as the specification states: enable-gated
-    transform control waits for its next enabled cycle, and the register
-    file's rings take up to 15 cycles. Outputs stay masked in both cases.
-16. **Planted-fault checks** cover the transform, the framing RTL and the pin
-    constraints (four rows), none yet in the top level or the flow settings.
-17. **The multiplier blocks are simulated only in the netlist tests.** The
-    core multipliers keep their product in the MULT18X18D output register,
-    which is instantiated for synthesis only; RTL simulation uses a fabric
-    register with the same enable. The multiplier self-check compares both
-    on 8,346 operand pairs, and the netlist transform cases and the
-    whole-engine netlist test (48 blocks at LOG2N 6) match the RTL, but the
-    top-level cases and the unit testbenches run the stand-in.
-18. **A take-table word can be lost without a flag.** The core glue holds
-    one table word and drops a word that arrives while the previous one is
-    still pending. The SPI load paces words far apart, so no case loses
-    one, but a burst of table messages through the ctrl-to-core crossing
-    would; the netlist smoke test lost words this way until its back-door
-    load kept the RTL's pace. There is no back-pressure and no check of the
-    loaded table.
+1. **Whole-device timing is not met.** On the final RTL without copy moves
+   (run 12 of runs/pnr_seventh.md, c7e032f) the core reaches 69.7 to
+   77.3 MHz against 90, sdram 83.6 to 100.9 against 125 and link_in 89.9
+   to 102.7 against 100. Before the copies of this release were added, the
+   core met 91.4 MHz on seed 1 of run 10 (8d174c7) and sdram reached
+   103.7 MHz, after fixes to the voted resets, the register file's round
+   trip, the scrub requests and the staging view. The new votes sit on the
+   failing paths: the ingest copies' release decision into the staging's
+   triplicated view (up to 178 endpoints, -3.96 ns), the triplicated
+   reorder valid through the phase unit into the seed table's triplicated
+   port B command (-2.63 ns), the crossing queue copies reset from a vote
+   across the die, the sequencer and queue copies' votes, and the
+   deframer copies into the staging RAM's write enable. Three well-founded
+   attempts on the sdram clock (registered controller ports, local reset
+   trees, registered staging views) have each moved it, and its best figure
+   is 103.7 MHz (run 10). Hold is met on every clock.
+2. **Routing converges, but not with the copy moves.** All four seeds of
+   run 10 and all four seeds of run 12 routed. With the tile rule and slice splits of run 11, router2 still
+   had 11,895 to 42,647 overused wires after 35 minutes and was stopped.
+3. **The copies are not in separate regions on a routed run.** The
+   three copies of each control unit must lie in three disjoint regions
+   (three bands per clock domain), and no two copies of a register bit may
+   share a logic tile (doc/spec.rst, section 9). nextpnr's static placer
+   does not honour region constraints well on this engine, so three flows
+   were tried (doc/parts/floorplan.rst, section 2). Moving the copies into
+   their bands after placement by legal swaps (2dd1320) left both rules met
+   on the placement of b92ee6a, but router2 began at 166,471 overused wires
+   against 96,610 and had not finished its second iteration after 45
+   minutes. Re-optimising a moved placement inside nextpnr is not possible
+   (a reloaded design keeps its placed cells, and SA moves only unplaced
+   ones). Placing a second time with the copies constrained to their bands
+   (a75e1b4) began routing at 111,881 overused wires on 8d174c7 but had
+   35,154 left after 35 minutes, and on the current netlist the second
+   placement did not finish legalising in 19 minutes. The tile rule alone
+   moved about 2,100 register copies apart on each seed of run 11 (2 to 22
+   left in a shared tile), but that run did not route (item 2). The
+   default of `make pnr` is the two-placement flow, which has not finished
+   a routed run.
+4. **Logic use is over the requirements' estimates** (57,617 LUT
+   equivalents, 60,709 logic cells after packing, 72.6 % of the device,
+   a403a0c; table above). The transforms, phase units and control copies
+   are within their lines. The memory movers take 8,040 against 2,400,
+   because the triplicated slot rules and walks of the three movers are
+   counted there (the ingest mover alone about 4,900); the input link and
+   the controller grew with their copies. No logic was cut to meet the
+   estimates, and none of the movers' rules was found removable without
+   losing the masking of a single upset.
+5. **Single control registers after voters remain.** `make postvoter`
+   lists 352 registers in open rows of `flow/postvoter_waivers.tsv`
+   (netlist of a403a0c): the message words and valid bits held in the
+   movers, the event counts on the source side of the register file, the
+   transforms' per-stage `ahead` registers, the presence map write, the pass read pipeline, the ingest tag, the drain read buffer
+   head and abandon, the pass credit decision, and core_glue's pass and
+   drain reports. Each is a real single point: an upset changes a message,
+   a count, a word or a line. The check also misses registers behind
+   further logic and enables or resets driven by a vote
+   (doc/parts/netlist_checks.rst).
+6. **Other state still unprotected:** the phase expander's arithmetic
+   registers (value_6, previous, word_3 to word_5, last_row, term_value,
+   weight_half, phi3_weight), the queue counts and pointers behind the
+   triplicated mover strobes (an upset there adds or drops one word), the
+   controller's word_error register (a false error report), the one-cycle
+   staging register of the take-table word in core_glue, and the header
+   result register beside the staging's last sample register. The SDRAM
+   pin registers and their fabric stages are single by rule, with the
+   mode-word mitigation of doc/spec.rst, section 9.
+7. **Some upsets are not removed before the case ends.** In the engine
+   campaign on dcbe771 RTL (runs/fault_engine.md), 52 of 8,868 copy bits,
+   all transform control loaded only while the transform is enabled,
+   never returned to agreement with their peers, because no further block
+   ran. The specification asks for removal in one cycle. Outputs stayed
+   bit-exact for every flip. The register file's rings take up to 15
+   cycles, as before.
+8. **The engine upset campaign ran on an older tree.** The full campaign
+   (8,868 bits in 96 one-copy batches, all masked) ran on dcbe771 RTL
+   before the link, crossing, strobe and core copies were added; on the
+   final tree only the CI subset ran (456 of 10,911 bits, commit
+   8612795). It uses the normal case only, with one time per bit, times
+   removal in nanoseconds rather than cycles of each clock, and finds 19 %
+   of copy bits observable (9 of 48 sampled). Six of 16 double errors were
+   never read before the case ended. The copy name pattern misses the
+   reset synchronizers, the reset fanout stages and the rotator wrap
+   copies, which the campaign adds by name.
+9. **The three-block full-length run has not finished.** `make full`
+   was started on dcbe771 RTL with the three-block testbench and had
+   reached 1,621 ms of the 2,950 ms of simulated time when this was
+   written, with pass 1 of block 1 at 186.5 ms, SDRAM efficiency 90.0 %
+   overall and 91.1 % with ingest and passes overlapping, and the input
+   staging at most 2 of 4 lines (runs/full_block.md). Its output lines,
+   block period and drain times are open, and it was not started on the
+   final RTL. Three blocks at LOG2N 8 pass bit-exact with the input's
+   block period. Verilator threads slowed the run, so it uses one.
+10. **Release runs are partial.** Line coverage (92.4 %) and the
+    four-state run were repeated on a403a0c, which has the final RTL, and
+    the 19 unit upset campaigns on c7e032f. The whole engine upset campaign
+    was not (item 8), and the netlist smoke test of the whole engine was
+    last run on 9fb4d50, with the take table loaded through a back door at
+    the RTL's pace.
+11. **The SDRAM budgets rest on assumed figures.** The margins of the
+    I/O-cell capture (read setup 0.444 ns, hold 2.654 ns; command setup
+    0.580 ns) use assumed board and device figures (doc/parts/io_timing.rst),
+    nextpnr gives no clock skew or insertion delay, and the skew of the
+    forwarded clock between the top and bottom banks is unmeasured. Hold is
+    computed with the global clock arrival taken as zero, as nextpnr takes
+    it. sdram_core keeps the old capture registers as one stage of the read
+    latency of 11.
+12. **The controller with the movers misses its out-of-context clock**
+    (148.8 to 157.1 MHz against 166 MHz, 3 seeds, 7cfc9a8). The worst path is
+    a pure route from a pass write-buffer block RAM to its raw register about
+    45 tiles away.
+13. **The Murphi slot model covers two slots.** It now uses the RTL's
+    message set (1,644,530 states, 9283e7d), but three slots did not finish
+    in 5 minutes (over 8.4 million states), and it assumes that a table
+    load outlasts a SLOT_OPEN in flight.
+14. **The top-level CI cases load the take table through a back door.**
+    `make spi-table` loads the whole table over SPI and passed (43 minutes,
+    dcbe771 RTL), but is outside CI. CLOCK_LOSS_TIMEOUT now sets the
+    monitor's loss time, tested in the link unit test only.
+15. **Planted faults** (8 rows, all caught, e1c32d0) use the normal
+    top-level case only, have no pool in `flow/crossings.tsv`, the synthesis
+    script or the voter table, and a copy that fails to build counts as
+    caught, so each new row's log is read by hand.
+16. **The multiplier blocks are simulated only in the netlist tests.**
+    The core multipliers keep their product in the MULT18X18D output
+    register, which is instantiated for synthesis only; RTL simulation uses a
+    fabric register with the same enable. The netlist tests match the RTL.
+17. **Tool limits.** `tools/unit_usage.py` attributes cells by name, so
+    cells named after top-level nets fall under "Other" (the output
+    formatter shows 40 LUTs). `tools/timing_paths.py` stops on the
+    controller-and-movers out-of-context netlist, whose clock net has an empty
+    routing record. The copy placement check finds copy cells by name.
