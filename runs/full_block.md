@@ -133,7 +133,7 @@ at most 2 of its 4 lines, with no overflow.
 
 ### LOG2N 12, three blocks
 
-`make -C tb/full sim report BUILD=/var/cache/iwaki-sar/full3` started at
+`make -C tb/full sim report` started at
 03:41 UTC with CHECKPOINT_S=300. A second copy of the same binary in
 another folder was killed with SIGKILL at 16.4 ms and resumed from its
 checkpoint at 13.7 ms (1.0 GB). Its log, without the run-time fields, was
@@ -154,10 +154,25 @@ report at 1,015.8 ms are given below.
     Longest ingest pair write        35.5 us            41.1 us, one input line   met
     Input staging, most lines taken  2 of 4 (margin 2)  no overflow               met
 
-The progress is shown by `tail -1 /var/cache/iwaki-sar/full3/run-12/tb_log.txt`
-and scored so far by `make -C tb/full report BUILD=/var/cache/iwaki-sar/full3`.
-A stopped run goes on with `make -C tb/full resume
-BUILD=/var/cache/iwaki-sar/full3`.
+At 1,764.4 ms, after 14,599 s of run time, block 1 had finished and block
+2 was in pass 2 with block 3 in ingest. Every one of block 1's 4,096 output
+lines was bit-exact against the model. The steps of block 1 are given
+below, with pass 1 of block 2, which shared the memory with block 1's
+drain.
+
+    Pass 1 (block 1, block 2)        186.506 ms, 203.046 ms
+    Pass 2 (block 1)                 200.124 ms
+    Passes 1 and 2 (block 1)         386.6 ms      700.0 ms period, 508.0 ms schedule  met
+    Drain (block 1)                  449.300 ms    700.0 ms period, 448.0 ms schedule  met
+    Block period, blocks 1 to 2      700.000 ms    700.000 ms input                    met
+    SDRAM efficiency, ingest, passes and drain    91.0 %    70 % plan                met
+    Input staging, most lines taken  2 of 4 (margin 2)  no overflow                    met
+
+The report of that point still fails, as it must for a run that has not
+ended: 4,096 of 12,288 lines are in, and the log has no end and no sink
+counts. The progress is shown by the last line of `tb_log.txt` in the run
+folder, `make -C tb/full report` scores the run so far, and `make -C
+tb/full resume` goes on from the last checkpoint with the same binary.
 
 ### Threads
 
