@@ -65,9 +65,10 @@ Runs outside CI, each rebuilding its results from committed files:
 | `python3 tb/netlist/run.py` | synthesized transform and SDRAM controller against their RTL |
 
 `make pnr` applies both copy rules with `COPY_RULES=regions,tiles`, which
-places each seed twice (section 2 of doc/parts/floorplan.rst). That flow has not
-yet finished a routed run, so the routed figures below were made with
-`COPY_RULES=` (no copy moves), as run 12 of runs/pnr_seventh.md records.
+places each seed twice (*Chirp-Scaling Engine: Floorplan*, section 2). That
+flow has not yet finished a routed run, so the routed figures below were
+made with `COPY_RULES=` (no copy moves), as run 12 of runs/pnr_seventh.md
+records.
 
 `build/` holds every product and is never committed.
 
@@ -137,121 +138,120 @@ Each item is a missed target, a failing test or a part not yet built, with
 its reason.
 
 1. **Whole-device timing is not met.** On the final RTL without copy moves
-   (run 12 of runs/pnr_seventh.md, c7e032f) the core reaches 69.7 to
-   77.3 MHz against 90, sdram 83.6 to 100.9 against 125 and link_in 89.9
-   to 102.7 against 100. Before the copies of this release were added, the
-   core met 91.4 MHz on seed 1 of run 10 (8d174c7) and sdram reached
-   103.7 MHz, after fixes to the voted resets, the register file's round
-   trip, the scrub requests and the staging view. The new votes sit on the
-   failing paths: the ingest copies' release decision into the staging's
-   triplicated view (up to 178 endpoints, -3.96 ns), the triplicated
-   reorder valid through the phase unit into the seed table's triplicated
-   port B command (-2.63 ns), the crossing queue copies reset from a vote
-   across the die, the sequencer and queue copies' votes, and the
-   deframer copies into the staging RAM's write enable. Three well-founded
-   attempts on the sdram clock (registered controller ports, local reset
-   trees, registered staging views) have each moved it, and its best figure
-   is 103.7 MHz (run 10). Hold is met on every clock.
-2. **Routing converges, but not with the copy moves.** All four seeds of
-   run 10 and all four seeds of run 12 routed. With the tile rule and slice splits of run 11, router2 still
-   had 11,895 to 42,647 overused wires after 35 minutes and was stopped.
-3. **The copies are not in separate regions on a routed run.** The
-   three copies of each control unit must lie in three disjoint regions
-   (three bands per clock domain), and no two copies of a register bit may
-   share a logic tile (doc/spec.rst, section 9). nextpnr's static placer
-   does not honour region constraints well on this engine, so three flows
-   were tried (doc/parts/floorplan.rst, section 2). Moving the copies into
-   their bands after placement by legal swaps (2dd1320) left both rules met
-   on the placement of b92ee6a, but router2 began at 166,471 overused wires
-   against 96,610 and had not finished its second iteration after 45
-   minutes. Re-optimising a moved placement inside nextpnr is not possible
-   (a reloaded design keeps its placed cells, and SA moves only unplaced
-   ones). Placing a second time with the copies constrained to their bands
-   (a75e1b4) began routing at 111,881 overused wires on 8d174c7 but had
-   35,154 left after 35 minutes, and on the current netlist the second
-   placement did not finish legalising in 19 minutes. The tile rule alone
-   moved about 2,100 register copies apart on each seed of run 11 (2 to 22
-   left in a shared tile), but that run did not route (item 2). The
-   default of `make pnr` is the two-placement flow, which has not finished
-   a routed run.
+   (run 12 of runs/pnr_seventh.md, c7e032f) the core reaches 69.7 to 77.3
+   MHz against 90, sdram 83.6 to 100.9 against 125 and link_in 89.9 to 102.7
+   against 100. Before the copies of this release were added, the core met
+   91.4 MHz on seed 1 of run 10 (8d174c7) and sdram reached 103.7 MHz, after
+   fixes to the voted resets, the register file's round trip, the scrub
+   requests and the staging view. The new votes sit on the failing paths:
+   the ingest copies' release decision into the staging's triplicated view
+   (up to 178 endpoints, -3.96 ns), the triplicated reorder valid through
+   the phase unit into the seed table's triplicated port B command (-2.63
+   ns), the crossing queue copies reset from a vote across the die, the
+   sequencer and queue copies' votes, and the deframer copies into the
+   staging RAM's write enable. Three well-founded attempts on the sdram
+   clock (registered controller ports, local reset trees, registered staging
+   views) have each moved it, and its best figure is 103.7 MHz (run 10).
+   Hold is met on every clock.
+2. **Routing converges, but not with the copy moves.** All four seeds of run
+   10 and all four seeds of run 12 routed. With the tile rule and slice
+   splits of run 11, router2 still had 11,895 to 42,647 overused wires after
+   35 minutes and was stopped.
+3. **The copies are not in separate regions on a routed run.** The three
+   copies of each control unit must lie in three disjoint regions (three
+   bands per clock domain), and no two copies of a register bit may share a
+   logic tile (*Chirp-Scaling Engine: Specification*, section 9). nextpnr's
+   static placer does not honour region constraints well on this engine, so
+   three flows were tried (*Chirp-Scaling Engine: Floorplan*, section 2).
+   Moving the copies into their bands after placement by legal swaps
+   (2dd1320) left both rules met on the placement of b92ee6a, but router2
+   began at 166,471 overused wires against 96,610 and had not finished its
+   second iteration after 45 minutes. Re-optimising a moved placement inside
+   nextpnr is not possible (a reloaded design keeps its placed cells, and SA
+   moves only unplaced ones). Placing a second time with the copies
+   constrained to their bands (a75e1b4) began routing at 111,881 overused
+   wires on 8d174c7 but had 35,154 left after 35 minutes, and on the current
+   netlist the second placement did not finish legalising in 19 minutes. The
+   tile rule alone moved about 2,100 register copies apart on each seed of
+   run 11 (2 to 22 left in a shared tile), but that run did not route (item
+   2). The default of `make pnr` is the two-placement flow, which has not
+   finished a routed run.
 4. **Logic use is over the requirements' estimates** (57,617 LUT
    equivalents, 60,709 logic cells after packing, 72.6 % of the device,
-   a403a0c; table above). The transforms, phase units and control copies
-   are within their lines. The memory movers take 8,040 against 2,400,
-   because the triplicated slot rules and walks of the three movers are
-   counted there (the ingest mover alone about 4,900); the input link and
-   the controller grew with their copies. No logic was cut to meet the
+   a403a0c; table above). The transforms, phase units and control copies are
+   within their lines. The memory movers take 8,040 against 2,400, because
+   the triplicated slot rules and walks of the three movers are counted
+   there (the ingest mover alone about 4,900); the input link and the
+   controller grew with their copies. No logic was cut to meet the
    estimates, and none of the movers' rules was found removable without
    losing the masking of a single upset.
-5. **Single control registers after voters remain.** `make postvoter`
-   lists 352 registers in open rows of `flow/postvoter_waivers.tsv`
-   (netlist of a403a0c): the message words and valid bits held in the
-   movers, the event counts on the source side of the register file, the
-   transforms' per-stage `ahead` registers, the presence map write, the pass read pipeline, the ingest tag, the drain read buffer
-   head and abandon, the pass credit decision, and core_glue's pass and
-   drain reports. Each is a real single point: an upset changes a message,
-   a count, a word or a line. The check also misses registers behind
-   further logic and enables or resets driven by a vote
-   (doc/parts/netlist_checks.rst).
+5. **Single control registers after voters remain.** `make postvoter` lists
+   352 registers in open rows of `flow/postvoter_waivers.tsv` (netlist of
+   a403a0c): the message words and valid bits held in the movers, the event
+   counts on the source side of the register file, the transforms' per-stage
+   `ahead` registers, the presence map write, the pass read pipeline, the
+   ingest tag, the drain read buffer head and abandon, the pass credit
+   decision, and core_glue's pass and drain reports. Each is a real single
+   point: an upset changes a message, a count, a word or a line. The check
+   also misses registers behind further logic and enables or resets driven
+   by a vote (*Chirp-Scaling Engine: Hold and Voter Checks*, section 2).
 6. **Other state still unprotected:** the phase expander's arithmetic
    registers (value_6, previous, word_3 to word_5, last_row, term_value,
    weight_half, phi3_weight), the queue counts and pointers behind the
    triplicated mover strobes (an upset there adds or drops one word), the
    controller's word_error register (a false error report), the one-cycle
    staging register of the take-table word in core_glue, and the header
-   result register beside the staging's last sample register. The SDRAM
-   pin registers and their fabric stages are single by rule, with the
-   mode-word mitigation of doc/spec.rst, section 9.
+   result register beside the staging's last sample register. The SDRAM pin
+   registers and their fabric stages are single by rule, with the mode-word
+   mitigation of the specification, section 9.
 7. **Some upsets are not removed before the case ends.** In the engine
    campaign on dcbe771 RTL (runs/fault_engine.md), 52 of 8,868 copy bits,
-   all transform control loaded only while the transform is enabled,
-   never returned to agreement with their peers, because no further block
-   ran. The specification asks for removal in one cycle. Outputs stayed
-   bit-exact for every flip. The register file's rings take up to 15
-   cycles, as before.
+   all transform control loaded only while the transform is enabled, never
+   returned to agreement with their peers, because no further block ran. The
+   specification asks for removal in one cycle. Outputs stayed bit-exact for
+   every flip. The register file's rings take up to 15 cycles, as before.
 8. **The engine upset campaign ran on an older tree.** The full campaign
-   (8,868 bits in 96 one-copy batches, all masked) ran on dcbe771 RTL
-   before the link, crossing, strobe and core copies were added; on the
-   final tree only the CI subset ran (456 of 10,911 bits, commit
-   8612795). It uses the normal case only, with one time per bit, times
-   removal in nanoseconds rather than cycles of each clock, and finds 19 %
-   of copy bits observable (9 of 48 sampled). Six of 16 double errors were
-   never read before the case ended. The copy name pattern misses the
-   reset synchronizers, the reset fanout stages and the rotator wrap
-   copies, which the campaign adds by name.
-9. **The three-block full-length run has not finished.** `make full`
-   was started on dcbe771 RTL with the three-block testbench and had
-   reached 1,764 ms of the 2,950 ms of simulated time when this was
-   written (runs/full_block.md). Block 1 had finished with all 4,096
-   output lines bit-exact, passes 1 and 2 in 386.6 ms, the drain in
-   449.3 ms and a block period of 700.0 ms, and pass 1 of block 2 took
-   203.0 ms beside block 1's drain. SDRAM efficiency was 91.0 % with
-   ingest, passes and drain overlapping, and the input staging held at
-   most 2 of 4 lines. Blocks 2 and 3 are open, the run ends with this
-   landing, and it was not started on the final RTL. Verilator threads
-   slowed the run, so it uses one.
-10. **Release runs are partial.** Line coverage (92.4 %) and the
-    four-state run were repeated on a403a0c, which has the final RTL, and
-    the 19 unit upset campaigns on c7e032f. The whole engine upset campaign
-    was not (item 8), and the netlist smoke test of the whole engine was
-    last run on 9fb4d50, with the take table loaded through a back door at
-    the RTL's pace.
+   (8,868 bits in 96 one-copy batches, all masked) ran on dcbe771 RTL before
+   the link, crossing, strobe and core copies were added; on the final tree
+   only the CI subset ran (456 of 10,911 bits, commit 8612795). It uses the
+   normal case only, with one time per bit, times removal in nanoseconds
+   rather than cycles of each clock, and finds 19 % of copy bits observable
+   (9 of 48 sampled). Six of 16 double errors were never read before the
+   case ended. The copy name pattern misses the reset synchronizers, the
+   reset fanout stages and the rotator wrap copies, which the campaign adds
+   by name.
+9. **The three-block full-length run has not finished.** `make full` was
+   started on dcbe771 RTL with the three-block testbench and had reached
+   1,764 ms of the 2,950 ms of simulated time when this was written
+   (runs/full_block.md). Block 1 had finished with all 4,096 output lines
+   bit-exact, passes 1 and 2 in 386.6 ms, the drain in 449.3 ms and a block
+   period of 700.0 ms, and pass 1 of block 2 took 203.0 ms beside block 1's
+   drain. SDRAM efficiency was 91.0 % with ingest, passes and drain
+   overlapping, and the input staging held at most 2 of 4 lines. Blocks 2
+   and 3 are open, the run ends with this landing, and it was not started on
+   the final RTL. Verilator threads slowed the run, so it uses one.
+10. **Release runs are partial.** Line coverage (92.4 %) and the four-state
+    run were repeated on a403a0c, which has the final RTL, and the 19 unit
+    upset campaigns on c7e032f. The whole engine upset campaign was not
+    (item 8), and the netlist smoke test of the whole engine was last run on
+    9fb4d50, with the take table loaded through a back door at the RTL's
+    pace.
 11. **The SDRAM budgets rest on assumed figures.** The margins of the
     I/O-cell capture (read setup 0.444 ns, hold 2.654 ns; command setup
-    0.580 ns) use assumed board and device figures (doc/parts/io_timing.rst),
-    nextpnr gives no clock skew or insertion delay, and the skew of the
-    forwarded clock between the top and bottom banks is unmeasured. Hold is
-    computed with the global clock arrival taken as zero, as nextpnr takes
-    it. sdram_core keeps the old capture registers as one stage of the read
-    latency of 11.
+    0.580 ns) use assumed board and device figures (*Chirp-Scaling Engine:
+    I/O Timing*, sections 3 and 4), nextpnr gives no clock skew or insertion
+    delay, and the skew of the forwarded clock between the top and bottom
+    banks is unmeasured. Hold is computed with the global clock arrival
+    taken as zero, as nextpnr takes it. sdram_core keeps the old capture
+    registers as one stage of the read latency of 11.
 12. **The controller with the movers misses its out-of-context clock**
-    (148.8 to 157.1 MHz against 166 MHz, 3 seeds, 7cfc9a8). The worst path is
-    a pure route from a pass write-buffer block RAM to its raw register about
-    45 tiles away.
+    (148.8 to 157.1 MHz against 166 MHz, 3 seeds, 7cfc9a8). The worst path
+    is a pure route from a pass write-buffer block RAM to its raw register
+    about 45 tiles away.
 13. **The Murphi slot model covers two slots.** It now uses the RTL's
     message set (1,644,530 states, 9283e7d), but three slots did not finish
-    in 5 minutes (over 8.4 million states), and it assumes that a table
-    load outlasts a SLOT_OPEN in flight.
+    in 5 minutes (over 8.4 million states), and it assumes that a table load
+    outlasts a SLOT_OPEN in flight.
 14. **The top-level CI cases load the take table through a back door.**
     `make spi-table` loads the whole table over SPI and passed (43 minutes,
     dcbe771 RTL), but is outside CI. CLOCK_LOSS_TIMEOUT now sets the
@@ -260,12 +260,12 @@ its reason.
     top-level case only, have no pool in `flow/crossings.tsv`, the synthesis
     script or the voter table, and a copy that fails to build counts as
     caught, so each new row's log is read by hand.
-16. **The multiplier blocks are simulated only in the netlist tests.**
-    The core multipliers keep their product in the MULT18X18D output
-    register, which is instantiated for synthesis only; RTL simulation uses a
-    fabric register with the same enable. The netlist tests match the RTL.
+16. **The multiplier blocks are simulated only in the netlist tests.** The
+    core multipliers keep their product in the MULT18X18D output register,
+    which is instantiated for synthesis only; RTL simulation uses a fabric
+    register with the same enable. The netlist tests match the RTL.
 17. **Tool limits.** `tools/unit_usage.py` attributes cells by name, so
     cells named after top-level nets fall under "Other" (the output
     formatter shows 40 LUTs). `tools/timing_paths.py` stops on the
-    controller-and-movers out-of-context netlist, whose clock net has an empty
-    routing record. The copy placement check finds copy cells by name.
+    controller-and-movers out-of-context netlist, whose clock net has an
+    empty routing record. The copy placement check finds copy cells by name.
