@@ -24,7 +24,7 @@ verification.
 | `sim/`         | simulation models: ECP5 primitives, SDRAM device, links, SPI     |
 | `tb/`          | unit, top-level, fault-injection and netlist testbenches         |
 | `murphi/`      | Murphi models of the slot hand-off and the SDRAM scheduler       |
-| `flow/`        | synthesis and out-of-context scripts, lint settings              |
+| `flow/`        | synthesis, out-of-context and place-and-route scripts, crossing bounds, voter table, lint settings |
 | `runs/`        | run records and short report excerpts                            |
 | `tests/`       | test inputs (`tests/cases/`) and the planted-fault table         |
 
