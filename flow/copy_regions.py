@@ -4,8 +4,12 @@
 import collections
 import os
 import re
+import sys
 
-CONTROL = re.compile(r"^((?:.*\.)?)(?:copy|lane)\[([012])\]\.")
+# nextpnr runs this file as a script, so its folder is not on the path
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from copy_owner import control_owners, net_name, param, read_bands  # noqa: E402
+
 REGISTER_CELL = re.compile(r"^(.*\.u_(?:copy|wrap)_)([abc])(\..*)$")
 SITE = re.compile(r"^X(\d+)/Y(\d+)/SLICE([A-D])\.(K0|K1|FF0|FF1)$")
 SLOTS = ("K0", "K1", "FF0", "FF1")
@@ -35,18 +39,6 @@ def bel_name(site, slot):
     return "X%d/Y%d/SLICE%s.%s" % (site[0], site[1], site[2], slot)
 
 
-def param(cell, key):
-    return str(cell.params[key]) if key in cell.params else ""
-
-
-def net_name(cell, port):
-    if port in cell.ports:
-        net = cell.ports[port].net
-        if net is not None:
-            return net.name
-    return ""
-
-
 # Slices and their cells
 logic_tiles = set()
 for bel in ctx.getBels():
@@ -70,35 +62,7 @@ for name, cell in ctx.cells:
     if cell.belStrength not in movable or param(cell, "MODE") in ("DPRAM", "RAMW"):
         fixed_tiles.add(site[:2])
 
-# Control copies and their clock domains
-owner_group = {}
-group_clocks = collections.defaultdict(collections.Counter)
-for name, cell in cells.items():
-    match = CONTROL.match(name)
-    if match:
-        owner_group[name] = (match.group(1), int(match.group(2)))
-        if cell.type == "TRELLIS_FF":
-            group_clocks[match.group(1)][net_name(cell, "CLK")] += 1
-if not owner_group:
-    raise RuntimeError("copy_regions: no control copy cell in the design")
-domain_of = {group: clocks.most_common(1)[0][0] for group, clocks in group_clocks.items()}
-missing = {group for group, _ in owner_group.values()} - set(domain_of)
-if missing:
-    raise RuntimeError("copy_regions: no clock found for %s" % ", ".join(sorted(missing)))
-owner = {name: (domain_of[group], copy) for name, (group, copy) in owner_group.items()}
-
-# A LUT takes its name from a net it drives or reads, so a voter can carry
-# the name of one copy. A LUT that feeds a flip-flop on DI shares its slice
-# position, so it follows the copy of that flip-flop, or none.
-for name, cell in cells.items():
-    if cell.type == "TRELLIS_FF" and "DI" in cell.ports and cell.ports["DI"].net is not None:
-        driver = cell.ports["DI"].net.driver.cell
-        if driver is not None and driver.name in cells and \
-                param(cells[driver.name], "MODE") != "CCU2":
-            if name in owner:
-                owner[driver.name] = owner[name]
-            else:
-                owner.pop(driver.name, None)
+owner = control_owners(cells, "copy_regions")
 
 # Carry chains, as lists of slices from the carry input end
 chain_next = {}
@@ -149,14 +113,7 @@ for name, key in owner.items():
 bands_path = os.environ.get("COPY_BANDS", "")
 bands = {}
 if bands_path:
-    with open(bands_path) as handle:
-        for line in handle:
-            if line.startswith("#") or not line.strip():
-                continue
-            fields = line.rstrip("\n").split("\t")
-            if len(fields) != 6:
-                raise RuntimeError("copy_regions: bad line in %s: %s" % (bands_path, line))
-            bands[(fields[0], int(fields[1]))] = tuple(int(v) for v in fields[2:])
+    bands = read_bands(bands_path, "copy_regions")
     unknown = set(owner.values()) - set(bands)
     if unknown:
         raise RuntimeError("copy_regions: no region for %s" % sorted(unknown))
