@@ -85,9 +85,9 @@ from the run records in `runs/`.
 | Resolution within 3 %                        | worst difference 0.04 %                       | 91f6577 | met   |
 | Seed expansion phase error (0.01 rad)        | 2.2e-5 rad                                    | 91f6577 | met   |
 | RTL bit-exact with the model, short blocks   | 17 of 17 top-level cases exact at LOG2N 6     | c7e032f | met   |
-| Every triplicated bit of the engine flipped in the top-level testbench | 8,868 copy bits in 96 one-copy batches, all masked, 52 not removed before the case ended (runs/fault_engine.md); subset of 456 of 10,911 bits on the final RTL, all masked and removed | dcbe771 RTL, 8612795 | masked; removal missed |
+| Every triplicated bit of the engine flipped in the top-level testbench | 12,327 copy bits in 96 one-copy batches, all masked, 159 not removed before the case ended (runs/fault_engine.md) | f4eb083 | masked; removal missed |
 | Unit upset campaigns                         | 19 of 19 campaigns pass, every upset masked       | c7e032f | met for the units tested |
-| SECDED single errors corrected, doubles flagged | engine: 319 singles bit-exact, 10 of 16 doubles flagged and 6 never read (dcbe771 RTL); subset: 64 singles, 2 of 2 doubles flagged | dcbe771 RTL, 8612795 | met where read |
+| SECDED single errors corrected, doubles flagged | engine: 319 singles bit-exact, 10 of 16 doubles flagged and 6 never read | f4eb083 | met where read |
 | Single registers after voters                | 0 unlisted; 259 waived with their protection, 352 open (`make postvoter`) | 1a7915b | open rows listed |
 | Three live copies of every copy module in the engine netlist | 10 modules, fft_tmr_reg 906 instances in 302 groups (`make tmr`) | c7e032f | met   |
 | Planted faults caught by CI's checks         | 8 of 8 (transform, framing, sequencer, drain mover, SDRAM scheduler, two constraints) | e1c32d0 | met   |
@@ -210,13 +210,15 @@ its reason.
    returned to agreement with their peers, because no further block ran. The
    specification asks for removal in one cycle. Outputs stayed bit-exact for
    every flip. The register file's rings take up to 15 cycles, as before.
-8. **The engine upset campaign ran on an older tree.** The full campaign
-   (8,868 bits in 96 one-copy batches, all masked) ran on dcbe771 RTL before
-   the link, crossing, strobe and core copies were added; on the final tree
-   only the CI subset ran (456 of 10,911 bits, commit 8612795). It uses the
+8. **The engine upset campaign fails its removal check.** The full campaign
+   on f4eb083 flipped 12,327 copy bits in 96 one-copy batches and every one
+   was masked at the outputs, but 159 bits (valid, position and marker
+   copies, rewritten only at their next line or block event) still differed
+   from their peers when the normal case ended, so `make fault-engine` exits
+   1 (runs/fault_engine.md). It uses the
    normal case only, with one time per bit, times removal in nanoseconds
-   rather than cycles of each clock, and finds 19 % of copy bits observable
-   (9 of 48 sampled). Six of 16 double errors were never read before the
+   rather than cycles of each clock, and finds 29 % of copy bits observable
+   (14 of 48 sampled). Six of 16 double errors were never read before the
    case ended. The copy name pattern misses the reset synchronizers, the
    reset fanout stages and the rotator wrap copies, which the campaign adds
    by name.
@@ -232,8 +234,8 @@ its reason.
    the final RTL. Verilator threads slowed the run, so it uses one.
 10. **Release runs are partial.** Line coverage (92.4 %) and the four-state
     run were repeated on a403a0c, which has the final RTL, and the 19 unit
-    upset campaigns on c7e032f. The whole engine upset campaign was not
-    (item 8), and the netlist smoke test of the whole engine was last run on
+    upset campaigns on c7e032f, and the whole engine upset campaign on
+    f4eb083 (item 8). The netlist smoke test of the whole engine was last run on
     9fb4d50, with the take table loaded through a back door at the RTL's
     pace.
 11. **The SDRAM budgets rest on assumed figures.** The margins of the

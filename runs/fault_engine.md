@@ -89,3 +89,33 @@ in nanoseconds, not per bit in cycles of its own clock. Six double errors
 fell on words that were not read before the case ended and tested nothing.
 The whole CI (`make test`) was not run with the new stage, so its new total
 time is not measured.
+
+## Full campaign on commit f4eb083
+
+`make fault-engine JOBS=5` ran on a clean clone of f4eb083, whose RTL is
+that of c7e032f with the link, crossing, strobe and core copies, on the
+15-core machine beside other jobs. It took 2,872 s and ended with exit 1.
+
+    targets: 1185 registers in copies, 12327 bits (135 registers, 207 bits named outside the copy pattern), 8 SECDED RAMs
+    copies: 96 batches, 12327 of 12327 bits flipped, 12327 masked, 0 in batches that changed an output or did not run
+    removal: 12159 bits returned to their peers, longest 175300.000 ns, 301 after more than 20 ns, 9 after more than 200 us, 159 never
+    two copies: 3 batches flipped in two copies, 3 changed the outputs
+    observable: 14 of 48 sampled bits flipped in copies 0 and 1 changed the outputs, of 4109 bits per copy
+    SECDED singles: 319 in 14 batches, 319 with outputs bit-exact, SECDED_CORRECTED counted 1438
+    SECDED doubles: 16, 10 flagged in STATUS.FAULT and SECDED_UNCORRECTABLE, 6 never read before the case ended, 0 changed an output unflagged
+
+| Figure                         | dcbe771 RTL | f4eb083      |
+|--------------------------------|-------------|--------------|
+| Copy bits flipped              | 8,868       | 12,327       |
+| Masked                         | 8,868       | 12,327       |
+| Never returned to their peers  | 52          | 159          |
+| Two-copy batches seen          | 3 of 3      | 3 of 3       |
+| Observable, sampled            | 9 of 48     | 14 of 48     |
+
+Every flipped bit was masked at the outputs. The exit status comes from the
+159 bits that still differed from their peers when the case ended. They are
+valid, position and marker copies of the transforms and phase units, and a
+few counter lanes of the register file, flipped at 965 µs to 1,500 µs. Each
+of them is rewritten only by its next line or block event, and the normal
+case ends before that event, so the removal is unshown rather than failed.
+The campaign still counts them as problems, and the check was not eased.
