@@ -213,10 +213,10 @@ its reason.
 8. **The engine upset campaign fails its removal check.** The full campaign
    on f4eb083 flipped 12,327 copy bits in 96 one-copy batches and every one
    was masked at the outputs, but 159 bits (valid, position and marker
-   copies, rewritten only at their next line or block event) still differed
-   from their peers when the normal case ended, so `make fault-engine` exits
-   1 (runs/fault_engine.md). It uses the
-   normal case only, with one time per bit, times removal in nanoseconds
+   copies of the transforms and phase units) still differed from their
+   peers when the normal case ended, so `make fault-engine` exits 1
+   (runs/fault_engine.md). No longer case was run to show whether their next
+   line or block event removes them. The campaign uses the normal case only, with one time per bit, times removal in nanoseconds
    rather than cycles of each clock, and finds 29 % of copy bits observable
    (14 of 48 sampled). Six of 16 double errors were never read before the
    case ended. The copy name pattern misses the reset synchronizers, the

@@ -113,9 +113,10 @@ that of c7e032f with the link, crossing, strobe and core copies, on the
 | Observable, sampled            | 9 of 48     | 14 of 48     |
 
 Every flipped bit was masked at the outputs. The exit status comes from the
-159 bits that still differed from their peers when the case ended. They are
-valid, position and marker copies of the transforms and phase units, and a
-few counter lanes of the register file, flipped at 965 µs to 1,500 µs. Each
-of them is rewritten only by its next line or block event, and the normal
-case ends before that event, so the removal is unshown rather than failed.
-The campaign still counts them as problems, and the check was not eased.
+159 bits that still differed from their peers when the case ended, flipped
+at 896 µs to 1,500 µs. Of them, 157 are marker, position, valid and phase
+copies of the pass 1 and 2 transforms, reorder buffers and phase units, and
+2 are valid copies of the pass 3 transform. By reading the RTL these copies
+are rewritten at their next line or block event, which the normal case may
+end before, but no longer case was run to show it. The campaign counts them
+as problems, and the check was not eased.
