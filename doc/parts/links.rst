@@ -455,7 +455,6 @@ cdc_fifo            dual-clock FIFO with gray-coded word pointers, whole-crossin
                     triplicated pointers
 gray_encode         binary to gray code
 gray_decode         gray code to binary
-gray_counter        event counter with registered gray output
 ==================  ===========================================================
 
 Every flop that samples another domain carries the attribute async_reg. The
