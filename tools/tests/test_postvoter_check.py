@@ -22,14 +22,17 @@ def run(netlist, waivers=WAIVERS):
     return status, output.getvalue()
 
 
-def rewritten(name, change):
+def run_changed(name, change):
     with open(os.path.join(CASE, name)) as handle:
         data = json.load(handle)
     change(data["modules"]["engine_top"])
     handle = tempfile.NamedTemporaryFile("w", suffix=".json", delete=False)
     with handle:
         json.dump(data, handle)
-    return handle.name
+    try:
+        return run(handle.name)
+    finally:
+        os.unlink(handle.name)
 
 
 def test_voted_triple_passes():
@@ -53,11 +56,7 @@ def test_unvoted_copies_fail():
     def drop_vote(module):
         vote = module["cells"].pop("port.vote.y_LUT4_Z")
         module["cells"]["sdram.phy.cs_reg"]["connections"]["d"] = vote["connections"]["A"]
-    path = rewritten("voted.json", drop_vote)
-    try:
-        status, text = run(path)
-    finally:
-        os.unlink(path)
+    status, text = run_changed("voted.json", drop_vote)
     assert status == 1 and "2 without a load" in text, text
     assert "0 waived, 0 open, 1 failing registers" in text, text
 
@@ -70,11 +69,7 @@ def test_majority_of_unrelated_registers_is_no_voter():
             module["cells"]["ctl.sum_%s_TRELLIS_FF_Q" % letter] = cell
         for letter in "abc":
             module["netnames"].pop("ctl.vote.%s" % letter)
-    path = rewritten("single.json", rename)
-    try:
-        status, text = run(path)
-    finally:
-        os.unlink(path)
+    status, text = run_changed("single.json", rename)
     assert status == 2 and "no voter found" in text, text
 
 
@@ -96,22 +91,21 @@ def test_open_row_passes_and_is_listed():
     assert "pass, 0 waived, 1 open, 0 failing registers" in text, text
 
 
-def table_of(lines):
+def run_table(lines):
     handle = tempfile.NamedTemporaryFile("w", suffix=".tsv", delete=False)
     with handle:
         handle.write("\n".join(lines) + "\n")
-    return handle.name
+    try:
+        return run(os.path.join(CASE, "single.json"), handle.name)
+    finally:
+        os.unlink(handle.name)
 
 
 def test_bad_table_rows_stop_the_check():
     for row in ("^port\\.hold$\tpending\tTop-level glue\tunknown state",
                 "^port\\.hold$\twaived\tTop-level glue",
                 "^port\\.hold$\twaived\tTop-level glue\t "):
-        path = table_of([row])
-        try:
-            status, text = run(os.path.join(CASE, "single.json"), path)
-        finally:
-            os.unlink(path)
+        status, text = run_table([row])
         assert status == 2 and "line 1" in text, (row, text)
 
 
@@ -142,11 +136,7 @@ def merged_vote(function):
 def test_vote_merged_with_logic_is_a_consumer_vote():
     def gated_majority(a, b, c, d):
         return d & (1 if a + b + c >= 2 else 0)
-    path = rewritten("single.json", merged_vote(gated_majority))
-    try:
-        status, text = run(path)
-    finally:
-        os.unlink(path)
+    status, text = run_changed("single.json", merged_vote(gated_majority))
     assert status == 0, text
     assert "3 registers fed by a voter, 3 of them copies voted" in text, text
 
@@ -154,22 +144,14 @@ def test_vote_merged_with_logic_is_a_consumer_vote():
 def test_select_between_copies_is_no_vote():
     def select(a, b, c, d):
         return a if d else b
-    path = rewritten("single.json", merged_vote(select))
-    try:
-        status, text = run(path)
-    finally:
-        os.unlink(path)
+    status, text = run_changed("single.json", merged_vote(select))
     assert status == 1 and "3 failing registers" in text, text
 
 
 def test_register_without_load():
     def unload(module):
         module["cells"]["sdram.phy.cs_reg"]["connections"]["d"] = [10]
-    path = rewritten("single.json", unload)
-    try:
-        status, text = run(path)
-    finally:
-        os.unlink(path)
+    status, text = run_changed("single.json", unload)
     assert status == 0 and "1 without a load" in text, text
 
 
@@ -178,11 +160,7 @@ def test_register_on_a_port_is_loaded():
         module["cells"]["sdram.phy.cs_reg"]["connections"]["d"] = [10]
         module["ports"]["q"]["bits"] = [11]
         module["netnames"]["q"]["bits"] = [11]
-    path = rewritten("single.json", to_port)
-    try:
-        status, text = run(path)
-    finally:
-        os.unlink(path)
+    status, text = run_changed("single.json", to_port)
     assert status == 1 and "1 failing registers" in text, text
 
 
@@ -214,11 +192,7 @@ def synchronizer(table, inputs=(30, 31, 32)):
 def test_first_synchronizer_stages_before_a_vote():
     def majority(a, b, c, d):
         return 1 if a + b + c >= 2 else 0
-    path = rewritten("single.json", synchronizer(majority))
-    try:
-        status, text = run(path)
-    finally:
-        os.unlink(path)
+    status, text = run_changed("single.json", synchronizer(majority))
     assert status == 0, text
     assert "3 of them copies voted at the consumer" in text, text
 
@@ -226,9 +200,5 @@ def test_first_synchronizer_stages_before_a_vote():
 def test_first_synchronizer_stages_without_a_vote():
     def first(a, b, c, d):
         return a
-    path = rewritten("single.json", synchronizer(first, (30, "0", "0")))
-    try:
-        status, text = run(path)
-    finally:
-        os.unlink(path)
+    status, text = run_changed("single.json", synchronizer(first, (30, "0", "0")))
     assert status == 1 and "3 failing registers" in text, text
