@@ -4,10 +4,14 @@
 # ---------------------------------------------------------------------------
 import argparse
 import json
+import os
 import re
 import struct
 import sys
 import zlib
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from copy_owner import CONTROL  # noqa: E402
 
 PALETTE = [
     (230, 25, 75), (60, 180, 75), (255, 225, 25), (67, 99, 216), (245, 130, 49),
@@ -22,8 +26,7 @@ BEL = re.compile(r"X(\d+)/Y(\d+)/")
 # (rule 2) are the flip-flops of instances u_copy_a to _c and u_wrap_a to _c.
 # Each such instance is kept as its own hierarchy in synthesis, so the three
 # copies share one module and the flip-flop of one bit has the same name in
-# each of them.
-CONTROL = re.compile(r"^((?:.*\.)?)(?:copy|lane)\[([012])\]\.")
+# each of them. The control pattern is the one of the placement hooks.
 REGISTER_CELL = re.compile(r"^(.*\.u_(?:copy|wrap)_)([abc])(\..*)$")
 
 
