@@ -20,6 +20,13 @@ TABLE = os.path.join(ROOT, "tests", "mutations", "table.tsv")
 POOLS = os.path.join(ROOT, "tests", "mutations", "pools.tsv")
 COLUMNS = ["id", "file", "anchor", "occurrence", "operator", "check", "status"]
 
+# A planted copy must still build before its check counts. A check that
+# fails on a copy that does not elaborate catches nothing.
+BUILD_CHECKS = [
+    ("rtl/", "verilator --lint-only -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps "
+             "-Isim/ecp5 -Irtl --top-module engine_top flow/lint.vlt rtl/*.v"),
+]
+
 
 # ===========================================================================
 # Operators
@@ -248,6 +255,15 @@ def run_row(row, files, timeout):
     problem = plant(row, work)
     if problem:
         return False, "row %s: FAIL, %s in %s" % (row["id"], problem, row["file"])
+    for prefix, command in BUILD_CHECKS:
+        if not row["file"].startswith(prefix):
+            continue
+        result = subprocess.run(command, shell=True, cwd=work, capture_output=True, text=True)
+        if result.returncode != 0:
+            with open(work + ".log", "w") as log:
+                log.write(result.stdout + result.stderr)
+            return False, "row %s: FAIL, the planted copy does not build, see %s.log" % (
+                row["id"], work)
 
     # The check runs in its own process group, so a time-out also stops the
     # simulators that make started under it

@@ -92,8 +92,11 @@ can also be started for chosen rows.
 
     python3 tools/mutate.py run [--rows ID ...] [--jobs J] [--timeout SECONDS]
 
-A row is caught when its check exits with a status other than 0, 126 or
-127. It fails when the check passes, cannot run (status 126 or 127) or
+A copy whose changed file lies under rtl/ is first linted by Verilator with
+warnings not fatal, and the row fails when the copy does not elaborate,
+because such a fault must leave the table instead of counting as caught.
+A row is caught when its check then exits with a status other than 0, 126
+or 127. It fails when the check passes, cannot run (status 126 or 127) or
 exceeds the time-out (900 s by default, after which its process group is
 killed), and when its anchor is missing or its operator no longer changes
 the line. The run fails when any row fails. The check's output is kept in
@@ -135,10 +138,9 @@ waited for the unit rows. No row has been shown to be equivalent.
 6 Limits
 ========
 
-The runner counts a check that fails because the changed copy does not
-build as a catch. The log of each row must be read after a draw to confirm
-that the fault was built and caught by the check itself, which was done
-for rows 1 to 8. Every top-level row is checked by the normal case alone,
+The build check covers RTL rows only. A constraint row is caught by the
+pin check, which reads the file as text, so a row whose constraint nextpnr
+could not parse would still count. Every top-level row is checked by the normal case alone,
 so a fault that acts only on a reset, a link loss or an abandoned block
 can survive it. The pools hold no flow setting outside the constraint file
 (crossing bounds, synthesis settings, voter waivers).

@@ -56,6 +56,26 @@ def test_missing_tool_is_not_a_catch():
     assert not caught and "could not run" in message, message
 
 
+def test_copy_that_does_not_build_is_not_a_catch():
+    saved = mutate.BUILD_CHECKS
+    mutate.BUILD_CHECKS = [("unit", "grep -q 'first - second' unit.v && exit 1; exit 0")]
+    try:
+        caught, message = run_in_copy(row("false"))
+    finally:
+        mutate.BUILD_CHECKS = saved
+    assert not caught and "does not build" in message, message
+
+
+def test_copy_that_builds_is_checked():
+    saved = mutate.BUILD_CHECKS
+    mutate.BUILD_CHECKS = [("unit", "grep -q 'first - second' unit.v")]
+    try:
+        caught, message = run_in_copy(row("false"))
+    finally:
+        mutate.BUILD_CHECKS = saved
+    assert caught, message
+
+
 def test_lost_anchor_is_not_a_catch():
     caught, message = run_in_copy(row("false", anchor="total = first * second;"))
     assert not caught and "anchor not found" in message, message
