@@ -19,7 +19,16 @@ module DELAYG #(
 
     initial Z = 1'b0;
 
-    always @(A)
-        Z <= #(DELAY) A;
+    // A zero delay is taken without a delay control, because each
+    // intra-assignment delay costs a scheduler event at every input change.
+    generate
+        if (DELAY > 0.0) begin : delayed
+            always @(A)
+                Z <= #(DELAY) A;
+        end else begin : direct
+            always @(A)
+                Z <= A;
+        end
+    endgenerate
 
 endmodule

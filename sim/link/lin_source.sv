@@ -5,8 +5,9 @@
 `default_nettype none
 
 module lin_source #(
-    parameter MAX_WORDS  = 1 << 20,
-    parameter MAX_FRAMES = 1 << 14
+    parameter MAX_WORDS      = 1 << 20,
+    parameter MAX_FRAMES     = 1 << 14,
+    parameter LAUNCH_ON_EDGE = 0
 ) (
     output reg       lin_clk,
     output reg       lin_frame,
@@ -78,6 +79,12 @@ module lin_source #(
     // Bit engine
     // =======================================================================
     // One slot is one bit time on every lane: {frame, lane 3 .. lane 0}.
+    //
+    // With LAUNCH_ON_EDGE set, a bit is launched by a nonblocking assignment
+    // in the time step of a clock edge and taken by the next edge, and
+    // clock_phase is not used. The models have no delays, so the receiver
+    // still sees each bit stable for a whole bit time, and a long run needs
+    // half the time steps.
     reg [4:0] slots [$];
     integer   pending = 0;
     reg       running = 1'b1;
@@ -118,14 +125,21 @@ module lin_source #(
             else
                 slot = 5'd0;
             pending = slots.size();
-            lin_frame = slot[4];
-            lin_data  = slot[3:0];
             sent_slots = sent_slots + 1;
 
-            // Clock edge in the middle of the bit
-            if (next_time + bit_time / 2.0 + clock_phase - $realtime >= 0.0005)
-                #(next_time + bit_time / 2.0 + clock_phase - $realtime);
-            lin_clk = ~lin_clk;
+            if (LAUNCH_ON_EDGE != 0) begin
+                lin_clk    = ~lin_clk;
+                lin_frame <= slot[4];
+                lin_data  <= slot[3:0];
+            end else begin
+                lin_frame = slot[4];
+                lin_data  = slot[3:0];
+
+                // Clock edge in the middle of the bit
+                if (next_time + bit_time / 2.0 + clock_phase - $realtime >= 0.0005)
+                    #(next_time + bit_time / 2.0 + clock_phase - $realtime);
+                lin_clk = ~lin_clk;
+            end
             next_time = next_time + bit_time;
 
             if (stop_request) begin

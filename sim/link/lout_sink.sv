@@ -18,7 +18,9 @@ module lout_sink #(
     // Both edges of lout_clk sit on bit boundaries, so each lane is sampled
     // SAMPLE_DELAY after every edge, a quarter clock period at 150 MHz.
     // A source that centres its clock in the eye is sampled with a delay
-    // of zero.
+    // of zero. So is the engine's DDR output in Verilator, where the lanes
+    // and lout_clk change in the same nonblocking update, so the sink sees
+    // the new bit at the edge that starts it.
 
     // =======================================================================
     // Results
@@ -52,15 +54,16 @@ module lout_sink #(
     // =======================================================================
     // Sampling
     // =======================================================================
-    reg sample_clock = 1'b0;
+    wire sample_clock;
 
     generate
         if (SAMPLE_DELAY > 0.0) begin : delayed
+            reg late = 1'b0;
             always @(lout_clk)
-                sample_clock <= #(SAMPLE_DELAY) lout_clk;
+                late <= #(SAMPLE_DELAY) lout_clk;
+            assign sample_clock = late;
         end else begin : direct
-            always @(lout_clk)
-                sample_clock = lout_clk;
+            assign sample_clock = lout_clk;
         end
     endgenerate
 

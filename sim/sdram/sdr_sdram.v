@@ -151,9 +151,15 @@ module sdr_sdram #(
     always @(clk)
         device_clk <= #(T_CLOCK_PATH) clk;
 
-    always @(cke, cs_n, ras_n, cas_n, we_n, ba, a)
+    // Each signal of an event list costs the simulator a trigger, so the
+    // command pins are watched as one vector
+    wire [19:0] pin_command    = {cke, cs_n, ras_n, cas_n, we_n, ba, a};
+    wire [19:0] device_command = {device_cke, device_cs_n, device_ras_n, device_cas_n, device_we_n, device_ba,
+                                  device_a};
+
+    always @(pin_command)
         {device_cke, device_cs_n, device_ras_n, device_cas_n, device_we_n, device_ba, device_a}
-            <= #(T_COMMAND_PATH) {cke, cs_n, ras_n, cas_n, we_n, ba, a};
+            <= #(T_COMMAND_PATH) pin_command;
 
     always @(dq)
         device_dq <= #(T_COMMAND_PATH) dq;
@@ -172,7 +178,7 @@ module sdr_sdram #(
         last_write_edge     = -1.0e9;
     end
 
-    always @(device_cke, device_cs_n, device_ras_n, device_cas_n, device_we_n, device_ba, device_a) begin
+    always @(device_command) begin
         last_command_change = $realtime;
         if ($realtime - last_edge < T_IH - MARGIN)
             violation("command or address changed inside tIH");

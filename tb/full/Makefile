@@ -19,6 +19,12 @@ REPORT := $(PYTHON) $(ROOT)/tools/full_report.py
 # 4 and 6 threads are given in the testbench document.
 THREADS  ?= 1
 BLOCKS   ?= 3
+
+# Every delay of the testbench and its models is above zero, so the build
+# promises Verilator that no delay control evaluates to #0. Without the
+# promise Verilator 5.046 runs all active-region logic in its act loop,
+# which halves the rate.
+ZERO_DELAY := --no-sched-zero-delay
 SIM_DIR  := $(BUILD)/sim-$(LOG2N)
 
 SOURCES := $(wildcard $(ROOT)/sim/ecp5/*.v) $(sort $(wildcard $(ROOT)/rtl/*.v)) \
@@ -36,7 +42,7 @@ $(SIM_DIR)/tb_full: $(SOURCES) sim_main.cpp Makefile
 	mkdir -p $(SIM_DIR) $(BUILD)/tables
 	$(PYTHON) $(ROOT)/tools/gen_twiddle.py --out $(BUILD)/tables > /dev/null
 	$(PYTHON) $(ROOT)/tools/gen_phase_table.py --out $(BUILD)/tables > /dev/null
-	verilator --cc --exe --build --timing -O3 --threads $(THREADS) -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	verilator --cc --exe --build --timing $(ZERO_DELAY) -O3 --threads $(THREADS) -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	    --timescale 1ns/1ps --top-module tb_full -GLOG2N=$(LOG2N) -GBLOCKS=$(BLOCKS) \
 	    -I$(ROOT)/sim/ecp5 -DTABLE_DIR=\"$(BUILD)/tables\" -CFLAGS "-O2 -DSIM_THREADS=$(THREADS)" \
 	    -Mdir $(SIM_DIR)/obj -o $@ $(SOURCES) $(abspath sim_main.cpp) > $(SIM_DIR)/build.log 2>&1 \

@@ -102,9 +102,12 @@ module tb_full;
     // =======================================================================
     // Link and host models
     // =======================================================================
+    // The source launches each bit on a clock edge and the sink samples on
+    // the edge itself, so neither link adds time steps between the edges.
     lin_source #(
-        .MAX_WORDS  (N * IN_WORDS + 16),
-        .MAX_FRAMES (N + 2)
+        .MAX_WORDS      (N * IN_WORDS + 16),
+        .MAX_FRAMES     (N + 2),
+        .LAUNCH_ON_EDGE (1)
     ) source (
         .lin_clk   (lin_clk),
         .lin_frame (lin_frame),
@@ -112,8 +115,9 @@ module tb_full;
     );
 
     lout_sink #(
-        .LOG2N      (LOG2N),
-        .MAX_FRAMES (1)
+        .LOG2N        (LOG2N),
+        .MAX_FRAMES   (1),
+        .SAMPLE_DELAY (0.0)
     ) sink (
         .lout_clk   (lout_clk),
         .lout_frame (lout_frame),
