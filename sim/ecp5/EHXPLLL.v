@@ -221,6 +221,8 @@ module EHXPLLL #(
     real    best_time;
     real    edge_time;
 
+    // Both delays below are guarded against rounding to zero
+    /* verilator lint_off ZERODLY */
     initial begin : generator
         for (channel = 0; channel < 4; channel = channel + 1)
             level[channel] = 1'b0;
@@ -290,6 +292,7 @@ module EHXPLLL #(
             end
         end
     end
+    /* verilator lint_on ZERODLY */
 
     always @(posedge PHASESTEP)
         if (DPHASE_SOURCE == "ENABLED")
