@@ -511,10 +511,21 @@ writes the input frames (take 7) and the expected output frames with S = 2
 into frames\ *k*.txt and expected\ *k*.txt. The three blocks are made side
 by side in three processes.
 
-clk_osc runs at exactly 25 MHz and lin_clk at exactly 200 MHz. After the
-board reset the host reads ID, writes TAKE_EXPECTED = 7 and OUTPUT_SHIFT =
-2, loads the take table through the backdoor of section 3.2 and sets
-CONTROL.ENABLE. LINE_PERIOD keeps its default of 21,362 sdram cycles.
+clk_osc runs at exactly 25 MHz and lin_clk at exactly 200 MHz. The link
+models are set up so that neither adds time steps between clock edges. The
+source is built with LAUNCH_ON_EDGE = 1, so each bit is launched by a
+nonblocking assignment in the time step of a lin_clk edge and taken by the
+next edge, instead of changing half a bit ahead of a centred edge. The sink
+is built with SAMPLE_DELAY = 0, so it takes the lanes in the time step of
+each lout_clk edge, after the DDR cells have updated them, instead of
+1.667 ns later. The DDR cell models have no delays, so every bit is still
+taken once and in order, and the three LOG2N 8 blocks gave the same output
+frames in both setups. The top-level testbench keeps the centred clock and
+the delayed sample.
+
+After the board reset the host reads ID, writes TAKE_EXPECTED = 7 and
+OUTPUT_SHIFT = 2, loads the take table through the backdoor of section 3.2
+and sets CONTROL.ENABLE. LINE_PERIOD keeps its default of 21,362 sdram cycles.
 
 Each frame is sent at the highest rate of the link, 41.04 µs, and a new
 line starts every 170.9 µs (0.7 s / 4,096). The starts lie on an exact grid
