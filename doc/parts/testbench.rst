@@ -654,18 +654,76 @@ the libraries installed when the binary was built.
 9.5 Simulation rate
 -------------------
 
-The rate is set by the clock edges of the engine and its models, not by
-the block size, so it is nearly the same at every LOG2N. The rates measured
-with one thread on a shared machine are given below.
+The rate is set by the time steps of the clocks and models, not by the
+block size, so it is nearly the same at every LOG2N. At every time step
+Verilator evaluates all triggers of the model in each pass of its act loop,
+whatever changes in that step.
 
-=====  ==========================  ============  ===========
-LOG2N  Simulated                   Wall clock    Rate (µs/s)
-=====  ==========================  ============  ===========
-8      5.05 ms, one block          33 to 46 s    110 to 153
-8      12.6 ms, three blocks       99 to 113 s   112 to 127
-10     63.3 ms, one block          420 s         151
-12     991 ms, one block           7,544 s       131
-=====  ==========================  ============  ===========
+A perf profile of 15 s of a LOG2N 12 run during the ingest of block 0, on
+the build of a3aee66, gave the shares below. That run took 2,120 time steps
+per µs of simulated time, counted over 20 µs at 5 ms, with 4.4 passes of
+the act loop and 1.4 NBA passes per step, counted with probes on the
+model's functions. The profile of the build after the first three changes
+below is given beside it.
+
+======================================  ======  ======
+Function                                Before  After
+======================================  ======  ======
+eval_triggers_vec__act                  22.7 %  26.2 %
+eval_act                                20.9 %  0.8 %
+eval_nba                                12.1 %  18.7 %
+VlTriggerScheduler::resume              3.3 %   3.5 %
+timing_resume                           2.4 %   1.6 %
+VlTriggerScheduler::moveToResumeQueue   2.0 %   2.0 %
+======================================  ======  ======
+
+The changes are listed below with the cause that each removes.
+
+==========================  ================================================================
+Change                      Cause
+==========================  ================================================================
+--no-sched-zero-delay       Verilator 5.046 schedules the Inactive region of #0 once a model
+                            holds a #0 or a delay computed at run time, and then runs all
+                            active-region logic in its act loop (eval_act). The zero delay
+                            of DELAYG with ECLK_CENTERED was a #0, so DELAYG now assigns
+                            without a delay control when its delay is zero.
+Link time steps             The source changed its lanes 1.25 ns ahead of every lin_clk edge
+                            and the sink sampled 1.667 ns after every lout_clk edge, about
+                            700 of the 2,120 steps per µs. Section 9.1 gives the new setup.
+SDRAM event lists           Each signal of an event list is a trigger. The command pins of
+                            each device are now one vector, 31 fewer of 210 triggers.
+Profile-guided build        The simulator is built once with branch counting, run for
+                            TRAIN_MS (2 ms) of the ingest of block 0, and built again with
+                            the counts. Functions that the short run never reaches are
+                            compiled as without counts.
+==========================  ================================================================
+
+The build promises Verilator with --no-sched-zero-delay that no delay of
+the run is zero. The PLL model and the source never wait for a delay that
+rounds below 0.5 ps, and every other delay of tb_full and its models is a
+fixed value above zero.
+
+The rates below were measured with the build of a3aee66 and the final build
+running side by side, one thread each, on the shared machine of 15 cores.
+The load is the one-minute load average at the start and end of each pair.
+The LOG2N 12 figure covers 1.024 to 7.168 ms, all in the ingest of block 0,
+the step that the profile-guided build was trained on (its first 2 ms), so
+it flatters that build. The LOG2N 8 run covers all steps of three blocks,
+and its passes and drain were not trained on.
+
+=============================  ==========  ======  =====  ====
+Run                            Load        Before  After  Gain
+=============================  ==========  ======  =====  ====
+LOG2N 12, ingest of block 0    7.5, 8.7    128.0   341.3  2.67
+LOG2N 8, three blocks          11.5, 14.0  110.9   240.3  2.17
+=============================  ==========  ======  =====  ====
+
+The rates are in µs of simulated time per second. The LOG2N 8 run took
+113 s before and 52 s after, with the same output frames. The build of
+a3aee66 ran its last minute without the other run beside it, which favours
+it. Without the
+profile-guided build the LOG2N 12 ingest ran at 219.4 µs/s beside 116.1
+µs/s for a3aee66 (load 15 to 16), a gain of 1.89.
 
 Threads do not help, because they meet at every clock edge. Builds of the
 one-block testbench of main at dcbe771 with 1, 2, 4 and 6 threads were run
@@ -686,8 +744,10 @@ Threads  Rate (µs/s)
 Compiling with -O3 instead of -O2 gave no gain. Stopping lin_clk after the
 last frame made the passes about a quarter faster, but the clock monitor
 then took it as a link loss and dropped the last line, so the clock keeps
-running as the digitizer's does. At 100 to 130 µs/s the three blocks, about
-2.9 s of simulated time, take six to eight hours.
+running as the digitizer's does. The three blocks, about 2.95 s of
+simulated time, are expected to take three to four hours at 200 to
+270 µs/s. No three-block run of the final build had been made when this was
+written.
 
 9.6 Running
 -----------
@@ -695,13 +755,16 @@ running as the digitizer's does. At 100 to 130 µs/s the three blocks, about
 The targets of tb/full/Makefile are listed below. LOG2N selects a shorter
 block, BLOCKS the number of blocks (3), RUN_DIR the run folder
 (BUILD/run-LOG2N), and LIMIT_MS, WALL_LIMIT_S and CHECKPOINT_S the limits.
+PGO = 0 builds without the training run of section 9.5, and TRAIN_MS sets
+its length.
 
 ==========  ====================================================================
 Target      Function
 ==========  ====================================================================
 run         builds the model and the simulator, writes the inputs, runs and
             reports
-build       the simulator, in BUILD/sim-LOG2N
+build       the simulator, in BUILD/sim-LOG2N, after the inputs that its
+            training run reads
 prepare     the inputs, in RUN_DIR
 sim         a new run from time zero, which removes the checkpoint
 resume      goes on from RUN_DIR/checkpoint.img with the same binary, then
