@@ -691,7 +691,8 @@ Link time steps             The source changed its lanes 1.25 ns ahead of every 
                             and the sink sampled 1.667 ns after every lout_clk edge, about
                             700 of the 2,120 steps per µs. Section 9.1 gives the new setup.
 SDRAM event lists           Each signal of an event list is a trigger. The command pins of
-                            each device are now one vector, 31 fewer of 210 triggers.
+                            each device are now watched as one vector. With the changes
+                            above the model has 179 triggers instead of 210.
 Profile-guided build        The simulator is built once with branch counting, run for
                             TRAIN_MS (2 ms) of the ingest of block 0, and built again with
                             the counts. Functions that the short run never reaches are
@@ -700,8 +701,8 @@ Profile-guided build        The simulator is built once with branch counting, ru
 
 The build promises Verilator with --no-sched-zero-delay that no delay of
 the run is zero. The PLL model and the source never wait for a delay that
-rounds below 0.5 ps, and every other delay of tb_full and its models is a
-fixed value above zero.
+rounds below 0.5 ps, and every other delay of tb_full and its models comes
+from a parameter or plusarg above zero.
 
 The rates below were measured with the build of a3aee66 and the final build
 running side by side, one thread each, on the shared machine of 15 cores.
