@@ -717,12 +717,18 @@ Run                            Load        Before  After  Gain
 =============================  ==========  ======  =====  ====
 LOG2N 12, ingest of block 0    7.5, 8.7    128.0   341.3  2.67
 LOG2N 8, three blocks          11.5, 14.0  110.9   240.3  2.17
+LOG2N 10, first 89.6 ms        11.9, 9.2   116.3   264.4  2.27
 =============================  ==========  ======  =====  ====
 
 The rates are in µs of simulated time per second. The LOG2N 8 run took
 113 s before and 52 s after, with the same output frames. The build of
 a3aee66 ran its last minute without the other run beside it, which favours
-it. Without the
+it. The first 89.6 ms of the LOG2N 10 run hold the ingest of all three
+blocks, the passes of blocks 0 and 1 and the drain of block 0. The build of
+a3aee66 was stopped there, and the final build went on to pass all three
+blocks (3,072 lines bit-exact) in 740 s, 248.6 µs/s over the whole run.
+Of the intervals in its report, pass 2 of blocks 0 and 1 ran slowest, at
+193 and 202 µs/s. Without the
 profile-guided build the LOG2N 12 ingest ran at 219.4 µs/s beside 116.1
 µs/s for a3aee66 (load 15 to 16), a gain of 1.89.
 
