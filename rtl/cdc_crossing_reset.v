@@ -3,16 +3,34 @@
 // ---------------------------------------------------------------------------
 `default_nettype none
 
-module cdc_crossing_reset (
-    input  wire clk,
-    input  wire rst,
-    input  wire peer_request,
-    input  wire peer_acknowledge,
-    output wire request,
-    output wire acknowledge,
-    output wire hold,
-    output wire peer_reset_seen
+module cdc_crossing_reset #(
+    parameter RESET_COPIES = 1
+) (
+    input  wire                    clk,
+    input  wire [RESET_COPIES-1:0] rst,
+    input  wire                    peer_request,
+    input  wire                    peer_acknowledge,
+    output wire                    request,
+    output wire                    acknowledge,
+    output wire                    hold,
+    output wire                    peer_reset_seen
 );
+
+    // With three resets, copy k takes reset k, so that no reset net has to
+    // reach all three copies
+    wire [2:0] copy_reset;
+    wire       reset;
+
+    generate
+        if (RESET_COPIES == 3) begin : own_resets
+            assign copy_reset = rst;
+        end else begin : shared_reset
+            assign copy_reset = {3{rst[0]}};
+        end
+    endgenerate
+
+    assign reset = copy_reset[0] & copy_reset[1] | copy_reset[1] & copy_reset[2] |
+                   copy_reset[0] & copy_reset[2];
 
     // A false request or acknowledge would empty both halves of the
     // crossing, so the registers and the synchronizers are triplicated.
@@ -34,7 +52,7 @@ module cdc_crossing_reset (
 
             cdc_copy #(.WIDTH(7), .VOTED(5), .SYNC(4), .RESET_VALUE(7'b1000000)) register (
                 .clk    (clk),
-                .rst    (rst),
+                .rst    (copy_reset[k]),
                 .d      ({registers_next, copy_q[k][1:0], peer_request, peer_acknowledge}),
                 .q      (copy_q[k]),
                 .peer_b (copy_q[(k + 1) % 3][6:2]),
@@ -55,7 +73,7 @@ module cdc_crossing_reset (
 
     // The half stays cleared until both requests and both acknowledges have
     // fallen, so neither side restarts while the other is still in reset.
-    assign hold = rst | |voted[4:3] | |voted[1:0];
+    assign hold = reset | |voted[4:3] | |voted[1:0];
 
 endmodule
 

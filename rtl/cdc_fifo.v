@@ -6,33 +6,48 @@
 module cdc_fifo #(
     parameter WIDTH         = 18,
     parameter ADDRESS_WIDTH = 4,
-    parameter DISTRIBUTED   = 1
+    parameter DISTRIBUTED   = 1,
+    parameter RESET_COPIES  = 1
 ) (
-    input  wire             write_clk,
-    input  wire             write_rst,
-    input  wire             write_enable,
-    input  wire [WIDTH-1:0] write_data,
-    output wire             write_full,
-    output wire             write_held,
-    output wire             write_peer_reset,
+    input  wire                    write_clk,
+    input  wire [RESET_COPIES-1:0] write_rst,
+    input  wire                    write_enable,
+    input  wire [WIDTH-1:0]        write_data,
+    output wire                    write_full,
+    output wire                    write_held,
+    output wire                    write_peer_reset,
 
-    input  wire             read_clk,
-    input  wire             read_rst,
-    input  wire             read_enable,
-    output wire [WIDTH-1:0] read_data,
-    output wire             read_valid,
-    output wire             read_empty,
-    output wire             read_held,
-    output wire             read_peer_reset
+    input  wire                    read_clk,
+    input  wire [RESET_COPIES-1:0] read_rst,
+    input  wire                    read_enable,
+    output wire [WIDTH-1:0]        read_data,
+    output wire                    read_valid,
+    output wire                    read_empty,
+    output wire                    read_held,
+    output wire                    read_peer_reset
 );
 
     localparam PW = ADDRESS_WIDTH + 1;
+
+    // Reset of each pointer copy
+    wire [2:0] write_copy_reset;
+    wire [2:0] read_copy_reset;
+
+    generate
+        if (RESET_COPIES == 3) begin : own_resets
+            assign write_copy_reset = write_rst;
+            assign read_copy_reset  = read_rst;
+        end else begin : shared_reset
+            assign write_copy_reset = {3{write_rst[0]}};
+            assign read_copy_reset  = {3{read_rst[0]}};
+        end
+    endgenerate
 
     wire write_request, write_acknowledge;
     wire read_request, read_acknowledge;
 
     // Whole-crossing reset
-    cdc_crossing_reset write_reset (
+    cdc_crossing_reset #(.RESET_COPIES(RESET_COPIES)) write_reset (
         .clk              (write_clk),
         .rst              (write_rst),
         .peer_request     (read_request),
@@ -43,7 +58,7 @@ module cdc_fifo #(
         .peer_reset_seen  (write_peer_reset)
     );
 
-    cdc_crossing_reset read_reset (
+    cdc_crossing_reset #(.RESET_COPIES(RESET_COPIES)) read_reset (
         .clk              (read_clk),
         .rst              (read_rst),
         .peer_request     (write_request),
@@ -96,7 +111,7 @@ module cdc_fifo #(
 
             cdc_copy #(.WIDTH(4 * PW), .VOTED(3 * PW), .SYNC(2 * PW)) write_pointer (
                 .clk    (write_clk),
-                .rst    (write_rst),
+                .rst    (write_copy_reset[k]),
                 .d      ({write_next, write_copy[k][PW-1:0], read_copy[k][3*PW-1:2*PW]}),
                 .q      (write_copy[k]),
                 .peer_b (write_copy[(k + 1) % 3][4*PW-1:PW]),
@@ -114,7 +129,7 @@ module cdc_fifo #(
 
             cdc_copy #(.WIDTH(4 * PW + 1), .VOTED(3 * PW + 1), .SYNC(2 * PW)) read_pointer (
                 .clk    (read_clk),
-                .rst    (read_rst),
+                .rst    (read_copy_reset[k]),
                 .d      ({read_next, read_copy[k][PW-1:0], write_copy[k][3*PW-1:2*PW]}),
                 .q      (read_copy[k]),
                 .peer_b (read_copy[(k + 1) % 3][4*PW:PW]),

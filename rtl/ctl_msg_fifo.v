@@ -3,25 +3,70 @@
 // ---------------------------------------------------------------------------
 `default_nettype none
 
-module ctl_msg_fifo (
-    input  wire        write_clk,
-    input  wire        write_rst,
-    input  wire        write_valid,
-    input  wire [31:0] write_data,
-    output wire        write_ready,
-    output wire        write_held,
-    output wire        write_peer_reset,
+module ctl_msg_fifo #(
+    parameter RESET_COPIES = 1,
+    parameter WRITE_STAGE  = 1,
+    parameter READ_STAGE   = 1
+) (
+    input  wire                    write_clk,
+    input  wire [RESET_COPIES-1:0] write_rst,
+    input  wire                    write_valid,
+    input  wire [31:0]             write_data,
+    output wire                    write_ready,
+    output wire                    write_held,
+    output wire                    write_peer_reset,
 
-    input  wire        read_clk,
-    input  wire        read_rst,
-    output wire        read_valid,
-    output reg  [31:0] read_data,
-    output wire        read_parity_error,
-    input  wire        read_take,
-    output wire        read_held,
-    output wire        read_peer_reset
+    input  wire                    read_clk,
+    input  wire [RESET_COPIES-1:0] read_rst,
+    output wire                    read_valid,
+    output reg  [31:0]             read_data,
+    output wire                    read_parity_error,
+    input  wire                    read_take,
+    output wire                    read_held,
+    output wire                    read_peer_reset
 );
 
+    // =======================================================================
+    // Local resets
+    // =======================================================================
+    // With three resets per side, each copy of the flags and pointers takes
+    // its own, and the single registers take their vote. A side with a stage
+    // registers the three beside the queue, which releases it in the cycle of
+    // the domain's other local stages.
+    wire [2:0] write_reset_copy;
+    wire [2:0] read_reset_copy;
+    wire       read_reset;
+
+    generate
+        if (RESET_COPIES == 3 && WRITE_STAGE != 0) begin : write_local
+            /* verilator lint_off PINCONNECTEMPTY */
+            rst_fanout fanout (
+                .clk(write_clk), .rst_in(write_rst), .rst_copy(write_reset_copy), .rst()
+            );
+            /* verilator lint_on PINCONNECTEMPTY */
+        end else if (RESET_COPIES == 3) begin : write_direct
+            assign write_reset_copy = write_rst;
+        end else begin : write_shared
+            assign write_reset_copy = {3{write_rst[0]}};
+        end
+
+        if (RESET_COPIES == 3 && READ_STAGE != 0) begin : read_local
+            rst_fanout fanout (
+                .clk(read_clk), .rst_in(read_rst), .rst_copy(read_reset_copy), .rst(read_reset)
+            );
+        end else if (RESET_COPIES == 3) begin : read_direct
+            assign read_reset_copy = read_rst;
+            assign read_reset      = read_rst[0] & read_rst[1] | read_rst[1] & read_rst[2] |
+                                     read_rst[0] & read_rst[2];
+        end else begin : read_shared
+            assign read_reset_copy = {3{read_rst[0]}};
+            assign read_reset      = read_rst[0];
+        end
+    endgenerate
+
+    // =======================================================================
+    // Queue
+    // =======================================================================
     wire        full;
     wire        empty;
     wire        fetch_valid;
@@ -50,7 +95,7 @@ module ctl_msg_fifo (
 
             cdc_copy #(.WIDTH(2), .RESET_VALUE(2'b01)) register (
                 .clk    (write_clk),
-                .rst    (write_rst),
+                .rst    (write_reset_copy[k]),
                 .d      ({~full & ~accept, write_hold}),
                 .q      (write_flag_q[k]),
                 .peer_b (write_flag_q[(k + 1) % 3]),
@@ -67,17 +112,18 @@ module ctl_msg_fifo (
     cdc_fifo #(
         .WIDTH         (33),
         .ADDRESS_WIDTH (3),
-        .DISTRIBUTED   (1)
+        .DISTRIBUTED   (1),
+        .RESET_COPIES  (3)
     ) queue (
         .write_clk        (write_clk),
-        .write_rst        (write_rst),
+        .write_rst        (write_reset_copy),
         .write_enable     (write_accept),
         .write_data       ({^write_data, write_data}),
         .write_full       (full),
         .write_held       (write_hold),
         .write_peer_reset (write_peer_reset),
         .read_clk         (read_clk),
-        .read_rst         (read_rst),
+        .read_rst         (read_reset_copy),
         .read_enable      (fetch),
         .read_data        (fetch_data),
         .read_valid       (fetch_valid),
@@ -101,7 +147,7 @@ module ctl_msg_fifo (
 
             cdc_copy #(.WIDTH(3), .RESET_VALUE(3'b100)) register (
                 .clk    (read_clk),
-                .rst    (read_rst),
+                .rst    (read_reset_copy[k]),
                 .d      (head_next),
                 .q      (head_flag_q[k]),
                 .peer_b (head_flag_q[(k + 1) % 3]),
@@ -111,8 +157,8 @@ module ctl_msg_fifo (
         end
     endgenerate
 
-    always @(posedge read_clk or posedge read_rst)
-        if (read_rst)
+    always @(posedge read_clk or posedge read_reset)
+        if (read_reset)
             read_data <= 32'd0;
         else if (!read_hold && fetch_valid)
             read_data <= fetch_data[31:0];

@@ -148,14 +148,9 @@ module engine_top #(
     /* verilator lint_on PINCONNECTEMPTY */
 
     // One reset fanout per unit of the sdram and core domains, so that each
-    // unit's reset nets start beside it
+    // unit's reset nets start beside it. The message queues take the three
+    // synchronizer copies and hold their stages themselves.
     wire       rst_sdram_link;
-    wire       rst_core_from_ctrl;
-    wire       rst_core_to_ctrl;
-    wire       rst_core_to_sdram;
-    wire       rst_sdram_from_core;
-    wire       rst_sdram_to_core;
-    wire       rst_core_from_sdram;
     wire [2:0] rst_copy_core_sequencer;
     wire [2:0] rst_copy_core_scrub;
     wire [2:0] rst_copy_sdram_controller;
@@ -173,48 +168,6 @@ module engine_top #(
         .rst_in   (rst_copy_sdram),
         .rst_copy (),
         .rst      (rst_sdram_link)
-    );
-
-    rst_fanout fanout_core_from_ctrl (
-        .clk      (clk_core),
-        .rst_in   (rst_copy_core),
-        .rst_copy (),
-        .rst      (rst_core_from_ctrl)
-    );
-
-    rst_fanout fanout_core_to_ctrl (
-        .clk      (clk_core),
-        .rst_in   (rst_copy_core),
-        .rst_copy (),
-        .rst      (rst_core_to_ctrl)
-    );
-
-    rst_fanout fanout_core_to_sdram (
-        .clk      (clk_core),
-        .rst_in   (rst_copy_core),
-        .rst_copy (),
-        .rst      (rst_core_to_sdram)
-    );
-
-    rst_fanout fanout_sdram_from_core (
-        .clk      (clk_sdram),
-        .rst_in   (rst_copy_sdram),
-        .rst_copy (),
-        .rst      (rst_sdram_from_core)
-    );
-
-    rst_fanout fanout_sdram_to_core (
-        .clk      (clk_sdram),
-        .rst_in   (rst_copy_sdram),
-        .rst_copy (),
-        .rst      (rst_sdram_to_core)
-    );
-
-    rst_fanout fanout_core_from_sdram (
-        .clk      (clk_core),
-        .rst_in   (rst_copy_core),
-        .rst_copy (),
-        .rst      (rst_core_from_sdram)
     );
 
     rst_fanout fanout_core_sequencer (
@@ -423,16 +376,16 @@ module engine_top #(
     wire [31:0] regfile_core_data;
     wire        regfile_core_ready;
 
-    ctl_msg_fifo ctrl_to_core (
+    ctl_msg_fifo #(.RESET_COPIES(3), .WRITE_STAGE(0), .READ_STAGE(1)) ctrl_to_core (
         .write_clk         (clk_ctrl),
-        .write_rst         (rst_ctrl),
+        .write_rst         (rst_copy_ctrl),
         .write_valid       (to_core_valid),
         .write_data        (to_core_data),
         .write_ready       (to_core_ready),
         .write_held        (to_core_held),
         .write_peer_reset  (to_core_peer_reset),
         .read_clk          (clk_core),
-        .read_rst          (rst_core_from_ctrl),
+        .read_rst          (rst_copy_core),
         .read_valid        (from_ctrl_valid),
         .read_data         (from_ctrl_data),
         .read_parity_error (from_ctrl_parity_error),
@@ -454,16 +407,16 @@ module engine_top #(
     wire        status_held;
     wire        status_peer_reset;
 
-    ctl_msg_fifo core_to_ctrl (
+    ctl_msg_fifo #(.RESET_COPIES(3), .WRITE_STAGE(1), .READ_STAGE(0)) core_to_ctrl (
         .write_clk         (clk_core),
-        .write_rst         (rst_core_to_ctrl),
+        .write_rst         (rst_copy_core),
         .write_valid       (to_ctrl_valid),
         .write_data        (to_ctrl_data),
         .write_ready       (to_ctrl_ready),
         .write_held        (to_ctrl_held),
         .write_peer_reset  (to_ctrl_peer_reset),
         .read_clk          (clk_ctrl),
-        .read_rst          (rst_ctrl),
+        .read_rst          (rst_copy_ctrl),
         .read_valid        (status_valid),
         .read_data         (status_data),
         .read_parity_error (status_parity_error),
@@ -485,16 +438,16 @@ module engine_top #(
     wire        from_core_held;
     wire        from_core_peer_reset;
 
-    ctl_msg_fifo core_to_sdram (
+    ctl_msg_fifo #(.RESET_COPIES(3), .WRITE_STAGE(1), .READ_STAGE(1)) core_to_sdram (
         .write_clk         (clk_core),
-        .write_rst         (rst_core_to_sdram),
+        .write_rst         (rst_copy_core),
         .write_valid       (to_sdram_valid),
         .write_data        (to_sdram_data),
         .write_ready       (to_sdram_ready),
         .write_held        (to_sdram_held),
         .write_peer_reset  (to_sdram_peer_reset),
         .read_clk          (clk_sdram),
-        .read_rst          (rst_sdram_from_core),
+        .read_rst          (rst_copy_sdram),
         .read_valid        (from_core_valid),
         .read_data         (from_core_data),
         .read_parity_error (from_core_parity_error),
@@ -516,16 +469,16 @@ module engine_top #(
     wire        from_sdram_held;
     wire        from_sdram_peer_reset;
 
-    ctl_msg_fifo sdram_to_core (
+    ctl_msg_fifo #(.RESET_COPIES(3), .WRITE_STAGE(1), .READ_STAGE(1)) sdram_to_core (
         .write_clk         (clk_sdram),
-        .write_rst         (rst_sdram_to_core),
+        .write_rst         (rst_copy_sdram),
         .write_valid       (to_core_message_valid),
         .write_data        (to_core_message_data),
         .write_ready       (to_core_message_ready),
         .write_held        (to_core_message_held),
         .write_peer_reset  (to_core_message_peer_reset),
         .read_clk          (clk_core),
-        .read_rst          (rst_core_from_sdram),
+        .read_rst          (rst_copy_core),
         .read_valid        (from_sdram_valid),
         .read_data         (from_sdram_data),
         .read_parity_error (from_sdram_parity_error),

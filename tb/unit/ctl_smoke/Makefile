@@ -7,7 +7,7 @@ PYTHON ?= python3
 RTL    := $(ROOT)/rtl
 
 CROSSING := $(addprefix $(RTL)/, ctl_msg_fifo.v cdc_fifo.v cdc_ram.v cdc_sync.v cdc_crossing_reset.v \
-                                 cdc_copy.v tmr_vote.v)
+                                 cdc_copy.v tmr_vote.v rst_fanout.v)
 
 SOURCES := $(ROOT)/tb/unit/ctl_smoke/ctl_smoke_tb.sv $(ROOT)/sim/spi/spi_master.sv \
            $(filter-out $(RTL)/ctl_msg_fifo.v, $(wildcard $(RTL)/ctl_*.v)) $(CROSSING) \
@@ -17,7 +17,8 @@ CORE_SOURCES := $(ROOT)/tb/unit/ctl_smoke/ctl_core_tb.sv $(RTL)/ctl_sequencer.v 
                 $(RTL)/ctl_sequencer_copy.v $(RTL)/top_core_glue.v $(CROSSING) \
                 $(addprefix $(RTL)/, rst_domain.v rst_sync.v)
 
-UPSET_SOURCES := $(ROOT)/tb/unit/ctl_smoke/ctl_fifo_upset_tb.sv $(CROSSING) $(RTL)/rst_sync.v
+UPSET_SOURCES := $(ROOT)/tb/unit/ctl_smoke/ctl_fifo_upset_tb.sv $(CROSSING) \
+                 $(addprefix $(RTL)/, rst_domain.v rst_sync.v)
 
 DEVICE := --85k --package CABGA554 --speed 8 --out-of-context --placer static
 
@@ -55,7 +56,7 @@ bad: $(BUILD)/smoke/ctl_smoke.vvp $(BUILD)/smoke/ctl_core.vvp $(BUILD)/smoke/ctl
 	grep -q "^FAIL ctl_smoke" $(BUILD)/smoke/bad.log
 	vvp -n $(BUILD)/smoke/ctl_core.vvp +bad | tee $(BUILD)/smoke/core_bad.log
 	grep -q "^FAIL ctl_core" $(BUILD)/smoke/core_bad.log
-	for group in 0 1 2 3 4 5; do \
+	for group in 0 1 2 3 4 5 6 7; do \
 	    vvp -n $(BUILD)/smoke/ctl_fifo_upset.vvp +bad=$$group > $(BUILD)/smoke/bad_upset_$$group.log; \
 	    grep "^FAIL ctl_fifo_upset" $(BUILD)/smoke/bad_upset_$$group.log || \
 	        { echo "group $$group: double upset not seen"; exit 1; }; \

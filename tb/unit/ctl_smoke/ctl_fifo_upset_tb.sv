@@ -12,11 +12,13 @@ module ctl_fifo_upset_tb;
     always #5.556 write_clk = ~write_clk;
     always #4.0   read_clk  = ~read_clk;
 
-    reg  arst = 1'b1;
-    wire write_rst, read_rst;
+    // Three synchronizer copies per side, staged in the queue as in the
+    // engine
+    reg        arst = 1'b1;
+    wire [2:0] write_rst, read_rst;
 
-    rst_sync write_reset (.clk(write_clk), .arst(arst), .rst(write_rst));
-    rst_sync read_reset  (.clk(read_clk), .arst(arst), .rst(read_rst));
+    rst_domain write_reset (.clk(write_clk), .arst({3{arst}}), .rst_copy(write_rst), .rst());
+    rst_domain read_reset  (.clk(read_clk), .arst({3{arst}}), .rst_copy(read_rst), .rst());
 
     integer failures = 0;
 
@@ -38,7 +40,7 @@ module ctl_fifo_upset_tb;
     reg         read_take_enable = 1'b0;
     wire        read_take = read_valid & read_take_enable;
 
-    ctl_msg_fifo fifo (
+    ctl_msg_fifo #(.RESET_COPIES(3), .WRITE_STAGE(1), .READ_STAGE(1)) fifo (
         .write_clk (write_clk), .write_rst (write_rst), .write_valid (write_valid),
         .write_data (write_data), .write_ready (write_ready), .write_held (write_held),
         .write_peer_reset (write_peer),
@@ -93,9 +95,10 @@ module ctl_fifo_upset_tb;
     // Upsets
     // =======================================================================
     // Groups: 0 write pointer, 1 read pointer, 2 write side of the crossing
-    // reset, 3 its read side, 4 write flags, 5 head flags. The bit is flipped
-    // between clock edges of its domain.
-    localparam GROUPS = 6;
+    // reset, 3 its read side, 4 write flags, 5 head flags, 6 and 7 the local
+    // reset stages of the write and read sides. The bit is flipped between
+    // clock edges of its domain.
+    localparam GROUPS = 8;
 
     function integer group_width(input integer group);
         case (group)
@@ -103,7 +106,8 @@ module ctl_fifo_upset_tb;
             1:       group_width = 17;
             2, 3:    group_width = 7;
             4:       group_width = 2;
-            default: group_width = 3;
+            5:       group_width = 3;
+            default: group_width = 1;
         endcase
     endfunction
 
@@ -136,8 +140,14 @@ module ctl_fifo_upset_tb;
             14: `FLIP_LOGIC(fifo.write_copy[2].register);
             15: `FLIP_LOGIC(fifo.head_copy[0].register);
             16: `FLIP_LOGIC(fifo.head_copy[1].register);
+            17: `FLIP_LOGIC(fifo.head_copy[2].register);
+            18: fifo.write_local.fanout.stage[0].held = ~fifo.write_local.fanout.stage[0].held;
+            19: fifo.write_local.fanout.stage[1].held = ~fifo.write_local.fanout.stage[1].held;
+            20: fifo.write_local.fanout.stage[2].held = ~fifo.write_local.fanout.stage[2].held;
+            21: fifo.read_local.fanout.stage[0].held = ~fifo.read_local.fanout.stage[0].held;
+            22: fifo.read_local.fanout.stage[1].held = ~fifo.read_local.fanout.stage[1].held;
             default:
-                `FLIP_LOGIC(fifo.head_copy[2].register);
+                fifo.read_local.fanout.stage[2].held = ~fifo.read_local.fanout.stage[2].held;
         endcase
     endtask
 
@@ -160,14 +170,15 @@ module ctl_fifo_upset_tb;
 
     // With +bad=g two copies of one bit of group g are flipped, a bit that
     // changes the queue's behaviour: a pointer bit, the request of the
-    // crossing reset, write_held, and the head's valid.
+    // crossing reset, write_held, the head's valid and a local reset stage.
     function integer bad_position(input integer group);
         case (group)
             0:       bad_position = 13;
             1:       bad_position = 13;
             2, 3:    bad_position = 6;
             4:       bad_position = 0;
-            default: bad_position = 1;
+            5:       bad_position = 1;
+            default: bad_position = 0;
         endcase
     endfunction
 
@@ -193,7 +204,7 @@ module ctl_fifo_upset_tb;
             group = $unsigned($random(seed)) % GROUPS;
             copy  = $unsigned($random(seed)) % 3;
             position = $unsigned($random(seed)) % group_width(group);
-            if (group == 1 || group == 3 || group == 5)
+            if (group % 2 == 1)
                 @(negedge read_clk);
             else
                 @(negedge write_clk);
@@ -209,7 +220,7 @@ module ctl_fifo_upset_tb;
                 repeat (50) @(posedge write_clk);
             end
             @(negedge write_clk);
-            if (bad == 1 || bad == 3 || bad == 5)
+            if (bad % 2 == 1)
                 @(negedge read_clk);
             flip(bad, 0, bad_position(bad));
             flip(bad, 1, bad_position(bad));
