@@ -4,11 +4,12 @@
 `default_nettype none
 
 module core_pass3 #(
-    parameter LOG2N       = 12,
-    parameter TWIDDLE_DIR = "build/fft/twiddle"
+    parameter LOG2N        = 12,
+    parameter TWIDDLE_DIR  = "build/fft/twiddle",
+    parameter RESET_COPIES = 1
 ) (
     input  wire                    clk,
-    input  wire                    rst,
+    input  wire [RESET_COPIES-1:0] rst,
 
     input  wire                    start,
     input  wire [1:0]              start_set,
@@ -68,16 +69,26 @@ module core_pass3 #(
     // =======================================================================
     // Local reset
     // =======================================================================
-    // Every register of the unit takes rst through this stage, so that the
-    // engine's reset net ends here and the unit leaves reset one cycle after
-    // the other units of the core, all of it in the same cycle.
-    wire unit_reset;
+    // Every register of the unit takes rst through a local stage, so that the
+    // engine's reset nets end here and the unit leaves reset one cycle after
+    // the other units of the core, all of it in the same cycle. Each
+    // triplicated group has a stage per copy of its own (core_staged_tmr),
+    // and the single registers share the vote of u_unit_reset.
+    wire [2:0] reset_in;
+    wire [2:0] unit_reset_copy;
+    wire       unit_reset;
 
-    /* verilator lint_off PINCONNECTEMPTY */
+    generate
+        if (RESET_COPIES == 3) begin : own_resets
+            assign reset_in = rst;
+        end else begin : shared_reset
+            assign reset_in = {3{rst[0]}};
+        end
+    endgenerate
+
     rst_fanout u_unit_reset (
-        .clk(clk), .rst_in({3{rst}}), .rst_copy(), .rst(unit_reset)
+        .clk(clk), .rst_in(reset_in), .rst_copy(unit_reset_copy), .rst(unit_reset)
     );
-    /* verilator lint_on PINCONNECTEMPTY */
 
     // =======================================================================
     // Advance
@@ -92,10 +103,10 @@ module core_pass3 #(
     wire en_reader;
     wire en_output;
 
-    fft_tmr u_en_soon           (.clk(clk), .rst(unit_reset), .en(1'b1), .d(en_next), .q(en_soon));
-    fft_tmr u_en_soon_transform (.clk(clk), .rst(unit_reset), .en(1'b1), .d(en_next), .q(en_soon_transform));
-    fft_tmr u_en_reader         (.clk(clk), .rst(unit_reset), .en(1'b1), .d(en_soon), .q(en_reader));
-    fft_tmr u_en_output         (.clk(clk), .rst(unit_reset), .en(1'b1), .d(en_soon), .q(en_output));
+    core_staged_tmr u_en_soon           (.clk(clk), .rst_in(reset_in), .en(1'b1), .d(en_next), .q(en_soon));
+    core_staged_tmr u_en_soon_transform (.clk(clk), .rst_in(reset_in), .en(1'b1), .d(en_next), .q(en_soon_transform));
+    core_staged_tmr u_en_reader         (.clk(clk), .rst_in(reset_in), .en(1'b1), .d(en_soon), .q(en_reader));
+    core_staged_tmr u_en_output         (.clk(clk), .rst_in(reset_in), .en(1'b1), .d(en_soon), .q(en_output));
 
     // The enable registers of the reader and the transform are reset by a
     // local copy of unit_reset that is released one cycle late, as in
@@ -104,7 +115,7 @@ module core_pass3 #(
 
     /* verilator lint_off PINCONNECTEMPTY */
     rst_fanout u_enable_reset (
-        .clk(clk), .rst_in({3{unit_reset}}), .rst_copy(), .rst(enable_reset)
+        .clk(clk), .rst_in(unit_reset_copy), .rst_copy(), .rst(enable_reset)
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
@@ -114,19 +125,19 @@ module core_pass3 #(
     wire pipeline_reset;
     wire reset_transform;
 
-    fft_tmr #(.WIDTH(2), .RESET_VALUE(2'b11)) u_resets (
-        .clk(clk), .rst(unit_reset), .en(1'b1), .d({abandon | hold, hold}), .q({pipeline_reset, hold_seen})
+    core_staged_tmr #(.WIDTH(2), .RESET_VALUE(2'b11)) u_resets (
+        .clk(clk), .rst_in(reset_in), .en(1'b1), .d({abandon | hold, hold}), .q({pipeline_reset, hold_seen})
     );
 
-    fft_tmr #(.RESET_VALUE(1'b1)) u_reset_transform (
-        .clk(clk), .rst(unit_reset), .en(1'b1), .d(abandon | hold), .q(reset_transform)
+    core_staged_tmr #(.RESET_VALUE(1'b1)) u_reset_transform (
+        .clk(clk), .rst_in(reset_in), .en(1'b1), .d(abandon | hold), .q(reset_transform)
     );
 
     // The output crossing drops a half-written line a cycle after abandon,
     // when the pipeline reset has stopped the writes
     wire drop_line;
 
-    fft_tmr u_drop (.clk(clk), .rst(unit_reset), .en(1'b1), .d(abandon), .q(drop_line));
+    core_staged_tmr u_drop (.clk(clk), .rst_in(reset_in), .en(1'b1), .d(abandon), .q(drop_line));
 
     // =======================================================================
     // Drain control, triplicated
@@ -175,8 +186,8 @@ module core_pass3 #(
     // eo = E2 - 2 + n + S
     localparam signed [7:0] EXPONENT_BASE = LOG2N - 2;
 
-    fft_tmr #(.WIDTH(2 + 2 + 8 + 5 + 16 + 16 + 6 + LOG2N + 1 + 1 + 2)) u_control (
-        .clk(clk), .rst(unit_reset), .en(1'b1),
+    core_staged_tmr #(.WIDTH(2 + 2 + 8 + 5 + 16 + 16 + 6 + LOG2N + 1 + 1 + 2)) u_control (
+        .clk(clk), .rst_in(reset_in), .en(1'b1),
         .d({state_next,
             begin_pass ? start_set   : set,
             begin_pass ? start_max   : top,
@@ -199,8 +210,8 @@ module core_pass3 #(
                      room & ~lose & ~hold;
     assign busy    = ~idle;
 
-    fft_tmr #(.WIDTH(3)) u_pulses (
-        .clk(clk), .rst(unit_reset), .en(1'b1),
+    core_staged_tmr #(.WIDTH(3)) u_pulses (
+        .clk(clk), .rst_in(reset_in), .en(1'b1),
         .d({mark_end, end_pending & (lines_sent == end_mark) & ~lose,
             hold & ~hold_seen & (~idle | end_pending)}),
         .q({written, sent, abandoned})
@@ -329,8 +340,8 @@ module core_pass3 #(
 
     wire [3:0] right_now = shift[3:0] - 4'd1;
 
-    fft_tmr #(.WIDTH(2 + 4 + 4 + 18)) u_shift_controls (
-        .clk(clk), .rst(unit_reset), .en(1'b1),
+    core_staged_tmr #(.WIDTH(2 + 4 + 4 + 18)) u_shift_controls (
+        .clk(clk), .rst_in(reset_in), .en(1'b1),
         .d({shift[4], shift == 5'sd0, right_now, 4'd0 - shift[3:0],
             (18'd1 << right_now) - 18'd1}),
         .q({shift_left, shift_none, right_amount, left_amount, sticky_mask})
@@ -440,8 +451,8 @@ module core_pass3 #(
         .head_data (line_tag)
     );
 
-    fft_tmr #(.WIDTH(LOG2N)) u_out_position (
-        .clk(clk), .rst(unit_reset), .en(1'b1), .d(write ? out_at + 1'b1 : out_position), .q(out_position)
+    core_staged_tmr #(.WIDTH(LOG2N)) u_out_position (
+        .clk(clk), .rst_in(reset_in), .en(1'b1), .d(write ? out_at + 1'b1 : out_position), .q(out_position)
     );
 
     always @(posedge clk)
@@ -509,5 +520,56 @@ module core_pass3 #(
         end
 
 endmodule
+
+// ===========================================================================
+// Triplicated register with a reset stage per copy
+// ===========================================================================
+// Each copy takes its reset from a stage of its own, so that a wide group of
+// copies needs no voted reset spread over all three. The stages release in
+// the cycle of any other rst_fanout on the same three resets. The module is
+// kept in this file so that every file list naming core_pass3.v has it.
+/* verilator lint_off DECLFILENAME */
+module core_staged_tmr #(
+    parameter             WIDTH       = 1,
+    parameter [WIDTH-1:0] RESET_VALUE = {WIDTH{1'b0}}
+) (
+    input  wire             clk,
+    input  wire [2:0]       rst_in,
+    input  wire             en,
+    input  wire [WIDTH-1:0] d,
+    output wire [WIDTH-1:0] q
+);
+
+    wire [2:0]       reset;
+    wire [WIDTH-1:0] copy_a;
+    wire [WIDTH-1:0] copy_b;
+    wire [WIDTH-1:0] copy_c;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    rst_fanout u_reset (.clk(clk), .rst_in(rst_in), .rst_copy(reset), .rst());
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // Separate hierarchy keeps synthesis from merging the copies
+    (* keep_hierarchy *)
+    fft_tmr_reg #(.WIDTH(WIDTH), .RESET_VALUE(RESET_VALUE)) u_copy_a (
+        .clk(clk), .rst(reset[0]), .en(en), .d(d), .q(copy_a)
+    );
+
+    (* keep_hierarchy *)
+    fft_tmr_reg #(.WIDTH(WIDTH), .RESET_VALUE(RESET_VALUE)) u_copy_b (
+        .clk(clk), .rst(reset[1]), .en(en), .d(d), .q(copy_b)
+    );
+
+    (* keep_hierarchy *)
+    fft_tmr_reg #(.WIDTH(WIDTH), .RESET_VALUE(RESET_VALUE)) u_copy_c (
+        .clk(clk), .rst(reset[2]), .en(en), .d(d), .q(copy_c)
+    );
+
+    tmr_vote #(.WIDTH(WIDTH)) u_vote (
+        .a(copy_a), .b(copy_b), .c(copy_c), .y(q)
+    );
+
+endmodule
+/* verilator lint_on DECLFILENAME */
 
 `default_nettype wire

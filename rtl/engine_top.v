@@ -157,7 +157,7 @@ module engine_top #(
     wire       rst_sdram_movers;
     wire       rst_core_movers;
     wire       rst_core_pass12;
-    wire       rst_core_pass3;
+    wire [2:0] rst_copy_core_pass3;
     wire       rst_core_glue;
     wire       rst_sdram_counters;
     wire       rst_core_counters;
@@ -215,8 +215,8 @@ module engine_top #(
     rst_fanout fanout_core_pass3 (
         .clk      (clk_core),
         .rst_in   (rst_copy_core),
-        .rst_copy (),
-        .rst      (rst_core_pass3)
+        .rst_copy (rst_copy_core_pass3),
+        .rst      ()
     );
 
     rst_fanout fanout_core_glue (
@@ -957,11 +957,12 @@ module engine_top #(
     wire               source_cut;
 
     core_pass3 #(
-        .LOG2N       (LOG2N),
-        .TWIDDLE_DIR (TABLE_DIR)
+        .LOG2N        (LOG2N),
+        .TWIDDLE_DIR  (TABLE_DIR),
+        .RESET_COPIES (3)
     ) pass3 (
         .clk                 (clk_core),
-        .rst                 (rst_core_pass3),
+        .rst                 (rst_copy_core_pass3),
         .start               (drain_start),
         .start_set           (drain_set),
         .start_max           (drain_max),

@@ -20,6 +20,21 @@ module reset_upset_tb;
 
     rst_domain dut (.clk(clk), .arst({3{arst}}), .rst_copy(rst_copy), .rst(rst));
 
+    // A local stage behind the domain, and a triplicated group with a stage
+    // per copy, as in the queues and pass 3
+    wire [2:0] local_copy;
+    wire       local_rst;
+    reg  [7:0] group_d = 8'd0;
+    wire [7:0] group_q;
+
+    rst_fanout fanout (.clk(clk), .rst_in(rst_copy), .rst_copy(local_copy), .rst(local_rst));
+    core_staged_tmr #(.WIDTH(8), .RESET_VALUE(8'h5a)) group (
+        .clk(clk), .rst_in(rst_copy), .en(1'b1), .d(group_d), .q(group_q)
+    );
+
+    always @(posedge clk)
+        group_d <= group_d + 8'd1;
+
     // Board reset pin, its filters and a second domain behind them
     reg        rst_n = 1'b0;
     wire [2:0] board_reset;
@@ -59,6 +74,19 @@ module reset_upset_tb;
                 end
                 @(negedge clk);
             end
+        end
+    endtask
+
+    task flip_stage(input integer which, input integer group_stage);
+        begin
+            case ({group_stage[0], which[1:0]})
+                3'b000:  fanout.stage[0].held = ~fanout.stage[0].held;
+                3'b001:  fanout.stage[1].held = ~fanout.stage[1].held;
+                3'b010:  fanout.stage[2].held = ~fanout.stage[2].held;
+                3'b100:  group.u_reset.stage[0].held = ~group.u_reset.stage[0].held;
+                3'b101:  group.u_reset.stage[1].held = ~group.u_reset.stage[1].held;
+                default: group.u_reset.stage[2].held = ~group.u_reset.stage[2].held;
+            endcase
         end
     endtask
 
@@ -105,11 +133,48 @@ module reset_upset_tb;
                 end
             end
 
+        // Every local stage bit, flipped once between edges. The group's
+        // output must follow its input throughout.
+        for (stage = 0; stage < 2; stage = stage + 1)
+            for (copy = 0; copy < 3; copy = copy + 1) begin
+                @(negedge clk);
+                flip_stage(copy, stage);
+                for (cycle = 0; cycle < 6; cycle = cycle + 1) begin
+                    #1;
+                    if (local_rst !== 1'b0) begin
+                        $display("FAIL local stage %0d.%0d: voted reset asserted", stage, copy);
+                        failures = failures + 1;
+                    end
+                    if ((local_copy & ~(3'b001 << (stage == 0 ? copy : 3))) !== 3'b000) begin
+                        $display("FAIL local stage %0d.%0d: another copy reset (%b)",
+                                 stage, copy, local_copy);
+                        failures = failures + 1;
+                    end
+                    if (group_q !== group_d - 8'd1) begin
+                        $display("FAIL local stage %0d.%0d: group reads %h, expected %h",
+                                 stage, copy, group_q, group_d - 8'd1);
+                        failures = failures + 1;
+                    end
+                    @(negedge clk);
+                end
+                if (local_copy !== 3'b000 || group.u_copy_a.q !== group.u_copy_b.q
+                        || group.u_copy_b.q !== group.u_copy_c.q) begin
+                    $display("FAIL local stage %0d.%0d: copies not restored", stage, copy);
+                    failures = failures + 1;
+                end
+            end
+
         // A real reset still reaches every copy and the vote
         arst = 1'b1;
         #1;
         if (rst !== 1'b1 || rst_copy !== 3'b111) begin
             $display("FAIL assertion: rst %b copies %b", rst, rst_copy);
+            failures = failures + 1;
+        end
+        @(posedge clk);
+        #1;
+        if (local_rst !== 1'b1 || local_copy !== 3'b111 || group_q !== 8'h5a) begin
+            $display("FAIL local assertion: rst %b copies %b group %h", local_rst, local_copy, group_q);
             failures = failures + 1;
         end
 
@@ -145,7 +210,7 @@ module reset_upset_tb;
         end
 
         if (failures == 0)
-            $display("PASS reset_upset: 16 single upsets masked, board pulse filtered");
+            $display("PASS reset_upset: 22 single upsets masked, board pulse filtered");
         $finish;
     end
 
