@@ -113,7 +113,17 @@ and the synchronized pointers are voted after the second stage, so no logic
 sits in front of a pointer synchronizer. The three synchronizers of a
 crossing-reset side sample the voted request and acknowledge of the other
 side. A vote cannot glitch there, because its three copies load the same
-value at one edge. The copies take the single voted reset of their domain.
+value at one edge.
+
+Each queue takes the three reset copies of both of its sides, and copy k of
+every flag, pointer and crossing-reset register takes reset k, so that no
+reset net has to reach the copy regions of all three. On the sdram and core
+sides the three resets pass through a local stage per copy inside the queue
+(rst_fanout), which releases them in the cycle of the other units of the
+domain. The ctrl sides take the synchronizer copies directly, as the
+register file does. The head data register is the one single register of a
+queue, and it takes the vote of the three. A single upset of a stage resets
+one copy for a cycle, which its peers restore.
 
 cdc_crossing_reset is also used by the movers' buffers, the input staging and
 the output buffer, which gain the same protection. The vote adds a LUT level

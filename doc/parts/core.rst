@@ -429,7 +429,11 @@ empty pointers.
 Every register of core_pass3 takes rst through a local stage of its own
 (rst_fanout), so the engine's reset net ends beside the unit. The whole
 unit therefore leaves reset one cycle after the other units of the core,
-and its enable registers one cycle after that.
+and its enable registers one cycle after that. The unit takes the three
+reset copies of its fanout, and each triplicated control group has a stage
+per copy of its own (core_staged_tmr), so no voted reset has to reach a
+wide group such as u_control. The single registers and the output buffer
+take the vote of u_unit_reset.
 
 A frame that the formatter is sending when the crossing is reset has lost
 the rest of its line. In the first cycle of the hold the link_out side
