@@ -16,22 +16,6 @@ module cdc_crossing_reset #(
     output wire                    peer_reset_seen
 );
 
-    // With three resets, copy k takes reset k, so that no reset net has to
-    // reach all three copies
-    wire [2:0] copy_reset;
-    wire       reset;
-
-    generate
-        if (RESET_COPIES == 3) begin : own_resets
-            assign copy_reset = rst;
-        end else begin : shared_reset
-            assign copy_reset = {3{rst[0]}};
-        end
-    endgenerate
-
-    assign reset = copy_reset[0] & copy_reset[1] | copy_reset[1] & copy_reset[2] |
-                   copy_reset[0] & copy_reset[2];
-
     // A false request or acknowledge would empty both halves of the
     // crossing, so the registers and the synchronizers are triplicated.
     // Each copy holds {request, acknowledge, seen, the synchronized peer
@@ -52,7 +36,7 @@ module cdc_crossing_reset #(
 
             cdc_copy #(.WIDTH(7), .VOTED(5), .SYNC(4), .RESET_VALUE(7'b1000000)) register (
                 .clk    (clk),
-                .rst    (copy_reset[k]),
+                .rst    (rst[k % RESET_COPIES]),
                 .d      ({registers_next, copy_q[k][1:0], peer_request, peer_acknowledge}),
                 .q      (copy_q[k]),
                 .peer_b (copy_q[(k + 1) % 3][6:2]),
@@ -73,7 +57,11 @@ module cdc_crossing_reset #(
 
     // The half stays cleared until both requests and both acknowledges have
     // fallen, so neither side restarts while the other is still in reset.
-    assign hold = reset | |voted[4:3] | |voted[1:0];
+    // With three resets, copy k takes reset k and the hold takes their vote.
+    // No wire is named for that vote, because with one reset it would be
+    // the reset net itself and could lend its name to the register behind.
+    assign hold = rst[0] & rst[1 % RESET_COPIES] | rst[1 % RESET_COPIES] & rst[2 % RESET_COPIES] |
+                  rst[0] & rst[2 % RESET_COPIES] | |voted[4:3] | |voted[1:0];
 
 endmodule
 

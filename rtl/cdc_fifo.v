@@ -29,19 +29,6 @@ module cdc_fifo #(
 
     localparam PW = ADDRESS_WIDTH + 1;
 
-    // Reset of each pointer copy
-    wire [2:0] write_copy_reset;
-    wire [2:0] read_copy_reset;
-
-    generate
-        if (RESET_COPIES == 3) begin : own_resets
-            assign write_copy_reset = write_rst;
-            assign read_copy_reset  = read_rst;
-        end else begin : shared_reset
-            assign write_copy_reset = {3{write_rst[0]}};
-            assign read_copy_reset  = {3{read_rst[0]}};
-        end
-    endgenerate
 
     wire write_request, write_acknowledge;
     wire read_request, read_acknowledge;
@@ -74,6 +61,7 @@ module cdc_fifo #(
     // from its own vote. Copy k of each side synchronizes the gray pointer of
     // copy k of the other side, so no logic sits in front of a synchronizer,
     // and the synchronized pointers are voted after the second stage.
+    // With three resets per side, copy k of each side takes reset k.
 
     // Write side {binary, gray, read gray synchronized, first stage}, read
     // side {valid, binary, gray, write gray synchronized, first stage}
@@ -111,7 +99,7 @@ module cdc_fifo #(
 
             cdc_copy #(.WIDTH(4 * PW), .VOTED(3 * PW), .SYNC(2 * PW)) write_pointer (
                 .clk    (write_clk),
-                .rst    (write_copy_reset[k]),
+                .rst    (write_rst[k % RESET_COPIES]),
                 .d      ({write_next, write_copy[k][PW-1:0], read_copy[k][3*PW-1:2*PW]}),
                 .q      (write_copy[k]),
                 .peer_b (write_copy[(k + 1) % 3][4*PW-1:PW]),
@@ -129,7 +117,7 @@ module cdc_fifo #(
 
             cdc_copy #(.WIDTH(4 * PW + 1), .VOTED(3 * PW + 1), .SYNC(2 * PW)) read_pointer (
                 .clk    (read_clk),
-                .rst    (read_copy_reset[k]),
+                .rst    (read_rst[k % RESET_COPIES]),
                 .d      ({read_next, read_copy[k][PW-1:0], write_copy[k][3*PW-1:2*PW]}),
                 .q      (read_copy[k]),
                 .peer_b (read_copy[(k + 1) % 3][4*PW:PW]),
