@@ -9,8 +9,10 @@
 // cycle after the synchronizers. The movers chain a second stage and the
 // SDRAM controller copies register their reset once more, so both leave
 // reset a cycle later. A controller copy drives all three inputs from its
-// own reset and uses the three outputs as separate local resets. The three
-// copies keep a single upset masked, as in the synchronizers.
+// own reset and uses the three outputs as separate local resets. The
+// message queues and the control groups of pass 3 hold their stages inside
+// and reset each copy from its own stage output. The three copies keep a
+// single upset masked, as in the synchronizers.
 (* keep_hierarchy *)
 module rst_fanout (
     input  wire       clk,
