@@ -345,9 +345,27 @@ module ctl_sequencer_copy #(
             ctrl_in_peer_reset_seen <= ctrl_in_peer_reset;
         end
 
-    // The other heads and reports are seen directly, and for one cycle after
-    // their take, which leaves registered, they still show the old word
-    wire ctrl_valid    = ctrl_in_valid & ~ctrl_take_pending;
+    // The ctrl head is registered in the same way, because the ctrl to core
+    // FIFO is shared by the three copies and sits as far from them
+    reg        ctrl_in_seen;
+    reg [31:0] ctrl_in_word;
+    reg        ctrl_in_word_error;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            ctrl_in_seen       <= 1'b0;
+            ctrl_in_word       <= 32'd0;
+            ctrl_in_word_error <= 1'b0;
+        end else begin
+            ctrl_in_seen       <= ctrl_in_valid & ~ctrl_take_pending;
+            ctrl_in_word       <= ctrl_in_data;
+            ctrl_in_word_error <= ctrl_in_parity_error;
+        end
+
+    wire ctrl_valid = ctrl_in_seen & ~ctrl_take_pending;
+
+    // The reports are seen directly, and for one cycle after their take,
+    // which leaves registered, they still show the old word
     wire pass_report   = pass_done & ~pass_take_pending;
     wire drain_report  = drain_done & ~drain_take_pending;
     wire output_report = output_end & ~output_take_pending;
@@ -366,9 +384,9 @@ module ctl_sequencer_copy #(
     wire [2:0]  sdram_slot_state = state_of(slot_state, sdram_slot);
 
     // The slot field is not used between ctrl and core
-    wire [3:0]  ctrl_type    = ctrl_in_data[31:28];
-    wire [16:0] ctrl_payload = ctrl_in_data[16:0];
-    wire        ctrl_unused  = ^ctrl_in_data[27:17];
+    wire [3:0]  ctrl_type    = ctrl_in_word[31:28];
+    wire [16:0] ctrl_payload = ctrl_in_word[16:0];
+    wire        ctrl_unused  = ^ctrl_in_word[27:17];
 
     wire sdram_held = sdram_in_held | sdram_out_held_seen;
 
@@ -698,7 +716,7 @@ module ctl_sequencer_copy #(
         if (ctrl_in_held_seen) begin
             ctrl_step_next = CTRL_IDLE;
         end else if (ctrl_valid) begin
-            if (ctrl_in_parity_error) begin
+            if (ctrl_in_word_error) begin
                 ctrl_take_next = 1'b1;
                 ctrl_step_next = CTRL_IDLE;
                 ctrl_error     = 1'b1;
