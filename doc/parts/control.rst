@@ -495,20 +495,20 @@ begins only when every slot is FREE.
 ------------------------------
 
 The message heads and the units that the sequencer serves sit far from its
-three copies, so each copy registers what it sends and takes. The head of
-the sdram to core FIFO is registered in each copy as well, because its route
-to the copies is long and the sdram lane's decision is the deepest. The
-resulting latencies are listed below in core cycles, counted from the cycle
+three copies, so each copy registers what it sends and takes. The heads of
+the sdram to core and ctrl to core FIFOs are registered in each copy as
+well, because their routes to the copies are long and cross the die from
+one FIFO to three copy regions. The resulting latencies are listed below in core cycles, counted from the cycle
 in which the copies decide (cycle 0).
 
 ================================================================  =====
 Event                                                             Cycle
 ================================================================  =====
 sdram message shown to the copies (FIFO head of cycle −1)         0
-ctrl message shown to the copies                                  0
+ctrl message shown to the copies (FIFO head of cycle −1)          0
 take at either FIFO head (read_take)                              1
 next sdram message shown to the copies, earliest                  4
-next ctrl message shown to the copies, earliest                   3
+next ctrl message shown to the copies, earliest                   4
 message written into the sdram or ctrl queue                      1
 next write into the same queue, earliest decision                 3
 take of pass_done, drain_done or output_end at core_glue          1
@@ -525,8 +525,8 @@ first decision in LINK_RUN after the scan, earliest               3
 
 A taken word stays at its FIFO head until the end of the cycle in which the
 take arrives, so the copies mask it while their own take is on its way. The
-sdram head register loads an empty head in cycle 1, which covers the second
-cycle of the registered head. A report of core_glue is masked alike in the
+sdram and ctrl head registers load an empty head in cycle 1, which covers
+the second cycle of the registered head. A report of core_glue is masked alike in the
 cycle of its take. A write on its way counts as a full queue. The queue's
 registered ready cannot show that write before cycle 2, so the next
 decision waits until cycle 3. The write of cycle 1 is then accepted unless
