@@ -3,15 +3,17 @@
 // ---------------------------------------------------------------------------
 `default_nettype none
 
-module cdc_crossing_reset (
-    input  wire clk,
-    input  wire rst,
-    input  wire peer_request,
-    input  wire peer_acknowledge,
-    output wire request,
-    output wire acknowledge,
-    output wire hold,
-    output wire peer_reset_seen
+module cdc_crossing_reset #(
+    parameter RESET_COPIES = 1
+) (
+    input  wire                    clk,
+    input  wire [RESET_COPIES-1:0] rst,
+    input  wire                    peer_request,
+    input  wire                    peer_acknowledge,
+    output wire                    request,
+    output wire                    acknowledge,
+    output wire                    hold,
+    output wire                    peer_reset_seen
 );
 
     // A false request or acknowledge would empty both halves of the
@@ -34,7 +36,7 @@ module cdc_crossing_reset (
 
             cdc_copy #(.WIDTH(7), .VOTED(5), .SYNC(4), .RESET_VALUE(7'b1000000)) register (
                 .clk    (clk),
-                .rst    (rst),
+                .rst    (rst[k % RESET_COPIES]),
                 .d      ({registers_next, copy_q[k][1:0], peer_request, peer_acknowledge}),
                 .q      (copy_q[k]),
                 .peer_b (copy_q[(k + 1) % 3][6:2]),
@@ -55,7 +57,11 @@ module cdc_crossing_reset (
 
     // The half stays cleared until both requests and both acknowledges have
     // fallen, so neither side restarts while the other is still in reset.
-    assign hold = rst | |voted[4:3] | |voted[1:0];
+    // With three resets, copy k takes reset k and the hold takes their vote.
+    // No wire is named for that vote, because with one reset it would be
+    // the reset net itself and could lend its name to the register behind.
+    assign hold = rst[0] & rst[1 % RESET_COPIES] | rst[1 % RESET_COPIES] & rst[2 % RESET_COPIES] |
+                  rst[0] & rst[2 % RESET_COPIES] | |voted[4:3] | |voted[1:0];
 
 endmodule
 

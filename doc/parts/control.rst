@@ -113,7 +113,17 @@ and the synchronized pointers are voted after the second stage, so no logic
 sits in front of a pointer synchronizer. The three synchronizers of a
 crossing-reset side sample the voted request and acknowledge of the other
 side. A vote cannot glitch there, because its three copies load the same
-value at one edge. The copies take the single voted reset of their domain.
+value at one edge.
+
+Each queue takes the three reset copies of both of its sides, and copy k of
+every flag, pointer and crossing-reset register takes reset k, so that no
+reset net has to reach the copy regions of all three. On the sdram and core
+sides the three resets pass through a local stage per copy inside the queue
+(rst_fanout), which releases them in the cycle of the other units of the
+domain. The ctrl sides take the synchronizer copies directly, as the
+register file does. The head data register is the one single register of a
+queue, and it takes the vote of the three. A single upset of a stage resets
+one copy for a cycle, which its peers restore.
 
 cdc_crossing_reset is also used by the movers' buffers, the input staging and
 the output buffer, which gain the same protection. The vote adds a LUT level
@@ -485,20 +495,20 @@ begins only when every slot is FREE.
 ------------------------------
 
 The message heads and the units that the sequencer serves sit far from its
-three copies, so each copy registers what it sends and takes. The head of
-the sdram to core FIFO is registered in each copy as well, because its route
-to the copies is long and the sdram lane's decision is the deepest. The
-resulting latencies are listed below in core cycles, counted from the cycle
+three copies, so each copy registers what it sends and takes. The heads of
+the sdram to core and ctrl to core FIFOs are registered in each copy as
+well, because their routes to the copies are long and cross the die from
+one FIFO to three copy regions. The resulting latencies are listed below in core cycles, counted from the cycle
 in which the copies decide (cycle 0).
 
 ================================================================  =====
 Event                                                             Cycle
 ================================================================  =====
 sdram message shown to the copies (FIFO head of cycle −1)         0
-ctrl message shown to the copies                                  0
+ctrl message shown to the copies (FIFO head of cycle −1)          0
 take at either FIFO head (read_take)                              1
 next sdram message shown to the copies, earliest                  4
-next ctrl message shown to the copies, earliest                   3
+next ctrl message shown to the copies, earliest                   4
 message written into the sdram or ctrl queue                      1
 next write into the same queue, earliest decision                 3
 take of pass_done, drain_done or output_end at core_glue          1
@@ -515,8 +525,8 @@ first decision in LINK_RUN after the scan, earliest               3
 
 A taken word stays at its FIFO head until the end of the cycle in which the
 take arrives, so the copies mask it while their own take is on its way. The
-sdram head register loads an empty head in cycle 1, which covers the second
-cycle of the registered head. A report of core_glue is masked alike in the
+sdram and ctrl head registers load an empty head in cycle 1, which covers
+the second cycle of the registered head. A report of core_glue is masked alike in the
 cycle of its take. A write on its way counts as a full queue. The queue's
 registered ready cannot show that write before cycle 2, so the next
 decision waits until cycle 3. The write of cycle 1 is then accepted unless
