@@ -36,8 +36,7 @@ module phase_rotator #(
 );
 
     // WEIGHT 0: none, 1: line weight taken at in_sol, 2: sample weight that
-    // arrives SAMPLE_WEIGHT_LAG enabled cycles after its sample
-    localparam SAMPLE_WEIGHT_LAG = 6;
+    // arrives COEFFICIENT_STAGE - 1 enabled cycles after its sample
     localparam COEFFICIENT_STAGE = 8;
     localparam MULTIPLY_STAGE    = (WEIGHT != 0) ? COEFFICIENT_STAGE + 2 : COEFFICIENT_STAGE;
     localparam LATENCY           = MULTIPLY_STAGE + 4;
@@ -187,17 +186,9 @@ module phase_rotator #(
                             weight_8 <= next_weight;
                     end
             end else begin : g_sample
-                reg [16:0] weight_delay [SAMPLE_WEIGHT_LAG+1:COEFFICIENT_STAGE-1];
-                integer    weight_stage;
-
                 always @(posedge clk)
-                    if (en_weight) begin
-                        weight_delay[SAMPLE_WEIGHT_LAG + 1] <= sample_weight;
-                        for (weight_stage = SAMPLE_WEIGHT_LAG + 2; weight_stage < COEFFICIENT_STAGE;
-                             weight_stage = weight_stage + 1)
-                            weight_delay[weight_stage] <= weight_delay[weight_stage - 1];
-                        weight_8 <= weight_delay[COEFFICIENT_STAGE - 1];
-                    end
+                    if (en_weight)
+                        weight_8 <= sample_weight;
             end
 
             // rsh(w * c, 17) with ties to even, on 18 x 18 signed products

@@ -74,22 +74,30 @@ module phase_seed_table #(
     // =======================================================================
     // Weight stream on port a
     // =======================================================================
-    reg  [11:0] next_sample;
-    wire [11:0] sample = weight_sol ? 12'd0 : next_sample;
-
+    reg  [11:0] sample;
     reg  [2:0]  select [1:5];
     reg  [33:0] pair   [0:3];
 
-    wire weight_issue = en & weight_valid & ~sample[0];
+    // The stream is registered on entry, so the range transform's voted
+    // valid reaches no port decision. The read request of an even sample
+    // is formed there and triplicated, because a flip would read a row into
+    // the wrong buffer.
+    wire weight_due;
 
-    // The row of sample 2u is read as 2u enters stage 1 and lands in pair
-    // four cycles later, so a weight is taken when its sample leaves stage 5.
-    // Four buffers keep a row until both its samples have left, whatever en
-    // does, because the next read into the same buffer starts only when
-    // sample 2u + 8 enters stage 1.
+    fft_tmr u_weight_due (
+        .clk(clk), .rst(rst), .en(en), .d(weight_valid & (weight_sol | sample[0])), .q(weight_due)
+    );
+
+    wire weight_issue = en & weight_due;
+
+    // The row of sample 2u is read while 2u sits in the entry register and
+    // lands in pair four cycles later, so a weight is taken when its sample
+    // leaves select[5]. Four buffers keep a row until both its samples have
+    // left, whatever en does, because the next read into the same buffer
+    // starts only when sample 2u + 8 reaches the entry register.
     always @(posedge clk)
         if (en) begin
-            next_sample <= sample + 12'd1;
+            sample      <= weight_sol ? 12'd0 : sample + 12'd1;
             select[1]   <= sample[2:0];
             select[2]   <= select[1];
             select[3]   <= select[2];
@@ -116,7 +124,7 @@ module phase_seed_table #(
     // Sequencer state is voted. A false write would store a valid code word,
     // so the state and row of a load must not rest on one register.
     wire [19:0] load_control;
-    reg  [19:0] load_control_next;
+    wire [19:0] load_control_next;
 
     fft_tmr #(.WIDTH(20)) u_load_control (
         .clk(clk), .rst(rst), .en(1'b1), .d(load_control_next), .q(load_control)
@@ -156,10 +164,10 @@ module phase_seed_table #(
     localparam TAG_WEIGHT = 2'd1;
     localparam TAG_LOAD   = 2'd2;
 
-    wire load_busy   = (load_state == LOAD_READ) | (load_state == LOAD_WRITE);
-    wire load_access = ~weight_issue & load_busy;
-    wire load_store  = load_access & (load_state == LOAD_WRITE);
-    wire load_back   = (tag_a_3 == TAG_LOAD);
+    wire load_reading = load_state == LOAD_READ;
+    wire load_writing = load_state == LOAD_WRITE;
+    wire load_busy    = load_reading | load_writing;
+    wire load_back    = (tag_a_3 == TAG_LOAD);
 
     // Merged seed field of the rows that a word touches
     reg [63:0] merged_low;
@@ -185,6 +193,7 @@ module phase_seed_table #(
     reg [2:0]  state_next;
     reg [10:0] row_next;
     reg        second_next;
+    reg [19:0] load_control_free;
 
     always @(*) begin
         state_next  = load_state;
@@ -199,8 +208,7 @@ module phase_seed_table #(
                     state_next  = LOAD_READ;
                 end
             LOAD_READ:
-                if (load_access)
-                    state_next = LOAD_WAIT;
+                state_next = LOAD_WAIT;
             LOAD_WAIT:
                 if (load_back) begin
                     if (held_span && !second) begin
@@ -220,23 +228,26 @@ module phase_seed_table #(
             LOAD_ENCODE:
                 state_next = LOAD_WRITE;
             LOAD_WRITE:
-                if (load_store) begin
-                    if (held_span && !second) begin
-                        second_next = 1'b1;
-                        row_next    = load_row + 11'd1;
-                        state_next  = LOAD_SELECT;
-                    end else
-                        state_next = LOAD_IDLE;
-                end
+                if (held_span && !second) begin
+                    second_next = 1'b1;
+                    row_next    = load_row + 11'd1;
+                    state_next  = LOAD_SELECT;
+                end else
+                    state_next = LOAD_IDLE;
             default:
                 state_next = LOAD_IDLE;
         endcase
 
-        load_control_next = {state_next, row_next, second_next,
+        load_control_free = {state_next, row_next, second_next,
                              load_start ? {weight_offset[0], weight_write, load_address[1:0],
                                            seed_write & (load_address[1] ^ load_address[0])}
                                         : {held_half, held_weight, held_word, held_span}};
     end
+
+    // A load waits in READ or WRITE while the weight stream holds port a.
+    // The next state is formed as if the port were free, and the weight
+    // issue only picks it, so the issue drives one level of logic.
+    assign load_control_next = (weight_issue & load_busy) ? load_control : load_control_free;
 
     always @(posedge clk) begin
         if (load_start)
@@ -302,7 +313,7 @@ module phase_seed_table #(
     wire                  read_b_double;
 
     wire [14:0] scrub_control;
-    reg  [14:0] scrub_control_next;
+    wire [14:0] scrub_control_next;
 
     fft_tmr #(.WIDTH(15)) u_scrub_control (
         .clk(clk), .rst(rst), .en(1'b1), .d(scrub_control_next), .q(scrub_control)
@@ -313,64 +324,74 @@ module phase_seed_table #(
     wire        scrub_dirty   = scrub_control[11];
     wire [10:0] scrub_row     = scrub_control[10:0];
 
-    wire        port_a_access  = weight_issue | load_access;
-    wire [10:0] port_a_row     = weight_issue ? sample[11:1] : load_row;
-    wire        scrub_read     = ~seed_read & scrub_pending & (scrub_state == SCRUB_IDLE);
+    wire [10:0] port_a_row = weight_issue ? sample[11:1] : load_row;
+    wire        scrub_read = ~seed_read & scrub_pending & (scrub_state == SCRUB_IDLE);
 
-    // Both row compares run beside the weight decision, so en only picks
-    // one of them at the end
-    wire        sample_on_scrub = sample[11:1] == scrub_row;
-    wire        load_on_scrub   = load_busy & (load_row == scrub_row);
-    wire        port_a_on_scrub = weight_issue ? sample_on_scrub : load_on_scrub;
+    // Port a decisions
+    wire sample_on_scrub = sample[11:1] == scrub_row;
+    wire load_on_scrub   = load_row == scrub_row;
+    wire write_open      = ~seed_read & (scrub_state == SCRUB_WRITE);
+    wire slot_by_weight  = write_open & ~sample_on_scrub;
+    wire slot_by_load    = write_open & ~(load_busy & load_on_scrub);
+    wire stored_by_load  = load_writing & load_on_scrub;
 
-    wire        scrub_slot     = ~seed_read & (scrub_state == SCRUB_WRITE) & ~port_a_on_scrub;
-    wire        scrub_save     = scrub_slot & ~scrub_dirty;
-    wire        scrub_returned = tag_b_3 == TAG_SCRUB;
-    wire        row_stored     = load_store & (load_row == scrub_row);
+    wire scrub_returned = tag_b_3 == TAG_SCRUB;
 
-    reg [1:0]  scrub_state_next;
-    reg        scrub_pending_next;
-    reg        scrub_dirty_next;
-    reg [10:0] scrub_row_next;
+    // Every input is an argument, so simulators that schedule a function
+    // call by its arguments see each change
+    function [14:0] scrub_step(input [14:0] control, input slot, input row_stored, input read,
+                               input returned, input single, input request);
+        reg [1:0]  state;
+        reg        pending;
+        reg        dirty;
+        reg [10:0] row;
+        begin
+            {state, pending, dirty, row} = control;
 
-    always @(*) begin
-        scrub_state_next   = scrub_state;
-        scrub_pending_next = scrub_pending;
-        scrub_row_next     = scrub_row;
+            // A port a write to the row from its scrub read on drops the write-back
+            dirty = dirty | row_stored;
 
-        // A port a write to the row from its scrub read on drops the write-back
-        scrub_dirty_next = scrub_dirty | row_stored;
-
-        case (scrub_state)
-            SCRUB_IDLE:
-                if (scrub_read) begin
-                    scrub_pending_next = 1'b0;
-                    scrub_dirty_next   = row_stored;
-                    scrub_state_next   = SCRUB_WAIT;
-                end
-            SCRUB_WAIT:
-                if (scrub_returned) begin
-                    if (read_b_single)
-                        scrub_state_next = SCRUB_WRITE;
-                    else begin
-                        scrub_state_next = SCRUB_IDLE;
-                        scrub_row_next   = scrub_row + 11'd1;
+            case (control[14:13])
+                SCRUB_IDLE:
+                    if (read) begin
+                        pending = 1'b0;
+                        dirty   = row_stored;
+                        state   = SCRUB_WAIT;
                     end
-                end
-            SCRUB_WRITE:
-                if (scrub_slot) begin
-                    scrub_state_next = SCRUB_IDLE;
-                    scrub_row_next   = scrub_row + 11'd1;
-                end
-            default:
-                scrub_state_next = SCRUB_IDLE;
-        endcase
+                SCRUB_WAIT:
+                    if (returned) begin
+                        if (single)
+                            state = SCRUB_WRITE;
+                        else begin
+                            state = SCRUB_IDLE;
+                            row   = row + 11'd1;
+                        end
+                    end
+                SCRUB_WRITE:
+                    if (slot) begin
+                        state = SCRUB_IDLE;
+                        row   = row + 11'd1;
+                    end
+                default:
+                    state = SCRUB_IDLE;
+            endcase
 
-        if (scrub_request)
-            scrub_pending_next = 1'b1;
+            if (request)
+                pending = 1'b1;
 
-        scrub_control_next = {scrub_state_next, scrub_pending_next, scrub_dirty_next, scrub_row_next};
-    end
+            scrub_step = {state, pending, dirty, row};
+        end
+    endfunction
+
+    // Both outcomes of each register are formed from registered state, and
+    // the weight issue picks one just before the register
+    wire scrub_save = weight_issue ? slot_by_weight & ~scrub_dirty : slot_by_load & ~scrub_dirty;
+
+    assign scrub_control_next =
+        weight_issue ? scrub_step(scrub_control, slot_by_weight, 1'b0, scrub_read, scrub_returned,
+                                  read_b_single, scrub_request)
+                     : scrub_step(scrub_control, slot_by_load, stored_by_load, scrub_read,
+                                  scrub_returned, read_b_single, scrub_request);
 
     always @(posedge clk)
         if (scrub_state == SCRUB_WAIT && scrub_returned)
@@ -405,9 +426,9 @@ module phase_seed_table #(
             command_a_write  <= 1'b0;
             command_a_tag    <= TAG_NONE;
         end else begin
-            command_a_enable <= port_a_access;
-            command_a_write  <= ~weight_issue & load_store;
-            command_a_tag    <= weight_issue ? TAG_WEIGHT : (load_access & ~load_store) ? TAG_LOAD : TAG_NONE;
+            command_a_enable <= weight_issue | load_busy;
+            command_a_write  <= ~weight_issue & load_writing;
+            command_a_tag    <= weight_issue ? TAG_WEIGHT : load_reading ? TAG_LOAD : TAG_NONE;
         end
 
     always @(posedge clk) begin
