@@ -150,15 +150,22 @@ specification's bounds rule this out for stored data, so it counts faults.
 2.3 Range weight
 ----------------
 
-The range weight of φ2 is read from the take table by the sample index u of
-the φ2 stream, which a valid in_sol restarts at 0. A table row holds wr[2i]
-and wr[2i + 1], so the row is read when an even sample enters stage 1. A
-read lands four cycles after its issue, and each weight is taken when its
-sample leaves stage 5. Rows go to four buffers in turn, and the next read into
-the same buffer starts only when the sample eight places later enters stage 1,
-so a row is never replaced before both its samples have used it, whatever en
-does. The weight reaches the rotator 6 enabled cycles after its
-sample.
+The take table registers the φ2 stream on entry, and the range weight is
+read by the sample index u held in that register (stage 1), which a valid
+in_sol restarts at 0. A table row holds wr[2i] and wr[2i + 1], so the row is
+read while an even sample sits in stage 1. A read lands four cycles after its
+issue, and each weight is taken when its sample leaves stage 6. Rows go to
+four buffers in turn, and the next read into the same buffer starts only when
+the sample eight places later reaches stage 1, so a row is never replaced
+before both its samples have used it, whatever en does. The weight reaches
+the rotator 7 enabled cycles after its sample, and the rotator registers it
+in stage 8 beside the cosine and sine.
+
+The read request of an even sample is formed as the sample enters stage 1
+and held in a triplicated register, so the voted valid of the range FFT
+ends at that register. The port a command, the load sequencer, the scrub
+sequencer and the port b command are each formed for both outcomes of the
+request, and the request picks one of them in front of the register.
 
 2.4 Advance
 -----------
@@ -285,6 +292,7 @@ Wrap register                               triplicated, voted with feedback
 Expander line counters and job sequencer    triplicated, voted with feedback
 Expander operation fields, state write      triplicated, voted at every stage
 Seed table port b command and read tags     triplicated, voted at the port
+Seed table weight read request              triplicated, voted at the port a decision
 Rotator sample markers (valid, sol)         triplicated, voted at every stage
 Scrubber and load sequencers, addresses     triplicated, voted with feedback
 Next-line terms, recursions, pipeline       none, one line at most
