@@ -555,19 +555,36 @@ module core_pass12 #(
         line_shift = (peak == 18'd0) ? 6'sd24 : {shift[4], shift};
     endfunction
 
+    // The range FFT's markers are registered beside the line results, so
+    // its voted valid, which also feeds the phase unit, ends at registers
+    // here. The line flags are held with them, because the transform
+    // replaces its own with the next line's first sample.
+    wire       range_valid_1;
+    wire       range_sol_1;
+    reg  [7:0] range_flags_1;
+
+    fft_tmr #(.WIDTH(2)) u_range_markers (
+        .clk(clk), .rst(pipeline_reset), .en(en_store), .d({range_valid, range_sol}),
+        .q({range_valid_1, range_sol_1})
+    );
+
+    always @(posedge clk)
+        if (en_store)
+            range_flags_1 <= {line_shift(range_shift, range_peak), range_error, range_saturation};
+
     // The range FFT position pushes the shift queue, so it is triplicated
     wire [LOG2N-1:0] range_position;
     reg  [LOG2N-1:0] inverse_position;
     reg              inverse_held_error;
 
-    wire [LOG2N-1:0] range_at   = range_sol ? {LOG2N{1'b0}} : range_position;
+    wire [LOG2N-1:0] range_at   = range_sol_1 ? {LOG2N{1'b0}} : range_position;
     wire [LOG2N-1:0] inverse_at = inverse_sol ? {LOG2N{1'b0}} : inverse_position;
-    wire             range_end   = en_store & range_valid & (range_at == N - 1);
+    wire             range_end   = en_store & range_valid_1 & (range_at == N - 1);
     wire             inverse_end = en_store & inverse_valid & (inverse_at == N - 1);
 
     fft_tmr #(.WIDTH(LOG2N)) u_range_position (
         .clk(clk), .rst(rst), .en(1'b1),
-        .d((en_store & range_valid) ? range_at + 1'b1 : range_position), .q(range_position)
+        .d((en_store & range_valid_1) ? range_at + 1'b1 : range_position), .q(range_position)
     );
 
     always @(posedge clk)
@@ -641,7 +658,7 @@ module core_pass12 #(
         .rst       (pipeline_reset),
         .clear     (idle),
         .push      (range_end),
-        .push_data ({line_shift(range_shift, range_peak), range_error, range_saturation}),
+        .push_data (range_flags_1),
         .pop       (store_start & store_second),
         .head_data (range_tag)
     );
@@ -773,7 +790,7 @@ module core_pass12 #(
             flagged_seen <= 1'b0;
         end else begin
             clamp_seen   <= {sample_clamp, en_store & phi1_saturation, en_store & phi2_saturation,
-                             line_clamp, range_end & range_saturation, inverse_end & inverse_saturation};
+                             line_clamp, range_end & range_flags_1[0], inverse_end & inverse_saturation};
             flagged_seen <= store_end & line_flagged;
         end
 
