@@ -228,6 +228,13 @@ it one cycle later. Pass 1 holds up to three lines in flight and pass 2 up to
 five, so the line tags (line number and input flags) wait in an eight-entry
 queue and the range FFT's shift and flags in a four-entry queue.
 
+The range FFT's valid and sol pass one triplicated register under en_store
+before the range line position, and the line's shift and flags are held
+beside them, because the transform replaces its own with the next line's
+first sample. The range queue is therefore pushed one enabled cycle after
+the line's last sample leaves the transform, and its saturation event is
+counted one cycle later too.
+
 2.5 Line exponents
 ------------------
 
