@@ -153,9 +153,9 @@ module phase_seed_table #(
     wire [97:0] read_a_data;
     wire        read_a_single;
     wire        read_a_double;
-    reg  [1:0]  tag_a_1;
-    reg  [1:0]  tag_a_2;
-    reg  [1:0]  tag_a_3;
+    wire [1:0]  tag_a_1;
+    wire [1:0]  tag_a_2;
+    wire [1:0]  tag_a_3;
     reg  [1:0]  buffer_a_1;
     reg  [1:0]  buffer_a_2;
     reg  [1:0]  buffer_a_3;
@@ -409,11 +409,12 @@ module phase_seed_table #(
     // alike, and the collision and write-order rules above hold unchanged.
     // The port b command and its tags are triplicated and voted at the port,
     // because a flip could write a good code word to the wrong row. Only the
-    // vote lies between those registers and the blocks.
+    // vote lies between those registers and the blocks. The port a tags are
+    // triplicated too, because the weight issue that sets them is a vote.
     reg        command_a_enable;
     reg        command_a_write;
     reg [10:0] command_a_row;
-    reg [1:0]  command_a_tag;
+    wire [1:0] command_a_tag;
     reg [1:0]  command_a_buffer;
     wire       command_b_enable;
     wire       command_b_write;
@@ -424,12 +425,15 @@ module phase_seed_table #(
         if (rst) begin
             command_a_enable <= 1'b0;
             command_a_write  <= 1'b0;
-            command_a_tag    <= TAG_NONE;
         end else begin
             command_a_enable <= weight_issue | load_busy;
             command_a_write  <= ~weight_issue & load_writing;
-            command_a_tag    <= weight_issue ? TAG_WEIGHT : load_reading ? TAG_LOAD : TAG_NONE;
         end
+
+    fft_tmr #(.WIDTH(2), .RESET_VALUE(TAG_NONE)) u_command_a_tag (
+        .clk(clk), .rst(rst), .en(1'b1),
+        .d(weight_issue ? TAG_WEIGHT : load_reading ? TAG_LOAD : TAG_NONE), .q(command_a_tag)
+    );
 
     always @(posedge clk) begin
         command_a_row    <= port_a_row;
@@ -465,16 +469,11 @@ module phase_seed_table #(
     reg [WORD_WIDTH-1:0] raw_a;
     reg [WORD_WIDTH-1:0] raw_b;
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
-            tag_a_1 <= TAG_NONE;
-            tag_a_2 <= TAG_NONE;
-            tag_a_3 <= TAG_NONE;
-        end else begin
-            tag_a_1 <= command_a_tag;
-            tag_a_2 <= tag_a_1;
-            tag_a_3 <= tag_a_2;
-        end
+    fft_tmr #(.WIDTH(6), .RESET_VALUE({3{TAG_NONE}})) u_tag_a (
+        .clk(clk), .rst(rst), .en(1'b1),
+        .d({command_a_tag, tag_a_1, tag_a_2}),
+        .q({tag_a_1, tag_a_2, tag_a_3})
+    );
 
     fft_tmr #(.WIDTH(6), .RESET_VALUE({3{TAG_NONE}})) u_tag_b (
         .clk(clk), .rst(rst), .en(1'b1),
