@@ -241,7 +241,9 @@ port b serves the expander, which has priority, and the scrubber. Both ports
 take their commands from registers, so every access follows its decision by
 one cycle on either port and the ordering rules of section 5.1 hold. The
 port b command (enable, write, row and tag) and its read tags are
-triplicated and voted at the port.
+triplicated and voted at the port. The port a tag and its read tags are
+triplicated too, because the weight read request that sets the tag is
+itself a vote.
 
 The wrap register is triplicated and voted with feedback every cycle. It is
 not reset, so a core reset alone leaves the wrap line with the seeds it
@@ -292,6 +294,7 @@ Wrap register                               triplicated, voted with feedback
 Expander line counters and job sequencer    triplicated, voted with feedback
 Expander operation fields, state write      triplicated, voted at every stage
 Seed table port b command and read tags     triplicated, voted at the port
+Seed table port a tag and read tags         triplicated, voted at every stage
 Seed table weight read request              triplicated, voted at the port a decision
 Rotator sample markers (valid, sol)         triplicated, voted at every stage
 Scrubber and load sequencers, addresses     triplicated, voted with feedback
