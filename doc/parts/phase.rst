@@ -163,9 +163,10 @@ in stage 8 beside the cosine and sine.
 
 The read request of an even sample is formed as the sample enters stage 1
 and held in a triplicated register, so the voted valid of the range FFT
-ends at that register. The port a command, the load sequencer, the scrub
-sequencer and the port b command are each formed for both outcomes of the
-request, and the request picks one of them in front of the register.
+reaches no port decision of the table. The port a command, the load
+sequencer, the scrub sequencer and the port b command are each formed for
+both outcomes of the request, and the request picks one of them in front of
+the register.
 
 2.4 Advance
 -----------
