@@ -79,13 +79,7 @@ module core_reader #(
     // The end of the pass is kept as two flags, so no counter compare sits
     // in front of the advance
     assign stream_take = accept & stream_valid & room & ~(stream_sol & taken_all);
-    // Both levels are formed from the registers, and the take picks one
-    // last, because it waits on the read side's valid and the pass
-    // advance is decided from the level in the same cycle
-    wire [2:0] level_kept  = count - {2'b00, pop};
-    wire [2:0] level_taken = count + 3'd1 - {2'b00, pop};
-
-    assign queue_level = stream_take ? level_taken : level_kept;
+    assign queue_level = count + {2'b00, stream_take} - {2'b00, pop};
     assign last_pop    = pop & at_last;
 
     wire [1:0]       head_next  = clear ? 2'd0 : head + {1'b0, pop};
