@@ -222,7 +222,36 @@ module lin_staging #(
     wire [HEADER*SLOTS-1:0] header;
     wire [HEADER-2:0]       header_fields = {line_number, block, take};
 
+    // Write request held for one cycle
+    // The slot decision is registered in front of the RAMs, so the enables
+    // and the address start at a vote beside them. The last sample of a
+    // line still lands a cycle before its commit, because line_end follows
+    // that sample by two words.
+    wire [SLOTS-1:0]  slot_store;
+    wire [SLOTS-1:0]  write_enable;
+    wire [LOG2N-1:0]  write_address;
+    reg  [17:0]       write_word;
+
     genvar slot;
+    generate
+        for (slot = 0; slot < SLOTS; slot = slot + 1) begin : store_select
+            assign slot_store[slot] = store && fill_slot == slot;
+        end
+    endgenerate
+
+    lin_triple #(
+        .WIDTH (SLOTS + LOG2N)
+    ) write_stage (
+        .clk      (write_clk),
+        .rst_copy (write_reset_copy),
+        .d        ({slot_store, sample_index}),
+        .q        ({write_enable, write_address})
+    );
+
+    // Parity travels with the word, so a single register is enough
+    always @(posedge write_clk)
+        write_word <= stored;
+
     generate
         for (slot = 0; slot < SLOTS; slot = slot + 1) begin : line_slot
             // Kept through a link_in reset with the line it describes
@@ -239,9 +268,9 @@ module lin_staging #(
                 .ADDRESS_WIDTH (LOG2N)
             ) storage (
                 .write_clk     (write_clk),
-                .write_enable  (store && fill_slot == slot),
-                .write_address (sample_index),
-                .write_data    (stored),
+                .write_enable  (write_enable[slot]),
+                .write_address (write_address),
+                .write_data    (write_word),
                 .read_clk      (read_clk),
                 .read_enable   (1'b1),
                 .read_address  (read_index),
@@ -281,7 +310,7 @@ module lin_staging #(
 
     wire [1:0] head_slot = read_lines[1:0];
     wire       copy_now  = !own_hold && seen_lines != committed_lines;
-    wire       take_line = !own_hold && line_release && shown != 2'd0;
+    wire       can_take  = !own_hold && shown != 2'd0;
     wire [2:0] read_next = read_lines + 3'd1;
 
     // Read-side header copies, taken in every cycle. The header registers
@@ -350,19 +379,50 @@ module lin_staging #(
     wire [1:0] head_third  = head_slot + 2'd2;
     wire [2:0] view_stay   = view(ready_count, head_quiet[0]);
     wire [2:0] view_moved  = view(ready_count - 3'd1, head_quiet[1]);
-    wire [2:0] view_next   = own_hold ? 3'd0 : take_line ? view_moved : view_stay;
-
     wire [1:0] quiet_stay  = {quiet[head_moved], quiet[head_slot]};
     wire [1:0] quiet_moved = {quiet[head_third], quiet[head_moved]};
-    wire [1:0] head_quiet_next = take_line ? quiet_moved : quiet_stay;
-
-    wire [2:0] ready_next  = own_hold ? 3'd0 : ready_count + {2'd0, counted} - {2'd0, take_line};
-    wire [2:0] seen_next   = own_hold ? 3'd0 : seen_lines + {2'd0, copy_now};
-    wire [2:0] lines_read  = own_hold ? 3'd0 : take_line ? read_next : read_lines;
-    wire [2:0] gray_moved  = read_next ^ (read_next >> 1);
+    wire [2:0] ready_stay  = ready_count + {2'd0, counted};
     wire [2:0] gray_stay   = read_lines ^ (read_lines >> 1);
+    wire [2:0] gray_moved  = read_next ^ (read_next >> 1);
 
-    assign read_gray_next = own_hold ? 3'd0 : take_line ? gray_moved : gray_stay;
+    // Next state with and without a release
+    // Both are formed from registered state only, and the release picks
+    // between them in a multiplexer of its own hierarchy, so that synthesis
+    // cannot fold line_release into the deeper logic behind it. A release
+    // while nothing is shown gives the same value as no release.
+    wire [11:0] keep_next = own_hold ? 12'd0 : {gray_stay, read_lines, ready_stay, view_stay};
+    wire [11:0] move_next = own_hold ? 12'd0 : {gray_moved, read_next, ready_stay - 3'd1, view_moved};
+    wire [11:0] step_next;
+    wire [9:0]  view_slot_next;
+
+    // Slots of the header view for the next cycle, {third line or the one
+    // after it as the skip of that cycle says, fourth, third, second, head}
+    wire [1:0]  keep_head  = own_hold ? 2'd0 : read_lines[1:0];
+    wire [1:0]  move_head  = own_hold ? 2'd0 : read_next[1:0];
+    wire        keep_skip  = !own_hold && ready_stay == 3'd4 && quiet_stay[0];
+    wire        move_skip  = !own_hold && ready_stay == 3'd5 && quiet_moved[0];
+    wire [9:0]  keep_slots = {keep_head + 2'd2 + {1'b0, keep_skip}, keep_head + 2'd3, keep_head + 2'd2,
+                              keep_head + 2'd1, keep_head};
+    wire [9:0]  move_slots = {move_head + 2'd2 + {1'b0, move_skip}, move_head + 2'd3, move_head + 2'd2,
+                              move_head + 2'd1, move_head};
+    wire [2:0]  lines_read;
+    wire [2:0]  ready_next;
+    wire [2:0]  view_next;
+    wire [1:0]  head_quiet_next;
+
+    lin_staging_choice #(
+        .WIDTH (24)
+    ) step_choice (
+        .choose (line_release),
+        .enable (can_take),
+        .chosen ({move_next, quiet_moved, move_slots}),
+        .other  ({keep_next, quiet_stay, keep_slots}),
+        .y      ({step_next, head_quiet_next, view_slot_next})
+    );
+
+    assign {read_gray_next, lines_read, ready_next, view_next} = step_next;
+
+    wire [2:0] seen_next = own_hold ? 3'd0 : seen_lines + {2'd0, copy_now};
 
     lin_triple #(
         .WIDTH (21),
@@ -381,25 +441,38 @@ module lin_staging #(
     // never skips (at most three lines are then held), so position 2 is
     // then the slot three after the old head. Positions at or above
     // lines_ready may hold any header, including during own_hold.
-    // The multiplexers take the head from a copy of their own (view_head),
-    // so the wide select is placed beside them and not in the control.
-    wire [1:0] view_head;
+    // The multiplexers take their slots from a copy of their own
+    // (view_slot), formed a cycle ahead, so the wide selects are placed
+    // beside them and no adder or skip decision sits in front of them.
+    wire [9:0] view_slot;
 
     lin_triple #(
-        .WIDTH (2)
+        .WIDTH (10),
+        .INIT  (10'b10_11_10_01_00)
     ) view_select (
         .clk      (read_clk),
         .rst_copy (read_reset_copy),
-        .d        (lines_read[1:0]),
-        .q        (view_head)
+        .d        (view_slot_next),
+        .q        (view_slot)
     );
 
-    wire       third_skip  = take_line || view_stay[0];
+    wire [HEADER-1:0] at_head   = slot_copy[view_slot[1:0]];
+    wire [HEADER-1:0] at_second = slot_copy[view_slot[3:2]];
+    wire [HEADER-1:0] at_third  = slot_copy[view_slot[5:4]];
+    wire [HEADER-1:0] at_fourth = slot_copy[view_slot[7:6]];
 
-    wire [HEADER-1:0] at_head   = slot_copy[view_head];
-    wire [HEADER-1:0] at_second = slot_copy[view_head + 2'd1];
-    wire [HEADER-1:0] at_third  = slot_copy[view_head + 2'd2];
-    wire [HEADER-1:0] at_fourth = slot_copy[view_head + 2'd3];
+    wire [HEADER-1:0] third_stay = slot_copy[view_slot[9:8]];
+    wire [3*HEADER-1:0] view_entry_next;
+
+    lin_staging_choice #(
+        .WIDTH (3 * HEADER)
+    ) view_choice (
+        .choose (line_release),
+        .enable (can_take),
+        .chosen ({at_fourth, at_third, at_second}),
+        .other  ({third_stay, at_second, at_head}),
+        .y      (view_entry_next)
+    );
 
     reg [HEADER-1:0] view_entry [0:2];
 
@@ -409,9 +482,8 @@ module lin_staging #(
             for (position = 0; position < 3; position = position + 1)
                 view_entry[position] <= {HEADER{1'b0}};
         end else begin
-            view_entry[0] <= take_line  ? at_second : at_head;
-            view_entry[1] <= take_line  ? at_third  : at_second;
-            view_entry[2] <= third_skip ? at_fourth : at_third;
+            for (position = 0; position < 3; position = position + 1)
+                view_entry[position] <= view_entry_next[HEADER*position +: HEADER];
         end
 
     assign lines_ready = shown;
@@ -487,5 +559,25 @@ module lin_staging #(
     endgenerate
 
 endmodule
+
+// ---------------------------------------------------------------------------
+// Release multiplexer, kept as its own hierarchy
+// ---------------------------------------------------------------------------
+// verilator lint_off DECLFILENAME
+(* keep_hierarchy *)
+module lin_staging_choice #(
+    parameter WIDTH = 1
+) (
+    input  wire             choose,
+    input  wire             enable,
+    input  wire [WIDTH-1:0] chosen,
+    input  wire [WIDTH-1:0] other,
+    output wire [WIDTH-1:0] y
+);
+
+    assign y = choose && enable ? chosen : other;
+
+endmodule
+// verilator lint_on DECLFILENAME
 
 `default_nettype wire
