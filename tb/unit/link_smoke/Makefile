@@ -81,11 +81,17 @@ fault: $(BUILD)/sim/input.vvp $(BUILD)/sim/output.vvp $(BUILD)/sim/fifo.vvp
 	grep -q "^sample register upset" fault_sample.log || { echo "sample register upset not made"; exit 1; }; \
 	grep -q "^FAIL: line 1 sample .* parity error 1$$" fault_sample.log || { echo "sample register upset not flagged"; exit 1; }; \
 	! grep -q "parity error 0$$" fault_sample.log || { echo "sample register upset passed unflagged"; exit 1; }; \
+	timeout 600 vvp -n input.vvp +offset=0 +fault=4 > fault_order.log; \
+	grep -q "^FAIL: write to slot" fault_order.log || { echo "write at the commit not caught"; exit 1; }; \
+	timeout 600 vvp -n input.vvp +offset=1 +fault=5 > fault_word.log; \
+	grep -q "^write word upset" fault_word.log || { echo "write word upset not made"; exit 1; }; \
+	grep -q "^FAIL: line 1 sample 20 .* parity error 1$$" fault_word.log || { echo "write word upset not flagged"; exit 1; }; \
+	! grep -q "parity error 0$$" fault_word.log || { echo "write word upset passed unflagged"; exit 1; }; \
 	timeout 600 vvp -n output.vvp +offset=2 +fault=1 > fault_output.log; \
 	grep -q "^FAIL link_output" fault_output.log || { echo "output fault not caught"; exit 1; }; \
 	timeout 600 vvp -n fifo.vvp +fault=1 > fault_fifo.log; \
 	grep -q "^FAIL cdc_fifo" fault_fifo.log || { echo "fifo fault not caught"; exit 1; }; \
-	echo "planted faults caught: input, header copy, sample register, output, fifo"
+	echo "planted faults caught: input, header copy, sample register, write order, write word, output, fifo"
 
 # Single upsets in every triplicated register of the input link must leave
 # the run passing, and two copies of a chosen bit flipped together must not

@@ -19,6 +19,7 @@ module link_input_tb;
     reg  ctrl_clk  = 1'b0;
     reg  board_rst = 1'b1;
     reg  sdram_rst_in = 1'b0;
+    reg  link_rst_in  = 1'b0;
 
     always #2.5 if (pll_run) pll_eclk = ~pll_eclk;
     always #4.0 sdram_clk = ~sdram_clk;
@@ -110,7 +111,7 @@ module link_input_tb;
 
     rst_sync link_reset (
         .clk     (link_clk),
-        .arst    (board_rst | link_reset_request),
+        .arst    (board_rst | link_reset_request | link_rst_in),
         .rst     (link_rst)
     );
 
@@ -444,6 +445,9 @@ module link_input_tb;
                 57: `FLIP(dut.staging.view_select.copy[0].bank.q)
                 58: `FLIP(dut.staging.view_select.copy[1].bank.q)
                 59: `FLIP(dut.staging.view_select.copy[2].bank.q)
+                60: `FLIP(dut.staging.write_stage.copy[0].bank.q)
+                61: `FLIP(dut.staging.write_stage.copy[1].bank.q)
+                62: `FLIP(dut.staging.write_stage.copy[2].bank.q)
                 default: ;
             endcase
         end
@@ -455,7 +459,7 @@ module link_input_tb;
         input integer target;
         begin
             on_link_clock = target == 0 || target == 3 || target == 4 || target == 8
-                         || (target >= 10 && target <= 15);
+                         || (target >= 10 && target <= 15) || target == 20;
         end
     endfunction
 
@@ -466,7 +470,7 @@ module link_input_tb;
         if (upset_period > 0)
             forever begin
                 #(upset_period + 0.37);
-                target = {$random(upset_seed)} % 20;
+                target = {$random(upset_seed)} % 21;
                 copy   = {$random(upset_seed)} % 3;
                 place  = {$random(upset_seed)} % 128;
                 if (!on_link_clock(target) || $realtime - link_edge < 12.0) begin
@@ -493,6 +497,33 @@ module link_input_tb;
             $display("double upset of target %0d bit %0d at %0t", double_target, place, $time);
             flip(double_target, 0, place);
             flip(double_target, 1, place);
+        end
+    endtask
+
+    // link_in reset timed on the commit of a line, which is lost when the
+    // reset comes before the edge that takes the commit
+    task reset_at_commit;
+        input [15:0]  line;
+        input integer before_edge;
+        begin
+            build_frame(16'h0007, 16'h0031, line, before_edge ? LOST : GOOD);
+            fork
+                send_frame(N + 8, -1);
+                begin
+                    @(posedge dut.staging.commit);
+                    // Half of the 10 ns link_clk period
+                    if (before_edge)
+                        #5.0;
+                    else begin
+                        @(posedge link_clk);
+                        #0.5;
+                    end
+                    link_rst_in = 1'b1;
+                    #100 link_rst_in = 1'b0;
+                end
+            join
+            wait (!link_rst && !link_held);
+            send_idle(20);
         end
     endtask
 
@@ -632,6 +663,36 @@ module link_input_tb;
             frame(line_count, GOOD);
         drain;
 
+        // link_in reset in mid-line, clock running: the held line stays,
+        // the line cut by the reset is lost, and a frame sent at once after
+        // the hold is received
+        reader_pause = 1'b1;
+        frame(40, GOOD);
+        build_frame(16'h0007, 16'h0031, 41, LOST);
+        fork
+            send_frame(N + 8, -1);
+            begin
+                repeat (N / 2) @(posedge tx_sclk);
+                link_rst_in = 1'b1;
+                #100 link_rst_in = 1'b0;
+            end
+        join
+        wait (!link_rst && !link_held);
+        if (lines_ready != 2'd1) begin
+            $display("FAIL: %0d lines held after the link_in reset in mid-line, 1 expected", lines_ready);
+            failures = failures + 1;
+        end
+        reader_pause = 1'b0;
+        frame(42, GOOD);
+        drain;
+
+        // link_in reset half a cycle before the commit edge drops the line,
+        // and one just after that edge keeps it
+        reset_at_commit(43, 1);
+        reset_at_commit(44, 0);
+        frame(45, GOOD);
+        drain;
+
         // sdram reset alone: a held line and the line being received are
         // lost, the link side is held and restarts without a link reset
         reader_pause   = 1'b1;
@@ -688,7 +749,7 @@ module link_input_tb;
             $display("FAIL: counters after the restart are %0d and %0d", crc_errors, dropped);
             failures = failures + 1;
         end
-        if (resets_seen != 1) begin
+        if (resets_seen != 4) begin
             $display("FAIL: %0d link resets seen on the sdram side", resets_seen);
             failures = failures + 1;
         end
@@ -723,6 +784,60 @@ module link_input_tb;
                      dut.staging.seen_lines[1:0], $realtime - header_change[dut.staging.seen_lines[1:0]]);
             failures = failures + 1;
         end
+
+    // RAM writes against the line counts. The last write of a line must
+    // land before the edge that takes its commit, and no write may land in
+    // a slot that holds a committed line. The counts are not compared while
+    // the read side is in its crossing reset, because it is then empty.
+    always @(posedge link_clk) begin : write_order
+        integer    s;
+        reg  [2:0] held;
+        reg  [1:0] from_head;
+        if (dut.staging.commit && dut.staging.write_enable[dut.staging.fill_slot]) begin
+            $display("FAIL: write to slot %0d pending at its commit", dut.staging.fill_slot);
+            failures = failures + 1;
+        end
+        if (!dut.staging.read_held)
+            for (s = 0; s < 4; s = s + 1)
+                if (dut.staging.write_enable[s]) begin
+                    held      = dut.staging.write_lines - dut.staging.read_lines;
+                    from_head = s[1:0] - dut.staging.read_lines[1:0];
+                    if ({1'b0, from_head} < held) begin
+                        $display("FAIL: write to slot %0d, which holds a committed line", s);
+                        failures = failures + 1;
+                    end
+                end
+    end
+
+    // Planted fault 4 raises the write enable of the committing slot at
+    // its commit edge
+    initial begin
+        #1;
+        if (fault == 4) begin
+            wait (expected == 2);
+            @(posedge dut.staging.commit);
+            case (dut.staging.fill_slot)
+                2'd0:    force dut.staging.write_enable = 4'b0001;
+                2'd1:    force dut.staging.write_enable = 4'b0010;
+                2'd2:    force dut.staging.write_enable = 4'b0100;
+                default: force dut.staging.write_enable = 4'b1000;
+            endcase
+            @(posedge link_clk);
+            #1 release dut.staging.write_enable;
+        end
+    end
+
+    // Planted fault 5 flips one bit of the held write word at sample 20 of
+    // line 1, and the reader must see it flagged
+    initial begin
+        #1;
+        if (fault == 5) begin
+            wait (expected == 2 && dut.staging.write_enable != 4'd0 && dut.staging.write_address == 20);
+            @(negedge link_clk);
+            dut.staging.write_word[3] = ~dut.staging.write_word[3];
+            $display("write word upset at %0t", $time);
+        end
+    end
 
     // Planted fault 3 flips one bit of the last sample register of
     // position 0 during line 1, and the reader must see it flagged
