@@ -128,7 +128,17 @@ the line counts, which the six words before sample 0 allow. The line is
 committed when its result is line_good, and only then does the write side
 advance its line pointer. A line that is dropped, cut short or aborted by a
 reset is never committed, and its slot is written again by the next frame. A good line that found no free slot
-at sample 0 is dropped and counted. The header of a slot is written at
+at sample 0 is dropped and counted.
+
+The write request is registered in front of the RAMs. The four slot write
+enables and the sample index are held in a triplicated register
+(write_stage) and voted beside the RAMs, and the stored word with its byte
+parity is held in a single register beside them. A sample is therefore
+written one link_clk cycle after the deframer gives it. line_end follows the
+last sample by two words (the two CRC words), so the last write of a line
+lands one cycle before the edge that takes its commit. A link_in reset
+clears the held enables with the rest of the write side, and a write lost
+in this way belongs to the line that the reset drops. The header of a slot is written at
 sample 0 and left alone until the slot is released. It holds the line
 number, block and take with an even parity bit over the three, which
 follows the header into the read side.
@@ -232,6 +242,11 @@ The rules of the port follow.
   move down at once, and position 2 is chosen again for the new head. A
   release with lines_ready at zero is ignored. A released line must not be
   read again.
+- Every register that line_release steers has its next value formed twice
+  in lin_staging, with and without a release, from registered state only.
+  line_release selects between the two in one LUT level of a hierarchy of
+  its own (lin_staging_choice), so a path from line_release ends one LUT
+  level inside the staging.
 - A line can be read any number of times, in any order and by word index or as
   a stream (read_index counting up every cycle), until it is released.
 - While staging_held is high every line is gone. A pair being written to SDRAM
@@ -347,13 +362,15 @@ lin_deframe            active, position, take, block, line, header error,     tr
 crc32_bzip2            CRC state                                              frame CRC
 lin_link               three event counters, binary and gray                  triplicated
 lin_staging, link_in   committed count (write_gray, no reset), slot choice,   triplicated
-                       slot free, slot held, committed, overflow
+                       slot free, slot held, committed, overflow, held
+                       write request (slot enables, sample index)
 lin_staging, sdram     own_hold, copied, released and held counts, released   triplicated
                        count in gray code, comparisons, comparisons at the
-                       head, shown count, position 2 choice, view head,
-                       read map of two stages
+                       head, shown count, position 2 choice, header view
+                       slots, read map of two stages
 lin_staging            slot headers, read-side copies, header view            parity
-lin_staging            line RAMs, read pipeline, last sample register         byte parity
+lin_staging            held write word, line RAMs, read pipeline, last        byte parity
+                       sample register
 lin_monitor            beacon, gap, return count, state, restart step,        triplicated
                        outputs
 =====================  =====================================================  ===========
@@ -373,7 +390,9 @@ register is not triplicated, because the requirements allow a streaming
 buffer to flag a line on a parity error, and the single register keeps the
 data path to ingest free of a voter. The header result beside it is a
 single register. An upset there flags the samples of one cycle, or hides
-a header error for one sample only when the header is also bad. The
+a header error for one sample only when the header is also bad. The held
+write word in front of the RAMs carries the parity formed from the voted
+sample, so an upset there also gives read_parity_error for its sample. The
 request, acknowledge and seen registers of the two cdc_crossing_reset
 halves remain single.
 
@@ -508,6 +527,41 @@ The worst sdram_clk path of seed 2 has 0.08 ns of slack. It runs from a
 read-side header copy through a line comparison into the registered
 comparison at the head.
 
+The registered write request of section 1.5 and the release multiplexer of
+section 1.6 were then added. lin_link was run on seeds 1 to 3 on the tree of
+commit a3aee66 and on the changed tree. Because line_release is a port here,
+its paths are not timed in that run, so the same netlist was also placed
+with line_release driven by the vote of three registers on sdram_clk, as
+ingest drives it (a test wrapper that is not kept). The results are listed
+below.
+
+===============  =========  ========  ======================  ======================
+Netlist          Clock      Target    Before, seeds 1 to 3    After, seeds 1 to 3
+===============  =========  ========  ======================  ======================
+lin_link         link_clk   133 MHz   148.2, 146.8, 146.4     152.1, 153.1, 154.0
+lin_link         sdram_clk  166 MHz   168.6, 174.6, 169.7     169.5, 173.1, 176.7
+release wrapper  link_clk   133 MHz   142.2, 137.7, 147.7     156.5, 162.2, 150.5
+release wrapper  sdram_clk  166 MHz   168.5, 160.9, 170.8     178.1, 169.4, 178.3
+===============  =========  ========  ======================  ======================
+
+Before the change, the worst link_clk path of the wrapper on all three seeds
+and of lin_link on seed 2 ran from the write side's reset stage or crossing
+hold through the slot decision into the RAM write enables, with seven LUT
+levels. The worst sdram_clk path of the wrapper ran from own_hold through
+the release decision into the registered view, with five LUT levels. In the synthesized
+wrapper, four LUT levels lay between the release registers and the read
+control, the header view slots and the released count, and after the change
+two (the vote and the release multiplexer). After the change, the worst
+link_clk paths lie inside lin_deframe (five or six LUT levels) or run from
+the crossing hold through the commit into the committed count (seven or
+eight LUT levels, 6.5 to 6.6 ns). The worst
+sdram_clk paths run from the header view slots through the slot multiplexers
+into the header view (five or six LUT levels), or from the EBR output into
+the first read register (5.6 ns, one LUT level). nextpnr reports 2,310
+TRELLIS_COMB and 1,693 TRELLIS_FF cells for lin_link after the change,
+against 2,021 and 1,603 before. Seed 4 was not run, and lout_format and
+lin_monitor were not run on either tree.
+
 With the three-line staging that came before, the same flow gave 162.1 to
 169.3 MHz for link_clk and 172.4 to 178.7 MHz for sdram_clk (868 LUT4,
 746 FF, 12 EBR). The longest link_clk path now lies in lin_align on all four
@@ -552,10 +606,18 @@ link_input_tb      input frames sent by lout_phy, received by lin_phy and
                    line is held, the loss and return times are checked with
                    a loss time of 16 ctrl cycles (offsets 0 to 3) or 40
                    (offsets 4 to 7), and the held line is read after the
-                   link_in reset. An sdram reset alone drops a held line and
+                   link_in reset. A link_in reset in mid-line with the clock
+                   running keeps the held line and drops the line cut, and
+                   a frame sent at once after the hold is received. A
+                   link_in reset half a cycle before the edge that takes a
+                   commit drops that line, and one just after the edge
+                   keeps it. An sdram reset alone drops a held line and
                    the line in progress, and a release in the first cycle
                    after the hold is ignored. The following lines are
-                   received.
+                   received. In every link_clk cycle the testbench checks
+                   that no RAM write is pending for a slot at its commit
+                   and that no write lands in a slot holding a committed
+                   line.
 link_input_tb      target upsets: the same test at offsets 3 and 5 with one
                    random bit of one random copy flipped every 97 and 41 ns,
                    over every triplicated register, synchronizer and reset
@@ -577,7 +639,10 @@ cdc_fifo_tb        distributed and block FIFOs at 100 and 77 MHz with random
 Each testbench has a planted fault (a bit flipped on the wire, a wrong
 expected word) and the make target fault checks that it fails. The target
 also flips one bit of the last sample register of position 0 during a read,
-and the reader must see that sample with read_parity_error set. The targets
+and one bit of the held write word at sample 20 of line 1, and the reader
+must see each of those samples with read_parity_error set. It raises the
+write enable of the committing slot at its commit edge for one cycle, and
+the write order check must report it. The targets
 upsets and repeats of the link smoke test run the upset and repeat cases,
 and make unit-link runs all of them. The tests do not cover a digitizer
 clock at the wrong frequency, jitter or skew between lanes, a link_out reset
