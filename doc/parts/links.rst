@@ -531,9 +531,8 @@ The registered write request of section 1.5 and the release multiplexer of
 section 1.6 were then added. lin_link was run on seeds 1 to 3 on the tree of
 commit a3aee66 and on the changed tree. Because line_release is a port here,
 its paths are not timed in that run, so the same netlist was also placed
-with line_release driven by the vote of three registers on sdram_clk, as
-ingest drives it (a test wrapper that is not kept). The results are listed
-below.
+with line_release driven by the vote of three registers on sdram_clk (a
+test wrapper that is not kept). The results are listed below.
 
 ===============  =========  ========  ======================  ======================
 Netlist          Clock      Target    Before, seeds 1 to 3    After, seeds 1 to 3
@@ -551,7 +550,9 @@ levels. The worst sdram_clk path of the wrapper ran from own_hold through
 the release decision into the registered view, with five LUT levels. In the synthesized
 wrapper, four LUT levels lay between the release registers and the read
 control, the header view slots and the released count, and after the change
-two (the vote and the release multiplexer). After the change, the worst
+two (the vote and the release multiplexer). In the engine netlist of make
+synth, line_release reaches every staging register through the release
+multiplexer alone. After the change, the worst
 link_clk paths lie inside lin_deframe (five or six LUT levels) or run from
 the crossing hold through the commit into the committed count (seven or
 eight LUT levels, 6.5 to 6.6 ns). The worst
