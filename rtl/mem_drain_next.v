@@ -118,8 +118,6 @@ module mem_drain_next #(
     // Outputs from the voted state
     assign message_out_valid = phase_q == REPORT;
     assign message_out       = {OUT_DRAIN_DONE, slot_q, 26'd0};
-    assign flush             = phase_q == FLUSH;
-    assign accept_words      = !flush;
 
     // The copy's own registers go to the controller, which votes them
     wire [1:0] own_phase, own_slot;
@@ -130,6 +128,10 @@ module mem_drain_next #(
             own_flush, own_walk_done} = own_q;
 
     assign link = {own_request, own_flush, own_slot, own_walks[L-1:0]};
+
+    // The flush is the registered decode of the phase, voted by the mover
+    assign flush        = own_flush;
+    assign accept_words = !own_flush;
 
     // verilator lint_off UNUSED
     wire unused = &{1'b0, message_in[25:1], flush_q, own_phase, own_walks[L], own_done, own_accept,

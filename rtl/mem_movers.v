@@ -139,7 +139,8 @@ module mem_movers #(
     wire [31:0] ingest_message, pass_message, drain_message;
 
     // A word with a parity error is taken and dropped. The word is
-    // registered once before the movers decode it.
+    // registered once before ingest and drain decode it, and once per copy
+    // in the pass mover.
     reg        message;
     reg [15:0] message_kind;
     reg [31:0] message_word;
@@ -366,8 +367,9 @@ module mem_movers #(
         .clk                    (clk),
         .rst                    (pass_rst),
         .rst_copy               (pass_rst_copy),
-        .message_in_valid       (message),
-        .message_in             (message_word),
+        .message_rst            (rst),
+        .message_in_valid       (accepted),
+        .message_in             (message_in_data),
         .message_out_valid      (pass_message_valid),
         .message_out            (pass_message),
         .message_out_ready      (pass_message_ready),

@@ -11,6 +11,7 @@ module mem_pass #(
     input  wire               rst,
     input  wire [2:0]         rst_copy,
 
+    input  wire               message_rst,
     input  wire               message_in_valid,
     input  wire [31:0]        message_in,
     output wire               message_out_valid,
@@ -101,6 +102,30 @@ module mem_pass #(
     wire port_read_valid = answer[0];
 
     // =======================================================================
+    // Message registers, one per copy
+    // =======================================================================
+    // The copies are placed apart, so each takes the valid flag and the
+    // fields it reads (kind, slot, low bits) from a register of its own,
+    // loaded in the cycle the router loads its shared register and reset
+    // with it. The vote of their valid flags is not used.
+    wire [8:0] message_q [0:2];
+    wire [2:0] message_voted;
+
+    generate
+        for (k = 0; k < 3; k = k + 1) begin : message_copy
+            cdc_copy #(.WIDTH(9), .VOTED(1)) register (
+                .clk    (clk),
+                .rst    (message_rst),
+                .d      ({message_in_valid, message_in[31:26], message_in[1:0]}),
+                .q      (message_q[k]),
+                .peer_b (message_q[(k + 1) % 3][8]),
+                .peer_c (message_q[(k + 2) % 3][8]),
+                .voted  (message_voted[k])
+            );
+        end
+    endgenerate
+
+    // =======================================================================
     // Triplicated control
     // =======================================================================
     wire [STATE_BITS-1:0]  state   [0:2];
@@ -131,8 +156,8 @@ module mem_pass #(
                 .state_1             (state[1]),
                 .state_2             (state[2]),
                 .state               (state[k]),
-                .message_in_valid    (message_in_valid),
-                .message_in          (message_in),
+                .message_in_valid    (message_q[k][8]),
+                .message_in          ({message_q[k][7:2], 24'd0, message_q[k][1:0]}),
                 .message_out_ready   (message_out_ready),
                 .read_accept         (answer[6]),
                 .write_accept        (answer[5]),
@@ -358,6 +383,10 @@ module mem_pass #(
 
     always @(posedge clk)
         write_word <= {^out_data[63:32], ^out_data[31:0], out_data};
+
+    // verilator lint_off UNUSED
+    wire unused = &{1'b0, message_in[25:2], message_voted};
+    // verilator lint_on UNUSED
 
 endmodule
 

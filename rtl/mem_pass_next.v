@@ -196,15 +196,8 @@ module mem_pass_next #(
                    phase_d == FLUSH, used_d, full_d, write_done, write_credit};
     end
 
-    // Outputs from the voted state
-    assign walk_slot    = slot_q;
-    assign flush        = phase_q == FLUSH;
-    assign accept_words = !flush;
-    assign substitute   = !pass2_q;
-    assign arrived      = arrived_q;
-    assign credit_ok    = !full_q;
-
-    // The copy's own registers go to the controller, which votes them
+    // The copy's own registers go to the controller and to the mover, which
+    // vote them
     wire [1:0]   own_phase, own_slot;
     wire         own_pass2;
     wire [L:0]   own_read_walks, own_write_walks, own_done_walks;
@@ -223,11 +216,20 @@ module mem_pass_next #(
     assign link = {own_read_request, own_write_request, own_flush, own_slot, own_pass2,
                    own_read_walks[L-1:0], own_write_walks[L-1:0]};
 
+    // The flush and full bits are registered decodes of the phase and the
+    // count, so the push and the read gate take no decode after the vote
+    assign walk_slot    = own_slot;
+    assign flush        = own_flush;
+    assign accept_words = !own_flush;
+    assign substitute   = !own_pass2;
+    assign arrived      = own_arrived;
+    assign credit_ok    = !own_full;
+
     // verilator lint_off UNUSED
-    wire unused = &{1'b0, message_in[25:2], flush_q, own_phase, own_read_walks[L], own_write_walks[L],
-                    own_done_walks, own_arrived, own_parity, own_uncorrectable, own_read_accept,
-                    own_write_accept, own_read_idle, own_write_idle, own_read_low, own_write_low,
-                    own_used, own_full, own_done, own_credit};
+    wire unused = &{1'b0, message_in[25:2], flush_q, full_q, own_phase, own_read_walks[L],
+                    own_write_walks[L], own_done_walks, own_parity, own_uncorrectable,
+                    own_read_accept, own_write_accept, own_read_idle, own_write_idle, own_read_low,
+                    own_write_low, own_used, own_done, own_credit};
     // verilator lint_on UNUSED
 
 endmodule

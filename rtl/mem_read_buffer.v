@@ -72,6 +72,46 @@ module mem_read_buffer #(
     );
 
     // =======================================================================
+    // Hold, registered in three copies on each side
+    // =======================================================================
+    // The hold is a vote of the crossing's registers and clears every
+    // pointer, so it is registered before it fans out. Each side clears a
+    // cycle after the hold rises and restarts a cycle after it falls.
+    wire [2:0] hold_q, hold_voted;
+    wire [2:0] core_hold_q, core_hold_voted;
+
+    genvar k;
+    generate
+        for (k = 0; k < 3; k = k + 1) begin : hold_copy
+            cdc_copy #(.WIDTH(1), .RESET_VALUE(1'b1)) sdram_register (
+                .clk    (clk),
+                .rst    (rst),
+                .d      (hold),
+                .q      (hold_q[k]),
+                .peer_b (hold_q[(k + 1) % 3]),
+                .peer_c (hold_q[(k + 2) % 3]),
+                .voted  (hold_voted[k])
+            );
+
+            cdc_copy #(.WIDTH(1), .RESET_VALUE(1'b1)) core_register (
+                .clk    (core_clk),
+                .rst    (core_rst),
+                .d      (core_hold),
+                .q      (core_hold_q[k]),
+                .peer_b (core_hold_q[(k + 1) % 3]),
+                .peer_c (core_hold_q[(k + 2) % 3]),
+                .voted  (core_hold_voted[k])
+            );
+        end
+    endgenerate
+
+    // The RAM ports and the pointers take separate votes
+    wire holding         = hold_voted[0];
+    wire holding_ram     = hold_voted[1];
+    wire core_holding    = core_hold_voted[0];
+    wire core_fetch_hold = core_hold_voted[1];
+
+    // =======================================================================
     // sdram side, words in and credits out
     // =======================================================================
     reg  [PW-1:0] written;
@@ -96,7 +136,7 @@ module mem_read_buffer #(
 
     // The mover gates the words it sends with its accept a few cycles ahead,
     // so the store here does not wait on the vote of its control.
-    wire          store      = !hold && write_valid;
+    wire          store      = !holding_ram && write_valid;
     wire [PW-1:0] room       = fetched + DEPTH_WORDS - credited - VISIT;
     wire [PW-1:0] headroom   = LIMIT_WORDS - (credited + VISIT - written);
     reg           room_ok;
@@ -111,7 +151,8 @@ module mem_read_buffer #(
     // least two cycles, so a credit given in its first cycle reaches the
     // controller while it still clears the port's credits.
     reg           credit_given;
-    wire          may_credit = accept_held && !flush_held && !hold && !credit_given && room_ok && headroom_ok;
+    wire          may_credit = accept_held && !flush_held && !holding && !credit_given && room_ok
+                               && headroom_ok;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -124,7 +165,7 @@ module mem_read_buffer #(
             headroom_ok  <= 1'b0;
             accept_held  <= 1'b0;
             flush_held   <= 1'b0;
-        end else if (hold) begin
+        end else if (holding) begin
             written      <= {PW{1'b0}};
             written_gray <= {PW{1'b0}};
             credited     <= {PW{1'b0}};
@@ -228,7 +269,7 @@ module mem_read_buffer #(
     wire [3:0] pending = queued + {3'd0, stage_valid[0]} + {3'd0, stage_valid[1]} + {3'd0, stage_valid[2]};
     wire       pop     = take && queued != 4'd0;
 
-    assign fetch         = !core_hold && available && pending < 4'd8;
+    assign fetch         = !core_fetch_hold && available && pending < 4'd8;
     assign fetch_address = word[ADDRESS_WIDTH-1:0];
 
     always @(posedge core_clk or posedge core_rst) begin
@@ -243,7 +284,7 @@ module mem_read_buffer #(
             two_ahead         <= 1'b0;
             stepped           <= 1'b0;
             restarted         <= 1'b0;
-        end else if (core_hold) begin
+        end else if (core_holding) begin
             base              <= {PW{1'b0}};
             word              <= {PW{1'b0}};
             line              <= {LOG2N{1'b0}};
@@ -309,7 +350,7 @@ module mem_read_buffer #(
             queued      <= 4'd0;
             head        <= 3'd0;
             tail        <= 3'd0;
-        end else if (core_hold) begin
+        end else if (core_holding) begin
             stage_valid <= 3'd0;
             queued      <= 4'd0;
             head        <= 3'd0;
@@ -334,7 +375,7 @@ module mem_read_buffer #(
     assign out_data         = head_entry[31:0];
 
     // verilator lint_off UNUSED
-    wire unused = &{1'b0, core_peer_reset, peer_reset};
+    wire unused = &{1'b0, core_peer_reset, peer_reset, hold_voted[2], core_hold_voted[2]};
     // verilator lint_on UNUSED
 
 endmodule

@@ -80,7 +80,8 @@ module mem_write_buffer #(
     reg  [LOG2N-1:0] sample;
     reg  [PW-1:0]    filled_gray;
     reg  [PW-1:0]    fetched_gray;
-    reg  [PW-1:0]    fetched_seen;
+    reg  [PW-1:0]    fetched_limit;
+    reg  [LOG2N-1:0] last_sample;
     reg              space_held;
     wire [PW-1:0]    fetched_sync_gray;
     wire [PW-1:0]    fetched_sync;
@@ -99,7 +100,7 @@ module mem_write_buffer #(
 
     wire          half      = pair_mode ? line[0] : sample[0];
     wire [PW-1:0] filled    = (pair_mode && !line[0]) ? base : word;
-    wire [PW-1:0] room      = fetched_seen + DEPTH_WORDS - word - 1'b1;
+    wire [PW-1:0] room      = fetched_limit - word;
     wire          line_end  = &sample;
     wire          store     = push && !core_hold && !room[PW-1];
     wire [PW-1:0] next_base = !pair_mode ? base + LINE_WORDS : line[0] ? base + DEPTH_WORDS : base;
@@ -108,40 +109,50 @@ module mem_write_buffer #(
     // first line and the whole second line need only the words of the
     // pair before to have been fetched. It is registered, which is safe
     // because a push takes one sample of the margin.
-    wire [LOG2N:0]   ahead_sample = {1'b0, sample} + MARGIN - 1;
-    wire [LOG2N-1:0] last_sample  = ahead_sample[LOG2N] ? {LOG2N{1'b1}} : ahead_sample[LOG2N-1:0];
-    wire [PW-1:0]    ahead_word   = pair_mode ? base + {2'b00, last_sample}
-                                              : word + MARGIN_WORDS / 2 - 1'b1;
-    wire [PW-1:0]    margin       = fetched_seen + DEPTH_WORDS - ahead_word - 1'b1;
+    // The last sample looked at and the last word that fits are kept in
+    // registers beside the sample and the fetched pointer, so the space
+    // takes two additions after them instead of four.
+    localparam [LOG2N:0] FIRST_AHEAD = MARGIN - 1;
+    localparam [LOG2N:0] STEP_AHEAD  = MARGIN;
+    localparam [PW-1:0]  AHEAD_WORDS = MARGIN_WORDS / 2 - 1;
+
+    wire [LOG2N:0]   ahead_sample = {1'b0, sample} + STEP_AHEAD;
+    wire [LOG2N-1:0] kept_sample  = ahead_sample[LOG2N] ? {LOG2N{1'b1}} : ahead_sample[LOG2N-1:0];
+    wire [LOG2N-1:0] next_last    = line_end ? FIRST_AHEAD[LOG2N-1:0] : kept_sample;
+    wire [PW-1:0]    ahead_word   = pair_mode ? base + {2'b00, last_sample} : word + AHEAD_WORDS;
+    wire [PW-1:0]    margin       = fetched_limit - ahead_word;
 
     assign space = space_held && !core_hold;
 
     always @(posedge core_clk or posedge core_rst) begin
         if (core_rst) begin
-            base         <= {PW{1'b0}};
-            word         <= {PW{1'b0}};
-            line         <= {LOG2N{1'b0}};
-            sample       <= {LOG2N{1'b0}};
-            filled_gray  <= {PW{1'b0}};
-            fetched_seen <= {PW{1'b0}};
-            space_held   <= 1'b0;
-            push_error   <= 1'b0;
+            base          <= {PW{1'b0}};
+            word          <= {PW{1'b0}};
+            line          <= {LOG2N{1'b0}};
+            sample        <= {LOG2N{1'b0}};
+            last_sample   <= FIRST_AHEAD[LOG2N-1:0];
+            filled_gray   <= {PW{1'b0}};
+            fetched_limit <= DEPTH_WORDS - 1'b1;
+            space_held    <= 1'b0;
+            push_error    <= 1'b0;
         end else if (core_hold) begin
-            base         <= {PW{1'b0}};
-            word         <= {PW{1'b0}};
-            line         <= {LOG2N{1'b0}};
-            sample       <= {LOG2N{1'b0}};
-            filled_gray  <= {PW{1'b0}};
-            fetched_seen <= {PW{1'b0}};
-            space_held   <= 1'b0;
-            push_error   <= 1'b0;
+            base          <= {PW{1'b0}};
+            word          <= {PW{1'b0}};
+            line          <= {LOG2N{1'b0}};
+            sample        <= {LOG2N{1'b0}};
+            last_sample   <= FIRST_AHEAD[LOG2N-1:0];
+            filled_gray   <= {PW{1'b0}};
+            fetched_limit <= DEPTH_WORDS - 1'b1;
+            space_held    <= 1'b0;
+            push_error    <= 1'b0;
         end else begin
-            fetched_seen <= fetched_sync;
-            filled_gray  <= filled ^ (filled >> 1);
-            space_held   <= !margin[PW-1] || (pair_mode && line[0]);
-            push_error   <= push && (room[PW-1] || push_sol != (sample == {LOG2N{1'b0}}));
+            fetched_limit <= fetched_sync + DEPTH_WORDS - 1'b1;
+            filled_gray   <= filled ^ (filled >> 1);
+            space_held    <= !margin[PW-1] || (pair_mode && line[0]);
+            push_error    <= push && (room[PW-1] || push_sol != (sample == {LOG2N{1'b0}}));
             if (store) begin
-                sample <= sample + 1'b1;
+                sample      <= sample + 1'b1;
+                last_sample <= next_last;
                 if (line_end) begin
                     line <= line + 1'b1;
                     base <= next_base;
@@ -255,19 +266,32 @@ module mem_write_buffer #(
     wire [3:0]    pending_kept   = pending + {3'd0, fetch};
     wire [3:0]    pending_popped = pending_kept - 4'd1;
 
-    // The fetch takes the hold a cycle late, because the hold comes from the
-    // voted reset through the crossing. In the cycle the hold rises, every
-    // register a fetch would move is cleared by the hold instead, so the
-    // late fetch only reads the RAM.
-    reg           hold_held;
+    // The hold is a vote of the crossing's registers and clears every
+    // pointer, so it is registered in three copies before it fans out. This
+    // side clears a cycle after the hold rises and restarts a cycle after it
+    // falls.
+    wire [2:0] hold_q, hold_voted;
 
-    always @(posedge clk or posedge rst)
-        if (rst)
-            hold_held <= 1'b1;
-        else
-            hold_held <= hold;
+    genvar k;
+    generate
+        for (k = 0; k < 3; k = k + 1) begin : hold_copy
+            cdc_copy #(.WIDTH(1), .RESET_VALUE(1'b1)) sdram_register (
+                .clk    (clk),
+                .rst    (rst),
+                .d      (hold),
+                .q      (hold_q[k]),
+                .peer_b (hold_q[(k + 1) % 3]),
+                .peer_c (hold_q[(k + 2) % 3]),
+                .voted  (hold_voted[k])
+            );
+        end
+    endgenerate
 
-    assign fetch = !hold_held && available && pending < 4'd8;
+    // The fetch and the pointers take separate votes
+    wire holding    = hold_voted[0];
+    wire fetch_hold = hold_voted[1];
+
+    assign fetch = !fetch_hold && available && pending < 4'd8;
 
     // The block RAM words are registered once more before the parity check
     always @(posedge clk) begin
@@ -293,7 +317,7 @@ module mem_write_buffer #(
             pending      <= 4'd0;
             head         <= 3'd0;
             tail         <= 3'd0;
-        end else if (hold) begin
+        end else if (holding) begin
             filled_seen  <= {PW{1'b0}};
             fetched      <= {PW{1'b0}};
             fetched_gray <= {PW{1'b0}};
@@ -335,7 +359,8 @@ module mem_write_buffer #(
     assign out_parity_error = head_entry[64];
 
     // verilator lint_off UNUSED
-    wire unused = &{1'b0, core_peer_reset, peer_reset, read_a[4*SLICES-1:33], read_b[4*SLICES-1:33]};
+    wire unused = &{1'b0, core_peer_reset, peer_reset, hold_voted[2], read_a[4*SLICES-1:33],
+                    read_b[4*SLICES-1:33]};
     // verilator lint_on UNUSED
 
 endmodule

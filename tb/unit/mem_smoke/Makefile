@@ -65,14 +65,14 @@ fault: $(BUILD)/smoke/mem_smoke.vvp $(BUILD)/smoke/mem_presence.vvp
 	    fi; \
 	done
 
-# Strobe upsets, one copy at a time must pass and two copies at once must fail
+# Register upsets, one copy at a time must pass and two copies at once must fail
 upset: $(BUILD)/smoke/mem_smoke.vvp
 	@set -e; cd $(BUILD)/smoke; \
 	timeout 1800 vvp -n mem_smoke.vvp +upset=1 > upset_1.log || true; \
-	grep "strobe upsets\|^mem_smoke:" upset_1.log || { echo "upset 1: no result"; exit 1; }; \
+	grep "register upsets\|^mem_smoke:" upset_1.log || { echo "upset 1: no result"; exit 1; }; \
 	grep -q "^mem_smoke: 1 passed, 0 failed$$" upset_1.log || { echo "upset 1: not masked"; exit 1; }; \
 	timeout 1800 vvp -n mem_smoke.vvp +upset=2 > upset_2.log || true; \
-	grep "strobe upsets\|^mem_smoke:" upset_2.log || { echo "upset 2: no result"; exit 1; }; \
+	grep "register upsets\|^mem_smoke:" upset_2.log || { echo "upset 2: no result"; exit 1; }; \
 	if grep -q "^mem_smoke: 0 passed, 1 failed" upset_2.log; then \
 	    echo "upset 2: failed as it must"; \
 	else \

@@ -403,12 +403,14 @@ module mem_smoke_tb;
     );
 
     // =======================================================================
-    // Upsets of the push strobes and read credits
+    // Upsets of the strobes, buffer holds and pass message registers
     // =======================================================================
-    // With +upset=1 one copy of one strobe is inverted for a cycle every
-    // 1,009 cycles, in turn over the four strobes and their three copies,
-    // and the run must pass. With +upset=2 two copies of the same strobe are
-    // inverted at once, which the vote cannot mask, and the run must fail.
+    // With +upset=1 one copy of one register is inverted for a cycle every
+    // 1,009 cycles, in turn over the eight registers and their three copies,
+    // and the run must pass. With +upset=2 two copies of the same register
+    // are inverted at once, which the vote cannot mask, and the run must
+    // fail. The registers are the four strobes, the sdram-side holds of the
+    // three buffers and the valid flag of the pass copies' messages.
     integer upset;
     integer upset_cycle;
     integer upset_count;
@@ -429,6 +431,30 @@ module mem_smoke_tb;
             9:  dut.drain.copy[0].credit_pulse = !dut.drain.copy[0].credit_pulse;
             10: dut.drain.copy[1].credit_pulse = !dut.drain.copy[1].credit_pulse;
             11: dut.drain.copy[2].credit_pulse = !dut.drain.copy[2].credit_pulse;
+            12: dut.pass.read_buffer.hold_copy[0].sdram_register.value
+                    = ~dut.pass.read_buffer.hold_copy[0].sdram_register.value;
+            13: dut.pass.read_buffer.hold_copy[1].sdram_register.value
+                    = ~dut.pass.read_buffer.hold_copy[1].sdram_register.value;
+            14: dut.pass.read_buffer.hold_copy[2].sdram_register.value
+                    = ~dut.pass.read_buffer.hold_copy[2].sdram_register.value;
+            15: dut.pass.write_buffer.hold_copy[0].sdram_register.value
+                    = ~dut.pass.write_buffer.hold_copy[0].sdram_register.value;
+            16: dut.pass.write_buffer.hold_copy[1].sdram_register.value
+                    = ~dut.pass.write_buffer.hold_copy[1].sdram_register.value;
+            17: dut.pass.write_buffer.hold_copy[2].sdram_register.value
+                    = ~dut.pass.write_buffer.hold_copy[2].sdram_register.value;
+            18: dut.drain.read_buffer.hold_copy[0].sdram_register.value
+                    = ~dut.drain.read_buffer.hold_copy[0].sdram_register.value;
+            19: dut.drain.read_buffer.hold_copy[1].sdram_register.value
+                    = ~dut.drain.read_buffer.hold_copy[1].sdram_register.value;
+            20: dut.drain.read_buffer.hold_copy[2].sdram_register.value
+                    = ~dut.drain.read_buffer.hold_copy[2].sdram_register.value;
+            21: dut.pass.message_copy[0].register.value[8]
+                    = !dut.pass.message_copy[0].register.value[8];
+            22: dut.pass.message_copy[1].register.value[8]
+                    = !dut.pass.message_copy[1].register.value[8];
+            23: dut.pass.message_copy[2].register.value[8]
+                    = !dut.pass.message_copy[2].register.value[8];
             default: ;
         endcase
     endtask
@@ -442,9 +468,9 @@ module mem_smoke_tb;
             upset_cycle = upset_cycle + 1;
             if (upset_cycle == 1009) begin
                 upset_cycle = 0;
-                invert((upset_count / 3) % 4, upset_count % 3);
+                invert((upset_count / 3) % 8, upset_count % 3);
                 if (upset == 2)
-                    invert((upset_count / 3) % 4, (upset_count + 1) % 3);
+                    invert((upset_count / 3) % 8, (upset_count + 1) % 3);
                 upset_count = upset_count + 1;
             end
         end
@@ -910,7 +936,7 @@ module mem_smoke_tb;
         end
         errors = errors + device_a0.errors + device_a1.errors + device_b0.errors + device_b1.errors;
         if (upset != 0)
-            $display("%0d strobe upsets", upset_count);
+            $display("%0d register upsets", upset_count);
         if (errors == 0)
             $display("mem_smoke: 1 passed, 0 failed");
         else
