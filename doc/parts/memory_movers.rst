@@ -388,6 +388,16 @@ controller ports until both answer the flush (section 1.4). The drain buffer is 
 when the core abandons a drain (core_drain_abandon, registered before it
 reaches the reset).
 
+The hold of each side is a vote of the crossing's registers and reaches
+every pointer of that side, so each buffer registers it in three copies
+(hold_copy) and clears its pointers and gates its RAM ports from their
+vote. Each side thus empties a cycle after its hold rises and restarts a
+cycle after it falls. The movers take the hold unregistered into
+buffer_hold as before, so a pass or a drain enters FLUSH in the same cycle.
+A word stored or a credit given in the extra cycle is cleared with the
+pointers, and the credit reaches the controller ahead of the flush, which
+clears it there.
+
 3.3 Missing lines in pass 1
 ---------------------------
 
@@ -505,8 +515,11 @@ The control state of each mover is triplicated. Every copy votes the three
 copies' registers with tmr_vote, computes its next state in its next-state module (mem_ingest_next and the like)
 and registers it, so a single upset is removed in one cycle. The copies carry
 the keep_hierarchy attribute and each has its own reset input (rst_copy). The
-outputs of the copies are voted at their consumers. The state of one copy is
-given below at N = 4,096.
+outputs of the copies are voted at their consumers. The pass and drain
+copies send their own registers to the mover (slot, pass, arrival count and
+the flush and full bits, which are registered decodes of the phase and of
+the write count), so the push and the read gate follow one vote with no
+decode. The state of one copy is given below at N = 4,096.
 
 =========  ======================================================================  ======
 Mover      State                                                                   Bits
@@ -536,9 +549,11 @@ release, a phase change or a message outlasts that delay, so no decision
 is taken on a released line. The hold (staging_held) is registered once,
 as before, and masks the view in the cycle it arrives.
 
-Each pass copy registers the message word's kind, slot and low bits and
-its valid flag at its input. The pass mover thus acts on a message one
-cycle later than ingest and drain. This changes no order, because START_PASS
+The pass mover loads the message word's kind, slot and low bits and its
+valid flag into one register per copy (message_copy), in the cycle the
+router loads its shared register, because the copies are placed apart.
+Each pass copy registers its own word again at its input. The pass mover
+thus acts on a message one cycle later than ingest and drain. This changes no order, because START_PASS
 concerns the pass mover alone and each mover flushes its own walks on a
 RESET_SEEN without waiting for the others.
 
@@ -562,7 +577,8 @@ section 4). One upset of a strobe register thus adds or drops no word. The
 crossing pointers, the word queues and the counts behind the strobes (the
 ingest queue count, the write buffer's queue and the read buffer's credited
 pointer) are single, as in every crossing of the engine, and an upset there
-can still add or drop a word. Ingest's 15 request fields are registered in
+can still add or drop a word. The registered holds of the buffers are
+triplicated on both sides (section 3.2). Ingest's 15 request fields are registered in
 each
 copy beside the state bits they repeat.
 
@@ -674,6 +690,43 @@ multiplexer after their outputs, and the block RAM output arrives about
 4.3 ns after the clock. The slices cost two block RAMs more than the
 nine-bit form.
 
+mem_movers was placed and routed alone again on seeds 1 to 3 (``make -C
+tb/unit/mem_smoke ooc SEEDS="1 2 3"``), before and after four changes: the
+registered holds of the buffers (section 3.2), the pass and drain outputs
+taken from the copies' own registers (section 7), a message register per
+pass copy, and the write buffer's look-ahead sample and fetched limit kept
+in registers. The last leaves wr_space as it was in every cycle. The
+figures are given below.
+
+=======  ==========  ==========  ===============  ===============
+Seed     clk before  clk after   core_clk before  core_clk after
+=======  ==========  ==========  ===============  ===============
+1        145.5       165.0       130.1            140.4
+2        152.6       158.7       124.2            139.4
+3        127.2       170.3       119.2            149.3
+=======  ==========  ==========  ===============  ===============
+
+Before the changes the slowest clk paths ran from the phase of a pass copy
+through the decode of FLUSH and the vote into the write buffer's take and
+queue counts (6.6 to 6.9 ns, about 5 ns of route), and on seed 3 from the
+vote of a crossing's registers through the hold into the write enable of
+the read buffer's RAM (7.9 ns, 6.6 ns of route). The slowest core_clk path
+ran from the crossing's vote through the core-side hold into the fetch and
+the cursor's clock enables (8.4 ns, 6.9 ns of route), and wr_space took four
+carry chains after its registers (7.7 ns). The resources rose by 11 LUT4
+and 53 flip-flops.
+
+After the changes core_clk meets 120 MHz on every seed with 16 % or more to
+spare. Its slowest path runs from the write buffer's core-side crossing vote
+through the store into the cursor's clock enables. clk meets 166 MHz on
+seed 3 only. On each of the three seeds the slowest clk path lies inside
+the ingest copies, from one copy's register through the vote and the slot
+rules into another copy's look-ahead or phase register (six to seven LUTs,
+5.9 to 6.3 ns). nextpnr lists only the worst path of each clock, so the
+paths of the pass and drain movers and of the buffers are known to be no
+slower than those figures, and on seeds 1 and 2 they were not read
+separately.
+
 9 Verification
 ==============
 
@@ -727,11 +780,14 @@ reads of blocks 7, 8 and 9). With +fault=2 line 40 of block 7 is expected
 missing, and the test fails with 64 errors.
 
 ``make -C tb/unit/mem_smoke upset`` runs the smoke test twice with upsets
-of the strobes toward the controller. Every 1,009 sdram cycles one of the
-twelve registers (the push_strobe of each copy of ingest and pass, the
-credit_pulse of each copy of pass and drain) is inverted between two clock
-edges, in turn over the strobes and the copies, which gives 41 upsets in a
-run. With +upset=1 one copy is inverted at a time and every check must still
+of the strobes toward the controller, the buffer holds and the pass message
+registers. Every 1,009 sdram cycles one of the 24 registers (the
+push_strobe of each copy of ingest and pass, the credit_pulse of each copy
+of pass and drain, the sdram-side hold_copy of the pass read buffer, the
+pass write buffer and the drain buffer, and the valid flag of each
+message_copy of the pass mover) is inverted between two clock edges, in
+turn over the registers and the copies, which gives 41 upsets in a run. The core-side
+hold copies are not inverted by this test. With +upset=1 one copy is inverted at a time and every check must still
 pass. With +upset=2 two copies of the same strobe are inverted together,
 which the vote cannot mask, and the run must fail. The upset campaigns of
 mem_ingest, mem_pass and mem_drain (``make fault``) list the push and
