@@ -146,16 +146,26 @@ module mem_drain #(
     // Read buffer
     // =======================================================================
     // The core abandons a drain by resetting its side of the crossing. The
-    // request is taken from a register so the reset input sees no glitch.
-    reg abandon;
+    // request is taken from three registers, voted, so the reset input sees
+    // no glitch and no single upset.
+    wire [2:0] abandon_q;
+    wire [2:0] abandon_voted;
 
-    always @(posedge core_clk or posedge core_rst)
-        if (core_rst)
-            abandon <= 1'b0;
-        else
-            abandon <= core_abandon;
+    generate
+        for (k = 0; k < 3; k = k + 1) begin : abandon_copy
+            cdc_copy register (
+                .clk    (core_clk),
+                .rst    (core_rst),
+                .d      (core_abandon),
+                .q      (abandon_q[k]),
+                .peer_b (abandon_q[(k + 1) % 3]),
+                .peer_c (abandon_q[(k + 2) % 3]),
+                .voted  (abandon_voted[k])
+            );
+        end
+    endgenerate
 
-    wire core_side_rst = core_rst | abandon;
+    wire core_side_rst = core_rst | abandon_voted[0];
 
     // Words are taken into a register, gated by the control
     reg        word_valid;
@@ -210,7 +220,7 @@ module mem_drain #(
     assign dr_line_ready = dr_valid && dr_sol;
 
     // verilator lint_off UNUSED
-    wire unused = &{1'b0, dr_missing};
+    wire unused = &{1'b0, dr_missing, abandon_voted[2:1]};
     // verilator lint_on UNUSED
 
 endmodule

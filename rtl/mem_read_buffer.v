@@ -141,15 +141,34 @@ module mem_read_buffer #(
     wire [PW-1:0] headroom   = LIMIT_WORDS - (credited + VISIT - written);
     reg           room_ok;
     reg           headroom_ok;
-    reg           accept_held;
-    reg           flush_held;
 
     // The room is judged on the pointers of a cycle before, registered. A
     // credit is never given two cycles running, so the credited count it
     // was judged on is current, and the far pointers only move on.
-    // The mover's accept and flush are registered here too. A flush lasts at
-    // least two cycles, so a credit given in its first cycle reaches the
-    // controller while it still clears the port's credits.
+    // The mover's accept and flush are registered here too, in three copies
+    // voted at the credit logic. A flush lasts at least two cycles, so a
+    // credit given in its first cycle reaches the controller while it still
+    // clears the port's credits.
+    wire [1:0] control_q     [0:2];
+    wire [1:0] control_voted [0:2];
+
+    generate
+        for (k = 0; k < 3; k = k + 1) begin : control_copy
+            cdc_copy #(.WIDTH(2)) register (
+                .clk    (clk),
+                .rst    (rst),
+                .d      (holding ? 2'b00 : {accept, flush}),
+                .q      (control_q[k]),
+                .peer_b (control_q[(k + 1) % 3]),
+                .peer_c (control_q[(k + 2) % 3]),
+                .voted  (control_voted[k])
+            );
+        end
+    endgenerate
+
+    wire          accept_held = control_voted[0][1];
+    wire          flush_held  = control_voted[0][0];
+    wire          flush_clear = control_voted[1][0];
     reg           credit_given;
     wire          may_credit = accept_held && !flush_held && !holding && !credit_given && room_ok
                                && headroom_ok;
@@ -163,8 +182,6 @@ module mem_read_buffer #(
             fetched      <= {PW{1'b0}};
             room_ok      <= 1'b0;
             headroom_ok  <= 1'b0;
-            accept_held  <= 1'b0;
-            flush_held   <= 1'b0;
         end else if (holding) begin
             written      <= {PW{1'b0}};
             written_gray <= {PW{1'b0}};
@@ -173,11 +190,7 @@ module mem_read_buffer #(
             fetched      <= {PW{1'b0}};
             room_ok      <= 1'b0;
             headroom_ok  <= 1'b0;
-            accept_held  <= 1'b0;
-            flush_held   <= 1'b0;
         end else begin
-            accept_held  <= accept;
-            flush_held   <= flush;
             room_ok      <= !room[PW-1];
             headroom_ok  <= !headroom[PW-1];
             credit_given <= may_credit;
@@ -186,7 +199,7 @@ module mem_read_buffer #(
             if (store)
                 written <= written + 1'b1;
             // A flushed port forgets its credits, and so does the buffer
-            if (flush_held)
+            if (flush_clear)
                 credited <= written;
             else if (may_credit)
                 credited <= credited + VISIT;
@@ -375,7 +388,8 @@ module mem_read_buffer #(
     assign out_data         = head_entry[31:0];
 
     // verilator lint_off UNUSED
-    wire unused = &{1'b0, core_peer_reset, peer_reset, hold_voted[2], core_hold_voted[2]};
+    wire unused = &{1'b0, core_peer_reset, peer_reset, hold_voted[2], core_hold_voted[2],
+                    control_voted[1][1], control_voted[2]};
     // verilator lint_on UNUSED
 
 endmodule

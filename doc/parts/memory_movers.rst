@@ -385,8 +385,8 @@ Each crossing is reset as a whole (cdc_crossing_reset). When either side is
 reset, both halves empty and restart after both acknowledgements. A pass
 mover that sees its buffers held abandons its pass and flushes both
 controller ports until both answer the flush (section 1.4). The drain buffer is reset the same way
-when the core abandons a drain (core_drain_abandon, registered before it
-reaches the reset).
+when the core abandons a drain (core_drain_abandon, registered in three
+copies and voted before it reaches the reset).
 
 The hold of each side is a vote of the crossing's registers and reaches
 every pointer of that side, so each buffer registers it in three copies
@@ -578,7 +578,9 @@ crossing pointers, the word queues and the counts behind the strobes (the
 ingest queue count, the write buffer's queue and the read buffer's credited
 pointer) are single, as in every crossing of the engine, and an upset there
 can still add or drop a word. The registered holds of the buffers are
-triplicated on both sides (section 3.2). Ingest's 15 request fields are registered in
+triplicated on both sides (section 3.2), and so are the mover's accept and
+flush as each read buffer registers them for its credit decision
+(control_copy) and the drain's abandon request (abandon_copy). Ingest's 15 request fields are registered in
 each
 copy beside the state bits they repeat.
 
