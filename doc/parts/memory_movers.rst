@@ -693,19 +693,20 @@ multiplexer after their outputs, and the block RAM output arrives about
 nine-bit form.
 
 mem_movers was placed and routed alone again on seeds 1 to 3 (``make -C
-tb/unit/mem_smoke ooc SEEDS="1 2 3"``), before and after four changes: the
+tb/unit/mem_smoke ooc SEEDS="1 2 3"``), before and after five changes: the
 registered holds of the buffers (section 3.2), the pass and drain outputs
 taken from the copies' own registers (section 7), a message register per
-pass copy, and the write buffer's look-ahead sample and fetched limit kept
-in registers. The last leaves wr_space as it was in every cycle. The
-figures are given below.
+pass copy, the triplicated accept, flush and abandon registers of the read
+buffers (section 7), and the write buffer's look-ahead sample and fetched
+limit kept in registers. The last leaves wr_space as it was in every cycle.
+The figures are given below.
 
 =======  ==========  ==========  ===============  ===============
 Seed     clk before  clk after   core_clk before  core_clk after
 =======  ==========  ==========  ===============  ===============
-1        145.5       165.0       130.1            140.4
-2        152.6       158.7       124.2            139.4
-3        127.2       170.3       119.2            149.3
+1        145.5       166.3       130.1            146.8
+2        152.6       157.3       124.2            143.8
+3        127.2       170.3       119.2            153.4
 =======  ==========  ==========  ===============  ===============
 
 Before the changes the slowest clk paths ran from the phase of a pass copy
@@ -715,19 +716,19 @@ vote of a crossing's registers through the hold into the write enable of
 the read buffer's RAM (7.9 ns, 6.6 ns of route). The slowest core_clk path
 ran from the crossing's vote through the core-side hold into the fetch and
 the cursor's clock enables (8.4 ns, 6.9 ns of route), and wr_space took four
-carry chains after its registers (7.7 ns). The resources rose by 11 LUT4
-and 53 flip-flops.
+carry chains after its registers (7.7 ns). The resources rose by 26 LUT4, 5
+CCU2C and 63 flip-flops.
 
-After the changes core_clk meets 120 MHz on every seed with 16 % or more to
+After the changes core_clk meets 120 MHz on every seed with 19 % or more to
 spare. Its slowest path runs from the write buffer's core-side crossing vote
-through the store into the cursor's clock enables. clk meets 166 MHz on
-seed 3 only. On each of the three seeds the slowest clk path lies inside
-the ingest copies, from one copy's register through the vote and the slot
-rules into another copy's look-ahead or phase register (six to seven LUTs,
-5.9 to 6.3 ns). nextpnr lists only the worst path of each clock, so the
-paths of the pass and drain movers and of the buffers are known to be no
-slower than those figures, and on seeds 1 and 2 they were not read
-separately.
+through the store into the RAM write enables (6.8 ns). clk meets 166 MHz on
+seeds 1 and 3 and misses it on seed 2 by 8.7 MHz. On each of the three seeds
+the slowest clk path lies inside the ingest copies, from one copy's register
+through the vote and the slot rules into another copy's phase or look-ahead
+register (six to seven LUTs, 5.9 to 6.4 ns). nextpnr lists only the worst
+path of each clock, so the paths of the pass and drain movers and of the
+buffers are known to be no slower than those figures, and on seed 2 they
+were not read separately.
 
 9 Verification
 ==============
