@@ -72,6 +72,46 @@ module mem_read_buffer #(
     );
 
     // =======================================================================
+    // Hold, registered in three copies on each side
+    // =======================================================================
+    // The hold is a vote of the crossing's registers and clears every
+    // pointer, so it is registered before it fans out. Each side clears a
+    // cycle after the hold rises and restarts a cycle after it falls.
+    wire [2:0] hold_q, hold_voted;
+    wire [2:0] core_hold_q, core_hold_voted;
+
+    genvar k;
+    generate
+        for (k = 0; k < 3; k = k + 1) begin : hold_copy
+            cdc_copy #(.WIDTH(1), .RESET_VALUE(1'b1)) sdram_register (
+                .clk    (clk),
+                .rst    (rst),
+                .d      (hold),
+                .q      (hold_q[k]),
+                .peer_b (hold_q[(k + 1) % 3]),
+                .peer_c (hold_q[(k + 2) % 3]),
+                .voted  (hold_voted[k])
+            );
+
+            cdc_copy #(.WIDTH(1), .RESET_VALUE(1'b1)) core_register (
+                .clk    (core_clk),
+                .rst    (core_rst),
+                .d      (core_hold),
+                .q      (core_hold_q[k]),
+                .peer_b (core_hold_q[(k + 1) % 3]),
+                .peer_c (core_hold_q[(k + 2) % 3]),
+                .voted  (core_hold_voted[k])
+            );
+        end
+    endgenerate
+
+    // The RAM ports and the pointers take separate votes
+    wire holding         = hold_voted[0];
+    wire holding_ram     = hold_voted[1];
+    wire core_holding    = core_hold_voted[0];
+    wire core_fetch_hold = core_hold_voted[1];
+
+    // =======================================================================
     // sdram side, words in and credits out
     // =======================================================================
     reg  [PW-1:0] written;
@@ -96,22 +136,42 @@ module mem_read_buffer #(
 
     // The mover gates the words it sends with its accept a few cycles ahead,
     // so the store here does not wait on the vote of its control.
-    wire          store      = !hold && write_valid;
+    wire          store      = !holding_ram && write_valid;
     wire [PW-1:0] room       = fetched + DEPTH_WORDS - credited - VISIT;
     wire [PW-1:0] headroom   = LIMIT_WORDS - (credited + VISIT - written);
     reg           room_ok;
     reg           headroom_ok;
-    reg           accept_held;
-    reg           flush_held;
 
     // The room is judged on the pointers of a cycle before, registered. A
     // credit is never given two cycles running, so the credited count it
     // was judged on is current, and the far pointers only move on.
-    // The mover's accept and flush are registered here too. A flush lasts at
-    // least two cycles, so a credit given in its first cycle reaches the
-    // controller while it still clears the port's credits.
+    // The mover's accept and flush are registered here too, in three copies
+    // voted at the credit logic. A flush lasts at least two cycles, so a
+    // credit given in its first cycle reaches the controller while it still
+    // clears the port's credits.
+    wire [1:0] control_q     [0:2];
+    wire [1:0] control_voted [0:2];
+
+    generate
+        for (k = 0; k < 3; k = k + 1) begin : control_copy
+            cdc_copy #(.WIDTH(2)) register (
+                .clk    (clk),
+                .rst    (rst),
+                .d      (holding ? 2'b00 : {accept, flush}),
+                .q      (control_q[k]),
+                .peer_b (control_q[(k + 1) % 3]),
+                .peer_c (control_q[(k + 2) % 3]),
+                .voted  (control_voted[k])
+            );
+        end
+    endgenerate
+
+    wire          accept_held = control_voted[0][1];
+    wire          flush_held  = control_voted[0][0];
+    wire          flush_clear = control_voted[1][0];
     reg           credit_given;
-    wire          may_credit = accept_held && !flush_held && !hold && !credit_given && room_ok && headroom_ok;
+    wire          may_credit = accept_held && !flush_held && !holding && !credit_given && room_ok
+                               && headroom_ok;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -122,9 +182,7 @@ module mem_read_buffer #(
             fetched      <= {PW{1'b0}};
             room_ok      <= 1'b0;
             headroom_ok  <= 1'b0;
-            accept_held  <= 1'b0;
-            flush_held   <= 1'b0;
-        end else if (hold) begin
+        end else if (holding) begin
             written      <= {PW{1'b0}};
             written_gray <= {PW{1'b0}};
             credited     <= {PW{1'b0}};
@@ -132,11 +190,7 @@ module mem_read_buffer #(
             fetched      <= {PW{1'b0}};
             room_ok      <= 1'b0;
             headroom_ok  <= 1'b0;
-            accept_held  <= 1'b0;
-            flush_held   <= 1'b0;
         end else begin
-            accept_held  <= accept;
-            flush_held   <= flush;
             room_ok      <= !room[PW-1];
             headroom_ok  <= !headroom[PW-1];
             credit_given <= may_credit;
@@ -145,7 +199,7 @@ module mem_read_buffer #(
             if (store)
                 written <= written + 1'b1;
             // A flushed port forgets its credits, and so does the buffer
-            if (flush_held)
+            if (flush_clear)
                 credited <= written;
             else if (may_credit)
                 credited <= credited + VISIT;
@@ -228,7 +282,7 @@ module mem_read_buffer #(
     wire [3:0] pending = queued + {3'd0, stage_valid[0]} + {3'd0, stage_valid[1]} + {3'd0, stage_valid[2]};
     wire       pop     = take && queued != 4'd0;
 
-    assign fetch         = !core_hold && available && pending < 4'd8;
+    assign fetch         = !core_fetch_hold && available && pending < 4'd8;
     assign fetch_address = word[ADDRESS_WIDTH-1:0];
 
     always @(posedge core_clk or posedge core_rst) begin
@@ -243,7 +297,7 @@ module mem_read_buffer #(
             two_ahead         <= 1'b0;
             stepped           <= 1'b0;
             restarted         <= 1'b0;
-        end else if (core_hold) begin
+        end else if (core_holding) begin
             base              <= {PW{1'b0}};
             word              <= {PW{1'b0}};
             line              <= {LOG2N{1'b0}};
@@ -309,7 +363,7 @@ module mem_read_buffer #(
             queued      <= 4'd0;
             head        <= 3'd0;
             tail        <= 3'd0;
-        end else if (core_hold) begin
+        end else if (core_holding) begin
             stage_valid <= 3'd0;
             queued      <= 4'd0;
             head        <= 3'd0;
@@ -334,7 +388,8 @@ module mem_read_buffer #(
     assign out_data         = head_entry[31:0];
 
     // verilator lint_off UNUSED
-    wire unused = &{1'b0, core_peer_reset, peer_reset};
+    wire unused = &{1'b0, core_peer_reset, peer_reset, hold_voted[2], core_hold_voted[2],
+                    control_voted[1][1], control_voted[2]};
     // verilator lint_on UNUSED
 
 endmodule
