@@ -90,7 +90,6 @@ module mem_ingest #(
 
     wire room;
     wire pipe_empty;
-    reg  held;
     reg  crc_event;
     wire push;
 
@@ -119,7 +118,7 @@ module mem_ingest #(
                 .third_line        (ready_line[35:24]),
                 .third_take        (ready_take[47:32]),
                 .third_block       (ready_block[47:32]),
-                .staging_held      (held),
+                .staging_held      (staging_held),
                 .link_reset_event  (link_reset_event),
                 .message_in_valid  (message_in_valid),
                 .message_kind      (message_kind),
@@ -176,15 +175,6 @@ module mem_ingest #(
     assign {line_release, message_out_valid, message_out, credit_ok, read_issue, read_index,
             read_halves, read_source, read_zero, queue_clear, map_write, map_address,
             map_bits, frame_dropped, block_lost, slot_open} = voted;
-
-    // The staging hold is registered. A read in its first cycle is still
-    // good, because the link side writes no word before both sides of the
-    // crossing have acknowledged.
-    always @(posedge clk or posedge rst)
-        if (rst)
-            held <= 1'b1;
-        else
-            held <= staging_held;
 
     // =======================================================================
     // CRC drops seen by the link, counted in gray code there

@@ -70,7 +70,8 @@ module mem_ingest_copy #(
     );
 
     // Next state
-    wire             release_line;
+    wire             release_next;
+    reg              release_line;
     wire             message_out_valid;
     wire [31:0]      message_out;
     wire [LOG2N+2:0] link_next;
@@ -109,6 +110,17 @@ module mem_ingest_copy #(
         else
             view_ready <= lines_ready;
 
+    // The staging hold is registered here as well. A read in its first
+    // cycle is still good, because the link side writes no word before both
+    // sides of the crossing have acknowledged.
+    reg hold_view;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            hold_view <= 1'b1;
+        else
+            hold_view <= staging_held;
+
     always @(posedge clk) begin
         view_head_line    <= head_line;
         view_head_take    <= head_take;
@@ -139,9 +151,10 @@ module mem_ingest_copy #(
         .third_line        (view_third_line),
         .third_take        (view_third_take),
         .third_block       (view_third_block),
-        .staging_held      (staging_held),
+        .staging_held      (hold_view),
+        .staging_held_next (staging_held),
         .link_reset_event  (link_reset_event),
-        .release_line      (release_line),
+        .release_next      (release_next),
         .message_in_valid  (message_in_valid),
         .message_kind      (message_kind),
         .message_in        (message_in),
@@ -177,16 +190,18 @@ module mem_ingest_copy #(
                       read_halves, read_source, read_zero, queue_clear, map_write, map_address,
                       map_bits, dropped, lost, slot_open};
 
-    // State, look and link registers
+    // State, look, link and release registers
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            state <= STATE_RESET;
-            look  <= {LOOK_BITS{1'b0}};
-            link  <= {(LOG2N+3){1'b0}};
+            state        <= STATE_RESET;
+            look         <= {LOOK_BITS{1'b0}};
+            link         <= {(LOG2N+3){1'b0}};
+            release_line <= 1'b0;
         end else begin
-            state <= next;
-            look  <= look_next;
-            link  <= link_next;
+            state        <= next;
+            look         <= look_next;
+            link         <= link_next;
+            release_line <= release_next;
         end
     end
 

@@ -25,8 +25,9 @@ module mem_ingest_next #(
     input  wire [15:0]      third_take,
     input  wire [15:0]      third_block,
     input  wire             staging_held,
+    input  wire             staging_held_next,
     input  wire             link_reset_event,
-    output reg              release_line,
+    output wire             release_next,
 
     // Messages
     input  wire             message_in_valid,
@@ -449,7 +450,6 @@ module mem_ingest_next #(
         request_d       = request_q;
         idle_low_d      = 1'b0;
 
-        release_line      = 1'b0;
         message_out_valid = 1'b0;
         map_write         = 1'b0;
         dropped           = 1'b0;
@@ -519,7 +519,6 @@ module mem_ingest_next #(
 
         if (execute) begin
             if (act[5]) begin
-                release_line = 1'b1;
                 dropped      = 1'b1;
                 head_seen_d  = 1'b0;
             end else if (act[4]) begin
@@ -534,7 +533,6 @@ module mem_ingest_next #(
             end else if (act[2]) begin
                 phase_d = (ONE << OPEN_LOAD);
             end else if (act[1]) begin
-                release_line = 1'b1;
                 dropped      = 1'b1;
                 lost         = act_lost;
                 head_seen_d  = 1'b0;
@@ -598,7 +596,6 @@ module mem_ingest_next #(
             if (aborted_q || staging_held)
                 phase_d = (ONE << IDLE);
             else begin
-                release_line = 1'b1;
                 map_bits_d   = map_bits_q | pair_mask;
                 last_line_d  = pair_first | {{(L-1){1'b0}}, 1'b1};
                 placed_any_d = 1'b1;
@@ -609,13 +606,11 @@ module mem_ingest_next #(
 
         // The frame between the pair's lines is dropped
         if (phase_q[RELEASE3]) begin
-            release_line = !staging_held;
             dropped      = !staging_held;
             phase_d      = staging_held ? (ONE << IDLE) : (ONE << RELEASE2);
         end
 
         if (phase_q[RELEASE2]) begin
-            release_line = !staging_held;
             phase_d      = (ONE << COUNT);
         end
 
@@ -817,6 +812,17 @@ module mem_ingest_next #(
     // The fields the controller sees, registered in each copy beside the
     // state bits they repeat
     assign link_d = {request_d, phase_d[FLUSH], slot_d, pair_d};
+
+    // =======================================================================
+    // Line release, a cycle ahead
+    // =======================================================================
+    // The release is registered in each copy, so it is formed here from the
+    // next state and the next hold. The idle drops come from the action and
+    // execute bits going into the look register. The staging sees each
+    // release in the same cycle as it would from the state itself.
+    assign release_next = (look_execute && (action[5] || action[1]))
+                          || (phase_d[PLACE] && !aborted_d && !staging_held_next)
+                          || ((phase_d[RELEASE3] || phase_d[RELEASE2]) && !staging_held_next);
 
     // =======================================================================
     // Outputs from the voted state
