@@ -816,13 +816,21 @@ module mem_ingest_next #(
     // =======================================================================
     // Line release, a cycle ahead
     // =======================================================================
-    // The release is registered in each copy, so it is formed here from the
-    // next state and the next hold. The idle drops come from the action and
-    // execute bits going into the look register. The staging sees each
-    // release in the same cycle as it would from the state itself.
+    // The release is registered in each copy, so it is formed here for the
+    // next cycle: the idle drops from the action and execute bits going
+    // into the look register, the pair's releases from the phases that
+    // lead into PLACE, RELEASE3 and RELEASE2. Those are written out from
+    // the voted state instead of taken from phase_d, which is the deepest
+    // logic of the copy. Each term repeats a phase rule above, and
+    // staging_held_next is the hold that the copy sees next cycle.
+    wire core_reset  = message_kind[IN_RESET_SEEN] && !message_in[0];
+    wire pair_intact = !aborted_q && !staging_held;
+    wire enter_place   = phase_q[DRAIN] && pipe_empty && pair_intact;
+    wire enter_release = phase_q[PLACE] && pair_intact && (source_q == 2'd1 || source_q == 2'd2);
+    wire enter_partner = phase_q[RELEASE3] && !staging_held;
+
     assign release_next = (look_execute && (action[5] || action[1]))
-                          || (phase_d[PLACE] && !aborted_d && !staging_held_next)
-                          || ((phase_d[RELEASE3] || phase_d[RELEASE2]) && !staging_held_next);
+                          || (!core_reset && !staging_held_next && (enter_place || enter_release || enter_partner));
 
     // =======================================================================
     // Outputs from the voted state
