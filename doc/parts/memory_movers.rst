@@ -321,6 +321,38 @@ return later are placed by their line numbers. A link reset while no slot is
 open concerns no block and sets no flag. A CRC drop while no slot is open is
 kept for the next slot opened.
 
+2.5 Line release
+----------------
+
+Ingest releases a staging line by asserting line_release for one cycle. The
+staging takes the line in that cycle unless its own hold is set. The
+releases are listed below with the cycle in which line_release is asserted.
+
+=====================================  ===========================================
+Release                                Cycle of line_release
+=====================================  ===========================================
+head frame dropped in idle             the cycle in which the action is executed
+head frame dropped, block waiting      the cycle in which the action is executed
+first line of a written pair           the PLACE cycle, unless the pair was
+                                       aborted or staging_held is set
+frame between the pair's lines         the RELEASE3 cycle, unless staging_held
+                                       is set
+second line of the pair                the RELEASE2 cycle, unless staging_held
+                                       is set
+=====================================  ===========================================
+
+Each control copy holds line_release in a register of its own (release_line),
+and the three registers are voted at the port, so the port is one voter
+from a register. The register is loaded a cycle ahead. The idle drops come
+from the action and execute flags going into the copy's look register. The
+pair's releases come from the voted phase that leads into PLACE, RELEASE3
+or RELEASE2 (DRAIN with the pipe empty, PLACE with a partner, RELEASE3),
+the abort flag, the copy's registered hold and a RESET_SEEN from the core
+that would turn the phase to FLUSH. The staging_held input itself stands
+for the hold of the next cycle. line_release is thus asserted in exactly
+the cycles of the table, and the staging's view moves at the same edge as
+it would if the release were formed from the state in the cycle itself.
+
 3 Pass movers
 =============
 
@@ -533,8 +565,11 @@ are formed from that register. The staging's own header view is already
 registered, so the copies see a line two cycles after its release has
 taken effect in the staging. The settle of three cycles that follows a
 release, a phase change or a message outlasts that delay, so no decision
-is taken on a released line. The hold (staging_held) is registered once,
-as before, and masks the view in the cycle it arrives.
+is taken on a released line. The hold (staging_held) is registered in
+each copy beside the view, with the value 1 at reset, and masks the view in
+the cycle it arrives. The release register of section 2.5 is a state
+register of its copy like the others. An upset in it changes one of the
+three votes at the port and is removed at the next edge.
 
 Each pass copy registers the message word's kind, slot and low bits and
 its valid flag at its input. The pass mover thus acts on a message one
