@@ -703,6 +703,29 @@ The movers' logic in the bridge netlist is unchanged at about 7,900 LUT
 equivalents (ingest 4,936, pass 1,813, drain 852, presence map 260, router
 34).
 
+With the line release registered in each ingest copy (section 2.5), the
+logic from a copy register to the line_release port of mem_ingest is one
+LUT (the voter), against five before (the look register through the action
+decode, the release select and the voter). The release register itself is
+loaded through six LUTs. The out-of-context run of the movers
+(``make -C tb/unit/mem_smoke ooc``, seeds 1 to 3) is compared below with the
+same run before the change.
+
+=======  ===============  ===============  ===============  ===============
+Seed     clk before       clk after        core_clk before  core_clk after
+=======  ===============  ===============  ===============  ===============
+1        145.5            159.2            130.1            128.4
+2        152.6            149.4            124.2            130.0
+3        127.2            149.0            119.2            128.4
+=======  ===============  ===============  ===============  ===============
+
+clk still misses 166 MHz on all three seeds. The worst paths after the
+change run inside one ingest copy from the phase and greeting bits into the
+message word (six LUTs, 6.28 ns), from the pass mover's voted reset into its
+read buffer's block RAM and from a pass copy into the write buffer's fetch
+count. The release paths into the staging are not in this run, because the
+staging is outside it.
+
 The write buffer keeps each half in four-bit slices a whole buffer deep,
 because a 4,096-word RAM of nine-bit width is two block RAMs deep with a
 multiplexer after their outputs, and the block RAM output arrives about
@@ -772,6 +795,16 @@ which the vote cannot mask, and the run must fail. The upset campaigns of
 mem_ingest, mem_pass and mem_drain (``make fault``) list the push and
 credit fields among the voted ports, so they invert every bit of the strobe
 registers as well.
+
+``make -C tb/unit/mem_smoke -f release.mk release`` runs the smoke test
+with a second top level (ingest_release_check.v) that compares the voted
+line_release in every cycle with the release that the voted phase, the
+action and execute flags and the registered hold of copy 0 call for in the
+same cycle. It runs the plain sequence and the one with two repeats
+between lines 10 and 11, and one with an upset of one copy's release
+register every 613 cycles. All three must pass. With +shift=1 the rule is
+taken a cycle late, and with +upset=2 two copies are inverted together.
+Both must fail.
 
 The cases below were not run: resets of each domain in mid-traffic, a block
 that finds no free slot (overrun and lost block), parity error injection into
