@@ -823,8 +823,8 @@ module mem_ingest_next #(
     // the voted state instead of taken from phase_d, which is the deepest
     // logic of the copy. Each term repeats a phase rule above, and
     // staging_held_next is the hold that the copy sees next cycle.
-    wire core_reset  = message_kind[IN_RESET_SEEN] && !message_in[0];
-    wire pair_intact = !aborted_q && !staging_held;
+    wire core_reset    = message_kind[IN_RESET_SEEN] && !message_in[0];
+    wire pair_intact   = !aborted_q && !staging_held;
     wire enter_place   = phase_q[DRAIN] && pipe_empty && pair_intact;
     wire enter_release = phase_q[PLACE] && pair_intact && (source_q == 2'd1 || source_q == 2'd2);
     wire enter_partner = phase_q[RELEASE3] && !staging_held;
