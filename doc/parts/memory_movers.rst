@@ -321,6 +321,38 @@ return later are placed by their line numbers. A link reset while no slot is
 open concerns no block and sets no flag. A CRC drop while no slot is open is
 kept for the next slot opened.
 
+2.5 Line release
+----------------
+
+Ingest releases a staging line by asserting line_release for one cycle. The
+staging takes the line in that cycle unless its own hold is set. The
+releases are listed below with the cycle in which line_release is asserted.
+
+=====================================  ===========================================
+Release                                Cycle of line_release
+=====================================  ===========================================
+head frame dropped in idle             the cycle in which the action is executed
+head frame dropped, block waiting      the cycle in which the action is executed
+first line of a written pair           the PLACE cycle, unless the pair was
+                                       aborted or staging_held is set
+frame between the pair's lines         the RELEASE3 cycle, unless staging_held
+                                       is set
+second line of the pair                the RELEASE2 cycle, unless staging_held
+                                       is set
+=====================================  ===========================================
+
+Each control copy holds line_release in a register of its own (release_line),
+and the three registers are voted at the port, so the port is one voter
+from a register. The register is loaded a cycle ahead. The idle drops come
+from the action and execute flags going into the copy's look register. The
+pair's releases come from the voted phase that leads into PLACE, RELEASE3
+or RELEASE2 (DRAIN with the pipe empty, PLACE with a partner, RELEASE3),
+the abort flag, the copy's registered hold and a RESET_SEEN from the core
+that would turn the phase to FLUSH. The staging_held input itself stands
+for the hold of the next cycle. line_release is thus asserted in exactly
+the cycles of the table, and the staging's view moves at the same edge as
+it would if the release were formed from the state in the cycle itself.
+
 3 Pass movers
 =============
 
@@ -546,8 +578,11 @@ are formed from that register. The staging's own header view is already
 registered, so the copies see a line two cycles after its release has
 taken effect in the staging. The settle of three cycles that follows a
 release, a phase change or a message outlasts that delay, so no decision
-is taken on a released line. The hold (staging_held) is registered once,
-as before, and masks the view in the cycle it arrives.
+is taken on a released line. The hold (staging_held) is registered in
+each copy beside the view, with the value 1 at reset, and masks the view in
+the cycle it arrives. The release register of section 2.5 is a state
+register of its copy like the others. An upset in it changes one of the
+three votes at the port and is removed at the next edge.
 
 The pass mover loads the message word's kind, slot and low bits and its
 valid flag into one register per copy (message_copy), in the cycle the
@@ -686,6 +721,29 @@ The movers' logic in the bridge netlist is unchanged at about 7,900 LUT
 equivalents (ingest 4,936, pass 1,813, drain 852, presence map 260, router
 34).
 
+With the line release registered in each ingest copy (section 2.5), the
+logic from a copy register to the line_release port of mem_ingest is one
+LUT (the voter), against five before (the look register through the action
+decode, the release select and the voter). The release register itself is
+loaded through six LUTs. The out-of-context run of the movers
+(``make -C tb/unit/mem_smoke ooc``, seeds 1 to 3) is compared below with the
+same run before the change.
+
+=======  ===============  ===============  ===============  ===============
+Seed     clk before       clk after        core_clk before  core_clk after
+=======  ===============  ===============  ===============  ===============
+1        145.5            159.2            130.1            128.4
+2        152.6            149.4            124.2            130.0
+3        127.2            149.0            119.2            128.4
+=======  ===============  ===============  ===============  ===============
+
+clk still misses 166 MHz on all three seeds. The worst paths after the
+change run inside one ingest copy from the phase and greeting bits into the
+message word (six LUTs, 6.28 ns), from the pass mover's voted reset into its
+read buffer's block RAM and from a pass copy into the write buffer's fetch
+count. The release paths into the staging are not in this run, because the
+staging is outside it.
+
 The write buffer keeps each half in four-bit slices a whole buffer deep,
 because a 4,096-word RAM of nine-bit width is two block RAMs deep with a
 multiplexer after their outputs, and the block RAM output arrives about
@@ -796,6 +854,16 @@ which the vote cannot mask, and the run must fail. The upset campaigns of
 mem_ingest, mem_pass and mem_drain (``make fault``) list the push and
 credit fields among the voted ports, so they invert every bit of the strobe
 registers as well.
+
+``make -C tb/unit/mem_smoke -f release.mk release`` runs the smoke test
+with a second top level (ingest_release_check.v) that compares the voted
+line_release in every cycle with the release that the voted phase, the
+action and execute flags and the registered hold of copy 0 call for in the
+same cycle. It runs the plain sequence and the one with two repeats
+between lines 10 and 11, and one with an upset of one copy's release
+register every 613 cycles. All three must pass. With +shift=1 the rule is
+taken a cycle late, and with +upset=2 two copies are inverted together.
+Both must fail.
 
 The cases below were not run: resets of each domain in mid-traffic, a block
 that finds no free slot (overrun and lost block), parity error injection into
