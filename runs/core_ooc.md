@@ -92,3 +92,36 @@ Not checked here: hold time, the ports of the units (rd_*, wr_*, the source
 port and the control port are unconstrained out of context), and the
 placement of the voted copies of the advance, which the floorplan of the
 engine will have to keep beside their blocks.
+
+## Seed table and range markers registered
+
+core_pass12 was placed and routed alone at 120 MHz with the command of the
+`ooc` target, seeds 1 to 3, on a3aee66 and after each step of the change
+that registers the weight stream at the seed table's entry, picks its port
+commands by the weight issue last and registers the range FFT's markers
+(merged into main at f633bfe). The routed figures, in MHz, are given below.
+
+| RTL                                  | s1    | s2    | s3    |
+|--------------------------------------|-------|-------|-------|
+| a3aee66                              | 115.5 | 113.5 | 102.2 |
+| weight stream registered (6772c71)   | 102.0 | 121.9 | 101.0 |
+| range markers registered (ccd15de)   | 113.5 | 124.7 | 108.9 |
+| port a tags triplicated (5bd377e)    | 122.6 | 111.7 | 127.9 |
+
+On a3aee66 the worst paths of seeds 1 and 3 ran from the range reorder's
+first flag through the phase unit's start, the table's sample compare and
+the scrub state into a copy of port B's command (8.65 and 9.79 ns, 79 % and
+81 % route). That path is gone from every seed. Seed 2 of the final RTL
+misses on the pass advance decision (8.95 ns, 7.11 ns route, 2.6 ns of it
+on the last net to the en_soon copy). Taking the queue level last in the
+reader gave 120.1, 109.7 and 109.2 MHz and was reverted. The spread between
+seeds (102 to 128 MHz) makes three seeds weak evidence, and
+`tools/timing_paths.py` does not read these out-of-context netlists, so
+only the worst path of each seed was read.
+
+Pass 3 with a reset stage per control copy (4562be7) was placed with
+`--placer heap`, because the static placer stalled at 20 % block RAM
+overlap before and after the change. Its clk reached 128.2, 120.4 and 109.7
+MHz (124.2, 128.1 and 128.6 before); neither worst path after the change is
+a reset release. Seed 3 runs from u_control through the reader to en_soon
+(9.12 ns, 7.28 ns route).

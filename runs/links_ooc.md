@@ -184,6 +184,28 @@ no comparison.
 | lin_link    | sdram_clk | 166 MHz | 1 seed of 5 finished    | 172.4 MHz               |
 | lout_format | clk       | 100 MHz | 103.9 MHz               | 141.1 MHz               |
 
+## Registered staging write and release last
+
+lin_link was placed and routed alone with the command of the `ooc` target,
+seeds 1 to 3, on a3aee66 and on the change that holds the staging RAM's
+write request in a triplicated register and lets line_release drive only
+the last LUT of each read-side register (merged at 4510b2b). A wrapper that
+drives line_release from three voted registers was run beside it, because
+a plain port is not timed. Figures in MHz:
+
+| Netlist         | Clock     | Target | a3aee66             | After               |
+|-----------------|-----------|--------|---------------------|---------------------|
+| lin_link        | link_clk  | 133    | 148.2, 146.8, 146.4 | 152.1, 153.1, 154.0 |
+| lin_link        | sdram_clk | 166    | 168.6, 174.6, 169.7 | 169.5, 173.1, 176.7 |
+| release wrapper | link_clk  | 133    | 142.2, 137.7, 147.7 | 156.5, 162.2, 150.5 |
+| release wrapper | sdram_clk | 166    | 168.5, 160.9, 170.8 | 178.1, 169.4, 178.3 |
+
+Before the change, the worst link_clk path ran from the write side's reset
+stage or crossing hold through the slot decision into the RAM write enable
+(7 LUT levels). After it, the worst paths lie inside lin_deframe (5 to 6
+levels) or run from the crossing hold into the committed count (6.5 ns).
+lin_link grew from 2,021 to 2,310 logic cells.
+
 ## Not checked
 
 - lout_phy and lout_clocks were not placed at all, and lin_phy only in the

@@ -116,6 +116,29 @@ inter-copy routes of the ingest control, which the out-of-context placer
 spreads over the die. The engine's flow confines each copy to its own
 rectangle, which should shorten them, but that was not run here.
 
+## Registered buffer holds and ingest release
+
+`make -C tb/unit/mem_smoke ooc SEEDS="1 2 3"` on a3aee66 and on the two
+changes merged at 0dbdfa4, in MHz against 166 (clk) and 120 (core_clk):
+
+| RTL                                        | clk s1 | s2    | s3    | core_clk s1 | s2    | s3    |
+|--------------------------------------------|--------|-------|-------|-------------|-------|-------|
+| a3aee66                                    | 145.5  | 152.6 | 127.2 | 130.1       | 124.2 | 119.2 |
+| buffer holds in three copies (e8acee9)     | 166.3  | 157.3 | 170.3 | 146.8       | 143.8 | 153.4 |
+| ingest release per copy alone (fd64741)    | 159.2  | 149.4 | 149.0 | 128.4       | 130.0 | 128.4 |
+
+The first change removed the three worst paths of a3aee66: a pass copy's
+state through the flush decode and its vote into the write buffer's take
+and queue counts, the combinational crossing hold that drove a block RAM
+write enable and the fetch across the die (6.6 to 6.9 ns of route), and
+four carry chains after the wr_space registers (now two). Each buffer side
+now empties one cycle after its hold rises. The second change registers the
+line release in each ingest copy, so the staging receives the vote of three
+registers (one LUT to the port, five before) in the same cycles as before.
+The two were measured apart, and the merged movers were not placed alone.
+On both, the worst clk path lies in the ingest copies' slot rules (phase and
+greeting bits into the message word, 6 LUT levels, 5.9 to 6.4 ns).
+
 ## Not checked
 
 The crossing paths between clk and core_clk routed in about 1.1 ns and end
