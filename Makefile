@@ -71,14 +71,14 @@ mutants:
 	$(PYTHON) tools/mutate.py run --jobs $(JOBS)
 
 tb-top: $(BUILD)/model/csar_model
-	$(MAKE) -C tb/top all BUILD=$(abspath $(BUILD))/tb
+	$(MAKE) -C tb/top all BUILD=$(abspath $(BUILD))/tb MODEL=$(abspath $(BUILD))/model/csar_model
 
 # Names of the triplicated copies, for the engine upset campaigns
 TMR_COPIES := ^(.*?)(?:copy\[|lane\[|u_copy_|copy_)([012abc])\b
 
 # Engine upsets, a drawn subset of the campaign below
 fault-engine-short: $(BUILD)/model/csar_model
-	$(MAKE) -C tb/fault engine-short BUILD=$(abspath $(BUILD))/fault JOBS=4 TMR_COPIES='$(TMR_COPIES)'
+	$(MAKE) -C tb/fault engine-short BUILD=$(abspath $(BUILD))/fault MODEL=$(abspath $(BUILD))/model/csar_model JOBS=4 TMR_COPIES='$(TMR_COPIES)'
 
 # ===========================================================================
 # Full-size runs, outside CI
@@ -92,7 +92,7 @@ fault: fault-engine
 
 # Every copy bit of the engine flipped once in the top-level testbench
 fault-engine: $(BUILD)/model/csar_model
-	$(MAKE) -C tb/fault engine BUILD=$(abspath $(BUILD))/fault TMR_COPIES='$(TMR_COPIES)'
+	$(MAKE) -C tb/fault engine BUILD=$(abspath $(BUILD))/fault MODEL=$(abspath $(BUILD))/model/csar_model TMR_COPIES='$(TMR_COPIES)'
 
 # Three 4,096 by 4,096 blocks at the sustained rate in Verilator, about
 # eight hours, with checkpoints (tb/full/Makefile has resume)
@@ -101,7 +101,7 @@ full: $(BUILD)/model/csar_model
 
 # The normal case with the take table loaded over SPI, about 45 minutes
 spi-table: $(BUILD)/model/csar_model
-	$(MAKE) -C tb/top spi-table BUILD=$(abspath $(BUILD))/tb
+	$(MAKE) -C tb/top spi-table BUILD=$(abspath $(BUILD))/tb MODEL=$(abspath $(BUILD))/model/csar_model
 
 model:
 	command -v rumur >/dev/null || { echo "model: rumur is missing (apt-get install rumur)"; exit 1; }

@@ -21,6 +21,7 @@ import fault_inject  # noqa: E402
 RTL = ROOT / "rtl"
 TIMES = ROOT / "tests" / "cases" / "fault_engine_times.txt"
 CASE = "normal"
+MODEL = [ROOT / "build" / "model" / "csar_model"]
 LOG2N = 6
 
 # Copies that the placement pattern does not name: the reset synchronizers
@@ -285,7 +286,7 @@ class Result:
 def prepare_case(folder):
     if folder.exists():
         shutil.rmtree(folder)
-    subprocess.run([sys.executable, str(ROOT / "tools" / "tb_compare.py"), "prepare", "--case", CASE,
+    subprocess.run([sys.executable, str(ROOT / "tools" / "tb_compare.py"), "prepare", "--model", str(MODEL[0]), "--case", CASE,
                     "--dir", str(folder), "--log2n", str(LOG2N), "--seed", "1"], check=True,
                    capture_output=True)
 
@@ -354,7 +355,7 @@ def score(case, folder, batch, clean_registers, log2n=LOG2N):
         return Result("NODEPOSIT", "a flip did not read back")
     if "fault disagree" in text:
         return Result("NAMING", "peers disagreed before the flip")
-    checked = subprocess.run([sys.executable, str(ROOT / "tools" / "tb_compare.py"), "check", "--log2n",
+    checked = subprocess.run([sys.executable, str(ROOT / "tools" / "tb_compare.py"), "check", "--model", str(MODEL[0]), "--log2n",
                               str(log2n), str(folder)], capture_output=True, text=True)
     verdict = checked.stdout.strip().splitlines()[0] if checked.stdout.strip() else checked.stderr[-200:]
     registers = log_registers(folder / "tb_log.txt")
@@ -550,7 +551,7 @@ def run_round(binary, folder, batches, targets, jobs, timeout, rescore=False):
         case, children = folder / "case", folder / "upsets"
     else:
         case, children = simulate(binary, folder, batches, targets, jobs, timeout)
-    clean = subprocess.run([sys.executable, str(ROOT / "tools" / "tb_compare.py"), "check", "--log2n",
+    clean = subprocess.run([sys.executable, str(ROOT / "tools" / "tb_compare.py"), "check", "--model", str(MODEL[0]), "--log2n",
                             str(LOG2N), str(case)], capture_output=True, text=True)
     if clean.returncode != 0:
         raise RuntimeError(f"the clean run fails its own case: {clean.stdout.strip()[:200]}")
@@ -569,6 +570,7 @@ def bit_name(targets, bit):
 def main():
     parser = argparse.ArgumentParser(description="Engine-level upsets in the top-level testbench.")
     parser.add_argument("--build", default=str(ROOT / "build" / "fault_engine"))
+    parser.add_argument("--model", default=str(MODEL[0]), help="csar_model tool of the case inputs")
     parser.add_argument("--copies", required=True, help="copy naming, the TMR_COPIES pattern")
     parser.add_argument("--times", default=str(TIMES))
     parser.add_argument("--seed", type=int, default=1)
@@ -594,6 +596,7 @@ def main():
     except (OSError, ValueError, RuntimeError, re.error) as error:
         print(f"FAIL cannot run ({error})")
         return 1
+    MODEL[0] = pathlib.Path(options.model).resolve()
     started = time.time()
     folder = pathlib.Path(options.build).resolve()
     folder.mkdir(parents=True, exist_ok=True)

@@ -4,6 +4,7 @@
 ROOT   := $(abspath ../..)
 BUILD  ?= $(ROOT)/build/fault
 PYTHON ?= python3
+MODEL  ?= $(ROOT)/build/model/csar_model
 JOBS   ?=
 RUNNER := $(PYTHON) $(ROOT)/tools/fault_inject.py --build $(BUILD) $(if $(JOBS),--jobs $(JOBS))
 
@@ -32,7 +33,7 @@ observe:
 	$(RUNNER) --observe
 
 # Engine upsets in the top-level testbench, every copy bit once
-ENGINE := $(PYTHON) $(ROOT)/tools/fault_engine.py --copies '$(TMR_COPIES)' --jobs $(or $(JOBS),5)
+ENGINE := $(PYTHON) $(ROOT)/tools/fault_engine.py --model $(MODEL) --copies '$(TMR_COPIES)' --jobs $(or $(JOBS),5)
 
 engine:
 	test -n '$(TMR_COPIES)' || { echo "engine: TMR_COPIES is not set"; exit 1; }

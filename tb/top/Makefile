@@ -17,7 +17,7 @@ CASES := normal link_stall_crc clock_loss_midline clock_loss_boundary take_ends_
          ctrl_reset_pass1 ctrl_reset_pass2 ctrl_reset_pass3 strong_target clock_drift \
          settings_change_in_drain short_loss_no_slot
 
-MODEL   := $(ROOT)/build/model/csar_model
+MODEL   ?= $(ROOT)/build/model/csar_model
 COMPARE := $(PYTHON) $(ROOT)/tools/tb_compare.py
 CELLS   := /usr/local/share/yosys/ecp5
 
@@ -51,7 +51,7 @@ SIM_DIR  := $(BUILD)/sim-$(SIM)-$(DUT)-$(LOG2N)
 .PHONY: all check model selftest scoreboard stub clean-cases $(CASES)
 
 all: $(CASES)
-	$(COMPARE) check --log2n $(LOG2N) $(CHECK_FLAGS) $(addprefix $(CASE_ROOT)/,$(CASES))
+	$(COMPARE) check --model $(MODEL) --log2n $(LOG2N) $(CHECK_FLAGS) $(addprefix $(CASE_ROOT)/,$(CASES))
 
 # ===========================================================================
 # Simulator builds
@@ -81,7 +81,7 @@ endif
 model: $(MODEL)
 
 $(MODEL):
-	$(MAKE) -C $(ROOT)/model BUILD=$(ROOT)/build/model
+	$(MAKE) -C $(ROOT)/model BUILD=$(dir $(MODEL))
 
 # ===========================================================================
 # Cases
@@ -90,12 +90,12 @@ $(MODEL):
 # A case run alone is scored at once.
 $(CASES): %: $(SIM_DIR)/tb_top $(MODEL)
 	rm -rf $(CASE_ROOT)/$@
-	$(COMPARE) prepare --case $@ --dir $(CASE_ROOT)/$@ --log2n $(LOG2N) --seed $(SEED)
+	$(COMPARE) prepare --model $(MODEL) --case $@ --dir $(CASE_ROOT)/$@ --log2n $(LOG2N) --seed $(SEED)
 	-$(RUN) +case=$@ +dir=$(CASE_ROOT)/$@ +seed=$(SEED) +table=$(TABLE) > $(CASE_ROOT)/$@/sim.log 2>&1
-	$(if $(filter $@,$(MAKECMDGOALS)),$(COMPARE) check --log2n $(LOG2N) $(CHECK_FLAGS) $(CASE_ROOT)/$@)
+	$(if $(filter $@,$(MAKECMDGOALS)),$(COMPARE) check --model $(MODEL) --log2n $(LOG2N) $(CHECK_FLAGS) $(CASE_ROOT)/$@)
 
 check:
-	$(COMPARE) check --log2n $(LOG2N) $(CHECK_FLAGS) $(addprefix $(CASE_ROOT)/,$(CASES))
+	$(COMPARE) check --model $(MODEL) --log2n $(LOG2N) $(CHECK_FLAGS) $(addprefix $(CASE_ROOT)/,$(CASES))
 
 stub:
 	$(MAKE) all DUT=stub
@@ -134,7 +134,7 @@ selftest: $(SELF)/inputs
 	$(PYTHON) selftest/run.py --build $(SELF)
 
 scoreboard: $(MODEL)
-	$(COMPARE) selftest --log2n $(LOG2N)
+	$(COMPARE) selftest --model $(MODEL) --log2n $(LOG2N)
 
 clean-cases:
 	rm -rf $(addprefix $(CASE_ROOT)/,$(CASES))
@@ -152,11 +152,11 @@ SPI_TABLE_DIR      := $(CASE_ROOT)/spi_table
 
 spi-table: $(SIM_DIR)/tb_top $(MODEL)
 	rm -rf $(SPI_TABLE_DIR)
-	$(COMPARE) prepare --case normal --dir $(SPI_TABLE_DIR) --log2n $(LOG2N) --seed $(SEED)
+	$(COMPARE) prepare --model $(MODEL) --case normal --dir $(SPI_TABLE_DIR) --log2n $(LOG2N) --seed $(SEED)
 	-$(RUN) +case=normal +dir=$(SPI_TABLE_DIR) +seed=$(SEED) +table=spi +limit_ms=$(SPI_TABLE_LIMIT_MS) \
 	    > $(SPI_TABLE_DIR)/sim.log 2>&1
 	grep -q " table loaded $$(( 2601 + (1 << $(LOG2N)) ))$$" $(SPI_TABLE_DIR)/tb_log.txt \
 	    || { echo "spi-table: the log holds no complete table load over SPI"; exit 1; }
 	! grep -q " table backdoor" $(SPI_TABLE_DIR)/tb_log.txt \
 	    || { echo "spi-table: the table was loaded through the back door"; exit 1; }
-	$(COMPARE) check --log2n $(LOG2N) $(CHECK_FLAGS) $(SPI_TABLE_DIR)
+	$(COMPARE) check --model $(MODEL) --log2n $(LOG2N) $(CHECK_FLAGS) $(SPI_TABLE_DIR)
