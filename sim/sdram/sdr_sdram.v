@@ -44,7 +44,10 @@ module sdr_sdram #(
     input  wire [1:0]  ba,
     input  wire [12:0] a,
     input  wire [1:0]  dqm,
+    // DQ is both watched for write data and sampled at the edge
+    /* verilator lint_off SYNCASYNCNET */
     inout  wire [15:0] dq
+    /* verilator lint_on SYNCASYNCNET */
 );
 
     localparam integer STORE_SIZE = 1 << STORE_BITS;
@@ -103,6 +106,7 @@ module sdr_sdram #(
     integer    burst_index;
     integer    burst_words;
     reg        burst_ap;
+    reg        bus_reported;
 
     // read data, slot k is sampled by the controller k edges from now
     reg        pipe_valid [0:4];
@@ -133,12 +137,15 @@ module sdr_sdram #(
     // =======================================================================
     // Paths between the controller's pin registers and the device
     // =======================================================================
-    // The ports sit at the controller's pin registers. The clock, command
-    // and write data reach the device T_CLOCK_PATH and T_COMMAND_PATH
+    // The ports sit at the controller's pin registers. The clock, command,
+    // mask and write data reach the device T_CLOCK_PATH and T_COMMAND_PATH
     // later (output cell, buffer and board), and read data reach the input
     // register T_READ_PATH after the device drives them. The delays are
     // transport delays, so a path longer than a clock phase keeps its edges.
+    // device_clk starts low and only follows clk
+    /* verilator lint_off PROCASSINIT */
     reg        device_clk = 1'b0;
+    /* verilator lint_on PROCASSINIT */
     reg        device_cke;
     reg        device_cs_n;
     reg        device_ras_n;
@@ -146,6 +153,7 @@ module sdr_sdram #(
     reg        device_we_n;
     reg [1:0]  device_ba;
     reg [12:0] device_a;
+    reg [1:0]  device_dqm;
     reg [15:0] device_dq;
 
     always @(clk)
@@ -153,12 +161,22 @@ module sdr_sdram #(
 
     // Each signal of an event list costs the simulator a trigger, so the
     // command pins are watched as one vector
-    wire [19:0] pin_command    = {cke, cs_n, ras_n, cas_n, we_n, ba, a};
-    wire [19:0] device_command = {device_cke, device_cs_n, device_ras_n, device_cas_n, device_we_n, device_ba,
-                                  device_a};
+    wire [21:0] pin_command    = {cke, cs_n, ras_n, cas_n, we_n, ba, a, dqm};
+    wire [21:0] device_command = {device_cke, device_cs_n, device_ras_n, device_cas_n, device_we_n, device_ba,
+                                  device_a, device_dqm};
 
-    always @(pin_command)
-        {device_cke, device_cs_n, device_ras_n, device_cas_n, device_we_n, device_ba, device_a}
+    // A pin that keeps its level from time 0 may raise no event, and would
+    // stay unknown at the device, so the copy is also started once 1 ps in.
+    reg         kick;
+    wire [22:0] pin_watch = {kick, pin_command};
+
+    initial begin
+        kick = 1'b0;
+        #(MARGIN) kick = 1'b1;
+    end
+
+    always @(pin_watch)
+        {device_cke, device_cs_n, device_ras_n, device_cas_n, device_we_n, device_ba, device_a, device_dqm}
             <= #(T_COMMAND_PATH) pin_command;
 
     always @(dq)
@@ -205,6 +223,7 @@ module sdr_sdram #(
         init_refreshes = 0;
         lmr_cycle      = -1000;
         burst_on       = 1'b0;
+        bus_reported   = 1'b0;
         dq_out         = 16'hxxxx;
         dq_oe          = 2'b00;
         driving        = 1'b0;
@@ -383,10 +402,10 @@ module sdr_sdram #(
         begin
             column = burst_column(burst_start, burst_index);
             if (burst_write) begin
-                if (now - last_data_change < T_DS - MARGIN)
+                if (!bus_reported && now - last_data_change < T_DS - MARGIN)
                     violation("write data changed inside tDS");
                 last_write_edge = now;
-                store_word(burst_bank, open_row[burst_bank], column, device_dq, dqm);
+                store_word(burst_bank, open_row[burst_bank], column, device_dq, device_dqm);
                 write_cycle[burst_bank] = cycle;
             end else begin
                 pipe_valid[cas_latency] = 1'b1;
@@ -444,6 +463,7 @@ module sdr_sdram #(
         if (now - last_command_change < T_IS - MARGIN)
             violation("command or address changed inside tIS");
         last_edge = now;
+        bus_reported = 1'b0;
 
         // power-up wait starts at the first clock edge
         if (cycle == 1) begin
@@ -571,6 +591,10 @@ module sdr_sdram #(
                         for (k = 0; k <= 4; k = k + 1)
                             if (pipe_valid[k] && pipe_mask[k] != 2'b11)
                                 read_due = 1'b1;
+                        // The read word echoes into the write data through the
+                        // read and command paths, so the tDS check of this word
+                        // is skipped to report the fault once.
+                        bus_reported = read_due || release_time > now - T_DS + MARGIN;
                         if (read_due)
                             violation("WRITE while read data is still due on DQ");
                         else if (release_time > now - T_DS + MARGIN)
@@ -658,7 +682,7 @@ module sdr_sdram #(
             endcase
 
             // DQM masks the read word two edges on
-            pipe_mask[2] = pipe_mask[2] | dqm;
+            pipe_mask[2] = pipe_mask[2] | device_dqm;
 
             // word for the next edge, valid tAC after this one. The delays are
             // parameters above zero.

@@ -11,6 +11,14 @@ module sdram_model_tb;
     // 125 MHz, as on the board
     localparam real PERIOD = 8.0;
 
+    // clk stands for the forwarded clock at its pin register. The paths are
+    // the model's defaults, and the engine's input registers take read data
+    // CAPTURE_LEAD ahead of each forwarded edge.
+    localparam real CLOCK_PATH   = 3.747;
+    localparam real READ_PATH    = 1.945;
+    localparam real ROUND_TRIP   = CLOCK_PATH + READ_PATH;
+    localparam real CAPTURE_LEAD = 3.333;
+
     localparam [3:0] P_NOP   = 4'b0111,
                      P_ACT   = 4'b0011,
                      P_READ  = 4'b0101,
@@ -56,6 +64,8 @@ module sdram_model_tb;
         .COLUMNS        (64),
         .STORE_BITS     (10),
         .T_RAS          (24.0),
+        .T_CLOCK_PATH   (CLOCK_PATH),
+        .T_READ_PATH    (READ_PATH),
         .T_INIT         (200.0),
         .REFRESH_PERIOD (1.0e12),
         .FATAL          (FATAL)
@@ -110,11 +120,15 @@ module sdram_model_tb;
         end
     endtask
 
+    // The device takes the last command CLOCK_PATH after its edge at clk, so
+    // the count waits for that device edge.
     task end_case;
         input [8*48-1:0] name;
         input integer    expected;
         integer          seen;
         begin
+            @(posedge dut.device_clk);
+            #0.1;
             seen = dut.errors - mark;
             if (seen == expected) begin
                 passed = passed + 1;
@@ -231,14 +245,16 @@ module sdram_model_tb;
         command(P_LMR, 2'd0, word);
     endtask
 
-    // DQ as the controller sees it at a rising edge
+    // DQ as the input registers take it. The round trip moves the word of
+    // device edge n + CL past clk edge n + CL, so it is taken CAPTURE_LEAD
+    // ahead of the edge after.
     task sample_after;
         input  integer edges;
         output [15:0]  word;
         begin
             repeat (edges) @(posedge clk);
+            #(PERIOD - CAPTURE_LEAD);
             word = dq;
-            #1;
         end
     endtask
 
@@ -288,7 +304,7 @@ module sdram_model_tb;
         read(2'd0, 10'd6, 1'b0);
         // A two-state simulator cannot show the unknown and released levels,
         // so they are checked under Icarus only
-        #(2 * PERIOD + 5.4 - 1.0 - 0.2);
+        #(2 * PERIOD + ROUND_TRIP + 5.4 - 1.0 - 0.2);
 `ifndef VERILATOR
         check_word("DQ before tAC", dq, 16'hxxxx);
 `endif
@@ -370,7 +386,6 @@ module sdram_model_tb;
         read(2'd0, 10'd9, 1'b0);
         sample_after(3, word);
         check_word("interleaved burst word 0", word, 16'h0009);
-        @(negedge clk);
         dqm = 2'b01;
         sample_after(1, word);
         dqm = 2'b00;
@@ -568,9 +583,8 @@ module sdram_model_tb;
         idle(1);
         write(2'd3, 10'd0, 1'b0, 16'h3C3C, 2'b00);
         read(2'd3, 10'd0, 1'b0);
-        @(posedge clk);
-        @(posedge clk);
-        @(negedge clk);
+        repeat (3) @(posedge clk);
+        #1;
         dq_drive  = 16'h0F0F;
         dq_enable = 1'b1;
         @(posedge clk);
