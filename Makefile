@@ -12,7 +12,7 @@ DEVICE_FLAGS := --85k --package CABGA554 --speed 8
 
 RTL_FILES := $(sort $(wildcard rtl/*.v))
 
-UNIT_STAGES := unit-model unit-fft unit-link unit-sdram unit-reset unit-ctl
+UNIT_STAGES := unit-model unit-fft unit-link unit-sdram unit-sdram-model unit-reset unit-ctl
 
 .PHONY: FORCE all test lint model-test tools-test iq-small unit $(UNIT_STAGES) mutants tb-top pincheck synth pack units postvoter tmr \
         model fault fault-engine fault-engine-short full spi-table iq pnr cdc ooc clean tables
@@ -60,6 +60,9 @@ unit-link:
 
 unit-sdram:
 	$(MAKE) -C tb/unit/sdram_smoke smoke
+
+unit-sdram-model:
+	$(MAKE) -C tb/unit/sdram_model all BUILD=$(abspath $(BUILD))/sdram_model
 
 unit-reset:
 	$(MAKE) -C tb/unit/reset_upset run
