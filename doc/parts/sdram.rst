@@ -719,7 +719,7 @@ four instances of the device model sim/sdram/sdr_sdram.v in Icarus, with the
 model's default timing. The instances sit in sdram_smoke_devices.vh, and the
 violations that the models count fail the run. The model places the device
 behind its paths to the pin registers: the clock arrives 3.747 ns and the
-command, address and write data 4.024 ns after they leave the engine's
+command, address, DQM and write data 4.024 ns after they leave the engine's
 cells, and read data reach the input registers 1.945 ns after the device
 drives them (the nominal database and board figures of the I/O Timing part,
 sections 3 and 4). It checks tIS, tIH, tDS and tDH at the device. The test
@@ -775,3 +775,24 @@ places the whole controller on the engine's SDRAM pins and checks that every
 pin's registers sit in its I/O cell, the input register of every DQ pin
 included. With --strip it removes the I/O register
 attribute and must fail.
+
+The device model has its own self-test (tb/unit/sdram_model, make
+unit-sdram-model), which drives one device directly from a testbench clock
+that stands for the forwarded clock at its pin register. It writes and reads
+words in every burst mode, checks the byte masks and the level of DQ around
+tAC, tOH and tHZ, and breaks each timing and bus rule once, where the model
+must count exactly the errors expected. The round trip of clock and read data
+(3.747 + 5.4 + 1.945 ns) is longer than a clock period, so the word of device
+edge n + CL is on the port from 3.092 ns after edge n + CL to 0.392 ns after
+edge n + CL + 1. The self-test takes it 3.333 ns ahead of edge n + CL + 1, as
+the engine's input registers do, and counts a case only after the device
+edge that takes its last command. It runs under Icarus (Verilog-2012 and
+2005) and Verilator, and two runs must fail: with FATAL set the run must stop
+at its first violation, and a model without its tRCD check must fail a case.
+
+The model copies its pins once just after time 0, because a pin that keeps
+its level from time 0 may raise no event and would otherwise stay unknown at
+the device. A WRITE that is reported for read data still due on DQ, or for DQ
+not yet released, is not checked for tDS as well, because the read word
+returns to the write data input through the read and command paths and
+would be counted a second time.
