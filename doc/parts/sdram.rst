@@ -795,4 +795,8 @@ its level from time 0 may raise no event and would otherwise stay unknown at
 the device. A WRITE that is reported for read data still due on DQ, or for DQ
 not yet released, is not checked for tDS as well, because the read word
 returns to the write data input through the read and command paths and
-would be counted a second time.
+would be counted a second time. The same echo makes the model pessimistic
+for a WRITE one edge after the last read word. A device stores that word,
+because it releases DQ 2.6 ns before the write edge, but the model stores
+unknown bits and reports no violation. The self-test counts no error there
+and does not read the word back.
