@@ -21,17 +21,17 @@ module fft_tmr #(
     // Separate hierarchy keeps synthesis from merging the copies
     (* keep_hierarchy *)
     fft_tmr_reg #(.WIDTH(WIDTH), .RESET_VALUE(RESET_VALUE)) u_copy_a (
-        .clk(clk), .rst(rst), .en(en), .d(d), .voted(q), .q(copy_a)
+        .clk(clk), .rst(rst), .en(en), .d(d), .q(copy_a)
     );
 
     (* keep_hierarchy *)
     fft_tmr_reg #(.WIDTH(WIDTH), .RESET_VALUE(RESET_VALUE)) u_copy_b (
-        .clk(clk), .rst(rst), .en(en), .d(d), .voted(q), .q(copy_b)
+        .clk(clk), .rst(rst), .en(en), .d(d), .q(copy_b)
     );
 
     (* keep_hierarchy *)
     fft_tmr_reg #(.WIDTH(WIDTH), .RESET_VALUE(RESET_VALUE)) u_copy_c (
-        .clk(clk), .rst(rst), .en(en), .d(d), .voted(q), .q(copy_c)
+        .clk(clk), .rst(rst), .en(en), .d(d), .q(copy_c)
     );
 
     tmr_vote #(.WIDTH(WIDTH)) u_vote (

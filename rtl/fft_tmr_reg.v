@@ -11,17 +11,14 @@ module fft_tmr_reg #(
     input  wire             rst,
     input  wire             en,
     input  wire [WIDTH-1:0] d,
-    input  wire [WIDTH-1:0] voted,
     output reg  [WIDTH-1:0] q
 );
 
-    // Holding the vote rather than its own value clears an upset copy on
-    // the next cycle, not at the next load
     always @(posedge clk or posedge rst)
         if (rst)
             q <= RESET_VALUE;
-        else
-            q <= en ? d : voted;
+        else if (en)
+            q <= d;
 
 endmodule
 
