@@ -62,9 +62,15 @@ module phase_rotator #(
     reg  [47:0] step;
     reg  [47:0] curve;
 
-    wire [47:0] phase_now = start ? line_phase : phase;
-    wire [47:0] step_now  = start ? line_step  : step;
+    wire [14:0] phase_top = start ? line_phase[47:33] : phase[47:33];
     wire [47:0] curve_now = start ? line_curve : curve;
+
+    // Both sums are formed ahead of the line start, so that the start
+    // selects after the carry chains instead of feeding them
+    wire [47:0] phase_line = line_phase + line_step;
+    wire [47:0] phase_run  = phase + step;
+    wire [47:0] step_line  = line_step + line_curve;
+    wire [47:0] step_run   = step + curve;
 
     reg  [14:0] phase_1;
     reg  [13:0] index_2;
@@ -82,10 +88,10 @@ module phase_rotator #(
 
     always @(posedge clk)
         if (en_recursion) begin
-            phase   <= phase_now + step_now;
-            step    <= step_now + curve_now;
+            phase   <= start ? phase_line : phase_run;
+            step    <= start ? step_line  : step_run;
             curve   <= curve_now;
-            phase_1 <= phase_now[47:33];
+            phase_1 <= phase_top;
             index_2 <= phase_1[14:1] + {13'd0, phase_1[0]};
         end
 
