@@ -37,7 +37,8 @@ The test command, which CI runs from `.ci/run` as `make -j 6 test`, is
 It lints the whole RTL, runs the model self-tests, the Python tests, the
 256 by 256 image-quality run, the pin check and its bad constraint files,
 the unit testbenches (transform, phase and framing units bit-exact against
-the model, link, SDRAM, movers, control, reset-synchronizer upsets), the
+the model, link, SDRAM, the SDRAM device model's self-test, movers,
+control, reset-synchronizer upsets), the
 eight planted faults of `tests/mutations/table.tsv`, all 17 cases of the
 top-level testbench bit-exact against the model, a drawn subset of the
 engine upset campaign, synthesis of the whole engine at LOG2N 12, the logic
@@ -54,7 +55,7 @@ Runs outside CI, each rebuilding its results from committed files:
 | `make iq`       | 4,096 by 4,096 image quality, model against float reference, into `runs/iq/` |
 | `make model`    | both Murphi models (Debian package rumur)                           |
 | `make pnr`      | synthesis, place and route (`SEEDS="1 2"` side by side), copy moves of `COPY_RULES`, failing-path and hold report, copy placement check and picture, compressed bitstream, summary |
-| `make full`     | three 4,096 by 4,096 blocks through the engine in Verilator at the sustained input rate, bit-exact at the pins against the model, block period, step times, SDRAM efficiency and input staging fill, about eight hours, with a checkpoint every 5 minutes and `make -C tb/full resume` (runs/full_block.md) |
+| `make full`     | three 4,096 by 4,096 blocks through the engine in Verilator at the sustained input rate, bit-exact at the pins against the model, block period, step times, SDRAM efficiency and input staging fill, about three and a half hours on a quiet machine, with a checkpoint every 5 minutes and `make -C tb/full resume` (runs/full_block.md) |
 | `make spi-table` | the normal top-level case with the whole take table loaded over SPI at 2.5 MHz, bit-exact against the model, about 45 minutes |
 | `make cdc`      | routed delay of every clock-domain pair against `flow/crossings.tsv`, after `make pnr` |
 | `make ooc-fft`  | the transform alone at 120 MHz on three seeds                       |
@@ -67,8 +68,8 @@ Runs outside CI, each rebuilding its results from committed files:
 `make pnr` applies both copy rules with `COPY_RULES=regions,tiles`, which
 places each seed twice (*Chirp-Scaling Engine: Floorplan*, section 2). That
 flow has not yet finished a routed run, so the routed figures below were
-made with `COPY_RULES=` (no copy moves), as run 12 of runs/pnr_seventh.md
-records.
+made with `COPY_RULES=` (no copy moves), as runs 13 and 14 of
+runs/pnr_eighth.md record.
 
 `build/` holds every product and is never committed.
 
@@ -84,13 +85,13 @@ from the run records in `runs/`.
 | ISLR within 0.2 dB of the float reference    | worst difference 0.01 dB                      | 91f6577 | met   |
 | Resolution within 3 %                        | worst difference 0.04 %                       | 91f6577 | met   |
 | Seed expansion phase error (0.01 rad)        | 2.2e-5 rad                                    | 91f6577 | met   |
-| RTL bit-exact with the model, short blocks   | 17 of 17 top-level cases exact at LOG2N 6     | c7e032f | met   |
-| Every triplicated bit of the engine flipped in the top-level testbench | 12,327 copy bits in 96 one-copy batches, all masked, 159 not removed before the case ended (runs/fault_engine.md) | f4eb083 | masked; removal missed |
+| RTL bit-exact with the model, short blocks   | 17 of 17 top-level cases exact at LOG2N 6     | 70197b1 | met   |
+| Every triplicated bit of the engine flipped in the top-level testbench | 12,612 copy bits in 96 one-copy batches, all masked, 77 not removed before the case ended; with the vote held in every copy all 12,612 removed within 76 ns, at 4,365 LUTs (runs/fault_engine.md) | a5ba26c, c0bde76 | masked; removal missed |
 | Unit upset campaigns                         | 19 of 19 campaigns pass, every upset masked       | c7e032f | met for the units tested |
-| SECDED single errors corrected, doubles flagged | engine: 319 singles bit-exact, 10 of 16 doubles flagged and 6 never read | f4eb083 | met where read |
-| Single registers after voters                | 0 unlisted; 259 waived with their protection, 352 open (`make postvoter`) | 1a7915b | open rows listed |
-| Three live copies of every copy module in the engine netlist | 10 modules, fft_tmr_reg 906 instances in 302 groups (`make tmr`) | c7e032f | met   |
-| Planted faults caught by CI's checks         | 8 of 8 (transform, framing, sequencer, drain mover, SDRAM scheduler, two constraints) | e1c32d0 | met   |
+| SECDED single errors corrected, doubles flagged | engine: 319 singles bit-exact, 10 of 16 doubles flagged and 6 never read | a5ba26c | met where read |
+| Single registers after voters                | 0 unlisted; 276 waived with their protection, 344 open (`make postvoter`) | ce4eb0f | open rows listed |
+| Three live copies of every copy module in the engine netlist | 10 modules, fft_tmr_reg 918 instances in 305 groups (`make tmr`) | a5ba26c | met   |
+| Planted faults caught by CI's checks         | 8 of 8 (transform, framing, sequencer, drain mover, SDRAM scheduler, two constraints), each planted copy linted first | ce4eb0f | met   |
 | Synthesized netlist matches RTL (units)      | transform, multiplier and SDRAM controller, 8 cases | 92cf551, 6c74005 | met for those units |
 | Line coverage of the RTL (90 %)              | 92.4 % of 3,651 lines, nothing excluded (`make coverage`) | a403a0c | met   |
 | Four-state run, no unknown control output    | normal and reset_link_in: no unknown pin after reset, both bit-exact (`make fourstate`) | a403a0c | met |
@@ -98,7 +99,7 @@ from the run records in `runs/`.
 | Transform alone at 120 MHz (core 90 MHz)     | 128.5 to 136.1 MHz, 3 seeds                   | 92cf551 | met   |
 | Phase units alone at 120 MHz                 | 135.3 to 141.7 MHz, 3 seeds                   | 36134f9 | met   |
 | SDRAM controller core alone at 166 MHz (125 MHz) | 166.4 MHz, seed 1                         | 7cfc9a8 | met   |
-| Controller and movers together at 166 / 120 MHz | 148.8 to 157.1 / 129.4 to 130.8 MHz, 3 seeds | 7cfc9a8 | sdram missed |
+| Controller and movers together at 166 / 120 MHz | 166.5, 166.6, 161.6 / 164.5, 146.7, 159.5 MHz, 3 seeds (runs/mem_ooc.md) | 4c4f2d8 | sdram missed on one seed |
 | Input link alone at 133 / 166 MHz            | 144.0 to 150.0 / 168.4 to 174.3 MHz, 4 seeds  | 065fb80 | met   |
 | Output formatter alone at 100 MHz (75 MHz)   | 141.1 MHz worst of 4 seeds                    | 7c54c48 | met   |
 | Sequencer alone at 120 MHz, registers at 66  | 122.2 to 125.3 / 92.7 to 101.2 MHz, 3 seeds   | 48d730c, 36134f9 | met   |
@@ -107,56 +108,59 @@ from the run records in `runs/`.
 | Block period 0.7 s                           | one block: passes 1 and 2 373.1 ms, drain 448.2 ms; in steady state block 1's passes 386.6 ms, drain 449.3 ms, period 700.0 ms; three blocks at LOG2N 8 keep the input's period | 7a0a24d, dcbe771 RTL, d9c6d05 | met for block 1 |
 | Take table loaded over SPI at 2.5 MHz        | whole table, normal case bit-exact (`make spi-table`, 43 minutes) | dcbe771 RTL | met   |
 | Murphi slot and scheduler models             | 1,644,530 and 399,788 states, 12 broken variants caught | 9283e7d | met, two slots |
-| Whole device routed, every clock met         | final RTL without copy moves (run 12): core 69.7 to 77.3, sdram 83.6 to 100.9, link_in 89.9 to 102.7 MHz missed; link_out 105.6 to 112.6, ctrl 72.2 to 81.1 MHz met; all four seeds routed. Before the added copies (run 10, 8d174c7) the core met 91.4 MHz on seed 1 and all four seeds routed | c7e032f | missed |
-| Hold, worst slack per clock                  | 0.327 ns core, 0.407 to 0.409 ns every other clock, no negative endpoint, agreeing with nextpnr (run 12, four seeds) | c7e032f | met   |
-| Routed crossing delays (`make cdc`)          | 18 of 18 clock pairs within their bounds, the board reset and SDRAM pins included (run 12, all four seeds) | c7e032f | met   |
-| Logic against the requirements' unit table   | 57,617 LUT equivalents in synthesis, 60,709 logic cells after packing (72.6 %); each unit in the table below | a403a0c | estimates, see table |
-| EBR, multipliers, PLLs                       | 171 of 208, 96 of 156, 2 of 4                 | c7e032f | within device |
-| Compressed image in the 16 Mbit flash slot   | 13,629,216 to 13,833,184 bits (run 12)        | c7e032f | met   |
-| Copies in separate regions after routing     | no routed run with the copy rules; without moves 41 region groups overlap and about 1,320 of 1,439 register bits share a tile (run 12) | c7e032f | missed |
+| Whole device routed, every clock met         | run 13 seed 1: core 88.6, sdram 110.2 MHz missed, link_in 104.7, link_out 102.9, ctrl 71.5 MHz met; seeds 2 to 4 did not route. Run 14 seed 1: core 82.6, sdram 102.1, link_in 86.3 MHz missed (runs/pnr_eighth.md) | a5ba26c, 70197b1 | missed |
+| Hold, worst slack per clock                  | 0.407 ns on every clock of run 13 seed 1, no negative endpoint, agreeing with nextpnr | a5ba26c | met   |
+| Routed crossing delays (`make cdc`)          | 18 of 18 clock pairs within their bounds, the board reset and SDRAM pins included (run 13 seed 1) | a5ba26c | met   |
+| Logic against the requirements' unit table   | 58,141 LUT equivalents in synthesis, 61,253 logic cells after packing (73.2 %); each unit in the table below | 70197b1 | estimates, see table |
+| EBR, multipliers, PLLs                       | 171 of 208, 96 of 156, 2 of 4                 | 70197b1 | within device |
+| Compressed image in the 16 Mbit flash slot   | 13,626,272 bits (run 13 seed 1)               | a5ba26c | met   |
+| Copies in separate regions after routing     | no routed run with the copy rules; without moves 42 region groups overlap and 1,201 of 1,450 register bits share a tile (run 13 seed 1) | a5ba26c | missed |
 
 The logic of each unit, from `make units` on the synthesized engine of
-a403a0c, is listed below against the estimates of the requirements' unit
+70197b1, is listed below against the estimates of the requirements' unit
 table. A LUT equivalent counts a LUT4 as one, a carry cell as two and a
 16 by 4 RAM as six. The estimates are not targets.
 
 | Unit (requirements' line)                   | LUT eq. | Estimate | FF     | EBR | Reason for the difference |
 |---------------------------------------------|---------|----------|--------|-----|---------------------------|
-| Input link receiver, deframer, CRC          | 2,090   | 1,500    | 1,671  | 16  | framer, staging pointers, header view and clock-loss monitor held in three voted copies with one synchronizer per copy |
+| Input link receiver, deframer, CRC          | 2,373   | 1,500    | 1,761  | 16  | framer, staging pointers, header view and clock-loss monitor held in three voted copies with one synchronizer per copy |
 | SDRAM controller, tiled addressing          | 4,033   | 3,600    | 2,263  | 0   | three controller copies with registered ports and 16-word write queues |
-| Transpose tile buffers                      | 8,040   | 2,400    | 4,356  | 40  | the line counts here include the three movers' triplicated slot rules and walks (ingest about 4,900), which the estimate leaves to the address generators, and the presence map with SECDED |
-| 4,096-point streaming FFT/IFFT (4)          | 24,484  | 24,000   | 21,564 | 78  | within 2 % |
-| Phase generator and applier (2)             | 5,635   | 6,400    | 6,235  | 20  | within the line |
-| Output formatter and link transmitter       | 40      | 1,500    | 73     | 0   | most of its cells are named after top-level nets and fall under Other |
-| Triplicated sequencer, registers, scrubber  | 5,410   | 5,400    | 4,140  | 0   | within the line |
-| Other (pass control and readers, exponent sets, output buffer, four triplicated crossings, counters, resets) | 7,885 | - | 5,107 | 17 | not in the table |
-| Total                                       | 57,617  | 44,800   | 45,409 | 171 | nextpnr packs 60,709 logic cells (72.6 %) |
+| Transpose tile buffers                      | 8,091   | 2,400    | 4,404  | 40  | the line counts here include the three movers' triplicated slot rules and walks (ingest about 4,900), which the estimate leaves to the address generators, and the presence map with SECDED |
+| 4,096-point streaming FFT/IFFT (4)          | 24,499  | 24,000   | 21,569 | 78  | within 2 % |
+| Phase generator and applier (2)             | 5,841   | 6,400    | 6,237  | 20  | within the line |
+| Output formatter and link transmitter       | 195     | 1,500    | 81     | 0   | most of its cells are named after top-level nets and fall under Other |
+| Triplicated sequencer, registers, scrubber  | 5,386   | 5,400    | 4,199  | 0   | within the line |
+| Other (pass control and readers, exponent sets, output buffer, four triplicated crossings, counters, resets) | 7,723 | - | 5,171 | 17 | not in the table |
+| Total                                       | 58,141  | 44,800   | 45,685 | 171 | nextpnr packs 61,253 logic cells (73.2 %) |
 
 ## Known issues
 
 Each item is a missed target, a failing test or a part not yet built, with
 its reason.
 
-1. **Whole-device timing is not met.** On the final RTL without copy moves
-   (run 12 of runs/pnr_seventh.md, c7e032f) the core reaches 69.7 to 77.3
-   MHz against 90, sdram 83.6 to 100.9 against 125 and link_in 89.9 to 102.7
-   against 100. Before the copies of this release were added, the core met
-   91.4 MHz on seed 1 of run 10 (8d174c7) and sdram reached 103.7 MHz, after
-   fixes to the voted resets, the register file's round trip, the scrub
-   requests and the staging view. The new votes sit on the failing paths:
-   the ingest copies' release decision into the staging's triplicated view
-   (up to 178 endpoints, -3.96 ns), the triplicated reorder valid through
-   the phase unit into the seed table's triplicated port B command (-2.63
-   ns), the crossing queue copies reset from a vote across the die, the
-   sequencer and queue copies' votes, and the deframer copies into the
-   staging RAM's write enable. Three well-founded attempts on the sdram
-   clock (registered controller ports, local reset trees, registered staging
-   views) have each moved it, and its best figure is 103.7 MHz (run 10).
-   Hold is met on every clock.
-2. **Routing converges, but not with the copy moves.** All four seeds of run
-   10 and all four seeds of run 12 routed. With the tile rule and slice
-   splits of run 11, router2 still had 11,895 to 42,647 overused wires after
-   35 minutes and was stopped.
+1. **Whole-device timing is not met.** After the timing round of
+   runs/pnr_eighth.md (registered ingest release, staging write request and
+   release-last read side, per-copy buffer holds and message registers,
+   registered seed-table weight stream and range markers, per-copy reset
+   stages in the queues and pass 3), seed 1 of run 13 (a5ba26c) reached core
+   88.6 MHz against 90 and sdram 110.2 against 125, with link_in met at
+   104.7 (run 12 best: 77.3, 100.9 and 102.7). Its remaining core misses
+   (12 endpoints, -0.18 ns) ran from the range valid through the phase
+   rotator's start into its 48-bit adders, which 70197b1 takes off the carry
+   chains. Seed 1 of run 14 (70197b1) placed differently and reached core
+   82.6, sdram 102.1 and link_in 86.3 MHz, its misses being the twiddle
+   ROM's repair, the staging view select, the link aligner into the
+   deframer, and the crossing queues' local reset stages, all 84 to 90 %
+   route. The sdram clock has now had four fix rounds (registered
+   controller ports, local reset trees, registered staging views,
+   registered releases and holds), and its best figure is 110.2 MHz. Hold
+   is met on every clock.
+2. **Routing does not converge on every seed.** Seed 1 of run 13 routed
+   in 65 router2 iterations, but seeds 2 to 4 reached 470 to 1,728
+   overused wires and then rose again, and were stopped after 47 to 69
+   iterations. With the vote held in every copy (run 13a, 78 % of the logic
+   cells) no seed routed. With the tile rule and slice splits of run 11,
+   router2 still had 11,895 to 42,647 overused wires after 35 minutes.
 3. **The copies are not in separate regions on a routed run.** The three
    copies of each control unit must lie in three disjoint regions (three
    bands per clock domain), and no two copies of a register bit may share a
@@ -176,25 +180,28 @@ its reason.
    run 11 (2 to 22 left in a shared tile), but that run did not route (item
    2). The default of `make pnr` is the two-placement flow, which has not
    finished a routed run.
-4. **Logic use is over the requirements' estimates** (57,617 LUT
-   equivalents, 60,709 logic cells after packing, 72.6 % of the device,
-   a403a0c; table above). The transforms, phase units and control copies are
-   within their lines. The memory movers take 8,040 against 2,400, because
+4. **Logic use is over the requirements' estimates** (58,141 LUT
+   equivalents, 61,253 logic cells after packing, 73.2 % of the device,
+   70197b1; table above). The transforms, phase units and control copies are
+   within their lines. The memory movers take 8,091 against 2,400, because
    the triplicated slot rules and walks of the three movers are counted
    there (the ingest mover alone about 4,900); the input link and the
    controller grew with their copies. No logic was cut to meet the
    estimates, and none of the movers' rules was found removable without
    losing the masking of a single upset.
 5. **Single control registers after voters remain.** `make postvoter` lists
-   352 registers in open rows of `flow/postvoter_waivers.tsv` (netlist of
-   a403a0c): the message words and valid bits held in the movers, the event
-   counts on the source side of the register file, the transforms' per-stage
-   `ahead` registers, the presence map write, the pass read pipeline, the
-   ingest tag, the drain read buffer head and abandon, the pass credit
+   344 registers in open rows of `flow/postvoter_waivers.tsv` (netlist of
+   a5ba26c RTL): the message words and valid bits held in the movers, the
+   event counts on the source side of the register file, the transforms'
+   per-stage `ahead` registers, the presence map write, the pass read
+   pipeline, the ingest tag, the drain read buffer, the pass credit
    decision, and core_glue's pass and drain reports. Each is a real single
    point: an upset changes a message, a count, a word or a line. The check
    also misses registers behind further logic and enables or resets driven
    by a vote (*Chirp-Scaling Engine: Hold and Voter Checks*, section 2).
+   The waiver rows match the register names that synthesis gives, which
+   move when nearby logic changes, so rows have had to follow renamed
+   registers after unrelated edits.
 6. **Other state still unprotected:** the phase expander's arithmetic
    registers (value_6, previous, word_3 to word_5, last_row, term_value,
    weight_half, phi3_weight), the queue counts and pointers behind the
@@ -204,24 +211,28 @@ its reason.
    result register beside the staging's last sample register. The SDRAM pin
    registers and their fabric stages are single by rule, with the mode-word
    mitigation of the specification, section 9.
-7. **Some upsets are not removed before the case ends.** In the engine
-   campaign on dcbe771 RTL (runs/fault_engine.md), 52 of 8,868 copy bits,
-   all transform control loaded only while the transform is enabled, never
-   returned to agreement with their peers, because no further block ran. The
-   specification asks for removal in one cycle. Outputs stayed bit-exact for
-   every flip. The register file's rings take up to 15 cycles, as before.
+7. **Some upsets are not removed before the case ends.** The triplicated
+   control registers of the transforms, reorder buffers and phase units
+   load only while their unit is enabled, so an upset copy stays apart from
+   its peers until the next load, although it is outvoted throughout. The
+   specification asks for removal in one cycle. Holding the vote in every
+   copy met it in the engine campaign on c0bde76 (all 12,612 bits back
+   within 76 ns) but cost 4,365 LUT equivalents and left no seed routable
+   (run 13a), so it was taken out. Applying it only to the registers with
+   long load intervals was not tried. The register file's rings take up to
+   15 cycles, as before.
 8. **The engine upset campaign fails its removal check.** The full campaign
-   on f4eb083 flipped 12,327 copy bits in 96 one-copy batches and every one
-   was masked at the outputs, but 159 bits (valid, position and marker
-   copies of the transforms and phase units) still differed from their
-   peers when the normal case ended, so `make fault-engine` exits 1
-   (runs/fault_engine.md). No longer case was run to show whether their next
-   line or block event removes them. The campaign uses the normal case only, with one time per bit, times removal in nanoseconds
-   rather than cycles of each clock, and finds 29 % of copy bits observable
-   (14 of 48 sampled). Six of 16 double errors were never read before the
-   case ended. The copy name pattern misses the reset synchronizers, the
-   reset fanout stages and the rotator wrap copies, which the campaign adds
-   by name.
+   on a5ba26c flipped 12,612 copy bits in 96 one-copy batches and every one
+   was masked at the outputs, but 77 bits (rotator markers, position and
+   valid copies of the pass 1 and 2 transforms and reorder buffers, one
+   pass 3 position copy, flipped at 958 to 1,500 µs) still differed from
+   their peers when the normal case ended, so `make fault-engine` exits 1
+   (runs/fault_engine.md, item 7). The campaign uses the normal case only,
+   with one time per bit, times removal in nanoseconds rather than cycles of
+   each clock, and finds 19 % of copy bits observable (9 of 48 sampled). Six
+   of 16 double errors were never read before the case ended. The copy name
+   pattern misses the reset synchronizers, the reset fanout stages and the
+   rotator wrap copies, which the campaign adds by name.
 9. **The three-block full-length run has not finished.** `make full` was
    started on dcbe771 RTL with the three-block testbench and had reached
    1,764 ms of the 2,950 ms of simulated time when this was written
@@ -235,7 +246,7 @@ its reason.
 10. **Release runs are partial.** Line coverage (92.4 %) and the four-state
     run were repeated on a403a0c, which has the final RTL, and the 19 unit
     upset campaigns on c7e032f, and the whole engine upset campaign on
-    f4eb083 (item 8). The netlist smoke test of the whole engine was last run on
+    a5ba26c (item 8). The netlist smoke test of the whole engine was last run on
     9fb4d50, with the take table loaded through a back door at the RTL's
     pace.
 11. **The SDRAM budgets rest on assumed figures.** The margins of the
@@ -246,10 +257,10 @@ its reason.
     banks is unmeasured. Hold is computed with the global clock arrival
     taken as zero, as nextpnr takes it. sdram_core keeps the old capture
     registers as one stage of the read latency of 11.
-12. **The controller with the movers misses its out-of-context clock**
-    (148.8 to 157.1 MHz against 166 MHz, 3 seeds, 7cfc9a8). The worst path
-    is a pure route from a pass write-buffer block RAM to its raw register
-    about 45 tiles away.
+12. **The controller with the movers misses its out-of-context clock on one
+    seed** (clk 166.5, 166.6 and 161.6 MHz against 166, core_clk 146.7 to
+    164.5 against 120, 4c4f2d8). The worst clk paths lie in the ingest
+    copies' slot rules (6 LUT levels).
 13. **The Murphi slot model covers two slots.** It now uses the RTL's
     message set (1,644,530 states, 9283e7d), but three slots did not finish
     in 5 minutes (over 8.4 million states), and it assumes that a table load
@@ -258,16 +269,26 @@ its reason.
     `make spi-table` loads the whole table over SPI and passed (43 minutes,
     dcbe771 RTL), but is outside CI. CLOCK_LOSS_TIMEOUT now sets the
     monitor's loss time, tested in the link unit test only.
-15. **Planted faults** (8 rows, all caught, e1c32d0) use the normal
-    top-level case only, have no pool in `flow/crossings.tsv`, the synthesis
-    script or the voter table, and a copy that fails to build counts as
-    caught, so each new row's log is read by hand.
+15. **Planted faults** (8 rows, all caught, ce4eb0f) use the normal
+    top-level case only and have no pool in `flow/crossings.tsv`, the
+    synthesis script or the voter table. A planted RTL copy that does not
+    elaborate now fails its row, but a constraint row is judged by the pin
+    check alone.
 16. **The multiplier blocks are simulated only in the netlist tests.** The
     core multipliers keep their product in the MULT18X18D output register,
     which is instantiated for synthesis only; RTL simulation uses a fabric
     register with the same enable. The netlist tests match the RTL.
 17. **Tool limits.** `tools/unit_usage.py` attributes cells by name, so
     cells named after top-level nets fall under "Other" (the output
-    formatter shows 40 LUTs). `tools/timing_paths.py` stops on the
+    formatter shows 195 LUTs). `tools/timing_paths.py` stops on the
     controller-and-movers out-of-context netlist, whose clock net has an
-    empty routing record. The copy placement check finds copy cells by name.
+    empty routing record, and on the pass 1/2 one. The copy placement check
+    finds copy cells by name. Out of context, pass 3 stalls in the static
+    placer at 20 % block RAM overlap, so its figures in runs/core_ooc.md
+    were made with the HeAP placer.
+18. **The SDRAM device model stores unknown data for a write one edge after
+    a read.** Its own read word returns through its write-data input, so a
+    WRITE on the edge after the last read word stores `xxxx` without a
+    violation, where a device would store the word (*Chirp-Scaling Engine:
+    SDRAM Controller*, section 8). The controller never issues that
+    sequence in the tests run, which stay bit-exact.

@@ -120,3 +120,40 @@ copies of the pass 1 and 2 transforms, reorder buffers and phase units, and
 are rewritten at their next line or block event, which the normal case may
 end before, but no longer case was run to show it. The campaign counts them
 as problems, and the check was not eased.
+
+## Campaigns on the timing-round RTL
+
+The RTL of the timing round (registered releases, holds and markers, and
+per-copy reset stages in the queues and pass 3) adds 90 copy registers.
+Two full campaigns ran with `make fault-engine JOBS=5` on clean clones,
+one on c0bde76, whose triplicated control registers held the vote while
+not loaded, and one on a5ba26c, where they hold their own value as before.
+a5ba26c has the RTL of the landing except the phase rotator's sums, which
+move no register.
+
+    c0bde76  removal: 12612 bits returned to their peers, longest 76.000 ns, 170 after more than 20 ns, 0 after more than 200 us, 0 never
+    a5ba26c  removal: 12511 bits returned to their peers, longest 198750.000 ns, 533 after more than 20 ns, 24 after more than 200 us, 77 never
+
+| Figure                         | f4eb083 | c0bde76 (vote held) | a5ba26c |
+|--------------------------------|---------|---------------------|---------|
+| Copy bits flipped              | 12,327  | 12,612              | 12,612  |
+| Masked                         | 12,327  | 12,612              | 12,612  |
+| Never returned to their peers  | 159     | 0                   | 77      |
+| Two-copy batches seen          | 3 of 3  | 3 of 3              | 3 of 3  |
+| Observable, sampled            | 14 of 48| 9 of 48             | 9 of 48 |
+| SECDED singles bit-exact       | 319     | 319                 | 319     |
+| SECDED doubles flagged, unread | 10, 6   | 10, 6               | 10, 6   |
+| Run time                       | 2,872 s | 2,140 s             | 2,201 s |
+| Exit                           | 1       | 0                   | 1       |
+
+With the vote held, every flipped copy returned to its peers within 76 ns,
+and the campaign passed. That form made each enabled copy bit a
+multiplexer, which `make units` counted as 4,365 LUT equivalents (62,386
+against 58,021), and nextpnr packed 65,478 logic cells (78 %). On that
+netlist router2's overuse rose again on all four seeds after 22 to 77
+iterations (runs/pnr_eighth.md), so the landing keeps copies that hold
+their own value. The 77 bits that a5ba26c left apart were flipped between
+958 µs and 1,500 µs and are markers of the three rotators, position and
+valid copies of the pass 1 and 2 transforms and reorder buffers, and one
+position copy of pass 3. They are rewritten at their next load, which the
+normal case ends before. No longer case was run.

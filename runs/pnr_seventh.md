@@ -163,5 +163,5 @@ decision off the block RAM write enable. The copy moves of run 11 cost
 routability on top of this, so the region flow needs its own run after the
 timing groups close.
 
-The placement picture of run 12 seed 4, one colour per top-level unit with
-the copy bands outlined, is `runs/placement.png`.
+The placement picture of run 12 seed 4 was committed as
+`runs/placement.png`, which now holds that of run 13 (runs/pnr_eighth.md).
