@@ -64,3 +64,51 @@ adders, which run 14 removes by forming both sums ahead.
 
 The placement picture of run 13 seed 1, one colour per top-level unit, is
 `runs/placement.png`.
+
+## Run 14
+
+Seed 1 routed after 63 router2 iterations. Seeds 2, 3 and 4 reached 4,139,
+613 and 5,655 overused wires at best and had 7,337, 14,320 and 5,655 after
+27, 72 and 12 iterations, when the run was stopped to leave the machine to
+the full-length simulation. The placer estimates (core, sdram) were 66.1
+and 93.2 MHz on seed 1 against 77.9 and 91.6, 73.4 and 112.0, and 73.5
+and 99.5 on seeds 2 to 4, which shows how far the placement alone moves
+the figures. The routed figures of seed 1 are given below.
+
+| Clock    | Target (MHz) | Run 13 s1 | Run 14 s1 |
+|----------|--------------|-----------|-----------|
+| link_in  | 100          | 104.7     | 86.3      |
+| sdram    | 125          | 110.2     | 102.1     |
+| core     | 90           | 88.6      | 82.6      |
+| link_out | 75           | 102.9     | 108.7     |
+| ctrl     | 50           | 71.5      | 76.2      |
+
+Hold is met (worst 0.327 ns, core), `make cdc` passes 18 of 18 pairs and
+the image is 13,770,688 bits. The rotator's adders are gone from the path
+report. The failing groups are:
+
+    sdram   39  -1.79  link.staging -> link.staging          (view select -> view entries)
+    link_in 36  -1.59  link.align -> link.deframe
+    sdram   24  -0.64  core_to_sdram.read_local -> core_to_sdram.queue
+    sdram   20  -0.71  core_to_sdram.read_local -> core_to_sdram
+    sdram   19  -0.79  movers -> movers.ingest
+    link_in 18  -1.53  link.deframe -> link.counters
+    core     6  -1.00  pass12.u_azimuth twiddle ROM word_3 -> SECDED repair (7 levels, 86 % route)
+    core     6  -0.47  pass12.u_sets scrub copies
+    core     1  -0.57  core_to_ctrl write copy -> sequencer lane
+
+Every worst path is 84 to 90 % route, so the misses now come from where
+the placer puts the voted copies relative to their loads, not from logic
+depth.
+
+## Cause and next fix
+
+The logic groups of run 12 are closed, and what remains on each seed is a
+set of long routes between a vote or a local reset stage and its loads,
+which differ from seed to seed. The next fixes are a vote per view entry
+in the staging (the 10-bit select fans out to three 40-bit entries), a
+registered repair decision in the twiddle ROM, reset stages placed inside
+the crossing queues' read side, and placement that keeps each vote beside
+its loads. Routing converged on one seed in four in both runs, so
+routability needs its own work before the copy-region flow can be tried
+again.
