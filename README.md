@@ -103,9 +103,9 @@ from the run records in `runs/`.
 | Input link alone at 133 / 166 MHz            | 144.0 to 150.0 / 168.4 to 174.3 MHz, 4 seeds  | 065fb80 | met   |
 | Output formatter alone at 100 MHz (75 MHz)   | 141.1 MHz worst of 4 seeds                    | 7c54c48 | met   |
 | Sequencer alone at 120 MHz, registers at 66  | 122.2 to 125.3 / 92.7 to 101.2 MHz, 3 seeds   | 48d730c, 36134f9 | met   |
-| SDRAM efficiency with refresh (plan 70 %, target 85 %) | 90.6 % over one 4,096 by 4,096 block; 91.0 % with ingest, passes and drain overlapping in the steady-state run; 90.4 % the same at LOG2N 8 | 7a0a24d, dcbe771 RTL, d9c6d05 | met   |
-| Full-length blocks bit-exact at the pins     | one block alone: 4,096 of 4,096 lines; three blocks in steady state: block 1 4,096 of 4,096 lines, blocks 2 and 3 not reached (item 9) | 7a0a24d, dcbe771 RTL | two of three blocks open |
-| Block period 0.7 s                           | one block: passes 1 and 2 373.1 ms, drain 448.2 ms; in steady state block 1's passes 386.6 ms, drain 449.3 ms, period 700.0 ms; three blocks at LOG2N 8 keep the input's period | 7a0a24d, dcbe771 RTL, d9c6d05 | met for block 1 |
+| SDRAM efficiency with refresh (plan 70 %, target 85 %) | 90.3 % over three blocks in steady state, 91.0 % with ingest, passes and drain overlapping | 39e075d | met   |
+| Full-length blocks bit-exact at the pins     | three 4,096 by 4,096 blocks in steady state: 12,288 of 12,288 lines (runs/full_block.md) | 39e075d | met   |
+| Block period 0.7 s                           | 700.000 ms pass 1 to pass 1 for blocks 1 to 3; passes 1 and 2 373.1 to 403.2 ms, drain 448.2 to 449.3 ms | 39e075d | met   |
 | Take table loaded over SPI at 2.5 MHz        | whole table, normal case bit-exact (`make spi-table`, 43 minutes) | dcbe771 RTL | met   |
 | Murphi slot and scheduler models             | 1,644,530 and 399,788 states, 12 broken variants caught | 9283e7d | met, two slots |
 | Whole device routed, every clock met         | run 13 seed 1: core 88.6, sdram 110.2 MHz missed, link_in 104.7, link_out 102.9, ctrl 71.5 MHz met; seeds 2 to 4 did not route. Run 14 seed 1: core 82.6, sdram 102.1, link_in 86.3 MHz missed (runs/pnr_eighth.md) | a5ba26c, 70197b1 | missed |
@@ -233,16 +233,11 @@ its reason.
    of 16 double errors were never read before the case ended. The copy name
    pattern misses the reset synchronizers, the reset fanout stages and the
    rotator wrap copies, which the campaign adds by name.
-9. **The three-block full-length run has not finished.** `make full` was
-   started on dcbe771 RTL with the three-block testbench and had reached
-   1,764 ms of the 2,950 ms of simulated time when this was written
-   (runs/full_block.md). Block 1 had finished with all 4,096 output lines
-   bit-exact, passes 1 and 2 in 386.6 ms, the drain in 449.3 ms and a block
-   period of 700.0 ms, and pass 1 of block 2 took 203.0 ms beside block 1's
-   drain. SDRAM efficiency was 91.0 % with ingest, passes and drain
-   overlapping, and the input staging held at most 2 of 4 lines. Blocks 2
-   and 3 are open, the run ends with this landing, and it was not started on
-   the final RTL. Verilator threads slowed the run, so it uses one.
+9. **The three-block full-length run is not on the landing RTL.** `make
+   full` passed on 39e075d (three blocks, 12,288 lines bit-exact, period
+   700.0 ms, runs/full_block.md), whose RTL is that of a3aee66 with the vote
+   held in the fft_tmr copies. The timing-round RTL of the landing was
+   checked by the 17 top-level cases only.
 10. **Release runs are partial.** Line coverage (92.4 %) and the four-state
     run were repeated on a403a0c, which has the final RTL, and the 19 unit
     upset campaigns on c7e032f, and the whole engine upset campaign on

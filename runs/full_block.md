@@ -189,3 +189,39 @@ lines, SDRAM counts under full load, block periods and the drain of every
 block are open. The checkpoint was tested by one kill and resume at each
 size, and only on this machine. The threaded rates were measured on a
 loaded machine and may be less poor on an idle one.
+
+## Three blocks at the sustained rate, commit 39e075d
+
+`make full` ran on a clean clone of 39e075d, which holds the faster
+full-length build (no #0 scheduling, edge-launched link models,
+profile-guided C++) and the RTL of a3aee66 with the copies of fft_tmr
+holding the vote (c4cf69d, since taken out in a5ba26c, which leaves the
+outputs unchanged). It took 13,984 s of run time for 2,923 ms of simulated
+time (209 µs/s) beside place-and-route runs and upset campaigns, and
+passed.
+
+    Output lines: 12288 received, 4096 + 4096 + 4096 of 4096 bit-exact against the model, by block.
+    PASS 3 blocks, 12288 lines bit-exact, every figure within its target
+
+| Figure                               | Block 1   | Block 2   | Block 3   |
+|--------------------------------------|-----------|-----------|-----------|
+| Ingest (first frame to READY)        | 699.9 ms  | 700.0 ms  | 700.0 ms  |
+| Pass 1                               | 186.5 ms  | 203.1 ms  | 186.5 ms  |
+| Pass 2                               | 200.1 ms  | 200.1 ms  | 186.6 ms  |
+| Passes 1 and 2                       | 386.6 ms  | 403.2 ms  | 373.1 ms  |
+| Drain at the pins                    | 449.3 ms  | 448.8 ms  | 448.2 ms  |
+| Last input to last output line       | 836.0 ms  | 852.1 ms  | 821.4 ms  |
+| Wait for pass 1                      | 0         | 0         | 0         |
+
+The block period, pass 1 start to pass 1 start, was 700.000 ms between
+blocks 1 and 2 and between blocks 2 and 3. SDRAM efficiency was 90.3 %
+over the run and 91.0 % while ingest, passes and drain overlapped, the
+occupied time was 446.0 ms per block, the longest ingest pair write took
+35.5 µs against a line of 41.1 µs, and the input staging held at most 2 of
+its 4 lines, with no overflow. Pass 1 of block 2 and pass 2 of block 1
+are longer because each shared the memory with a drain. The SDRAM device
+models counted no violation.
+
+Not checked: the run used the RTL of 39e075d, not the landing RTL, whose
+timing-round changes were checked bit-exact only by the 17 top-level cases
+at LOG2N 6 and the LOG2N 8 three-block run is not repeated on it.
