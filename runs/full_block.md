@@ -222,6 +222,6 @@ its 4 lines, with no overflow. Pass 1 of block 2 and pass 2 of block 1
 are longer because each shared the memory with a drain. The SDRAM device
 models counted no violation.
 
-Not checked: the run used the RTL of 39e075d, not the landing RTL, whose
-timing-round changes were checked bit-exact only by the 17 top-level cases
-at LOG2N 6 and the LOG2N 8 three-block run is not repeated on it.
+Not checked: the run used the RTL of 39e075d, not the landing RTL. The
+timing-round changes were checked bit-exact by the 17 top-level cases at
+LOG2N 6 only.
