@@ -29,7 +29,6 @@ module cdc_fifo #(
 
     localparam PW = ADDRESS_WIDTH + 1;
 
-
     wire write_request, write_acknowledge;
     wire read_request, read_acknowledge;
 
