@@ -173,8 +173,13 @@ cannot run at 10 MHz.
 3.2 Transactions
 ----------------
 
-A transaction that is under way when the ctrl reset ends is ignored until
-spi_cs_n has been high. A write is handed to the register file after the
+The port counts no bit while ctrl is in reset. Its chip-select
+synchronizer leaves reset high, so the port is armed in the first cycle
+after the reset and decodes a transaction that is under way from its first
+rising edge of spi_sck after the reset. No valid write command can be
+decoded from the remaining bits of a read or a write, so such a transaction
+writes nothing, and a read cut in this way returns an undefined value
+(*Chirp-Scaling Engine: Interface*, section 5.1). A write is handed to the register file after the
 rising edge of bit 55 and takes effect within 7 ctrl cycles, while its
 register passes the head of its ring. A read is requested after bit 23 and
 takes its value in one cycle within 20 ctrl cycles, 0.4 µs, against the

@@ -6,9 +6,12 @@
 Chirp-Scaling Engine: Floorplan
 =================================
 
-The engine is placed by nextpnr's static placer. The control copies are
-kept in regions by region constraints in a second placement, and the
-register copies are moved apart before routing.
+The engine is placed by nextpnr's static placer. ``make pnr`` keeps the
+control copies in regions by region constraints in a second placement and
+moves the register copies apart before routing (section 2.2). That flow has
+not finished a routed run of the engine. The routed runs of the whole engine
+were placed once, without regions and without moves (``COPY_RULES=``), and
+the copy regions rule is not met on any routed run (section 2.5).
 The die of the LFE5U-85F has logic tiles in columns 2 to 124 and rows 2 to
 93, block RAM rows at 22, 46, 70 and 82 and multiplier rows at 10, 34 and
 58. The SDRAM pads lie on the top and bottom rows, the input link on the
@@ -17,30 +20,41 @@ left and the output link on the right.
 1 Placement as routed
 =====================
 
-The routed runs of runs/pnr_third.md to runs/pnr_fifth.md placed the units
-as listed below. The placer chooses these positions itself, so they move
-from seed to seed.
+The units of run 13 seed 1 (*Routed runs with registered releases, holds
+and per-copy resets*, commit a5ba26c, ``COPY_RULES=``) were placed as
+listed below. The columns and rows span the 10th to the 90th percentile of
+each unit's logic, block RAM and multiplier cells in tile coordinates, with
+row 0 at the top of the die. The placement picture of that run is
+``runs/placement.png``. The placer chooses these positions itself, so they
+move from seed to seed and from run to run.
 
-======================  ================================================
-Unit                    Position in the routed runs
-======================  ================================================
-Register file, SPI      top left, beside the SPI pins
-Sequencer               top, between the register file and the SDRAM
-SDRAM controller        top right, beside the shared command bus
-Memory movers           left third, between the input link and the top
-Input link, staging     left edge, beside the LVDS input pins
-First-pass engine       lower two thirds of the die, the three transforms
-                        and both phase units spread through it
-Pass 3 engine           scattered through the first-pass engine
-Output crossing         right, beside the output link
-======================  ================================================
+==========================================  ======  =========  =======  =========================================
+Unit                                        Cells   Columns    Rows     Position
+==========================================  ======  =========  =======  =========================================
+Register file, SPI port (registers)         5,482   5–28       4–18     top left
+Sequencer                                   4,096   67–93      8–25     top, right of the centre
+Scrub walks                                 177     113–116    24–26    right
+SDRAM controller (sdram)                    6,118   42–75      3–28     top centre, between the two top banks
+Ingest mover                                6,921   8–33       42–87    left, lower half
+Pass mover                                  3,419   38–76      7–60     centre, upper half
+Drain mover                                 1,398   36–80      21–47    centre
+Input link (aligner, deframer, staging)     3,356   3–16       33–73    left edge, beside the LVDS input pins
+Range FFT (pass12.u_range)                  11,916  25–110     35–88    centre and lower half
+Range IFFT (pass12.u_inverse)               11,913  5–47       27–81    left of the centre
+Azimuth FFT (pass12.u_azimuth)              11,860  78–108     23–69    right of the centre
+Phase units                                 11,993  48–117     69–92    bottom
+Azimuth IFFT (pass3.u_transform)            10,836  65–123     20–83    right
+Output crossing and formatter               1,246   98–110     2–14     top right, above the output link
+Counters (top_counters)                     2,144   32–60      44–57    centre
+==========================================  ======  =========  =======  =========================================
 
 2 Copy regions
 ==============
 
-The three copies of every triplicated unit are placed apart by the two
-rules below. The flow applies them to the placement before routing, and
-the placement check tests them on the routed design of every seed.
+The three copies of every triplicated unit are to be placed apart by the
+two rules below. The flow applies them to the placement before routing when
+``COPY_RULES`` names them, and the placement check (``tools/placement.py``)
+tests them on the routed design of every seed, whatever the flow applied.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +67,11 @@ the placement check tests them on the routed design of every seed.
    * - 1
      - Control copies, the instances ``copy[0]`` to ``copy[2]`` and
        ``lane[0]`` to ``lane[2]``: sequencer, register file with its SPI
-       port, scrubber, ingest, pass and drain movers, SDRAM controller
+       port, scrubber, ingest, pass and drain movers with their buffers,
+       SDRAM controller, input link (aligner, deframer, staging, counters),
+       clock monitor, message FIFOs with their crossing resets, output
+       crossing, and the first three board reset filters (the link_in
+       copies of rst_board), 42 groups in all
      - The bounding boxes of the three copies of one unit are disjoint.
      - A single event that disturbs a patch of the die (a particle track
        through neighbouring sites, or a fault on the clock or set/reset
@@ -92,8 +110,7 @@ across its longer side at the first and second thirds of the copy cells,
 so each band holds as many copy cells as one copy has. The copy whose cells
 lie furthest to the low side gets the low band.
 
-The regions of seed 1 on the netlist of this tree (main at 96290f0 with
-the flow of this tree) are listed below with the number of control copy
+The regions of seed 1 on the netlist of commit 96290f0 are listed below with the number of control copy
 cells of each copy (tile columns X and rows Y, inclusive).
 
 ========  ====================  ================  ================  ================
@@ -184,7 +201,7 @@ The static placer does honour regions in its legaliser, and its
 annealing refinement keeps every move inside a cell's region. An earlier
 trial, with three regions on the sequencer alone, did not place in 15
 minutes. On the netlist of commit 8d174c7 the second placement took about
-as long as the first, but on the netlist of this tree its final
+as long as the first, but on the netlist of commit 96290f0 its final
 legalisation had not finished after 15 minutes (section 2.3). HeAP with
 318 regions (every group) made no progress in its first iteration, and
 with 18 regions it either found no legal place for a copy or left a
@@ -195,7 +212,7 @@ placement that did not route.
 
 Seed 1 was placed and routed with and without regions on two netlists,
 each with router2 on a machine shared with other runs. The first pair
-uses the netlist of commit 8d174c7 with the flow of this tree. The run
+uses the netlist of commit 8d174c7 with the flow of commit 96290f0. The run
 without regions was placed once, written, and routed from the written
 placement. The run with regions took its regions from seed 1 of commit
 b92ee6a, since no placement of 8d174c7 existed yet, so they fit that
@@ -230,8 +247,8 @@ its routed clocks (sdram 96.06 MHz, core 86.60 MHz) come from a router
 that was not driven by the real targets and are not comparable with a
 normal run.
 
-On the netlist of this tree (main at 96290f0), ``make pnr-seed1
-COPY_RULES=`` places once without regions and routed in 88 router2
+On the netlist of commit 96290f0, ``make pnr-seed1 COPY_RULES=`` places
+once without regions and routed in 88 router2
 iterations (1,047 s). The copy check fails on it as expected (rule 1 on
 40 groups, 851 of 874 register bits sharing a tile). Its clocks are
 listed below.
@@ -252,8 +269,8 @@ the static placer failed an assertion. With the band width rule of
 section 2.1 the regions were cut again from the placement of the run
 without regions and the second placement was started by hand with the
 commands of the flow. Its final legalisation had not finished after more
-than 15 minutes, so no routing figure exists for the netlist of this tree
-with regions, and ``make pnr`` has not been run through with this flow.
+than 15 minutes, so no routing figure exists for that netlist with regions,
+and ``make pnr`` has not been run through with this flow.
 
 2.4 Copies in the netlist
 -------------------------
@@ -269,3 +286,42 @@ flip-flops and its outputs reach a load outside it. On the netlist of
 b92ee6a it finds 250 groups of fft_tmr_reg and one of each other module,
 all with three live copies, and it fails on the same netlist with
 ``registers.lane[1].registers`` removed.
+
+2.5 Copy separation on the routed runs
+--------------------------------------
+
+The copy regions rule is not met on any routed run of the engine. The
+default flow of ``make pnr`` (``COPY_RULES=regions,tiles``) has not finished
+a routed run, because its second placement did not finish legalising on
+the netlist of commit 96290f0 (section 2.3) and the moved placements of the
+earlier netlists did not route (sections 2.2 and 2.3). Every routed run of
+the whole engine was therefore made with ``COPY_RULES=``, which places once
+and moves nothing, and the placement check fails on each of them. The
+figures of the two latest routed runs (*Routed runs with registered
+releases, holds and per-copy resets*, runs 13 and 14, seed 1) are listed
+below, from the copy check of each run and the regions file that the flow
+wrote for it.
+
+================================================  ==============  ==============
+Figure                                            Run 13          Run 14
+================================================  ==============  ==============
+Commit                                            a5ba26c         70197b1
+Rule 1 groups                                     42              42
+Copy pairs whose boxes overlap                    120 of 126      120 of 126
+Groups with all three copies apart                1               1
+Control copy cells outside the bands cut from     16,743          16,699
+the same placement
+Rule 2 register bits                              1,450           1,450
+Bits with two or three copies in one tile         1,201           1,212
+Placement check                                   fails, 1,321    fails, 1,332
+                                                  failures        failures
+================================================  ==============  ==============
+
+The one group apart is the three link_in board reset filters in run 13 and
+the clock monitor in run 14. Without the moves the placer puts the copies
+of a unit side by side, and often two or three copies of a register bit in
+one tile, so a single event that disturbs a patch of the die or the shared
+lines of a tile can reach two copies, which the vote does not mask. The
+upset campaigns of the testbench flip one bit at a time and do not cover
+that case. The requirement that the routed placement keeps the copies apart
+is therefore not met.

@@ -32,6 +32,9 @@ Source                          Meaning
 specification                   a period, phase step or rule that the specification fixes
 routed, run 8e5ac95/s1          taken from the routed design of that run
 placed, run capture/s1          estimate that nextpnr prints after placement, before routing
+routed, runs 13 and 14          routed design of the whole engine, seed 1 of runs 13 and 14
+                                of *Routed runs with registered releases, holds and per-copy
+                                resets* (commits a5ba26c and 70197b1)
 routed, pack check s1, s2       the SDRAM controller alone on the engine's SDRAM pins
                                 (SDRAM Controller, section 8), seeds 1 and 2
 assumed (database)              device figure of the Trellis timing database that nextpnr
@@ -185,23 +188,23 @@ edge three cycles later and holds until tOH after the edge that follows. The
 budget below is taken at the input register, with time counted from the
 sdram edge that launches the READ.
 
-====================================================  ==============  ===========================
-Term                                                  Value (ns)      Source
-====================================================  ==============  ===========================
-Device clock edge of the READ (section 3)             6.891 to 7.269  assumed (database, board)
-CAS latency, three periods                            24.000          specification
-Device output valid after the edge, tAC               5.400           assumed (SDRAM class)
-Device output hold after the next edge, tOH           2.700           assumed (SDRAM class)
-Board flight of each DQ net                           0.900 to 1.100  assumed (board)
-LVCMOS33 input buffer                                 0.921 to 0.970  assumed (database)
+====================================================  ================  ===========================
+Term                                                  Value (ns)        Source
+====================================================  ================  ===========================
+Device clock edge of the READ (section 3)             6.891 to 7.269    assumed (database, board)
+CAS latency, three periods                            24.000            specification
+Device output valid after the edge, tAC               5.400             assumed (SDRAM class)
+Device output hold after the next edge, tOH           2.700             assumed (SDRAM class)
+Board flight of each DQ net                           0.900 to 1.100    assumed (board)
+LVCMOS33 input buffer                                 0.921 to 0.970    assumed (database)
 Word valid at the input register                      38.739 to 43.412
-Sampling edge, five periods after the READ            40.000          specification
-IREG setup and hold                                   0.317, 0.258    assumed (database)
-PLL jitter                                            0.200           assumed
-Clock skew, ODDRX1F against the pin registers         0.300           assumed
+Sampling edge, five periods after the READ            40.000            specification
+IREG setup and hold                                   0.317, 0.258      assumed (database)
+PLL jitter                                            0.200             assumed
+Clock skew, ODDRX1F against the pin registers         0.300             assumed
 Setup margin                                          0.444
 Hold margin                                           2.654
-====================================================  ==============  ===========================
+====================================================  ================  ===========================
 
 The word is valid from 7.269 + 24 + 5.4 + 1.1 + 0.970 ns to
 6.891 + 32 + 2.7 + 0.9 + 0.921 ns, a window of 4.673 ns, and the setup
@@ -255,7 +258,9 @@ read stage to sdram_core, channel B         2.980        routed, pack check s1, 
 The worst path, 4.091 ns, leaves 3.796 ns of the 7.887 ns that the OREG
 setup allows. The controller alone meets 125 MHz at 167.3 and 174.1 MHz on
 the two seeds. In the whole engine the controller sits farther from the
-bottom pins, and the same paths were not routed there (section 1).
+bottom pins. None of the 36 failing sdram endpoints of run 13 seed 1
+(commit a5ba26c) is a pin register, so these paths met the 8 ns period
+there, but their arrival times were not extracted from that run.
 
 5 Input link
 ============
@@ -413,14 +418,15 @@ to three of its own cycles later through its three-stage synchronizers. The
 three copies of a domain may leave one cycle apart, which their vote
 repairs.
 
-The whole engine was placed but not routed (section 1). After placement the
-filters of run capture/s1 sit beside the synchronizers that they drive, from
-column 2 for ctrl to column 106 for link_out, with the pad at column 0. The
-paths from the pin register to the filters and from the sdram filters to
-the sdram synchronizers are sdram paths, which nextpnr times against the
-period. The other domains are reached through the pairs from sdram, whose
-estimates after placement are given below. Each estimate is the longest
-path of its pair, the board reset copies among others.
+After placement the filters of run capture/s1 sit beside the synchronizers
+that they drive, from column 2 for ctrl to column 106 for link_out, with
+the pad at column 0. The paths from the pin register to the filters and
+from the sdram filters to the sdram synchronizers are sdram paths, which
+nextpnr times against the period. The other domains are reached through the
+pairs from sdram, whose estimates after the placement of run capture/s1 are
+given below. Each estimate is the longest path of its pair, the board reset
+copies among others. The routed delays of the same pairs in runs 13 and 14
+are given in section 9.
 
 =============  ==================  ==============  ==========  ===========================
 Domain         Pair                Estimate (ns)   Bound (ns)  Source
@@ -472,47 +478,45 @@ inputs, which nextpnr reports as <async>. The log reports only the longest
 path of each pair, so a pair that holds several crossings takes the
 smallest of their bounds. The PLL lock outputs are unclocked too, but
 nextpnr reports no path from them. The pairs and their bounds are listed
-below with the estimates after placement of run capture/s1, because its
-route was not finished (section 1).
+below with the routed delay of each pair in runs 13 and 14 (*Routed runs
+with registered releases, holds and per-copy resets*, seed 1, commits
+a5ba26c and 70197b1), as ``tools/cdc_check.py`` reads them from the logs of
+those runs. The crossings that each pair carries are those of the
+specification, section 7.2.
 
-================  ================  ==========  ==========  =========================================
-From              To                Bound (ns)  Estimate    Crossings
-================  ================  ==========  ==========  =========================================
-link_in           sdram             8.00        1.51        input staging, line counts, slot headers
-sdram             link_in           8.00        2.23        input staging, released count, reset,
-                                                            board reset copies
-sdram             core              8.00        2.35        pass 1 and 3 read FIFO, pass 2 read
-                                                            pairs, pass start, board reset copies
-core              sdram             8.00        1.82        pass 1 write FIFO, pass 2 write pairs,
-                                                            pass done
-core              link_out          11.11       0.89        output lines, line header
-link_out          core              11.11       1.01        read pointer, frame sent, drain done
-ctrl              sdram             8.00        0.89        block settings snapshot
-sdram             ctrl              8.00        2.10        counter events, outcomes, status, board
-                                                            reset copies
-ctrl              core              11.11       2.75        take-table words and commit
-core              ctrl              11.11       2.75        counter events, outcomes, status
-link_in           ctrl              10.00       1.44        frame events, clock beacon, counters
-ctrl              link_in           10.00       3.35        clock-loss reset, CLKDIVF and IDDRX2F
-                                                            reset
-sdram             link_out          8.00        1.85        link_out reset during the output start,
-                                                            board reset copies
-sdram             async             8.00        3.49        ECLKSYNCB stop of the output edge clock
-async             ctrl              20.00       3.35        SPI inputs
-ctrl              async             8.20        4.23        spi_miso, irq, fault
-================  ================  ==========  ==========  =========================================
+================  ================  ==========  ==========  ==========  ==========================================
+From              To                Bound (ns)  Run 13      Run 14      Crossings
+================  ================  ==========  ==========  ==========  ==========================================
+link_in           sdram             8.00        2.89        3.77        input staging, committed count, headers,
+                                                                        CRC count
+sdram             link_in           8.00        2.22        2.38        released count, staging reset, board
+                                                                        reset
+sdram             core              8.00        2.32        2.41        read buffers, messages, pointers back,
+                                                                        board reset of core and table
+core              sdram             8.00        2.81        2.68        write buffer, messages, pointers back
+core              link_out          11.11       1.95        2.79        output lines and records
+link_out          core              11.11       1.71        2.14        requested and sent counts
+ctrl              sdram             8.00        0.94        1.02        request of the sdram counter link
+sdram             ctrl              8.00        1.90        2.13        sdram counter events, board reset
+ctrl              core              11.11       2.17        2.60        messages, counter link requests
+core              ctrl              11.11       2.53        2.64        messages, core counter events
+link_in           ctrl              10.00       1.71        1.61        link counter events, clock beacon
+ctrl              link_in           10.00       3.97        4.53        clock-loss reset, ECLKSYNCB stop, CLKDIVF
+                                                                        reset, counter link request
+sdram             link_out          8.00        2.56        2.21        output start-up, board reset
+sdram             async             8.00        1.74        1.37        ECLKSYNCB stop of the output edge clock
+async             ctrl              20.00       2.69        2.55        SPI inputs
+ctrl              async             8.20        4.82        4.53        spi_miso, irq, fault
+================  ================  ==========  ==========  ==========  ==========================================
 
-The capture clocks, their four pairs and the board reset pairs from async
-into sdram, core, link_in and link_out are gone. The board reset now
-reaches core, link_in, link_out and ctrl from the sdram filters and is
-carried by the existing pairs from sdram, under the one-period bound of an
-asynchronous assertion.
-
-Two pairs carry crossings that the specification, section 7.2, does not
-list. The output start-up (Link Units, section 2.2) runs on the sdram clock,
-stops the right edge clock, resets its CLKDIVF and holds the link_out reset
-meanwhile. link_out itself sends no event to ctrl, so the pair link_out to
-ctrl does not exist. Its frame and drain events reach ctrl through core.
+Every pair is within its bound in both runs, and the smallest margin is
+3.38 ns, on the status outputs of run 13. The capture clocks of the earlier
+design, their four pairs and the board reset pairs from async into sdram,
+core, link_in and link_out are gone. The board reset reaches core, link_in,
+link_out and ctrl from the sdram filters and is carried by the pairs from
+sdram, under the one-period bound of an asynchronous assertion. link_out
+sends no event to ctrl, so the pair link_out to ctrl does not exist. Its
+frame and drain events reach ctrl through core.
 
 10 Checks
 =========
@@ -530,10 +534,10 @@ complete." line and fails in the cases below.
 - A routed delay exceeds the bound of its pair.
 - The table cannot be read.
 
-``make cdc`` was not run on run capture/s1, because its route was not
-finished, so the crossing bounds of the I/O-cell design are not checked on
-routed figures. Its estimates after placement name the 16 pairs of the table
-exactly, and each is within its bound. The test of the tool
+``make cdc`` passes on seed 1 of runs 13 and 14. Each log holds the 16
+pairs of the table and no other, and the tool prints 18 passed lines, the
+table, the routed report and the 16 pairs. It was not run on the seeds of
+those runs that did not route. The test of the tool
 (tools/tests/test_cdc_check.py) runs it on an excerpt of run 8e5ac95/s1,
 which must fail on exactly the four pairs of its capture clocks and its four
 pairs of the board reset into sdram, core, link_in and link_out, on a copy

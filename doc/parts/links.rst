@@ -446,15 +446,18 @@ The rules of the port follow.
 
 lout_clocks takes the 150 MHz edge clock of PLL A, passes it through
 ECLKSYNCB and divides it by CLKDIVF (DIV "2.0") to the 75 MHz link_out clock.
-Its eclk_stop and divider_reset inputs are for a start-up sequence at the top
-level and may be tied low. lout_phy takes eclk and sclk as ports. It registers
+Its eclk_stop and divider_reset inputs are driven by the output start-up of
+engine_top (top_lout_start), which stops the edge clock for 16 sdram cycles
+and resets CLKDIVF in the middle of that time after every board reset and
+every loss of PLL A lock. lout_phy takes eclk and sclk as ports. It registers
 the word and frame bit in the fabric and drives one ODDRX2F per lane, D0
 (bit 4i+3) first. The frame lane sends its bit four times.
 
 lout_clk is a 150 MHz clock made by an ODDRX2F with the constant pattern
 1, 0, 1, 0, so its edges fall on the bit boundaries. The receiver must delay
 the clock or the data by half a bit (1.67 ns) to sample in the middle of the
-eye. The clock keeps running through a link_out reset.
+eye. The clock keeps running while the link_out logic is in reset, except
+while the output start-up stops the edge clock.
 
 3 Clock-crossing primitives
 ===========================

@@ -73,6 +73,39 @@ and stays free.
 3 Pin assignment
 ================
 
+Every port of engine_top is listed below with its side, banks and I/O type.
+The pins of each port bit follow in sections 3.1 to 3.4.
+
+==========  =====  =====  ===========  ==========  ========  =======
+Port        Dir    Width  Side         Bank        I/O type  Section
+==========  =====  =====  ===========  ==========  ========  =======
+clk_osc     in     1      left         7           LVCMOS25  3.1
+rst_n       in     1      left         7           LVCMOS25  3.1
+spi_sck     in     1      left         7           LVCMOS25  3.1
+spi_cs_n    in     1      left         7           LVCMOS25  3.1
+spi_mosi    in     1      left         7           LVCMOS25  3.1
+spi_miso    out    1      left         7           LVCMOS25  3.1
+irq         out    1      left         7           LVCMOS25  3.1
+fault       out    1      left         7           LVCMOS25  3.1
+lin_clk     in     1      left         6           LVDS      3.1
+lin_frame   in     1      left         6           LVDS      3.1
+lin_data    in     4      left         6           LVDS      3.1
+lout_clk    out    1      right        2           LVDS      3.2
+lout_frame  out    1      right        2           LVDS      3.2
+lout_data   out    4      right        2           LVDS      3.2
+sd_clk_a    out    1      top          1           LVCMOS33  3.3
+sd_clk_b    out    1      top          1           LVCMOS33  3.3
+sd_cke      out    1      top          1           LVCMOS33  3.3
+sd_cs_n     out    1      top          1           LVCMOS33  3.3
+sd_ras_n    out    1      top          1           LVCMOS33  3.3
+sd_cas_n    out    1      top          1           LVCMOS33  3.3
+sd_we_n     out    1      top          1           LVCMOS33  3.3
+sd_ba       out    2      top          1           LVCMOS33  3.3
+sd_a        out    13     top          1           LVCMOS33  3.3
+sd_dq_a     inout  32     top          0           LVCMOS33  3.3
+sd_dq_b     inout  32     bottom, top  8, 4, 1     LVCMOS33  3.3, 3.4
+==========  =====  =====  ===========  ==========  ========  =======
+
 Buses are listed from their lowest bit, so the first pin of a row carries the
 lowest bit of its range. Pads are named by side, row or column and PIO letter
 (PL44A is PIO A of row 44 on the left).
@@ -188,6 +221,39 @@ sd_dq_b[23:16]    AE25 AD25 AF25 AE26 AD26 AC26    PB114A to PB121B  4
                   AB26 AA26
 ================  ===============================  ================  ====
 
+3.5 Pins with a second function
+--------------------------------
+
+The ports below sit on pads that the device database gives a second
+function. Each is used as a plain I/O pin, and the second function is not
+used.
+
+==============================  =========================  ===================================
+Ports                           Pins                       Second function
+==============================  =========================  ===================================
+sd_clk_a, sd_cke                E13, E14                   PCLKT1_1, PCLKC1_1
+sd_cs_n, sd_ras_n               D13, D14                   PCLKT1_0, PCLKC1_0
+sd_cas_n, sd_we_n               C13, C14                   GR_PCLK1_0, GR_PCLK1_1
+sd_dq_a[1:0]                    A2, A3                     ULC_GPLL1T_IN, ULC_GPLL1C_IN
+sd_dq_a[27:26]                  C11, B11                   GR_PCLK0_1, GR_PCLK0_0
+sd_dq_a[31:28]                  E11, D11, A12, A13         PCLKT0_1, PCLKC0_1, PCLKT0_0,
+                                                           PCLKC0_0
+sd_dq_b[31:30]                  A24, A25                   URC_GPLL1T_IN, URC_GPLL1C_IN
+sd_dq_b[5:0]                    AA1, AB1, AC1, AD1, AE1,   configuration data D7 to D2
+                                AF2
+sd_dq_b[7:6]                    AB2, AC2                   SN/CSN, CS1N
+sd_dq_b[8]                      AB3                        DOUT/CSON
+lout_data[0]                    C25 (complement C26)       URC_GPLL0T_IN (URC_GPLL0C_IN)
+spi_sck, spi_mosi               K5, M6                     GR_PCLK7_1, GR_PCLK7_0
+rst_n                           N5                         PCLKC7_0
+lin_frame                       K2                         GR_PCLK6_0
+==============================  =========================  ===================================
+
+The PLL input pins are free of the PLLs, because both PLLs take clk_osc
+through the primary clock network. The configuration data pins of bank 8
+are unused in the master SPI mode of section 6, which takes only MISO, MOSI,
+CSSPIN and the dedicated clock ball.
+
 4 I/O settings
 ==============
 
@@ -297,8 +363,13 @@ checks and the engine constraints to pass. It also runs the check without
 the database, without the constraint file, without Yosys, on a top level that
 does not parse and on a top level with a port outside this plan.
 
-The constraints were placed and routed by nextpnr on two test tops with the
-ports of engine_top, one of them with both PLLs, the edge clocks and the DDR
-cells of both links. Every port was placed on its pin with its standard, the
-edge clocks took dedicated routes and ecppack packed the result. The full
-engine has not yet been placed with these constraints.
+The constraints were first placed and routed by nextpnr on two test tops
+with the ports of engine_top, one of them with both PLLs, the edge clocks and
+the DDR cells of both links. The whole engine was then placed and routed
+with them in runs 13 and 14 (*Routed runs with registered releases, holds
+and per-copy resets*, commits a5ba26c and 70197b1), where every port was
+placed on its pin with its standard and ecppack packed the result. The pin
+check passes all 20 checks on the constraints and the top level of commit
+34dffe1, and every pin, pad, bank and pin function in sections 1 to 3 was
+compared with the device database of the installed Trellis tree on that
+commit.
