@@ -95,11 +95,11 @@ The same levels hold from the end of configuration until the first clock
 edge, because the output and pin registers are initialized to them. The
 inputs are treated as follows while their domain is in reset. The SPI port
 counts no bit while ctrl is in reset, and a transaction that it sees only in
-part writes nothing (section 5.1). The input aligner takes no word while link_in is in reset, so a frame
-on the link then is neither received nor counted. The SDRAM read data is not
-sampled by a controller in reset. After an sdram reset the controller runs
-the SDRAM power-up sequence again (*Chirp-Scaling Engine: SDRAM Controller*,
-section 3.5).
+part writes nothing (section 5.1). The input aligner takes no word while
+link_in is in reset, so a frame on the link then is neither received nor
+counted. The SDRAM read data is not sampled by a controller in reset. After
+an sdram reset the controller runs the SDRAM power-up sequence again
+(*Chirp-Scaling Engine: SDRAM Controller*, section 3.5).
 
 2 SPI register port
 ===================
@@ -303,7 +303,7 @@ are both set. A load of the whole table takes about 0.3 s at 2.5 MHz.
 
 A window write is accepted only while the STATUS mirror shows every slot
 FREE, the core side of the crossing is out of reset and no earlier table
-message is still waiting to enter the crossing. Any other window write is
+or settings message is still waiting to enter the crossing. Any other window write is
 refused, counted in REFUSED_WRITES and raises INT_STATUS.REFUSED, and the
 load is spoiled, so its commit is refused. The stored table and TABLE_VALID
 are unchanged by a refused write. The core checks again that every slot is
@@ -514,8 +514,8 @@ The requests that meet on the settings and the take table are listed below.
    * - A take-table word and the seed table still storing the one before
      - The word waits in the ctrl to core crossing until the seed table has
        stored the one before, so words are stored in order and none is
-       lost. A window write made while an earlier table message is still
-       waiting to enter the crossing is refused as above.
+       lost. A window write made while an earlier table or settings message
+       is still waiting to enter the crossing is refused as above.
    * - A TABLE_ADDRESS write and the increment after a store
      - TABLE_ADDRESS is written only when no table message is under way,
        so the two never meet.

@@ -852,7 +852,7 @@ high, and not while the reset is high again.
 ==========  ====================================================  =================================
 Group       Pins                                                  Clock and reset
 ==========  ====================================================  =================================
-sdram       sd_clk_a, sd_clk_b, sd_cke, sd_cs_n, sd_ras_n,         clk_sdram,
+sdram       sd_clk_a, sd_clk_b, sd_cke, sd_cs_n, sd_ras_n,        clk_sdram,
             sd_cas_n, sd_we_n, sd_ba, sd_a                        fanout_sdram_controller.rst
 link_out    lout_clk, lout_frame, lout_data                       eclk_out, reset_link_out.rst
 ctrl        spi_miso, irq, fault                                  clk_ctrl, reset_ctrl.rst

@@ -302,7 +302,7 @@ The state of the unit and its protection are listed below.
 ================================================  =========================================
 State                                             Protection
 ================================================  =========================================
-Line positions, line phase, line-valid bits,     triplicated, voted every cycle
+Line positions, line phase, line-valid bits,      triplicated, voted every cycle
 position copies, reorder output valid
 Delay lines of 256 samples and more               parity per sample in the shared store
 Delay line of 128 samples                         parity per sample in a register chain
