@@ -14,7 +14,7 @@ RTL_FILES := $(sort $(wildcard rtl/*.v))
 
 UNIT_STAGES := unit-model unit-fft unit-link unit-sdram unit-sdram-model unit-reset unit-ctl
 
-.PHONY: FORCE all test lint model-test tools-test iq-small unit $(UNIT_STAGES) mutants tb-top pincheck synth pack units postvoter tmr \
+.PHONY: FORCE all test lint model-test tools-test iq-small unit $(UNIT_STAGES) mutants mutants-early mutants-netlist tb-top pincheck synth pack units postvoter tmr \
         model fault fault-engine fault-engine-short full spi-table iq pnr cdc ooc clean tables
 
 all: test
@@ -70,8 +70,18 @@ unit-reset:
 unit-ctl:
 	$(MAKE) -C tb/unit/ctl_smoke run
 
-mutants:
-	$(PYTHON) tools/mutate.py run --jobs $(JOBS)
+# Rows of the voter table are checked against the engine netlist of the
+# synth stage, so they wait for it while the other rows start at once
+NETLIST_ROWS := flow/postvoter_waivers.tsv
+
+mutants: mutants-early mutants-netlist
+
+mutants-early:
+	$(PYTHON) tools/mutate.py run --jobs $(JOBS) $(addprefix --except-file ,$(NETLIST_ROWS))
+
+mutants-netlist: $(BUILD)/synth/engine.json
+	$(PYTHON) tools/mutate.py run --jobs $(JOBS) $(addprefix --file ,$(NETLIST_ROWS)) \
+	    --netlist $(BUILD)/synth/engine.json
 
 tb-top: $(BUILD)/model/csar_model
 	$(MAKE) -C tb/top all BUILD=$(abspath $(BUILD))/tb MODEL=$(abspath $(BUILD))/model/csar_model

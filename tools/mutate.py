@@ -22,9 +22,19 @@ COLUMNS = ["id", "file", "anchor", "occurrence", "operator", "check", "status"]
 
 # A planted copy must still build before its check counts. A check that
 # fails on a copy that does not elaborate catches nothing.
+ELABORATE = ("verilator --lint-only -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps "
+             "-Isim/ecp5 -Irtl --top-module engine_top flow/lint.vlt rtl/*.v")
+
+# The synthesis rows build at LOG2N 8, and their check must ask for the same
+# size so that it reuses this netlist. At LOG2N 6 the phase wrap register and
+# its copies are removed, because no wrap can cut a segment there.
 BUILD_CHECKS = [
-    ("rtl/", "verilator --lint-only -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps "
-             "-Isim/ecp5 -Irtl --top-module engine_top flow/lint.vlt rtl/*.v"),
+    ("rtl/", ELABORATE),
+    ("flow/lint.vlt", ELABORATE),
+    ("flow/synth.tcl", "make synth LOG2N=8 BUILD=build"),
+    ("flow/postvoter_waivers.tsv",
+     "python3 -c \"import sys; sys.path.insert(0, 'tools'); import postvoter_check; "
+     "postvoter_check.load_waivers('flow/postvoter_waivers.tsv')\""),
 ]
 
 
@@ -116,6 +126,132 @@ def op_lpf_frequency(line):
     return line[:match.start()] + "%g MHZ" % value + line[match.end():]
 
 
+def op_synth_flatten(line):
+    # The copies stay apart only through their keep_hierarchy attributes, so
+    # clearing them lets synth_ecp5 flatten the copies and merge them
+    match = re.match(r"(\s*)(synth_ecp5\b.*)$", line)
+    if not match:
+        return None
+    return (match.group(1) + "setattr -mod -unset keep_hierarchy; "
+            "setattr -unset keep_hierarchy; " + match.group(2))
+
+
+# Top-level instances named by the voter table, each retargeted to the next
+WAIVER_RING = ["link", "sdram", "movers", "pass12", "pass3", "core_glue", "counters",
+               "sdram_to_core"]
+
+
+def _waiver_pattern(line, change):
+    pattern, tab, rest = line.partition("\t")
+    if not tab or not pattern.startswith("^"):
+        return None
+    changed = change(pattern)
+    if changed is None or changed == pattern:
+        return None
+    return changed + tab + rest
+
+
+def op_waiver_retarget(line):
+    def change(pattern):
+        match = re.match(r"\^\(?(?:\?:)?([a-z][a-z0-9_]*)\\\.", pattern)
+        if not match or match.group(1) not in WAIVER_RING:
+            return None
+        index = WAIVER_RING.index(match.group(1))
+        other = WAIVER_RING[(index + 1) % len(WAIVER_RING)]
+        return pattern[:match.start(1)] + other + pattern[match.end(1):]
+    return _waiver_pattern(line, change)
+
+
+def op_waiver_index(line):
+    def change(pattern):
+        match = re.search(r"\\d\+?", pattern)
+        if not match:
+            return None
+        return pattern[:match.start()] + "0" + pattern[match.end():]
+    return _waiver_pattern(line, change)
+
+
+def _group_end(pattern, start):
+    """Index of the parenthesis that closes the group opened at start."""
+    depth = 0
+    index = start
+    while index < len(pattern):
+        char = pattern[index]
+        if char == "\\":
+            index += 2
+            continue
+        if char == "[":
+            close = pattern.find("]", index + 1)
+            if close < 0:
+                return None
+            index = close + 1
+            continue
+        if char == "(":
+            depth += 1
+        elif char == ")":
+            depth -= 1
+            if depth == 0:
+                return index
+        index += 1
+    return None
+
+
+def _top_bars(pattern, start, end):
+    """Alternation bars at the top level of the group between start and end."""
+    bars = []
+    depth = 0
+    index = start + 1
+    while index < end:
+        char = pattern[index]
+        if char == "\\":
+            index += 2
+            continue
+        if char == "[":
+            index = pattern.find("]", index + 1) + 1
+            continue
+        if char == "(":
+            depth += 1
+        elif char == ")":
+            depth -= 1
+        elif char == "|" and depth == 0:
+            bars.append(index)
+        index += 1
+    return bars
+
+
+def op_waiver_alternative(line):
+    def change(pattern):
+        index = 0
+        while index < len(pattern):
+            char = pattern[index]
+            if char == "\\":
+                index += 2
+                continue
+            if char == "[":
+                index = pattern.find("]", index + 1) + 1
+                if index <= 0:
+                    return None
+                continue
+            if char == "(":
+                end = _group_end(pattern, index)
+                if end is None:
+                    return None
+                bars = _top_bars(pattern, index, end)
+                if bars:
+                    return pattern[:bars[-1]] + pattern[end:]
+            index += 1
+        return None
+    return _waiver_pattern(line, change)
+
+
+def op_vlt_rule(line):
+    match = re.match(r"(\s*lint_off\s+)(-rule\s+(\w+)\s+)?(.*)$", line)
+    if not match:
+        return None
+    rule = "UNUSED" if match.group(3) == "WIDTH" else "WIDTH"
+    return match.group(1) + "-rule " + rule + " " + match.group(4)
+
+
 OPERATORS = {
     "compare": op_compare,
     "plus-minus": op_plus_minus,
@@ -125,6 +261,11 @@ OPERATORS = {
     "lpf-site": op_lpf_site,
     "lpf-iotype": op_lpf_iotype,
     "lpf-frequency": op_lpf_frequency,
+    "synth-flatten": op_synth_flatten,
+    "waiver-retarget": op_waiver_retarget,
+    "waiver-index": op_waiver_index,
+    "waiver-alternative": op_waiver_alternative,
+    "vlt-rule": op_vlt_rule,
 }
 
 
@@ -241,7 +382,38 @@ def plant(row, work):
     return None
 
 
-def run_row(row, files, timeout):
+def run_limited(command, work, log, timeout):
+    """Exit status and seconds of a command in its own process group.
+
+    A time-out also stops the simulators that make started under it."""
+    start = time.time()
+    process = subprocess.Popen(command, shell=True, cwd=work, stdout=log,
+                               stderr=subprocess.STDOUT, start_new_session=True)
+    try:
+        code = process.wait(timeout=timeout)
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGKILL)
+        process.wait()
+        code = None
+    return code, time.time() - start
+
+
+def seed_netlist(netlist, work):
+    """Engine netlist and its input digest, linked into the copy's build folder.
+
+    make in the copy reuses them while the copy's synthesis inputs are those
+    the netlist was made from, and synthesizes again otherwise."""
+    target = os.path.join(work, "build", "synth")
+    os.makedirs(target, exist_ok=True)
+    for name in ("inputs.sha", "engine.json"):
+        source = os.path.join(os.path.dirname(netlist), name)
+        try:
+            os.link(source, os.path.join(target, name))
+        except OSError:
+            shutil.copy2(source, os.path.join(target, name))
+
+
+def run_row(row, files, timeout, netlist=None):
     work = os.path.join(ROOT, "build", "mutants", row["id"])
     shutil.rmtree(work, ignore_errors=True)
     for name in files:
@@ -252,32 +424,28 @@ def run_row(row, files, timeout):
         os.makedirs(os.path.dirname(target), exist_ok=True)
         shutil.copy2(source, target)
     os.makedirs(os.path.join(work, "build"), exist_ok=True)
+    if netlist:
+        seed_netlist(netlist, work)
     problem = plant(row, work)
     if problem:
         return False, "row %s: FAIL, %s in %s" % (row["id"], problem, row["file"])
-    for prefix, command in BUILD_CHECKS:
-        if not row["file"].startswith(prefix):
-            continue
-        result = subprocess.run(command, shell=True, cwd=work, capture_output=True, text=True)
-        if result.returncode != 0:
-            with open(work + ".log", "w") as log:
-                log.write(result.stdout + result.stderr)
-            return False, "row %s: FAIL, the planted copy does not build, see %s.log" % (
-                row["id"], work)
 
-    # The check runs in its own process group, so a time-out also stops the
-    # simulators that make started under it
-    start = time.time()
+    building = 0.0
     with open(work + ".log", "w") as log:
-        process = subprocess.Popen(row["check"], shell=True, cwd=work, stdout=log,
-                                   stderr=subprocess.STDOUT, start_new_session=True)
-        try:
-            code = process.wait(timeout=timeout)
-        except subprocess.TimeoutExpired:
-            os.killpg(process.pid, signal.SIGKILL)
-            process.wait()
-            code = None
-    seconds = time.time() - start
+        for prefix, command in BUILD_CHECKS:
+            if not row["file"].startswith(prefix):
+                continue
+            log.write("build: %s\n" % command)
+            log.flush()
+            code, seconds = run_limited(command, work, log, timeout)
+            building += seconds
+            if code != 0:
+                return False, "row %s: FAIL, the planted copy does not build, see %s.log" % (
+                    row["id"], work)
+
+        log.write("check: %s\n" % row["check"])
+        log.flush()
+        code, seconds = run_limited(row["check"], work, log, timeout)
     if code is None:
         return False, "row %s: FAIL, check timed out after %.0f s, see %s.log" % (
             row["id"], seconds, work)
@@ -287,16 +455,26 @@ def run_row(row, files, timeout):
         return False, "row %s: FAIL, fault survived: %s %s:%s, see %s.log" % (
             row["id"], row["operator"], row["file"], row["anchor"], work)
     shutil.rmtree(work, ignore_errors=True)
-    return True, "row %s: caught (%s, %s, %.0f s)" % (row["id"], row["operator"], row["file"],
-                                                     seconds)
+    built = ", build %.0f s" % building if building >= 1 else ""
+    return True, "row %s: caught (%s, %s, %.0f s%s)" % (row["id"], row["operator"], row["file"],
+                                                       seconds, built)
 
 
-def run(selected, timeout, jobs):
+def run(selected, timeout, jobs, only=(), skip=(), netlist=None):
     _, rows = read_tsv(TABLE)
     files = tracked_files()
+    if netlist:
+        netlist = os.path.abspath(netlist)
+        missing = [name for name in (netlist, os.path.join(os.path.dirname(netlist), "inputs.sha"))
+                   if not os.path.isfile(name)]
+        if missing:
+            print("run: no %s to seed the copies with" % missing[0])
+            return 1
     chosen = []
     for row in rows:
         if selected and row["id"] not in selected:
+            continue
+        if (only and row["file"] not in only) or row["file"] in skip:
             continue
         if row["status"] == "equivalent":
             print("row %s: listed as equivalent, not run" % row["id"])
@@ -310,7 +488,7 @@ def run(selected, timeout, jobs):
     caught = 0
     failed = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, jobs)) as pool:
-        futures = [pool.submit(run_row, row, files, timeout) for row in chosen]
+        futures = [pool.submit(run_row, row, files, timeout, netlist) for row in chosen]
         for future in concurrent.futures.as_completed(futures):
             passed, message = future.result()
             print(message, flush=True)
@@ -336,11 +514,18 @@ def main():
     run_parser.add_argument("--rows", nargs="*", default=[])
     run_parser.add_argument("--timeout", type=int, default=900)
     run_parser.add_argument("--jobs", type=int, default=1, help="rows run at once")
+    run_parser.add_argument("--file", action="append", default=[],
+                            help="run only the rows of these files")
+    run_parser.add_argument("--except-file", action="append", default=[],
+                            help="leave out the rows of these files")
+    run_parser.add_argument("--netlist",
+                            help="synthesized engine to seed each copy's build folder with")
     args = parser.parse_args()
     if args.command == "draw":
         draw(args.count, args.seed, args.file, args.operator)
         return 0
-    return run(set(args.rows), args.timeout, args.jobs)
+    return run(set(args.rows), args.timeout, args.jobs, set(args.file), set(args.except_file),
+               args.netlist)
 
 
 if __name__ == "__main__":
