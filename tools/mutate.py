@@ -284,16 +284,27 @@ def read_tsv(path):
 
 
 def write_table(rows):
+    for row in rows:
+        if any("\t" in row[name] or "\n" in row[name] for name in COLUMNS):
+            sys.exit("table: row %s holds a tab or a line break" % row["id"])
     with open(TABLE, "w") as handle:
         handle.write("\t".join(COLUMNS) + "\n")
         for row in rows:
             handle.write("\t".join(row[name] for name in COLUMNS) + "\n")
 
 
-def find_anchor(lines, anchor, occurrence):
+def anchor_of(path, text):
+    """The line, or the first field of a row of a tab-separated table, whose
+    other fields may be reworded and would break the planted-fault table."""
+    if path.endswith(".tsv"):
+        return text.split("\t")[0].strip()
+    return text.strip()
+
+
+def find_anchor(path, lines, anchor, occurrence):
     seen = 0
     for index, text in enumerate(lines):
-        if text.strip() == anchor:
+        if anchor_of(path, text) == anchor:
             if seen == occurrence:
                 return index
             seen += 1
@@ -341,8 +352,8 @@ def draw(count, seed, only, kinds):
         operator = rng.choice(operators)
         if OPERATORS[operator](text) is None:
             continue
-        anchor = text.strip()
-        occurrence = sum(1 for other in lines[:index] if other.strip() == anchor)
+        anchor = anchor_of(pool["file"], text)
+        occurrence = sum(1 for other in lines[:index] if anchor_of(pool["file"], other) == anchor)
         key = (pool["file"], anchor, str(occurrence))
         if key in taken:
             continue
@@ -370,7 +381,7 @@ def tracked_files():
 def plant(row, work):
     path = os.path.join(work, row["file"])
     lines = open(path).read().split("\n")
-    index = find_anchor(lines, row["anchor"], int(row["occurrence"]))
+    index = find_anchor(row["file"], lines, row["anchor"], int(row["occurrence"]))
     if index is None:
         return "anchor not found"
     mutated = OPERATORS[row["operator"]](lines[index])

@@ -229,6 +229,31 @@ def test_draw_keeps_to_operator():
     assert all(entry["anchor"].startswith("FREQUENCY") for entry in rows), rows
 
 
+
+def test_table_row_anchors_on_its_pattern():
+    folder = tempfile.mkdtemp()
+    saved = mutate.TABLE, mutate.POOLS, mutate.ROOT
+    os.makedirs(os.path.join(folder, "flow"))
+    with open(os.path.join(folder, "flow", "waivers.tsv"), "w") as handle:
+        handle.write("# comment\n^movers\\.held_valid$\topen\tTiles\tSingle valid bits.\n")
+    mutate.TABLE = os.path.join(folder, "table.tsv")
+    mutate.POOLS = os.path.join(folder, "pools.tsv")
+    mutate.ROOT = folder
+    with open(mutate.POOLS, "w") as handle:
+        handle.write("file\toperators\tcheck\nflow/waivers.tsv\twaiver-retarget\tfalse\n")
+    try:
+        with contextlib.redirect_stdout(io.StringIO()):
+            mutate.draw(1, 1, [], [])
+        header, rows = mutate.read_tsv(mutate.TABLE)
+        problem = mutate.plant(rows[0], folder)
+        planted = open(os.path.join(folder, "flow", "waivers.tsv")).read()
+    finally:
+        mutate.TABLE, mutate.POOLS, mutate.ROOT = saved
+    assert header == mutate.COLUMNS and len(rows) == 1, rows
+    assert rows[0]["anchor"] == "^movers\\.held_valid$" and rows[0]["status"] == "drawn", rows
+    assert problem is None and "^pass12\\.held_valid$\topen\tTiles" in planted, planted
+
+
 # ===========================================================================
 # Flow rows
 # ===========================================================================
@@ -239,7 +264,7 @@ def test_waiver_row_that_does_not_parse_is_not_a_catch():
         os.makedirs(os.path.dirname(os.path.join(root, name)), exist_ok=True)
         shutil.copy(os.path.join(mutate.ROOT, name), os.path.join(root, name))
     anchor = open(WAIVERS).read().split("\n")[-2]
-    entry = {"id": "1", "file": "flow/postvoter_waivers.tsv", "anchor": anchor.strip(),
+    entry = {"id": "1", "file": "flow/postvoter_waivers.tsv", "anchor": anchor.split("\t")[0],
              "occurrence": "0", "operator": "broken", "check": "false", "status": "drawn"}
     saved = mutate.ROOT
     mutate.ROOT = root
