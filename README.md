@@ -39,7 +39,8 @@ It lints the whole RTL, runs the model self-tests, the Python tests, the
 the unit testbenches (transform, phase and framing units bit-exact against
 the model, link, SDRAM, the SDRAM device model's self-test, movers,
 control, reset-synchronizer upsets), the
-eight planted faults of `tests/mutations/table.tsv`, all 17 cases of the
+planted faults of `tests/mutations/table.tsv` (12 rows run, one listed
+as equivalent), all 17 cases of the
 top-level testbench bit-exact against the model, a drawn subset of the
 engine upset campaign, synthesis of the whole engine at LOG2N 12, the logic
 of each unit against the requirements' table, the check of single
@@ -91,7 +92,7 @@ from the run records in `runs/`.
 | SECDED single errors corrected, doubles flagged | engine: 319 singles bit-exact, 10 of 16 doubles flagged and 6 never read | a5ba26c | met where read |
 | Single registers after voters                | 0 unlisted; 276 waived with their protection, 344 open (`make postvoter`) | ce4eb0f | open rows listed |
 | Three live copies of every copy module in the engine netlist | 10 modules, fft_tmr_reg 918 instances in 305 groups (`make tmr`) | a5ba26c | met   |
-| Planted faults caught by CI's checks         | 8 of 8 (transform, framing, sequencer, drain mover, SDRAM scheduler, two constraints), each planted copy linted first | ce4eb0f | met   |
+| Planted faults caught by CI's checks         | 12 of 12 run (transform, framing, sequencer, drain mover, SDRAM scheduler, two constraints, synthesis script, two voter-table rows, lint waivers), row 10 listed as equivalent, each planted copy built first | 10c71d9 | met   |
 | Synthesized netlist matches RTL (units)      | transform, multiplier and SDRAM controller, 8 cases | 92cf551, 6c74005 | met for those units |
 | Line coverage of the RTL (90 %)              | 92.4 % of 3,651 lines, nothing excluded (`make coverage`) | a403a0c | met   |
 | Four-state run, no unknown control output    | normal and reset_link_in: no unknown pin after reset, both bit-exact (`make fourstate`) | a403a0c | met |
@@ -264,11 +265,15 @@ its reason.
     `make spi-table` loads the whole table over SPI and passed (43 minutes,
     dcbe771 RTL), but is outside CI. CLOCK_LOSS_TIMEOUT now sets the
     monitor's loss time, tested in the link unit test only.
-15. **Planted faults** (8 rows, all caught, ce4eb0f) use the normal
-    top-level case only and have no pool in `flow/crossings.tsv`, the
-    synthesis script or the voter table. A planted RTL copy that does not
-    elaborate now fails its row, but a constraint row is judged by the pin
-    check alone.
+15. **Planted faults** (13 rows, 12 run and caught, row 10 equivalent,
+    10c71d9) check the top-level RTL with the normal case only, and
+    `flow/crossings.tsv` has no pool, because its bounds are checked only
+    against a routed log (`make cdc`, outside CI). A waiver widened in the
+    voter table or the lint waivers would pass every check of CI, so no
+    such fault is planted. Row 10 is equivalent on the netlist of 10c71d9
+    only. A constraint row is judged by the pin check alone. The synthesis
+    row adds a synthesis at LOG2N 8 (about 280 s) to the mutants stage,
+    and CI has not been timed since.
 16. **The multiplier blocks are simulated only in the netlist tests.** The
     core multipliers keep their product in the MULT18X18D output register,
     which is instantiated for synthesis only; RTL simulation uses a fabric
