@@ -15,7 +15,7 @@ RTL_FILES := $(sort $(wildcard rtl/*.v))
 UNIT_STAGES := unit-model unit-fft unit-link unit-sdram unit-sdram-model unit-reset unit-ctl
 
 .PHONY: FORCE all test lint model-test tools-test iq-small unit $(UNIT_STAGES) mutants mutants-early mutants-netlist tb-top pincheck synth pack units postvoter tmr \
-        model fault fault-engine fault-engine-short full spi-table iq pnr cdc ooc clean tables
+        model fault fault-units fault-engine fault-engine-short full spi-table iq pnr cdc ooc clean tables
 
 all: test
 
@@ -100,7 +100,10 @@ iq: $(BUILD)/model/csar_model
 	$(PYTHON) tools/iq_run.py --log2n 12 --model $(BUILD)/model/csar_model \
 	    --build $(BUILD)/iq12
 
-fault: fault-engine
+# The unit campaigns run whatever the engine campaign gives
+fault: fault-units fault-engine
+
+fault-units:
 	$(MAKE) -C tb/fault fault BUILD=$(abspath $(BUILD))/fault
 
 # Every copy bit of the engine flipped once in the top-level testbench
@@ -108,7 +111,7 @@ fault-engine: $(BUILD)/model/csar_model
 	$(MAKE) -C tb/fault engine BUILD=$(abspath $(BUILD))/fault MODEL=$(abspath $(BUILD))/model/csar_model TMR_COPIES='$(TMR_COPIES)'
 
 # Three 4,096 by 4,096 blocks at the sustained rate in Verilator, about
-# eight hours, with checkpoints (tb/full/Makefile has resume)
+# four hours, with checkpoints (tb/full/Makefile has resume)
 full: $(BUILD)/model/csar_model
 	$(MAKE) -C tb/full run BUILD=$(abspath $(BUILD))/full MODEL=$(abspath $(BUILD))/model/csar_model
 
@@ -118,12 +121,12 @@ spi-table: $(BUILD)/model/csar_model
 
 model:
 	command -v rumur >/dev/null || { echo "model: rumur is missing (apt-get install rumur)"; exit 1; }
-	$(MAKE) -C murphi model
+	$(MAKE) -C murphi model faults
 
 # ===========================================================================
 # Release checks, outside CI
 # ===========================================================================
-.PHONY: coverage fourstate netlist-engine
+.PHONY: coverage fourstate netlist-engine release
 
 # Line coverage of rtl/ under every top-level case, 90 % required
 coverage: $(BUILD)/model/csar_model
@@ -139,6 +142,15 @@ fourstate: $(BUILD)/model/csar_model
 netlist-engine: $(BUILD)/model/csar_model
 	$(PYTHON) tb/netlist/engine.py --build $(BUILD)/netlist-engine \
 	    --model $(BUILD)/model/csar_model
+
+# Every release run from a clean checkout, side by side, several hours.
+# The seeds are placed without copy moves, the flow that has routed.
+RELEASE_SEEDS ?= 1 2 3 4
+
+release:
+	$(MAKE) -k -j 8 iq model coverage fourstate netlist-engine fault full pnr \
+	    SEEDS="$(RELEASE_SEEDS)" COPY_RULES=; status=$$?; \
+	$(MAKE) -k cdc SEEDS="$(RELEASE_SEEDS)" || status=1; exit $$status
 
 # ===========================================================================
 # Implementation
@@ -222,6 +234,9 @@ COPY_PLACE := $(findstring regions,$(COPY_RULES))
 
 pnr: $(addprefix pnr-seed,$(SEEDS))
 
+# A seed whose routing does not converge is stopped and fails (status 124)
+PNR_TIMEOUT ?= 5400
+
 pnr-seed%: $(BUILD)/synth/engine.json
 	rm -rf $(BUILD)/pnr/seed$*
 	mkdir -p $(BUILD)/pnr/seed$*
@@ -234,7 +249,7 @@ pnr-seed%: $(BUILD)/synth/engine.json
 	rm -f $(BUILD)/pnr/seed$*/free.json
 	PLACEMENT_DUMP=$(BUILD)/pnr/seed$*/placement.tsv COPY_REGIONS=$(BUILD)/pnr/seed$*/regions.tsv \
 	COPY_RULES=$(COPY_RULES) COPY_BANDS=$(if $(COPY_PLACE),$(BUILD)/pnr/seed$*/bands.tsv) \
-	nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf constraints/engine.lpf \
+	timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf constraints/engine.lpf \
 	    --placer static --router router2 --seed $* \
 	    $(if $(COPY_PLACE),--pre-place flow/copy_constraints.py) \
 	    --pre-route flow/copy_regions.py --pre-route flow/dump_placement.py \
