@@ -210,23 +210,36 @@ COPY_RULES ?= regions,tiles
 # logic around them.
 COPY_PLACE := $(findstring regions,$(COPY_RULES))
 
+# Cell types fixed before placement (flow/block_place.py). Each multiplier
+# group takes one whole DSP block, at most 70 % of a row, and each memory a
+# run of neighbouring EBRs in one row, beside the logic that a first
+# placement put on their nets. Left to the static placer's legaliser, the
+# groups are split along the full middle rows and most seeds do not route
+# (runs/route_study.md). Empty turns it off.
+BLOCK_KINDS ?= MULT18X18D,DP16KD
+FREE_PLACE := $(COPY_PLACE)$(BLOCK_KINDS)
+
 pnr: $(addprefix pnr-seed,$(SEEDS))
 
 pnr-seed%: $(BUILD)/synth/engine.json
 	rm -rf $(BUILD)/pnr/seed$*
 	mkdir -p $(BUILD)/pnr/seed$*
-	$(if $(COPY_PLACE),nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf constraints/engine.lpf \
+	$(if $(FREE_PLACE),nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf constraints/engine.lpf \
 	    --placer static --router router2 --seed $* --no-route \
 	    --write $(BUILD)/pnr/seed$*/free.json -l $(BUILD)/pnr/seed$*/free.log > /dev/null)
+	$(if $(BLOCK_KINDS),$(PYTHON) tools/block_floorplan.py --json $(BUILD)/pnr/seed$*/free.json \
+	    --kinds $(BLOCK_KINDS) --out $(BUILD)/pnr/seed$*/block_groups.tsv > $(BUILD)/pnr/seed$*/block_groups.txt)
 	$(if $(COPY_PLACE),COPY_RULES= COPY_REGIONS=$(BUILD)/pnr/seed$*/bands.tsv \
 	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(BUILD)/pnr/seed$*/free.json --lpf constraints/engine.lpf \
 	    --no-pack --run flow/copy_regions.py -l $(BUILD)/pnr/seed$*/bands.log > /dev/null)
 	rm -f $(BUILD)/pnr/seed$*/free.json
 	PLACEMENT_DUMP=$(BUILD)/pnr/seed$*/placement.tsv COPY_REGIONS=$(BUILD)/pnr/seed$*/regions.tsv \
 	COPY_RULES=$(COPY_RULES) COPY_BANDS=$(if $(COPY_PLACE),$(BUILD)/pnr/seed$*/bands.tsv) \
+	BLOCK_GROUPS=$(BUILD)/pnr/seed$*/block_groups.tsv \
 	nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf constraints/engine.lpf \
 	    --placer static --router router2 --seed $* \
 	    $(if $(COPY_PLACE),--pre-place flow/copy_constraints.py) \
+	    $(if $(BLOCK_KINDS),--pre-place flow/block_place.py) \
 	    --pre-route flow/copy_regions.py --pre-route flow/dump_placement.py \
 	    --textcfg $(BUILD)/pnr/seed$*/engine.config --write $(BUILD)/pnr/seed$*/routed.json \
 	    --report $(BUILD)/pnr/seed$*/report.json --detailed-timing-report \

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# dsp_floorplan.py : multiplier groups to whole DSP blocks
+# block_floorplan.py : multiplier and block RAM groups kept together
 # ---------------------------------------------------------------------------
 import argparse
 import json
@@ -12,8 +12,11 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from congestion import read_placement  # noqa: E402
 
 BEL = re.compile(r"^X(\d+)/Y(\d+)/MULT18_(\d+)$")
+EBR = re.compile(r"^X(\d+)/Y(\d+)/EBR\d$")
 SITE = re.compile(r"^X(\d+)/Y(\d+)/")
 MEMBER = re.compile(r"^(.*\.)g_product\[(\d+)\]\.block$")
+SLICE = re.compile(r"^(.*)\.(\d+)\.(\d+)$")
+KINDS = ("MULT18X18D", "DP16KD")
 
 # The placer's own density target for its cell groups, applied to each
 # multiplier row so that no row is filled from end to end
@@ -155,10 +158,71 @@ def assign(groups, centres, pairs, share=ROW_SHARE):
 
 
 # ---------------------------------------------------------------------------
+# Block RAM
+# ---------------------------------------------------------------------------
+
+# Synthesis names the blocks of one memory NAME.ROW.COLUMN
+def memory_groups(names):
+    groups = {}
+    for name in names:
+        match = SLICE.match(name)
+        if not match:
+            raise ValueError("block RAM %s is not a NAME.ROW.COLUMN slice of a memory" % name)
+        groups.setdefault(match.group(1), []).append((int(match.group(2)), int(match.group(3)), name))
+    return {key: [name for _, _, name in sorted(members)] for key, members in groups.items()}
+
+
+def memory_sites(bels):
+    rows = {}
+    for bel in bels:
+        match = EBR.match(bel)
+        if not match:
+            raise ValueError("%s is not an EBR bel" % bel)
+        rows.setdefault(int(match.group(2)), []).append((int(match.group(1)), bel))
+    return {row: sorted(sites) for row, sites in rows.items()}
+
+
+# Largest memory first, each on the free run of neighbouring sites of one row
+# nearest its logic. A memory that finds no such run is spread over the
+# nearest free sites.
+def assign_memories(groups, centres, rows):
+    if sum(len(members) for members in groups.values()) > sum(len(sites) for sites in rows.values()):
+        raise ValueError("%d block RAMs do not fit %d sites"
+                         % (sum(len(m) for m in groups.values()), sum(len(s) for s in rows.values())))
+    free = {row: [True] * len(sites) for row, sites in rows.items()}
+    binding = {}
+    for key in sorted(groups, key=lambda key: (-len(groups[key]), key)):
+        members = groups[key]
+        (cx, cy), weight = centres[key]
+        best = None
+        for row, sites in rows.items():
+            for start in range(len(sites) - len(members) + 1):
+                if not all(free[row][start:start + len(members)]):
+                    continue
+                x = sum(site[0] for site in sites[start:start + len(members)]) / len(members)
+                value = weight * (abs(cx - x) + abs(cy - row))
+                if best is None or value < best[0]:
+                    best = (value, row, start)
+        if best is not None:
+            _, row, start = best
+            for offset, name in enumerate(members):
+                binding[name] = rows[row][start + offset][1]
+                free[row][start + offset] = False
+            continue
+        for name in members:
+            row, index = min(((row, index) for row, sites in rows.items()
+                              for index in range(len(sites)) if free[row][index]),
+                             key=lambda item: abs(cx - rows[item[0]][item[1]][0]) + abs(cy - item[0]))
+            binding[name] = rows[row][index][1]
+            free[row][index] = False
+    return binding
+
+
+# ---------------------------------------------------------------------------
 # Centres from a free placement
 # ---------------------------------------------------------------------------
 
-def group_centres(design, bels=None):
+def group_centres(design, bels=None, kinds=KINDS):
     top = next(module for module in design["modules"].values()
                if module.get("attributes", {}).get("top"))
     cells = top["cells"]
@@ -171,10 +235,17 @@ def group_centres(design, bels=None):
             raise ValueError("cell %s is not placed" % name)
         match = SITE.match(bel)
         sites[name] = (int(match.group(1)), int(match.group(2)))
-    multipliers = [name for name, cell in cells.items() if cell.get("type") == "MULT18X18D"]
-    if not multipliers:
-        raise ValueError("no MULT18X18D in the design")
-    groups = multiplier_groups(multipliers)
+    groups = {}
+    kind_of = {}
+    for kind, split in (("MULT18X18D", multiplier_groups), ("DP16KD", memory_groups)):
+        if kind not in kinds:
+            continue
+        names = [name for name, cell in cells.items() if cell.get("type") == kind]
+        if not names:
+            raise ValueError("no %s in the design" % kind)
+        for key, members in split(names).items():
+            groups[key] = members
+            kind_of[key] = kind
     owner = {name: key for key, members in groups.items() for name in members}
 
     bits = {}
@@ -190,7 +261,7 @@ def group_centres(design, bels=None):
         keys = {owner[name] for name in members if name in owner}
         for key in keys:
             for name in members:
-                if name in owner or cells[name].get("type") in ("DCCA", "TRELLIS_IO"):
+                if name in owner or cells[name].get("type") in KINDS + ("DCCA", "TRELLIS_IO"):
                     continue
                 totals[key][0] += sites[name][0]
                 totals[key][1] += sites[name][1]
@@ -200,29 +271,34 @@ def group_centres(design, bels=None):
         if count == 0:
             raise ValueError("group %s has no logic on its nets" % key)
         centres[key] = ((x / count, y / count), count)
-    return groups, centres
+    return groups, centres, kind_of
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--json", required=True, help="free placement from nextpnr --no-route --write")
     parser.add_argument("--placement", help="bels from flow/dump_placement.py in place of the design's own")
-    parser.add_argument("--out", required=True, help="group centres for flow/dsp_place.py")
+    parser.add_argument("--out", required=True, help="group centres for flow/block_place.py")
+    parser.add_argument("--kinds", default=",".join(KINDS), help="cell types to group")
     args = parser.parse_args()
     try:
         with open(args.json) as handle:
             design = json.load(handle)
         bels = read_placement(args.placement) if args.placement else None
-        groups, centres = group_centres(design, bels)
+        kinds = tuple(filter(None, args.kinds.split(",")))
+        if not kinds or not set(kinds) <= set(KINDS):
+            raise ValueError("kinds %s are not among %s" % (args.kinds, ", ".join(KINDS)))
+        groups, centres, kind_of = group_centres(design, bels, kinds)
     except (OSError, ValueError, KeyError, StopIteration, AttributeError, json.JSONDecodeError) as error:
-        print("dsp_floorplan: FAIL, %s" % (error or "no top module"))
+        print("block_floorplan: FAIL, %s" % (error or "no top module"))
         return 2
     with open(args.out, "w") as out:
         for key in sorted(groups):
             (x, y), weight = centres[key]
-            out.write("%s\t%.2f\t%.2f\t%d\t%s\n" % (key, x, y, weight, ",".join(groups[key])))
-            print("dsp_floorplan: %-60s %d multipliers, %4d loads, centre X%.1f/Y%.1f"
-                  % (key, len(groups[key]), weight, x, y))
+            out.write("%s\t%s\t%.2f\t%.2f\t%d\t%s\n"
+                      % (kind_of[key], key, x, y, weight, ",".join(groups[key])))
+            print("block_floorplan: %-10s %-60s %2d blocks, %4d loads, centre X%.1f/Y%.1f"
+                  % (kind_of[key], key, len(groups[key]), weight, x, y))
     return 0
 
 
