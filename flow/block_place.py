@@ -33,7 +33,7 @@ for kind in sorted(groups):
         continue
     listed = {name for members in groups[kind].values() for name in members}
     present = {name for name, cell in cells.items() if cell.type == kind}
-    if listed != present:
+    if not listed <= present or (kind == "MULT18X18D" and listed != present):
         raise RuntimeError("block_place: %s lists %d of type %s, the design has %d (%d differ)"
                            % (groups_path, len(listed), kind, len(present), len(listed ^ present)))
     if kind == "MULT18X18D":

@@ -222,7 +222,7 @@ def assign_memories(groups, centres, rows):
 # Centres from a free placement
 # ---------------------------------------------------------------------------
 
-def group_centres(design, bels=None, kinds=KINDS):
+def group_centres(design, bels=None, kinds=KINDS, smallest_memory=1):
     top = next(module for module in design["modules"].values()
                if module.get("attributes", {}).get("top"))
     cells = top["cells"]
@@ -244,6 +244,8 @@ def group_centres(design, bels=None, kinds=KINDS):
         if not names:
             raise ValueError("no %s in the design" % kind)
         for key, members in split(names).items():
+            if kind == "DP16KD" and len(members) < smallest_memory:
+                continue
             groups[key] = members
             kind_of[key] = kind
     owner = {name: key for key, members in groups.items() for name in members}
@@ -280,6 +282,8 @@ def main():
     parser.add_argument("--placement", help="bels from flow/dump_placement.py in place of the design's own")
     parser.add_argument("--out", required=True, help="group centres for flow/block_place.py")
     parser.add_argument("--kinds", default=",".join(KINDS), help="cell types to group")
+    parser.add_argument("--smallest-memory", type=int, default=1,
+                        help="memories of fewer blocks are left to the placer")
     args = parser.parse_args()
     try:
         with open(args.json) as handle:
@@ -288,7 +292,7 @@ def main():
         kinds = tuple(filter(None, args.kinds.split(",")))
         if not kinds or not set(kinds) <= set(KINDS):
             raise ValueError("kinds %s are not among %s" % (args.kinds, ", ".join(KINDS)))
-        groups, centres, kind_of = group_centres(design, bels, kinds)
+        groups, centres, kind_of = group_centres(design, bels, kinds, args.smallest_memory)
     except (OSError, ValueError, KeyError, StopIteration, AttributeError, json.JSONDecodeError) as error:
         print("block_floorplan: FAIL, %s" % (error or "no top module"))
         return 2

@@ -172,3 +172,23 @@ def test_memory_bad_input_fails():
             assert message in str(error), error
         else:
             raise AssertionError("%s was accepted" % message)
+
+
+def test_small_memories_left_out():
+    module = {"attributes": {"top": "00000000000000000000000000000001"}, "cells": {}}
+    cells = module["cells"]
+    for index in range(3):
+        cells["u_table.memory.0.%d" % index] = {"type": "DP16KD", "connections": {"DOA0": [10 + index]},
+                                                "attributes": {"NEXTPNR_BEL": "X%d/Y22/EBR%d" % (4 + 2 * index, index)}}
+        cells["u_table.sum%d" % index] = {"type": "TRELLIS_COMB", "connections": {"A": [10 + index]},
+                                          "attributes": {"NEXTPNR_BEL": "X%d/Y24/SLICEA.K0" % (4 + 2 * index)}}
+    cells["u_slot.memory.0.0"] = {"type": "DP16KD", "connections": {"DOA0": [20]},
+                                  "attributes": {"NEXTPNR_BEL": "X40/Y46/EBR0"}}
+    cells["u_slot.load"] = {"type": "TRELLIS_FF", "connections": {"DI": [20]},
+                            "attributes": {"NEXTPNR_BEL": "X41/Y46/SLICEA.FF0"}}
+    design = {"modules": {"engine_top": module}}
+    groups, centres, kinds = block_floorplan.group_centres(design, kinds=("DP16KD",))
+    assert sorted(groups) == ["u_slot.memory", "u_table.memory"]
+    assert centres["u_table.memory"] == ((6.0, 24.0), 3)
+    groups, centres, kinds = block_floorplan.group_centres(design, kinds=("DP16KD",), smallest_memory=2)
+    assert sorted(groups) == ["u_table.memory"] and kinds["u_table.memory"] == "DP16KD"
