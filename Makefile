@@ -211,12 +211,14 @@ COPY_RULES ?= regions,tiles
 COPY_PLACE := $(findstring regions,$(COPY_RULES))
 
 # Cell types fixed before placement (flow/block_place.py). Each multiplier
-# group takes one whole DSP block, at most 70 % of a row, and each memory a
-# run of neighbouring EBRs in one row, beside the logic that a first
-# placement put on their nets. Left to the static placer's legaliser, the
-# groups are split along the full middle rows and most seeds do not route
-# (runs/route_study.md). Empty turns it off.
+# group takes one whole DSP block, at most 70 % of a row, and each memory of
+# at least BLOCK_SMALLEST_MEMORY blocks a run of neighbouring EBRs in one
+# row, beside the logic that a first placement put on their nets. Left to
+# the static placer's legaliser, the groups are split along the full middle
+# rows and most seeds do not route. Fixing the small memories as well
+# crowded the input link on seed 4 (runs/route_study.md). Empty turns it off.
 BLOCK_KINDS ?= MULT18X18D,DP16KD
+BLOCK_SMALLEST_MEMORY ?= 8
 FREE_PLACE := $(COPY_PLACE)$(BLOCK_KINDS)
 
 pnr: $(addprefix pnr-seed,$(SEEDS))
@@ -228,7 +230,8 @@ pnr-seed%: $(BUILD)/synth/engine.json
 	    --placer static --router router2 --seed $* --no-route \
 	    --write $(BUILD)/pnr/seed$*/free.json -l $(BUILD)/pnr/seed$*/free.log > /dev/null)
 	$(if $(BLOCK_KINDS),$(PYTHON) tools/block_floorplan.py --json $(BUILD)/pnr/seed$*/free.json \
-	    --kinds $(BLOCK_KINDS) --out $(BUILD)/pnr/seed$*/block_groups.tsv > $(BUILD)/pnr/seed$*/block_groups.txt)
+	    --kinds $(BLOCK_KINDS) --smallest-memory $(BLOCK_SMALLEST_MEMORY) \
+	    --out $(BUILD)/pnr/seed$*/block_groups.tsv > $(BUILD)/pnr/seed$*/block_groups.txt)
 	$(if $(COPY_PLACE),COPY_RULES= COPY_REGIONS=$(BUILD)/pnr/seed$*/bands.tsv \
 	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(BUILD)/pnr/seed$*/free.json --lpf constraints/engine.lpf \
 	    --no-pack --run flow/copy_regions.py -l $(BUILD)/pnr/seed$*/bands.log > /dev/null)

@@ -325,3 +325,34 @@ lines of a tile can reach two copies, which the vote does not mask. The
 upset campaigns of the testbench flip one bit at a time and do not cover
 that case. The requirement that the routed placement keeps the copies apart
 is therefore not met.
+
+3 Multipliers and block RAM
+===========================
+
+The static placer's legaliser places each multiplier and block RAM by a
+square search around its solver position. The block rows are 24 tiles
+apart, so the legaliser fills the middle multiplier row (58) from end to
+end, splits the four multipliers of a complex multiplier over up to 110
+columns, and spreads the blocks of a large memory along a full block RAM
+row. The buses between the parts of one group then run along a band a few
+rows tall, and routing converged on one seed in four (*Routability of the
+whole engine: split multiplier and memory groups*). ``make pnr`` therefore fixes these
+blocks before its second placement by the rules below, where a group's
+centre is the mean position of the logic on its nets in the first
+placement.
+
+=============  ==============================================  ============================================  ===========================
+Cells          Group                                           Sites                                         Limit
+=============  ==============================================  ============================================  ===========================
+Multipliers    the four ``g_product[N].block`` of one complex  one whole DSP block (``MULT18_0``, ``_1``,    70 % of each multiplier row
+               multiplier, or the two of a weight              ``_4``, ``_5``) or one half, nearest the
+                                                               centre
+Block RAM      the ``NAME.ROW.COLUMN`` blocks of one memory    a run of neighbouring EBRs in one row,        none at 82 % use
+               of 8 or more blocks                             nearest the centre, largest memory first
+=============  ==============================================  ============================================  ===========================
+
+The blocks are bound at user strength, so neither the placer nor its
+refinement moves them, and the placer puts the logic around them. The
+memories of fewer than eight blocks are left to the placer, because fixing
+them as well crowded the input link's staging memories and their logic into
+the left edge on seed 4. ``BLOCK_KINDS=`` turns the rules off.

@@ -71,6 +71,12 @@ flow has not yet finished a routed run, so the routed figures below were
 made with `COPY_RULES=` (no copy moves), as runs 13 and 14 of
 runs/pnr_eighth.md record.
 
+Before its second placement, `make pnr` also fixes each multiplier group in
+a whole DSP block and each memory of eight or more block RAMs on one run of
+neighbouring EBRs, beside the logic that a free first placement put on
+their nets (`BLOCK_KINDS`, *Chirp-Scaling Engine: Floorplan*, section 3).
+Without it, routing converged on one seed in four (runs/route_study.md).
+
 `build/` holds every product and is never committed.
 
 ## Status
