@@ -166,7 +166,12 @@ its reason.
    overused wires and then rose again, and were stopped after 47 to 69
    iterations. With the vote held in every copy (run 13a, 78 % of the logic
    cells) no seed routed. With the tile rule and slice splits of run 11,
-   router2 still had 11,895 to 42,647 overused wires after 35 minutes.
+   router2 still had 11,895 to 42,647 overused wires after 35 minutes. The
+   static placer's legaliser splits multiplier groups along the full middle
+   multiplier row and large memories along full block RAM rows. With those
+   blocks fixed before placement, three seeds in four routed on the netlist
+   of 34dffe1 (runs 15 to 17, runs/route_study.md), and the seed left over
+   stalled beside the input link's staging or on a spread memory.
 3. **The copies are not in separate regions on a routed run.** The three
    copies of each control unit must lie in three disjoint regions (three
    bands per clock domain), and no two copies of a register bit may share a
