@@ -55,7 +55,7 @@ Runs outside CI, each rebuilding its results from committed files:
 |-----------------|---------------------------------------------------------------------|
 | `make iq`       | 4,096 by 4,096 image quality, model against float reference, into `runs/iq/` |
 | `make model`    | both Murphi models (Debian package rumur)                           |
-| `make pnr`      | synthesis, place and route (`SEEDS="1 2"` side by side), copy moves of `COPY_RULES`, failing-path and hold report, copy placement check and picture, compressed bitstream, summary |
+| `make pnr`      | synthesis, place and route (`SEEDS="1 2"` side by side), multiplier and memory groups fixed by `BLOCK_KINDS`, copy moves of `COPY_RULES`, failing-path and hold report, copy placement check and picture, compressed bitstream, summary |
 | `make full`     | three 4,096 by 4,096 blocks through the engine in Verilator at the sustained input rate, bit-exact at the pins against the model, block period, step times, SDRAM efficiency and input staging fill, about four hours, with a checkpoint every 5 minutes and `make -C tb/full resume` (runs/full_block.md) |
 | `make spi-table` | the normal top-level case with the whole take table loaded over SPI at 2.5 MHz, bit-exact against the model, about 45 minutes |
 | `make cdc`      | routed delay of every clock-domain pair against `flow/crossings.tsv`, after `make pnr` |
@@ -71,6 +71,12 @@ places each seed twice (*Chirp-Scaling Engine: Floorplan*, section 2). That
 flow has not yet finished a routed run, so the routed figures below were
 made with `COPY_RULES=` (no copy moves), as runs 13 and 14 of
 runs/pnr_eighth.md record.
+
+Before its second placement, `make pnr` also fixes each multiplier group in
+a whole DSP block and each memory of eight or more block RAMs on one run of
+neighbouring EBRs, beside the logic that a free first placement put on
+their nets (`BLOCK_KINDS`, *Chirp-Scaling Engine: Floorplan*, section 3).
+Without it, routing converged on one seed in four (runs/route_study.md).
 
 `build/` holds every product and is never committed.
 
@@ -161,7 +167,12 @@ its reason.
    overused wires and then rose again, and were stopped after 47 to 69
    iterations. With the vote held in every copy (run 13a, 78 % of the logic
    cells) no seed routed. With the tile rule and slice splits of run 11,
-   router2 still had 11,895 to 42,647 overused wires after 35 minutes.
+   router2 still had 11,895 to 42,647 overused wires after 35 minutes. The
+   static placer's legaliser splits multiplier groups along the full middle
+   multiplier row and large memories along full block RAM rows. With those
+   blocks fixed before placement, three seeds in four routed on the netlist
+   of 34dffe1 (runs 15 to 17, runs/route_study.md), and the seed left over
+   stalled beside the input link's staging or on a spread memory.
 3. **The copies are not in separate regions on a routed run.** The three
    copies of each control unit must lie in three disjoint regions (three
    bands per clock domain), and no two copies of a register bit may share a
