@@ -54,8 +54,8 @@ Runs outside CI, each rebuilding its results from committed files:
 | Target          | What it does                                                        |
 |-----------------|---------------------------------------------------------------------|
 | `make iq`       | 4,096 by 4,096 image quality, model against float reference, into `runs/iq/` |
-| `make model`    | both Murphi models (Debian package rumur)                           |
-| `make pnr`      | synthesis, place and route (`SEEDS="1 2"` side by side), multiplier and memory groups fixed by `BLOCK_KINDS`, copy moves of `COPY_RULES`, failing-path and hold report, copy placement check and picture, compressed bitstream, summary |
+| `make model`    | both Murphi models and their broken variants (Debian package rumur) |
+| `make pnr`      | synthesis, place and route (`SEEDS="1 2"` side by side), multiplier and memory groups fixed by `BLOCK_KINDS`, copy moves of `COPY_RULES`, failing-path and hold report, copy placement check and picture, compressed bitstream, summary; a seed still routing after `PNR_TIMEOUT` (5,400 s) fails |
 | `make full`     | three 4,096 by 4,096 blocks through the engine in Verilator at the sustained input rate, bit-exact at the pins against the model, block period, step times, SDRAM efficiency and input staging fill, about four hours, with a checkpoint every 5 minutes and `make -C tb/full resume` (runs/full_block.md) |
 | `make spi-table` | the normal top-level case with the whole take table loaded over SPI at 2.5 MHz, bit-exact against the model, about 45 minutes |
 | `make cdc`      | routed delay of every clock-domain pair against `flow/crossings.tsv`, after `make pnr` |
@@ -65,6 +65,7 @@ Runs outside CI, each rebuilding its results from committed files:
 | `make fourstate` | normal and link-reset cases under Icarus, unknowns counted on every control pin after reset |
 | `make netlist-engine` | the synthesized engine at LOG2N 6 in the top-level testbench, normal case |
 | `python3 tb/netlist/run.py` | synthesized transform and SDRAM controller against their RTL |
+| `make release`  | every run above except `spi-table` and `ooc-fft`, side by side, with `pnr` on seeds 1 to 4 without copy moves and `cdc` after it, about five hours (runs/release_1_0.md) |
 
 `make pnr` applies both copy rules with `COPY_RULES=regions,tiles`, which
 places each seed twice (*Chirp-Scaling Engine: Floorplan*, section 2). That
