@@ -24,8 +24,9 @@ The units of run 13 seed 1 (*Routed runs with registered releases, holds
 and per-copy resets*, commit a5ba26c, ``COPY_RULES=``) were placed as
 listed below. The columns and rows span the 10th to the 90th percentile of
 each unit's logic, block RAM and multiplier cells in tile coordinates, with
-row 0 at the top of the die. The placement picture of that run is
-``runs/placement.png``. The placer chooses these positions itself, so they
+row 0 at the top of the die. ``runs/placement.png`` holds the placement
+picture of seed 1 of the release run (*Release 1.0 Runs*, commit d560401),
+which fixes the multiplier and memory groups first (section 3). The placer chooses these positions itself, so they
 move from seed to seed and from run to run.
 
 ==========================================  ======  =========  =======  =========================================

@@ -71,15 +71,44 @@ Runs outside CI, each rebuilding its results from committed files:
 places each seed twice (*Chirp-Scaling Engine: Floorplan*, section 2). That
 flow has not yet finished a routed run, so the routed figures below were
 made with `COPY_RULES=` (no copy moves), as runs 13 and 14 of
-runs/pnr_eighth.md record.
+runs/pnr_eighth.md and the release run record.
 
 Before its second placement, `make pnr` also fixes each multiplier group in
 a whole DSP block and each memory of eight or more block RAMs on one run of
 neighbouring EBRs, beside the logic that a free first placement put on
 their nets (`BLOCK_KINDS`, *Chirp-Scaling Engine: Floorplan*, section 3).
-Without it, routing converged on one seed in four (runs/route_study.md).
+Without it, routing converged on one seed in four, and with it on three
+(runs/route_study.md, runs/release_1_0.md).
 
 `build/` holds every product and is never committed.
+
+## Release 1.0
+
+Release 1.0 is commit RELEASE_COMMIT. Its release runs were made from clean
+checkouts: the simulations, campaigns and models on 34dffe1 and the place
+and route on d560401, both with the release's RTL, constraints, models and
+testbenches (runs/release_1_0.md). The figures of the status table below
+come from those runs where their commit is 34dffe1 or d560401.
+
+Met at the release: the image quality, the 17 top-level cases bit-exact,
+FULL_MET_TEXTline coverage (92.6 %), the four-state run, the Murphi models,
+every single upset of the engine's copies masked, hold on every clock, the
+routed crossing bounds and the image size. Not met, each with its reason
+under known issues:
+
+- Whole-device timing. Three rounds of fixes from the path reports (runs
+  10, 12 and 13 of runs/pnr_seventh.md and runs/pnr_eighth.md) and a
+  fourth on the phase rotator (run 14) have left core, sdram and link_in
+  short of 90, 125 and 100 MHz on every routed seed. By the requirements'
+  rule the release goes on with these clocks listed as missed. The best
+  figures are 88.6, 110.2 and 104.7 MHz (run 13 seed 1, a5ba26c), and
+  86.8, 97.5 and 112.3 MHz on the release run's seeds.
+- Routing on every seed (three of four route on the release flow).
+- The copies in separate regions on a routed run.
+- Removal of an upset in one cycle (77 copy bits stay apart from their
+  peers until their unit next loads).
+- The netlist smoke test of the whole engine, whose back door no longer
+  fits the netlist.
 
 ## Status
 
@@ -89,20 +118,20 @@ from the run records in `runs/`.
 
 | Target                                       | Figure                                        | Commit  | State |
 |----------------------------------------------|-----------------------------------------------|---------|-------|
-| PSLR within 0.2 dB of the float reference    | worst difference 0.06 dB (azimuth)            | 91f6577 | met   |
-| ISLR within 0.2 dB of the float reference    | worst difference 0.01 dB                      | 91f6577 | met   |
-| Resolution within 3 %                        | worst difference 0.04 %                       | 91f6577 | met   |
-| Seed expansion phase error (0.01 rad)        | 2.2e-5 rad                                    | 91f6577 | met   |
-| RTL bit-exact with the model, short blocks   | 17 of 17 top-level cases exact at LOG2N 6     | 70197b1 | met   |
-| Every triplicated bit of the engine flipped in the top-level testbench | 12,612 copy bits in 96 one-copy batches, all masked, 77 not removed before the case ended; with the vote held in every copy all 12,612 removed within 76 ns, at 4,365 LUTs (runs/fault_engine.md) | a5ba26c, c0bde76 | masked; removal missed |
-| Unit upset campaigns                         | 19 of 19 campaigns pass, every upset masked       | c7e032f | met for the units tested |
-| SECDED single errors corrected, doubles flagged | engine: 319 singles bit-exact, 10 of 16 doubles flagged and 6 never read | a5ba26c | met where read |
-| Single registers after voters                | 0 unlisted; 276 waived with their protection, 344 open (`make postvoter`) | ce4eb0f | open rows listed |
-| Three live copies of every copy module in the engine netlist | 10 modules, fft_tmr_reg 918 instances in 305 groups (`make tmr`) | a5ba26c | met   |
-| Planted faults caught by CI's checks         | 12 of 12 run (transform, framing, sequencer, drain mover, SDRAM scheduler, two constraints, synthesis script, two voter-table rows, lint waivers), row 10 listed as equivalent, each planted copy built first | 10c71d9 | met   |
+| PSLR within 0.2 dB of the float reference    | worst difference 0.06 dB (azimuth)            | 34dffe1 | met   |
+| ISLR within 0.2 dB of the float reference    | worst difference 0.01 dB                      | 34dffe1 | met   |
+| Resolution within 3 %                        | worst difference 0.04 %                       | 34dffe1 | met   |
+| Seed expansion phase error (0.01 rad)        | 2.2e-5 rad                                    | 34dffe1 | met   |
+| RTL bit-exact with the model, short blocks   | 17 of 17 top-level cases exact at LOG2N 6 (`make coverage`, and CI) | 34dffe1 | met   |
+| Every triplicated bit of the engine flipped in the top-level testbench | 12,612 copy bits in 96 one-copy batches, all masked, 77 not removed before the case ended; with the vote held in every copy all 12,612 removed within 76 ns, at 4,365 LUTs (runs/fault_engine.md) | 34dffe1, c0bde76 | masked; removal missed |
+| Unit upset campaigns                         | 19 of 19 campaigns pass, 9,264 copy bits masked, 1,034 SECDED errors as required | 34dffe1 | met for the units tested |
+| SECDED single errors corrected, doubles flagged | engine: 319 singles bit-exact, 10 of 16 doubles flagged and 6 never read | 34dffe1 | met where read |
+| Single registers after voters                | 0 unlisted; 279 waived with their protection, 343 open (`make postvoter`) | b63fb90 | open rows listed |
+| Three live copies of every copy module in the engine netlist | 10 modules, fft_tmr_reg 918 instances in 305 groups (`make tmr`) | b63fb90 | met   |
+| Planted faults caught by CI's checks         | 12 of 12 run (transform, framing, sequencer, drain mover, SDRAM scheduler, two constraints, synthesis script, two voter-table rows, lint waivers), row 10 listed as equivalent, each planted copy built first | 10c71d9, b63fb90 | met   |
 | Synthesized netlist matches RTL (units)      | transform, multiplier and SDRAM controller, 8 cases | 92cf551, 6c74005 | met for those units |
-| Line coverage of the RTL (90 %)              | 92.4 % of 3,651 lines, nothing excluded (`make coverage`) | a403a0c | met   |
-| Four-state run, no unknown control output    | normal and reset_link_in: no unknown pin after reset, both bit-exact (`make fourstate`) | a403a0c | met |
+| Line coverage of the RTL (90 %)              | 92.6 % of 3,631 lines, nothing excluded (`make coverage`) | 34dffe1 | met   |
+| Four-state run, no unknown control output    | normal and reset_link_in: no unknown pin after reset, both bit-exact (`make fourstate`) | 34dffe1 | met |
 | Netlist smoke test of the whole engine       | normal case bit-exact on the synthesized engine at LOG2N 6 (`make netlist-engine`); a planted netlist fault caught on c170fb4 | 9fb4d50 | met, not repeated |
 | Transform alone at 120 MHz (core 90 MHz)     | 128.5 to 136.1 MHz, 3 seeds                   | 92cf551 | met   |
 | Phase units alone at 120 MHz                 | 135.3 to 141.7 MHz, 3 seeds                   | 36134f9 | met   |
@@ -115,14 +144,14 @@ from the run records in `runs/`.
 | Full-length blocks bit-exact at the pins     | three 4,096 by 4,096 blocks in steady state: 12,288 of 12,288 lines (runs/full_block.md) | 39e075d | met   |
 | Block period 0.7 s                           | 700.000 ms pass 1 to pass 1 for blocks 1 to 3; passes 1 and 2 373.1 to 403.2 ms, drain 448.2 to 449.3 ms | 39e075d | met   |
 | Take table loaded over SPI at 2.5 MHz        | whole table, normal case bit-exact (`make spi-table`, 43 minutes) | dcbe771 RTL | met   |
-| Murphi slot and scheduler models             | 1,644,530 and 399,788 states, 12 broken variants caught | 9283e7d | met, two slots |
-| Whole device routed, every clock met         | run 13 seed 1: core 88.6, sdram 110.2 MHz missed, link_in 104.7, link_out 102.9, ctrl 71.5 MHz met; seeds 2 to 4 did not route. Run 14 seed 1: core 82.6, sdram 102.1, link_in 86.3 MHz missed (runs/pnr_eighth.md) | a5ba26c, 70197b1 | missed |
-| Hold, worst slack per clock                  | 0.407 ns on every clock of run 13 seed 1, no negative endpoint, agreeing with nextpnr | a5ba26c | met   |
-| Routed crossing delays (`make cdc`)          | 18 of 18 clock pairs within their bounds, the board reset and SDRAM pins included (run 13 seed 1) | a5ba26c | met   |
+| Murphi slot and scheduler models             | 1,644,530 and 399,788 states, 12 of 12 broken variants caught | 34dffe1 | met, two slots |
+| Whole device routed, every clock met         | release run, seeds 1, 3 and 4 routed: core 86.8, 78.7, 82.6; sdram 90.8, 89.6, 97.5; link_in 73.0, 112.3, 79.2 MHz; link_out and ctrl met; seed 2 did not route (runs/release_1_0.md). Best: run 13 seed 1, core 88.6, sdram 110.2, link_in 104.7 MHz (runs/pnr_eighth.md) | d560401, a5ba26c | missed |
+| Hold, worst slack per clock                  | 0.407 ns on every clock of release seeds 1, 3 and 4, no negative endpoint, agreeing with nextpnr | d560401 | met   |
+| Routed crossing delays (`make cdc`)          | 16 of 16 crossings within their bounds on release seeds 1, 3 and 4, the board reset and SDRAM pins included | d560401 | met   |
 | Logic against the requirements' unit table   | 58,141 LUT equivalents in synthesis, 61,253 logic cells after packing (73.2 %); each unit in the table below | 70197b1 | estimates, see table |
 | EBR, multipliers, PLLs                       | 171 of 208, 96 of 156, 2 of 4                 | 70197b1 | within device |
-| Compressed image in the 16 Mbit flash slot   | 13,626,272 bits (run 13 seed 1)               | a5ba26c | met   |
-| Copies in separate regions after routing     | no routed run with the copy rules; without moves 42 region groups overlap and 1,201 of 1,450 register bits share a tile (run 13 seed 1) | a5ba26c | missed |
+| Compressed image in the 16 Mbit flash slot   | 13,545,208 to 13,601,000 bits (release seeds 1, 3 and 4) | d560401 | met   |
+| Copies in separate regions after routing     | no routed run with the copy rules; without moves every one of 42 region groups has an overlapping pair and 1,199 to 1,216 of 1,450 register bits share a tile (release seeds 1, 3 and 4) | d560401 | missed |
 
 The logic of each unit, from `make units` on the synthesized engine of
 70197b1, is listed below against the estimates of the requirements' unit
@@ -153,27 +182,26 @@ its reason.
    stages in the queues and pass 3), seed 1 of run 13 (a5ba26c) reached core
    88.6 MHz against 90 and sdram 110.2 against 125, with link_in met at
    104.7 (run 12 best: 77.3, 100.9 and 102.7). Its remaining core misses
-   (12 endpoints, -0.18 ns) ran from the range valid through the phase
-   rotator's start into its 48-bit adders, which 70197b1 takes off the carry
-   chains. Seed 1 of run 14 (70197b1) placed differently and reached core
-   82.6, sdram 102.1 and link_in 86.3 MHz, its misses being the twiddle
-   ROM's repair, the staging view select, the link aligner into the
-   deframer, and the crossing queues' local reset stages, all 84 to 90 %
-   route. The sdram clock has now had four fix rounds (registered
-   controller ports, local reset trees, registered staging views,
-   registered releases and holds), and its best figure is 110.2 MHz. Hold
-   is met on every clock.
-2. **Routing does not converge on every seed.** Seed 1 of run 13 routed
-   in 65 router2 iterations, but seeds 2 to 4 reached 470 to 1,728
-   overused wires and then rose again, and were stopped after 47 to 69
-   iterations. With the vote held in every copy (run 13a, 78 % of the logic
-   cells) no seed routed. With the tile rule and slice splits of run 11,
-   router2 still had 11,895 to 42,647 overused wires after 35 minutes. The
-   static placer's legaliser splits multiplier groups along the full middle
-   multiplier row and large memories along full block RAM rows. With those
-   blocks fixed before placement, three seeds in four routed on the netlist
-   of 34dffe1 (runs 15 to 17, runs/route_study.md), and the seed left over
-   stalled beside the input link's staging or on a spread memory.
+   ran from the range valid through the phase rotator's start into its
+   48-bit adders, which 70197b1 takes off the carry chains. On that
+   netlist, the release's, seed 1 of the stock flow reached core 82.6,
+   sdram 102.1 and link_in 86.3 MHz, and the release flow's seeds 1, 3 and
+   4 reached core 78.7 to 86.8, sdram 89.6 to 97.5 and link_in 73.0 to
+   112.3 MHz (runs/release_1_0.md). The misses are long routes between the
+   input link's counters, deframer and staging, the ingest mover and the
+   crossing queues' local reset stages, 84 to 90 % route, and they move
+   with the placement. The sdram clock has had four fix rounds and the
+   core clock three, so the release goes on with both listed as missed.
+   Hold is met on every clock.
+2. **Routing does not converge on every seed.** The static placer's
+   legaliser splits multiplier groups along the full middle multiplier row
+   and large memories along full block RAM rows (runs/route_study.md). With
+   those groups fixed before placement, the default of `make pnr` since
+   d560401, three seeds in four route; seed 2 of the release run fell to 212
+   overused wires and rose again, stalled beside the input link's staging
+   and the ingest mover. Without them one seed in four routed (runs 13, 14
+   and the release run on 34dffe1). With the vote held in every copy (run
+   13a, 78 % of the logic cells) no seed routed.
 3. **The copies are not in separate regions on a routed run.** The three
    copies of each control unit must lie in three disjoint regions (three
    bands per clock domain), and no two copies of a register bit may share a
@@ -192,7 +220,8 @@ its reason.
    tile rule alone moved about 2,100 register copies apart on each seed of
    run 11 (2 to 22 left in a shared tile), but that run did not route (item
    2). The default of `make pnr` is the two-placement flow, which has not
-   finished a routed run.
+   finished a routed run, and it has not been tried with the fixed
+   multiplier and memory groups.
 4. **Logic use is over the requirements' estimates** (58,141 LUT
    equivalents, 61,253 logic cells after packing, 73.2 % of the device,
    70197b1; table above). The transforms, phase units and control copies are
@@ -235,7 +264,8 @@ its reason.
    long load intervals was not tried. The register file's rings take up to
    15 cycles, as before.
 8. **The engine upset campaign fails its removal check.** The full campaign
-   on a5ba26c flipped 12,612 copy bits in 96 one-copy batches and every one
+   on a5ba26c, and again on the release tree 34dffe1 with the same figures,
+   flipped 12,612 copy bits in 96 one-copy batches and every one
    was masked at the outputs, but 77 bits (rotator markers, position and
    valid copies of the pass 1 and 2 transforms and reorder buffers, one
    pass 3 position copy, flipped at 958 to 1,500 µs) still differed from

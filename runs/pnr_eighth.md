@@ -62,8 +62,9 @@ seed table's port commands (76 to 119), the crossing queues' voted resets
 The start of the phase rotator headed the carry chains of its two 48-bit
 adders, which run 14 removes by forming both sums ahead.
 
-The placement picture of run 13 seed 1, one colour per top-level unit, is
-`runs/placement.png`.
+The placement picture of run 13 seed 1, one colour per top-level unit, was
+`runs/placement.png` until the release run (runs/release_1_0.md) replaced
+it.
 
 ## Run 14
 
