@@ -125,10 +125,13 @@ fourstate: $(BUILD)/model/csar_model
 	$(MAKE) -C tb/fourstate fourstate BUILD=$(abspath $(BUILD))/fourstate \
 	    MODEL=$(abspath $(BUILD))/model/csar_model
 
-# Whole engine synthesized at LOG2N 6, normal case bit-exact
+# Whole engine synthesized at LOG2N 6, normal case bit-exact. NETLIST_TABLE=spi
+# loads the take table through the engine's own SPI port.
+NETLIST_TABLE ?= backdoor
+
 netlist-engine: $(BUILD)/model/csar_model
 	$(PYTHON) tb/netlist/engine.py --build $(BUILD)/netlist-engine \
-	    --model $(BUILD)/model/csar_model
+	    --model $(BUILD)/model/csar_model --table $(NETLIST_TABLE)
 
 # ===========================================================================
 # Implementation

@@ -27,6 +27,13 @@ SIMULATION_TIMEOUT = 12 * 3600
 SYNTHESIS_TIMEOUT = 3600
 COMPILE_TIMEOUT = 3600
 
+# The SPI load of the table alone takes 123 ms of simulated time at LOG2N 6.
+# That run therefore gets the case limit of the RTL spi-table run in place
+# of the testbench default of 8 ms, and about a day of wall clock.
+SPI_LIMIT_MS = 400
+SPI_SIMULATION_TIMEOUT = 48 * 3600
+TABLE_WORDS = 2601 + (1 << LOG2N)
+
 TB_MODELS = [ROOT / "sim" / "link" / "lin_source.sv", ROOT / "sim" / "link" / "lout_sink.sv",
              ROOT / "sim" / "spi" / "spi_master.sv", ROOT / "sim" / "sdram" / "sdr_sdram.v"]
 
@@ -338,40 +345,12 @@ def forces(heads):
     return "\n".join(placed), "\n".join(released), mask, value
 
 
-def wrapper_text(heads, fanouts):
+def backdoor_text(heads):
     placed, released, mask, value = forces(heads)
     valid = "(" + " | ".join(net(bit) + ".Q" for bit in heads["ctrl_in_valid"]) + ")"
     takes = [net(rf"\sequencer.lane[{lane}].ctrl_in_take_copy") for lane in range(3)]
     regfile_valid = vote_bits(r"\registers.core_valid_copy")
-    status_take = vote_bits(r"\registers.status_take_copy")
-    scopes = []
-    for domain in DOMAINS:
-        reset = vote_bits("\\reset_" + domain + ".rst_copy")
-        scopes.append(f"""        if (1) begin : reset_{domain}
-            wire rst = {reset};
-            if (1) begin : sync0 reg [2:0] chain = 3'd0; end
-            if (1) begin : sync1 reg [2:0] chain = 3'd0; end
-            if (1) begin : sync2 reg [2:0] chain = 3'd0; end
-            always @(sync0.chain or sync1.chain or sync2.chain)
-                if ({{sync0.chain, sync1.chain, sync2.chain}} !== 9'd0)
-                    $fatal(1, "engine_top: a forced reset of {domain} cannot reach the netlist");
-        end""")
-    for name in fanouts:
-        scopes.append(f"""        if (1) begin : {name}
-            wire rst = inner.{name}.rst;
-        end""")
     return f"""
-    // =======================================================================
-    // Reset blocks
-    // =======================================================================
-    // The testbench names the synchronizer chains and voted reset of each
-    // domain, and the local reset of some units. A netlist cell cannot be
-    // forced through these copies, so only cases without a domain reset can
-    // run, and a force stops the simulation.
-    generate
-{chr(10).join(scopes)}
-    endgenerate
-
     // =======================================================================
     // Take-table load
     // =======================================================================
@@ -466,7 +445,52 @@ def wrapper_text(heads, fanouts):
         end
     endtask
 
+"""
+
+
+# The testbench names the back-door task even when it loads over SPI
+SPI_ONLY_TEXT = """
     // =======================================================================
+    // Take-table load
+    // =======================================================================
+    task automatic load_table(input string path);
+        $fatal(1, "engine_top: this netlist run loads the take table over SPI");
+    endtask
+
+"""
+
+
+def wrapper_text(heads, fanouts):
+    table_section = SPI_ONLY_TEXT if heads is None else backdoor_text(heads)
+    status_take = vote_bits(r"\registers.status_take_copy")
+    scopes = []
+    for domain in DOMAINS:
+        reset = vote_bits("\\reset_" + domain + ".rst_copy")
+        scopes.append(f"""        if (1) begin : reset_{domain}
+            wire rst = {reset};
+            if (1) begin : sync0 reg [2:0] chain = 3'd0; end
+            if (1) begin : sync1 reg [2:0] chain = 3'd0; end
+            if (1) begin : sync2 reg [2:0] chain = 3'd0; end
+            always @(sync0.chain or sync1.chain or sync2.chain)
+                if ({{sync0.chain, sync1.chain, sync2.chain}} !== 9'd0)
+                    $fatal(1, "engine_top: a forced reset of {domain} cannot reach the netlist");
+        end""")
+    for name in fanouts:
+        scopes.append(f"""        if (1) begin : {name}
+            wire rst = inner.{name}.rst;
+        end""")
+    return f"""
+    // =======================================================================
+    // Reset blocks
+    // =======================================================================
+    // The testbench names the synchronizer chains and voted reset of each
+    // domain, and the local reset of some units. A netlist cell cannot be
+    // forced through these copies, so only cases without a domain reset can
+    // run, and a force stops the simulation.
+    generate
+{chr(10).join(scopes)}
+    endgenerate
+{table_section}    // =======================================================================
     // Slot states
     // =======================================================================
     wire status_take = {status_take};
@@ -524,7 +548,24 @@ def compile_bench(simulator, folder, netlist, wrapper, body, jobs):
     return [binary]
 
 
-def smoke(build, model, planted, simulator, timeout, jobs):
+# ---------------------------------------------------------------------------
+# Table load in the case log
+# ---------------------------------------------------------------------------
+def table_error(log, table):
+    if not log.exists():
+        return f"no case log {log}"
+    text = log.read_text()
+    backdoor = re.search(r" table backdoor$", text, re.MULTILINE)
+    if table == "backdoor":
+        return None if backdoor else "the log holds no back-door table load"
+    if not re.search(rf" table loaded {TABLE_WORDS}$", text, re.MULTILINE):
+        return "the log holds no complete table load over SPI"
+    if backdoor:
+        return "the table was loaded through the back door"
+    return None
+
+
+def smoke(build, model, planted, simulator, timeout, jobs, table):
     for tool in TOOLS[simulator]:
         if shutil.which(tool) is None:
             raise CaseError(f"{tool} is not installed")
@@ -538,14 +579,15 @@ def smoke(build, model, planted, simulator, timeout, jobs):
         build / "phase_tables.log", 300)
     netlist, synthesis = synthesize(build / "synth", tables)
 
-    folder = build / (("planted-" if planted else "clean-") + simulator)
+    folder = build / (("planted-" if planted else "clean-") + simulator
+                      + ("-spi" if table == "spi" else ""))
     shutil.rmtree(folder, ignore_errors=True)
     folder.mkdir(parents=True)
     body = top_module(netlist.read_text())
     missing = [name for name in READ_NETS if not declared(body, name)]
     if missing:
         raise CaseError(f"the netlist has no net {', '.join(missing)}")
-    heads = head_registers(body)
+    heads = head_registers(body) if table == "backdoor" else None
     fanouts = re.findall(r"^  rst_fanout \\?(\w+)\s+\(", body, re.MULTILINE)
     site = None
     if planted:
@@ -563,10 +605,12 @@ def smoke(build, model, planted, simulator, timeout, jobs):
     case = folder / "normal"
     run([sys.executable, COMPARE, "prepare", "--model", model, "--case", "normal", "--dir", case,
          "--log2n", str(LOG2N), "--seed", "1"], folder / "prepare.log", 600)
+    arguments = ["+case=normal", f"+dir={case}", "+seed=1", f"+table={table}"]
+    if table == "spi":
+        arguments.append(f"+limit_ms={SPI_LIMIT_MS}")
     started = time.time()
     try:
-        run(command + ["+case=normal", f"+dir={case}", "+seed=1", "+table=backdoor"],
-            case / "sim.log", timeout)
+        run(command + arguments, case / "sim.log", timeout)
     except CaseError as error:
         # The scoreboard reads what the run left, and fails a run without its end
         print(f"simulation: {error}")
@@ -578,18 +622,21 @@ def smoke(build, model, planted, simulator, timeout, jobs):
     (folder / "score.txt").write_text(result.stdout)
     print(result.stdout.strip())
     exact = result.returncode == 0 and re.search(r"^1 passed, 0 failed$", result.stdout, re.MULTILINE)
+    load = table_error(case / "tb_log.txt", table)
+    if load:
+        print(f"table: {load}")
     cells = {kind: len(re.findall(r"^  " + kind + r" ", body, re.MULTILINE))
              for kind in ("LUT4", "TRELLIS_FF", "DP16KD", "MULT18X18D")}
     summary = (", ".join(f"{kind} {count}" for kind, count in cells.items())
                + f"; {simulator}, synthesis {synthesis:.0f} s (0 when reused), "
-               f"compile {compile_time:.0f} s, netlist run {simulation:.0f} s")
+               f"compile {compile_time:.0f} s, netlist run {simulation:.0f} s, table {table}")
     if not planted:
-        return bool(exact), summary
+        return bool(exact) and not load, summary
 
     # The planted netlist must run to its end and then differ from the model
     log = case / "tb_log.txt"
     ended = log.exists() and log.read_text().rstrip().endswith(" end")
-    caught = ended and not exact and " differ" in result.stdout
+    caught = ended and not load and not exact and " differ" in result.stdout
     return caught, summary + f" [planted: {site}, {'caught' if caught else 'not caught'}]"
 
 
@@ -600,19 +647,26 @@ def main():
     parser.add_argument("--plant", action="store_true",
                         help="swap two multiplier inputs, the scoreboard must then fail")
     parser.add_argument("--simulator", choices=sorted(TOOLS), default="verilator")
-    parser.add_argument("--timeout", type=int, default=SIMULATION_TIMEOUT, help="seconds")
+    parser.add_argument("--table", choices=["backdoor", "spi"], default="backdoor",
+                        help="take-table load: forced into the crossing, or over the SPI port")
+    parser.add_argument("--timeout", type=int,
+                        help=f"seconds, default {SIMULATION_TIMEOUT} or {SPI_SIMULATION_TIMEOUT} "
+                        "with --table spi")
     parser.add_argument("--jobs", type=int, default=4, help="compile jobs of Verilator")
     args = parser.parse_args()
 
+    if args.timeout is None:
+        args.timeout = SPI_SIMULATION_TIMEOUT if args.table == "spi" else SIMULATION_TIMEOUT
     build = args.build.resolve()
     build.mkdir(parents=True, exist_ok=True)
     started = time.time()
     try:
         passed, detail = smoke(build, args.model.resolve(), args.plant, args.simulator,
-                               args.timeout, args.jobs)
+                               args.timeout, args.jobs, args.table)
     except CaseError as error:
         passed, detail = False, str(error)
-    name = "engine_n64_normal" + ("_planted" if args.plant else "")
+    name = ("engine_n64_normal" + ("_spi" if args.table == "spi" else "")
+            + ("_planted" if args.plant else ""))
     print(f"{'ok  ' if passed else 'FAIL'} {name} {time.time() - started:8.0f} s  {detail}")
     print(f"{int(passed)} passed, {int(not passed)} failed")
     return 0 if passed else 1
