@@ -29,9 +29,8 @@ COMPILE_TIMEOUT = 3600
 
 # The SPI load of the table alone takes 123 ms of simulated time at LOG2N 6.
 # That run therefore gets the case limit of the RTL spi-table run in place
-# of the testbench default of 8 ms, and about a day of wall clock.
+# of the testbench default of 8 ms.
 SPI_LIMIT_MS = 400
-SPI_SIMULATION_TIMEOUT = 48 * 3600
 TABLE_WORDS = 2601 + (1 << LOG2N)
 
 TB_MODELS = [ROOT / "sim" / "link" / "lin_source.sv", ROOT / "sim" / "link" / "lout_sink.sv",
@@ -534,9 +533,11 @@ def compile_bench(simulator, folder, netlist, wrapper, body, jobs):
     pads, models = verilator_models(folder / "models", body)
     binary = folder / "tb_top"
     # The flat netlist makes C++ functions that the compiler takes an hour
-    # over at its default level. Split and unoptimized, they build in minutes.
+    # over at its default level. Split, they build in minutes with the
+    # evaluation code at -O2, which runs five to seven times faster than at
+    # -O0 and matters for the SPI load. The constructors stay at -O0.
     run(["verilator", "--binary", "--timing", "-j", str(jobs), "--output-split-cfuncs", "2000",
-         "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0", "-Wno-fatal", "-Wno-lint",
+         "-MAKEFLAGS", "OPT_FAST=-O2 OPT_SLOW=-O0 OPT_GLOBAL=-O1", "-Wno-fatal", "-Wno-lint",
          "-Wno-style", "--timescale", "1ns/1ps", "--top-module", "tb_top", f"-GLOG2N={LOG2N}",
          f"-I{TOP_BENCH}", f"-I{LIBRARY}", "-DTB_HOOKS", "-Mdir", folder / "obj", "-o", binary]
         + pads + [wrapper, netlist] + library + models + links,
@@ -649,14 +650,10 @@ def main():
     parser.add_argument("--simulator", choices=sorted(TOOLS), default="verilator")
     parser.add_argument("--table", choices=["backdoor", "spi"], default="backdoor",
                         help="take-table load: forced into the crossing, or over the SPI port")
-    parser.add_argument("--timeout", type=int,
-                        help=f"seconds, default {SIMULATION_TIMEOUT} or {SPI_SIMULATION_TIMEOUT} "
-                        "with --table spi")
+    parser.add_argument("--timeout", type=int, default=SIMULATION_TIMEOUT, help="seconds")
     parser.add_argument("--jobs", type=int, default=4, help="compile jobs of Verilator")
     args = parser.parse_args()
 
-    if args.timeout is None:
-        args.timeout = SPI_SIMULATION_TIMEOUT if args.table == "spi" else SIMULATION_TIMEOUT
     build = args.build.resolve()
     build.mkdir(parents=True, exist_ok=True)
     started = time.time()
