@@ -314,7 +314,9 @@ fft_n4096_inverse      103        42       2,331        2,521
 The whole engine is synthesized at LOG2N = 6 with the flow's own script
 (flow/synth.tcl, synth_ecp5 -nowidelut), and the netlist is simulated in
 the top-level testbench on the normal case. Its output frames must equal
-the model's, word for word, as the RTL's do.
+the model's, word for word, as the RTL's do. The take table is forced into
+the netlist by default (the back-door load), or written through the
+engine's own SPI port as the RTL loads it (section 7.4).
 
 7.1 Netlist and wrapper
 -----------------------
@@ -336,9 +338,11 @@ reset_DOMAIN.syncK.chain           a register of the wrapper. A force of it stop
                                    cannot run on the netlist
 fanout_UNIT.rst                    the voted output of the kept rst_fanout instance
 slot_state[s]                      taken from the status messages, as in the RTL
-load_table(path)                   each message forced into the flip-flops of the
-                                   head register of the ctrl to core crossing, no
-                                   closer than two ctrl cycles apart
+load_table(path)                   back-door load: each message forced into the
+                                   flip-flops of the head register of the ctrl to
+                                   core crossing, no closer than two ctrl cycles
+                                   apart. SPI load: a task that stops the
+                                   simulation if it is called
 =================================  ==================================================
 
 The multiplexer that the RTL puts in front of the ctrl to core crossing for
@@ -349,6 +353,12 @@ constant, and forces each message into those flip-flops until the voted
 take has been seen. A message whose bits differ from a constant head bit
 stops the simulation, and so does a register-file message that meets the
 load.
+
+Each sequencer copy registers the head itself since commit 6ca747e, so the
+valid bit that the copies read is now a LUT output. On the netlist of
+commit 34dffe1 the runner stops at this check with "ctrl_in_valid bit ...
+is not driven by a flip-flop", and the back-door load does not run on that
+tree.
 
 The messages are placed no closer than two ctrl clock cycles apart, the
 pace at which the RTL load writes the crossing. The seed table needs
@@ -380,10 +390,13 @@ comparison with z is taken as a tristate that it cannot build:
   checks that Verilator reports the library's TRELLIS_IO, and nothing else,
   as a duplicate that it ignores. Every other cell model is read from the
   library where it lies.
-- The C++ is compiled at -O0 with functions split at 2,000 statements,
-  because the default level spent more than 50 minutes on the largest
-  file. The netlist then builds in about 7 minutes and runs the normal
-  case in about 14.
+- The C++ functions are split at 2,000 statements, because the default
+  level spent more than 50 minutes on the largest file without the split.
+  The evaluation code is compiled at -O2 and the constructors at -O0.
+  With everything at -O0 the netlist built in about 7 minutes and ran the
+  normal case with the back-door load in about 14 (commit 9fb4d50). With
+  the evaluation code at -O2 it built in 395 s with three jobs (commit
+  0568e70) and runs about seven times faster (section 7.4).
 
 ``--simulator icarus`` runs the same test in Icarus with the unchanged
 models.
@@ -407,6 +420,62 @@ by default) or a case log without its end fails it.
 With the paced load the normal case matches the model in all 128 frames
 (1,668 s with two compile jobs), and the planted run is caught with 8,360
 differing words (1,273 s, reusing the netlist).
+
+7.4 Take-table load over SPI
+----------------------------
+
+``make netlist-engine NETLIST_TABLE=spi`` (``--table spi`` of the runner)
+runs the normal case with +table=spi. The host model then writes the take
+table to the engine's SPI pins at 2.5 MHz, and the netlist's own SPI port,
+register file, ctrl to core crossing, sequencer copies and core glue carry
+it to the seed table. No net of the netlist is forced. The run is built in
+its own folder (clean-verilator-spi) and has the case limit of the RTL
+spi-table run, 400 ms, in place of the 8 ms of the other cases. The
+settings below apply to the two loads.
+
+============================  ======================  =============================
+Setting                       Back-door load          SPI load
+============================  ======================  =============================
+NETLIST_TABLE, --table        backdoor (default)      spi
+plusargs                      +table=backdoor         +table=spi +limit_ms=400
+build folder                  clean-verilator         clean-verilator-spi
+case log must hold            "table backdoor"        "table loaded 2665" and no
+                                                      "table backdoor"
+============================  ======================  =============================
+
+The case log is checked in addition to the scoreboard, so a run that loads
+the table in the other way, or stops before the commit, fails even if its
+frames match. The table holds 2,601 + N words (2,665 at LOG2N = 6), and each
+is written to TABLE_DATA_LOW and TABLE_DATA_HIGH, 56 SPI clocks and a
+chip-select gap, 23 µs each. The load therefore takes 122.6 ms of simulated
+time after the 139 µs of reset, ID read and settings, and the whole case
+ends at about 123.8 ms, against 1.6 ms with the back-door load.
+
+The netlist rate during the load was measured on the netlist of commit
+34dffe1, built by the runner of commit fd8a148 and rebuilt from the same
+C++ at two other levels of the evaluation code. The case was run with a
+shorter +limit_ms and ends with the time-out of the testbench. The runs of
+one level were made at once, on a 15-core machine under a load of 10 to
+26. The results are given below. The case logs of the three levels are
+equal, apart from the path of the table file.
+
+==========  =========  ==========  ================
+Evaluation  +limit_ms  Wall clock  Rate from 0.7 ms
+==========  =========  ==========  ================
+-O0         0.7        460.5 s     none
+-O0         1.7        1,160.6 s   1.43 µs/s
+-O0         2.7        1,796.5 s   1.50 µs/s
+-O1         0.7        84.7 s      none
+-O1         1.7        206.7 s     8.19 µs/s
+-O2         0.7        68.8 s      none
+-O2         1.7        168.3 s     10.05 µs/s
+==========  =========  ==========  ================
+
+The remaining 123.1 ms of the case then take about 82,200 s at -O0 and
+12,300 s at -O2. The full SPI run therefore needs about 23 hours at -O0
+and 3.4 hours at -O2, plus the compile and, for a new netlist, 4 minutes
+of synthesis. At -O2 that is about 5 times the 43 minutes of the RTL
+spi-table run.
 
 8 Findings in the cell library
 ==============================
