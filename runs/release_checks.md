@@ -210,3 +210,60 @@ Not repeated on the final RTL: the whole engine upset campaign (`make
 fault-engine`, last run on dcbe771 RTL, runs/fault_engine.md; CI runs its
 subset), the netlist smoke test of the whole engine (9fb4d50), `make
 model` (9283e7d) and `make iq` (91f6577).
+
+## Netlist smoke test with the table loaded over SPI (fd8a148, 0568e70)
+
+The netlist smoke test had loaded the take table only by forcing each
+message into the head register of the ctrl to core crossing. Commit fd8a148
+adds `make netlist-engine NETLIST_TABLE=spi`, which runs the normal case
+with +table=spi, so the table passes through the netlist's own SPI pins,
+register file, crossing, sequencer copies and core glue, and which checks
+the case log as `make spi-table` does. The engine was synthesized from the
+RTL of 34dffe1 in 223 s (LUT4 18,702, TRELLIS_FF 20,581, DP16KD 53,
+MULT18X18D 48).
+
+The SPI load makes the case 123.8 ms long instead of 1.6 ms. Short runs of
+the case with +limit_ms of 0.7, 1.7 and 2.7 ms, all inside the load,
+measured the rate of the netlist, and the same C++ was then rebuilt with
+the evaluation code at -O1 and -O2. The case logs of every level are equal
+at each limit, apart from the path of the table file. At -O0 the full run
+would have taken about 23 hours, so commit 0568e70 compiles the evaluation
+code at -O2. That build took 395 s with three jobs.
+
+| Evaluation code | Rate during the load | Full SPI run, estimate |
+|-----------------|----------------------|------------------------|
+| -O0 (fd8a148)   | 1.43 to 1.50 µs/s    | about 23 h             |
+| -O1             | 8.19 µs/s            | 4.2 h                  |
+| -O2 (0568e70)   | 10.05 µs/s           | 3.4 h                  |
+
+The log check was seen to fail on bad inputs. The back-door log of the RTL
+normal case and a netlist log cut at 0.7 ms were checked as SPI loads, and
+a back-door log with a complete-load line added was checked as well.
+
+    RTL back-door normal log, checked as spi: the log holds no complete table load over SPI
+    netlist SPI run cut at 0.7 ms, checked as spi: the log holds no complete table load over SPI
+    back-door log with a complete-load line added, checked as spi: the table was loaded through the back door
+    RTL spi-table log of 34dffe1, checked as spi: accepted
+
+The first 120 s run through the runner itself failed in the same way, with
+"table: the log holds no complete table load over SPI" beside the
+scoreboard's "log does not end". The RTL spi-table run on 34dffe1 passed
+(2,552 s, load ending at 122.8 ms, both blocks exact).
+
+| Check                          | Command                  | Result                                   | Wall clock | State  |
+|--------------------------------|--------------------------|------------------------------------------|------------|--------|
+| Take table over SPI, RTL       | `make -C tb/top spi-table` | both blocks exact, 1 passed, 0 failed  | 2,552 s    | passed |
+| Netlist smoke test, SPI load   | `python3 tb/netlist/engine.py --table spi --jobs 3` | not finished: 102.0 ms of 123.8 ms simulated after 10,340 s, 4,427 of 5,330 table data writes logged | 395 s compile, then more than 10,340 s | not finished |
+| Netlist smoke test, back door  | `make netlist-engine`    | stops before the compile: "ctrl_in_valid bit ... is not driven by a flip-flop" | 2 s | failed |
+
+The back-door load no longer runs on this tree. Since 6ca747e each
+sequencer copy registers the head of the crossing itself, so the valid bit
+that the copies read is a LUT output, and the runner's search for the head
+flip-flops stops. The load would have to force the registers inside the
+three copies instead. The planted-fault run was not made on this tree.
+
+The full SPI run was started on 0568e70 in a build folder of its own and
+had not ended when this record was written. Its average rate of 9.9 µs/s
+puts its end at about 12,600 s of simulation, close to the estimate. Its
+frames have not yet been scored, so the netlist smoke test with the table
+loaded over SPI is not yet passed.
