@@ -151,7 +151,7 @@ netlist-engine: $(BUILD)/model/csar_model
 RELEASE_SEEDS ?= 1 2 3 4
 
 release:
-	$(MAKE) -k -j 8 iq model coverage fourstate netlist-engine fault full pnr \
+	$(MAKE) -k -j 8 iq model coverage fourstate netlist-engine fault full pnr NETLIST_TABLE=spi \
 	    SEEDS="$(RELEASE_SEEDS)" COPY_RULES=; status=$$?; \
 	$(MAKE) -k cdc SEEDS="$(RELEASE_SEEDS)" || status=1; exit $$status
 

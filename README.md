@@ -46,8 +46,8 @@ engine upset campaign, synthesis of the whole engine at LOG2N 12, the logic
 of each unit against the requirements' table, the check of single
 registers after voters, the check that every copy module has three live
 copies in the engine netlist, and a pack for the LFE5U-85F CABGA554.
-A clean clone passed it with an empty HOME in 724 s on a machine
-shared with the full-length simulation (commit 57b61eb).
+A clean clone passed it with an empty HOME in 668 s on a machine
+shared with the release runs (commit b3ed0a8).
 
 Runs outside CI, each rebuilding its results from committed files:
 
@@ -91,7 +91,7 @@ testbenches (runs/release_1_0.md). The figures of the status table below
 come from those runs where their commit is 34dffe1 or d560401.
 
 Met at the release: the image quality, the 17 top-level cases bit-exact,
-FULL_MET_TEXTline coverage (92.6 %), the four-state run, the Murphi models,
+three full-length blocks bit-exact at the 0.7 s period, line coverage (92.6 %), the four-state run, the Murphi models,
 every single upset of the engine's copies masked, hold on every clock, the
 routed crossing bounds and the image size. Not met, each with its reason
 under known issues:
@@ -132,7 +132,7 @@ from the run records in `runs/`.
 | Synthesized netlist matches RTL (units)      | transform, multiplier and SDRAM controller, 8 cases | 92cf551, 6c74005 | met for those units |
 | Line coverage of the RTL (90 %)              | 92.6 % of 3,631 lines, nothing excluded (`make coverage`) | 34dffe1 | met   |
 | Four-state run, no unknown control output    | normal and reset_link_in: no unknown pin after reset, both bit-exact (`make fourstate`) | 34dffe1 | met |
-| Netlist smoke test of the whole engine       | normal case bit-exact on the synthesized engine at LOG2N 6 (`make netlist-engine`); a planted netlist fault caught on c170fb4 | 9fb4d50 | met, not repeated |
+| Netlist smoke test of the whole engine       | NETLIST_README_ROW
 | Transform alone at 120 MHz (core 90 MHz)     | 128.5 to 136.1 MHz, 3 seeds                   | 92cf551 | met   |
 | Phase units alone at 120 MHz                 | 135.3 to 141.7 MHz, 3 seeds                   | 36134f9 | met   |
 | SDRAM controller core alone at 166 MHz (125 MHz) | 166.4 MHz, seed 1                         | 7cfc9a8 | met   |
@@ -140,10 +140,10 @@ from the run records in `runs/`.
 | Input link alone at 133 / 166 MHz            | 144.0 to 150.0 / 168.4 to 174.3 MHz, 4 seeds  | 065fb80 | met   |
 | Output formatter alone at 100 MHz (75 MHz)   | 141.1 MHz worst of 4 seeds                    | 7c54c48 | met   |
 | Sequencer alone at 120 MHz, registers at 66  | 122.2 to 125.3 / 92.7 to 101.2 MHz, 3 seeds   | 48d730c, 36134f9 | met   |
-| SDRAM efficiency with refresh (plan 70 %, target 85 %) | 90.3 % over three blocks in steady state, 91.0 % with ingest, passes and drain overlapping | 39e075d | met   |
-| Full-length blocks bit-exact at the pins     | three 4,096 by 4,096 blocks in steady state: 12,288 of 12,288 lines (runs/full_block.md) | 39e075d | met   |
-| Block period 0.7 s                           | 700.000 ms pass 1 to pass 1 for blocks 1 to 3; passes 1 and 2 373.1 to 403.2 ms, drain 448.2 to 449.3 ms | 39e075d | met   |
-| Take table loaded over SPI at 2.5 MHz        | whole table, normal case bit-exact (`make spi-table`, 43 minutes) | dcbe771 RTL | met   |
+| SDRAM efficiency with refresh (plan 70 %, target 85 %) | 90.3 % over three blocks in steady state, 91.0 % with ingest, passes and drain overlapping | 34dffe1 | met   |
+| Full-length blocks bit-exact at the pins     | three 4,096 by 4,096 blocks in steady state: 12,288 of 12,288 lines (runs/release_1_0.md) | 34dffe1 | met   |
+| Block period 0.7 s                           | 700.000 ms pass 1 to pass 1 for blocks 1 to 3; passes 1 and 2 373.1 to 403.2 ms, drain 448.2 to 449.3 ms, input staging at most 2 of 4 lines | 34dffe1 | met   |
+| Take table loaded over SPI at 2.5 MHz        | whole table, normal case bit-exact (`make spi-table`, 2,552 s) | 34dffe1 | met   |
 | Murphi slot and scheduler models             | 1,644,530 and 399,788 states, 12 of 12 broken variants caught | 34dffe1 | met, two slots |
 | Whole device routed, every clock met         | release run, seeds 1, 3 and 4 routed: core 86.8, 78.7, 82.6; sdram 90.8, 89.6, 97.5; link_in 73.0, 112.3, 79.2 MHz; link_out and ctrl met; seed 2 did not route (runs/release_1_0.md). Best: run 13 seed 1, core 88.6, sdram 110.2, link_in 104.7 MHz (runs/pnr_eighth.md) | d560401, a5ba26c | missed |
 | Hold, worst slack per clock                  | 0.407 ns on every clock of release seeds 1, 3 and 4, no negative endpoint, agreeing with nextpnr | d560401 | met   |
@@ -276,17 +276,10 @@ its reason.
    of 16 double errors were never read before the case ended. The copy name
    pattern misses the reset synchronizers, the reset fanout stages and the
    rotator wrap copies, which the campaign adds by name.
-9. **The three-block full-length run is not on the landing RTL.** `make
-   full` passed on 39e075d (three blocks, 12,288 lines bit-exact, period
-   700.0 ms, runs/full_block.md), whose RTL is that of a3aee66 with the vote
-   held in the fft_tmr copies. The timing-round RTL of the landing was
-   checked by the 17 top-level cases only.
-10. **Release runs are partial.** Line coverage (92.4 %) and the four-state
-    run were repeated on a403a0c, which has the final RTL, and the 19 unit
-    upset campaigns on c7e032f, and the whole engine upset campaign on
-    a5ba26c (item 8). The netlist smoke test of the whole engine was last run on
-    9fb4d50, with the take table loaded through a back door at the RTL's
-    pace.
+9. **Two release checks were not repeated on the release tree.** The
+   transform alone out of context (`make ooc-fft`, last on 92cf551) and
+   the planted fault of the netlist smoke test (last on c170fb4).
+10. NETLIST_KNOWN_ISSUE
 11. **The SDRAM budgets rest on assumed figures.** The margins of the
     I/O-cell capture (read setup 0.444 ns, hold 2.654 ns; command setup
     0.580 ns) use assumed board and device figures (*Chirp-Scaling Engine:
@@ -304,8 +297,8 @@ its reason.
     in 5 minutes (over 8.4 million states), and it assumes that a table load
     outlasts a SLOT_OPEN in flight.
 14. **The top-level CI cases load the take table through a back door.**
-    `make spi-table` loads the whole table over SPI and passed (43 minutes,
-    dcbe771 RTL), but is outside CI. CLOCK_LOSS_TIMEOUT now sets the
+    `make spi-table` loads the whole table over SPI and passed (2,552 s,
+    34dffe1), but is outside CI. CLOCK_LOSS_TIMEOUT now sets the
     monitor's loss time, tested in the link unit test only.
 15. **Planted faults** (13 rows, 12 run and caught, row 10 equivalent,
     10c71d9) check the top-level RTL with the normal case only, and
@@ -334,3 +327,19 @@ its reason.
     violation, where a device would store the word (*Chirp-Scaling Engine:
     SDRAM Controller*, section 8). The controller never issues that
     sequence in the tests run, which stay bit-exact.
+19. **Defects read from the RTL and not yet tested.** The input staging
+    drops a good frame that ends while the staging is held, without
+    counting it as an overflow. After an sdram reset, the block that was in
+    ingest is reported lost and its later frames are sent as a partial
+    block with the same number, where a core reset drops them. The SPI
+    port's chip-select synchronizer resets high, so a transaction whose
+    chip select fell during a ctrl reset is carried out (seen in an Icarus
+    run of the SPI port alone). A decoded write waits in the shift register
+    with no guard against the next transaction, which is safe only because
+    the register file takes it within tens of ctrl cycles, well before the
+    next transaction can end at 2.5 MHz.
+20. **Smaller gaps in the checks.** The testbench dumps the counters 0x40
+    to 0x4D only, so SEQUENCE_ERRORS (0x4E) is never read in the case logs.
+    Three descriptions in `flow/crossings.tsv` name transfers that no longer
+    cross (the bounds are right). The copy placement check groups the board
+    reset filters 0 to 2 as one unit and ignores filters 3 to 18.

@@ -32,14 +32,20 @@ same targets side by side.
 | Routed crossings                  | `make cdc`                       | 16 crossings within their bounds on seeds 1, 3 and 4 (18 checks each) | d560401 | 1 s | met    |
 | Copy placement check              | part of `make pnr`               | rule 1: every one of 42 groups has an overlapping pair (113 to 122 of 126 pairs); rule 2: 1,199 to 1,216 of 1,450 register bits share a tile | d560401 | | missed |
 | Compressed image                  | part of `make pnr`               | 13,545,208 to 13,601,000 bits against the 16,777,216-bit slot | d560401 | | met |
-| Three blocks at full length       | `make full`                      | FULL_RESULT | 34dffe1 | FULL_WALL | FULL_STATE |
+| Three blocks at full length       | `make full`                      | PASS: 12,288 of 12,288 lines bit-exact, block period 700.000 ms, passes 1 and 2 373.1 to 403.2 ms, drain 448.2 to 449.3 ms, SDRAM efficiency 90.3 % (91.0 % with every step overlapping), staging at most 2 of 4 lines | 34dffe1 | 15,077 s | met |
 | Engine upset campaign             | `make fault` (engine part)       | 12,612 copy bits masked, 77 not removed before the case ended, exit 1 | 34dffe1 | 2,289 s | masked, removal missed |
 | Unit upset campaigns              | `make fault` (unit part)         | 19 of 19: 9,264 copy bits masked, 1,034 SECDED errors as required | 34dffe1 | 6 min | met    |
 | Line coverage, target 90 %        | `make coverage`                  | 92.6 % of 3,631 lines, 17 of 17 cases pass, 56 lines not built counted as missed | 34dffe1 | 20 min | met    |
 | Four-state run                    | `make fourstate`                 | normal and reset_link_in: 0 unknown control pins after reset in about 400,000 sdram, 480,000 link_out and 160,000 ctrl edges each, both bit-exact | 34dffe1 | 20 min | met |
 | Murphi models                     | `make model`                     | slots 1,644,530 states, scheduler 399,788 states, 12 of 12 broken variants caught | 34dffe1 | 2 min | met |
-| Netlist smoke test                | `make netlist-engine`            | failed before simulating: the back door's crossing head is no longer a flip-flop | 34dffe1 | 4 min | failed |
-NETLIST_SPI_ROW
+| Netlist smoke test, back door     | `make netlist-engine`            | failed before simulating: the back door's crossing head is no longer a flip-flop | 34dffe1 | 4 min | failed |
+| Netlist smoke test, SPI load      | `make netlist-engine NETLIST_TABLE=spi` | NETLIST_SPI_RESULT | 34dffe1 RTL, 0568e70 runner | NETLIST_SPI_WALL | NETLIST_SPI_STATE |
+| Take table over SPI, RTL          | `make spi-table`                 | normal case, both blocks bit-exact, load ended at 122.8 ms | 34dffe1 | 2,552 s | met |
+
+The three-block run gave the figures of the run on 39e075d
+(runs/full_block.md) to the tenth of a millisecond, so holding the vote in
+the fft_tmr copies, which that tree had and the release has not, changed
+no step time.
 
 The engine campaign is that of runs/fault_engine.md, with the same
 figures as on a5ba26c: 96 one-copy batches, all 12,612 bits masked, 12,511
@@ -72,7 +78,8 @@ of run 14 seed 1 exactly.
 Seeds 1, 3 and 4 of d560401 routed after 95, 80 and 88 router2 iterations,
 25 to 28 minutes a seed with both placements. Seed 2 fell to 212 overused wires
 at iteration 57 and rose again to 1,922 at iteration 85, and was stopped by
-the routing time-out SEED2_END. On 34dffe1 seed 1 routed after 63
+the routing time-out after 5,400 s (status 124, 16,704 overused wires at
+iteration 116), so `make cdc` fails on seed 2 for want of a routed report. On 34dffe1 seed 1 routed after 63
 iterations, and seeds 2, 3 and 4 reached 4,139, 613 and 3,830 overused
 wires at best and were stopped after 33, 74 and 30 iterations, when their
 overuse had risen for ten or more iterations. These are the placements of
@@ -106,5 +113,6 @@ stock flow routes one. The placement picture of d560401 seed 1 is
 - The copy regions rule and the tile rule fail on every routed seed, as the
   release placed without copy moves.
 - The engine upset campaign exits 1 on its removal check (77 bits).
-- The netlist smoke test of the whole engine did not run (section 2).
-- `make spi-table` and `make ooc-fft` were not repeated for the release.
+- The back-door netlist smoke test does not run on the release netlist (section 2).
+- `make ooc-fft` was not repeated for the release, and the planted fault of
+  the netlist smoke test was not run on this tree.
