@@ -46,8 +46,8 @@ engine upset campaign, synthesis of the whole engine at LOG2N 12, the logic
 of each unit against the requirements' table, the check of single
 registers after voters, the check that every copy module has three live
 copies in the engine netlist, and a pack for the LFE5U-85F CABGA554.
-A clean clone passed it with an empty HOME in 668 s on a machine
-shared with the release runs (commit b3ed0a8).
+A clean clone passed it with an empty HOME in 722 s on a machine
+shared with the release runs (commit 118a71d).
 
 Runs outside CI, each rebuilding its results from committed files:
 
@@ -91,15 +91,17 @@ testbenches (runs/release_1_0.md). The figures of the status table below
 come from those runs where their commit is 34dffe1 or d560401.
 
 Met at the release: the image quality, the 17 top-level cases bit-exact,
-three full-length blocks bit-exact at the 0.7 s period, line coverage (92.6 %), the four-state run, the Murphi models,
-every single upset of the engine's copies masked, hold on every clock, the
-routed crossing bounds and the image size. Not met, each with its reason
+three full-length blocks bit-exact at the 0.7 s period, line coverage
+(92.6 %), the four-state run, the Murphi models, every single upset of the
+engine's copies masked, hold on every clock, the routed crossing bounds and
+the image size. Not met, each with its reason
 under known issues:
 
 - Whole-device timing. Three rounds of fixes from the path reports (runs
   10, 12 and 13 of runs/pnr_seventh.md and runs/pnr_eighth.md) and a
-  fourth on the phase rotator (run 14) have left core, sdram and link_in
-  short of 90, 125 and 100 MHz on every routed seed. By the requirements'
+  fourth on the phase rotator (run 14) have left core and sdram short of
+  90 and 125 MHz on every routed seed, and link_in short of 100 MHz on all
+  routed seeds of the release but one. By the requirements'
   rule the release goes on with these clocks listed as missed. The best
   figures are 88.6, 110.2 and 104.7 MHz (run 13 seed 1, a5ba26c), and
   86.8, 97.5 and 112.3 MHz on the release run's seeds.
@@ -108,7 +110,7 @@ under known issues:
 - Removal of an upset in one cycle (77 copy bits stay apart from their
   peers until their unit next loads).
 - The netlist smoke test of the whole engine, whose back door no longer
-  fits the netlist.
+  fits the netlist and whose SPI-load run did not finish.
 
 ## Status
 
@@ -132,7 +134,7 @@ from the run records in `runs/`.
 | Synthesized netlist matches RTL (units)      | transform, multiplier and SDRAM controller, 8 cases | 92cf551, 6c74005 | met for those units |
 | Line coverage of the RTL (90 %)              | 92.6 % of 3,631 lines, nothing excluded (`make coverage`) | 34dffe1 | met   |
 | Four-state run, no unknown control output    | normal and reset_link_in: no unknown pin after reset, both bit-exact (`make fourstate`) | 34dffe1 | met |
-| Netlist smoke test of the whole engine       | NETLIST_README_ROW
+| Netlist smoke test of the whole engine       | back door: stops before simulating on the release netlist; SPI load (`NETLIST_TABLE=spi`): ended at 104.5 of 123.8 ms without a result (runs/release_checks.md); last pass 9fb4d50 (back door) | 34dffe1 | failed, not finished |
 | Transform alone at 120 MHz (core 90 MHz)     | 128.5 to 136.1 MHz, 3 seeds                   | 92cf551 | met   |
 | Phase units alone at 120 MHz                 | 135.3 to 141.7 MHz, 3 seeds                   | 36134f9 | met   |
 | SDRAM controller core alone at 166 MHz (125 MHz) | 166.4 MHz, seed 1                         | 7cfc9a8 | met   |
@@ -279,7 +281,17 @@ its reason.
 9. **Two release checks were not repeated on the release tree.** The
    transform alone out of context (`make ooc-fft`, last on 92cf551) and
    the planted fault of the netlist smoke test (last on c170fb4).
-10. NETLIST_KNOWN_ISSUE
+10. **The netlist smoke test of the whole engine has no pass on the
+    release netlist.** Its back door forces the take-table messages into
+    the head register of the ctrl to core crossing, and since each
+    sequencer copy registers that head itself the net that it looks for is
+    a LUT output, so `make netlist-engine` stops before simulating on
+    34dffe1. `make netlist-engine NETLIST_TABLE=spi` loads the table
+    through the netlist's own SPI port instead, as the RTL loads it, and
+    needs about 3.5 hours at the measured 10 µs/s. Its one run ended
+    without a result at 104.5 of 123.8 ms, inside the load, when the job
+    that started it ended. The back door would have to force the registers
+    inside the three copies. The last pass is that of 9fb4d50.
 11. **The SDRAM budgets rest on assumed figures.** The margins of the
     I/O-cell capture (read setup 0.444 ns, hold 2.654 ns; command setup
     0.580 ns) use assumed board and device figures (*Chirp-Scaling Engine:

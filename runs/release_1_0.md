@@ -14,7 +14,9 @@ with one blank line removed, so synthesis gives the netlist of run 14
 (runs/pnr_eighth.md). The commits after 34dffe1 change documents, the flow,
 the planted-fault table and its script, and the netlist smoke test; rtl/,
 constraints/, sim/, model/ and the other testbenches are those of 34dffe1.
-The runs shared a 15-core machine with each other, with CI and with
+The SPI runs (`make spi-table` and the netlist smoke test with the SPI
+load) were made in another checkout of 34dffe1 with a build folder of its
+own. The runs shared a 15-core machine with each other, with CI and with
 placement studies (load 3 to 17), so the wall clocks are those of a loaded
 machine.
 
@@ -39,7 +41,7 @@ same targets side by side.
 | Four-state run                    | `make fourstate`                 | normal and reset_link_in: 0 unknown control pins after reset in about 400,000 sdram, 480,000 link_out and 160,000 ctrl edges each, both bit-exact | 34dffe1 | 20 min | met |
 | Murphi models                     | `make model`                     | slots 1,644,530 states, scheduler 399,788 states, 12 of 12 broken variants caught | 34dffe1 | 2 min | met |
 | Netlist smoke test, back door     | `make netlist-engine`            | failed before simulating: the back door's crossing head is no longer a flip-flop | 34dffe1 | 4 min | failed |
-| Netlist smoke test, SPI load      | `make netlist-engine NETLIST_TABLE=spi` | NETLIST_SPI_RESULT | 34dffe1 RTL, 0568e70 runner | NETLIST_SPI_WALL | NETLIST_SPI_STATE |
+| Netlist smoke test, SPI load      | `make netlist-engine NETLIST_TABLE=spi` | ended without a result at 104.5 ms of the 123.8 ms case, inside the table load, when the job that started it ended (runs/release_checks.md) | 34dffe1 RTL, 0568e70 runner | 395 s and 10,740 s | not finished |
 | Take table over SPI, RTL          | `make spi-table`                 | normal case, both blocks bit-exact, load ended at 122.8 ms | 34dffe1 | 2,552 s | met |
 
 The three-block run gave the figures of the run on 39e075d
@@ -113,6 +115,8 @@ stock flow routes one. The placement picture of d560401 seed 1 is
 - The copy regions rule and the tile rule fail on every routed seed, as the
   release placed without copy moves.
 - The engine upset campaign exits 1 on its removal check (77 bits).
-- The back-door netlist smoke test does not run on the release netlist (section 2).
+- The netlist smoke test of the whole engine has no passing run on the
+  release netlist. The back door does not fit it, and the SPI load, which
+  needs about 3.5 hours, ended inside the load (section 2).
 - `make ooc-fft` was not repeated for the release, and the planted fault of
   the netlist smoke test was not run on this tree.

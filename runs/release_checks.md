@@ -253,7 +253,7 @@ scoreboard's "log does not end". The RTL spi-table run on 34dffe1 passed
 | Check                          | Command                  | Result                                   | Wall clock | State  |
 |--------------------------------|--------------------------|------------------------------------------|------------|--------|
 | Take table over SPI, RTL       | `make -C tb/top spi-table` | both blocks exact, 1 passed, 0 failed  | 2,552 s    | passed |
-| Netlist smoke test, SPI load   | `python3 tb/netlist/engine.py --table spi --jobs 3` | not finished: 102.0 ms of 123.8 ms simulated after 10,340 s, 4,427 of 5,330 table data writes logged | 395 s compile, then more than 10,340 s | not finished |
+| Netlist smoke test, SPI load   | `python3 tb/netlist/engine.py --table spi --jobs 3` | not finished: stopped at 104.5 ms of 123.8 ms simulated, 4,540 of 5,330 table writes logged | 395 s compile, then 10,740 s | not finished |
 | Netlist smoke test, back door  | `make netlist-engine`    | stops before the compile: "ctrl_in_valid bit ... is not driven by a flip-flop" | 2 s | failed |
 
 The back-door load no longer runs on this tree. Since 6ca747e each
@@ -262,8 +262,11 @@ that the copies read is a LUT output, and the runner's search for the head
 flip-flops stops. The load would have to force the registers inside the
 three copies instead. The planted-fault run was not made on this tree.
 
-The full SPI run was started on 0568e70 in a build folder of its own and
-had not ended when this record was written. Its average rate of 9.9 µs/s
-puts its end at about 12,600 s of simulation, close to the estimate. Its
-frames have not yet been scored, so the netlist smoke test with the table
-loaded over SPI is not yet passed.
+The full SPI run was started on 0568e70 in a build folder of its own. It
+ended without a result at 104.5 ms of simulated time, 10,740 s after its
+compile, when the job that had started it was ended, and left no output
+frame and no scoreboard line. Its average rate of 9.9 µs/s puts a complete
+run at about 12,600 s of simulation, close to the estimate. The netlist
+smoke test with the table loaded over SPI has therefore not passed, and it
+has to be run again from its start, as the netlist simulation keeps no
+checkpoint.
