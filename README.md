@@ -84,7 +84,7 @@ Without it, routing converged on one seed in four, and with it on three
 
 ## Release 1.0
 
-Release 1.0 is commit RELEASE_COMMIT. Its release runs were made from clean
+Release 1.0 is commit 6c0c093. Its release runs were made from clean
 checkouts: the simulations, campaigns and models on 34dffe1 and the place
 and route on d560401, both with the release's RTL, constraints, models and
 testbenches (runs/release_1_0.md). The figures of the status table below
