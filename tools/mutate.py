@@ -171,9 +171,9 @@ def op_waiver_index(line):
     return _waiver_pattern(line, change)
 
 
-def _group_end(pattern, start):
-    """Index of the parenthesis that closes the group opened at start."""
-    depth = 0
+def _characters(pattern, start=0):
+    """Index and character of each unescaped character outside a class, from
+    start on. An unclosed class gives (index, None) and ends the scan."""
     index = start
     while index < len(pattern):
         char = pattern[index]
@@ -183,16 +183,26 @@ def _group_end(pattern, start):
         if char == "[":
             close = pattern.find("]", index + 1)
             if close < 0:
-                return None
+                yield index, None
+                return
             index = close + 1
             continue
+        yield index, char
+        index += 1
+
+
+def _group_end(pattern, start):
+    """Index of the parenthesis that closes the group opened at start."""
+    depth = 0
+    for index, char in _characters(pattern, start):
+        if char is None:
+            return None
         if char == "(":
             depth += 1
         elif char == ")":
             depth -= 1
             if depth == 0:
                 return index
-        index += 1
     return None
 
 
@@ -200,38 +210,23 @@ def _top_bars(pattern, start, end):
     """Alternation bars at the top level of the group between start and end."""
     bars = []
     depth = 0
-    index = start + 1
-    while index < end:
-        char = pattern[index]
-        if char == "\\":
-            index += 2
-            continue
-        if char == "[":
-            index = pattern.find("]", index + 1) + 1
-            continue
+    for index, char in _characters(pattern, start + 1):
+        if index >= end or char is None:
+            break
         if char == "(":
             depth += 1
         elif char == ")":
             depth -= 1
         elif char == "|" and depth == 0:
             bars.append(index)
-        index += 1
     return bars
 
 
 def op_waiver_alternative(line):
     def change(pattern):
-        index = 0
-        while index < len(pattern):
-            char = pattern[index]
-            if char == "\\":
-                index += 2
-                continue
-            if char == "[":
-                index = pattern.find("]", index + 1) + 1
-                if index <= 0:
-                    return None
-                continue
+        for index, char in _characters(pattern):
+            if char is None:
+                return None
             if char == "(":
                 end = _group_end(pattern, index)
                 if end is None:
@@ -239,7 +234,6 @@ def op_waiver_alternative(line):
                 bars = _top_bars(pattern, index, end)
                 if bars:
                     return pattern[:bars[-1]] + pattern[end:]
-            index += 1
         return None
     return _waiver_pattern(line, change)
 
