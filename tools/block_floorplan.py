@@ -9,11 +9,10 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from congestion import read_placement  # noqa: E402
+from congestion import cell_tile, read_placement, top_module  # noqa: E402
 
 BEL = re.compile(r"^X(\d+)/Y(\d+)/MULT18_(\d+)$")
 EBR = re.compile(r"^X(\d+)/Y(\d+)/EBR\d$")
-SITE = re.compile(r"^X(\d+)/Y(\d+)/")
 MEMBER = re.compile(r"^(.*\.)g_product\[(\d+)\]\.block$")
 SLICE = re.compile(r"^(.*)\.(\d+)\.(\d+)$")
 KINDS = ("MULT18X18D", "DP16KD")
@@ -223,18 +222,8 @@ def assign_memories(groups, centres, rows):
 # ---------------------------------------------------------------------------
 
 def group_centres(design, bels=None, kinds=KINDS, smallest_memory=1):
-    top = next(module for module in design["modules"].values()
-               if module.get("attributes", {}).get("top"))
-    cells = top["cells"]
-    sites = {}
-    for name, cell in cells.items():
-        bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
-        if bels is not None:
-            bel = bels.get(name)
-        if not bel:
-            raise ValueError("cell %s is not placed" % name)
-        match = SITE.match(bel)
-        sites[name] = (int(match.group(1)), int(match.group(2)))
+    cells = top_module(design)["cells"]
+    sites = {name: cell_tile(name, cell, bels) for name, cell in cells.items()}
     groups = {}
     kind_of = {}
     for kind, split in (("MULT18X18D", multiplier_groups), ("DP16KD", memory_groups)):

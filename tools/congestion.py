@@ -83,6 +83,19 @@ def read_placement(path):
     return bels
 
 
+def cell_tile(name, cell, bels=None):
+    """Tile of a placed cell, from its NEXTPNR_BEL attribute or from bels."""
+    bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
+    if bels is not None:
+        bel = bels.get(name)
+    if not bel:
+        raise ValueError("cell %s is not placed" % name)
+    match = BEL.match(bel)
+    if not match:
+        raise ValueError("cell %s has bel %s without a tile" % (name, bel))
+    return int(match.group(1)), int(match.group(2))
+
+
 def read_nets(design, bels=None):
     top = top_module(design)
     sites = {}
@@ -90,15 +103,7 @@ def read_nets(design, bels=None):
     drivers = {}
     clock_bits = set()
     for name, cell in top["cells"].items():
-        bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
-        if bels is not None:
-            bel = bels.get(name)
-        if not bel:
-            raise ValueError("cell %s is not placed" % name)
-        match = BEL.match(bel)
-        if not match:
-            raise ValueError("cell %s has bel %s without a tile" % (name, bel))
-        site = (int(match.group(1)), int(match.group(2)))
+        site = cell_tile(name, cell, bels)
         sites[name] = site
         directions = cell.get("port_directions")
         if directions is None:
