@@ -167,36 +167,147 @@ def flip_flops(body):
     return outputs
 
 
-# The three sequencer copies must read the same bits, and every bit that is
-# not a constant must be the output of a flip-flop of the head register,
-# which the load then forces
-def head_registers(body):
+def module_text(text, name):
+    start = text.find(f"\nmodule {name} (")
+    if start < 0:
+        raise CaseError(f"no module {name} in the netlist")
+    return text[start:text.index("\nendmodule", start)]
+
+
+# Cells of a module as (kind, name, parameters, pins)
+def cells(module):
+    found = []
+    for kind, parameters, name, pins in re.findall(
+            r"^  (\w+|\\\S+) (?:#\((.*?)\n  \) )?(\\\S+ |\S+) \((.*?)\n  \);", module,
+            re.MULTILINE | re.DOTALL):
+        settings = dict(re.findall(r"^\s+\.(\w+)\((.*?)\),?$", parameters, re.MULTILINE))
+        connections = dict(re.findall(r"^\s+\.(\w+)\((.*?)\s*\),?$", pins, re.MULTILINE))
+        found.append((kind, name.strip(), settings, connections))
+    return found
+
+
+# A LUT4 passes a valid input when its output is low whenever that input is
+# low and can be high otherwise
+def passes_valid(parameters, pin):
+    table = re.fullmatch(r"16'h([0-9a-fA-F]{4})", parameters.get("INIT", ""))
+    if not table:
+        return False
+    value = int(table.group(1), 16)
+    position = "ABCD".index(pin)
+    low = [value >> entry & 1 for entry in range(16) if not entry >> position & 1]
+    high = [value >> entry & 1 for entry in range(16) if entry >> position & 1]
+    return not any(low) and any(high)
+
+
+# Bits of a connection as (net, index), index None for a scalar or a whole
+# vector, so that a whole-vector read never matches a bit
+def net_bit(connection):
+    bit = re.fullmatch(r"(\\\S+|[A-Za-z_]\w*)\s*(?:\[(\d+)\])?", connection.strip())
+    if not bit:
+        return None
+    return bit.group(1), int(bit.group(2)) if bit.group(2) is not None else None
+
+
+# Reads of the named nets in the statements of a module, counted per bit
+def reads(module, names):
+    statements = module[module.index(");\n") + 3:]
+    counts = {}
+    pattern = (r"(?<![\w.$\\])(" + "|".join(re.escape(name) for name in names)
+               + r")(?![\w$])(\s*\[(\d+)(:\d+)?\])?")
+    for line in statements.split("\n"):
+        if re.match(r"\s*(?:input|output|wire)\b", line):
+            continue
+        for name, _, index, span in re.findall(pattern, line):
+            bit = (name, int(index) if index and not span else None)
+            counts[bit] = counts.get(bit, 0) + 1
+    return counts
+
+
+# Each sequencer copy registers the head of the crossing. Inside the copy,
+# every data and parity-error bit of the head must load flip-flop inputs
+# only, and the valid bit exactly one LUT4 that masks it and loads one
+# flip-flop, the valid register. These flip-flops are returned as
+# (flip-flop, port, bit), and any other load stops the run.
+def copy_head_registers(module, lane):
+    if not re.search(r"^  input \[31:0\] ctrl_in_data;$", module, re.MULTILINE):
+        raise CaseError(f"sequencer copy {lane} has no 32-bit ctrl_in_data input")
+    loads = {}
+    for kind, name, parameters, pins in cells(module):
+        for pin, connection in pins.items():
+            if pin not in ("Q", "Z", "S0", "S1", "COUT"):
+                loads.setdefault(net_bit(connection), []).append((kind, name, parameters, pin, pins))
+
+    registers = []
+    for (port, index), count in sorted(reads(module, HEAD_PORTS).items()):
+        label = f"{port}[{index}]" if index is not None else port
+        found = loads.get((port, index), [])
+        if len(found) != count:
+            raise CaseError(f"{label} is read outside the cells of sequencer copy {lane}")
+        for kind, name, parameters, pin, pins in found:
+            if port == "ctrl_in_valid" and kind == "LUT4" and passes_valid(parameters, pin):
+                masked = net_bit(pins["Z"])
+                target = loads.get(masked, [])
+                uses = reads(module, [masked[0]])
+                whole = masked[1] is not None and (masked[0], None) in uses
+                if (uses.get(masked) == 2 and not whole and len(target) == 1
+                        and target[0][0] == "TRELLIS_FF" and target[0][3] == "DI"):
+                    registers.append((target[0][1], port, index))
+                    continue
+            elif kind == "TRELLIS_FF" and pin == "DI":
+                registers.append((name, port, index))
+                continue
+            raise CaseError(f"{label} of sequencer copy {lane} is not registered by a flip-flop")
+
+    for port in HEAD_PORTS:
+        if not any(register[1] == port for register in registers):
+            raise CaseError(f"sequencer copy {lane} has no register of {port}")
+    if sum(register[1] == "ctrl_in_valid" for register in registers) != 1:
+        raise CaseError(f"sequencer copy {lane} registers ctrl_in_valid more than once")
+    return registers
+
+
+# The copies read the head of the crossing, registered in each of them, and
+# the table staging reads its data bits directly. The three copies must
+# read the same bits, and every data bit that is not a constant must be the
+# output of a flip-flop of the crossing. The load forces the data into the
+# crossing and the whole head into the registers of every copy.
+def head_registers(text, body):
     declared_widths = widths(body)
     connections = {}
-    for match in re.finditer(SEQUENCER_COPY + r"  \((.*?)\n  \);", body, re.DOTALL):
+    lanes = []
+    for match in re.finditer(r"^  (\\\S+|\w+) +" + SEQUENCER_COPY + r"  \((.*?)\n  \);", body,
+                             re.MULTILINE | re.DOTALL):
+        lanes.append((int(match.group(2)), match.group(1)))
         for port in HEAD_PORTS:
-            found = re.search(r"\." + port + r"\((.*?)\),?\n", match.group(2))
+            found = re.search(r"\." + port + r"\((.*?)\),?\n", match.group(3))
             if not found:
-                raise CaseError(f"sequencer copy {match.group(1)} has no port {port}")
+                raise CaseError(f"sequencer copy {match.group(2)} has no port {port}")
             connections.setdefault(port, []).append(expand(found.group(1), declared_widths))
-    if set(connections) != set(HEAD_PORTS) or any(len(lanes) != 3 for lanes in connections.values()):
-        raise CaseError("three sequencer copies expected in the netlist")
-    registers = flip_flops(body)
-    heads = {}
-    for port, lanes in connections.items():
-        if any(lane != lanes[0] for lane in lanes):
+    if sorted(lane for lane, _ in lanes) != [0, 1, 2]:
+        raise CaseError(f"three sequencer copies expected in the netlist, found {len(lanes)}")
+    for port, bits in connections.items():
+        if any(read != bits[0] for read in bits):
             raise CaseError(f"the sequencer copies read {port} from different bits")
-        heads[port] = []
-        for bit in lanes[0]:
-            if isinstance(bit, str):
-                heads[port].append(("constant", bit))
-            elif bit in registers:
-                heads[port].append(registers[bit])
-            else:
-                raise CaseError(f"{port} bit {bit[0]}[{bit[1]}] is not driven by a flip-flop")
-    if len(heads["ctrl_in_data"]) != 32 or len(heads["ctrl_in_valid"]) != 1:
-        raise CaseError("the head register is not 32 data bits and a valid bit")
-    return heads
+    if len(connections["ctrl_in_data"][0]) != 32 or len(connections["ctrl_in_valid"][0]) != 1:
+        raise CaseError("the head of the crossing is not 32 data bits and a valid bit")
+
+    registers = flip_flops(body)
+    data = []
+    for bit in connections["ctrl_in_data"][0]:
+        if isinstance(bit, str):
+            data.append(("constant", bit))
+        elif bit in registers:
+            data.append(registers[bit])
+        else:
+            raise CaseError(f"ctrl_in_data bit {bit[0]}[{bit[1]}] is not driven by a flip-flop")
+
+    registers_of = {}
+    copies = {}
+    for lane, kind in sorted(lanes):
+        if kind not in registers_of:
+            registers_of[kind] = copy_head_registers(module_text(text, kind), lane)
+        copies[rf"\sequencer.lane[{lane}].sequencer"] = registers_of[kind]
+    return {"data": data, "valid": connections["ctrl_in_valid"][0][0], "copies": copies}
 
 
 def plant(netlist, planted):
@@ -318,24 +429,39 @@ def vote_bits(name):
     return vote([f"{net(name)}[{bit}]" for bit in range(3)])
 
 
+def cell_output(scope, cell):
+    return f"{net(scope)}.{cell} .Q" if cell.startswith("\\") else f"{net(scope)}.{cell}.Q"
+
+
+def head_valid(heads):
+    crossing = heads["valid"]
+    terms = [f"1'b{crossing}" if isinstance(crossing, str)
+             else f"{net(crossing[0])}" + ("" if crossing[1] is None else f"[{crossing[1]}]")]
+    for copy, registers in heads["copies"].items():
+        terms += [cell_output(copy, cell) for cell, port, _ in registers if port == "ctrl_in_valid"]
+    return "(" + " | ".join(terms) + ")"
+
+
 # Icarus evaluates the right-hand side of a force once, when the force is
 # executed, so every bit is forced again to a constant for each message
 def forces(heads):
+    targets = []
+    mask = value = 0
+    for position, bit in enumerate(heads["data"]):
+        index = 31 - position
+        if isinstance(bit, tuple):
+            mask |= 1 << index
+            value |= (bit[1] == "1") << index
+        else:
+            targets.append((f"{net(bit)}.Q", f"message[{index}]"))
+    for copy, registers in heads["copies"].items():
+        for cell, port, index in registers:
+            source = {"ctrl_in_valid": "valid", "ctrl_in_parity_error": None}.get(port, f"message[{index}]")
+            targets.append((cell_output(copy, cell), source))
+
     placed = []
     released = []
-    mask = value = 0
-    signals = [("ctrl_in_valid", 0, "valid", None), ("ctrl_in_parity_error", 0, None, "0")]
-    signals += [("ctrl_in_data", position, f"message[{31 - position}]", None) for position in range(32)]
-    for port, position, source, allowed in signals:
-        bit = heads[port][position]
-        if isinstance(bit, tuple):
-            if port == "ctrl_in_data":
-                mask |= 1 << (31 - position)
-                value |= (bit[1] == "1") << (31 - position)
-            elif bit[1] != allowed:
-                raise CaseError(f"{port} is the constant {bit[1]} in the netlist")
-            continue
-        target = f"{net(bit)}.Q"
+    for target, source in targets:
         if source:
             placed.append(f"            if ({source}) force {target} = 1'b1; else force {target} = 1'b0;")
         else:
@@ -346,7 +472,7 @@ def forces(heads):
 
 def backdoor_text(heads):
     placed, released, mask, value = forces(heads)
-    valid = "(" + " | ".join(net(bit) + ".Q" for bit in heads["ctrl_in_valid"]) + ")"
+    valid = head_valid(heads)
     takes = [net(rf"\sequencer.lane[{lane}].ctrl_in_take_copy") for lane in range(3)]
     regfile_valid = vote_bits(r"\registers.core_valid_copy")
     return f"""
@@ -355,10 +481,11 @@ def backdoor_text(heads):
     // =======================================================================
     // The multiplexer that the RTL puts in front of the ctrl to core crossing
     // is not synthesized. Each message is therefore forced into the head
-    // register of the crossing, where the three sequencer copies and the
-    // table write data read it, and held until the voted take has been seen
-    // at a core clock edge. A released register keeps the forced value until
-    // its next load, so the load ends with the head empty.
+    // registers of the three sequencer copies, and its data into the data
+    // register of the crossing, which the table staging reads. It is held
+    // until the voted take has been seen at a core clock edge. A released
+    // register keeps the forced value until its next load, so the load ends
+    // with the head empty.
     wire regfile_valid = {regfile_valid};
     wire table_take    = {vote(takes)};
 
@@ -584,11 +711,12 @@ def smoke(build, model, planted, simulator, timeout, jobs, table):
                       + ("-spi" if table == "spi" else ""))
     shutil.rmtree(folder, ignore_errors=True)
     folder.mkdir(parents=True)
-    body = top_module(netlist.read_text())
+    text = netlist.read_text()
+    body = top_module(text)
     missing = [name for name in READ_NETS if not declared(body, name)]
     if missing:
         raise CaseError(f"the netlist has no net {', '.join(missing)}")
-    heads = head_registers(body) if table == "backdoor" else None
+    heads = head_registers(text, body) if table == "backdoor" else None
     fanouts = re.findall(r"^  rst_fanout \\?(\w+)\s+\(", body, re.MULTILINE)
     site = None
     if planted:
