@@ -284,7 +284,8 @@ def head_registers(text, body):
                 raise CaseError(f"sequencer copy {match.group(2)} has no port {port}")
             connections.setdefault(port, []).append(expand(found.group(1), declared_widths))
     if sorted(lane for lane, _ in lanes) != [0, 1, 2]:
-        raise CaseError(f"three sequencer copies expected in the netlist, found {len(lanes)}")
+        raise CaseError("three sequencer copies expected in the netlist, found lanes "
+                        + (", ".join(str(lane) for lane, _ in sorted(lanes)) or "none"))
     for port, bits in connections.items():
         if any(read != bits[0] for read in bits):
             raise CaseError(f"the sequencer copies read {port} from different bits")
