@@ -339,26 +339,57 @@ reset_DOMAIN.syncK.chain           a register of the wrapper. A force of it stop
 fanout_UNIT.rst                    the voted output of the kept rst_fanout instance
 slot_state[s]                      taken from the status messages, as in the RTL
 load_table(path)                   back-door load: each message forced into the
-                                   flip-flops of the head register of the ctrl to
-                                   core crossing, no closer than two ctrl cycles
+                                   head registers of the three sequencer copies
+                                   and the data register of the ctrl to core
+                                   crossing, no closer than two ctrl cycles
                                    apart. SPI load: a task that stops the
                                    simulation if it is called
 =================================  ==================================================
 
 The multiplexer that the RTL puts in front of the ctrl to core crossing for
-the take-table load is not synthesized. The runner therefore finds the head
-register of the crossing as the three sequencer copies read it, checks that
-every copy reads the same bits and that each bit is a flip-flop output or a
-constant, and forces each message into those flip-flops until the voted
-take has been seen. A message whose bits differ from a constant head bit
-stops the simulation, and so does a register-file message that meets the
-load.
+the take-table load is not synthesized. Each sequencer copy registers the
+head of the crossing (valid, data and parity error) before it decodes it,
+and the table staging of the sequencer reads the data bits of the crossing
+directly. Each message is therefore forced into the head registers of all
+three copies, with the same value in each so that the vote is unchanged,
+and its data into the data register of the crossing. The forces are held
+until the voted take has been seen. A message whose bits differ from a
+constant data bit stops the simulation, and so does a register-file
+message that meets the load.
 
-Each sequencer copy registers the head itself since commit 6ca747e, so the
-valid bit that the copies read is now a LUT output. On the netlist of
-commit 34dffe1 the runner stops at this check with "ctrl_in_valid bit ...
-is not driven by a flip-flop", and the back-door load does not run on that
-tree.
+The runner finds these flip-flops by the rule below, and a netlist that
+breaks any step stops the run before the compile with the error given.
+
+====  ================================================  ==============================================
+Step  Rule                                              Error
+====  ================================================  ==============================================
+1     exactly three instances named                     three sequencer copies expected in the
+      sequencer.lane[0] to [2].sequencer                netlist, found lanes ...
+2     every copy reads ctrl_in_valid, ctrl_in_data and  the sequencer copies read ... from different
+      ctrl_in_parity_error from the same bits           bits
+3     every data bit of the crossing is a flip-flop     ctrl_in_data bit ... is not driven by a
+      output or a constant                              flip-flop
+4     in the copy, every read of a head input is a      ... is read outside the cells of sequencer
+      pin of a cell                                     copy k
+5     every read of a data or parity-error bit is the   ... of sequencer copy k is not registered by a
+      data input of a flip-flop                         flip-flop
+6     ctrl_in_valid feeds one LUT4 that is low while    same
+      the valid bit is low, and that LUT4 feeds the
+      data input of one flip-flop and nothing else
+7     the copy has a register of each head input, and   sequencer copy k has no register of ...,
+      exactly one of the valid bit                      registers ctrl_in_valid more than once
+====  ================================================  ==============================================
+
+The LUT4 of step 6 masks the valid bit while a take is pending, so its
+flip-flop holds the registered valid bit, which is forced high for a
+message. On the netlist of the RTL of commit 34dffe1 the rule finds 23
+flip-flops in each copy (the valid bit, the parity error and data bits
+31:28 and 16:0, the copy leaving bits 27:17 unread) and 32 in the
+crossing, so each message forces 101 bits. Until commit 6ca747e the copies
+read the head of the crossing without a register of their own, and the
+load forced the crossing alone. The voted valid flag of the crossing is a
+LUT output, and a runner before commit 5848076 stops on that netlist with
+"ctrl_in_valid bit ... is not driven by a flip-flop".
 
 The messages are placed no closer than two ctrl clock cycles apart, the
 pace at which the RTL load writes the crossing. The seed table needs

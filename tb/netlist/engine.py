@@ -313,8 +313,8 @@ def head_registers(text, body):
 
 def plant(netlist, planted):
     text = netlist.read_text()
-    site = re.search(r"\n  MULT18X18D (" + re.escape(PLANT_UNIT) + r"\S+)  \((.*?)\n  \);", text,
-                     re.DOTALL)
+    site = re.search(r"\n  MULT18X18D (?:#\((?:(?!\n  \) ).)*\n  \) )?(" + re.escape(PLANT_UNIT)
+                     + r"\S+)  \((.*?)\n  \);", text, re.DOTALL)
     if not site:
         raise CaseError(f"no multiplier under {PLANT_UNIT} to plant a fault in")
     ports = site.group(2)
