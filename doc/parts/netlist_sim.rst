@@ -373,7 +373,7 @@ Step  Rule                                              Error
       pin of a cell                                     copy k
 5     every read of a data or parity-error bit is the   ... of sequencer copy k is not registered by a
       data input of a flip-flop                         flip-flop
-6     ctrl_in_valid feeds one LUT4 that is low while    same
+6     ctrl_in_valid feeds one LUT4 that is low while    as step 5
       the valid bit is low, and that LUT4 feeds the
       data input of one flip-flop and nothing else
 7     the copy has a register of each head input, and   sequencer copy k has no register of ...,
@@ -390,6 +390,12 @@ read the head of the crossing without a register of their own, and the
 load forced the crossing alone. The voted valid flag of the crossing is a
 LUT output, and a runner before commit 5848076 stops on that netlist with
 "ctrl_in_valid bit ... is not driven by a flip-flop".
+
+The rule was seen to stop on four bad inputs made from that netlist: a
+copy name rule that matches lanes 0 and 1 only (step 1), a crossing data
+bit that no flip-flop drives (step 3), a data bit of a copy also read by an
+assign (step 4) and the valid register of a copy written as a LUT4
+(step 6).
 
 The messages are placed no closer than two ctrl clock cycles apart, the
 pace at which the RTL load writes the crossing. The seed table needs
@@ -448,9 +454,23 @@ again. The runner prints one line with the cell counts and the times, and
 synthesis or compile, a missing net, a simulation past --timeout (12 hours
 by default) or a case log without its end fails it.
 
-With the paced load the normal case matches the model in all 128 frames
-(1,668 s with two compile jobs), and the planted run is caught with 8,360
-differing words (1,273 s, reusing the netlist).
+The runs on the netlist of the RTL of commit 34dffe1 are given below. They
+were made one after the other on a shared 15-core machine under a load of
+8 to 20, with four compile jobs. The normal run started from an empty build
+folder. The planted run reused its netlist, and its fault sat on the first
+multiplier of the azimuth transform's stage 0
+(g_stage[0].u_stage.g_twiddle.u_mult.g_product[0]). Commit d02f940
+differs from 5848076 only in the search of the plant, which now finds a
+multiplier written with parameters as the registered multipliers are, and
+in one error text.
+
+=======  ======================  =======  =========  =======  ===========  ==========  ===============================
+Run      Command                 Commit   Synthesis  Compile  Netlist run  Wall clock  Result
+=======  ======================  =======  =========  =======  ===========  ==========  ===============================
+normal   make netlist-engine     5848076  198 s      378 s    207 s        787 s       128 frames exact, 1 passed
+planted  engine.py --plant       d02f940  reused     341 s    187 s        531 s       8,349 words differ in block 0,
+                                                                                       caught
+=======  ======================  =======  =========  =======  ===========  ==========  ===============================
 
 7.4 Take-table load over SPI
 ----------------------------
