@@ -238,7 +238,7 @@ def copy_head_registers(module, lane):
                 loads.setdefault(net_bit(connection), []).append((kind, name, parameters, pin, pins))
 
     registers = []
-    for (port, index), count in sorted(reads(module, HEAD_PORTS).items()):
+    for (port, index), count in sorted(reads(module, HEAD_PORTS).items(), key=lambda read: str(read[0])):
         label = f"{port}[{index}]" if index is not None else port
         found = loads.get((port, index), [])
         if len(found) != count:
