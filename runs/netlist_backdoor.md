@@ -56,7 +56,10 @@ by calling the rule on an edited netlist text.
 
 ## Not run or not checked
 
-- The normal run was not repeated on d02f940, whose changes are the
-  plant search and one error text.
+- The normal run was not repeated on d02f940 or 708f886. Their changes
+  are the plant search, one error text and the order in which the rule
+  reads a copy's head inputs. The bad-input checks and the rule on the
+  synthesized netlist were repeated on 708f886 with the same results, and
+  a whole-vector read of ctrl_in_data by an assign was refused there too.
 - The SPI load of the table was not run here.
 - The edited netlists of the bad-input checks are not kept in the project.
