@@ -474,7 +474,9 @@ def fabricate(args, folder, blocks, mask_of=None, cut_after=None, flags=None):
         received += frames
     lines.append("3.000 sdram errors 0")
     lines.append("3.000 reg 0044 00000002")
+    lines.append("3.000 reg 004E 00000000")
     lines.append("3.000 expect reg 0044 00000002 FFFFFFFF")
+    lines.append("3.000 expect reg 004E 00000000 FFFFFFFF")
     lines.append("4.000 end")
     return lines, received
 
@@ -520,6 +522,8 @@ def selftest(args):
     cases.append(("log without its end", [(0, "complete")], {}, "noend", False))
     cases.append(("unparsable log line", [(0, "complete")], {}, "garbage", False))
     cases.append(("register differs", [(0, "complete")], {}, "register", False))
+    cases.append(("SEQUENCE_ERRORS expected 1", [(0, "complete")], {}, "sequence", False))
+    cases.append(("SEQUENCE_ERRORS not read", [(0, "complete")], {}, "unread", False))
     cases.append(("missing output file", [(0, "complete")], {}, "nofile", False))
     cases.append(("SDRAM device errors", [(0, "complete")], {}, "sdram", False))
     cases.append(("stub loop exact", [(0, "complete")], {}, "stub", True))
@@ -541,6 +545,10 @@ def selftest(args):
             elif change == "register":
                 lines = [l.replace("reg 0044 00000002", "reg 0044 00000001") if l.split()[1] == "reg" else l
                          for l in lines]
+            elif change == "sequence":
+                lines = [l.replace("expect reg 004E 00000000", "expect reg 004E 00000001") for l in lines]
+            elif change == "unread":
+                lines = [l for l in lines if l.split()[1:3] != ["reg", "004E"]]
             elif change in ("stub", "stublost"):
                 stub = True
                 inputs = read_stream(os.path.join(folder, "frames.txt"))

@@ -651,8 +651,10 @@ INGEST, PASS1, PASS2 and DRAIN with its messages and engine parameters, a
 table load and a late setting while the slot is owned, a single upset in one
 copy of the sequencer state, the record ring, the register state and the
 counter ring, an unexpected message, an sdram reset and a core reset, each
-with a block in flight, and the restarts that follow, CLEAR, and a ctrl
-reset. Throughout the run a monitor counts every sequencer write offered to
+with a block in flight, and the restarts that follow, CLEAR, a ctrl reset,
+and three transactions cut by the end of a ctrl reset, each followed by an
+ordinary access (*Chirp-Scaling Engine: Unit Model Testbenches*, section
+6.1). Throughout the run a monitor counts every sequencer write offered to
 a queue whose ready is low and every take of an empty head, outside a held
 crossing, and the test fails on any. With +bad the same upset is put into
 two copies, and the test fails. tools/tmr_check.py confirms three live

@@ -617,10 +617,13 @@ link_input_tb      input frames sent by lout_phy, received by lin_phy and
                    keeps it. An sdram reset alone drops a held line and
                    the line in progress, and a release in the first cycle
                    after the hold is ignored. The following lines are
-                   received. In every link_clk cycle the testbench checks
-                   that no RAM write is pending for a slot at its commit
-                   and that no write lands in a slot holding a committed
-                   line.
+                   received. A good frame that ends inside the hold of a
+                   second sdram reset must step the dropped count by one
+                   without a commit (*Chirp-Scaling Engine: Unit Model
+                   Testbenches*, section 6.2). In every link_clk cycle the
+                   testbench checks that no RAM write is pending for a slot
+                   at its commit and that no write lands in a slot holding
+                   a committed line.
 link_input_tb      target upsets: the same test at offsets 3 and 5 with one
                    random bit of one random copy flipped every 97 and 41 ns,
                    over every triplicated register, synchronizer and reset

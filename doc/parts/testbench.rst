@@ -331,9 +331,23 @@ frame. S is the output shift of the block.
        Block 0 keeps its slot and is complete without line 32, with bits 2
        and 3. Block 1 complete. LINK_LOSSES = 1, LINES_MISSING = 1.
 
-The expected register values are read at the end of each case. The case log
-states every outcome and register value above, so the scoreboard needs no
-table of its own.
+Every case also expects SEQUENCE_ERRORS = 0, because no case sends a
+message that its receiver does not expect, and the reports that a reset
+drops are not counted (*Chirp-Scaling Engine: Interface*, section 5.4).
+
+At the end of each case the host reads ID, CONTROL, STATUS, LAST_BLOCK,
+OUTPUT_SHIFT, the 15 counters 0x0040 to 0x004E and INT_STATUS, and logs
+every value. The case log states every outcome and register value above, so
+the scoreboard needs no table of its own. The bit-exact model has no
+counters, so the expected register values are those of the specification
+as the case states them.
+
+On main at f20aec6 with these testbench changes, SEQUENCE_ERRORS read 0 in
+all 17 cases and every case passed (``make -j 3 tb-top``, 305 s). A ctrl
+reset clears the counters, so in the four ctrl reset cases the value covers
+only the time after the reset. With the expected value of the reset_sdram
+log changed to 1, the scoreboard failed that case with "register 004E is
+00000000, expected 00000001".
 
 5 Scoreboard
 ============
@@ -465,8 +479,9 @@ It covers two exact blocks, a partial block with its flags, an abandoned
 block with a cut frame, and the harness loop. It rejects a flipped sample
 bit, a missing and an extra frame, an exponent off by one with its CRC
 redone, frames of a lost block, a log without its end, an unparsable log
-line, a register that differs, a missing output file, SDRAM device errors
-and a lost loop frame.
+line, a register that differs, a SEQUENCE_ERRORS value of 0 expected as 1,
+a SEQUENCE_ERRORS that was never read, a missing output file, SDRAM device
+errors and a lost loop frame.
 
 8.3 Harness self-test
 ---------------------

@@ -267,3 +267,83 @@ phase unit then also reports uncorrectable table words, because a load reads
 rows of the take table before it writes them. The device starts both from
 zero, so neither appears on it, and the default run does not use random
 values.
+
+6 Reset cases of the smoke tests
+================================
+
+The control and link smoke tests (*Chirp-Scaling Engine: Control Plane*,
+section 9, and *Chirp-Scaling Engine: Link Units*, section 5) hold the reset
+cases below. They are not compared with the model. Each states an outcome
+at the ports that the current RTL does not give, so it fails there and stays
+in as a listed miss until the RTL gives it.
+
+6.1 SPI transaction cut by a ctrl reset
+---------------------------------------
+
+tb/unit/ctl_smoke asserts the ctrl reset, lowers spi_cs_n and sends part of
+a transaction while the reset is held. The reset is released 20 ns after
+the falling spi_sck edge of a chosen bit, so it ends at least 120 ns before
+the next rising edge, and the host completes the frame. Such a transaction
+must do nothing. From the end of the reset to the rise of spi_cs_n, no copy
+of the port may raise write_request or read_request, and spi_miso must stay
+low. The bits after the reset are chosen so that a port counting from its
+first rising edge after the reset would act on them, as listed below.
+
+===============================  =========  ======================================
+Transaction                      Bits in    Bits after the reset, decoded from
+                                 the reset  their first edge
+===============================  =========  ======================================
+write OUTPUT_SHIFT = 0x30000007  20         read of ID
+read LAST_BLOCK                  16         read of ID
+read 0x0200                      8          write OUTPUT_SHIFT = 7, from the
+                                            turnaround byte 0x10 and the ignored
+                                            data bits 0x00000007
+===============================  =========  ======================================
+
+The next transaction follows the rise of spi_cs_n after the host's gap of
+400 ns and must be served normally. After the cut write, OUTPUT_SHIFT must
+read its default of 2, and a write of 5 must then read back. After the
+first cut read, ID must read 0x43530601. After the second, OUTPUT_SHIFT must
+read 2, REFUSED_WRITES 0, and a write of 6 must read back.
+
+6.2 Good frame ending in a staging hold
+---------------------------------------
+
+tb/unit/link_smoke (link_input_tb) asserts the sdram reset in the middle of
+line 34 and releases it 20 words after the frame has been sent, so the frame
+ends while the staging is held for the restart. The testbench counts the
+cycles in which lin_deframe ends a good line while link_held is high, and
+the case is valid only when there is exactly one. The frame must then step
+the dropped count (dropped_frames_gray) by one, as a frame without a slot
+does, and line_committed must not pulse. Line 35 follows once the hold is
+over and must be committed and read out. The dropped count at the end of
+the run must then be 2 instead of 1. The case runs at all eight bit offsets
+and in the upset runs.
+
+6.3 Results
+-----------
+
+The cases were run on main at f20aec6 with these testbench changes. Both
+smoke tests fail there, as listed below, and with them ``make unit-ctl``,
+``make unit-link`` and ``make test``.
+
+==========================  =====================================================
+Case                        Outcome on f20aec6
+==========================  =====================================================
+cut write                   one cycle with a port request and 20 cycles with
+                            spi_miso high (the copies read ID, and the host
+                            takes 0x4 in the last four bits)
+cut read of LAST_BLOCK      one cycle with a port request, 140 cycles with
+                            spi_miso high, and the host reads 0x00004353
+cut read of 0x0200          5 cycles with a port request, and OUTPUT_SHIFT
+                            reads 7
+ordinary accesses after     served, every value as expected
+staging hold                the good frame ends in the hold at every offset
+                            (0 to 7) and in both upset runs (472 and 1,107
+                            flips), the dropped count stays at 1, no line is
+                            committed, and the count at the end is 1 against 2
+==========================  =====================================================
+
+The port arms in the first ctrl cycle after the reset, because its
+chip-select synchronizer leaves reset high, and the staging neither commits
+nor counts a line whose end meets its hold.

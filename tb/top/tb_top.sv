@@ -32,6 +32,7 @@ module tb_top;
     localparam [15:0] BLOCKS_DONE        = 16'h0044;
     localparam [15:0] BLOCKS_LOST        = 16'h0045;
     localparam [15:0] LINK_LOSSES        = 16'h0046;
+    localparam [15:0] SEQUENCE_ERRORS    = 16'h004E;
 
     // Shortest line period the register takes, 41 us, so that the slot
     // timeout of a case stays near 2.7 ms
@@ -268,7 +269,7 @@ module tb_top;
             host.read(STATUS, value);            note($sformatf("reg %04X %08X", STATUS, value));
             host.read(LAST_BLOCK, value);        note($sformatf("reg %04X %08X", LAST_BLOCK, value));
             host.read(OUTPUT_SHIFT, value);      note($sformatf("reg %04X %08X", OUTPUT_SHIFT, value));
-            for (address = 16'h0040; address <= 16'h004D; address = address + 1) begin
+            for (address = 16'h0040; address <= 16'h004E; address = address + 1) begin
                 host.read(address[15:0], value);
                 note($sformatf("reg %04X %08X", address[15:0], value));
             end
@@ -434,6 +435,10 @@ module tb_top;
             shift = 3;
         start_engine(shift);
         note("engine started");
+
+        // No case sends a message that its receiver does not expect, and
+        // the reports that a reset drops are not counted
+        expect_register(SEQUENCE_ERRORS, 0, 32'hFFFFFFFF);
 
             // Two blocks back to back
             if (case_name == "normal") begin

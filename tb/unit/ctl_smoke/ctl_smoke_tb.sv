@@ -425,6 +425,50 @@ module ctl_smoke_tb;
         repeat (cycles) @(posedge core_clk);
     endtask
 
+    // Transaction cut by the end of a ctrl reset
+    // spi_cs_n falls while ctrl is in reset, the reset ends after the given
+    // number of bits, and the port must then ignore the rest of the
+    // transaction. From the end of the reset to the rise of spi_cs_n every
+    // request of the three port copies and every high spi_miso is counted.
+    reg        cut_open     = 1'b0;
+    integer    cut_requests = 0;
+    integer    cut_miso     = 0;
+    reg [63:0] cut_incoming;
+
+    always @(posedge ctrl_clk)
+        if (cut_open) begin
+            if (registers.lane[0].write_request || registers.lane[0].read_request ||
+                registers.lane[1].write_request || registers.lane[1].read_request ||
+                registers.lane[2].write_request || registers.lane[2].read_request)
+                cut_requests = cut_requests + 1;
+            if (spi_miso)
+                cut_miso = cut_miso + 1;
+        end
+
+    task cut_by_reset(input [63:0] outgoing, input integer count, input integer bits_in_reset);
+        begin
+            cut_requests = 0;
+            cut_miso     = 0;
+            ctrl_arst    = 1'b1;
+            repeat (10) @(posedge ctrl_clk);
+            fork
+                host.transfer(outgoing, count, cut_incoming);
+                begin
+                    repeat (bits_in_reset) @(negedge spi_sck);
+                    #20;
+                    ctrl_arst = 1'b0;
+                    @(negedge ctrl_rst);
+                    cut_open = 1'b1;
+                    @(posedge spi_cs_n);
+                    cut_open = 1'b0;
+                end
+            join
+            if (cut_requests != 0 || cut_miso != 0)
+                $display("     %0d cycles with a port request, %0d with spi_miso high, read %08X",
+                         cut_requests, cut_miso, cut_incoming[31:0]);
+        end
+    endtask
+
     // Copies agree
     function sequencer_copies_agree(input dummy);
         sequencer_copies_agree =
@@ -746,6 +790,36 @@ module ctl_smoke_tb;
         read_expect(16'h0045, 32'd0, "counters clear after the ctrl reset");
         read_mask(16'h0002, 32'h000F_FF03, 32'h0000_0003, "STATUS known again, table kept");
         expect_sdram(SETTINGS, 2'd0, {4'd0, 1'b0, 5'd2, 16'd21362}, "default settings again");
+
+        // -------------------------------------------------------------------
+        // Transactions cut by the end of a ctrl reset
+        // -------------------------------------------------------------------
+        // The bits after each reset are chosen so that a port that decodes
+        // from its first edge after the reset would act on them. A write of
+        // OUTPUT_SHIFT with 20 bits in the reset would leave a read of ID.
+        cut_by_reset({8'h02, 16'h0010, 32'h3000_0007, 8'h00}, 56, 20);
+        check(cut_requests == 0, "cut write, no port request");
+        check(cut_miso == 0, "cut write, spi_miso low");
+        read_expect(16'h0010, 32'd2, "cut write, OUTPUT_SHIFT kept");
+        host.write(16'h0010, 32'd5);
+        read_expect(16'h0010, 32'd5, "write after a cut write");
+
+        // A read of LAST_BLOCK with 16 bits in the reset would leave a
+        // read of ID
+        cut_by_reset({8'h03, 16'h0003, 8'h00, 32'h0000_0000}, 64, 16);
+        check(cut_requests == 0, "cut read, no port request");
+        check(cut_miso == 0 && cut_incoming[31:0] == 32'd0, "cut read, spi_miso low");
+        read_expect(16'h0000, {16'h4353, 8'd6, 8'h01}, "read after a cut read");
+
+        // A read of 0x0200 whose ignored bits hold 0x10 and 7 would leave a
+        // write of OUTPUT_SHIFT = 7 after 8 bits in the reset
+        cut_by_reset({8'h03, 16'h0200, 8'h10, 32'h0000_0007}, 64, 8);
+        check(cut_requests == 0, "cut read of 0x0200, no port request");
+        check(cut_miso == 0, "cut read of 0x0200, spi_miso low");
+        read_expect(16'h0010, 32'd2, "cut read, OUTPUT_SHIFT kept");
+        read_expect(16'h004D, 32'd0, "cut reads, nothing refused");
+        host.write(16'h0010, 32'd6);
+        read_expect(16'h0010, 32'd6, "write after a cut read");
 
         // -------------------------------------------------------------------
         // Scrub walk

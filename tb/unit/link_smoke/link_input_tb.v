@@ -314,6 +314,17 @@ module link_input_tb;
         if (link_held)
             link_held_seen = 1'b1;
 
+    // Commits and good frame ends seen while the staging is held
+    integer commits    = 0;
+    integer held_goods = 0;
+
+    always @(posedge link_clk) begin
+        if (line_committed)
+            commits = commits + 1;
+        if (dut.line_end && dut.line_good && link_held)
+            held_goods = held_goods + 1;
+    end
+
     reg reader_pause = 1'b0;
 
     initial begin : reader
@@ -533,6 +544,7 @@ module link_input_tb;
     integer line_count;
     real    stop_time;
     integer crc_errors, dropped;
+    integer dropped_before_hold, commits_before;
     reg [15:0] gray;
 
     function integer from_gray;
@@ -731,6 +743,46 @@ module link_input_tb;
         frame(33, GOOD);
         send_idle(400);
 
+        // A good frame that ends while the staging is held for an sdram
+        // restart is dropped and counted as a frame without a slot. The
+        // sdram reset starts in mid-frame and lasts past the frame's end.
+        drain;
+        dropped_before_hold = from_gray(dropped_frames_gray);
+        commits_before      = commits;
+        held_goods          = 0;
+        build_frame(16'h0007, 16'h0031, 34, LOST);
+        fork
+            send_frame(N + 8, -1);
+            begin
+                repeat (N / 2) @(posedge tx_sclk);
+                sdram_rst_in = 1'b1;
+            end
+        join
+        send_idle(20);
+        sdram_rst_in = 1'b0;
+        wait (!staging_held);
+        wait (!link_held);
+        send_idle(20);
+        dropped = from_gray(dropped_frames_gray);
+        $display("held frame: %0d good ends in the hold, dropped %0d to %0d, commits %0d to %0d",
+                 held_goods, dropped_before_hold, dropped, commits_before, commits);
+        if (held_goods != 1) begin
+            $display("FAIL: %0d good frame ends inside the hold, 1 intended", held_goods);
+            failures = failures + 1;
+        end
+        if (dropped != dropped_before_hold + 1 || commits != commits_before) begin
+            $display("FAIL: frame ended in the hold, dropped count %0d to %0d, commits %0d to %0d",
+                     dropped_before_hold, dropped, commits_before, commits);
+            failures = failures + 1;
+        end
+        frame(35, GOOD);
+        drain;
+        if (commits != commits_before + 1) begin
+            $display("FAIL: %0d commits after the hold, 1 expected", commits - commits_before);
+            failures = failures + 1;
+        end
+        send_idle(400);
+
         // Results
         crc_errors = from_gray(crc_errors_gray);
         dropped    = from_gray(dropped_frames_gray);
@@ -744,8 +796,9 @@ module link_input_tb;
         end
         // Counters restart with the link_in reset, so only the frames sent
         // after the clock returned are counted here. Line 31 was cut by the
-        // sdram reset and dropped for want of a slot.
-        if (crc_errors != 0 || dropped != 1) begin
+        // sdram reset and dropped for want of a slot, and line 34 ended in
+        // the hold of the second sdram reset.
+        if (crc_errors != 0 || dropped != 2) begin
             $display("FAIL: counters after the restart are %0d and %0d", crc_errors, dropped);
             failures = failures + 1;
         end
