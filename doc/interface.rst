@@ -94,8 +94,8 @@ sd_clk_a, sd_clk_b             125 MHz whenever PLL A runs, in reset too
 The same levels hold from the end of configuration until the first clock
 edge, because the output and pin registers are initialized to them. The
 inputs are treated as follows while their domain is in reset. The SPI port
-counts no bit while ctrl is in reset, and a transaction that it sees only in
-part writes nothing (section 5.1). The input aligner takes no word while
+counts no bit while ctrl is in reset, and it ignores a transaction that is
+under way when the reset ends (section 5.1). The input aligner takes no word while
 link_in is in reset, so a frame on the link then is neither received nor
 counted. The SDRAM read data is not sampled by a controller in reset. After
 an sdram reset the controller runs the SDRAM power-up sequence again
@@ -464,13 +464,15 @@ The requests that meet at a register are listed below.
      - The read returns the incremented address unless the ctrl to core
        crossing is still full, in which case the order is free.
    * - An SPI transaction and a ctrl reset
-     - The port is armed in the first ctrl cycle after the reset, and it
-       counts bits from the first rising edge of spi_sck that it sees. A
-       transaction whose bits all come after the reset is served, even if
-       spi_cs_n fell during the reset. A transaction with bits on both sides
-       of the reset writes nothing, because no write command can be decoded
-       from the remaining bits of a write, or of a read of an address below
-       0x0080, and the register keeps its reset value. A read cut in this way returns an undefined value.
+     - The port arms at the first rising ctrl clock edge after the reset
+       at which it samples spi_cs_n high. A transaction whose spi_cs_n fell
+       before the first rising edge after the reset (during the reset or in
+       the first ctrl cycle after it) is ignored until spi_cs_n rises, even
+       if all its bits come after the reset. It writes and reads nothing,
+       and spi_miso stays low as for a deselected port. The next
+       transaction is served. A transaction whose spi_cs_n falls after that
+       edge is served. The order is free for a fall inside the sampling
+       window of that edge.
    * - An SPI access before the first STATUS report after a ctrl or core
        reset
      - STATUS reads IDLE, TABLE_VALID and SLOT as zero, window writes are

@@ -32,9 +32,11 @@ module ctl_spi #(
     localparam [7:0] COMMAND_READ  = 8'h03;
 
     // Pins, synchronized by this copy alone
+    // Chip select leaves reset low, as if selected, so that the port arms
+    // only on a high level sampled from the pin after the reset.
     wire sck, cs_n, mosi;
 
-    cdc_sync #(.WIDTH(3), .RESET_VALUE(3'b010)) sync_pins (
+    cdc_sync #(.WIDTH(3), .RESET_VALUE(3'b000)) sync_pins (
         .clk (clk),
         .rst (rst),
         .d   ({spi_sck, spi_cs_n, spi_mosi}),

@@ -173,19 +173,19 @@ cannot run at 10 MHz.
 3.2 Transactions
 ----------------
 
-The port counts no bit while ctrl is in reset. Its chip-select
-synchronizer leaves reset high, so the port is armed in the first cycle
-after the reset and decodes a transaction that is under way from its first
-rising edge of spi_sck after the reset. No valid write command can be
-decoded from the remaining bits of a read or a write, so such a transaction
-writes nothing, and a read cut in this way returns an undefined value
-(*Chirp-Scaling Engine: Interface*, section 5.1). A write is handed to the register file after the
-rising edge of bit 55 and takes effect within 7 ctrl cycles, while its
-register passes the head of its ring. A read is requested after bit 23 and
-takes its value in one cycle within 20 ctrl cycles, 0.4 µs, against the
-3.2 µs of the turnaround byte at 2.5 MHz. Only address bits 6 to 0 are kept,
-with a flag for any higher address, so an address of 0x0080 or above is
-unknown.
+The port counts no bit while ctrl is in reset. Its armed flag leaves reset
+clear and its chip-select synchronizer leaves reset low, so the flag is set
+only when the copies sample spi_cs_n high after the reset. A transaction
+whose spi_cs_n fell before the first ctrl edge after the reset is therefore
+ignored until spi_cs_n rises. It writes nothing, requests no read and
+leaves spi_miso low (*Chirp-Scaling Engine: Interface*, section 5.1).
+
+A write is handed to the register file after the rising edge of bit 55 and
+takes effect within 7 ctrl cycles, while its register passes the head of
+its ring. A read is requested after bit 23 and takes its value in one cycle
+within 20 ctrl cycles, 0.4 µs, against the 3.2 µs of the turnaround byte at
+2.5 MHz. Only address bits 6 to 0 are kept, with a flag for any higher
+address, so an address of 0x0080 or above is unknown.
 
 4 Register file
 ===============
@@ -661,7 +661,8 @@ with one copy removed.
 
 The table commit in the smoke test follows two real words, after which the
 address entry of each copy is set to 2,601 + N instead of storing the rest.
-The full load over SPI and a link_out reset are not covered by this test.
+The full load over SPI, a link_out reset and an SPI transaction that is
+under way when a ctrl reset ends are not covered by this test.
 
 The core test (ctl_core_tb) runs the sequencer with core_glue and four
 message FIFOs, with the register file and the sdram side modelled. It sends
