@@ -360,12 +360,13 @@ Address  Name                  Counts
 =======  ====================  ==============================================================
 0x0040   FRAMES_RECEIVED       input frames without a CRC error, whether placed in the input
                                staging or dropped at the link (bad line number, cut short by
-                               the next marker, input staging full)
+                               the next marker, input staging full or held)
 0x0041   CRC_ERRORS            input frames with a bad CRC
 0x0042   DROPPED_FRAMES        frames without a CRC error that were not placed: at the link
-                               (bad line number, cut short, input staging full) and at
-                               ingest (other take, engine disabled or table invalid, no free
-                               slot, closed slot, line at or below the last placed)
+                               (bad line number, cut short, input staging full or held in
+                               its crossing reset) and at ingest (other take, engine
+                               disabled or table invalid, no free slot, closed slot, line at
+                               or below the last placed)
 0x0043   LINES_MISSING         lines absent from a block when its slot closed
 0x0044   BLOCKS_DONE           blocks whose last output frame has been sent
 0x0045   BLOCKS_LOST           blocks that found no slot, that were abandoned by an sdram,
@@ -595,8 +596,10 @@ outcome of each reset is given in the specification, section 8.2.
    * - Input frames during an sdram reset
      - Lines already committed to the input staging are discarded with its
        sdram side. A good frame that ends while the staging is held for the
-       restart is discarded without a count. After the restart, frames are
-       dropped and counted until ingest has received its settings. Later
+       restart is dropped and counted in DROPPED_FRAMES (and in
+       FRAMES_RECEIVED), as when the staging is full. After the restart,
+       frames are dropped and counted until ingest has received its
+       settings. Later
        frames of the block that was in ingest open a new slot and are
        processed as a partial block with the same block number, after the
        block has been reported lost.

@@ -204,13 +204,16 @@ module lin_staging #(
             have_slot_next = 1'b0;
     end
 
+    // A good line that ends while the side is held in a crossing reset is
+    // reported as an overflow too, so that the link counts it as dropped
+    wire lost = line_end && line_good && (write_held || !have_slot);
+
     lin_triple #(
         .WIDTH (6)
     ) write_control (
         .clk      (write_clk),
         .rst_copy (write_reset_copy),
-        .d        ({write_lines[1:0], occupied != 3'd4, have_slot_next,
-                    commit, !write_held && line_end && line_good && !have_slot}),
+        .d        ({write_lines[1:0], occupied != 3'd4, have_slot_next, commit, lost}),
         .q        (write_state)
     );
 

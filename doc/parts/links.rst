@@ -110,7 +110,7 @@ the vote of the three, which changes in one bit per event as each copy does.
 Counter              Event
 ===================  ============================================================
 crc_errors_gray      frame dropped for its CRC
-dropped_frames_gray  frame dropped for any cause (CRC, header, cut short, no slot)
+dropped_frames_gray  frame dropped for any cause (CRC, header, cut short, no slot, held)
 marker_errors_gray   frame-lane pulse without a marker (loss of marker sync)
 ===================  ============================================================
 
@@ -127,8 +127,9 @@ slot is free is decided at sample 0, from a choice registered a cycle behind
 the line counts, which the six words before sample 0 allow. The line is
 committed when its result is line_good, and only then does the write side
 advance its line pointer. A line that is dropped, cut short or aborted by a
-reset is never committed, and its slot is written again by the next frame. A good line that found no free slot
-at sample 0 is dropped and counted.
+reset is never committed, and its slot is written again by the next frame.
+A good line that found no free slot at sample 0, or that ends while the
+write side is held in a crossing reset, is dropped and counted (overflow).
 
 The write request is registered in front of the RAMs. The four slot write
 enables and the sample index are held in a triplicated register
@@ -268,10 +269,13 @@ fallen. The outcome depends on the side that was reset, as listed below.
 Reset     Outcome
 ========  =====================================================================
 sdram     The write side clears its count, drops the line in progress and
-          writes nothing during the hold. The read side clears its counts and
-          shows staging_held until its hold ends. Both restart from empty.
+          writes nothing during the hold. A good line that ends during the
+          hold is counted in dropped_frames_gray. The read side clears its
+          counts and shows staging_held until its hold ends. Both restart
+          from empty.
 link_in   The write side drops the line in progress and writes nothing during
-          the hold. The read side shows one link_reset_event, keeps its counts
+          the hold, and counts a good line that ends during the hold as
+          dropped. The read side shows one link_reset_event, keeps its counts
           and the committed lines, and goes on reading and releasing them.
           Ingest resumes at the next frame marker.
 ========  =====================================================================
@@ -649,5 +653,6 @@ the write order check must report it. The targets
 upsets and repeats of the link smoke test run the upset and repeat cases,
 and make unit-link runs all of them. The tests do not cover a digitizer
 clock at the wrong frequency, jitter or skew between lanes, a link_out reset
-inside a frame, a CLOCK_LOSS_TIMEOUT write over SPI at the top level, or a
-netlist simulation.
+inside a frame, a good frame that ends while the staging is held, a
+CLOCK_LOSS_TIMEOUT write over SPI at the top level, or a netlist
+simulation.
