@@ -4,7 +4,13 @@
 import collections
 import re
 
-CONTROL = re.compile(r"^((?:.*\.)?)(?:copy|lane)\[([012])\]\.")
+CONTROL = re.compile(r"^((?:.*\.)?)(copy|lane)\[(\d+)\]\.")
+
+# The board reset filters are one array of copies (rst_board), three for
+# each domain in turn and then the output start-up's own filter, which has
+# no peers. Filter n is copy n mod 3 of its domain's group.
+BOARD_FILTERS = "board."
+BOARD_GROUPED = 18
 
 
 def param(cell, key):
@@ -32,16 +38,33 @@ def read_bands(path, tool):
     return bands
 
 
+def control_copy(name):
+    """Group and copy number of a control copy cell, or None."""
+    match = CONTROL.match(name)
+    if not match:
+        return None
+    prefix, kind, index = match.group(1), match.group(2), int(match.group(3))
+    if prefix == BOARD_FILTERS and kind == "copy":
+        if index >= BOARD_GROUPED:
+            return None
+        first = index - index % 3
+        return "%s%s[%d-%d]." % (prefix, kind, first, first + 2), index % 3
+    if index > 2:
+        raise ValueError("%s[%d] of %s belongs to no group of three copies"
+                         % (kind, index, prefix.rstrip(".") or "the top level"))
+    return prefix, index
+
+
 def control_owners(cells, tool):
     # Each group of copies takes the clock of most of its flip-flops
     owner_group = {}
     group_clocks = collections.defaultdict(collections.Counter)
     for name, cell in cells.items():
-        match = CONTROL.match(name)
-        if match:
-            owner_group[name] = (match.group(1), int(match.group(2)))
+        found = control_copy(name)
+        if found:
+            owner_group[name] = found
             if cell.type == "TRELLIS_FF":
-                group_clocks[match.group(1)][net_name(cell, "CLK")] += 1
+                group_clocks[found[0]][net_name(cell, "CLK")] += 1
     if not owner_group:
         raise RuntimeError("%s: no control copy cell in the design" % tool)
     domain_of = {group: clocks.most_common(1)[0][0] for group, clocks in group_clocks.items()}

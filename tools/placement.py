@@ -11,7 +11,7 @@ import sys
 import zlib
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
-from copy_owner import CONTROL  # noqa: E402
+from copy_owner import control_copy  # noqa: E402
 
 PALETTE = [
     (230, 25, 75), (60, 180, 75), (255, 225, 25), (67, 99, 216), (245, 130, 49),
@@ -104,9 +104,8 @@ def check(design):
     boxes = {}
     bits = {}
     for name, cell, x, y in cell_sites(top):
-        match = CONTROL.match(labels.get(name, name))
-        if match:
-            key = (match.group(1), int(match.group(2)))
+        key = control_copy(labels.get(name, name))
+        if key:
             low_x, low_y, high_x, high_y = boxes.get(key, (x, y, x, y))
             boxes[key] = (min(low_x, x), min(low_y, y), max(high_x, x), max(high_y, y))
             continue

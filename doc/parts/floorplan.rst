@@ -71,8 +71,10 @@ tests them on the routed design of every seed, whatever the flow applied.
        port, scrubber, ingest, pass and drain movers with their buffers,
        SDRAM controller, input link (aligner, deframer, staging, counters),
        clock monitor, message FIFOs with their crossing resets, output
-       crossing, and the first three board reset filters (the link_in
-       copies of rst_board), 42 groups in all
+       crossing, and the board reset filters of rst_board, ``copy[0]`` to
+       ``copy[17]``, where filters 3d to 3d + 2 form the group of domain d
+       and the output start-up's own filter (``copy[18]``) belongs to none,
+       47 groups in all on the netlist of commit 4553d71
      - The bounding boxes of the three copies of one unit are disjoint.
      - A single event that disturbs a patch of the die (a particle track
        through neighbouring sites, or a fault on the clock or set/reset
@@ -87,6 +89,10 @@ tests them on the routed design of every seed, whatever the flow applied.
        for every bit would stretch each enable path across the die, so the
        rule keeps the copies out of one tile, whose flip-flops share the
        clock, set/reset and clock enable lines.
+
+An instance ``copy[n]`` or ``lane[n]`` with n above 2 outside the board
+reset filters belongs to no group, so the flow and the check stop on it
+with an error rather than leave it out.
 
 The flip-flop of one bit has the same name in each of the three register
 copies, because each copy is kept as its own hierarchy and the three share
@@ -319,10 +325,13 @@ Placement check                                   fails, 1,321    fails, 1,332
 ================================================  ==============  ==============
 
 The one group apart is the three link_in board reset filters in run 13 and
-the clock monitor in run 14. Without the moves the placer puts the copies
-of a unit side by side, and often two or three copies of a register bit in
-one tile, so a single event that disturbs a patch of the die or the shared
-lines of a tile can reach two copies, which the vote does not mask. The
+the clock monitor in run 14. The check of both runs took the link_in
+filters as the only group of board reset filters and left the other 16
+filters out. It now counts a group for the filters of each domain, 47
+groups in all. Without the moves the placer puts the copies of a unit side
+by side, and often two or three copies of a register bit in one tile, so a
+single event that disturbs a patch of the die or the shared lines of a tile
+can reach two copies, which the vote does not mask. The
 upset campaigns of the testbench flip one bit at a time and do not cover
 that case. The requirement that the routed placement keeps the copies apart
 is therefore not met.

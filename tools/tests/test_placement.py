@@ -46,6 +46,15 @@ REGISTERS = [
 ]
 
 
+# The 19 board reset filters, copy k of domain d at X60 + 10k, Y10 + 5d, and
+# the output start-up's own filter at X60/Y50
+def board_filters():
+    return [("board.copy[%d].filter.reset_LUT4_Z" % index,
+             "X%d/Y%d/SLICEA.K0" % ((60 + 10 * (index % 3), 10 + 5 * (index // 3)) if index < 18
+                                   else (60, 50)))
+            for index in range(19)]
+
+
 def test_separate_copies_pass():
     lines, failures = placement.check(design(CONTROL, REGISTERS))
     assert failures == 0, lines
@@ -63,6 +72,33 @@ def test_rule_1_missing_copy_fails():
     lines, failures = placement.check(design(CONTROL[:4], REGISTERS))
     assert failures == 1, lines
     assert any("fewer than three placed copies" in line for line in lines)
+
+
+def test_board_filters_grouped_by_domain():
+    lines, failures = placement.check(design(CONTROL + board_filters(), REGISTERS))
+    assert failures == 0, lines
+    assert "placement: rule 1 7 groups, rule 2 1 register bits, 0 bits sharing a tile" in lines
+    assert any(line.startswith("placement: rule 1 board.copy[15-17]. copies 1 and 2 apart")
+               for line in lines), lines
+
+
+def test_board_filter_overlap_fails():
+    # Copy 1 of the sdram filters moves onto its copy 0
+    filters = board_filters()
+    filters[4] = (filters[4][0], "X60/Y15/SLICEB.K0")
+    lines, failures = placement.check(design(CONTROL + filters, REGISTERS))
+    assert failures == 1, lines
+    assert any("rule 1 board.copy[3-5]. copies 0 and 1 FAIL, overlapping" in line for line in lines)
+
+
+def test_fourth_copy_outside_the_board_filters_fails():
+    extra = [("sequencer.lane[3].state_LUT4_Z", "X40/Y5/SLICEA.K0")]
+    try:
+        placement.check(design(CONTROL + extra, REGISTERS))
+    except ValueError as error:
+        assert "lane[3] of sequencer" in str(error)
+    else:
+        raise AssertionError("a fourth sequencer copy was accepted")
 
 
 def test_rule_2_shared_tile_fails():
