@@ -339,19 +339,17 @@ its reason.
     violation, where a device would store the word (*Chirp-Scaling Engine:
     SDRAM Controller*, section 8). The controller never issues that
     sequence in the tests run, which stay bit-exact.
-19. **Defects read from the RTL and not yet tested.** The input staging
-    drops a good frame that ends while the staging is held, without
-    counting it as an overflow. After an sdram reset, the block that was in
-    ingest is reported lost and its later frames are sent as a partial
-    block with the same number, where a core reset drops them. The SPI
-    port's chip-select synchronizer resets high, so a transaction whose
-    chip select fell during a ctrl reset is carried out (seen in an Icarus
-    run of the SPI port alone). A decoded write waits in the shift register
-    with no guard against the next transaction, which is safe only because
-    the register file takes it within tens of ctrl cycles, well before the
-    next transaction can end at 2.5 MHz.
+19. **Defects read from the RTL and not yet tested.** After an sdram
+    reset, the block that was in ingest is reported lost and its later
+    frames are sent as a partial block with the same number, where a core
+    reset drops them. A decoded write waits in the shift register with no
+    guard against the next transaction, which is safe only because the
+    register file takes it within tens of ctrl cycles, well before the next
+    transaction can end at 2.5 MHz. Two fixes have no testbench case yet:
+    the input staging now counts a good frame that ends while it is held
+    in DROPPED_FRAMES, and the SPI port now ignores a transaction whose
+    chip select fell before a ctrl reset ended.
 20. **Smaller gaps in the checks.** The testbench dumps the counters 0x40
     to 0x4D only, so SEQUENCE_ERRORS (0x4E) is never read in the case logs.
-    Three descriptions in `flow/crossings.tsv` name transfers that no longer
-    cross (the bounds are right). The copy placement check groups the board
-    reset filters 0 to 2 as one unit and ignores filters 3 to 18.
+    The copy placement check now groups the board reset filters by domain
+    (six groups of three), but no routed run has been made with it.
