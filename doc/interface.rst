@@ -94,8 +94,8 @@ sd_clk_a, sd_clk_b             125 MHz whenever PLL A runs, in reset too
 The same levels hold from the end of configuration until the first clock
 edge, because the output and pin registers are initialized to them. The
 inputs are treated as follows while their domain is in reset. The SPI port
-counts no bit while ctrl is in reset, and a transaction that it sees only in
-part writes nothing (section 5.1). The input aligner takes no word while
+counts no bit while ctrl is in reset, and it ignores a transaction that is
+under way when the reset ends (section 5.1). The input aligner takes no word while
 link_in is in reset, so a frame on the link then is neither received nor
 counted. The SDRAM read data is not sampled by a controller in reset. After
 an sdram reset the controller runs the SDRAM power-up sequence again
@@ -360,12 +360,13 @@ Address  Name                  Counts
 =======  ====================  ==============================================================
 0x0040   FRAMES_RECEIVED       input frames without a CRC error, whether placed in the input
                                staging or dropped at the link (bad line number, cut short by
-                               the next marker, input staging full)
+                               the next marker, input staging full or held)
 0x0041   CRC_ERRORS            input frames with a bad CRC
 0x0042   DROPPED_FRAMES        frames without a CRC error that were not placed: at the link
-                               (bad line number, cut short, input staging full) and at
-                               ingest (other take, engine disabled or table invalid, no free
-                               slot, closed slot, line at or below the last placed)
+                               (bad line number, cut short, input staging full or held in
+                               its crossing reset) and at ingest (other take, engine
+                               disabled or table invalid, no free slot, closed slot, line at
+                               or below the last placed)
 0x0043   LINES_MISSING         lines absent from a block when its slot closed
 0x0044   BLOCKS_DONE           blocks whose last output frame has been sent
 0x0045   BLOCKS_LOST           blocks that found no slot, that were abandoned by an sdram,
@@ -464,13 +465,15 @@ The requests that meet at a register are listed below.
      - The read returns the incremented address unless the ctrl to core
        crossing is still full, in which case the order is free.
    * - An SPI transaction and a ctrl reset
-     - The port is armed in the first ctrl cycle after the reset, and it
-       counts bits from the first rising edge of spi_sck that it sees. A
-       transaction whose bits all come after the reset is served, even if
-       spi_cs_n fell during the reset. A transaction with bits on both sides
-       of the reset writes nothing, because no write command can be decoded
-       from the remaining bits of a write, or of a read of an address below
-       0x0080, and the register keeps its reset value. A read cut in this way returns an undefined value.
+     - The port arms at the first rising ctrl clock edge after the reset
+       at which it samples spi_cs_n high. A transaction whose spi_cs_n fell
+       before the first rising edge after the reset (during the reset or in
+       the first ctrl cycle after it) is ignored until spi_cs_n rises, even
+       if all its bits come after the reset. It writes and reads nothing,
+       and spi_miso stays low as for a deselected port. The next
+       transaction is served. A transaction whose spi_cs_n falls after that
+       edge is served. The order is free for a fall inside the sampling
+       window of that edge.
    * - An SPI access before the first STATUS report after a ctrl or core
        reset
      - STATUS reads IDLE, TABLE_VALID and SLOT as zero, window writes are
@@ -593,8 +596,10 @@ outcome of each reset is given in the specification, section 8.2.
    * - Input frames during an sdram reset
      - Lines already committed to the input staging are discarded with its
        sdram side. A good frame that ends while the staging is held for the
-       restart is discarded without a count. After the restart, frames are
-       dropped and counted until ingest has received its settings. Later
+       restart is dropped and counted in DROPPED_FRAMES (and in
+       FRAMES_RECEIVED), as when the staging is full. After the restart,
+       frames are dropped and counted until ingest has received its
+       settings. Later
        frames of the block that was in ingest open a new slot and are
        processed as a partial block with the same block number, after the
        block has been reported lost.
