@@ -143,23 +143,23 @@ module lin_link #(
 
     wire        dropped = crc_error | header_error | aborted | overflow;
     wire [2:0]  events  = {crc_error, dropped, marker_error};
-    wire [95:0] counts;
-    wire [95:0] counts_next;
+    wire [47:0] counts;
+    wire [47:0] counts_next;
+    wire [47:0] counts_gray;
+    wire [47:0] published;
 
-    // Each count is {binary, gray}. The gray half changes in one bit per
-    // event, so the vote of the three copies can be sampled by cdc_sync.
     genvar c;
     generate
         for (c = 0; c < 3; c = c + 1) begin : step
-            wire [15:0] stepped = counts[32*c + 16 +: 16] + 16'd1;
+            wire [15:0] count = counts[16*c +: 16];
 
-            assign counts_next[32*c +: 32] = events[c] ? {stepped, stepped ^ (stepped >> 1)}
-                                                       : counts[32*c +: 32];
+            assign counts_next[16*c +: 16] = events[c] ? count + 16'd1 : count;
+            assign counts_gray[16*c +: 16] = count ^ (count >> 1);
         end
     endgenerate
 
     lin_triple #(
-        .WIDTH (96)
+        .WIDTH (48)
     ) counters (
         .clk      (link_clk),
         .rst_copy (count_reset),
@@ -167,9 +167,23 @@ module lin_link #(
         .q        (counts)
     );
 
-    assign crc_errors_gray     = counts[79:64];
-    assign dropped_frames_gray = counts[47:32];
-    assign marker_errors_gray  = counts[15:0];
+    // Gray words for the other domains
+    // They are registered again in three copies of their own, so that the
+    // far consumers (the ctrl counters and the ingest mover) pull these
+    // copies and not the count registers away from their adders. A count
+    // steps by one, so its registered gray word still changes in one bit.
+    lin_triple #(
+        .WIDTH (48)
+    ) publish (
+        .clk      (link_clk),
+        .rst_copy (count_reset),
+        .d        (counts_gray),
+        .q        (published)
+    );
+
+    assign crc_errors_gray     = published[47:32];
+    assign dropped_frames_gray = published[31:16];
+    assign marker_errors_gray  = published[15:0];
 
     // verilator lint_off UNUSED
     wire unused = count_reset_voted;

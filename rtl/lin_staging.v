@@ -442,26 +442,42 @@ module lin_staging #(
     // then the slot three after the old head. Positions at or above
     // lines_ready may hold any header, including during own_hold.
     // The multiplexers take their slots from a copy of their own
-    // (view_slot), formed a cycle ahead, so the wide selects are placed
-    // beside them and no adder or skip decision sits in front of them.
-    wire [9:0] view_slot;
+    // (view_select), formed a cycle ahead, so the wide selects are placed
+    // beside them and no adder or skip decision sits in front of them. Each
+    // header field (take, block, line with parity) has its own copy, so a
+    // vote drives a third of the multiplexer bits.
+    wire [HEADER-1:0] at_head;
+    wire [HEADER-1:0] at_second;
+    wire [HEADER-1:0] at_third;
+    wire [HEADER-1:0] at_fourth;
+    wire [HEADER-1:0] third_stay;
 
-    lin_triple #(
-        .WIDTH (10),
-        .INIT  (10'b10_11_10_01_00)
-    ) view_select (
-        .clk      (read_clk),
-        .rst_copy (read_reset_copy),
-        .d        (view_slot_next),
-        .q        (view_slot)
-    );
+    genvar field;
+    generate
+        for (field = 0; field < 3; field = field + 1) begin : view_select
+            localparam LOW   = 16 * field;
+            localparam WIDTH = field == 2 ? HEADER - 32 : 16;
 
-    wire [HEADER-1:0] at_head   = slot_copy[view_slot[1:0]];
-    wire [HEADER-1:0] at_second = slot_copy[view_slot[3:2]];
-    wire [HEADER-1:0] at_third  = slot_copy[view_slot[5:4]];
-    wire [HEADER-1:0] at_fourth = slot_copy[view_slot[7:6]];
+            wire [9:0] view_slot;
 
-    wire [HEADER-1:0] third_stay = slot_copy[view_slot[9:8]];
+            lin_triple #(
+                .WIDTH (10),
+                .INIT  (10'b10_11_10_01_00)
+            ) select (
+                .clk      (read_clk),
+                .rst_copy (read_reset_copy),
+                .d        (view_slot_next),
+                .q        (view_slot)
+            );
+
+            assign at_head   [LOW +: WIDTH] = slot_copy[view_slot[1:0]][LOW +: WIDTH];
+            assign at_second [LOW +: WIDTH] = slot_copy[view_slot[3:2]][LOW +: WIDTH];
+            assign at_third  [LOW +: WIDTH] = slot_copy[view_slot[5:4]][LOW +: WIDTH];
+            assign at_fourth [LOW +: WIDTH] = slot_copy[view_slot[7:6]][LOW +: WIDTH];
+            assign third_stay[LOW +: WIDTH] = slot_copy[view_slot[9:8]][LOW +: WIDTH];
+        end
+    endgenerate
+
     wire [3*HEADER-1:0] view_entry_next;
 
     lin_staging_choice #(

@@ -442,12 +442,21 @@ module link_input_tb;
                 54: `FLIP_ONE(monitor.fanout.stage[0].held)
                 55: `FLIP_ONE(monitor.fanout.stage[1].held)
                 56: `FLIP_ONE(monitor.fanout.stage[2].held)
-                57: `FLIP(dut.staging.view_select.copy[0].bank.q)
-                58: `FLIP(dut.staging.view_select.copy[1].bank.q)
-                59: `FLIP(dut.staging.view_select.copy[2].bank.q)
+                57: `FLIP(dut.staging.view_select[0].select.copy[0].bank.q)
+                58: `FLIP(dut.staging.view_select[0].select.copy[1].bank.q)
+                59: `FLIP(dut.staging.view_select[0].select.copy[2].bank.q)
                 60: `FLIP(dut.staging.write_stage.copy[0].bank.q)
                 61: `FLIP(dut.staging.write_stage.copy[1].bank.q)
                 62: `FLIP(dut.staging.write_stage.copy[2].bank.q)
+                63: `FLIP(dut.staging.view_select[1].select.copy[0].bank.q)
+                64: `FLIP(dut.staging.view_select[1].select.copy[1].bank.q)
+                65: `FLIP(dut.staging.view_select[1].select.copy[2].bank.q)
+                66: `FLIP(dut.staging.view_select[2].select.copy[0].bank.q)
+                67: `FLIP(dut.staging.view_select[2].select.copy[1].bank.q)
+                68: `FLIP(dut.staging.view_select[2].select.copy[2].bank.q)
+                69: `FLIP(dut.publish.copy[0].bank.q)
+                70: `FLIP(dut.publish.copy[1].bank.q)
+                71: `FLIP(dut.publish.copy[2].bank.q)
                 default: ;
             endcase
         end
@@ -459,7 +468,7 @@ module link_input_tb;
         input integer target;
         begin
             on_link_clock = target == 0 || target == 3 || target == 4 || target == 8
-                         || (target >= 10 && target <= 15) || target == 20;
+                         || (target >= 10 && target <= 15) || target == 20 || target == 23;
         end
     endfunction
 
@@ -470,7 +479,7 @@ module link_input_tb;
         if (upset_period > 0)
             forever begin
                 #(upset_period + 0.37);
-                target = {$random(upset_seed)} % 21;
+                target = {$random(upset_seed)} % 24;
                 copy   = {$random(upset_seed)} % 3;
                 place  = {$random(upset_seed)} % 128;
                 if (!on_link_clock(target) || $realtime - link_edge < 12.0) begin
@@ -488,7 +497,7 @@ module link_input_tb;
             case (double_target)
                 0:  place = 0;
                 5:  place = $bits(dut.staging.read_control.copy[0].bank.q) - 1;
-                10: place = 80;
+                10: place = 32;
                 12: place = $bits(dut.deframe.control.copy[0].bank.q) - 1;
                 14: place = 2;
                 16: place = 5;
