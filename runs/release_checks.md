@@ -192,9 +192,9 @@ where their clock and enable lines are connected.
 
 The planted-fault run of the netlist test was not repeated on this tree.
 
-## Runs on the final RTL (a403a0c, c7e032f)
+## Runs on the RTL of a403a0c (a403a0c, c7e032f)
 
-The tree of a403a0c holds the final RTL; the later commits up to c7e032f
+The tree of a403a0c holds the RTL of these runs; the later commits up to c7e032f
 change testbenches, tools, documents and the place-and-route flow only. The
 checks below were run on clean clones of those commits, beside the routed
 runs of runs/pnr_seventh.md, so the wall clock is that of a loaded machine.
@@ -206,7 +206,7 @@ runs of runs/pnr_seventh.md, so the wall clock is that of a loaded machine.
 | Four-state run                 | `make fourstate`         | normal and reset_link_in: 0 unknown pins after reset, both bit-exact | a403a0c | passed |
 | Unit upset campaigns           | `python3 tools/fault_inject.py --jobs 3` | 19 of 19: 9,129 copy bits all masked, 1,034 SECDED errors as required | c7e032f | passed |
 
-Not repeated on the final RTL: the whole engine upset campaign (`make
+Not repeated on the RTL of a403a0c: the whole engine upset campaign (`make
 fault-engine`, last run on dcbe771 RTL, runs/fault_engine.md; CI runs its
 subset), the netlist smoke test of the whole engine (9fb4d50), `make
 model` (9283e7d) and `make iq` (91f6577).
