@@ -18,29 +18,34 @@ module cdc_crossing_reset #(
 
     // A false request or acknowledge would empty both halves of the
     // crossing, so the registers and the synchronizers are triplicated.
-    // Each copy holds {request, acknowledge, seen, the synchronized peer
-    // request and acknowledge, and their first stages}, and forms its next
-    // value from its vote. The first stages settle on their own.
-    wire [6:0] copy_q     [0:2];
-    wire [4:0] copy_voted [0:2];
+    // Each copy holds {hold, request, acknowledge, seen, the synchronized
+    // peer request and acknowledge, and their first stages}, and forms its
+    // next value from its vote. The first stages settle on their own.
+    wire [7:0] copy_q     [0:2];
+    wire [5:0] copy_voted [0:2];
 
     genvar k;
     generate
         for (k = 0; k < 3; k = k + 1) begin : copy
             // Own reset raises the request, which stays up until the peer has
             // seen it and cleared its half. The acknowledge follows the peer's
-            // request.
+            // request. The half stays cleared until both requests and both
+            // acknowledges have fallen, so neither side restarts while the
+            // other is still in reset. The hold is registered, a cycle after
+            // the handshake, so that the units behind it see a register and
+            // not the handshake's votes. The reset sets it at once.
+            wire       hold_next      = |copy_voted[k][4:3] | |copy_voted[k][1:0];
             wire [2:0] registers_next = {copy_voted[k][4] & ~copy_voted[k][0],
                                          copy_voted[k][1],
                                          copy_voted[k][1] & ~copy_voted[k][3]};
 
-            cdc_copy #(.WIDTH(7), .VOTED(5), .SYNC(4), .RESET_VALUE(7'b1000000)) register (
+            cdc_copy #(.WIDTH(8), .VOTED(6), .SYNC(4), .RESET_VALUE(8'b11000000)) register (
                 .clk    (clk),
                 .rst    (rst[k % RESET_COPIES]),
-                .d      ({registers_next, copy_q[k][1:0], peer_request, peer_acknowledge}),
+                .d      ({hold_next, registers_next, copy_q[k][1:0], peer_request, peer_acknowledge}),
                 .q      (copy_q[k]),
-                .peer_b (copy_q[(k + 1) % 3][6:2]),
-                .peer_c (copy_q[(k + 2) % 3][6:2]),
+                .peer_b (copy_q[(k + 1) % 3][7:2]),
+                .peer_c (copy_q[(k + 2) % 3][7:2]),
                 .voted  (copy_voted[k])
             );
         end
@@ -49,19 +54,13 @@ module cdc_crossing_reset #(
     // The request and acknowledge leave through a vote into the peer's
     // synchronizers. It cannot glitch, because the copies load one value at
     // one edge.
-    wire [4:0] voted = copy_voted[0];
+    wire [5:0] voted = copy_voted[0];
 
-    assign request         = voted[4];
-    assign acknowledge     = voted[3];
-    assign peer_reset_seen = voted[2];
+    assign {hold, request, acknowledge, peer_reset_seen} = voted[5:2];
 
-    // The half stays cleared until both requests and both acknowledges have
-    // fallen, so neither side restarts while the other is still in reset.
-    // With three resets, copy k takes reset k and the hold takes their vote.
-    // No wire is named for that vote, because with one reset it would be
-    // the reset net itself and could lend its name to the register behind.
-    assign hold = rst[0] & rst[1 % RESET_COPIES] | rst[1 % RESET_COPIES] & rst[2 % RESET_COPIES] |
-                  rst[0] & rst[2 % RESET_COPIES] | |voted[4:3] | |voted[1:0];
+    // verilator lint_off UNUSEDSIGNAL
+    wire unused = &{1'b0, voted[1:0]};
+    // verilator lint_on UNUSEDSIGNAL
 
 endmodule
 

@@ -158,10 +158,10 @@ module ctl_fifo_upset_tb;
             fifo.queue.copy[1].write_pointer.q[15:4] == fifo.queue.copy[2].write_pointer.q[15:4] &&
             fifo.queue.copy[0].read_pointer.q[16:4] == fifo.queue.copy[1].read_pointer.q[16:4] &&
             fifo.queue.copy[1].read_pointer.q[16:4] == fifo.queue.copy[2].read_pointer.q[16:4] &&
-            fifo.queue.write_reset.copy[0].register.q[6:2] == fifo.queue.write_reset.copy[1].register.q[6:2] &&
-            fifo.queue.write_reset.copy[1].register.q[6:2] == fifo.queue.write_reset.copy[2].register.q[6:2] &&
-            fifo.queue.read_reset.copy[0].register.q[6:2] == fifo.queue.read_reset.copy[1].register.q[6:2] &&
-            fifo.queue.read_reset.copy[1].register.q[6:2] == fifo.queue.read_reset.copy[2].register.q[6:2] &&
+            fifo.queue.write_reset.copy[0].register.q[7:2] == fifo.queue.write_reset.copy[1].register.q[7:2] &&
+            fifo.queue.write_reset.copy[1].register.q[7:2] == fifo.queue.write_reset.copy[2].register.q[7:2] &&
+            fifo.queue.read_reset.copy[0].register.q[7:2] == fifo.queue.read_reset.copy[1].register.q[7:2] &&
+            fifo.queue.read_reset.copy[1].register.q[7:2] == fifo.queue.read_reset.copy[2].register.q[7:2] &&
             fifo.write_copy[0].register.q == fifo.write_copy[1].register.q &&
             fifo.write_copy[1].register.q == fifo.write_copy[2].register.q &&
             fifo.head_copy[0].register.q == fifo.head_copy[1].register.q &&
