@@ -154,8 +154,6 @@ module engine_top #(
     wire [2:0] rst_copy_core_sequencer;
     wire [2:0] rst_copy_core_scrub;
     wire [2:0] rst_copy_sdram_controller;
-    wire       rst_sdram_movers;
-    wire       rst_core_movers;
     wire       rst_core_pass12;
     wire [2:0] rst_copy_core_pass3;
     wire       rst_core_glue;
@@ -189,20 +187,6 @@ module engine_top #(
         .rst_in   (rst_copy_sdram),
         .rst_copy (rst_copy_sdram_controller),
         .rst      ()
-    );
-
-    rst_fanout fanout_sdram_movers (
-        .clk      (clk_sdram),
-        .rst_in   (rst_copy_sdram),
-        .rst_copy (),
-        .rst      (rst_sdram_movers)
-    );
-
-    rst_fanout fanout_core_movers (
-        .clk      (clk_core),
-        .rst_in   (rst_copy_core),
-        .rst_copy (),
-        .rst      (rst_core_movers)
     );
 
     rst_fanout fanout_core_pass12 (
@@ -760,7 +744,6 @@ module engine_top #(
         .LOG2N (LOG2N)
     ) movers (
         .clk                     (clk_sdram),
-        .rst                     (rst_sdram_movers),
         .rst_sync                (rst_copy_sdram),
         .lines_ready             (lines_ready),
         .ready_line              (ready_line),
@@ -833,7 +816,7 @@ module engine_top #(
         .presence_uncorrectable  (presence_uncorrectable),
         .message_error           (message_error),
         .core_clk                (clk_core),
-        .core_rst                (rst_core_movers),
+        .core_rst_sync           (rst_copy_core),
         .core_pair_mode          (pair_mode),
         .core_drain_abandon      (abandon),
         .rd_valid                (rd_valid),

@@ -8,8 +8,8 @@ module lin_deframe #(
 ) (
     input  wire             clk,
     input  wire             rst,
-    input  wire [15:0]      word,
-    input  wire             frame_start,
+    input  wire [15:0]      link_word,
+    input  wire             link_frame_start,
 
     output wire             frame_begin,
     output wire             sample_valid,
@@ -47,6 +47,25 @@ module lin_deframe #(
         .rst_copy (rst_copy),
         .rst      (rst_local)
     );
+
+    // Input stage
+    // The frame start fans out to every state bit, so it is registered here
+    // in three copies beside the state instead of arriving from the
+    // aligner's vote. The word is registered with it.
+    wire       frame_start;
+    reg [15:0] word;
+
+    lin_triple #(
+        .WIDTH (1)
+    ) start_stage (
+        .clk      (clk),
+        .rst_copy (rst_copy),
+        .d        (link_frame_start),
+        .q        (frame_start)
+    );
+
+    always @(posedge clk)
+        word <= link_word;
 
     // ------------------------------------------------------------------------
     // Triplicated state

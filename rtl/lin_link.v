@@ -78,22 +78,22 @@ module lin_link #(
     lin_deframe #(
         .LOG2N (LOG2N)
     ) deframe (
-        .clk          (link_clk),
-        .rst          (link_rst),
-        .word         (word),
-        .frame_start  (frame_start),
-        .frame_begin  (frame_begin),
-        .sample_valid (sample_valid),
-        .sample_index (sample_index),
-        .sample_word  (sample_word),
-        .take         (take),
-        .block        (block),
-        .line_number  (line_number),
-        .line_end     (line_end),
-        .line_good    (line_good),
-        .crc_error    (crc_error),
-        .header_error (header_error),
-        .aborted      (aborted)
+        .clk              (link_clk),
+        .rst              (link_rst),
+        .link_word        (word),
+        .link_frame_start (frame_start),
+        .frame_begin      (frame_begin),
+        .sample_valid     (sample_valid),
+        .sample_index     (sample_index),
+        .sample_word      (sample_word),
+        .take             (take),
+        .block            (block),
+        .line_number      (line_number),
+        .line_end         (line_end),
+        .line_good        (line_good),
+        .crc_error        (crc_error),
+        .header_error     (header_error),
+        .aborted          (aborted)
     );
 
     // Staging

@@ -7,7 +7,6 @@ module mem_movers #(
     parameter LOG2N = 12
 ) (
     input  wire               clk,
-    input  wire               rst,
     input  wire [2:0]         rst_sync,
 
     // Input staging, sdram side
@@ -96,7 +95,7 @@ module mem_movers #(
 
     // core domain
     input  wire               core_clk,
-    input  wire               core_rst,
+    input  wire [2:0]         core_rst_sync,
     input  wire               core_pair_mode,
     input  wire               core_drain_abandon,
 
@@ -138,6 +137,11 @@ module mem_movers #(
     wire        ingest_message_valid, pass_message_valid, drain_message_valid;
     wire [31:0] ingest_message, pass_message, drain_message;
 
+    // Local resets of the message registers, the presence map and the
+    // core sides, made in the reset fanouts below
+    wire message_rst, presence_rst, pass_message_rst;
+    wire core_pass_rst, core_drain_rst;
+
     // A word with a parity error is taken and dropped. The word is
     // registered once before ingest and drain decode it, and once per copy
     // in the pass mover.
@@ -147,8 +151,8 @@ module mem_movers #(
 
     wire accepted = message_in_valid && !message_in_parity_error;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge message_rst) begin
+        if (message_rst) begin
             message      <= 1'b0;
             message_kind <= 16'd0;
             message_word <= 32'd0;
@@ -177,8 +181,8 @@ module mem_movers #(
     assign message_out_valid = held_valid[0] || (!opening && (held_valid[1] || held_valid[2]));
     assign message_out_data  = held_valid[0] ? held_ingest : held_valid[1] ? held_pass : held_drain;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge message_rst) begin
+        if (message_rst) begin
             held_valid  <= 3'd0;
             held_ingest <= 32'd0;
             held_pass   <= 32'd0;
@@ -227,7 +231,7 @@ module mem_movers #(
         .LOG2N (LOG2N)
     ) presence (
         .clk                (clk),
-        .rst                (rst),
+        .rst                (presence_rst),
         .write_enable       (map_write),
         .write_address      (map_address),
         .write_bits         (map_bits),
@@ -313,6 +317,44 @@ module mem_movers #(
         .rst_copy (),
         .rst      (drain_rst)
     );
+
+    // One stage for each group of single registers and for the core sides,
+    // so that no voted reset crosses the movers
+
+    rst_fanout fanout_messages (
+        .clk      (clk),
+        .rst_in   (rst_sync),
+        .rst_copy (),
+        .rst      (message_rst)
+    );
+
+    rst_fanout fanout_presence (
+        .clk      (clk),
+        .rst_in   (rst_sync),
+        .rst_copy (),
+        .rst      (presence_rst)
+    );
+
+    rst_fanout fanout_pass_messages (
+        .clk      (clk),
+        .rst_in   (rst_sync),
+        .rst_copy (),
+        .rst      (pass_message_rst)
+    );
+
+    rst_fanout fanout_core_pass (
+        .clk      (core_clk),
+        .rst_in   (core_rst_sync),
+        .rst_copy (),
+        .rst      (core_pass_rst)
+    );
+
+    rst_fanout fanout_core_drain (
+        .clk      (core_clk),
+        .rst_in   (core_rst_sync),
+        .rst_copy (),
+        .rst      (core_drain_rst)
+    );
     /* verilator lint_on PINCONNECTEMPTY */
 
     // =======================================================================
@@ -367,7 +409,7 @@ module mem_movers #(
         .clk                    (clk),
         .rst                    (pass_rst),
         .rst_copy               (pass_rst_copy),
-        .message_rst            (rst),
+        .message_rst            (pass_message_rst),
         .message_in_valid       (accepted),
         .message_in             (message_in_data),
         .message_out_valid      (pass_message_valid),
@@ -401,7 +443,7 @@ module mem_movers #(
         .parity_error           (pass_parity_error),
         .uncorrectable          (pass_uncorrectable),
         .core_clk               (core_clk),
-        .core_rst               (core_rst),
+        .core_rst               (core_pass_rst),
         .core_pair_mode         (core_pair_mode),
         .rd_valid               (rd_valid),
         .rd_line_ready          (rd_line_ready),
@@ -443,7 +485,7 @@ module mem_movers #(
         .read_data         (drain_data),
         .read_valid        (drain_valid),
         .core_clk          (core_clk),
-        .core_rst          (core_rst),
+        .core_rst          (core_drain_rst),
         .core_abandon      (core_drain_abandon),
         .dr_valid          (dr_valid),
         .dr_line_ready     (dr_line_ready),

@@ -303,7 +303,6 @@ module fault_mem_tb;
         .LOG2N (LOG2N)
     ) movers (
         .clk                     (clk),
-        .rst                     (rst),
         .rst_sync                ({3{rst}}),
         .lines_ready             (lines_ready),
         .ready_line              (ready_line),
@@ -376,7 +375,7 @@ module fault_mem_tb;
         .presence_uncorrectable  (presence_uncorrectable),
         .message_error           (message_error),
         .core_clk                (core_clk),
-        .core_rst                (core_rst),
+        .core_rst_sync           ({3{core_rst}}),
         .core_pair_mode          (core_pair_mode),
         .core_drain_abandon      (1'b0),
         .rd_valid                (rd_valid),

@@ -45,7 +45,7 @@ module lin_model_top (
             wire [LOG2N-1:0] unit_index;
 
             lin_deframe #(.LOG2N(LOG2N)) u_deframe (
-                .clk(clk[i]), .rst(rst), .word(word), .frame_start(frame_start),
+                .clk(clk[i]), .rst(rst), .link_word(word), .link_frame_start(frame_start),
                 .frame_begin(begins[i]), .sample_valid(valid[i]), .sample_index(unit_index),
                 .sample_word(samples[i]), .take(takes[i]), .block(blocks[i]),
                 .line_number(lines[i]), .line_end(ends[i]), .line_good(good[i]),

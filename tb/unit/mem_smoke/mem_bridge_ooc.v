@@ -173,7 +173,6 @@ module mem_bridge_ooc #(
         .LOG2N (LOG2N)
     ) movers (
         .clk                     (clk),
-        .rst                     (rst),
         .rst_sync                (rst_sync),
         .lines_ready             (lines_ready),
         .ready_line              (ready_line),
@@ -246,7 +245,7 @@ module mem_bridge_ooc #(
         .presence_uncorrectable  (presence_uncorrectable),
         .message_error           (message_error),
         .core_clk                (core_clk),
-        .core_rst                (core_rst),
+        .core_rst_sync           ({3{core_rst}}),
         .core_pair_mode          (core_pair_mode),
         .core_drain_abandon      (core_drain_abandon),
         .rd_valid                (rd_valid),
