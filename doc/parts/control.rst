@@ -126,8 +126,13 @@ queue, and it takes the vote of the three. A single upset of a stage resets
 one copy for a cycle, which its peers restore.
 
 cdc_crossing_reset is also used by the movers' buffers, the input staging and
-the output buffer, which gain the same protection. The vote adds a LUT level
-to hold and to the flags seen by the sequencer and the register file. The
+the output buffer, which gain the same protection. The hold is a register
+in each copy of the handshake, loaded a cycle after the requests and
+acknowledges that form it and set at once by the reset, so the units behind
+a crossing start at the vote of three registers and not at the votes of the
+handshake. Each side therefore empties a cycle after a peer request is seen
+and restarts a cycle after the handshake ends. The vote adds a LUT level to
+hold and to the flags seen by the sequencer and the register file. The
 sequencer therefore registers the held and peer-reset flags of its queues in
 each copy (section 6.7), so their routes from the FIFOs end at a register.
 The synchronizer stages inside each cdc_copy are a register of their own and

@@ -82,7 +82,11 @@ lin_deframe counts words from the start pulse. Words 2, 3 and 4 load the take,
 block and line number. Word 5 (flags) is not checked, because it is reserved.
 Words 6 to N+5 are passed on as samples with their index, and words N+6 and
 N+7 hold the received CRC. The CRC is computed over words 2 to N+5 by
-crc32_bzip2, one word per cycle, and compared at word N+7.
+crc32_bzip2, one word per cycle, and compared at word N+7. The start pulse
+and the word are registered at the deframer's input, the start in three
+copies beside the state because it reaches every state bit, so the
+deframer's outputs follow the aligner by one link_clk cycle more than its
+state alone would.
 
 The line result is given in one cycle at the end of the frame, as listed below.
 A frame with a new marker inside it is cut short, and the new frame starts at
@@ -103,8 +107,12 @@ aborted       a new marker arrived before word N+7
 lin_link counts the events below in the link_in domain. The counters are
 16 bits, wrap, and are output in gray code, so another domain can sample them
 through cdc_sync. They restart at zero with every link_in reset. Each counter
-is held in three copies of its binary and gray values, and the gray output is
-the vote of the three, which changes in one bit per event as each copy does.
+is held in three copies of its binary value. Its gray word is formed from
+the vote and registered again in three copies of its own (publish), and the
+output is their vote. A count steps by one, so the registered gray word
+changes in one bit per event. The far consumers (the ctrl counters and the
+ingest mover) load the publish copies only, so they do not pull the count
+registers away from their adders.
 
 ===================  ============================================================
 Counter              Event
@@ -238,6 +246,10 @@ The rules of the port follow.
   up to three LUT levels inside the staging.
 - read_data is the stored sample format of Arithmetic and Frames, section 6.1:
   bits 15:0 hold 128 · I8 and bits 31:16 hold 128 · Q8.
+- The header ports are chosen from the four slot headers by slot numbers
+  registered a cycle ahead (view_select). Each header field (take, block,
+  line with parity) has its own triplicated copy of those numbers, so one
+  vote drives a third of the multiplexer bits.
 - line_release drops position 0 at the next clock edge. Positions 1 and 2
   move down at once, and position 2 is chosen again for the new head. A
   release with lines_ready at zero is ignored. A released line must not be

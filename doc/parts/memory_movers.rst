@@ -194,8 +194,13 @@ second stage, one whose copies reset the mover's control copies
 own queues, pipelines and buffers (fanout_ingest_logic and the like). Each
 reset net thus starts at registers placed beside its loads. The movers leave
 reset one cycle after the other units of the domain, in the same cycle as
-the control copies of the SDRAM controller. The message router and the
-presence map keep the shared reset (rst) and leave reset a cycle earlier.
+the control copies of the SDRAM controller. The message router, the pass
+mover's message copies and the presence map take one stage each
+(fanout_messages, fanout_pass_messages, fanout_presence) from rst_sync and
+leave reset a cycle earlier. The core sides of the pass and drain buffers
+take one stage each on the core clock (fanout_core_pass, fanout_core_drain)
+from the core domain's synchronizers (core_rst_sync). No voted reset net
+therefore spans the movers.
 Data words that are only used with their valid bit (the ingest word before
 its queue, the pass word before the read buffer, the drain word) have no
 reset.
@@ -424,7 +429,8 @@ The hold of each side is a vote of the crossing's registers and reaches
 every pointer of that side, so each buffer registers it in three copies
 (hold_copy) and clears its pointers and gates its RAM ports from their
 vote. Each side thus empties a cycle after its hold rises and restarts a
-cycle after it falls. The movers take the hold unregistered into
+cycle after it falls. The hold itself follows the handshake by a cycle
+(*Chirp-Scaling Engine: Control Plane*, section 2.4). The movers take the hold unregistered into
 buffer_hold as before, so a pass or a drain enters FLUSH in the same cycle.
 A word stored or a credit given in the extra cycle is cleared with the
 pointers, and the credit reaches the controller ahead of the flush, which
