@@ -83,7 +83,7 @@ module mem_drain #(
     wire [OUTPUT_BITS-1:0] outputs [0:2];
     wire [OUTPUT_BITS-1:0] voted;
     wire                   hold;
-    reg                    buffer_hold;
+    wire                   buffer_hold;
     wire                   credit_next;
 
     generate
@@ -171,15 +171,15 @@ module mem_drain #(
     reg        word_valid;
     reg [63:0] word;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            word_valid  <= 1'b0;
-            buffer_hold <= 1'b1;
-        end else begin
-            word_valid  <= port_valid && accept_words;
-            buffer_hold <= hold;
-        end
-    end
+    always @(posedge clk or posedge rst)
+        if (rst)
+            word_valid <= 1'b0;
+        else
+            word_valid <= port_valid && accept_words;
+
+    // The crossing registers its hold in three copies and sets it with the
+    // reset, so the control copies take its vote as it is
+    assign buffer_hold = hold;
 
     always @(posedge clk)
         word <= read_data;

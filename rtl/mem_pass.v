@@ -134,7 +134,7 @@ module mem_pass #(
 
     wire read_hold;
     wire write_hold;
-    reg  buffer_hold;
+    wire buffer_hold;
     wire uncorrectable_event;
     wire push;
     wire credit_next;
@@ -284,15 +284,14 @@ module mem_pass #(
     reg        store_valid;
     reg [67:0] store_word;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge rst)
+        if (rst)
             store_valid <= 1'b0;
-            buffer_hold <= 1'b1;
-        end else begin
+        else
             store_valid <= word_valid;
-            buffer_hold <= read_hold || write_hold;
-        end
-    end
+
+    // Both crossings register their holds and set them with the reset
+    assign buffer_hold = read_hold || write_hold;
 
     always @(posedge clk)
         store_word <= {missing_b, missing_b | parity_delay[1], sample_b,

@@ -430,8 +430,9 @@ every pointer of that side, so each buffer registers it in three copies
 (hold_copy) and clears its pointers and gates its RAM ports from their
 vote. Each side thus empties a cycle after its hold rises and restarts a
 cycle after it falls. The hold itself follows the handshake by a cycle
-(*Chirp-Scaling Engine: Control Plane*, section 2.4). The movers take the hold unregistered into
-buffer_hold as before, so a pass or a drain enters FLUSH in the same cycle.
+(*Chirp-Scaling Engine: Control Plane*, section 2.4). The movers take the hold's vote itself as
+buffer_hold, so a pass or a drain enters FLUSH in the cycle that the
+buffers are first held.
 A word stored or a credit given in the extra cycle is cleared with the
 pointers, and the credit reaches the controller ahead of the flush, which
 clears it there.
