@@ -16,9 +16,17 @@ module lin_triple #(
 
     wire [WIDTH-1:0] held [0:2];
 
+    // Each copy takes its next value through a LUT of its own, the
+    // synchronous term of its reset, which changes nothing because the same
+    // reset clears the copy at once. The packer pairs a flip-flop with the
+    // LUT that drives it, so a shared next-value LUT kept one copy beside the
+    // logic and left the other two as loose flip-flops, which the placer put
+    // in spare sites up to 70 tiles away.
     genvar k;
     generate
         for (k = 0; k < 3; k = k + 1) begin : copy
+            wire [WIDTH-1:0] next = RESET && rst_copy[k] ? INIT : d;
+
             lin_copy #(
                 .WIDTH (WIDTH),
                 .INIT  (INIT),
@@ -26,7 +34,7 @@ module lin_triple #(
             ) bank (
                 .clk (clk),
                 .rst (rst_copy[k]),
-                .d   (d),
+                .d   (next),
                 .q   (held[k])
             );
         end
