@@ -110,8 +110,9 @@ module top_core_glue #(
     // rest of its reads are taken and dropped here, so the sdram side still
     // finishes the walks and reports DRAIN_DONE. A start that the engine
     // did not take (output crossing in reset) is handled alike.
-    reg              start_seen;
-    reg              busy_last;
+    // Kept by name, so that the voter table finds them after every synthesis
+    (* keep *) reg   start_seen;
+    (* keep *) reg   busy_last;
     reg              sinking;
     reg [2*LOG2N:0]  drain_count;
 
