@@ -359,7 +359,11 @@ pulse per good line) and the three gray-coded counters of section 1.4.
 The control state of the input link is triplicated. Every copy is a lin_copy
 instance named copy[k], loaded from the vote of the three, so an upset is
 outvoted at once and removed at the next edge of the copy's clock. Each copy
-takes its reset from a local rst_fanout stage, and every count that crosses
+takes that value through a LUT of its own (the synchronous term of its
+reset), so the packer pairs the flip-flops of every copy with logic. With
+one next-value LUT shared by the three, two copies were left as loose
+flip-flops, which the placer put 40 to 70 tiles from their logic (Routed
+runs of the ninth timing round). Each copy takes its reset from a local rst_fanout stage, and every count that crosses
 a domain has one synchronizer per copy, voted after the synchronizer. The
 protection of each part is listed below.
 
@@ -369,17 +373,19 @@ Unit                   State                                                  Pr
 lin_align              search hits, frame start, locked, offset, frame seen,  triplicated
                        marker error
 lin_align              lane histories, word                                   frame CRC
-lin_deframe            active, position, take, block, line, header error,     triplicated
-                       received CRC half, sample index and word, results
+lin_deframe            frame start at the input, active, position, take,      triplicated
+                       block, line, header error, received CRC half, sample
+                       index and word, results
+lin_deframe            word at the input                                      frame CRC
 crc32_bzip2            CRC state                                              frame CRC
-lin_link               three event counters, binary and gray                  triplicated
+lin_link               three event counters, their published gray words       triplicated
 lin_staging, link_in   committed count (write_gray, no reset), slot choice,   triplicated
                        slot free, slot held, committed, overflow, held
                        write request (slot enables, sample index)
 lin_staging, sdram     own_hold, copied, released and held counts, released   triplicated
                        count in gray code, comparisons, comparisons at the
                        head, shown count, position 2 choice, header view
-                       slots, read map of two stages
+                       slots (one copy per field), read map of two stages
 lin_staging            slot headers, read-side copies, header view            parity
 lin_staging            held write word, line RAMs, read pipeline, last        byte parity
                        sample register
