@@ -228,7 +228,9 @@ module lin_staging #(
     // line still lands a cycle before its commit, because line_end follows
     // that sample by two words.
     wire [SLOTS-1:0]  slot_store;
+    wire [SLOTS-1:0]  slot_open;
     wire [SLOTS-1:0]  write_enable;
+    wire [SLOTS-1:0]  header_enable;
     wire [LOG2N-1:0]  write_address;
     reg  [17:0]       write_word;
 
@@ -236,16 +238,19 @@ module lin_staging #(
     generate
         for (slot = 0; slot < SLOTS; slot = slot + 1) begin : store_select
             assign slot_store[slot] = store && fill_slot == slot;
+            assign slot_open[slot]  = !write_held && first_sample && slot_free && fill_slot == slot;
         end
     endgenerate
 
+    // The header load of a slot is registered with the write request, a
+    // cycle after sample 0. The header fields stay until the next frame.
     lin_triple #(
-        .WIDTH (SLOTS + LOG2N)
+        .WIDTH (2 * SLOTS + LOG2N)
     ) write_stage (
         .clk      (write_clk),
         .rst_copy (write_reset_copy),
-        .d        ({slot_store, sample_index}),
-        .q        ({write_enable, write_address})
+        .d        ({slot_open, slot_store, sample_index}),
+        .q        ({header_enable, write_enable, write_address})
     );
 
     // Parity travels with the word, so a single register is enough
@@ -258,7 +263,7 @@ module lin_staging #(
             reg [HEADER-1:0] slot_header;
 
             always @(posedge write_clk)
-                if (!write_held && first_sample && slot_free && fill_slot == slot)
+                if (header_enable[slot])
                     slot_header <= {^header_fields, header_fields};
 
             assign header[HEADER*slot +: HEADER] = slot_header;
