@@ -16,7 +16,7 @@
 `define TB_RELEASE_SDRAM   dut.reset_sdram.rst
 `define TB_RELEASE_CORE    dut.reset_core.rst
 `else
-`define TB_RELEASE_SDRAM   dut.movers.fanout_messages.rst
+`define TB_RELEASE_SDRAM   dut.fanout_sdram_link.rst
 `define TB_RELEASE_CORE    dut.fanout_core_glue.rst
 `endif
 
