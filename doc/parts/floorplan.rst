@@ -25,8 +25,9 @@ and per-copy resets*, commit a5ba26c, ``COPY_RULES=``) were placed as
 listed below. The columns and rows span the 10th to the 90th percentile of
 each unit's logic, block RAM and multiplier cells in tile coordinates, with
 row 0 at the top of the die. ``runs/placement.png`` holds the placement
-picture of seed 1 of the release run (*Release 1.0 Runs*, commit d560401),
-which fixes the multiplier and memory groups first (section 3). The placer chooses these positions itself, so they
+picture of seed 1 of run 21 (*Routed runs of the ninth timing round*,
+commit 7e0b6ac), which fixes the multiplier and memory groups first
+(section 3). The placer chooses these positions itself, so they
 move from seed to seed and from run to run.
 
 ==========================================  ======  =========  =======  =========================================

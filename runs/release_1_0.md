@@ -103,8 +103,8 @@ the ingest mover and the crossing queues farther apart than the stock
 placement did. Each clock's figure moves by up to 39 MHz between seeds and
 flows, so four seeds rank neither flow above the other for timing. The
 fixed groups are kept because they route three seeds in four where the
-stock flow routes one. The placement picture of d560401 seed 1 is
-`runs/placement.png`.
+stock flow routes one. The placement picture of d560401 seed 1 was
+`runs/placement.png` until run 21 of runs/pnr_ninth.md replaced it.
 
 ## 4 Not run or not met
 
