@@ -124,17 +124,17 @@ from the run records in `runs/`.
 | ISLR within 0.2 dB of the float reference    | worst difference 0.01 dB                      | 34dffe1 | met   |
 | Resolution within 3 %                        | worst difference 0.04 %                       | 34dffe1 | met   |
 | Seed expansion phase error (0.01 rad)        | 2.2e-5 rad                                    | 34dffe1 | met   |
-| RTL bit-exact with the model, short blocks   | 17 of 17 top-level cases exact at LOG2N 6 (`make coverage`, and CI) | 34dffe1 | met   |
-| Every triplicated bit of the engine flipped in the top-level testbench | 12,612 copy bits in 96 one-copy batches, all masked, 77 not removed before the case ended; with the vote held in every copy all 12,612 removed within 76 ns, at 4,365 LUTs (runs/fault_engine.md) | 34dffe1, c0bde76 | masked; removal missed |
-| Unit upset campaigns                         | 19 of 19 campaigns pass, 9,264 copy bits masked, 1,034 SECDED errors as required | 34dffe1 | met for the units tested |
-| SECDED single errors corrected, doubles flagged | engine: 319 singles bit-exact, 10 of 16 doubles flagged and 6 never read | 34dffe1 | met where read |
-| Single registers after voters                | 0 unlisted; 279 waived with their protection, 343 open (`make postvoter`) | b63fb90 | open rows listed |
-| Three live copies of every copy module in the engine netlist | 10 modules, fft_tmr_reg 918 instances in 305 groups (`make tmr`) | b63fb90 | met   |
+| RTL bit-exact with the model, short blocks   | 17 of 17 top-level cases exact at LOG2N 6 (`make coverage`, and CI) | 2dc5dfc | met   |
+| Every triplicated bit of the engine flipped in the top-level testbench | 12,750 copy bits in 96 one-copy batches, all masked, 66 not removed before the case ended; with the vote held in every copy all 12,612 bits of c0bde76 removed within 76 ns, at 4,365 LUTs (runs/fault_engine.md) | 2dc5dfc, c0bde76 | masked; removal missed |
+| Unit upset campaigns                         | 19 of 19 campaigns pass, 9,264 copy bits masked, 1,034 SECDED errors as required | 2dc5dfc | met for the units tested |
+| SECDED single errors corrected, doubles flagged | engine: 319 singles bit-exact, 10 of 16 doubles flagged and 6 never read | 2dc5dfc | met where read |
+| Single registers after voters                | 0 unlisted; 277 waived with their protection, 345 open (`make postvoter`) | 7e0b6ac | open rows listed |
+| Three live copies of every copy module in the engine netlist | 10 modules, fft_tmr_reg 918 instances in 305 groups (`make tmr`) | 7e0b6ac | met   |
 | Planted faults caught by CI's checks         | 12 of 12 run (transform, framing, sequencer, drain mover, SDRAM scheduler, two constraints, synthesis script, two voter-table rows, lint waivers), row 10 listed as equivalent, each planted copy built first | 10c71d9, b63fb90 | met   |
 | Synthesized netlist matches RTL (units)      | transform, multiplier and SDRAM controller, 8 cases | 92cf551, 6c74005 | met for those units |
-| Line coverage of the RTL (90 %)              | 92.6 % of 3,631 lines, nothing excluded (`make coverage`) | 34dffe1 | met   |
-| Four-state run, no unknown control output    | normal and reset_link_in: no unknown pin after reset, both bit-exact (`make fourstate`) | 34dffe1 | met |
-| Netlist smoke test of the whole engine       | back door: stops before simulating on the release netlist; SPI load (`NETLIST_TABLE=spi`): ended at 104.5 of 123.8 ms without a result (runs/release_checks.md); last pass 9fb4d50 (back door) | 34dffe1 | failed, not finished |
+| Line coverage of the RTL (90 %)              | 92.6 % of 3,627 lines, nothing excluded (`make coverage`) | 2dc5dfc | met   |
+| Four-state run, no unknown control output    | normal and reset_link_in: no unknown pin after reset, both bit-exact (`make fourstate`) | 2dc5dfc | met |
+| Netlist smoke test of the whole engine       | back door into the three sequencer copies: 128 frames bit-exact, 605 s (`make netlist-engine`); its planted fault caught on the release RTL (runs/netlist_backdoor.md); SPI load not finished | 7c8e3f5, d02f940 | met with the back door |
 | Transform alone at 120 MHz (core 90 MHz)     | 128.5 to 136.1 MHz, 3 seeds                   | 92cf551 | met   |
 | Phase units alone at 120 MHz                 | 135.3 to 141.7 MHz, 3 seeds                   | 36134f9 | met   |
 | SDRAM controller core alone at 166 MHz (125 MHz) | 166.4 MHz, seed 1                         | 7cfc9a8 | met   |
@@ -142,68 +142,72 @@ from the run records in `runs/`.
 | Input link alone at 133 / 166 MHz            | 144.0 to 150.0 / 168.4 to 174.3 MHz, 4 seeds  | 065fb80 | met   |
 | Output formatter alone at 100 MHz (75 MHz)   | 141.1 MHz worst of 4 seeds                    | 7c54c48 | met   |
 | Sequencer alone at 120 MHz, registers at 66  | 122.2 to 125.3 / 92.7 to 101.2 MHz, 3 seeds   | 48d730c, 36134f9 | met   |
-| SDRAM efficiency with refresh (plan 70 %, target 85 %) | 90.3 % over three blocks in steady state, 91.0 % with ingest, passes and drain overlapping | 34dffe1 | met   |
-| Full-length blocks bit-exact at the pins     | three 4,096 by 4,096 blocks in steady state: 12,288 of 12,288 lines (runs/release_1_0.md) | 34dffe1 | met   |
-| Block period 0.7 s                           | 700.000 ms pass 1 to pass 1 for blocks 1 to 3; passes 1 and 2 373.1 to 403.2 ms, drain 448.2 to 449.3 ms, input staging at most 2 of 4 lines | 34dffe1 | met   |
+| SDRAM efficiency with refresh (plan 70 %, target 85 %) | 90.3 % over three blocks in steady state, 91.0 % with ingest, passes and drain overlapping | 34dffe1 | met, not repeated on the current RTL |
+| Full-length blocks bit-exact at the pins     | three 4,096 by 4,096 blocks in steady state: 12,288 of 12,288 lines (runs/release_1_0.md) | 34dffe1 | met, not repeated on the current RTL |
+| Block period 0.7 s                           | 700.000 ms pass 1 to pass 1 for blocks 1 to 3; passes 1 and 2 373.1 to 403.2 ms, drain 448.2 to 449.3 ms, input staging at most 2 of 4 lines | 34dffe1 | met, not repeated on the current RTL |
 | Take table loaded over SPI at 2.5 MHz        | whole table, normal case bit-exact (`make spi-table`, 2,552 s) | 34dffe1 | met   |
 | Murphi slot and scheduler models             | 1,644,530 and 399,788 states, 12 of 12 broken variants caught | 34dffe1 | met, two slots |
-| Whole device routed, every clock met         | release run, seeds 1, 3 and 4 routed: core 86.8, 78.7, 82.6; sdram 90.8, 89.6, 97.5; link_in 73.0, 112.3, 79.2 MHz; link_out and ctrl met; seed 2 did not route (runs/release_1_0.md). Best: run 13 seed 1, core 88.6, sdram 110.2, link_in 104.7 MHz (runs/pnr_eighth.md) | d560401, a5ba26c | missed |
-| Hold, worst slack per clock                  | 0.407 ns on every clock of release seeds 1, 3 and 4, no negative endpoint, agreeing with nextpnr | d560401 | met   |
-| Routed crossing delays (`make cdc`)          | 16 of 16 crossings within their bounds on release seeds 1, 3 and 4, the board reset and SDRAM pins included | d560401 | met   |
-| Logic against the requirements' unit table   | 58,141 LUT equivalents in synthesis, 61,253 logic cells after packing (73.2 %); each unit in the table below | 70197b1 | estimates, see table |
-| EBR, multipliers, PLLs                       | 171 of 208, 96 of 156, 2 of 4                 | 70197b1 | within device |
-| Compressed image in the 16 Mbit flash slot   | 13,545,208 to 13,601,000 bits (release seeds 1, 3 and 4) | d560401 | met   |
-| Copies in separate regions after routing     | no routed run with the copy rules; without moves every one of 42 region groups has an overlapping pair and 1,199 to 1,216 of 1,450 register bits share a tile (release seeds 1, 3 and 4) | d560401 | missed |
+| Whole device routed, every clock met         | run 21, all four seeds routed: link_in 97.6, 90.9, 109.8, 113.1; sdram 85.9, 99.8, 100.6, 100.0; core 71.1, 58.7, 79.4, 77.0 MHz; link_out and ctrl met (runs/pnr_ninth.md). Run 20 (e38cc89): core 93.3 MHz on seed 1, link_in 112.9 on seed 2. Best sdram: run 13 seed 1, 110.2 MHz (runs/pnr_eighth.md) | 7e0b6ac, e38cc89, a5ba26c | missed |
+| Hold, worst slack per clock                  | 0.327 to 0.407 ns on every clock of the four seeds of run 21, no negative endpoint, agreeing with nextpnr | 7e0b6ac | met   |
+| Routed crossing delays (`make cdc`)          | 18 of 18 checks within their bounds on all four seeds of runs 20 and 21, the board reset and SDRAM pins included | 7e0b6ac | met   |
+| Logic against the requirements' unit table   | 59,059 LUT equivalents in synthesis, 62,139 logic cells after packing (74.3 %); each unit in the table below | 7e0b6ac | estimates, see table |
+| EBR, multipliers, PLLs                       | 171 of 208, 96 of 156, 2 of 4                 | 7e0b6ac | within device |
+| Compressed image in the 16 Mbit flash slot   | 13,593,584 to 13,771,928 bits (run 21) | 7e0b6ac | met   |
+| Copies in separate regions after routing     | no routed run with the copy rules; without moves 44 or 45 of 46 region groups have an overlapping pair and 1,159 to 1,212 of 1,450 register bits share a tile (run 21) | 7e0b6ac | missed |
 
 The logic of each unit, from `make units` on the synthesized engine of
-70197b1, is listed below against the estimates of the requirements' unit
+7e0b6ac, is listed below against the estimates of the requirements' unit
 table. A LUT equivalent counts a LUT4 as one, a carry cell as two and a
 16 by 4 RAM as six. The estimates are not targets.
 
 | Unit (requirements' line)                   | LUT eq. | Estimate | FF     | EBR | Reason for the difference |
 |---------------------------------------------|---------|----------|--------|-----|---------------------------|
-| Input link receiver, deframer, CRC          | 2,373   | 1,500    | 1,761  | 16  | framer, staging pointers, header view and clock-loss monitor held in three voted copies with one synchronizer per copy |
+| Input link receiver, deframer, CRC          | 3,227   | 1,500    | 1,861  | 16  | framer, staging pointers, header view and clock-loss monitor held in three voted copies with one synchronizer per copy, each copy loaded through a LUT of its own so that the packer keeps it beside its logic |
 | SDRAM controller, tiled addressing          | 4,033   | 3,600    | 2,263  | 0   | three controller copies with registered ports and 16-word write queues |
-| Transpose tile buffers                      | 8,091   | 2,400    | 4,404  | 40  | the line counts here include the three movers' triplicated slot rules and walks (ingest about 4,900), which the estimate leaves to the address generators, and the presence map with SECDED |
-| 4,096-point streaming FFT/IFFT (4)          | 24,499  | 24,000   | 21,569 | 78  | within 2 % |
-| Phase generator and applier (2)             | 5,841   | 6,400    | 6,237  | 20  | within the line |
-| Output formatter and link transmitter       | 195     | 1,500    | 81     | 0   | most of its cells are named after top-level nets and fall under Other |
-| Triplicated sequencer, registers, scrubber  | 5,386   | 5,400    | 4,199  | 0   | within the line |
-| Other (pass control and readers, exponent sets, output buffer, four triplicated crossings, counters, resets) | 7,723 | - | 5,171 | 17 | not in the table |
-| Total                                       | 58,141  | 44,800   | 45,685 | 171 | nextpnr packs 61,253 logic cells (73.2 %) |
+| Transpose tile buffers                      | 8,022   | 2,400    | 4,409  | 40  | the line counts here include the three movers' triplicated slot rules and walks (ingest about 4,900), which the estimate leaves to the address generators, and the presence map with SECDED |
+| 4,096-point streaming FFT/IFFT (4)          | 24,485  | 24,000   | 21,569 | 78  | within 2 % |
+| Phase generator and applier (2)             | 5,888   | 6,400    | 6,237  | 20  | within the line |
+| Output formatter and link transmitter       | 34      | 1,500    | 62     | 0   | most of its cells are named after top-level nets and fall under Other |
+| Triplicated sequencer, registers, scrubber  | 5,386   | 5,400    | 4,204  | 0   | within the line |
+| Other (pass control and readers, exponent sets, output buffer, four triplicated crossings, counters, resets) | 7,984 | - | 5,232 | 17 | not in the table |
+| Total                                       | 59,059  | 44,800   | 45,837 | 171 | nextpnr packs 62,139 logic cells (74.3 %) |
 
 ## Known issues
 
 Each item is a missed target, a failing test or a part not yet built, with
 its reason.
 
-1. **Whole-device timing is not met.** After the timing round of
-   runs/pnr_eighth.md (registered ingest release, staging write request and
-   release-last read side, per-copy buffer holds and message registers,
-   registered seed-table weight stream and range markers, per-copy reset
-   stages in the queues and pass 3), seed 1 of run 13 (a5ba26c) reached core
-   88.6 MHz against 90 and sdram 110.2 against 125, with link_in met at
-   104.7 (run 12 best: 77.3, 100.9 and 102.7). Its remaining core misses
-   ran from the range valid through the phase rotator's start into its
-   48-bit adders, which 70197b1 takes off the carry chains. On that
-   netlist, the release's, seed 1 of the stock flow reached core 82.6,
-   sdram 102.1 and link_in 86.3 MHz, and the release flow's seeds 1, 3 and
-   4 reached core 78.7 to 86.8, sdram 89.6 to 97.5 and link_in 73.0 to
-   112.3 MHz (runs/release_1_0.md). The misses are long routes between the
-   input link's counters, deframer and staging, the ingest mover and the
-   crossing queues' local reset stages, 84 to 90 % route, and they move
-   with the placement. The sdram clock has had four fix rounds and the
-   core clock three, so the release goes on with both listed as missed.
+1. **Whole-device timing is not met.** The sdram clock (125 MHz) is
+   missed on every routed seed and the core clock (90 MHz) on every seed
+   but one, and link_in (100 MHz) is met on two of the four seeds of the
+   last run. After the release, the
+   timing round of runs/pnr_ninth.md (runs 18 to 21) found that copies 0
+   and 1 of every lin_triple group were left as loose flip-flops, because
+   only one copy could be packed with the shared next-value LUT, and were
+   placed 28 to 73 tiles from their logic. With a LUT per copy (e38cc89)
+   run 20 reached link_in 89.8 to 112.9, sdram 91.0 to 104.3 and core 78.7
+   to 93.3 MHz, seed 1 meeting core. On the current RTL (run 21, 7e0b6ac)
+   link_in meets 100 MHz on seeds 3 and 4 (109.8 and 113.1) and reaches
+   97.6 and 90.9 on the others, sdram reaches 85.9 to 100.6 and core 58.7
+   to 79.4 MHz. The core paths that fail in run 21 are other than those of
+   run 20 (pass 3's transform enable into its stages, the azimuth
+   transform, the crossing flags into the sequencer lanes), and some 1-bit
+   copies of the transform enables and sequencer flags lie 20 to 68 tiles
+   from their peers, which was not examined further. The sdram groups (the
+   controller's queue write enable, the staging's header multiplexer, the
+   movers' message word into the core queue) were not changed in this
+   round. The best figures per clock are link_in 113.1 (run 21 seed 4),
+   sdram 110.2 (run 13 seed 1, a5ba26c) and core 93.3 MHz (run 20 seed 1).
    Hold is met on every clock.
-2. **Routing does not converge on every seed.** The static placer's
-   legaliser splits multiplier groups along the full middle multiplier row
-   and large memories along full block RAM rows (runs/route_study.md). With
-   those groups fixed before placement, the default of `make pnr` since
-   d560401, three seeds in four route; seed 2 of the release run fell to 212
-   overused wires and rose again, stalled beside the input link's staging
-   and the ingest mover. Without them one seed in four routed (runs 13, 14
-   and the release run on 34dffe1). With the vote held in every copy (run
-   13a, 78 % of the logic cells) no seed routed.
+2. **Routing converged on every seed of the last four runs, but on three
+   of four at the release.** The static placer's legaliser splits
+   multiplier groups along the full middle multiplier row and large
+   memories along full block RAM rows (runs/route_study.md). With those
+   groups fixed before placement, the default of `make pnr` since d560401,
+   three seeds in four routed at the release, and all sixteen seeds of
+   runs 18 to 21 routed in 51 to 147 router2 iterations. Four runs are not
+   proof that every seed routes. Without the fixed groups one seed in four
+   routed (runs 13, 14 and the release run on 34dffe1).
 3. **The copies are not in separate regions on a routed run.** The three
    copies of each control unit must lie in three disjoint regions (three
    bands per clock domain), and no two copies of a register bit may share a
@@ -224,18 +228,20 @@ its reason.
    2). The default of `make pnr` is the two-placement flow, which has not
    finished a routed run, and it has not been tried with the fixed
    multiplier and memory groups.
-4. **Logic use is over the requirements' estimates** (58,141 LUT
-   equivalents, 61,253 logic cells after packing, 73.2 % of the device,
-   70197b1; table above). The transforms, phase units and control copies are
-   within their lines. The memory movers take 8,091 against 2,400, because
+4. **Logic use is over the requirements' estimates** (59,059 LUT
+   equivalents, 62,139 logic cells after packing, 74.3 % of the device,
+   7e0b6ac; table above). The transforms, phase units and control copies are
+   within their lines. The memory movers take 8,022 against 2,400, because
    the triplicated slot rules and walks of the three movers are counted
    there (the ingest mover alone about 4,900); the input link and the
-   controller grew with their copies. No logic was cut to meet the
+   controller grew with their copies, and the input link's copies take
+   about 850 more since each is loaded through a LUT of its own (e38cc89).
+   No logic was cut to meet the
    estimates, and none of the movers' rules was found removable without
    losing the masking of a single upset.
 5. **Single control registers after voters remain.** `make postvoter` lists
-   344 registers in open rows of `flow/postvoter_waivers.tsv` (netlist of
-   a5ba26c RTL): the message words and valid bits held in the movers, the
+   345 registers in open rows of `flow/postvoter_waivers.tsv` (netlist of
+   7e0b6ac): the message words and valid bits held in the movers, the
    event counts on the source side of the register file, the transforms'
    per-stage `ahead` registers, the presence map write, the pass read
    pipeline, the ingest tag, the drain read buffer, the pass credit
@@ -266,32 +272,32 @@ its reason.
    long load intervals was not tried. The register file's rings take up to
    15 cycles, as before.
 8. **The engine upset campaign fails its removal check.** The full campaign
-   on a5ba26c, and again on the release tree 34dffe1 with the same figures,
-   flipped 12,612 copy bits in 96 one-copy batches and every one
-   was masked at the outputs, but 77 bits (rotator markers, position and
-   valid copies of the pass 1 and 2 transforms and reorder buffers, one
-   pass 3 position copy, flipped at 958 to 1,500 µs) still differed from
-   their peers when the normal case ended, so `make fault-engine` exits 1
-   (runs/fault_engine.md, item 7). The campaign uses the normal case only,
+   on a clean clone of 2dc5dfc (RTL of 7e0b6ac) flipped 12,750 copy bits in
+   96 one-copy batches and every one was masked at the outputs, but 66 bits
+   (rotator markers, position and valid copies of the pass 1 and 2
+   transforms and reorder buffers, flipped at 958 to 1,500 µs) still
+   differed from their peers when the normal case ended, so
+   `make fault-engine` exits 1 (77 bits on a5ba26c and 34dffe1,
+   runs/fault_engine.md, item 7). The campaign uses the normal case only,
    with one time per bit, times removal in nanoseconds rather than cycles of
-   each clock, and finds 19 % of copy bits observable (9 of 48 sampled). Six
+   each clock, and finds 27 % of copy bits observable (13 of 48 sampled). Six
    of 16 double errors were never read before the case ended. The copy name
    pattern misses the reset synchronizers, the reset fanout stages and the
    rotator wrap copies, which the campaign adds by name.
-9. **Two release checks were not repeated on the release tree.** The
-   transform alone out of context (`make ooc-fft`, last on 92cf551) and
-   the planted fault of the netlist smoke test (last on c170fb4).
-10. **The netlist smoke test of the whole engine has no pass on the
-    release netlist.** Its back door forces the take-table messages into
-    the head register of the ctrl to core crossing, and since each
-    sequencer copy registers that head itself the net that it looks for is
-    a LUT output, so `make netlist-engine` stops before simulating on
-    34dffe1. `make netlist-engine NETLIST_TABLE=spi` loads the table
-    through the netlist's own SPI port instead, as the RTL loads it, and
-    needs about 3.5 hours at the measured 10 µs/s. Its one run ended
-    without a result at 104.5 of 123.8 ms, inside the load, when the job
-    that started it ended. The back door would have to force the registers
-    inside the three copies. The last pass is that of 9fb4d50.
+9. **Release checks not repeated on the current RTL.** `make full` (last
+   on 34dffe1, about four hours), `make spi-table` (34dffe1), `make iq`
+   (34dffe1, the model has not changed), `make model` (34dffe1) and the
+   transform alone out of context (`make ooc-fft`, 92cf551) were not run
+   on the RTL of 7e0b6ac. The 17 top-level cases, coverage, the four-state
+   run, the netlist smoke test and the upset campaigns were (status
+   table).
+10. **The netlist smoke test loads the take table through a back door.**
+    The back door now forces the head registers inside the three sequencer
+    copies and the crossing's data register, found by a rule on the
+    netlist that stops on anything else (runs/netlist_backdoor.md), and the
+    test passed on the netlist of the current RTL. The load through the
+    netlist's own SPI port (`NETLIST_TABLE=spi`, about 3.5 hours) has not
+    finished a run (runs/release_checks.md).
 11. **The SDRAM budgets rest on assumed figures.** The margins of the
     I/O-cell capture (read setup 0.444 ns, hold 2.654 ns; command setup
     0.580 ns) use assumed board and device figures (*Chirp-Scaling Engine:
@@ -327,7 +333,7 @@ its reason.
     register with the same enable. The netlist tests match the RTL.
 17. **Tool limits.** `tools/unit_usage.py` attributes cells by name, so
     cells named after top-level nets fall under "Other" (the output
-    formatter shows 195 LUTs). `tools/timing_paths.py` stops on the
+    formatter shows 34 LUTs). `tools/timing_paths.py` stops on the
     controller-and-movers out-of-context netlist, whose clock net has an
     empty routing record, and on the pass 1/2 one. The copy placement check
     finds copy cells by name. Out of context, pass 3 stalls in the static
@@ -350,4 +356,7 @@ its reason.
     report read the counters 0x40 to 0x4D only, so SEQUENCE_ERRORS is
     checked in the 17 top-level cases but not in `make full`. The copy
     placement check now groups the board reset filters by domain (six
-    groups of three), but no routed run has been checked with it.
+    groups of three), but no routed run has been checked with it. The copy
+    name pattern of the upset campaigns (`TMR_COPIES`) still matches only
+    copies 0 to 2, so the board reset filters 3 to 18 are left out of the
+    engine campaign.
