@@ -112,6 +112,20 @@ under known issues:
 - The netlist smoke test of the whole engine, whose back door no longer
   fits the netlist and whose SPI-load run did not finish.
 
+## Since release 1.0
+
+The RTL has changed since the release in the input link, the crossings'
+reset handshake and the movers' reset stages (runs/pnr_ninth.md), and in
+two reset behaviours. A good frame that ends while the input staging is
+held is now counted in DROPPED_FRAMES, and the SPI port ignores a
+transaction whose chip select fell before a ctrl reset ended. The unit
+testbench cases for both, written from the documents, fail on the release
+RTL and pass now. The netlist smoke test passes again through a back door
+into the three sequencer copies. The 17 top-level cases, coverage, the
+four-state run, the netlist smoke test and the upset campaigns were
+repeated on the current RTL, and the full-length run, the SPI table load,
+the image-quality run and the Murphi models were not (known issue 9).
+
 ## Status
 
 Each figure names the commit whose tree produced it. Out-of-context figures
