@@ -63,3 +63,15 @@ by calling the rule on an edited netlist text.
   a whole-vector read of ctrl_in_data by an assign was refused there too.
 - The SPI load of the table was not run here.
 - The edited netlists of the bad-input checks are not kept in the project.
+
+## Run on the RTL of 7e0b6ac
+
+The test was run again from a clean clone of 7c8e3f5, whose RTL is that of
+7e0b6ac (runs/pnr_ninth.md), after the testbench's sdram release point had
+been moved to a top-level reset stage that the netlist keeps. The first
+attempt, on 2dc5dfc, stopped in the compile because its release point lay
+inside the flattened movers.
+
+    ok   engine_n64_normal      605 s  LUT4 19509, TRELLIS_FF 20595, DP16KD 53, MULT18X18D 48; verilator, synthesis 0 s (0 when reused), compile 387 s, netlist run 215 s, table backdoor
+
+The planted fault was not run on this netlist.
