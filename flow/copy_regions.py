@@ -26,6 +26,12 @@ TILE_CELLS = 16
 # Search radius in tiles for rule 2 swaps
 REGISTER_RADIUS = 10
 
+# Smallest band, in tiles each way. The static placer's legaliser places the
+# packed clusters before single cells and never rips one up, so a band of a
+# few tiles on a busy spot can fill with other logic before its copy comes,
+# and the search for a legal site then does not end.
+BAND_SPAN = 8
+
 regions_path = os.environ.get("COPY_REGIONS", "regions.tsv")
 
 # Rules to apply: regions (rule 1) and tiles (rule 2)
@@ -108,6 +114,16 @@ for name, key in owner.items():
     site = SITE.match(str(cells[name].bel))
     domain_points[key[0]].append((int(site.group(1)), int(site.group(2)), key[1]))
 
+
+def widen(low, high, axis):
+    first = min(tile[axis] for tile in logic_tiles)
+    last = max(tile[axis] for tile in logic_tiles)
+    if high - low + 1 >= BAND_SPAN:
+        return low, high
+    low = max(first, min(low - (BAND_SPAN - (high - low + 1)) // 2, last - BAND_SPAN + 1))
+    return low, low + BAND_SPAN - 1
+
+
 # Regions come from an earlier placement of the same netlist when one is
 # given, and from this placement otherwise
 bands_path = os.environ.get("COPY_BANDS", "")
@@ -129,11 +145,17 @@ else:
         cuts = [along[trim], along[len(along) // 3], along[2 * len(along) // 3],
                 along[-1 - trim] + 1]
 
+        # Bands at least BAND_SPAN tiles across, kept on the die
+        if axis == 0:
+            y0, y1 = widen(y0, y1, 1)
+        else:
+            x0, x1 = widen(x0, x1, 0)
+
         # A band holds its copy at a quarter of the slice capacity or less.
         # The few copy cells of a link domain otherwise give bands of no width.
         copy_cells = max(sum(1 for p in points if p[2] == copy) for copy in range(3))
         across = (y1 - y0 + 1) if axis == 0 else (x1 - x0 + 1)
-        width = max(1, -(-copy_cells * 4 // (TILE_CELLS * across)))
+        width = max(BAND_SPAN, -(-copy_cells * 4 // (TILE_CELLS * across)))
         for index in range(1, 4):
             cuts[index] = max(cuts[index], cuts[index - 1] + width)
         edge = max(tile[axis] for tile in logic_tiles) + 1
