@@ -235,6 +235,11 @@ COPY_RULES ?= regions,tiles
 # logic around them.
 COPY_PLACE := $(findstring regions,$(COPY_RULES))
 
+# Regions are cut for each clock domain, or with unit for each unit and its
+# crossing resets and buffer sides, so that the copies of a unit that shares
+# its clock with units elsewhere on the die stay near one another
+COPY_SCOPE ?= domain
+
 # Cell types fixed before placement (flow/block_place.py). Each multiplier
 # group takes one whole DSP block, at most 70 % of a row, and each memory of
 # at least BLOCK_SMALLEST_MEMORY blocks a run of neighbouring EBRs in one
@@ -260,12 +265,12 @@ pnr-seed%: $(BUILD)/synth/engine.json
 	$(if $(BLOCK_KINDS),$(PYTHON) tools/block_floorplan.py --json $(BUILD)/pnr/seed$*/free.json \
 	    --kinds $(BLOCK_KINDS) --smallest-memory $(BLOCK_SMALLEST_MEMORY) \
 	    --out $(BUILD)/pnr/seed$*/block_groups.tsv > $(BUILD)/pnr/seed$*/block_groups.txt)
-	$(if $(COPY_PLACE),COPY_RULES= COPY_REGIONS=$(BUILD)/pnr/seed$*/bands.tsv \
+	$(if $(COPY_PLACE),COPY_RULES= COPY_SCOPE=$(COPY_SCOPE) COPY_REGIONS=$(BUILD)/pnr/seed$*/bands.tsv \
 	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(BUILD)/pnr/seed$*/free.json --lpf constraints/engine.lpf \
 	    --no-pack --run flow/copy_regions.py -l $(BUILD)/pnr/seed$*/bands.log > /dev/null)
 	rm -f $(BUILD)/pnr/seed$*/free.json
 	PLACEMENT_DUMP=$(BUILD)/pnr/seed$*/placement.tsv COPY_REGIONS=$(BUILD)/pnr/seed$*/regions.tsv \
-	COPY_RULES=$(COPY_RULES) COPY_BANDS=$(if $(COPY_PLACE),$(BUILD)/pnr/seed$*/bands.tsv) \
+	COPY_RULES=$(COPY_RULES) COPY_SCOPE=$(COPY_SCOPE) COPY_BANDS=$(if $(COPY_PLACE),$(BUILD)/pnr/seed$*/bands.tsv) \
 	BLOCK_GROUPS=$(BUILD)/pnr/seed$*/block_groups.tsv \
 	timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf constraints/engine.lpf \
 	    --placer static --router router2 --seed $* \

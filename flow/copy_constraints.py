@@ -21,7 +21,9 @@ cells = {}
 for name, cell in ctx.cells:
     if cell.type in SLICE_TYPES:
         cells[name] = cell
-owner = control_owners(cells, "copy_constraints")
+# Regions for each clock domain, or for each unit
+scope = os.environ.get("COPY_SCOPE", "domain")
+owner = control_owners(cells, "copy_constraints", scope)
 
 unknown = {key for key in owner.values()} - set(bands)
 if unknown:

@@ -32,7 +32,17 @@ def read_bands(path, tool):
     return bands
 
 
-def control_owners(cells, tool):
+# The outermost group whose path holds this one, so that the crossing resets
+# and buffer sides of a unit share its regions
+def unit_of(group, groups):
+    return min((other for other in groups if other and group.startswith(other)),
+               key=len, default=group)
+
+
+def control_owners(cells, tool, scope="domain"):
+    if scope not in ("domain", "unit"):
+        raise RuntimeError("%s: unknown region scope %s" % (tool, scope))
+
     # Each group of copies takes the clock of most of its flip-flops
     owner_group = {}
     group_clocks = collections.defaultdict(collections.Counter)
@@ -48,7 +58,12 @@ def control_owners(cells, tool):
     missing = {group for group, _ in owner_group.values()} - set(domain_of)
     if missing:
         raise RuntimeError("%s: no clock found for %s" % (tool, ", ".join(sorted(missing))))
-    owner = {name: (domain_of[group], copy) for name, (group, copy) in owner_group.items()}
+    if scope == "unit":
+        groups = set(domain_of)
+        key_of = {group: unit_of(group, groups) for group in groups}
+    else:
+        key_of = domain_of
+    owner = {name: (key_of[group], copy) for name, (group, copy) in owner_group.items()}
 
     # A LUT takes its name from a net it drives or reads, so a voter can
     # carry the name of one copy. A LUT that feeds a flip-flop on DI shares

@@ -16,8 +16,8 @@ SLOTS = ("K0", "K1", "FF0", "FF1")
 LETTERS = "ABCD"
 SLICE_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 
-# Bands leave out the outer 1 % of a domain's cells on each side, so that a
-# few stray cells do not stretch them across the die
+# Bands leave out the outer 1 % of a domain's or unit's cells on each side,
+# so that a few stray cells do not stretch them across the die
 TRIM = 0.01
 
 # LUTs and flip-flops of one logic tile
@@ -68,7 +68,9 @@ for name, cell in ctx.cells:
     if cell.belStrength not in movable or param(cell, "MODE") in ("DPRAM", "RAMW"):
         fixed_tiles.add(site[:2])
 
-owner = control_owners(cells, "copy_regions")
+# Regions for each clock domain, or for each unit
+scope = os.environ.get("COPY_SCOPE", "domain")
+owner = control_owners(cells, "copy_regions", scope)
 
 # Carry chains, as lists of slices from the carry input end
 chain_next = {}
