@@ -231,9 +231,8 @@ COPY_RULES ?= regions,tiles
 
 # With rule 1 the engine is placed twice. The regions are cut from a first
 # placement without them, and the copies are moved into them there. The
-# second placement starts from the copies bound where the moves put them and
-# keeps every control copy inside its region, so that the placer and not
-# the moves puts the other logic around them.
+# second placement binds every control copy where the moves put it, so that
+# the placer and not the moves puts the other logic around them.
 COPY_PLACE := $(findstring regions,$(COPY_RULES))
 
 # Regions are cut for each clock domain, or with unit for each unit and its

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# copy_constraints.py : constrain control copies to their regions
+# copy_constraints.py : control copies bound or kept in their regions
 # ---------------------------------------------------------------------------
 import collections
 import os
@@ -36,27 +36,26 @@ unknown = {key for key in owner.values()} - set(bands)
 if unknown:
     raise RuntimeError("copy_constraints: no region for %s" % sorted(unknown))
 
-# Regions
-for (domain, copy), (x0, y0, x1, y1) in sorted(bands.items()):
-    ctx.createRectangularRegion("copy_%s_%d" % (domain, copy), x0, y0, x1, y1)
-
-counts = collections.Counter()
-for name, key in sorted(owner.items()):
-    ctx.constrainCellToRegion(name, "copy_%s_%d" % key)
-    counts[key] += 1
+counts = collections.Counter(owner.values())
 for (domain, copy), count in sorted(counts.items()):
     print("copy_constraints: %-24s copy %d  %6d cells  X%d/Y%d to X%d/Y%d"
           % ((domain, copy, count) + bands[(domain, copy)]))
 
-# Copies bound where a placement with the copies moved into their regions
-# put them. Every flip-flop of a logic tile shares one clock and one
-# set/reset net, and each copy has its own reset. The legaliser places the
-# packed clusters of all other logic first, and once they held a flip-flop
-# in every tile of a small region, a copy flip-flop found no legal site and
-# the search did not end. Bound cells are fixed for the analytical phase
-# and the legaliser, and the annealing refinement may still move them
-# inside their regions.
+# Regions, when no seed placement is given
 seed_path = os.environ.get("COPY_SEED", "")
+for (domain, copy), (x0, y0, x1, y1) in sorted(bands.items()) if not seed_path else ():
+    ctx.createRectangularRegion("copy_%s_%d" % (domain, copy), x0, y0, x1, y1)
+for name, key in sorted(owner.items()) if not seed_path else ():
+    ctx.constrainCellToRegion(name, "copy_%s_%d" % key)
+
+# Copies bound where a placement with the copies moved into their regions
+# put them, in place of regions. Every flip-flop of a logic tile shares one
+# clock and one set/reset net, and each copy has its own reset. The static
+# placer's legaliser places the packed clusters of all other logic first
+# and ignores regions until then, so in a small region it could leave no
+# legal tile for a copy flip-flop, and its search did not end. Bound cells
+# are fixed for the analytical phase, the legaliser and the refinement, and
+# the pre-route moves bring back any that the legaliser ripped up.
 if seed_path:
     seed_bels = {}
     with open(seed_path) as handle:
@@ -89,11 +88,10 @@ if seed_path:
     def connected(cell, port):
         return port in cell.ports and cell.ports[port].net is not None
 
-    # Whole clusters only, every member a cell of one copy inside its region.
-    # Wide LUTs and distributed RAM are left to the placer, because the moves
-    # that made the seed placement keep only flip-flop pairs and carry chains
-    # together.
-    bound = 0
+    # Whole clusters only, every member a cell of one copy. Wide LUTs and
+    # distributed RAM are left to the placer, because the moves that made
+    # the seed placement keep only flip-flop pairs and carry chains together.
+    bound = outside = 0
     skipped = collections.Counter()
     placed = {}
     for group in sorted(clusters.values()):
@@ -110,17 +108,16 @@ if seed_path:
             reason = "wide LUT or RAM"
         elif not all(sites):
             reason = "not in the seed placement"
-        elif not all(bands[key][0] <= int(site.group(1)) <= bands[key][2]
-                     and bands[key][1] <= int(site.group(2)) <= bands[key][3] for site in sites):
-            reason = "outside its region"
         elif not all(ctx.checkBelAvail(seed_bels[name]) for name in group):
             reason = "site taken"
         if reason:
             skipped[reason] += len(group)
             continue
-        for name in group:
-            ctx.bindBel(seed_bels[name], cells[name], STRENGTH_WEAK)
+        for name, site in zip(group, sites):
+            ctx.bindBel(seed_bels[name], cells[name], STRENGTH_FIXED)
             placed[name] = group
+            x0, y0, x1, y1 = bands[key]
+            outside += not (x0 <= int(site.group(1)) <= x1 and y0 <= int(site.group(2)) <= y1)
         bound += len(group)
 
     # A tile that the bound cells alone make illegal is left to the placer
@@ -136,6 +133,7 @@ if seed_path:
                     ctx.unbindBel(cells[other].bel)
                     bound -= 1
                     skipped["illegal tile"] += 1
-    print("copy_constraints: %d copy cells bound from %s, %d left to the placer (%s)"
-          % (bound, seed_path, sum(skipped.values()),
+    print("copy_constraints: %d copy cells bound from %s, %d of them outside their region, "
+          "%d left to the placer (%s)"
+          % (bound, seed_path, outside, sum(skipped.values()),
              ", ".join("%s %d" % item for item in sorted(skipped.items())) or "none"))
