@@ -230,9 +230,9 @@ SEEDS ?= $(SEED)
 COPY_RULES ?= regions,tiles
 
 # With rule 1 the engine is placed twice. The regions are cut from a first
-# placement without them, and the copies are moved into them there. The
-# second placement binds every control copy where the moves put it, so that
-# the placer and not the moves puts the other logic around them.
+# placement without them, and the second placement keeps every control copy
+# inside its region, so that the placer and not the moves puts the other
+# logic around them.
 COPY_PLACE := $(findstring regions,$(COPY_RULES))
 
 # Regions are cut for each clock domain, or with unit for each unit and its
@@ -265,15 +265,12 @@ pnr-seed%: $(BUILD)/synth/engine.json
 	$(if $(BLOCK_KINDS),$(PYTHON) tools/block_floorplan.py --json $(BUILD)/pnr/seed$*/free.json \
 	    --kinds $(BLOCK_KINDS) --smallest-memory $(BLOCK_SMALLEST_MEMORY) \
 	    --out $(BUILD)/pnr/seed$*/block_groups.tsv > $(BUILD)/pnr/seed$*/block_groups.txt)
-	$(if $(COPY_PLACE),COPY_RULES=regions COPY_SCOPE=$(COPY_SCOPE) COPY_REGIONS=$(BUILD)/pnr/seed$*/bands.tsv \
-	PLACEMENT_DUMP=$(BUILD)/pnr/seed$*/copies.tsv \
+	$(if $(COPY_PLACE),COPY_RULES= COPY_SCOPE=$(COPY_SCOPE) COPY_REGIONS=$(BUILD)/pnr/seed$*/bands.tsv \
 	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(BUILD)/pnr/seed$*/free.json --lpf constraints/engine.lpf \
-	    --no-pack --run flow/copy_regions.py --run flow/dump_placement.py \
-	    -l $(BUILD)/pnr/seed$*/bands.log > $(BUILD)/pnr/seed$*/bands.txt)
+	    --no-pack --run flow/copy_regions.py -l $(BUILD)/pnr/seed$*/bands.log > /dev/null)
 	rm -f $(BUILD)/pnr/seed$*/free.json
 	PLACEMENT_DUMP=$(BUILD)/pnr/seed$*/placement.tsv COPY_REGIONS=$(BUILD)/pnr/seed$*/regions.tsv \
 	COPY_RULES=$(COPY_RULES) COPY_SCOPE=$(COPY_SCOPE) COPY_BANDS=$(if $(COPY_PLACE),$(BUILD)/pnr/seed$*/bands.tsv) \
-	COPY_SEED=$(if $(COPY_PLACE),$(BUILD)/pnr/seed$*/copies.tsv) \
 	BLOCK_GROUPS=$(BUILD)/pnr/seed$*/block_groups.tsv \
 	timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf constraints/engine.lpf \
 	    --placer static --router router2 --seed $* \
@@ -282,7 +279,7 @@ pnr-seed%: $(BUILD)/synth/engine.json
 	    --pre-route flow/copy_regions.py --pre-route flow/dump_placement.py \
 	    --textcfg $(BUILD)/pnr/seed$*/engine.config --write $(BUILD)/pnr/seed$*/routed.json \
 	    --report $(BUILD)/pnr/seed$*/report.json --detailed-timing-report \
-	    -l $(BUILD)/pnr/seed$*/nextpnr.log > $(BUILD)/pnr/seed$*/hooks.txt; echo $$? > $(BUILD)/pnr/seed$*/status
+	    -l $(BUILD)/pnr/seed$*/nextpnr.log > /dev/null; echo $$? > $(BUILD)/pnr/seed$*/status
 	$(PYTHON) tools/placement.py --json $(BUILD)/pnr/seed$*/routed.json \
 	    --png $(BUILD)/pnr/seed$*/placement.png --regions $(BUILD)/pnr/seed$*/regions.tsv \
 	    > $(BUILD)/pnr/seed$*/placement.txt; echo "copy check exit $$?" >> $(BUILD)/pnr/seed$*/placement.txt
