@@ -26,11 +26,12 @@ TILE_CELLS = 16
 # Search radius in tiles for rule 2 swaps
 REGISTER_RADIUS = 10
 
-# Smallest band, in tiles each way. The static placer's legaliser places the
-# packed clusters before single cells and never rips one up, so a band of a
-# few tiles on a busy spot can fill with other logic before its copy comes,
-# and the search for a legal site then does not end.
-BAND_SPAN = 8
+# Smallest band, in tiles each way. Every flip-flop of a logic tile shares
+# one clock and one set/reset net, and each copy has its own reset. The
+# static placer's legaliser places the packed clusters of other logic first
+# and never rips one up, so a small band on a busy spot can be left with no
+# tile for a copy flip-flop, and the search for a legal site does not end.
+BAND_SPAN = 16
 
 regions_path = os.environ.get("COPY_REGIONS", "regions.tsv")
 
