@@ -9,9 +9,10 @@ Chirp-Scaling Engine: Floorplan
 The engine is placed by nextpnr's static placer. ``make pnr`` keeps the
 control copies in regions by region constraints in a second placement and
 moves the register copies apart before routing (section 2.2). That flow has
-not finished a routed run of the engine. The routed runs of the whole engine
-were placed once, without regions and without moves (``COPY_RULES=``), and
-the copy regions rule is not met on any routed run (section 2.5).
+not finished a routed run of the engine, with regions for each clock domain
+or for each unit (section 2.3). The routed runs of the whole engine were
+placed without regions (``COPY_RULES=`` or ``COPY_RULES=tiles``), and the
+copy regions rule is not met on any routed run (section 2.5).
 The die of the LFE5U-85F has logic tiles in columns 2 to 124 and rows 2 to
 93, block RAM rows at 22, 46, 70 and 82 and multiplier rows at 10, 34 and
 58. The SDRAM pads lie on the top and bottom rows, the input link on the
@@ -111,24 +112,46 @@ across its longer side at the first and second thirds of the copy cells,
 so each band holds as many copy cells as one copy has. The copy whose cells
 lie furthest to the low side gets the low band.
 
-The regions of seed 1 on the netlist of commit 96290f0 are listed below with the number of control copy
-cells of each copy (tile columns X and rows Y, inclusive).
+The regions of seed 1 on the netlist of commit 34dffe1 with the band rules
+of commit 939fc9f are listed below with the number of control copy cells
+of each copy (tile columns X and rows Y, inclusive).
 
 ========  ====================  ================  ================  ================
 Domain    Cells (copy 0, 1, 2)  Copy 0            Copy 1            Copy 2
 ========  ====================  ================  ================  ================
-sdram     4,344, 4,418, 4,415   X41-120, Y2-18    X41-120, Y19-75   X41-120, Y76-93
-core      1,445, 1,472, 1,686   X14-97, Y2-93     X98-106, Y2-93    X107-120, Y2-93
-ctrl      1,959, 1,957, 1,999   X2-37, Y16-29     X2-37, Y30-43     X2-37, Y2-15
-link_in   261, 258, 454         X40-54, Y67-93    X27-39, Y67-93    X4-26, Y67-93
-link_out  12, 14, 16            X115-116, Y2-3    X117-118, Y2-3    X119-120, Y2-3
+sdram     4,470, 4,544, 4,555   X77-101, Y2-92    X20-76, Y2-92     X4-19, Y2-92
+core      1,552, 1,501, 1,539   X109-124, Y3-71   X93-108, Y3-71    X20-92, Y3-71
+ctrl      1,956, 1,962, 2,001   X22-41, Y2-27     X42-61, Y2-27     X2-21, Y2-27
+link_in   284, 264, 486         X2-38, Y29-52     X2-38, Y53-76     X2-38, Y77-92
+link_out  12, 14, 16            X109-124, Y16-31  X93-108, Y16-31   X77-92, Y16-31
 ========  ====================  ================  ================  ================
 
-A band is made wide enough that its copy fills at most a quarter of the
-LUT and flip-flop sites in it (16 per tile), and bands that would then run
-off the die are shifted back inside. Without this the few copy cells of
-the link_out domain gave bands of no width, and the static placer stopped
-on an assertion (``placer_static.cc:916``).
+The units of the sdram domain sit in different parts of the die, so its
+area is the whole die and its bands are strips of its full height. The
+copies of each mover and of the SDRAM controller are then placed 60 to 70
+tiles apart, centre to centre, and every vote between them crosses most of
+the die (section 2.3). ``COPY_SCOPE=unit`` therefore cuts the regions of
+each unit from its own area by the same rules. A unit is a group of copies
+together with the groups inside it, such as the crossing resets of a queue
+or the two sides of a buffer, and the netlist holds 19. This departs from
+the three regions per clock domain of the specification, so ``domain``
+stays the default.
+
+A band is made wide enough that its copy fills at most a quarter of the LUT
+and flip-flop sites in it (16 per tile), and at least 16 tiles wide and 16
+tiles across. Bands that would then run off the die are shifted back
+inside. Every flip-flop of a logic tile shares one clock and one set/reset
+net, and each copy has its own reset. The static placer's legaliser places
+the packed clusters of the other logic first and never rips one up, so a
+small band on a busy spot can be left with no tile that takes a copy
+flip-flop, and the legaliser then searches for a site without end. The
+second placement did not finish with link_out bands of 2 by 3 tiles, nor
+with the bands of 8 by 8 tiles that the smaller units had in the unit
+scope. The 16-tile span makes this less likely but does not rule it out,
+because with it seed 2 of the unit scope still did not finish legalising
+(section 2.3). Without the quarter rule the few copy cells of the link_out
+domain gave bands of no width, and the static placer stopped on an
+assertion (``placer_static.cc:916``).
 
 The regions are chosen anew on every seed from its own first placement.
 They are kept in ``bands.tsv`` in the folder of the seed, the regions and
@@ -139,8 +162,8 @@ outlines the regions in red, green and blue for copies 0, 1 and 2.
 --------------------------
 
 With rule 1 in ``COPY_RULES`` (the default), ``make pnr`` places every
-seed twice in the steps below. Without it the engine is placed once,
-without regions.
+seed twice in the steps below. Without it the engine is placed without
+regions, twice when the multiplier and memory groups are fixed (section 3).
 
 1. The static placer places the engine without regions and the placement
    is written out.
@@ -150,7 +173,9 @@ without regions.
    ``flow/copy_constraints.py`` (``--pre-place``) creates the regions and
    constrains every control copy cell to its region, so the
    legaliser and the annealing refinement keep the copies inside and place
-   the other logic around them.
+   the other logic around them. The analytical phase of the static placer
+   takes no account of regions, and only its legaliser moves each copy
+   cell into its region.
 4. ``flow/copy_regions.py`` (``--pre-route``) takes the regions of step 2,
    moves the few copy cells left outside, and applies rule 2.
 
@@ -273,6 +298,44 @@ commands of the flow. Its final legalisation had not finished after more
 than 15 minutes, so no routing figure exists for that netlist with regions,
 and ``make pnr`` has not been run through with this flow.
 
+With the multiplier and memory groups fixed before the second placement
+(section 3), the flow was run through with ``make pnr`` on the netlist of
+commit 34dffe1, seeds 1 and 3 (*Copy regions with the fixed multiplier and
+memory groups*, runs C1 to C7). With the domain regions of commit f20aec6
+the second placement of seed 3 did not finish legalising in 25 minutes,
+because its link_out bands held 2 by 3 tiles (section 2.1). Seed 1
+legalised, and its routing stopped at the time-out of 5,400 s with 37,538
+overused wires after 7 iterations, because the sdram bands put the copies
+of each mover and of the SDRAM controller 60 to 70 tiles apart. With
+regions for each unit and bands of at least 16 tiles (commit 939fc9f,
+``COPY_SCOPE=unit``) both seeds legalised, and router2 brought the overuse
+down to 8,729 wires on seed 1 and 5,102 on seed 3, after which it rose to
+27,314 and 27,762 at the time-out. Seed 2, run later with the same flow,
+did not finish legalising. The figures of seed 1 are listed below against
+the same seed with the tile rule alone (``COPY_RULES=tiles``, no regions),
+where spread is the largest distance in tiles between the centres of two
+copies of one unit.
+
+====================================  ==================  ==================  ==================
+Figure (netlist 34dffe1, seed 1)      No regions          Domain regions      Unit regions
+====================================  ==================  ==================  ==================
+Spread, ingest mover                  1.2                 69.4                25.8
+Spread, SDRAM controller              0.9                 64.6                23.6
+Spread, register file                 4.7                 28.7                40.6
+Estimated wiring demand, tile mean    58.5                77.1                67.0
+Placer estimate, core (MHz)           71.7                44.0                60.3
+Placer estimate, sdram (MHz)          77.6                53.1                81.6
+Overused wires, iterations 1 and 3    80,211, 26,040      94,955, 45,294      87,697, 33,169
+Routed                                80 iterations       no, time-out        no, time-out
+====================================  ==================  ==================  ==================
+
+Binding the copies before the second placement where moves on the first
+placement had put them was also tried. With the regions kept, the 1,000 to
+1,200 copy cells that the moves could not bring into their regions left the
+legaliser unfinished. Without regions, the copies stayed where the moves
+had swapped them, and router2 began at 102,650 overused wires, so the flow
+does not bind them.
+
 2.4 Copies in the netlist
 -------------------------
 
@@ -293,39 +356,43 @@ all with three live copies, and it fails on the same netlist with
 
 The copy regions rule is not met on any routed run of the engine. The
 default flow of ``make pnr`` (``COPY_RULES=regions,tiles``) has not finished
-a routed run, because its second placement did not finish legalising on
-the netlist of commit 96290f0 (section 2.3) and the moved placements of the
-earlier netlists did not route (sections 2.2 and 2.3). Every routed run of
-the whole engine was therefore made with ``COPY_RULES=``, which places once
-and moves nothing, and the placement check fails on each of them. The
-figures of the two latest routed runs (*Routed runs with registered
-releases, holds and per-copy resets*, runs 13 and 14, seed 1) are listed
-below, from the copy check of each run and the regions file that the flow
-wrote for it.
+a routed run. On the netlist of commit 34dffe1 with the multiplier and
+memory groups fixed, its domain regions did not legalise on seed 3 and did
+not route on seed 1, and the unit regions placed both seeds but did not
+route either (section 2.3). The moved placements of the earlier netlists
+did not route (sections 2.2 and 2.3). Every routed run of the whole engine
+was therefore made without the regions rule, and the placement check fails
+on each of them. The figures of the two latest routed runs without moves
+(*Routed runs with registered releases, holds and per-copy resets*, runs 13
+and 14, seed 1) and of the tile rule alone (*Copy regions with the fixed
+multiplier and memory groups*, run C2, seed 1) are listed below, from the
+copy check of each run and the regions file that the flow wrote for it.
 
-================================================  ==============  ==============
-Figure                                            Run 13          Run 14
-================================================  ==============  ==============
-Commit                                            a5ba26c         70197b1
-Rule 1 groups                                     42              42
-Copy pairs whose boxes overlap                    120 of 126      120 of 126
-Groups with all three copies apart                1               1
-Control copy cells outside the bands cut from     16,743          16,699
+================================================  ==============  ==============  ==============
+Figure                                            Run 13          Run 14          Run C2
+================================================  ==============  ==============  ==============
+Commit                                            a5ba26c         70197b1         f20aec6
+Rule 1 groups                                     42              42              42
+Copy pairs whose boxes overlap                    120 of 126      120 of 126      117 of 126
+Groups with all three copies apart                1               1               0
+Control copy cells outside the bands cut from     16,743          16,699          16,412
 the same placement
-Rule 2 register bits                              1,450           1,450
-Bits with two or three copies in one tile         1,201           1,212
-Placement check                                   fails, 1,321    fails, 1,332
-                                                  failures        failures
-================================================  ==============  ==============
+Rule 2 register bits                              1,450           1,450           1,450
+Bits with two or three copies in one tile         1,201           1,212           16
+Placement check                                   fails, 1,321    fails, 1,332    fails, 133
+                                                  failures        failures        failures
+================================================  ==============  ==============  ==============
 
 The one group apart is the three link_in board reset filters in run 13 and
-the clock monitor in run 14. Without the moves the placer puts the copies
-of a unit side by side, and often two or three copies of a register bit in
-one tile, so a single event that disturbs a patch of the die or the shared
-lines of a tile can reach two copies, which the vote does not mask. The
-upset campaigns of the testbench flip one bit at a time and do not cover
-that case. The requirement that the routed placement keeps the copies apart
-is therefore not met.
+the clock monitor in run 14. Run C2 moves the register copies apart before
+routing and leaves 16 bits sharing a tile, for which no free or matching
+flip-flop site was found within 10 tiles. Without the moves (runs 13 and
+14) the placer puts the copies of a unit side by side, and often two or
+three copies of a register bit in one tile, so a single event that disturbs
+a patch of the die or the shared lines of a tile can reach two copies,
+which the vote does not mask. The upset campaigns of the testbench flip one
+bit at a time and do not cover that case. The requirement that the routed
+placement keeps the copies apart is therefore not met.
 
 3 Multipliers and block RAM
 ===========================
