@@ -16,8 +16,8 @@ SLOTS = ("K0", "K1", "FF0", "FF1")
 LETTERS = "ABCD"
 SLICE_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 
-# Bands leave out the outer 1 % of a domain's cells on each side, so that a
-# few stray cells do not stretch them across the die
+# Bands leave out the outer 1 % of a domain's or unit's cells on each side,
+# so that a few stray cells do not stretch them across the die
 TRIM = 0.01
 
 # LUTs and flip-flops of one logic tile
@@ -25,6 +25,13 @@ TILE_CELLS = 16
 
 # Search radius in tiles for rule 2 swaps
 REGISTER_RADIUS = 10
+
+# Smallest band, in tiles each way. Every flip-flop of a logic tile shares
+# one clock and one set/reset net, and each copy has its own reset. The
+# static placer's legaliser places the packed clusters of other logic first
+# and never rips one up, so a small band on a busy spot can be left with no
+# tile for a copy flip-flop, and the search for a legal site does not end.
+BAND_SPAN = 16
 
 regions_path = os.environ.get("COPY_REGIONS", "regions.tsv")
 
@@ -62,7 +69,9 @@ for name, cell in ctx.cells:
     if cell.belStrength not in movable or param(cell, "MODE") in ("DPRAM", "RAMW"):
         fixed_tiles.add(site[:2])
 
-owner = control_owners(cells, "copy_regions")
+# Regions for each clock domain, or for each unit
+scope = os.environ.get("COPY_SCOPE", "domain")
+owner = control_owners(cells, "copy_regions", scope)
 
 # Carry chains, as lists of slices from the carry input end
 chain_next = {}
@@ -108,6 +117,16 @@ for name, key in owner.items():
     site = SITE.match(str(cells[name].bel))
     domain_points[key[0]].append((int(site.group(1)), int(site.group(2)), key[1]))
 
+
+def widen(low, high, axis):
+    first = min(tile[axis] for tile in logic_tiles)
+    last = max(tile[axis] for tile in logic_tiles)
+    if high - low + 1 >= BAND_SPAN:
+        return low, high
+    low = max(first, min(low - (BAND_SPAN - (high - low + 1)) // 2, last - BAND_SPAN + 1))
+    return low, low + BAND_SPAN - 1
+
+
 # Regions come from an earlier placement of the same netlist when one is
 # given, and from this placement otherwise
 bands_path = os.environ.get("COPY_BANDS", "")
@@ -129,11 +148,17 @@ else:
         cuts = [along[trim], along[len(along) // 3], along[2 * len(along) // 3],
                 along[-1 - trim] + 1]
 
+        # Bands at least BAND_SPAN tiles across, kept on the die
+        if axis == 0:
+            y0, y1 = widen(y0, y1, 1)
+        else:
+            x0, x1 = widen(x0, x1, 0)
+
         # A band holds its copy at a quarter of the slice capacity or less.
         # The few copy cells of a link domain otherwise give bands of no width.
         copy_cells = max(sum(1 for p in points if p[2] == copy) for copy in range(3))
         across = (y1 - y0 + 1) if axis == 0 else (x1 - x0 + 1)
-        width = max(1, -(-copy_cells * 4 // (TILE_CELLS * across)))
+        width = max(BAND_SPAN, -(-copy_cells * 4 // (TILE_CELLS * across)))
         for index in range(1, 4):
             cuts[index] = max(cuts[index], cuts[index - 1] + width)
         edge = max(tile[axis] for tile in logic_tiles) + 1

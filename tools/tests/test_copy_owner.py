@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# test_copy_owner.py : copy groups and domains of the placement hooks
+# test_copy_owner.py : copy groups and keys of the placement hooks
 # ---------------------------------------------------------------------------
 import os
 import sys
@@ -11,6 +11,7 @@ import copy_owner  # noqa: E402
 class Net:
     def __init__(self, name):
         self.name = name
+        self.driver = None
 
 
 class Port:
@@ -19,17 +20,29 @@ class Port:
 
 
 class Cell:
-    def __init__(self, name, clock):
+    def __init__(self, name, kind, clock=None):
         self.name = name
-        self.type = "TRELLIS_FF"
+        self.type = kind
         self.params = {}
-        self.ports = {"CLK": Port(Net(clock))}
+        self.ports = {"CLK": Port(Net(clock))} if clock else {}
 
 
-def cells():
+# Board reset filters and a sequencer
+def board_cells():
     names = [("board.copy[%d].filter.reset_TRELLIS_FF_Q" % index, "clk_sdram") for index in range(19)]
     names += [("sequencer.lane[%d].state_TRELLIS_FF_Q" % lane, "clk_core") for lane in range(3)]
-    return {name: Cell(name, clock) for name, clock in names}
+    return {name: Cell(name, "TRELLIS_FF", clock) for name, clock in names}
+
+
+# A queue and its write reset on two clocks, and a sequencer on the first
+def queue_cells():
+    result = {}
+    for copy in range(3):
+        for name, clock in (("queue.copy[%d].state" % copy, "clk_core"),
+                            ("queue.write_reset.copy[%d].stage" % copy, "clk_sdram"),
+                            ("sequencer.lane[%d].state" % copy, "clk_core")):
+            result[name] = Cell(name, "TRELLIS_FF", clock)
+    return result
 
 
 def test_board_filters_one_group_per_domain():
@@ -42,7 +55,7 @@ def test_board_filters_one_group_per_domain():
 
 
 def test_owners_of_every_grouped_filter():
-    owner = copy_owner.control_owners(cells(), "test")
+    owner = copy_owner.control_owners(board_cells(), "test")
     for index in range(18):
         assert owner["board.copy[%d].filter.reset_TRELLIS_FF_Q" % index] == ("clk_sdram", index % 3)
     assert "board.copy[18].filter.reset_TRELLIS_FF_Q" not in owner
@@ -51,11 +64,35 @@ def test_owners_of_every_grouped_filter():
 
 
 def test_fourth_copy_of_a_unit_fails():
-    design = cells()
-    design["sequencer.lane[3].state_TRELLIS_FF_Q"] = Cell("sequencer.lane[3].state_TRELLIS_FF_Q", "clk_core")
+    design = board_cells()
+    design["sequencer.lane[3].state_TRELLIS_FF_Q"] = Cell("sequencer.lane[3].state_TRELLIS_FF_Q",
+                                                          "TRELLIS_FF", "clk_core")
     try:
         copy_owner.control_owners(design, "test")
     except ValueError as error:
         assert "lane[3] of sequencer" in str(error)
     else:
         raise AssertionError("a fourth sequencer copy was accepted")
+
+
+def test_domain_scope_keys_by_clock():
+    owner = copy_owner.control_owners(queue_cells(), "test")
+    assert owner["queue.copy[1].state"] == ("clk_core", 1)
+    assert owner["queue.write_reset.copy[1].stage"] == ("clk_sdram", 1)
+    assert owner["sequencer.lane[2].state"] == ("clk_core", 2)
+
+
+def test_unit_scope_keeps_resets_with_their_unit():
+    owner = copy_owner.control_owners(queue_cells(), "test", "unit")
+    assert owner["queue.copy[1].state"] == ("queue.", 1)
+    assert owner["queue.write_reset.copy[1].stage"] == ("queue.", 1)
+    assert owner["sequencer.lane[2].state"] == ("sequencer.", 2)
+
+
+def test_unknown_scope_fails():
+    try:
+        copy_owner.control_owners(queue_cells(), "test", "die")
+    except RuntimeError as error:
+        assert "unknown region scope die" in str(error)
+    else:
+        raise AssertionError("an unknown scope was accepted")
