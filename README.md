@@ -239,9 +239,26 @@ its reason.
    netlist the second placement did not finish legalising in 19 minutes. The
    tile rule alone moved about 2,100 register copies apart on each seed of
    run 11 (2 to 22 left in a shared tile), but that run did not route (item
-   2). The default of `make pnr` is the two-placement flow, which has not
-   finished a routed run, and it has not been tried with the fixed
-   multiplier and memory groups.
+   2). With the fixed multiplier and memory groups, on the netlist of
+   34dffe1 (runs/copy_regions.md):
+   - the domain regions did not legalise on seed 3, where the link_out
+     bands were 2 by 3 tiles. A copy flip-flop needs a tile whose
+     flip-flops share its clock and reset, and the legaliser, which by
+     nextpnr's source never gives up a placed site, did not finish. Bands
+     are now at least 16 tiles each way (939fc9f);
+   - seed 1 legalised, but the sdram bands span the die, the copies of the
+     movers and the controller lay 60 to 70 tiles apart, and router2 still
+     had 37,538 overused wires at the time-out;
+   - regions cut per unit (`COPY_SCOPE=unit`) legalised seeds 1 and 3 and
+     fell to 8,729 and 5,102 overused wires, then rose again to about
+     27,500 at the time-out. Seed 2 did not legalise in 25 minutes;
+   - the tile rule alone (`COPY_RULES=tiles`) routed seed 1 and left 16 of
+     1,450 register bits sharing a tile, with rule 1 unmet (117 of 126
+     pairs overlap).
+   The default of `make pnr` is the two-placement flow with domain regions,
+   which has not finished a routed run. Regions per unit came closer to
+   routing than the specification's three regions per clock domain, but
+   using them would need a change of the specification.
 4. **Logic use is over the requirements' estimates** (59,059 LUT
    equivalents, 62,139 logic cells after packing, 74.3 % of the device,
    7e0b6ac; table above). The transforms, phase units and control copies are
