@@ -68,10 +68,11 @@ Runs outside CI, each rebuilding its results from committed files:
 | `make release`  | every run above except `spi-table` and `ooc-fft`, side by side, with `pnr` on seeds 1 to 4 without copy moves and `cdc` after it, about five hours (runs/release_1_0.md) |
 
 `make pnr` applies both copy rules with `COPY_RULES=regions,tiles`, which
-places each seed twice (*Chirp-Scaling Engine: Floorplan*, section 2). That
+places each seed twice (*Chirp-Scaling Engine: Floorplan*, section 2), with
+three regions per clock domain, or per unit with `COPY_SCOPE=unit`. That
 flow has not yet finished a routed run, so the routed figures below were
 made with `COPY_RULES=` (no copy moves), as runs 13 and 14 of
-runs/pnr_eighth.md and the release run record.
+runs/pnr_eighth.md, the release run record and runs/pnr_ninth.md.
 
 Before its second placement, `make pnr` also fixes each multiplier group in
 a whole DSP block and each memory of eight or more block RAMs on one run of
