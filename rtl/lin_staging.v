@@ -241,7 +241,7 @@ module lin_staging #(
     generate
         for (slot = 0; slot < SLOTS; slot = slot + 1) begin : store_select
             assign slot_store[slot] = store && fill_slot == slot;
-            assign slot_open[slot]  = !write_held && first_sample && slot_free && fill_slot == slot;
+            assign slot_open[slot]  = slot_store[slot] && first_sample;
         end
     endgenerate
 

@@ -83,7 +83,6 @@ module mem_drain #(
     wire [OUTPUT_BITS-1:0] outputs [0:2];
     wire [OUTPUT_BITS-1:0] voted;
     wire                   hold;
-    wire                   buffer_hold;
     wire                   credit_next;
 
     generate
@@ -107,7 +106,7 @@ module mem_drain #(
                 .accept            (port_accept),
                 .idle              (port_idle),
                 .done              (port_done),
-                .buffer_hold       (buffer_hold),
+                .buffer_hold       (hold),
                 .link              (link),
                 .outputs           (outputs[k])
             );
@@ -176,10 +175,6 @@ module mem_drain #(
             word_valid <= 1'b0;
         else
             word_valid <= port_valid && accept_words;
-
-    // The crossing registers its hold in three copies and sets it with the
-    // reset, so the control copies take its vote as it is
-    assign buffer_hold = hold;
 
     always @(posedge clk)
         word <= read_data;
