@@ -354,7 +354,7 @@ marked "none found".
        ask.
      - minor
      - The testbench takes the release of the sdram and core domains from
-       the vote of one of their fanouts (fanout_sdram_movers.rst,
+       the vote of one of their fanouts (fanout_sdram_link.rst,
        fanout_core_glue.rst).
      - tb_top reset_sdram and reset_core
    * - 6

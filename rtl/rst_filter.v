@@ -11,16 +11,23 @@ module rst_filter (
     output reg  reset
 );
 
+    // The pad register is one and the filters sit beside their domains'
+    // synchronizers across the die, so each copy takes the sample into a
+    // register of its own with no logic before it. The placer can then put
+    // that register between the pad and the filter.
+    reg staged;
     reg earlier;
 
     initial begin
+        staged  = 1'b0;
         earlier = 1'b0;
         reset   = 1'b1;
     end
 
     always @(posedge clk) begin
-        earlier <= sample;
-        reset   <= !sample && !earlier;
+        staged  <= sample;
+        earlier <= staged;
+        reset   <= !staged && !earlier;
     end
 
 endmodule

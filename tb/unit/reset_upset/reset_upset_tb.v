@@ -47,12 +47,15 @@ module reset_upset_tb;
     task flip_board(input integer which, input integer register);
         begin
             case (which)
-                0: if (register == 0) board.copy[0].filter.earlier = ~board.copy[0].filter.earlier;
-                   else               board.copy[0].filter.reset   = ~board.copy[0].filter.reset;
-                1: if (register == 0) board.copy[1].filter.earlier = ~board.copy[1].filter.earlier;
-                   else               board.copy[1].filter.reset   = ~board.copy[1].filter.reset;
-                2: if (register == 0) board.copy[2].filter.earlier = ~board.copy[2].filter.earlier;
-                   else               board.copy[2].filter.reset   = ~board.copy[2].filter.reset;
+                0: if (register == 0)      board.copy[0].filter.earlier = ~board.copy[0].filter.earlier;
+                   else if (register == 1) board.copy[0].filter.reset   = ~board.copy[0].filter.reset;
+                   else                    board.copy[0].filter.staged  = ~board.copy[0].filter.staged;
+                1: if (register == 0)      board.copy[1].filter.earlier = ~board.copy[1].filter.earlier;
+                   else if (register == 1) board.copy[1].filter.reset   = ~board.copy[1].filter.reset;
+                   else                    board.copy[1].filter.staged  = ~board.copy[1].filter.staged;
+                2: if (register == 0)      board.copy[2].filter.earlier = ~board.copy[2].filter.earlier;
+                   else if (register == 1) board.copy[2].filter.reset   = ~board.copy[2].filter.reset;
+                   else                    board.copy[2].filter.staged  = ~board.copy[2].filter.staged;
                 default: board.pin = ~board.pin;
             endcase
         end
@@ -188,7 +191,7 @@ module reset_upset_tb;
             failures = failures + 1;
         end
         for (copy = 0; copy < 3; copy = copy + 1)
-            for (stage = 0; stage < 2; stage = stage + 1) begin
+            for (stage = 0; stage < 3; stage = stage + 1) begin
                 flip_board(copy, stage);
                 board_quiet(copy, stage);
             end
@@ -203,6 +206,7 @@ module reset_upset_tb;
         rst_n = 1'b0;
         repeat (3) @(negedge clk);
         rst_n = 1'b1;
+        @(negedge clk);
         #1;
         if (board_rst !== 1'b1 || board_copy !== 3'b111) begin
             $display("FAIL board assertion: rst %b copies %b", board_rst, board_copy);
@@ -210,7 +214,7 @@ module reset_upset_tb;
         end
 
         if (failures == 0)
-            $display("PASS reset_upset: 22 single upsets masked, board pulse filtered");
+            $display("PASS reset_upset: 25 single upsets masked, board pulse filtered");
         $finish;
     end
 
