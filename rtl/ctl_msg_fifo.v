@@ -6,7 +6,8 @@
 module ctl_msg_fifo #(
     parameter RESET_COPIES = 1,
     parameter WRITE_STAGE  = 1,
-    parameter READ_STAGE   = 1
+    parameter READ_STAGE   = 1,
+    parameter INPUT_STAGE  = 0
 ) (
     input  wire                    write_clk,
     input  wire [RESET_COPIES-1:0] write_rst,
@@ -78,20 +79,26 @@ module ctl_msg_fifo #(
     // path through the pointer compare. Ready falls for the cycle after each
     // write because the compare sees that write one cycle late, which allows
     // one message every second cycle.
-    wire write_accept = write_valid & write_ready & ~full;
-
+    //
     // The flags are triplicated, because a false ready or valid loses or
     // repeats a message that parity does not see. Each copy forms its next
     // value from its own vote, and copy 0's vote leaves.
+    wire        queue_valid;
+    wire [31:0] queue_data;
+    wire        queue_ready;
+    wire        queue_held;
+    wire        write_accept;
+
     wire [1:0] write_flag_q     [0:2];
     wire [1:0] write_flag_voted [0:2];
 
-    assign {write_ready, write_held} = write_flag_voted[0];
+    assign {queue_ready, queue_held} = write_flag_voted[0];
+    assign write_accept = queue_valid & queue_ready & ~full;
 
     genvar k;
     generate
         for (k = 0; k < 3; k = k + 1) begin : write_copy
-            wire accept = write_valid & write_flag_voted[k][1] & ~full;
+            wire accept = queue_valid & write_flag_voted[k][1] & ~full;
 
             cdc_copy #(.WIDTH(2), .RESET_VALUE(2'b01)) register (
                 .clk    (write_clk),
@@ -102,6 +109,55 @@ module ctl_msg_fifo #(
                 .peer_c (write_flag_q[(k + 2) % 3]),
                 .voted  (write_flag_voted[k])
             );
+        end
+    endgenerate
+
+    // =======================================================================
+    // Input stage
+    // =======================================================================
+    // A writer far from the queue hands its word to a register beside it,
+    // so neither its valid nor the ready crosses that distance through logic.
+    // Each stage copy holds {ready, valid}. Ready is low while a word waits
+    // or the crossing is held, and it moves with the queue's held flag,
+    // which is loaded from the same hold. A waiting word is dropped when the
+    // crossing becomes held, like the words in the queue.
+    generate
+        if (INPUT_STAGE != 0) begin : input_stage
+            wire [1:0] stage_flag_q     [0:2];
+            wire [1:0] stage_flag_voted [0:2];
+            reg [31:0] stage_data;
+
+            assign {write_ready, queue_valid} = stage_flag_voted[0];
+            assign write_held = queue_held;
+            assign queue_data = stage_data;
+
+            for (k = 0; k < 3; k = k + 1) begin : stage_copy
+                wire taken      = stage_flag_voted[k][0] & write_flag_voted[k][1] & ~full;
+                wire valid_next = ~write_hold & (stage_flag_voted[k][0] ? ~taken :
+                                                 write_valid & stage_flag_voted[k][1]);
+
+                cdc_copy #(.WIDTH(2), .RESET_VALUE(2'b00)) register (
+                    .clk    (write_clk),
+                    .rst    (write_reset_copy[k]),
+                    .d      ({~write_hold & ~valid_next, valid_next}),
+                    .q      (stage_flag_q[k]),
+                    .peer_b (stage_flag_q[(k + 1) % 3]),
+                    .peer_c (stage_flag_q[(k + 2) % 3]),
+                    .voted  (stage_flag_voted[k])
+                );
+            end
+
+            // An empty stage follows the writer's word, so the enable does
+            // not wait on the writer's valid. The word is not reset, because
+            // the valid guards it.
+            always @(posedge write_clk)
+                if (!queue_valid)
+                    stage_data <= write_data;
+        end else begin : direct
+            assign queue_valid = write_valid;
+            assign queue_data  = write_data;
+            assign write_ready = queue_ready;
+            assign write_held  = queue_held;
         end
     endgenerate
 
@@ -118,7 +174,7 @@ module ctl_msg_fifo #(
         .write_clk        (write_clk),
         .write_rst        (write_reset_copy),
         .write_enable     (write_accept),
-        .write_data       ({^write_data, write_data}),
+        .write_data       ({^queue_data, queue_data}),
         .write_full       (full),
         .write_held       (write_hold),
         .write_peer_reset (write_peer_reset),

@@ -422,7 +422,7 @@ module engine_top #(
     wire        from_core_held;
     wire        from_core_peer_reset;
 
-    ctl_msg_fifo #(.RESET_COPIES(3), .WRITE_STAGE(1), .READ_STAGE(1)) core_to_sdram (
+    ctl_msg_fifo #(.RESET_COPIES(3), .WRITE_STAGE(1), .READ_STAGE(1), .INPUT_STAGE(1)) core_to_sdram (
         .write_clk         (clk_core),
         .write_rst         (rst_copy_core),
         .write_valid       (to_sdram_valid),
@@ -453,7 +453,7 @@ module engine_top #(
     wire        from_sdram_held;
     wire        from_sdram_peer_reset;
 
-    ctl_msg_fifo #(.RESET_COPIES(3), .WRITE_STAGE(1), .READ_STAGE(1)) sdram_to_core (
+    ctl_msg_fifo #(.RESET_COPIES(3), .WRITE_STAGE(1), .READ_STAGE(1), .INPUT_STAGE(1)) sdram_to_core (
         .write_clk         (clk_sdram),
         .write_rst         (rst_copy_sdram),
         .write_valid       (to_core_message_valid),

@@ -240,7 +240,7 @@ module mem_smoke_tb;
     reg  [31:0] send_data  = 32'd0;
     reg         receive_take;
 
-    ctl_msg_fifo to_core (
+    ctl_msg_fifo #(.INPUT_STAGE(1)) to_core (
         .write_clk         (clk),
         .write_rst         (rst),
         .write_valid       (mover_out_valid),
@@ -258,7 +258,7 @@ module mem_smoke_tb;
         .read_peer_reset   ()
     );
 
-    ctl_msg_fifo to_sdram (
+    ctl_msg_fifo #(.INPUT_STAGE(1)) to_sdram (
         .write_clk         (core_clk),
         .write_rst         (core_rst),
         .write_valid       (send_valid),
@@ -405,11 +405,12 @@ module mem_smoke_tb;
     // Upsets of the strobes, buffer holds and pass message registers
     // =======================================================================
     // With +upset=1 one copy of one register is inverted for a cycle every
-    // 1,009 cycles, in turn over the eight registers and their three copies,
+    // 1,009 cycles, in turn over the nine registers and their three copies,
     // and the run must pass. With +upset=2 two copies of the same register
     // are inverted at once, which the vote cannot mask, and the run must
     // fail. The registers are the four strobes, the sdram-side holds of the
-    // three buffers and the valid flag of the pass copies' messages.
+    // three buffers, the valid flag of the pass copies' messages and the
+    // ready and valid of the input stage of the queue to the core.
     integer upset;
     integer upset_cycle;
     integer upset_count;
@@ -454,6 +455,12 @@ module mem_smoke_tb;
                     = !dut.pass.message_copy[1].register.value[8];
             23: dut.pass.message_copy[2].register.value[8]
                     = !dut.pass.message_copy[2].register.value[8];
+            24: to_core.input_stage.stage_copy[0].register.value
+                    = ~to_core.input_stage.stage_copy[0].register.value;
+            25: to_core.input_stage.stage_copy[1].register.value
+                    = ~to_core.input_stage.stage_copy[1].register.value;
+            26: to_core.input_stage.stage_copy[2].register.value
+                    = ~to_core.input_stage.stage_copy[2].register.value;
             default: ;
         endcase
     endtask
@@ -467,9 +474,9 @@ module mem_smoke_tb;
             upset_cycle = upset_cycle + 1;
             if (upset_cycle == 1009) begin
                 upset_cycle = 0;
-                invert((upset_count / 3) % 8, upset_count % 3);
+                invert((upset_count / 3) % 9, upset_count % 3);
                 if (upset == 2)
-                    invert((upset_count / 3) % 8, (upset_count + 1) % 3);
+                    invert((upset_count / 3) % 9, (upset_count + 1) % 3);
                 upset_count = upset_count + 1;
             end
         end
