@@ -28,11 +28,7 @@ module sdram_copy #(
     input  wire [STATE_BITS-1:0] state_2,
     output wire [STATE_BITS-1:0] state,
 
-    input  wire [3:0]            walk_request,
-    input  wire [7:0]            walk_slot,
-    input  wire [3:0]            walk_range,
-    input  wire [4*LOG2N-1:0]    walk_index,
-    input  wire [3:0]            flush,
+    input  wire [12*LOG2N+59:0]  walk_copies,
     input  wire [1:0]            write_push,
     input  wire [1:0]            read_credit,
 
@@ -66,6 +62,36 @@ module sdram_copy #(
 
     wire [STATE_BITS-1:0] next;
     wire [22:0]           out_next;
+
+    // Walk requests of the three mover copies, voted here so that each
+    // copy's port registers take their next value from a LUT of their own.
+    // A vote shared by the copies was packed beside one of them and left
+    // the other two as loose flip-flops placed far away.
+    localparam WALK = LOG2N + 5;
+
+    wire [4*WALK-1:0] walk_voted;
+
+    tmr_vote #(
+        .WIDTH (4 * WALK)
+    ) vote_walk (
+        .a (walk_copies[0 +: 4*WALK]),
+        .b (walk_copies[4*WALK +: 4*WALK]),
+        .c (walk_copies[8*WALK +: 4*WALK]),
+        .y (walk_voted)
+    );
+
+    reg [3:0]         walk_request;
+    reg [3:0]         flush;
+    reg [7:0]         walk_slot;
+    reg [3:0]         walk_range;
+    reg [4*LOG2N-1:0] walk_index;
+    integer           w;
+
+    always @* begin
+        for (w = 0; w < 4; w = w + 1)
+            {walk_request[w], flush[w], walk_slot[2*w +: 2], walk_range[w],
+             walk_index[LOG2N*w +: LOG2N]} = walk_voted[WALK*w +: WALK];
+    end
 
     // =======================================================================
     // Port registers
@@ -246,49 +272,86 @@ module sdram_copy #(
     reg  [1:0]  credit_out;
     wire [3:0]  own_accept = state[PORT_BASE + 32 +: 4];
 
+    // =======================================================================
     // Local resets
-    // The copy's reset is registered again inside the copy, in three
-    // registers that each clear one part of the state, so no single reset
-    // net spans the copy. They sit in their own instance because
-    // synthesis merges equal registers of one module even when they are
-    // marked keep. They assert at once and release a cycle after rst.
-    localparam WALK_STATE = 4 * WALK_BITS;
+    // =======================================================================
+    // The copy's reset is registered again inside the copy, in eighteen
+    // leaves that each clear a group of about twenty registers, so the
+    // placer can put every leaf beside its group and no reset net spans the
+    // copy. The leaves sit in separate instances because synthesis merges
+    // equal registers of one module even when they are marked keep. They
+    // assert at once and release a cycle after rst, as one stage did.
+    localparam WALK_STATE      = 4 * WALK_BITS;
+    localparam SCHEDULE_LEAVES = 9;
 
-    wire rst_schedule, rst_walk, rst_port;
+    wire [17:0] leaf;
 
-    /* verilator lint_off PINCONNECTEMPTY */
-    rst_fanout local_reset (
-        .clk      (clk),
-        .rst_in   ({3{rst}}),
-        .rst_copy ({rst_port, rst_walk, rst_schedule}),
-        .rst      ()
-    );
-    /* verilator lint_on PINCONNECTEMPTY */
+    genvar g;
+    generate
+        for (g = 0; g < 6; g = g + 1) begin : local_reset
+            /* verilator lint_off PINCONNECTEMPTY */
+            rst_fanout fanout (
+                .clk      (clk),
+                .rst_in   ({3{rst}}),
+                .rst_copy (leaf[3*g +: 3]),
+                .rst      ()
+            );
+            /* verilator lint_on PINCONNECTEMPTY */
+        end
+    endgenerate
 
-    // Scheduler state
-    reg [SCHED_BITS-1:0] schedule_state;
+    // Scheduler state, nine groups
+    wire [SCHED_BITS-1:0] schedule_state;
 
-    always @(posedge clk or posedge rst_schedule)
-        if (rst_schedule)
-            schedule_state <= {SCHED_BITS{1'b0}};
+    generate
+        for (g = 0; g < SCHEDULE_LEAVES; g = g + 1) begin : schedule_part
+            localparam LOW  = g * SCHED_BITS / SCHEDULE_LEAVES;
+            localparam HIGH = (g + 1) * SCHED_BITS / SCHEDULE_LEAVES;
+
+            reg [HIGH-LOW-1:0] part;
+
+            always @(posedge clk or posedge leaf[g])
+                if (leaf[g])
+                    part <= {(HIGH - LOW){1'b0}};
+                else
+                    part <= next[LOW +: HIGH - LOW];
+
+            assign schedule_state[LOW +: HIGH - LOW] = part;
+        end
+    endgenerate
+
+    // Walk state, one group per generator
+    wire [WALK_STATE-1:0] walk_state;
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : walk_part
+            reg [WALK_BITS-1:0] part;
+
+            always @(posedge clk or posedge leaf[SCHEDULE_LEAVES + g])
+                if (leaf[SCHEDULE_LEAVES + g])
+                    part <= {WALK_BITS{1'b0}};
+                else
+                    part <= next[SCHED_BITS + g*WALK_BITS +: WALK_BITS];
+
+            assign walk_state[g*WALK_BITS +: WALK_BITS] = part;
+        end
+    endgenerate
+
+    // Command and port outputs
+    always @(posedge clk or posedge leaf[13])
+        if (leaf[13])
+            command <= 23'd0;
         else
-            schedule_state <= next[0 +: SCHED_BITS];
+            command <= out_next;
 
-    // Walk state and command registers
-    reg [WALK_STATE-1:0] walk_state;
-
-    always @(posedge clk or posedge rst_walk) begin
-        if (rst_walk) begin
-            walk_state     <= {WALK_STATE{1'b0}};
-            command        <= 23'd0;
+    always @(posedge clk or posedge leaf[14]) begin
+        if (leaf[14]) begin
             write_done     <= 2'd0;
             idle_out       <= 4'd0;
             read_valid_out <= 2'd0;
             read_last_out  <= 2'd0;
             credit_out     <= 2'd0;
         end else begin
-            walk_state     <= next[SCHED_BITS +: WALK_STATE];
-            command        <= out_next;
             write_done     <= command[22:21];
             idle_out       <= idle & flush_q;
             read_valid_out <= read_valid;
@@ -297,14 +360,38 @@ module sdram_copy #(
         end
     end
 
-    // Port registers
-    reg [PORT_BITS-1:0] port_state;
+    // Port registers. The slot, range and index of a walk follow the
+    // movers' outputs every cycle and are used only behind a request
+    // toggle, so they take no reset.
+    wire [PORT_BITS-1:0] port_state;
+    wire [PORT_BITS-1:0] port_next = next[PORT_BASE +: PORT_BITS];
+    reg  [19:0]          queue_low;
+    reg  [19:0]          queue_high;
+    reg  [4*LOG2N+11:0]  walk_words;
+    reg  [3:0]           request_toggles;
 
-    always @(posedge clk or posedge rst_port)
-        if (rst_port)
-            port_state <= {PORT_BITS{1'b0}};
+    always @(posedge clk or posedge leaf[15])
+        if (leaf[15])
+            queue_low <= 20'd0;
         else
-            port_state <= next[PORT_BASE +: PORT_BITS];
+            queue_low <= port_next[19:0];
+
+    always @(posedge clk or posedge leaf[16])
+        if (leaf[16])
+            queue_high <= 20'd0;
+        else
+            queue_high <= port_next[39:20];
+
+    always @(posedge clk)
+        walk_words <= port_next[40 +: 4*LOG2N+12];
+
+    always @(posedge clk or posedge leaf[17])
+        if (leaf[17])
+            request_toggles <= 4'd0;
+        else
+            request_toggles <= port_next[PORT_BITS-1 -: 4];
+
+    assign port_state = {request_toggles, walk_words, queue_high, queue_low};
 
     assign state = {port_state, walk_state, schedule_state};
 

@@ -88,17 +88,16 @@ module sdram_core #(
     localparam WALK = LOG2N + 5;
 
     // =======================================================================
-    // Walk requests, voted from the three mover copies
+    // Walk requests of the three mover copies
     // =======================================================================
     // Fields of one copy {request, flush, slot, range, index}, ports from
-    // pass write down to ingest
-    wire [4*WALK-1:0] request_copy [0:2];
-    wire [4*WALK-1:0] request_voted;
+    // pass write down to ingest. Each controller copy votes them itself.
+    wire [12*WALK-1:0] walk_copies;
 
     genvar k;
     generate
         for (k = 0; k < 3; k = k + 1) begin : request
-            assign request_copy[k] = {
+            assign walk_copies[4*WALK*k +: 4*WALK] = {
                 pass_write_request[k], pass_write_flush[k], pass_write_walk_slot[2*k +: 2],
                 pass_write_walk_range[k], pass_write_walk_index[LOG2N*k +: LOG2N],
                 pass_read_request[k], pass_read_flush[k], pass_read_walk_slot[2*k +: 2],
@@ -109,28 +108,6 @@ module sdram_core #(
                 ingest_walk_range[k], ingest_walk_index[LOG2N*k +: LOG2N]};
         end
     endgenerate
-
-    tmr_vote #(
-        .WIDTH (4 * WALK)
-    ) vote_request (
-        .a (request_copy[0]),
-        .b (request_copy[1]),
-        .c (request_copy[2]),
-        .y (request_voted)
-    );
-
-    reg [3:0]         walk_request;
-    reg [3:0]         walk_flush;
-    reg [7:0]         walk_slot;
-    reg [3:0]         walk_range;
-    reg [4*LOG2N-1:0] walk_index;
-    integer           p;
-
-    always @* begin
-        for (p = 0; p < 4; p = p + 1)
-            {walk_request[p], walk_flush[p], walk_slot[2*p +: 2], walk_range[p],
-             walk_index[LOG2N*p +: LOG2N]} = request_voted[WALK*p +: WALK];
-    end
 
     // =======================================================================
     // Triplicated control
@@ -160,11 +137,7 @@ module sdram_core #(
     ) control (
         .clk           (clk),
         .rst_copy      (rst_copy),
-        .walk_request  (walk_request),
-        .walk_slot     (walk_slot),
-        .walk_range    (walk_range),
-        .walk_index    (walk_index),
-        .flush         (walk_flush),
+        .walk_copies   (walk_copies),
         .write_push    ({pass_write_push, ingest_push}),
         .read_credit   ({pass_read_credit, drain_credit}),
         .link          (link),

@@ -449,23 +449,44 @@ after every sdram reset, which abandons the memory contents.
 The control state of one copy is the 182 + 3 · READ_LATENCY bits of the
 scheduler, 2 · LOG2N bits per walk generator and 4 · LOG2N + 56 bits of port
 registers, 400 bits at LOG2N = 12 and READ_LATENCY 6. The port registers
-hold the voted requests, walk fields and flushes of the clients, each
+hold the requests, walk fields and flushes of the clients, each
 copy's own field of their push strobes and read credits, the four accept
 toggles and the pointers, counts and not-empty
-flags of the two write queues. sdram_sched and sdram_walk are combinational. Each takes its voted state as
+flags of the two write queues. Every copy votes the three client copies'
+requests, walk fields and flushes itself, so each port register takes its
+next value from a LUT of its own copy. A vote shared by the three copies
+was packed beside one of them and left the other two as loose flip-flops,
+which the placer put far from their copies. sdram_sched and sdram_walk are combinational. Each takes its voted state as
 state_q and returns state_d, so the same modules serve any number of copies.
 sdram_copy votes the three copies' registers with tmr_vote, computes the next
 state and registers it, so a single upset is removed in one cycle. It carries
 the keep_hierarchy attribute, and the synthesized netlist holds three
 instances. Each copy has its own reset input (rst_copy), so the two others
 outvote and restore a copy that is reset alone. The copy registers its reset
-once more in three registers of its own rst_fanout instance, which clear the
-scheduler state, the walk state with the command and client output
-registers, and the port registers. Each reset net thus starts inside the
-copy and covers about a third of it. The registers sit in a separate
-instance because synthesis merges equal registers of one module even when
+once more in eighteen leaf registers, three in each of six rst_fanout
+instances. The leaves and the groups that they clear are listed below.
+
+======  ==================================================================
+Leaves  Registers cleared
+======  ==================================================================
+9       scheduler state, in nine groups of 22 or 23 bits
+4       walk state, one generator each
+1       command word
+1       client outputs (done, idle, read valid and last, credit)
+2       write queue pointers, counts and flags, push strobes, read
+        credits, accept toggles and flushes
+1       request toggles
+======  ==================================================================
+
+Each leaf thus drives about 25 resets and is placed beside them, where a
+single register per third of the copy drove over a hundred across the copy.
+The leaves sit in separate
+instances because synthesis merges equal registers of one module even when
 they carry keep. Reset is asserted at once and released one cycle after
-rst_copy, and the power-up count of section 3.5 starts a cycle later.
+rst_copy, and the power-up count of section 3.5 starts a cycle later. The
+walk slot, range and index of the port registers take no reset. They follow
+the clients' outputs in every cycle and are used only behind a request
+toggle.
 
 Each copy also registers its command word (CKE, command, bank, address, data
 enable) and the outputs to the clients (idle, done, read valid and write

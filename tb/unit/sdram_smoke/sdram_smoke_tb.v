@@ -394,23 +394,59 @@ module sdram_smoke_tb;
     localparam SCHED_BITS = 182 + 3 * READ_LATENCY;
     localparam PORT_BASE  = SCHED_BITS + 8 * LOG2N;
 
-    // The copy's state sits in three registers, one per local reset
-`define SDRAM_FLIP(k) \
-    if (upset_bit < SCHED_BITS) \
-        dut.core.control.copy[k].control.schedule_state[upset_bit] = \
-            !dut.core.control.copy[k].control.schedule_state[upset_bit]; \
-    else if (upset_bit < PORT_BASE) \
-        dut.core.control.copy[k].control.walk_state[upset_bit - SCHED_BITS] = \
-            !dut.core.control.copy[k].control.walk_state[upset_bit - SCHED_BITS]; \
-    else \
-        dut.core.control.copy[k].control.port_state[upset_bit - PORT_BASE] = \
-            !dut.core.control.copy[k].control.port_state[upset_bit - PORT_BASE];
+    localparam WALK_BITS  = 2 * LOG2N;
+    localparam WORDS_LOW  = PORT_BASE + 40;
+    localparam WORDS_HIGH = PORT_BASE + 4 * LOG2N + 52;
 
     integer upset_every;
     integer upset_count = 0;
     integer upset_bit;
     integer upset_cycle = 0;
     reg     upset_double;
+
+    // The copy's state sits in register groups, one per local reset leaf,
+    // and each group flips its own bit when the upset falls in it
+    reg [2:0] flip_copies;
+    event     flip;
+
+    genvar flip_copy, part;
+    generate
+        for (flip_copy = 0; flip_copy < 3; flip_copy = flip_copy + 1) begin : flip_in
+            for (part = 0; part < 9; part = part + 1) begin : schedule
+                localparam LOW  = part * SCHED_BITS / 9;
+                localparam HIGH = (part + 1) * SCHED_BITS / 9;
+
+                always @(flip)
+                    if (flip_copies[flip_copy] && upset_bit >= LOW && upset_bit < HIGH)
+                        dut.core.control.copy[flip_copy].control.schedule_part[part].part[upset_bit - LOW] =
+                            !dut.core.control.copy[flip_copy].control.schedule_part[part].part[upset_bit - LOW];
+            end
+
+            for (part = 0; part < 4; part = part + 1) begin : walk
+                localparam LOW = SCHED_BITS + part * WALK_BITS;
+
+                always @(flip)
+                    if (flip_copies[flip_copy] && upset_bit >= LOW && upset_bit < LOW + WALK_BITS)
+                        dut.core.control.copy[flip_copy].control.walk_part[part].part[upset_bit - LOW] =
+                            !dut.core.control.copy[flip_copy].control.walk_part[part].part[upset_bit - LOW];
+            end
+
+            always @(flip)
+                if (flip_copies[flip_copy] && upset_bit >= PORT_BASE)
+                    if (upset_bit < PORT_BASE + 20)
+                        dut.core.control.copy[flip_copy].control.queue_low[upset_bit - PORT_BASE] =
+                            !dut.core.control.copy[flip_copy].control.queue_low[upset_bit - PORT_BASE];
+                    else if (upset_bit < WORDS_LOW)
+                        dut.core.control.copy[flip_copy].control.queue_high[upset_bit - PORT_BASE - 20] =
+                            !dut.core.control.copy[flip_copy].control.queue_high[upset_bit - PORT_BASE - 20];
+                    else if (upset_bit < WORDS_HIGH)
+                        dut.core.control.copy[flip_copy].control.walk_words[upset_bit - WORDS_LOW] =
+                            !dut.core.control.copy[flip_copy].control.walk_words[upset_bit - WORDS_LOW];
+                    else
+                        dut.core.control.copy[flip_copy].control.request_toggles[upset_bit - WORDS_HIGH] =
+                            !dut.core.control.copy[flip_copy].control.request_toggles[upset_bit - WORDS_HIGH];
+        end
+    endgenerate
 
     // +double hits two copies at once, which the vote cannot mask
     initial begin
@@ -423,12 +459,9 @@ module sdram_smoke_tb;
         upset_cycle = upset_cycle + 1;
         if (upset_every > 0 && !rst && upset_cycle % upset_every == 0) begin
             upset_bit = (upset_count * 37) % STATE_BITS;
-            if (upset_count % 3 == 0 || upset_double)
-                begin `SDRAM_FLIP(0) end
-            if (upset_count % 3 == 1 || upset_double)
-                begin `SDRAM_FLIP(1) end
-            if (upset_count % 3 == 2)
-                begin `SDRAM_FLIP(2) end
+            flip_copies = {upset_count % 3 == 2, upset_count % 3 == 1 || upset_double,
+                           upset_count % 3 == 0 || upset_double};
+            -> flip;
             upset_count = upset_count + 1;
         end
     end
