@@ -80,9 +80,9 @@ module lin_staging #(
         .peer_reset_seen  (write_peer_seen)
     );
 
-    cdc_crossing_reset read_crossing (
+    cdc_crossing_reset #(.RESET_COPIES(3)) read_crossing (
         .clk              (read_clk),
-        .rst              (read_reset),
+        .rst              (read_reset_copy),
         .peer_request     (write_request),
         .peer_acknowledge (write_acknowledge),
         .request          (read_request),
@@ -290,11 +290,12 @@ module lin_staging #(
     // ------------------------------------------------------------------------
     // Read side
     // ------------------------------------------------------------------------
-    // State {own_hold, seen, read, ready, arriving, counted, quiet, head
-    // quiet, shown, skip}.
+    // State {take allowed, own_hold, seen, read, ready, arriving, counted,
+    // quiet, head quiet, shown, skip}.
     // Committed lines belong to the read side. Only an sdram reset empties
     // them, and a link_in reset alone leaves the read side running.
-    wire [20:0] read_state;
+    wire [21:0] read_state;
+    wire        step_enable;
     wire        own_hold;
     wire [2:0]  seen_lines;
     wire [2:0]  read_lines;
@@ -307,8 +308,8 @@ module lin_staging #(
     wire        skip;
     wire [2:0]  committed_lines;
 
-    assign {own_hold, seen_lines, read_lines, ready_count, arriving, counted, quiet, head_quiet,
-            shown, skip} = read_state;
+    assign {step_enable, own_hold, seen_lines, read_lines, ready_count, arriving, counted, quiet,
+            head_quiet, shown, skip} = read_state;
     assign read_held = own_hold;
 
     gray_decode #(.WIDTH(3)) decode_committed (
@@ -318,7 +319,6 @@ module lin_staging #(
 
     wire [1:0] head_slot = read_lines[1:0];
     wire       copy_now  = !own_hold && seen_lines != committed_lines;
-    wire       can_take  = !own_hold && shown != 2'd0;
     wire [2:0] read_next = read_lines + 3'd1;
 
     // Read-side header copies, taken in every cycle. The header registers
@@ -330,11 +330,8 @@ module lin_staging #(
 
     generate
         for (slot = 0; slot < SLOTS; slot = slot + 1) begin : copy_slot
-            always @(posedge read_clk or posedge read_reset)
-                if (read_reset)
-                    slot_copy[slot] <= {HEADER{1'b0}};
-                else
-                    slot_copy[slot] <= header[HEADER*slot +: HEADER];
+            always @(posedge read_clk)
+                slot_copy[slot] <= header[HEADER*slot +: HEADER];
         end
     endgenerate
 
@@ -422,7 +419,7 @@ module lin_staging #(
         .WIDTH (24)
     ) step_choice (
         .choose (line_release),
-        .enable (can_take),
+        .enable (step_enable),
         .chosen ({move_next, quiet_moved, move_slots}),
         .other  ({keep_next, quiet_stay, keep_slots}),
         .y      ({step_next, head_quiet_next, view_slot_next})
@@ -432,13 +429,19 @@ module lin_staging #(
 
     wire [2:0] seen_next = own_hold ? 3'd0 : seen_lines + {2'd0, copy_now};
 
+    // A release is taken only while a line is shown and the side is out of
+    // its hold. That condition is registered from the next state, in this
+    // copy and in each view select, because the vote of the shown count
+    // reached the wide release multiplexers over one long route.
+    wire take_next = !(own_hold && read_hold) && view_next[2:1] != 2'd0;
+
     lin_triple #(
-        .WIDTH (21),
-        .INIT  (21'h10_0000)
+        .WIDTH (22),
+        .INIT  (22'h10_0000)
     ) read_control (
         .clk      (read_clk),
         .rst_copy (read_reset_copy),
-        .d        ({own_hold && read_hold, seen_next, lines_read, ready_next, copy_now,
+        .d        ({take_next, own_hold && read_hold, seen_next, lines_read, ready_next, copy_now,
                     arriving && !own_hold, quiet_next, head_quiet_next, view_next}),
         .q        (read_state)
     );
@@ -453,12 +456,14 @@ module lin_staging #(
     // (view_select), formed a cycle ahead, so the wide selects are placed
     // beside them and no adder or skip decision sits in front of them. Each
     // header field (take, block, line with parity) has its own copy, so a
-    // vote drives a third of the multiplexer bits.
-    wire [HEADER-1:0] at_head;
-    wire [HEADER-1:0] at_second;
-    wire [HEADER-1:0] at_third;
-    wire [HEADER-1:0] at_fourth;
-    wire [HEADER-1:0] third_stay;
+    // vote drives a third of the multiplexer bits. The release steers each
+    // field with the take condition of that field's copy.
+    wire [HEADER-1:0]   at_head;
+    wire [HEADER-1:0]   at_second;
+    wire [HEADER-1:0]   at_third;
+    wire [HEADER-1:0]   at_fourth;
+    wire [HEADER-1:0]   third_stay;
+    wire [3*HEADER-1:0] view_entry_next;
 
     genvar field;
     generate
@@ -467,15 +472,16 @@ module lin_staging #(
             localparam WIDTH = field == 2 ? HEADER - 32 : 16;
 
             wire [9:0] view_slot;
+            wire       view_enable;
 
             lin_triple #(
-                .WIDTH (10),
-                .INIT  (10'b10_11_10_01_00)
+                .WIDTH (11),
+                .INIT  (11'b0_10_11_10_01_00)
             ) select (
                 .clk      (read_clk),
                 .rst_copy (read_reset_copy),
-                .d        (view_slot_next),
-                .q        (view_slot)
+                .d        ({take_next, view_slot_next}),
+                .q        ({view_enable, view_slot})
             );
 
             assign at_head   [LOW +: WIDTH] = slot_copy[view_slot[1:0]][LOW +: WIDTH];
@@ -483,20 +489,19 @@ module lin_staging #(
             assign at_third  [LOW +: WIDTH] = slot_copy[view_slot[5:4]][LOW +: WIDTH];
             assign at_fourth [LOW +: WIDTH] = slot_copy[view_slot[7:6]][LOW +: WIDTH];
             assign third_stay[LOW +: WIDTH] = slot_copy[view_slot[9:8]][LOW +: WIDTH];
+
+            lin_staging_choice #(
+                .WIDTH (3 * WIDTH)
+            ) view_choice (
+                .choose (line_release),
+                .enable (view_enable),
+                .chosen ({at_fourth[LOW +: WIDTH], at_third[LOW +: WIDTH], at_second[LOW +: WIDTH]}),
+                .other  ({third_stay[LOW +: WIDTH], at_second[LOW +: WIDTH], at_head[LOW +: WIDTH]}),
+                .y      ({view_entry_next[2*HEADER + LOW +: WIDTH], view_entry_next[HEADER + LOW +: WIDTH],
+                          view_entry_next[LOW +: WIDTH]})
+            );
         end
     endgenerate
-
-    wire [3*HEADER-1:0] view_entry_next;
-
-    lin_staging_choice #(
-        .WIDTH (3 * HEADER)
-    ) view_choice (
-        .choose (line_release),
-        .enable (can_take),
-        .chosen ({at_fourth, at_third, at_second}),
-        .other  ({third_stay, at_second, at_head}),
-        .y      (view_entry_next)
-    );
 
     reg [HEADER-1:0] view_entry [0:2];
 
@@ -550,11 +555,8 @@ module lin_staging #(
 
     reg [18*SLOTS-1:0] raw_held;
 
-    always @(posedge read_clk or posedge read_reset)
-        if (read_reset)
-            raw_held <= {(18*SLOTS){1'b0}};
-        else
-            raw_held <= raw;
+    always @(posedge read_clk)
+        raw_held <= raw;
 
     // The last sample register keeps the stored byte parity, and the check
     // follows it, so an upset of that register flags its sample too. The

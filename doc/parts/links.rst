@@ -176,7 +176,11 @@ Each side of the staging takes its reset through a local stage
 (rst_fanout) of its own, so the reset nets that gate the header and RAM
 write enables start beside the staging and not at the domain's
 synchronizers. The stage delays the end of the staging's reset by one cycle
-of its clock.
+of its clock. On the sdram side each copy of the crossing reset, the counts
+and the view registers takes its own stage output, and the vote of the three
+clears only the header ports and the sample output registers. The header
+copies and the registered RAM outputs take no reset, because they are
+loaded in every cycle and read only behind the counts.
 
 The reader has time to spare. A line commits 41.0 µs after its frame starts
 (N + 8 words at 100 MHz), and a frame arrives every 170.9 µs. Line k can be
@@ -251,6 +255,10 @@ The rules of the port follow.
   registered a cycle ahead (view_select). Each header field (take, block,
   line with parity) has its own triplicated copy of those numbers, so one
   vote drives a third of the multiplexer bits.
+- A release is taken only while lines_ready is not zero and the side is out
+  of its hold. That condition is registered from the next state, in the
+  read control copies and in each view select copy, so the release
+  multiplexers of a field take it from the vote of that field's own copies.
 - line_release drops position 0 at the next clock edge. Positions 1 and 2
   move down at once, and position 2 is chosen again for the new head. A
   release with lines_ready at zero is ignored. A released line must not be

@@ -507,7 +507,7 @@ module link_input_tb;
         begin
             case (double_target)
                 0:  place = 0;
-                5:  place = $bits(dut.staging.read_control.copy[0].bank.q) - 1;
+                5:  place = $bits(dut.staging.read_control.copy[0].bank.q) - 2;
                 10: place = 32;
                 12: place = $bits(dut.deframe.control.copy[0].bank.q) - 1;
                 14: place = 2;
