@@ -117,42 +117,36 @@ module ctl_msg_fifo #(
     // =======================================================================
     // A writer far from the queue hands its word to a register beside it,
     // so neither its valid nor the ready crosses that distance through logic.
-    // Each stage copy holds {ready, valid}. Ready is low while a word waits
-    // or the crossing is held, and it moves with the queue's held flag,
-    // which is loaded from the same hold. A waiting word is dropped when the
-    // crossing becomes held, like the words in the queue.
+    // Each stage copy holds {ready, valid, word}, and the word is voted into
+    // the queue like the flags, so the stage adds no single register after
+    // the writer's vote. Ready is low while a word waits or the crossing is
+    // held, and it moves with the queue's held flag, which is loaded from
+    // the same hold. A waiting word is dropped when the crossing becomes
+    // held, like the words in the queue.
     generate
         if (INPUT_STAGE != 0) begin : input_stage
-            wire [1:0] stage_flag_q     [0:2];
-            wire [1:0] stage_flag_voted [0:2];
-            reg [31:0] stage_data;
+            wire [33:0] stage_q     [0:2];
+            wire [33:0] stage_voted [0:2];
 
-            assign {write_ready, queue_valid} = stage_flag_voted[0];
+            assign {write_ready, queue_valid, queue_data} = stage_voted[0];
             assign write_held = queue_held;
-            assign queue_data = stage_data;
 
             for (k = 0; k < 3; k = k + 1) begin : stage_copy
-                wire taken      = stage_flag_voted[k][0] & write_flag_voted[k][1] & ~full;
-                wire valid_next = ~write_hold & (stage_flag_voted[k][0] ? ~taken :
-                                                 write_valid & stage_flag_voted[k][1]);
+                wire        waiting    = stage_voted[k][32];
+                wire        taken      = waiting & write_flag_voted[k][1] & ~full;
+                wire        valid_next = ~write_hold & (waiting ? ~taken : write_valid & stage_voted[k][33]);
+                wire [31:0] word_next  = waiting ? stage_voted[k][31:0] : write_data;
 
-                cdc_copy #(.WIDTH(2), .RESET_VALUE(2'b00)) register (
+                cdc_copy #(.WIDTH(34)) register (
                     .clk    (write_clk),
                     .rst    (write_reset_copy[k]),
-                    .d      ({~write_hold & ~valid_next, valid_next}),
-                    .q      (stage_flag_q[k]),
-                    .peer_b (stage_flag_q[(k + 1) % 3]),
-                    .peer_c (stage_flag_q[(k + 2) % 3]),
-                    .voted  (stage_flag_voted[k])
+                    .d      ({~write_hold & ~valid_next, valid_next, word_next}),
+                    .q      (stage_q[k]),
+                    .peer_b (stage_q[(k + 1) % 3]),
+                    .peer_c (stage_q[(k + 2) % 3]),
+                    .voted  (stage_voted[k])
                 );
             end
-
-            // An empty stage follows the writer's word, so the enable does
-            // not wait on the writer's valid. The word is not reset, because
-            // the valid guards it.
-            always @(posedge write_clk)
-                if (!queue_valid)
-                    stage_data <= write_data;
         end else begin : direct
             assign queue_valid = write_valid;
             assign queue_data  = write_data;

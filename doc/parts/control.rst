@@ -102,8 +102,8 @@ messages arrive, at most 50 core cycles.
 -------------------------------
 
 The pointers of every message FIFO and of the cdc_fifo under it, the flags
-of the FIFO (write_ready, write_held, the ready and valid of an input stage,
-and the head's valid, held and parity error) and the request, acknowledge and peer-reset registers of both sides of
+of the FIFO (write_ready, write_held, the ready, valid and word of an input
+stage, and the head's valid, held and parity error) and the request, acknowledge and peer-reset registers of both sides of
 each whole-crossing reset are held in three cdc_copy modules. Each copy votes
 its register with those of its peers and forms its next value from its own
 vote, so a single upset is removed at the next edge of its clock, and the
@@ -122,8 +122,7 @@ sides the three resets pass through a local stage per copy inside the queue
 (rst_fanout), which releases them in the cycle of the other units of the
 domain. The ctrl sides take the synchronizer copies directly, as the
 register file does. The head data register is the one single register of a
-queue, and it takes the vote of the three. An input stage adds a second
-single register, its data word, which has no reset. A single upset of a stage resets
+queue, and it takes the vote of the three. A single upset of a stage resets
 one copy for a cycle, which its peers restore.
 
 cdc_crossing_reset is also used by the movers' buffers, the input staging and
@@ -282,8 +281,10 @@ core.
 
 The writers of the core to sdram and sdram to core queues (the sequencer
 and the movers) sit far from the FIFO, so these two queues take the word
-into an input stage beside the FIFO (INPUT_STAGE). The stage's ready and
-valid are triplicated like the other flags. Its ready is low while a word
+into an input stage beside the FIFO (INPUT_STAGE). The stage's ready,
+valid and word are triplicated like the other flags, and the FIFO is
+written from the vote of copy 0, so the stage adds no single register after
+the sequencer's vote. Its ready is low while a word
 waits in the stage or the crossing is held, and write_held is the FIFO's
 own flag, so ready and held still move in the same cycle. Neither the
 writer's valid nor the ready passes through logic at the far end, and the
@@ -292,9 +293,8 @@ in the cycle after the write if the FIFO is ready, so the word reaches the
 read side one write-clock cycle later than without a stage. Ready rises in
 the cycle after that, so the writer still sends one word every second
 cycle. A word waiting in the stage is dropped when the crossing becomes
-held, as the words inside the FIFO are. The parity bit is formed after the
-stage, so an upset of the stage's data word is not seen by the parity
-check.
+held, as the words inside the FIFO are. The parity bit is formed from the
+voted word after the stage.
 
 5.2 Between ctrl and core
 -------------------------
