@@ -271,8 +271,6 @@ module mem_pass #(
     wire [2:0]  group      = group_delay[4];
     wire        missing_a  = replace && !presence_bits[{group, 1'b0}];
     wire        missing_b  = replace && !presence_bits[{group, 1'b1}];
-    wire [31:0] sample_a   = missing_a ? 32'd0 : word[31:0];
-    wire [31:0] sample_b   = missing_b ? 32'd0 : word[63:32];
 
     // A missing sample is zero with its missing bit set, so its parity bit
     // is one. The parity of a sample read is taken a cycle earlier.
@@ -280,7 +278,9 @@ module mem_pass #(
     assign uncorrectable_event = word_valid && replace && presence_uncorrectable;
 
     // The word is registered once more before the buffer's RAM, which may be
-    // placed far away
+    // placed far away. A missing sample is zeroed after that register, so
+    // the missing flag drives its zeroing beside the RAM and not the reset
+    // pins of the whole register across the route.
     reg        store_valid;
     reg [67:0] store_word;
 
@@ -294,8 +294,11 @@ module mem_pass #(
     assign buffer_hold = read_hold || write_hold;
 
     always @(posedge clk)
-        store_word <= {missing_b, missing_b | parity_delay[1], sample_b,
-                       missing_a, missing_a | parity_delay[0], sample_a};
+        store_word <= {missing_b, missing_b | parity_delay[1], word[63:32],
+                       missing_a, missing_a | parity_delay[0], word[31:0]};
+
+    wire [67:0] store_data = {store_word[67:66], store_word[67] ? 32'd0 : store_word[65:34],
+                              store_word[33:32], store_word[33] ? 32'd0 : store_word[31:0]};
 
     mem_read_buffer #(
         .LOG2N         (LOG2N),
@@ -307,7 +310,7 @@ module mem_pass #(
         .accept           (accept),
         .flush            (flush),
         .write_valid      (store_valid),
-        .write_data       (store_word),
+        .write_data       (store_data),
         .credit_next      (credit_next),
         .core_clk         (core_clk),
         .core_rst         (core_rst),

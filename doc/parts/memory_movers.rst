@@ -444,8 +444,12 @@ In pass 1 each word read is word p of an azimuth walk. The pass mover
 registers the presence address of pair p as the word arrives, reads the map
 on its second port and holds the word five cycles beside it. A sample of a missing line
 is replaced by zero and marked missing before it enters the read buffer, so a
-pair that ingest never wrote reads as zero. The core sees rd_missing. All
-ingested lines have the exponent −7, so no exponent is needed.
+pair that ingest never wrote reads as zero. The core sees rd_missing. The
+word is registered as read, with its missing flags, in the register before
+the buffer's RAM, and the zero is put in between that register and the RAM.
+The flag thus drives the zeroing beside the RAM, where zeroing the register
+itself put the flag on the reset pins of all 64 bits over the route to the
+RAM. All ingested lines have the exponent −7, so no exponent is needed.
 
 4 Drain
 =======
