@@ -74,26 +74,27 @@ module core_pass12 #(
     // Advance
     // =======================================================================
     // One enable moves the whole pipeline. It is decided two cycles ahead
-    // and registered beside the control as en_soon, with one more voted copy
-    // for each transform. The transforms, the phase units and the reader
-    // take it as en_ahead and register it again for each group of their
-    // own, so no voted enable net fans out across a whole unit.
-    wire en_next;
-    wire en_soon;
-    wire en_soon_azimuth;
-    wire en_soon_range;
-    wire en_soon_inverse;
-    wire en_reader;
-    wire en_store;
-    wire en_sets;
+    // and registered beside the control as en_soon, with three more copies
+    // for each transform. Those are left unvoted, and every enable copy in
+    // the transform votes them itself. The transforms, the phase units and
+    // the reader take it as en_ahead and register it again for each group
+    // of their own, so no voted enable net fans out across a whole unit.
+    wire       en_next;
+    wire       en_soon;
+    wire [2:0] en_soon_azimuth;
+    wire [2:0] en_soon_range;
+    wire [2:0] en_soon_inverse;
+    wire       en_reader;
+    wire       en_store;
+    wire       en_sets;
 
-    fft_tmr u_en_soon         (.clk(clk), .rst(rst), .en(1'b1), .d(en_next), .q(en_soon));
-    fft_tmr u_en_soon_azimuth (.clk(clk), .rst(rst), .en(1'b1), .d(en_next), .q(en_soon_azimuth));
-    fft_tmr u_en_soon_range   (.clk(clk), .rst(rst), .en(1'b1), .d(en_next), .q(en_soon_range));
-    fft_tmr u_en_soon_inverse (.clk(clk), .rst(rst), .en(1'b1), .d(en_next), .q(en_soon_inverse));
-    fft_tmr u_en_reader       (.clk(clk), .rst(rst), .en(1'b1), .d(en_soon), .q(en_reader));
-    fft_tmr u_en_store        (.clk(clk), .rst(rst), .en(1'b1), .d(en_soon), .q(en_store));
-    fft_tmr u_en_sets         (.clk(clk), .rst(rst), .en(1'b1), .d(en_soon), .q(en_sets));
+    fft_tmr        u_en_soon         (.clk(clk), .rst(rst), .en(1'b1), .d(en_next), .q(en_soon));
+    fft_tmr_copies u_en_soon_azimuth (.clk(clk), .rst({3{rst}}), .en(1'b1), .d(en_next), .copies(en_soon_azimuth));
+    fft_tmr_copies u_en_soon_range   (.clk(clk), .rst({3{rst}}), .en(1'b1), .d(en_next), .copies(en_soon_range));
+    fft_tmr_copies u_en_soon_inverse (.clk(clk), .rst({3{rst}}), .en(1'b1), .d(en_next), .copies(en_soon_inverse));
+    fft_tmr        u_en_reader       (.clk(clk), .rst(rst), .en(1'b1), .d(en_soon), .q(en_reader));
+    fft_tmr        u_en_store        (.clk(clk), .rst(rst), .en(1'b1), .d(en_soon), .q(en_store));
+    fft_tmr        u_en_sets         (.clk(clk), .rst(rst), .en(1'b1), .d(en_soon), .q(en_sets));
 
     // The enable registers of each transform, and those of the reader and
     // the phase units, are reset by a local copy of rst that is released

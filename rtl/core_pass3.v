@@ -94,19 +94,20 @@ module core_pass3 #(
     // Advance
     // =======================================================================
     // The advance is decided two cycles ahead and registered beside the
-    // control as en_soon, with one more voted copy for the transform. The
+    // control as en_soon. The transform takes three more copies, left
+    // unvoted so that each of its enable copies votes them itself. The
     // reader and the transform register it again for each group of their
     // own, the output stage here.
-    wire en_next;
-    wire en_soon;
-    wire en_soon_transform;
-    wire en_reader;
-    wire en_output;
+    wire       en_next;
+    wire       en_soon;
+    wire [2:0] en_soon_transform;
+    wire       en_reader;
+    wire       en_output;
 
-    core_staged_tmr u_en_soon           (.clk(clk), .rst_in(reset_in), .en(1'b1), .d(en_next), .q(en_soon));
-    core_staged_tmr u_en_soon_transform (.clk(clk), .rst_in(reset_in), .en(1'b1), .d(en_next), .q(en_soon_transform));
-    core_staged_tmr u_en_reader         (.clk(clk), .rst_in(reset_in), .en(1'b1), .d(en_soon), .q(en_reader));
-    core_staged_tmr u_en_output         (.clk(clk), .rst_in(reset_in), .en(1'b1), .d(en_soon), .q(en_output));
+    core_staged_tmr    u_en_soon           (.clk(clk), .rst_in(reset_in), .en(1'b1), .d(en_next), .q(en_soon));
+    core_staged_copies u_en_soon_transform (.clk(clk), .rst_in(reset_in), .en(1'b1), .d(en_next), .copies(en_soon_transform));
+    core_staged_tmr    u_en_reader         (.clk(clk), .rst_in(reset_in), .en(1'b1), .d(en_soon), .q(en_reader));
+    core_staged_tmr    u_en_output         (.clk(clk), .rst_in(reset_in), .en(1'b1), .d(en_soon), .q(en_output));
 
     // The enable registers of the reader and the transform are reset by a
     // local copy of unit_reset that is released one cycle late, as in
@@ -567,6 +568,43 @@ module core_staged_tmr #(
 
     tmr_vote #(.WIDTH(WIDTH)) u_vote (
         .a(copy_a), .b(copy_b), .c(copy_c), .y(q)
+    );
+
+endmodule
+
+// ===========================================================================
+// Staged triplicated register with its copies left unvoted
+// ===========================================================================
+module core_staged_copies #(
+    parameter             WIDTH       = 1,
+    parameter [WIDTH-1:0] RESET_VALUE = {WIDTH{1'b0}}
+) (
+    input  wire               clk,
+    input  wire [2:0]         rst_in,
+    input  wire               en,
+    input  wire [WIDTH-1:0]   d,
+    output wire [3*WIDTH-1:0] copies
+);
+
+    wire [2:0] reset;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    rst_fanout u_reset (.clk(clk), .rst_in(rst_in), .rst_copy(reset), .rst());
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    (* keep_hierarchy *)
+    fft_tmr_reg #(.WIDTH(WIDTH), .RESET_VALUE(RESET_VALUE)) u_copy_a (
+        .clk(clk), .rst(reset[0]), .en(en), .d(d), .q(copies[0 +: WIDTH])
+    );
+
+    (* keep_hierarchy *)
+    fft_tmr_reg #(.WIDTH(WIDTH), .RESET_VALUE(RESET_VALUE)) u_copy_b (
+        .clk(clk), .rst(reset[1]), .en(en), .d(d), .q(copies[WIDTH +: WIDTH])
+    );
+
+    (* keep_hierarchy *)
+    fft_tmr_reg #(.WIDTH(WIDTH), .RESET_VALUE(RESET_VALUE)) u_copy_c (
+        .clk(clk), .rst(reset[2]), .en(en), .d(d), .q(copies[2 * WIDTH +: WIDTH])
     );
 
 endmodule

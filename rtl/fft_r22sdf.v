@@ -11,7 +11,7 @@ module fft_r22sdf #(
     input  wire        clk,
     input  wire        rst,
     input  wire        enable_rst,
-    input  wire        en_ahead,
+    input  wire [2:0]  en_ahead,
     input  wire        in_valid,
     input  wire        in_sol,
     input  wire [17:0] in_re,
@@ -82,18 +82,19 @@ module fft_r22sdf #(
     // =======================================================================
     // Enables
     // =======================================================================
-    // The advance arrives one cycle early, and the input delay, the position
-    // with the line flags, the parity store and every stage pair register
-    // their own voted copy of it. These copies are reset with the block, not
-    // with the pipeline, so they keep following the advance while an
-    // abandoned line is cleared.
+    // The advance arrives one cycle early as three unvoted copies. The input
+    // delay, the position with the line flags, the parity store and every
+    // stage pair register their own enable from it, and every copy of these
+    // registers votes the three itself. The enables are reset with the
+    // block, not with the pipeline, so they keep following the advance while
+    // an abandoned line is cleared.
     wire en_input;
     wire en_position;
     wire en_store;
 
-    fft_tmr u_en_input    (.clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_input));
-    fft_tmr u_en_position (.clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_position));
-    fft_tmr u_en_store    (.clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_store));
+    fft_tmr #(.INPUTS(3)) u_en_input    (.clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_input));
+    fft_tmr #(.INPUTS(3)) u_en_position (.clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_position));
+    fft_tmr #(.INPUTS(3)) u_en_store    (.clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_store));
 
     // =======================================================================
     // Input and position

@@ -15,7 +15,7 @@ module fft_stage #(
 ) (
     input  wire              clk,
     input  wire              enable_rst,
-    input  wire              en_ahead,
+    input  wire [2:0]        en_ahead,
     // Only the position within a block of 4 * QUARTER is used
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [LOG2N-1:0]  position,
@@ -45,15 +45,27 @@ module fft_stage #(
     // =======================================================================
     // Enables
     // =======================================================================
-    // The advance arrives one cycle early and each group registers its own
-    // voted copy, so no enable net spreads beyond its group
+    // The advance arrives one cycle early as three copies and each group
+    // registers its own voted copy, so no enable net spreads beyond its group
     wire en_first;
     wire en_line;
     wire en_last;
 
-    fft_tmr u_en_first (.clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_first));
-    fft_tmr u_en_line  (.clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_line));
-    fft_tmr u_en_last  (.clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_last));
+    fft_tmr #(.INPUTS(3)) u_en_first (.clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_first));
+    fft_tmr #(.INPUTS(3)) u_en_last  (.clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_last));
+
+    // Butterfly 1 of the last pair has no delay line. Its enable register
+    // is left out, because copies that vote inside themselves are kept by
+    // synthesis even when nothing reads them.
+    generate
+        if (QUARTER > 1) begin : g_line
+            fft_tmr #(.INPUTS(3)) u_en_line (
+                .clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_line)
+            );
+        end else begin : g_no_line
+            assign en_line = en_first;
+        end
+    endgenerate
 
     // =======================================================================
     // Block position
@@ -160,11 +172,11 @@ module fft_stage #(
             wire en_twiddle;
             wire en_multiply;
 
-            fft_tmr u_en_twiddle (
+            fft_tmr #(.INPUTS(3)) u_en_twiddle (
                 .clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_twiddle)
             );
 
-            fft_tmr u_en_multiply (
+            fft_tmr #(.INPUTS(3)) u_en_multiply (
                 .clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_multiply)
             );
 

@@ -5,13 +5,15 @@
 
 module fft_tmr #(
     parameter             WIDTH       = 1,
-    parameter [WIDTH-1:0] RESET_VALUE = {WIDTH{1'b0}}
+    parameter [WIDTH-1:0] RESET_VALUE = {WIDTH{1'b0}},
+    // 3 when d carries three unvoted copies, each copy voting them itself
+    parameter             INPUTS      = 1
 ) (
-    input  wire             clk,
-    input  wire             rst,
-    input  wire             en,
-    input  wire [WIDTH-1:0] d,
-    output wire [WIDTH-1:0] q
+    input  wire                    clk,
+    input  wire                    rst,
+    input  wire                    en,
+    input  wire [INPUTS*WIDTH-1:0] d,
+    output wire [WIDTH-1:0]        q
 );
 
     wire [WIDTH-1:0] copy_a;
@@ -20,17 +22,17 @@ module fft_tmr #(
 
     // Separate hierarchy keeps synthesis from merging the copies
     (* keep_hierarchy *)
-    fft_tmr_reg #(.WIDTH(WIDTH), .RESET_VALUE(RESET_VALUE)) u_copy_a (
+    fft_tmr_reg #(.WIDTH(WIDTH), .RESET_VALUE(RESET_VALUE), .INPUTS(INPUTS)) u_copy_a (
         .clk(clk), .rst(rst), .en(en), .d(d), .q(copy_a)
     );
 
     (* keep_hierarchy *)
-    fft_tmr_reg #(.WIDTH(WIDTH), .RESET_VALUE(RESET_VALUE)) u_copy_b (
+    fft_tmr_reg #(.WIDTH(WIDTH), .RESET_VALUE(RESET_VALUE), .INPUTS(INPUTS)) u_copy_b (
         .clk(clk), .rst(rst), .en(en), .d(d), .q(copy_b)
     );
 
     (* keep_hierarchy *)
-    fft_tmr_reg #(.WIDTH(WIDTH), .RESET_VALUE(RESET_VALUE)) u_copy_c (
+    fft_tmr_reg #(.WIDTH(WIDTH), .RESET_VALUE(RESET_VALUE), .INPUTS(INPUTS)) u_copy_c (
         .clk(clk), .rst(rst), .en(en), .d(d), .q(copy_c)
     );
 

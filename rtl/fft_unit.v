@@ -13,7 +13,7 @@ module fft_unit #(
     input  wire              clk,
     input  wire              rst,
     input  wire              enable_rst,
-    input  wire              en_ahead,
+    input  wire [2:0]        en_ahead,
     input  wire              in_valid,
     input  wire              in_sol,
     input  wire [17:0]       in_re,

@@ -11,7 +11,7 @@ module line_reorder #(
     input  wire              clk,
     input  wire              rst,
     input  wire              enable_rst,
-    input  wire              en_ahead,
+    input  wire [2:0]        en_ahead,
     input  wire              in_valid,
     input  wire              in_sol,
     input  wire [17:0]       in_re,
@@ -43,9 +43,9 @@ module line_reorder #(
     wire en_peak;
     wire en_read;
 
-    fft_tmr u_en_write (.clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_write));
-    fft_tmr u_en_peak  (.clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_peak));
-    fft_tmr u_en_read  (.clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_read));
+    fft_tmr #(.INPUTS(3)) u_en_write (.clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_write));
+    fft_tmr #(.INPUTS(3)) u_en_peak  (.clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_peak));
+    fft_tmr #(.INPUTS(3)) u_en_read  (.clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_read));
 
     // =======================================================================
     // Write side

@@ -149,23 +149,25 @@ where "the queue will hold a sample" counts the sample taken in this cycle
 and the pops of this cycle and the next, but no take of the next cycle, so
 the estimate can only cost a bubble. The end of the input and of the output
 are kept as registered flags, so no counter compare sits in front of the
-advance. The decision is registered beside the control as en_soon, one
-cycle ahead of the enable, together with one more copy for each transform.
-The reader, the phase units and the transforms take it there as en_ahead
-and register it once more for each group of their own, and the engine
-registers it for the routing of the aligned sample, the store and the
-exponent sets. Every register is three copies and a voter, and the vote of
-each copy enables its own group of at most about 300 pins, so no voted
-enable net spans a whole transform. All copies hold the same value in every
-cycle, and none is reset by the pipeline reset. The registers are listed
-below with the input pins that their votes drive in the synthesized engine
-at LOG2N = 12.
+advance. The decision is registered beside the control as en_soon, one cycle
+ahead of the enable, together with three more copies for each transform.
+Those are passed on unvoted, and every copy of an enable register in the
+transform votes the three itself (*Chirp-Scaling Engine: Streaming
+Transform*, section 3.6). The reader, the phase units and the transforms
+take it there as en_ahead and register it once more for each group of their
+own, and the engine registers it for the routing of the aligned sample, the
+store and the exponent sets. Every register is three copies and a voter, and
+the vote of each copy enables its own group of at most about 300 pins, so no
+voted enable net spans a whole transform. All copies hold the same value in
+every cycle, and none is reset by the pipeline reset. The registers are
+listed below with the input pins that their votes drive in the synthesized
+engine at LOG2N = 12.
 
 =================================  ========  ==================================  ===========
 Register                           Input     Drives                              Loads
 =================================  ========  ==================================  ===========
 en_soon                            decision  control, reader, phase units        58
-en_soon_azimuth, _range, _inverse  decision  en_ahead of one transform           99
+en_soon_azimuth, _range, _inverse  decision  en_ahead of one transform, unvoted  99 a copy
 en_reader                          en_soon   routing to the pass, tag pushes     under 50
 en_store                           en_soon   store input, store, line positions  81
 en_sets                            en_soon   pass 2 exponent reads               under 50
@@ -337,8 +339,9 @@ because the reorder only permutes the samples, and the crossing then holds
 is N + 3n + 12 enabled cycles. The shift amounts and the sticky mask of S
 are formed once per block and held in voted registers beside the output
 stage. The advance is decided two cycles ahead and registered as in section
-2.2, with one copy of en_soon for the transform, a register for the output
-stage (100 loads) and a pipeline reset copy of the transform's own, as
+2.2, with three unvoted copies of en_soon for the transform, a register for
+the output stage (100 loads) and a pipeline reset copy of the transform's
+own, as
 
     en = (running and the queue will hold a sample, or flushing) and room
 

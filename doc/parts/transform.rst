@@ -27,7 +27,7 @@ Port             Dir  Width  Function
 clk              in   1      core clock
 rst              in   1      reset of the line state, active high
 enable_rst       in   1      reset of the enable registers, active high
-en_ahead         in   1      advance of the next cycle (section 3.6)
+en_ahead         in   3      advance of the next cycle, three unvoted copies (section 3.6)
 in_valid         in   1      sample of a line (low for flush samples)
 in_sol           in   1      first sample of a line
 in_re, in_im     in   18     input sample, two's complement
@@ -245,6 +245,15 @@ and RAM pins over a large part of the die, which the core clock cannot carry.
 The copies are reset by enable_rst and not by rst, so they keep following
 the advance while the line state is cleared.
 
+en_ahead carries the three copies of the advance register of the pass,
+unvoted, and every flip-flop copy of a group register votes the three itself
+(fft_tmr_reg with INPUTS = 3). Each copy thus has a next-value LUT of its
+own, which the packer places in the slice of its flip-flop. With one vote
+shared by every group, the packer kept one copy beside that LUT and left the
+others as loose flip-flops fed through the slice bypass. In the full-device
+run of commit 7253342 on seed 2, fifteen such copies sat about 155 tiles from
+that LUT, and their route of 15.1 ns held the core clock to 58.7 MHz.
+
 The groups and their loads at LOG2N = 12 are listed below, counted as the
 input pins that each vote drives in the synthesized engine. Stage pair 5
 has no twiddle and no multiplier.
@@ -266,9 +275,9 @@ Reorder read          read pipeline, line results                            176
 ====================  =====================================================  ==========
 
 A unit has 33 such registers, since butterfly 1 of the last pair has no
-delay line, so en_ahead drives 99 flip-flops and no group vote drives more
-than 268 loads. The transform of core_pass3, without its reorder buffer, has
-30.
+delay line, so each copy of en_ahead drives 99 vote LUTs, one beside every
+flip-flop copy, and no group vote drives more than 268 loads. The transform
+of core_pass3, without its reorder buffer, has 30.
 
 4 Reorder buffer
 ================

@@ -49,7 +49,7 @@ module fault_fft_tb #(
         .clk             (clk),
         .rst             (rst),
         .enable_rst      (enable_rst),
-        .en_ahead        (en),
+        .en_ahead        ({3{en}}),
         .in_valid        (valid_q),
         .in_sol          (sol_q),
         .in_re           (re_q),

@@ -53,7 +53,7 @@ module fft_model_top #(
                 .LOG2N(LOG2N), .INVERSE(INVERSE), .TOP_INVERT(TOP_INVERT),
                 .NORMALIZE(NORMALIZE), .TWIDDLE_DIR(TWIDDLE_DIR)
             ) u_unit (
-                .clk(clk[i]), .rst(rst), .enable_rst(enable_rst), .en_ahead(en_ahead),
+                .clk(clk[i]), .rst(rst), .enable_rst(enable_rst), .en_ahead({3{en_ahead}}),
                 .in_valid(in_valid), .in_sol(in_sol), .in_re(in_re), .in_im(in_im),
                 .out_valid(valid[i]), .out_sol(sol[i]), .out_re(re[i]), .out_im(im[i]),
                 .out_shift(shift[i]), .out_peak(peak[i]), .out_error(error[i]),

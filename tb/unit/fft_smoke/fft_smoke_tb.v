@@ -58,7 +58,7 @@ module fft_smoke_tb;
         .LOG2N(LOG2N), .INVERSE(INVERSE), .TOP_INVERT(TOP_INVERT),
         .NORMALIZE(NORMALIZE), .TWIDDLE_DIR(TWIDDLE_DIR)
     ) dut (
-        .clk(clk), .rst(rst), .enable_rst(enable_rst), .en_ahead(en_ahead),
+        .clk(clk), .rst(rst), .enable_rst(enable_rst), .en_ahead({3{en_ahead}}),
         .in_valid(in_valid), .in_sol(in_sol), .in_re(in_re), .in_im(in_im),
         .out_valid(out_valid), .out_sol(out_sol), .out_re(out_re), .out_im(out_im),
         .out_shift(out_shift), .out_peak(out_peak),
