@@ -286,6 +286,8 @@ pnr-seed%: $(BUILD)/synth/engine.json
 	$(PYTHON) tools/timing_paths.py --netlist $(BUILD)/pnr/seed$*/routed.json \
 	    --report $(BUILD)/pnr/seed$*/report.json --log $(BUILD)/pnr/seed$*/nextpnr.log \
 	    > $(BUILD)/pnr/seed$*/paths.txt; echo "path report exit $$?" >> $(BUILD)/pnr/seed$*/paths.txt
+	$(PYTHON) tools/copy_drivers.py --netlist $(BUILD)/pnr/seed$*/routed.json \
+	    > $(BUILD)/pnr/seed$*/copy_drivers.txt; echo "copy driver report exit $$?" >> $(BUILD)/pnr/seed$*/copy_drivers.txt
 	ecppack --compress $(BUILD)/pnr/seed$*/engine.config $(BUILD)/pnr/seed$*/engine.bit
 	$(PYTHON) tools/pnr_summary.py --report $(BUILD)/pnr/seed$*/report.json \
 	    --paths $(BUILD)/pnr/seed$*/paths.txt --bitstream $(BUILD)/pnr/seed$*/engine.bit \
