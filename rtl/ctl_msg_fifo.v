@@ -132,15 +132,15 @@ module ctl_msg_fifo #(
             assign write_held = queue_held;
 
             for (k = 0; k < 3; k = k + 1) begin : stage_copy
-                wire        waiting    = stage_voted[k][32];
-                wire        taken      = waiting & write_flag_voted[k][1] & ~full;
-                wire        valid_next = ~write_hold & (waiting ? ~taken : write_valid & stage_voted[k][33]);
-                wire [31:0] word_next  = waiting ? stage_voted[k][31:0] : write_data;
+                wire waiting    = stage_voted[k][32];
+                wire taken      = waiting & write_flag_voted[k][1] & ~full;
+                wire valid_next = ~write_hold & (waiting ? ~taken : write_valid & stage_voted[k][33]);
 
                 cdc_copy #(.WIDTH(34)) register (
                     .clk    (write_clk),
                     .rst    (write_reset_copy[k]),
-                    .d      ({~write_hold & ~valid_next, valid_next, word_next}),
+                    .d      ({~write_hold & ~valid_next, valid_next,
+                              waiting ? stage_voted[k][31:0] : write_data}),
                     .q      (stage_q[k]),
                     .peer_b (stage_q[(k + 1) % 3]),
                     .peer_c (stage_q[(k + 2) % 3]),
