@@ -474,10 +474,7 @@ module lin_staging #(
             wire [9:0] view_slot;
             wire       view_enable;
 
-            lin_triple #(
-                .WIDTH (11),
-                .INIT  (11'b0_10_11_10_01_00)
-            ) select (
+            lin_staging_select select (
                 .clk      (read_clk),
                 .rst_copy (read_reset_copy),
                 .d        ({take_next, view_slot_next}),
@@ -585,6 +582,34 @@ module lin_staging #(
     endgenerate
 
 endmodule
+
+// ---------------------------------------------------------------------------
+// View slot select of one header field, kept as its own hierarchy
+// ---------------------------------------------------------------------------
+// The three fields register the same value, so without a boundary synthesis
+// merges their copies' next-value LUTs, and one LUT then drives a copy of
+// each field, two of them as loose flip-flops.
+// verilator lint_off DECLFILENAME
+(* keep_hierarchy *)
+module lin_staging_select (
+    input  wire        clk,
+    input  wire [2:0]  rst_copy,
+    input  wire [10:0] d,
+    output wire [10:0] q
+);
+
+    lin_triple #(
+        .WIDTH (11),
+        .INIT  (11'b0_10_11_10_01_00)
+    ) slots (
+        .clk      (clk),
+        .rst_copy (rst_copy),
+        .d        (d),
+        .q        (q)
+    );
+
+endmodule
+// verilator lint_on DECLFILENAME
 
 // ---------------------------------------------------------------------------
 // Release multiplexer, kept as its own hierarchy

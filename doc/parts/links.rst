@@ -602,6 +602,33 @@ seeds, with 1.84 ns of logic and 4.5 to 5.0 ns of routing, against 1.65 to
 1.78 ns and 4.2 to 4.5 ns before. The sixteen RAMs spread the fabric over a
 longer stretch of the EBR row.
 
+The registered take condition of section 1.6, the crossing reset per copy
+and the unreset header copies were then timed. lin_link was run alone
+(its targets and placement scripts of the link smoke test, seeds 1 to 3) on
+the tree of commit 7253342 and on the changed tree, and the results are
+listed below.
+
+=========  ========  ======================  ======================
+Clock      Target    Before, seeds 1 to 3    After, seeds 1 to 3
+=========  ========  ======================  ======================
+link_clk   133 MHz   168.2, 166.2, 170.5     163.5, 164.8, 154.7
+sdram_clk  166 MHz   165.8, 156.4, 146.5     175.6, 164.4, 163.5
+=========  ========  ======================  ======================
+
+Before the change, and on a first version of it, the worst sdram_clk paths
+ran from a read control copy through the counts, the slot selects and the
+release multiplexer into a copy of a view select, which took its value
+through the M input of its slice. Synthesis had merged the next-value LUTs
+of the three fields' view selects, because they register the same value,
+so one LUT drove a copy of each field and two of the three were loose.
+Each field's select is therefore kept as a hierarchy of its own
+(lin_staging_select). With that, the first version's 153.4, 156.4 and
+157.7 MHz rose to the figures above. The worst paths of seeds 2 and 3 are
+still the slot selects into a view select copy, now through its own LUT
+(eight LUT levels, 6.1 ns), and the take condition is not on them. The
+link_clk logic was not changed. Its worst path on seed 3 after the change
+runs inside lin_deframe's control copies (6.5 ns, 4.4 ns of it routing).
+
 The input link was also placed in context on the engine's pin constraints,
 with lin_phy, lin_link and lin_monitor behind a test wrapper (seed 1), with
 the three-line staging, and this run was not repeated. The DELAYG, IDDRX2F,
