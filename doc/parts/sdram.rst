@@ -732,6 +732,37 @@ nearby pads (section 5.1) it meets 125 MHz at 182.1 MHz (seed 1, commit
 65404ce), against 138.8 MHz with the enable fanned out from the vote to
 every pin.
 
+The local reset leaves of section 4 and the vote of the client requests in
+each copy were timed out of context with the unit's own target, sdram_core
+alone with clk at 166 MHz (``make -C tb/unit/sdram_smoke ooc``), on seeds 1
+to 6, on the tree of commit 7253342 and on that of commit 0385a58. The
+results are listed below.
+
+=======  ============  ============
+Seed     Before (MHz)  After (MHz)
+=======  ============  ============
+1        166.4         162.8
+2        181.6         155.5
+3        165.7         171.5
+4        166.4         171.0
+5        178.0         177.2
+6        170.1         177.8
+=======  ============  ============
+
+Five seeds meet 166 MHz before and four after. The worst paths of seeds 1
+and 2 after, and of seed 1 before, run from a register of one copy through
+the vote and four or five LUTs of the scheduler or the port logic of a
+copy, with 4 to 5 ns of their 6 to 6.4 ns in routes. No reset path is
+among them. Two test trees that are not kept, one with the leaves alone and
+one with the votes in the copies alone, reached 170.3, 168.3 and 174.7 MHz
+on seeds 1 to 3 and 170.6 and 175.0 MHz on seeds 1 and 2, so the spread
+between seeds is larger than either change. The change adds 45 flip-flops
+(the leaves) and 86 LUT4 to sdram_core, which synthesizes to 3,641 LUT4,
+144 CCU2C and 1,750 flip-flops. The paths that
+the change is made for cross the die between the copy regions of the
+engine and do not arise out of context, so the full-device run decides
+it.
+
 8 Verification
 ==============
 
