@@ -226,19 +226,21 @@ tables:
 # image are still wanted then, so its status is kept and returned last.
 SEEDS ?= $(SEED)
 
-# Copy placement rules applied before routing (flow/copy_regions.py)
+# Copy placement rules applied before routing (flow/copy_regions.py). The
+# engine is placed without regions, and the copies of each unit are then
+# moved by legal swaps into three adjacent bands cut across the unit where
+# the moves are shortest. The static placer's legaliser does not converge
+# with the copies constrained to regions (runs/copy_regions.md).
 COPY_RULES ?= regions,tiles
 
-# With rule 1 the engine is placed twice. The regions are cut from a first
-# placement without them, and the second placement keeps every control copy
-# inside its region, so that the placer and not the moves puts the other
-# logic around them.
-COPY_PLACE := $(findstring regions,$(COPY_RULES))
+# Bands are cut for each unit with its crossing resets and buffer sides, for
+# each group of copies (group) or for each clock domain (domain)
+COPY_SCOPE ?= unit
 
-# Regions are cut for each clock domain, or with unit for each unit and its
-# crossing resets and buffer sides, so that the copies of a unit that shares
-# its clock with units elsewhere on the die stay near one another
-COPY_SCOPE ?= domain
+# A unit whose cut would move more than COPY_BUDGET cell-tiles keeps its
+# placement, because the moves of the four largest units (18,000 to 25,000
+# cell-tiles each) leave the engine unroutable. Empty moves every unit.
+COPY_BUDGET ?= 6000
 
 # Cell types fixed before placement (flow/block_place.py). Each multiplier
 # group takes one whole DSP block, at most 70 % of a row, and each memory of
@@ -249,7 +251,6 @@ COPY_SCOPE ?= domain
 # crowded the input link on seed 4 (runs/route_study.md). Empty turns it off.
 BLOCK_KINDS ?= MULT18X18D,DP16KD
 BLOCK_SMALLEST_MEMORY ?= 8
-FREE_PLACE := $(COPY_PLACE)$(BLOCK_KINDS)
 
 pnr: $(addprefix pnr-seed,$(SEEDS))
 
@@ -259,22 +260,18 @@ PNR_TIMEOUT ?= 5400
 pnr-seed%: $(BUILD)/synth/engine.json
 	rm -rf $(BUILD)/pnr/seed$*
 	mkdir -p $(BUILD)/pnr/seed$*
-	$(if $(FREE_PLACE),nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf constraints/engine.lpf \
+	$(if $(BLOCK_KINDS),nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf constraints/engine.lpf \
 	    --placer static --router router2 --seed $* --no-route \
 	    --write $(BUILD)/pnr/seed$*/free.json -l $(BUILD)/pnr/seed$*/free.log > /dev/null)
 	$(if $(BLOCK_KINDS),$(PYTHON) tools/block_floorplan.py --json $(BUILD)/pnr/seed$*/free.json \
 	    --kinds $(BLOCK_KINDS) --smallest-memory $(BLOCK_SMALLEST_MEMORY) \
 	    --out $(BUILD)/pnr/seed$*/block_groups.tsv > $(BUILD)/pnr/seed$*/block_groups.txt)
-	$(if $(COPY_PLACE),COPY_RULES= COPY_SCOPE=$(COPY_SCOPE) COPY_REGIONS=$(BUILD)/pnr/seed$*/bands.tsv \
-	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(BUILD)/pnr/seed$*/free.json --lpf constraints/engine.lpf \
-	    --no-pack --run flow/copy_regions.py -l $(BUILD)/pnr/seed$*/bands.log > /dev/null)
 	rm -f $(BUILD)/pnr/seed$*/free.json
 	PLACEMENT_DUMP=$(BUILD)/pnr/seed$*/placement.tsv COPY_REGIONS=$(BUILD)/pnr/seed$*/regions.tsv \
-	COPY_RULES=$(COPY_RULES) COPY_SCOPE=$(COPY_SCOPE) COPY_BANDS=$(if $(COPY_PLACE),$(BUILD)/pnr/seed$*/bands.tsv) \
+	COPY_RULES=$(COPY_RULES) COPY_SCOPE=$(COPY_SCOPE) COPY_BUDGET=$(COPY_BUDGET) \
 	BLOCK_GROUPS=$(BUILD)/pnr/seed$*/block_groups.tsv \
 	timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf constraints/engine.lpf \
 	    --placer static --router router2 --seed $* \
-	    $(if $(COPY_PLACE),--pre-place flow/copy_constraints.py) \
 	    $(if $(BLOCK_KINDS),--pre-place flow/block_place.py) \
 	    --pre-route flow/copy_regions.py --pre-route flow/dump_placement.py \
 	    --textcfg $(BUILD)/pnr/seed$*/engine.config --write $(BUILD)/pnr/seed$*/routed.json \

@@ -8,7 +8,7 @@ import sys
 
 # nextpnr runs this file as a script, so its folder is not on the path
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from copy_owner import control_owners, net_name, param, read_bands  # noqa: E402
+from copy_owner import control_owners, cut_bands, net_name, param  # noqa: E402
 
 REGISTER_CELL = re.compile(r"^(.*\.u_(?:copy|wrap)_)([abc])(\..*)$")
 SITE = re.compile(r"^X(\d+)/Y(\d+)/SLICE([A-D])\.(K0|K1|FF0|FF1)$")
@@ -16,22 +16,27 @@ SLOTS = ("K0", "K1", "FF0", "FF1")
 LETTERS = "ABCD"
 SLICE_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 
-# Bands leave out the outer 1 % of a domain's or unit's cells on each side,
-# so that a few stray cells do not stretch them across the die
-TRIM = 0.01
-
 # LUTs and flip-flops of one logic tile
 TILE_CELLS = 16
+
+# Tiles further than the nearest free place that a swap with a misplaced
+# tile of another copy may go
+SWAP_SLACK = 4
+
+# Nearest slices or tiles tried for each two-way trade, and how much
+# further than their bands two traders may lie apart
+EXCHANGE_TRIES = 8
+TRADE_SLACK = 6
 
 # Search radius in tiles for rule 2 swaps
 REGISTER_RADIUS = 10
 
-# Smallest band, in tiles each way. Every flip-flop of a logic tile shares
-# one clock and one set/reset net, and each copy has its own reset. The
-# static placer's legaliser places the packed clusters of other logic first
-# and never rips one up, so a small band on a busy spot can be left with no
-# tile for a copy flip-flop, and the search for a legal site does not end.
-BAND_SPAN = 16
+# Largest share of a band's LUT and flip-flop sites that its copy may fill
+BAND_FILL = 0.5
+
+# Tiles charged to a cut for each copy cell that cannot trade places with
+# another copy and so displaces other logic
+EXCESS_WEIGHT = 8
 
 regions_path = os.environ.get("COPY_REGIONS", "regions.tsv")
 
@@ -55,6 +60,7 @@ for bel in ctx.getBels():
 
 slices = collections.defaultdict(dict)
 cells = {}
+start_tiles = {}
 fixed_tiles = set()
 for name, cell in ctx.cells:
     if cell.type not in SLICE_TYPES or cell.bel is None:
@@ -66,11 +72,12 @@ for name, cell in ctx.cells:
     site = (int(match.group(1)), int(match.group(2)), match.group(3))
     slices[site][match.group(4)] = name
     cells[name] = cell
+    start_tiles[name] = site[:2]
     if cell.belStrength not in movable or param(cell, "MODE") in ("DPRAM", "RAMW"):
         fixed_tiles.add(site[:2])
 
 # Regions for each clock domain, or for each unit
-scope = os.environ.get("COPY_SCOPE", "domain")
+scope = os.environ.get("COPY_SCOPE", "unit")
 owner = control_owners(cells, "copy_regions", scope)
 
 # Carry chains, as lists of slices from the carry input end
@@ -111,71 +118,30 @@ def site_owners(site):
     return {owner[n] for n in slices[site].values() if n in owner}
 
 
-# Bands
+# Bands cut where the copies move least
 domain_points = collections.defaultdict(list)
 for name, key in owner.items():
     site = SITE.match(str(cells[name].bel))
     domain_points[key[0]].append((int(site.group(1)), int(site.group(2)), key[1]))
 
-
-def widen(low, high, axis):
-    first = min(tile[axis] for tile in logic_tiles)
-    last = max(tile[axis] for tile in logic_tiles)
-    if high - low + 1 >= BAND_SPAN:
-        return low, high
-    low = max(first, min(low - (BAND_SPAN - (high - low + 1)) // 2, last - BAND_SPAN + 1))
-    return low, low + BAND_SPAN - 1
-
-
-# Regions come from an earlier placement of the same netlist when one is
-# given, and from this placement otherwise
-bands_path = os.environ.get("COPY_BANDS", "")
+die = (min(x for x, _ in logic_tiles), min(y for _, y in logic_tiles),
+       max(x for x, _ in logic_tiles), max(y for _, y in logic_tiles))
 bands = {}
-if bands_path:
-    bands = read_bands(bands_path, "copy_regions")
-    unknown = set(owner.values()) - set(bands)
-    if unknown:
-        raise RuntimeError("copy_regions: no region for %s" % sorted(unknown))
-else:
-    for domain, points in sorted(domain_points.items()):
-        xs = sorted(p[0] for p in points)
-        ys = sorted(p[1] for p in points)
-        trim = int(len(points) * TRIM)
-        x0, x1 = xs[trim], xs[-1 - trim]
-        y0, y1 = ys[trim], ys[-1 - trim]
-        axis = 0 if x1 - x0 >= y1 - y0 else 1
-        along = xs if axis == 0 else ys
-        cuts = [along[trim], along[len(along) // 3], along[2 * len(along) // 3],
-                along[-1 - trim] + 1]
+cut_moves = {}
+for domain, points in sorted(domain_points.items()):
+    try:
+        boxes, cut_moves[domain] = cut_bands(points, BAND_FILL, TILE_CELLS, die, EXCESS_WEIGHT)
+    except ValueError as error:
+        raise RuntimeError("copy_regions: %s, %s" % (domain, error))
+    for copy, box in boxes.items():
+        bands[(domain, copy)] = box
 
-        # Bands at least BAND_SPAN tiles across, kept on the die
-        if axis == 0:
-            y0, y1 = widen(y0, y1, 1)
-        else:
-            x0, x1 = widen(x0, x1, 0)
-
-        # A band holds its copy at a quarter of the slice capacity or less.
-        # The few copy cells of a link domain otherwise give bands of no width.
-        copy_cells = max(sum(1 for p in points if p[2] == copy) for copy in range(3))
-        across = (y1 - y0 + 1) if axis == 0 else (x1 - x0 + 1)
-        width = max(BAND_SPAN, -(-copy_cells * 4 // (TILE_CELLS * across)))
-        for index in range(1, 4):
-            cuts[index] = max(cuts[index], cuts[index - 1] + width)
-        edge = max(tile[axis] for tile in logic_tiles) + 1
-        if cuts[3] > edge:
-            cuts = [cut - (cuts[3] - edge) for cut in cuts]
-
-        # Copies in the order of their mean position, nearest band first
-        means = []
-        for copy in range(3):
-            own = [p[axis] for p in points if p[2] == copy]
-            means.append((sum(own) / len(own), copy))
-        for index, (_, copy) in enumerate(sorted(means)):
-            low, high = cuts[index], cuts[index + 1] - 1
-            if axis == 0:
-                bands[(domain, copy)] = (low, y0, high, y1)
-            else:
-                bands[(domain, copy)] = (x0, low, x1, high)
+# Units whose cut would move more than COPY_BUDGET cell-tiles keep their
+# placement
+budget = int(os.environ.get("COPY_BUDGET") or 0)
+kept = sorted(domain for domain, moves in cut_moves.items() if budget and moves > budget)
+owner = {name: key for name, key in owner.items() if key[0] not in kept}
+bands = {key: box for key, box in bands.items() if key[0] not in kept}
 
 
 def inside(key, x, y):
@@ -297,8 +263,7 @@ def pair_moves(pair, target, position):
     return [(cell, bel_name(target, slot)) for cell, slot in slots]
 
 
-# Rule 1, step 1: cells of a second copy leave a shared slice for free
-# sites in their own band
+# A LUT and flip-flop pair of a copy moves to free sites in its band
 def move_cell(name, key):
     pair = movable_pair(name)
     if pair is None:
@@ -322,6 +287,111 @@ def tile_of(name):
     return int(match.group(1)), int(match.group(2))
 
 
+def outside_cells():
+    return [name for name, key in owner.items() if not inside(key, *tile_of(name))]
+
+
+# Tiles or slices of two or three copies of one unit that each lie in
+# another's band trade places, nearest first, so that no other logic moves.
+# A tile counts for the copy that holds most of its copy cells. Two-way
+# trades go first, then rings of three.
+def slice_copy(site):
+    keys = site_owners(site)
+    if len(keys) != 1 or site in chain_of_site or site[:2] in fixed_tiles:
+        return None
+    return next(iter(keys))
+
+
+def tile_copy(tile):
+    if tile in fixed_tiles:
+        return None
+    counts = collections.Counter()
+    for letter in LETTERS:
+        site = (tile[0], tile[1], letter)
+        if site in chain_of_site:
+            return None
+        counts.update(owner[name] for name in slices[site].values() if name in owner)
+    if not counts or len({key[0] for key in counts}) != 1:
+        return None
+    return counts.most_common(1)[0][0]
+
+
+def misplaced(items, copy_of):
+    found = collections.defaultdict(list)
+    for item in items:
+        key = copy_of(item)
+        if key is None or inside(key, item[0], item[1]):
+            continue
+        for copy in range(3):
+            home = (key[0], copy)
+            if home != key and home in bands and inside(home, item[0], item[1]):
+                found[(key, home)].append(item)
+    return found
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def away(key, item):
+    return distance(item, nearest_in(key, item[0], item[1]))
+
+
+def rotate(items):
+    """Move the contents of each slice or tile to the place of the next."""
+    assignments = []
+    for source, target in zip(items, items[1:] + items[:1]):
+        for letter in (LETTERS if len(source) == 2 else source[2]):
+            for slot, name in slices[source[:2] + (letter,)].items():
+                assignments.append((name, bel_name(target[:2] + (letter if len(target) == 2 else target[2],), slot)))
+    return move_cells(assignments)
+
+
+def exchange(items, copy_of):
+    traded = 0
+    found = misplaced(items, copy_of)
+    for (first, second), outward in sorted(found.items()):
+        if first > second:
+            continue
+        inward = list(found.get((second, first), []))
+        for item in sorted(outward, key=lambda item: away(first, item)):
+            reach = away(first, item) + TRADE_SLACK
+            near = sorted((other for other in inward
+                           if distance(other, item) <= reach + away(second, other)),
+                          key=lambda other: distance(other, item))
+            for other in near[:EXCHANGE_TRIES]:
+                if rotate([item, other]):
+                    inward.remove(other)
+                    traded += 2
+                    break
+    found = misplaced(items, copy_of)
+    for (first, second), outward in sorted(found.items()):
+        third = [key for key in bands if key[0] == first[0] and key not in (first, second)]
+        if not third:
+            continue
+        middle = list(found.get((second, third[0]), []))
+        last = list(found.get((third[0], first), []))
+        for item in outward:
+            if not middle or not last:
+                break
+            step = min(middle, key=lambda other: distance(other, item))
+            back = min(last, key=lambda other: distance(other, step))
+            if distance(step, item) + distance(back, step) + distance(item, back) > \
+                    2 * (away(first, item) + away(second, step) + away(third[0], back) + TRADE_SLACK):
+                continue
+            # Each goes to the band of its own copy
+            if rotate([item, back, step]):
+                middle.remove(step)
+                last.remove(back)
+                traded += 3
+    return traded
+
+
+# Rule 1, step 1: tiles trade places. A tile swap keeps the shared clock
+# and set/reset lines of both tiles legal.
+tile_trades = exchange(sorted({site[:2] for site in slices}), tile_copy) if "regions" in rules else 0
+
+# Rule 1, step 2: cells of a second copy leave a shared slice
 cell_moves = 0
 for site in list(slices) if "regions" in rules else ():
     owners = site_owners(site)
@@ -337,7 +407,11 @@ for site in list(slices) if "regions" in rules else ():
         if name in owner and owner[name] not in keep:
             cell_moves += move_cell(name, owner[name])
 
-# Rule 1, step 2: chains of a copy move whole into its band. A chain may
+# Rule 1, step 3: slices of one copy trade places
+slice_trades = exchange(sorted(slices), slice_copy) if "regions" in rules else 0
+
+
+# Rule 1, step 4: chains of a copy move whole into its band. A chain may
 # push out slices of other copies, which the later passes then move on, and
 # in a crowded band also slices of its own copy.
 def move_chain(index, crowded=False):
@@ -370,7 +444,7 @@ def move_chain(index, crowded=False):
     return True
 
 
-# Rule 1, step 3: whole tiles of one copy swap with tiles in its band. A
+# Rule 1, step 5: whole tiles of one copy swap with tiles in its band. A
 # tile swap keeps the shared clock and set/reset lines of a tile legal,
 # which a slice swap often does not.
 def tile_owner(tile):
@@ -383,32 +457,69 @@ def tile_owner(tile):
     return keys.pop() if len(keys) == 1 else None
 
 
+# Slices of other copies that are outside their own bands are taken first
+# when they lie within SWAP_SLACK tiles of the nearest candidate, so that one
+# swap brings both home, then empty slices, so that no other logic moves
+def placement_rank(targets):
+    keys = [key for site in targets for key in site_owners(site)]
+    if keys and any(not inside(key, targets[0][0], targets[0][1]) for key in keys):
+        return 0
+    return 1 if all(not slices[site] for site in targets) else 2
+
+
 def move_tile(tile, key):
+    cx, cy = nearest_in(key, tile[0], tile[1])
+    candidates = []
+    reach = None
     for tx, ty in spiral(key, tile[0], tile[1]):
+        radius = max(abs(tx - cx), abs(ty - cy))
+        if reach is not None and radius > reach:
+            break
         if (tx, ty) in fixed_tiles:
             continue
         pairs = [((tile[0], tile[1], letter), (tx, ty, letter)) for letter in LETTERS]
         if not all(may_take(target, source) for source, target in pairs):
             continue
+        if reach is None:
+            reach = radius + SWAP_SLACK
+        candidates.append((placement_rank([target for _, target in pairs]), radius, pairs))
+    for _, _, pairs in sorted(candidates, key=lambda item: item[:2]):
         if swap_sites(pairs):
             return True
     return False
 
 
-# Rule 1, step 4: every other slice of a copy moves into its band
+# Rule 1, step 6: every other slice of a copy moves into its band
 def move_slice(site, key):
+    cx, cy = nearest_in(key, site[0], site[1])
+    candidates = []
+    reach = None
     for tx, ty in spiral(key, site[0], site[1]):
+        radius = max(abs(tx - cx), abs(ty - cy))
+        if reach is not None and radius > reach:
+            break
         if (tx, ty) in fixed_tiles:
+            continue
+        for letter in LETTERS:
+            target = (tx, ty, letter)
+            if not may_take(target, site):
+                continue
+            if reach is None:
+                reach = radius + SWAP_SLACK
+            candidates.append((placement_rank([target]), radius, target))
+    for _, _, target in sorted(candidates, key=lambda item: item[:2]):
+        if swap_sites([(site, target)]):
+            return True
+
+    # Further out, the nearest that is legal
+    for tx, ty in spiral(key, site[0], site[1]):
+        if reach is None or max(abs(tx - cx), abs(ty - cy)) <= reach or (tx, ty) in fixed_tiles:
             continue
         for letter in LETTERS:
             target = (tx, ty, letter)
             if may_take(target, site) and swap_sites([(site, target)]):
                 return True
     return False
-
-
-def outside_cells():
-    return [name for name, key in owner.items() if not inside(key, *tile_of(name))]
 
 
 # Passes repeat while they make progress, because each move can free a
@@ -511,9 +622,19 @@ for key, triple in sorted(triples.items()) if "tiles" in rules else ():
 report = ["rules applied: %s" % ", ".join(sorted(rules))]
 for (domain, copy), box in sorted(bands.items()):
     report.append("%-24s copy %d  region X%d/Y%d to X%d/Y%d" % ((domain, copy) + box))
-report.append("moved %d tiles, %d slices, %d carry chains and %d cells"
-              % (tile_moves, slice_moves, chain_moves, cell_moves))
+report.append("traded %d tiles and %d slices between copies, moved %d tiles, %d slices, "
+              "%d carry chains and %d cells"
+              % (tile_trades, slice_trades, tile_moves, slice_moves, chain_moves, cell_moves))
 report.append("%d control copy cells outside their region" % len(outside))
+distances = [abs(tile_of(name)[0] - tile[0]) + abs(tile_of(name)[1] - tile[1])
+             for name, tile in start_tiles.items()]
+copy_distances = [abs(tile_of(name)[0] - start_tiles[name][0]) + abs(tile_of(name)[1] - start_tiles[name][1])
+                  for name in owner]
+report.append("cells moved %d (control copies %d), distance %d tiles in all (control copies %d), "
+              "largest %d" % (sum(1 for d in distances if d), sum(1 for d in copy_distances if d),
+                              sum(distances), sum(copy_distances), max(distances)))
+report += ["cut %s moves %d cell-tiles%s" % (domain, moves, ", kept as placed" if domain in kept else "")
+           for domain, moves in sorted(cut_moves.items())]
 report += ["  %s at %s" % (name, cells[name].bel) for name in outside[:20]]
 report.append("%d register copies moved apart, %d not" % (register_moves, register_failures))
 for line in report:

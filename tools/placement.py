@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------------
 import argparse
 import json
+import math
 import os
 import re
 import struct
@@ -51,9 +52,11 @@ def top_module(design):
                 if module.get("attributes", {}).get("top"))
 
 
-def cell_sites(top):
+def cell_sites(top, bels=None):
     for name, cell in top["cells"].items():
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
+        if bels is not None:
+            bel = bels.get(name)
         if not bel:
             continue
         match = BEL.match(bel)
@@ -76,13 +79,24 @@ def read_regions(path):
     return regions
 
 
+def read_placement(path):
+    bels = {}
+    with open(path) as handle:
+        for number, text in enumerate(handle, 1):
+            fields = text.rstrip("\n").split("\t")
+            if len(fields) != 3:
+                raise ValueError("%s line %d is not name, type and bel" % (path, number))
+            bels[fields[0]] = fields[2]
+    return bels
+
+
 def apart(a, b):
     return a[2] < b[0] or b[2] < a[0] or a[3] < b[1] or b[3] < a[1]
 
 
 # Rule 1: the bounding boxes of the three copies of a control group are
 # disjoint. Rule 2: no two copies of one register bit share a logic tile.
-def check(design):
+def check(design, bels=None):
     top = top_module(design)
     lines = []
     failures = 0
@@ -102,12 +116,15 @@ def check(design):
                     labels[drivers[bit]] = name
 
     boxes = {}
+    sums = {}
     bits = {}
-    for name, cell, x, y in cell_sites(top):
+    for name, cell, x, y in cell_sites(top, bels):
         key = control_copy(labels.get(name, name))
         if key:
             low_x, low_y, high_x, high_y = boxes.get(key, (x, y, x, y))
             boxes[key] = (min(low_x, x), min(low_y, y), max(high_x, x), max(high_y, y))
+            total_x, total_y, count = sums.get(key, (0, 0, 0))
+            sums[key] = (total_x + x, total_y + y, count + 1)
             continue
         instance = REGISTER_CELL.match(name)
         if cell.get("type") == "TRELLIS_FF" and instance:
@@ -118,12 +135,20 @@ def check(design):
     if not groups:
         lines.append("placement: FAIL, no control copy in the design")
         failures += 1
+    spreads = []
     for group in groups:
         copies = [boxes.get((group, copy)) for copy in range(3)]
         if any(box is None for box in copies):
             lines.append("placement: FAIL, %s has fewer than three placed copies" % group)
             failures += 1
             continue
+
+        # Spread, the largest distance between two copy centres
+        centres = [(sums[(group, copy)][0] / sums[(group, copy)][2],
+                    sums[(group, copy)][1] / sums[(group, copy)][2]) for copy in range(3)]
+        spread = max(math.hypot(a[0] - b[0], a[1] - b[1]) for a in centres for b in centres)
+        spreads.append(spread)
+        lines.append("placement: spread %s %.1f tiles" % (group, spread))
         for first in range(3):
             for second in range(first + 1, 3):
                 a, b = copies[first], copies[second]
@@ -145,13 +170,16 @@ def check(design):
     failures += shared
     lines.append("placement: rule 1 %d groups, rule 2 %d register bits, %d bits sharing a tile"
                  % (len(groups), len(bits), shared))
+    if spreads:
+        lines.append("placement: spread mean %.1f, largest %.1f tiles"
+                     % (sum(spreads) / len(spreads), max(spreads)))
     lines.append("%d failed" % failures)
     return lines, failures
 
 
-def draw(design, path, regions, scale):
+def draw(design, path, regions, scale, bels=None):
     top = top_module(design)
-    sites = [(name, x, y) for name, _, x, y in cell_sites(top)]
+    sites = [(name, x, y) for name, _, x, y in cell_sites(top, bels)]
     if not sites:
         raise ValueError("no placed cells")
     width = max(x for _, x, _ in sites) + 2
@@ -198,6 +226,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--json", required=True, help="routed design from nextpnr --write")
     parser.add_argument("--png", required=True)
+    parser.add_argument("--placement", help="bels from flow/dump_placement.py in place of the design's own")
     parser.add_argument("--regions", help="copy regions written by flow/copy_regions.py")
     parser.add_argument("--scale", type=int, default=4)
     args = parser.parse_args()
@@ -206,8 +235,9 @@ def main():
         with open(args.json) as handle:
             design = json.load(handle)
         regions = read_regions(args.regions) if args.regions else []
-        units = draw(design, args.png, regions, args.scale)
-        lines, failures = check(design)
+        bels = read_placement(args.placement) if args.placement else None
+        units = draw(design, args.png, regions, args.scale, bels)
+        lines, failures = check(design, bels)
     except (OSError, ValueError, KeyError, StopIteration, json.JSONDecodeError) as error:
         print("placement: FAIL, %s" % (error or "no top module"))
         return 2

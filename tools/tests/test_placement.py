@@ -59,6 +59,7 @@ def test_separate_copies_pass():
     lines, failures = placement.check(design(CONTROL, REGISTERS))
     assert failures == 0, lines
     assert "placement: rule 1 1 groups, rule 2 1 register bits, 0 bits sharing a tile" in lines
+    assert "placement: spread sequencer. 19.0 tiles" in lines
 
 
 def test_rule_1_overlap_fails():
@@ -145,3 +146,17 @@ def command_line(folder):
     assert subprocess.run(command + [bad], capture_output=True).returncode == 1
     missing = subprocess.run(command + [os.path.join(folder, "absent.json")], capture_output=True)
     assert missing.returncode == 2
+
+    # Bels from a placement dump take the place of the design's own
+    dump = os.path.join(folder, "placement.tsv")
+    with open(dump, "w") as handle:
+        for name, bel in CONTROL[:5] + [("sequencer.lane[2].next_LUT4_Z", "X25/Y9/SLICED.K1")]:
+            handle.write("%s\tTRELLIS_COMB\t%s\n" % (name, bel))
+        for name, _, bel in REGISTERS:
+            handle.write("%s\tTRELLIS_FF\t%s\n" % (name, bel))
+    moved = subprocess.run(command + [good, "--placement", dump], capture_output=True, text=True)
+    assert moved.returncode == 1, moved.stdout
+    assert "copies 1 and 2 FAIL, overlapping" in moved.stdout
+    with open(dump, "a") as handle:
+        handle.write("broken line\n")
+    assert subprocess.run(command + [good, "--placement", dump], capture_output=True).returncode == 2
