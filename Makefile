@@ -238,9 +238,10 @@ COPY_RULES ?= regions,tiles
 COPY_SCOPE ?= unit
 
 # A unit whose cut would move more than COPY_BUDGET cell-tiles keeps its
-# placement, because the moves of the four largest units (18,000 to 25,000
-# cell-tiles each) leave the engine unroutable. Empty moves every unit.
-COPY_BUDGET ?= 6000
+# placement. With the input link and the pass mover moved as well (4,500 to
+# 5,900 cell-tiles each) router2 did not converge on seed 1, and with every
+# unit its overuse fell more slowly still. Empty moves every unit.
+COPY_BUDGET ?= 2500
 
 # Cell types fixed before placement (flow/block_place.py). Each multiplier
 # group takes one whole DSP block, at most 70 % of a row, and each memory of
