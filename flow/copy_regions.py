@@ -28,6 +28,10 @@ SWAP_SLACK = 4
 EXCHANGE_TRIES = 8
 TRADE_SLACK = 6
 
+# Longest move of other logic out of a band, in tiles. Logic displaced
+# further than this lengthened the core's paths by 2 to 3 ns.
+DISPLACE_LIMIT = 10
+
 # Search radius in tiles for rule 2 swaps
 REGISTER_RADIUS = 10
 
@@ -333,6 +337,18 @@ def distance(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
 
+def carries_logic(item):
+    sites = [item[:2] + (letter,) for letter in LETTERS] if len(item) == 2 else [item]
+    return any(name not in owner for site in sites for name in slices[site].values())
+
+
+# Two places may trade when their distance is within the limit of what
+# they carry
+def may_trade(first, second):
+    return distance(first, second) <= DISPLACE_LIMIT or \
+        not (carries_logic(first) or carries_logic(second))
+
+
 def away(key, item):
     return distance(item, nearest_in(key, item[0], item[1]))
 
@@ -359,7 +375,7 @@ def exchange(items, copy_of):
             near = sorted((other for other in inward
                            if distance(other, item) <= reach + away(second, other)),
                           key=lambda other: distance(other, item))
-            for other in near[:EXCHANGE_TRIES]:
+            for other in [other for other in near if may_trade(item, other)][:EXCHANGE_TRIES]:
                 if rotate([item, other]):
                     inward.remove(other)
                     traded += 2
@@ -378,6 +394,8 @@ def exchange(items, copy_of):
             back = min(last, key=lambda other: distance(other, step))
             if distance(step, item) + distance(back, step) + distance(item, back) > \
                     2 * (away(first, item) + away(second, step) + away(third[0], back) + TRADE_SLACK):
+                continue
+            if not (may_trade(item, back) and may_trade(back, step) and may_trade(step, item)):
                 continue
             # Each goes to the band of its own copy
             if rotate([item, back, step]):
@@ -431,6 +449,8 @@ def move_chain(index, crowded=False):
             continue
         if any(t in chain_of_site or t[:2] in fixed_tiles for t in targets):
             continue
+        if abs(dx) + abs(dy) > DISPLACE_LIMIT and any(carries_logic(t) for t in targets):
+            continue
         if crowded or all(key not in site_owners(t) for t in targets):
             if swap_sites(list(zip(sites, targets))):
                 break
@@ -482,7 +502,9 @@ def move_tile(tile, key):
             continue
         if reach is None:
             reach = radius + SWAP_SLACK
-        candidates.append((placement_rank([target for _, target in pairs]), radius, pairs))
+        rank = placement_rank([target for _, target in pairs])
+        if rank < 2 or distance(tile, (tx, ty)) <= DISPLACE_LIMIT:
+            candidates.append((rank, radius, pairs))
     for _, _, pairs in sorted(candidates, key=lambda item: item[:2]):
         if swap_sites(pairs):
             return True
@@ -506,7 +528,9 @@ def move_slice(site, key):
                 continue
             if reach is None:
                 reach = radius + SWAP_SLACK
-            candidates.append((placement_rank([target]), radius, target))
+            rank = placement_rank([target])
+            if rank < 2 or distance(site, target) <= DISPLACE_LIMIT:
+                candidates.append((rank, radius, target))
     for _, _, target in sorted(candidates, key=lambda item: item[:2]):
         if swap_sites([(site, target)]):
             return True
@@ -517,6 +541,8 @@ def move_slice(site, key):
             continue
         for letter in LETTERS:
             target = (tx, ty, letter)
+            if placement_rank([target]) == 2 and distance(site, target) > DISPLACE_LIMIT:
+                continue
             if may_take(target, site) and swap_sites([(site, target)]):
                 return True
     return False
