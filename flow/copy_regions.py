@@ -28,8 +28,8 @@ SWAP_SLACK = 4
 EXCHANGE_TRIES = 8
 TRADE_SLACK = 6
 
-# Longest move of other logic out of a band, in tiles. Logic displaced
-# further than this lengthened the core's paths by 2 to 3 ns.
+# Longest move of other logic out of a band, in tiles. On seed 1 the core's
+# worst path ran through a counter of the pass mover displaced 25 tiles.
 DISPLACE_LIMIT = 10
 
 # Search radius in tiles for rule 2 swaps

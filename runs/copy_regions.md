@@ -1,5 +1,5 @@
 <!-- -------------------------------------------------------------------------
-     copy_regions.md : copy regions with the fixed multiplier and memory groups
+     copy_regions.md : copy regions by placement constraints and by moves
      ------------------------------------------------------------------------- -->
 
 # Copy regions with the fixed multiplier and memory groups
@@ -144,3 +144,154 @@ link_in, 182 of them inside the input link's counters (−4.16 ns).
   not route.
 - Only seeds 1 to 3 were run. Hold, `make cdc` and the path report were
   made for C2 only, and the tile rule alone was not run on other seeds.
+
+# Copy regions by moves after the release placement
+
+## Runs
+
+Every run below places the synthesized netlist of 7253342 with the release
+placement (nextpnr-ecp5 0.11.1, `--placer static --router router2`,
+multiplier and memory groups fixed, no regions) and then moves the copies
+before routing with `flow/copy_regions.py`. The bands of each unit
+(`COPY_SCOPE=unit`) are cut from that same placement. The static placer is
+deterministic, and the release placement of seed 1 was also written with
+`--no-route --write`, so that each variant of the moves was first judged on
+it alone (moves, spread, `tools/congestion.py` demand, and for M1 the first
+router2 iterations from the written design, whose clocks are then not
+constrained). Only M2 to M4 were routed with `make pnr`. The machine ran the
+release runs of four other seeds and the unit testbenches alongside (load 10
+to 12).
+
+| Run | Commit  | Flow                                                         | Seeds | Result |
+|-----|---------|--------------------------------------------------------------|-------|--------|
+| M0  | 7253342 | `COPY_RULES=tiles`, rule 2 only                              | 1     | routed, 73 iterations |
+| M1  | 041e241 | moves for every unit (`COPY_BUDGET=`)                        | 1     | judged from the written placement only, not routed with `make pnr` |
+| M2  | 041e241 | `COPY_BUDGET=6000`                                           | 1     | overuse fell to 3,313 wires (iteration 16), rose to 9,089 (iteration 28), stopped by hand |
+| M3  | 041e241 | `COPY_BUDGET=2500`                                           | 1     | routed, 84 iterations |
+| M4  | 9b3e77b | M3 with other logic displaced by at most 10 tiles            | 1, 3  | routed, 72 and 60 iterations |
+
+M0 ran on the working tree of 041e241 before it was committed, with
+`COPY_RULES=tiles`, whose rule 2 step is the same in 7253342 and 041e241. A
+seed 3 run of f1da16f was stopped in its first placement to make room for
+M4.
+
+## Cause and fix
+
+In the release placement the copies of a unit are interleaved tile by tile.
+The three copy centres of the ingest mover, the register file, the SDRAM
+controller and the sequencer lie within 3 tiles of each other, and many
+tiles that hold a copy cell hold cells of two copies. Three disjoint bands
+therefore need every unit to move about two thirds of its copy cells. The
+cut that moves the fewest cell-tiles (the bands span the unit on the other
+axis, so no cell moves along it) still costs 19,500 to 24,600 cell-tiles
+for each of those four units on seed 1, against 5,900 or less for every
+other unit.
+
+`flow/copy_regions.py` (041e241) cuts each unit's bands at that cheapest
+place, charging 8 tiles for each copy cell that a band holds beyond the
+unit's copy cells already in it, because such a cell displaces other logic
+where a balanced cut lets the copies trade places. Whole tiles of two
+copies that each lie in the other's band then trade places, nearest first,
+then rings of three copies, and then slices, so that no other logic moves.
+The earlier steps (cells of a second copy out of shared slices, carry
+chains, tile and slice swaps into the band) place what is left. Every flip-
+flop of a tile shares one clock and one set/reset net, and each copy has its
+own reset, so a copy flip-flop that no trade takes must go to a tile without
+flip-flops or with its own copy's. Those places lie deep in the band, and
+the moves of every unit (M1) took 228,000 tile-steps for copy cells and
+114,000 for displaced logic, three times the 112,000 of the cheapest cuts.
+The estimated demand rose by 45 %, and router2 began at 104,857 overused
+wires against 79,863 and still had 38,578 after 4 iterations, where M0 had
+14,824. M1 was not routed with `make pnr` for that reason.
+
+A unit whose cut would move more than `COPY_BUDGET` cell-tiles now keeps
+its placement. With 6,000 (M2) the input link's staging and deframer and the
+pass mover moved as well. The estimate's hottest windows were those units'
+bands (X38-42/Y74-88, 41 to 57 % of the nets driven by link, and
+X22-26/Y20-24, 71 % by the movers), and router2 turned back after iteration
+16, as the unit regions of C7 did. With 2,500 (M3) router2 followed M0
+closely and routed in 84 iterations.
+
+M3 lost the core clock (59.4 MHz against 79.9), and its worst path is not
+copy logic:
+
+    1  -5.73  16.84  20  83%  movers.pass.write_buffer.sync_fetched.chain... -> pass12.store_in_valid...
+       ... 1.36> ... 2.59> ... 0.47> ... 1.62> ... 2.05> ... 1.58> ... 2.58> ...
+
+The drain mover's copies had traded places with slices of the pass mover's
+write buffer counter 25 tiles away (X7/Y3 to X16/Y28). 9b3e77b limits every
+move that carries other logic to 10 tiles, which cuts the cells moved
+further than 20 tiles from 122 to 27 on seed 1 at the cost of one group
+(25 to 24 apart). On M4 seed 1 the same counter is still the worst core path
+(-11.38 ns, 44.5 MHz), with slices moved 35 to 65 tiles (X7/Y3 to X21/Y28
+and X48/Y27). The LUTs of that counter feed drain copy flip-flops on DI, so
+the flow counts them as copy cells, and the limit does not reach them. A
+limit on the moves of copy cells that also feed other logic was not made.
+
+## Figures
+
+The figures of seed 1 are listed below. Spread is the largest distance
+between the centres of two copies of a group, in tiles, and demand is the
+mean wiring demand per tile of `tools/congestion.py`. M1 and the cheap
+figures of M2 come from the written placement of seed 1 with the moves of
+the same commit.
+
+| Figure                                  | M0      | M1      | M2      | M3      | M4      |
+|-----------------------------------------|---------|---------|---------|---------|---------|
+| Units kept as placed                    | all 19  | none    | 4       | 7       | 7       |
+| Cells moved (control copies)            | 1,906 (none) | 26,491 (18,551) | 9,082 (4,059) | 5,353 (2,133) | 5,095 (2,097) |
+| Tile-steps moved (control copies)       | 5,693 (0) | 341,528 (227,775) | 91,868 (42,781) | 33,054 (14,462) | 25,142 (13,390) |
+| Groups with all three copies apart      | 3 of 51 | 47      | 43      | 25      | 24      |
+| Copy pairs whose boxes overlap          | 138 of 153 | 4    | 18      | 68      | 70      |
+| Register bits sharing a tile (of 1,450) | 12      | 1       | 15      | 12      | 11      |
+| Spread, mean and largest                | 2.5, 21.3 | 13.5, 33.4 | 12.4, 34.5 | 5.6, 27.6 | 5.4, 32.6 |
+| Demand, tile mean                       | 58.4    | 84.6    | 66.7    | 60.9    | 60.1    |
+| Demand, hottest 5 by 5 window           | 117.1   | 196.9   | 163.2   | 125.0   | 124.7   |
+| Router2 overused wires, iteration 1     | 79,863  | 104,857 | 85,135  | 81,330  | 81,122  |
+| Router2 overused wires, iteration 4     | 14,824  | 38,578  | 18,061  | 14,923  | 14,108  |
+| Routed                                  | 73 iterations | not run | stopped | 84 iterations | 72 iterations |
+
+The cells moved in M0 are those of rule 2. The routed clocks are listed below in MHz,
+with M4 seed 3, whose release placement was not routed without moves.
+
+| Clock (target) | M0 s1 | M3 s1 | M4 s1 | M4 s3 |
+|----------------|-------|-------|-------|-------|
+| link_in (100)  | 107.0 | 92.5  | 101.6 | 107.6 |
+| sdram (125)    | 76.0  | 96.6  | 87.7  | 75.3  |
+| core (90)      | 79.9  | 59.4  | 44.5  | 68.0  |
+| link_out (75)  | 98.2  | 97.9  | 99.3  | 114.9 |
+| ctrl (50)      | 70.8  | 58.0  | 74.9  | 54.4  |
+| failing endpoints | 235 | 446 | 466   | 546   |
+
+Hold is met on every clock of every routed run (worst 0.407 ns), `make cdc`
+passes 18 of 18 crossings on M0, M3 and both seeds of M4, and every image
+fits its flash slot (13.68 to 13.76 Mbit). M4 seed 3 moved 5,229 cells
+(1,954 copy cells), left 21 of 51 groups apart and 7 register bits in a
+shared tile. The copy check of every run fails, as it must while groups
+overlap: on M4 seed 1 with 81 failures, the overlapping pairs of the seven
+kept units (ingest mover, register file, SDRAM controller, sequencer, pass
+mover, staging, deframer), five small groups whose last cells found no place
+(board filters 3-5 and 9-11, the core to ctrl queue, the link monitor, the
+scrubber) and the 11 register bits.
+
+## What failed or was not checked
+
+- The copy regions rule is met on no routed run. The specification's three
+  regions per clock domain were not tried again (C1 shows why they do not
+  route), and the regions of each unit route only with the seven largest
+  units left as placed, because their copies lie interleaved tile by tile
+  and the legal moves that separate them raise the router's start overuse
+  by 31 % and leave it unconverged.
+- The core clock is lower with the moves on both routed seeds of M3 and M4
+  than on M0 seed 1, and on seed 1 through a counter whose LUTs move with
+  the drain copies. Seeds other than 1 and 3 were not run, and seed 3 was
+  not run without moves, so its timing has no baseline on this netlist.
+- M1 was judged from the written placement only, and its router figures
+  come from a router without clock constraints. M2 was stopped by hand at
+  iteration 28.
+- Regions for each group (`COPY_SCOPE=group`) moved fewer cells (60.5 mean
+  demand at a budget of 2,500, 57 failures against 82) but place the crossing
+  resets of a unit apart from its copies, so a patch could reach copy 0 of a
+  queue and copy 1 of its reset. They were not routed.
+- The unit testbenches and the top-level cases were not run, because the
+  changes touch the place-and-route flow only.
