@@ -69,17 +69,38 @@ module twiddle_rom #(
     // =======================================================================
     // Table
     // =======================================================================
-    reg  [DATA_WIDTH-1:0] data_4;
-    reg                   corrected_4;
-    reg                   uncorrectable_4;
+    function integer data_position(input integer index);
+        integer position;
+        integer count;
+        begin
+            data_position = 0;
+            count = 0;
+            for (position = 3; position < 2 * DATA_WIDTH + 8; position = position + 1)
+                if ((position & (position - 1)) != 0) begin
+                    if (count == index)
+                        data_position = position;
+                    count = count + 1;
+                end
+        end
+    endfunction
 
-    initial begin
-        corrected_4     = 1'b0;
-        uncorrectable_4 = 1'b0;
-    end
+    function [DATA_WIDTH-1:0] check_mask(input integer check);
+        integer index;
+        begin
+            for (index = 0; index < DATA_WIDTH; index = index + 1)
+                check_mask[index] = ((data_position(index) >> check) & 1) != 0;
+        end
+    endfunction
+
+    // data_4 and its flags are formed from the registers of cycle 4
+    wire [DATA_WIDTH-1:0] data_4;
+    wire                  corrected_4;
+    wire                  uncorrectable_4;
 
     generate
         if (BLOCK) begin : g_block
+            localparam HAMMING_WIDTH = WORD_WIDTH - DATA_WIDTH - 1;
+
             (* no_rw_check *)
             reg [WORD_WIDTH-1:0] table_words [0:WORDS-1];
             reg [WORD_WIDTH-1:0]   read_2;
@@ -96,15 +117,46 @@ module twiddle_rom #(
                 address_3 = {ADDRESS_BITS{1'b0}};
             end
 
-            wire [DATA_WIDTH-1:0] data;
-            wire [WORD_WIDTH-1:0] repaired;
-            wire                  single_error;
-            wire                  double_error;
+            // The check is split over the register of cycle 4. The syndrome
+            // and the parity of the word are registered, and the decoder
+            // then sees a word of zero data with the syndrome as its check
+            // bits, so only the bit select is left after the register. Data
+            // bit i sits at the i-th Hamming position from 3 up that is not
+            // a power of two, as in secded_encode.
+            wire [HAMMING_WIDTH-1:0] syndrome;
 
-            secded_decode #(.DATA_WIDTH(DATA_WIDTH)) u_decode (
-                .word(word_3), .data(data), .corrected_word(repaired),
-                .single_error(single_error), .double_error(double_error)
+            genvar check;
+            for (check = 0; check < HAMMING_WIDTH; check = check + 1) begin : g_syndrome
+                localparam [DATA_WIDTH-1:0] MASK = check_mask(check);
+                assign syndrome[check] = word_3[DATA_WIDTH + check] ^ (^(word_3[DATA_WIDTH-1:0] & MASK));
+            end
+
+            reg [WORD_WIDTH-1:0]    word_4;
+            reg [HAMMING_WIDTH-1:0] syndrome_4;
+            reg                     odd_4;
+            reg [ADDRESS_BITS-1:0]  address_4;
+
+            initial begin
+                word_4     = {WORD_WIDTH{1'b0}};
+                syndrome_4 = {HAMMING_WIDTH{1'b0}};
+                odd_4      = 1'b0;
+                address_4  = {ADDRESS_BITS{1'b0}};
+            end
+
+            wire [WORD_WIDTH-1:0] pattern = {odd_4 ^ (^syndrome_4), syndrome_4, {DATA_WIDTH{1'b0}}};
+            wire [WORD_WIDTH-1:0] flipped;
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [DATA_WIDTH-1:0] unused_data;
+            /* verilator lint_on UNUSEDSIGNAL */
+
+            secded_decode #(.DATA_WIDTH(DATA_WIDTH)) u_locate (
+                .word(pattern), .data(unused_data), .corrected_word(flipped),
+                .single_error(corrected_4), .double_error(uncorrectable_4)
             );
+
+            wire [WORD_WIDTH-1:0] repaired = word_4 ^ pattern ^ flipped;
+
+            assign data_4 = repaired[DATA_WIDTH-1:0];
 
             // The repaired word is registered and written back through the
             // second port a cycle after the check, so the decoder does not
@@ -112,17 +164,17 @@ module twiddle_rom #(
             // skipped when the read port samples the same word in the same
             // cycle, because that collision returns undefined data; the next
             // read of the word repairs it again.
-            reg                    repair_4;
-            reg [WORD_WIDTH-1:0]   repaired_4;
-            reg [ADDRESS_BITS-1:0] address_4;
+            reg                    repair_5;
+            reg [WORD_WIDTH-1:0]   repaired_5;
+            reg [ADDRESS_BITS-1:0] address_5;
 
             initial begin
-                repair_4   = 1'b0;
-                repaired_4 = {WORD_WIDTH{1'b0}};
-                address_4  = {ADDRESS_BITS{1'b0}};
+                repair_5   = 1'b0;
+                repaired_5 = {WORD_WIDTH{1'b0}};
+                address_5  = {ADDRESS_BITS{1'b0}};
             end
 
-            wire write_back = repair_4 & (address_1 != address_4);
+            wire write_back = repair_5 & (address_1 != address_5);
 
             always @(posedge clk)
                 if (en) begin
@@ -130,22 +182,19 @@ module twiddle_rom #(
                     address_3 <= address_2;
                     read_2    <= table_words[address_1];
                     if (write_back)
-                        table_words[address_4] <= repaired_4;
+                        table_words[address_5] <= repaired_5;
                 end
 
             always @(posedge clk)
                 if (en) begin
-                    repair_4   <= single_error;
-                    repaired_4 <= repaired;
+                    word_3     <= read_2;
+                    word_4     <= word_3;
+                    syndrome_4 <= syndrome;
+                    odd_4      <= ^word_3;
                     address_4  <= address_3;
-                end
-
-            always @(posedge clk)
-                if (en) begin
-                    word_3          <= read_2;
-                    data_4          <= data;
-                    corrected_4     <= single_error;
-                    uncorrectable_4 <= double_error;
+                    repair_5   <= corrected_4;
+                    repaired_5 <= repaired;
+                    address_5  <= address_4;
                 end
         end else begin : g_logic
             // Check bits are not needed in LUTs, where configuration
@@ -154,6 +203,7 @@ module twiddle_rom #(
             reg [WORD_WIDTH-1:0] table_words [0:WORDS-1];
             reg [DATA_WIDTH-1:0] read_2;
             reg [DATA_WIDTH-1:0] word_3;
+            reg [DATA_WIDTH-1:0] word_4;
 
             initial $readmemh(TABLE_FILE, table_words);
 
@@ -163,12 +213,14 @@ module twiddle_rom #(
 
             always @(posedge clk)
                 if (en) begin
-                    read_2          <= entry[DATA_WIDTH-1:0];
-                    word_3          <= read_2;
-                    data_4          <= word_3;
-                    corrected_4     <= 1'b0;
-                    uncorrectable_4 <= 1'b0;
+                    read_2 <= entry[DATA_WIDTH-1:0];
+                    word_3 <= read_2;
+                    word_4 <= word_3;
                 end
+
+            assign data_4          = word_4;
+            assign corrected_4     = 1'b0;
+            assign uncorrectable_4 = 1'b0;
         end
     endgenerate
 

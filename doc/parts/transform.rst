@@ -184,10 +184,14 @@ pair 1 a quarter of one.
 
 Tables of 128 words or more are in block RAM. A word is corrected on read, and
 a corrected word is written back through the second port, so the transform's
-own reads scrub every word once per line. The corrected word, its address and
-the repair flag are registered, and the write-back takes place one cycle
-after the check, so the decoder does not drive the block's pins. The
-write-back is skipped in a cycle when the read port samples the same word.
+own reads scrub every word once per line. The check is split over one
+register. The syndrome and the parity of the word are registered with the
+word, and the bit select, the correction and the flags follow from those
+registers in the next cycle, so the split adds no cycle to the table. The
+corrected word, its address and the repair flag are registered once more, and
+the write-back takes place one cycle after the check, so the decoder does not
+drive the block's pins. The write-back is skipped in a cycle when the read
+port samples the same word.
 A double error is flagged on table_error and on the lines that used the
 word. Smaller tables are LUT ROM, which the device's configuration
 scrubbing covers, and they keep no check bits. The coefficient is finished by one adder as (magnitude XOR invert) +
