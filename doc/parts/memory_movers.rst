@@ -799,6 +799,29 @@ path of each clock, so the paths of the pass and drain movers and of the
 buffers are known to be no slower than those figures, and on seed 2 they
 were not read separately.
 
+The pass mover's zeroing of missing samples was then moved behind its store
+register (section 3.3). mem_movers was placed and routed alone (``make -C
+tb/unit/mem_smoke ooc``) on the tree of commit 7253342 and on that of commit
+8f8ac9d. The figures are given below. On seed 2 before and seed 4 after the
+static placer had not converged after 17 and 49 minutes and was stopped, so
+those seeds give no figure.
+
+=======  ==========  ==========  ===============  ===============
+Seed     clk before  clk after   core_clk before  core_clk after
+=======  ==========  ==========  ===============  ===============
+1        162.7       160.5       155.2            163.4
+3        165.3       167.8       175.1            159.8
+4        162.3       \-          157.5            \-
+=======  ==========  ==========  ===============  ===============
+
+The store path is not among the worst paths of either tree, because the
+buffer's RAM is placed close to the pass mover out of context. The worst
+clk paths after the change run from the drain read buffer's crossing vote
+into a drain copy's flush (6.2 ns) and from an ingest copy's look register
+through the slot rules (6.0 ns), with about 4.5 ns of routing. The change
+is made for the engine, where the RAM and the store register sit far from
+the presence look-up.
+
 9 Verification
 ==============
 
