@@ -6,13 +6,13 @@
 Chirp-Scaling Engine: Floorplan
 =================================
 
-The engine is placed by nextpnr's static placer. ``make pnr`` keeps the
-control copies in regions by region constraints in a second placement and
-moves the register copies apart before routing (section 2.2). That flow has
-not finished a routed run of the engine, with regions for each clock domain
-or for each unit (section 2.3). The routed runs of the whole engine were
-placed without regions (``COPY_RULES=`` or ``COPY_RULES=tiles``), and the
-copy regions rule is not met on any routed run (section 2.5).
+The engine is placed by nextpnr's static placer. ``make pnr`` moves the
+control copies of each unit into regions cut from that placement, and the
+register copies apart, before routing (section 2.2). It routes, but leaves
+the four largest control units and three others as placed, so the copy
+regions rule is not met on any routed run (section 2.5 and
+runs/copy_regions.md). The release runs are placed without moves
+(``COPY_RULES=``).
 The die of the LFE5U-85F has logic tiles in columns 2 to 124 and rows 2 to
 93, block RAM rows at 22, 46, 70 and 82 and multiplier rows at 10, 34 and
 58. The SDRAM pads lie on the top and bottom rows, the input link on the
@@ -108,16 +108,28 @@ with the copy of that flip-flop, or with none.
 2.1 Regions
 -----------
 
-Each clock domain gets three regions for its control copies, one per copy.
-The copies of the sdram domain (movers and SDRAM controller), of the core
-domain (sequencer and scrubber), of the ctrl domain (register file and SPI
-port) and of the two link domains take part of the die each in a placement
-without regions, and that area is cut into three adjacent bands, so that
-each copy stays near its consumers. The area is the bounding box of the
-domain's copy cells without the outer 1 % of cells on each side. It is cut
-across its longer side at the first and second thirds of the copy cells,
-so each band holds as many copy cells as one copy has. The copy whose cells
-lie furthest to the low side gets the low band.
+Each control unit gets three regions, one per copy, cut from the placement
+that the seed already has (``COPY_SCOPE=unit``, the default). A unit is a
+group of copies together with the groups inside it, such as the crossing
+resets of a queue or the two sides of a buffer, and the netlist holds 19.
+The unit's area, the bounding box of its copy cells without the outer 1 %
+of cells on each side, is cut into three adjacent bands across one axis,
+and each band spans the whole unit on the other axis, so that no cell moves
+along it. The cut is placed where the fewest cell-tiles must move, with 8
+tiles charged for each copy cell that a band holds beyond the unit's own,
+because such a cell displaces other logic. A unit whose cheapest cut still
+moves more than ``COPY_BUDGET`` cell-tiles (2,500) keeps its placement,
+because the copies of the ingest mover, the register file, the SDRAM
+controller and the sequencer lie interleaved tile by tile, their cuts cost
+19,500 to 24,600 cell-tiles each, and with them moved router2 did not
+converge (runs/copy_regions.md, runs M1 to M4). Those units therefore fail
+rule 1 on every routed seed.
+
+``COPY_SCOPE=domain`` cuts three bands per clock domain instead, as the
+specification's rule asks, from the area of the domain's copy cells at the
+first and second thirds of its cells, and ``COPY_SCOPE=group`` cuts them per
+group. The domain regions of an earlier flow, which placed the engine a
+second time inside them, are listed below for seed 1.
 
 The regions of seed 1 on the netlist of commit 34dffe1 with the band rules
 of commit 939fc9f are listed below with the number of control copy cells
@@ -137,14 +149,10 @@ The units of the sdram domain sit in different parts of the die, so its
 area is the whole die and its bands are strips of its full height. The
 copies of each mover and of the SDRAM controller are then placed 60 to 70
 tiles apart, centre to centre, and every vote between them crosses most of
-the die (section 2.3). ``COPY_SCOPE=unit`` therefore cuts the regions of
-each unit from its own area by the same rules. A unit is a group of copies
-together with the groups inside it, such as the crossing resets of a queue
-or the two sides of a buffer, and the netlist holds 19. This departs from
-the three regions per clock domain of the specification, so ``domain``
-stays the default.
+the die (section 2.3). The unit regions depart from the three regions per
+clock domain of the specification for that reason.
 
-A band is made wide enough that its copy fills at most a quarter of the LUT
+In that earlier flow a band was made wide enough that its copy filled at most a quarter of the LUT
 and flip-flop sites in it (16 per tile), and at least 16 tiles wide and 16
 tiles across. Bands that would then run off the die are shifted back
 inside. Every flip-flop of a logic tile shares one clock and one set/reset
@@ -160,33 +168,27 @@ because with it seed 2 of the unit scope still did not finish legalising
 domain gave bands of no width, and the static placer stopped on an
 assertion (``placer_static.cc:916``).
 
-The regions are chosen anew on every seed from its own first placement.
-They are kept in ``bands.tsv`` in the folder of the seed, the regions and
-moves of the final placement in ``regions.tsv``, and the placement picture
+The regions are chosen anew on every seed from its own placement. The
+regions and moves are kept in ``regions.tsv`` in the folder of the seed, and
+the placement picture
 outlines the regions in red, green and blue for copies 0, 1 and 2.
 
 2.2 Placement with regions
 --------------------------
 
 With rule 1 in ``COPY_RULES`` (the default), ``make pnr`` places every
-seed twice in the steps below. Without it the engine is placed without
-regions, twice when the multiplier and memory groups are fixed (section 3).
+seed once, as the release flow does, and moves the copies before routing.
 
-1. The static placer places the engine without regions and the placement
-   is written out.
-2. ``flow/copy_regions.py`` runs on the written placement with no rule
-   applied (``--run``) and writes the regions to ``bands.tsv``.
-3. The engine is placed again from the netlist with the same seed.
-   ``flow/copy_constraints.py`` (``--pre-place``) creates the regions and
-   constrains every control copy cell to its region, so the
-   legaliser and the annealing refinement keep the copies inside and place
-   the other logic around them. The analytical phase of the static placer
-   takes no account of regions, and only its legaliser moves each copy
-   cell into its region.
-4. ``flow/copy_regions.py`` (``--pre-route``) takes the regions of step 2,
-   moves the few copy cells left outside, and applies rule 2.
+1. The static placer places the engine without regions, with the
+   multiplier and memory groups fixed (section 3).
+2. ``flow/copy_regions.py`` (``--pre-route``) cuts the bands of each unit
+   from that placement (section 2.1). Whole tiles of two copies that each
+   lie in the other's band trade places, nearest first, then rings of three
+   copies, and then single slices, so that no other logic moves.
+3. The steps below place the copy cells that no trade took, moving other
+   logic at most 10 tiles, and rule 2 is applied.
 
-The moves of step 4 work on whole slices, so that a LUT keeps the
+The moves of step 3 work on whole slices, so that a LUT keeps the
 flip-flop it feeds, in the order below.
 
 1. A cell of a second copy leaves a shared slice for a free site in its
@@ -416,7 +418,7 @@ columns, and spreads the blocks of a large memory along a full block RAM
 row. The buses between the parts of one group then run along a band a few
 rows tall, and routing converged on one seed in four (*Routability of the
 whole engine: split multiplier and memory groups*). ``make pnr`` therefore fixes these
-blocks before its second placement by the rules below, where a group's
+blocks before its placement by the rules below, where a group's
 centre is the mean position of the logic on its nets in the first
 placement.
 

@@ -67,14 +67,17 @@ Runs outside CI, each rebuilding its results from committed files:
 | `python3 tb/netlist/run.py` | synthesized transform and SDRAM controller against their RTL |
 | `make release`  | every run above except `spi-table` and `ooc-fft`, side by side, with `pnr` on seeds 1 to 4 without copy moves and `cdc` after it, about five hours (runs/release_1_0.md) |
 
-`make pnr` applies both copy rules with `COPY_RULES=regions,tiles`, which
-places each seed twice (*Chirp-Scaling Engine: Floorplan*, section 2), with
-three regions per clock domain, or per unit with `COPY_SCOPE=unit`. That
-flow has not yet finished a routed run, so the routed figures below were
-made with `COPY_RULES=` (no copy moves), as runs 13 and 14 of
-runs/pnr_eighth.md, the release run record and runs/pnr_ninth.md.
+`make pnr` applies both copy rules with `COPY_RULES=regions,tiles`: it
+places each seed once and then moves the copies of each control unit into
+three bands cut from that placement (`COPY_SCOPE=unit`), leaving as placed
+any unit whose cut would move more than `COPY_BUDGET` cell-tiles
+(*Chirp-Scaling Engine: Floorplan*, section 2). That flow routes, but the
+seven largest control units keep their interleaved copies and the clocks
+are lower (runs/copy_regions.md), so the routed figures below were made
+with `COPY_RULES=` (no copy moves), as the release run and
+runs/pnr_ninth.md and runs/pnr_tenth.md.
 
-Before its second placement, `make pnr` also fixes each multiplier group in
+Before its placement, `make pnr` also fixes each multiplier group in
 a whole DSP block and each memory of eight or more block RAMs on one run of
 neighbouring EBRs, beside the logic that a free first placement put on
 their nets (`BLOCK_KINDS`, *Chirp-Scaling Engine: Floorplan*, section 3).
@@ -124,8 +127,22 @@ testbench cases for both, written from the documents, fail on the release
 RTL and pass now. The netlist smoke test passes again through a back door
 into the three sequencer copies. The 17 top-level cases, coverage, the
 four-state run, the netlist smoke test and the upset campaigns were
-repeated on the current RTL, and the full-length run, the SPI table load,
-the image-quality run and the Murphi models were not (known issue 9).
+repeated on the RTL of 7e0b6ac, and the full-length run, the SPI table
+load, the image-quality run and the Murphi models were not (known issue 9).
+
+The tenth timing round (runs/pnr_tenth.md, runs 22 to 25) then changed the
+RTL for timing only. Each copy of the transform enables, the SDRAM
+controller's port registers and the staging view selects forms its next
+value through a LUT of its own, because synthesis had shared one LUT among
+the copies and the packer left the others loose, up to 155 tiles away. The
+controller's local reset is cut into 18 leaves, the sdram-core message
+queues have a triplicated input stage at their write side (one more sdram
+or core cycle for a message), the board reset filters take the pad sample
+into a register of their own (one more sdram cycle of assertion), and the
+twiddle ROM check is split over its register. On 24fc4a4 the lint, tool
+tests, unit testbenches, 17 top-level cases, `make postvoter` and
+`make tmr` pass, and the upset campaigns, coverage, the four-state run and
+the netlist smoke test were not repeated.
 
 ## Status
 
@@ -139,12 +156,12 @@ from the run records in `runs/`.
 | ISLR within 0.2 dB of the float reference    | worst difference 0.01 dB                      | 34dffe1 | met   |
 | Resolution within 3 %                        | worst difference 0.04 %                       | 34dffe1 | met   |
 | Seed expansion phase error (0.01 rad)        | 2.2e-5 rad                                    | 34dffe1 | met   |
-| RTL bit-exact with the model, short blocks   | 17 of 17 top-level cases exact at LOG2N 6 (`make coverage`, and CI) | 2dc5dfc | met   |
+| RTL bit-exact with the model, short blocks   | 17 of 17 top-level cases exact at LOG2N 6 (`make tb-top`, and CI) | 24fc4a4 | met   |
 | Every triplicated bit of the engine flipped in the top-level testbench | 12,750 copy bits in 96 one-copy batches, all masked, 66 not removed before the case ended; with the vote held in every copy all 12,612 bits of c0bde76 removed within 76 ns, at 4,365 LUTs (runs/fault_engine.md) | 2dc5dfc, c0bde76 | masked; removal missed |
 | Unit upset campaigns                         | 19 of 19 campaigns pass, 9,264 copy bits masked, 1,034 SECDED errors as required | 2dc5dfc | met for the units tested |
 | SECDED single errors corrected, doubles flagged | engine: 319 singles bit-exact, 10 of 16 doubles flagged and 6 never read | 2dc5dfc | met where read |
-| Single registers after voters                | 0 unlisted; 277 waived with their protection, 345 open (`make postvoter`) | 7e0b6ac | open rows listed |
-| Three live copies of every copy module in the engine netlist | 10 modules, fft_tmr_reg 918 instances in 305 groups (`make tmr`) | 7e0b6ac | met   |
+| Single registers after voters                | 0 unlisted; 192 waived with their protection, 342 open (`make postvoter`) | 24fc4a4 | open rows listed |
+| Three live copies of every copy module in the engine netlist | 10 modules, fft_tmr_reg 918 instances in 305 groups (`make tmr`) | 24fc4a4 | met   |
 | Planted faults caught by CI's checks         | 12 of 12 run (transform, framing, sequencer, drain mover, SDRAM scheduler, two constraints, synthesis script, two voter-table rows, lint waivers), row 10 listed as equivalent, each planted copy built first | 10c71d9, b63fb90 | met   |
 | Synthesized netlist matches RTL (units)      | transform, multiplier and SDRAM controller, 8 cases | 92cf551, 6c74005 | met for those units |
 | Line coverage of the RTL (90 %)              | 92.6 % of 3,627 lines, nothing excluded (`make coverage`) | 2dc5dfc | met   |
@@ -162,30 +179,30 @@ from the run records in `runs/`.
 | Block period 0.7 s                           | 700.000 ms pass 1 to pass 1 for blocks 1 to 3; passes 1 and 2 373.1 to 403.2 ms, drain 448.2 to 449.3 ms, input staging at most 2 of 4 lines | 34dffe1 | met, not repeated on the current RTL |
 | Take table loaded over SPI at 2.5 MHz        | whole table, normal case bit-exact (`make spi-table`, 2,552 s) | 34dffe1 | met   |
 | Murphi slot and scheduler models             | 1,644,530 and 399,788 states, 12 of 12 broken variants caught | 34dffe1 | met, two slots |
-| Whole device routed, every clock met         | run 21, all four seeds routed: link_in 97.6, 90.9, 109.8, 113.1; sdram 85.9, 99.8, 100.6, 100.0; core 71.1, 58.7, 79.4, 77.0 MHz; link_out and ctrl met (runs/pnr_ninth.md). Run 20 (e38cc89): core 93.3 MHz on seed 1, link_in 112.9 on seed 2. Best sdram: run 13 seed 1, 110.2 MHz (runs/pnr_eighth.md) | 7e0b6ac, e38cc89, a5ba26c | missed |
-| Hold, worst slack per clock                  | 0.327 to 0.407 ns on every clock of the four seeds of run 21, no negative endpoint, agreeing with nextpnr | 7e0b6ac | met   |
-| Routed crossing delays (`make cdc`)          | 18 of 18 checks within their bounds on all four seeds of runs 20 and 21, the board reset and SDRAM pins included | 7e0b6ac | met   |
-| Logic against the requirements' unit table   | 59,059 LUT equivalents in synthesis, 62,139 logic cells after packing (74.3 %); each unit in the table below | 7e0b6ac | estimates, see table |
-| EBR, multipliers, PLLs                       | 171 of 208, 96 of 156, 2 of 4                 | 7e0b6ac | within device |
-| Compressed image in the 16 Mbit flash slot   | 13,593,584 to 13,771,928 bits (run 21) | 7e0b6ac | met   |
-| Copies in separate regions after routing     | no routed run with the copy rules; without moves 44 or 45 of 46 region groups have an overlapping pair and 1,159 to 1,212 of 1,450 register bits share a tile (run 21) | 7e0b6ac | missed |
+| Whole device routed, every clock met         | run 25, all four seeds routed: link_in 104.8, 110.2, 98.2, 110.1; sdram 109.1, 105.2, 102.6, 89.6; core 84.2, 88.6, 83.6, 85.2 MHz; link_out and ctrl met (runs/pnr_tenth.md). Run 24 (29fa577): core 91.8 MHz on seed 1. Best sdram: run 24 seed 2, 111.4 MHz | 24fc4a4, 29fa577 | missed |
+| Hold, worst slack per clock                  | 0.327 to 0.407 ns on every clock of the four seeds of run 25, no negative endpoint, agreeing with nextpnr | 24fc4a4 | met   |
+| Routed crossing delays (`make cdc`)          | 18 of 18 checks within their bounds on the four seeds of runs 22, 24 and 25, the board reset and SDRAM pins included | 24fc4a4 | met   |
+| Logic against the requirements' unit table   | 60,272 LUT equivalents in synthesis, 63,392 logic cells after packing (75.8 %); each unit in the table below | 24fc4a4 | estimates, see table |
+| EBR, multipliers, PLLs                       | 171 of 208, 96 of 156, 2 of 4                 | 24fc4a4 | within device |
+| Compressed image in the 16 Mbit flash slot   | 13,653,400 to 13,767,464 bits (run 25) | 24fc4a4 | met   |
+| Copies in separate regions after routing     | with the copy moves of `make pnr` (run 25 seed 6) 81 failures of the copy check, 5 register bits in a shared tile, the seven largest control units left as placed; without moves 1,176 of 1,450 register bits share a tile (run 25 seed 2) | 24fc4a4 | missed |
 
 The logic of each unit, from `make units` on the synthesized engine of
-7e0b6ac, is listed below against the estimates of the requirements' unit
+24fc4a4, is listed below against the estimates of the requirements' unit
 table. A LUT equivalent counts a LUT4 as one, a carry cell as two and a
 16 by 4 RAM as six. The estimates are not targets.
 
 | Unit (requirements' line)                   | LUT eq. | Estimate | FF     | EBR | Reason for the difference |
 |---------------------------------------------|---------|----------|--------|-----|---------------------------|
-| Input link receiver, deframer, CRC          | 3,227   | 1,500    | 1,861  | 16  | framer, staging pointers, header view and clock-loss monitor held in three voted copies with one synchronizer per copy, each copy loaded through a LUT of its own so that the packer keeps it beside its logic |
-| SDRAM controller, tiled addressing          | 4,033   | 3,600    | 2,263  | 0   | three controller copies with registered ports and 16-word write queues |
-| Transpose tile buffers                      | 8,022   | 2,400    | 4,409  | 40  | the line counts here include the three movers' triplicated slot rules and walks (ingest about 4,900), which the estimate leaves to the address generators, and the presence map with SECDED |
-| 4,096-point streaming FFT/IFFT (4)          | 24,485  | 24,000   | 21,569 | 78  | within 2 % |
-| Phase generator and applier (2)             | 5,888   | 6,400    | 6,237  | 20  | within the line |
-| Output formatter and link transmitter       | 34      | 1,500    | 62     | 0   | most of its cells are named after top-level nets and fall under Other |
-| Triplicated sequencer, registers, scrubber  | 5,386   | 5,400    | 4,204  | 0   | within the line |
-| Other (pass control and readers, exponent sets, output buffer, four triplicated crossings, counters, resets) | 7,984 | - | 5,232 | 17 | not in the table |
-| Total                                       | 59,059  | 44,800   | 45,837 | 171 | nextpnr packs 62,139 logic cells (74.3 %) |
+| Input link receiver, deframer, CRC          | 3,140   | 1,500    | 1,870  | 16  | framer, staging pointers, header view and clock-loss monitor held in three voted copies with one synchronizer per copy, each copy loaded through a LUT of its own so that the packer keeps it beside its logic |
+| SDRAM controller, tiled addressing          | 4,239   | 3,600    | 2,308  | 0   | three controller copies with registered ports, each voting the movers' requests itself, and 16-word write queues |
+| Transpose tile buffers                      | 8,372   | 2,400    | 4,511  | 40  | the line counts here include the three movers' triplicated slot rules and walks (ingest about 4,900), which the estimate leaves to the address generators, and the presence map with SECDED |
+| 4,096-point streaming FFT/IFFT (4)          | 24,997  | 24,000   | 21,729 | 78  | within 5 %, each enable copy voting for itself |
+| Phase generator and applier (2)             | 5,877   | 6,400    | 6,237  | 20  | within the line |
+| Output formatter and link transmitter       | 41      | 1,500    | 66     | 0   | most of its cells are named after top-level nets and fall under Other |
+| Triplicated sequencer, registers, scrubber  | 5,478   | 5,400    | 4,205  | 0   | within 2 % |
+| Other (pass control and readers, exponent sets, output buffer, four triplicated crossings, counters, resets) | 8,128 | - | 5,351 | 17 | not in the table |
+| Total                                       | 60,272  | 44,800   | 46,277 | 171 | nextpnr packs 63,392 logic cells (75.8 %) |
 
 ## Known issues
 
@@ -193,77 +210,60 @@ Each item is a missed target, a failing test or a part not yet built, with
 its reason.
 
 1. **Whole-device timing is not met.** The sdram clock (125 MHz) is
-   missed on every routed seed and the core clock (90 MHz) on every seed
-   but one, and link_in (100 MHz) is met on two of the four seeds of the
-   last run. After the release, the
-   timing round of runs/pnr_ninth.md (runs 18 to 21) found that copies 0
-   and 1 of every lin_triple group were left as loose flip-flops, because
-   only one copy could be packed with the shared next-value LUT, and were
-   placed 28 to 73 tiles from their logic. With a LUT per copy (e38cc89)
-   run 20 reached link_in 89.8 to 112.9, sdram 91.0 to 104.3 and core 78.7
-   to 93.3 MHz, seed 1 meeting core. On the current RTL (run 21, 7e0b6ac)
-   link_in meets 100 MHz on seeds 3 and 4 (109.8 and 113.1) and reaches
-   97.6 and 90.9 on the others, sdram reaches 85.9 to 100.6 and core 58.7
-   to 79.4 MHz. The core paths that fail in run 21 are other than those of
-   run 20 (pass 3's transform enable into its stages, the azimuth
-   transform, the crossing flags into the sequencer lanes), and some 1-bit
-   copies of the transform enables and sequencer flags lie 20 to 68 tiles
-   from their peers, which was not examined further. The sdram groups (the
-   controller's queue write enable, the staging's header multiplexer, the
-   movers' message word into the core queue) were not changed in this
-   round. The best figures per clock are link_in 113.1 (run 21 seed 4),
-   sdram 110.2 (run 13 seed 1, a5ba26c) and core 93.3 MHz (run 20 seed 1).
-   Hold is met on every clock.
-2. **Routing converged on every seed of the last four runs, but on three
-   of four at the release.** The static placer's legaliser splits
-   multiplier groups along the full middle multiplier row and large
-   memories along full block RAM rows (runs/route_study.md). With those
-   groups fixed before placement, the default of `make pnr` since d560401,
-   three seeds in four routed at the release, and all sixteen seeds of
-   runs 18 to 21 routed in 51 to 147 router2 iterations. Four runs are not
-   proof that every seed routes. Without the fixed groups one seed in four
-   routed (runs 13, 14 and the release run on 34dffe1).
+   missed on every routed seed, the core clock (90 MHz) on every seed of
+   the last run, and link_in (100 MHz) on one of its four seeds. The timing
+   round of runs/pnr_tenth.md (runs 22 to 25) found that most failing
+   groups ended at copy flip-flops left without a LUT of their own, because
+   synthesis shared one next-value LUT among the copies and the packer
+   paired it with one of them only: the stage enables of every transform
+   (up to 155 tiles from their driver), the SDRAM controller's port
+   registers and the staging view selects, as the lin_triple copies before
+   them. With a LUT per copy, a reset tree in the controller and a stage
+   at the write side of the sdram-core queues, run 25 (24fc4a4) reached
+   link_in 98.2 to 110.2, sdram 89.6 to 109.1 and core 83.6 to 88.6 MHz,
+   its four seeds closer together than any run before, and seed 1 of run
+   24 met the core clock (91.8 MHz). The groups left are the controller's
+   queue write enable, formed and voted in one cycle with two long routes
+   (-3.57 ns, run 24 seed 1), the staging view select vote into the header
+   view (-3.16 ns, run 25 seed 4), the pass 1 and 2 advance decided from
+   the read buffer's take (-3.85 ns, run 24 seed 2), and the movers' local
+   reset stages into the ingest and pass movers. The best figures per
+   clock are link_in 121.7 (run 22 seed 1), sdram 111.4 (run 24 seed 2)
+   and core 93.3 MHz (run 20 seed 1). Hold is met on every clock.
+2. **Routing does not converge on every seed.** With the multiplier and
+   memory groups fixed before placement (runs/route_study.md), 31 of the 32
+   release-flow seeds of runs 18 to 25 routed, in 51 to 147 router2
+   iterations. Seed 1 of run 23 (7915ed6) did not: its overuse fell to 336
+   wires by iteration 40 and rose to 22,197 by the 90-minute time-out
+   (runs/pnr_tenth.md). Without the fixed groups one seed in four routed
+   (runs 13, 14 and the release run on 34dffe1).
 3. **The copies are not in separate regions on a routed run.** The three
-   copies of each control unit must lie in three disjoint regions (three
-   bands per clock domain), and no two copies of a register bit may share a
-   logic tile (*Chirp-Scaling Engine: Specification*, section 9). nextpnr's
-   static placer does not honour region constraints well on this engine, so
-   three flows were tried (*Chirp-Scaling Engine: Floorplan*, section 2).
-   Moving the copies into their bands after placement by legal swaps
-   (2dd1320) left both rules met on the placement of b92ee6a, but router2
-   began at 166,471 overused wires against 96,610 and had not finished its
-   second iteration after 45 minutes. Re-optimising a moved placement inside
-   nextpnr is not possible (a reloaded design keeps its placed cells, and SA
-   moves only unplaced ones). Placing a second time with the copies
-   constrained to their bands (a75e1b4) began routing at 111,881 overused
-   wires on 8d174c7 but had 35,154 left after 35 minutes, and on the current
-   netlist the second placement did not finish legalising in 19 minutes. The
-   tile rule alone moved about 2,100 register copies apart on each seed of
-   run 11 (2 to 22 left in a shared tile), but that run did not route (item
-   2). With the fixed multiplier and memory groups, on the netlist of
-   34dffe1 (runs/copy_regions.md):
-   - the domain regions did not legalise on seed 3, where the link_out
-     bands were 2 by 3 tiles. A copy flip-flop needs a tile whose
-     flip-flops share its clock and reset, and the legaliser, which by
-     nextpnr's source never gives up a placed site, did not finish. Bands
-     are now at least 16 tiles each way (939fc9f);
-   - seed 1 legalised, but the sdram bands span the die, the copies of the
-     movers and the controller lay 60 to 70 tiles apart, and router2 still
-     had 37,538 overused wires at the time-out;
-   - regions cut per unit (`COPY_SCOPE=unit`) legalised seeds 1 and 3 and
-     fell to 8,729 and 5,102 overused wires, then rose again to about
-     27,500 at the time-out. Seed 2 did not legalise in 25 minutes;
-   - the tile rule alone (`COPY_RULES=tiles`) routed seed 1 and left 16 of
-     1,450 register bits sharing a tile, with rule 1 unmet (117 of 126
-     pairs overlap).
-   The default of `make pnr` is the two-placement flow with domain regions,
-   which has not finished a routed run. Regions per unit came closer to
-   routing than the specification's three regions per clock domain, but
-   using them would need a change of the specification.
-4. **Logic use is over the requirements' estimates** (59,059 LUT
-   equivalents, 62,139 logic cells after packing, 74.3 % of the device,
-   7e0b6ac; table above). The transforms, phase units and control copies are
-   within their lines. The memory movers take 8,022 against 2,400, because
+   copies of each control unit must lie in three disjoint regions, a few
+   per clock domain, and no two copies of a register bit may share a logic
+   tile (*Chirp-Scaling Engine: Specification*, section 9). nextpnr's
+   static placer does not converge with region constraints on this
+   engine, so `make pnr` now places once and moves the copies of each unit
+   into three bands cut from that placement by legal tile and slice trades
+   (*Chirp-Scaling Engine: Floorplan*, section 2; runs/copy_regions.md, runs
+   M0 to M4). In the release placement the copies of the ingest mover, the
+   register file, the SDRAM controller and the sequencer lie interleaved
+   tile by tile, and separating them needs 19,500 to 24,600 cell-tiles of
+   moves each. With every unit moved, router2 began at 31 % more overused
+   wires and did not converge, so units whose cut costs more than 2,500
+   cell-tiles (seven of 19) keep their placement and fail rule 1. With that
+   limit the flow routed seeds 1 and 3 of 7253342 and seed 6 of 24fc4a4,
+   with 24 and 21 of 51 groups apart and 5 to 11 register bits in a shared
+   tile, but the clocks fell (core 44.5 and 68.0 MHz on 7253342, sdram 60.3
+   on seed 6 of 24fc4a4), partly through a pass-mover counter whose LUTs
+   move with the drain copies. Seed 5 of 24fc4a4 had not converged at
+   iteration 75. The specification's regions per clock domain put the
+   sdram copies 60 to 70 tiles apart and did not route (run C1). The
+   release runs are placed without moves, where 1,176 of 1,450 register
+   bits share a tile (run 25 seed 2).
+4. **Logic use is over the requirements' estimates** (60,272 LUT
+   equivalents, 63,392 logic cells after packing, 75.8 % of the device,
+   24fc4a4; table above). The transforms, phase units and control copies are
+   within their lines. The memory movers take 8,372 against 2,400, because
    the triplicated slot rules and walks of the three movers are counted
    there (the ingest mover alone about 4,900); the input link and the
    controller grew with their copies, and the input link's copies take
@@ -272,8 +272,8 @@ its reason.
    estimates, and none of the movers' rules was found removable without
    losing the masking of a single upset.
 5. **Single control registers after voters remain.** `make postvoter` lists
-   345 registers in open rows of `flow/postvoter_waivers.tsv` (netlist of
-   7e0b6ac): the message words and valid bits held in the movers, the
+   342 registers in open rows of `flow/postvoter_waivers.tsv` (netlist of
+   24fc4a4): the message words and valid bits held in the movers, the
    event counts on the source side of the register file, the transforms'
    per-stage `ahead` registers, the presence map write, the pass read
    pipeline, the ingest tag, the drain read buffer, the pass credit
@@ -322,12 +322,16 @@ its reason.
    transform alone out of context (`make ooc-fft`, 92cf551) were not run
    on the RTL of 7e0b6ac. The 17 top-level cases, coverage, the four-state
    run, the netlist smoke test and the upset campaigns were (status
-   table).
+   table). On the RTL of 24fc4a4 (runs/pnr_tenth.md) only the 17 top-level
+   cases, the unit testbenches, `make postvoter` and `make tmr` were run,
+   and CI's short engine upset subset runs on every landing. The status
+   table's figures for coverage, the four-state run, the netlist smoke
+   test and the upset campaigns therefore come from 7e0b6ac.
 10. **The netlist smoke test loads the take table through a back door.**
     The back door now forces the head registers inside the three sequencer
     copies and the crossing's data register, found by a rule on the
     netlist that stops on anything else (runs/netlist_backdoor.md), and the
-    test passed on the netlist of the current RTL. The load through the
+    test passed on the netlist of 7e0b6ac. The load through the
     netlist's own SPI port (`NETLIST_TABLE=spi`, about 3.5 hours) has not
     finished a run (runs/release_checks.md).
 11. **The SDRAM budgets rest on assumed figures.** The margins of the
@@ -338,10 +342,15 @@ its reason.
     banks is unmeasured. Hold is computed with the global clock arrival
     taken as zero, as nextpnr takes it. sdram_core keeps the old capture
     registers as one stage of the read latency of 11.
-12. **The controller with the movers misses its out-of-context clock on one
-    seed** (clk 166.5, 166.6 and 161.6 MHz against 166, core_clk 146.7 to
-    164.5 against 120, 4c4f2d8). The worst clk paths lie in the ingest
-    copies' slot rules (6 LUT levels).
+12. **The controller and the movers miss their out-of-context clock on
+    some seeds.** With the changes of runs/pnr_tenth.md the controller core
+    alone reaches 155.5 to 177.8 MHz on six seeds against 166 (four meet
+    it), and the controller with the movers 160.5 and 167.8 MHz on seeds 1
+    and 3 (core_clk 163.4 and 159.8 against 120), where the static placer
+    did not finish seeds 2 and 4 (*Chirp-Scaling Engine: SDRAM Controller*
+    and *Memory Movers*, timing sections). The worst clk paths are the drain
+    read buffer's vote into a drain copy's flush and the ingest copies' slot
+    rules.
 13. **The Murphi slot model covers two slots.** It now uses the RTL's
     message set (1,644,530 states, 9283e7d), but three slots did not finish
     in 5 minutes (over 8.4 million states), and it assumes that a table load
@@ -387,8 +396,8 @@ its reason.
 20. **Smaller gaps in the checks.** The full-length testbench and its
     report read the counters 0x40 to 0x4D only, so SEQUENCE_ERRORS is
     checked in the 17 top-level cases but not in `make full`. The copy
-    placement check now groups the board reset filters by domain (six
-    groups of three), but no routed run has been checked with it. The copy
+    placement check groups the board reset filters by domain (six groups
+    of three), as on the routed runs of runs/pnr_tenth.md. The copy
     name pattern of the upset campaigns (`TMR_COPIES`) still matches only
     copies 0 to 2, so the board reset filters 3 to 18 are left out of the
     engine campaign.
