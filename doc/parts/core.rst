@@ -156,8 +156,9 @@ transform votes the three itself (*Chirp-Scaling Engine: Streaming
 Transform*, section 3.6). The reader, the phase units and the transforms
 take it there as en_ahead and register it once more for each group of their
 own, and the engine registers it for the routing of the aligned sample, the
-store and the exponent sets. Every register is three copies and a voter, and
-the vote of each copy enables its own group of at most about 300 pins, so no
+store and the exponent sets. Every register is three copies, voted where
+it is used (by each copy of the transform groups, which take the three
+unvoted), and the vote of each copy enables its own group of at most about 300 pins, so no
 voted enable net spans a whole transform. All copies hold the same value in
 every cycle, and none is reset by the pipeline reset. The registers are
 listed below with the input pins that their votes drive in the synthesized

@@ -255,7 +255,7 @@ unvoted, and every flip-flop copy of a group register votes the three itself
 own, which the packer places in the slice of its flip-flop. With one vote
 shared by every group, the packer kept one copy beside that LUT and left the
 others as loose flip-flops fed through the slice bypass. In the full-device
-run of commit 7253342 on seed 2, fifteen such copies sat about 155 tiles from
+run 21 (7e0b6ac) on seed 2, fifteen such copies sat about 155 tiles from
 that LUT, and their route of 15.1 ns held the core clock to 58.7 MHz.
 
 The groups and their loads at LOG2N = 12 are listed below, counted as the
