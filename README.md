@@ -255,8 +255,8 @@ its reason.
    with 24 and 21 of 51 groups apart and 5 to 11 register bits in a shared
    tile, but the clocks fell (core 44.5 and 68.0 MHz on 7253342, sdram 60.3
    on seed 6 of 24fc4a4), partly through a pass-mover counter whose LUTs
-   move with the drain copies. Seed 5 of 24fc4a4 had not converged at
-   iteration 75. The specification's regions per clock domain put the
+   move with the drain copies. Seed 5 of 24fc4a4 did not route (21,993
+   overused wires at the time-out). The specification's regions per clock domain put the
    sdram copies 60 to 70 tiles apart and did not route (run C1). The
    release runs are placed without moves, where 1,176 of 1,450 register
    bits share a tile (run 25 seed 2).

@@ -102,8 +102,9 @@ met (worst 0.327 ns, core, seed 3), `make cdc` passes 18 of 18 on seeds 1
 to 4 and 6, and the images are 13.65 to 13.85 Mbit. nextpnr packs 63,392
 logic cells (75.8 %). Seed 6 with the copy moves routed in 148 iterations,
 with 81 failures of the copy check (5 register bits sharing a tile) and the
-sdram clock at 60.3 MHz. Seed 5 with the copy moves had 14,510 overused
-wires at iteration 75 when this record was written.
+sdram clock at 60.3 MHz. Seed 5 with the copy moves did not route: router2
+still had 21,993 overused wires at iteration 106 when the 90-minute
+time-out stopped it.
 
 The worst paths of run 25 are:
 
