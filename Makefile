@@ -91,7 +91,7 @@ TMR_COPIES := ^(.*?)(?:copy\[|lane\[|u_copy_|copy_)([012abc])\b
 
 # Engine upsets, a drawn subset of the campaign below
 fault-engine-short: $(BUILD)/model/csar_model
-	$(MAKE) -C tb/fault engine-short BUILD=$(abspath $(BUILD))/fault MODEL=$(abspath $(BUILD))/model/csar_model JOBS=4 TMR_COPIES='$(TMR_COPIES)'
+	$(MAKE) -C tb/fault engine-short BUILD=$(abspath $(BUILD))/fault MODEL=$(abspath $(BUILD))/model/csar_model JOBS=$(JOBS) TMR_COPIES='$(TMR_COPIES)'
 
 # ===========================================================================
 # Full-size runs, outside CI
