@@ -255,6 +255,11 @@ BLOCK_SMALLEST_MEMORY ?= 8
 
 pnr: $(addprefix pnr-seed,$(SEEDS))
 
+# router2 also rips up the arcs that fail their slack (--tmg-ripup), which
+# removed most of the detours on the failing paths of run 25 (runs/pnr_eleventh.md).
+# On a seed that cannot meet its clocks it does so for 1,500 iterations before
+# the overuse is routed out, about an hour on a loaded machine.
+
 # A seed whose routing does not converge is stopped and fails (status 124)
 PNR_TIMEOUT ?= 5400
 
@@ -272,7 +277,7 @@ pnr-seed%: $(BUILD)/synth/engine.json
 	COPY_RULES=$(COPY_RULES) COPY_SCOPE=$(COPY_SCOPE) COPY_BUDGET=$(COPY_BUDGET) \
 	BLOCK_GROUPS=$(BUILD)/pnr/seed$*/block_groups.tsv \
 	timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf constraints/engine.lpf \
-	    --placer static --router router2 --seed $* \
+	    --placer static --router router2 --tmg-ripup --seed $* \
 	    $(if $(BLOCK_KINDS),--pre-place flow/block_place.py) \
 	    --pre-route flow/copy_regions.py --pre-route flow/dump_placement.py \
 	    --textcfg $(BUILD)/pnr/seed$*/engine.config --write $(BUILD)/pnr/seed$*/routed.json \
