@@ -27,23 +27,23 @@ module sdram_control #(
 
     output wire [47:0]        link,
 
-    output wire [1:0]         write_enable,
-    output wire [7:0]         write_address,
+    output wire [29:0]        queue_write,
     output wire [7:0]         read_address,
     output wire [1:0]         popped,
-    output wire               write_select,
+    output wire [2:0]         write_select,
     output wire [20:0]        out
 );
 
-    localparam STATE_BITS = 12 * LOG2N + 238 + 3 * READ_LATENCY;
-    localparam PORT_BITS  = 2 + 8 + 8 + 2 + 1 + 21;
+    localparam STATE_BITS = 12 * LOG2N + 240 + 3 * READ_LATENCY;
+    localparam PORT_BITS  = 8 + 2 + 21;
 
     wire [STATE_BITS-1:0] state [0:2];
     wire [PORT_BITS-1:0]  ports [0:2];
 
     // Each copy registers its own copy of the push strobes and read credits.
     // The port registers are voted with the rest of the state, so one bad
-    // strobe adds or drops no word.
+    // strobe adds or drops no word. The queue writes and the write select
+    // leave unvoted, and the core votes them beside the queues.
     genvar k;
     generate
         for (k = 0; k < 3; k = k + 1) begin : copy
@@ -51,7 +51,6 @@ module sdram_control #(
             wire [7:0]  copy_write_address;
             wire [7:0]  copy_read_address;
             wire [1:0]  copy_popped;
-            wire        copy_write_select;
             wire [20:0] copy_out;
 
             sdram_copy #(
@@ -83,12 +82,12 @@ module sdram_control #(
                 .write_address (copy_write_address),
                 .read_address  (copy_read_address),
                 .popped        (copy_popped),
-                .write_select  (copy_write_select),
+                .write_select  (write_select[k]),
                 .out           (copy_out)
             );
 
-            assign ports[k] = {copy_write_enable, copy_write_address, copy_read_address, copy_popped,
-                               copy_write_select, copy_out};
+            assign queue_write[10*k +: 10] = {copy_write_enable, copy_write_address};
+            assign ports[k]                = {copy_read_address, copy_popped, copy_out};
         end
     endgenerate
 
@@ -104,7 +103,7 @@ module sdram_control #(
         .y (voted)
     );
 
-    assign {write_enable, write_address, read_address, popped, write_select, out} = voted;
+    assign {read_address, popped, out} = voted;
 
 endmodule
 

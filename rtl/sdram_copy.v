@@ -18,7 +18,7 @@ module sdram_copy #(
     parameter T_MRD            = 2,
     parameter READ_TO_WRITE    = 5,
     parameter PASS_RUN         = 8,
-    parameter STATE_BITS       = 12 * LOG2N + 238 + 3 * READ_LATENCY
+    parameter STATE_BITS       = 12 * LOG2N + 240 + 3 * READ_LATENCY
 ) (
     input  wire                  clk,
     input  wire                  rst,
@@ -45,7 +45,7 @@ module sdram_copy #(
 
     localparam WALK_BITS  = 2 * LOG2N;
     localparam SCHED_BITS = 182 + 3 * READ_LATENCY;
-    localparam PORT_BITS  = 4 * LOG2N + 56;
+    localparam PORT_BITS  = 4 * LOG2N + 58;
     localparam PORT_BASE  = SCHED_BITS + 4 * WALK_BITS;
 
     // Vote
@@ -98,7 +98,9 @@ module sdram_copy #(
     // =======================================================================
     // Everything the movers send is registered here first, and the walk
     // generators and the scheduler see only these registers. Each write
-    // port has a 16-word queue whose pointers are kept here.
+    // port has a 16-word queue whose pointers are kept here. The queue
+    // writes a pushed word two cycles after the push register (late), so
+    // the word is counted a cycle after the tail moves.
     wire [3:0]         request_q;
     wire [7:0]         slot_q;
     wire [3:0]         range_q;
@@ -111,9 +113,10 @@ module sdram_copy #(
     wire [7:0]         tail_q;
     wire [9:0]         count_q;
     wire [1:0]         filled_q;
+    wire [1:0]         late_q;
 
     assign {request_q, slot_q, range_q, index_q, flush_q, accept_q, push_q, credit_q,
-            head_q, tail_q, count_q, filled_q} = voted[PORT_BASE +: PORT_BITS];
+            head_q, tail_q, count_q, filled_q, late_q} = voted[PORT_BASE +: PORT_BITS];
 
     // Walk address generators
     wire [3:0]  walk_ready;
@@ -156,6 +159,7 @@ module sdram_copy #(
     wire [1:0] read_valid;
     wire [1:0] read_last;
     wire [3:0] engaged;
+    wire       write_select_d;
 
     sdram_sched #(
         .READ_LATENCY     (READ_LATENCY),
@@ -171,24 +175,24 @@ module sdram_copy #(
         .READ_TO_WRITE    (READ_TO_WRITE),
         .PASS_RUN         (PASS_RUN)
     ) scheduler (
-        .state_q      (voted[SCHED_BITS-1:0]),
-        .state_d      (next[SCHED_BITS-1:0]),
-        .offer_valid  (offer_valid),
-        .offer_bank   (offer_bank),
-        .offer_row    (offer_row),
-        .offer_range  (offer_range),
-        .offer_fixed  (offer_fixed),
-        .offer_last   (offer_last),
-        .take         (take),
-        .write_valid  (write_valid),
-        .write_ready  (write_ready),
-        .read_credit  (credit_q),
-        .flush        (flush_q),
-        .read_valid   (read_valid),
-        .read_last    (read_last),
-        .engaged      (engaged),
-        .write_select (write_select),
-        .out_d        (out_next)
+        .state_q        (voted[SCHED_BITS-1:0]),
+        .state_d        (next[SCHED_BITS-1:0]),
+        .offer_valid    (offer_valid),
+        .offer_bank     (offer_bank),
+        .offer_row      (offer_row),
+        .offer_range    (offer_range),
+        .offer_fixed    (offer_fixed),
+        .offer_last     (offer_last),
+        .take           (take),
+        .write_valid    (write_valid),
+        .write_ready    (write_ready),
+        .read_credit    (credit_q),
+        .flush          (flush_q),
+        .read_valid     (read_valid),
+        .read_last      (read_last),
+        .engaged        (engaged),
+        .write_select_d (write_select_d),
+        .out_d          (out_next)
     );
 
     wire [3:0] idle = ~offer_valid & ~engaged;
@@ -233,9 +237,9 @@ module sdram_copy #(
 
             head_d[4*q +: 4]  = pop[q] ? head_more : head_q[4*q +: 4];
             tail_d[4*q +: 4]  = push[q] ? tail_more : tail_q[4*q +: 4];
-            count_d[5*q +: 5] = (push[q] && !pop[q]) ? count_more
-                              : (!push[q] && pop[q]) ? count_less : count_q[5*q +: 5];
-            filled_d[q]       = push[q] || count_q[5*q+1 +: 4] != 4'd0 || (count_q[5*q] && !pop[q]);
+            count_d[5*q +: 5] = (late_q[q] && !pop[q]) ? count_more
+                              : (!late_q[q] && pop[q]) ? count_less : count_q[5*q +: 5];
+            filled_d[q]       = late_q[q] || count_q[5*q+1 +: 4] != 4'd0 || (count_q[5*q] && !pop[q]);
             if (write_flush[q]) begin
                 head_d[4*q +: 4]  = 4'd0;
                 tail_d[4*q +: 4]  = 4'd0;
@@ -247,14 +251,17 @@ module sdram_copy #(
 
     assign next[PORT_BASE +: PORT_BITS] = {walk_request, walk_slot, walk_range, walk_index, flush,
                                            accept_d, write_push, read_credit, head_d, tail_d, count_d,
-                                           filled_d};
+                                           filled_d, push};
 
     // The queue pointers leave from this copy's own registers, because the
     // queue votes the three copies anyway and a second vote here would
-    // lengthen the read of the LUT RAM
-    assign write_enable  = push;
-    assign write_address = state[PORT_BASE + 12 +: 8];
-    assign read_address  = state[PORT_BASE + 20 +: 8];
+    // lengthen the read of the LUT RAM. The write enable is a register of
+    // its own, loaded with the next cycle's push.
+    reg [1:0] queue_push;
+
+    assign write_enable  = queue_push;
+    assign write_address = state[PORT_BASE + 14 +: 8];
+    assign read_address  = state[PORT_BASE + 22 +: 8];
     assign popped        = pop;
 
     // =======================================================================
@@ -265,12 +272,13 @@ module sdram_copy #(
     // reaches the mover as the answer to it. Write done is taken from the
     // command register a cycle late, beside the parity check of its word.
     reg  [22:0] command;
+    reg         select_out;
     reg  [1:0]  write_done;
     reg  [3:0]  idle_out;
     reg  [1:0]  read_valid_out;
     reg  [1:0]  read_last_out;
     reg  [1:0]  credit_out;
-    wire [3:0]  own_accept = state[PORT_BASE + 32 +: 4];
+    wire [3:0]  own_accept = state[PORT_BASE + 34 +: 4];
 
     // =======================================================================
     // Local resets
@@ -339,10 +347,15 @@ module sdram_copy #(
 
     // Command and port outputs
     always @(posedge clk or posedge leaf[13])
-        if (leaf[13])
-            command <= 23'd0;
-        else
-            command <= out_next;
+        if (leaf[13]) begin
+            command    <= 23'd0;
+            select_out <= 1'b0;
+            queue_push <= 2'b00;
+        end else begin
+            command    <= out_next;
+            select_out <= write_select_d;
+            queue_push <= write_push & ~{flush[3], flush[0]};
+        end
 
     always @(posedge clk or posedge leaf[14]) begin
         if (leaf[14]) begin
@@ -365,25 +378,25 @@ module sdram_copy #(
     // toggle, so they take no reset.
     wire [PORT_BITS-1:0] port_state;
     wire [PORT_BITS-1:0] port_next = next[PORT_BASE +: PORT_BITS];
-    reg  [19:0]          queue_low;
+    reg  [21:0]          queue_low;
     reg  [19:0]          queue_high;
     reg  [4*LOG2N+11:0]  walk_words;
     reg  [3:0]           request_toggles;
 
     always @(posedge clk or posedge leaf[15])
         if (leaf[15])
-            queue_low <= 20'd0;
+            queue_low <= 22'd0;
         else
-            queue_low <= port_next[19:0];
+            queue_low <= port_next[21:0];
 
     always @(posedge clk or posedge leaf[16])
         if (leaf[16])
             queue_high <= 20'd0;
         else
-            queue_high <= port_next[39:20];
+            queue_high <= port_next[41:22];
 
     always @(posedge clk)
-        walk_words <= port_next[40 +: 4*LOG2N+12];
+        walk_words <= port_next[42 +: 4*LOG2N+12];
 
     always @(posedge clk or posedge leaf[17])
         if (leaf[17])
@@ -395,7 +408,8 @@ module sdram_copy #(
 
     assign state = {port_state, walk_state, schedule_state};
 
-    assign out  = command[20:0];
+    assign out          = command[20:0];
+    assign write_select = select_out;
     assign link = {own_accept[3], idle_out[3], write_done[1],    credit_out[1],
                    own_accept[2], idle_out[2], read_last_out[1], read_valid_out[1],
                    own_accept[1], idle_out[1], read_last_out[0], read_valid_out[0],

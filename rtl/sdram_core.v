@@ -113,11 +113,10 @@ module sdram_core #(
     // Triplicated control
     // =======================================================================
     wire [47:0] link;
-    wire [1:0]  write_enable;
-    wire [7:0]  write_address;
+    wire [29:0] queue_write;
     wire [7:0]  read_address;
     wire [1:0]  popped;
-    wire        write_select;
+    wire [2:0]  write_select;
     wire [20:0] out;
 
     sdram_control #(
@@ -141,8 +140,7 @@ module sdram_core #(
         .write_push    ({pass_write_push, ingest_push}),
         .read_credit   ({pass_read_credit, drain_credit}),
         .link          (link),
-        .write_enable  (write_enable),
-        .write_address (write_address),
+        .queue_write   (queue_write),
         .read_address  (read_address),
         .popped        (popped),
         .write_select  (write_select),
@@ -172,27 +170,84 @@ module sdram_core #(
     // =======================================================================
     // Write queues, 16 words with a parity bit per half
     // =======================================================================
-    // The pushed word is registered on arrival and written a cycle later,
-    // beside the pointer update in the control copies.
+    // Each control copy's queue write {enable, address} is registered once
+    // more beside the queues and voted there, because the copies are placed
+    // far from the queues and one route with the vote on it does not fit the
+    // clock. The word is written two cycles after the copies' push register
+    // and counted by the copies in the same cycle, so the scheduler never
+    // reads a slot before its write. The stages take no reset, because they
+    // load the copies' cleared enables in the first cycle of reset.
+    wire [29:0] write_stage;
+    wire [9:0]  write_voted;
+
+    generate
+        for (k = 0; k < 3; k = k + 1) begin : write_copy
+            reg [9:0] stage;
+
+            always @(posedge clk)
+                stage <= queue_write[10*k +: 10];
+
+            assign write_stage[10*k +: 10] = stage;
+        end
+    endgenerate
+
+    tmr_vote #(
+        .WIDTH (10)
+    ) write_vote (
+        .a (write_stage[0 +: 10]),
+        .b (write_stage[10 +: 10]),
+        .c (write_stage[20 +: 10]),
+        .y (write_voted)
+    );
+
+    wire [1:0] write_enable  = write_voted[9:8];
+    wire [7:0] write_address = write_voted[7:0];
+
+    // Pushed words, two registers to meet their write
     reg  [65:0] ingest_held;
     reg  [65:0] pass_held;
+    reg  [65:0] ingest_late;
+    reg  [65:0] pass_late;
     reg  [65:0] ingest_queue [0:15];
     reg  [65:0] pass_queue   [0:15];
 
     always @(posedge clk) begin
         ingest_held <= ingest_word;
         pass_held   <= pass_write_word;
+        ingest_late <= ingest_held;
+        pass_late   <= pass_held;
         if (write_enable[0])
-            ingest_queue[write_address[3:0]] <= ingest_held;
+            ingest_queue[write_address[3:0]] <= ingest_late;
         if (write_enable[1])
-            pass_queue[write_address[7:4]] <= pass_held;
+            pass_queue[write_address[7:4]] <= pass_late;
     end
 
-    // Write data, aligned with the command register
+    // Write data, aligned with the command register. Every byte votes the
+    // copies' registered write select itself, so no single voter drives the
+    // 66 selects.
+    wire [65:0] ingest_front = ingest_queue[read_address[3:0]];
+    wire [65:0] pass_front   = pass_queue[read_address[7:4]];
+    wire [65:0] write_word;
+
+    generate
+        for (k = 0; k < 66; k = k + 8) begin : select
+            localparam WIDTH = k + 8 > 66 ? 66 - k : 8;
+
+            sdram_core_select #(
+                .WIDTH (WIDTH)
+            ) byte_select (
+                .select (write_select),
+                .ingest (ingest_front[k +: WIDTH]),
+                .pass   (pass_front[k +: WIDTH]),
+                .word   (write_word[k +: WIDTH])
+            );
+        end
+    endgenerate
+
     reg [65:0] write_data;
 
     always @(posedge clk)
-        write_data <= write_select ? pass_queue[read_address[7:4]] : ingest_queue[read_address[3:0]];
+        write_data <= write_word;
 
     assign dq_out = write_data[63:0];
 
@@ -236,5 +291,36 @@ module sdram_core #(
     assign pass_read_data = read_word;
 
 endmodule
+
+// ---------------------------------------------------------------------------
+// Write word select of one byte, kept as its own hierarchy
+// ---------------------------------------------------------------------------
+// Synthesis would merge the equal votes of the bytes into one LUT.
+// verilator lint_off DECLFILENAME
+(* keep_hierarchy *)
+module sdram_core_select #(
+    parameter WIDTH = 8
+) (
+    input  wire [2:0]       select,
+    input  wire [WIDTH-1:0] ingest,
+    input  wire [WIDTH-1:0] pass,
+    output wire [WIDTH-1:0] word
+);
+
+    wire voted;
+
+    tmr_vote #(
+        .WIDTH (1)
+    ) vote (
+        .a (select[0]),
+        .b (select[1]),
+        .c (select[2]),
+        .y (voted)
+    );
+
+    assign word = voted ? pass : ingest;
+
+endmodule
+// verilator lint_on DECLFILENAME
 
 `default_nettype wire

@@ -36,7 +36,7 @@ module sdram_sched #(
     output wire [1:0]  read_valid,
     output wire [1:0]  read_last,
     output wire [3:0]  engaged,
-    output wire        write_select,
+    output wire        write_select_d,
 
     output reg  [22:0] out_d
 );
@@ -481,7 +481,7 @@ module sdram_sched #(
     assign read_valid   = {pipe_out[2] && pipe_out[1], pipe_out[2] && !pipe_out[1]};
     assign read_last    = read_valid & {2{pipe_out[0]}};
     assign write_ready  = {write_ok && cur_port == PASS_WRITE, write_ok && cur_port == INGEST};
-    assign write_select = cur_port == PASS_WRITE;
+    assign write_select_d = cur_d[33:32] == PASS_WRITE;
 
     reg [3:0] pending_read;
     integer   stage;

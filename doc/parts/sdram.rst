@@ -226,10 +226,16 @@ upper bit of walk_index is ignored for a range walk.
 Each write port has a queue of 16 words of 66 bits in the controller, in
 LUT RAM. The client pushes a word by raising push with the word, both from
 registers, and the controller registers them once more before the queue.
-Each control copy registers its own field of push into its port registers,
-and the queue is written on the vote of those registers, so one wrong push
-field neither adds nor drops a word. The word itself is single and carries
-its parity (section 4). A client may push only while it holds a credit. It
+Each control copy registers its own field of push into its port registers
+and into a write enable register of its own. The enable and the copy's tail
+pointer are registered again beside the queue (write_copy in sdram_core),
+one register set per copy, and the queue is written on the vote of those
+three, so one wrong push field neither adds nor drops a word. The word
+waits in two registers and is written into the queue two cycles after the
+controller's push register. The copies count it in the same cycle, one
+cycle after the tail has moved, so the arbiter and the column decision
+never see a word before it is in the queue. The word itself is single and
+carries its parity (section 4). A client may push only while it holds a credit. It
 starts with 16 and gets one
 back with every credit pulse, which the controller sends from each copy in
 the cycle after a word has left the queue. A word on its way in holds its
@@ -339,7 +345,7 @@ request inverted to the walk loaded in the generator    2
 walk loaded to the ACTIVE of its first visit            4
 ACTIVE to the first READ or WRITE                       3 (T_RCD)
 READ decision to read data valid at the client's port   READ_LATENCY + 1
-word pushed to the queue, ready for a WRITE             2
+word pushed to the queue, ready for a WRITE             3
 WRITE of a word to its credit at the client's port      1
 last WRITE of a walk to its done at the client's port   2
 request inverted to accept at the client's port         2
@@ -447,12 +453,12 @@ after every sdram reset, which abandons the memory contents.
 ==================
 
 The control state of one copy is the 182 + 3 · READ_LATENCY bits of the
-scheduler, 2 · LOG2N bits per walk generator and 4 · LOG2N + 56 bits of port
-registers, 400 bits at LOG2N = 12 and READ_LATENCY 6. The port registers
+scheduler, 2 · LOG2N bits per walk generator and 4 · LOG2N + 58 bits of port
+registers, 402 bits at LOG2N = 12 and READ_LATENCY 6. The port registers
 hold the requests, walk fields and flushes of the clients, each
 copy's own field of their push strobes and read credits, the four accept
-toggles and the pointers, counts and not-empty
-flags of the two write queues. Every copy votes the three client copies'
+toggles and the pointers, counts, not-empty flags and late push flags of
+the two write queues. Every copy votes the three client copies'
 requests, walk fields and flushes itself, so each port register takes its
 next value from a LUT of its own copy. A vote shared by the three copies
 was packed beside one of them and left the other two as loose flip-flops,
@@ -473,7 +479,7 @@ Leaves  Registers cleared
 4       walk state, one generator each
 1       command word
 1       client outputs (done, idle, read valid and last, credit)
-2       write queue pointers, counts and flags, push strobes, read
+2       write queue pointers, counts and flags, late pushes, push strobes, read
         credits, accept toggles and flushes
 1       request toggles
 ======  ==================================================================
@@ -489,13 +495,19 @@ the clients' outputs in every cycle and are used only behind a request
 toggle.
 
 Each copy also registers its command word (CKE, command, bank, address, data
-enable) and the outputs to the clients (idle, done, read valid and write
-credits, with its own accept toggles). sdram_control votes the command and the
-queue addresses, and the voted command passes two fabric stages into the pin
-registers. The client outputs are voted by the clients. The stages, the pin
-registers, the write queues and write data register (which carry parity), the
-registered write words, and the read input, stage and data
-registers are single. An upset there corrupts one command or word, or loads a
+enable), its queue write enables, its write select and the outputs to the
+clients (idle, done, read valid and write credits, with its own accept
+toggles). sdram_control votes the command and the queue read address, and
+the voted command passes two fabric stages into the pin registers. The
+client outputs are voted by the clients. The queue write enables and tail
+pointers of the three copies are registered in write_copy beside the queues
+and voted there. Each byte of the write data select (sdram_core_select,
+kept as its own hierarchy) votes the three write select registers itself,
+so that no single voter drives the 66 selects. The write_copy registers are
+triplicated but not held in the copy regions, so they are placed together
+beside the queues. The stages, the pin registers, the write queues and
+write data register (which carry parity), the two registers of the write
+words, and the read input, stage and data registers are single. An upset there corrupts one command or word, or loads a
 wrong mode word (see the specification, section 9).
 
 The push strobes and read credits arrive as three fields, one from each

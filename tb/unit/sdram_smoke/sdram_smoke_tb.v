@@ -390,13 +390,13 @@ module sdram_smoke_tb;
     // =======================================================================
     // Upsets of one control copy at a time, which the vote must mask
     // =======================================================================
-    localparam STATE_BITS = 12 * LOG2N + 238 + 3 * READ_LATENCY;
+    localparam STATE_BITS = 12 * LOG2N + 240 + 3 * READ_LATENCY;
     localparam SCHED_BITS = 182 + 3 * READ_LATENCY;
     localparam PORT_BASE  = SCHED_BITS + 8 * LOG2N;
 
     localparam WALK_BITS  = 2 * LOG2N;
-    localparam WORDS_LOW  = PORT_BASE + 40;
-    localparam WORDS_HIGH = PORT_BASE + 4 * LOG2N + 52;
+    localparam WORDS_LOW  = PORT_BASE + 42;
+    localparam WORDS_HIGH = PORT_BASE + 4 * LOG2N + 54;
 
     integer upset_every;
     integer upset_count = 0;
@@ -433,12 +433,12 @@ module sdram_smoke_tb;
 
             always @(flip)
                 if (flip_copies[flip_copy] && upset_bit >= PORT_BASE)
-                    if (upset_bit < PORT_BASE + 20)
+                    if (upset_bit < PORT_BASE + 22)
                         dut.core.control.copy[flip_copy].control.queue_low[upset_bit - PORT_BASE] =
                             !dut.core.control.copy[flip_copy].control.queue_low[upset_bit - PORT_BASE];
                     else if (upset_bit < WORDS_LOW)
-                        dut.core.control.copy[flip_copy].control.queue_high[upset_bit - PORT_BASE - 20] =
-                            !dut.core.control.copy[flip_copy].control.queue_high[upset_bit - PORT_BASE - 20];
+                        dut.core.control.copy[flip_copy].control.queue_high[upset_bit - PORT_BASE - 22] =
+                            !dut.core.control.copy[flip_copy].control.queue_high[upset_bit - PORT_BASE - 22];
                     else if (upset_bit < WORDS_HIGH)
                         dut.core.control.copy[flip_copy].control.walk_words[upset_bit - WORDS_LOW] =
                             !dut.core.control.copy[flip_copy].control.walk_words[upset_bit - WORDS_LOW];
