@@ -11,18 +11,18 @@ module cdc_fifo #(
 ) (
     input  wire                    write_clk,
     input  wire [RESET_COPIES-1:0] write_rst,
-    input  wire                    write_enable,
+    input  wire [2:0]              write_enable,
     input  wire [WIDTH-1:0]        write_data,
-    output wire                    write_full,
+    output wire [2:0]              write_full,
     output wire                    write_held,
     output wire                    write_peer_reset,
 
     input  wire                    read_clk,
     input  wire [RESET_COPIES-1:0] read_rst,
-    input  wire                    read_enable,
+    input  wire [2:0]              read_enable,
     output wire [WIDTH-1:0]        read_data,
-    output wire                    read_valid,
-    output wire                    read_empty,
+    output wire [2:0]              read_valid,
+    output wire [2:0]              read_empty,
     output wire                    read_held,
     output wire                    read_peer_reset
 );
@@ -56,11 +56,13 @@ module cdc_fifo #(
     );
 
     // The pointers and their synchronizers are triplicated, because an
-    // upset pointer repeats or loses words. Each copy forms its next value
-    // from its own vote. Copy k of each side synchronizes the gray pointer of
-    // copy k of the other side, so no logic sits in front of a synchronizer,
-    // and the synchronized pointers are voted after the second stage.
-    // With three resets per side, copy k of each side takes reset k.
+    // upset pointer repeats or loses words. Each copy forms its next value,
+    // its full or empty flag and its accept from its own vote and its own
+    // enable, so no accept is shared across the copies. Copy k of each side
+    // synchronizes the gray pointer of copy k of the other side, so no logic
+    // sits in front of a synchronizer, and the synchronized pointers are
+    // voted after the second stage. With three resets per side, copy k of
+    // each side takes reset k.
 
     // Write side {binary, gray, read gray synchronized, first stage}, read
     // side {valid, binary, gray, write gray synchronized, first stage}
@@ -69,32 +71,35 @@ module cdc_fifo #(
     wire [4*PW:0]   read_copy   [0:2];
     wire [3*PW:0]   read_voted  [0:2];
 
-    // Copy 0's vote drives the flags and the storage
-    wire [ADDRESS_WIDTH-1:0] write_address   = write_voted[0][2*PW+ADDRESS_WIDTH-1:2*PW];
-    wire [PW-1:0]            write_gray      = write_voted[0][2*PW-1:PW];
-    wire [PW-1:0]            read_gray_sync  = write_voted[0][PW-1:0];
-    wire [ADDRESS_WIDTH-1:0] read_address    = read_voted[0][2*PW+ADDRESS_WIDTH-1:2*PW];
-    wire [PW-1:0]            read_gray       = read_voted[0][2*PW-1:PW];
-    wire [PW-1:0]            write_gray_sync = read_voted[0][PW-1:0];
-
-    wire write_accept = write_enable & ~write_full;
-    wire read_accept  = read_enable & ~read_empty;
-
-    assign write_full = write_held |
-        (write_gray == {~read_gray_sync[PW-1:PW-2], read_gray_sync[PW-3:0]});
-    assign read_empty = read_held | (read_gray == write_gray_sync);
-    assign read_valid = read_voted[0][3*PW];
+    // Copy 0's vote drives the storage
+    wire [ADDRESS_WIDTH-1:0] write_address = write_voted[0][2*PW+ADDRESS_WIDTH-1:2*PW];
+    wire [ADDRESS_WIDTH-1:0] read_address  = read_voted[0][2*PW+ADDRESS_WIDTH-1:2*PW];
+    wire [2:0]               write_accept;
+    wire [2:0]               read_accept;
 
     genvar k;
     generate
         for (k = 0; k < 3; k = k + 1) begin : copy
+            // Flags
+            wire [PW-1:0] write_gray      = write_voted[k][2*PW-1:PW];
+            wire [PW-1:0] read_gray_sync  = write_voted[k][PW-1:0];
+            wire [PW-1:0] read_gray       = read_voted[k][2*PW-1:PW];
+            wire [PW-1:0] write_gray_sync = read_voted[k][PW-1:0];
+
+            assign write_full[k]   = write_held |
+                (write_gray == {~read_gray_sync[PW-1:PW-2], read_gray_sync[PW-3:0]});
+            assign read_empty[k]   = read_held | (read_gray == write_gray_sync);
+            assign read_valid[k]   = read_voted[k][3*PW];
+            assign write_accept[k] = write_enable[k] & ~write_full[k];
+            assign read_accept[k]  = read_enable[k] & ~read_empty[k];
+
             // Write pointer
             wire [PW-1:0] write_own  = write_voted[k][3*PW-1:2*PW];
             wire [PW-1:0] write_step = write_own + {{(PW-1){1'b0}}, 1'b1};
             wire [2*PW-1:0] write_next =
-                write_held   ? {2*PW{1'b0}} :
-                write_accept ? {write_step, write_step ^ (write_step >> 1)} :
-                               write_voted[k][3*PW-1:PW];
+                write_held      ? {2*PW{1'b0}} :
+                write_accept[k] ? {write_step, write_step ^ (write_step >> 1)} :
+                                  write_voted[k][3*PW-1:PW];
 
             cdc_copy #(.WIDTH(4 * PW), .VOTED(3 * PW), .SYNC(2 * PW)) write_pointer (
                 .clk    (write_clk),
@@ -110,9 +115,9 @@ module cdc_fifo #(
             wire [PW-1:0] read_own  = read_voted[k][3*PW-1:2*PW];
             wire [PW-1:0] read_step = read_own + {{(PW-1){1'b0}}, 1'b1};
             wire [2*PW:0] read_next =
-                read_held   ? {(2*PW+1){1'b0}} :
-                read_accept ? {1'b1, read_step, read_step ^ (read_step >> 1)} :
-                              {1'b0, read_voted[k][3*PW-1:PW]};
+                read_held      ? {(2*PW+1){1'b0}} :
+                read_accept[k] ? {1'b1, read_step, read_step ^ (read_step >> 1)} :
+                                 {1'b0, read_voted[k][3*PW-1:PW]};
 
             cdc_copy #(.WIDTH(4 * PW + 1), .VOTED(3 * PW + 1), .SYNC(2 * PW)) read_pointer (
                 .clk    (read_clk),
@@ -133,11 +138,11 @@ module cdc_fifo #(
         .DISTRIBUTED   (DISTRIBUTED)
     ) storage (
         .write_clk     (write_clk),
-        .write_enable  (write_accept),
+        .write_enable  (write_accept[0]),
         .write_address (write_address),
         .write_data    (write_data),
         .read_clk      (read_clk),
-        .read_enable   (read_accept),
+        .read_enable   (read_accept[0]),
         .read_address  (read_address),
         .read_data     (read_data)
     );

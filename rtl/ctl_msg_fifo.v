@@ -68,9 +68,9 @@ module ctl_msg_fifo #(
     // =======================================================================
     // Queue
     // =======================================================================
-    wire        full;
-    wire        empty;
-    wire        fetch_valid;
+    wire [2:0]  full;
+    wire [2:0]  empty;
+    wire [2:0]  fetch_valid;
     wire [32:0] fetch_data;
     wire        write_hold;
     wire        read_hold;
@@ -82,28 +82,27 @@ module ctl_msg_fifo #(
     //
     // The flags are triplicated, because a false ready or valid loses or
     // repeats a message that parity does not see. Each copy forms its next
-    // value from its own vote, and copy 0's vote leaves.
-    wire        queue_valid;
+    // value and its own write into the queue from its own vote, and copy 0's
+    // vote leaves.
+    wire [2:0]  queue_valid;
     wire [31:0] queue_data;
-    wire        queue_ready;
     wire        queue_held;
-    wire        write_accept;
+    wire [2:0]  write_accept;
 
     wire [1:0] write_flag_q     [0:2];
     wire [1:0] write_flag_voted [0:2];
 
-    assign {queue_ready, queue_held} = write_flag_voted[0];
-    assign write_accept = queue_valid & queue_ready & ~full;
+    assign queue_held = write_flag_voted[0][0];
 
     genvar k;
     generate
         for (k = 0; k < 3; k = k + 1) begin : write_copy
-            wire accept = queue_valid & write_flag_voted[k][1] & ~full;
+            assign write_accept[k] = queue_valid[k] & write_flag_voted[k][1] & ~full[k];
 
             cdc_copy #(.WIDTH(2), .RESET_VALUE(2'b01)) register (
                 .clk    (write_clk),
                 .rst    (write_reset_copy[k]),
-                .d      ({~full & ~accept, write_hold}),
+                .d      ({~full[k] & ~write_accept[k], write_hold}),
                 .q      (write_flag_q[k]),
                 .peer_b (write_flag_q[(k + 1) % 3]),
                 .peer_c (write_flag_q[(k + 2) % 3]),
@@ -128,13 +127,15 @@ module ctl_msg_fifo #(
             wire [33:0] stage_q     [0:2];
             wire [33:0] stage_voted [0:2];
 
-            assign {write_ready, queue_valid, queue_data} = stage_voted[0];
+            assign {write_ready, queue_data} = {stage_voted[0][33], stage_voted[0][31:0]};
             assign write_held = queue_held;
 
             for (k = 0; k < 3; k = k + 1) begin : stage_copy
                 wire waiting    = stage_voted[k][32];
-                wire taken      = waiting & write_flag_voted[k][1] & ~full;
+                wire taken      = waiting & write_flag_voted[k][1] & ~full[k];
                 wire valid_next = ~write_hold & (waiting ? ~taken : write_valid & stage_voted[k][33]);
+
+                assign queue_valid[k] = waiting;
 
                 cdc_copy #(.WIDTH(34)) register (
                     .clk    (write_clk),
@@ -148,16 +149,17 @@ module ctl_msg_fifo #(
                 );
             end
         end else begin : direct
-            assign queue_valid = write_valid;
+            assign queue_valid = {3{write_valid}};
             assign queue_data  = write_data;
-            assign write_ready = queue_ready;
+            assign write_ready = write_flag_voted[0][1];
             assign write_held  = queue_held;
         end
     endgenerate
 
     // A fetch is issued only while no word is on its way to the head, so the
-    // head register is never overwritten before it is taken.
-    wire fetch = ~empty & ~fetch_valid & (~read_valid | read_take);
+    // head register is never overwritten before it is taken. Each copy
+    // decides its own from its own vote.
+    wire [2:0] fetch;
 
     cdc_fifo #(
         .WIDTH         (33),
@@ -190,10 +192,12 @@ module ctl_msg_fifo #(
 
     generate
         for (k = 0; k < 3; k = k + 1) begin : head_copy
-            wire [2:0] head_next = read_hold   ? 3'b100 :
-                                   fetch_valid ? {1'b0, 1'b1, ^fetch_data} :
-                                                 {1'b0, head_flag_voted[k][1] & ~read_take,
-                                                  head_flag_voted[k][0]};
+            wire [2:0] head_next = read_hold      ? 3'b100 :
+                                   fetch_valid[k] ? {1'b0, 1'b1, ^fetch_data} :
+                                                    {1'b0, head_flag_voted[k][1] & ~read_take,
+                                                     head_flag_voted[k][0]};
+
+            assign fetch[k] = ~empty[k] & ~fetch_valid[k] & (~head_flag_voted[k][1] | read_take);
 
             cdc_copy #(.WIDTH(3), .RESET_VALUE(3'b100)) register (
                 .clk    (read_clk),
@@ -210,7 +214,7 @@ module ctl_msg_fifo #(
     always @(posedge read_clk or posedge read_reset)
         if (read_reset)
             read_data <= 32'd0;
-        else if (!read_hold && fetch_valid)
+        else if (!read_hold && fetch_valid[0])
             read_data <= fetch_data[31:0];
 
 endmodule

@@ -270,7 +270,10 @@ takes a nonzero count_delta.
 
 ctl_msg_fifo carries a 32-bit word and its parity through cdc_fifo, eight
 words deep, with gray pointers and the whole-crossing reset of that FIFO,
-triplicated as section 2.4 describes. The read side shows its head word with
+triplicated as section 2.4 describes. Each copy of the pointers forms its
+own full or empty flag and its own write or fetch from its own votes, and
+copy 0's write and fetch drive the storage, so no accept decision is shared
+by the three copies. The read side shows its head word with
 a valid flag, and read_take removes it. The write side's ready and both held
 flags leave the vote of their three registers. Ready falls for the cycle
 after every write, so a writer sends one word every second cycle at most.
@@ -282,9 +285,9 @@ core.
 The writers of the core to sdram and sdram to core queues (the sequencer
 and the movers) sit far from the FIFO, so these two queues take the word
 into an input stage beside the FIFO (INPUT_STAGE). The stage's ready,
-valid and word are triplicated like the other flags, and the FIFO is
-written from the vote of copy 0, so the stage adds no single register after
-the sequencer's vote. Its ready is low while a word
+valid and word are triplicated like the other flags, and the FIFO's
+storage is written from the vote of copy 0, so the stage adds no single
+register after the sequencer's vote. Its ready is low while a word
 waits in the stage or the crossing is held, and write_held is the FIFO's
 own flag, so ready and held still move in the same cycle. Neither the
 writer's valid nor the ready passes through logic at the far end, and the
