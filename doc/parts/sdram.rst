@@ -643,6 +643,11 @@ table. The efficiency run of the unregistered controller gives 87.7 % and
 86.6 %, as above, so the earlier figures do not describe that design either.
 The cause of the difference was not examined.
 
+The queue write of commit 4d221b2 lands one cycle later (section 2.3). The
+azimuth pass and ingest phase then takes 11,683 cycles instead of 11,677
+(87.6 %), and the other phases take the same number of cycles as on main at
+12a2e5f.
+
 At N = 64 an azimuth walk is one visit, and consecutive azimuth walks hit the
 same bank, so an azimuth read there reaches only 82 %. This does not occur at
 N of 256 or more.
@@ -775,6 +780,27 @@ the change is made for cross the die between the copy regions of the
 engine and do not arise out of context, so the full-device run decides
 it.
 
+The queue write stage and the write select registers of section 4 were
+timed the same way on seeds 1 and 2, on main at 12a2e5f and on commit
+4d221b2, and also with the copies and the write queues placed where the
+routed engine puts them (``make -C tb/unit/sdram_smoke ooc-far``, clk at
+125 MHz). The results are listed below in MHz.
+
+=====================  ==============  ==============
+Run                    Before          After
+=====================  ==============  ==============
+ooc, 166 MHz           162.8, 155.5    176.9, 169.3
+ooc-far, 125 MHz       125.1, 125.9    146.2, 144.0
+=====================  ==============  ==============
+
+Placed apart, the controller was limited by the write select path of the
+engine (8.00 ns) and is now limited by the queue read address, from a
+copy's head register through the vote and the LUT RAM into the write data
+register (6.84 and 6.95 ns). The record is in *SDRAM controller,
+out-of-context timing*, section "Controller core, queue writes beside the
+queues". sdram_core now synthesizes to 3,624 LUT4, 144 CCU2C and 1,927
+flip-flops, against 3,641, 144 and 1,750 before.
+
 8 Verification
 ==============
 
@@ -825,7 +851,9 @@ early_clock  N = 64, channel A's forwarded clock 2 ns early, must fail
 
 make smoke runs the eleven runs side by side in about five minutes on the
 development machine, make pack takes about two minutes and make ooc about
-five. Seven runs must fail. A READ_LATENCY one cycle off returns the
+five. make ooc-far places the three copies and the write queues in the
+regions of the routed engine (ooc_far.py) and fails below 125 MHz or when
+a region holds no cell. Seven runs must fail. A READ_LATENCY one cycle off returns the
 neighbouring column's word, a forwarded clock 2 ns late puts the sampling
 edge outside the read window, where the model drives unknown bits, and a
 forwarded clock 2 ns early breaks tIS at the devices. With +corrupt=700 one bit of the 701st ingest word is

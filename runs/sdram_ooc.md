@@ -433,3 +433,84 @@ pass and drain logic (fanout_pass_logic, fanout_drain_logic), the pass
 flush vote into the write buffer's queue, the ingest slot rules and the
 scheduler were not changed. The old capture registers in sdram_core were
 left in place with the read latency of 11.
+
+## Controller core, queue writes beside the queues
+
+Commands: `make -C tb/unit/sdram_smoke ooc SEEDS="1 2"` (sdram_core alone,
+166 MHz), `make -C tb/unit/sdram_smoke ooc-far SEEDS="1 2"` (the same netlist
+with the copies and the write queues placed apart, 125 MHz) and
+`make -C tb/unit/mem_smoke bridge SEEDS="1 2"`. Trees: main at 12a2e5f
+(before) and branch commit 4d221b2 with 962f8f1 (after).
+
+In the routed engine (run 24 of main 29fa577, seed 1) the sdram clock
+missed by 3.57 ns, and 202 of its 414 failing endpoints lay inside
+sdram.core. They were the write enables of the two write queues (68 LUT RAM
+ports each) and the 66 bits of the write data register:
+
+    copy[1].control:state 1.46> next_LUT4 0.76> write_enable_LUT4_Z 3.67> control.vote:y_LUT4_Z_21 4.48> ingest_queue.0:7$DPRAM_COMB1   -3.57 ns
+    copy[0].control:state 1.59> next_LUT4 0.39> write_select_LUT4_Z 3.13> pass_queue.0:1_DO_LUT4_Z 4.93> write_data                  -3.27 ns
+
+The copies sat at x 59 to 117, y 59 to 93 and the queues at x 31 to 92,
+y 8 to 19 (median x 42, y 19), so each path carried two routes across that
+distance with the copy's vote, its own logic and the port vote between them.
+
+### Cause and fix
+
+The queue write enable was the voted push register masked by the voted
+flush, formed in each copy, voted again in sdram_control and taken into the
+write enable of 17 LUT RAMs in the same cycle. Each copy now loads a
+register of its own with the next cycle's push, and sdram_core registers
+every copy's enable and tail pointer once more beside the queues
+(write_copy[k].stage) and votes the three there. The write lands one cycle
+later. The copies count the pushed word with a late push flag one cycle
+after the tail moves, so the not-empty flag rises in the cycle of the write
+and the first column that reads the word comes at least one cycle after
+it. The word passes a second register (ingest_late, pass_late) to meet the
+write.
+
+The write select was the copy's decode of the voted current port, voted
+once and fanned out to 66 multiplexers. Each copy now registers the select
+from the next state, and every byte of the write word votes the three
+registers in its own sdram_core_select instance, which is kept as its own
+hierarchy because synthesis merges equal votes.
+
+The results are given below (MHz).
+
+| Run                    | Seed 1 before | Seed 2 before | Seed 1 after | Seed 2 after |
+|------------------------|---------------|---------------|--------------|--------------|
+| ooc, clk at 166 MHz    | 162.76        | 155.52        | 176.87       | 169.29       |
+| ooc-far, clk at 125 MHz| 125.05        | 125.91        | 146.16       | 143.99       |
+| bridge, clk            | 154.70        | 138.41        | 149.43       | 151.61       |
+| bridge, core_clk       | 160.77        | 162.39        | 164.04       | 152.04       |
+
+Out of context the copies and the queues are placed close together, so the
+paths of the engine do not appear there. Before the change both seeds of
+ooc stop in the scheduler logic of a copy (6.14 ns, 5 LUTs, and 6.43 ns
+through the write select decode into the flushed flag). After it the worst
+paths are still inside a copy (5.65 and 5.91 ns, scheduler into the walk
+state and pop into the queue count).
+
+ooc-far reproduces the engine's write select path. Before the change it
+limits both seeds. Seed 1:
+
+    Info:   clk-to-q  0.40  0.40 Source control.copy[2].control.state_TRELLIS_FF_Q_213.Q
+    Info:      logic  0.18  2.32 Source control.copy[2].control.write_select_LUT4_Z.F
+    Info:    routing  2.82  5.14 Net control.ports[2][21] (85,79) -> (64,44)
+    Info:      logic  0.18  5.32 Source pass_queue.0.0_DO_LUT4_Z.F
+    Info:    routing  2.38  7.70 Net pass_queue.0.0_DO[0] (64,44) -> (53,21)
+    Info:      setup  0.00  8.00 Source write_data_TRELLIS_FF_Q_56.DI
+
+After the change the worst path of both seeds is the queue read address,
+from a copy's head register through the port vote and the LUT RAM into the
+write data register, 6.84 and 6.95 ns, of which 5.9 and 6.0 ns are routes.
+
+The bridge figures are limited by paths outside the change: the pass
+mover's flush and its block RAM output (seed 2 before and after), and one
+scheduler path inside copy 0 (seed 1 after, 6.69 ns). The bridge target
+fails before and after, on clk below 166 MHz and because
+tools/timing_paths.py stops on the routed clock net ("ROUTING of net clk
+does not parse"), so no grouped report was taken.
+
+In Yosys's count sdram_core alone goes from 3,641 LUT4, 144 CCU2C and 1,750
+flip-flops to 3,624 LUT4, 144 CCU2C and 1,927 flip-flops (132 for the second
+word registers, 30 for the stages, 15 in the copies).
