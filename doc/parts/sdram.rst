@@ -477,10 +477,10 @@ Leaves  Registers cleared
 ======  ==================================================================
 9       scheduler state, in nine groups of 22 or 23 bits
 4       walk state, one generator each
-1       command word
+1       command word, write select and queue write enables
 1       client outputs (done, idle, read valid and last, credit)
-2       write queue pointers, counts and flags, late pushes, push strobes, read
-        credits, accept toggles and flushes
+2       write queue pointers, counts and flags, late pushes, push strobes,
+        read credits, accept toggles and flushes
 1       request toggles
 ======  ==================================================================
 

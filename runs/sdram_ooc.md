@@ -514,3 +514,62 @@ does not parse"), so no grouped report was taken.
 In Yosys's count sdram_core alone goes from 3,641 LUT4, 144 CCU2C and 1,750
 flip-flops to 3,624 LUT4, 144 CCU2C and 1,927 flip-flops (132 for the second
 word registers, 30 for the stages, 15 in the copies).
+
+Two more seeds of ooc-far were run on both trees. On main at 12a2e5f seed 3
+reached 123.17 MHz, so the target fails there as it must, through the same
+write select path (8.12 ns), and seed 4 reached 126.95 MHz. On 4d221b2
+seeds 3 and 4 reached 145.56 and 142.76 MHz, again limited by the queue
+read address (6.87 and 7.01 ns).
+
+### Message FIFOs
+
+In run 25 (seed 2) the write side of sdram_to_core missed by 0.43 ns on 18
+endpoints. The write accept was formed once, from copy 0's vote of the
+pointers and of the input stage, and routed to the next-value logic of all
+three pointer copies:
+
+    sdram_to_core.queue.copy[0].write_pointer:q 1.31> voted_LUT4_Z_5 0.62> write_acce.. 0.45> write_accept_LUT4_Z_D 1.97> write_accept_LUT4_Z 1.76> copy[2]:write_next.. 0.73> write_next_LUT4_Z_6   -0.43 ns
+
+Its read side missed by 0.18 ns on the core clock through the fetch, which
+was formed the same way. cdc_fifo now takes one write and one read enable
+per copy and gives one full, empty and valid flag per copy, each formed
+from the copy's own votes, and ctl_msg_fifo forms each copy's write and
+fetch from its own votes. Copy 0's write and fetch still drive the storage.
+These paths were not timed, because no out-of-context harness holds the
+message FIFOs apart, and the routed engine was not run.
+
+The sequencer's write side of core_to_ctrl (run 25, seed 1, 17 endpoints
+at -0.39 ns on the core clock) was left unchanged. Its ready leaves the
+vote of write_copy[0] and reaches all three sequencer lanes through one
+route of 4.5 to 4.8 ns. A ready per lane, from the vote of copy k into
+lane k, needs a three-bit ready input on ctl_sequencer, which this change
+does not make.
+
+### Tests
+
+On the tree of 962f8f1 the following passed: `make lint`; the eleven runs
+of `make unit-sdram` (run two at a time with run_smoke.py, seven failing as
+they must); the movers' smoke, repeats, upset and fault runs
+(`make -C tb/unit/mem_smoke smoke repeats upset fault`); `make unit-ctl` and
+`make -C tb/unit/ctl_smoke bad`, which failed as it must; `make tb-top`
+(17 of 17 cases bit-exact); `make synth postvoter tmr units`
+(postvoter_check: pass, 191 waived, 343 open, 0 failing registers; sdram_copy
+3 instances); and `make mutants-netlist JOBS=2` (rows 11 and 13 caught, row
+10 listed as equivalent). The sdram_control upset campaign
+(`tools/fault_inject.py --only sdram_control`) inverted 1,149 bits, each
+masked and removed within 2 cycles, once its voted ports include
+queue_write and write_select. With the old list (`--voted
+sdram_control=link`) it stops as it must, because those ports carry one
+field per copy. The planted run of the campaign passed.
+
+The smoke test's efficiency run changes only in the azimuth pass and ingest
+phase, 11,677 cycles on 12a2e5f and 11,683 after (87.7 % and 87.6 %).
+
+### Not checked
+
+The routed engine was not run, so the failing groups of runs 24 and 25
+are not confirmed closed. Hold was not examined. The engine upset
+campaigns, the four-state run and the other unit campaigns were not run.
+The three write_copy stages sit together beside the queues and are not
+held apart by the copy regions, so an upset that hits two of them at once
+is not masked. The queue read address is now the slowest path of ooc-far.
