@@ -482,6 +482,7 @@ The results are given below (MHz).
 | ooc-far, clk at 125 MHz| 125.05        | 125.91        | 146.16       | 143.99       |
 | bridge, clk            | 154.70        | 138.41        | 149.43       | 151.61       |
 | bridge, core_clk       | 160.77        | 162.39        | 164.04       | 152.04       |
+| pack, in context       | 158.10        |               | 169.09       |              |
 
 Out of context the copies and the queues are placed close together, so the
 paths of the engine do not appear there. Before the change both seeds of
@@ -504,6 +505,10 @@ After the change the worst path of both seeds is the queue read address,
 from a copy's head register through the port vote and the LUT RAM into the
 write data register, 6.84 and 6.95 ns, of which 5.9 and 6.0 ns are routes.
 
+The pack row is `make -C tb/unit/sdram_smoke pack` (seed 1, the whole
+controller on the engine's SDRAM pins), whose worst path before and after
+runs inside a copy's scheduler (6.32 and 5.91 ns).
+
 The bridge figures are limited by paths outside the change: the pass
 mover's flush and its block RAM output (seed 2 before and after), and one
 scheduler path inside copy 0 (seed 1 after, 6.69 ns). The bridge target
@@ -513,7 +518,10 @@ does not parse"), so no grouped report was taken.
 
 In Yosys's count sdram_core alone goes from 3,641 LUT4, 144 CCU2C and 1,750
 flip-flops to 3,624 LUT4, 144 CCU2C and 1,927 flip-flops (132 for the second
-word registers, 30 for the stages, 15 in the copies).
+word registers, 30 for the stages, 15 in the copies). In the engine netlist
+(`make synth units`) the SDRAM controller line of tools/unit_usage.py goes
+from 4,239 to 4,241 LUT equivalents and from 2,308 to 2,485 flip-flops,
+against the 3,600 LUTs of the requirements' table.
 
 Two more seeds of ooc-far were run on both trees. On main at 12a2e5f seed 3
 reached 123.17 MHz, so the target fails there as it must, through the same
@@ -561,6 +569,13 @@ masked and removed within 2 cycles, once its voted ports include
 queue_write and write_select. With the old list (`--voted
 sdram_control=link`) it stops as it must, because those ports carry one
 field per copy. The planted run of the campaign passed.
+
+On 12a2e5f the postvoter check gives 192 waived and 342 open registers. The
+differences lie in register names that synthesis chose in the movers, the
+FFT cores and the link staging (movers.ingest.half_a and half_b with 3
+registers before, movers.ingest.arrived with 2 after), and none is in the
+controller or the message FIFOs. The same six rows match no register on
+both trees, among them the open row of sdram_to_core.write_data.
 
 The smoke test's efficiency run changes only in the azimuth pass and ingest
 phase, 11,677 cycles on 12a2e5f and 11,683 after (87.7 % and 87.6 %).
