@@ -529,6 +529,13 @@ write select path (8.12 ns), and seed 4 reached 126.95 MHz. On 4d221b2
 seeds 3 and 4 reached 145.56 and 142.76 MHz, again limited by the queue
 read address (6.87 and 7.01 ns).
 
+A trial tree cut the two queues into four slices of 16 or 18 bits, each
+kept as its own hierarchy and voting its own read address, write and
+select beside its LUT RAM. On ooc-far it reached 144.86, 144.45, 144.68 and
+140.90 MHz on seeds 1 to 4, still limited by the read address (6.90 to
+7.10 ns), because the route from the copies to the slice votes grew by as
+much as the route from the vote into the LUT RAM shrank. It was not kept.
+
 ### Message FIFOs
 
 In run 25 (seed 2) the write side of sdram_to_core missed by 0.43 ns on 18
