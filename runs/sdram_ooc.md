@@ -447,8 +447,10 @@ missed by 3.57 ns, and 202 of its 414 failing endpoints lay inside
 sdram.core. They were the write enables of the two write queues (68 LUT RAM
 ports each) and the 66 bits of the write data register:
 
-    copy[1].control:state 1.46> next_LUT4 0.76> write_enable_LUT4_Z 3.67> control.vote:y_LUT4_Z_21 4.48> ingest_queue.0:7$DPRAM_COMB1   -3.57 ns
-    copy[0].control:state 1.59> next_LUT4 0.39> write_select_LUT4_Z 3.13> pass_queue.0:1_DO_LUT4_Z 4.93> write_data                  -3.27 ns
+     1   -3.57   11.57      3    90%  sdram.core.control.copy[1].control.state_TRELLIS_FF_Q_318 -> sdram.core.ingest_queue.0.7$DPRAM_COMB1.WRE
+       sdram.core.control.copy[1].control:state_TRELLIS_FF_Q_318 1.46> next_LUT4_Z_1_C_LUT4_Z 0.76> write_enable_LUT4_Z 3.67> sdram.core.control.vote:y_LUT4_Z_21 4.48> sdram.core.ingest_queue.0:7$DPRAM_COMB1
+     5   -3.27   11.27      4    90%  sdram.core.control.copy[0].control.state_TRELLIS_FF_Q_180 -> sdram.core.write_data_TRELLIS_FF_Q_61.DI
+       sdram.core.control.copy[0].control:state_TRELLIS_FF_Q_180 1.59> next_LUT4_Z_79_C_LUT4_Z 0.39> write_select_LUT4_Z 3.13> sdram.core.pass_queue.0:1_DO_LUT4_Z 4.93> 0_DO_LUT4_D_Z_LUT4_Z_47 0.12> sdram.core:write_data_TRELLIS_FF_Q_61
 
 The copies sat at x 59 to 117, y 59 to 93 and the queues at x 31 to 92,
 y 8 to 19 (median x 42, y 19), so each path carried two routes across that
@@ -543,7 +545,8 @@ endpoints. The write accept was formed once, from copy 0's vote of the
 pointers and of the input stage, and routed to the next-value logic of all
 three pointer copies:
 
-    sdram_to_core.queue.copy[0].write_pointer:q 1.31> voted_LUT4_Z_5 0.62> write_acce.. 0.45> write_accept_LUT4_Z_D 1.97> write_accept_LUT4_Z 1.76> copy[2]:write_next.. 0.73> write_next_LUT4_Z_6   -0.43 ns
+    13   -0.43    8.43      6    83%  sdram_to_core.queue.copy[0].write_pointer.q_TRELLIS_FF_Q_4 -> sdram_to_core.queue.copy[2].write_pointer.q_TRELLIS_FF_Q_11.DI
+       sdram_to_core.queue.copy[0].write_pointer:q_TRELLIS_FF_Q_4 1.31> voted_LUT4_Z_5 0.62> sdram_to_core.queue:write_acce.._D_LUT4_Z_D_LUT4_Z_1 0.45> write_accept_LUT4_Z_D_LUT4_Z 1.97> write_accept_LUT4_Z 1.76> sdram_to_core.queue.copy[2]:write_next.._2_C_LUT4_Z_B_LUT4_C 0.73> write_next_LUT4_Z_6 0.12> sdram_to_core.queue.copy[2].write_pointer:q_TRELLIS_FF_Q_11
 
 Its read side missed by 0.18 ns on the core clock through the fetch, which
 was formed the same way. cdc_fifo now takes one write and one read enable
@@ -562,7 +565,8 @@ does not make.
 
 ### Tests
 
-On the tree of 962f8f1 the following passed: `make lint`; the eleven runs
+On the tree of 962f8f1, with the campaign list of 90fd6f2, the following
+passed: `make lint`; the eleven runs
 of `make unit-sdram` (run two at a time with run_smoke.py, seven failing as
 they must); the movers' smoke, repeats, upset and fault runs
 (`make -C tb/unit/mem_smoke smoke repeats upset fault`); `make unit-ctl` and
@@ -575,7 +579,10 @@ they must); the movers' smoke, repeats, upset and fault runs
 masked and removed within 2 cycles, once its voted ports include
 queue_write and write_select. With the old list (`--voted
 sdram_control=link`) it stops as it must, because those ports carry one
-field per copy. The planted run of the campaign passed.
+field per copy. The planted run of the campaign passed. The campaigns of
+mem_ingest, mem_pass, mem_drain, ctl_regfile, ctl_sequencer and ctl_scrub,
+whose benches hold the controller and the message FIFOs, passed with 1,686,
+183, 75, 2,577, 1,749 and 57 bits inverted, each masked and removed.
 
 On 12a2e5f the postvoter check gives 192 waived and 342 open registers. The
 differences lie in register names that synthesis chose in the movers, the
@@ -591,7 +598,7 @@ phase, 11,677 cycles on 12a2e5f and 11,683 after (87.7 % and 87.6 %).
 
 The routed engine was not run, so the failing groups of runs 24 and 25
 are not confirmed closed. Hold was not examined. The engine upset
-campaigns, the four-state run and the other unit campaigns were not run.
+campaigns and the other unit campaigns were not run.
 The three write_copy stages sit together beside the queues and are not
 held apart by the copy regions, so an upset that hits two of them at once
 is not masked. The queue read address is now the slowest path of ooc-far.
