@@ -38,6 +38,7 @@ Module             Function
 =================  ======================================================
 sdram_controller   top level, core and pin cells
 sdram_core         request vote, write queues, write data, read registers
+sdram_core_select  write select vote and multiplexer of one byte
 sdram_control      three control copies and the voters of their outputs
 sdram_copy         one control copy, kept as its own hierarchy
 sdram_sched        command scheduler, bank table, refresh, arbiter
