@@ -584,6 +584,11 @@ mem_ingest, mem_pass, mem_drain, ctl_regfile, ctl_sequencer and ctl_scrub,
 whose benches hold the controller and the message FIFOs, passed with 1,686,
 183, 75, 2,577, 1,749 and 57 bits inverted, each masked and removed.
 
+`make -j 2 fourstate` passed on the same tree in 471 s: both cases
+bit-exact with no unknown control pin after reset (0 unknown in 408,670
+sdram edges of reset_link_in), so the unreset write_copy stages leave no
+unknown on the pins.
+
 On 12a2e5f the postvoter check gives 192 waived and 342 open registers. The
 differences lie in register names that synthesis chose in the movers, the
 FFT cores and the link staging (movers.ingest.half_a and half_b with 3
