@@ -38,6 +38,7 @@ Module             Function
 =================  ======================================================
 sdram_controller   top level, core and pin cells
 sdram_core         request vote, write queues, write data, read registers
+sdram_core_select  write select vote and multiplexer of one byte
 sdram_control      three control copies and the voters of their outputs
 sdram_copy         one control copy, kept as its own hierarchy
 sdram_sched        command scheduler, bank table, refresh, arbiter
@@ -226,10 +227,16 @@ upper bit of walk_index is ignored for a range walk.
 Each write port has a queue of 16 words of 66 bits in the controller, in
 LUT RAM. The client pushes a word by raising push with the word, both from
 registers, and the controller registers them once more before the queue.
-Each control copy registers its own field of push into its port registers,
-and the queue is written on the vote of those registers, so one wrong push
-field neither adds nor drops a word. The word itself is single and carries
-its parity (section 4). A client may push only while it holds a credit. It
+Each control copy registers its own field of push into its port registers
+and into a write enable register of its own. The enable and the copy's tail
+pointer are registered again beside the queue (write_copy in sdram_core),
+one register set per copy, and the queue is written on the vote of those
+three, so one wrong push field neither adds nor drops a word. The word
+waits in two registers and is written into the queue two cycles after the
+controller's push register. The copies count it in the same cycle, one
+cycle after the tail has moved, so the arbiter and the column decision
+never see a word before it is in the queue. The word itself is single and
+carries its parity (section 4). A client may push only while it holds a credit. It
 starts with 16 and gets one
 back with every credit pulse, which the controller sends from each copy in
 the cycle after a word has left the queue. A word on its way in holds its
@@ -339,7 +346,7 @@ request inverted to the walk loaded in the generator    2
 walk loaded to the ACTIVE of its first visit            4
 ACTIVE to the first READ or WRITE                       3 (T_RCD)
 READ decision to read data valid at the client's port   READ_LATENCY + 1
-word pushed to the queue, ready for a WRITE             2
+word pushed to the queue, ready for a WRITE             3
 WRITE of a word to its credit at the client's port      1
 last WRITE of a walk to its done at the client's port   2
 request inverted to accept at the client's port         2
@@ -447,12 +454,12 @@ after every sdram reset, which abandons the memory contents.
 ==================
 
 The control state of one copy is the 182 + 3 · READ_LATENCY bits of the
-scheduler, 2 · LOG2N bits per walk generator and 4 · LOG2N + 56 bits of port
-registers, 400 bits at LOG2N = 12 and READ_LATENCY 6. The port registers
+scheduler, 2 · LOG2N bits per walk generator and 4 · LOG2N + 58 bits of port
+registers, 402 bits at LOG2N = 12 and READ_LATENCY 6. The port registers
 hold the requests, walk fields and flushes of the clients, each
 copy's own field of their push strobes and read credits, the four accept
-toggles and the pointers, counts and not-empty
-flags of the two write queues. Every copy votes the three client copies'
+toggles and the pointers, counts, not-empty flags and late push flags of
+the two write queues. Every copy votes the three client copies'
 requests, walk fields and flushes itself, so each port register takes its
 next value from a LUT of its own copy. A vote shared by the three copies
 was packed beside one of them and left the other two as loose flip-flops,
@@ -471,10 +478,10 @@ Leaves  Registers cleared
 ======  ==================================================================
 9       scheduler state, in nine groups of 22 or 23 bits
 4       walk state, one generator each
-1       command word
+1       command word, write select and queue write enables
 1       client outputs (done, idle, read valid and last, credit)
-2       write queue pointers, counts and flags, push strobes, read
-        credits, accept toggles and flushes
+2       write queue pointers, counts and flags, late pushes, push strobes,
+        read credits, accept toggles and flushes
 1       request toggles
 ======  ==================================================================
 
@@ -489,13 +496,19 @@ the clients' outputs in every cycle and are used only behind a request
 toggle.
 
 Each copy also registers its command word (CKE, command, bank, address, data
-enable) and the outputs to the clients (idle, done, read valid and write
-credits, with its own accept toggles). sdram_control votes the command and the
-queue addresses, and the voted command passes two fabric stages into the pin
-registers. The client outputs are voted by the clients. The stages, the pin
-registers, the write queues and write data register (which carry parity), the
-registered write words, and the read input, stage and data
-registers are single. An upset there corrupts one command or word, or loads a
+enable), its queue write enables, its write select and the outputs to the
+clients (idle, done, read valid and write credits, with its own accept
+toggles). sdram_control votes the command and the queue read address, and
+the voted command passes two fabric stages into the pin registers. The
+client outputs are voted by the clients. The queue write enables and tail
+pointers of the three copies are registered in write_copy beside the queues
+and voted there. Each byte of the write data select (sdram_core_select,
+kept as its own hierarchy) votes the three write select registers itself,
+so that no single voter drives the 66 selects. The write_copy registers are
+triplicated but not held in the copy regions, so they are placed together
+beside the queues. The stages, the pin registers, the write queues and
+write data register (which carry parity), the two registers of the write
+words, and the read input, stage and data registers are single. An upset there corrupts one command or word, or loads a
 wrong mode word (see the specification, section 9).
 
 The push strobes and read credits arrive as three fields, one from each
@@ -631,6 +644,11 @@ table. The efficiency run of the unregistered controller gives 87.7 % and
 86.6 %, as above, so the earlier figures do not describe that design either.
 The cause of the difference was not examined.
 
+The queue write of commit 4d221b2 lands one cycle later (section 2.3). The
+azimuth pass and ingest phase then takes 11,683 cycles instead of 11,677
+(87.6 %), and the other phases take the same number of cycles as on main at
+12a2e5f.
+
 At N = 64 an azimuth walk is one visit, and consecutive azimuth walks hit the
 same bank, so an azimuth read there reaches only 82 %. This does not occur at
 N of 256 or more.
@@ -763,6 +781,27 @@ the change is made for cross the die between the copy regions of the
 engine and do not arise out of context, so the full-device run decides
 it.
 
+The queue write stage and the write select registers of section 4 were
+timed the same way on seeds 1 and 2, on main at 12a2e5f and on commit
+4d221b2, and also with the copies and the write queues placed where the
+routed engine puts them (``make -C tb/unit/sdram_smoke ooc-far``, clk at
+125 MHz). The results are listed below in MHz.
+
+=====================  ==============  ==============
+Run                    Before          After
+=====================  ==============  ==============
+ooc, 166 MHz           162.8, 155.5    176.9, 169.3
+ooc-far, 125 MHz       125.1, 125.9    146.2, 144.0
+=====================  ==============  ==============
+
+Placed apart, the controller was limited by the write select path of the
+engine (8.00 ns) and is now limited by the queue read address, from a
+copy's head register through the vote and the LUT RAM into the write data
+register (6.84 and 6.95 ns). The record is in *SDRAM controller,
+out-of-context timing*, section "Controller core, queue writes beside the
+queues". sdram_core now synthesizes to 3,624 LUT4, 144 CCU2C and 1,927
+flip-flops, against 3,641, 144 and 1,750 before.
+
 8 Verification
 ==============
 
@@ -813,7 +852,9 @@ early_clock  N = 64, channel A's forwarded clock 2 ns early, must fail
 
 make smoke runs the eleven runs side by side in about five minutes on the
 development machine, make pack takes about two minutes and make ooc about
-five. Seven runs must fail. A READ_LATENCY one cycle off returns the
+five. make ooc-far places the three copies and the write queues in the
+regions of the routed engine (ooc_far.py) and fails below 125 MHz or when
+a region holds no cell. Seven runs must fail. A READ_LATENCY one cycle off returns the
 neighbouring column's word, a forwarded clock 2 ns late puts the sampling
 edge outside the read window, where the model drives unknown bits, and a
 forwarded clock 2 ns early breaks tIS at the devices. With +corrupt=700 one bit of the 701st ingest word is

@@ -433,3 +433,177 @@ pass and drain logic (fanout_pass_logic, fanout_drain_logic), the pass
 flush vote into the write buffer's queue, the ingest slot rules and the
 scheduler were not changed. The old capture registers in sdram_core were
 left in place with the read latency of 11.
+
+## Controller core, queue writes beside the queues
+
+Commands: `make -C tb/unit/sdram_smoke ooc SEEDS="1 2"` (sdram_core alone,
+166 MHz), `make -C tb/unit/sdram_smoke ooc-far SEEDS="1 2"` (the same netlist
+with the copies and the write queues placed apart, 125 MHz) and
+`make -C tb/unit/mem_smoke bridge SEEDS="1 2"`. Trees: main at 12a2e5f
+(before) and branch commit 4d221b2 with 962f8f1 (after).
+
+In the routed engine (run 24 of main 29fa577, seed 1) the sdram clock
+missed by 3.57 ns, and 202 of its 414 failing endpoints lay inside
+sdram.core. They were the write enables of the two write queues (68 LUT RAM
+ports each) and the 66 bits of the write data register:
+
+     1   -3.57   11.57      3    90%  sdram.core.control.copy[1].control.state_TRELLIS_FF_Q_318 -> sdram.core.ingest_queue.0.7$DPRAM_COMB1.WRE
+       sdram.core.control.copy[1].control:state_TRELLIS_FF_Q_318 1.46> next_LUT4_Z_1_C_LUT4_Z 0.76> write_enable_LUT4_Z 3.67> sdram.core.control.vote:y_LUT4_Z_21 4.48> sdram.core.ingest_queue.0:7$DPRAM_COMB1
+     5   -3.27   11.27      4    90%  sdram.core.control.copy[0].control.state_TRELLIS_FF_Q_180 -> sdram.core.write_data_TRELLIS_FF_Q_61.DI
+       sdram.core.control.copy[0].control:state_TRELLIS_FF_Q_180 1.59> next_LUT4_Z_79_C_LUT4_Z 0.39> write_select_LUT4_Z 3.13> sdram.core.pass_queue.0:1_DO_LUT4_Z 4.93> 0_DO_LUT4_D_Z_LUT4_Z_47 0.12> sdram.core:write_data_TRELLIS_FF_Q_61
+
+The copies sat at x 59 to 117, y 59 to 93 and the queues at x 31 to 92,
+y 8 to 19 (median x 42, y 19), so each path carried two routes across that
+distance with the copy's vote, its own logic and the port vote between them.
+
+### Cause and fix
+
+The queue write enable was the voted push register masked by the voted
+flush, formed in each copy, voted again in sdram_control and taken into the
+write enable of 17 LUT RAMs in the same cycle. Each copy now loads a
+register of its own with the next cycle's push, and sdram_core registers
+every copy's enable and tail pointer once more beside the queues
+(write_copy[k].stage) and votes the three there. The write lands one cycle
+later. The copies count the pushed word with a late push flag one cycle
+after the tail moves, so the not-empty flag rises in the cycle of the write
+and the first column that reads the word comes at least one cycle after
+it. The word passes a second register (ingest_late, pass_late) to meet the
+write.
+
+The write select was the copy's decode of the voted current port, voted
+once and fanned out to 66 multiplexers. Each copy now registers the select
+from the next state, and every byte of the write word votes the three
+registers in its own sdram_core_select instance, which is kept as its own
+hierarchy because synthesis merges equal votes.
+
+The results are given below (MHz).
+
+| Run                    | Seed 1 before | Seed 2 before | Seed 1 after | Seed 2 after |
+|------------------------|---------------|---------------|--------------|--------------|
+| ooc, clk at 166 MHz    | 162.76        | 155.52        | 176.87       | 169.29       |
+| ooc-far, clk at 125 MHz| 125.05        | 125.91        | 146.16       | 143.99       |
+| bridge, clk            | 154.70        | 138.41        | 149.43       | 151.61       |
+| bridge, core_clk       | 160.77        | 162.39        | 164.04       | 152.04       |
+| pack, in context       | 158.10        |               | 169.09       |              |
+
+Out of context the copies and the queues are placed close together, so the
+paths of the engine do not appear there. Before the change both seeds of
+ooc stop in the scheduler logic of a copy (6.14 ns, 5 LUTs, and 6.43 ns
+through the write select decode into the flushed flag). After it the worst
+paths are still inside a copy (5.65 and 5.91 ns, scheduler into the walk
+state and pop into the queue count).
+
+ooc-far reproduces the engine's write select path. Before the change it
+limits both seeds. Seed 1:
+
+    Info:   clk-to-q  0.40  0.40 Source control.copy[2].control.state_TRELLIS_FF_Q_213.Q
+    Info:      logic  0.18  2.32 Source control.copy[2].control.write_select_LUT4_Z.F
+    Info:    routing  2.82  5.14 Net control.ports[2][21] (85,79) -> (64,44)
+    Info:      logic  0.18  5.32 Source pass_queue.0.0_DO_LUT4_Z.F
+    Info:    routing  2.38  7.70 Net pass_queue.0.0_DO[0] (64,44) -> (53,21)
+    Info:      setup  0.00  8.00 Source write_data_TRELLIS_FF_Q_56.DI
+
+After the change the worst path of both seeds is the queue read address,
+from a copy's head register through the port vote and the LUT RAM into the
+write data register, 6.84 and 6.95 ns, of which 5.9 and 6.0 ns are routes.
+
+The pack row is `make -C tb/unit/sdram_smoke pack` (seed 1, the whole
+controller on the engine's SDRAM pins), whose worst path before and after
+runs inside a copy's scheduler (6.32 and 5.91 ns).
+
+The bridge figures are limited by paths outside the change: the pass
+mover's flush and its block RAM output (seed 2 before and after), and one
+scheduler path inside copy 0 (seed 1 after, 6.69 ns). The bridge target
+fails before and after, on clk below 166 MHz and because
+tools/timing_paths.py stops on the routed clock net ("ROUTING of net clk
+does not parse"), so no grouped report was taken.
+
+In Yosys's count sdram_core alone goes from 3,641 LUT4, 144 CCU2C and 1,750
+flip-flops to 3,624 LUT4, 144 CCU2C and 1,927 flip-flops (132 for the second
+word registers, 30 for the stages, 15 in the copies). In the engine netlist
+(`make synth units`) the SDRAM controller line of tools/unit_usage.py goes
+from 4,239 to 4,241 LUT equivalents and from 2,308 to 2,485 flip-flops,
+against the 3,600 LUTs of the requirements' table.
+
+Two more seeds of ooc-far were run on both trees. On main at 12a2e5f seed 3
+reached 123.17 MHz, so the target fails there as it must, through the same
+write select path (8.12 ns), and seed 4 reached 126.95 MHz. On 4d221b2
+seeds 3 and 4 reached 145.56 and 142.76 MHz, again limited by the queue
+read address (6.87 and 7.01 ns).
+
+A trial tree cut the two queues into four slices of 16 or 18 bits, each
+kept as its own hierarchy and voting its own read address, write and
+select beside its LUT RAM. On ooc-far it reached 144.86, 144.45, 144.68 and
+140.90 MHz on seeds 1 to 4, still limited by the read address (6.90 to
+7.10 ns), because the route from the copies to the slice votes grew by as
+much as the route from the vote into the LUT RAM shrank. It was not kept.
+
+### Message FIFOs
+
+In run 25 (seed 2) the write side of sdram_to_core missed by 0.43 ns on 18
+endpoints. The write accept was formed once, from copy 0's vote of the
+pointers and of the input stage, and routed to the next-value logic of all
+three pointer copies:
+
+    13   -0.43    8.43      6    83%  sdram_to_core.queue.copy[0].write_pointer.q_TRELLIS_FF_Q_4 -> sdram_to_core.queue.copy[2].write_pointer.q_TRELLIS_FF_Q_11.DI
+       sdram_to_core.queue.copy[0].write_pointer:q_TRELLIS_FF_Q_4 1.31> voted_LUT4_Z_5 0.62> sdram_to_core.queue:write_acce.._D_LUT4_Z_D_LUT4_Z_1 0.45> write_accept_LUT4_Z_D_LUT4_Z 1.97> write_accept_LUT4_Z 1.76> sdram_to_core.queue.copy[2]:write_next.._2_C_LUT4_Z_B_LUT4_C 0.73> write_next_LUT4_Z_6 0.12> sdram_to_core.queue.copy[2].write_pointer:q_TRELLIS_FF_Q_11
+
+Its read side missed by 0.18 ns on the core clock through the fetch, which
+was formed the same way. cdc_fifo now takes one write and one read enable
+per copy and gives one full, empty and valid flag per copy, each formed
+from the copy's own votes, and ctl_msg_fifo forms each copy's write and
+fetch from its own votes. Copy 0's write and fetch still drive the storage.
+These paths were not timed, because no out-of-context harness holds the
+message FIFOs apart, and the routed engine was not run.
+
+The sequencer's write side of core_to_ctrl (run 25, seed 1, 17 endpoints
+at -0.39 ns on the core clock) was left unchanged. Its ready leaves the
+vote of write_copy[0] and reaches all three sequencer lanes through one
+route of 4.5 to 4.8 ns. A ready per lane, from the vote of copy k into
+lane k, needs a three-bit ready input on ctl_sequencer, which this change
+does not make.
+
+### Tests
+
+On the tree of 962f8f1, with the campaign list of 90fd6f2, the following
+passed: `make lint`; the eleven runs
+of `make unit-sdram` (run two at a time with run_smoke.py, seven failing as
+they must); the movers' smoke, repeats, upset and fault runs
+(`make -C tb/unit/mem_smoke smoke repeats upset fault`); `make unit-ctl` and
+`make -C tb/unit/ctl_smoke bad`, which failed as it must; `make tb-top`
+(17 of 17 cases bit-exact); `make synth postvoter tmr units`
+(postvoter_check: pass, 191 waived, 343 open, 0 failing registers; sdram_copy
+3 instances); and `make mutants-netlist JOBS=2` (rows 11 and 13 caught, row
+10 listed as equivalent). The sdram_control upset campaign
+(`tools/fault_inject.py --only sdram_control`) inverted 1,149 bits, each
+masked and removed within 2 cycles, once its voted ports include
+queue_write and write_select. With the old list (`--voted
+sdram_control=link`) it stops as it must, because those ports carry one
+field per copy. The planted run of the campaign passed. The campaigns of
+mem_ingest, mem_pass, mem_drain, ctl_regfile, ctl_sequencer and ctl_scrub,
+whose benches hold the controller and the message FIFOs, passed with 1,686,
+183, 75, 2,577, 1,749 and 57 bits inverted, each masked and removed.
+
+`make -j 2 fourstate` passed on the same tree in 471 s: both cases
+bit-exact with no unknown control pin after reset (0 unknown in 408,670
+sdram edges of reset_link_in), so the unreset write_copy stages leave no
+unknown on the pins.
+
+On 12a2e5f the postvoter check gives 192 waived and 342 open registers. The
+differences lie in register names that synthesis chose in the movers, the
+FFT cores and the link staging (movers.ingest.half_a and half_b with 3
+registers before, movers.ingest.arrived with 2 after), and none is in the
+controller or the message FIFOs. The same six rows match no register on
+both trees, among them the open row of sdram_to_core.write_data.
+
+The smoke test's efficiency run changes only in the azimuth pass and ingest
+phase, 11,677 cycles on 12a2e5f and 11,683 after (87.7 % and 87.6 %).
+
+### Not checked
+
+The routed engine was not run, so the failing groups of runs 24 and 25
+are not confirmed closed. Hold was not examined. The engine upset
+campaigns and the other unit campaigns were not run.
+The three write_copy stages sit together beside the queues and are not
+held apart by the copy regions, so an upset that hits two of them at once
+is not masked. The queue read address is now the slowest path of ooc-far.
