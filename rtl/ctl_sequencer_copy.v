@@ -301,25 +301,28 @@ module ctl_sequencer_copy #(
     // The head of the sdram message FIFO sits far from the copies, so each
     // copy registers it. A word stays at the head for two more cycles after
     // its take is decided, and it is masked then, so it is never taken twice.
-    reg        sdram_in_seen;
+    // The mask of the second cycle is this copy's own take decision, taken
+    // into the same register, so the valid that the decision reads is a
+    // flip-flop of the copy and not a vote across the copies. A flip of it
+    // misleads this copy for one cycle, which the vote masks.
+    reg        sdram_in_valid;
     reg [31:0] sdram_in_data;
     reg        sdram_in_parity_error;
     reg        sdram_in_held;
+    reg        sdram_take_next;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            sdram_in_seen         <= 1'b0;
+            sdram_in_valid        <= 1'b0;
             sdram_in_data         <= 32'd0;
             sdram_in_parity_error <= 1'b0;
             sdram_in_held         <= 1'b1;
         end else begin
-            sdram_in_seen         <= sdram_head_valid & ~sdram_take_pending;
+            sdram_in_valid        <= sdram_head_valid & ~sdram_take_pending & ~sdram_take_next;
             sdram_in_data         <= sdram_head_data;
             sdram_in_parity_error <= sdram_head_parity_error;
             sdram_in_held         <= sdram_head_held;
         end
-
-    wire sdram_in_valid = sdram_in_seen & ~sdram_take_pending;
 
     // The held and peer-reset flags of the other queues also come from
     // across the die and feed the slot-state carry chain, so they are
@@ -347,22 +350,21 @@ module ctl_sequencer_copy #(
 
     // The ctrl head is registered in the same way, because the ctrl to core
     // FIFO is shared by the three copies and sits as far from them
-    reg        ctrl_in_seen;
+    reg        ctrl_valid;
     reg [31:0] ctrl_in_word;
     reg        ctrl_in_word_error;
+    reg        ctrl_take_next;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            ctrl_in_seen       <= 1'b0;
+            ctrl_valid         <= 1'b0;
             ctrl_in_word       <= 32'd0;
             ctrl_in_word_error <= 1'b0;
         end else begin
-            ctrl_in_seen       <= ctrl_in_valid & ~ctrl_take_pending;
+            ctrl_valid         <= ctrl_in_valid & ~ctrl_take_pending & ~ctrl_take_next;
             ctrl_in_word       <= ctrl_in_data;
             ctrl_in_word_error <= ctrl_in_parity_error;
         end
-
-    wire ctrl_valid = ctrl_in_seen & ~ctrl_take_pending;
 
     // The reports are seen directly, and for one cycle after their take,
     // which leaves registered, they still show the old word
@@ -397,8 +399,9 @@ module ctl_sequencer_copy #(
     // Background reports and settings go first, so the block lane waits on
     // them and not the other way round, which keeps the decision shallow.
     // A report for a register file in reset is dropped.
-    wire report_due = ctrl_ready & ~ctrl_out_held_seen &
-                      (error_pending != 2'd0 || refused_pending != 2'd0 || status_dirty);
+    wire report_owed = ~ctrl_out_held_seen &
+                       (error_pending != 2'd0 || refused_pending != 2'd0 || status_dirty);
+    wire report_due  = ctrl_ready & report_owed;
     wire settings_wanted = at_settings & (sdram_step | (sdram_dirty & ctrl_step != CTRL_SHIFT &
                                                         ctrl_step != CTRL_PERIOD));
     wire settings_due    = link_state == LINK_RUN & ~sdram_held & ~first_reset & sdram_ready &
@@ -544,7 +547,6 @@ module ctl_sequencer_copy #(
     reg        ctrl_error;
     reg        refusal;
     reg        settings_sent;
-    reg        ctrl_take_next;
     reg [2:0]  table_capture_next;
     reg        table_write_next;
 
@@ -862,7 +864,6 @@ module ctl_sequencer_copy #(
     // =======================================================================
     // Outputs of the block lane
     // =======================================================================
-    reg        sdram_take_next;
     reg        sdram_write_next;
     reg [31:0] sdram_data_next;
     reg        ctrl_write_next;
@@ -873,22 +874,25 @@ module ctl_sequencer_copy #(
                           m_unexpected | m_block | m_open | m_close | m_reject | m_writes |
                           m_drain;
         pass_start      = g_pass1 | g_pass2;
-        pass_number     = g_pass2 ? 2'd2 : 2'd1;
+        pass_number     = head_state == PASS1 ? 2'd2 : 2'd1;
         pass_read_set   = write_set;
         pass_write_set  = free_set;
-        pass_read_max   = g_pass2 ? record_max : 8'hF9;
+        pass_read_max   = head_state == PASS1 ? record_max : 8'hF9;
         drain_start     = g_drain_start;
 
         sdram_write_next = told_sdram | settings_sent;
         ctrl_write_next  = ~ctrl_out_held_seen & (told_ctrl | report_due);
     end
 
-    // The message words are selected from the state and the phase, not from
-    // the grants, which are deep. Where a write happens the selection equals
-    // that of the grant: the restart notes have their own link states, the
-    // settings exclude every block lane message while their entry is at the
-    // head, SLOT_FREE goes out only in the message phase, and the starts of
-    // the scheduling phase exclude one another by the state at the head.
+    // The message words and the pass parameters are selected from the state
+    // and the phase, not from the grants, which are deep. Where a write or
+    // a start happens the selection equals that of the grant: the restart
+    // notes have their own link states, the settings exclude every block
+    // lane message while their entry is at the head, SLOT_FREE goes out only
+    // in the message phase, and the starts of the scheduling phase exclude
+    // one another by the state at the head. A report goes to the register
+    // file only when no other word can, so its word is chosen by whether
+    // one is owed, without the queue's ready.
     always @(*) begin
         if (link_start)
             sdram_data_next = {RESET_NOTE, 2'd0, 26'd0};
@@ -908,7 +912,7 @@ module ctl_sequencer_copy #(
             sdram_data_next = {START_PASS, head_slot, 26'd1};
 
         // Block reports meant for a register file in reset are dropped
-        if (report_due)
+        if (report_owed)
             ctrl_data_next = error_pending != 2'd0   ? {ERROR, 2'd0, 24'd0, error_pending} :
                              refused_pending != 2'd0 ? {REFUSED, 2'd0, 24'd0, refused_pending} :
                                                        {STATUS, 2'd0, 13'd0, table_valid,

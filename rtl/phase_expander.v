@@ -81,6 +81,20 @@ module phase_expander #(
     assign ready = &done;
 
     // =======================================================================
+    // Line takes
+    // =======================================================================
+    // The takes come from the rotators' transform strobes, across the die,
+    // so they are registered before they reach the control. The jobs then
+    // run a cycle later, which only delays term writes that already follow
+    // the take. A take in the cycle of start is dropped, as start overrides
+    // it. Late is still judged on the take as it arrives.
+    wire [2:0] take_held;
+
+    fft_tmr #(.WIDTH(3)) u_take (
+        .clk(clk), .rst(rst), .en(1'b1), .d(take & {3{~start}}), .q(take_held)
+    );
+
+    // =======================================================================
     // Job set-up
     // =======================================================================
     wire [1:0]       pick      = pending[0] ? 2'd0 : pending[1] ? 2'd1 : 2'd2;
@@ -175,7 +189,7 @@ module phase_expander #(
                 pending_next[group] = 1'b0;
             if (finish && finish_group == group[1:0])
                 done_next[group] = 1'b1;
-            if (take[group]) begin
+            if (take_held[group]) begin
                 line_next[group] = line_now[group] + 1'b1;
                 if (line_now[group] == N - 1)
                     done_next[group] = 1'b1;
@@ -258,7 +272,15 @@ module phase_expander #(
     (* ram_style = "distributed" *)
     reg [WORD_WIDTH-1:0] state [0:39];
 
-    wire [5:0]  read_address = {job_term, job_slot[1:0]};
+    // The read address has its own voted register, loaded with the next
+    // term and slot, so that its vote sits beside the RAM and not beside
+    // the control
+    wire [5:0] read_address;
+
+    fft_tmr #(.WIDTH(6)) u_read_address (
+        .clk(clk), .rst(rst), .en(1'b1), .d({job_term_next, job_slot_next[1:0]}),
+        .q(read_address)
+    );
     reg  [WORD_WIDTH-1:0] raw_1;
     reg  [47:0] word_3;
     reg  [47:0] word_4;
@@ -352,8 +374,20 @@ module phase_expander #(
     // =======================================================================
     // Terms of the next line
     // =======================================================================
-    wire [2:0] slot_6 = op_slot[COMPUTE + 1];
-    wire       term_6 = write_6 & (op_load[COMPUTE + 1] ? slot_6 == 3'd0 : slot_6 == 3'd1);
+    // The write enable of each term is decoded a stage ahead and voted per
+    // term, because the decode behind the field vote drove 432 clock
+    // enables. Term 9 is the azimuth weight.
+    wire [9:0] term_6;
+    reg  [9:0] term_5;
+
+    always @(*) begin : term_decode
+        integer index;
+        for (index = 0; index < 10; index = index + 1)
+            term_5[index] = op_valid[COMPUTE] & (load_5 ? slot_5 == 3'd0 : slot_5 == 3'd1) &
+                            (op_term[COMPUTE] == index[3:0]);
+    end
+
+    fft_tmr #(.WIDTH(10)) u_term_6 (.clk(clk), .rst(rst), .en(1'b1), .d(term_5), .q(term_6));
 
     // A job ends when its azimuth weight is in place, two cycles after the
     // last state word
@@ -367,17 +401,14 @@ module phase_expander #(
     reg  [18:0] weight_half;
     wire        weight_7;
 
-    fft_tmr u_weight_7 (
-        .clk(clk), .rst(rst), .en(1'b1), .d(term_6 & (op_term[COMPUTE + 1] == 4'd9)), .q(weight_7)
-    );
+    fft_tmr u_weight_7 (.clk(clk), .rst(rst), .en(1'b1), .d(term_6[9]), .q(weight_7));
 
     integer term;
 
     always @(posedge clk) begin
-        if (term_6)
-            for (term = 0; term < 9; term = term + 1)
-                if (op_term[COMPUTE + 1] == term[3:0])
-                    term_value[term] <= value_6;
+        for (term = 0; term < 9; term = term + 1)
+            if (term_6[term])
+                term_value[term] <= value_6;
 
         weight_half <= {value_6[47], value_6[47:30]} + {18'd0, weight_up};
         if (weight_7)

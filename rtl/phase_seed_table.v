@@ -22,6 +22,7 @@ module phase_seed_table #(
     output reg  [63:0] seed_data,
 
     input  wire        en,
+    input  wire        en_ahead,
     input  wire        weight_valid,
     input  wire        weight_sol,
     output reg  [16:0] weight,
@@ -83,12 +84,20 @@ module phase_seed_table #(
     // is formed there and triplicated, because a flip would read a row into
     // the wrong buffer.
     wire weight_due;
+    wire weight_request = weight_valid & (weight_sol | sample[0]);
 
-    fft_tmr u_weight_due (
-        .clk(clk), .rst(rst), .en(en), .d(weight_valid & (weight_sol | sample[0])), .q(weight_due)
+    fft_tmr u_weight_due (.clk(clk), .rst(rst), .en(en), .d(weight_request), .q(weight_due));
+
+    // The issue, en and due together, has a voted register of its own that
+    // takes the enable a cycle ahead. The port decisions below then start
+    // at a vote, not at the enable, whose vote fans out over the stream.
+    // Both enable copies and the phase reset leave reset on the same edge.
+    wire weight_issue;
+
+    fft_tmr u_weight_issue (
+        .clk(clk), .rst(rst), .en(1'b1), .d(en_ahead & (en ? weight_request : weight_due)),
+        .q(weight_issue)
     );
-
-    wire weight_issue = en & weight_due;
 
     // The row of sample 2u is read while 2u sits in the entry register and
     // lands in pair four cycles later, so a weight is taken when its sample

@@ -92,6 +92,7 @@ module phase_unit_2d #(
         .seed_row      (seed_row),
         .seed_data     (seed_data),
         .en            (en_table),
+        .en_ahead      (en_ahead),
         .weight_valid  (in_valid),
         .weight_sol    (in_sol),
         .weight        (weight),

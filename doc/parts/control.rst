@@ -427,14 +427,19 @@ needs its record meets it at the head within 30 cycles (0.33 µs). The
 actions of the scheduling phase
 exclude one another by slot state, so no priority chain is needed. Reports to
 ctrl (errors, refusals, STATUS) and the SETTINGS words go before the block
-lane's messages.
+lane's messages. A block lane message to ctrl is told only while no report
+is owed, so the word for the ctrl queue is chosen by that alone, and the
+queue's ready, which comes from across the die, reaches the write enable
+but not the 32 word registers.
 
 6.4 Engine ports
 ----------------
 
 The ports toward the pass engines are listed below. Parameters are valid in
-the cycle of their start pulse, and the engine takes them then. A report is a
-level held until its take.
+the cycle of their start pulse, and the engine takes them then. The copies
+select them from the slot state at the head of the record ring, not from the
+start grants, so outside a start they carry no meaning. A report is a level
+held until its take.
 
 ==================  ===  =====  ================================================================
 Port                Dir  Width  Function
@@ -553,16 +558,20 @@ first decision in LINK_RUN after the scan, earliest               3
 A taken word stays at its FIFO head until the end of the cycle in which the
 take arrives, so the copies mask it while their own take is on its way. The
 sdram and ctrl head registers load an empty head in cycle 1, which covers
-the second cycle of the registered head. A report of core_glue is masked alike in the
-cycle of its take. A write on its way counts as a full queue. The queue's
+the second cycle of the registered head. The valid of each head register is
+loaded with the voted take of the cycle before and with the copy's own take
+decision, so the decisions read it straight from a flip-flop of their copy
+and no vote across the copies lies in front of them. A report of core_glue
+is masked alike in the cycle of its take. A write on its way counts as a full queue. The queue's
 registered ready cannot show that write before cycle 2, so the next
 decision waits until cycle 3. The write of cycle 1 is then accepted unless
 the crossing has become held, and a write into a held crossing is dropped
 as before.
 
 The takes and write enables are part of the voted state, so every copy masks
-with the same vote. The message words, the table strobes, the close pulse
-and the head registers are reloaded every cycle and are not fed back. An
+the FIFO heads with the same vote. The message words, the table strobes, the
+close pulse and the head registers are reloaded every cycle and are not fed
+back. An
 upset in one of them lasts one cycle in one copy, the vote at the consumer
 masks it, and the next state that it disturbs in that copy is restored by
 the vote at the next edge.

@@ -109,14 +109,26 @@ pipeline. start sets the counters to line 0 and prepares line 0 of every
 rotator. The first in_sol of a pass must wait for ready, which rises at most
 54 cycles after start.
 
-A job of the expander takes 2 cycles of set-up, then 4 cycles per term on a
-line that starts a segment and 5 on any other line, and ends 8 cycles after
-its last slot, when the azimuth weight of a φ3 job is in place. The φ3 job has four terms (6 to 9) and the others three. When
-all three rotators take a line in the same cycle the last job ends 54 cycles
-later on a segment line and 64 cycles later on any other. At LOG2N = 6 every
-line starts a segment, so the terms are always ready within the 64 enabled
-cycles of a line. late is a one-cycle pulse when a rotator takes a line whose
-terms are not ready, and it must never occur.
+The takes come from the rotators' in_sol, which the transforms drive from
+across the die, so the expander registers them (triplicated) before they
+reach its line counters. A take in the cycle of start is dropped, as start
+restarts the counters. A job of the expander takes 2 cycles of set-up, then
+4 cycles per term on a line that starts a segment and 5 on any other line,
+and ends 8 cycles after its last slot, when the azimuth weight of a φ3 job is
+in place. The φ3 job has four terms (6 to 9) and the others three. When all
+three rotators take a line in the same cycle the last job ends 55 cycles
+later on a segment line and 65 cycles later on any other, one cycle of which
+is the take register. At LOG2N = 6 every line starts a segment, so the terms
+are always ready within the 64 enabled cycles of a line. late is a one-cycle
+pulse when a rotator takes a line whose terms are not ready, and it must
+never occur. It is judged on the take as it arrives, before the register.
+
+The expander decodes the write enable of each term one stage before the
+term registers and keeps it in a triplicated register of ten bits, one per
+term and one for the azimuth weight, so the field vote of the operation
+pipeline does not drive the 432 term clock enables. The read address of the
+state RAM has a triplicated register of its own, loaded with the next term
+and slot, so that its vote is placed beside the RAM.
 
 2.2 Latency
 -----------
@@ -163,10 +175,13 @@ in stage 8 beside the cosine and sine.
 
 The read request of an even sample is formed as the sample enters stage 1
 and held in a triplicated register, so the voted valid of the range FFT
-reaches no port decision of the table. The port a command, the load
-sequencer, the scrub sequencer and the port b command are each formed for
-both outcomes of the request, and the request picks one of them in front of
-the register.
+reaches no port decision of the table. The issue of a read, the request
+together with en, has a triplicated register of its own, which is loaded
+from en_ahead and the next value of the request, so the vote of en, which
+drives the clock enables of the weight stream, reaches no port decision
+either. The port a command, the load sequencer, the scrub sequencer and the
+port b command are each formed for both outcomes of the issue, and the issue
+picks one of them in front of the register.
 
 2.4 Advance
 -----------

@@ -42,6 +42,7 @@ module fault_expander_tb #(
         .seed_row      (seed_row),
         .seed_data     (seed_data),
         .en            (1'b0),
+        .en_ahead      (1'b0),
         .weight_valid  (1'b0),
         .weight_sol    (1'b0),
         .weight        (weight),

@@ -18,6 +18,9 @@ module fault_seed_tb;
     reg         load_write    = 1'b0;
     reg         seed_read     = 1'b0;
     reg  [10:0] seed_row      = 11'd0;
+    reg         en_ahead      = 1'b0;
+    reg         valid_ahead   = 1'b0;
+    reg         sol_ahead     = 1'b0;
     reg         en            = 1'b0;
     reg         weight_valid  = 1'b0;
     reg         weight_sol    = 1'b0;
@@ -41,6 +44,7 @@ module fault_seed_tb;
         .seed_row      (seed_row),
         .seed_data     (seed_data),
         .en            (en),
+        .en_ahead      (en_ahead),
         .weight_valid  (weight_valid),
         .weight_sol    (weight_sol),
         .weight        (weight),
@@ -77,15 +81,23 @@ module fault_seed_tb;
     always @(posedge clk) begin
         lfsr = step(lfsr);
         if (traffic) begin
-            en            <= lfsr[2:0] != 3'd0;
-            weight_valid  <= 1'b1;
-            weight_sol    <= sample == 0 && lfsr[2:0] != 3'd0;
+            en_ahead      <= lfsr[2:0] != 3'd0;
+            valid_ahead   <= 1'b1;
+            sol_ahead     <= sample == 0 && lfsr[2:0] != 3'd0;
             if (lfsr[2:0] != 3'd0)
                 sample = (sample + 1) % N;
             seed_read     <= lfsr[6:4] == 3'd0;
             seed_row      <= {lfsr[20], lfsr[19:10] % 10'd650} + {10'd0, lfsr[21]};
             scrub_request <= 1'b1;
         end
+    end
+
+    // The enable is announced a cycle ahead, as by the pass engine, and the
+    // stream moves with it
+    always @(posedge clk) begin
+        en           <= en_ahead;
+        weight_valid <= valid_ahead;
+        weight_sol   <= sol_ahead;
     end
 
     integer index;
