@@ -327,9 +327,7 @@ module ctl_sequencer_copy #(
     // The held and peer-reset flags of the other queues also come from
     // across the die and feed the slot-state carry chain, so they are
     // registered here as well. Held then rises and falls a cycle late, which
-    // the handshake allows because its own latency is not fixed. Ready falls
-    // with held and stays low until held has risen here, so nothing is
-    // written into a held queue.
+    // the handshake allows because its own latency is not fixed.
     reg sdram_out_held_seen;
     reg ctrl_in_held_seen;
     reg ctrl_out_held_seen;
@@ -346,6 +344,28 @@ module ctl_sequencer_copy #(
             ctrl_in_held_seen       <= ctrl_in_held;
             ctrl_out_held_seen      <= ctrl_out_held;
             ctrl_in_peer_reset_seen <= ctrl_in_peer_reset;
+        end
+
+    // Ready is registered too, and it must not count a write that is on its
+    // way or that the queue took in the cycle before. Both are masked as the
+    // flag is loaded, by the voted write and by the copy's own write
+    // decision, like the head valid. The queue's own ready is low in the
+    // cycle after a write, so a third cycle needs no mask. Ready is seen a
+    // cycle late together with held, so a write decided in the cycle that
+    // held rises lands in the held queue and is dropped, as one decided a
+    // cycle earlier already could be.
+    reg sdram_ready;
+    reg ctrl_ready;
+    reg sdram_write_next;
+    reg ctrl_write_next;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            sdram_ready <= 1'b0;
+            ctrl_ready  <= 1'b0;
+        end else begin
+            sdram_ready <= sdram_out_ready & ~sdram_write_pending & ~sdram_write_next;
+            ctrl_ready  <= ctrl_out_ready & ~ctrl_write_pending & ~ctrl_write_next;
         end
 
     // The ctrl head is registered in the same way, because the ctrl to core
@@ -372,9 +392,6 @@ module ctl_sequencer_copy #(
     wire drain_report  = drain_done & ~drain_take_pending;
     wire output_report = output_end & ~output_take_pending;
 
-    // A queue's ready does not yet count a write that is on its way
-    wire sdram_ready = sdram_out_ready & ~sdram_write_pending;
-    wire ctrl_ready  = ctrl_out_ready & ~ctrl_write_pending;
 
     // =======================================================================
     // Message fields
@@ -864,9 +881,7 @@ module ctl_sequencer_copy #(
     // =======================================================================
     // Outputs of the block lane
     // =======================================================================
-    reg        sdram_write_next;
     reg [31:0] sdram_data_next;
-    reg        ctrl_write_next;
     reg [31:0] ctrl_data_next;
 
     always @(*) begin

@@ -274,7 +274,8 @@ triplicated as section 2.4 describes. The read side shows its head word with
 a valid flag, and read_take removes it. The write side's ready and both held
 flags leave the vote of their three registers. Ready falls for the cycle
 after every write, so a writer sends one word every second cycle at most.
-The sequencer's writes leave a register, so it sends one word every third
+The sequencer's writes leave a register and it sees the queue's ready
+through a register of its own, so it sends one word every fourth
 cycle at most on each queue (section 6.7). Each direction and domain pair
 has its own FIFO: ctrl to core, core to ctrl, core to sdram and sdram to
 core.
@@ -542,14 +543,14 @@ take at either FIFO head (read_take)                              1
 next sdram message shown to the copies, earliest                  4
 next ctrl message shown to the copies, earliest                   4
 message written into the sdram or ctrl queue                      1
-next write into the same queue, earliest decision                 3
+next write into the same queue, earliest decision                 4
 take of pass_done, drain_done or output_end at core_glue          1
 table_capture and table_write at the staging registers            1
 staging check settled for the low word of a table word            3
 pass_start, drain_start and abandon at the engines                1
 close_taken at core_glue                                          1
 table_ready low at the sequencer after table_write                2
-held or peer reset of a queue seen by the copies                  1
+held, ready or peer reset of a queue seen by the copies           1
 abandon at core_glue, counted from the end of the abandon scan    2
 reports of the abandoned blocks cleared in core_glue              3
 first decision in LINK_RUN after the scan, earliest               3
@@ -562,11 +563,12 @@ the second cycle of the registered head. The valid of each head register is
 loaded with the voted take of the cycle before and with the copy's own take
 decision, so the decisions read it straight from a flip-flop of their copy
 and no vote across the copies lies in front of them. A report of core_glue
-is masked alike in the cycle of its take. A write on its way counts as a full queue. The queue's
-registered ready cannot show that write before cycle 2, so the next
-decision waits until cycle 3. The write of cycle 1 is then accepted unless
-the crossing has become held, and a write into a held crossing is dropped
-as before.
+is masked alike in the cycle of its take. A write on its way counts as a full queue. The queue's ready falls in
+cycle 2, the cycle after the write, and the copies see it in cycle 3, so
+their registered ready is masked by the write of cycle 1 for cycles 1 and 2
+and the next decision waits until cycle 4. The write of cycle 1 is accepted
+unless the crossing has become held, and a write into a held crossing is
+dropped as before.
 
 The takes and write enables are part of the voted state, so every copy masks
 the FIFO heads with the same vote. The message words, the table strobes, the
@@ -577,11 +579,14 @@ masks it, and the next state that it disturbs in that copy is restored by
 the vote at the next edge.
 
 The held and peer-reset flags of the sdram, ctrl to core and core to ctrl
-queues are registered in each copy like the sdram head, so held rises and
-falls at the copies one cycle after the queue shows it. A queue's ready, or
-the valid of its head, falls in the cycle its held rises and stays low while
-it is held, so the copies neither write into nor take from a held queue in
-the cycle that they have not yet seen. The cycle after held falls behaves as
+queues and the ready flags of the core to sdram and core to ctrl queues are
+registered in each copy like the sdram head, so they rise and fall at the
+copies one cycle after the queue shows them. The valid of a queue's head
+falls in the cycle its held rises and stays low while it is held, so the
+copies never take from a held queue in the cycle that they have not yet
+seen. Ready and held are seen in the same cycle, so a write decided in the
+cycle that held rises lands in the held queue and is dropped, which a write
+decided one cycle earlier could already do. The cycle after held falls behaves as
 a hold one cycle longer, in which a report for the register file is dropped
 as in any held cycle. The handshake of a crossing reset has no fixed
 latency, so both cases are orders that the unregistered flags can also
