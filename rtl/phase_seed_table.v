@@ -91,7 +91,8 @@ module phase_seed_table #(
     // The issue, en and due together, has a voted register of its own that
     // takes the enable a cycle ahead. The port decisions below then start
     // at a vote, not at the enable, whose vote fans out over the stream.
-    // Both enable copies and the phase reset leave reset on the same edge.
+    // The enable registers leave reset on the edge where rst does, or are
+    // not in reset, so the issue equals en and due in every cycle.
     wire weight_issue;
 
     fft_tmr u_weight_issue (

@@ -229,10 +229,84 @@ with their own copy's write and are voted once at the output, which brought
 core_glue to 360 LUT4 and 335 FF. The separate loads keep the three word
 copies apart in synthesis (three flip-flops per bit feed each output vote).
 
+## Cross-die inputs of the tenth round
+
+In the routed runs of *Routed runs of the tenth timing round* (run 24 of
+29fa577 and run 25 of 24fc4a4, whose RTL is that of main 12a2e5f) the core
+clock failed on four groups of sequencer paths. Each began at a register
+far from the copy that decided, and went through the whole decision:
+
+    run 24 seed 4, -2.00 ns, 17 endpoints, 13.11 ns, 6 levels
+    sequencer.lane[2].sequencer:sdram_in_take_TRELLIS_FF_Q 1.74> sequencer.lane[0].sequencer:sdram_head..
+      0.90> sdram_out_.. 1.04> pass_done_.. 2.52> pass_done_.. 2.76> ctrl_in_pe.. 2.55> record_next 0.12> ring
+    run 25 seed 1, -0.39 ns, 17 endpoints
+    core_to_ctrl.write_copy[0].register:voted_LUT4_Z_1 4.78> sequencer.lane[0].sequencer:ctrl_out_ready_LUT4_B
+      0.16> ctrl_write.. 0.93> ctrl_write.. 0.93> ctrl_data_next.. 1.28> .. 0.96> .. 0.12> ctrl_out_data
+    run 24 seed 4, -1.12 ns, 24 endpoints
+    core_to_sdram.input_stage.stage_copy[0].register:voted_LUT4_Z_33 4.75> sequencer.lane[0].sequencer:sdram_out_ready_LUT4_B
+      0.34> at_settings.. 0.79> pass_done_.. 1.01> g_pass2_LUT4_Z 3.03> pass_read_max_LUT4_Z_2 0.12> (start register)
+    run 24 seed 3, -1.05 ns, 7 endpoints
+    sequencer.lane[0].sequencer:state_TRELLIS_FF_Q_64 1.19> ctrl_data_.. 3.62> pass_done_.. 0.33> .. 0.72>
+      g_pass2_LUT4_Z 4.89> pass_read_max_LUT4_Z_4 0.12> (start register)
+
+The endpoints named pass12.u_control.d_.._TRELLIS_FF_Q are the start
+registers of the copies, which nextpnr names after the vote that they feed.
+
+| Cause                                                              | Change                                                                 |
+|--------------------------------------------------------------------|------------------------------------------------------------------------|
+| the FIFO head valid was masked by the voted take of all three copies | the head valid register takes the copy's own take decision as well, so the decision reads a flip-flop of its copy |
+| pass_number and pass_read_max were selected by the pass 2 grant       | both are selected by the slot state at the head, which equals the grant wherever a start is sent |
+| the word for the ctrl queue was selected by a report being due, which includes the queue's ready | the word is selected by a report being owed, which is the same wherever a write is sent |
+| the ready of the core to sdram and core to ctrl queues reached every grant through the FIFO's vote, 4.6 to 4.8 ns away | ready is registered in each copy and masked there by the voted write and the copy's own write decision |
+
+The last change lengthens the gap between two writes into one queue from
+three cycles to four. A first form that kept the earlier write in a register
+of its own took 81 LUT4 more than main (2,342 against 2,261) and was
+replaced by the mask at the ready register. A flip of any of the new
+registers misleads one copy for one cycle, which the vote at the consumers
+masks, as for the head registers before.
+
+The sequencer was placed out of context at 120 MHz with the commands of
+the `ooc` target above, one seed at a time. Yosys cell counts and routed
+Fmax in MHz are listed below.
+
+| Tree                               | LUT4  | FF    | CCU2C | Seed 1 | Seed 2 | Seed 3 |
+|------------------------------------|-------|-------|-------|--------|--------|--------|
+| main 12a2e5f                       | 2,273 | 1,736 | 27    | 124.4  | 123.3  | 125.6  |
+| fcd5feb (first three changes)      | 2,261 | 1,736 | 27    | 123.7  | 125.6  | 125.2  |
+| d387c6f (registered ready)         | 2,288 | 1,742 | 27    | 123.5  | 131.6  | 125.9  |
+
+Out of context the queues are ports and the copies are mixed, so the runs
+show that the changes cost nothing inside the sequencer, not the cross-die
+routes that they take out of the decisions. Every worst path is still a
+state register of one copy through the vote and about eight LUTs of the
+decision into the next state (1.65 to 1.84 ns logic, 5.8 to 6.3 ns routing):
+
+    d387c6f seed 1 Info: Max frequency for clock 'clk': 123.49 MHz (PASS at 120.00 MHz)
+    d387c6f seed 2 Info: Max frequency for clock 'clk': 131.56 MHz (PASS at 120.00 MHz)
+    d387c6f seed 3 Info: Max frequency for clock 'clk': 125.93 MHz (PASS at 120.00 MHz)
+
+That path is the one left in the engine. The voted state of the other two
+copies still enters every decision (run 25 seed 1, lane[0] to lane[2],
+-0.76 ns, 5 endpoints through the drain and record logic), and pass_start
+and drain_start still leave the grants for their start registers. On the
+queue side, with the registers at the copies, the FIFO's single vote of
+ready, held and head valid now only has to reach three flip-flops across
+the die in one cycle. A vote in front of each copy, or the three copies of
+each flag brought to every sequencer copy, would leave only routing on
+that path.
+
+The smoke, core and FIFO upset tests (`make unit-ctl`) pass on d387c6f,
+and `make -C tb/unit/ctl_smoke bad` still fails every test. The monitor of
+the smoke test saw no write offered to a queue whose ready was low and no
+take of an empty head outside a held crossing. The ctl_sequencer campaign
+of tools/fault_inject.py flipped 1,755 bits, all masked within 5 cycles
+(1,749 on fcd5feb).
+
 ## Not run
 
 Hold timing is not reported out of context. The units have not been placed
 in their floorplan regions, which waits for the top level, and the routed
 engine has not been run with the registered held flags, so the 0.73 ns miss
-is not yet shown closed. The ready flags of the queues still reach the
-copies' decisions unregistered and may show up in their place.
+is not yet shown closed. The changes of the tenth round have not been
+placed and routed in the engine either.

@@ -171,3 +171,67 @@ random stalls and scrub requests) and the `seed_tmr`, `sine_tmr`,
 Whether the groups above close in the engine is known only from the next
 full-device run. The new enable and request registers are not in a fault
 campaign of their own, because the campaigns take the tables alone.
+
+## Engine paths of the tenth round
+
+The routed runs of *Routed runs of the tenth timing round* (run 24 of
+29fa577 and run 25 of 24fc4a4, RTL of main 12a2e5f) failed the core clock
+inside phase_unit_2d and on its inputs in four groups:
+
+    run 24 seed 2, -1.32 ns, 187 endpoints in the unit
+    u_expander.g_op[6].u_fields.u_copy_c:q 0.90> u_fields:q_LUT4_Z_6 1.70> u_weight_7:d.. 0.89> .. 2.12> ..
+      0.93> .. 3.01> .. 1.41> u_expander:term_value[0] (CE)
+    run 24 seed 4, -1.47 ns, 29 endpoints in the unit
+    u_expander.u_control.u_copy_b:q 0.66> u_expander:control_LUT4_Z_3 5.72> state.0:9$DPRAM 3.34> .. 1.63> raw_1
+    run 25 seed 1, -0.75 ns, 9 endpoints, and seed 3, -0.85 ns
+    u_en_table.u_copy_a:q 1.10> u_table:en_LUT4_Z 3.80> weight_issue_LUT4_Z 3.03> load_start.. 0.78> ..
+      0.45> u_load_control:d_LUT4_Z_2 1.40> u_load_control.u_copy_b (M)
+    run 24 seed 3, -1.00 ns, 45 endpoints from pass12.u_inverse (run 24 seed 4, 44 from pass12.u_range)
+    pass12:inverse_valid_LUT4_Z 0.94> pass12.u_phase_rd.u_phi3:start_LUT4_Z 3.32> pass12:phi3_taken_LUT4_Z
+      5.52> u_expander:line_next[2]_LUT4_Z_3 0.32> u_expander.u_control.u_copy_b (M)
+
+| Group                                   | Cause                                                        | Change                                                                  |
+|-----------------------------------------|--------------------------------------------------------------|-------------------------------------------------------------------------|
+| term registers of the expander          | the field vote of stage 6 was decoded into the clock enables of 432 term registers | the ten term enables are decoded a stage earlier and triplicated, so one vote drives each group of 48 |
+| state RAM of the expander               | the read address was the control vote, placed beside the control | the read address has a triplicated register of its own, loaded with the next term and slot |
+| take table port decisions               | the weight issue was the AND of the voted en, which drives the weight stream's clock enables, and the voted request | the issue has a triplicated register loaded from en_ahead and the next request |
+| line takes from the rotators            | the rotators' takes, formed from the transforms' strobes across the die, went into the line counters | the takes are registered (triplicated) in the expander, and a take in the cycle of start is dropped |
+
+The registered takes move every expander job one cycle later. The terms
+of a line are still written after its take, and the rotators read them at
+their next line start, so the outputs are unchanged. late is judged on the
+take before the register, as before. The other three changes are exact in
+every cycle.
+
+The units were placed out of context under `flow/phase_ooc.v` as above,
+one seed at a time, with the tree of fcd5feb (the phase sources of d387c6f
+are the same). Routed Fmax in MHz is listed below.
+
+| Tree            | COMB  | FF    | EBR | MULT18 | Seed 1 | Seed 2 | Seed 3 |
+|-----------------|-------|-------|-----|--------|--------|--------|--------|
+| main 12a2e5f    | 6,138 | 6,082 | 20  | 16     | 141.2  | 139.7  | 141.7  |
+| fcd5feb         | 6,153 | 6,142 | 20  | 16     | 140.2  | 142.7  | 145.3  |
+
+Out of context the units already met 120 MHz, and the worst paths are the
+complex multiply's rounding, the expander's control vote and the take
+table's scrub control, as before. Lines from the reports of fcd5feb:
+
+    nextpnr1.log Info: Max frequency for clock 'clk': 140.23 MHz (PASS at 120.00 MHz)
+    nextpnr2.log Info: Max frequency for clock 'clk': 142.67 MHz (PASS at 120.00 MHz)
+    nextpnr3.log Info: Max frequency for clock 'clk': 145.33 MHz (PASS at 120.00 MHz)
+
+The phase smoke test (five cases, bit-exact against its transcription, with
+the expander busy for at most 54, 62, 30, 64 and 54 cycles as on main), the
+eight phase cases of `make unit-model` (bit-exact against the model, terms
+equal), and the seed_tmr, seed_secded, expander_tmr and expander_secded
+campaigns passed on fcd5feb. The campaigns flipped 237 bits of the take
+table copies and 579 of the expander copies, all masked within one cycle.
+The seed table's campaign testbench now announces en a cycle ahead, as the
+pass engine does, because the issue register needs it.
+
+Two paths were left alone. On run 24 seed 2, value_6 reached the weight
+rounding over a 7.43 ns route (-1.31 ns), because value_6 also feeds the
+432 term registers. A copy of value_6 would be merged with it by synthesis
+unless it is kept in a hierarchy of its own. The rotators also take the
+transforms' strobes into their recursion directly, and registering them
+would change the stream alignment that core_pass12 sets.
