@@ -430,8 +430,7 @@ exclude one another by slot state, so no priority chain is needed. Reports to
 ctrl (errors, refusals, STATUS) and the SETTINGS words go before the block
 lane's messages. A block lane message to ctrl is told only while no report
 is owed, so the word for the ctrl queue is chosen by that alone, and the
-queue's ready, which comes from across the die, reaches the write enable
-but not the 32 word registers.
+queue's ready reaches the write enable but not the 32 word registers.
 
 6.4 Engine ports
 ----------------
@@ -563,20 +562,20 @@ the second cycle of the registered head. The valid of each head register is
 loaded with the voted take of the cycle before and with the copy's own take
 decision, so the decisions read it straight from a flip-flop of their copy
 and no vote across the copies lies in front of them. A report of core_glue
-is masked alike in the cycle of its take. A write on its way counts as a full queue. The queue's ready falls in
-cycle 2, the cycle after the write, and the copies see it in cycle 3, so
-their registered ready is masked by the write of cycle 1 for cycles 1 and 2
-and the next decision waits until cycle 4. The write of cycle 1 is accepted
+is masked alike in the cycle of its take. A write on its way counts as a
+full queue. The queue's ready falls in cycle 2, the cycle after the write,
+and the copies see it in cycle 3, so their registered ready is masked by the
+write of cycle 1 for cycles 1 and 2 and the next decision waits until
+cycle 4. The write of cycle 1 is accepted
 unless the crossing has become held, and a write into a held crossing is
 dropped as before.
 
 The takes and write enables are part of the voted state, so every copy masks
 the FIFO heads with the same vote. The message words, the table strobes, the
-close pulse and the head registers are reloaded every cycle and are not fed
-back. An
-upset in one of them lasts one cycle in one copy, the vote at the consumer
-masks it, and the next state that it disturbs in that copy is restored by
-the vote at the next edge.
+close pulse and the head and ready registers are reloaded every cycle and
+are not fed back. An upset in one of them lasts one cycle in one copy, the
+vote at the consumer masks it, and the next state that it disturbs in that
+copy is restored by the vote at the next edge.
 
 The held and peer-reset flags of the sdram, ctrl to core and core to ctrl
 queues and the ready flags of the core to sdram and core to ctrl queues are
@@ -586,10 +585,10 @@ falls in the cycle its held rises and stays low while it is held, so the
 copies never take from a held queue in the cycle that they have not yet
 seen. Ready and held are seen in the same cycle, so a write decided in the
 cycle that held rises lands in the held queue and is dropped, which a write
-decided one cycle earlier could already do. The cycle after held falls behaves as
-a hold one cycle longer, in which a report for the register file is dropped
-as in any held cycle. The handshake of a crossing reset has no fixed
-latency, so both cases are orders that the unregistered flags can also
+decided one cycle earlier could already do. The cycle after held falls
+behaves as a hold one cycle longer, in which a report for the register file
+is dropped as in any held cycle. The handshake of a crossing reset has no
+fixed latency, so both cases are orders that the unregistered flags can also
 produce.
 
 The registers add latency only, and the message set and its order are

@@ -296,12 +296,23 @@ the die in one cycle. A vote in front of each copy, or the three copies of
 each flag brought to every sequencer copy, would leave only routing on
 that path.
 
+In the engine netlist at LOG2N = 12 (`make synth units`) the triplicated
+sequencer, register file and scrubber take 5,442 LUT equivalents and 4,231
+flip-flops on d387c6f, against 5,478 and 4,205 on main 12a2e5f and the 5,400
+of the requirements' table, which both trees exceed. `make postvoter tmr`
+pass on d387c6f, and no row of the voter table names a register of the
+sequencer.
+
 The smoke, core and FIFO upset tests (`make unit-ctl`) pass on d387c6f,
 and `make -C tb/unit/ctl_smoke bad` still fails every test. The monitor of
 the smoke test saw no write offered to a queue whose ready was low and no
 take of an empty head outside a held crossing. The ctl_sequencer campaign
 of tools/fault_inject.py flipped 1,755 bits, all masked within 5 cycles
 (1,749 on fcd5feb).
+The 17 top-level cases (`make tb-top`) passed bit-exact on fcd5feb and on
+d387c6f, and the short engine upset campaign (`make fault-engine-short`,
+run with two jobs) passed on d387c6f with 545 of 13,068 copy bits flipped,
+all masked.
 
 ## Not run
 

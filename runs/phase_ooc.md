@@ -228,6 +228,14 @@ campaigns passed on fcd5feb. The campaigns flipped 237 bits of the take
 table copies and 579 of the expander copies, all masked within one cycle.
 The seed table's campaign testbench now announces en a cycle ahead, as the
 pass engine does, because the issue register needs it.
+The 17 top-level cases (`make tb-top`) passed bit-exact on fcd5feb and on
+d387c6f, and the short engine upset campaign (`make fault-engine-short`,
+run with two jobs) passed on d387c6f with 545 of 13,068 copy bits flipped,
+all masked.
+
+In the engine netlist at LOG2N = 12 the phase units take 5,871 LUT
+equivalents and 6,297 flip-flops on d387c6f, against 5,877 and 6,237 on main
+12a2e5f (`make synth units`).
 
 Two paths were left alone. On run 24 seed 2, value_6 reached the weight
 rounding over a 7.43 ns route (-1.31 ns), because value_6 also feeds the
