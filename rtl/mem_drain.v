@@ -9,8 +9,7 @@ module mem_drain #(
 ) (
     // sdram domain
     input  wire               clk,
-    input  wire               rst,
-    input  wire [2:0]         rst_copy,
+    input  wire [2:0]         rst_stage,
 
     input  wire               message_in_valid,
     input  wire [31:0]        message_in,
@@ -88,6 +87,27 @@ module mem_drain #(
     generate
         for (k = 0; k < 3; k = k + 1) begin : copy
             wire [LOG2N+3:0] link;
+            wire             port_rst;
+
+            /* verilator lint_off PINCONNECTEMPTY */
+            rst_fanout fanout_port (
+                .clk      (clk),
+                .rst_in   ({3{rst_stage[k]}}),
+                .rst_copy (),
+                .rst      (port_rst)
+            );
+            /* verilator lint_on PINCONNECTEMPTY */
+
+            // The buffer's hold, registered in each copy before its rules.
+            // Its vote sits beside the buffer, far from the copies, and a
+            // hold seen a cycle late only delays the flush by that cycle.
+            reg hold_seen;
+
+            always @(posedge clk or posedge port_rst)
+                if (port_rst)
+                    hold_seen <= 1'b1;
+                else
+                    hold_seen <= hold;
 
             mem_drain_copy #(
                 .LOG2N       (LOG2N),
@@ -95,7 +115,7 @@ module mem_drain #(
                 .OUTPUT_BITS (OUTPUT_BITS)
             ) control (
                 .clk               (clk),
-                .rst               (rst_copy[k]),
+                .rst               (rst_stage[k]),
                 .state_0           (state[0]),
                 .state_1           (state[1]),
                 .state_2           (state[2]),
@@ -106,7 +126,7 @@ module mem_drain #(
                 .accept            (port_accept),
                 .idle              (port_idle),
                 .done              (port_done),
-                .buffer_hold       (hold),
+                .buffer_hold       (hold_seen),
                 .link              (link),
                 .outputs           (outputs[k])
             );
@@ -117,8 +137,8 @@ module mem_drain #(
             // Read credit, one register per copy
             reg credit_pulse;
 
-            always @(posedge clk or posedge rst_copy[k])
-                if (rst_copy[k])
+            always @(posedge clk or posedge port_rst)
+                if (port_rst)
                     credit_pulse <= 1'b0;
                 else
                     credit_pulse <= credit_next;
@@ -166,12 +186,24 @@ module mem_drain #(
 
     wire core_side_rst = core_rst | abandon_voted[0];
 
+    // Local reset of the buffer's sdram side and the word register
+    wire read_rst;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    rst_fanout leaf_read (
+        .clk      (clk),
+        .rst_in   (rst_stage),
+        .rst_copy (),
+        .rst      (read_rst)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
     // Words are taken into a register, gated by the control
     reg        word_valid;
     reg [63:0] word;
 
-    always @(posedge clk or posedge rst)
-        if (rst)
+    always @(posedge clk or posedge read_rst)
+        if (read_rst)
             word_valid <= 1'b0;
         else
             word_valid <= port_valid && accept_words;
@@ -186,7 +218,7 @@ module mem_drain #(
         .ADDRESS_WIDTH (ADDRESS_WIDTH)
     ) read_buffer (
         .clk              (clk),
-        .rst              (rst),
+        .rst              (read_rst),
         .hold             (hold),
         .accept           (accept_words),
         .flush            (flushing),

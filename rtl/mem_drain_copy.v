@@ -15,7 +15,7 @@ module mem_drain_copy #(
     input  wire [STATE_BITS-1:0]  state_0,
     input  wire [STATE_BITS-1:0]  state_1,
     input  wire [STATE_BITS-1:0]  state_2,
-    output reg  [STATE_BITS-1:0]  state,
+    output wire [STATE_BITS-1:0]  state,
 
     input  wire                   message_in_valid,
     input  wire [31:0]            message_in,
@@ -72,12 +72,15 @@ module mem_drain_copy #(
     assign outputs = {message_out_valid, message_out, flush, accept_words};
 
     // State register
-    always @(posedge clk or posedge rst) begin
-        if (rst)
-            state <= {STATE_BITS{1'b0}};
-        else
-            state <= next;
-    end
+    mem_split_register #(
+        .WIDTH   (STATE_BITS),
+        .FANOUTS (1)
+    ) state_register (
+        .clk (clk),
+        .rst (rst),
+        .d   (next),
+        .q   (state)
+    );
 
 endmodule
 

@@ -7,8 +7,7 @@ module mem_ingest #(
     parameter LOG2N = 12
 ) (
     input  wire               clk,
-    input  wire               rst,
-    input  wire [2:0]         rst_copy,
+    input  wire [2:0]         rst_stage,
 
     // Input staging, sdram side
     input  wire [1:0]         lines_ready,
@@ -96,6 +95,16 @@ module mem_ingest #(
     generate
         for (k = 0; k < 3; k = k + 1) begin : copy
             wire [LOG2N+2:0] link;
+            wire             port_rst;
+
+            /* verilator lint_off PINCONNECTEMPTY */
+            rst_fanout fanout_port (
+                .clk      (clk),
+                .rst_in   ({3{rst_stage[k]}}),
+                .rst_copy (),
+                .rst      (port_rst)
+            );
+            /* verilator lint_on PINCONNECTEMPTY */
 
             mem_ingest_copy #(
                 .LOG2N       (LOG2N),
@@ -103,7 +112,7 @@ module mem_ingest #(
                 .OUTPUT_BITS (OUTPUT_BITS)
             ) control (
                 .clk               (clk),
-                .rst               (rst_copy[k]),
+                .rst               (rst_stage[k]),
                 .state_0           (state[0]),
                 .state_1           (state[1]),
                 .state_2           (state[2]),
@@ -140,8 +149,8 @@ module mem_ingest #(
             // Push strobe, one register per copy
             reg push_strobe;
 
-            always @(posedge clk or posedge rst_copy[k])
-                if (rst_copy[k])
+            always @(posedge clk or posedge port_rst)
+                if (port_rst)
                     push_strobe <= 1'b0;
                 else
                     push_strobe <= push;
@@ -177,6 +186,43 @@ module mem_ingest #(
             map_bits, frame_dropped, block_lost, slot_open} = voted;
 
     // =======================================================================
+    // Local resets
+    // =======================================================================
+    // Each group of the mover's own registers takes a leaf of its own, voted
+    // beside the group, so no reset net spans the mover
+    wire sync_rst, crc_rst, tag_rst, queue_rst;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    rst_fanout leaf_sync (
+        .clk      (clk),
+        .rst_in   (rst_stage),
+        .rst_copy (),
+        .rst      (sync_rst)
+    );
+
+    rst_fanout leaf_crc (
+        .clk      (clk),
+        .rst_in   (rst_stage),
+        .rst_copy (),
+        .rst      (crc_rst)
+    );
+
+    rst_fanout leaf_tag (
+        .clk      (clk),
+        .rst_in   (rst_stage),
+        .rst_copy (),
+        .rst      (tag_rst)
+    );
+
+    rst_fanout leaf_queue (
+        .clk      (clk),
+        .rst_in   (rst_stage),
+        .rst_copy (),
+        .rst      (queue_rst)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // =======================================================================
     // CRC drops seen by the link, counted in gray code there
     // =======================================================================
     // Only increments count. A link reset clears the far counter, and the
@@ -195,7 +241,7 @@ module mem_ingest #(
 
     cdc_sync #(.WIDTH(16)) sync_crc (
         .clk (clk),
-        .rst (rst),
+        .rst (sync_rst),
         .d   (crc_errors_gray),
         .q   (crc_gray_sync)
     );
@@ -210,24 +256,27 @@ module mem_ingest #(
         .binary (crc_lower_decoded)
     );
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge crc_rst) begin
+        if (crc_rst) begin
             crc_upper      <= 8'd0;
             crc_lower_gray <= 8'd0;
-            crc_count      <= 16'd0;
-            crc_seen       <= 16'd0;
-            crc_step       <= 16'd0;
             crc_primed     <= 5'd0;
             crc_event      <= 1'b0;
         end else begin
             crc_upper      <= crc_upper_decoded;
             crc_lower_gray <= crc_gray_sync[7:0];
-            crc_count      <= {crc_upper, crc_lower_decoded ^ {8{crc_upper[0]}}};
-            crc_seen       <= crc_count;
-            crc_step       <= crc_count - crc_seen;
             crc_primed     <= {crc_primed[3:0], 1'b1};
             crc_event      <= crc_primed[4] && crc_step != 16'd0 && !crc_step[15];
         end
+    end
+
+    // The count, the last count and the step take no reset. They follow the
+    // registers above within three cycles, and the primed count keeps the
+    // event off for five.
+    always @(posedge clk) begin
+        crc_count <= {crc_upper, crc_lower_decoded ^ {8{crc_upper[0]}}};
+        crc_seen  <= crc_count;
+        crc_step  <= crc_count - crc_seen;
     end
 
     // =======================================================================
@@ -246,8 +295,8 @@ module mem_ingest #(
     wire        bad_b    = use_b && read_parity_error[source];
     wire        arrived_valid_next = arriving[3];
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge tag_rst) begin
+        if (tag_rst) begin
             tag[0] <= 6'd0;
             tag[1] <= 6'd0;
             tag[2] <= 6'd0;
@@ -297,8 +346,8 @@ module mem_ingest #(
         write_word <= queue[head];
     end
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge queue_rst) begin
+        if (queue_rst) begin
             arrived_valid <= 1'b0;
             arrived_bad   <= 1'b0;
             head          <= 4'd0;

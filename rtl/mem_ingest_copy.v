@@ -16,7 +16,7 @@ module mem_ingest_copy #(
     input  wire [STATE_BITS-1:0]  state_0,
     input  wire [STATE_BITS-1:0]  state_1,
     input  wire [STATE_BITS-1:0]  state_2,
-    output reg  [STATE_BITS-1:0]  state,
+    output wire [STATE_BITS-1:0]  state,
 
     input  wire [1:0]             lines_ready,
     input  wire [11:0]            head_line,
@@ -44,7 +44,7 @@ module mem_ingest_copy #(
     input  wire                   parity_event,
     input  wire                   crc_event,
 
-    output reg  [LOG2N+2:0]       link,
+    output wire [LOG2N+2:0]       link,
     output wire [OUTPUT_BITS-1:0] outputs
 );
 
@@ -57,7 +57,7 @@ module mem_ingest_copy #(
     // Vote
     wire [STATE_BITS-1:0] voted;
     wire [STATE_BITS-1:0] next;
-    reg  [LOOK_BITS-1:0]  look;
+    wire [LOOK_BITS-1:0]  look;
     wire [LOOK_BITS-1:0]  look_next;
 
     tmr_vote #(
@@ -104,8 +104,20 @@ module mem_ingest_copy #(
     reg [15:0] view_third_take;
     reg [15:0] view_third_block;
 
-    always @(posedge clk or posedge rst)
-        if (rst)
+    // Local resets of the view, the hold and the release
+    wire [2:0] view_rst;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    rst_fanout fanout_view (
+        .clk      (clk),
+        .rst_in   ({3{rst}}),
+        .rst_copy (view_rst),
+        .rst      ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    always @(posedge clk or posedge view_rst[0])
+        if (view_rst[0])
             view_ready <= 2'd0;
         else
             view_ready <= lines_ready;
@@ -115,8 +127,8 @@ module mem_ingest_copy #(
     // sides of the crossing have acknowledged.
     reg hold_view;
 
-    always @(posedge clk or posedge rst)
-        if (rst)
+    always @(posedge clk or posedge view_rst[1])
+        if (view_rst[1])
             hold_view <= 1'b1;
         else
             hold_view <= staging_held;
@@ -190,20 +202,25 @@ module mem_ingest_copy #(
                       read_halves, read_source, read_zero, queue_clear, map_write, map_address,
                       map_bits, dropped, lost, slot_open};
 
-    // State, look, link and release registers
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            state        <= STATE_RESET;
-            look         <= {LOOK_BITS{1'b0}};
-            link         <= {(LOG2N+3){1'b0}};
+    // State, look and link registers
+    localparam HELD_BITS = STATE_BITS + LOOK_BITS + LOG2N + 3;
+
+    mem_split_register #(
+        .WIDTH       (HELD_BITS),
+        .FANOUTS     (6),
+        .RESET_VALUE ({{(LOG2N+3){1'b0}}, {LOOK_BITS{1'b0}}, STATE_RESET})
+    ) state_register (
+        .clk (clk),
+        .rst (rst),
+        .d   ({link_next, look_next, next}),
+        .q   ({link, look, state})
+    );
+
+    always @(posedge clk or posedge view_rst[2])
+        if (view_rst[2])
             release_line <= 1'b0;
-        end else begin
-            state        <= next;
-            look         <= look_next;
-            link         <= link_next;
+        else
             release_line <= release_next;
-        end
-    end
 
 endmodule
 

@@ -133,7 +133,8 @@ module mem_movers #(
     // takes its own types. Each mover hands its outgoing word to a holding
     // register of its own, so no mover waits on another's state. The
     // registers are sent ingest first, and a SLOT_OPEN holds the way for
-    // ingest until its block number has followed.
+    // ingest until its block number has followed. The chosen word goes
+    // through a send register, which alone drives the queue's input stage.
     wire        ingest_message_valid, pass_message_valid, drain_message_valid;
     wire [31:0] ingest_message, pass_message, drain_message;
 
@@ -155,13 +156,14 @@ module mem_movers #(
         if (message_rst) begin
             message      <= 1'b0;
             message_kind <= 16'd0;
-            message_word <= 32'd0;
         end else begin
             message      <= accepted;
             message_kind <= accepted ? 16'd1 << message_in_data[31:28] : 16'd0;
-            message_word <= message_in_data;
         end
     end
+
+    always @(posedge clk)
+        message_word <= message_in_data;
 
     assign message_in_take = message_in_valid;
     assign message_error   = message_in_valid && message_in_parity_error;
@@ -169,25 +171,27 @@ module mem_movers #(
     reg  [2:0]  held_valid;
     reg  [31:0] held_ingest, held_pass, held_drain;
     reg         opening;
+    reg         sending;
+    reg  [31:0] sending_word;
 
     wire ingest_message_ready = !held_valid[0];
     wire pass_message_ready   = !held_valid[1];
     wire drain_message_ready  = !held_valid[2];
 
-    wire send_ingest = message_out_ready && held_valid[0];
-    wire send_pass   = message_out_ready && !held_valid[0] && !opening && held_valid[1];
-    wire send_drain  = message_out_ready && !held_valid[0] && !opening && !held_valid[1] && held_valid[2];
+    // The send register takes a word when it is empty or its word is taken
+    wire send_free   = !sending || message_out_ready;
+    wire send_ingest = send_free && held_valid[0];
+    wire send_pass   = send_free && !held_valid[0] && !opening && held_valid[1];
+    wire send_drain  = send_free && !held_valid[0] && !opening && !held_valid[1] && held_valid[2];
 
-    assign message_out_valid = held_valid[0] || (!opening && (held_valid[1] || held_valid[2]));
-    assign message_out_data  = held_valid[0] ? held_ingest : held_valid[1] ? held_pass : held_drain;
+    assign message_out_valid = sending;
+    assign message_out_data  = sending_word;
 
     always @(posedge clk or posedge message_rst) begin
         if (message_rst) begin
-            held_valid  <= 3'd0;
-            held_ingest <= 32'd0;
-            held_pass   <= 32'd0;
-            held_drain  <= 32'd0;
-            opening     <= 1'b0;
+            held_valid <= 3'd0;
+            opening    <= 1'b0;
+            sending    <= 1'b0;
         end else begin
             if (send_ingest)
                 opening <= held_ingest[31:28] == 4'd1;
@@ -203,16 +207,23 @@ module mem_movers #(
                 held_valid[2] <= 1'b1;
             else if (send_drain)
                 held_valid[2] <= 1'b0;
-
-            // An empty holding register follows its mover's word, so its
-            // enable does not wait on the vote of the valid
-            if (ingest_message_ready)
-                held_ingest <= ingest_message;
-            if (pass_message_ready)
-                held_pass <= pass_message;
-            if (drain_message_ready)
-                held_drain <= drain_message;
+            if (send_free)
+                sending <= send_ingest || send_pass || send_drain;
         end
+    end
+
+    // An empty holding register follows its mover's word, so its enable
+    // does not wait on the vote of the valid. The words take no reset,
+    // because each is loaded before its valid is set.
+    always @(posedge clk) begin
+        if (ingest_message_ready)
+            held_ingest <= ingest_message;
+        if (pass_message_ready)
+            held_pass <= pass_message;
+        if (drain_message_ready)
+            held_drain <= drain_message;
+        if (send_free)
+            sending_word <= held_valid[0] ? held_ingest : held_valid[1] ? held_pass : held_drain;
     end
 
     // =======================================================================
@@ -245,13 +256,12 @@ module mem_movers #(
     assign presence_uncorrectable = scrub_uncorrectable || pass_uncorrectable;
 
     // =======================================================================
-    // Reset fanouts, two stages for each mover
+    // Reset fanouts
     // =======================================================================
-    // The second stage is split, so that the copies and the mover's own
-    // logic each take their reset from registers placed beside them. The
-    // split stages are separate instances to keep their registers apart.
-    wire       ingest_rst, pass_rst, drain_rst;
-    wire [2:0] ingest_rst_copy, pass_rst_copy, drain_rst_copy;
+    // One stage for each mover, whose three registers feed the leaves inside
+    // the mover. Each control copy resets its state from leaves of its own
+    // stage register, and each group of the mover's own registers from a
+    // leaf that votes all three, so every reset net ends beside its loads.
     wire [2:0] ingest_rst_stage, pass_rst_stage, drain_rst_stage;
 
     /* verilator lint_off PINCONNECTEMPTY */
@@ -262,20 +272,6 @@ module mem_movers #(
         .rst      ()
     );
 
-    rst_fanout fanout_ingest_copies (
-        .clk      (clk),
-        .rst_in   (ingest_rst_stage),
-        .rst_copy (ingest_rst_copy),
-        .rst      ()
-    );
-
-    rst_fanout fanout_ingest_logic (
-        .clk      (clk),
-        .rst_in   (ingest_rst_stage),
-        .rst_copy (),
-        .rst      (ingest_rst)
-    );
-
     rst_fanout fanout_pass (
         .clk      (clk),
         .rst_in   (rst_sync),
@@ -283,39 +279,11 @@ module mem_movers #(
         .rst      ()
     );
 
-    rst_fanout fanout_pass_copies (
-        .clk      (clk),
-        .rst_in   (pass_rst_stage),
-        .rst_copy (pass_rst_copy),
-        .rst      ()
-    );
-
-    rst_fanout fanout_pass_logic (
-        .clk      (clk),
-        .rst_in   (pass_rst_stage),
-        .rst_copy (),
-        .rst      (pass_rst)
-    );
-
     rst_fanout fanout_drain (
         .clk      (clk),
         .rst_in   (rst_sync),
         .rst_copy (drain_rst_stage),
         .rst      ()
-    );
-
-    rst_fanout fanout_drain_copies (
-        .clk      (clk),
-        .rst_in   (drain_rst_stage),
-        .rst_copy (drain_rst_copy),
-        .rst      ()
-    );
-
-    rst_fanout fanout_drain_logic (
-        .clk      (clk),
-        .rst_in   (drain_rst_stage),
-        .rst_copy (),
-        .rst      (drain_rst)
     );
 
     // One stage for each group of single registers and for the core sides,
@@ -364,8 +332,7 @@ module mem_movers #(
         .LOG2N (LOG2N)
     ) ingest (
         .clk               (clk),
-        .rst               (ingest_rst),
-        .rst_copy          (ingest_rst_copy),
+        .rst_stage         (ingest_rst_stage),
         .lines_ready       (lines_ready),
         .ready_line        (ready_line),
         .ready_take        (ready_take),
@@ -407,8 +374,7 @@ module mem_movers #(
         .LOG2N (LOG2N)
     ) pass (
         .clk                    (clk),
-        .rst                    (pass_rst),
-        .rst_copy               (pass_rst_copy),
+        .rst_stage              (pass_rst_stage),
         .message_rst            (pass_message_rst),
         .message_in_valid       (accepted),
         .message_in             (message_in_data),
@@ -466,8 +432,7 @@ module mem_movers #(
         .LOG2N (LOG2N)
     ) drain (
         .clk               (clk),
-        .rst               (drain_rst),
-        .rst_copy          (drain_rst_copy),
+        .rst_stage         (drain_rst_stage),
         .message_in_valid  (message),
         .message_in        (message_word),
         .message_out_valid (drain_message_valid),

@@ -8,8 +8,7 @@ module mem_pass #(
 ) (
     // sdram domain
     input  wire               clk,
-    input  wire               rst,
-    input  wire [2:0]         rst_copy,
+    input  wire [2:0]         rst_stage,
 
     input  wire               message_rst,
     input  wire               message_in_valid,
@@ -134,7 +133,6 @@ module mem_pass #(
 
     wire read_hold;
     wire write_hold;
-    wire buffer_hold;
     wire uncorrectable_event;
     wire push;
     wire credit_next;
@@ -144,6 +142,28 @@ module mem_pass #(
     generate
         for (k = 0; k < 3; k = k + 1) begin : copy
             wire [2*LOG2N+5:0] link;
+            wire [2:0]         port_rst;
+
+            /* verilator lint_off PINCONNECTEMPTY */
+            rst_fanout fanout_port (
+                .clk      (clk),
+                .rst_in   ({3{rst_stage[k]}}),
+                .rst_copy (port_rst),
+                .rst      ()
+            );
+            /* verilator lint_on PINCONNECTEMPTY */
+
+            // Both crossings' holds, registered in each copy before its
+            // rules. The votes behind them sit beside the buffers, far from
+            // the copies, and a hold seen a cycle late only delays the flush
+            // by that cycle. The reset sets it, as it sets the holds.
+            reg hold_seen;
+
+            always @(posedge clk or posedge port_rst[2])
+                if (port_rst[2])
+                    hold_seen <= 1'b1;
+                else
+                    hold_seen <= read_hold || write_hold;
 
             mem_pass_copy #(
                 .LOG2N       (LOG2N),
@@ -151,7 +171,7 @@ module mem_pass #(
                 .OUTPUT_BITS (OUTPUT_BITS)
             ) control (
                 .clk                 (clk),
-                .rst                 (rst_copy[k]),
+                .rst                 (rst_stage[k]),
                 .state_0             (state[0]),
                 .state_1             (state[1]),
                 .state_2             (state[2]),
@@ -167,7 +187,7 @@ module mem_pass #(
                 .write_credit        (answer[1]),
                 .pushed              (write_push[k]),
                 .arrival             (port_read_valid),
-                .buffer_hold         (buffer_hold),
+                .buffer_hold         (hold_seen),
                 .parity_event        (parity_error),
                 .uncorrectable_event (uncorrectable_event),
                 .link                (link),
@@ -184,8 +204,8 @@ module mem_pass #(
             // Push strobe, one register per copy
             reg push_strobe;
 
-            always @(posedge clk or posedge rst_copy[k])
-                if (rst_copy[k])
+            always @(posedge clk or posedge port_rst[0])
+                if (port_rst[0])
                     push_strobe <= 1'b0;
                 else
                     push_strobe <= push && !write_hold;
@@ -195,8 +215,8 @@ module mem_pass #(
             // Read credit, one register per copy
             reg credit_pulse;
 
-            always @(posedge clk or posedge rst_copy[k])
-                if (rst_copy[k])
+            always @(posedge clk or posedge port_rst[1])
+                if (port_rst[1])
                     credit_pulse <= 1'b0;
                 else
                     credit_pulse <= credit_next;
@@ -225,6 +245,29 @@ module mem_pass #(
             arrived} = voted;
 
     // =======================================================================
+    // Local resets
+    // =======================================================================
+    // Each group of the mover's own registers takes a leaf of its own, voted
+    // beside the group, so no reset net spans the mover
+    wire pipe_rst, read_rst;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    rst_fanout leaf_pipe (
+        .clk      (clk),
+        .rst_in   (rst_stage),
+        .rst_copy (),
+        .rst      (pipe_rst)
+    );
+
+    rst_fanout leaf_read (
+        .clk      (clk),
+        .rst_in   (rst_stage),
+        .rst_copy (),
+        .rst      (read_rst)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // =======================================================================
     // Read words, missing ingest lines replaced by zero in pass 1
     // =======================================================================
     // The presence address of pair p is registered as the word arrives and
@@ -239,19 +282,18 @@ module mem_pass #(
 
     assign presence_address = address_held;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge pipe_rst) begin
+        if (pipe_rst) begin
             valid_delay      <= 5'd0;
             substitute_delay <= 5'd0;
-            address_held     <= {(LOG2N-2){1'b0}};
         end else begin
             valid_delay      <= {valid_delay[3:0], port_read_valid && accept};
             substitute_delay <= {substitute_delay[3:0], substitute};
-            address_held     <= {walk_slot, arrived[LOG2N-2:3]};
         end
     end
 
     always @(posedge clk) begin
+        address_held   <= {walk_slot, arrived[LOG2N-2:3]};
         data_delay[0]  <= read_data;
         data_delay[1]  <= data_delay[0];
         data_delay[2]  <= data_delay[1];
@@ -284,14 +326,11 @@ module mem_pass #(
     reg        store_valid;
     reg [67:0] store_word;
 
-    always @(posedge clk or posedge rst)
-        if (rst)
+    always @(posedge clk or posedge pipe_rst)
+        if (pipe_rst)
             store_valid <= 1'b0;
         else
             store_valid <= word_valid;
-
-    // Both crossings register their holds and set them with the reset
-    assign buffer_hold = read_hold || write_hold;
 
     always @(posedge clk)
         store_word <= {missing_b, missing_b | parity_delay[1], word[63:32],
@@ -305,7 +344,7 @@ module mem_pass #(
         .ADDRESS_WIDTH (LOG2N)
     ) read_buffer (
         .clk              (clk),
-        .rst              (rst),
+        .rst              (read_rst),
         .hold             (read_hold),
         .accept           (accept),
         .flush            (flush),
@@ -357,7 +396,7 @@ module mem_pass #(
         .space            (wr_space),
         .push_error       (wr_error),
         .clk              (clk),
-        .rst              (rst),
+        .rst_stage        (rst_stage),
         .hold             (write_hold),
         .out_valid        (out_valid),
         .out_burst        (out_burst),
@@ -369,8 +408,8 @@ module mem_pass #(
 
     assign push = out_valid && (visit_words != 5'd0 || out_burst) && credit_ok && !flush;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge pipe_rst) begin
+        if (pipe_rst) begin
             visit_words  <= 5'd0;
             parity_error <= 1'b0;
         end else if (write_hold) begin

@@ -15,7 +15,7 @@ module mem_pass_copy #(
     input  wire [STATE_BITS-1:0]  state_0,
     input  wire [STATE_BITS-1:0]  state_1,
     input  wire [STATE_BITS-1:0]  state_2,
-    output reg  [STATE_BITS-1:0]  state,
+    output wire [STATE_BITS-1:0]  state,
 
     input  wire                   message_in_valid,
     input  wire [31:0]            message_in,
@@ -61,14 +61,8 @@ module mem_pass_copy #(
 
     // Message, registered in each copy
     // Only the kind, the slot and the low two bits are read by the rules.
-    reg       message_valid;
+    wire      message_valid;
     reg [7:0] message_fields;
-
-    always @(posedge clk or posedge rst)
-        if (rst)
-            message_valid <= 1'b0;
-        else
-            message_valid <= message_in_valid;
 
     always @(posedge clk)
         message_fields <= {message_in[31:26], message_in[1:0]};
@@ -111,13 +105,16 @@ module mem_pass_copy #(
     assign outputs = {message_out_valid, message_out, credit_ok, walk_slot, flush, accept_words,
                       substitute, arrived};
 
-    // State register
-    always @(posedge clk or posedge rst) begin
-        if (rst)
-            state <= {STATE_BITS{1'b0}};
-        else
-            state <= next;
-    end
+    // State and message valid registers
+    mem_split_register #(
+        .WIDTH   (STATE_BITS + 1),
+        .FANOUTS (1)
+    ) state_register (
+        .clk (clk),
+        .rst (rst),
+        .d   ({message_in_valid, next}),
+        .q   ({message_valid, state})
+    );
 
 endmodule
 

@@ -19,7 +19,7 @@ module mem_write_buffer #(
 
     // sdram domain
     input  wire        clk,
-    input  wire        rst,
+    input  wire [2:0]  rst_stage,
     output wire        hold,
     output wire        out_valid,
     output wire        out_burst,
@@ -37,6 +37,44 @@ module mem_write_buffer #(
     localparam [PW-1:0] LINE_WORDS   = HALF[PW-1:0];
     localparam [PW-1:0] MARGIN_WORDS = MARGIN[PW-1:0];
     localparam [PW-1:0] VISIT        = 32;
+
+    // =======================================================================
+    // sdram side local resets
+    // =======================================================================
+    // The crossing and hold copies take one leaf register each, unvoted, and
+    // the synchronizer and the two pointer groups a voted leaf each
+    wire [2:0] crossing_rst;
+    wire       sync_rst, pointer_rst, queue_rst;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    rst_fanout leaf_crossing (
+        .clk      (clk),
+        .rst_in   (rst_stage),
+        .rst_copy (crossing_rst),
+        .rst      ()
+    );
+
+    rst_fanout leaf_sync (
+        .clk      (clk),
+        .rst_in   (rst_stage),
+        .rst_copy (),
+        .rst      (sync_rst)
+    );
+
+    rst_fanout leaf_pointer (
+        .clk      (clk),
+        .rst_in   (rst_stage),
+        .rst_copy (),
+        .rst      (pointer_rst)
+    );
+
+    rst_fanout leaf_queue (
+        .clk      (clk),
+        .rst_in   (rst_stage),
+        .rst_copy (),
+        .rst      (queue_rst)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     // =======================================================================
     // Whole-crossing reset
@@ -57,9 +95,11 @@ module mem_write_buffer #(
         .peer_reset_seen  (core_peer_reset)
     );
 
-    cdc_crossing_reset sdram_side (
+    cdc_crossing_reset #(
+        .RESET_COPIES (3)
+    ) sdram_side (
         .clk              (clk),
-        .rst              (rst),
+        .rst              (crossing_rst),
         .peer_request     (core_request),
         .peer_acknowledge (core_acknowledge),
         .request          (request),
@@ -175,7 +215,11 @@ module mem_write_buffer #(
     // Each half is kept in slices four bits wide and a whole buffer deep,
     // which map onto single block RAMs without a cascade multiplexer after
     // their outputs. The sdram side reads at 125 MHz straight from them.
+    // Each RAM reads from its own copy of the fetch pointer, because one
+    // register cannot reach eighteen RAMs spread over the die in a cycle.
     localparam SLICES = 9;
+
+    wire [PW-1:0] fetched_next;
 
     wire [4*SLICES-1:0] stored_wide = {{(4*SLICES-33){1'b0}}, stored};
     wire [4*SLICES-1:0] read_a;
@@ -184,6 +228,20 @@ module mem_write_buffer #(
     genvar slice;
     generate
         for (slice = 0; slice < SLICES; slice = slice + 1) begin : storage
+            wire [LOG2N-1:0] address_0, address_1;
+
+            mem_address_copy #(.WIDTH(LOG2N)) fetch_address_0 (
+                .clk (clk),
+                .d   (fetched_next[LOG2N-1:0]),
+                .q   (address_0)
+            );
+
+            mem_address_copy #(.WIDTH(LOG2N)) fetch_address_1 (
+                .clk (clk),
+                .d   (fetched_next[LOG2N-1:0]),
+                .q   (address_1)
+            );
+
             cdc_ram #(
                 .WIDTH         (4),
                 .ADDRESS_WIDTH (LOG2N)
@@ -194,7 +252,7 @@ module mem_write_buffer #(
                 .write_data    (stored_wide[4*slice +: 4]),
                 .read_clk      (clk),
                 .read_enable   (fetch),
-                .read_address  (fetched[LOG2N-1:0]),
+                .read_address  (address_0),
                 .read_data     (read_a[4*slice +: 4])
             );
 
@@ -208,7 +266,7 @@ module mem_write_buffer #(
                 .write_data    (stored_wide[4*slice +: 4]),
                 .read_clk      (clk),
                 .read_enable   (fetch),
-                .read_address  (fetched[LOG2N-1:0]),
+                .read_address  (address_1),
                 .read_data     (read_b[4*slice +: 4])
             );
         end
@@ -226,7 +284,7 @@ module mem_write_buffer #(
 
     cdc_sync #(.WIDTH(PW)) sync_filled (
         .clk (clk),
-        .rst (rst),
+        .rst (sync_rst),
         .d   (filled_gray),
         .q   (filled_sync_gray)
     );
@@ -277,7 +335,7 @@ module mem_write_buffer #(
         for (k = 0; k < 3; k = k + 1) begin : hold_copy
             cdc_copy #(.WIDTH(1), .RESET_VALUE(1'b1)) sdram_register (
                 .clk    (clk),
-                .rst    (rst),
+                .rst    (crossing_rst[k]),
                 .d      (hold),
                 .q      (hold_q[k]),
                 .peer_b (hold_q[(k + 1) % 3]),
@@ -293,6 +351,8 @@ module mem_write_buffer #(
 
     assign fetch = !fetch_hold && available && pending < 4'd8;
 
+    assign fetched_next = holding ? {PW{1'b0}} : fetched + {{(PW-1){1'b0}}, fetch};
+
     // The block RAM words are registered once more before the parity check
     always @(posedge clk) begin
         if (stage_valid[0])
@@ -303,11 +363,24 @@ module mem_write_buffer #(
             entries[tail] <= staged;
     end
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge pointer_rst) begin
+        if (pointer_rst) begin
             filled_seen  <= {PW{1'b0}};
             fetched      <= {PW{1'b0}};
             fetched_gray <= {PW{1'b0}};
+        end else if (holding) begin
+            filled_seen  <= {PW{1'b0}};
+            fetched      <= {PW{1'b0}};
+            fetched_gray <= {PW{1'b0}};
+        end else begin
+            filled_seen  <= filled_sync;
+            fetched_gray <= fetched ^ (fetched >> 1);
+            fetched      <= fetched_next;
+        end
+    end
+
+    always @(posedge clk or posedge queue_rst) begin
+        if (queue_rst) begin
             one_ahead    <= 1'b0;
             two_ahead    <= 1'b0;
             fetched_last <= 1'b0;
@@ -318,9 +391,6 @@ module mem_write_buffer #(
             head         <= 3'd0;
             tail         <= 3'd0;
         end else if (holding) begin
-            filled_seen  <= {PW{1'b0}};
-            fetched      <= {PW{1'b0}};
-            fetched_gray <= {PW{1'b0}};
             one_ahead    <= 1'b0;
             two_ahead    <= 1'b0;
             fetched_last <= 1'b0;
@@ -335,11 +405,7 @@ module mem_write_buffer #(
             one_ahead    <= ahead != {PW{1'b0}} && !ahead[PW-1];
             two_ahead    <= ahead > {{(PW-1){1'b0}}, 1'b1} && !ahead[PW-1];
             fetched_last <= fetch;
-            filled_seen  <= filled_sync;
-            fetched_gray <= fetched ^ (fetched >> 1);
-            if (fetch)
-                fetched <= fetched + 1'b1;
-            stage_valid <= {stage_valid[1:0], fetch};
+            stage_valid  <= {stage_valid[1:0], fetch};
             if (stage_valid[2])
                 tail <= tail + 1'b1;
             queued  <= pop ? queued_popped : queued_kept;
