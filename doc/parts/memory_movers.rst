@@ -51,7 +51,11 @@ own types. A word with a parity error is taken, dropped and reported
 (message_error). Each mover hands its outgoing words to a holding register
 of its own. The registers are sent in the order ingest, pass, drain, and a
 SLOT_OPEN keeps the way for ingest until its CONT has followed, so the two
-words always leave back to back. The words sent are listed below.
+words always leave back to back. The word chosen is loaded into a send
+register (sending, sending_word), which alone drives the FIFO's input stage
+and takes the next word when it is empty or its word is taken. Every
+outgoing word thus leaves one cycle later than it would from the holding
+register, and the order is unchanged. The words sent are listed below.
 
 ===========  ====  ===================================================================
 Message      Type  Payload
@@ -188,22 +192,41 @@ FLUSH.
 
 Each mover takes its resets from two stages of rst_fanout. The first
 (fanout_ingest, fanout_pass, fanout_drain) is fed by the three synchronizers
-of the sdram domain (rst_sync). Its three registers feed two fanouts of the
-second stage, one whose copies reset the mover's control copies
-(fanout_ingest_copies and the like) and one whose vote resets the mover's
-own queues, pipelines and buffers (fanout_ingest_logic and the like). Each
-reset net thus starts at registers placed beside its loads. The movers leave
-reset one cycle after the other units of the domain, in the same cycle as
-the control copies of the SDRAM controller. The message router, the pass
-mover's message copies and the presence map take one stage each
-(fanout_messages, fanout_pass_messages, fanout_presence) from rst_sync and
-leave reset a cycle earlier. The core sides of the pass and drain buffers
-take one stage each on the core clock (fanout_core_pass, fanout_core_drain)
-from the core domain's synchronizers (core_rst_sync). No voted reset net
-therefore spans the movers.
+of the sdram domain (rst_sync). The second stage is a set of leaves inside
+the mover, each resetting one group of registers (about 20 to 60) and
+placed beside it.
+Each control copy cuts its state into parts (mem_split_register) and resets
+every part from a leaf register of its own, fed only by its copy's register
+of the first stage, so an upset in a leaf resets part of one copy, which the
+next vote repairs. The ingest copies have 21 leaves each, the pass and drain
+copies 3, and the per-copy port registers (push strobes, credit pulses and
+held holds) one fanout per copy. The mover's own queues, pipelines and
+buffers take voted leaves, one per group, as listed below.
+
+=========  =========================================================
+Mover      Voted leaves
+=========  =========================================================
+ingest     CRC count synchronizer, CRC count, read tags, word queue
+pass       read pipeline, read buffer (sdram side), write buffer
+           (filled-pointer synchronizer, pointers, word queue)
+drain      read buffer (sdram side) with the word register
+=========  =========================================================
+
+The write buffer's crossing copies and hold copies take the three unvoted
+registers of one further leaf, one register for each copy index. The movers leave reset one cycle after the
+other units of the domain, in the same cycle as the control copies of the
+SDRAM controller. The message router, the pass mover's message copies and
+the presence map take one stage each (fanout_messages, fanout_pass_messages,
+fanout_presence) from rst_sync and leave reset a cycle earlier. The core
+sides of the pass and drain buffers take one stage each on the core clock
+(fanout_core_pass, fanout_core_drain) from the core domain's synchronizers
+(core_rst_sync). No voted reset net therefore spans the movers.
 Data words that are only used with their valid bit (the ingest word before
-its queue, the pass word before the read buffer, the drain word) have no
-reset.
+its queue, the pass word before the read buffer, the drain word, the message
+words held and sent, the received message word) have no reset, nor have the
+pass mover's presence address and the CRC count, last count and step of
+ingest, which are reloaded every cycle from reset registers and are not used
+while the primed count is low.
 Pass 2 words need line 2p + 1, so a whole-line hand-over would serialize the
 memory and the core.
 
@@ -430,12 +453,21 @@ every pointer of that side, so each buffer registers it in three copies
 (hold_copy) and clears its pointers and gates its RAM ports from their
 vote. Each side thus empties a cycle after its hold rises and restarts a
 cycle after it falls. The hold itself follows the handshake by a cycle
-(*Chirp-Scaling Engine: Control Plane*, section 2.4). The movers take the hold's vote itself as
-buffer_hold, so a pass or a drain enters FLUSH in the cycle that the
-buffers are first held.
-A word stored or a credit given in the extra cycle is cleared with the
+(*Chirp-Scaling Engine: Control Plane*, section 2.4). Each control copy of
+the pass and drain movers registers the buffers' holds once more beside its
+rules (hold_seen, set by the reset), because the votes sit beside the
+buffers and the copies are placed apart. A pass or a drain therefore enters
+FLUSH one cycle after the buffers are first held, and leaves FLUSH no
+earlier than one cycle after the hold has fallen. This is the same as a hold
+that rose a cycle later, which the handshake allows anyway.
+A word stored or a credit given in the extra cycles is cleared with the
 pointers, and the credit reaches the controller ahead of the flush, which
 clears it there.
+
+The write buffer is read by eighteen RAMs (nine slices of four bits per
+half). Each RAM takes its read address from a register of its own
+(mem_address_copy), loaded with the next value of the fetch pointer, so no
+single register drives the address pins of all of them.
 
 3.3 Missing lines in pass 1
 ---------------------------

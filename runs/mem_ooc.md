@@ -139,6 +139,54 @@ The two were measured apart, and the merged movers were not placed alone.
 On both, the worst clk path lies in the ingest copies' slot rules (phase and
 greeting bits into the message word, 6 LUT levels, 5.9 to 6.4 ns).
 
+## Reset leaves, held holds and the send register
+
+The routed engine of 24fc4a4 (the RTL of 12a2e5f) missed the sdram clock on
+every seed in the movers. The reset stages drove one vote each into a few
+hundred reset and enable pins across a mover, for example on seed 3:
+
+    movers.fanout_pass_logic.vote:c_TRELLIS_FF_Q 4.11> movers.fanout_pass_logic:rst_LUT4_Z 4.78> movers.pass.write_buffer:fetch..  (-1.75 ns, 53 endpoints)
+
+The copies' stage registers reached the far ends of their copies through
+one route (8.56 ns on seed 4). The buffer holds were voted beside the
+buffers and went through four more LUTs in each control copy, the message
+holding registers fed the queue's input stage through a three-level
+multiplexer after a 6.0 ns route, and one fetch pointer register drove the
+address pins of the eighteen write buffer RAMs (8.90 ns).
+
+c609cee ends every mover reset in leaves of about 25 loads (the copies'
+state in parts, each with a leaf of its own, the mover's groups with a
+voted leaf each), removes the reset from registers that are reloaded every
+cycle, registers the holds in each pass and drain copy, sends the chosen
+message from a send register and gives each write buffer RAM its own copy
+of the read address. The movers still leave reset two cycles after rst_sync.
+
+`make -C tb/unit/mem_smoke ooc` and `bridge` (controller core and movers
+placed apart) on 12a2e5f and c609cee, clk in MHz against 166:
+
+| Run            | RTL     | seed 1 | seed 2 | seed 3 |
+|----------------|---------|--------|--------|--------|
+| ooc, clk       | 12a2e5f | 160.5  | 159.6  | 167.8  |
+| ooc, clk       | c609cee | 159.4  | 163.4  | 159.2  |
+| ooc, core_clk  | 12a2e5f | 163.4  | 147.7  | 159.8  |
+| ooc, core_clk  | c609cee | 157.0  | 161.0  | 163.4  |
+| bridge, clk    | 12a2e5f | 154.7  | 138.4  |        |
+| bridge, clk    | c609cee | 154.2  | 151.1  |        |
+
+Out of context the movers were already near 166 MHz, and the worst paths
+of c609cee lie inside the ingest copies' slot rules (6.0 to 6.5 ns, 6 LUT
+levels), which this change does not touch. The paths through the hold votes
+that limited seed 1 of the ooc run and seed 2 of the bridge run (6.2 and
+7.2 ns) are gone. The bridge figures still miss 166 MHz on the RAM output
+of the write buffer into its first register (6.5 ns) and on the ingest and
+drain copies' rules. The full-device placement, where the long routes
+were, was not run for c609cee.
+
+The bridge target's path report failed on both commits
+(`timing_paths: FAIL ROUTING of net clk does not parse`), so its verdict
+on paths between the movers and the controller is not a pass. The clock
+figures above are nextpnr's own.
+
 ## Not checked
 
 The crossing paths between clk and core_clk routed in about 1.1 ns and end
