@@ -182,6 +182,14 @@ of the write buffer into its first register (6.5 ns) and on the ingest and
 drain copies' rules. The full-device placement, where the long routes
 were, was not run for c609cee.
 
+Checks on c609cee, all passed: `make lint`, `make -C tb/unit/mem_smoke`
+lint, smoke, repeats, presence, fault and upset, the ingest release check
+(`release.mk`, its five runs one after another), `make unit-sdram` (11
+cases), `make tb-top` (17 cases), `make synth postvoter tmr units` and
+`make mutants-netlist` (rows 11 and 13 caught), `make synth postvoter
+LOG2N=8`, and the upset campaigns of mem_ingest, mem_pass and mem_drain
+(`tools/fault_inject.py --only`, 1,686, 186 and 78 upsets, all masked).
+
 The bridge target's path report failed on both commits
 (`timing_paths: FAIL ROUTING of net clk does not parse`), so its verdict
 on paths between the movers and the controller is not a pass. The clock
