@@ -326,6 +326,10 @@ module lin_staging #(
     // slot is released, so a copy is settled and exact whenever the
     // committed pointer shows the line. No enable means no copy decision
     // fanning out to every header bit.
+    // The view multiplexers and the line comparisons each read a copy of
+    // their own (slot_copy here, compare_copy in lin_staging_compare). One
+    // shared copy sat between the two groups and reached the far one over
+    // a 3 to 4.5 ns route.
     reg [HEADER-1:0] slot_copy [0:SLOTS-1];
 
     generate
@@ -335,26 +339,21 @@ module lin_staging #(
         end
     endgenerate
 
-    // A line that cannot pair with the head (another take, or a line of the
-    // head's block at or below the head's number) says nothing about the
-    // head's partner. quiet[a] compares the line two slots after slot a.
-    function says_nothing;
-        input [HEADER-2:0] later;
-        input [HEADER-2:0] head;
-        begin
-            says_nothing = later[15:0] != head[15:0]
-                        || (later[31:16] == head[31:16] && later[43:32] <= head[43:32]);
-        end
-    endfunction
-
-    wire [3:0] quiet_next;
+    // Comparisons of the lines two slots apart
+    wire [(HEADER-1)*SLOTS-1:0] compare_fields;
+    wire [3:0]                  quiet_next;
 
     generate
-        for (slot = 0; slot < SLOTS; slot = slot + 1) begin : compare
-            assign quiet_next[slot] = says_nothing(slot_copy[(slot + 2) % SLOTS][HEADER-2:0],
-                                                   slot_copy[slot][HEADER-2:0]);
+        for (slot = 0; slot < SLOTS; slot = slot + 1) begin : compare_slot
+            assign compare_fields[(HEADER-1)*slot +: HEADER-1] = header[HEADER*slot +: HEADER-1];
         end
     endgenerate
+
+    lin_staging_compare compare (
+        .clk    (read_clk),
+        .fields (compare_fields),
+        .quiet  (quiet_next)
+    );
 
     // The port shows up to three lines. Position 2 is the third held line,
     // or the fourth when the third says nothing, so that an even head is
@@ -398,31 +397,19 @@ module lin_staging #(
     wire [11:0] keep_next = own_hold ? 12'd0 : {gray_stay, read_lines, ready_stay, view_stay};
     wire [11:0] move_next = own_hold ? 12'd0 : {gray_moved, read_next, ready_stay - 3'd1, view_moved};
     wire [11:0] step_next;
-    wire [9:0]  view_slot_next;
-
-    // Slots of the header view for the next cycle, {third line or the one
-    // after it as the skip of that cycle says, fourth, third, second, head}
-    wire [1:0]  keep_head  = own_hold ? 2'd0 : read_lines[1:0];
-    wire [1:0]  move_head  = own_hold ? 2'd0 : read_next[1:0];
-    wire        keep_skip  = !own_hold && ready_stay == 3'd4 && quiet_stay[0];
-    wire        move_skip  = !own_hold && ready_stay == 3'd5 && quiet_moved[0];
-    wire [9:0]  keep_slots = {keep_head + 2'd2 + {1'b0, keep_skip}, keep_head + 2'd3, keep_head + 2'd2,
-                              keep_head + 2'd1, keep_head};
-    wire [9:0]  move_slots = {move_head + 2'd2 + {1'b0, move_skip}, move_head + 2'd3, move_head + 2'd2,
-                              move_head + 2'd1, move_head};
     wire [2:0]  lines_read;
     wire [2:0]  ready_next;
     wire [2:0]  view_next;
     wire [1:0]  head_quiet_next;
 
     lin_staging_choice #(
-        .WIDTH (24)
+        .WIDTH (14)
     ) step_choice (
         .choose (line_release),
         .enable (step_enable),
-        .chosen ({move_next, quiet_moved, move_slots}),
-        .other  ({keep_next, quiet_stay, keep_slots}),
-        .y      ({step_next, head_quiet_next, view_slot_next})
+        .chosen ({move_next, quiet_moved}),
+        .other  ({keep_next, quiet_stay}),
+        .y      ({step_next, head_quiet_next})
     );
 
     assign {read_gray_next, lines_read, ready_next, view_next} = step_next;
@@ -430,9 +417,11 @@ module lin_staging #(
     wire [2:0] seen_next = own_hold ? 3'd0 : seen_lines + {2'd0, copy_now};
 
     // A release is taken only while a line is shown and the side is out of
-    // its hold. That condition is registered from the next state, in this
-    // copy and in each view select, because the vote of the shown count
-    // reached the wide release multiplexers over one long route.
+    // its hold. That condition is registered from the next state, here and
+    // in each view select, because the vote of the shown count reached the
+    // wide release multiplexers over one long route. Each select forms it
+    // from the next state itself, so that one LUT is not pulled between the
+    // read control and the three selects.
     wire take_next = !(own_hold && read_hold) && view_next[2:1] != 2'd0;
 
     lin_triple #(
@@ -452,12 +441,10 @@ module lin_staging #(
     // never skips (at most three lines are then held), so position 2 is
     // then the slot three after the old head. Positions at or above
     // lines_ready may hold any header, including during own_hold.
-    // The multiplexers take their slots from a copy of their own
-    // (view_select), formed a cycle ahead, so the wide selects are placed
-    // beside them and no adder or skip decision sits in front of them. Each
-    // header field (take, block, line with parity) has its own copy, so a
-    // vote drives a third of the multiplexer bits. The release steers each
-    // field with the take condition of that field's copy.
+    // Each header field (take, block, line with parity) has a select of its
+    // own (view_select), which steps its slots from its own vote, so only
+    // line_release, own_hold and the take and skip bits come from the read
+    // control. The selects are then placed beside their multiplexers.
     wire [HEADER-1:0]   at_head;
     wire [HEADER-1:0]   at_second;
     wire [HEADER-1:0]   at_third;
@@ -471,21 +458,29 @@ module lin_staging #(
             localparam LOW   = 16 * field;
             localparam WIDTH = field == 2 ? HEADER - 32 : 16;
 
-            wire [9:0] view_slot;
+            wire [7:0] view_slot;
             wire       view_enable;
+            wire       view_skip;
 
             lin_staging_select select (
-                .clk      (read_clk),
-                .rst_copy (read_reset_copy),
-                .d        ({take_next, view_slot_next}),
-                .q        ({view_enable, view_slot})
+                .clk              (read_clk),
+                .rst_copy         (read_reset_copy),
+                .line_release     (line_release),
+                .own_hold         (own_hold),
+                .read_hold        (read_hold),
+                .shown_next       (view_next[2:1]),
+                .ready_next       (ready_next),
+                .third_quiet_next (head_quiet_next[0]),
+                .take             (view_enable),
+                .skip             (view_skip),
+                .view_slot        (view_slot)
             );
 
             assign at_head   [LOW +: WIDTH] = slot_copy[view_slot[1:0]][LOW +: WIDTH];
             assign at_second [LOW +: WIDTH] = slot_copy[view_slot[3:2]][LOW +: WIDTH];
             assign at_third  [LOW +: WIDTH] = slot_copy[view_slot[5:4]][LOW +: WIDTH];
             assign at_fourth [LOW +: WIDTH] = slot_copy[view_slot[7:6]][LOW +: WIDTH];
-            assign third_stay[LOW +: WIDTH] = slot_copy[view_slot[9:8]][LOW +: WIDTH];
+            assign third_stay[LOW +: WIDTH] = view_skip ? at_fourth[LOW +: WIDTH] : at_third[LOW +: WIDTH];
 
             lin_staging_choice #(
                 .WIDTH (3 * WIDTH)
@@ -586,27 +581,96 @@ endmodule
 // ---------------------------------------------------------------------------
 // View slot select of one header field, kept as its own hierarchy
 // ---------------------------------------------------------------------------
-// The three fields register the same value, so without a boundary synthesis
-// merges their copies' next-value LUTs, and one LUT then drives a copy of
-// each field, two of them as loose flip-flops.
+// The slots {fourth, third, second, head} follow the read head, so each
+// select steps them itself. A release moves them on by one and own_hold
+// returns them to slots 0 to 3, as it does the head. The take and skip bits
+// of the three fields register the same values, so without a boundary
+// synthesis merges their copies' next-value LUTs, and one LUT then drives a
+// copy of each field, two of them as loose flip-flops.
 // verilator lint_off DECLFILENAME
 (* keep_hierarchy *)
 module lin_staging_select (
-    input  wire        clk,
-    input  wire [2:0]  rst_copy,
-    input  wire [10:0] d,
-    output wire [10:0] q
+    input  wire       clk,
+    input  wire [2:0] rst_copy,
+    input  wire       line_release,
+    input  wire       own_hold,
+    input  wire       read_hold,
+    input  wire [1:0] shown_next,
+    input  wire [2:0] ready_next,
+    input  wire       third_quiet_next,
+    output wire       take,
+    output wire       skip,
+    output wire [7:0] view_slot
 );
 
+    // Release taken in the next cycle, as in the read control
+    wire take_next = !(own_hold && read_hold) && shown_next != 2'd0;
+
+    // Position 2 shows the fourth line in the next cycle unless a release
+    // comes
+    wire skip_next = ready_next == 3'd4 && third_quiet_next;
+
+    wire       advance = line_release && take;
+    wire [7:0] slot_next;
+
+    genvar position;
+    generate
+        for (position = 0; position < 4; position = position + 1) begin : step
+            localparam [1:0] FIRST = position;
+
+            assign slot_next[2*position +: 2] = own_hold ? FIRST : view_slot[2*position +: 2] + {1'b0, advance};
+        end
+    endgenerate
+
     lin_triple #(
-        .WIDTH (11),
-        .INIT  (11'b0_10_11_10_01_00)
+        .WIDTH (10),
+        .INIT  (10'b0_0_11_10_01_00)
     ) slots (
         .clk      (clk),
         .rst_copy (rst_copy),
-        .d        (d),
-        .q        (q)
+        .d        ({take_next, skip_next, slot_next}),
+        .q        ({take, skip, view_slot})
     );
+
+endmodule
+// verilator lint_on DECLFILENAME
+
+// ---------------------------------------------------------------------------
+// Line comparisons on header copies of their own, kept as their own hierarchy
+// ---------------------------------------------------------------------------
+// The copies load the same values as the view's header copies, and
+// synthesis would merge the two sets without the boundary.
+// verilator lint_off DECLFILENAME
+(* keep_hierarchy *)
+module lin_staging_compare (
+    input  wire         clk,
+    input  wire [175:0] fields,
+    output wire [3:0]   quiet
+);
+
+    reg [43:0] compare_copy [0:3];
+
+    // A line that cannot pair with the head (another take, or a line of the
+    // head's block at or below the head's number) says nothing about the
+    // head's partner. quiet[a] compares the line two slots after slot a.
+    function says_nothing;
+        input [43:0] later;
+        input [43:0] head;
+        begin
+            says_nothing = later[15:0] != head[15:0]
+                        || (later[31:16] == head[31:16] && later[43:32] <= head[43:32]);
+        end
+    endfunction
+
+    genvar slot;
+    generate
+        for (slot = 0; slot < 4; slot = slot + 1) begin : copy_slot
+            always @(posedge clk)
+                compare_copy[slot] <= fields[44*slot +: 44];
+
+            assign quiet[slot] = says_nothing(compare_copy[(slot + 2) % 4], compare_copy[slot]);
+        end
+    endgenerate
 
 endmodule
 // verilator lint_on DECLFILENAME

@@ -468,6 +468,12 @@ module link_input_tb;
                 69: `FLIP(dut.publish.copy[0].bank.q)
                 70: `FLIP(dut.publish.copy[1].bank.q)
                 71: `FLIP(dut.publish.copy[2].bank.q)
+                72: `FLIP(dut.deframe.crc_stage.copy[0].bank.q)
+                73: `FLIP(dut.deframe.crc_stage.copy[1].bank.q)
+                74: `FLIP(dut.deframe.crc_stage.copy[2].bank.q)
+                75: `FLIP(dut.deframe.crc_match.copy[0].bank.q)
+                76: `FLIP(dut.deframe.crc_match.copy[1].bank.q)
+                77: `FLIP(dut.deframe.crc_match.copy[2].bank.q)
                 default: ;
             endcase
         end
@@ -479,7 +485,7 @@ module link_input_tb;
         input integer target;
         begin
             on_link_clock = target == 0 || target == 3 || target == 4 || target == 8
-                         || (target >= 10 && target <= 15) || target == 20 || target == 23;
+                         || (target >= 10 && target <= 15) || target == 20 || target >= 23;
         end
     endfunction
 
@@ -490,7 +496,7 @@ module link_input_tb;
         if (upset_period > 0)
             forever begin
                 #(upset_period + 0.37);
-                target = {$random(upset_seed)} % 24;
+                target = {$random(upset_seed)} % 26;
                 copy   = {$random(upset_seed)} % 3;
                 place  = {$random(upset_seed)} % 128;
                 if (!on_link_clock(target) || $realtime - link_edge < 12.0) begin
