@@ -88,6 +88,17 @@ copies beside the state because it reaches every state bit, so the
 deframer's outputs follow the aligner by one link_clk cycle more than its
 state alone would.
 
+The checksum takes its word from a register of its own, beside the state's
+word register, and its clear and enable from a triplicated stage
+(crc_stage) loaded a cycle ahead from the aligner's start pulse and the next
+position. The CRC is final from word N+6 on, so each half of the received
+CRC is compared with it one cycle before the line result, the high half from
+the checksum's word at word N+6 and the low half from the aligner's word in
+the same cycle. The two results are held in a triplicated register
+(crc_match), and the line result reads only their vote. No received CRC
+half is kept in the state. Word N+7 is marked by a state bit (closing) set
+one cycle ahead, so the line result sees no position compare either.
+
 The line result is given in one cycle at the end of the frame, as listed below.
 A frame with a new marker inside it is cut short, and the new frame starts at
 once.
@@ -252,9 +263,18 @@ The rules of the port follow.
 - read_data is the stored sample format of Arithmetic and Frames, section 6.1:
   bits 15:0 hold 128 · I8 and bits 31:16 hold 128 · Q8.
 - The header ports are chosen from the four slot headers by slot numbers
-  registered a cycle ahead (view_select). Each header field (take, block,
-  line with parity) has its own triplicated copy of those numbers, so one
-  vote drives a third of the multiplexer bits.
+  held in registers (view_select). Each header field (take, block, line
+  with parity) has its own triplicated select, so one vote drives a third
+  of the multiplexer bits. A select holds the slots of the head and the
+  three lines after it and steps them itself from its own vote. A taken
+  release moves each slot on by one, and own_hold returns them to slots 0
+  to 3, as the read control does with the head. Position 2 without a
+  release is the fourth slot when the select's skip bit is set and the third
+  otherwise. The skip bit is registered from the next state (four lines
+  counted and the third saying nothing), so only line_release, own_hold and
+  the take and skip bits reach a select from the read control.
+- The multiplexers and the line comparisons read separate copies of the
+  slot headers (slot_copy and compare_copy), both loaded in every cycle.
 - A release is taken only while lines_ready is not zero and the side is out
   of its hold. That condition is registered from the next state, in the
   read control copies and in each view select copy, so the release
@@ -386,9 +406,9 @@ lin_align              search hits, frame start, locked, offset, frame seen,  tr
                        marker error
 lin_align              lane histories, word                                   frame CRC
 lin_deframe            frame start at the input, active, position, take,      triplicated
-                       block, line, header error, received CRC half, sample
-                       index and word, results
-lin_deframe            word at the input                                      frame CRC
+                       block, line, header error, sample index and word,
+                       results, CRC clear and enable, CRC half matches
+lin_deframe            word at the input, checksum word                       frame CRC
 crc32_bzip2            CRC state                                              frame CRC
 lin_link               three event counters, their published gray words       triplicated
 lin_staging, link_in   committed count (write_gray, no reset), slot choice,   triplicated
@@ -397,8 +417,10 @@ lin_staging, link_in   committed count (write_gray, no reset), slot choice,   tr
 lin_staging, sdram     own_hold, copied, released and held counts, released   triplicated
                        count in gray code, comparisons, comparisons at the
                        head, shown count, position 2 choice, header view
-                       slots (one copy per field), read map of two stages
-lin_staging            slot headers, read-side copies, header view            parity
+                       slots, take and skip (one select per field), read
+                       map of two stages
+lin_staging            slot headers, read-side copies (two sets), header      parity
+                       view
 lin_staging            held write word, line RAMs, read pipeline, last        byte parity
                        sample register
 lin_monitor            beacon, gap, return count, state, restart step,        triplicated
@@ -410,7 +432,8 @@ frame's CRC, so the frame is dropped and counted as for a bit error on the
 wire. A header parity error flags every sample read from that position, and
 ingest then flags the block. An upset of a read-side header copy is also
 removed at the next sdram edge, because the copies are taken in every
-cycle.
+cycle. The comparison copies carry no parity bit, so an upset there can
+change one line comparison for one cycle.
 
 The last sample register of each position holds the 16 stored bits with
 their two byte parity bits as read from the RAM. The parity is checked
@@ -645,6 +668,46 @@ seeds. Hold time is not reported by this flow. The static placer of the
 installed nextpnr stalled on four of five seeds with part of the DP16KD cells
 stacked on one site, so the sixteen staging RAMs are placed on one EBR row by a
 pre-place script.
+
+In the routed engine of runs 24 and 25 (trees 29fa577 and 24fc4a4), the
+staging failed sdram_clk on every seed of run 25, by up to 3.16 ns (seed 4,
+31 endpoints). Its listed worst paths on seeds 1, 2 and 4, and the staging
+paths listed for run 24, each had one route of 3.2 to 7.5 ns inside the
+staging. A view select vote reached the position multiplexers of its field
+over 5.0 to 7.5 ns. A read-side header copy reached the line comparisons in
+front of the read control, or a position multiplexer, over 3.2 to 4.5 ns,
+because one set of copies fed both groups. On link_clk the deframer's word
+reached the CRC comparison over 4.4 ns (run 24 seed 2, -1.38 ns), and the
+start vote reached the CRC state through its clear. The header view of
+section 1.6 and the checksum of section 1.3 were then rebuilt so that these
+nets start at a register beside their loads. The staging's inputs and outputs follow the same cycles as
+before. A comparison of the old and new lin_staging and lin_deframe in one
+simulation, with random frames, releases, skips, CRC errors and resets of
+each side, gave identical outputs in every cycle on four seeds each, and it
+failed on three planted changes. That comparison is not kept.
+
+lin_link was then placed alone with the targets and placement scripts of
+the link smoke test on the trees of commits 12a2e5f and c2e4d5e, seeds 1
+to 3. The results are listed below.
+
+=============  =========  ========  ======================  ======================
+Item           Clock      Target    Before, seeds 1 to 3    After, seeds 1 to 3
+=============  =========  ========  ======================  ======================
+lin_link       sdram_clk  166 MHz   175.6, 164.4, 163.5     175.1, 178.4, 175.0
+lin_link       link_clk   133 MHz   163.5, 164.8, 154.7     159.9, 157.7, 155.0
+TRELLIS_COMB   \-         \-        3,084                   2,923
+TRELLIS_FF     \-         \-        1,802                   1,952
+=============  =========  ========  ======================  ======================
+
+Before the change, the worst sdram_clk path of every seed ran from a read
+control copy through the slot selects and the release multiplexer into a
+view select copy (seven or eight LUT levels). After it, the worst paths are
+the EBR output into the first read register (seeds 1 and 2, 5.6 and 5.7 ns,
+4.4 ns of it the RAM's clock-to-output) and a view select copy through its
+vote and multiplexer into the header view (seed 3, 5.7 ns). The worst
+link_clk paths lie inside the deframer's state, 6.3 to 6.5 ns. The
+placement out of context is compact, so it cannot show the long routes of
+the engine. The engine was not placed and routed on the changed tree.
 
 5 Verification
 ==============
