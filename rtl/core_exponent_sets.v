@@ -284,6 +284,13 @@ module core_exponent_sets #(
 
     wire scrub_start = (scrub_state == SCRUB_IDLE) & scrub_pending;
 
+    // Each port a address is compared with the scrub word on its own, and
+    // the owner picks the result, so the address multiplexer does not sit
+    // in front of the compare
+    wire writer_hit = writer_word == scrub_word;
+    wire pass_hit   = pass_word == scrub_word;
+    wire drain_hit  = drain_word == scrub_word;
+
     generate
         for (set = 0; set < 3; set = set + 1) begin : g_scrub
             /* verilator lint_off PINCONNECTEMPTY */
@@ -293,8 +300,10 @@ module core_exponent_sets #(
             );
             /* verilator lint_on PINCONNECTEMPTY */
 
-            assign collide[set]    = a_enable[set] & (a_address[set] == scrub_word);
-            assign user_write[set] = a_write[set] & (a_address[set] == scrub_word);
+            wire hit = writer_owns[set] ? writer_hit : pass_owns[set] ? pass_hit : drain_hit;
+
+            assign collide[set]    = a_enable[set] & hit;
+            assign user_write[set] = a_write[set] & hit;
             assign write_back[set] = (scrub_state == SCRUB_WRITE) & pending_write[set] &
                                      ~dirty[set] & ~collide[set];
 
@@ -369,17 +378,24 @@ module core_exponent_sets #(
     // =======================================================================
     // Events
     // =======================================================================
+    // Scrub results are registered beside the decoders before they are joined
     wire scrub_check = scrub_state == SCRUB_CHECK;
+    reg  scrub_single_seen;
+    reg  scrub_double_seen;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            corrected     <= 1'b0;
-            uncorrectable <= 1'b0;
+            scrub_single_seen <= 1'b0;
+            scrub_double_seen <= 1'b0;
+            corrected         <= 1'b0;
+            uncorrectable     <= 1'b0;
         end else begin
-            corrected     <= (writer_check & fetched_single) | pass_single_seen |
-                             drain_single_seen | (scrub_check & |scrub_single);
-            uncorrectable <= (writer_check & fetched_double) | pass_double_seen |
-                             drain_double_seen | (scrub_check & |scrub_double);
+            scrub_single_seen <= scrub_check & |scrub_single;
+            scrub_double_seen <= scrub_check & |scrub_double;
+            corrected         <= (writer_check & fetched_single) | pass_single_seen |
+                                 drain_single_seen | scrub_single_seen;
+            uncorrectable     <= (writer_check & fetched_double) | pass_double_seen |
+                                 drain_double_seen | scrub_double_seen;
         end
 
 endmodule

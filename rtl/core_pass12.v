@@ -76,25 +76,52 @@ module core_pass12 #(
     // One enable moves the whole pipeline. It is decided two cycles ahead
     // and registered beside the control as en_soon, with three more copies
     // for each transform. Those are left unvoted, and every enable copy in
-    // the transform votes them itself. The transforms, the phase units and
+    // the transform votes them itself. Each copy forms the decision in
+    // logic of its own from registered inputs, so the nets to the far
+    // transforms start at registers. The transforms, the phase units and
     // the reader take it as en_ahead and register it again for each group
     // of their own, so no voted enable net fans out across a whole unit.
-    wire       en_next;
+    wire [2:0] en_soon_copies;
     wire       en_soon;
     wire [2:0] en_soon_azimuth;
     wire [2:0] en_soon_range;
     wire [2:0] en_soon_inverse;
+    wire       en_popping;
     wire       en_reader;
     wire       en_store;
-    wire       en_sets;
+    wire       sets_enable;
 
-    fft_tmr        u_en_soon         (.clk(clk), .rst(rst), .en(1'b1), .d(en_next), .q(en_soon));
-    fft_tmr_copies u_en_soon_azimuth (.clk(clk), .rst({3{rst}}), .en(1'b1), .d(en_next), .copies(en_soon_azimuth));
-    fft_tmr_copies u_en_soon_range   (.clk(clk), .rst({3{rst}}), .en(1'b1), .d(en_next), .copies(en_soon_range));
-    fft_tmr_copies u_en_soon_inverse (.clk(clk), .rst({3{rst}}), .en(1'b1), .d(en_next), .copies(en_soon_inverse));
-    fft_tmr        u_en_reader       (.clk(clk), .rst(rst), .en(1'b1), .d(en_soon), .q(en_reader));
-    fft_tmr        u_en_store        (.clk(clk), .rst(rst), .en(1'b1), .d(en_soon), .q(en_store));
-    fft_tmr        u_en_sets         (.clk(clk), .rst(rst), .en(1'b1), .d(en_soon), .q(en_sets));
+    wire       allow;
+    wire [1:0] state;
+    wire [2:0] queue_count;
+
+    core_advance u_en_soon (
+        .clk(clk), .rst({3{rst}}), .allow(allow), .state(state), .count(queue_count),
+        .popping(en_popping), .soon(en_soon), .copies(en_soon_copies)
+    );
+
+    tmr_vote u_en_soon_vote (
+        .a(en_soon_copies[0]), .b(en_soon_copies[1]), .c(en_soon_copies[2]), .y(en_soon)
+    );
+
+    core_advance u_en_soon_azimuth (
+        .clk(clk), .rst({3{rst}}), .allow(allow), .state(state), .count(queue_count),
+        .popping(en_popping), .soon(en_soon), .copies(en_soon_azimuth)
+    );
+
+    core_advance u_en_soon_range (
+        .clk(clk), .rst({3{rst}}), .allow(allow), .state(state), .count(queue_count),
+        .popping(en_popping), .soon(en_soon), .copies(en_soon_range)
+    );
+
+    core_advance u_en_soon_inverse (
+        .clk(clk), .rst({3{rst}}), .allow(allow), .state(state), .count(queue_count),
+        .popping(en_popping), .soon(en_soon), .copies(en_soon_inverse)
+    );
+
+    fft_tmr u_en_popping (.clk(clk), .rst(rst), .en(1'b1), .d(en_soon), .q(en_popping));
+    fft_tmr u_en_reader  (.clk(clk), .rst(rst), .en(1'b1), .d(en_soon), .q(en_reader));
+    fft_tmr u_en_store   (.clk(clk), .rst(rst), .en(1'b1), .d(en_soon), .q(en_store));
 
     // The enable registers of each transform, and those of the reader and
     // the phase units, are reset by a local copy of rst that is released
@@ -161,7 +188,6 @@ module core_pass12 #(
     // =======================================================================
     // Pass control, triplicated
     // =======================================================================
-    wire [1:0]        state;
     wire              pass_two;
     wire [1:0]        read_set;
     wire [1:0]        write_set;
@@ -170,7 +196,6 @@ module core_pass12 #(
     wire [COUNT-1:0]  pushed;
 
     wire              all_pushed;
-    wire [2:0]        queue_level;
     wire              last_pop;
     wire              phase_ready;
     wire              ready_seen;
@@ -199,8 +224,9 @@ module core_pass12 #(
             endcase
     end
 
-    wire idle       = state == STATE_IDLE;
-    wire begin_pass = idle & take_pass;
+    wire idle          = state == STATE_IDLE;
+    wire begin_pass    = idle & take_pass;
+    wire pass_two_next = begin_pass ? start_pass[1] : pass_two;
 
     wire signed [7:0] max_next = begin_pass ? -8'sd128 :
                                  (exponent_request && exponent_value > running_max) ? exponent_value :
@@ -209,7 +235,7 @@ module core_pass12 #(
     fft_tmr #(.WIDTH(2 + 1 + 2 + 2 + 8 + 8 + COUNT + 1)) u_control (
         .clk(clk), .rst(rst), .en(1'b1),
         .d({state_next,
-            begin_pass ? start_pass[1]   : pass_two,
+            pass_two_next,
             begin_pass ? start_read_set  : read_set,
             begin_pass ? start_write_set : write_set,
             begin_pass ? start_read_max  : read_max,
@@ -219,15 +245,7 @@ module core_pass12 #(
         .q({state, pass_two, read_set, write_set, read_max, running_max, pushed, all_pushed})
     );
 
-    // The advance two cycles ahead. The queue must still hold a sample after
-    // the pops of this cycle and the next, and takes of the next cycle are
-    // not counted. It follows the present state, not the next one, so a
-    // change of state costs at most a bubble or one more flush cycle.
-    wire pop_soon     = en_soon & (state == STATE_RUN);
-    wire queue_ahead  = (queue_level > 3'd1) | ((queue_level == 3'd1) & ~pop_soon);
-
-    assign en_next   = ((state == STATE_RUN) & queue_ahead | (state == STATE_FLUSH)) &
-                       wr_space & ~abandon;
+    assign allow     = wr_space & ~abandon;
     assign busy      = ~idle;
     assign pair_mode = pass_two;
     assign done_max  = running_max;
@@ -284,7 +302,7 @@ module core_pass12 #(
         .exponent_address    (pass_exponent_address),
         .exponent            (pass_exponent),
         .exponent_error      (pass_exponent_error),
-        .queue_level         (queue_level),
+        .queue_count         (queue_count),
         .last_pop            (last_pop),
         .out_valid           (aligned_valid),
         .out_sol             (aligned_sol),
@@ -700,6 +718,12 @@ module core_pass12 #(
     wire sets_corrected;
     wire sets_uncorrectable;
 
+    // The sets' pass enable is registered whole, from the advance and the
+    // next pass bit, so no vote of the control sits before the port enables
+    fft_tmr u_sets_enable (
+        .clk(clk), .rst(rst), .en(1'b1), .d(en_soon & pass_two_next), .q(sets_enable)
+    );
+
     core_exponent_sets #(.LOG2N(LOG2N)) u_sets (
         .clk            (clk),
         .rst            (rst),
@@ -708,7 +732,7 @@ module core_pass12 #(
         .write_line     (store_line),
         .write_exponent (exponent_value),
         .write_busy     (write_busy),
-        .pass_enable    (en_sets & pass_two),
+        .pass_enable    (sets_enable),
         .pass_active    (pass_two & ~idle),
         .pass_set       (read_set),
         .pass_address   (pass_exponent_address),

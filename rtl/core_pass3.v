@@ -95,19 +95,48 @@ module core_pass3 #(
     // =======================================================================
     // The advance is decided two cycles ahead and registered beside the
     // control as en_soon. The transform takes three more copies, left
-    // unvoted so that each of its enable copies votes them itself. The
-    // reader and the transform register it again for each group of their
-    // own, the output stage here.
-    wire       en_next;
+    // unvoted so that each of its enable copies votes them itself. Every
+    // copy forms the decision in logic of its own from registered inputs.
+    // The reader and the transform register it again for each group of
+    // their own, the output stage here.
+    wire [2:0] advance_reset;
+    wire [2:0] en_soon_copies;
     wire       en_soon;
     wire [2:0] en_soon_transform;
+    wire       en_popping;
     wire       en_reader;
     wire       en_output;
+    wire       en_exponent;
 
-    core_staged_tmr    u_en_soon           (.clk(clk), .rst_in(reset_in), .en(1'b1), .d(en_next), .q(en_soon));
-    core_staged_copies u_en_soon_transform (.clk(clk), .rst_in(reset_in), .en(1'b1), .d(en_next), .copies(en_soon_transform));
-    core_staged_tmr    u_en_reader         (.clk(clk), .rst_in(reset_in), .en(1'b1), .d(en_soon), .q(en_reader));
-    core_staged_tmr    u_en_output         (.clk(clk), .rst_in(reset_in), .en(1'b1), .d(en_soon), .q(en_output));
+    wire       allow;
+    wire [1:0] state;
+    wire [2:0] queue_count;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    rst_fanout u_advance_reset (.clk(clk), .rst_in(reset_in), .rst_copy(advance_reset), .rst());
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    core_advance u_en_soon (
+        .clk(clk), .rst(advance_reset), .allow(allow), .state(state), .count(queue_count),
+        .popping(en_popping), .soon(en_soon), .copies(en_soon_copies)
+    );
+
+    tmr_vote u_en_soon_vote (
+        .a(en_soon_copies[0]), .b(en_soon_copies[1]), .c(en_soon_copies[2]), .y(en_soon)
+    );
+
+    core_advance u_en_soon_transform (
+        .clk(clk), .rst(advance_reset), .allow(allow), .state(state), .count(queue_count),
+        .popping(en_popping), .soon(en_soon), .copies(en_soon_transform)
+    );
+
+    core_staged_tmr u_en_popping  (.clk(clk), .rst_in(reset_in), .en(1'b1), .d(en_soon), .q(en_popping));
+    core_staged_tmr u_en_reader   (.clk(clk), .rst_in(reset_in), .en(1'b1), .d(en_soon), .q(en_reader));
+    core_staged_tmr u_en_output   (.clk(clk), .rst_in(reset_in), .en(1'b1), .d(en_soon), .q(en_output));
+
+    // The exponent look-up of the sets in the other engine has an enable
+    // register of its own, which is placed there
+    core_staged_tmr u_en_exponent (.clk(clk), .rst_in(reset_in), .en(1'b1), .d(en_soon), .q(en_exponent));
 
     // The enable registers of the reader and the transform are reset by a
     // local copy of unit_reset that is released one cycle late, as in
@@ -143,7 +172,6 @@ module core_pass3 #(
     // =======================================================================
     // Drain control, triplicated
     // =======================================================================
-    wire [1:0]        state;
     wire [1:0]        set;
     wire signed [7:0] top;
     wire signed [4:0] shift;
@@ -154,7 +182,6 @@ module core_pass3 #(
     wire              end_pending;
     wire [1:0]        end_mark;
 
-    wire [2:0]  queue_level;
     wire        last_pop;
     wire        room;
     wire        record_write;
@@ -204,11 +231,7 @@ module core_pass3 #(
 
     wire [7:0] output_exponent = top + EXPONENT_BASE + {{3{shift[4]}}, shift};
 
-    wire pop_soon    = en_soon & (state == STATE_RUN);
-    wire queue_ahead = (queue_level > 3'd1) | ((queue_level == 3'd1) & ~pop_soon);
-
-    assign en_next = ((state == STATE_RUN) & queue_ahead | (state == STATE_FLUSH)) &
-                     room & ~lose & ~hold;
+    assign allow = room & ~abandon & ~hold;
     assign busy    = ~idle;
 
     core_staged_tmr #(.WIDTH(3)) u_pulses (
@@ -229,6 +252,7 @@ module core_pass3 #(
     wire [LOG2N-1:0] tag_line;
     wire             tag_error;
 
+    /* verilator lint_off PINCONNECTEMPTY */
     core_reader #(.LOG2N(LOG2N)) u_reader (
         .clk                 (clk),
         .rst                 (pipeline_reset),
@@ -247,11 +271,11 @@ module core_pass3 #(
         .stream_missing      (1'b0),
         .stream_parity_error (dr_parity_error),
         .stream_take         (dr_take),
-        .exponent_enable     (exponent_enable),
+        .exponent_enable     (),
         .exponent_address    (exponent_address),
         .exponent            (exponent),
         .exponent_error      (exponent_error),
-        .queue_level         (queue_level),
+        .queue_count         (queue_count),
         .last_pop            (last_pop),
         .out_valid           (aligned_valid),
         .out_sol             (aligned_sol),
@@ -261,7 +285,9 @@ module core_pass3 #(
         .tag_line            (tag_line),
         .tag_error           (tag_error)
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
+    assign exponent_enable = en_exponent;
     assign exponent_active = ~idle;
     assign exponent_set    = set;
 
@@ -508,6 +534,22 @@ module core_pass3 #(
     // =======================================================================
     // Drain results
     // =======================================================================
+    // Events are registered beside the output stage and counted a cycle
+    // later, so the counters' carry chains do not hang off the output
+    // enable. written follows the last record by two cycles and still sees
+    // both counts complete.
+    reg clamp_seen;
+    reg flagged_seen;
+
+    always @(posedge clk or posedge unit_reset)
+        if (unit_reset) begin
+            clamp_seen   <= 1'b0;
+            flagged_seen <= 1'b0;
+        end else begin
+            clamp_seen   <= ~idle & write & out_clamped;
+            flagged_seen <= ~idle & record_write & error_now;
+        end
+
     always @(posedge clk or posedge unit_reset)
         if (unit_reset) begin
             done_saturations  <= {(2 * LOG2N + 1){1'b0}};
@@ -515,9 +557,9 @@ module core_pass3 #(
         end else if (begin_pass) begin
             done_saturations  <= {(2 * LOG2N + 1){1'b0}};
             done_parity_lines <= {(LOG2N + 1){1'b0}};
-        end else if (!idle) begin
-            done_saturations  <= done_saturations + {{(2 * LOG2N){1'b0}}, write & out_clamped};
-            done_parity_lines <= done_parity_lines + {{LOG2N{1'b0}}, record_write & error_now};
+        end else begin
+            done_saturations  <= done_saturations + {{(2 * LOG2N){1'b0}}, clamp_seen};
+            done_parity_lines <= done_parity_lines + {{LOG2N{1'b0}}, flagged_seen};
         end
 
 endmodule

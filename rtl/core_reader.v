@@ -30,7 +30,7 @@ module core_reader #(
     input  wire signed [7:0]       exponent,
     input  wire                    exponent_error,
 
-    output wire [2:0]              queue_level,
+    output wire [2:0]              queue_count,
     output wire                    last_pop,
 
     output reg                     out_valid,
@@ -53,18 +53,22 @@ module core_reader #(
     // =======================================================================
     // Enables
     // =======================================================================
+    // The queue control pops on an enable of its own, so the vote that
+    // drives the sample stages is not placed between its counters
     wire en_queue;
+    wire en_pop;
     wire en_align;
 
     fft_tmr u_en_queue (.clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_queue));
+    fft_tmr u_en_pop   (.clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_pop));
     fft_tmr u_en_align (.clk(clk), .rst(enable_rst), .en(1'b1), .d(en_ahead), .q(en_align));
 
     // =======================================================================
     // Queue control, triplicated
     // =======================================================================
-    // The pass advance is decided two cycles ahead, so a sample must be in
-    // the queue before it is popped. The queue decouples the take of the
-    // read side from that decision.
+    // The pass advance is decided two cycles ahead from the registered count,
+    // so a sample must be in the queue a cycle before that decision. The
+    // queue decouples the take of the read side from it.
     wire [1:0]       head;
     wire [1:0]       tail;
     wire [2:0]       count;
@@ -73,24 +77,25 @@ module core_reader #(
     wire             taken_all;
     wire             at_last;
 
-    wire pop  = en_queue & feeding;
+    wire pop  = en_pop & feeding;
     wire room = ~count[2];
 
     // The end of the pass is kept as two flags, so no counter compare sits
     // in front of the advance
     assign stream_take = accept & stream_valid & room & ~(stream_sol & taken_all);
-    assign queue_level = count + {2'b00, stream_take} - {2'b00, pop};
+    assign queue_count = count;
     assign last_pop    = pop & at_last;
 
     wire [1:0]       head_next  = clear ? 2'd0 : head + {1'b0, pop};
     wire [1:0]       tail_next  = clear ? 2'd0 : tail + {1'b0, stream_take};
     wire [2:0]       count_next = clear ? 3'd0 : count + {2'b00, stream_take} - {2'b00, pop};
-    // The increments are formed from the registers alone, and the take only
-    // picks between them
+    // The increments are formed from the registers alone, and the take or
+    // the pop only picks between them
     wire [LOG2N:0]   taken_more = lines_taken + 1'b1;
     wire [LOG2N:0]   taken_next = clear ? {(LOG2N + 1){1'b0}} :
                                   (stream_take & stream_sol) ? taken_more : lines_taken;
-    wire [COUNT-1:0] popped_next = clear ? {COUNT{1'b0}} : popped + {{(COUNT - 1){1'b0}}, pop};
+    wire [COUNT-1:0] popped_more = popped + 1'b1;
+    wire [COUNT-1:0] popped_next = clear ? {COUNT{1'b0}} : pop ? popped_more : popped;
 
     // The flags compare the counters as they are, beside the increments
     wire all_next  = ~clear & (taken_all | (stream_take & stream_sol & (lines_taken == ALL_LINES - 1'b1)));
@@ -136,7 +141,9 @@ module core_reader #(
     // Sample delay to the exponent
     // =======================================================================
     // Stage s holds the sample popped s + 1 enabled cycles earlier; the
-    // exponent of the stage 3 sample arrives with it.
+    // exponent of the stage 3 sample arrives with it. A stage load is a pop
+    // whenever the queue feeds, because en_pop and en_queue hold the same
+    // value, so the valid bit takes feeding and no vote of en_pop.
     localparam FIELDS = 3 + LOG2N + 32 + 1;
 
     reg  [FIELDS-1:0] stage [0:3];
@@ -149,7 +156,7 @@ module core_reader #(
             for (index = 0; index < 4; index = index + 1)
                 stage[index] <= {FIELDS{1'b0}};
         end else if (en_queue) begin
-            stage[0] <= {pop, entry_sol, position_now == N - 1, entry_line, kept, entry_parity};
+            stage[0] <= {feeding, entry_sol, position_now == N - 1, entry_line, kept, entry_parity};
             for (index = 1; index < 4; index = index + 1)
                 stage[index] <= stage[index - 1];
         end

@@ -8,16 +8,16 @@ BUILD   := $(ROOT)/build/core
 MODEL   := $(ROOT)/build/model/csar_model
 HERE    := $(ROOT)/tb/unit/core_smoke
 SEEDS   := 1 2 3 4
-NEXTPNR := timeout 5400 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static
+NEXTPNR := timeout 5400 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context
 
 TRANSFORM := $(wildcard $(RTL)/fft_*.v) $(RTL)/line_reorder.v $(RTL)/twiddle_rom.v \
              $(wildcard $(RTL)/secded_*.v) $(RTL)/tmr_vote.v $(RTL)/rst_fanout.v
 PHASE     := $(wildcard $(RTL)/phase_*.v)
 CROSSING  := $(RTL)/cdc_crossing_reset.v $(RTL)/cdc_copy.v $(RTL)/cdc_sync.v $(RTL)/cdc_ram.v \
              $(RTL)/gray_decode.v
-PASS12    := $(addprefix $(RTL)/,core_pass12.v core_reader.v core_line_tags.v \
+PASS12    := $(addprefix $(RTL)/,core_pass12.v core_advance.v core_reader.v core_line_tags.v \
              core_exponent_sets.v core_exponent_ram.v) $(TRANSFORM) $(PHASE)
-PASS3     := $(addprefix $(RTL)/,core_pass3.v core_reader.v core_line_tags.v \
+PASS3     := $(addprefix $(RTL)/,core_pass3.v core_advance.v core_reader.v core_line_tags.v \
              core_output_buffer.v) $(TRANSFORM) $(CROSSING)
 
 .PHONY: all lint model smoke fault synth ooc clean
@@ -83,13 +83,15 @@ synth: $(BUILD)/ooc/core_pass12.json $(BUILD)/ooc/core_pass3.json
 # Seeds run side by side. A seed that misses its clock still leaves its
 # report, so the status is kept and the summary fails on it. The static
 # placer can stall with block RAMs stacked on one site, hence the time-out.
+# core_pass3 is placed with the heap placer, because the static one stalls
+# on it at 20 % block RAM overlap on several seeds.
 ooc: synth
 	@cd $(BUILD)/ooc; \
 	for seed in $(SEEDS); do \
-	    ( $(NEXTPNR) --json core_pass12.json --pre-pack $(HERE)/clocks_core_pass12.py --seed $$seed \
+	    ( $(NEXTPNR) --placer static --json core_pass12.json --pre-pack $(HERE)/clocks_core_pass12.py --seed $$seed \
 	        --report pass12_seed$$seed.json -l pass12_seed$$seed.log > /dev/null 2>&1; \
 	      echo $$? > pass12_seed$$seed.status ) & \
-	    ( $(NEXTPNR) --json core_pass3.json --pre-pack $(HERE)/clocks_core_pass3.py --seed $$seed \
+	    ( $(NEXTPNR) --placer heap --json core_pass3.json --pre-pack $(HERE)/clocks_core_pass3.py --seed $$seed \
 	        --report pass3_seed$$seed.json -l pass3_seed$$seed.log > /dev/null 2>&1; \
 	      echo $$? > pass3_seed$$seed.status ) & \
 	done; wait
