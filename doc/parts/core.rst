@@ -145,35 +145,44 @@ The advance of the cycle after next is decided in each cycle as
 
     en = (running and the queue will hold a sample, or flushing) and wr_space
 
-where "the queue will hold a sample" counts the sample taken in this cycle
-and the pops of this cycle and the next, but no take of the next cycle, so
-the estimate can only cost a bubble. The end of the input and of the output
-are kept as registered flags, so no counter compare sits in front of the
-advance. The decision is registered beside the control as en_soon, one cycle
-ahead of the enable, together with three more copies for each transform.
-Those are passed on unvoted, and every copy of an enable register in the
-transform votes the three itself (*Chirp-Scaling Engine: Streaming
-Transform*, section 3.6). The reader, the phase units and the transforms
-take it there as en_ahead and register it once more for each group of their
-own, and the engine registers it for the routing of the aligned sample, the
-store and the exponent sets. Every register is three copies, voted where
-it is used (by each copy of the transform groups, which take the three
-unvoted), and the vote of each copy enables its own group of at most about 300 pins, so no
-voted enable net spans a whole transform. All copies hold the same value in
-every cycle, and none is reset by the pipeline reset. The registers are
-listed below with the input pins that their votes drive in the synthesized
-engine at LOG2N = 12.
+where "the queue will hold a sample" compares the registered count of the
+queue with the pops of this cycle and the next. Takes of the read side are
+not counted until they are in the count, so a sample spends one cycle more
+in the queue than it must, and a gap in the read side can cost a bubble but
+never a sample. At the full read rate the queue settles at three samples and
+the pass still advances in every cycle. The end of the input and of the
+output are kept as registered flags, so no counter compare sits in front of
+the advance. The decision is registered beside the control as en_soon, one
+cycle ahead of the enable, together with three more copies for each
+transform. Every copy forms the decision in logic of its own (core_advance)
+from the voted state, queue count, en_soon and enable of the cycle, wr_space
+and abandon, so each copy is packed with that logic and the nets to the far
+transforms start at registers. The three copies of each transform are passed
+on unvoted, and every copy of an enable register in the transform votes the
+three itself (*Chirp-Scaling Engine: Streaming Transform*, section 3.6). The
+reader, the phase units and the transforms take it there as en_ahead and
+register it once more for each group of their own, and the engine registers
+it for the advance itself, the routing of the aligned sample and the store.
+Every register is three copies, voted where it is used (by each copy of the
+transform groups, which take the three unvoted), and the vote of each copy
+enables its own group of at most about 300 pins, so no voted enable net
+spans a whole transform. All copies hold the same value in every cycle, and
+none is reset by the pipeline reset. The registers are listed below with the
+input pins that their votes drive in the engine synthesized from 0dfe355 at
+LOG2N = 12.
 
-=================================  ========  ==================================  ===========
-Register                           Input     Drives                              Loads
-=================================  ========  ==================================  ===========
-en_soon                            decision  control, reader, phase units        58
-en_soon_azimuth, _range, _inverse  decision  en_ahead of one transform, unvoted  99 a copy
-en_reader                          en_soon   routing to the pass, tag pushes     under 50
-en_store                           en_soon   store input, store, line positions  81
-en_sets                            en_soon   pass 2 exponent reads               under 50
-group registers                    en_ahead  one group of a unit each            294 at most
-=================================  ========  ==================================  ===========
+=================================  ============  ==================================  ===========
+Register                           Input         Drives                              Loads
+=================================  ============  ==================================  ===========
+en_soon                            decision      advance, reader, phase units        88
+en_soon_azimuth, _range, _inverse  decision      en_ahead of one transform, unvoted  99 a copy
+en_popping                         en_soon       the advance decision                12
+en_reader                          en_soon       routing to the pass, tag pushes     37
+en_store                           en_soon       store input, store, line positions  96
+sets_enable                        en_soon and   pass 2 exponent reads               54
+                                   next pass
+group registers                    en_ahead      one group of a unit each            294 at most
+=================================  ============  ==================================  ===========
 
 Nothing in the pipeline moves while en is low. The four-sample queue
 decouples the take of the read side, which must follow rd_valid in the same
@@ -311,6 +320,13 @@ of port a are registered too and change only at a pass start, and the writer
 claims its set one cycle before its read. Reads correct single errors on the
 fly and flag double errors with the exponent.
 
+The enables of both readers come from registers of their own. The pass 2
+reader takes sets_enable, loaded with en_soon and the next pass bit, which
+holds exactly the advance of the cycle gated by the pass bit. The drain
+reader takes en_exponent of core_pass3, a copy of its advance that is
+placed at the sets. Neither enable then passes through a vote that serves
+other logic far from the sets.
+
 3.3 Scrub
 ---------
 
@@ -320,6 +336,11 @@ cycles later and writes a corrected word back when it had a single error.
 The write-back waits while port a addresses that word, and it is dropped if
 port a wrote the word after the scrub read, so a scrub never restores an old
 exponent. Both tests compare the scrub word with registered addresses only.
+Each of the three port a addresses (writer, pass 2 reader, drain reader) is
+compared on its own and the owner of the port picks the result, so the
+address multiplexer of the port does not sit in front of the compare. The
+scrub's corrected and uncorrectable events are registered beside the
+decoders and reach the event outputs one cycle later.
 At one request every 64 cycles the three sets are swept in 1.5 ms at
 N = 4,096. The writer's read corrects too, so a written word is always
 clean.
@@ -341,13 +362,18 @@ is N + 3n + 12 enabled cycles. The shift amounts and the sticky mask of S
 are formed once per block and held in voted registers beside the output
 stage. The advance is decided two cycles ahead and registered as in section
 2.2, with three unvoted copies of en_soon for the transform, a register for
-the output stage (100 loads) and a pipeline reset copy of the transform's
-own, as
+the output stage (104 loads), one for the drain exponent reads (en_exponent,
+54 loads) and a pipeline reset copy of the transform's own, as
 
     en = (running and the queue will hold a sample, or flushing) and room
+         and not hold
 
 with room as in section 4.3. The output exponent eo = E2 − 2 + n + S is
-formed once per block.
+formed once per block. Clamped samples and flagged lines are registered
+beside the output stage and counted one cycle later, so the carry chains of
+done_saturations and done_parity_lines do not hang off the output enable.
+written pulses two cycles after the last record is written, so both counts
+are complete when it is seen.
 
 4.2 Address maps
 ----------------
@@ -540,13 +566,30 @@ and line position triplicated, which the budget counts under triplicated
 control. The output crossing holds 33-bit words in 8 EBR where the budget
 counts a 37-bit reorder buffer in 10.
 
-core_pass3 met both clocks on every seed that completed. core_pass12 met
-120 MHz on one of four seeds. On the others the slowest path lies inside a
-transform or a phase unit, on logic that takes the advance or a stream input
-in the same cycle, or on the routing of a transform's multiplier, as listed
-below. Every seed meets the 90 MHz core clock.
+The routed clock of each engine on seeds 1 and 2 is given below, for
+12a2e5f and for 0dfe355, which brought the advance of section 2.2 and the
+changes of sections 3.2, 3.3 and 4.1. The 0dfe355 netlists were placed with
+the reader's stage valid bit still loaded from the pop, which holds the same
+value as the feeding flag it now takes (last row of the run record).
+core_pass12 was placed with the static placer and core_pass3 with the heap
+placer.
 
-OOC_TABLE
+=========================  ==========  ==========  =========  =========
+RTL                        pass12 s1   pass12 s2   pass3 s1   pass3 s2
+=========================  ==========  ==========  =========  =========
+12a2e5f                    120.7 MHz   118.5 MHz   129.8 MHz  134.0 MHz
+0dfe355                    109.4 MHz   121.5 MHz   131.8 MHz  125.9 MHz
+=========================  ==========  ==========  =========  =========
+
+Every seed meets the 90 MHz core clock out of context. On 12a2e5f the
+advance was the worst path of core_pass3 seed 1. On 0dfe355 no path of
+the advance or the pass 3 results misses 120 MHz on any seed. Seed 1 of
+core_pass12 fails mainly in the saturation clamps of the range and inverse
+FFT multipliers, and also on the reader's aligner (0.18 ns) and the scrub
+state of the exponent sets (0.08 ns). The spread
+between seeds of one netlist is about 15 MHz, so the table shows where the
+slowest paths lie rather than a gain. The whole engine was not placed and
+routed with 0dfe355.
 
 The paths between the two clocks of core_pass3 are the gray pointers into
 their synchronizers, at most 0.98 ns after routing. The records of the

@@ -125,3 +125,99 @@ overlap before and after the change. Its clk reached 128.2, 120.4 and 109.7
 MHz (124.2, 128.1 and 128.6 before); neither worst path after the change is
 a reset release. Seed 3 runs from u_control through the reader to en_soon
 (9.12 ns, 7.28 ns route).
+
+## Advance from the queue count, copies with logic of their own
+
+The routed runs 24 (29fa577) and 25 (24fc4a4, the RTL of main at 12a2e5f)
+of the whole engine missed the 90 MHz core clock on paths of the passes.
+The worst, on run 24 seed 2 (−3.85 ns), ran from a copy of the reader's
+queue enable through the pop, the take of the pass read buffer and the
+queue level into the advance decision. One LUT formed that decision and fed
+the twelve en_soon copies of the transforms as loose flip-flops, the last
+hop being 4.30 ns long.
+
+    pass12.u_reader.u_en_queue.u_copy_a:q 0.88> en_queue_LUT4_Z 2.58> pop_LUT4_Z_D_LUT4_Z 0.47>
+      pop_LUT4_Z 2.84> count_next.. 0.64> movers.pass.read_buffer:take_LUT4.. 0.33>
+      pass12.u_reader:count_next.. 0.47> pass12:store_in_v..LUT4 0.62>
+      pass12.u_en_soon:d_LUT4_Z 4.30> pass12.u_en_soon_azimuth.u_copy_c:q
+
+Run 24 seed 3 had the same tail from the read buffer's head pointer and its
+LUT RAM (−3.67 ns). The decision now compares the registered queue count
+with the pops of this cycle and the next, and a take is counted only once
+it is in the count. Every copy of en_soon forms the decision in logic of its
+own (core_advance, kept hierarchy), so the nets to the transforms start at
+voted registers. At the full read rate the queue settles at three samples,
+so the pass rate is unchanged. In the smoke test at N = 64 the passes took
+between 2 cycles fewer and 8 cycles more than before (pass 2 of the double
+case, 6,293 to 6,301 cycles), and every case stayed bit-exact.
+
+The other groups were fixed as follows.
+
+- Exponent sets, run 24 seed 3 (−1.81 ns). The voted pass bit, placed at
+  the store, reached the sets' port enables 3.34 ns away. The sets' pass
+  enable is now one triplicated register (sets_enable), loaded with en_soon
+  and the next pass bit, which holds exactly the former en_sets & pass_two.
+- Scrub of the sets, run 25 seed 4 (24 endpoints, −0.63 ns, 10 levels). The
+  port a owners chose the address before it was compared with the scrub
+  word. Each address is now compared on its own and the owner picks the
+  result. The scrub's corrected and uncorrectable events (−0.25 ns from
+  scrub_read) are registered beside the decoders.
+- Drain exponent reads, run 25 seed 4 (−0.14 ns). The enable came from the
+  vote of pass 3's queue enable, 4.82 ns away. core_pass3 now has an enable
+  register of its own for the look-up (en_exponent).
+- Pass 3 results, run 24 seed 4 (11 endpoints, −1.81 ns) and run 25 seed 4
+  (−0.05 ns). The flagged-line event drove the carry chain of
+  done_parity_lines 5.31 ns away. Clamped samples and flagged lines are now
+  registered and counted one cycle later, which written, two cycles after
+  the last record, still sees.
+- Reader, found in the out-of-context runs below. The popped counter added
+  the pop into its carry chain, and the pop came from the vote that also
+  enables the sample stages. The increment is formed from the register and
+  the pop only selects it, and the queue control pops on an enable register
+  of its own (en_pop).
+
+Both engines were placed and routed alone at 120 MHz with the commands of
+the `ooc` target, core_pass12 with the static placer and core_pass3 with
+the heap placer. The static placer stalled on core_pass3 seed 1 at 20 %
+block RAM overlap before and after the change (stopped after 27 minutes),
+so the target now uses the heap placer for that engine. The routed clk, in
+MHz, is given below.
+
+| RTL                                                      | pass12 s1 | pass12 s2 | pass3 s1 | pass3 s2 |
+|----------------------------------------------------------|-----------|-----------|----------|----------|
+| 12a2e5f                                                  | 120.7     | 118.5     | 129.8    | 134.0    |
+| advance, sets, scrub, pass 3 counts (step, uncommitted)  | 123.4     | 113.4     | 120.8    | not run  |
+| popped counter increment off the pop (step, uncommitted) | 120.8     | 126.4     | 135.1    | 131.5    |
+| own pop enable in the reader (0dfe355, see below)        | 109.4     | 121.5     | 131.8    | 125.9    |
+
+On 12a2e5f the worst paths of core_pass12 lay in the expander of
+phase_unit_2d (8.28 and 8.44 ns). Pass 3 seed 1 missed on the advance
+(7.71 ns, 80 % route, u_control through dr_take into the en_soon copies),
+and seed 2 had the flagged-line count at rank 4 (7.43 ns). After the change
+no path of the advance or the pass 3 results misses 120 MHz in any run. The
+last row's seed 1 fails on the saturation clamps of the range and inverse
+FFT multipliers (9.14 ns, fft_twiddle_mult), with the reader's aligner
+(−0.18 ns at 120 MHz, a 4.25 ns hop from shift_distance) and the scrub state
+(−0.08 ns, 8 levels) further down. Its seed 2 misses nothing. The spread
+between seeds of one netlist (109 to 126 MHz) is as wide as in the runs
+above, so these figures do not rank the steps.
+
+Paths beyond the worst one were read with `tools/timing_paths.py` on the
+routed out-of-context netlists, with a local change that takes an unrouted
+clock net as arriving at zero (the tool stops on it otherwise). The change
+is not in the repository. The core_pass12 runs of 12a2e5f and of the first
+step did not write their routed netlist, so only their worst path, from the
+nextpnr log, was read.
+
+Run 25 seed 3 also missed on one net, from en_soon_range.u_copy_c to the
+range FFT's u_en_store (11.24 ns for a single hop). That is placement of the
+copy against its loads in the transform, and the change here does not
+address it.
+
+Not run here: the routed whole engine, so the 90 MHz figures of runs 24
+and 25 are not repeated, and hold. The last row was placed before the
+reader's stage valid bit was changed to take feeding instead of the pop.
+Both hold the same value, and the change was made because the voter check
+(`make postvoter`) found the new en_pop vote merged into that register's
+input. 0dfe355 carries the change. Its engine netlist was synthesized and
+passed the checks, but it was not placed out of context.
