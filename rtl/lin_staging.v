@@ -351,7 +351,6 @@ module lin_staging #(
 
     lin_staging_compare compare (
         .clk    (read_clk),
-        .rst    (read_reset),
         .fields (compare_fields),
         .quiet  (quiet_next)
     );
@@ -640,23 +639,16 @@ endmodule
 // Line comparisons on header copies of their own, kept as their own hierarchy
 // ---------------------------------------------------------------------------
 // The copies load the same values as the view's header copies, and
-// synthesis would merge the two sets without the boundary. Each copy takes
-// its value through a LUT of its own (the synchronous term of the reset),
-// because copies fed through the M input were placed up to 55 tiles from
-// the comparisons. The result is registered here, a cycle before the read
-// control takes it. A comparison is used only for held lines, whose headers
-// have been stable for at least N cycles, so the extra cycle is never seen.
+// synthesis would merge the two sets without the boundary.
 // verilator lint_off DECLFILENAME
 (* keep_hierarchy *)
 module lin_staging_compare (
     input  wire         clk,
-    input  wire         rst,
     input  wire [175:0] fields,
-    output reg  [3:0]   quiet
+    output wire [3:0]   quiet
 );
 
-    wire [43:0] compare_copy [0:3];
-    wire [3:0]  quiet_next;
+    reg [43:0] compare_copy [0:3];
 
     // A line that cannot pair with the head (another take, or a line of the
     // head's block at or below the head's number) says nothing about the
@@ -672,22 +664,13 @@ module lin_staging_compare (
 
     genvar slot;
     generate
-        for (slot = 0; slot < 4; slot = slot + 1) begin : slot_entry
-            lin_copy #(
-                .WIDTH (44)
-            ) held (
-                .clk (clk),
-                .rst (rst),
-                .d   (rst ? 44'd0 : fields[44*slot +: 44]),
-                .q   (compare_copy[slot])
-            );
+        for (slot = 0; slot < 4; slot = slot + 1) begin : copy_slot
+            always @(posedge clk)
+                compare_copy[slot] <= fields[44*slot +: 44];
 
-            assign quiet_next[slot] = says_nothing(compare_copy[(slot + 2) % 4], compare_copy[slot]);
+            assign quiet[slot] = says_nothing(compare_copy[(slot + 2) % 4], compare_copy[slot]);
         end
     endgenerate
-
-    always @(posedge clk)
-        quiet <= quiet_next;
 
 endmodule
 // verilator lint_on DECLFILENAME
