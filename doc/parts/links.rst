@@ -684,7 +684,7 @@ nets start at a register beside their loads. The staging's inputs and outputs fo
 before. A comparison of the old and new lin_staging and lin_deframe in one
 simulation, with random frames, releases, skips, CRC errors and resets of
 each side, gave identical outputs in every cycle on four seeds each, and it
-failed on three planted changes. That comparison is not kept.
+failed on four planted changes. That comparison is not kept.
 
 lin_link was then placed alone with the targets and placement scripts of
 the link smoke test on the trees of commits 12a2e5f and c2e4d5e, seeds 1
@@ -707,7 +707,34 @@ the EBR output into the first read register (seeds 1 and 2, 5.6 and 5.7 ns,
 vote and multiplexer into the header view (seed 3, 5.7 ns). The worst
 link_clk paths lie inside the deframer's state, 6.3 to 6.5 ns. The
 placement out of context is compact, so it cannot show the long routes of
-the engine. The engine was not placed and routed on the changed tree.
+the engine.
+
+The engine was then placed and routed with make pnr SEEDS=4 COPY_RULES=
+(the release flow of run 25, seed 4) on the tree of commit c2e4d5e. The
+results are listed below.
+
+============================  ==============  ==============
+Item                          Run 25, seed 4  c2e4d5e
+============================  ==============  ==============
+sdram_clk (125 MHz)           89.6 MHz        88.2 MHz
+link_in (100 MHz)             110.1 MHz       103.4 MHz
+core (90 MHz)                 85.2 MHz        69.5 MHz
+Staging, failing endpoints    31, -3.16 ns    7, -1.38 ns
+Deframer, failing endpoints   0               0
+============================  ==============  ==============
+
+The staging's remaining failures run from a comparison copy through the
+comparison tree into the read control, with hops of 1.82, 2.37 and 1.77 ns.
+The comparison copies are fed through the M input of their slices, and the
+copy driver report places them up to 55 tiles from their driver. The sdram
+clock is missed by other units (the SDRAM controller core by 3.18 ns, the
+pass mover by 3.13 ns) and the core clock by the phase unit. A version with
+the comparison copies taken through a LUT of their own and the comparison
+registered in its hierarchy (commit 63b651d) gave the same outputs in the
+comparison simulation, but routed link_clk out of context at only 134.0,
+149.0 and 133.8 MHz, and its engine seed 4 still had 642 overused wires at
+router2 iteration 104 when it was stopped. It was reverted. Seeds 1 to 3
+of the engine were not run on the changed tree.
 
 5 Verification
 ==============
