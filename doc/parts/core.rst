@@ -568,28 +568,25 @@ counts a 37-bit reorder buffer in 10.
 
 The routed clock of each engine on seeds 1 and 2 is given below, for
 12a2e5f and for 0dfe355, which brought the advance of section 2.2 and the
-changes of sections 3.2, 3.3 and 4.1. The 0dfe355 netlists were placed with
-the reader's stage valid bit still loaded from the pop, which holds the same
-value as the feeding flag it now takes (last row of the run record).
-core_pass12 was placed with the static placer and core_pass3 with the heap
-placer.
+changes of sections 3.2, 3.3 and 4.1. core_pass12 was placed with the
+static placer and core_pass3 with the heap placer.
 
 =========================  ==========  ==========  =========  =========
 RTL                        pass12 s1   pass12 s2   pass3 s1   pass3 s2
 =========================  ==========  ==========  =========  =========
 12a2e5f                    120.7 MHz   118.5 MHz   129.8 MHz  134.0 MHz
-0dfe355                    109.4 MHz   121.5 MHz   131.8 MHz  125.9 MHz
+0dfe355                    128.9 MHz   123.4 MHz   129.7 MHz  136.3 MHz
 =========================  ==========  ==========  =========  =========
 
-Every seed meets the 90 MHz core clock out of context. On 12a2e5f the
-advance was the worst path of core_pass3 seed 1. On 0dfe355 no path of
-the advance or the pass 3 results misses 120 MHz on any seed. Seed 1 of
-core_pass12 fails mainly in the saturation clamps of the range and inverse
-FFT multipliers, and also on the reader's aligner (0.18 ns) and the scrub
-state of the exponent sets (0.08 ns). The spread
-between seeds of one netlist is about 15 MHz, so the table shows where the
-slowest paths lie rather than a gain. The whole engine was not placed and
-routed with 0dfe355.
+Every seed meets the 90 MHz core clock out of context, and on 0dfe355
+every seed meets 120 MHz. On 12a2e5f the advance was the worst path of
+core_pass3 seed 1. On 0dfe355 the worst paths of both engines lie in the
+saturation clamps of the transform and phase multipliers. No path of the
+advance or the pass 3 results is among the 30 worst of any seed, and the
+scrub state of the exponent sets is the second worst of core_pass12 seed 1
+(7.64 ns). The spread between seeds of one netlist is about 15 MHz, so
+two seeds show where the slowest paths lie rather than a settled gain. The
+whole engine was not placed and routed with 0dfe355.
 
 The paths between the two clocks of core_pass3 are the gray pointers into
 their synchronizers, at most 0.98 ns after routing. The records of the

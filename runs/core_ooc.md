@@ -188,19 +188,29 @@ MHz, is given below.
 | 12a2e5f                                                  | 120.7     | 118.5     | 129.8    | 134.0    |
 | advance, sets, scrub, pass 3 counts (step, uncommitted)  | 123.4     | 113.4     | 120.8    | not run  |
 | popped counter increment off the pop (step, uncommitted) | 120.8     | 126.4     | 135.1    | 131.5    |
-| own pop enable in the reader (0dfe355, see below)        | 109.4     | 121.5     | 131.8    | 125.9    |
+| own pop enable in the reader (step, uncommitted)         | 109.4     | 121.5     | 131.8    | 125.9    |
+| stage valid bit from feeding (0dfe355)                   | 128.9     | 123.4     | 129.7    | 136.3    |
 
 On 12a2e5f the worst paths of core_pass12 lay in the expander of
 phase_unit_2d (8.28 and 8.44 ns). Pass 3 seed 1 missed on the advance
 (7.71 ns, 80 % route, u_control through dr_take into the en_soon copies),
 and seed 2 had the flagged-line count at rank 4 (7.43 ns). After the change
 no path of the advance or the pass 3 results misses 120 MHz in any run. The
-last row's seed 1 fails on the saturation clamps of the range and inverse
+third step's seed 1 failed on the saturation clamps of the range and inverse
 FFT multipliers (9.14 ns, fft_twiddle_mult), with the reader's aligner
 (−0.18 ns at 120 MHz, a 4.25 ns hop from shift_distance) and the scrub state
-(−0.08 ns, 8 levels) further down. Its seed 2 misses nothing. The spread
-between seeds of one netlist (109 to 126 MHz) is as wide as in the runs
-above, so these figures do not rank the steps.
+(−0.08 ns, 8 levels) further down. The last step takes the reader's stage
+valid bit from feeding instead of the pop. Both hold the same value, and
+the change was made because the voter check (`make postvoter`) found the
+new en_pop vote merged into that register's input. On 0dfe355 both engines
+meet 120 MHz on both seeds. The worst paths are the multiplier clamps of
+phase_unit_rd (7.76 ns, seed 1) and of the inverse FFT (8.11 ns, seed 2) in
+core_pass12, and of the transform in core_pass3 (7.71 and 7.34 ns). No
+path of the advance or the pass 3 results is among the 30 worst of any
+seed. The scrub state of the sets is second on core_pass12 seed 1 (7.64 ns,
+from a u_scrub copy through the port a compare back into u_scrub).
+The spread between seeds of one netlist (109 to 129 MHz over the steps) is
+as wide as in the runs above, so these figures do not rank the steps.
 
 Paths beyond the worst one were read with `tools/timing_paths.py` on the
 routed out-of-context netlists, with a local change that takes an unrouted
@@ -215,9 +225,4 @@ copy against its loads in the transform, and the change here does not
 address it.
 
 Not run here: the routed whole engine, so the 90 MHz figures of runs 24
-and 25 are not repeated, and hold. The last row was placed before the
-reader's stage valid bit was changed to take feeding instead of the pop.
-Both hold the same value, and the change was made because the voter check
-(`make postvoter`) found the new en_pop vote merged into that register's
-input. 0dfe355 carries the change. Its engine netlist was synthesized and
-passed the checks, but it was not placed out of context.
+and 25 are not repeated, and hold.
