@@ -194,7 +194,7 @@ tmr: $(BUILD)/synth/engine.json
 	$(PYTHON) tools/tmr_check.py $< $(foreach module,$(TMR_MODULES),--require $(module))
 
 TMR_MODULES := ctl_spi ctl_regfile_copy ctl_sequencer_copy ctl_scrub_copy mem_ingest_copy \
-               mem_pass_copy mem_drain_copy sdram_copy phase_hold_copy fft_tmr_reg
+               mem_pass_copy mem_drain_copy sdram_copy phase_hold_copy fft_tmr_reg core_advance_copy
 
 # Units alone, each clock a third faster than its own
 OOC_UNITS := fft
