@@ -20,26 +20,36 @@ module cdc_fifo_tb;
     wire [17:0] read_data_lut, read_data_block;
     wire        full_lut, full_block, held_lut, held_block, write_peer_lut, write_peer_block;
     wire        valid_lut, valid_block, empty_lut, empty_block;
+    wire [2:0]  full_lut_copies, full_block_copies, valid_lut_copies, valid_block_copies;
+    wire [2:0]  empty_lut_copies, empty_block_copies;
     wire        read_held_lut, read_held_block, read_peer_lut, read_peer_block;
     integer     seed = 3, fault = 0;
 
     cdc_fifo #(.WIDTH(18), .ADDRESS_WIDTH(4), .DISTRIBUTED(1)) fifo_lut (
-        .write_clk (write_clk), .write_rst (write_rst), .write_enable (write_enable & ~full_block),
-        .write_data (write_data), .write_full (full_lut), .write_held (held_lut),
+        .write_clk (write_clk), .write_rst (write_rst), .write_enable ({3{write_enable & ~full_block}}),
+        .write_data (write_data), .write_full (full_lut_copies), .write_held (held_lut),
         .write_peer_reset (write_peer_lut),
-        .read_clk (read_clk), .read_rst (read_rst), .read_enable (read_enable & ~empty_block),
-        .read_data (read_data_lut), .read_valid (valid_lut), .read_empty (empty_lut),
+        .read_clk (read_clk), .read_rst (read_rst), .read_enable ({3{read_enable & ~empty_block}}),
+        .read_data (read_data_lut), .read_valid (valid_lut_copies), .read_empty (empty_lut_copies),
         .read_held (read_held_lut), .read_peer_reset (read_peer_lut)
     );
 
     cdc_fifo #(.WIDTH(18), .ADDRESS_WIDTH(4), .DISTRIBUTED(0)) fifo_block (
-        .write_clk (write_clk), .write_rst (write_rst), .write_enable (write_enable & ~full_lut),
-        .write_data (write_data), .write_full (full_block), .write_held (held_block),
+        .write_clk (write_clk), .write_rst (write_rst), .write_enable ({3{write_enable & ~full_lut}}),
+        .write_data (write_data), .write_full (full_block_copies), .write_held (held_block),
         .write_peer_reset (write_peer_block),
-        .read_clk (read_clk), .read_rst (read_rst), .read_enable (read_enable & ~empty_lut),
-        .read_data (read_data_block), .read_valid (valid_block), .read_empty (empty_block),
+        .read_clk (read_clk), .read_rst (read_rst), .read_enable ({3{read_enable & ~empty_lut}}),
+        .read_data (read_data_block), .read_valid (valid_block_copies), .read_empty (empty_block_copies),
         .read_held (read_held_block), .read_peer_reset (read_peer_block)
     );
+
+    // Each pointer copy forms its own flags, and every copy must agree
+    assign full_lut    = full_lut_copies[0];
+    assign full_block  = full_block_copies[0];
+    assign valid_lut   = valid_lut_copies[0];
+    assign valid_block = valid_block_copies[0];
+    assign empty_lut   = empty_lut_copies[0];
+    assign empty_block = empty_block_copies[0];
 
     // Data carry an epoch in the top bits so that a word from before a
     // crossing reset is recognised if it ever comes out afterwards.
@@ -48,6 +58,19 @@ module cdc_fifo_tb;
     reg  [15:0] next_read  = 16'd0;
     integer     written = 0, read_count = 0, failures = 0;
     reg         running = 1'b0;
+
+    always @(posedge write_clk)
+        if (!(&full_lut_copies == |full_lut_copies) || !(&full_block_copies == |full_block_copies)) begin
+            $display("FAIL: the full copies disagree");
+            failures = failures + 1;
+        end
+
+    always @(posedge read_clk)
+        if (!(&valid_lut_copies == |valid_lut_copies) || !(&valid_block_copies == |valid_block_copies) ||
+            !(&empty_lut_copies == |empty_lut_copies) || !(&empty_block_copies == |empty_block_copies)) begin
+            $display("FAIL: the valid or empty copies disagree");
+            failures = failures + 1;
+        end
 
     always @(posedge write_clk) begin
         write_enable <= running && ($random(seed) % 3 != 0);
