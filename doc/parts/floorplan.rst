@@ -26,8 +26,8 @@ and per-copy resets*, commit a5ba26c, ``COPY_RULES=``) were placed as
 listed below. The columns and rows span the 10th to the 90th percentile of
 each unit's logic, block RAM and multiplier cells in tile coordinates, with
 row 0 at the top of the die. ``runs/placement.png`` holds the placement
-picture of seed 1 of run 21 (*Routed runs of the ninth timing round*,
-commit 7e0b6ac), which fixes the multiplier and memory groups first
+picture of seed 3 of run 27 (*Routed runs of the eleventh timing round*,
+commit ce99dd7), which fixes the multiplier and memory groups first
 (section 3). The placer chooses these positions itself, so they
 move from seed to seed and from run to run.
 
@@ -437,3 +437,35 @@ refinement moves them, and the placer puts the logic around them. The
 memories of fewer than eight blocks are left to the placer, because fixing
 them as well crowded the input link's staging memories and their logic into
 the left edge on seed 4. ``BLOCK_KINDS=`` turns the rules off.
+
+4 Routing
+=========
+
+``make pnr`` routes with router2 and its timing-driven rip-up
+(``--tmg-ripup``). Besides the arcs on overused wires, each iteration then
+rips up and reroutes every arc that fails its slack. The failing paths of
+run 25 had single route hops far longer than their distance (7.35 ns over
+21 tiles from the staging's view select vote), which are detours that
+router2 takes through congested tiles when it only resolves overuse. On the
+netlist of run 25 the option alone moved the clocks of the four seeds as
+listed below (*Routed runs of the eleventh timing round*, run 26), with the
+placement of each seed unchanged.
+
+=================  =========================  =========================
+Clock (target)     Run 25 s1/s2/s3/s4 (MHz)   Run 26 s1/s2/s3/s4 (MHz)
+=================  =========================  =========================
+sdram (125)        109.1/105.2/102.6/89.6     110.1/124.1/122.0/113.9
+core (90)          84.2/88.6/83.6/85.2        83.4/90.8/88.3/88.5
+link_in (100)      104.8/110.2/98.2/110.1     106.5/102.0/100.0/116.3
+=================  =========================  =========================
+
+While timing fails, router2 keeps ripping up for 1,500 iterations and only
+then routes out the last few overused wires, so a seed that cannot meet its
+clocks routes in 2,000 to 2,300 s of router time instead of 4 to 10
+minutes. Seed 2, which met the core clock, converged in 86 iterations.
+
+The rip-up does not always converge. On the netlist of run 27 (commit
+ce99dd7) seed 1 grew to 16,226 overused wires and 13,257 failing arcs by
+iteration 115, and the 90-minute limit of ``make pnr`` stopped it, where
+seeds 2 to 4 routed. The same placement routed without the rip-up diverged
+too, from 160 overused wires at iteration 40 to 10,710 at iteration 107.

@@ -6,7 +6,7 @@
 Point-target image quality, 4096 by 4096
 ========================================
 
-This record is written by tools/iq_run.py (--log2n 12) at commit 91f6577367ca.
+This record is written by tools/iq_run.py (--log2n 12) at commit 12a2e5fd0dda.
 Raw blocks come from the point-target generator, the take tables from the seed
 generator, and every scene is focused by the floating-point reference and by
 the bit-exact model.

@@ -46,8 +46,8 @@ engine upset campaign, synthesis of the whole engine at LOG2N 12, the logic
 of each unit against the requirements' table, the check of single
 registers after voters, the check that every copy module has three live
 copies in the engine netlist, and a pack for the LFE5U-85F CABGA554.
-A clean clone passed it with an empty HOME in 704 s on a machine
-shared with place-and-route runs (commit 10d1592).
+A clean clone passed it with an empty HOME in 865 s on a machine
+shared with place-and-route and full-length runs (commit ce99dd7).
 
 Runs outside CI, each rebuilding its results from committed files:
 
@@ -55,7 +55,7 @@ Runs outside CI, each rebuilding its results from committed files:
 |-----------------|---------------------------------------------------------------------|
 | `make iq`       | 4,096 by 4,096 image quality, model against float reference, into `runs/iq/` |
 | `make model`    | both Murphi models and their broken variants (Debian package rumur) |
-| `make pnr`      | synthesis, place and route (`SEEDS="1 2"` side by side), multiplier and memory groups fixed by `BLOCK_KINDS`, copy moves of `COPY_RULES`, failing-path and hold report, copy placement check and picture, compressed bitstream, summary; a seed still routing after `PNR_TIMEOUT` (5,400 s) fails |
+| `make pnr`      | synthesis, place and route with router2's timing-driven rip-up (`SEEDS="1 2"` side by side), multiplier and memory groups fixed by `BLOCK_KINDS`, copy moves of `COPY_RULES`, failing-path and hold report, copy placement check and picture, compressed bitstream, summary; a seed still routing after `PNR_TIMEOUT` (5,400 s) fails |
 | `make full`     | three 4,096 by 4,096 blocks through the engine in Verilator at the sustained input rate, bit-exact at the pins against the model, block period, step times, SDRAM efficiency and input staging fill, about four hours, with a checkpoint every 5 minutes and `make -C tb/full resume` (runs/full_block.md) |
 | `make spi-table` | the normal top-level case with the whole take table loaded over SPI at 2.5 MHz, bit-exact against the model, about 45 minutes |
 | `make cdc`      | routed delay of every clock-domain pair against `flow/crossings.tsv`, after `make pnr` |
@@ -75,7 +75,7 @@ any unit whose cut would move more than `COPY_BUDGET` cell-tiles
 seven largest control units keep their interleaved copies and the clocks
 are lower (runs/copy_regions.md), so the routed figures below were made
 with `COPY_RULES=` (no copy moves), as the release run and
-runs/pnr_ninth.md and runs/pnr_tenth.md.
+runs/pnr_ninth.md to runs/pnr_eleventh.md.
 
 Before its placement, `make pnr` also fixes each multiplier group in
 a whole DSP block and each memory of eight or more block RAMs on one run of
@@ -141,8 +141,21 @@ or core cycle for a message), the board reset filters take the pad sample
 into a register of their own (one more sdram cycle of assertion), and the
 twiddle ROM check is split over its register. On 24fc4a4 the lint, tool
 tests, unit testbenches, 17 top-level cases, `make postvoter` and
-`make tmr` pass, and the upset campaigns, coverage, the four-state run and
-the netlist smoke test were not repeated.
+`make tmr` pass. The upset campaigns, coverage, the four-state run, the
+netlist smoke test, the SPI table load, `make iq` and `make model` were
+later repeated on 12a2e5f, which has the same RTL (status table).
+
+The eleventh round (runs/pnr_eleventh.md, runs 26 and 27) routes with
+router2's timing-driven rip-up, which removed the router detours behind
+most failing paths, and changes the RTL of the groups that runs 24 and 25
+left. The controller's queue write and the movers' messages each take one
+more sdram cycle, the sequencer copies register the queues' ready and may
+write a queue every fourth cycle, the phase expander's line takes and the
+pass 3 event counts are registered, and the pass advance is decided from
+the registered queue count in copies with logic of their own. Each change
+was measured out of context before and after. On ce99dd7 CI's checks and
+the unit upset campaigns of the changed units pass, and the full-length
+run was not repeated (known issue 9).
 
 ## Status
 
@@ -152,21 +165,21 @@ from the run records in `runs/`.
 
 | Target                                       | Figure                                        | Commit  | State |
 |----------------------------------------------|-----------------------------------------------|---------|-------|
-| PSLR within 0.2 dB of the float reference    | worst difference 0.06 dB (azimuth)            | 34dffe1 | met   |
-| ISLR within 0.2 dB of the float reference    | worst difference 0.01 dB                      | 34dffe1 | met   |
-| Resolution within 3 %                        | worst difference 0.04 %                       | 34dffe1 | met   |
-| Seed expansion phase error (0.01 rad)        | 2.2e-5 rad                                    | 34dffe1 | met   |
-| RTL bit-exact with the model, short blocks   | 17 of 17 top-level cases exact at LOG2N 6 (`make tb-top`, and CI) | 24fc4a4 | met   |
-| Every triplicated bit of the engine flipped in the top-level testbench | 12,750 copy bits in 96 one-copy batches, all masked, 66 not removed before the case ended; with the vote held in every copy all 12,612 bits of c0bde76 removed within 76 ns, at 4,365 LUTs (runs/fault_engine.md) | 2dc5dfc, c0bde76 | masked; removal missed |
-| Unit upset campaigns                         | 19 of 19 campaigns pass, 9,264 copy bits masked, 1,034 SECDED errors as required | 2dc5dfc | met for the units tested |
-| SECDED single errors corrected, doubles flagged | engine: 319 singles bit-exact, 10 of 16 doubles flagged and 6 never read | 2dc5dfc | met where read |
-| Single registers after voters                | 0 unlisted; 192 waived with their protection, 342 open (`make postvoter`) | 24fc4a4 | open rows listed |
-| Three live copies of every copy module in the engine netlist | 10 modules, fft_tmr_reg 918 instances in 305 groups (`make tmr`) | 24fc4a4 | met   |
+| PSLR within 0.2 dB of the float reference    | worst difference 0.06 dB (azimuth), figures unchanged since 34dffe1 | 12a2e5f | met   |
+| ISLR within 0.2 dB of the float reference    | worst difference 0.01 dB                      | 12a2e5f | met   |
+| Resolution within 3 %                        | worst difference 0.04 %                       | 12a2e5f | met   |
+| Seed expansion phase error (0.01 rad)        | 2.2e-5 rad                                    | 12a2e5f | met   |
+| RTL bit-exact with the model, short blocks   | 17 of 17 top-level cases exact at LOG2N 6 (`make tb-top`, and CI) | ce99dd7 | met   |
+| Every triplicated bit of the engine flipped in the top-level testbench | 13,002 copy bits in 96 one-copy batches, all masked, 82 not removed before the case ended (`make fault`); with the vote held in every copy all 12,612 bits of c0bde76 removed within 76 ns, at 4,365 LUTs (runs/fault_engine.md) | 12a2e5f, c0bde76 | masked; removal missed |
+| Unit upset campaigns                         | 19 of 19 campaigns pass, 9,258 copy bits masked, 1,034 SECDED errors as required | 12a2e5f | met for the units tested |
+| SECDED single errors corrected, doubles flagged | engine: 319 singles bit-exact, 10 of 16 doubles flagged and 6 never read | 12a2e5f | met where read |
+| Single registers after voters                | 0 unlisted; 277 waived with their protection, 344 open (`make postvoter`) | ce99dd7 | open rows listed |
+| Three live copies of every copy module in the engine netlist | 11 modules, fft_tmr_reg 927 instances in 308 groups, core_advance_copy 18 in 6 (`make tmr`) | ce99dd7 | met   |
 | Planted faults caught by CI's checks         | 12 of 12 run (transform, framing, sequencer, drain mover, SDRAM scheduler, two constraints, synthesis script, two voter-table rows, lint waivers), row 10 listed as equivalent, each planted copy built first | 10c71d9, b63fb90 | met   |
 | Synthesized netlist matches RTL (units)      | transform, multiplier and SDRAM controller, 8 cases | 92cf551, 6c74005 | met for those units |
-| Line coverage of the RTL (90 %)              | 92.6 % of 3,627 lines, nothing excluded (`make coverage`) | 2dc5dfc | met   |
-| Four-state run, no unknown control output    | normal and reset_link_in: no unknown pin after reset, both bit-exact (`make fourstate`) | 2dc5dfc | met |
-| Netlist smoke test of the whole engine       | back door into the three sequencer copies: 128 frames bit-exact, 605 s (`make netlist-engine`); its planted fault caught on the release RTL (runs/netlist_backdoor.md); SPI load not finished | 7c8e3f5, d02f940 | met with the back door |
+| Line coverage of the RTL (90 %)              | 92.1 % of 3,654 lines, nothing excluded (`make coverage`) | 12a2e5f | met   |
+| Four-state run, no unknown control output    | normal and reset_link_in: no unknown pin after reset, both bit-exact (`make fourstate`) | 12a2e5f | met |
+| Netlist smoke test of the whole engine       | back door into the three sequencer copies: 128 frames bit-exact, 925 s (`make netlist-engine`); its planted fault caught on the release RTL (runs/netlist_backdoor.md); SPI load not finished | 12a2e5f, d02f940 | met with the back door |
 | Transform alone at 120 MHz (core 90 MHz)     | 128.5 to 136.1 MHz, 3 seeds                   | 92cf551 | met   |
 | Phase units alone at 120 MHz                 | 135.3 to 141.7 MHz, 3 seeds                   | 36134f9 | met   |
 | SDRAM controller core alone at 166 MHz (125 MHz) | 166.4 MHz, seed 1                         | 7cfc9a8 | met   |
@@ -177,32 +190,32 @@ from the run records in `runs/`.
 | SDRAM efficiency with refresh (plan 70 %, target 85 %) | 90.3 % over three blocks in steady state, 91.0 % with ingest, passes and drain overlapping | 34dffe1 | met, not repeated on the current RTL |
 | Full-length blocks bit-exact at the pins     | three 4,096 by 4,096 blocks in steady state: 12,288 of 12,288 lines (runs/release_1_0.md) | 34dffe1 | met, not repeated on the current RTL |
 | Block period 0.7 s                           | 700.000 ms pass 1 to pass 1 for blocks 1 to 3; passes 1 and 2 373.1 to 403.2 ms, drain 448.2 to 449.3 ms, input staging at most 2 of 4 lines | 34dffe1 | met, not repeated on the current RTL |
-| Take table loaded over SPI at 2.5 MHz        | whole table, normal case bit-exact (`make spi-table`, 2,552 s) | 34dffe1 | met   |
-| Murphi slot and scheduler models             | 1,644,530 and 399,788 states, 12 of 12 broken variants caught | 34dffe1 | met, two slots |
-| Whole device routed, every clock met         | run 25, all four seeds routed: link_in 104.8, 110.2, 98.2, 110.1; sdram 109.1, 105.2, 102.6, 89.6; core 84.2, 88.6, 83.6, 85.2 MHz; link_out and ctrl met (runs/pnr_tenth.md). Run 24 (29fa577): core 91.8 MHz on seed 1. Best sdram: run 24 seed 2, 111.4 MHz | 24fc4a4, 29fa577 | missed |
-| Hold, worst slack per clock                  | 0.327 to 0.407 ns on every clock of the four seeds of run 25, no negative endpoint, agreeing with nextpnr | 24fc4a4 | met   |
-| Routed crossing delays (`make cdc`)          | 18 of 18 checks within their bounds on the four seeds of runs 22, 24 and 25, the board reset and SDRAM pins included | 24fc4a4 | met   |
-| Logic against the requirements' unit table   | 60,272 LUT equivalents in synthesis, 63,392 logic cells after packing (75.8 %); each unit in the table below | 24fc4a4 | estimates, see table |
-| EBR, multipliers, PLLs                       | 171 of 208, 96 of 156, 2 of 4                 | 24fc4a4 | within device |
-| Compressed image in the 16 Mbit flash slot   | 13,653,400 to 13,767,464 bits (run 25) | 24fc4a4 | met   |
-| Copies in separate regions after routing     | with the copy moves of `make pnr` (run 25 seed 6) 81 failures of the copy check, 5 register bits in a shared tile, the seven largest control units left as placed; without moves 1,176 of 1,450 register bits share a tile (run 25 seed 2) | 24fc4a4 | missed |
+| Take table loaded over SPI at 2.5 MHz        | whole table, normal case bit-exact (`make spi-table`, 2,428 s) | 12a2e5f | met   |
+| Murphi slot and scheduler models             | 1,644,530 and 399,788 states, 12 of 12 broken variants caught | 12a2e5f | met, two slots |
+| Whole device routed, every clock met         | run 27, seeds 2 to 4 routed, seed 1 did not: link_in 119.2, 102.5, 114.0; sdram 102.1, 115.8, 102.0; core 88.7, 89.3, 88.9 MHz; link_out and ctrl met (runs/pnr_eleventh.md). Run 26 (routing of run 25 with timing-driven rip-up): seed 2 met core (90.8 MHz) and reached sdram 124.1 MHz | ce99dd7, 24fc4a4 | missed |
+| Hold, worst slack per clock                  | 0.327 to 0.407 ns on every clock of the routed seeds of runs 26 and 27, no negative endpoint, agreeing with nextpnr | ce99dd7 | met   |
+| Routed crossing delays (`make cdc`)          | 18 of 18 checks within their bounds on the routed seeds of runs 26 and 27, the board reset and SDRAM pins included | ce99dd7 | met   |
+| Logic against the requirements' unit table   | 60,306 LUT equivalents in synthesis, 63,422 logic cells after packing (75.8 %); each unit in the table below | ce99dd7 | estimates, see table |
+| EBR, multipliers, PLLs                       | 171 of 208, 96 of 156, 2 of 4                 | ce99dd7 | within device |
+| Compressed image in the 16 Mbit flash slot   | 13,806,696 to 13,877,608 bits (run 27) | ce99dd7 | met   |
+| Copies in separate regions after routing     | with the copy moves of `make pnr` (run 27 seed 5) 67 failures of the copy check, 21 register bits in a shared tile, the largest control units left as placed; seed 6 with the moves did not route | ce99dd7 | missed |
 
 The logic of each unit, from `make units` on the synthesized engine of
-24fc4a4, is listed below against the estimates of the requirements' unit
+ce99dd7, is listed below against the estimates of the requirements' unit
 table. A LUT equivalent counts a LUT4 as one, a carry cell as two and a
 16 by 4 RAM as six. The estimates are not targets.
 
 | Unit (requirements' line)                   | LUT eq. | Estimate | FF     | EBR | Reason for the difference |
 |---------------------------------------------|---------|----------|--------|-----|---------------------------|
-| Input link receiver, deframer, CRC          | 3,140   | 1,500    | 1,870  | 16  | framer, staging pointers, header view and clock-loss monitor held in three voted copies with one synchronizer per copy, each copy loaded through a LUT of its own so that the packer keeps it beside its logic |
-| SDRAM controller, tiled addressing          | 4,239   | 3,600    | 2,308  | 0   | three controller copies with registered ports, each voting the movers' requests itself, and 16-word write queues |
-| Transpose tile buffers                      | 8,372   | 2,400    | 4,511  | 40  | the line counts here include the three movers' triplicated slot rules and walks (ingest about 4,900), which the estimate leaves to the address generators, and the presence map with SECDED |
-| 4,096-point streaming FFT/IFFT (4)          | 24,997  | 24,000   | 21,729 | 78  | within 5 %, each enable copy voting for itself |
-| Phase generator and applier (2)             | 5,877   | 6,400    | 6,237  | 20  | within the line |
-| Output formatter and link transmitter       | 41      | 1,500    | 66     | 0   | most of its cells are named after top-level nets and fall under Other |
-| Triplicated sequencer, registers, scrubber  | 5,478   | 5,400    | 4,205  | 0   | within 2 % |
-| Other (pass control and readers, exponent sets, output buffer, four triplicated crossings, counters, resets) | 8,128 | - | 5,351 | 17 | not in the table |
-| Total                                       | 60,272  | 44,800   | 46,277 | 171 | nextpnr packs 63,392 logic cells (75.8 %) |
+| Input link receiver, deframer, CRC          | 3,016   | 1,500    | 2,023  | 16  | framer, staging pointers, header view and clock-loss monitor held in three voted copies with one synchronizer per copy, each copy loaded through a LUT of its own so that the packer keeps it beside its logic |
+| SDRAM controller, tiled addressing          | 4,241   | 3,600    | 2,485  | 0   | three controller copies with registered ports, each voting the movers' requests itself, and 16-word write queues written through a stage per copy |
+| Transpose tile buffers                      | 8,326   | 2,400    | 4,931  | 40  | the line counts here include the three movers' triplicated slot rules and walks (ingest about 4,900), which the estimate leaves to the address generators, and the presence map with SECDED |
+| 4,096-point streaming FFT/IFFT (4)          | 24,989  | 24,000   | 21,729 | 78  | within 5 %, each enable copy voting for itself |
+| Phase generator and applier (2)             | 5,875   | 6,400    | 6,297  | 20  | within the line |
+| Output formatter and link transmitter       | 204     | 1,500    | 81     | 0   | most of its cells are named after top-level nets and fall under Other |
+| Triplicated sequencer, registers, scrubber  | 5,440   | 5,400    | 4,231  | 0   | within 1 % |
+| Other (pass control and readers, exponent sets, output buffer, four triplicated crossings, counters, resets) | 8,215 | - | 5,338 | 17 | not in the table |
+| Total                                       | 60,306  | 44,800   | 47,115 | 171 | nextpnr packs 63,422 logic cells (75.8 %) |
 
 ## Known issues
 
@@ -210,33 +223,34 @@ Each item is a missed target, a failing test or a part not yet built, with
 its reason.
 
 1. **Whole-device timing is not met.** The sdram clock (125 MHz) is
-   missed on every routed seed, the core clock (90 MHz) on every seed of
-   the last run, and link_in (100 MHz) on one of its four seeds. The timing
-   round of runs/pnr_tenth.md (runs 22 to 25) found that most failing
-   groups ended at copy flip-flops left without a LUT of their own, because
-   synthesis shared one next-value LUT among the copies and the packer
-   paired it with one of them only: the stage enables of every transform
-   (up to 155 tiles from their driver), the SDRAM controller's port
-   registers and the staging view selects, as the lin_triple copies before
-   them. With a LUT per copy, a reset tree in the controller and a stage
-   at the write side of the sdram-core queues, run 25 (24fc4a4) reached
-   link_in 98.2 to 110.2, sdram 89.6 to 109.1 and core 83.6 to 88.6 MHz,
-   its four seeds closer together than any run before, and seed 1 of run
-   24 met the core clock (91.8 MHz). The groups left are the controller's
-   queue write enable, formed and voted in one cycle with two long routes
-   (-3.57 ns, run 24 seed 1), the staging view select vote into the header
-   view (-3.16 ns, run 25 seed 4), the pass 1 and 2 advance decided from
-   the read buffer's take (-3.85 ns, run 24 seed 2), and the movers' local
-   reset stages into the ingest and pass movers. The best figures per
-   clock are link_in 121.7 (run 22 seed 1), sdram 111.4 (run 24 seed 2)
-   and core 93.3 MHz (run 20 seed 1). Hold is met on every clock.
+   missed on every routed seed and the core clock (90 MHz) on every routed
+   seed of the last run. Ten rounds of RTL fixes from the path reports
+   (runs/pnr_seventh.md to runs/pnr_tenth.md) removed long single routes
+   one group at a time, most of them at copy flip-flops left without a LUT
+   of their own. The eleventh round (runs/pnr_eleventh.md) found that the
+   remaining hops were router detours through congested tiles, far longer
+   than their distance, and routes with router2's timing-driven rip-up. On
+   the placements of run 25 that alone met core on seed 2 (90.8 MHz) with
+   sdram at 124.1 MHz, 0.06 ns short on four endpoints (run 26). With this
+   round's RTL as well (run 27, ce99dd7), core misses by 0.09 to 0.17 ns
+   on each of the three routed seeds (88.7 to 89.3 MHz), and sdram reaches
+   102.0 to 115.8 MHz. Its worst groups are the write buffer's fetch
+   address copies, one per RAM, fed from one shared next-value LUT and
+   placed loose beside their RAMs (-1.80 ns, seed 4), and the read side of
+   the core-to-sdram queue, voted once and decoded by the movers in the
+   same cycle (-1.79 ns, seed 2). The best figures per clock are link_in
+   121.7 (run 22 seed 1), sdram 124.1 (run 26 seed 2) and core 93.3 MHz
+   (run 20 seed 1). Hold is met on every clock.
 2. **Routing does not converge on every seed.** With the multiplier and
    memory groups fixed before placement (runs/route_study.md), 31 of the 32
    release-flow seeds of runs 18 to 25 routed, in 51 to 147 router2
-   iterations. Seed 1 of run 23 (7915ed6) did not: its overuse fell to 336
-   wires by iteration 40 and rose to 22,197 by the 90-minute time-out
-   (runs/pnr_tenth.md). Without the fixed groups one seed in four routed
-   (runs 13, 14 and the release run on 34dffe1).
+   iterations. With the timing-driven rip-up of runs 26 and 27, six of
+   seven release-flow seeds routed, but a seed that misses a clock keeps
+   ripping up for 1,500 iterations (2,000 to 3,000 s of router time), and
+   seed 1 of run 27 diverged to 16,226 overused wires by the 90-minute
+   time-out. Its placement diverged without the rip-up as well. Seed 1 of run 23 (7915ed6) did not route either. Without the
+   fixed groups one seed in four routed (runs 13, 14 and the release run
+   on 34dffe1).
 3. **The copies are not in separate regions on a routed run.** The three
    copies of each control unit must lie in three disjoint regions, a few
    per clock domain, and no two copies of a register bit may share a logic
@@ -256,14 +270,18 @@ its reason.
    tile, but the clocks fell (core 44.5 and 68.0 MHz on 7253342, sdram 60.3
    on seed 6 of 24fc4a4), partly through a pass-mover counter whose LUTs
    move with the drain copies. Seed 5 of 24fc4a4 did not route (21,993
-   overused wires at the time-out). The specification's regions per clock domain put the
-   sdram copies 60 to 70 tiles apart and did not route (run C1). The
-   release runs are placed without moves, where 1,176 of 1,450 register
-   bits share a tile (run 25 seed 2).
-4. **Logic use is over the requirements' estimates** (60,272 LUT
-   equivalents, 63,392 logic cells after packing, 75.8 % of the device,
-   24fc4a4; table above). The transforms, phase units and control copies are
-   within their lines. The memory movers take 8,372 against 2,400, because
+   overused wires at the time-out). With the timing-driven rip-up on
+   ce99dd7, seed 5 with the moves routed with 67 failures of the copy
+   check and 21 register bits in a shared tile at core 64.9 and sdram
+   87.1 MHz, and seed 6 did not route (runs/pnr_eleventh.md). The
+   specification's regions per clock domain put the sdram copies 60 to 70
+   tiles apart and did not route (run C1). The release runs are placed
+   without moves, where 1,176 of 1,450 register bits share a tile (run 25
+   seed 2).
+4. **Logic use is over the requirements' estimates** (60,306 LUT
+   equivalents, 63,422 logic cells after packing, 75.8 % of the device,
+   ce99dd7; table above). The transforms, phase units and control copies are
+   within their lines. The memory movers take 8,326 against 2,400, because
    the triplicated slot rules and walks of the three movers are counted
    there (the ingest mover alone about 4,900); the input link and the
    controller grew with their copies, and the input link's copies take
@@ -272,8 +290,8 @@ its reason.
    estimates, and none of the movers' rules was found removable without
    losing the masking of a single upset.
 5. **Single control registers after voters remain.** `make postvoter` lists
-   342 registers in open rows of `flow/postvoter_waivers.tsv` (netlist of
-   24fc4a4): the message words and valid bits held in the movers, the
+   344 registers in open rows of `flow/postvoter_waivers.tsv` (netlist of
+   ce99dd7): the message words and valid bits held in the movers, the
    event counts on the source side of the register file, the transforms'
    per-stage `ahead` registers, the presence map write, the pass read
    pipeline, the ingest tag, the drain read buffer, the pass credit
@@ -304,29 +322,33 @@ its reason.
    long load intervals was not tried. The register file's rings take up to
    15 cycles, as before.
 8. **The engine upset campaign fails its removal check.** The full campaign
-   on a clean clone of 2dc5dfc (RTL of 7e0b6ac) flipped 12,750 copy bits in
-   96 one-copy batches and every one was masked at the outputs, but 66 bits
-   (rotator markers, position and valid copies of the pass 1 and 2
-   transforms and reorder buffers, flipped at 958 to 1,500 µs) still
-   differed from their peers when the normal case ended, so
-   `make fault-engine` exits 1 (77 bits on a5ba26c and 34dffe1,
-   runs/fault_engine.md, item 7). The campaign uses the normal case only,
-   with one time per bit, times removal in nanoseconds rather than cycles of
-   each clock, and finds 27 % of copy bits observable (13 of 48 sampled). Six
-   of 16 double errors were never read before the case ended. The copy name
-   pattern misses the reset synchronizers, the reset fanout stages and the
-   rotator wrap copies, which the campaign adds by name.
-9. **Release checks not repeated on the current RTL.** `make full` (last
-   on 34dffe1, about four hours), `make spi-table` (34dffe1), `make iq`
-   (34dffe1, the model has not changed), `make model` (34dffe1) and the
-   transform alone out of context (`make ooc-fft`, 92cf551) were not run
-   on the RTL of 7e0b6ac. The 17 top-level cases, coverage, the four-state
-   run, the netlist smoke test and the upset campaigns were (status
-   table). On the RTL of 24fc4a4 (runs/pnr_tenth.md) only the 17 top-level
-   cases, the unit testbenches, `make postvoter` and `make tmr` were run,
-   and CI's short engine upset subset runs on every landing. The status
-   table's figures for coverage, the four-state run, the netlist smoke
-   test and the upset campaigns therefore come from 7e0b6ac.
+   on a clean clone of 12a2e5f flipped 13,002 copy bits in 96 one-copy
+   batches and every one was masked at the outputs, but 82 bits (rotator
+   markers, position and valid copies of the pass 1 and 2 transforms and
+   reorder buffers, flipped at 958 to 1,500 µs) still differed from their
+   peers when the normal case ended, so `make fault-engine` exits 1 (66 bits
+   on the RTL of 7e0b6ac, runs/fault_engine.md, item 7). The campaign uses
+   the normal case only, with one time per bit, times removal in nanoseconds
+   rather than cycles of each clock, and finds 25 % of copy bits observable
+   (12 of 48 sampled). Six of 16 double errors were never read before the
+   case ended. The copy name pattern misses the reset synchronizers, the
+   reset fanout stages and the rotator wrap copies, which the campaign adds
+   by name. The RTL of the eleventh timing round was run through CI's
+   short subset of this campaign only.
+9. **Release checks not repeated on the current RTL.** The upset
+   campaigns, coverage, the four-state run, the netlist smoke test, the SPI
+   table load, `make iq` and `make model` were run on 12a2e5f, the RTL
+   before the eleventh timing round (status table). `make full` was
+   started on 12a2e5f and had simulated 2.68 of its 4 s, with every input
+   frame good, when this README was written; its last complete run is on
+   34dffe1. On the RTL of ce99dd7 (runs/pnr_eleventh.md) only CI's checks
+   (lint, unit testbenches, the 17 top-level cases, the short engine upset
+   subset, postvoter, tmr, planted faults) and the unit upset campaigns of
+   the changed units were run. That round adds a cycle to several message
+   paths (the controller's queue write, the movers' send register, the
+   sequencer's registered ready), so the full-length block period and
+   SDRAM efficiency of the current RTL are not measured. The transform
+   alone out of context (`make ooc-fft`) was last run on 92cf551.
 10. **The netlist smoke test loads the take table through a back door.**
     The back door now forces the head registers inside the three sequencer
     copies and the crossing's data register, found by a rule on the
@@ -343,14 +365,17 @@ its reason.
     taken as zero, as nextpnr takes it. sdram_core keeps the old capture
     registers as one stage of the read latency of 11.
 12. **The controller and the movers miss their out-of-context clock on
-    some seeds.** With the changes of runs/pnr_tenth.md the controller core
-    alone reaches 155.5 to 177.8 MHz on six seeds against 166 (four meet
-    it), and the controller with the movers 160.5 and 167.8 MHz on seeds 1
-    and 3 (core_clk 163.4 and 159.8 against 120), where the static placer
-    did not finish seeds 2 and 4 (*Chirp-Scaling Engine: SDRAM Controller*
-    and *Memory Movers*, timing sections). The worst clk paths are the drain
-    read buffer's vote into a drain copy's flush and the ingest copies' slot
-    rules.
+    some seeds.** With this round's controller changes (4d221b2) the
+    controller core alone reaches 176.9 and 169.3 MHz on seeds 1 and 2
+    against 166 (runs/sdram_ooc.md). With the mover changes (c609cee) the
+    movers alone reach 159.2 to 163.4 MHz on three seeds, and the
+    controller with the movers 154.2 and 151.1 MHz on seeds 1 and 2
+    (runs/mem_ooc.md). The merged tree of ce99dd7 was not run out of
+    context (*Chirp-Scaling Engine: SDRAM Controller* and *Memory Movers*,
+    timing sections). The worst paths are inside the ingest copies' own logic and
+    the write buffer RAM output into its first register. The path report
+    of these out-of-context runs stops on the clock net's empty routing
+    record, so only nextpnr's own figures are read there.
 13. **The Murphi slot model covers two slots.** It now uses the RTL's
     message set (1,644,530 states, 9283e7d), but three slots did not finish
     in 5 minutes (over 8.4 million states), and it assumes that a table load
