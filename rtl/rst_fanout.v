@@ -6,9 +6,9 @@
 // One per unit, so that each unit's reset nets start at registers beside it
 // instead of at the domain synchronizers across the die. Every unit of a
 // domain takes one, so all of them leave reset in the same cycle, one
-// cycle after the synchronizers. The movers chain a second stage and the
-// SDRAM controller copies register their reset once more, so both leave
-// reset a cycle later. A controller copy drives all three inputs from its
+// cycle after the synchronizers. The movers feed leaf registers inside
+// each mover and the SDRAM controller copies register their reset once
+// more, so both leave reset a cycle later. A controller copy drives all three inputs from its
 // own reset and uses the three outputs as separate local resets. The
 // message queues and the control groups of pass 3 hold their stages inside
 // and reset each copy from its own stage output. The three copies keep a
