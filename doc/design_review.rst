@@ -728,8 +728,8 @@ through a local stage. The cases worked are listed below.
        controller that still counted 8 cycles would take the word before
        or after the one read.
      - serious
-     - READ_LATENCY is 11 (4 cycles from the decision to the pins, 5 to
-       the input registers, 2 to the first read register of sdram_core) in
+     - READ_LATENCY is 11 (4 cycles from the decision to the pins, 4 to
+       the input registers, 3 to the read data register of sdram_core) in
        engine_top, the controller default, the upset campaign and the
        netlist test.
      - unit-sdram early_read and late_read (latency 10 and 12 must fail);

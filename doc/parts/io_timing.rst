@@ -183,22 +183,23 @@ pins and 7.107 ns at the devices.
 Each DQ pin has its input register (IREG) in its I/O cell on the sdram clock,
 beside the output and enable registers, so no capture clock and no crossing
 is left on the read path. The window is placed by the phase of the
-forwarded clock. The word of a READ leaves the devices tAC after the device
-edge three cycles later and holds until tOH after the edge that follows. The
-budget below is taken at the input register, with time counted from the
-sdram edge that launches the READ.
+forwarded clock. The devices drive the word of a READ registered at device
+edge n from edge n + CL − 1, valid tAC after that edge, and hold it until
+tOH after edge n + CL. The budget below is taken at the input register, with
+time counted from the sdram edge that launches the READ.
 
 ====================================================  ================  ===========================
 Term                                                  Value (ns)        Source
 ====================================================  ================  ===========================
 Device clock edge of the READ (section 3)             6.891 to 7.269    assumed (database, board)
-CAS latency, three periods                            24.000            specification
-Device output valid after the edge, tAC               5.400             assumed (SDRAM class)
-Device output hold after the next edge, tOH           2.700             assumed (SDRAM class)
+Edge n + CL − 1, two periods after the READ edge      16.000            specification
+Edge n + CL, three periods after the READ edge        24.000            specification
+Device output valid after edge n + CL − 1, tAC        5.400             assumed (SDRAM class)
+Device output hold after edge n + CL, tOH             2.700             assumed (SDRAM class)
 Board flight of each DQ net                           0.900 to 1.100    assumed (board)
 LVCMOS33 input buffer                                 0.921 to 0.970    assumed (database)
-Word valid at the input register                      38.739 to 43.412
-Sampling edge, five periods after the READ            40.000            specification
+Word valid at the input register                      30.739 to 35.412
+Sampling edge, four periods after the READ            32.000            specification
 IREG setup and hold                                   0.317, 0.258      assumed (database)
 PLL jitter                                            0.200             assumed
 Clock skew, ODDRX1F against the pin registers         0.300             assumed
@@ -206,12 +207,13 @@ Setup margin                                          0.444
 Hold margin                                           2.654
 ====================================================  ================  ===========================
 
-The word is valid from 7.269 + 24 + 5.4 + 1.1 + 0.970 ns to
-6.891 + 32 + 2.7 + 0.9 + 0.921 ns, a window of 4.673 ns, and the setup
-margin is 40 − 38.739 − 0.317 − 0.2 − 0.3 ns. The phase was chosen to give
-the read setup and the command setup of section 3 about the same margin,
-because they move in opposite directions with the phase and their sum is
-fixed at 1.024 ns by the assumed figures. A fixed input delay (DELAYG) on the
+The word is valid from 7.269 + 16 + 5.4 + 1.1 + 0.970 ns to
+6.891 + 24 + 2.7 + 0.9 + 0.921 ns, a window of 4.673 ns. The setup margin is
+32 − 30.739 − 0.317 − 0.2 − 0.3 ns and the hold margin
+35.412 − 32 − 0.258 − 0.2 − 0.3 ns. The phase was chosen to give the read
+setup and the command setup of section 3 about the same margin, because
+they move in opposite directions with the phase and their sum is fixed at
+1.024 ns by the assumed figures. A fixed input delay (DELAYG) on the
 DQ pins would move the window later and take from the read setup margin,
 which is the short side, so none is used. The routing inside the device no
 longer enters the read window. The pad-to-register wire of the I/O cell is
@@ -222,12 +224,13 @@ fixed and the same for every pin.
 
 The READ decision reaches the pin registers after the controller's command
 register and the two fabric stages, four cycles after the decision (SDRAM
-Controller, section 5.1). The input registers take the word five cycles
-after that (section 4.1), and the word then passes INPUT_STAGES = 1 fabric
-stage and enters sdram_core's first read register two cycles later. That is
-READ_LATENCY = 4 + 5 + 2 = 11, which engine_top sets. The cycle count holds
+Controller, section 5.1). The input registers take the word four cycles
+after that (section 4.1). The word then passes the INPUT_STAGES = 1 fabric
+stage and the former capture register and enters sdram_core's read data
+register three cycles after the input registers. That is
+READ_LATENCY = 4 + 4 + 3 = 11, which engine_top sets. The cycle count holds
 while the word is valid at the input register across the sampling edge at
-40 ns, that is for any board whose delays keep the window of section 4.1
+32 ns, that is for any board whose delays keep the window of section 4.1
 around that edge. The smoke test fails at READ_LATENCY 10 and 12 (SDRAM
 Controller, section 8).
 

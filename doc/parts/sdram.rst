@@ -593,19 +593,38 @@ SYNTHESIS macro is defined) uses BB and ODDRX1F.
 5.2 Read path and latency
 -------------------------
 
-The DQ input registers take the read word on clk, five cycles after the
-READ left the pin registers, because the forwarded clock phase puts the
-device edge about 7.1 ns after clk and the word reaches the pads CL = 3
-cycles and tAC later (*Chirp-Scaling Engine: I/O Timing*, section 4). The
-word then passes INPUT_STAGES = 1 fabric stage in sdram_phy, for both
-channels so that the halves stay aligned, because channel B's bottom pins
-sit across the die from the controller. sdram_core takes it into the
-register that was the capture register, now on clk through clk_read_a and
-clk_read_b, and then into its read data register.
+The DQ input registers take the read word on clk, four cycles after the
+READ left the pin registers. The forwarded clock phase puts the device edge
+of the READ about 7.1 ns after clk, and the devices drive the word tAC after
+the device edge CL − 1 = 2 cycles later, so the word is valid at the input
+registers across the fourth clk edge after the READ (*Chirp-Scaling Engine:
+I/O Timing*, section 4). The word then passes INPUT_STAGES = 1 fabric stage in
+sdram_phy, for both channels so that the halves stay aligned, because
+channel B's bottom pins sit across the die from the controller. sdram_core
+takes it into the register that was the capture register (capture_a and
+capture_b), now on clk through clk_read_a and clk_read_b, and then into its
+read data register (read_data).
 
-READ_LATENCY counts the cycles from the READ decision to sdram_core's first
-read register: 2 to the pin register plus OUTPUT_STAGES, 5 to the input
-register, INPUT_STAGES and one more, so 2 + 2 + 5 + 1 + 1 = 11. engine_top
+READ_LATENCY is the length of the scheduler's read valid pipeline. It
+counts the cycles from the READ decision to read_data, which takes the word
+at the edge at which the valid reaches the last stage. The valid and the word then pass one more register each (the
+copies' read valid register and read_word) to the client. The registers of
+the read path are listed below with the clk edge, counted from the decision,
+at which each takes the READ or its word.
+
+=============================================  =====
+Register                                       Edge
+=============================================  =====
+command register of each control copy          1
+fabric stages, OUTPUT_STAGES = 2               2, 3
+pin register (OREG)                            4
+DQ input register (IREG)                       8
+fabric stage, INPUT_STAGES = 1                 9
+former capture register, capture_a, capture_b  10
+read data register, read_data                  11
+=============================================  =====
+
+READ_LATENCY is thus 2 + OUTPUT_STAGES + 4 + INPUT_STAGES + 2 = 11. engine_top
 sets 11, and the controller's default is 9 + OUTPUT_STAGES for the one input
 stage. The count holds for any board whose delays keep the read window
 around the sampling edge, which the budget of the I/O Timing part checks
