@@ -62,11 +62,11 @@ board. The forward domain is the pair of 125 MHz PLL outputs that drive only
 the two SDRAM clock pins.
 
 rst_n is sampled on the 125 MHz sdram clock, so the oscillator must run
-while it is low. A low level of at least 24 ns resets every domain within
-three sdram cycles of the falling edge, and a low pulse of one sdram cycle
-or less is ignored. A pulse between the two may or may not reset the engine.
-A loss of PLL lock resets the domains of that PLL without rst_n
-(specification, section 8.1).
+while it is low. A low level of at least 24 ns asserts the reset of every
+domain at the fourth sdram edge after the falling edge (24 to 32 ns after
+it), and a low pulse of one sdram cycle or less is ignored. A pulse between
+the two may or may not reset the engine. A loss of PLL lock resets the
+domains of that PLL without rst_n (specification, section 8.1).
 
 1.2 Levels in reset
 -------------------

@@ -413,13 +413,15 @@ times against the 8 ns period. The filters of the other domains reach their
 synchronizers through crossings from sdram, bounded by one sdram period as
 every asynchronous assertion into another domain (section 9).
 
-A falling rst_n is sampled at the next sdram edge and asserts every filter
-at the edge after the second low sample, so every domain is in reset within
-three sdram cycles and 8 ns of routing. A rising rst_n releases the filters
-one edge after its first high sample, and each domain then leaves reset two
-to three of its own cycles later through its three-stage synchronizers. The
-three copies of a domain may leave one cycle apart, which their vote
-repairs.
+A falling rst_n is sampled at the next sdram edge. Each filter takes the
+sample into a register of its own at the edge after, and it asserts at the
+edge after the second low sample has reached that register. That is the
+fourth sdram edge after the fall, 24 to 32 ns after it, so every domain is
+in reset within four sdram cycles and 8 ns of routing. A rising rst_n
+releases the filters two edges after its first high sample, and each domain
+then leaves reset two to three of its own cycles later through its
+three-stage synchronizers. The three copies of a domain may leave one cycle
+apart, which their vote repairs.
 
 After placement the filters of run capture/s1 sit beside the synchronizers
 that they drive, from column 2 for ctrl to column 106 for link_out, with
