@@ -11,7 +11,9 @@ output link frames and the take table that the spacecraft computer loads for
 each data take. The behaviour behind them is given in *Chirp-Scaling Engine:
 Specification*, and the frame and table formats in *Chirp-Scaling Engine:
 Arithmetic and Frames*, called the arithmetic part below. Every figure in
-this document was read from the RTL of commit 34dffe1.
+this document was read from the RTL of commit 34dffe1, except those corrected
+or added since, which were read from the RTL of later commits, the latest
+being 63b4477.
 
 1 Ports
 =======
@@ -89,6 +91,8 @@ sd_ba, sd_a                    low, three sdram cycles after the reset asserts
 sd_dq_a, sd_dq_b               released, three sdram cycles after the reset
                                asserts
 sd_clk_a, sd_clk_b             125 MHz whenever PLL A runs, in reset too
+lout_clk, sd_clk_a, sd_clk_b   may stop or run at any rate while PLL A is out
+                               of lock
 =============================  ===================================================
 
 The same levels hold from the end of configuration until the first clock
@@ -144,6 +148,8 @@ Parameter                               Limit
 spi_sck frequency                       ≤ 2.5 MHz
 spi_sck high time, low time             ≥ 160 ns
 spi_cs_n high between transactions      ≥ 400 ns
+spi_cs_n fall to first spi_sck rise     ≥ 160 ns
+last spi_sck fall to spi_cs_n rise      ≥ 160 ns
 spi_miso change after spi_sck falls     ≤ 100 ns
 ======================================  =========
 
@@ -295,7 +301,8 @@ the window registers as follows.
    effect.
 5. Set ENABLE.
 
-TABLE_ADDRESS holds 13 bits, TABLE_DATA_LOW 32 and TABLE_DATA_HIGH 16. Words
+TABLE_ADDRESS holds 13 bits, TABLE_DATA_LOW 32 and TABLE_DATA_HIGH 16.
+TABLE_ADDRESS counts modulo 2^13, so a store at 0x1FFF is followed by 0. Words
 narrower than 48 bits (the wrap word and the range weights) are written with
 their unused bits zero. A word stored at an address of 2,601 + N or more is
 discarded by the core. Ingest opens slots only while ENABLE and TABLE_VALID
@@ -333,8 +340,11 @@ Bit  Name           Event
                     the core was unknown or failed its parity
 ===  =============  =================================================================
 
-A block that found no slot raises no interrupt, and neither does a message
-error found on the sdram side, which is counted in SEQUENCE_ERRORS only. A
+A loss of the digitizer clock is found within 80 + 20·L + 60 ns of its last
+edge, where L is CLOCK_LOSS_TIMEOUT, and sets LINK_LOSS in the next ctrl
+cycle. A block that found no slot raises no interrupt, and neither does a
+message error found on the sdram side, which is counted in SEQUENCE_ERRORS
+only. A
 digitizer clock that is missing when the clock monitor leaves reset holds
 link_in in reset without a LINK_LOSS event.
 
@@ -414,7 +424,11 @@ CRC and is not repeated.
 The output status word (arithmetic part, section 9.2) carries the flags of
 the line in bits 1:0, the flags of its block in bits 7:2 and the number of
 saturated samples of the line in bits 31:16. The block flags are the same in
-every frame of a block and in LAST_BLOCK.FLAGS.
+every frame of a block and in LAST_BLOCK.FLAGS. Status bit 4 is set in the
+block whose slot is open when ingest counts the CRC drop, or in the next
+block opened if no slot is open. A drop that ingest counts in the few sdram
+cycles in which it reports the close of a slot or opens a slot, or after an
+sdram reset before it may open slots again, flags no block.
 
 5 Where requests meet
 =====================
