@@ -410,8 +410,11 @@ arithmetic part, section 9.1, and the output frame in section 9.2.
 The input link runs at 400 Mb/s per lane. Words between frames are ignored,
 and a frame can follow the previous one directly. A frame is dropped and
 counted when its CRC is bad, its line number is N or more, or bits 15:12 of
-the line number are not zero. A marker inside a frame cuts that frame short,
-and it is dropped and counted.
+the line number are not zero. A marker whose first word (0x1ACF) takes the
+place of word N+6 or of an earlier word cuts the frame short, and the frame
+is dropped and counted. A marker that starts at word N+7 leaves a whole
+frame, which is checked with 0x1ACF as the low half of its CRC and fails
+unless that is the correct half.
 
 The output link runs at 300 Mb/s per lane. lout_clk has its edges on the
 bit boundaries and runs as given in section 1.2. Between frames the data

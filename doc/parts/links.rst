@@ -101,7 +101,11 @@ one cycle ahead, so the line result sees no position compare either.
 
 The line result is given in one cycle at the end of the frame, as listed below.
 A frame with a new marker inside it is cut short, and the new frame starts at
-once.
+once. The aligner's start pulse comes with the marker's second word, so a
+marker whose first word (0x1ACF) takes the place of word N+6 or of an earlier
+word cuts the frame short. A marker that starts at word N+7 leaves a whole
+frame, whose CRC is checked with 0x1ACF as its low half and fails unless that
+is the correct half.
 
 ============  ==========================================================
 Result        Condition
@@ -109,7 +113,8 @@ Result        Condition
 line_good     CRC correct, line word bits 15:LOG2N zero
 crc_error     CRC wrong
 header_error  CRC correct, line number at or above N or bits 15:12 set
-aborted       a new marker arrived before word N+7
+aborted       the first word of a new marker took the place of word N+6 or
+              of an earlier word
 ============  ==========================================================
 
 1.4 Counters
