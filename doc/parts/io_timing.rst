@@ -445,9 +445,9 @@ link_out       sdram to link_out   1.85            8.00        placed, run captu
 
 rst_n must be held low for at least three sdram cycles (24 ns). A low pulse
 of one cycle or less is sampled at most once and is ignored, and a pulse
-between one and three cycles may or may not reset the engine. The Interface
-gives no minimum width for rst_n, so this figure is new at the pin. An
-upset of the pin register is a one-sample pulse and is ignored the same way.
+between one and three cycles may or may not reset the engine. The Interface,
+section 1.1, gives the same minimum at the pin. An upset of the pin register
+is a one-sample pulse and is ignored the same way.
 clk_osc feeds both PLLs, and its jitter is part of the PLL jitter allowance
 of section 2. The status pins irq and fault are treated in section 7.2.
 
