@@ -11,7 +11,9 @@ output link frames and the take table that the spacecraft computer loads for
 each data take. The behaviour behind them is given in *Chirp-Scaling Engine:
 Specification*, and the frame and table formats in *Chirp-Scaling Engine:
 Arithmetic and Frames*, called the arithmetic part below. Every figure in
-this document was read from the RTL of commit 34dffe1.
+this document was read from the RTL of commit 34dffe1, except those corrected
+or added since, which were read from the RTL of later commits, the latest
+being 63b4477.
 
 1 Ports
 =======
@@ -62,11 +64,11 @@ board. The forward domain is the pair of 125 MHz PLL outputs that drive only
 the two SDRAM clock pins.
 
 rst_n is sampled on the 125 MHz sdram clock, so the oscillator must run
-while it is low. A low level of at least 24 ns resets every domain within
-three sdram cycles of the falling edge, and a low pulse of one sdram cycle
-or less is ignored. A pulse between the two may or may not reset the engine.
-A loss of PLL lock resets the domains of that PLL without rst_n
-(specification, section 8.1).
+while it is low. A low level of at least 24 ns asserts the reset of every
+domain at the fourth sdram edge after the falling edge (24 to 32 ns after
+it), and a low pulse of one sdram cycle or less is ignored. A pulse between
+the two may or may not reset the engine. A loss of PLL lock resets the
+domains of that PLL without rst_n (specification, section 8.1).
 
 1.2 Levels in reset
 -------------------
@@ -89,6 +91,8 @@ sd_ba, sd_a                    low, three sdram cycles after the reset asserts
 sd_dq_a, sd_dq_b               released, three sdram cycles after the reset
                                asserts
 sd_clk_a, sd_clk_b             125 MHz whenever PLL A runs, in reset too
+lout_clk, sd_clk_a, sd_clk_b   may stop or run at any rate while PLL A is out
+                               of lock
 =============================  ===================================================
 
 The same levels hold from the end of configuration until the first clock
@@ -144,6 +148,8 @@ Parameter                               Limit
 spi_sck frequency                       ≤ 2.5 MHz
 spi_sck high time, low time             ≥ 160 ns
 spi_cs_n high between transactions      ≥ 400 ns
+spi_cs_n fall to first spi_sck rise     ≥ 160 ns
+last spi_sck fall to spi_cs_n rise      ≥ 160 ns
 spi_miso change after spi_sck falls     ≤ 100 ns
 ======================================  =========
 
@@ -295,7 +301,8 @@ the window registers as follows.
    effect.
 5. Set ENABLE.
 
-TABLE_ADDRESS holds 13 bits, TABLE_DATA_LOW 32 and TABLE_DATA_HIGH 16. Words
+TABLE_ADDRESS holds 13 bits, TABLE_DATA_LOW 32 and TABLE_DATA_HIGH 16.
+TABLE_ADDRESS counts modulo 2^13, so a store at 0x1FFF is followed by 0. Words
 narrower than 48 bits (the wrap word and the range weights) are written with
 their unused bits zero. A word stored at an address of 2,601 + N or more is
 discarded by the core. Ingest opens slots only while ENABLE and TABLE_VALID
@@ -333,8 +340,11 @@ Bit  Name           Event
                     the core was unknown or failed its parity
 ===  =============  =================================================================
 
-A block that found no slot raises no interrupt, and neither does a message
-error found on the sdram side, which is counted in SEQUENCE_ERRORS only. A
+A loss of the digitizer clock is found within 80 + 20·L + 60 ns of its last
+edge, where L is CLOCK_LOSS_TIMEOUT, and sets LINK_LOSS in the next ctrl
+cycle. A block that found no slot raises no interrupt, and neither does a
+message error found on the sdram side, which is counted in SEQUENCE_ERRORS
+only. A
 digitizer clock that is missing when the clock monitor leaves reset holds
 link_in in reset without a LINK_LOSS event.
 
@@ -400,8 +410,11 @@ arithmetic part, section 9.1, and the output frame in section 9.2.
 The input link runs at 400 Mb/s per lane. Words between frames are ignored,
 and a frame can follow the previous one directly. A frame is dropped and
 counted when its CRC is bad, its line number is N or more, or bits 15:12 of
-the line number are not zero. A marker inside a frame cuts that frame short,
-and it is dropped and counted.
+the line number are not zero. A marker whose first word (0x1ACF) takes the
+place of word N+6 or of an earlier word cuts the frame short, and the frame
+is dropped and counted. A marker that starts at word N+7 leaves a whole
+frame, which is checked with 0x1ACF as the low half of its CRC and fails
+unless that is the correct half.
 
 The output link runs at 300 Mb/s per lane. lout_clk has its edges on the
 bit boundaries and runs as given in section 1.2. Between frames the data
@@ -414,7 +427,11 @@ CRC and is not repeated.
 The output status word (arithmetic part, section 9.2) carries the flags of
 the line in bits 1:0, the flags of its block in bits 7:2 and the number of
 saturated samples of the line in bits 31:16. The block flags are the same in
-every frame of a block and in LAST_BLOCK.FLAGS.
+every frame of a block and in LAST_BLOCK.FLAGS. Status bit 4 is set in the
+block whose slot is open when ingest counts the CRC drop, or in the next
+block opened if no slot is open. A drop that ingest counts in the few sdram
+cycles in which it reports the close of a slot or opens a slot, or after an
+sdram reset before it may open slots again, flags no block.
 
 5 Where requests meet
 =====================
