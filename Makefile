@@ -14,7 +14,7 @@ RTL_FILES := $(sort $(wildcard rtl/*.v))
 
 UNIT_STAGES := unit-model unit-fft unit-link unit-sdram unit-sdram-model unit-reset unit-ctl
 
-.PHONY: FORCE all test lint model-test tools-test iq-small unit $(UNIT_STAGES) mutants mutants-early mutants-netlist tb-top pincheck synth pack units postvoter tmr \
+.PHONY: FORCE all test lint lint-selftest model-test tools-test iq-small unit $(UNIT_STAGES) mutants mutants-early mutants-netlist tb-top pincheck synth pack units postvoter tmr \
         model fault fault-units fault-engine fault-engine-short full spi-table iq pnr cdc ooc clean tables
 
 all: test
@@ -23,12 +23,19 @@ all: test
 # CI
 # ===========================================================================
 # The stages are independent and run side by side under make -j.
-test: lint model-test tools-test iq-small pincheck unit mutants tb-top fault-engine-short synth pack units postvoter tmr
+test: lint lint-selftest model-test tools-test iq-small pincheck unit mutants tb-top fault-engine-short synth pack units postvoter tmr
 	@echo "test: all stages passed"
 
+LINT := verilator --lint-only -Wall --timescale 1ns/1ps -Isim/ecp5 -Irtl
+
 lint:
-	verilator --lint-only -Wall --timescale 1ns/1ps -Isim/ecp5 -Irtl --top-module engine_top \
-	    flow/lint.vlt $(RTL_FILES)
+	$(LINT) --top-module engine_top flow/lint.vlt $(RTL_FILES)
+
+# The lint settings must still report an address and a count driven from two
+# clocks, so that no waiver hides a real multiple driver
+lint-selftest:
+	$(PYTHON) tools/lint_selftest.py --require MULTIDRIVEN:write_address --require MULTIDRIVEN:write_count \
+	    -- $(LINT) --top-module two_clock_address flow/lint.vlt tests/cases/lint/two_clock_address.v
 
 model-test: $(BUILD)/model/csar_model
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model test

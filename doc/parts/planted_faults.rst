@@ -239,9 +239,19 @@ parse would still count. Every top-level row is checked by the normal case
 alone, so a fault that acts only on a reset, a link loss or an abandoned
 block can survive it.
 
-A check passes a wider waiver by design. A voter-table row or a lint waiver
-made wider, and a voter-table row moved from open to waived, would survive
-every check of CI and are not planted. The post-voter check prints a row
+A check passes a wider waiver by design. A voter-table row made wider, and
+a voter-table row moved from open to waived, would survive every check of CI
+and are not planted. A lint waiver made wider is caught only where it hides
+the planted module of ``make lint-selftest``, which lints
+tests/cases/lint/two_clock_address.v with the flags and lint.vlt of
+``make lint``. That module writes write_address from two clocks on lines of
+its own and write_count from two clocks on lines that also read
+write_address, and the stage fails unless Verilator reports MULTIDRIVEN for
+both. A missing Verilator, a line of its output that is not understood, a
+warning count that differs from the warnings read or an exit status other
+than 0 or 1 also fails it. Verilator matches a -match pattern against the
+whole warning text, quoted source lines included, so the pattern ``*ddr*``
+of the DDR models' waiver hides both warnings and fails the stage. The post-voter check prints a row
 that matches nothing but does not fail on it. A dropped -nowidelut or a
 changed synthesis size is not planted either, because none of CI's netlist
 checks compares the cell mix or the size with a limit. The crossing table

@@ -34,7 +34,8 @@ The test command, which CI runs from `.ci/run` as `make -j 6 test`, is
 
     make test
 
-It lints the whole RTL, runs the model self-tests, the Python tests, the
+It lints the whole RTL, checks that the lint settings still report a
+planted register driven from two clocks, runs the model self-tests, the Python tests, the
 256 by 256 image-quality run, the pin check and its bad constraint files,
 the unit testbenches (transform, phase and framing units bit-exact against
 the model, link, SDRAM, the SDRAM device model's self-test, movers,
@@ -388,8 +389,9 @@ its reason.
     10c71d9) check the top-level RTL with the normal case only, and
     `flow/crossings.tsv` has no pool, because its bounds are checked only
     against a routed log (`make cdc`, outside CI). A waiver widened in the
-    voter table or the lint waivers would pass every check of CI, so no
-    such fault is planted. Row 10 is equivalent on the netlist of 10c71d9
+    voter table would pass every check of CI, so no such fault is
+    planted. A widened lint waiver fails only if it hides the planted
+    two-clock registers of `make lint-selftest`. Row 10 is equivalent on the netlist of 10c71d9
     only. A constraint row is judged by the pin check alone. The synthesis
     row adds a synthesis at LOG2N 8 (about 280 s) to the mutants stage,
     and CI has not been timed since.
