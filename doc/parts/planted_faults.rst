@@ -250,9 +250,10 @@ write_address, and the stage fails unless Verilator reports MULTIDRIVEN for
 both. A missing Verilator, a line of its output that is not understood, a
 warning count that differs from the warnings read or an exit status other
 than 0 or 1 also fails it. Verilator matches a -match pattern against the
-whole warning text, quoted source lines included, so the pattern ``*ddr*``
-of the DDR models' waiver hides both warnings and fails the stage. The post-voter check prints a row
-that matches nothing but does not fail on it. A dropped -nowidelut or a
+whole warning text, quoted source lines included, so a DDR waiver with the
+pattern ``*ddr*`` hides both warnings and fails the stage.
+
+The post-voter check prints a row that matches nothing but does not fail on it. A dropped -nowidelut or a
 changed synthesis size is not planted either, because none of CI's netlist
 checks compares the cell mix or the size with a limit. The crossing table
 has no planted row (section 2).
