@@ -14,7 +14,7 @@ RTL_FILES := $(sort $(wildcard rtl/*.v))
 
 UNIT_STAGES := unit-model unit-fft unit-link unit-sdram unit-sdram-model unit-reset unit-ctl
 
-.PHONY: FORCE all test lint lint-selftest model-test tools-test iq-small unit $(UNIT_STAGES) mutants mutants-early mutants-netlist tb-top pincheck synth pack units postvoter tmr \
+.PHONY: FORCE all test lint lint-selftest model-test tools-test iq-small unit $(UNIT_STAGES) mutants mutants-early mutants-netlist tb-top powerup pincheck synth pack units postvoter tmr \
         model fault fault-units fault-engine fault-engine-short full spi-table iq pnr cdc ooc clean tables
 
 all: test
@@ -23,7 +23,7 @@ all: test
 # CI
 # ===========================================================================
 # The stages are independent and run side by side under make -j.
-test: lint lint-selftest model-test tools-test iq-small pincheck unit mutants tb-top fault-engine-short synth pack units postvoter tmr
+test: lint lint-selftest model-test tools-test iq-small pincheck unit mutants tb-top powerup fault-engine-short synth pack units postvoter tmr
 	@echo "test: all stages passed"
 
 LINT := verilator --lint-only -Wall --timescale 1ns/1ps -Isim/ecp5 -Irtl
@@ -92,6 +92,12 @@ mutants-netlist: $(BUILD)/synth/engine.json
 
 tb-top: $(BUILD)/model/csar_model
 	$(MAKE) -C tb/top all BUILD=$(abspath $(BUILD))/tb MODEL=$(abspath $(BUILD))/model/csar_model
+
+# spi_miso, irq and fault low from time zero to the first ctrl reset, under
+# Icarus, and a planted high irq caught. Its own folder keeps its tables
+# apart from those that the tb-top cases read.
+powerup:
+	$(MAKE) -C tb/top powerup SIM=icarus BUILD=$(abspath $(BUILD))/powerup
 
 # Names of the triplicated copies, for the engine upset campaigns
 TMR_COPIES := ^(.*?)(?:copy\[|lane\[|u_copy_|copy_)([012abc])\b

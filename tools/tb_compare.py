@@ -191,7 +191,7 @@ class Log:
         elif kind == "case":
             self.log2n = int(fields[fields.index("log2n") + 1])
         elif kind in ("reset", "released", "clock", "spi", "table", "id", "engine", "bit", "slot",
-                      "sink", "drift", "output", "stub"):
+                      "sink", "drift", "output", "stub", "powerup"):
             self.events.append(fields)
         else:
             raise ValueError

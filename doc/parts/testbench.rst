@@ -406,6 +406,8 @@ stub              all with the harness stub
 selftest          the model self-checks under both simulators
 scoreboard        the scoreboard self-test
 spi-table         the normal case with the take table loaded over SPI (section 3.2)
+powerup           the power-up levels under Icarus and their planted copy (section
+                  11.4), with SIM=icarus
 ================  =================================================================
 
 Case folders are build/tb/CASE for the RTL under Verilator, with stub/ and
@@ -912,3 +914,25 @@ CASE_TIMEOUT (7,200 s) writes no verdict and fails.
 ``make -C tb/fourstate plant`` runs the normal case for 0.2 ms with one
 pin of each group forced unknown or floating for 100 ns, and passes only
 when the verdict is FAIL and every group has counted its unknown.
+
+11.4 Power-up levels
+--------------------
+
+spi_miso, irq and fault must be low from the end of configuration until the
+first clock edge (*Chirp-Scaling Engine: Interface*, section 1.2). Every
+case of tb_top with the RTL watches the three pins from 1 ps after time
+zero until the ctrl reset (reset_ctrl.rst) first asserts. A pin at 1,
+unknown or floating at the start or at any change in that time is logged as
+an error with its time, up to four levels, and fails the case. Under
+Verilator every register starts at zero and the ctrl reset asserts at time
+zero, so there the check cannot fail. Under Icarus a register without a
+start value is unknown, and the ctrl reset asserts at the first ctrl clock
+edge, about 0.77 µs after time zero.
+
+``make powerup``, a stage of CI, builds tb_top under Icarus in
+build/powerup and runs the case powerup, which loads no frames and ends
+1 µs after the ctrl reset asserts. A second run with +plant forces irq high
+from 100 to 110 ns. The stage passes only when the plain run ends with the
+line "powerup levels low" and no error, and the planted run logs irq at 1.
+A run that crashes or passes 600 s writes no end line and fails.
+

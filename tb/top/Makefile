@@ -48,7 +48,7 @@ endif
 SOURCES  := $(ECP5_MODELS) $(DUT_FILES) $(TB_MODELS) tb_paths.vh tb_top.sv
 SIM_DIR  := $(BUILD)/sim-$(SIM)-$(DUT)-$(LOG2N)
 
-.PHONY: all check model selftest scoreboard stub clean-cases $(CASES)
+.PHONY: all check model selftest scoreboard stub clean-cases powerup $(CASES)
 
 all: $(CASES)
 	$(COMPARE) check --model $(MODEL) --log2n $(LOG2N) $(CHECK_FLAGS) $(addprefix $(CASE_ROOT)/,$(CASES))
@@ -99,6 +99,26 @@ check:
 
 stub:
 	$(MAKE) all DUT=stub
+
+# ===========================================================================
+# Power-up levels, four-state
+# ===========================================================================
+# spi_miso, irq and fault from time zero to the first ctrl reset, under
+# Icarus, where a register without a start value is unknown. A copy of the
+# run with irq forced high for 10 ns must fail, so the check is seen to work.
+POWERUP_DIR := $(CASE_ROOT)/powerup
+
+powerup: $(SIM_DIR)/tb_top
+	@test "$(SIM)" = icarus || { echo "powerup: needs SIM=icarus"; exit 1; }
+	rm -rf $(POWERUP_DIR) $(POWERUP_DIR)-plant
+	mkdir -p $(POWERUP_DIR) $(POWERUP_DIR)-plant
+	-timeout 600 $(RUN) +case=powerup +dir=$(POWERUP_DIR) > $(POWERUP_DIR)/sim.log 2>&1
+	-timeout 600 $(RUN) +case=powerup +dir=$(POWERUP_DIR)-plant +plant > $(POWERUP_DIR)-plant/sim.log 2>&1
+	grep -q " end$$" $(POWERUP_DIR)-plant/tb_log.txt && grep -q " error power-up .* irq 1 " $(POWERUP_DIR)-plant/tb_log.txt \
+	    || { echo "powerup: the planted high irq was not seen"; exit 1; }
+	grep -q " end$$" $(POWERUP_DIR)/tb_log.txt || { echo "powerup: the run did not finish"; exit 1; }
+	! grep " error " $(POWERUP_DIR)/tb_log.txt
+	grep " powerup levels low " $(POWERUP_DIR)/tb_log.txt
 
 # ===========================================================================
 # Model self-checks

@@ -157,6 +157,34 @@ module tb_top;
     );
 
     // =======================================================================
+    // Power-up levels
+    // =======================================================================
+    // spi_miso, irq and fault must be low from the end of configuration
+    // until the ctrl reset first asserts. The first four other levels are
+    // kept for the log. The harness stub is not checked.
+    string powerup_error    = "";
+    real   powerup_reset_ns = -1.0;
+
+`ifndef TB_STUB
+    initial begin : powerup_levels
+        reg [2:0] levels;
+        integer   kept;
+        kept = 0;
+        #(0.001);
+        while (`TB_RESET_CTRL.rst !== 1'b1) begin
+            levels = {spi_miso, irq, fault};
+            if (levels !== 3'b000 && kept < 4) begin
+                powerup_error = {powerup_error, $sformatf(" spi_miso %b irq %b fault %b at %0.3f ns",
+                                                          spi_miso, irq, fault, $realtime)};
+                kept = kept + 1;
+            end
+            @(spi_miso or irq or fault or `TB_RESET_CTRL.rst);
+        end
+        powerup_reset_ns = $realtime;
+    end
+`endif
+
+    // =======================================================================
     // Log
     // =======================================================================
     string  case_name;
@@ -369,8 +397,20 @@ module tb_top;
         end
     endtask
 
+    task automatic note_powerup();
+`ifndef TB_STUB
+        if (powerup_reset_ns < 0.0)
+            note("error power-up levels unchecked, the ctrl reset never asserted");
+        else if (powerup_error != "")
+            note({"error power-up levels before the ctrl reset:", powerup_error});
+        else
+            note($sformatf("powerup levels low until the ctrl reset at %0.3f ns", powerup_reset_ns));
+`endif
+    endtask
+
     task automatic finish_case();
         begin
+            note_powerup();
             read_registers();
             sink.close_files();
             note($sformatf("sink frames %0d good %0d crc %0d cut %0d marker %0d", sink.frames,
@@ -404,6 +444,26 @@ module tb_top;
         log_file = $fopen({dir, "/tb_log.txt"}, "w");
         if (log_file == 0)
             $fatal(1, "tb_top: cannot write %s/tb_log.txt", dir);
+
+        // Power-up levels alone, for the four-state run. With +plant, irq is
+        // forced high for 10 ns before the ctrl reset.
+        if (case_name == "powerup") begin
+            note($sformatf("case %s log2n %0d seed %0d", case_name, LOG2N, seed));
+            if ($test$plusargs("plant")) begin
+                #(100.0);
+                force irq = 1'b1;
+                #(10.0);
+                release irq;
+            end
+            while (powerup_reset_ns < 0.0 && $realtime < 20000.0)
+                #(100.0);
+            #(1000.0);
+            note_powerup();
+            note("end");
+            $fclose(log_file);
+            $finish;
+        end
+
         sink.out_file   = $fopen({dir, "/out_frames.txt"}, "w");
         sink.log_file   = $fopen({dir, "/sink_log.txt"}, "w");
         source.log_file = log_file;

@@ -42,7 +42,9 @@ the model, link, SDRAM, the SDRAM device model's self-test, movers,
 control, reset-synchronizer upsets), the
 planted faults of `tests/mutations/table.tsv` (12 rows run, one listed
 as equivalent), all 17 cases of the
-top-level testbench bit-exact against the model, a drawn subset of the
+top-level testbench bit-exact against the model, the levels of
+spi_miso, irq and fault from time zero to the first ctrl reset under
+Icarus, a drawn subset of the
 engine upset campaign, synthesis of the whole engine at LOG2N 12, the logic
 of each unit against the requirements' table, the check of single
 registers after voters, the check that every copy module has three live
