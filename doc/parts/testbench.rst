@@ -29,6 +29,7 @@ Output link sink        lout_sink                    downlink side of the output
 SPI host                spi_master                   register transactions and take-table loads
 SDRAM devices           sdr_sdram                    two x16 devices per channel
 PLL model               EHXPLLL                      clocks of both PLLs
+Gray skew models        gray_skew                    part-changed gray words at the crossings
 Scoreboard              tb_compare.py                inputs of a case, model runs, comparison
 ======================  ===========================  ================================================
 
@@ -172,6 +173,68 @@ Arithmetic and Frames*, section 8), writes 0 to TABLE_ADDRESS, writes each
 word as TABLE_DATA_LOW then TABLE_DATA_HIGH, checks that the file holds
 2,601 + N words and writes TABLE_COMMIT. At N = 64 the load is 5,332
 transactions, 123 ms of simulated time.
+
+2.5 Gray crossing skew
+----------------------
+
+A zero-delay simulation moves every bit of a gray word in the same instant,
+so a reader never samples a word that is only partly changed. On the device
+the routed skew of the bits decides what the first synchronizer stage
+takes, and a word that changes in more than one bit at once can be taken
+as any mix of the old and new bits. With TB_GRAY_SKEW defined, which the RTL
+builds of tb/top, tb/coverage and tb/fourstate do, tb_top gives each gray
+word of the table below a skew model (tb/top/gray_skew.sv).
+
+When its word changes in more than one bit at once, the model forms the old
+word with part of the changed bits applied. It takes one that decodes as a
+forward step when there is one, and otherwise the old word with its lowest
+changed bit applied. After the next reader edge it writes that value into
+the reader's first stage, so the reader sees it for one clock period before
+the final word. The model does nothing while the reader's synchronizer is
+in reset, or when the word has changed again before the reader edge. Each
+model prints its count of mixed words and of forward steps at the end of the
+run (lines "gray_skew:" of sim.log).
+
+=============================  ===============  =====  ===================================================
+Word                           From, to         Bits   Reader's first stage
+=============================  ===============  =====  ===================================================
+CRC error count                link_in, sdram   16     movers.ingest.sync_crc
+committed-line count, copy k   link_in, sdram   3      link.staging.copy[k].sync_committed
+released-line count, copy k    sdram, link_in   3      link.staging.copy[k].sync_released
+pass read buffer, written      sdram, core      n + 2  movers.pass.read_buffer.sync_written
+pass read buffer, fetched      core, sdram      n + 2  movers.pass.read_buffer.sync_fetched
+drain read buffer, written     sdram, core      11     movers.drain.read_buffer.sync_written
+drain read buffer, fetched     core, sdram      11     movers.drain.read_buffer.sync_fetched
+pass write buffer, filled      core, sdram      n + 2  movers.pass.write_buffer.sync_filled
+pass write buffer, fetched     sdram, core      n + 2  movers.pass.write_buffer.sync_fetched
+output lines written           core, link_out   2      pass3.u_buffer.sync_written
+output words requested         link_out, core   n + 2  pass3.u_buffer.sync_requested
+output lines sent              link_out, core   2      pass3.u_buffer.sync_sent
+message queue pointers         both ways        4      QUEUE.queue.copy[k].write_pointer and read_pointer,
+                                                       synchronizer stages
+=============================  ===============  =====  ===================================================
+
+Here n is LOG2N, k is 0, 1 or 2, and QUEUE is ctrl_to_core, core_to_ctrl,
+core_to_sdram or sdram_to_core. The write pointer of each queue copy is
+read by the read side and the read pointer by the write side.
+
+A gray word changes in more than one bit only where one side of its
+crossing is reset or held. In the 18 cases on the RTL of 63b4477, the
+models mixed the words listed below, every one as a forward step. Only
+reset_link_crc_count then failed, because ingest counted the step of the
+CRC count as a CRC drop and flagged block 1.
+
+=========================  ==============================================================
+Case                       Words mixed (copies 0 to 2 of each queue pointer)
+=========================  ==============================================================
+reset_sdram                released-line count, drain read buffer written,
+                           sdram_to_core write pointer
+reset_core                 drain read buffer fetched, ctrl_to_core read pointer,
+                           core_to_ctrl write pointer, sdram_to_core read pointer
+reset_link_out             output words requested, output lines sent
+reset_ctrl, ctrl_reset_*   ctrl_to_core write pointer, core_to_ctrl read pointer
+reset_link_crc_count       CRC error count
+=========================  ==============================================================
 
 3 Stimulus
 ==========
@@ -330,6 +393,18 @@ frame. S is the output shift of the block.
        does not close it although no frame arrived for 16 line periods.
        Block 0 keeps its slot and is complete without line 32, with bits 2
        and 3. Block 1 complete. LINK_LOSSES = 1, LINES_MISSING = 1.
+   * - reset_link_crc_count
+     - Lines 5 and 20 of block 0 are each sent first with a bad CRC and
+       then good, so block 0 is whole and its slot closes at line 63. 20 µs
+       later lin_clk stops for 5 µs, and the link_in reset clears the CRC
+       count of 2 (gray 0011) in two bits at once. Block 1 follows 40 µs
+       after the clock returns.
+     - Block 0 complete with bit 4. The link reset finds no slot open and
+       sets no flag, and no CRC drop waits for a slot, so block 1 is
+       complete without bit 4 (*Chirp-Scaling Engine: Arithmetic and
+       Frames*, section 9.2). CRC_ERRORS = 2, LINK_LOSSES = 1,
+       FRAMES_RECEIVED = 128, LINES_MISSING = 0. The case logs an error if
+       slot 0 is still in INGEST when the clock stops.
 
 Every case also expects SEQUENCE_ERRORS = 0, because no case sends a
 message that its receiver does not expect, and the reports that a reset
@@ -432,6 +507,8 @@ slot_state[s]                      state of slot s, coded as STATUS.SLOT
                                    (optional)
 load_table(path)                   take-table load without the SPI port
                                    (optional)
+TB_GRAY_CROSSINGS                  skew model of every gray word of section 2.5
+                                   (with TB_GRAY_SKEW)
 =================================  ==============================================
 
 DOMAIN is link_in, sdram, core, link_out or ctrl, each an instance of

@@ -35,7 +35,7 @@ ECP5_MODELS := $(wildcard $(ROOT)/sim/ecp5/*.v)
 TB_MODELS   := $(ROOT)/sim/link/lin_source.sv $(ROOT)/sim/link/lout_sink.sv $(ROOT)/sim/spi/spi_master.sv
 SDRAM_MODEL := $(ROOT)/sim/sdram/sdr_sdram.v
 RTL_FILES   := $(sort $(wildcard $(ROOT)/rtl/*.v))
-SOURCES     := $(ECP5_MODELS) $(RTL_FILES) $(SDRAM_MODEL) $(TB_MODELS) $(TOP)/tb_top.sv
+SOURCES     := $(ECP5_MODELS) $(RTL_FILES) $(SDRAM_MODEL) $(TB_MODELS) $(TOP)/gray_skew.sv $(TOP)/tb_top.sv
 
 SIM_DIR := $(BUILD)/sim-$(LOG2N)
 TABLES  := $(BUILD)/tables
@@ -59,7 +59,7 @@ $(TABLES)/.done: $(ROOT)/tools/gen_twiddle.py $(ROOT)/tools/gen_phase_table.py
 
 $(SIM_DIR)/tb_top: $(SOURCES) $(TOP)/tb_paths.vh Makefile $(TABLES)/.done
 	mkdir -p $(SIM_DIR)
-	$(VERILATE) --top-module tb_top -GLOG2N=$(LOG2N) -I$(TOP) -DTB_HOOKS -Mdir $(SIM_DIR)/obj \
+	$(VERILATE) --top-module tb_top -GLOG2N=$(LOG2N) -I$(TOP) -DTB_HOOKS -DTB_GRAY_SKEW -Mdir $(SIM_DIR)/obj \
 	    -o $@ $(SOURCES) > $(SIM_DIR)/build.log 2>&1 || { tail -30 $(SIM_DIR)/build.log; exit 1; }
 
 $(MODEL):

@@ -27,7 +27,8 @@ ECP5_MODELS := $(wildcard $(ROOT)/sim/ecp5/*.v)
 TB_MODELS   := $(ROOT)/sim/link/lin_source.sv $(ROOT)/sim/link/lout_sink.sv $(ROOT)/sim/spi/spi_master.sv
 SDRAM_MODEL := $(ROOT)/sim/sdram/sdr_sdram.v
 RTL_FILES   := $(sort $(wildcard $(ROOT)/rtl/*.v))
-SOURCES     := $(ECP5_MODELS) $(RTL_FILES) $(SDRAM_MODEL) $(TB_MODELS) $(TOP)/tb_top.sv fourstate_top.sv
+SOURCES     := $(ECP5_MODELS) $(RTL_FILES) $(SDRAM_MODEL) $(TB_MODELS) $(TOP)/gray_skew.sv $(TOP)/tb_top.sv \
+               fourstate_top.sv
 
 TABLES := $(BUILD)/tables
 SIM    := $(BUILD)/fourstate-$(LOG2N).vvp
@@ -39,7 +40,7 @@ $(SIM): $(SOURCES) $(TOP)/tb_paths.vh Makefile
 	$(PYTHON) $(ROOT)/tools/gen_twiddle.py --out $(TABLES) > /dev/null
 	$(PYTHON) $(ROOT)/tools/gen_phase_table.py --out $(TABLES) > /dev/null
 	iverilog -g2012 -s fourstate_top -Pfourstate_top.LOG2N=$(LOG2N) -I$(TOP) -I$(ROOT)/sim/ecp5 \
-	    -DTB_HOOKS -DTABLE_DIR=\"$(TABLES)\" -o $@ $(SOURCES)
+	    -DTB_HOOKS -DTB_GRAY_SKEW -DTABLE_DIR=\"$(TABLES)\" -o $@ $(SOURCES)
 
 $(MODEL):
 	$(MAKE) -C $(ROOT)/model BUILD=$(dir $(MODEL))

@@ -15,7 +15,7 @@ JOBS    ?= 8
 CASES := normal link_stall_crc clock_loss_midline clock_loss_boundary take_ends_midblock \
          reset_link_in reset_sdram reset_core reset_link_out reset_ctrl \
          ctrl_reset_pass1 ctrl_reset_pass2 ctrl_reset_pass3 strong_target clock_drift \
-         settings_change_in_drain short_loss_no_slot
+         settings_change_in_drain short_loss_no_slot reset_link_crc_count
 
 MODEL   ?= $(ROOT)/build/model/csar_model
 COMPARE := $(PYTHON) $(ROOT)/tools/tb_compare.py
@@ -36,7 +36,7 @@ CASE_ROOT   := $(BUILD)/stub
 CHECK_FLAGS := --stub
 else
 DUT_FILES   := $(sort $(wildcard $(ROOT)/rtl/*.v)) $(SDRAM_MODEL)
-DEFINES     := TB_HOOKS TABLE_DIR=\"$(BUILD)/tables\"
+DEFINES     := TB_HOOKS TB_GRAY_SKEW TABLE_DIR=\"$(BUILD)/tables\"
 CASE_ROOT   := $(BUILD)
 CHECK_FLAGS :=
 endif
@@ -45,7 +45,7 @@ ifeq ($(SIM),icarus)
 CASE_ROOT   := $(CASE_ROOT)/icarus
 endif
 
-SOURCES  := $(ECP5_MODELS) $(DUT_FILES) $(TB_MODELS) tb_paths.vh tb_top.sv
+SOURCES  := $(ECP5_MODELS) $(DUT_FILES) $(TB_MODELS) tb_paths.vh gray_skew.sv tb_top.sv
 SIM_DIR  := $(BUILD)/sim-$(SIM)-$(DUT)-$(LOG2N)
 
 .PHONY: all check model selftest scoreboard stub clean-cases powerup $(CASES)

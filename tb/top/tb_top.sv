@@ -157,6 +157,13 @@ module tb_top;
     );
 
     // =======================================================================
+    // Gray crossings
+    // =======================================================================
+`ifdef TB_GRAY_CROSSINGS
+    `TB_GRAY_CROSSINGS
+`endif
+
+    // =======================================================================
     // Power-up levels
     // =======================================================================
     // spi_miso, irq and fault must be low from the end of configuration
@@ -769,6 +776,35 @@ module tb_top;
                 expect_register(LINK_LOSSES, 1, 32'hFFFFFFFF);
                 expect_register(LINES_MISSING, 1, 32'hFFFFFFFF);
                 wait_block_done(1, 3.0e6);
+
+            // Lines 5 and 20 of block 0 fail their CRC and are sent again,
+            // so the block is whole and closes at its last line. The clock
+            // then stops with no slot open, long enough for a link_in reset,
+            // which clears the CRC count of 2 (gray 0011). Block 1 is clean.
+            end else if (case_name == "reset_link_crc_count") begin
+                begin : crc_then_loss
+                    integer line;
+                    for (line = 0; line < N; line = line + 1) begin
+                        if (line == 5 || line == 20)
+                            send_corrupt(0, line);
+                        send_line(0, line);
+                    end
+                end
+                #(20000.0);
+`ifdef TB_SLOT_STATE
+                if (`TB_SLOT_STATE(0) == 1)
+                    note("error block 0 still in ingest when the clock stops");
+`endif
+                source.stop_clock(5000.0);
+                #(40000.0);
+                send_block(1);
+                expect_block(0, "complete", 2, 0, 1);
+                expect_block(1, "complete", 2, 0, 0);
+                expect_register(CRC_ERRORS, 2, 32'hFFFFFFFF);
+                expect_register(LINK_LOSSES, 1, 32'hFFFFFFFF);
+                expect_register(FRAMES_RECEIVED, 2 * N, 32'hFFFFFFFF);
+                expect_register(LINES_MISSING, 0, 32'hFFFFFFFF);
+                wait_block_done(1, 2.0e6);
 
             end else
                 $fatal(1, "tb_top: no case %s", case_name);

@@ -41,10 +41,10 @@ the unit testbenches (transform, phase and framing units bit-exact against
 the model, link, SDRAM, the SDRAM device model's self-test, movers,
 control, reset-synchronizer upsets), the
 planted faults of `tests/mutations/table.tsv` (12 rows run, one listed
-as equivalent), all 17 cases of the
-top-level testbench bit-exact against the model, the levels of
-spi_miso, irq and fault from time zero to the first ctrl reset under
-Icarus, a drawn subset of the
+as equivalent), all 18 cases of the
+top-level testbench bit-exact against the model with a skew model at every
+gray crossing, the levels of spi_miso, irq and fault from time zero to the
+first ctrl reset under Icarus, a drawn subset of the
 engine upset campaign, synthesis of the whole engine at LOG2N 12, the logic
 of each unit against the requirements' table, the check of single
 registers after voters, the check that every copy module has three live
@@ -64,7 +64,7 @@ Runs outside CI, each rebuilding its results from committed files:
 | `make cdc`      | routed delay of every clock-domain pair against `flow/crossings.tsv`, after `make pnr` |
 | `make ooc-fft`  | the transform alone at 120 MHz on three seeds                       |
 | `make fault`    | the unit upset campaigns and the engine campaign: every triplicated bit flipped in the top-level testbench, single and double errors in every SECDED RAM |
-| `make coverage` | line coverage of `rtl/` under the 17 top-level cases, 90 % required |
+| `make coverage` | line coverage of `rtl/` under the 18 top-level cases, 90 % required |
 | `make fourstate` | normal and link-reset cases under Icarus, unknowns counted on every control pin after reset |
 | `make netlist-engine` | the synthesized engine at LOG2N 6 in the top-level testbench, normal case |
 | `python3 tb/netlist/run.py` | synthesized transform and SDRAM controller against their RTL |
