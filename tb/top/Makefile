@@ -15,7 +15,7 @@ JOBS    ?= 8
 CASES := normal link_stall_crc clock_loss_midline clock_loss_boundary take_ends_midblock \
          reset_link_in reset_sdram reset_core reset_link_out reset_ctrl \
          ctrl_reset_pass1 ctrl_reset_pass2 ctrl_reset_pass3 strong_target clock_drift \
-         settings_change_in_drain short_loss_no_slot
+         settings_change_in_drain short_loss_no_slot reset_link_crc_count
 
 MODEL   ?= $(ROOT)/build/model/csar_model
 COMPARE := $(PYTHON) $(ROOT)/tools/tb_compare.py
@@ -36,7 +36,7 @@ CASE_ROOT   := $(BUILD)/stub
 CHECK_FLAGS := --stub
 else
 DUT_FILES   := $(sort $(wildcard $(ROOT)/rtl/*.v)) $(SDRAM_MODEL)
-DEFINES     := TB_HOOKS TABLE_DIR=\"$(BUILD)/tables\"
+DEFINES     := TB_HOOKS TB_GRAY_SKEW TABLE_DIR=\"$(BUILD)/tables\"
 CASE_ROOT   := $(BUILD)
 CHECK_FLAGS :=
 endif
@@ -45,10 +45,10 @@ ifeq ($(SIM),icarus)
 CASE_ROOT   := $(CASE_ROOT)/icarus
 endif
 
-SOURCES  := $(ECP5_MODELS) $(DUT_FILES) $(TB_MODELS) tb_paths.vh tb_top.sv
+SOURCES  := $(ECP5_MODELS) $(DUT_FILES) $(TB_MODELS) tb_paths.vh gray_skew.sv tb_top.sv
 SIM_DIR  := $(BUILD)/sim-$(SIM)-$(DUT)-$(LOG2N)
 
-.PHONY: all check model selftest scoreboard stub clean-cases $(CASES)
+.PHONY: all check model selftest scoreboard stub clean-cases powerup $(CASES)
 
 all: $(CASES)
 	$(COMPARE) check --model $(MODEL) --log2n $(LOG2N) $(CHECK_FLAGS) $(addprefix $(CASE_ROOT)/,$(CASES))
@@ -99,6 +99,26 @@ check:
 
 stub:
 	$(MAKE) all DUT=stub
+
+# ===========================================================================
+# Power-up levels, four-state
+# ===========================================================================
+# spi_miso, irq and fault from time zero to the first ctrl reset, under
+# Icarus, where a register without a start value is unknown. A copy of the
+# run with irq forced high for 10 ns must fail, so the check is seen to work.
+POWERUP_DIR := $(CASE_ROOT)/powerup
+
+powerup: $(SIM_DIR)/tb_top
+	@test "$(SIM)" = icarus || { echo "powerup: needs SIM=icarus"; exit 1; }
+	rm -rf $(POWERUP_DIR) $(POWERUP_DIR)-plant
+	mkdir -p $(POWERUP_DIR) $(POWERUP_DIR)-plant
+	-timeout 600 $(RUN) +case=powerup +dir=$(POWERUP_DIR) > $(POWERUP_DIR)/sim.log 2>&1
+	-timeout 600 $(RUN) +case=powerup +dir=$(POWERUP_DIR)-plant +plant > $(POWERUP_DIR)-plant/sim.log 2>&1
+	grep -q " end$$" $(POWERUP_DIR)-plant/tb_log.txt && grep -q " error power-up .* irq 1 " $(POWERUP_DIR)-plant/tb_log.txt \
+	    || { echo "powerup: the planted high irq was not seen"; exit 1; }
+	grep -q " end$$" $(POWERUP_DIR)/tb_log.txt || { echo "powerup: the run did not finish"; exit 1; }
+	! grep " error " $(POWERUP_DIR)/tb_log.txt
+	grep " powerup levels low " $(POWERUP_DIR)/tb_log.txt
 
 # ===========================================================================
 # Model self-checks

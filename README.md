@@ -34,14 +34,17 @@ The test command, which CI runs from `.ci/run` as `make -j 6 test`, is
 
     make test
 
-It lints the whole RTL, runs the model self-tests, the Python tests, the
+It lints the whole RTL, checks that the lint settings still report a
+planted register driven from two clocks, runs the model self-tests, the Python tests, the
 256 by 256 image-quality run, the pin check and its bad constraint files,
 the unit testbenches (transform, phase and framing units bit-exact against
 the model, link, SDRAM, the SDRAM device model's self-test, movers,
 control, reset-synchronizer upsets), the
 planted faults of `tests/mutations/table.tsv` (12 rows run, one listed
-as equivalent), all 17 cases of the
-top-level testbench bit-exact against the model, a drawn subset of the
+as equivalent), all 18 cases of the
+top-level testbench bit-exact against the model with a skew model at every
+gray crossing, the levels of spi_miso, irq and fault from time zero to the
+first ctrl reset under Icarus, a drawn subset of the
 engine upset campaign, synthesis of the whole engine at LOG2N 12, the logic
 of each unit against the requirements' table, the check of single
 registers after voters, the check that every copy module has three live
@@ -61,7 +64,7 @@ Runs outside CI, each rebuilding its results from committed files:
 | `make cdc`      | routed delay of every clock-domain pair against `flow/crossings.tsv`, after `make pnr` |
 | `make ooc-fft`  | the transform alone at 120 MHz on three seeds                       |
 | `make fault`    | the unit upset campaigns and the engine campaign: every triplicated bit flipped in the top-level testbench, single and double errors in every SECDED RAM |
-| `make coverage` | line coverage of `rtl/` under the 17 top-level cases, 90 % required |
+| `make coverage` | line coverage of `rtl/` under the 18 top-level cases, 90 % required |
 | `make fourstate` | normal and link-reset cases under Icarus, unknowns counted on every control pin after reset |
 | `make netlist-engine` | the synthesized engine at LOG2N 6 in the top-level testbench, normal case |
 | `python3 tb/netlist/run.py` | synthesized transform and SDRAM controller against their RTL |
@@ -388,8 +391,9 @@ its reason.
     10c71d9) check the top-level RTL with the normal case only, and
     `flow/crossings.tsv` has no pool, because its bounds are checked only
     against a routed log (`make cdc`, outside CI). A waiver widened in the
-    voter table or the lint waivers would pass every check of CI, so no
-    such fault is planted. Row 10 is equivalent on the netlist of 10c71d9
+    voter table would pass every check of CI, so no such fault is
+    planted. A widened lint waiver fails only if it hides the planted
+    two-clock registers of `make lint-selftest`. Row 10 is equivalent on the netlist of 10c71d9
     only. A constraint row is judged by the pin check alone. The synthesis
     row adds a synthesis at LOG2N 8 (about 280 s) to the mutants stage,
     and CI has not been timed since.
