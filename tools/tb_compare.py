@@ -23,6 +23,10 @@ BLOCKS = 3
 MARKER = (0x1ACF, 0xFC1D)
 MAX_MAYBE = 6
 
+# Cases whose frames file holds more blocks, or a block of another take
+CASE_BLOCKS = {"lost_block_reopen": 8}
+CASE_TAKES = {"take_change_waiting_line": {1: OTHER_TAKE}}
+
 
 class CheckError(Exception):
     pass
@@ -110,18 +114,20 @@ def prepare(args):
     table.write(os.path.join(args.dir, "take.hex"))
 
     frames = []
-    for k in range(BLOCKS):
+    takes = CASE_TAKES.get(args.case, {})
+    for k in range(CASE_BLOCKS.get(args.case, BLOCKS)):
         if args.case == "strong_target" and k == 0:
             data = strong_block(n, args.seed)
         else:
-            targets = [rawgen.Target(n * (0.3 + 0.2 * k), n * (0.4 + 0.1 * k)),
+            place = k % 3
+            targets = [rawgen.Target(n * (0.3 + 0.2 * place), n * (0.4 + 0.1 * place)),
                        rawgen.Target(n * 0.7, n * 0.25, 0.5)]
             data = rawgen.generate(g, targets, noise_rms=3.0, seed=args.seed + k).data
         raw_path = os.path.join(args.dir, "raw_b%d.bin" % k)
         data.tofile(raw_path)
         for r in range(n):
             samples = [(int(i) & 0xFF) << 8 | (int(q) & 0xFF) for i, q in data[r]]
-            frames.append(input_frame(TAKE, FIRST_BLOCK + k, r, samples))
+            frames.append(input_frame(takes.get(k, TAKE), FIRST_BLOCK + k, r, samples))
 
     zeros = [0] * n
     frames.append(input_frame(TAKE, FIRST_BLOCK, n, zeros))
@@ -175,7 +181,8 @@ class Log:
             self.expects.append({"block": int(fields[2]), "outcome": fields[3],
                                  "shift": int(fields[fields.index("shift") + 1]),
                                  "link_lost": int(fields[fields.index("link_lost") + 1]),
-                                 "crc_dropped": int(fields[fields.index("crc_dropped") + 1])})
+                                 "crc_dropped": int(fields[fields.index("crc_dropped") + 1]),
+                                 "take": int(fields[fields.index("take") + 1]) if "take" in fields else TAKE})
             if self.expects[-1]["outcome"] not in ("complete", "abandoned", "lost"):
                 raise ValueError
         elif kind == "expect" and fields[1] == "reg":
@@ -191,7 +198,7 @@ class Log:
         elif kind == "case":
             self.log2n = int(fields[fields.index("log2n") + 1])
         elif kind in ("reset", "released", "clock", "spi", "table", "id", "engine", "bit", "slot",
-                      "sink", "drift", "output", "stub"):
+                      "sink", "drift", "output", "stub", "probe"):
             self.events.append(fields)
         else:
             raise ValueError
@@ -221,7 +228,7 @@ def model_block(args, work, k, mask, expect):
                            "--take", os.path.join(args.case_dir, "take.hex"),
                            "--out-shift", str(expect["shift"]),
                            "--out", os.path.join(work, "image.bin"), "--info", info_path,
-                           "--mask", mask_path, "--take-number", str(TAKE),
+                           "--mask", mask_path, "--take-number", str(expect["take"]),
                            "--block-number", str(FIRST_BLOCK + k), "--frames", frames_path,
                            "--link-lost", str(expect["link_lost"]),
                            "--crc-dropped", str(expect["crc_dropped"])])
@@ -236,14 +243,14 @@ def model_block(args, work, k, mask, expect):
     return read_stream(frames_path), exponent
 
 
-def masks_of(log, n, k):
+def masks_of(log, n, k, block_take=TAKE):
     """Lines the testbench delivered, and the lines the engine may have
-    dropped after a reset, for block k of the case's take."""
+    dropped after a reset, for block k of its take."""
     block = FIRST_BLOCK + k
     good = sorted({line for take, b, line, tag in log.sent
-                   if take == TAKE and b == block and line < n and tag == "good"})
+                   if take == block_take and b == block and line < n and tag == "good"})
     maybe = sorted({line for take, b, line, tag in log.sent
-                    if take == TAKE and b == block and line < n and tag == "maybe"} - set(good))
+                    if take == block_take and b == block and line < n and tag == "maybe"} - set(good))
     if len(maybe) > MAX_MAYBE:
         raise CheckError("block %d has %d lines that may be dropped, at most %d" % (k, len(maybe), MAX_MAYBE))
     masks = []
@@ -298,7 +305,7 @@ def check_engine(args, log, received):
                 continue
 
             candidates = []
-            for mask in masks_of(log, n, k):
+            for mask in masks_of(log, n, k, expect["take"]):
                 frames, exponent = model_block(args, work, k, mask, expect)
                 if len(frames) != n:
                     raise CheckError("model gave %d frames for block %d" % (len(frames), k))
@@ -460,7 +467,7 @@ def fabricate(args, folder, blocks, mask_of=None, cut_after=None, flags=None):
         for r in sorted(present):
             lines.append("1.000 sent %d %d %d good" % (TAKE, FIRST_BLOCK + k, r))
         link_lost, crc_dropped = flags(k) if flags else (0, 0)
-        expect = {"shift": 2, "link_lost": link_lost, "crc_dropped": crc_dropped}
+        expect = {"shift": 2, "link_lost": link_lost, "crc_dropped": crc_dropped, "take": TAKE}
         lines.append("2.000 expect block %d %s shift 2 link_lost %d crc_dropped %d" %
                      (k, outcome, link_lost, crc_dropped))
         if outcome == "lost":
@@ -519,6 +526,7 @@ def selftest(args):
     cases.append(("abandoned prefix and a cut frame", [(0, "abandoned"), (1, "lost"), (2, "complete")],
                   {"cut_after": 7}, None, True))
     cases.append(("lost block that sent frames", [(0, "complete"), (1, "complete")], {}, "lost", False))
+    cases.append(("block expected of another take", [(0, "complete")], {}, "take", False))
     cases.append(("log without its end", [(0, "complete")], {}, "noend", False))
     cases.append(("unparsable log line", [(0, "complete")], {}, "garbage", False))
     cases.append(("register differs", [(0, "complete")], {}, "register", False))
@@ -536,6 +544,9 @@ def selftest(args):
             stub = False
             if change == "lost":
                 lines = [l.replace("expect block 0 complete", "expect block 0 lost") for l in lines]
+            elif change == "take":
+                lines = [l.replace("sent 7 ", "sent 8 ").replace("crc_dropped 0", "crc_dropped 0 take 8")
+                         for l in lines]
             elif change == "noend":
                 lines = lines[:-1]
             elif change == "garbage":

@@ -40,17 +40,18 @@ count against the 64 ms window. The models count every timing or protocol
 violation, and a case fails on any.
 
 A case runs in three steps. The scoreboard first writes the inputs of the
-case into its folder: three raw blocks, the take table and the input frames
-of every line of the three blocks. The simulation then plays the case and
-writes its log (tb_log.txt), the received output frames (out_frames.txt) and
+case into its folder: the raw blocks (three, or eight in lost_block_reopen),
+the take table and the input frames of every line of those blocks. The
+simulation then plays the case and writes its log (tb_log.txt), the received output frames (out_frames.txt) and
 the sink's list of frames (sink_log.txt). The scoreboard finally reads the
 log, runs the model for each block and compares.
 
 The input frames are taken from the model's own frame builder, and the
 scoreboard checks that its frames of block 0 equal those of
 ``csar_model frames input``. Block k carries take 7 and block number
-0x100 + k. The frames file ends with a frame whose line number is N and a
-frame of take 8, both with a good CRC.
+0x100 + k, except that block 1 of take_change_waiting_line carries take 8.
+The frames file ends with a frame whose line number is N and a frame of
+take 8, both with a good CRC.
 
 2 Models
 ========
@@ -216,9 +217,10 @@ about 25 on its 15 cores.
 ----------
 
 Blocks 1 and 2 and block 0 of every case but one hold two point targets from
-the raw-data generator with Gaussian noise of 3 LSB rms. In strong_target,
-block 0 holds noise of 2 LSB rms and one range line (r = N/4) of a chirp at
-full scale, ±127.
+the raw-data generator with Gaussian noise of 3 LSB rms. Blocks 3 to 7 of
+lost_block_reopen repeat the target positions of blocks 0 to 2 with noise
+of their own. In strong_target, block 0 holds noise of 2 LSB rms and one
+range line (r = N/4) of a chirp at full scale, ±127.
 
 4 Cases
 =======
@@ -330,6 +332,52 @@ frame. S is the output shift of the block.
        does not close it although no frame arrived for 16 line periods.
        Block 0 keeps its slot and is complete without line 32, with bits 2
        and 3. Block 1 complete. LINK_LOSSES = 1, LINES_MISSING = 1.
+   * - enable_clear_waiting_line
+     - Lines 0 to 40 of block 0. CONTROL is written with ENABLE clear 5 µs
+       after the last frame ends, and lines 41 to 43 follow 5 µs after the
+       write.
+     - Line 40 arrived while the engine was enabled, so it is written alone
+       in channel A when the slot times out. Lines 41 to 43 are dropped.
+       Block 0 closes by rule (c) and is complete with lines 0 to 40 and
+       bit 2. LAST_BLOCK = 0x80010100, BLOCKS_DONE = 1, FRAMES_RECEIVED =
+       44, DROPPED_FRAMES = 3, LINES_MISSING = 23.
+   * - take_change_waiting_line
+     - As enable_clear_waiting_line with TAKE_EXPECTED = 8 written in place
+       of CONTROL. Block 1 of take 8 follows line 43.
+     - Line 40 arrived with the expected take and is written alone. Lines
+       41 to 43 of take 7 are dropped. Block 0 closes at the first frame of
+       block 1 and is complete with lines 0 to 40 and bit 2. Block 1 is
+       complete with take 8 in its headers. LATE_SETTINGS is set,
+       LAST_BLOCK = 0x80000101, BLOCKS_DONE = 2, FRAMES_RECEIVED = 108,
+       DROPPED_FRAMES = 3, LINES_MISSING = 23.
+   * - lost_block_reopen
+     - LINE_PERIOD = 21,362. Blocks 0 to 3, then lines 0 to 29 of block 4
+       while every slot is owned. Lines 30 to 63 follow 1 µs after slot 0
+       shows FREE. Blocks 5 and 6 follow with their frames back to back,
+       and block 7 0.6 ms after block 6, when every slot is FREE.
+       BLOCKS_LOST is read right after the first frame of block 7.
+     - Blocks 0 to 3 complete. Block 4 opens at line 30 and is complete
+       with lines 30 to 63 and bit 2. Block 5 closes it and waits. Block
+       6 reports block 5 lost and waits, and the first frame of block 7
+       reports block 6 lost. Blocks 5 and 6 lost, block 7 complete.
+       BLOCKS_LOST = 2 at the first read and at the end, no BLOCK_LOST
+       interrupt, LAST_BLOCK = 0x80000107, BLOCKS_DONE = 6,
+       FRAMES_RECEIVED = 512, DROPPED_FRAMES = 158, LINES_MISSING = 30.
+       The case fails if a slot is FREE before line 30 of block 4, FREE
+       or in INGEST after block 6, or owned when block 7 starts.
+   * - reset_clock_stopped, reset_clock_stopped_low
+     - lin_clk stops inside line 20 of block 0, 20 ns after the beacon has
+       turned high (low), for 100 µs. 1.5 µs (3.5 µs) after the stop, when
+       the loss has been found, rst_n is held low for 200 ns (350 ns).
+       INT_STATUS, LINK_LOSSES and STATUS are read from 2 µs after the end
+       of the ctrl reset, while the clock is still stopped. After the
+       clock returns and link_in is released the host sets the engine up
+       again and sends block 1.
+     - The clock is missing when the monitor leaves reset, so link_in is
+       held in reset by the monitor without a LINK_LOSS event. INT_STATUS
+       = 0, LINK_LOSSES = 0 and LINK_CLOCK clear at those reads. Block 0
+       lost, block 1 complete. LINK_LOSSES = 0, INT_STATUS.LINK_LOSS clear,
+       BLOCKS_DONE = 1 and FRAMES_RECEIVED = 64 at the end.
 
 Every case also expects SEQUENCE_ERRORS = 0, because no case sends a
 message that its receiver does not expect, and the reports that a reset
@@ -354,24 +402,28 @@ log changed to 1, the scoreboard failed that case with "register 004E is
 
 tb_compare.py reads the case log, whose lines are listed below.
 
-======================================================  ==============================================
-Line                                                    Meaning
-======================================================  ==============================================
-sent TAKE BLOCK LINE TAG                                a frame sent, TAG good, maybe, lost, dropped,
-                                                        corrupt or cut
-expect block K OUTCOME shift S link_lost L crc_dropped  expected outcome of block K
-expect reg ADDRESS VALUE MASK                           expected register value under a mask
-reg ADDRESS VALUE                                       register read at the end
-sdram errors COUNT                                      violations counted by the four devices
-error TEXT                                              a wait of the testbench ran out
-end                                                     the case finished
-======================================================  ==============================================
+=============================================================  ==============================================
+Line                                                           Meaning
+=============================================================  ==============================================
+sent TAKE BLOCK LINE TAG                                       a frame sent, TAG good, maybe, lost, dropped,
+                                                               corrupt or cut
+expect block K OUTCOME shift S link_lost L crc_dropped take T  expected outcome of block K of take T
+expect reg ADDRESS VALUE MASK                                  expected register value under a mask
+reg ADDRESS VALUE                                              register read at the end
+sdram errors COUNT                                             violations counted by the four devices
+error TEXT                                                     a wait of the testbench ran out, a register
+                                                               read during the case differed, or a
+                                                               condition that the case relies on did not
+                                                               hold
+end                                                            the case finished
+=============================================================  ==============================================
 
-The lines of block k are those sent with the tag good. The lines tagged
+A take field missing from an expect block line reads as take 7. The lines
+of block k are those of its take sent with the tag good. The lines tagged
 maybe are each present or absent, and the scoreboard tries every subset, at
 most 64. For each candidate it writes the mask and runs ``csar_model block``
 with the take table, the output shift, the link-loss and CRC-drop flags,
-take 7 and block number 0x100 + k, which gives the output frames of the
+the take and block number 0x100 + k, which gives the output frames of the
 block.
 
 The received frames are taken in order. A complete block takes the next N
@@ -430,7 +482,14 @@ slot_state[s]                      state of slot s, coded as STATUS.SLOT
                                    (optional)
 load_table(path)                   take-table load without the SPI port
                                    (optional)
+beacon                             bit 3 of the free-running link_in counter,
+                                   which the clock monitor watches
+link_reset_request                 link_in reset request of the clock monitor
 =================================  ==============================================
+
+The netlist bench (TB_NETLIST) and the stub have neither beacon nor
+link_reset_request. A case that needs them fails on the netlist, and on the
+stub it logs the checks that it cannot make.
 
 DOMAIN is link_in, sdram, core, link_out or ctrl, each an instance of
 rst_domain. Forcing the three chains high is what an asynchronous request
@@ -478,10 +537,11 @@ the model itself and checks that the good ones pass and the bad ones fail.
 It covers two exact blocks, a partial block with its flags, an abandoned
 block with a cut frame, and the harness loop. It rejects a flipped sample
 bit, a missing and an extra frame, an exponent off by one with its CRC
-redone, frames of a lost block, a log without its end, an unparsable log
-line, a register that differs, a SEQUENCE_ERRORS value of 0 expected as 1,
-a SEQUENCE_ERRORS that was never read, a missing output file, SDRAM device
-errors and a lost loop frame.
+redone, frames of a lost block, a block expected of take 8 whose frames
+carry take 7, a log without its end, an unparsable log line, a register
+that differs, a SEQUENCE_ERRORS value of 0 expected as 1, a SEQUENCE_ERRORS
+that was never read, a missing output file, SDRAM device errors and a lost
+loop frame.
 
 8.3 Harness self-test
 ---------------------

@@ -653,7 +653,7 @@ def compile_bench(simulator, folder, netlist, wrapper, body, jobs):
     if simulator == "icarus":
         binary = folder / "tb_top.vvp"
         run(["iverilog", "-g2012", "-s", "tb_top", f"-Ptb_top.LOG2N={LOG2N}", f"-I{TOP_BENCH}",
-             f"-I{LIBRARY}", f"-I{ROOT / 'sim' / 'ecp5'}", "-DTB_HOOKS", "-o", binary,
+             f"-I{LIBRARY}", f"-I{ROOT / 'sim' / 'ecp5'}", "-DTB_HOOKS", "-DTB_NETLIST", "-o", binary,
              wrapper, netlist] + library + model_files({}) + links,
             folder / "compile.log", COMPILE_TIMEOUT)
         return ["vvp", "-n", binary]
@@ -667,7 +667,7 @@ def compile_bench(simulator, folder, netlist, wrapper, body, jobs):
     run(["verilator", "--binary", "--timing", "-j", str(jobs), "--output-split-cfuncs", "2000",
          "-MAKEFLAGS", "OPT_FAST=-O2 OPT_SLOW=-O0 OPT_GLOBAL=-O1", "-Wno-fatal", "-Wno-lint",
          "-Wno-style", "--timescale", "1ns/1ps", "--top-module", "tb_top", f"-GLOG2N={LOG2N}",
-         f"-I{TOP_BENCH}", f"-I{LIBRARY}", "-DTB_HOOKS", "-Mdir", folder / "obj", "-o", binary]
+         f"-I{TOP_BENCH}", f"-I{LIBRARY}", "-DTB_HOOKS", "-DTB_NETLIST", "-Mdir", folder / "obj", "-o", binary]
         + pads + [wrapper, netlist] + library + models + links,
         folder / "compile.log", COMPILE_TIMEOUT)
     duplicates = re.findall(r"MODDUP: (\S+?):\d+:\d+: Duplicate declaration of module: '(\w+)'",

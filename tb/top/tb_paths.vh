@@ -27,3 +27,15 @@
 `define TB_SLOT_STATE(s)        dut.slot_state[s]
 `define TB_TABLE_BACKDOOR(path) dut.load_table(path)
 `endif
+
+// Beacon of the clock monitor (bit 3 of the free-running link_in counter)
+// and the monitor's link_in reset request. The stub and the netlist have
+// neither, and a case that needs them fails without them.
+`ifdef TB_HOOKS
+`ifndef TB_STUB
+`ifndef TB_NETLIST
+`define TB_LINK_BEACON          dut.beacon
+`define TB_LINK_HOLD            dut.link_reset_request
+`endif
+`endif
+`endif

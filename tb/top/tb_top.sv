@@ -13,6 +13,7 @@ module tb_top;
     localparam N           = 1 << LOG2N;
     localparam IN_WORDS    = N + 8;
     localparam [15:0] TAKE = 16'h0007;
+    localparam [15:0] OTHER_TAKE = 16'h0008;
     localparam [15:0] FIRST_BLOCK = 16'h0100;
 
     // Register map
@@ -38,6 +39,7 @@ module tb_top;
     // timeout of a case stays near 2.7 ms
     localparam [31:0] SHORT_LINE_PERIOD = 32'd5130;
     localparam real   LINE_PERIOD_NS    = 5130.0 * 8.0;
+    localparam [31:0] DEFAULT_LINE_PERIOD = 32'd21362;
 
     // =======================================================================
     // Board oscillator and reset
@@ -172,10 +174,16 @@ module tb_top;
     // Outcome of block k from the specification: complete (every output
     // line, bit-exact), abandoned (a correct prefix of its lines, then at
     // most one frame without a good CRC) or lost (no line at all).
+    task automatic expect_block_of_take(input [15:0] take, input integer block, input string outcome,
+                                        input integer shift, input integer link_lost,
+                                        input integer crc_dropped);
+        note($sformatf("expect block %0d %s shift %0d link_lost %0d crc_dropped %0d take %0d",
+                       block, outcome, shift, link_lost, crc_dropped, take));
+    endtask
+
     task automatic expect_block(input integer block, input string outcome, input integer shift,
                                 input integer link_lost, input integer crc_dropped);
-        note($sformatf("expect block %0d %s shift %0d link_lost %0d crc_dropped %0d",
-                       block, outcome, shift, link_lost, crc_dropped));
+        expect_block_of_take(TAKE, block, outcome, shift, link_lost, crc_dropped);
     endtask
 
     task automatic expect_register(input [15:0] address, input [31:0] value, input [31:0] mask);
@@ -185,14 +193,22 @@ module tb_top;
     // =======================================================================
     // Input frames
     // =======================================================================
-    // The frames file holds blocks 0 to 2 of the case, line by line, then a
-    // frame with a line number of N and a frame of another take.
+    // The frames file holds the blocks of the case line by line, blocks 0
+    // to 2 or 0 to 7 in lost_block_reopen, then a frame with a line number
+    // of N and a frame of another take.
+    integer case_blocks = 3;
+
     function automatic integer frame_index(input integer block, input integer line);
         frame_index = block * N + line;
     endfunction
 
-    localparam EXTRA_BAD_LINE   = 3 * N;
-    localparam EXTRA_OTHER_TAKE = 3 * N + 1;
+    function automatic integer extra_bad_line();
+        extra_bad_line = case_blocks * N;
+    endfunction
+
+    function automatic integer extra_other_take();
+        extra_other_take = case_blocks * N + 1;
+    endfunction
 
     integer gap_words = 24;
 
@@ -261,6 +277,26 @@ module tb_top;
         end
     endtask
 
+    // The stub has no counters or probes, so there a failed check is only
+    // logged
+    task automatic case_error(input string text);
+`ifdef TB_STUB
+        note({"stub ", text});
+`else
+        note({"error ", text});
+`endif
+    endtask
+
+    // A read in the middle of a case, checked at once
+    task automatic check_register(input [15:0] address, input [31:0] expected, input [31:0] mask);
+        begin
+            host.read(address, value);
+            if ((value & mask) != (expected & mask))
+                case_error($sformatf("register %04X read %08X, expected %08X under %08X", address,
+                                     value, expected, mask));
+        end
+    endtask
+
     task automatic read_registers();
         integer address;
         begin
@@ -320,6 +356,46 @@ module tb_top;
         end
     endtask
 
+    task automatic board_reset(input real length_ns);
+        begin
+            note($sformatf("reset board %0.1f", length_ns));
+            rst_n = 1'b0;
+            #(length_ns);
+            rst_n = 1'b1;
+        end
+    endtask
+
+    // =======================================================================
+    // Digitizer clock stop
+    // =======================================================================
+    // The stop is requested 20 ns after the beacon has turned to the level
+    // asked for. The source stops at its next bit boundary and the link_in
+    // clock one cycle later, well inside the 80 ns that the beacon holds.
+    task automatic stop_clock_at_beacon(input level, input real stop_ns);
+        begin
+`ifdef TB_LINK_BEACON
+            if (level)
+                @(posedge `TB_LINK_BEACON);
+            else
+                @(negedge `TB_LINK_BEACON);
+            #(20.0);
+            fork
+                source.stop_clock(stop_ns);
+                begin
+                    wait (!source.running);
+                    #(100.0);
+                    note($sformatf("clock stopped with beacon %0d", `TB_LINK_BEACON));
+                    if (`TB_LINK_BEACON !== level)
+                        case_error($sformatf("beacon stopped at %b, not %0d", `TB_LINK_BEACON, level));
+                end
+            join
+`else
+            case_error("no probe of the clock monitor beacon");
+            source.stop_clock(stop_ns);
+`endif
+        end
+    endtask
+
     // Without a probe of the sequencer the state comes from STATUS reads,
     // one every 26 us, so a short pass can be missed and fails the case.
     task automatic wait_slot_state(input integer slot, input integer state, input real limit_ns);
@@ -342,6 +418,43 @@ module tb_top;
                 note($sformatf("error slot %0d never seen in state %0d", slot, state));
             else
                 note($sformatf("slot %0d state %0d", slot, state));
+        end
+    endtask
+
+    // Number of slots in the given state, from the probe only, because a
+    // STATUS read takes 26 us and would move the stimulus
+    function automatic integer slots_in_state(input integer state);
+        integer slot;
+        begin
+            slots_in_state = 0;
+`ifdef TB_SLOT_STATE
+            for (slot = 0; slot < 4; slot = slot + 1)
+                if (`TB_SLOT_STATE(slot) == state)
+                    slots_in_state = slots_in_state + 1;
+`else
+            slots_in_state = -1;
+`endif
+        end
+    endfunction
+
+    task automatic log_slot_changes();
+        integer   slot;
+        reg [2:0] seen [0:3];
+        begin
+`ifdef TB_SLOT_STATE
+            for (slot = 0; slot < 4; slot = slot + 1)
+                seen[slot] = 3'd7;
+            forever begin
+                for (slot = 0; slot < 4; slot = slot + 1)
+                    if (`TB_SLOT_STATE(slot) != seen[slot]) begin
+                        seen[slot] = `TB_SLOT_STATE(slot);
+                        note($sformatf("slot %0d state %0d", slot, seen[slot]));
+                    end
+                #(100.0);
+            end
+`else
+            case_error("no probe of the slot states");
+`endif
         end
     endtask
 
@@ -408,9 +521,12 @@ module tb_top;
         sink.log_file   = $fopen({dir, "/sink_log.txt"}, "w");
         source.log_file = log_file;
         host.log_file   = log_file;
+        if (case_name == "lost_block_reopen")
+            case_blocks = 8;
         source.load_words({dir, "/frames.txt"});
-        if (source.frames_loaded != 3 * N + 2)
-            $fatal(1, "tb_top: frames.txt holds %0d frames, expected %0d", source.frames_loaded, 3 * N + 2);
+        if (source.frames_loaded != case_blocks * N + 2)
+            $fatal(1, "tb_top: frames.txt holds %0d frames, expected %0d", source.frames_loaded,
+                   case_blocks * N + 2);
         note($sformatf("case %s log2n %0d seed %0d", case_name, LOG2N, seed));
 
         if (case_name == "clock_drift") begin
@@ -465,8 +581,8 @@ module tb_top;
                             send_tagged(0, 5, "dropped");
                         if (line == 10) begin
                             source.frame_tag = "dropped";
-                            source.send_frame(EXTRA_BAD_LINE, -1, 0);
-                            source.send_frame(EXTRA_OTHER_TAKE, -1, 0);
+                            source.send_frame(extra_bad_line(), -1, 0);
+                            source.send_frame(extra_other_take(), -1, 0);
                             source.frame_tag = "good";
                         end
                         source.idle_bits($urandom % 800);
@@ -709,6 +825,174 @@ module tb_top;
                 expect_register(LINK_LOSSES, 1, 32'hFFFFFFFF);
                 expect_register(LINES_MISSING, 1, 32'hFFFFFFFF);
                 wait_block_done(1, 3.0e6);
+
+            // ENABLE cleared 5 us after line 40, whose partner line 41 comes
+            // only after the snapshot has reached ingest. Line 40 arrived
+            // while the engine was enabled and is written alone.
+            end else if (case_name == "enable_clear_waiting_line") begin
+                send_lines(0, 0, 40);
+                #(5000.0 - 10.0 * gap_words);
+                host.write(CONTROL, 32'd0);
+                #(5000.0);
+                source.frame_tag = "dropped";
+                send_lines(0, 41, 43);
+                source.frame_tag = "good";
+                expect_block(0, "complete", 2, 0, 0);
+                expect_register(LAST_BLOCK, 32'h8001_0100, 32'hFFFFFFFF);
+                expect_register(BLOCKS_DONE, 1, 32'hFFFFFFFF);
+                expect_register(FRAMES_RECEIVED, 44, 32'hFFFFFFFF);
+                expect_register(DROPPED_FRAMES, 3, 32'hFFFFFFFF);
+                expect_register(LINES_MISSING, N - 41, 32'hFFFFFFFF);
+                wait_block_done(0, (N + 20) * LINE_PERIOD_NS + 1.0e6);
+
+            // TAKE_EXPECTED changed to 8 at the same point. Lines 41 to 43 of
+            // take 7 are dropped, and block 1 of take 8 closes block 0.
+            end else if (case_name == "take_change_waiting_line") begin
+                send_lines(0, 0, 40);
+                #(5000.0 - 10.0 * gap_words);
+                host.write(TAKE_EXPECTED, {16'd0, OTHER_TAKE});
+                #(5000.0);
+                source.frame_tag = "dropped";
+                send_lines(0, 41, 43);
+                source.frame_tag = "good";
+                send_block(1);
+                expect_block(0, "complete", 2, 0, 0);
+                expect_block_of_take(OTHER_TAKE, 1, "complete", 2, 0, 0);
+                expect_register(STATUS, 32'h8, 32'h8);
+                expect_register(LAST_BLOCK, 32'h8000_0101, 32'hFFFFFFFF);
+                expect_register(BLOCKS_DONE, 2, 32'hFFFFFFFF);
+                expect_register(FRAMES_RECEIVED, N + 44, 32'hFFFFFFFF);
+                expect_register(DROPPED_FRAMES, 3, 32'hFFFFFFFF);
+                expect_register(LINES_MISSING, N - 41, 32'hFFFFFFFF);
+                wait_block_done(1, 2.0e6);
+
+            // Eight blocks at the default line period, so that a waiting
+            // block is not given up for 17 ticks (2.9 ms). Blocks 0 to 3
+            // take the four slots. Lines 0 to 29 of block 4 find no slot,
+            // and line 30 follows once slot 0 is free. The first frame of
+            // block 5 closes that slot and finds none, so block 5 waits.
+            // The first frame of block 6 is refused and reports block 5
+            // lost. Block 7 comes 0.6 ms after block 6, with every slot
+            // free and well inside the 17 ticks, and its first frame
+            // reports block 6 lost. Blocks 5 and 6 are sent back to back, so
+            // the last frame of block 6 ends about 16 us before slot 1
+            // frees.
+            end else if (case_name == "lost_block_reopen") begin
+                fork
+                    log_slot_changes();
+                join_none
+                host.write(LINE_PERIOD, DEFAULT_LINE_PERIOD);
+                send_block(0);
+                send_block(1);
+                send_block(2);
+                send_block(3);
+
+                source.frame_tag = "dropped";
+                send_lines(4, 0, 29);
+                source.frame_tag = "good";
+                if (slots_in_state(0) != 0)
+                    case_error("a slot was free before line 30 of block 4");
+                wait_slot_state(0, 0, 1.0e6);
+                #(1000.0);
+                send_lines(4, 30, N - 1);
+
+                gap_words = 0;
+                source.frame_tag = "dropped";
+                send_block(5);
+                send_block(6);
+                source.frame_tag = "good";
+                gap_words = 24;
+                if (slots_in_state(0) != 0 || slots_in_state(1) != 0)
+                    case_error("a slot was free or in ingest while block 5 or 6 was sent");
+
+                #(0.6e6);
+                if (slots_in_state(0) != 4)
+                    case_error("a slot was still owned when block 7 started");
+                send_line(7, 0);
+                #(1000.0);
+                fork
+                    send_lines(7, 1, N - 1);
+                    check_register(BLOCKS_LOST, 2, 32'hFFFFFFFF);
+                join
+
+                expect_block(0, "complete", 2, 0, 0);
+                expect_block(1, "complete", 2, 0, 0);
+                expect_block(2, "complete", 2, 0, 0);
+                expect_block(3, "complete", 2, 0, 0);
+                expect_block(4, "complete", 2, 0, 0);
+                expect_block(5, "lost", 2, 0, 0);
+                expect_block(6, "lost", 2, 0, 0);
+                expect_block(7, "complete", 2, 0, 0);
+                expect_register(LAST_BLOCK, 32'h8000_0107, 32'hFFFFFFFF);
+                expect_register(INT_STATUS, 32'h04, 32'h06);
+                expect_register(BLOCKS_DONE, 6, 32'hFFFFFFFF);
+                expect_register(BLOCKS_LOST, 2, 32'hFFFFFFFF);
+                expect_register(FRAMES_RECEIVED, 8 * N, 32'hFFFFFFFF);
+                expect_register(DROPPED_FRAMES, 30 + 2 * N, 32'hFFFFFFFF);
+                expect_register(LINES_MISSING, 30, 32'hFFFFFFFF);
+                wait_block_done(7, 2.0e6);
+
+            // The digitizer clock stops inside line 20 of block 0 with the
+            // beacon high, or low in the second case. The monitor finds the
+            // loss, and 1.5 us (3.5 us) after the stop rst_n is held low for
+            // 200 ns (350 ns) with the clock still stopped. The clock is
+            // missing when the monitor leaves reset, so link_in is held
+            // without a LINK_LOSS event. The clock returns 100 us after the
+            // stop, and block 1 follows the new set-up.
+            end else if (case_name == "reset_clock_stopped" || case_name == "reset_clock_stopped_low") begin : clock_stopped
+                reg  level;
+                real delay, length;
+                level  = case_name == "reset_clock_stopped";
+                delay  = level ? 1500.0 : 3500.0;
+                length = level ? 200.0 : 350.0;
+                send_lines(0, 0, 19);
+                fork
+                    begin
+                        source.frame_tag = "lost";
+                        send_line(0, 20);
+                        source.frame_tag = "good";
+                    end
+                    begin
+                        #(200.0);
+                        stop_clock_at_beacon(level, 100000.0);
+                    end
+                    begin
+                        #(200.0);
+                        wait (!source.running);
+                        #(delay);
+`ifdef TB_LINK_HOLD
+                        if (`TB_LINK_HOLD !== 1'b1)
+                            case_error("the clock loss was not found before the board reset");
+`endif
+                        board_reset(length);
+                        wait_released("ctrl");
+                        #(2000.0);
+                        check_register(INT_STATUS, 0, 32'hFFFFFFFF);
+                        check_register(LINK_LOSSES, 0, 32'hFFFFFFFF);
+                        check_register(STATUS, 0, 32'h4);
+`ifdef TB_LINK_HOLD
+                        note($sformatf("probe link_in request %b reset %b", `TB_LINK_HOLD,
+                                       `TB_RESET_LINK_IN.rst));
+                        if (`TB_LINK_HOLD !== 1'b1 || `TB_RESET_LINK_IN.rst !== 1'b1)
+                            case_error("link_in is not held in reset after the board reset");
+`else
+                        case_error("no probe of the link_in reset request");
+`endif
+                        if (source.running)
+                            case_error("the clock returned before the checks ended");
+                    end
+                join
+                wait_released("link_in");
+                start_engine(2);
+                note("engine started");
+                send_block(1);
+                expect_block(0, "lost", 2, 0, 0);
+                expect_block(1, "complete", 2, 0, 0);
+                expect_register(INT_STATUS, 0, 32'h08);
+                expect_register(LINK_LOSSES, 0, 32'hFFFFFFFF);
+                expect_register(BLOCKS_DONE, 1, 32'hFFFFFFFF);
+                expect_register(FRAMES_RECEIVED, N, 32'hFFFFFFFF);
+                wait_block_done(1, 2.0e6);
 
             end else
                 $fatal(1, "tb_top: no case %s", case_name);
