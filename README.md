@@ -40,8 +40,9 @@ the unit testbenches (transform, phase and framing units bit-exact against
 the model, link, SDRAM, the SDRAM device model's self-test, movers,
 control, reset-synchronizer upsets), the
 planted faults of `tests/mutations/table.tsv` (12 rows run, one listed
-as equivalent), all 17 cases of the
-top-level testbench bit-exact against the model, a drawn subset of the
+as equivalent), all 22 cases of the
+top-level testbench bit-exact against the model (four of them fail on the
+present RTL, known issue 21), a drawn subset of the
 engine upset campaign, synthesis of the whole engine at LOG2N 12, the logic
 of each unit against the requirements' table, the check of single
 registers after voters, the check that every copy module has three live
@@ -61,7 +62,7 @@ Runs outside CI, each rebuilding its results from committed files:
 | `make cdc`      | routed delay of every clock-domain pair against `flow/crossings.tsv`, after `make pnr` |
 | `make ooc-fft`  | the transform alone at 120 MHz on three seeds                       |
 | `make fault`    | the unit upset campaigns and the engine campaign: every triplicated bit flipped in the top-level testbench, single and double errors in every SECDED RAM |
-| `make coverage` | line coverage of `rtl/` under the 17 top-level cases, 90 % required |
+| `make coverage` | line coverage of `rtl/` under the top-level cases, 90 % required; it fails while a case fails |
 | `make fourstate` | normal and link-reset cases under Icarus, unknowns counted on every control pin after reset |
 | `make netlist-engine` | the synthesized engine at LOG2N 6 in the top-level testbench, normal case |
 | `python3 tb/netlist/run.py` | synthesized transform and SDRAM controller against their RTL |
@@ -169,7 +170,7 @@ from the run records in `runs/`.
 | ISLR within 0.2 dB of the float reference    | worst difference 0.01 dB                      | 12a2e5f | met   |
 | Resolution within 3 %                        | worst difference 0.04 %                       | 12a2e5f | met   |
 | Seed expansion phase error (0.01 rad)        | 2.2e-5 rad                                    | 12a2e5f | met   |
-| RTL bit-exact with the model, short blocks   | 17 of 17 top-level cases exact at LOG2N 6 (`make tb-top`, and CI) | ce99dd7 | met   |
+| RTL bit-exact with the model, short blocks   | 17 of 17 top-level cases exact at LOG2N 6 (`make tb-top`, and CI); with the five cases of dea12b2, 18 of 22 pass | ce99dd7, dea12b2 | missed, known issue 21 |
 | Every triplicated bit of the engine flipped in the top-level testbench | 13,002 copy bits in 96 one-copy batches, all masked, 82 not removed before the case ended (`make fault`); with the vote held in every copy all 12,612 bits of c0bde76 removed within 76 ns, at 4,365 LUTs (runs/fault_engine.md) | 12a2e5f, c0bde76 | masked; removal missed |
 | Unit upset campaigns                         | 19 of 19 campaigns pass, 9,258 copy bits masked, 1,034 SECDED errors as required | 12a2e5f | met for the units tested |
 | SECDED single errors corrected, doubles flagged | engine: 319 singles bit-exact, 10 of 16 doubles flagged and 6 never read | 12a2e5f | met where read |
@@ -420,9 +421,28 @@ its reason.
     transaction can end at 2.5 MHz.
 20. **Smaller gaps in the checks.** The full-length testbench and its
     report read the counters 0x40 to 0x4D only, so SEQUENCE_ERRORS is
-    checked in the 17 top-level cases but not in `make full`. The copy
+    checked in every top-level case but not in `make full`. The copy
     placement check groups the board reset filters by domain (six groups
     of three), as on the routed runs of runs/pnr_tenth.md. The copy
     name pattern of the upset campaigns (`TMR_COPIES`) still matches only
     copies 0 to 2, so the board reset filters 3 to 18 are left out of the
     engine campaign.
+21. **Four top-level cases fail on the present RTL** (dea12b2). They
+    test rules of the specification that the RTL breaks.
+    - enable_clear_waiting_line and take_change_waiting_line: an even line
+      that waits in the input staging for its partner when a settings
+      snapshot with ENABLE clear, or with another TAKE_EXPECTED, reaches
+      ingest is dropped, although it arrived valid. Ingest judges the head
+      frame against the settings at the placement decision. Block 0 then
+      differs in 2,469 words, and DROPPED_FRAMES and LINES_MISSING read 4
+      and 24 against 3 and 23.
+    - lost_block_reopen: a waiting block is not reported lost when a frame
+      of another block opens a free slot, so BLOCKS_LOST reads 1 after the
+      first frame of block 7 and at the end, against 2.
+    - reset_clock_stopped: rst_n while the digitizer clock is stopped with
+      the beacon high gives the clock monitor a false beacon edge, because
+      its synchronizers and last value are cleared to 0 while the beacon
+      keeps its level. INT_STATUS reads 0x08 and LINK_LOSSES 1 after the
+      reset, against 0. With the beacon stopped low the case passes.
+
+    `make coverage`, which scores every case, fails for the same reason.
