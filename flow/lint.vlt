@@ -8,5 +8,6 @@
 lint_off -file "sim/ecp5/*"
 lint_off -file "*/sim/ecp5/*"
 
-// The DDR models drive one register from both clock edges
-lint_off -rule MULTIDRIVEN -file "*" -match "*ddr*"
+// The DDR models drive one register from both clock edges. A lint_off
+// without a rule leaves MULTIDRIVEN on, so it is named here.
+lint_off -rule MULTIDRIVEN -file "*sim/ecp5/?DDRX*"

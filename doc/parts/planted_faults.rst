@@ -190,8 +190,8 @@ Row  File                   Line                                                
 11   postvoter_waivers.tsv  ``^movers\.drain\.read_buffer\.``                   waiver-retarget     11    post-voter check: 1 failing register,
                             ``(core_side\.rst|storage\.write_enable)$``                                   movers.drain.read_buffer.storage.
                                                                                                           write_enable
-12   lint.vlt               ``lint_off -rule MULTIDRIVEN -file "*" -match``     vlt-rule            16    lint: 9 MULTIDRIVEN warnings from the
-                            ``"*ddr*"``                                                                   DDR models in link_phy and transmitter
+12   lint.vlt               ``lint_off -rule MULTIDRIVEN -file``                vlt-rule            16    lint: 9 MULTIDRIVEN warnings from the
+                            ``"*sim/ecp5/?DDRX*"``                                                        DDR models in link_phy and transmitter
 13   postvoter_waivers.tsv  ``^movers\.ingest\.(half_[ab]|arrived)$``           waiver-retarget     11    post-voter check: 3 failing registers,
                                                                                                           movers.ingest.half_a and half_b
 ===  =====================  ==================================================  ==================  ====  =========================================
@@ -201,6 +201,9 @@ spent 277 s in synthesis, and its copy check then failed in 1 s. The stage
 took 291 s of wall clock (958 s of processor time). It ran without -j, so
 the voter-table rows started after the others, and the synth stage's
 netlist was already built.
+
+Row 12 was run again alone on its present line, which names the DDR
+models by file, and was caught in about 20 s by the same nine warnings.
 
 5.1 Equivalent row
 ------------------
