@@ -550,6 +550,16 @@ module ctl_regfile_copy #(
     end
 
     // Outputs registered beside the state, voted by the consumer
+    // The state starts at its reset value too, because synthesis merges
+    // fault_out and clock_loss_timeout_out into the state's own fields only
+    // when their initial values agree.
+    initial begin
+        irq_out                = 1'b0;
+        fault_out              = 1'b0;
+        clock_loss_timeout_out = 8'd16;
+        state                  = RESET_STATE;
+    end
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             irq_out                <= 1'b0;

@@ -131,6 +131,9 @@ module ctl_spi #(
             miso_next = shift_out_phase & shift[31];
     end
 
+    // Reset level from configuration, spi_miso low
+    initial state = {STATE_WIDTH{1'b0}};
+
     always @(posedge clk or posedge rst) begin
         if (rst)
             state <= {STATE_WIDTH{1'b0}};

@@ -19,6 +19,11 @@ module lout_phy (
     reg [15:0] word_held;
     reg        frame_held;
 
+    initial begin
+        word_held  = 16'd0;
+        frame_held = 1'b0;
+    end
+
     always @(posedge sclk or posedge rst) begin
         if (rst) begin
             word_held  <= 16'd0;

@@ -29,6 +29,14 @@ module top_lout_start (
         .rst  (rst)
     );
 
+    // Reset levels from configuration, so that the edge clock runs
+    initial begin
+        step          = 5'd0;
+        eclk_stop     = 1'b0;
+        divider_reset = 1'b0;
+        starting      = 1'b1;
+    end
+
     always @(posedge clk or posedge rst)
         if (rst) begin
             step          <= 5'd0;
