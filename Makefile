@@ -197,25 +197,40 @@ TMR_MODULES := ctl_spi ctl_regfile_copy ctl_sequencer_copy ctl_scrub_copy mem_in
                mem_pass_copy mem_drain_copy sdram_copy phase_hold_copy fft_tmr_reg core_advance_copy
 
 # Units alone, each clock a third faster than its own
-OOC_UNITS := fft
+OOC_UNITS := fft movers write_buffer
 
 OOC_fft_TOP    := fft_unit
 OOC_fft_PARAMS := LOG2N 12 TWIDDLE_DIR $(abspath $(BUILD))/tables
 OOC_fft_CLOCKS := clk:120
+
+OOC_movers_TOP    := movers_ooc
+OOC_movers_FILES  := flow/movers_ooc.v
+OOC_movers_PARAMS := LOG2N 12
+OOC_movers_CLOCKS := clk:166 core_clk:120
+
+OOC_write_buffer_TOP    := mem_write_buffer
+OOC_write_buffer_PARAMS := LOG2N 12
+OOC_write_buffer_CLOCKS := clk:166 core_clk:120
 
 ooc: $(foreach unit,$(OOC_UNITS),ooc-$(unit))
 
 ooc-%: tables
 	mkdir -p $(BUILD)/ooc/$*
 	OOC_TOP=$(OOC_$*_TOP) OOC_OUT=$(BUILD)/ooc/$* OOC_PARAMS='$(OOC_$*_PARAMS)' \
-	    RTL_FILES="$(RTL_FILES)" yosys -q -l $(BUILD)/ooc/$*/yosys.log -c flow/ooc_synth.tcl
+	    RTL_FILES="$(RTL_FILES) $(OOC_$*_FILES)" yosys -q -l $(BUILD)/ooc/$*/yosys.log -c flow/ooc_synth.tcl
 	for seed in 1 2 3; do \
 	    OOC_CLOCKS="$(OOC_$*_CLOCKS)" nextpnr-ecp5 $(DEVICE_FLAGS) --out-of-context \
 	        --placer static --seed $$seed --json $(BUILD)/ooc/$*/unit.json \
 	        --pre-pack flow/ooc_clocks.py --report $(BUILD)/ooc/$*/report$$seed.json \
 	        -l $(BUILD)/ooc/$*/nextpnr$$seed.log > /dev/null 2>&1 & \
 	done; wait
-	grep -h "Max frequency" $(BUILD)/ooc/$*/nextpnr[123].log
+	@fail=0; for seed in 1 2 3; do \
+	    for clock in $(foreach item,$(OOC_$*_CLOCKS),$(firstword $(subst :, ,$(item)))); do \
+	        line=$$(grep "Max frequency for clock *'$$clock'" $(BUILD)/ooc/$*/nextpnr$$seed.log | tail -1); \
+	        echo "seed $$seed: $${line:-no figure for $$clock}"; \
+	        echo "$$line" | grep -q PASS || fail=1; \
+	    done; \
+	done; exit $$fail
 
 tables:
 	mkdir -p $(BUILD)/tables
