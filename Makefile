@@ -222,6 +222,7 @@ ooc-%: tables
 	    OOC_CLOCKS="$(OOC_$*_CLOCKS)" nextpnr-ecp5 $(DEVICE_FLAGS) --out-of-context \
 	        --placer static --seed $$seed --json $(BUILD)/ooc/$*/unit.json \
 	        --pre-pack flow/ooc_clocks.py --report $(BUILD)/ooc/$*/report$$seed.json \
+	        --detailed-timing-report --write $(BUILD)/ooc/$*/routed$$seed.json \
 	        -l $(BUILD)/ooc/$*/nextpnr$$seed.log > /dev/null 2>&1 & \
 	done; wait
 	@fail=0; for seed in 1 2 3; do \
