@@ -1131,8 +1131,12 @@ class ClockTree:
         # its hold report is matched only so.
         if self.is_global(net):
             return 0.0
+        # Out of context a clock comes from a port of the unit, and nextpnr
+        # leaves it unrouted and ideal
+        text = self.netlist.routing.get(net)
+        if text is not None and not text.strip() and net not in self.netlist.driver:
+            return 0.0
         if net not in self.trees:
-            text = self.netlist.routing.get(net)
             if not text:
                 raise TimingError("clock net %s has no ROUTING attribute" % net)
             self.trees[net] = self.routing.tree(net, text)[0]

@@ -107,6 +107,24 @@ def test_route_delay_matches_nextpnr():
         assert routed and abs(delays[wire] - expected) < 0.0005, (wire, delays[wire])
 
 
+def test_unrouted_port_clock_is_ideal():
+    class Unit:
+        cells = {"count": {"type": "TRELLIS_FF", "ports": {"CLK": "clk"}}}
+        routing = {"clk": " "}
+        driver = {}
+    routing = timing_paths.Routing.__new__(timing_paths.Routing)
+    assert timing_paths.ClockTree(Unit, routing).arrival("count", "CLK") == 0.0
+
+    # A clock driven inside the design must be routed
+    Unit.driver = {"clk": ("divider", "Q")}
+    try:
+        timing_paths.ClockTree(Unit, routing).arrival("count", "CLK")
+    except timing_paths.TimingError as error:
+        assert "ROUTING of net clk does not parse" in str(error), error
+    else:
+        raise AssertionError("an unrouted internal clock was accepted")
+
+
 def test_failing_paths_and_unit_pairs():
     status, text = run()
     assert status == 0, text
