@@ -217,9 +217,14 @@ module mem_write_buffer #(
     // their outputs. The sdram side reads at 125 MHz straight from them.
     // Each RAM reads from its own copy of the fetch pointer, because one
     // register cannot reach eighteen RAMs spread over the die in a cycle.
+    // A copy loads the pointer's successor, kept in a register, on each fetch
+    // and clears with the pointer, so no logic lies after the long routes
+    // but the fetch and the hold vote. An upset copy misreads at most one
+    // word, since the next fetch reloads it.
     localparam SLICES = 9;
 
-    wire [PW-1:0] fetched_next;
+    reg  [LOG2N-1:0] fetched_after;
+    wire             address_clear;
 
     wire [4*SLICES-1:0] stored_wide = {{(4*SLICES-33){1'b0}}, stored};
     wire [4*SLICES-1:0] read_a;
@@ -231,15 +236,19 @@ module mem_write_buffer #(
             wire [LOG2N-1:0] address_0, address_1;
 
             mem_address_copy #(.WIDTH(LOG2N)) fetch_address_0 (
-                .clk (clk),
-                .d   (fetched_next[LOG2N-1:0]),
-                .q   (address_0)
+                .clk   (clk),
+                .clear (address_clear),
+                .load  (fetch),
+                .d     (fetched_after),
+                .q     (address_0)
             );
 
             mem_address_copy #(.WIDTH(LOG2N)) fetch_address_1 (
-                .clk (clk),
-                .d   (fetched_next[LOG2N-1:0]),
-                .q   (address_1)
+                .clk   (clk),
+                .clear (address_clear),
+                .load  (fetch),
+                .d     (fetched_after),
+                .q     (address_1)
             );
 
             cdc_ram #(
@@ -345,13 +354,18 @@ module mem_write_buffer #(
         end
     endgenerate
 
-    // The fetch and the pointers take separate votes
+    // The pointers, the fetch and the address copies take separate votes
     wire holding    = hold_voted[0];
     wire fetch_hold = hold_voted[1];
 
-    assign fetch = !fetch_hold && available && pending < 4'd8;
+    // Both successors are formed before the fetch is known, which then
+    // only selects, because the fetch reaches every RAM and copy late
+    wire [LOG2N-1:0] fetched_one = fetched[LOG2N-1:0] + 1'b1;
+    wire [LOG2N-1:0] fetched_two = fetched[LOG2N-1:0] + {{(LOG2N-2){1'b0}}, 2'd2};
 
-    assign fetched_next = holding ? {PW{1'b0}} : fetched + {{(PW-1){1'b0}}, fetch};
+    assign address_clear = hold_voted[2];
+
+    assign fetch = !fetch_hold && available && pending < 4'd8;
 
     // The block RAM words are registered once more before the parity check
     always @(posedge clk) begin
@@ -365,17 +379,20 @@ module mem_write_buffer #(
 
     always @(posedge clk or posedge pointer_rst) begin
         if (pointer_rst) begin
-            filled_seen  <= {PW{1'b0}};
-            fetched      <= {PW{1'b0}};
-            fetched_gray <= {PW{1'b0}};
+            filled_seen   <= {PW{1'b0}};
+            fetched       <= {PW{1'b0}};
+            fetched_after <= {{(LOG2N-1){1'b0}}, 1'b1};
+            fetched_gray  <= {PW{1'b0}};
         end else if (holding) begin
-            filled_seen  <= {PW{1'b0}};
-            fetched      <= {PW{1'b0}};
-            fetched_gray <= {PW{1'b0}};
+            filled_seen   <= {PW{1'b0}};
+            fetched       <= {PW{1'b0}};
+            fetched_after <= {{(LOG2N-1){1'b0}}, 1'b1};
+            fetched_gray  <= {PW{1'b0}};
         end else begin
-            filled_seen  <= filled_sync;
-            fetched_gray <= fetched ^ (fetched >> 1);
-            fetched      <= fetched_next;
+            filled_seen   <= filled_sync;
+            fetched_gray  <= fetched ^ (fetched >> 1);
+            fetched       <= fetched + {{(PW-1){1'b0}}, fetch};
+            fetched_after <= fetch ? fetched_two : fetched_one;
         end
     end
 
@@ -425,7 +442,7 @@ module mem_write_buffer #(
     assign out_parity_error = head_entry[64];
 
     // verilator lint_off UNUSED
-    wire unused = &{1'b0, core_peer_reset, peer_reset, hold_voted[2], read_a[4*SLICES-1:33],
+    wire unused = &{1'b0, core_peer_reset, peer_reset, read_a[4*SLICES-1:33],
                     read_b[4*SLICES-1:33]};
     // verilator lint_on UNUSED
 
