@@ -24,7 +24,12 @@ module ctl_msg_fifo #(
     output wire                    read_parity_error,
     input  wire                    read_take,
     output wire                    read_held,
-    output wire                    read_peer_reset
+    output wire                    read_peer_reset,
+
+    // Head word in three copies, for a reader that is triplicated itself
+    output wire [2:0]              head_valid,
+    output wire [2:0]              head_parity_error,
+    output wire [95:0]             head_data
 );
 
     // =======================================================================
@@ -185,6 +190,10 @@ module ctl_msg_fifo #(
     );
 
     // Head word: {held, valid, parity error} in three copies
+    // Each copy's flags also leave unvoted, with a word register of their
+    // own, so that a triplicated reader decodes each copy in its own copy of
+    // the rules with no vote in front. An upset then reaches one reader copy
+    // for a cycle, where the reader's vote masks it.
     wire [2:0] head_flag_q     [0:2];
     wire [2:0] head_flag_voted [0:2];
 
@@ -208,6 +217,22 @@ module ctl_msg_fifo #(
                 .peer_c (head_flag_q[(k + 2) % 3]),
                 .voted  (head_flag_voted[k])
             );
+
+            // An empty head clears its word, so that an upset word rejoins
+            // its peers once the head has been taken
+            reg [31:0] word;
+
+            always @(posedge read_clk or posedge read_reset_copy[k])
+                if (read_reset_copy[k])
+                    word <= 32'd0;
+                else if (fetch_valid[k])
+                    word <= fetch_data[31:0];
+                else if (!head_flag_voted[k][1])
+                    word <= 32'd0;
+
+            assign head_valid[k]         = head_flag_q[k][1];
+            assign head_parity_error[k]  = head_flag_q[k][0];
+            assign head_data[32*k +: 32] = word;
         end
     endgenerate
 

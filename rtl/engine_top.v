@@ -343,6 +343,7 @@ module engine_top #(
     // =======================================================================
     // Message crossings
     // =======================================================================
+    /* verilator lint_off PINCONNECTEMPTY */
     // ctrl to core
     wire        to_core_valid;
     wire [31:0] to_core_data;
@@ -375,7 +376,10 @@ module engine_top #(
         .read_parity_error (from_ctrl_parity_error),
         .read_take         (from_ctrl_take),
         .read_held         (from_ctrl_held),
-        .read_peer_reset   (from_ctrl_peer_reset)
+        .read_peer_reset   (from_ctrl_peer_reset),
+        .head_valid        (),
+        .head_parity_error (),
+        .head_data         ()
     );
 
     // core to ctrl
@@ -406,7 +410,10 @@ module engine_top #(
         .read_parity_error (status_parity_error),
         .read_take         (status_take),
         .read_held         (status_held),
-        .read_peer_reset   (status_peer_reset)
+        .read_peer_reset   (status_peer_reset),
+        .head_valid        (),
+        .head_parity_error (),
+        .head_data         ()
     );
 
     // core to sdram
@@ -416,11 +423,13 @@ module engine_top #(
     wire        to_sdram_held;
     wire        to_sdram_peer_reset;
     wire        from_core_valid;
-    wire [31:0] from_core_data;
     wire        from_core_parity_error;
     wire        from_core_take;
     wire        from_core_held;
     wire        from_core_peer_reset;
+    wire [2:0]  from_core_head_valid;
+    wire [2:0]  from_core_head_parity_error;
+    wire [95:0] from_core_head_data;
 
     ctl_msg_fifo #(.RESET_COPIES(3), .WRITE_STAGE(1), .READ_STAGE(1), .INPUT_STAGE(1)) core_to_sdram (
         .write_clk         (clk_core),
@@ -433,11 +442,14 @@ module engine_top #(
         .read_clk          (clk_sdram),
         .read_rst          (rst_copy_sdram),
         .read_valid        (from_core_valid),
-        .read_data         (from_core_data),
+        .read_data         (),
         .read_parity_error (from_core_parity_error),
         .read_take         (from_core_take),
         .read_held         (from_core_held),
-        .read_peer_reset   (from_core_peer_reset)
+        .read_peer_reset   (from_core_peer_reset),
+        .head_valid        (from_core_head_valid),
+        .head_parity_error (from_core_head_parity_error),
+        .head_data         (from_core_head_data)
     );
 
     // sdram to core
@@ -468,8 +480,12 @@ module engine_top #(
         .read_parity_error (from_sdram_parity_error),
         .read_take         (from_sdram_take),
         .read_held         (from_sdram_held),
-        .read_peer_reset   (from_sdram_peer_reset)
+        .read_peer_reset   (from_sdram_peer_reset),
+        .head_valid        (),
+        .head_parity_error (),
+        .head_data         ()
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     // =======================================================================
     // Control plane
@@ -743,105 +759,107 @@ module engine_top #(
     mem_movers #(
         .LOG2N (LOG2N)
     ) movers (
-        .clk                     (clk_sdram),
-        .rst_sync                (rst_copy_sdram),
-        .lines_ready             (lines_ready),
-        .ready_line              (ready_line),
-        .ready_take              (ready_take),
-        .ready_block             (ready_block),
-        .staging_index           (staging_index),
-        .staging_data            (staging_data),
-        .staging_parity_error    (staging_parity_error),
-        .line_release            (line_release),
-        .staging_held            (staging_held),
-        .link_reset_event        (link_reset_event),
-        .crc_errors_gray         (crc_errors_gray),
-        .message_in_valid        (from_core_valid),
-        .message_in_data         (from_core_data),
-        .message_in_parity_error (from_core_parity_error),
-        .message_in_take         (from_core_take),
-        .message_out_valid       (to_core_message_valid),
-        .message_out_data        (to_core_message_data),
-        .message_out_ready       (to_core_message_ready),
-        .ingest_request          (ingest_request),
-        .ingest_walk_slot        (ingest_walk_slot),
-        .ingest_walk_range       (ingest_walk_range),
-        .ingest_walk_index       (ingest_walk_index),
-        .ingest_flush            (ingest_flush),
-        .ingest_accept           (ingest_accept),
-        .ingest_idle             (ingest_idle),
-        .ingest_done             (ingest_done),
-        .ingest_push             (ingest_push),
-        .ingest_word             (ingest_word),
-        .ingest_credit           (ingest_credit),
-        .ingest_word_error       (ingest_word_error),
-        .drain_request           (drain_request),
-        .drain_walk_slot         (drain_walk_slot),
-        .drain_walk_range        (drain_walk_range),
-        .drain_walk_index        (drain_walk_index),
-        .drain_flush             (drain_flush),
-        .drain_accept            (drain_accept),
-        .drain_idle              (drain_idle),
-        .drain_done              (drain_walk_done),
-        .drain_credit            (drain_credit),
-        .drain_data              (drain_read_data),
-        .drain_valid             (drain_read_valid),
-        .pass_read_request       (pass_read_request),
-        .pass_read_walk_slot     (pass_read_walk_slot),
-        .pass_read_walk_range    (pass_read_walk_range),
-        .pass_read_walk_index    (pass_read_walk_index),
-        .pass_read_flush         (pass_read_flush),
-        .pass_read_accept        (pass_read_accept),
-        .pass_read_idle          (pass_read_idle),
-        .pass_read_credit        (pass_read_credit),
-        .pass_read_data          (pass_read_data),
-        .pass_read_valid         (pass_read_valid),
-        .pass_write_request      (pass_write_request),
-        .pass_write_walk_slot    (pass_write_walk_slot),
-        .pass_write_walk_range   (pass_write_walk_range),
-        .pass_write_walk_index   (pass_write_walk_index),
-        .pass_write_flush        (pass_write_flush),
-        .pass_write_accept       (pass_write_accept),
-        .pass_write_idle         (pass_write_idle),
-        .pass_write_done         (pass_write_done),
-        .pass_write_push         (pass_write_push),
-        .pass_write_word         (pass_write_word),
-        .pass_write_credit       (pass_write_credit),
-        .pass_write_word_error   (pass_write_word_error),
-        .frame_dropped           (frame_dropped),
-        .block_lost              (block_lost),
-        .ingest_parity_error     (ingest_parity_error),
-        .pass_parity_error       (pass_parity_error),
-        .presence_corrected      (presence_corrected),
-        .presence_uncorrectable  (presence_uncorrectable),
-        .message_error           (message_error),
-        .core_clk                (clk_core),
-        .core_rst_sync           (rst_copy_core),
-        .core_pair_mode          (pair_mode),
-        .core_drain_abandon      (abandon),
-        .rd_valid                (rd_valid),
-        .rd_line_ready           (rd_line_ready),
-        .rd_sol                  (rd_sol),
-        .rd_line_index           (rd_line_index),
-        .rd_sample_re            (rd_sample_re),
-        .rd_sample_im            (rd_sample_im),
-        .rd_missing              (rd_missing),
-        .rd_parity_error         (rd_parity_error),
-        .rd_take                 (rd_take),
-        .wr_push                 (wr_push),
-        .wr_sol                  (wr_sol),
-        .wr_sample_re            (wr_sample_re),
-        .wr_sample_im            (wr_sample_im),
-        .wr_space                (wr_space),
-        .wr_error                (wr_error),
-        .dr_valid                (dr_valid),
-        .dr_line_ready           (dr_line_ready),
-        .dr_sol                  (dr_sol),
-        .dr_line_index           (dr_line_index),
-        .dr_sample_re            (dr_sample_re),
-        .dr_sample_im            (dr_sample_im),
-        .dr_parity_error         (dr_parity_error),
-        .dr_take                 (dr_take)
+        .clk                       (clk_sdram),
+        .rst_sync                  (rst_copy_sdram),
+        .lines_ready               (lines_ready),
+        .ready_line                (ready_line),
+        .ready_take                (ready_take),
+        .ready_block               (ready_block),
+        .staging_index             (staging_index),
+        .staging_data              (staging_data),
+        .staging_parity_error      (staging_parity_error),
+        .line_release              (line_release),
+        .staging_held              (staging_held),
+        .link_reset_event          (link_reset_event),
+        .crc_errors_gray           (crc_errors_gray),
+        .message_in_valid          (from_core_valid),
+        .message_in_parity_error   (from_core_parity_error),
+        .message_in_take           (from_core_take),
+        .message_head_valid        (from_core_head_valid),
+        .message_head_parity_error (from_core_head_parity_error),
+        .message_head_data         (from_core_head_data),
+        .message_out_valid         (to_core_message_valid),
+        .message_out_data          (to_core_message_data),
+        .message_out_ready         (to_core_message_ready),
+        .ingest_request            (ingest_request),
+        .ingest_walk_slot          (ingest_walk_slot),
+        .ingest_walk_range         (ingest_walk_range),
+        .ingest_walk_index         (ingest_walk_index),
+        .ingest_flush              (ingest_flush),
+        .ingest_accept             (ingest_accept),
+        .ingest_idle               (ingest_idle),
+        .ingest_done               (ingest_done),
+        .ingest_push               (ingest_push),
+        .ingest_word               (ingest_word),
+        .ingest_credit             (ingest_credit),
+        .ingest_word_error         (ingest_word_error),
+        .drain_request             (drain_request),
+        .drain_walk_slot           (drain_walk_slot),
+        .drain_walk_range          (drain_walk_range),
+        .drain_walk_index          (drain_walk_index),
+        .drain_flush               (drain_flush),
+        .drain_accept              (drain_accept),
+        .drain_idle                (drain_idle),
+        .drain_done                (drain_walk_done),
+        .drain_credit              (drain_credit),
+        .drain_data                (drain_read_data),
+        .drain_valid               (drain_read_valid),
+        .pass_read_request         (pass_read_request),
+        .pass_read_walk_slot       (pass_read_walk_slot),
+        .pass_read_walk_range      (pass_read_walk_range),
+        .pass_read_walk_index      (pass_read_walk_index),
+        .pass_read_flush           (pass_read_flush),
+        .pass_read_accept          (pass_read_accept),
+        .pass_read_idle            (pass_read_idle),
+        .pass_read_credit          (pass_read_credit),
+        .pass_read_data            (pass_read_data),
+        .pass_read_valid           (pass_read_valid),
+        .pass_write_request        (pass_write_request),
+        .pass_write_walk_slot      (pass_write_walk_slot),
+        .pass_write_walk_range     (pass_write_walk_range),
+        .pass_write_walk_index     (pass_write_walk_index),
+        .pass_write_flush          (pass_write_flush),
+        .pass_write_accept         (pass_write_accept),
+        .pass_write_idle           (pass_write_idle),
+        .pass_write_done           (pass_write_done),
+        .pass_write_push           (pass_write_push),
+        .pass_write_word           (pass_write_word),
+        .pass_write_credit         (pass_write_credit),
+        .pass_write_word_error     (pass_write_word_error),
+        .frame_dropped             (frame_dropped),
+        .block_lost                (block_lost),
+        .ingest_parity_error       (ingest_parity_error),
+        .pass_parity_error         (pass_parity_error),
+        .presence_corrected        (presence_corrected),
+        .presence_uncorrectable    (presence_uncorrectable),
+        .message_error             (message_error),
+        .core_clk                  (clk_core),
+        .core_rst_sync             (rst_copy_core),
+        .core_pair_mode            (pair_mode),
+        .core_drain_abandon        (abandon),
+        .rd_valid                  (rd_valid),
+        .rd_line_ready             (rd_line_ready),
+        .rd_sol                    (rd_sol),
+        .rd_line_index             (rd_line_index),
+        .rd_sample_re              (rd_sample_re),
+        .rd_sample_im              (rd_sample_im),
+        .rd_missing                (rd_missing),
+        .rd_parity_error           (rd_parity_error),
+        .rd_take                   (rd_take),
+        .wr_push                   (wr_push),
+        .wr_sol                    (wr_sol),
+        .wr_sample_re              (wr_sample_re),
+        .wr_sample_im              (wr_sample_im),
+        .wr_space                  (wr_space),
+        .wr_error                  (wr_error),
+        .dr_valid                  (dr_valid),
+        .dr_line_ready             (dr_line_ready),
+        .dr_sol                    (dr_sol),
+        .dr_line_index             (dr_line_index),
+        .dr_sample_re              (dr_sample_re),
+        .dr_sample_im              (dr_sample_im),
+        .dr_parity_error           (dr_parity_error),
+        .dr_take                   (dr_take)
     );
 
     // =======================================================================

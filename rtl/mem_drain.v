@@ -11,8 +11,9 @@ module mem_drain #(
     input  wire               clk,
     input  wire [2:0]         rst_stage,
 
-    input  wire               message_in_valid,
-    input  wire [31:0]        message_in,
+    // Messages, one copy of the queue's head for each copy
+    input  wire [2:0]         message_in_valid,
+    input  wire [95:0]        message_in,
     output wire               message_out_valid,
     output wire [31:0]        message_out,
     input  wire               message_out_ready,
@@ -109,6 +110,19 @@ module mem_drain #(
                 else
                     hold_seen <= hold;
 
+            // Message, registered in each copy
+            reg        message_valid;
+            reg [31:0] message_word;
+
+            always @(posedge clk or posedge port_rst)
+                if (port_rst)
+                    message_valid <= 1'b0;
+                else
+                    message_valid <= message_in_valid[k];
+
+            always @(posedge clk)
+                message_word <= message_in[32*k +: 32];
+
             mem_drain_copy #(
                 .LOG2N       (LOG2N),
                 .STATE_BITS  (STATE_BITS),
@@ -120,8 +134,8 @@ module mem_drain #(
                 .state_1           (state[1]),
                 .state_2           (state[2]),
                 .state             (state[k]),
-                .message_in_valid  (message_in_valid),
-                .message_in        (message_in),
+                .message_in_valid  (message_valid),
+                .message_in        (message_word),
                 .message_out_ready (message_out_ready),
                 .accept            (port_accept),
                 .idle              (port_idle),

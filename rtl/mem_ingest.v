@@ -22,10 +22,9 @@ module mem_ingest #(
     input  wire               link_reset_event,
     input  wire [15:0]        crc_errors_gray,
 
-    // Messages
-    input  wire               message_in_valid,
-    input  wire [15:0]        message_kind,
-    input  wire [31:0]        message_in,
+    // Messages, one copy of the queue's head for each copy
+    input  wire [2:0]         message_in_valid,
+    input  wire [95:0]        message_in,
     output wire               message_out_valid,
     output wire [31:0]        message_out,
     input  wire               message_out_ready,
@@ -106,6 +105,23 @@ module mem_ingest #(
             );
             /* verilator lint_on PINCONNECTEMPTY */
 
+            // Message, registered and decoded in each copy, one bit per type
+            reg        message_valid;
+            reg [15:0] message_kind;
+            reg [31:0] message_word;
+
+            always @(posedge clk or posedge port_rst)
+                if (port_rst) begin
+                    message_valid <= 1'b0;
+                    message_kind  <= 16'd0;
+                end else begin
+                    message_valid <= message_in_valid[k];
+                    message_kind  <= message_in_valid[k] ? 16'd1 << message_in[32*k+28 +: 4] : 16'd0;
+                end
+
+            always @(posedge clk)
+                message_word <= message_in[32*k +: 32];
+
             mem_ingest_copy #(
                 .LOG2N       (LOG2N),
                 .STATE_BITS  (STATE_BITS),
@@ -129,9 +145,9 @@ module mem_ingest #(
                 .third_block       (ready_block[47:32]),
                 .staging_held      (staging_held),
                 .link_reset_event  (link_reset_event),
-                .message_in_valid  (message_in_valid),
+                .message_in_valid  (message_valid),
                 .message_kind      (message_kind),
-                .message_in        (message_in),
+                .message_in        (message_word),
                 .message_out_ready (message_out_ready),
                 .walk_accept       (answer[3]),
                 .walk_idle         (answer[2]),

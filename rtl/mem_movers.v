@@ -24,9 +24,11 @@ module mem_movers #(
 
     // Message crossings, core to sdram and back
     input  wire               message_in_valid,
-    input  wire [31:0]        message_in_data,
     input  wire               message_in_parity_error,
     output wire               message_in_take,
+    input  wire [2:0]         message_head_valid,
+    input  wire [2:0]         message_head_parity_error,
+    input  wire [95:0]        message_head_data,
     output wire               message_out_valid,
     output wire [31:0]        message_out_data,
     input  wire               message_out_ready,
@@ -143,27 +145,10 @@ module mem_movers #(
     wire message_rst, presence_rst, pass_message_rst;
     wire core_pass_rst, core_drain_rst;
 
-    // A word with a parity error is taken and dropped. The word is
-    // registered once before ingest and drain decode it, and once per copy
-    // in the pass mover.
-    reg        message;
-    reg [15:0] message_kind;
-    reg [31:0] message_word;
-
-    wire accepted = message_in_valid && !message_in_parity_error;
-
-    always @(posedge clk or posedge message_rst) begin
-        if (message_rst) begin
-            message      <= 1'b0;
-            message_kind <= 16'd0;
-        end else begin
-            message      <= accepted;
-            message_kind <= accepted ? 16'd1 << message_in_data[31:28] : 16'd0;
-        end
-    end
-
-    always @(posedge clk)
-        message_word <= message_in_data;
+    // A word with a parity error is taken and dropped. Copy k of each
+    // mover registers and decodes copy k of the queue's head, so the head's
+    // vote drives only the take and the error count.
+    wire [2:0] accepted = message_head_valid & ~message_head_parity_error;
 
     assign message_in_take = message_in_valid;
     assign message_error   = message_in_valid && message_in_parity_error;
@@ -344,9 +329,8 @@ module mem_movers #(
         .staging_held      (staging_held),
         .link_reset_event  (link_reset_event),
         .crc_errors_gray   (crc_errors_gray),
-        .message_in_valid  (message),
-        .message_kind      (message_kind),
-        .message_in        (message_word),
+        .message_in_valid  (accepted),
+        .message_in        (message_head_data),
         .message_out_valid (ingest_message_valid),
         .message_out       (ingest_message),
         .message_out_ready (ingest_message_ready),
@@ -377,7 +361,7 @@ module mem_movers #(
         .rst_stage              (pass_rst_stage),
         .message_rst            (pass_message_rst),
         .message_in_valid       (accepted),
-        .message_in             (message_in_data),
+        .message_in             (message_head_data),
         .message_out_valid      (pass_message_valid),
         .message_out            (pass_message),
         .message_out_ready      (pass_message_ready),
@@ -433,8 +417,8 @@ module mem_movers #(
     ) drain (
         .clk               (clk),
         .rst_stage         (drain_rst_stage),
-        .message_in_valid  (message),
-        .message_in        (message_word),
+        .message_in_valid  (accepted),
+        .message_in        (message_head_data),
         .message_out_valid (drain_message_valid),
         .message_out       (drain_message),
         .message_out_ready (drain_message_ready),

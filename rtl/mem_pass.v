@@ -10,9 +10,10 @@ module mem_pass #(
     input  wire               clk,
     input  wire [2:0]         rst_stage,
 
+    // Messages, one copy of the queue's head for each copy
     input  wire               message_rst,
-    input  wire               message_in_valid,
-    input  wire [31:0]        message_in,
+    input  wire [2:0]         message_in_valid,
+    input  wire [95:0]        message_in,
     output wire               message_out_valid,
     output wire [31:0]        message_out,
     input  wire               message_out_ready,
@@ -104,9 +105,9 @@ module mem_pass #(
     // Message registers, one per copy
     // =======================================================================
     // The copies are placed apart, so each takes the valid flag and the
-    // fields it reads (kind, slot, low bits) from a register of its own,
-    // loaded in the cycle the router loads its shared register and reset
-    // with it. The vote of their valid flags is not used.
+    // fields it reads (kind, slot, low bits) of its own copy of the queue's
+    // head into a register of its own, in the cycle the ingest and drain
+    // copies take theirs. The vote of their valid flags is not used.
     wire [8:0] message_q [0:2];
     wire [2:0] message_voted;
 
@@ -115,7 +116,7 @@ module mem_pass #(
             cdc_copy #(.WIDTH(9), .VOTED(1)) register (
                 .clk    (clk),
                 .rst    (message_rst),
-                .d      ({message_in_valid, message_in[31:26], message_in[1:0]}),
+                .d      ({message_in_valid[k], message_in[32*k+26 +: 6], message_in[32*k +: 2]}),
                 .q      (message_q[k]),
                 .peer_b (message_q[(k + 1) % 3][8]),
                 .peer_c (message_q[(k + 2) % 3][8]),
@@ -426,7 +427,7 @@ module mem_pass #(
         write_word <= {^out_data[63:32], ^out_data[31:0], out_data};
 
     // verilator lint_off UNUSED
-    wire unused = &{1'b0, message_in[25:2], message_voted};
+    wire unused = &{1'b0, message_in[89:66], message_in[57:34], message_in[25:2], message_voted};
     // verilator lint_on UNUSED
 
 endmodule
