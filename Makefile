@@ -214,12 +214,15 @@ OOC_write_buffer_CLOCKS := clk:166 core_clk:120
 
 ooc: $(foreach unit,$(OOC_UNITS),ooc-$(unit))
 
+# A seed whose static placer has not converged by then gives no figure
+OOC_TIMEOUT ?= 1800
+
 ooc-%: tables
 	mkdir -p $(BUILD)/ooc/$*
 	OOC_TOP=$(OOC_$*_TOP) OOC_OUT=$(BUILD)/ooc/$* OOC_PARAMS='$(OOC_$*_PARAMS)' \
 	    RTL_FILES="$(RTL_FILES) $(OOC_$*_FILES)" yosys -q -l $(BUILD)/ooc/$*/yosys.log -c flow/ooc_synth.tcl
 	for seed in 1 2 3; do \
-	    OOC_CLOCKS="$(OOC_$*_CLOCKS)" nextpnr-ecp5 $(DEVICE_FLAGS) --out-of-context \
+	    OOC_CLOCKS="$(OOC_$*_CLOCKS)" timeout $(OOC_TIMEOUT) nextpnr-ecp5 $(DEVICE_FLAGS) --out-of-context \
 	        --placer static --seed $$seed --json $(BUILD)/ooc/$*/unit.json \
 	        --pre-pack flow/ooc_clocks.py --report $(BUILD)/ooc/$*/report$$seed.json \
 	        --detailed-timing-report --write $(BUILD)/ooc/$*/routed$$seed.json \
