@@ -86,7 +86,9 @@ State                          Protection
 Message words in the FIFOs     one parity bit per word, a word with a parity error is
                                taken, dropped and counted as a sequence error
 Message FIFO head word         parity taken when the word is loaded into the head, so
-                               an upset of the head register afterwards is not seen
+                               an upset of the head register afterwards is not seen.
+                               The movers read a head word per copy instead, and their
+                               vote masks an upset of one.
 Take-table word staging        parity per held part, a word whose staging fails is
                                refused and counted
 Take-table word in core_glue   three copies, voted, the flags rewritten from their vote
@@ -122,7 +124,10 @@ sides the three resets pass through a local stage per copy inside the queue
 (rst_fanout), which releases them in the cycle of the other units of the
 domain. The ctrl sides take the synchronizer copies directly, as the
 register file does. The head data register is the one single register of a
-queue, and it takes the vote of the three. A single upset of a stage resets
+queue, and it takes the vote of the three. The head also keeps a word
+register per copy, reset by that copy's reset, which is loaded with the word
+and cleared while the head is empty. Only the core to sdram queue uses them
+(section 5.1). A single upset of a stage resets
 one copy for a cycle, which its peers restore.
 
 cdc_crossing_reset is also used by the movers' buffers, the input staging and
@@ -274,7 +279,10 @@ triplicated as section 2.4 describes. Each copy of the pointers forms its
 own full or empty flag and its own write or fetch from its own votes, and
 copy 0's write and fetch drive the storage, so no accept decision is shared
 by the three copies. The read side shows its head word with
-a valid flag, and read_take removes it. The write side's ready and both held
+a valid flag, and read_take removes it. The queue also shows each copy's
+head flags unvoted with that copy's word (head_valid, head_parity_error,
+head_data), which the movers read, one copy into each of their copies,
+while the take and the parity error count use the vote. The write side's ready and both held
 flags leave the vote of their three registers. Ready falls for the cycle
 after every write, so a writer sends one word every second cycle at most.
 The sequencer's writes leave a register and it sees the queue's ready

@@ -45,10 +45,14 @@ mem_secded_pipe    two-cycle SECDED check of a presence word
 ------------
 
 The movers share one message FIFO in each direction between the sdram and
-core domains (ctl_msg_fifo). Every word from the core is registered once,
-with its type decoded, and reaches all three movers, each of which takes its
-own types. A word with a parity error is taken, dropped and reported
-(message_error). Each mover hands its outgoing words to a holding register
+core domains (ctl_msg_fifo). Every word from the core reaches all three
+movers, each of which takes its own types. Copy k of each mover registers
+copy k of the FIFO's head, whose valid and parity error flags leave the FIFO
+unvoted with a word register of their own (head_valid, head_parity_error,
+head_data), and the ingest copies decode the type into one bit per type as
+they register it. The head's vote drives only the take and the error count,
+so no vote lies between the FIFO and the movers' decode. A word with a
+parity error is taken, dropped and reported (message_error). Each mover hands its outgoing words to a holding register
 of its own. The registers are sent in the order ingest, pass, drain, and a
 SLOT_OPEN keeps the way for ingest until its CONT has followed, so the two
 words always leave back to back. The word chosen is loaded into a send
@@ -200,7 +204,8 @@ every part from a leaf register of its own, fed only by its copy's register
 of the first stage, so an upset in a leaf resets part of one copy, which the
 next vote repairs. The ingest copies have 21 leaves each, the pass and drain
 copies 3, and the per-copy port registers (push strobes, credit pulses and
-held holds) one fanout per copy. The mover's own queues, pipelines and
+held holds, and the message registers of the ingest and drain copies) one
+fanout per copy. The mover's own queues, pipelines and
 buffers take voted leaves, one per group, as listed below.
 
 =========  =========================================================
@@ -215,15 +220,16 @@ drain      read buffer (sdram side) with the word register
 The write buffer's crossing copies and hold copies take the three unvoted
 registers of one further leaf, one register for each copy index. The movers leave reset one cycle after the
 other units of the domain, in the same cycle as the control copies of the
-SDRAM controller. The message router, the pass mover's message copies and
-the presence map take one stage each (fanout_messages, fanout_pass_messages,
-fanout_presence) from rst_sync and leave reset a cycle earlier. The core
+SDRAM controller. The message router's holding and send registers, the pass
+mover's message copies and the presence map take one stage each
+(fanout_messages, fanout_pass_messages, fanout_presence) from rst_sync and
+leave reset a cycle earlier. The core
 sides of the pass and drain buffers take one stage each on the core clock
 (fanout_core_pass, fanout_core_drain) from the core domain's synchronizers
 (core_rst_sync). No voted reset net therefore spans the movers.
 Data words that are only used with their valid bit (the ingest word before
 its queue, the pass word before the read buffer, the drain word, the message
-words held and sent, the received message word) have no reset, nor have the
+words held and sent, the received message words) have no reset, nor have the
 pass mover's presence address and the CRC count, last count and step of
 ingest, which are reloaded every cycle from reset registers and are not used
 while the primed count is low.
@@ -466,8 +472,13 @@ clears it there.
 
 The write buffer is read by eighteen RAMs (nine slices of four bits per
 half). Each RAM takes its read address from a register of its own
-(mem_address_copy), loaded with the next value of the fetch pointer, so no
-single register drives the address pins of all of them.
+(mem_address_copy), so no single register drives the address pins of all
+of them. A copy loads the fetch pointer's successor (fetched_after, a
+register beside the pointer) through its clock enable on each fetch and
+clears through its set/reset with the pointers, so the long routes to the
+copies start at registers or at the fetch and hold logic and end at the
+flip-flops without logic between them. An upset copy misreads at most one
+word, because the next fetch reloads it.
 
 3.3 Missing lines in pass 1
 ---------------------------
@@ -629,7 +640,7 @@ three votes at the port and is removed at the next edge.
 
 The pass mover loads the message word's kind, slot and low bits and its
 valid flag into one register per copy (message_copy), in the cycle the
-router loads its shared register, because the copies are placed apart.
+ingest and drain copies load theirs, because the copies are placed apart.
 Each pass copy registers its own word again at its input. The pass mover
 thus acts on a message one cycle later than ingest and drain. This changes no order, because START_PASS
 concerns the pass mover alone and each mover flushes its own walks on a
@@ -853,6 +864,27 @@ into a drain copy's flush (6.2 ns) and from an ingest copy's look register
 through the slot rules (6.0 ns), with about 4.5 ns of routing. The change
 is made for the engine, where the RAM and the store register sit far from
 the presence look-up.
+
+The write buffer's address copies (section 3.2) and the per-copy message
+registers (section 1.1) were timed with ``make ooc-write_buffer`` (the
+write buffer alone) and ``make ooc-movers`` (the movers with the core to
+sdram queue, flow/movers_ooc.v) at 166 and 120 MHz on seeds 1 to 3. The
+figures are listed below in MHz for the sdram clock, with the record in
+*Memory movers and write buffer, out-of-context timing* (runs/movers_ooc.md).
+
+================  ==================  ==================
+Unit              Before              After
+================  ==================  ==================
+write buffer      171.9, 159.7, 152.6 175.1, 174.1, 181.7
+movers and queue  155.9, 152.8, 157.5 144.9, 157.4, 163.2
+================  ==================  ==================
+
+The write buffer now meets 166 MHz on every seed. Every path from the
+queue's head into the movers has 1.3 ns or more to spare after the change,
+against 0.6 ns before, with one to three LUTs after the head register
+instead of four. The movers still miss 166 MHz on the ingest copies' slot
+rules (look registers through the action into the release and lost
+registers, 6.1 to 6.9 ns), which neither change touches.
 
 9 Verification
 ==============

@@ -60,6 +60,7 @@ Runs outside CI, each rebuilding its results from committed files:
 | `make spi-table` | the normal top-level case with the whole take table loaded over SPI at 2.5 MHz, bit-exact against the model, about 45 minutes |
 | `make cdc`      | routed delay of every clock-domain pair against `flow/crossings.tsv`, after `make pnr` |
 | `make ooc-fft`  | the transform alone at 120 MHz on three seeds                       |
+| `make ooc-movers`, `make ooc-write_buffer` | the movers with the core to sdram queue, and the write buffer alone, at 166 / 120 MHz on three seeds (runs/movers_ooc.md) |
 | `make fault`    | the unit upset campaigns and the engine campaign: every triplicated bit flipped in the top-level testbench, single and double errors in every SECDED RAM |
 | `make coverage` | line coverage of `rtl/` under the 17 top-level cases, 90 % required |
 | `make fourstate` | normal and link-reset cases under Icarus, unknowns counted on every control pin after reset |
@@ -184,6 +185,8 @@ from the run records in `runs/`.
 | Phase units alone at 120 MHz                 | 135.3 to 141.7 MHz, 3 seeds                   | 36134f9 | met   |
 | SDRAM controller core alone at 166 MHz (125 MHz) | 166.4 MHz, seed 1                         | 7cfc9a8 | met   |
 | Controller and movers together at 166 / 120 MHz | 166.5, 166.6, 161.6 / 164.5, 146.7, 159.5 MHz, 3 seeds (runs/mem_ooc.md) | 4c4f2d8 | sdram missed on one seed |
+| Movers with the core to sdram queue at 166 / 120 MHz | 144.9, 157.4, 163.2 / 165.8, 158.2, 162.5 MHz, 3 seeds, misses inside the ingest copies (runs/movers_ooc.md) | bb0e65e | sdram missed |
+| Write buffer alone at 166 / 120 MHz          | 175.1, 174.1, 181.7 / 159.8, 169.7, 173.9 MHz, 3 seeds | bb0e65e | met   |
 | Input link alone at 133 / 166 MHz            | 144.0 to 150.0 / 168.4 to 174.3 MHz, 4 seeds  | 065fb80 | met   |
 | Output formatter alone at 100 MHz (75 MHz)   | 141.1 MHz worst of 4 seeds                    | 7c54c48 | met   |
 | Sequencer alone at 120 MHz, registers at 66  | 122.2 to 125.3 / 92.7 to 101.2 MHz, 3 seeds   | 48d730c, 36134f9 | met   |
@@ -370,12 +373,14 @@ its reason.
     against 166 (runs/sdram_ooc.md). With the mover changes (c609cee) the
     movers alone reach 159.2 to 163.4 MHz on three seeds, and the
     controller with the movers 154.2 and 151.1 MHz on seeds 1 and 2
-    (runs/mem_ooc.md). The merged tree of ce99dd7 was not run out of
-    context (*Chirp-Scaling Engine: SDRAM Controller* and *Memory Movers*,
-    timing sections). The worst paths are inside the ingest copies' own logic and
-    the write buffer RAM output into its first register. The path report
-    of these out-of-context runs stops on the clock net's empty routing
-    record, so only nextpnr's own figures are read there.
+    (runs/mem_ooc.md). With the write buffer's address copies and the
+    movers' per-copy message registers (bb0e65e) the movers with the core
+    to sdram queue reach 144.9, 157.4 and 163.2 MHz, and the write buffer
+    alone meets 166 MHz on all three seeds (runs/movers_ooc.md). The
+    movers' failing paths all lie inside the ingest copies' slot rules,
+    except one read pointer path of the queue on seed 3. The controller
+    was not run out of context on this tree (*Chirp-Scaling Engine: SDRAM
+    Controller* and *Memory Movers*, timing sections).
 13. **The Murphi slot model covers two slots.** It now uses the RTL's
     message set (1,644,530 states, 9283e7d), but three slots did not finish
     in 5 minutes (over 8.4 million states), and it assumes that a table load
@@ -399,9 +404,10 @@ its reason.
     register with the same enable. The netlist tests match the RTL.
 17. **Tool limits.** `tools/unit_usage.py` attributes cells by name, so
     cells named after top-level nets fall under "Other" (the output
-    formatter shows 34 LUTs). `tools/timing_paths.py` stops on the
-    controller-and-movers out-of-context netlist, whose clock net has an
-    empty routing record, and on the pass 1/2 one. The copy placement check
+    formatter shows 34 LUTs). `tools/timing_paths.py` takes an unrouted
+    clock from a port of an out-of-context unit as ideal, as nextpnr does.
+    It was run on the movers and write buffer runs only, and the bridge
+    and pass 1/2 runs were not repeated with it. The copy placement check
     finds copy cells by name. Out of context, pass 3 stalls in the static
     placer at 20 % block RAM overlap, so its figures in runs/core_ooc.md
     were made with the HeAP placer.

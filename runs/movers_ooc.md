@@ -1,0 +1,97 @@
+<!-- -------------------------------------------------------------------------
+     movers_ooc.md : write buffer and movers out-of-context timing record
+     ------------------------------------------------------------------------- -->
+
+# Memory movers and write buffer, out-of-context timing
+
+Tools: Yosys 0.69+post (`synth_ecp5 -nowidelut`), nextpnr-ecp5 0.11.1 with
+`--85k --package CABGA554 --speed 8 --out-of-context --placer static`, the
+sdram clock `clk` at 166 MHz and the core clock `core_clk` at 120 MHz.
+Commands: `make ooc-write_buffer` (mem_write_buffer alone at LOG2N = 12) and
+`make ooc-movers` (mem_movers with the core to sdram queue as the engine
+builds it, flow/movers_ooc.v), seeds 1 to 3 side by side. The failing
+endpoints and the queue paths were read with `tools/timing_paths.py` on each
+routed seed at 6.024 and 8.333 ns. Before is the RTL of 63b4477, after that
+of bb0e65e.
+
+## Cause
+
+Run 27 (*Routed runs of the eleventh timing round*) missed the sdram clock
+by 1.80 ns on the write buffer's address copies and by 1.79 ns on the core
+to sdram queue's head into the movers. Both paths put logic in front of a
+long route.
+
+The eighteen address copies, one per write buffer RAM, all loaded one
+shared next pointer (`fetched_next`), so the hold vote, the fetch, a
+12-bit carry and the hold multiplexer ran before the route to each copy.
+The write buffer alone shows the same path on every seed, seed 3 below:
+
+    hold_copy[0].sdram_register -> voted -> fetch -> fetched_next carry -> fetched_next_LUT4_Z_3
+      1.49 ns -> storage[3].fetch_address_1.q .M     6.55 ns against 6.02 ns
+
+The movers decoded the queue's head from the vote of its three flag
+registers. The vote sat beside the queue, and one `accepted` and one
+`message_kind` register served all three copies of ingest and drain, so
+the path ran register, vote, long route, two LUTs of decode.
+
+## Fix
+
+Each address copy now loads the registered successor of the fetch pointer
+(`fetched_after`, formed for both outcomes of the fetch and selected by
+it) through its flip-flops' clock enable on every fetch, and clears through
+their set/reset from the third vote of the hold. The long routes end at
+the flip-flops with no logic after them. A local counter per copy was not
+used, because an upset would then misread every word until the next reset
+of the crossing. An upset copy now misreads at most one word, since the
+next fetch reloads it.
+
+ctl_msg_fifo shows each head copy's valid and parity error flags unvoted,
+with a word register per copy (`head_valid`, `head_parity_error`,
+`head_data`). Copy k of ingest, pass and drain registers copy k, and the
+ingest copies decode the type as they do so. The head's vote drives only
+the take and the error count.
+
+## Result
+
+The sdram clock in MHz (nextpnr) and the failing endpoints at 166 MHz are
+listed below.
+
+| Unit, RTL              | clk s1 | s2    | s3    | core_clk s1 | s2    | s3    | failing s1/s2/s3 |
+|------------------------|--------|-------|-------|-------------|-------|-------|------------------|
+| write buffer, before   | 171.9  | 159.7 | 152.6 | 171.7       | 176.1 | 153.9 | 0/15/77          |
+| write buffer, after    | 175.1  | 174.1 | 181.7 | 159.8       | 169.7 | 173.9 | 0/0/0            |
+| movers, before         | 155.9  | 152.8 | 157.5 | 166.0       | 157.8 | 166.2 | 14/15/4          |
+| movers, after          | 144.9  | 157.4 | 163.2 | 165.8       | 158.2 | 162.5 | 8/13/4           |
+
+Before, the failing endpoints of the movers were 9, 10 and 4 inside the
+ingest copies and 5, 5 and 0 at the write buffer's address copies. After,
+they are all inside the ingest copies except one on seed 3, from a read
+pointer copy of the queue to another through its vote and fetch (6.13 ns,
+1.03 ns to spare before). The worst path from the queue's head into the
+movers had 0.62, 1.56 and 0.88 ns to spare with four LUTs before, and
+2.24, 1.45 and 1.30 ns with one to three LUTs after:
+
+    core_to_sdram.head_copy[1].register.q -> movers.ingest.copy[1].message_kind .DI   4.73 ns, 3 levels
+
+Seed 1 after shows the ingest copies' slot rules at their worst:
+
+    movers.ingest.copy[0].control.rules.look_last -> action (1.70 and 1.50 ns routes)
+      -> copy[0].control.release_line .DI     6.90 ns
+
+The change costs 174 LUT4 and 177 flip-flops in the movers (9,084 to 9,258
+LUT4, 5,357 to 5,534 flip-flops) and 36 LUT4 and 12 flip-flops in the
+write buffer.
+
+## Not met or not checked
+
+- The movers miss 166 MHz on all three seeds, before and after, on the
+  ingest copies' slot rules (mem_ingest_next), which this change does not
+  touch. Seed 1 is 11 MHz slower than before on those paths.
+- The first run of `make ooc-movers` on an earlier form of the change
+  (`fetched_after` added to with the fetch in its carry) reached 148.9 and
+  156.5 MHz on seeds 1 and 2, with that carry 0.26 ns short on seed 1,
+  which led to the selected form. Its seed 3 stalled in the static placer
+  at 20 % block RAM overlap and was stopped after 12 minutes. The target
+  now stops such a seed after `OOC_TIMEOUT` and fails.
+- The whole device was not placed and routed, so the effect on the paths
+  of run 27 is inferred from these runs only.
