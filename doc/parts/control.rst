@@ -122,13 +122,12 @@ every flag, pointer and crossing-reset register takes reset k, so that no
 reset net has to reach the copy regions of all three. On the sdram and core
 sides the three resets pass through a local stage per copy inside the queue
 (rst_fanout), which releases them in the cycle of the other units of the
-domain. The ctrl sides take the synchronizer copies directly, as the
-register file does. The head data register is the one single register of a
-queue, and it takes the vote of the three. The head also keeps a word
-register per copy, reset by that copy's reset, which is loaded with the word
-and cleared while the head is empty. Only the core to sdram queue uses them
-(section 5.1). A single upset of a stage resets
-one copy for a cycle, which its peers restore.
+domain. The ctrl sides take the synchronizer copies directly, as the register
+file does. The head data register is the one single register of a queue, and
+it takes the vote of the three. The head also keeps a word register per copy,
+reset by that copy's reset, which is loaded with the word and cleared while
+the head is empty. Only the core to sdram queue uses them (section 5.1). A
+single upset of a stage resets one copy for a cycle, which its peers restore.
 
 cdc_crossing_reset is also used by the movers' buffers, the input staging and
 the output buffer, which gain the same protection. The hold is a register
@@ -275,21 +274,20 @@ takes a nonzero count_delta.
 
 ctl_msg_fifo carries a 32-bit word and its parity through cdc_fifo, eight
 words deep, with gray pointers and the whole-crossing reset of that FIFO,
-triplicated as section 2.4 describes. Each copy of the pointers forms its
-own full or empty flag and its own write or fetch from its own votes, and
-copy 0's write and fetch drive the storage, so no accept decision is shared
-by the three copies. The read side shows its head word with
-a valid flag, and read_take removes it. The queue also shows each copy's
-head flags unvoted with that copy's word (head_valid, head_parity_error,
-head_data), which the movers read, one copy into each of their copies,
-while the take and the parity error count use the vote. The write side's ready and both held
-flags leave the vote of their three registers. Ready falls for the cycle
-after every write, so a writer sends one word every second cycle at most.
-The sequencer's writes leave a register and it sees the queue's ready
-through a register of its own, so it sends one word every fourth
-cycle at most on each queue (section 6.7). Each direction and domain pair
-has its own FIFO: ctrl to core, core to ctrl, core to sdram and sdram to
-core.
+triplicated as section 2.4 describes. Each copy of the pointers forms its own
+full or empty flag and its own write or fetch from its own votes, and copy 0's
+write and fetch drive the storage, so no accept decision is shared by the
+three copies. The read side shows its head word with a valid flag, and
+read_take removes it. The queue also shows each copy's head flags unvoted with
+that copy's word (head_valid, head_parity_error, head_data). Copy k of each
+mover reads copy k, and the take and the parity error count use the vote. The
+write side's ready and both held flags leave the vote of their three
+registers. Ready falls for the cycle after every write, so a writer sends one
+word every second cycle at most. The sequencer's writes leave a register and
+it sees the queue's ready through a register of its own, so it sends one word
+every fourth cycle at most on each queue (section 6.7). Each direction and
+domain pair has its own FIFO: ctrl to core, core to ctrl, core to sdram and
+sdram to core.
 
 The writers of the core to sdram and sdram to core queues (the sequencer
 and the movers) sit far from the FIFO, so these two queues take the word

@@ -44,20 +44,20 @@ mem_secded_pipe    two-cycle SECDED check of a presence word
 1.1 Messages
 ------------
 
-The movers share one message FIFO in each direction between the sdram and
-core domains (ctl_msg_fifo). Every word from the core reaches all three
-movers, each of which takes its own types. Copy k of each mover registers
-copy k of the FIFO's head, whose valid and parity error flags leave the FIFO
-unvoted with a word register of their own (head_valid, head_parity_error,
-head_data), and the ingest copies decode the type into one bit per type as
-they register it. The head's vote drives only the take and the error count,
-so no vote lies between the FIFO and the movers' decode. A word with a
-parity error is taken, dropped and reported (message_error). Each mover hands its outgoing words to a holding register
-of its own. The registers are sent in the order ingest, pass, drain, and a
-SLOT_OPEN keeps the way for ingest until its CONT has followed, so the two
-words always leave back to back. The word chosen is loaded into a send
-register (sending, sending_word), which alone drives the FIFO's input stage
-and takes the next word when it is empty or its word is taken. Every
+The movers share one message FIFO in each direction between the sdram and core
+domains (ctl_msg_fifo). Every word from the core reaches all three movers,
+each of which takes its own types. Copy k of each mover registers copy k of
+the FIFO's head, whose valid and parity error flags leave the FIFO unvoted
+with a word register of their own (head_valid, head_parity_error, head_data),
+and the ingest copies decode the type into one bit per type as they register
+it. The head's vote drives only the take and the error count, so no vote lies
+between the FIFO and the movers' decode. A word with a parity error is taken,
+dropped and reported (message_error). Each mover hands its outgoing words to a
+holding register of its own. The registers are sent in the order ingest, pass,
+drain, and a SLOT_OPEN keeps the way for ingest until its CONT has followed,
+so the two words always leave back to back. The word chosen is loaded into a
+send register (sending, sending_word), which alone drives the FIFO's input
+stage and takes the next word when it is empty or its word is taken. Every
 outgoing word thus leaves one cycle later than it would from the holding
 register, and the order is unchanged. The words sent are listed below.
 
@@ -869,15 +869,15 @@ The write buffer's address copies (section 3.2) and the per-copy message
 registers (section 1.1) were timed with ``make ooc-write_buffer`` (the
 write buffer alone) and ``make ooc-movers`` (the movers with the core to
 sdram queue, flow/movers_ooc.v) at 166 and 120 MHz on seeds 1 to 3. The
-figures are listed below in MHz for the sdram clock, with the record in
-*Memory movers and write buffer, out-of-context timing* (runs/movers_ooc.md).
+figures are listed below in MHz for the sdram clock, and the runs are
+recorded in *Memory movers and write buffer, out-of-context timing*.
 
-================  ==================  ==================
-Unit              Before              After
-================  ==================  ==================
-write buffer      171.9, 159.7, 152.6 175.1, 174.1, 181.7
-movers and queue  155.9, 152.8, 157.5 144.9, 157.4, 163.2
-================  ==================  ==================
+================  ====================  ====================
+Unit              Before                After
+================  ====================  ====================
+write buffer      171.9, 159.7, 152.6   175.1, 174.1, 181.7
+movers and queue  155.9, 152.8, 157.5   144.9, 157.4, 163.2
+================  ====================  ====================
 
 The write buffer now meets 166 MHz on every seed. Every path from the
 queue's head into the movers has 1.3 ns or more to spare after the change,
