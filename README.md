@@ -170,12 +170,12 @@ from the run records in `runs/`.
 | ISLR within 0.2 dB of the float reference    | worst difference 0.01 dB                      | 12a2e5f | met   |
 | Resolution within 3 %                        | worst difference 0.04 %                       | 12a2e5f | met   |
 | Seed expansion phase error (0.01 rad)        | 2.2e-5 rad                                    | 12a2e5f | met   |
-| RTL bit-exact with the model, short blocks   | 17 of 17 top-level cases exact at LOG2N 6 (`make tb-top`, and CI) | ce99dd7 | met   |
+| RTL bit-exact with the model, short blocks   | 17 of 17 top-level cases exact at LOG2N 6 (`make tb-top`, and CI) | bb0e65e | met   |
 | Every triplicated bit of the engine flipped in the top-level testbench | 13,002 copy bits in 96 one-copy batches, all masked, 82 not removed before the case ended (`make fault`); with the vote held in every copy all 12,612 bits of c0bde76 removed within 76 ns, at 4,365 LUTs (runs/fault_engine.md) | 12a2e5f, c0bde76 | masked; removal missed |
 | Unit upset campaigns                         | 19 of 19 campaigns pass, 9,258 copy bits masked, 1,034 SECDED errors as required | 12a2e5f | met for the units tested |
 | SECDED single errors corrected, doubles flagged | engine: 319 singles bit-exact, 10 of 16 doubles flagged and 6 never read | 12a2e5f | met where read |
-| Single registers after voters                | 0 unlisted; 277 waived with their protection, 344 open (`make postvoter`) | ce99dd7 | open rows listed |
-| Three live copies of every copy module in the engine netlist | 11 modules, fft_tmr_reg 927 instances in 308 groups, core_advance_copy 18 in 6 (`make tmr`) | ce99dd7 | met   |
+| Single registers after voters                | 0 unlisted; 279 waived with their protection, 342 open (`make postvoter`) | bb0e65e | open rows listed |
+| Three live copies of every copy module in the engine netlist | 11 modules, fft_tmr_reg 927 instances in 308 groups, core_advance_copy 18 in 6 (`make tmr`) | bb0e65e | met   |
 | Planted faults caught by CI's checks         | 12 of 12 run (transform, framing, sequencer, drain mover, SDRAM scheduler, two constraints, synthesis script, two voter-table rows, lint waivers), row 10 listed as equivalent, each planted copy built first | 10c71d9, b63fb90 | met   |
 | Synthesized netlist matches RTL (units)      | transform, multiplier and SDRAM controller, 8 cases | 92cf551, 6c74005 | met for those units |
 | Line coverage of the RTL (90 %)              | 92.1 % of 3,654 lines, nothing excluded (`make coverage`) | 12a2e5f | met   |

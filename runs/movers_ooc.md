@@ -82,6 +82,30 @@ The change costs 174 LUT4 and 177 flip-flops in the movers (9,084 to 9,258
 LUT4, 5,357 to 5,534 flip-flops) and 36 LUT4 and 12 flip-flops in the
 write buffer.
 
+## Checks
+
+All passed on bb0e65e: `make lint`, `make -C tb/top all` (17 of 17 cases
+bit-exact), `make -C tb/unit/mem_smoke all` (lint, smoke, presence, both
+planted faults caught, single register upsets masked, two copies caught),
+`make unit-link` (with the mover repeats), `make unit-ctl`,
+`tools/tests/run.py` (149 tests), `make synth postvoter tmr units`,
+`make mutants-netlist` (rows 11 and 13 caught, row 10 listed as
+equivalent) and `make fault-engine-short` (561 of 13,464 copy bits flipped
+and masked, none left apart at the end, both SECDED doubles flagged). The
+unit upset campaigns of the movers (`tools/fault_inject.py --only`) masked
+and removed every upset: mem_ingest 1,833 bits within 4 cycles, mem_pass
+186 within 2, mem_drain 177 within 1. The ingest and drain campaigns now
+include the message registers of each copy.
+
+    postvoter_check: pass, 279 waived, 342 open, 0 failing registers (87, 49 and 0 groups)
+
+Before the change the check gave 277 waived and 344 open. The differences
+are synthesis names that moved between rows in the transforms, the staging
+and the presence map, and one more ingest half word under its waived row.
+No register of the queue's head, of the movers' message registers or of the
+address copies is listed. Synthesis
+gives 60,477 LUT equivalents, 171 more than in run 27.
+
 ## Not met or not checked
 
 - The movers miss 166 MHz on all three seeds, before and after, on the
@@ -95,3 +119,6 @@ write buffer.
   now stops such a seed after `OOC_TIMEOUT` and fails.
 - The whole device was not placed and routed, so the effect on the paths
   of run 27 is inferred from these runs only.
+- The full engine upset campaign, the other unit campaigns, coverage, the
+  four-state run, the netlist smoke test and `make pack` were not run on
+  this tree.
