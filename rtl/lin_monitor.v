@@ -42,15 +42,19 @@ module lin_monitor #(
     );
 
     // Beacon, one synchronizer per copy
+    // The synchronizers and the last level take no reset, so they follow
+    // the beacon through a ctrl reset. Cleared, they would show a beacon
+    // that stopped high as an edge.
     wire [2:0] beacon_copy;
     wire       beacon_sync;
+    wire       beacon_last;
 
     genvar k;
     generate
         for (k = 0; k < 3; k = k + 1) begin : copy
             cdc_sync sync_beacon (
                 .clk (clk),
-                .rst (rst_copy[k]),
+                .rst (1'b0),
                 .d   (beacon),
                 .q   (beacon_copy[k])
             );
@@ -64,17 +68,25 @@ module lin_monitor #(
         .y (beacon_sync)
     );
 
+    lin_triple #(
+        .RESET (0)
+    ) last (
+        .clk      (clk),
+        .rst_copy (rst_copy),
+        .d        (beacon_sync),
+        .q        (beacon_last)
+    );
+
     // ------------------------------------------------------------------------
     // Triplicated state
     // ------------------------------------------------------------------------
-    wire        beacon_last;
     wire [7:0]  gap;
     wire [15:0] stable;
     wire [1:0]  state;
     wire [4:0]  step;
-    wire [37:0] held;
+    wire [36:0] held;
 
-    assign {beacon_last, gap, stable, state, step, link_reset_request, eclk_stop, divider_reset,
+    assign {gap, stable, state, step, link_reset_request, eclk_stop, divider_reset,
             clock_present, loss_event, return_event} = held;
 
     wire edge_seen    = beacon_sync ^ beacon_last;
@@ -156,11 +168,11 @@ module lin_monitor #(
     end
 
     lin_triple #(
-        .WIDTH (38)
+        .WIDTH (37)
     ) control (
         .clk      (clk),
         .rst_copy (rst_copy),
-        .d        ({beacon_sync, gap_next, stable_next, state_next, step_next, request_next,
+        .d        ({gap_next, stable_next, state_next, step_next, request_next,
                     stop_next, divider_next, present_next, loss_next, return_next}),
         .q        (held)
     );

@@ -357,9 +357,12 @@ running again 21.2 µs after the clock returns, well inside one line period.
 
 After a ctrl reset the monitor first watches the beacon. A running clock is
 left alone, so a ctrl reset alone never resets link_in. A missing clock leads
-to the loss state, which also holds link_in in reset at power-up until the
-digitizer clock is there. The outputs clock_present, loss_event and
-return_event are for the register file.
+to the loss state without a loss event, which also holds link_in in reset at
+power-up until the digitizer clock is there. The beacon synchronizers and
+the register of the last beacon level take no reset, so they hold the
+beacon's level through a ctrl reset, and a clock that stopped with the
+beacon high gives no edge when the reset ends. The outputs clock_present,
+loss_event and return_event are for the register file.
 
 1.9 Top-level connection
 ------------------------
