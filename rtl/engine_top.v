@@ -80,11 +80,12 @@ module engine_top #(
     );
 
     // Board reset, three copies for each of link_in, sdram, core, table,
-    // link_out and ctrl, then one for the output start-up
-    wire [18:0] board_reset;
+    // link_out and ctrl, one for the output start-up, then three for the
+    // link counts
+    wire [21:0] board_reset;
 
     rst_board #(
-        .COPIES (19)
+        .COPIES (22)
     ) board (
         .clk         (clk_sdram),
         .rst_n       (rst_n),
@@ -239,6 +240,19 @@ module engine_top #(
         .rst      (rst_table)
     );
 
+    // The board reset alone, on the link_in clock, for the link counts,
+    // which are read across the link_in reset by ingest
+    /* verilator lint_off PINCONNECTEMPTY */
+    wire rst_link_count;
+
+    rst_domain reset_link_count (
+        .clk      (clk_link_in),
+        .arst     (board_reset[21:19]),
+        .rst_copy (),
+        .rst      (rst_link_count)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
     rst_domain reset_link_out (
         .clk      (clk_link_out),
         .arst     (board_reset[14:12] | {3{~locked_a | lout_starting}}),
@@ -296,6 +310,7 @@ module engine_top #(
     ) link (
         .link_clk            (clk_link_in),
         .link_rst            (rst_link_in),
+        .count_rst           (rst_link_count),
         .frame_bits          (frame_bits),
         .lane_bits           (lane_bits),
         .beacon              (beacon),
@@ -1110,6 +1125,7 @@ module engine_top #(
     ) counters (
         .link_clk               (clk_link_in),
         .link_rst               (rst_link_in),
+        .count_rst              (rst_link_count),
         .line_committed         (line_committed),
         .crc_errors_gray        (crc_errors_gray),
         .dropped_frames_gray    (dropped_frames_gray),

@@ -9,6 +9,7 @@ module lin_link #(
     // link_in domain
     input  wire             link_clk,
     input  wire             link_rst,
+    input  wire             count_rst,
     input  wire [3:0]       frame_bits,
     input  wire [15:0]      lane_bits,
     output wire             beacon,
@@ -131,22 +132,37 @@ module lin_link #(
     );
 
     // Counters, triplicated with a local reset stage
+    // Only the board reset clears them, never a link_in reset alone,
+    // because ingest reads the CRC count on the sdram clock and would take
+    // a clear of several bits, sampled half done, for a step.
     wire [2:0] count_reset;
     wire       count_reset_voted;
 
     rst_fanout count_fanout (
         .clk      (link_clk),
-        .rst_in   ({3{link_rst}}),
+        .rst_in   ({3{count_rst}}),
         .rst_copy (count_reset),
         .rst      (count_reset_voted)
     );
 
+    // The events are registered apart from the link_in reset, which clears
+    // their sources asynchronously. An event cut short by that reset then
+    // steps a count by one or not at all.
     wire        dropped = crc_error | header_error | aborted | overflow;
-    wire [2:0]  events  = {crc_error, dropped, marker_error};
+    wire [2:0]  events;
     wire [47:0] counts;
     wire [47:0] counts_next;
     wire [47:0] counts_gray;
     wire [47:0] published;
+
+    lin_triple #(
+        .WIDTH (3)
+    ) event_stage (
+        .clk      (link_clk),
+        .rst_copy (count_reset),
+        .d        ({crc_error, dropped, marker_error}),
+        .q        (events)
+    );
 
     genvar c;
     generate

@@ -225,10 +225,11 @@ module mem_ingest #(
     // =======================================================================
     // CRC drops seen by the link, counted in gray code there
     // =======================================================================
-    // Only increments count. A link reset clears the far counter, and the
-    // first values after an sdram reset are taken without an event. The
-    // count is decoded in two halves over two cycles and its step is
-    // registered, to keep the XOR chain and the subtraction apart.
+    // Only increments count. The far counter is cleared by the board reset
+    // alone, which resets this side too, and the first values after an
+    // sdram reset are taken without an event. The count is decoded in two
+    // halves over two cycles and its step is registered, to keep the XOR
+    // chain and the subtraction apart.
     wire [15:0] crc_gray_sync;
     wire [7:0]  crc_upper_decoded;
     wire [7:0]  crc_lower_decoded;
@@ -237,7 +238,7 @@ module mem_ingest #(
     reg  [15:0] crc_count;
     reg  [15:0] crc_seen;
     reg  [15:0] crc_step;
-    reg  [4:0]  crc_primed;
+    reg  [5:0]  crc_primed;
 
     cdc_sync #(.WIDTH(16)) sync_crc (
         .clk (clk),
@@ -260,19 +261,20 @@ module mem_ingest #(
         if (crc_rst) begin
             crc_upper      <= 8'd0;
             crc_lower_gray <= 8'd0;
-            crc_primed     <= 5'd0;
+            crc_primed     <= 6'd0;
             crc_event      <= 1'b0;
         end else begin
             crc_upper      <= crc_upper_decoded;
             crc_lower_gray <= crc_gray_sync[7:0];
-            crc_primed     <= {crc_primed[3:0], 1'b1};
-            crc_event      <= crc_primed[4] && crc_step != 16'd0 && !crc_step[15];
+            crc_primed     <= {crc_primed[4:0], 1'b1};
+            crc_event      <= crc_primed[5] && crc_step != 16'd0 && !crc_step[15];
         end
     end
 
     // The count, the last count and the step take no reset. They follow the
     // registers above within three cycles, and the primed count keeps the
-    // event off for five.
+    // event off for six, until the step is formed from two counts that both
+    // came through the synchronizer after the reset.
     always @(posedge clk) begin
         crc_count <= {crc_upper, crc_lower_decoded ^ {8{crc_upper[0]}}};
         crc_seen  <= crc_count;

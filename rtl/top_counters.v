@@ -9,6 +9,7 @@ module top_counters #(
     // link_in
     input  wire                   link_clk,
     input  wire                   link_rst,
+    input  wire                   count_rst,
     input  wire                   line_committed,
     input  wire [15:0]            crc_errors_gray,
     input  wire [15:0]            dropped_frames_gray,
@@ -72,16 +73,24 @@ module top_counters #(
     reg         dropped_step;
     reg         committed;
 
-    always @(posedge link_clk or posedge link_rst)
-        if (link_rst) begin
+    // The last words follow the counts through a link_in reset, which
+    // leaves the counts, so no step is seen when that reset ends. Both are
+    // cleared by the board reset alone.
+    always @(posedge link_clk or posedge count_rst)
+        if (count_rst) begin
             crc_last     <= 16'd0;
             dropped_last <= 16'd0;
+        end else begin
+            crc_last     <= crc_errors_gray;
+            dropped_last <= dropped_frames_gray;
+        end
+
+    always @(posedge link_clk or posedge link_rst)
+        if (link_rst) begin
             crc_step     <= 1'b0;
             dropped_step <= 1'b0;
             committed    <= 1'b0;
         end else begin
-            crc_last     <= crc_errors_gray;
-            dropped_last <= dropped_frames_gray;
             crc_step     <= crc_errors_gray != crc_last;
             dropped_step <= dropped_frames_gray != dropped_last;
             committed    <= line_committed;

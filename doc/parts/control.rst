@@ -235,7 +235,10 @@ same edge and count_delta is zero in the first cycle, so no event is added to
 the wrong counter. In its own domain each source registers its events before
 its saturating sums and takes a handed-over share off the sums one cycle after
 the share leaves, so neither the event sources nor the compare that sizes the
-share are in series with the adders. Events of the register file itself
+share are in series with the adders. The link_in source finds the CRC and
+dropped-frame events as changes of the link's gray counts against a copy of
+their last words. That copy, like the counts, is cleared only by the board
+reset, so no change is found when a link_in reset ends. Events of the register file itself
 (blocks done and lost, link losses, refusals, sequence errors) wait in pending
 sums of 4 bits. Messages arrive at most every second cycle, so a sum holds at
 most 12 between two visits. A REFUSED or ERROR message from the core waits

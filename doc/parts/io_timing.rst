@@ -401,7 +401,7 @@ with no timing relation to its own clock.
 
 rst_n is sampled by the input register of its I/O cell on the sdram clock
 (specification, section 8.1), so the pad is no longer routed into the
-fabric. The pin register feeds 19 filters (rst_board), one per reset
+fabric. The pin register feeds 22 filters (rst_board), one per reset
 synchronizer copy, and each filter drives the asynchronous preset of its
 synchronizer through the OR with the domain's own sources. The route from
 the pad into the sdram synchronizers, which missed its 8 ns bound on every

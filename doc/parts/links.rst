@@ -117,13 +117,21 @@ aborted       a new marker arrived before word N+7
 
 lin_link counts the events below in the link_in domain. The counters are
 16 bits, wrap, and are output in gray code, so another domain can sample them
-through cdc_sync. They restart at zero with every link_in reset. Each counter
-is held in three copies of its binary value. Its gray word is formed from
-the vote and registered again in three copies of its own (publish), and the
-output is their vote. A count steps by one, so the registered gray word
-changes in one bit per event. The far consumers (the ctrl counters and the
-ingest mover) load the publish copies only, so they do not pull the count
-registers away from their adders.
+through cdc_sync. Each counter is held in three copies of its binary value.
+Its gray word is formed from the vote and registered again in three copies
+of its own (publish), and the output is their vote. A count steps by one, so
+the registered gray word changes in one bit per event. The far consumers
+(the ctrl counters and the ingest mover) load the publish copies only, so
+they do not pull the count registers away from their adders.
+
+The counters, their events and their publish copies are cleared only by
+the board reset, through the port count_rst, and a link_in reset leaves
+them. The ingest mover reads the CRC count on the sdram clock while link_in
+is in reset, and a clear of several bits at once could be sampled half
+done and read as a step of one. The board reset resets every reader of the
+counts with them. The events are registered in three copies before the
+counts, so an event that the asynchronous assertion of the link_in reset
+cuts short steps its count by one or not at all.
 
 ===================  ============================================================
 Counter              Event
@@ -381,6 +389,7 @@ divider_reset          lin_monitor  lin_phy (CLKDIVF and IDDRX2F RST)
 link_reset_request     lin_monitor  link_in reset, ORed with the board reset
 clock_loss_timeout     ctl_regfile  lin_monitor (loss_cycles)
 link_rst               top          lin_link, after rst_domain on link_clk
+count_rst              top          lin_link, board reset alone on link_clk
 sdram_rst              top          lin_link (staging read side)
 =====================  ===========  ==========================================
 
@@ -413,7 +422,8 @@ lin_deframe            frame start at the input, active, position, take,      tr
                        results, CRC clear and enable, CRC half matches
 lin_deframe            word at the input, checksum word                       frame CRC
 crc32_bzip2            CRC state                                              frame CRC
-lin_link               three event counters, their published gray words       triplicated
+lin_link               registered events, three event counters, their         triplicated
+                       published gray words
 lin_staging, link_in   committed count (write_gray, no reset), slot choice,   triplicated
                        slot free, slot held, committed, overflow, held
                        write request (slot enables, sample index)

@@ -13,7 +13,7 @@ module io_check (
 
     // clk_osc stands in for ctrl and sdram, and every output of the link is
     // folded into one pin so that nothing is trimmed.
-    wire        link_clk, link_rst, osc_rst;
+    wire        link_clk, link_rst, count_rst, osc_rst;
     wire        eclk_stop, divider_reset, beacon, link_reset_request;
     wire [3:0]  frame_bits;
     wire [15:0] lane_bits;
@@ -32,6 +32,7 @@ module io_check (
 
     rst_sync osc_reset (.clk(clk_osc), .arst(1'b0), .rst(osc_rst));
     rst_sync link_reset (.clk(link_clk), .arst(link_reset_request), .rst(link_rst));
+    rst_sync count_reset (.clk(link_clk), .arst(1'b0), .rst(count_rst));
 
     lin_monitor monitor (
         .clk                (clk_osc),
@@ -60,6 +61,7 @@ module io_check (
     ) link (
         .link_clk            (link_clk),
         .link_rst            (link_rst),
+        .count_rst           (count_rst),
         .frame_bits          (frame_bits),
         .lane_bits           (lane_bits),
         .beacon              (beacon),

@@ -26,7 +26,7 @@ module link_input_tb;
     always #10.0 ctrl_clk = ~ctrl_clk;
 
     wire tx_eclk, tx_sclk;
-    wire tx_rst, sdram_rst, ctrl_rst, link_rst;
+    wire tx_rst, sdram_rst, ctrl_rst, link_rst, count_rst;
 
     lout_clocks tx_clocks (
         .pll_eclk      (pll_eclk),
@@ -115,6 +115,12 @@ module link_input_tb;
         .rst     (link_rst)
     );
 
+    rst_sync count_reset (
+        .clk     (link_clk),
+        .arst    (board_rst),
+        .rst     (count_rst)
+    );
+
     wire             locked, link_held, line_committed, staging_held, link_reset_event;
     wire [1:0]       offset;
     wire [15:0]      crc_errors_gray, dropped_frames_gray, marker_errors_gray;
@@ -131,6 +137,7 @@ module link_input_tb;
     ) dut (
         .link_clk            (link_clk),
         .link_rst            (link_rst),
+        .count_rst           (count_rst),
         .frame_bits          (frame_bits),
         .lane_bits           (lane_bits),
         .beacon              (beacon),
@@ -559,6 +566,7 @@ module link_input_tb;
     integer line_count;
     real    stop_time;
     integer crc_errors, dropped;
+    integer crc_before = -1, dropped_before = -1;
     integer dropped_before_hold, commits_before;
     reg [15:0] gray;
 
@@ -691,10 +699,12 @@ module link_input_tb;
         drain;
 
         // link_in reset in mid-line, clock running: the held line stays,
-        // the line cut by the reset is lost, and a frame sent at once after
-        // the hold is received
+        // the line cut by the reset is lost, the counts are kept, and a
+        // frame sent at once after the hold is received
         reader_pause = 1'b1;
         frame(40, GOOD);
+        crc_errors = from_gray(crc_errors_gray);
+        dropped    = from_gray(dropped_frames_gray);
         build_frame(16'h0007, 16'h0031, 41, LOST);
         fork
             send_frame(N + 8, -1);
@@ -707,6 +717,11 @@ module link_input_tb;
         wait (!link_rst && !link_held);
         if (lines_ready != 2'd1) begin
             $display("FAIL: %0d lines held after the link_in reset in mid-line, 1 expected", lines_ready);
+            failures = failures + 1;
+        end
+        if (from_gray(crc_errors_gray) != crc_errors || from_gray(dropped_frames_gray) != dropped) begin
+            $display("FAIL: counters %0d and %0d before the link_in reset, %0d and %0d after it",
+                     crc_errors, dropped, from_gray(crc_errors_gray), from_gray(dropped_frames_gray));
             failures = failures + 1;
         end
         reader_pause = 1'b0;
@@ -809,12 +824,13 @@ module link_input_tb;
             $display("FAIL: %0d lines expected, %0d received", expected, received);
             failures = failures + 1;
         end
-        // Counters restart with the link_in reset, so only the frames sent
-        // after the clock returned are counted here. Line 31 was cut by the
-        // sdram reset and dropped for want of a slot, and line 34 ended in
-        // the hold of the second sdram reset.
-        if (crc_errors != 0 || dropped != 2) begin
-            $display("FAIL: counters after the restart are %0d and %0d", crc_errors, dropped);
+        // Counters keep their counts through the link_in resets, which
+        // drop and count nothing here. Since the loss, line 31 was cut by
+        // the sdram reset and dropped for want of a slot, and line 34 ended
+        // in the hold of the second sdram reset.
+        if (crc_errors != crc_before || dropped != dropped_before + 2) begin
+            $display("FAIL: counters at the end are %0d and %0d, %0d and %0d expected",
+                     crc_errors, dropped, crc_before, dropped_before + 2);
             failures = failures + 1;
         end
         if (resets_seen != 4) begin
@@ -920,7 +936,6 @@ module link_input_tb;
     end
 
     // Counters before the loss
-    integer crc_before = -1, dropped_before = -1;
     always @(posedge loss_event) begin
         crc_before     = from_gray(crc_errors_gray);
         dropped_before = from_gray(dropped_frames_gray);
