@@ -297,16 +297,17 @@ module mem_ingest_next #(
     wire lone_waiting = head_present && head_valid && head_own && !head_old && head_even && !decided;
     wire unplaceable  = !head_valid || (head_own && head_old) || (!head_own && (head_held || head_last));
 
-    // Step two, the action, one-hot {drop, place, close, open, refuse, lost}
+    // Step two, the action, one-hot {drop, place, close, open, refuse, lost}.
+    // An open or a refuse for another block reports the waiting block lost.
+    wire action_lost = wait_valid_q && !head_wait;
+
     reg [5:0] action;
     reg [1:0] action_halves;
     reg [1:0] action_source;
-    reg       action_lost;
     always @* begin
         action        = 6'd0;
         action_halves = 2'b01;
         action_source = 2'd0;
-        action_lost   = 1'b0;
         if (!phase_q[IDLE] || greet_q || answer_q || pending_q) begin
             // no decision outside idle or while a message is due
         end else if (!up_q) begin
@@ -331,10 +332,8 @@ module mem_ingest_next #(
                 action[3] = 1'b1;
             else if (free_q != 4'd0)
                 action[2] = 1'b1;
-            else begin
-                action[1]   = 1'b1;
-                action_lost = wait_valid_q && !head_wait;
-            end
+            else
+                action[1] = 1'b1;
         end
     end
 
@@ -531,6 +530,7 @@ module mem_ingest_next #(
                 closing_d = 1'b1;
                 phase_d   = (ONE << MAP);
             end else if (act[2]) begin
+                lost    = act_lost;
                 phase_d = (ONE << OPEN_LOAD);
             end else if (act[1]) begin
                 dropped      = 1'b1;
@@ -658,7 +658,8 @@ module mem_ingest_next #(
         end
 
         // The slot found at the decision is still free, since messages only
-        // free slots, and the head has not moved
+        // free slots, and the head has not moved. A waiting block either
+        // opens here or was reported lost at the decision.
         if (phase_q[OPEN_LOAD]) begin
             open_d           = 1'b1;
             slot_d           = act_slot;
@@ -668,8 +669,7 @@ module mem_ingest_next #(
             open_shift_d     = shift_q;
             flags_d          = {1'b0, act_wait, crc_pending_q, 1'b0};
             crc_pending_d    = 1'b0;
-            if (act_wait)
-                wait_valid_d = 1'b0;
+            wait_valid_d     = 1'b0;
             word_d  = {OUT_SLOT_OPEN, act_slot, 5'd0, shift_q, head_take};
             phase_d = (ONE << OPEN);
         end

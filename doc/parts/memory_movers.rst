@@ -296,9 +296,10 @@ least the periods that the rule asks for.
 
 When no slot is free, the block's frames are dropped and counted and its
 (take, block) is kept. If a slot frees in time, the block opens with the
-overrun flag, which the sequencer counts as partial. If frames of another
-block arrive first, or no valid frame arrives for 17 ticks, the waiting block
-is reported lost (block_lost). Blocks closed by ingest are kept by block
+overrun flag, which the sequencer counts as partial. If another block opens
+a slot or is refused first, or no valid frame arrives for 17 ticks, the
+waiting block is reported lost (block_lost) and forgotten. Blocks closed by
+ingest are kept by block
 number while their slots are not free, and so are the last closed and the
 waiting block. All three are forgotten when the expected take changes,
 because every valid frame has the expected take.
