@@ -12,7 +12,8 @@ module cdc_copy #(
     parameter             WIDTH       = 1,
     parameter             VOTED       = WIDTH,
     parameter             SYNC        = 0,
-    parameter [WIDTH-1:0] RESET_VALUE = {WIDTH{1'b0}}
+    parameter [WIDTH-1:0] RESET_VALUE = {WIDTH{1'b0}},
+    parameter             RESET       = 1
 ) (
     input  wire             clk,
     input  wire             rst,
@@ -26,11 +27,27 @@ module cdc_copy #(
     // Logic bits
     reg [WIDTH-1:SYNC] value;
 
-    always @(posedge clk or posedge rst)
-        if (rst)
-            value <= RESET_VALUE[WIDTH-1:SYNC];
-        else
-            value <= d[WIDTH-1:SYNC];
+    generate
+        if (RESET) begin : with_reset
+            always @(posedge clk or posedge rst)
+                if (rst)
+                    value <= RESET_VALUE[WIDTH-1:SYNC];
+                else
+                    value <= d[WIDTH-1:SYNC];
+        end else begin : without_reset
+            // Power-up value only
+            /* verilator lint_off PROCASSINIT */
+            initial value = RESET_VALUE[WIDTH-1:SYNC];
+            /* verilator lint_on PROCASSINIT */
+
+            always @(posedge clk)
+                value <= d[WIDTH-1:SYNC];
+
+            // verilator lint_off UNUSED
+            wire unused = rst;
+            // verilator lint_on UNUSED
+        end
+    endgenerate
 
     assign q[WIDTH-1:SYNC] = value;
 

@@ -13,7 +13,8 @@ module cdc_crossing_reset #(
     output wire                    request,
     output wire                    acknowledge,
     output wire                    hold,
-    output wire                    peer_reset_seen
+    output wire                    peer_reset_seen,
+    output wire                    peer_holding
 );
 
     // A false request or acknowledge would empty both halves of the
@@ -58,9 +59,10 @@ module cdc_crossing_reset #(
 
     assign {hold, request, acknowledge, peer_reset_seen} = voted[5:2];
 
-    // verilator lint_off UNUSEDSIGNAL
-    wire unused = &{1'b0, voted[1:0]};
-    // verilator lint_on UNUSEDSIGNAL
+    // The peer holds from the edge that raises its request or acknowledge
+    // until both have fallen, so while either is seen here the peer ignores
+    // the pointers of this side.
+    assign peer_holding = voted[1] | voted[0];
 
 endmodule
 

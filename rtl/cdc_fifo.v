@@ -29,8 +29,8 @@ module cdc_fifo #(
 
     localparam PW = ADDRESS_WIDTH + 1;
 
-    wire write_request, write_acknowledge;
-    wire read_request, read_acknowledge;
+    wire write_request, write_acknowledge, write_peer_holding;
+    wire read_request, read_acknowledge, read_peer_holding;
 
     // Whole-crossing reset
     cdc_crossing_reset #(.RESET_COPIES(RESET_COPIES)) write_reset (
@@ -41,7 +41,8 @@ module cdc_fifo #(
         .request          (write_request),
         .acknowledge      (write_acknowledge),
         .hold             (write_held),
-        .peer_reset_seen  (write_peer_reset)
+        .peer_reset_seen  (write_peer_reset),
+        .peer_holding     (write_peer_holding)
     );
 
     cdc_crossing_reset #(.RESET_COPIES(RESET_COPIES)) read_reset (
@@ -52,7 +53,8 @@ module cdc_fifo #(
         .request          (read_request),
         .acknowledge      (read_acknowledge),
         .hold             (read_held),
-        .peer_reset_seen  (read_peer_reset)
+        .peer_reset_seen  (read_peer_reset),
+        .peer_holding     (read_peer_holding)
     );
 
     // The pointers and their synchronizers are triplicated, because an
@@ -64,16 +66,38 @@ module cdc_fifo #(
     // voted after the second stage. With three resets per side, copy k of
     // each side takes reset k.
 
-    // Write side {binary, gray, read gray synchronized, first stage}, read
-    // side {valid, binary, gray, write gray synchronized, first stage}
-    wire [4*PW-1:0] write_copy  [0:2];
-    wire [3*PW-1:0] write_voted [0:2];
-    wire [4*PW:0]   read_copy   [0:2];
-    wire [3*PW:0]   read_voted  [0:2];
+    // The gray pointers that cross take no reset. Each steps from its own
+    // vote, never from the binary pointer, which its side's reset clears
+    // at once, and it is held while its side holds. It is cleared only once
+    // the other side is seen holding, so the other side never samples a
+    // clear of several bits as a pointer.
+    function [PW-1:0] gray_step(input [PW-1:0] gray);
+        integer      bit_index;
+        reg [PW-1:0] binary;
+        begin
+            binary[PW-1] = gray[PW-1];
+            for (bit_index = PW - 2; bit_index >= 0; bit_index = bit_index - 1)
+                binary[bit_index] = binary[bit_index+1] ^ gray[bit_index];
+            binary    = binary + {{(PW-1){1'b0}}, 1'b1};
+            gray_step = binary ^ (binary >> 1);
+        end
+    endfunction
+
+    // Write side {binary, read gray synchronized, first stage}, read side
+    // {valid, binary, write gray synchronized, first stage}, and the gray
+    // pointer of each side
+    wire [3*PW-1:0] write_copy       [0:2];
+    wire [2*PW-1:0] write_voted      [0:2];
+    wire [PW-1:0]   write_gray_copy  [0:2];
+    wire [PW-1:0]   write_gray_voted [0:2];
+    wire [3*PW:0]   read_copy        [0:2];
+    wire [2*PW:0]   read_voted       [0:2];
+    wire [PW-1:0]   read_gray_copy   [0:2];
+    wire [PW-1:0]   read_gray_voted  [0:2];
 
     // Copy 0's vote drives the storage
-    wire [ADDRESS_WIDTH-1:0] write_address = write_voted[0][2*PW+ADDRESS_WIDTH-1:2*PW];
-    wire [ADDRESS_WIDTH-1:0] read_address  = read_voted[0][2*PW+ADDRESS_WIDTH-1:2*PW];
+    wire [ADDRESS_WIDTH-1:0] write_address = write_voted[0][PW+ADDRESS_WIDTH-1:PW];
+    wire [ADDRESS_WIDTH-1:0] read_address  = read_voted[0][PW+ADDRESS_WIDTH-1:PW];
     wire [2:0]               write_accept;
     wire [2:0]               read_accept;
 
@@ -81,52 +105,78 @@ module cdc_fifo #(
     generate
         for (k = 0; k < 3; k = k + 1) begin : copy
             // Flags
-            wire [PW-1:0] write_gray      = write_voted[k][2*PW-1:PW];
+            wire [PW-1:0] write_gray      = write_gray_voted[k];
             wire [PW-1:0] read_gray_sync  = write_voted[k][PW-1:0];
-            wire [PW-1:0] read_gray       = read_voted[k][2*PW-1:PW];
+            wire [PW-1:0] read_gray       = read_gray_voted[k];
             wire [PW-1:0] write_gray_sync = read_voted[k][PW-1:0];
 
             assign write_full[k]   = write_held |
                 (write_gray == {~read_gray_sync[PW-1:PW-2], read_gray_sync[PW-3:0]});
             assign read_empty[k]   = read_held | (read_gray == write_gray_sync);
-            assign read_valid[k]   = read_voted[k][3*PW];
+            assign read_valid[k]   = read_voted[k][2*PW];
             assign write_accept[k] = write_enable[k] & ~write_full[k];
             assign read_accept[k]  = read_enable[k] & ~read_empty[k];
 
             // Write pointer
-            wire [PW-1:0] write_own  = write_voted[k][3*PW-1:2*PW];
-            wire [PW-1:0] write_step = write_own + {{(PW-1){1'b0}}, 1'b1};
-            wire [2*PW-1:0] write_next =
-                write_held      ? {2*PW{1'b0}} :
-                write_accept[k] ? {write_step, write_step ^ (write_step >> 1)} :
-                                  write_voted[k][3*PW-1:PW];
+            wire [PW-1:0] write_own  = write_voted[k][2*PW-1:PW];
+            wire [PW-1:0] write_next =
+                write_held      ? {PW{1'b0}} :
+                write_accept[k] ? write_own + {{(PW-1){1'b0}}, 1'b1} :
+                                  write_own;
+            wire [PW-1:0] write_gray_next =
+                write_held      ? (write_peer_holding ? {PW{1'b0}} : write_gray) :
+                write_accept[k] ? gray_step(write_gray) :
+                                  write_gray;
 
-            cdc_copy #(.WIDTH(4 * PW), .VOTED(3 * PW), .SYNC(2 * PW)) write_pointer (
+            cdc_copy #(.WIDTH(3 * PW), .VOTED(2 * PW), .SYNC(2 * PW)) write_pointer (
                 .clk    (write_clk),
                 .rst    (write_rst[k % RESET_COPIES]),
-                .d      ({write_next, write_copy[k][PW-1:0], read_copy[k][3*PW-1:2*PW]}),
+                .d      ({write_next, write_copy[k][PW-1:0], read_gray_copy[k]}),
                 .q      (write_copy[k]),
-                .peer_b (write_copy[(k + 1) % 3][4*PW-1:PW]),
-                .peer_c (write_copy[(k + 2) % 3][4*PW-1:PW]),
+                .peer_b (write_copy[(k + 1) % 3][3*PW-1:PW]),
+                .peer_c (write_copy[(k + 2) % 3][3*PW-1:PW]),
                 .voted  (write_voted[k])
             );
 
-            // Read pointer
-            wire [PW-1:0] read_own  = read_voted[k][3*PW-1:2*PW];
-            wire [PW-1:0] read_step = read_own + {{(PW-1){1'b0}}, 1'b1};
-            wire [2*PW:0] read_next =
-                read_held      ? {(2*PW+1){1'b0}} :
-                read_accept[k] ? {1'b1, read_step, read_step ^ (read_step >> 1)} :
-                                 {1'b0, read_voted[k][3*PW-1:PW]};
+            cdc_copy #(.WIDTH(PW), .RESET(0)) write_gray_pointer (
+                .clk    (write_clk),
+                .rst    (write_rst[k % RESET_COPIES]),
+                .d      (write_gray_next),
+                .q      (write_gray_copy[k]),
+                .peer_b (write_gray_copy[(k + 1) % 3]),
+                .peer_c (write_gray_copy[(k + 2) % 3]),
+                .voted  (write_gray_voted[k])
+            );
 
-            cdc_copy #(.WIDTH(4 * PW + 1), .VOTED(3 * PW + 1), .SYNC(2 * PW)) read_pointer (
+            // Read pointer
+            wire [PW-1:0] read_own  = read_voted[k][2*PW-1:PW];
+            wire [PW:0]   read_next =
+                read_held      ? {(PW+1){1'b0}} :
+                read_accept[k] ? {1'b1, read_own + {{(PW-1){1'b0}}, 1'b1}} :
+                                 {1'b0, read_own};
+            wire [PW-1:0] read_gray_next =
+                read_held      ? (read_peer_holding ? {PW{1'b0}} : read_gray) :
+                read_accept[k] ? gray_step(read_gray) :
+                                 read_gray;
+
+            cdc_copy #(.WIDTH(3 * PW + 1), .VOTED(2 * PW + 1), .SYNC(2 * PW)) read_pointer (
                 .clk    (read_clk),
                 .rst    (read_rst[k % RESET_COPIES]),
-                .d      ({read_next, read_copy[k][PW-1:0], write_copy[k][3*PW-1:2*PW]}),
+                .d      ({read_next, read_copy[k][PW-1:0], write_gray_copy[k]}),
                 .q      (read_copy[k]),
-                .peer_b (read_copy[(k + 1) % 3][4*PW:PW]),
-                .peer_c (read_copy[(k + 2) % 3][4*PW:PW]),
+                .peer_b (read_copy[(k + 1) % 3][3*PW:PW]),
+                .peer_c (read_copy[(k + 2) % 3][3*PW:PW]),
                 .voted  (read_voted[k])
+            );
+
+            cdc_copy #(.WIDTH(PW), .RESET(0)) read_gray_pointer (
+                .clk    (read_clk),
+                .rst    (read_rst[k % RESET_COPIES]),
+                .d      (read_gray_next),
+                .q      (read_gray_copy[k]),
+                .peer_b (read_gray_copy[(k + 1) % 3]),
+                .peer_c (read_gray_copy[(k + 2) % 3]),
+                .voted  (read_gray_voted[k])
             );
         end
     endgenerate

@@ -120,15 +120,27 @@ module ctl_fifo_upset_tb;
         copy_path.value[position] = ~copy_path.value[position]; \
     else \
         copy_path.synchronizer.stages[position] = ~copy_path.synchronizer.stages[position]
+// A pointer group holds {binary, gray, synchronized gray, first stage}, and
+// the gray pointer is a register of its own
+`define FLIP_POINTER(copy_index, side) \
+    if (position >= 12) \
+        fifo.queue.copy[copy_index].side``_pointer.value[position - 4] = \
+            ~fifo.queue.copy[copy_index].side``_pointer.value[position - 4]; \
+    else if (position >= 8) \
+        fifo.queue.copy[copy_index].side``_gray_pointer.value[position - 8] = \
+            ~fifo.queue.copy[copy_index].side``_gray_pointer.value[position - 8]; \
+    else \
+        fifo.queue.copy[copy_index].side``_pointer.synchronizer.stages[position] = \
+            ~fifo.queue.copy[copy_index].side``_pointer.synchronizer.stages[position]
 
     task flip(input integer group, input integer copy, input integer position);
         case (group * 3 + copy)
-            0:  `FLIP_ANY(fifo.queue.copy[0].write_pointer, 8);
-            1:  `FLIP_ANY(fifo.queue.copy[1].write_pointer, 8);
-            2:  `FLIP_ANY(fifo.queue.copy[2].write_pointer, 8);
-            3:  `FLIP_ANY(fifo.queue.copy[0].read_pointer, 8);
-            4:  `FLIP_ANY(fifo.queue.copy[1].read_pointer, 8);
-            5:  `FLIP_ANY(fifo.queue.copy[2].read_pointer, 8);
+            0:  `FLIP_POINTER(0, write);
+            1:  `FLIP_POINTER(1, write);
+            2:  `FLIP_POINTER(2, write);
+            3:  `FLIP_POINTER(0, read);
+            4:  `FLIP_POINTER(1, read);
+            5:  `FLIP_POINTER(2, read);
             6:  `FLIP_ANY(fifo.queue.write_reset.copy[0].register, 4);
             7:  `FLIP_ANY(fifo.queue.write_reset.copy[1].register, 4);
             8:  `FLIP_ANY(fifo.queue.write_reset.copy[2].register, 4);
@@ -154,10 +166,14 @@ module ctl_fifo_upset_tb;
     // Copies agree, first synchronizer stages aside
     function copies_agree(input dummy);
         copies_agree =
-            fifo.queue.copy[0].write_pointer.q[15:4] == fifo.queue.copy[1].write_pointer.q[15:4] &&
-            fifo.queue.copy[1].write_pointer.q[15:4] == fifo.queue.copy[2].write_pointer.q[15:4] &&
-            fifo.queue.copy[0].read_pointer.q[16:4] == fifo.queue.copy[1].read_pointer.q[16:4] &&
-            fifo.queue.copy[1].read_pointer.q[16:4] == fifo.queue.copy[2].read_pointer.q[16:4] &&
+            fifo.queue.copy[0].write_pointer.q[11:4] == fifo.queue.copy[1].write_pointer.q[11:4] &&
+            fifo.queue.copy[1].write_pointer.q[11:4] == fifo.queue.copy[2].write_pointer.q[11:4] &&
+            fifo.queue.copy[0].write_gray_pointer.q == fifo.queue.copy[1].write_gray_pointer.q &&
+            fifo.queue.copy[1].write_gray_pointer.q == fifo.queue.copy[2].write_gray_pointer.q &&
+            fifo.queue.copy[0].read_pointer.q[12:4] == fifo.queue.copy[1].read_pointer.q[12:4] &&
+            fifo.queue.copy[1].read_pointer.q[12:4] == fifo.queue.copy[2].read_pointer.q[12:4] &&
+            fifo.queue.copy[0].read_gray_pointer.q == fifo.queue.copy[1].read_gray_pointer.q &&
+            fifo.queue.copy[1].read_gray_pointer.q == fifo.queue.copy[2].read_gray_pointer.q &&
             fifo.queue.write_reset.copy[0].register.q[7:2] == fifo.queue.write_reset.copy[1].register.q[7:2] &&
             fifo.queue.write_reset.copy[1].register.q[7:2] == fifo.queue.write_reset.copy[2].register.q[7:2] &&
             fifo.queue.read_reset.copy[0].register.q[7:2] == fifo.queue.read_reset.copy[1].register.q[7:2] &&
