@@ -61,10 +61,14 @@ module core_output_buffer #(
     // =======================================================================
     wire core_request, core_acknowledge, out_request, out_acknowledge;
     wire out_hold;
+    wire core_peer_holding, out_peer_holding;
 
     reg  [1:0]    written_gray;
+    reg  [1:0]    written_crossing;
     reg  [PW-1:0] out_requested_gray;
+    reg  [PW-1:0] requested_crossing;
     reg  [1:0]    out_lines_gray;
+    reg  [1:0]    lines_crossing;
 
     /* verilator lint_off PINCONNECTEMPTY */
     cdc_crossing_reset core_side (
@@ -75,7 +79,8 @@ module core_output_buffer #(
         .request          (core_request),
         .acknowledge      (core_acknowledge),
         .hold             (hold),
-        .peer_reset_seen  ()
+        .peer_reset_seen  (),
+        .peer_holding     (core_peer_holding)
     );
 
     cdc_crossing_reset out_side (
@@ -86,9 +91,22 @@ module core_output_buffer #(
         .request          (out_request),
         .acknowledge      (out_acknowledge),
         .hold             (out_hold),
-        .peer_reset_seen  ()
+        .peer_reset_seen  (),
+        .peer_holding     (out_peer_holding)
     );
     /* verilator lint_on PINCONNECTEMPTY */
+
+    // The gray words and the copies that cross take no reset. A gray word
+    // is formed from the next value of its pointer, so it is current with
+    // the pointer. A crossing copy is held while its side holds and cleared
+    // only once the other side is seen holding, so the other side never
+    // samples a clear of several bits. It loads the gray word and not the
+    // pointer, which the reset clears at once.
+    /* verilator lint_off PROCASSINIT */
+    initial written_crossing   = 2'd0;
+    initial requested_crossing = {PW{1'b0}};
+    initial lines_crossing     = 2'd0;
+    /* verilator lint_on PROCASSINIT */
 
     // =======================================================================
     // Core side, write pointer and line records
@@ -102,7 +120,7 @@ module core_output_buffer #(
     wire [1:0]    sent_gray;
 
     cdc_sync #(.WIDTH(PW)) sync_requested (
-        .clk(clk), .rst(rst), .d(out_requested_gray), .q(requested_gray)
+        .clk(clk), .rst(rst), .d(requested_crossing), .q(requested_gray)
     );
 
     gray_decode #(.WIDTH(PW)) decode_requested (
@@ -110,7 +128,7 @@ module core_output_buffer #(
     );
 
     cdc_sync #(.WIDTH(2)) sync_sent (
-        .clk(clk), .rst(rst), .d(out_lines_gray), .q(sent_gray)
+        .clk(clk), .rst(rst), .d(lines_crossing), .q(sent_gray)
     );
 
     gray_decode #(.WIDTH(2)) decode_sent (
@@ -149,11 +167,11 @@ module core_output_buffer #(
         .q(written)
     );
 
-    always @(posedge clk or posedge rst)
-        if (rst)
-            written_gray <= 2'd0;
-        else
-            written_gray <= hold ? 2'd0 : lines_written ^ (lines_written >> 1);
+    always @(posedge clk) begin
+        written_gray     <= hold ? 2'd0 : write_next[PW-1:LOG2N] ^ (write_next[PW-1:LOG2N] >> 1);
+        written_crossing <= !hold             ? written_gray :
+                            core_peer_holding ? 2'd0 : written_crossing;
+    end
 
     // A record goes with the last sample of its line. It is read on out_clk
     // only after the pointer that publishes it has crossed, at least two
@@ -198,7 +216,7 @@ module core_output_buffer #(
     wire [1:0]    out_written_gray;
 
     cdc_sync #(.WIDTH(2)) sync_written (
-        .clk(out_clk), .rst(out_rst), .d(written_gray), .q(out_written_gray)
+        .clk(out_clk), .rst(out_rst), .d(written_crossing), .q(out_written_gray)
     );
 
     gray_decode #(.WIDTH(2)) decode_written (
@@ -227,14 +245,14 @@ module core_output_buffer #(
         .q({out_requested, out_lines, in_frame, cut})
     );
 
-    always @(posedge out_clk or posedge out_rst)
-        if (out_rst) begin
-            out_requested_gray <= {PW{1'b0}};
-            out_lines_gray     <= 2'd0;
-        end else begin
-            out_requested_gray <= out_hold ? {PW{1'b0}} : out_requested ^ (out_requested >> 1);
-            out_lines_gray     <= out_hold ? 2'd0 : out_lines ^ (out_lines >> 1);
-        end
+    always @(posedge out_clk) begin
+        out_requested_gray <= requested_next ^ (requested_next >> 1);
+        out_lines_gray     <= lines_next ^ (lines_next >> 1);
+        requested_crossing <= !out_hold        ? out_requested_gray :
+                              out_peer_holding ? {PW{1'b0}} : requested_crossing;
+        lines_crossing     <= !out_hold        ? out_lines_gray :
+                              out_peer_holding ? 2'd0 : lines_crossing;
+    end
 
     assign fetch         = source_read & accepting;
     assign fetch_address = out_lines[0] ? source_index : reverse(source_index);

@@ -67,8 +67,9 @@ module lin_staging #(
     // Whole-crossing reset
     // ------------------------------------------------------------------------
     wire write_request, write_acknowledge, write_peer_seen;
-    wire read_request, read_acknowledge, read_hold;
+    wire read_request, read_acknowledge, read_hold, read_peer_holding;
 
+    /* verilator lint_off PINCONNECTEMPTY */
     cdc_crossing_reset write_crossing (
         .clk              (write_clk),
         .rst              (write_reset),
@@ -77,8 +78,10 @@ module lin_staging #(
         .request          (write_request),
         .acknowledge      (write_acknowledge),
         .hold             (write_held),
-        .peer_reset_seen  (write_peer_seen)
+        .peer_reset_seen  (write_peer_seen),
+        .peer_holding     ()
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     cdc_crossing_reset #(.RESET_COPIES(3)) read_crossing (
         .clk              (read_clk),
@@ -88,7 +91,8 @@ module lin_staging #(
         .request          (read_request),
         .acknowledge      (read_acknowledge),
         .hold             (read_hold),
-        .peer_reset_seen  (link_reset_event)
+        .peer_reset_seen  (link_reset_event),
+        .peer_holding     (read_peer_holding)
     );
 
     // ------------------------------------------------------------------------
@@ -99,12 +103,19 @@ module lin_staging #(
     // sees them. A commit that meets the assertion of the reset settles to
     // either count, which moves one bit. The count is cleared when the read
     // side reports its own reset.
+    // The released count and the copy of it that crosses have no reset
+    // either. The crossing copy is held while the read side is in its own
+    // hold and cleared only once the write side is seen holding, so the
+    // write side never samples a clear of several bits. It loads the count
+    // register and not the read control, which the reset clears at once.
     wire [2:0] write_gray_next;
     wire [2:0] read_gray_next;
     wire [2:0] written_copy   [0:2];
     wire [2:0] released_copy  [0:2];
+    wire [2:0] crossing_copy  [0:2];
     wire [2:0] committed_sync [0:2];
     wire [2:0] released_sync  [0:2];
+    wire       own_hold;
 
     genvar k;
     generate
@@ -120,12 +131,24 @@ module lin_staging #(
             );
 
             lin_copy #(
-                .WIDTH (3)
+                .WIDTH (3),
+                .RESET (0)
             ) released (
                 .clk (read_clk),
-                .rst (read_reset_copy[k]),
+                .rst (1'b0),
                 .d   (read_gray_next),
                 .q   (released_copy[k])
+            );
+
+            lin_copy #(
+                .WIDTH (3),
+                .RESET (0)
+            ) released_crossing (
+                .clk (read_clk),
+                .rst (1'b0),
+                .d   (!own_hold         ? released_copy[k] :
+                      read_peer_holding ? 3'd0 : crossing_copy[k]),
+                .q   (crossing_copy[k])
             );
 
             cdc_sync #(.WIDTH(3)) sync_committed (
@@ -138,7 +161,7 @@ module lin_staging #(
             cdc_sync #(.WIDTH(3)) sync_released (
                 .clk (write_clk),
                 .rst (write_reset_copy[k]),
-                .d   (released_copy[k]),
+                .d   (crossing_copy[k]),
                 .q   (released_sync[k])
             );
         end
@@ -296,7 +319,6 @@ module lin_staging #(
     // them, and a link_in reset alone leaves the read side running.
     wire [21:0] read_state;
     wire        step_enable;
-    wire        own_hold;
     wire [2:0]  seen_lines;
     wire [2:0]  read_lines;
     wire [2:0]  ready_count;

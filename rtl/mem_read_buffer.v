@@ -48,6 +48,7 @@ module mem_read_buffer #(
     wire core_peer_reset;
     wire peer_reset;
     wire core_hold;
+    wire peer_holding, core_peer_holding;
 
     cdc_crossing_reset sdram_side (
         .clk              (clk),
@@ -57,7 +58,8 @@ module mem_read_buffer #(
         .request          (request),
         .acknowledge      (acknowledge),
         .hold             (hold),
-        .peer_reset_seen  (peer_reset)
+        .peer_reset_seen  (peer_reset),
+        .peer_holding     (peer_holding)
     );
 
     cdc_crossing_reset core_side (
@@ -68,7 +70,8 @@ module mem_read_buffer #(
         .request          (core_request),
         .acknowledge      (core_acknowledge),
         .hold             (core_hold),
-        .peer_reset_seen  (core_peer_reset)
+        .peer_reset_seen  (core_peer_reset),
+        .peer_holding     (core_peer_holding)
     );
 
     // =======================================================================
@@ -116,8 +119,10 @@ module mem_read_buffer #(
     // =======================================================================
     reg  [PW-1:0] written;
     reg  [PW-1:0] written_gray;
+    reg  [PW-1:0] written_crossing;
     reg  [PW-1:0] credited;
     reg  [PW-1:0] core_fetched_gray;
+    reg  [PW-1:0] fetched_crossing;
     wire [PW-1:0] fetched_gray;
     wire [PW-1:0] fetched_decoded;
     reg  [PW-1:0] fetched;
@@ -125,7 +130,7 @@ module mem_read_buffer #(
     cdc_sync #(.WIDTH(PW)) sync_fetched (
         .clk (clk),
         .rst (rst),
-        .d   (core_fetched_gray),
+        .d   (fetched_crossing),
         .q   (fetched_gray)
     );
 
@@ -176,7 +181,6 @@ module mem_read_buffer #(
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             written      <= {PW{1'b0}};
-            written_gray <= {PW{1'b0}};
             credited     <= {PW{1'b0}};
             credit_given <= 1'b0;
             fetched      <= {PW{1'b0}};
@@ -184,7 +188,6 @@ module mem_read_buffer #(
             headroom_ok  <= 1'b0;
         end else if (holding) begin
             written      <= {PW{1'b0}};
-            written_gray <= {PW{1'b0}};
             credited     <= {PW{1'b0}};
             credit_given <= 1'b0;
             fetched      <= {PW{1'b0}};
@@ -195,7 +198,6 @@ module mem_read_buffer #(
             headroom_ok  <= !headroom[PW-1];
             credit_given <= may_credit;
             fetched      <= fetched_decoded;
-            written_gray <= written ^ (written >> 1);
             if (store)
                 written <= written + 1'b1;
             // A flushed port forgets its credits, and so does the buffer
@@ -208,6 +210,22 @@ module mem_read_buffer #(
 
     // Registered by each copy of the mover, one pulse per controller copy
     assign credit_next = may_credit;
+
+    // Written pointer for the core side, a cycle behind the words written
+    // The gray word and the copy that crosses take no reset. The crossing
+    // copy is held while this side holds and cleared only once the core
+    // side is seen holding, so the core side never samples a clear of
+    // several bits. It loads the gray word and not the pointer, which the
+    // reset clears at once.
+    /* verilator lint_off PROCASSINIT */
+    initial written_crossing = {PW{1'b0}};
+    /* verilator lint_on PROCASSINIT */
+
+    always @(posedge clk) begin
+        written_gray     <= holding ? {PW{1'b0}} : written ^ (written >> 1);
+        written_crossing <= !holding     ? written_gray :
+                            peer_holding ? {PW{1'b0}} : written_crossing;
+    end
 
     // =======================================================================
     // Storage, two samples of 34 bits a word
@@ -249,7 +267,7 @@ module mem_read_buffer #(
     cdc_sync #(.WIDTH(PW)) sync_written (
         .clk (core_clk),
         .rst (core_rst),
-        .d   (written_gray),
+        .d   (written_crossing),
         .q   (written_sync_gray)
     );
 
@@ -292,7 +310,6 @@ module mem_read_buffer #(
             line              <= {LOG2N{1'b0}};
             sample            <= {LOG2N{1'b0}};
             written_seen      <= {PW{1'b0}};
-            core_fetched_gray <= {PW{1'b0}};
             one_ahead         <= 1'b0;
             two_ahead         <= 1'b0;
             stepped           <= 1'b0;
@@ -303,7 +320,6 @@ module mem_read_buffer #(
             line              <= {LOG2N{1'b0}};
             sample            <= {LOG2N{1'b0}};
             written_seen      <= {PW{1'b0}};
-            core_fetched_gray <= {PW{1'b0}};
             one_ahead         <= 1'b0;
             two_ahead         <= 1'b0;
             stepped           <= 1'b0;
@@ -314,7 +330,6 @@ module mem_read_buffer #(
             two_ahead         <= ahead > {{(PW-1){1'b0}}, 1'b1} && !ahead[PW-1];
             stepped           <= step;
             restarted         <= restart;
-            core_fetched_gray <= done_words ^ (done_words >> 1);
             if (fetch) begin
                 sample <= sample + 1'b1;
                 if (line_end) begin
@@ -325,6 +340,18 @@ module mem_read_buffer #(
                     word <= word + 1'b1;
             end
         end
+    end
+
+    // Fetched pointer for the sdram side, held and cleared like the written
+    // pointer, a cycle behind the words done
+    /* verilator lint_off PROCASSINIT */
+    initial fetched_crossing = {PW{1'b0}};
+    /* verilator lint_on PROCASSINIT */
+
+    always @(posedge core_clk) begin
+        core_fetched_gray <= core_holding ? {PW{1'b0}} : done_words ^ (done_words >> 1);
+        fetched_crossing  <= !core_holding     ? core_fetched_gray :
+                             core_peer_holding ? {PW{1'b0}} : fetched_crossing;
     end
 
     // =======================================================================

@@ -83,6 +83,7 @@ module mem_write_buffer #(
     wire core_peer_reset;
     wire peer_reset;
     wire core_hold;
+    wire peer_holding, core_peer_holding;
 
     cdc_crossing_reset core_side (
         .clk              (core_clk),
@@ -92,7 +93,8 @@ module mem_write_buffer #(
         .request          (core_request),
         .acknowledge      (core_acknowledge),
         .hold             (core_hold),
-        .peer_reset_seen  (core_peer_reset)
+        .peer_reset_seen  (core_peer_reset),
+        .peer_holding     (core_peer_holding)
     );
 
     cdc_crossing_reset #(
@@ -105,7 +107,8 @@ module mem_write_buffer #(
         .request          (request),
         .acknowledge      (acknowledge),
         .hold             (hold),
-        .peer_reset_seen  (peer_reset)
+        .peer_reset_seen  (peer_reset),
+        .peer_holding     (peer_holding)
     );
 
     // =======================================================================
@@ -119,7 +122,9 @@ module mem_write_buffer #(
     reg  [LOG2N-1:0] line;
     reg  [LOG2N-1:0] sample;
     reg  [PW-1:0]    filled_gray;
+    reg  [PW-1:0]    filled_crossing;
     reg  [PW-1:0]    fetched_gray;
+    reg  [PW-1:0]    fetched_crossing;
     reg  [PW-1:0]    fetched_limit;
     reg  [LOG2N-1:0] last_sample;
     reg              space_held;
@@ -129,7 +134,7 @@ module mem_write_buffer #(
     cdc_sync #(.WIDTH(PW)) sync_fetched (
         .clk (core_clk),
         .rst (core_rst),
-        .d   (fetched_gray),
+        .d   (fetched_crossing),
         .q   (fetched_sync_gray)
     );
 
@@ -171,7 +176,6 @@ module mem_write_buffer #(
             line          <= {LOG2N{1'b0}};
             sample        <= {LOG2N{1'b0}};
             last_sample   <= FIRST_AHEAD[LOG2N-1:0];
-            filled_gray   <= {PW{1'b0}};
             fetched_limit <= DEPTH_WORDS - 1'b1;
             space_held    <= 1'b0;
             push_error    <= 1'b0;
@@ -181,13 +185,11 @@ module mem_write_buffer #(
             line          <= {LOG2N{1'b0}};
             sample        <= {LOG2N{1'b0}};
             last_sample   <= FIRST_AHEAD[LOG2N-1:0];
-            filled_gray   <= {PW{1'b0}};
             fetched_limit <= DEPTH_WORDS - 1'b1;
             space_held    <= 1'b0;
             push_error    <= 1'b0;
         end else begin
             fetched_limit <= fetched_sync + DEPTH_WORDS - 1'b1;
-            filled_gray   <= filled ^ (filled >> 1);
             space_held    <= !margin[PW-1] || (pair_mode && line[0]);
             push_error    <= push && (room[PW-1] || push_sol != (sample == {LOG2N{1'b0}}));
             if (store) begin
@@ -201,6 +203,22 @@ module mem_write_buffer #(
                     word <= word + 1'b1;
             end
         end
+    end
+
+    // Filled pointer for the sdram side, a cycle behind the words filled
+    // The gray word and the copy that crosses take no reset. The crossing
+    // copy is held while this side holds and cleared only once the sdram
+    // side is seen holding, so the sdram side never samples a clear of
+    // several bits. It loads the gray word and not the pointer, which the
+    // reset clears at once.
+    /* verilator lint_off PROCASSINIT */
+    initial filled_crossing = {PW{1'b0}};
+    /* verilator lint_on PROCASSINIT */
+
+    always @(posedge core_clk) begin
+        filled_gray     <= core_hold ? {PW{1'b0}} : filled ^ (filled >> 1);
+        filled_crossing <= !core_hold        ? filled_gray :
+                           core_peer_holding ? {PW{1'b0}} : filled_crossing;
     end
 
     // =======================================================================
@@ -285,7 +303,7 @@ module mem_write_buffer #(
     cdc_sync #(.WIDTH(PW)) sync_filled (
         .clk (clk),
         .rst (sync_rst),
-        .d   (filled_gray),
+        .d   (filled_crossing),
         .q   (filled_sync_gray)
     );
 
@@ -367,16 +385,26 @@ module mem_write_buffer #(
         if (pointer_rst) begin
             filled_seen  <= {PW{1'b0}};
             fetched      <= {PW{1'b0}};
-            fetched_gray <= {PW{1'b0}};
         end else if (holding) begin
             filled_seen  <= {PW{1'b0}};
             fetched      <= {PW{1'b0}};
-            fetched_gray <= {PW{1'b0}};
         end else begin
             filled_seen  <= filled_sync;
-            fetched_gray <= fetched ^ (fetched >> 1);
             fetched      <= fetched_next;
         end
+    end
+
+    // Fetched pointer for the core side, held and cleared like the filled
+    // pointer. Its gray word is formed from the next pointer, so it is
+    // current with the pointer.
+    /* verilator lint_off PROCASSINIT */
+    initial fetched_crossing = {PW{1'b0}};
+    /* verilator lint_on PROCASSINIT */
+
+    always @(posedge clk) begin
+        fetched_gray     <= fetched_next ^ (fetched_next >> 1);
+        fetched_crossing <= !holding     ? fetched_gray :
+                            peer_holding ? {PW{1'b0}} : fetched_crossing;
     end
 
     always @(posedge clk or posedge queue_rst) begin

@@ -402,7 +402,10 @@ goes into the word that read request p of line L has freed.
 
 The crossing counts samples written (core) and read requests (link_out) in
 pointers of n + 2 bits, which cross in gray code through two-flop
-synchronizers. An advance is allowed when the writes so far, this cycle's
+synchronizers. Each gray word is formed from the next value of its pointer
+and crosses through a copy of its own without reset. That copy is held
+while its side holds and cleared once the other side is seen holding, so a
+reset of one side never shows the other side a clear of several bits. An advance is allowed when the writes so far, this cycle's
 write and one for the next cycle's advance, less the read requests seen one
 cycle earlier, stay below N. The estimate is exact again once the writer
 stalls, so the last sample of a line always goes in and the reader can
@@ -520,7 +523,8 @@ counts
 ================================================  =========================================
 
 The gray copies of the crossing pointers and the occupancy are reloaded
-every cycle from voted state, so an upset in one of them lasts one cycle. At
+every cycle from voted state, so an upset in one of them lasts one cycle,
+or until the end of a crossing reset, while the other side ignores it. At
 worst it lets one sample be written into a word that is still to be read,
 which corrupts that sample of one line.
 

@@ -174,7 +174,10 @@ follows the header into the read side.
 The write side's word pointer is its line count followed by the sample index.
 Only the line count crosses, as a 3-bit gray code taken at the commit, so the
 read side can only ever see whole good lines. The read side returns its count
-of released lines the same way. Both counts run modulo 8, and at most four
+of released lines the same way, through a copy of its own without reset
+(released_crossing). That copy is held from an sdram reset until the write
+side is seen holding and only then cleared, so the write side never samples
+a clear of several bits. Both counts run modulo 8, and at most four
 lines are held. The slot of a line is its count modulo 4. The read side
 copies the header registers of all four slots into its own registers in
 every sdram cycle, without an enable. A copy is used only once the
@@ -428,10 +431,10 @@ lin_staging, link_in   committed count (write_gray, no reset), slot choice,   tr
                        slot free, slot held, committed, overflow, held
                        write request (slot enables, sample index)
 lin_staging, sdram     own_hold, copied, released and held counts, released   triplicated
-                       count in gray code, comparisons, comparisons at the
-                       head, shown count, position 2 choice, header view
-                       slots, take and skip (one select per field), read
-                       map of two stages
+                       count in gray code and its crossing copy,
+                       comparisons, comparisons at the head, shown count,
+                       position 2 choice, header view slots, take and skip
+                       (one select per field), read map of two stages
 lin_staging            slot headers, read-side copies (two sets), header      parity
                        view
 lin_staging            held write word, line RAMs, read pipeline, last        byte parity
@@ -535,7 +538,8 @@ Module              Function
 ==================  ===========================================================
 cdc_sync            STAGES-flop synchronizer (default 2) for levels or gray code
 cdc_crossing_reset  one side of a whole-crossing reset (section 1.7), triplicated
-cdc_copy            register of one copy with its vote of the peers
+cdc_copy            register of one copy with its vote of the peers, with or
+                    without reset
 cdc_ram             dual-clock simple dual-port RAM, block or distributed,
                     one cycle read latency
 cdc_fifo            dual-clock FIFO with gray-coded word pointers, whole-crossing

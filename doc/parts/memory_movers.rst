@@ -408,7 +408,14 @@ N × 68 bits (two samples of 32 bits with a parity bit and a missing flag). The
 write buffer is two RAMs of N × 33 bits, one per half, so that each line of a
 pair writes its own half. Pass 1 and pass 2 use the same buffers. Word
 pointers count words continuously over the passes and cross in gray code,
-each changing by at most one per cycle. The core side derives two pointers
+each changing by at most one per cycle. A gray pointer crosses through a
+copy of its own without reset, which is held while its side holds and
+cleared only once the other side is seen holding, so a reset of one side
+never shows the other side a clear of several bits. The write buffer's
+fetched pointer forms its gray word from the next pointer and keeps its
+latency. The read buffer's written pointer and the core-side pointers
+(words done, words filled) reach the other side one cycle after their
+registers. The core side derives two pointers
 from its cursor, as listed below.
 
 =========  ==========================  ========================  ========================

@@ -481,6 +481,15 @@ module link_input_tb;
                 75: `FLIP(dut.deframe.crc_match.copy[0].bank.q)
                 76: `FLIP(dut.deframe.crc_match.copy[1].bank.q)
                 77: `FLIP(dut.deframe.crc_match.copy[2].bank.q)
+                78: `FLIP(dut.event_stage.copy[0].bank.q)
+                79: `FLIP(dut.event_stage.copy[1].bank.q)
+                80: `FLIP(dut.event_stage.copy[2].bank.q)
+                81: `FLIP(dut.staging.copy[0].released_crossing.q)
+                82: `FLIP(dut.staging.copy[1].released_crossing.q)
+                83: `FLIP(dut.staging.copy[2].released_crossing.q)
+                84: `FLIP(monitor.last.copy[0].bank.q)
+                85: `FLIP(monitor.last.copy[1].bank.q)
+                86: `FLIP(monitor.last.copy[2].bank.q)
                 default: ;
             endcase
         end
@@ -492,7 +501,7 @@ module link_input_tb;
         input integer target;
         begin
             on_link_clock = target == 0 || target == 3 || target == 4 || target == 8
-                         || (target >= 10 && target <= 15) || target == 20 || target >= 23;
+                         || (target >= 10 && target <= 15) || target == 20 || (target >= 23 && target <= 26);
         end
     endfunction
 
@@ -503,7 +512,7 @@ module link_input_tb;
         if (upset_period > 0)
             forever begin
                 #(upset_period + 0.37);
-                target = {$random(upset_seed)} % 26;
+                target = {$random(upset_seed)} % 29;
                 copy   = {$random(upset_seed)} % 3;
                 place  = {$random(upset_seed)} % 128;
                 if (!on_link_clock(target) || $realtime - link_edge < 12.0) begin
