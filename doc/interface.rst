@@ -202,7 +202,9 @@ Bit   Name    Access  Function
 Every write of CONTROL sends ENABLE to the core with the block settings, so
 ENABLE acts through the settings snapshot of section 3.3. A block that is in
 ingest when ENABLE is cleared takes no frame after the snapshot has reached
-ingest. Its slot closes by rule (c) of the specification, section 4.3, and
+ingest. Frames already held in the input staging at that moment are judged
+under the settings before the snapshot, so a waiting even line is still
+written. The slot closes by rule (c) of the specification, section 4.3, and
 the block is processed with its remaining lines missing.
 
 The fields of STATUS are given below.
@@ -256,8 +258,10 @@ TAKE_EXPECTED, LINE_PERIOD and ENABLE to the core as one snapshot after a
 write of any of them or of CONTROL, and the core passes the snapshot, with
 TABLE_VALID, to ingest. Ingest copies OUTPUT_SHIFT and LINE_PERIOD into the
 slot's settings record when it opens a slot, and the block uses them to its
-last output line. TAKE_EXPECTED is not held per slot. Ingest compares every
-frame with the value of the latest snapshot (section 5.3).
+last output line. TAKE_EXPECTED is not held per slot. Ingest compares each
+frame with the value in force when the frame was held in the input staging,
+which for a frame held before a snapshot reaches ingest is the value before
+that snapshot (section 5.3).
 CLOCK_LOSS_TIMEOUT acts at once and is not part of the snapshot.
 
 ==================  =====  ===============  ===================================================
@@ -521,7 +525,9 @@ The requests that meet on the settings and the take table are listed below.
        The stored table and TABLE_VALID are unchanged, and the load's
        commit is refused.
    * - A take-table load and a frame that opens a slot
-     - With ENABLE cleared first no slot opens. Otherwise the order is free.
+     - With ENABLE cleared first, no frame that reaches the input staging
+       after the snapshot has reached ingest opens a slot. A frame held
+       there before can still open one. Otherwise the order is free.
        If the slot opens before the load's TABLE_ADDRESS write reaches the
        core, the core refuses that write and every store while the slot is
        owned, each counted as above, and the table and TABLE_VALID keep
