@@ -273,6 +273,8 @@ module engine_top #(
     wire [35:0]      ready_line;
     wire [47:0]      ready_take;
     wire [47:0]      ready_block;
+    wire [2:0]       lines_held;
+    wire             third_skipped;
     wire [LOG2N-1:0] staging_index;
     wire [95:0]      staging_data;
     wire [2:0]       staging_parity_error;
@@ -312,6 +314,8 @@ module engine_top #(
         .ready_line          (ready_line),
         .ready_take          (ready_take),
         .ready_block         (ready_block),
+        .lines_held          (lines_held),
+        .third_skipped       (third_skipped),
         .read_index          (staging_index),
         .read_data           (staging_data),
         .read_parity_error   (staging_parity_error),
@@ -749,6 +753,8 @@ module engine_top #(
         .ready_line              (ready_line),
         .ready_take              (ready_take),
         .ready_block             (ready_block),
+        .lines_held              (lines_held),
+        .third_skipped           (third_skipped),
         .staging_index           (staging_index),
         .staging_data            (staging_data),
         .staging_parity_error    (staging_parity_error),

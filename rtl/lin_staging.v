@@ -29,6 +29,8 @@ module lin_staging #(
     output wire [35:0]      ready_line,
     output wire [47:0]      ready_take,
     output wire [47:0]      ready_block,
+    output wire [2:0]       lines_held,
+    output wire             third_skipped,
     input  wire [LOG2N-1:0] read_index,
     output wire [95:0]      read_data,
     output wire [2:0]       read_parity_error,
@@ -507,7 +509,9 @@ module lin_staging #(
                 view_entry[position] <= view_entry_next[HEADER*position +: HEADER];
         end
 
-    assign lines_ready = shown;
+    assign lines_ready   = shown;
+    assign lines_held    = ready_count;
+    assign third_skipped = skip;
 
     genvar p;
     generate

@@ -14,6 +14,8 @@ module mem_ingest #(
     input  wire [35:0]        ready_line,
     input  wire [47:0]        ready_take,
     input  wire [47:0]        ready_block,
+    input  wire [2:0]         lines_held,
+    input  wire               third_skipped,
     output wire [LOG2N-1:0]   read_index,
     input  wire [95:0]        read_data,
     input  wire [2:0]         read_parity_error,
@@ -55,7 +57,8 @@ module mem_ingest #(
     output reg                parity_error
 );
 
-    localparam STATE_BITS  = 328 + 6 * LOG2N;
+    localparam STATE_BITS  = 352 + 6 * LOG2N;
+    localparam LOOK_BITS   = 58;
     localparam OUTPUT_BITS = 60 + 2 * LOG2N;
 
     // =======================================================================
@@ -109,6 +112,7 @@ module mem_ingest #(
             mem_ingest_copy #(
                 .LOG2N       (LOG2N),
                 .STATE_BITS  (STATE_BITS),
+                .LOOK_BITS   (LOOK_BITS),
                 .OUTPUT_BITS (OUTPUT_BITS)
             ) control (
                 .clk               (clk),
@@ -127,6 +131,8 @@ module mem_ingest #(
                 .third_line        (ready_line[35:24]),
                 .third_take        (ready_take[47:32]),
                 .third_block       (ready_block[47:32]),
+                .lines_held        (lines_held),
+                .third_skipped     (third_skipped),
                 .staging_held      (staging_held),
                 .link_reset_event  (link_reset_event),
                 .message_in_valid  (message_in_valid),

@@ -6,8 +6,8 @@
 (* keep_hierarchy *)
 module mem_ingest_copy #(
     parameter LOG2N       = 12,
-    parameter STATE_BITS  = 328 + 6 * LOG2N,
-    parameter LOOK_BITS   = 52,
+    parameter STATE_BITS  = 352 + 6 * LOG2N,
+    parameter LOOK_BITS   = 58,
     parameter OUTPUT_BITS = 60 + 2 * LOG2N
 ) (
     input  wire                   clk,
@@ -28,6 +28,8 @@ module mem_ingest_copy #(
     input  wire [11:0]            third_line,
     input  wire [15:0]            third_take,
     input  wire [15:0]            third_block,
+    input  wire [2:0]             lines_held,
+    input  wire                   third_skipped,
     input  wire                   staging_held,
     input  wire                   link_reset_event,
     input  wire                   message_in_valid,
@@ -94,6 +96,8 @@ module mem_ingest_copy #(
     // settle after a release or a phase change outlasts that cycle, so no
     // action is taken on a line that has already gone.
     reg [1:0]  view_ready;
+    reg [2:0]  view_held;
+    reg        view_skipped;
     reg [11:0] view_head_line;
     reg [15:0] view_head_take;
     reg [15:0] view_head_block;
@@ -117,10 +121,15 @@ module mem_ingest_copy #(
     /* verilator lint_on PINCONNECTEMPTY */
 
     always @(posedge clk or posedge view_rst[0])
-        if (view_rst[0])
-            view_ready <= 2'd0;
-        else
-            view_ready <= lines_ready;
+        if (view_rst[0]) begin
+            view_ready   <= 2'd0;
+            view_held    <= 3'd0;
+            view_skipped <= 1'b0;
+        end else begin
+            view_ready   <= lines_ready;
+            view_held    <= lines_held;
+            view_skipped <= third_skipped;
+        end
 
     // The staging hold is registered here as well. A read in its first
     // cycle is still good, because the link side writes no word before both
@@ -147,7 +156,8 @@ module mem_ingest_copy #(
 
     mem_ingest_next #(
         .LOG2N      (LOG2N),
-        .STATE_BITS (STATE_BITS)
+        .STATE_BITS (STATE_BITS),
+        .LOOK_BITS  (LOOK_BITS)
     ) rules (
         .state_q           (voted),
         .state_d           (next),
@@ -163,10 +173,13 @@ module mem_ingest_copy #(
         .third_line        (view_third_line),
         .third_take        (view_third_take),
         .third_block       (view_third_block),
+        .lines_held        (view_held),
+        .third_skipped     (view_skipped),
         .staging_held      (hold_view),
         .staging_held_next (staging_held),
         .link_reset_event  (link_reset_event),
         .release_next      (release_next),
+        .line_released     (release_line),
         .message_in_valid  (message_in_valid),
         .message_kind      (message_kind),
         .message_in        (message_in),

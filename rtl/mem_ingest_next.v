@@ -5,8 +5,8 @@
 
 module mem_ingest_next #(
     parameter LOG2N      = 12,
-    parameter STATE_BITS = 328 + 6 * LOG2N,
-    parameter LOOK_BITS  = 52
+    parameter STATE_BITS = 352 + 6 * LOG2N,
+    parameter LOOK_BITS  = 58
 ) (
     input  wire [STATE_BITS-1:0] state_q,
     output reg  [STATE_BITS-1:0] state_d,
@@ -24,10 +24,13 @@ module mem_ingest_next #(
     input  wire [11:0]      third_line,
     input  wire [15:0]      third_take,
     input  wire [15:0]      third_block,
+    input  wire [2:0]       lines_held,
+    input  wire             third_skipped,
     input  wire             staging_held,
     input  wire             staging_held_next,
     input  wire             link_reset_event,
     output wire             release_next,
+    input  wire             line_released,
 
     // Messages
     input  wire             message_in_valid,
@@ -123,6 +126,12 @@ module mem_ingest_next #(
     wire [4:0]   shift_q;
     wire         accept_q;
     wire [15:0]  take_expected_q;
+    wire [3:0]   prior_lines_q;
+    wire         prior_accept_q;
+    wire [15:0]  prior_take_q;
+    wire         prior_same_q;
+    wire         forget_due_q;
+    wire         released_q;
     wire         pending_q;
     wire         open_q;
     wire [1:0]   slot_q;
@@ -160,7 +169,8 @@ module mem_ingest_next #(
     wire         full_q, done_q, credit_q, parity_q;
 
     assign {phase_q, settle_q, up_q, greet_q, answer_q, free_q, period_q, shift_q, accept_q,
-            take_expected_q, pending_q, open_q, slot_q, take_q, block_q, open_period_q,
+            take_expected_q, prior_lines_q, prior_accept_q, prior_take_q, prior_same_q, forget_due_q,
+            released_q, pending_q, open_q, slot_q, take_q, block_q, open_period_q,
             open_shift_q, placed_any_q, last_line_q, placed_q, flags_q, crc_pending_q,
             tick_q, tick_last_q, open_ticks_q, quiet_ticks_q, open_done_q, quiet_done_q, head_seen_q, held_q, held_block_q,
             last_valid_q, last_block_q, wait_valid_q, wait_block_q,
@@ -176,6 +186,11 @@ module mem_ingest_next #(
     reg [4:0]   shift_d;
     reg         accept_d;
     reg [15:0]  take_expected_d;
+    reg [3:0]   prior_lines_d;
+    reg         prior_accept_d;
+    reg [15:0]  prior_take_d;
+    reg         prior_same_d;
+    reg         forget_due_d;
     reg         pending_d;
     reg         open_d;
     reg [1:0]   slot_d;
@@ -225,13 +240,24 @@ module mem_ingest_next #(
     wire [15:0] second_line_wide = {4'd0, second_line};
     wire [11:0] partner_line     = {head_line[11:1], 1'b1};
 
+    // Settings that each shown line is judged under. The lines held when a
+    // snapshot arrives keep the settings in force before it (prior_lines,
+    // one bit per line from the head). Position 2 shows the fourth line
+    // when the third says nothing.
+    wire head_prior   = prior_lines_q[0];
+    wire second_prior = prior_lines_q[1];
+    wire third_prior  = third_skipped ? prior_lines_q[3] : prior_lines_q[2];
+
     wire look_present = lines_ready != 2'd0 && !staging_held;
-    wire look_valid   = accept_q && head_take == take_expected_q && (head_line_wide >> L) == 16'd0;
+    wire look_valid   = (head_prior ? prior_accept_q && head_take == prior_take_q
+                                    : accept_q && head_take == take_expected_q)
+                        && (head_line_wide >> L) == 16'd0;
     wire look_own     = open_q && head_take == take_q && head_block == block_q;
     wire look_old     = placed_any_q && head_line[L-1:0] <= last_line_q;
     // The closed, last and waiting blocks are kept by block number only.
-    // They are forgotten when the expected take changes, and a valid frame
-    // always has the expected take.
+    // They are forgotten once the expected take has changed and the lines
+    // held under the old one have gone, because a valid frame always has the
+    // take expected when it arrived.
     wire look_last    = last_valid_q && head_block == last_block_q;
     wire look_wait    = wait_valid_q && head_block == wait_block_q;
 
@@ -243,16 +269,25 @@ module mem_ingest_next #(
         end
     endgenerate
 
+    // A partner has the slot's take, so its validity needs only the slot's
+    // take against each expected take, which is registered a step ahead
+    wire look_slot_prior    = take_q == prior_take_q;
+    wire look_slot_expected = take_q == take_expected_q;
+    wire slot_prior         = look_q[57];
+    wire slot_expected      = look_q[56];
+
     // The partner of an even line is the next valid frame of the block. A
     // frame that cannot be placed (another take, a repeat) says nothing, so
     // the line behind it is looked at instead.
     // The comparisons are registered apart and combined in step two
-    wire look_second_valid = lines_ready[1] && accept_q && second_take == take_expected_q
-                             && (second_line_wide >> L) == 16'd0;
+    wire look_second_valid = lines_ready[1] && (second_line_wide >> L) == 16'd0
+                             && (second_prior ? prior_accept_q && second_take == prior_take_q
+                                              : accept_q && second_take == take_expected_q);
     wire look_second_own   = second_take == take_q && second_block == block_q;
     wire look_second_next  = second_line == partner_line;
     wire look_second_older = second_line <= head_line;
-    wire look_third_pair   = lines_ready == 2'd3 && accept_q && third_take == take_expected_q
+    wire look_third_pair   = lines_ready == 2'd3
+                             && (third_prior ? prior_accept_q && slot_prior : accept_q && slot_expected)
                              && third_take == take_q && third_block == block_q
                              && third_line == partner_line;
 
@@ -337,8 +372,10 @@ module mem_ingest_next #(
         end
     end
 
-    // Register layout: action in 29:16, comparisons in 15:1, the valid
-    // flag of the head that the action was taken for in bit 0
+    // Register layout: the slot's take against the expected takes in 57:56,
+    // the lines held for a snapshot in 55:52, the second line in 51:50, the
+    // phase checks in 49:30, the action in 29:16, comparisons in 15:1, the
+    // valid flag of the head that the action was taken for in bit 0
     wire [2:0]   pair_group = pair_q[2:0];
     wire [L-4:0] pair_word  = {1'b0, pair_q[L-2:3]};
 
@@ -353,11 +390,20 @@ module mem_ingest_next #(
     wire        look_forget     = message_kind[IN_CONT] && pending_q
                                   && message_in[15:0] != take_expected_q;
 
+    // Lines held for a snapshot taken next cycle, one bit per line from the
+    // head: the view's count less the two releases that it does not show
+    // yet, this cycle's and the last. A line that arrives in those cycles
+    // counts as later.
+    wire [3:0] held_after = {1'b0, lines_held} - {3'd0, line_released} - {3'd0, released_q};
+    wire [3:0] look_prior = held_after[3] ? 4'd0
+                          : {held_after >= 4'd4, held_after >= 4'd3, held_after >= 4'd2, held_after != 4'd0};
+
     wire        execute    = look_q[49];
     wire        map_behind = look_q[48];
     wire        full       = look_q[47];
     wire [15:0] pair_mask  = look_q[46:31];
     wire        forget     = look_q[30];
+    wire [3:0]  held_prior = look_q[55:52];
     wire       act_wait   = look_q[29];
     wire [5:0] act        = look_q[28:23];
     wire [1:0] act_halves = look_q[22:21];
@@ -372,7 +418,7 @@ module mem_ingest_next #(
     wire look_execute = phase_q[IDLE] && !greet_q && !answer_q && !message_in_valid
                         && !(execute && act != 6'd0) && !settle_q[1];
 
-    assign look_d = {look_second_valid, look_second_own,
+    assign look_d = {look_slot_prior, look_slot_expected, look_prior, look_second_valid, look_second_own,
                      look_execute, look_map_behind, look_full, look_mask, look_forget,
                      head_wait, action, action_halves, action_source, action_lost, lowest_free,
                      look_present, look_valid, look_own, look_old, look_last, look_wait, look_held,
@@ -408,6 +454,11 @@ module mem_ingest_next #(
         shift_d         = shift_q;
         accept_d        = accept_q;
         take_expected_d = take_expected_q;
+        prior_lines_d   = prior_lines_q;
+        prior_accept_d  = prior_accept_q;
+        prior_take_d    = prior_take_q;
+        prior_same_d    = prior_same_q;
+        forget_due_d    = forget_due_q;
         pending_d       = pending_q;
         open_d          = open_q;
         slot_d          = slot_q;
@@ -732,12 +783,17 @@ module mem_ingest_next #(
         if (phase_q == {PHASES{1'b0}})
             phase_d = (ONE << IDLE);
 
-        // A new expected take forgets the blocks of the old one
-        if (forget) begin
+        // A new expected take forgets the blocks of the old one, once the
+        // lines held under the old take have gone
+        if ((forget || forget_due_q) && !prior_lines_q[0]) begin
             held_d       = 4'd0;
             last_valid_d = 1'b0;
             wait_valid_d = 1'b0;
-        end
+            forget_due_d = 1'b0;
+        end else if (forget)
+            forget_due_d = 1'b1;
+        if (forget)
+            prior_same_d = 1'b0;
 
         // =================================================================
         // Messages from the sequencer
@@ -763,6 +819,22 @@ module mem_ingest_next #(
             take_expected_d = message_in[15:0];
             pending_d       = 1'b0;
         end
+
+        // The lines held when a snapshot arrives keep the settings before
+        // it. A record that still holds lines under other settings is kept,
+        // so a line that arrives between two such snapshots takes the newer.
+        // The record stays the same as the settings in force (prior_same)
+        // until the accept or the take changes.
+        if (message_kind[IN_SETTINGS] && (!prior_lines_q[0] || prior_same_q)) begin
+            prior_lines_d  = held_prior;
+            prior_accept_d = accept_q;
+            prior_take_d   = take_expected_q;
+            prior_same_d   = message_in[21] == accept_q;
+        end
+        if (staging_held)
+            prior_lines_d = 4'd0;
+        else if (line_released)
+            prior_lines_d = prior_lines_d >> 1;
 
         if (message_kind[IN_RESET_SEEN] && message_in[0] && !greet_q)
             up_d = 1'b1;
@@ -800,7 +872,8 @@ module mem_ingest_next #(
         end
 
         state_d = {phase_d, settle_d, up_d, greet_d, answer_d, free_d, period_d, shift_d, accept_d,
-                   take_expected_d, pending_d, open_d, slot_d, take_d, block_d, open_period_d,
+                   take_expected_d, prior_lines_d, prior_accept_d, prior_take_d, prior_same_d, forget_due_d,
+                   line_released, pending_d, open_d, slot_d, take_d, block_d, open_period_d,
                    open_shift_d, placed_any_d, last_line_d, placed_d, flags_d, crc_pending_d,
                    tick_d, tick_last_d, open_ticks_d, quiet_ticks_d, open_done_d, quiet_done_d, head_seen_d, held_d, held_block_d,
                    last_valid_d, last_block_d, wait_valid_d, wait_block_d,

@@ -236,6 +236,8 @@ lines_ready         2      out  number of lines shown, 0 to 3
 ready_line          36     out  line number of each position
 ready_take          48     out  take number of each position
 ready_block         48     out  block number of each position
+lines_held          3      out  number of lines held, 0 to 4
+third_skipped       1      out  position 2 shows the fourth held line
 read_index          LOG2N  in   sample index, read every cycle
 read_data           96     out  stored sample of each position at read_index
 read_parity_error   3      out  parity error of each position's sample or header

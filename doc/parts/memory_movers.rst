@@ -269,8 +269,16 @@ written.
 --------------
 
 A valid frame has a good CRC, a line number below N, the expected take and
-arrives while the settings accept frames. The head frame is handled as
-listed below, in this order.
+arrives while the settings accept frames. A frame is judged under the
+settings in force when it reached the staging, so a snapshot refuses only
+the frames that arrive after it. When a snapshot arrives, ingest keeps the
+previous accept and take for the lines that the staging holds and counts
+them down as they are released. A line that reaches the staging in the two
+cycles before the snapshot is judged under the new settings. Only one such
+record is kept. If a second snapshot changes the accept or the take while
+lines of the first record are still held, the lines that arrived between
+the two are judged under the second. The head frame is handled as listed
+below, in this order.
 
 =================================================  ======================================
 Head frame                                         Action
@@ -299,10 +307,10 @@ When no slot is free, the block's frames are dropped and counted and its
 overrun flag, which the sequencer counts as partial. If another block opens
 a slot or is refused first, or no valid frame arrives for 17 ticks, the
 waiting block is reported lost (block_lost) and forgotten. Blocks closed by
-ingest are kept by block
-number while their slots are not free, and so are the last closed and the
-waiting block. All three are forgotten when the expected take changes,
-because every valid frame has the expected take.
+ingest are kept by block number while their slots are not free, and so are
+the last closed and the waiting block. All three are forgotten when the
+expected take changes, once the lines held under the old take have been
+released, because every valid frame has the take expected when it arrived.
 
 Before a slot closes, every presence word of the slot is written and every
 ingest walk has reported done, so the slot is in the SDRAM when SLOT_CLOSE
@@ -600,9 +608,10 @@ decode. The state of one copy is given below at N = 4,096.
 =========  ======================================================================  ======
 Mover      State                                                                   Bits
 =========  ======================================================================  ======
-ingest     phase, settings, open slot and its timers, closed, last and waiting     400
-           blocks, free mask, pair in progress, presence word being filled,
-           word being sent, controller port registers (section 1.4)
+ingest     phase, settings, settings of the lines held at a snapshot, open slot    424
+           and its timers, closed, last and waiting blocks, free mask, pair in
+           progress, presence word being filled, word being sent, controller
+           port registers (section 1.4)
 pass       phase, pass, slot, walks issued, walks done, arrival count, flags,       74
            controller port registers
 drain      phase, slot, walks issued, walks done, controller port registers         36
@@ -611,13 +620,15 @@ drain      phase, slot, walks issued, walks done, controller port registers     
 Ingest takes its decision in two registered steps ahead of its use: the
 comparisons of the staging head with the slot table, then the action and
 whether it will be taken. These flags, with the checks of the presence
-pointer, the placed count and a change of take (52 bits), are registered in
+pointer, the placed count, a change of take and the lines held for a
+snapshot (58 bits), are registered in
 each copy and used by that copy unvoted. An upset there changes one copy's
 next state only, which the vote removes in the next cycle. The decision waits three cycles after any change, so its flags always
 belong to the present head and state.
 
-Each ingest copy registers the staging view (lines_ready and the line,
-take and block of the three positions) at its input, and the comparisons
+Each ingest copy registers the staging view (lines_ready, lines_held,
+third_skipped and the line, take and block of the three positions) at its
+input, and the comparisons
 are formed from that register. The staging's own header view is already
 registered, so the copies see a line two cycles after its release has
 taken effect in the staging. The settle of three cycles that follows a

@@ -195,6 +195,8 @@ module fault_mem_tb;
     wire [35:0]      ready_line;
     wire [47:0]      ready_take;
     wire [47:0]      ready_block;
+    wire [2:0]       lines_held;
+    wire             third_skipped;
     wire [LOG2N-1:0] staging_index;
     wire [95:0]      staging_data;
     wire [2:0]       staging_parity_error;
@@ -223,6 +225,8 @@ module fault_mem_tb;
         .ready_line        (ready_line),
         .ready_take        (ready_take),
         .ready_block       (ready_block),
+        .lines_held        (lines_held),
+        .third_skipped     (third_skipped),
         .read_index        (staging_index),
         .read_data         (staging_data),
         .read_parity_error (staging_parity_error),
@@ -308,6 +312,8 @@ module fault_mem_tb;
         .ready_line              (ready_line),
         .ready_take              (ready_take),
         .ready_block             (ready_block),
+        .lines_held              (lines_held),
+        .third_skipped           (third_skipped),
         .staging_index           (staging_index),
         .staging_data            (staging_data),
         .staging_parity_error    (staging_parity_error),
