@@ -40,7 +40,7 @@ planted register driven from two clocks, runs the model self-tests, the Python t
 the unit testbenches (transform, phase and framing units bit-exact against
 the model, link, SDRAM, the SDRAM device model's self-test, movers,
 control, reset-synchronizer upsets), the
-planted faults of `tests/mutations/table.tsv` (12 rows run, one listed
+planted faults of `tests/mutations/table.tsv` (12 rows run, three listed
 as equivalent), all 23 cases of the
 top-level testbench bit-exact against the model with a skew model at every
 gray crossing, the levels of spi_miso, irq and fault from time zero to the
@@ -49,8 +49,8 @@ engine upset campaign, synthesis of the whole engine at LOG2N 12, the logic
 of each unit against the requirements' table, the check of single
 registers after voters, the check that every copy module has three live
 copies in the engine netlist, and a pack for the LFE5U-85F CABGA554.
-A clean clone passed it with an empty HOME in 865 s on a machine
-shared with place-and-route and full-length runs (commit ce99dd7).
+A clean clone passed it with an empty HOME in 902 s on a machine
+shared with place-and-route runs (commit 2534390).
 
 Runs outside CI, each rebuilding its results from committed files:
 
@@ -161,6 +161,23 @@ was measured out of context before and after. On ce99dd7 CI's checks and
 the unit upset campaigns of the changed units pass, and the full-length
 run was not repeated (known issue 9).
 
+The RTL then changed for defects found against the documents
+(runs/pnr_twelfth.md). Ingest judges each line held in the input staging
+under the settings in force when it was held, and the open of a slot
+reports a waiting block lost. The clock monitor's beacon synchronizers
+follow the beacon through a ctrl reset, the link counts are cleared by the
+board reset alone, and every gray word that crosses between domains is held
+through a reset of its own side until the other side holds. Output-pin
+registers start at their reset values, and the lint waiver of the DDR
+models names their files. Five new top-level cases (one with a skew model
+at every gray crossing), a power-up level check and a lint self-test each
+failed on the RTL before and pass now, and a sixth case stops the clock with
+the beacon low. The write buffer's address copies and the
+movers' reading of the core-to-sdram queue were changed for timing. Run 29
+laid out the tree of 286c914, on which the release checks of the status
+table were repeated, except `make full`, `make spi-table`, `make iq` and
+`make model` (known issue 9).
+
 ## Status
 
 Each figure names the commit whose tree produced it. Out-of-context figures
@@ -173,22 +190,23 @@ from the run records in `runs/`.
 | ISLR within 0.2 dB of the float reference    | worst difference 0.01 dB                      | 12a2e5f | met   |
 | Resolution within 3 %                        | worst difference 0.04 %                       | 12a2e5f | met   |
 | Seed expansion phase error (0.01 rad)        | 2.2e-5 rad                                    | 12a2e5f | met   |
-| RTL bit-exact with the model, short blocks   | 17 of 17 top-level cases exact at LOG2N 6 (`make tb-top`, and CI); with the five cases of dea12b2, 18 of 22 pass | ce99dd7, dea12b2 | missed, known issue 21 |
-| Every triplicated bit of the engine flipped in the top-level testbench | 13,002 copy bits in 96 one-copy batches, all masked, 82 not removed before the case ended (`make fault`); with the vote held in every copy all 12,612 bits of c0bde76 removed within 76 ns, at 4,365 LUTs (runs/fault_engine.md) | 12a2e5f, c0bde76 | masked; removal missed |
-| Unit upset campaigns                         | 19 of 19 campaigns pass, 9,258 copy bits masked, 1,034 SECDED errors as required | 12a2e5f | met for the units tested |
-| SECDED single errors corrected, doubles flagged | engine: 319 singles bit-exact, 10 of 16 doubles flagged and 6 never read | 12a2e5f | met where read |
-| Single registers after voters                | 0 unlisted; 279 waived with their protection, 342 open (`make postvoter`) | bb0e65e | open rows listed |
-| Three live copies of every copy module in the engine netlist | 11 modules, fft_tmr_reg 927 instances in 308 groups, core_advance_copy 18 in 6 (`make tmr`) | bb0e65e | met   |
-| Planted faults caught by CI's checks         | 12 of 12 run (transform, framing, sequencer, drain mover, SDRAM scheduler, two constraints, synthesis script, two voter-table rows, lint waivers), row 10 listed as equivalent, each planted copy built first | 10c71d9, b63fb90 | met   |
+| RTL bit-exact with the model, short blocks   | 23 of 23 top-level cases exact at LOG2N 6, with a skew model at every gray crossing (`make tb-top`, and CI) | 286c914 | met   |
+| Every triplicated bit of the engine flipped in the top-level testbench | 13,593 copy bits in 96 one-copy batches, all masked, 79 not removed before the case ended (`make fault`); with the vote held in every copy all 12,612 bits of c0bde76 removed within 76 ns, at 4,365 LUTs (runs/fault_engine.md) | 286c914, c0bde76 | masked; removal missed |
+| Unit upset campaigns                         | 19 of 19 campaigns pass, 9,702 copy bits masked, 1,034 SECDED errors as required | 286c914 | met for the units tested |
+| SECDED single errors corrected, doubles flagged | engine: 319 singles bit-exact, 10 of 16 doubles flagged and 6 never read | 286c914 | met where read |
+| Single registers after voters                | 0 unlisted; 276 waived with their protection, 345 open (`make postvoter`) | 286c914 | open rows listed |
+| Three live copies of every copy module in the engine netlist | 11 modules, fft_tmr_reg 927 instances in 308 groups, core_advance_copy 18 in 6 (`make tmr`) | 286c914 | met   |
+| Planted faults caught by CI's checks         | 12 of 12 run (transform, framing, sequencer, drain mover, SDRAM scheduler, two constraints, synthesis script, two voter-table rows, lint waivers), rows 10, 13 and 14 listed as equivalent, each planted copy built first; the voter-table rows 11 and 15 caught on the netlist of 286c914 | 10c71d9, b63fb90, 286c914 | met   |
 | Synthesized netlist matches RTL (units)      | transform, multiplier and SDRAM controller, 8 cases | 92cf551, 6c74005 | met for those units |
-| Line coverage of the RTL (90 %)              | 92.1 % of 3,654 lines, nothing excluded (`make coverage`) | 12a2e5f | met   |
-| Four-state run, no unknown control output    | normal and reset_link_in: no unknown pin after reset, both bit-exact (`make fourstate`) | 12a2e5f | met |
-| Netlist smoke test of the whole engine       | back door into the three sequencer copies: 128 frames bit-exact, 925 s (`make netlist-engine`); its planted fault caught on the release RTL (runs/netlist_backdoor.md); SPI load not finished | 12a2e5f, d02f940 | met with the back door |
+| Line coverage of the RTL (90 %)              | 92.7 % of 3,781 lines, nothing excluded, 60 lines not built counted as missed (`make coverage`) | 286c914 | met   |
+| Four-state run, no unknown control output    | normal and reset_link_in: no unknown pin after reset, both bit-exact (`make fourstate`); spi_miso, irq and fault low from time zero (`make powerup`, CI) | 286c914 | met |
+| Netlist smoke test of the whole engine       | fails before the run: the back door's rule finds the sequencer copies' head valid feeding logic besides its register, on the netlists of 286c914 and 63b4477 alike (`make netlist-engine`); it passed on 12a2e5f (128 frames bit-exact, 925 s) | 286c914, 63b4477 | failing, known issue 10 |
 | Transform alone at 120 MHz (core 90 MHz)     | 128.5 to 136.1 MHz, 3 seeds                   | 92cf551 | met   |
 | Phase units alone at 120 MHz                 | 135.3 to 141.7 MHz, 3 seeds                   | 36134f9 | met   |
 | SDRAM controller core alone at 166 MHz (125 MHz) | 166.4 MHz, seed 1                         | 7cfc9a8 | met   |
 | Controller and movers together at 166 / 120 MHz | 166.5, 166.6, 161.6 / 164.5, 146.7, 159.5 MHz, 3 seeds (runs/mem_ooc.md) | 4c4f2d8 | sdram missed on one seed |
 | Movers with the core to sdram queue at 166 / 120 MHz | 144.9, 157.4, 163.2 / 165.8, 158.2, 162.5 MHz, 3 seeds, misses inside the ingest copies (runs/movers_ooc.md) | bb0e65e | sdram missed |
+| Movers with the queue, ingest mend, at 166 MHz | median 152.0 MHz over seeds 1 to 8 (143.9 to 162.5), against 161.3 on 63b4477 (runs/pnr_twelfth.md) | 32ad331 | sdram missed |
 | Write buffer alone at 166 / 120 MHz          | 175.1, 174.1, 181.7 / 159.8, 169.7, 173.9 MHz, 3 seeds | bb0e65e | met   |
 | Input link alone at 133 / 166 MHz            | 144.0 to 150.0 / 168.4 to 174.3 MHz, 4 seeds  | 065fb80 | met   |
 | Output formatter alone at 100 MHz (75 MHz)   | 141.1 MHz worst of 4 seeds                    | 7c54c48 | met   |
@@ -198,30 +216,30 @@ from the run records in `runs/`.
 | Block period 0.7 s                           | 700.000 ms pass 1 to pass 1 for blocks 1 to 3; passes 1 and 2 373.1 to 403.2 ms, drain 448.2 to 449.3 ms, input staging at most 2 of 4 lines | 34dffe1 | met, not repeated on the current RTL |
 | Take table loaded over SPI at 2.5 MHz        | whole table, normal case bit-exact (`make spi-table`, 2,428 s) | 12a2e5f | met   |
 | Murphi slot and scheduler models             | 1,644,530 and 399,788 states, 12 of 12 broken variants caught | 12a2e5f | met, two slots |
-| Whole device routed, every clock met         | run 27, seeds 2 to 4 routed, seed 1 did not: link_in 119.2, 102.5, 114.0; sdram 102.1, 115.8, 102.0; core 88.7, 89.3, 88.9 MHz; link_out and ctrl met (runs/pnr_eleventh.md). Run 26 (routing of run 25 with timing-driven rip-up): seed 2 met core (90.8 MHz) and reached sdram 124.1 MHz | ce99dd7, 24fc4a4 | missed |
-| Hold, worst slack per clock                  | 0.327 to 0.407 ns on every clock of the routed seeds of runs 26 and 27, no negative endpoint, agreeing with nextpnr | ce99dd7 | met   |
-| Routed crossing delays (`make cdc`)          | 18 of 18 checks within their bounds on the routed seeds of runs 26 and 27, the board reset and SDRAM pins included | ce99dd7 | met   |
-| Logic against the requirements' unit table   | 60,306 LUT equivalents in synthesis, 63,422 logic cells after packing (75.8 %); each unit in the table below | ce99dd7 | estimates, see table |
-| EBR, multipliers, PLLs                       | 171 of 208, 96 of 156, 2 of 4                 | ce99dd7 | within device |
-| Compressed image in the 16 Mbit flash slot   | 13,806,696 to 13,877,608 bits (run 27) | ce99dd7 | met   |
+| Whole device routed, every clock met         | run 29, seeds 1 to 4 routed: link_in 71.8, 93.9, 102.6, 117.5; sdram 100.6, 100.1, 115.3, 101.2; core 84.8, 89.1, 84.5, 91.0 MHz; link_out and ctrl met. Run 28 (75f57c6, the tree before the crossing mend) seed 1 met core at 91.4 MHz with sdram 118.4 (runs/pnr_twelfth.md) | 286c914, 75f57c6 | missed |
+| Hold, worst slack per clock                  | 0.407 ns on every clock of the four routed seeds of run 29, no negative endpoint, agreeing with nextpnr | 286c914 | met   |
+| Routed crossing delays (`make cdc`)          | 18 of 18 checks within their bounds on each routed seed of run 29, the board reset and SDRAM pins included | 286c914 | met   |
+| Logic against the requirements' unit table   | 60,886 LUT equivalents in synthesis, 64,006 logic cells after packing (76.5 %); each unit in the table below | 286c914 | estimates, see table |
+| EBR, multipliers, PLLs                       | 171 of 208, 96 of 156, 2 of 4                 | 286c914 | within device |
+| Compressed image in the 16 Mbit flash slot   | 13,859,856 to 14,047,360 bits (run 29) | 286c914 | met   |
 | Copies in separate regions after routing     | with the copy moves of `make pnr` (run 27 seed 5) 67 failures of the copy check, 21 register bits in a shared tile, the largest control units left as placed; seed 6 with the moves did not route | ce99dd7 | missed |
 
 The logic of each unit, from `make units` on the synthesized engine of
-ce99dd7, is listed below against the estimates of the requirements' unit
+286c914, is listed below against the estimates of the requirements' unit
 table. A LUT equivalent counts a LUT4 as one, a carry cell as two and a
 16 by 4 RAM as six. The estimates are not targets.
 
 | Unit (requirements' line)                   | LUT eq. | Estimate | FF     | EBR | Reason for the difference |
 |---------------------------------------------|---------|----------|--------|-----|---------------------------|
-| Input link receiver, deframer, CRC          | 3,016   | 1,500    | 2,023  | 16  | framer, staging pointers, header view and clock-loss monitor held in three voted copies with one synchronizer per copy, each copy loaded through a LUT of its own so that the packer keeps it beside its logic |
+| Input link receiver, deframer, CRC          | 3,034   | 1,500    | 2,040  | 16  | framer, staging pointers, header view and clock-loss monitor held in three voted copies with one synchronizer per copy, each copy loaded through a LUT of its own so that the packer keeps it beside its logic |
 | SDRAM controller, tiled addressing          | 4,241   | 3,600    | 2,485  | 0   | three controller copies with registered ports, each voting the movers' requests itself, and 16-word write queues written through a stage per copy |
-| Transpose tile buffers                      | 8,326   | 2,400    | 4,931  | 40  | the line counts here include the three movers' triplicated slot rules and walks (ingest about 4,900), which the estimate leaves to the address generators, and the presence map with SECDED |
-| 4,096-point streaming FFT/IFFT (4)          | 24,989  | 24,000   | 21,729 | 78  | within 5 %, each enable copy voting for itself |
-| Phase generator and applier (2)             | 5,875   | 6,400    | 6,297  | 20  | within the line |
-| Output formatter and link transmitter       | 204     | 1,500    | 81     | 0   | most of its cells are named after top-level nets and fall under Other |
-| Triplicated sequencer, registers, scrubber  | 5,440   | 5,400    | 4,231  | 0   | within 1 % |
-| Other (pass control and readers, exponent sets, output buffer, four triplicated crossings, counters, resets) | 8,215 | - | 5,338 | 17 | not in the table |
-| Total                                       | 60,306  | 44,800   | 47,115 | 171 | nextpnr packs 63,422 logic cells (75.8 %) |
+| Transpose tile buffers                      | 8,812   | 2,400    | 5,219  | 40  | the line counts here include the three movers' triplicated slot rules and walks (ingest about 4,900 on ce99dd7), which the estimate leaves to the address generators, and the presence map with SECDED |
+| 4,096-point streaming FFT/IFFT (4)          | 24,976  | 24,000   | 21,729 | 78  | within 5 %, each enable copy voting for itself |
+| Phase generator and applier (2)             | 5,890   | 6,400    | 6,297  | 20  | within the line |
+| Output formatter and link transmitter       | 36      | 1,500    | 61     | 0   | most of its cells are named after top-level nets and fall under Other |
+| Triplicated sequencer, registers, scrubber  | 5,417   | 5,400    | 4,212  | 0   | within 1 % |
+| Other (pass control and readers, exponent sets, output buffer, four triplicated crossings, counters, resets) | 8,480 | - | 5,480 | 17 | not in the table |
+| Total                                       | 60,886  | 44,800   | 47,523 | 171 | nextpnr packs 64,006 logic cells (76.5 %) |
 
 ## Known issues
 
@@ -238,20 +256,23 @@ its reason.
    than their distance, and routes with router2's timing-driven rip-up. On
    the placements of run 25 that alone met core on seed 2 (90.8 MHz) with
    sdram at 124.1 MHz, 0.06 ns short on four endpoints (run 26). With this
-   round's RTL as well (run 27, ce99dd7), core misses by 0.09 to 0.17 ns
-   on each of the three routed seeds (88.7 to 89.3 MHz), and sdram reaches
-   102.0 to 115.8 MHz. Its worst groups are the write buffer's fetch
-   address copies, one per RAM, fed from one shared next-value LUT and
-   placed loose beside their RAMs (-1.80 ns, seed 4), and the read side of
-   the core-to-sdram queue, voted once and decoded by the movers in the
-   same cycle (-1.79 ns, seed 2). The best figures per clock are link_in
+   round's RTL as well (run 27, ce99dd7), core missed by 0.09 to 0.17 ns
+   on each routed seed. The loose write-buffer address copies and the
+   voted queue head behind run 27's worst sdram paths were then mended,
+   and seed 1 of run 28 met core (91.4 MHz, sdram 118.4). The mends of
+   the ingest settings rule and of the gray crossings (run 29, 286c914)
+   lengthened the ingest copies' slot rules and put a gray step with seven
+   levels behind each queue pointer's reset vote, so run 29 meets core on
+   seed 4 only (91.0 MHz) and reaches sdram 100.1 to 115.3 MHz, and seed 1
+   misses link_in (71.8 MHz) on the staging's written count copies, which
+   share one next-value LUT (runs/pnr_twelfth.md). The best figures per clock are link_in
    121.7 (run 22 seed 1), sdram 124.1 (run 26 seed 2) and core 93.3 MHz
    (run 20 seed 1). Hold is met on every clock.
 2. **Routing does not converge on every seed.** With the multiplier and
    memory groups fixed before placement (runs/route_study.md), 31 of the 32
    release-flow seeds of runs 18 to 25 routed, in 51 to 147 router2
-   iterations. With the timing-driven rip-up of runs 26 and 27, six of
-   seven release-flow seeds routed, but a seed that misses a clock keeps
+   iterations. With the timing-driven rip-up of runs 26 to 29, twelve of
+   thirteen release-flow seeds that were let finish routed, but a seed that misses a clock keeps
    ripping up for 1,500 iterations (2,000 to 3,000 s of router time), and
    seed 1 of run 27 diverged to 16,226 overused wires by the 90-minute
    time-out. Its placement diverged without the rip-up as well. Seed 1 of run 23 (7915ed6) did not route either. Without the
@@ -284,20 +305,21 @@ its reason.
    tiles apart and did not route (run C1). The release runs are placed
    without moves, where 1,176 of 1,450 register bits share a tile (run 25
    seed 2).
-4. **Logic use is over the requirements' estimates** (60,306 LUT
-   equivalents, 63,422 logic cells after packing, 75.8 % of the device,
-   ce99dd7; table above). The transforms, phase units and control copies are
-   within their lines. The memory movers take 8,326 against 2,400, because
+4. **Logic use is over the requirements' estimates** (60,886 LUT
+   equivalents, 64,006 logic cells after packing, 76.5 % of the device,
+   286c914; table above). The transforms, phase units and control copies are
+   within their lines. The memory movers take 8,812 against 2,400, because
    the triplicated slot rules and walks of the three movers are counted
-   there (the ingest mover alone about 4,900); the input link and the
+   there (the ingest mover alone about 4,900 on ce99dd7, and each ingest
+   copy about 110 LUTs more with the settings record of 286c914); the input link and the
    controller grew with their copies, and the input link's copies take
    about 850 more since each is loaded through a LUT of its own (e38cc89).
    No logic was cut to meet the
    estimates, and none of the movers' rules was found removable without
    losing the masking of a single upset.
 5. **Single control registers after voters remain.** `make postvoter` lists
-   344 registers in open rows of `flow/postvoter_waivers.tsv` (netlist of
-   ce99dd7): the message words and valid bits held in the movers, the
+   345 registers in open rows of `flow/postvoter_waivers.tsv` (netlist of
+   286c914): the message words and valid bits held in the movers, the
    event counts on the source side of the register file, the transforms'
    per-stage `ahead` registers, the presence map write, the pass read
    pipeline, the ingest tag, the drain read buffer, the pass credit
@@ -328,10 +350,10 @@ its reason.
    long load intervals was not tried. The register file's rings take up to
    15 cycles, as before.
 8. **The engine upset campaign fails its removal check.** The full campaign
-   on a clean clone of 12a2e5f flipped 13,002 copy bits in 96 one-copy
-   batches and every one was masked at the outputs, but 82 bits (rotator
-   markers, position and valid copies of the pass 1 and 2 transforms and
-   reorder buffers, flipped at 958 to 1,500 µs) still differed from their
+   on 286c914 flipped 13,593 copy bits in 96 one-copy batches and every
+   one was masked at the outputs, but 79 bits (rotator markers, position
+   and valid copies of the pass 1, 2 and 3 transforms and reorder buffers,
+   flipped at 958 to 1,500 µs) still differed from their
    peers when the normal case ended, so `make fault-engine` exits 1 (66 bits
    on the RTL of 7e0b6ac, runs/fault_engine.md, item 7). The campaign uses
    the normal case only, with one time per bit, times removal in nanoseconds
@@ -341,27 +363,26 @@ its reason.
    reset fanout stages and the rotator wrap copies, which the campaign adds
    by name. The RTL of the eleventh timing round was run through CI's
    short subset of this campaign only.
-9. **Release checks not repeated on the current RTL.** The upset
-   campaigns, coverage, the four-state run, the netlist smoke test, the SPI
-   table load, `make iq` and `make model` were run on 12a2e5f, the RTL
-   before the eleventh timing round (status table). `make full` was
-   started on 12a2e5f and had simulated 2.68 of its 4 s, with every input
-   frame good, when this README was written; its last complete run is on
-   34dffe1. On the RTL of ce99dd7 (runs/pnr_eleventh.md) only CI's checks
-   (lint, unit testbenches, the 17 top-level cases, the short engine upset
-   subset, postvoter, tmr, planted faults) and the unit upset campaigns of
-   the changed units were run. That round adds a cycle to several message
-   paths (the controller's queue write, the movers' send register, the
-   sequencer's registered ready), so the full-length block period and
-   SDRAM efficiency of the current RTL are not measured. The transform
-   alone out of context (`make ooc-fft`) was last run on 92cf551.
-10. **The netlist smoke test loads the take table through a back door.**
-    The back door now forces the head registers inside the three sequencer
-    copies and the crossing's data register, found by a rule on the
-    netlist that stops on anything else (runs/netlist_backdoor.md), and the
-    test passed on the netlist of 7e0b6ac. The load through the
-    netlist's own SPI port (`NETLIST_TABLE=spi`, about 3.5 hours) has not
-    finished a run (runs/release_checks.md).
+9. **Release checks not repeated on the current RTL.** On 286c914 the 23
+   top-level cases, the upset campaigns, coverage, the four-state run and
+   the layout (run 29) were repeated. The SPI table load, `make iq` and
+   `make model` last ran on 12a2e5f. The model, the tools behind `make iq`
+   and the Murphi models have not changed since, but the SPI table load
+   runs the RTL. `make full` last completed on 34dffe1, so the full-length
+   block period and SDRAM efficiency of the present RTL, which adds a cycle
+   to several message paths, are not measured. The transform alone out of
+   context (`make ooc-fft`) was last run on 92cf551.
+10. **The netlist smoke test fails before it runs.** Its back door forces
+    the head registers inside the three sequencer copies and the crossing's
+    data register, found by a rule on the netlist that stops on anything
+    else (runs/netlist_backdoor.md). Since the sequencer copies register the
+    queue's head valid with their own take (ce99dd7), synthesis feeds the
+    masked valid into further logic as well as its register, and the rule
+    stops with "ctrl_in_valid of sequencer copy 0 is not registered by a
+    flip-flop" on the netlists of 286c914 and 63b4477 alike. The test last
+    passed on 12a2e5f. The load through the netlist's own SPI port
+    (`NETLIST_TABLE=spi`, about 3.5 hours) has not finished a run
+    (runs/release_checks.md).
 11. **The SDRAM budgets rest on assumed figures.** The margins of the
     I/O-cell capture (read setup 0.444 ns, hold 2.654 ns; command setup
     0.580 ns) use assumed board and device figures (*Chirp-Scaling Engine:
@@ -381,7 +402,9 @@ its reason.
     to sdram queue reach 144.9, 157.4 and 163.2 MHz, and the write buffer
     alone meets 166 MHz on all three seeds (runs/movers_ooc.md). The
     movers' failing paths all lie inside the ingest copies' slot rules,
-    except one read pointer path of the queue on seed 3. The controller
+    except one read pointer path of the queue on seed 3. The ingest mend
+    (32ad331) lowered the movers with the queue from a median of 161.3 to
+    152.0 MHz over seeds 1 to 8 (runs/pnr_twelfth.md). The controller
     was not run out of context on this tree (*Chirp-Scaling Engine: SDRAM
     Controller* and *Memory Movers*, timing sections).
 13. **The Murphi slot model covers two slots.** It now uses the RTL's
@@ -392,14 +415,16 @@ its reason.
     `make spi-table` loads the whole table over SPI and passed (2,552 s,
     34dffe1), but is outside CI. CLOCK_LOSS_TIMEOUT now sets the
     monitor's loss time, tested in the link unit test only.
-15. **Planted faults** (13 rows, 12 run and caught, row 10 equivalent,
-    10c71d9) check the top-level RTL with the normal case only, and
+15. **Planted faults** (15 rows, 12 run and caught, rows 10, 13 and 14
+    equivalent) check the top-level RTL with the normal case only, and
     `flow/crossings.tsv` has no pool, because its bounds are checked only
     against a routed log (`make cdc`, outside CI). A waiver widened in the
     voter table would pass every check of CI, so no such fault is
     planted. A widened lint waiver fails only if it hides the planted
-    two-clock registers of `make lint-selftest`. Row 10 is equivalent on the netlist of 10c71d9
-    only. A constraint row is judged by the pin check alone. The synthesis
+    two-clock registers of `make lint-selftest`. Row 10 is equivalent on
+    the netlist of 10c71d9 only. Rows 13 and 14 retarget waiver rows that
+    match no register of the netlist of 286c914, and row 15 was drawn in
+    their place. A constraint row is judged by the pin check alone. The synthesis
     row adds a synthesis at LOG2N 8 (about 280 s) to the mutants stage,
     and CI has not been timed since.
 16. **The multiplier blocks are simulated only in the netlist tests.** The
@@ -436,22 +461,24 @@ its reason.
     name pattern of the upset campaigns (`TMR_COPIES`) still matches only
     copies 0 to 2, so the board reset filters 3 to 18 are left out of the
     engine campaign.
-21. **Four top-level cases fail on the present RTL** (dea12b2). They
-    test rules of the specification that the RTL breaks.
-    - enable_clear_waiting_line and take_change_waiting_line: an even line
-      that waits in the input staging for its partner when a settings
-      snapshot with ENABLE clear, or with another TAKE_EXPECTED, reaches
-      ingest is dropped, although it arrived valid. Ingest judges the head
-      frame against the settings at the placement decision. Block 0 then
-      differs in 2,469 words, and DROPPED_FRAMES and LINES_MISSING read 4
-      and 24 against 3 and 23.
-    - lost_block_reopen: a waiting block is not reported lost when a frame
-      of another block opens a free slot, so BLOCKS_LOST reads 1 after the
-      first frame of block 7 and at the end, against 2.
-    - reset_clock_stopped: rst_n while the digitizer clock is stopped with
-      the beacon high gives the clock monitor a false beacon edge, because
-      its synchronizers and last value are cleared to 0 while the beacon
-      keeps its level. INT_STATUS reads 0x08 and LINK_LOSSES 1 after the
-      reset, against 0. With the beacon stopped low the case passes.
-
-    `make coverage`, which scores every case, fails for the same reason.
+21. **Limits of the ingest and crossing rules.** Ingest keeps one record
+    of earlier settings for the lines held in the input staging when a
+    snapshot arrives. If a second snapshot changes ENABLE or TAKE_EXPECTED
+    while lines from before the first are still held, the lines that
+    arrived between the two are judged under the second. After a take
+    change, the block number of the closed old-take slot stays in the
+    closed and last records, so a first block of the new take with the same
+    number is dropped. A CRC drop that ingest counts while it reports a
+    slot's close, in the cycle that opens a slot, or after an sdram reset
+    before it may open slots flags no block (*Chirp-Scaling Engine:
+    Interface*, section 4). The link-side event sums of the register file
+    are still cleared by a link_in reset, so an event in that window is not
+    counted. The crossing words that a one-sided reset now holds are
+    cleared on the edge at which the reset request falls, which leaves the
+    far side 0 to 1 cycles of margin in the worst metastable case by
+    analysis, not simulated. The skew model gives the three copies of a
+    crossing the same mixed value and misses a second change before the
+    reader's edge. The power-up check can fail only under Icarus, because
+    Verilator asserts the ctrl reset at time zero. The stub build of the
+    top-level testbench (`DUT=stub`) does not compile against the present
+    clock generator ports.
