@@ -56,8 +56,8 @@ module mem_ingest #(
     output reg                parity_error
 );
 
-    localparam STATE_BITS  = 352 + 6 * LOG2N;
-    localparam LOOK_BITS   = 58;
+    localparam STATE_BITS  = 494 + 6 * LOG2N;
+    localparam LOOK_BITS   = 57;
     localparam OUTPUT_BITS = 60 + 2 * LOG2N;
 
     // =======================================================================

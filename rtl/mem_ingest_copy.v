@@ -6,8 +6,8 @@
 (* keep_hierarchy *)
 module mem_ingest_copy #(
     parameter LOG2N       = 12,
-    parameter STATE_BITS  = 352 + 6 * LOG2N,
-    parameter LOOK_BITS   = 58,
+    parameter STATE_BITS  = 494 + 6 * LOG2N,
+    parameter LOOK_BITS   = 57,
     parameter OUTPUT_BITS = 60 + 2 * LOG2N
 ) (
     input  wire                   clk,

@@ -5,8 +5,8 @@
 
 module mem_ingest_next #(
     parameter LOG2N      = 12,
-    parameter STATE_BITS = 352 + 6 * LOG2N,
-    parameter LOOK_BITS  = 58
+    parameter STATE_BITS = 494 + 6 * LOG2N,
+    parameter LOOK_BITS  = 57
 ) (
     input  wire [STATE_BITS-1:0] state_q,
     output reg  [STATE_BITS-1:0] state_d,
@@ -124,13 +124,10 @@ module mem_ingest_next #(
     wire [3:0]   free_q;
     wire [15:0]  period_q;
     wire [4:0]   shift_q;
-    wire         accept_q;
+    wire         accept_q, pending_accept_q;
     wire [15:0]  take_expected_q;
-    wire [3:0]   prior_lines_q;
-    wire         prior_accept_q;
-    wire [15:0]  prior_take_q;
-    wire         prior_same_q;
-    wire         forget_due_q;
+    wire [3:0]   judge_accept_q;
+    wire [63:0]  judge_take_q;
     wire         released_q;
     wire         pending_q;
     wire         open_q;
@@ -149,11 +146,11 @@ module mem_ingest_next #(
     wire         open_done_q, quiet_done_q;
     wire         head_seen_q;
     wire [3:0]   held_q;
-    wire [63:0]  held_block_q;
+    wire [63:0]  held_block_q, held_take_q;
     wire         last_valid_q;
-    wire [15:0]  last_block_q;
+    wire [15:0]  last_block_q, last_take_q;
     wire         wait_valid_q;
-    wire [15:0]  wait_block_q;
+    wire [15:0]  wait_block_q, wait_take_q;
     wire [L-2:0] pair_q;
     wire [1:0]   halves_q;
     wire [1:0]   source_q;
@@ -169,11 +166,11 @@ module mem_ingest_next #(
     wire         full_q, done_q, credit_q, parity_q;
 
     assign {phase_q, settle_q, up_q, greet_q, answer_q, free_q, period_q, shift_q, accept_q,
-            take_expected_q, prior_lines_q, prior_accept_q, prior_take_q, prior_same_q, forget_due_q,
+            pending_accept_q, take_expected_q, judge_accept_q, judge_take_q,
             released_q, pending_q, open_q, slot_q, take_q, block_q, open_period_q,
             open_shift_q, placed_any_q, last_line_q, placed_q, flags_q, crc_pending_q,
             tick_q, tick_last_q, open_ticks_q, quiet_ticks_q, open_done_q, quiet_done_q, head_seen_q, held_q, held_block_q,
-            last_valid_q, last_block_q, wait_valid_q, wait_block_q,
+            held_take_q, last_valid_q, last_block_q, last_take_q, wait_valid_q, wait_block_q, wait_take_q,
             pair_q, halves_q, source_q, issued_q, walk_sent_q, aborted_q, issue_done_q, map_step_q, map_pointer_q,
             map_bits_q, walks_out_q, closing_q, word_q, request_q, walk_accept_q, walk_idle_q,
             idle_low_q, used_q, full_q, done_q, credit_q, parity_q} = state_q;
@@ -184,13 +181,10 @@ module mem_ingest_next #(
     reg [3:0]   free_d;
     reg [15:0]  period_d;
     reg [4:0]   shift_d;
-    reg         accept_d;
+    reg         accept_d, pending_accept_d;
     reg [15:0]  take_expected_d;
-    reg [3:0]   prior_lines_d;
-    reg         prior_accept_d;
-    reg [15:0]  prior_take_d;
-    reg         prior_same_d;
-    reg         forget_due_d;
+    reg [3:0]   judge_accept_d;
+    reg [63:0]  judge_take_d;
     reg         pending_d;
     reg         open_d;
     reg [1:0]   slot_d;
@@ -208,11 +202,11 @@ module mem_ingest_next #(
     reg         open_done_d, quiet_done_d;
     reg         head_seen_d;
     reg [3:0]   held_d;
-    reg [63:0]  held_block_d;
+    reg [63:0]  held_block_d, held_take_d;
     reg         last_valid_d;
-    reg [15:0]  last_block_d;
+    reg [15:0]  last_block_d, last_take_d;
     reg         wait_valid_d;
-    reg [15:0]  wait_block_d;
+    reg [15:0]  wait_block_d, wait_take_d;
     reg [L-2:0] pair_d;
     reg [1:0]   halves_d;
     reg [1:0]   source_d;
@@ -240,54 +234,46 @@ module mem_ingest_next #(
     wire [15:0] second_line_wide = {4'd0, second_line};
     wire [11:0] partner_line     = {head_line[11:1], 1'b1};
 
-    // Settings that each shown line is judged under. The lines held when a
-    // snapshot arrives keep the settings in force before it (prior_lines,
-    // one bit per line from the head). Position 2 shows the fourth line
-    // when the third says nothing.
-    wire head_prior   = prior_lines_q[0];
-    wire second_prior = prior_lines_q[1];
-    wire third_prior  = third_skipped ? prior_lines_q[3] : prior_lines_q[2];
+    // Each staged line is judged under the accept and expected take of its
+    // own record (judge_accept, judge_take, one per position from the
+    // head), which holds the settings in force when the line was held.
+    // Position 2 shows the fourth line when the third says nothing.
+    wire [15:0] head_judge   = judge_take_q[15:0];
+    wire [15:0] second_judge = judge_take_q[31:16];
+    wire        third_accept = third_skipped ? judge_accept_q[3] : judge_accept_q[2];
 
     wire look_present = lines_ready != 2'd0 && !staging_held;
-    wire look_valid   = (head_prior ? prior_accept_q && head_take == prior_take_q
-                                    : accept_q && head_take == take_expected_q)
-                        && (head_line_wide >> L) == 16'd0;
+    wire look_valid   = judge_accept_q[0] && head_take == head_judge && (head_line_wide >> L) == 16'd0;
     wire look_own     = open_q && head_take == take_q && head_block == block_q;
     wire look_old     = placed_any_q && head_line[L-1:0] <= last_line_q;
-    // The closed, last and waiting blocks are kept by block number only.
-    // They are forgotten once the expected take has changed and the lines
-    // held under the old one have gone, because a valid frame always has the
-    // take expected when it arrived.
-    wire look_last    = last_valid_q && head_block == last_block_q;
-    wire look_wait    = wait_valid_q && head_block == wait_block_q;
+    wire look_last    = last_valid_q && head_take == last_take_q && head_block == last_block_q;
+    wire look_wait    = wait_valid_q && head_take == wait_take_q && head_block == wait_block_q;
 
     wire [3:0] look_held;
     genvar s;
     generate
         for (s = 0; s < 4; s = s + 1) begin : held
-            assign look_held[s] = held_q[s] && held_block_q[16*s +: 16] == head_block;
+            assign look_held[s] = held_q[s] && held_take_q[16*s +: 16] == head_take
+                                  && held_block_q[16*s +: 16] == head_block;
         end
     endgenerate
 
     // A partner has the slot's take, so its validity needs only the slot's
-    // take against each expected take, which is registered a step ahead
-    wire look_slot_prior    = take_q == prior_take_q;
-    wire look_slot_expected = take_q == take_expected_q;
-    wire slot_prior         = look_q[57];
-    wire slot_expected      = look_q[56];
+    // take against the records of positions 2 and 3, registered a step ahead
+    wire [1:0] look_slot_judge = {take_q == judge_take_q[63:48], take_q == judge_take_q[47:32]};
+    wire       slot_judge      = third_skipped ? look_q[56] : look_q[55];
 
     // The partner of an even line is the next valid frame of the block. A
     // frame that cannot be placed (another take, a repeat) says nothing, so
     // the line behind it is looked at instead.
     // The comparisons are registered apart and combined in step two
     wire look_second_valid = lines_ready[1] && (second_line_wide >> L) == 16'd0
-                             && (second_prior ? prior_accept_q && second_take == prior_take_q
-                                              : accept_q && second_take == take_expected_q);
+                             && judge_accept_q[1] && second_take == second_judge;
     wire look_second_own   = second_take == take_q && second_block == block_q;
     wire look_second_next  = second_line == partner_line;
     wire look_second_older = second_line <= head_line;
     wire look_third_pair   = lines_ready == 2'd3
-                             && (third_prior ? prior_accept_q && slot_prior : accept_q && slot_expected)
+                             && third_accept && slot_judge
                              && third_take == take_q && third_block == block_q
                              && third_line == partner_line;
 
@@ -299,8 +285,8 @@ module mem_ingest_next #(
     wire       head_last    = look_q[11];
     wire       head_wait    = look_q[10];
     wire [3:0] held_match   = look_q[9:6];
-    wire       second_valid = look_q[51];
-    wire       second_own   = look_q[50];
+    wire       second_valid = look_q[50];
+    wire       second_own   = look_q[49];
     wire       second_next  = look_q[4];
     wire       second_older = look_q[5];
     wire       second_pair  = second_valid && second_own && second_next;
@@ -372,38 +358,34 @@ module mem_ingest_next #(
         end
     end
 
-    // Register layout: the slot's take against the expected takes in 57:56,
-    // the lines held for a snapshot in 55:52, the second line in 51:50, the
-    // phase checks in 49:30, the action in 29:16, comparisons in 15:1, the
+    // Register layout: the slot's take against the records of positions 2
+    // and 3 in 56:55, the lines held in 54:51, the second line in 50:49, the
+    // phase checks in 48:30, the action in 29:16, comparisons in 15:1, the
     // valid flag of the head that the action was taken for in bit 0
     wire [2:0]   pair_group = pair_q[2:0];
     wire [L-4:0] pair_word  = {1'b0, pair_q[L-2:3]};
 
     // Step one also holds the checks of the phases that step a counter:
-    // the presence pointer against its target, the placed count against N,
-    // the mask of the pair's bits and a change of the expected take. Each
-    // is read a cycle after the state it was taken from, which the phases
-    // allow for.
+    // the presence pointer against its target, the placed count against N
+    // and the mask of the pair's bits. Each is read a cycle after the state
+    // it was taken from, which the phases allow for.
     wire        look_map_behind = map_pointer_q != (closing_q ? MAP_WORDS : pair_word);
     wire        look_full       = placed_q == ALL_LINES;
     wire [15:0] look_mask       = {14'd0, halves_q} << {pair_group, 1'b0};
-    wire        look_forget     = message_kind[IN_CONT] && pending_q
-                                  && message_in[15:0] != take_expected_q;
 
-    // Lines held for a snapshot taken next cycle, one bit per line from the
-    // head: the view's count less the two releases that it does not show
-    // yet, this cycle's and the last. A line that arrives in those cycles
-    // counts as later.
+    // Lines held, one bit per position from the head: the view's count
+    // less the two releases that it does not show yet, this cycle's and the
+    // last. A line is seen held about two cycles after it reaches the
+    // staging, and its record follows the settings in force until then.
     wire [3:0] held_after = {1'b0, lines_held} - {3'd0, line_released} - {3'd0, released_q};
-    wire [3:0] look_prior = held_after[3] ? 4'd0
-                          : {held_after >= 4'd4, held_after >= 4'd3, held_after >= 4'd2, held_after != 4'd0};
+    wire [3:0] look_held_lines = held_after[3] ? 4'd0
+                               : {held_after >= 4'd4, held_after >= 4'd3, held_after >= 4'd2, held_after != 4'd0};
 
-    wire        execute    = look_q[49];
-    wire        map_behind = look_q[48];
-    wire        full       = look_q[47];
-    wire [15:0] pair_mask  = look_q[46:31];
-    wire        forget     = look_q[30];
-    wire [3:0]  held_prior = look_q[55:52];
+    wire        execute    = look_q[48];
+    wire        map_behind = look_q[47];
+    wire        full       = look_q[46];
+    wire [15:0] pair_mask  = look_q[45:30];
+    wire [3:0]  held_lines = look_q[54:51];
     wire       act_wait   = look_q[29];
     wire [5:0] act        = look_q[28:23];
     wire [1:0] act_halves = look_q[22:21];
@@ -418,8 +400,8 @@ module mem_ingest_next #(
     wire look_execute = phase_q[IDLE] && !greet_q && !answer_q && !message_in_valid
                         && !(execute && act != 6'd0) && !settle_q[1];
 
-    assign look_d = {look_slot_prior, look_slot_expected, look_prior, look_second_valid, look_second_own,
-                     look_execute, look_map_behind, look_full, look_mask, look_forget,
+    assign look_d = {look_slot_judge, look_held_lines, look_second_valid, look_second_own,
+                     look_execute, look_map_behind, look_full, look_mask,
                      head_wait, action, action_halves, action_source, action_lost, lowest_free,
                      look_present, look_valid, look_own, look_old, look_last, look_wait, look_held,
                      look_second_older, look_second_next, look_third_pair, lines_ready == 2'd3,
@@ -440,6 +422,11 @@ module mem_ingest_next #(
     // =======================================================================
     wire [1:0] message_slot = message_in[27:26];
 
+    integer    position;
+    reg        record_kept;
+    reg        record_accept;
+    reg [15:0] record_take;
+
     always @* begin
         phase_d         = phase_q;
         // The decision waits three cycles after anything changed: a phase
@@ -453,12 +440,8 @@ module mem_ingest_next #(
         period_d        = period_q;
         shift_d         = shift_q;
         accept_d        = accept_q;
+        pending_accept_d = pending_accept_q;
         take_expected_d = take_expected_q;
-        prior_lines_d   = prior_lines_q;
-        prior_accept_d  = prior_accept_q;
-        prior_take_d    = prior_take_q;
-        prior_same_d    = prior_same_q;
-        forget_due_d    = forget_due_q;
         pending_d       = pending_q;
         open_d          = open_q;
         slot_d          = slot_q;
@@ -480,10 +463,13 @@ module mem_ingest_next #(
         head_seen_d     = head_seen_q;
         held_d          = held_q;
         held_block_d    = held_block_q;
+        held_take_d     = held_take_q;
         last_valid_d    = last_valid_q;
         last_block_d    = last_block_q;
+        last_take_d     = last_take_q;
         wait_valid_d    = wait_valid_q;
         wait_block_d    = wait_block_q;
+        wait_take_d     = wait_take_q;
         pair_d          = pair_q;
         halves_d        = halves_q;
         source_d        = source_q;
@@ -589,6 +575,7 @@ module mem_ingest_next #(
                 head_seen_d  = 1'b0;
                 wait_valid_d = 1'b1;
                 wait_block_d = head_block;
+                wait_take_d  = head_take;
             end else if (act[0]) begin
                 lost         = 1'b1;
                 wait_valid_d = 1'b0;
@@ -703,8 +690,10 @@ module mem_ingest_next #(
             open_done_d                   = 1'b0;
             map_pointer_d                 = {(L-3){1'b0}};
             held_block_d[16*slot_q +: 16] = block_q;
+            held_take_d[16*slot_q +: 16]  = take_q;
             last_valid_d                  = 1'b1;
             last_block_d                  = block_q;
+            last_take_d                   = take_q;
             phase_d                       = (ONE << IDLE);
         end
 
@@ -783,18 +772,6 @@ module mem_ingest_next #(
         if (phase_q == {PHASES{1'b0}})
             phase_d = (ONE << IDLE);
 
-        // A new expected take forgets the blocks of the old one, once the
-        // lines held under the old take have gone
-        if ((forget || forget_due_q) && !prior_lines_q[0]) begin
-            held_d       = 4'd0;
-            last_valid_d = 1'b0;
-            wait_valid_d = 1'b0;
-            forget_due_d = 1'b0;
-        end else if (forget)
-            forget_due_d = 1'b1;
-        if (forget)
-            prior_same_d = 1'b0;
-
         // =================================================================
         // Messages from the sequencer
         // =================================================================
@@ -807,34 +784,43 @@ module mem_ingest_next #(
         end
 
         // SETTINGS and its continuation make one snapshot, and no slot opens
-        // between them
+        // between them. The accept and the expected take come into force
+        // together with the continuation.
         if (message_kind[IN_SETTINGS]) begin
-            period_d  = message_in[15:0];
-            shift_d   = message_in[20:16];
-            accept_d  = message_in[21];
-            pending_d = 1'b1;
+            period_d         = message_in[15:0];
+            shift_d          = message_in[20:16];
+            pending_accept_d = message_in[21];
+            pending_d        = 1'b1;
         end
 
         if (message_kind[IN_CONT] && pending_q) begin
+            accept_d        = pending_accept_q;
             take_expected_d = message_in[15:0];
             pending_d       = 1'b0;
         end
 
-        // The lines held when a snapshot arrives keep the settings before
-        // it. A record that still holds lines under other settings is kept,
-        // so a line that arrives between two such snapshots takes the newer.
-        // The record stays the same as the settings in force (prior_same)
-        // until the accept or the take changes.
-        if (message_kind[IN_SETTINGS] && (!prior_lines_q[0] || prior_same_q)) begin
-            prior_lines_d  = held_prior;
-            prior_accept_d = accept_q;
-            prior_take_d   = take_expected_q;
-            prior_same_d   = message_in[21] == accept_q;
+        // Line records
+        // A record follows the settings in force until its line is seen
+        // held, and moves with the line towards the head. A link reset
+        // empties the staging.
+        for (position = 0; position < 4; position = position + 1) begin
+            if (position == 3) begin
+                record_kept   = !line_released && held_lines[3];
+                record_accept = judge_accept_q[3];
+                record_take   = judge_take_q[63:48];
+            end else begin
+                record_kept   = line_released ? held_lines[position+1] : held_lines[position];
+                record_accept = line_released ? judge_accept_q[position+1] : judge_accept_q[position];
+                record_take   = line_released ? judge_take_q[16*(position+1) +: 16] : judge_take_q[16*position +: 16];
+            end
+            if (record_kept && !staging_held) begin
+                judge_accept_d[position]         = record_accept;
+                judge_take_d[16*position +: 16]  = record_take;
+            end else begin
+                judge_accept_d[position]         = accept_q;
+                judge_take_d[16*position +: 16]  = take_expected_q;
+            end
         end
-        if (staging_held)
-            prior_lines_d = 4'd0;
-        else if (line_released)
-            prior_lines_d = prior_lines_d >> 1;
 
         if (message_kind[IN_RESET_SEEN] && message_in[0] && !greet_q)
             up_d = 1'b1;
@@ -844,6 +830,7 @@ module mem_ingest_next #(
             if (open_q) begin
                 last_valid_d = 1'b1;
                 last_block_d = block_q;
+                last_take_d  = take_q;
             end
             held_d       = 4'd0;
             open_d       = 1'b0;
@@ -872,11 +859,11 @@ module mem_ingest_next #(
         end
 
         state_d = {phase_d, settle_d, up_d, greet_d, answer_d, free_d, period_d, shift_d, accept_d,
-                   take_expected_d, prior_lines_d, prior_accept_d, prior_take_d, prior_same_d, forget_due_d,
+                   pending_accept_d, take_expected_d, judge_accept_d, judge_take_d,
                    line_released, pending_d, open_d, slot_d, take_d, block_d, open_period_d,
                    open_shift_d, placed_any_d, last_line_d, placed_d, flags_d, crc_pending_d,
                    tick_d, tick_last_d, open_ticks_d, quiet_ticks_d, open_done_d, quiet_done_d, head_seen_d, held_d, held_block_d,
-                   last_valid_d, last_block_d, wait_valid_d, wait_block_d,
+                   held_take_d, last_valid_d, last_block_d, last_take_d, wait_valid_d, wait_block_d, wait_take_d,
                    pair_d, halves_d, source_d, issued_d, walk_sent_d, aborted_d, issue_done_d, map_step_d, map_pointer_d,
                    map_bits_d, walks_out_d, closing_d, word_d, request_d, walk_accept, walk_idle,
                    idle_low_d, used_d, full_d, walk_done, write_credit, parity_event};
