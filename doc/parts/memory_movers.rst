@@ -277,13 +277,14 @@ written.
 A valid frame has a good CRC, a line number below N, the expected take and
 arrives while the settings accept frames. A frame is judged under the
 settings in force when it reached the staging, so a snapshot refuses only
-the frames that arrive after it. When a snapshot arrives, ingest keeps the
-previous accept and take for the lines that the staging holds and counts
-them down as they are released. A line that reaches the staging in the two
-cycles before the snapshot is judged under the new settings. Only one such
-record is kept. If a second snapshot changes the accept or the take while
-lines of the first record are still held, the lines that arrived between
-the two are judged under the second. The head frame is handled as listed
+the frames that arrive after it. Ingest keeps a record of the accept and
+the expected take for each of the four staging positions. The record of a
+position follows the settings in force until a line is seen held there,
+about two cycles after the line reaches the staging, and then moves with
+the line towards the head. A line that reaches the staging in the two
+cycles before a snapshot is therefore judged under the new settings. The
+accept and the expected take of a snapshot come into force together, with
+its continuation word. The head frame is handled as listed
 below, in this order.
 
 =================================================  ======================================
@@ -313,10 +314,10 @@ When no slot is free, the block's frames are dropped and counted and its
 overrun flag, which the sequencer counts as partial. If another block opens
 a slot or is refused first, or no valid frame arrives for 17 ticks, the
 waiting block is reported lost (block_lost) and forgotten. Blocks closed by
-ingest are kept by block number while their slots are not free, and so are
-the last closed and the waiting block. All three are forgotten when the
-expected take changes, once the lines held under the old take have been
-released, because every valid frame has the take expected when it arrived.
+ingest are kept by take and block while their slots are not free, and so
+are the last closed and the waiting block. A change of the expected take
+leaves them, so a new take may reuse the block number of the block that it
+closed.
 
 Before a slot closes, every presence word of the slot is written and every
 ingest walk has reported done, so the slot is in the SDRAM when SLOT_CLOSE
