@@ -23,9 +23,12 @@ BLOCKS = 3
 MARKER = (0x1ACF, 0xFC1D)
 MAX_MAYBE = 6
 
-# Cases whose frames file holds more blocks, or a block of another take
+# Cases whose frames file holds more blocks, or blocks of other takes or
+# numbers
 CASE_BLOCKS = {"lost_block_reopen": 8}
-CASE_TAKES = {"take_change_waiting_line": {1: OTHER_TAKE}}
+CASE_TAKES = {"take_change_waiting_line": {1: OTHER_TAKE},
+              "new_take_same_block": {0: 17935, 1: 18520, 2: 18520}}
+CASE_NUMBERS = {"new_take_same_block": {0: 62911, 1: 62911, 2: 62923}}
 
 
 class CheckError(Exception):
@@ -115,6 +118,7 @@ def prepare(args):
 
     frames = []
     takes = CASE_TAKES.get(args.case, {})
+    numbers = CASE_NUMBERS.get(args.case, {})
     for k in range(CASE_BLOCKS.get(args.case, BLOCKS)):
         if args.case == "strong_target" and k == 0:
             data = strong_block(n, args.seed)
@@ -127,7 +131,7 @@ def prepare(args):
         data.tofile(raw_path)
         for r in range(n):
             samples = [(int(i) & 0xFF) << 8 | (int(q) & 0xFF) for i, q in data[r]]
-            frames.append(input_frame(takes.get(k, TAKE), FIRST_BLOCK + k, r, samples))
+            frames.append(input_frame(takes.get(k, TAKE), numbers.get(k, FIRST_BLOCK + k), r, samples))
 
     zeros = [0] * n
     frames.append(input_frame(TAKE, FIRST_BLOCK, n, zeros))
@@ -138,7 +142,8 @@ def prepare(args):
     check_path = os.path.join(args.dir, "model_frames_b0.txt")
     run_model(args.model, ["frames", "input", "--log2n", str(args.log2n), "--raw",
                            os.path.join(args.dir, "raw_b0.bin"), "--out", check_path,
-                           "--take-number", str(TAKE), "--block-number", str(FIRST_BLOCK)])
+                           "--take-number", str(takes.get(0, TAKE)),
+                           "--block-number", str(numbers.get(0, FIRST_BLOCK))])
     if read_stream(check_path) != frames[:n]:
         print("tb_compare: input frames differ from the model's", file=sys.stderr)
         return 1
@@ -182,7 +187,9 @@ class Log:
                                  "shift": int(fields[fields.index("shift") + 1]),
                                  "link_lost": int(fields[fields.index("link_lost") + 1]),
                                  "crc_dropped": int(fields[fields.index("crc_dropped") + 1]),
-                                 "take": int(fields[fields.index("take") + 1]) if "take" in fields else TAKE})
+                                 "take": int(fields[fields.index("take") + 1]) if "take" in fields else TAKE,
+                                 "number": (int(fields[fields.index("number") + 1]) if "number" in fields
+                                            else FIRST_BLOCK + int(fields[2]))})
             if self.expects[-1]["outcome"] not in ("complete", "abandoned", "lost"):
                 raise ValueError
         elif kind == "expect" and fields[1] == "reg":
@@ -229,7 +236,7 @@ def model_block(args, work, k, mask, expect):
                            "--out-shift", str(expect["shift"]),
                            "--out", os.path.join(work, "image.bin"), "--info", info_path,
                            "--mask", mask_path, "--take-number", str(expect["take"]),
-                           "--block-number", str(FIRST_BLOCK + k), "--frames", frames_path,
+                           "--block-number", str(expect["number"]), "--frames", frames_path,
                            "--link-lost", str(expect["link_lost"]),
                            "--crc-dropped", str(expect["crc_dropped"])])
     exponent = None
@@ -243,10 +250,11 @@ def model_block(args, work, k, mask, expect):
     return read_stream(frames_path), exponent
 
 
-def masks_of(log, n, k, block_take=TAKE):
+def masks_of(log, n, k, block_take=TAKE, block=None):
     """Lines the testbench delivered, and the lines the engine may have
     dropped after a reset, for block k of its take."""
-    block = FIRST_BLOCK + k
+    if block is None:
+        block = FIRST_BLOCK + k
     good = sorted({line for take, b, line, tag in log.sent
                    if take == block_take and b == block and line < n and tag == "good"})
     maybe = sorted({line for take, b, line, tag in log.sent
@@ -297,15 +305,15 @@ def check_engine(args, log, received):
     with tempfile.TemporaryDirectory() as work:
         for expect in log.expects:
             k = expect["block"]
-            number = FIRST_BLOCK + k
+            number = expect["number"]
             if expect["outcome"] == "lost":
-                if any(len(f) > 2 and f[2] == number for f in received):
+                if any(len(f) > 5 and f[2] == number and f[5] == expect["take"] for f in received):
                     raise CheckError("block %d was to be lost but sent frames" % k)
                 notes.append("b%d lost" % k)
                 continue
 
             candidates = []
-            for mask in masks_of(log, n, k, expect["take"]):
+            for mask in masks_of(log, n, k, expect["take"], number):
                 frames, exponent = model_block(args, work, k, mask, expect)
                 if len(frames) != n:
                     raise CheckError("model gave %d frames for block %d" % (len(frames), k))
@@ -467,7 +475,8 @@ def fabricate(args, folder, blocks, mask_of=None, cut_after=None, flags=None):
         for r in sorted(present):
             lines.append("1.000 sent %d %d %d good" % (TAKE, FIRST_BLOCK + k, r))
         link_lost, crc_dropped = flags(k) if flags else (0, 0)
-        expect = {"shift": 2, "link_lost": link_lost, "crc_dropped": crc_dropped, "take": TAKE}
+        expect = {"shift": 2, "link_lost": link_lost, "crc_dropped": crc_dropped, "take": TAKE,
+                  "number": FIRST_BLOCK + k}
         lines.append("2.000 expect block %d %s shift 2 link_lost %d crc_dropped %d" %
                      (k, outcome, link_lost, crc_dropped))
         if outcome == "lost":
@@ -527,6 +536,7 @@ def selftest(args):
                   {"cut_after": 7}, None, True))
     cases.append(("lost block that sent frames", [(0, "complete"), (1, "complete")], {}, "lost", False))
     cases.append(("block expected of another take", [(0, "complete")], {}, "take", False))
+    cases.append(("block expected with another number", [(0, "complete")], {}, "number", False))
     cases.append(("log without its end", [(0, "complete")], {}, "noend", False))
     cases.append(("unparsable log line", [(0, "complete")], {}, "garbage", False))
     cases.append(("register differs", [(0, "complete")], {}, "register", False))
@@ -546,6 +556,9 @@ def selftest(args):
                 lines = [l.replace("expect block 0 complete", "expect block 0 lost") for l in lines]
             elif change == "take":
                 lines = [l.replace("sent 7 ", "sent 8 ").replace("crc_dropped 0", "crc_dropped 0 take 8")
+                         for l in lines]
+            elif change == "number":
+                lines = [l.replace("sent 7 256 ", "sent 7 512 ").replace("crc_dropped 0", "crc_dropped 0 number 512")
                          for l in lines]
             elif change == "noend":
                 lines = lines[:-1]

@@ -477,28 +477,30 @@ log changed to 1, the scoreboard failed that case with "register 004E is
 
 tb_compare.py reads the case log, whose lines are listed below.
 
-=============================================================  ==============================================
-Line                                                           Meaning
-=============================================================  ==============================================
-sent TAKE BLOCK LINE TAG                                       a frame sent, TAG good, maybe, lost, dropped,
-                                                               corrupt or cut
-expect block K OUTCOME shift S link_lost L crc_dropped take T  expected outcome of block K of take T
-expect reg ADDRESS VALUE MASK                                  expected register value under a mask
-reg ADDRESS VALUE                                              register read at the end
-sdram errors COUNT                                             violations counted by the four devices
-error TEXT                                                     a wait of the testbench ran out, a register
-                                                               read during the case differed, or a
-                                                               condition that the case relies on did not
-                                                               hold
-end                                                            the case finished
-=============================================================  ==============================================
+==============================================  ==============================================
+Line                                            Meaning
+==============================================  ==============================================
+sent TAKE BLOCK LINE TAG                        a frame sent, TAG good, maybe, lost, dropped,
+                                                corrupt or cut
+expect block K OUTCOME shift S link_lost L      expected outcome of block K of take T, which
+crc_dropped C take T number B                   carries block number B
+expect reg ADDRESS VALUE MASK                   expected register value under a mask
+reg ADDRESS VALUE                               register read at the end
+sdram errors COUNT                              violations counted by the four devices
+error TEXT                                      a wait of the testbench ran out, a register
+                                                read during the case differed, or a
+                                                condition that the case relies on did not
+                                                hold
+end                                             the case finished
+==============================================  ==============================================
 
-A take field missing from an expect block line reads as take 7. The lines
-of block k are those of its take sent with the tag good. The lines tagged
+A take field missing from an expect block line reads as take 7, and a
+missing number as 0x100 + K. The lines of block k are those of its take and
+block number sent with the tag good. The lines tagged
 maybe are each present or absent, and the scoreboard tries every subset, at
 most 64. For each candidate it writes the mask and runs ``csar_model block``
 with the take table, the output shift, the link-loss and CRC-drop flags,
-the take and block number 0x100 + k, which gives the output frames of the
+the take and the block number, which gives the output frames of the
 block.
 
 The received frames are taken in order. A complete block takes the next N
@@ -617,7 +619,8 @@ It covers two exact blocks, a partial block with its flags, an abandoned
 block with a cut frame, and the harness loop. It rejects a flipped sample
 bit, a missing and an extra frame, an exponent off by one with its CRC
 redone, frames of a lost block, a block expected of take 8 whose frames
-carry take 7, a log without its end, an unparsable log line, a register
+carry take 7, a block expected with number 0x200 whose frames carry 0x100, a
+log without its end, an unparsable log line, a register
 that differs, a SEQUENCE_ERRORS value of 0 expected as 1, a SEQUENCE_ERRORS
 that was never read, a missing output file, SDRAM device errors and a lost
 loop frame.
