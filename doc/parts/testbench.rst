@@ -50,7 +50,17 @@ log, runs the model for each block and compares.
 The input frames are taken from the model's own frame builder, and the
 scoreboard checks that its frames of block 0 equal those of
 ``csar_model frames input``. Block k carries take 7 and block number
-0x100 + k, except that block 1 of take_change_waiting_line carries take 8.
+0x100 + k, except in the two cases below.
+
+========================  =====  ======  ============
+Case                      Block  Take    Block number
+========================  =====  ======  ============
+take_change_waiting_line  1      8       0x101
+new_take_same_block       0      17,935  62,911
+new_take_same_block       1      18,520  62,911
+new_take_same_block       2      18,520  62,923
+========================  =====  ======  ============
+
 The frames file ends with a frame whose line number is N and a frame of
 take 8, both with a good CRC.
 
@@ -453,6 +463,36 @@ frame. S is the output shift of the block.
        = 0, LINK_LOSSES = 0 and LINK_CLOCK clear at those reads. Block 0
        lost, block 1 complete. LINK_LOSSES = 0, INT_STATUS.LINK_LOSS clear,
        BLOCKS_DONE = 1 and FRAMES_RECEIVED = 64 at the end.
+   * - new_take_same_block
+     - LINE_PERIOD = 21,362 and TAKE_EXPECTED = 17,935. Lines 0 to 47 of
+       block 0. TAKE_EXPECTED is written with 18,520 5 µs after the last
+       frame ends, and blocks 1 and 2 follow 5 µs after the write. Block 1
+       carries the block number of block 0.
+     - A block is a (take, block) pair, so the first frame of block 1
+       closes block 0 (rule b) and opens the next slot. Block 0 complete
+       with lines 0 to 47 and bit 2. Blocks 1 and 2 complete with take
+       18,520 in their headers. LATE_SETTINGS is set, LAST_BLOCK =
+       0x8000F5CB, BLOCKS_DONE = 3, FRAMES_RECEIVED = 176, DROPPED_FRAMES
+       = 0, LINES_MISSING = 16.
+   * - enable_between_snapshots
+     - Lines 0 to 16 of block 0. CONTROL is written with ENABLE clear 5 µs
+       after the last frame ends, line 17 follows 5 µs after the write, and
+       CONTROL is written with ENABLE set 5 µs after line 17 ends. No
+       frame follows.
+     - Line 17 reached the input staging while ENABLE was clear and is
+       dropped, whatever the second write does. Line 16 is written alone
+       when the slot times out (rule c). Block 0 complete with lines 0 to
+       16 and bit 2. LAST_BLOCK = 0x80010100, BLOCKS_DONE = 1,
+       FRAMES_RECEIVED = 18, DROPPED_FRAMES = 1, LINES_MISSING = 47.
+   * - take_between_snapshots
+     - As enable_between_snapshots with lines 0 to 48, and TAKE_EXPECTED
+       written with 8 and then with 7 in place of the two CONTROL writes.
+       Line 49 comes between them.
+     - Line 49 arrived while take 8 was expected and is dropped. Line 48
+       is written alone when the slot times out. Block 0 complete with
+       lines 0 to 48 and bit 2. LATE_SETTINGS is set, LAST_BLOCK =
+       0x80010100, BLOCKS_DONE = 1, FRAMES_RECEIVED = 50, DROPPED_FRAMES =
+       1, LINES_MISSING = 15.
 
 Every case also expects SEQUENCE_ERRORS = 0, because no case sends a
 message that its receiver does not expect, and the reports that a reset

@@ -16,6 +16,12 @@ module tb_top;
     localparam [15:0] OTHER_TAKE = 16'h0008;
     localparam [15:0] FIRST_BLOCK = 16'h0100;
 
+    // Takes and blocks of new_take_same_block
+    localparam [15:0] OLD_TAKE     = 16'd17935;
+    localparam [15:0] NEW_TAKE     = 16'd18520;
+    localparam [15:0] REUSED_BLOCK = 16'd62911;
+    localparam [15:0] NEXT_BLOCK   = 16'd62923;
+
     // Register map
     localparam [15:0] ID                 = 16'h0000;
     localparam [15:0] CONTROL            = 16'h0001;
@@ -206,14 +212,22 @@ module tb_top;
         $fdisplay(log_file, "%0.3f %s", $realtime, text);
     endtask
 
+    // Block number of block k of the frames file
+    function automatic integer block_number(input integer block);
+        if (case_name == "new_take_same_block")
+            block_number = block == 2 ? NEXT_BLOCK : REUSED_BLOCK;
+        else
+            block_number = FIRST_BLOCK + block;
+    endfunction
+
     // Outcome of block k from the specification: complete (every output
     // line, bit-exact), abandoned (a correct prefix of its lines, then at
     // most one frame without a good CRC) or lost (no line at all).
     task automatic expect_block_of_take(input [15:0] take, input integer block, input string outcome,
                                         input integer shift, input integer link_lost,
                                         input integer crc_dropped);
-        note($sformatf("expect block %0d %s shift %0d link_lost %0d crc_dropped %0d take %0d",
-                       block, outcome, shift, link_lost, crc_dropped, take));
+        note($sformatf("expect block %0d %s shift %0d link_lost %0d crc_dropped %0d take %0d number %0d",
+                       block, outcome, shift, link_lost, crc_dropped, take, block_number(block)));
     endtask
 
     task automatic expect_block(input integer block, input string outcome, input integer shift,
@@ -502,7 +516,7 @@ module tb_top;
         real start;
         begin
             start = $realtime;
-            while (!(sink.good_frames > 0 && sink.last_header[2] == FIRST_BLOCK + block &&
+            while (!(sink.good_frames > 0 && sink.last_header[2] == block_number(block) &&
                      sink.last_header[3] == N - 1) && $realtime - start < limit_ns)
                 #(1000.0);
             // The harness stub loops frames and never closes a block
@@ -961,6 +975,68 @@ module tb_top;
                 expect_register(DROPPED_FRAMES, 3, 32'hFFFFFFFF);
                 expect_register(LINES_MISSING, N - 41, 32'hFFFFFFFF);
                 wait_block_done(1, 2.0e6);
+
+            // Line 16 waits for its partner when ENABLE is cleared. Line 17
+            // comes between that write and the one that sets ENABLE again,
+            // so it is judged disabled and dropped, and line 16 is written
+            // alone when the slot times out.
+            end else if (case_name == "enable_between_snapshots") begin
+                send_lines(0, 0, 16);
+                #(5000.0 - 10.0 * gap_words);
+                host.write(CONTROL, 32'd0);
+                #(5000.0);
+                send_tagged(0, 17, "dropped");
+                #(5000.0 - 10.0 * gap_words);
+                host.write(CONTROL, 32'd1);
+                expect_block(0, "complete", 2, 0, 0);
+                expect_register(LAST_BLOCK, 32'h8001_0100, 32'hFFFFFFFF);
+                expect_register(BLOCKS_DONE, 1, 32'hFFFFFFFF);
+                expect_register(FRAMES_RECEIVED, 18, 32'hFFFFFFFF);
+                expect_register(DROPPED_FRAMES, 1, 32'hFFFFFFFF);
+                expect_register(LINES_MISSING, N - 17, 32'hFFFFFFFF);
+                wait_block_done(0, (N + 20) * LINE_PERIOD_NS + 1.0e6);
+
+            // As above with TAKE_EXPECTED set to 8 and back to 7. Line 49
+            // of take 7 arrives while 8 is expected and is dropped.
+            end else if (case_name == "take_between_snapshots") begin
+                send_lines(0, 0, 48);
+                #(5000.0 - 10.0 * gap_words);
+                host.write(TAKE_EXPECTED, {16'd0, OTHER_TAKE});
+                #(5000.0);
+                send_tagged(0, 49, "dropped");
+                #(5000.0 - 10.0 * gap_words);
+                host.write(TAKE_EXPECTED, {16'd0, TAKE});
+                expect_block(0, "complete", 2, 0, 0);
+                expect_register(STATUS, 32'h8, 32'h8);
+                expect_register(LAST_BLOCK, 32'h8001_0100, 32'hFFFFFFFF);
+                expect_register(BLOCKS_DONE, 1, 32'hFFFFFFFF);
+                expect_register(FRAMES_RECEIVED, 50, 32'hFFFFFFFF);
+                expect_register(DROPPED_FRAMES, 1, 32'hFFFFFFFF);
+                expect_register(LINES_MISSING, N - 49, 32'hFFFFFFFF);
+                wait_block_done(0, (N + 20) * LINE_PERIOD_NS + 1.0e6);
+
+            // The new take starts with the block number that the old one
+            // ended on. Its first frame closes the old block and opens a
+            // slot of its own, so no frame is dropped.
+            end else if (case_name == "new_take_same_block") begin
+                host.write(LINE_PERIOD, DEFAULT_LINE_PERIOD);
+                host.write(TAKE_EXPECTED, {16'd0, OLD_TAKE});
+                send_lines(0, 0, 47);
+                #(5000.0 - 10.0 * gap_words);
+                host.write(TAKE_EXPECTED, {16'd0, NEW_TAKE});
+                #(5000.0);
+                send_block(1);
+                send_block(2);
+                expect_block_of_take(OLD_TAKE, 0, "complete", 2, 0, 0);
+                expect_block_of_take(NEW_TAKE, 1, "complete", 2, 0, 0);
+                expect_block_of_take(NEW_TAKE, 2, "complete", 2, 0, 0);
+                expect_register(STATUS, 32'h8, 32'h8);
+                expect_register(LAST_BLOCK, 32'h8000_0000 | NEXT_BLOCK, 32'hFFFFFFFF);
+                expect_register(BLOCKS_DONE, 3, 32'hFFFFFFFF);
+                expect_register(FRAMES_RECEIVED, 48 + 2 * N, 32'hFFFFFFFF);
+                expect_register(DROPPED_FRAMES, 0, 32'hFFFFFFFF);
+                expect_register(LINES_MISSING, N - 48, 32'hFFFFFFFF);
+                wait_block_done(2, 3.0e6);
 
             // Eight blocks at the default line period, so that a waiting
             // block is not given up for 17 ticks (2.9 ms). Blocks 0 to 3
