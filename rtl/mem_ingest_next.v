@@ -6,7 +6,7 @@
 module mem_ingest_next #(
     parameter LOG2N      = 12,
     parameter STATE_BITS = 494 + 6 * LOG2N,
-    parameter LOOK_BITS  = 57
+    parameter LOOK_BITS  = 56
 ) (
     input  wire [STATE_BITS-1:0] state_q,
     output reg  [STATE_BITS-1:0] state_d,
@@ -240,7 +240,6 @@ module mem_ingest_next #(
     // Position 2 shows the fourth line when the third says nothing.
     wire [15:0] head_judge   = judge_take_q[15:0];
     wire [15:0] second_judge = judge_take_q[31:16];
-    wire        third_accept = third_skipped ? judge_accept_q[3] : judge_accept_q[2];
 
     wire look_present = lines_ready != 2'd0 && !staging_held;
     wire look_valid   = judge_accept_q[0] && head_take == head_judge && (head_line_wide >> L) == 16'd0;
@@ -259,9 +258,11 @@ module mem_ingest_next #(
     endgenerate
 
     // A partner has the slot's take, so its validity needs only the slot's
-    // take against the records of positions 2 and 3, registered a step ahead
-    wire [1:0] look_slot_judge = {take_q == judge_take_q[63:48], take_q == judge_take_q[47:32]};
-    wire       slot_judge      = third_skipped ? look_q[56] : look_q[55];
+    // take against the record of the third shown line, registered a step
+    // ahead
+    wire look_slot_judge = third_skipped ? judge_accept_q[3] && take_q == judge_take_q[63:48]
+                                         : judge_accept_q[2] && take_q == judge_take_q[47:32];
+    wire slot_judge      = look_q[55];
 
     // The partner of an even line is the next valid frame of the block. A
     // frame that cannot be placed (another take, a repeat) says nothing, so
@@ -273,7 +274,7 @@ module mem_ingest_next #(
     wire look_second_next  = second_line == partner_line;
     wire look_second_older = second_line <= head_line;
     wire look_third_pair   = lines_ready == 2'd3
-                             && third_accept && slot_judge
+                             && slot_judge
                              && third_take == take_q && third_block == block_q
                              && third_line == partner_line;
 
@@ -358,8 +359,8 @@ module mem_ingest_next #(
         end
     end
 
-    // Register layout: the slot's take against the records of positions 2
-    // and 3 in 56:55, the lines held in 54:51, the second line in 50:49, the
+    // Register layout: the slot's take against the third line's record in
+    // 55, the lines held in 54:51, the second line in 50:49, the
     // phase checks in 48:30, the action in 29:16, comparisons in 15:1, the
     // valid flag of the head that the action was taken for in bit 0
     wire [2:0]   pair_group = pair_q[2:0];
