@@ -43,8 +43,7 @@ control, reset-synchronizer upsets), the
 planted faults of `tests/mutations/table.tsv` (12 rows run, three listed
 as equivalent), all 26 cases of the
 top-level testbench bit-exact against the model with a skew model at every
-gray crossing (three of them fail on the present ingest, known issue 21),
-the levels of spi_miso, irq and fault from time zero to the
+gray crossing, the levels of spi_miso, irq and fault from time zero to the
 first ctrl reset under Icarus, a drawn subset of the
 engine upset campaign, synthesis of the whole engine at LOG2N 12, the logic
 of each unit against the requirements' table, the check of single
@@ -462,27 +461,17 @@ its reason.
     name pattern of the upset campaigns (`TMR_COPIES`) still matches only
     copies 0 to 2, so the board reset filters 3 to 18 are left out of the
     engine campaign.
-21. **Limits of the ingest and crossing rules.** Ingest keeps one record
-    of earlier settings for the lines held in the input staging when a
-    snapshot arrives. If a second snapshot changes ENABLE or TAKE_EXPECTED
-    while lines from before the first are still held, the lines that
-    arrived between the two are judged under the second. After a take
-    change, the block number of the closed old-take slot stays in the
-    closed and last records, so a first block of the new take with the same
-    number is dropped. Both break the specification, section 4.2. The
-    top-level cases enable_between_snapshots, take_between_snapshots and
-    new_take_same_block test them and fail, so `make tb-top`, `make
-    coverage` and CI fail until ingest is mended. A CRC drop that ingest
+21. **Limits of the ingest and crossing rules.** A CRC drop that ingest
     counts while it reports a slot's close, in the cycle that opens a slot,
     or after an sdram reset before it may open slots flags no block
-    (*Chirp-Scaling Engine: Interface*, section 4). The link-side event
-    sums of the register file are still cleared by a link_in reset, so an
-    event in that window is not counted. The crossing words that a one-sided reset now holds are
-    cleared on the edge at which the reset request falls, which leaves the
-    far side 0 to 1 cycles of margin in the worst metastable case by
-    analysis, not simulated. The skew model gives the three copies of a
-    crossing the same mixed value and misses a second change before the
-    reader's edge. The power-up check can fail only under Icarus, because
-    Verilator asserts the ctrl reset at time zero. The stub build of the
-    top-level testbench (`DUT=stub`) does not compile against the present
-    clock generator ports.
+    (*Chirp-Scaling Engine: Interface*, section 4). The link-side event sums
+    of the register file are still cleared by a link_in reset, so an event
+    in that window is not counted. The crossing words that a one-sided reset
+    now holds are cleared on the edge at which the reset request falls,
+    which leaves the far side 0 to 1 cycles of margin in the worst
+    metastable case by analysis, not simulated. The skew model gives the
+    three copies of a crossing the same mixed value and misses a second
+    change before the reader's edge. The power-up check can fail only under
+    Icarus, because Verilator asserts the ctrl reset at time zero. The stub
+    build of the top-level testbench (`DUT=stub`) does not compile against
+    the present clock generator ports.
