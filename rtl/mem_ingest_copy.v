@@ -7,7 +7,7 @@
 module mem_ingest_copy #(
     parameter LOG2N       = 12,
     parameter STATE_BITS  = 494 + 6 * LOG2N,
-    parameter LOOK_BITS   = 56,
+    parameter LOOK_BITS   = 62,
     parameter OUTPUT_BITS = 60 + 2 * LOG2N
 ) (
     input  wire                   clk,

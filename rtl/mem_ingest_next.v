@@ -6,7 +6,7 @@
 module mem_ingest_next #(
     parameter LOG2N      = 12,
     parameter STATE_BITS = 494 + 6 * LOG2N,
-    parameter LOOK_BITS  = 56
+    parameter LOOK_BITS  = 62
 ) (
     input  wire [STATE_BITS-1:0] state_q,
     output reg  [STATE_BITS-1:0] state_d,
@@ -245,17 +245,28 @@ module mem_ingest_next #(
     wire look_valid   = judge_accept_q[0] && head_take == head_judge && (head_line_wide >> L) == 16'd0;
     wire look_own     = open_q && head_take == take_q && head_block == block_q;
     wire look_old     = placed_any_q && head_line[L-1:0] <= last_line_q;
-    wire look_last    = last_valid_q && head_take == last_take_q && head_block == last_block_q;
-    wire look_wait    = wait_valid_q && head_take == wait_take_q && head_block == wait_block_q;
+
+    // The takes of the closed, last and waiting blocks are compared with
+    // the head's record a step ahead. Only a valid head is placed, opened
+    // or refused, and its take equals its record's.
+    wire [5:0] look_take_match;
+    wire [3:0] held_take_match = look_q[61:58];
+    wire       last_take_match = look_q[57];
+    wire       wait_take_match = look_q[56];
+
+    wire look_last = last_valid_q && last_take_match && head_block == last_block_q;
+    wire look_wait = wait_valid_q && wait_take_match && head_block == wait_block_q;
 
     wire [3:0] look_held;
     genvar s;
     generate
         for (s = 0; s < 4; s = s + 1) begin : held
-            assign look_held[s] = held_q[s] && held_take_q[16*s +: 16] == head_take
-                                  && held_block_q[16*s +: 16] == head_block;
+            assign look_take_match[s+2] = held_take_q[16*s +: 16] == head_judge;
+            assign look_held[s]         = held_q[s] && held_take_match[s] && held_block_q[16*s +: 16] == head_block;
         end
     endgenerate
+
+    assign look_take_match[1:0] = {last_take_q == head_judge, wait_take_q == head_judge};
 
     // A partner has the slot's take, so its validity needs only the slot's
     // take against the record of the third shown line, registered a step
@@ -359,8 +370,9 @@ module mem_ingest_next #(
         end
     end
 
-    // Register layout: the slot's take against the third line's record in
-    // 55, the lines held in 54:51, the second line in 50:49, the
+    // Register layout: the kept takes against the head's record in 61:56,
+    // the slot's take against the third line's record in 55, the lines held
+    // in 54:51, the second line in 50:49, the
     // phase checks in 48:30, the action in 29:16, comparisons in 15:1, the
     // valid flag of the head that the action was taken for in bit 0
     wire [2:0]   pair_group = pair_q[2:0];
@@ -401,7 +413,7 @@ module mem_ingest_next #(
     wire look_execute = phase_q[IDLE] && !greet_q && !answer_q && !message_in_valid
                         && !(execute && act != 6'd0) && !settle_q[1];
 
-    assign look_d = {look_slot_judge, look_held_lines, look_second_valid, look_second_own,
+    assign look_d = {look_take_match, look_slot_judge, look_held_lines, look_second_valid, look_second_own,
                      look_execute, look_map_behind, look_full, look_mask,
                      head_wait, action, action_halves, action_source, action_lost, lowest_free,
                      look_present, look_valid, look_own, look_old, look_last, look_wait, look_held,
@@ -682,20 +694,25 @@ module mem_ingest_next #(
 
         // The record of the closed slot is kept, the rest cleared
         if (phase_q[CLOSED]) begin
-            open_d                        = 1'b0;
-            held_d[slot_q]                = 1'b1;
-            placed_any_d                  = 1'b0;
-            last_line_d                   = {L{1'b0}};
-            placed_d                      = {(L+1){1'b0}};
-            open_ticks_d                  = {(L+1){1'b0}};
-            open_done_d                   = 1'b0;
-            map_pointer_d                 = {(L-3){1'b0}};
-            held_block_d[16*slot_q +: 16] = block_q;
-            held_take_d[16*slot_q +: 16]  = take_q;
-            last_valid_d                  = 1'b1;
-            last_block_d                  = block_q;
-            last_take_d                   = take_q;
-            phase_d                       = (ONE << IDLE);
+            open_d         = 1'b0;
+            held_d[slot_q] = 1'b1;
+            placed_any_d   = 1'b0;
+            last_line_d    = {L{1'b0}};
+            placed_d       = {(L+1){1'b0}};
+            open_ticks_d   = {(L+1){1'b0}};
+            open_done_d    = 1'b0;
+            map_pointer_d  = {(L-3){1'b0}};
+            last_valid_d   = 1'b1;
+            last_block_d   = block_q;
+            last_take_d    = take_q;
+            phase_d        = (ONE << IDLE);
+
+            // One enable per slot, so no offset is computed from slot_q
+            for (position = 0; position < 4; position = position + 1)
+                if (slot_q == position[1:0]) begin
+                    held_block_d[16*position +: 16] = block_q;
+                    held_take_d[16*position +: 16]  = take_q;
+                end
         end
 
         // The slot found at the decision is still free, since messages only
