@@ -66,22 +66,14 @@ module cdc_fifo #(
     // voted after the second stage. With three resets per side, copy k of
     // each side takes reset k.
 
-    // The gray pointers that cross take no reset. Each steps from its own
-    // vote, never from the binary pointer, which its side's reset clears
-    // at once, and it is held while its side holds. It is cleared only once
-    // the other side is seen holding, so the other side never samples a
-    // clear of several bits as a pointer.
-    function [PW-1:0] gray_step(input [PW-1:0] gray);
-        integer      bit_index;
-        reg [PW-1:0] binary;
-        begin
-            binary[PW-1] = gray[PW-1];
-            for (bit_index = PW - 2; bit_index >= 0; bit_index = bit_index - 1)
-                binary[bit_index] = binary[bit_index+1] ^ gray[bit_index];
-            binary    = binary + {{(PW-1){1'b0}}, 1'b1};
-            gray_step = binary ^ (binary >> 1);
-        end
-    endfunction
+    // The gray pointers that cross take no reset. Each loads the gray code
+    // of its copy's binary successor, so out of the hold it equals the code
+    // of the voted binary pointer. The binary pointers take no reset either
+    // and are cleared by the hold, which the reset raises at once, so a
+    // reset asserted just before an edge moves a gray word only to its old
+    // value or to its step. A gray word keeps its value while its side
+    // holds and is cleared only once the other side is seen holding, so the
+    // other side never samples a clear of several bits as a pointer.
 
     // Write side {binary, read gray synchronized, first stage}, read side
     // {valid, binary, write gray synchronized, first stage}, and the gray
@@ -119,16 +111,14 @@ module cdc_fifo #(
 
             // Write pointer
             wire [PW-1:0] write_own  = write_voted[k][2*PW-1:PW];
-            wire [PW-1:0] write_next =
-                write_held      ? {PW{1'b0}} :
-                write_accept[k] ? write_own + {{(PW-1){1'b0}}, 1'b1} :
-                                  write_own;
+            wire [PW-1:0] write_step = write_accept[k] ? write_own + {{(PW-1){1'b0}}, 1'b1} : write_own;
+            wire [PW-1:0] write_next = write_held ? {PW{1'b0}} : write_step;
             wire [PW-1:0] write_gray_next =
-                write_held      ? (write_peer_holding ? {PW{1'b0}} : write_gray) :
-                write_accept[k] ? gray_step(write_gray) :
-                                  write_gray;
+                !write_held        ? write_step ^ (write_step >> 1) :
+                write_peer_holding ? {PW{1'b0}} :
+                                     write_gray;
 
-            cdc_copy #(.WIDTH(3 * PW), .VOTED(2 * PW), .SYNC(2 * PW)) write_pointer (
+            cdc_copy #(.WIDTH(3 * PW), .VOTED(2 * PW), .SYNC(2 * PW), .RESET(0)) write_pointer (
                 .clk    (write_clk),
                 .rst    (write_rst[k % RESET_COPIES]),
                 .d      ({write_next, write_copy[k][PW-1:0], read_gray_copy[k]}),
@@ -150,16 +140,14 @@ module cdc_fifo #(
 
             // Read pointer
             wire [PW-1:0] read_own  = read_voted[k][2*PW-1:PW];
-            wire [PW:0]   read_next =
-                read_held      ? {(PW+1){1'b0}} :
-                read_accept[k] ? {1'b1, read_own + {{(PW-1){1'b0}}, 1'b1}} :
-                                 {1'b0, read_own};
+            wire [PW-1:0] read_step = read_accept[k] ? read_own + {{(PW-1){1'b0}}, 1'b1} : read_own;
+            wire [PW:0]   read_next = read_held ? {(PW+1){1'b0}} : {read_accept[k], read_step};
             wire [PW-1:0] read_gray_next =
-                read_held      ? (read_peer_holding ? {PW{1'b0}} : read_gray) :
-                read_accept[k] ? gray_step(read_gray) :
-                                 read_gray;
+                !read_held        ? read_step ^ (read_step >> 1) :
+                read_peer_holding ? {PW{1'b0}} :
+                                    read_gray;
 
-            cdc_copy #(.WIDTH(3 * PW + 1), .VOTED(2 * PW + 1), .SYNC(2 * PW)) read_pointer (
+            cdc_copy #(.WIDTH(3 * PW + 1), .VOTED(2 * PW + 1), .SYNC(2 * PW), .RESET(0)) read_pointer (
                 .clk    (read_clk),
                 .rst    (read_rst[k % RESET_COPIES]),
                 .d      ({read_next, read_copy[k][PW-1:0], write_gray_copy[k]}),

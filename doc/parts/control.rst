@@ -113,11 +113,14 @@ vote of copy 0 goes to the users. The synchronizers are triplicated as well.
 Copy k of one side synchronizes the gray pointer of copy k of the other side,
 and the synchronized pointers are voted after the second stage, so no logic
 sits in front of a pointer synchronizer. The gray pointers are cdc_copy
-modules of their own without reset. Each steps from its own vote, is held
-while its side holds and is cleared once the other side's request or
-acknowledge is seen, so a reset of one side never shows the other side a
-clear of several bits. The binary pointers, which address the storage, take
-the reset. The three synchronizers of a
+modules of their own without reset. Each loads the gray code of the binary
+successor that its copy forms, is held while its side holds and is cleared
+once the other side's request or acknowledge is seen, so a reset of one side
+never shows the other side a clear of several bits. The binary pointers,
+which address the storage, take no reset either. The hold, which the reset
+raises at once, clears them at the next edge, so a reset asserted just before
+an edge can move a gray pointer only to its step and not to a clear. The
+three synchronizers of a
 crossing-reset side sample the voted request and acknowledge of the other
 side. A vote cannot glitch there, because its three copies load the same
 value at one edge.
