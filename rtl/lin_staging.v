@@ -104,13 +104,15 @@ module lin_staging #(
     // link_in reset leaves it, and the lines it counts, as the read side
     // sees them. A commit that meets the assertion of the reset settles to
     // either count, which moves one bit. The count is cleared when the read
-    // side reports its own reset.
+    // side reports its own reset. Each copy steps from its own vote of the
+    // three (lin_staging_count), so no next-value LUT is shared between
+    // copies that are placed apart.
     // The released count and the copy of it that crosses have no reset
     // either. The crossing copy is held while the read side is in its own
     // hold and cleared only once the write side is seen holding, so the
     // write side never samples a clear of several bits. It loads the count
     // register and not the read control, which the reset clears at once.
-    wire [2:0] write_gray_next;
+    wire       commit;
     wire [2:0] read_gray_next;
     wire [2:0] written_copy   [0:2];
     wire [2:0] released_copy  [0:2];
@@ -122,13 +124,24 @@ module lin_staging #(
     genvar k;
     generate
         for (k = 0; k < 3; k = k + 1) begin : copy
+            wire [2:0] written_next;
+
+            lin_staging_count step_written (
+                .own    (written_copy[k]),
+                .peer_b (written_copy[(k + 1) % 3]),
+                .peer_c (written_copy[(k + 2) % 3]),
+                .step   (commit),
+                .clear  (write_peer_seen),
+                .next   (written_next)
+            );
+
             lin_copy #(
                 .WIDTH (3),
                 .RESET (0)
             ) written (
                 .clk (write_clk),
                 .rst (1'b0),
-                .d   (write_gray_next),
+                .d   (written_next),
                 .q   (written_copy[k])
             );
 
@@ -208,12 +221,8 @@ module lin_staging #(
     wire [2:0] occupied     = write_lines - released_lines;
     wire       first_sample = sample_valid && sample_index == {LOG2N{1'b0}};
     wire       store        = !write_held && sample_valid && (first_sample ? slot_free : have_slot);
-    wire       commit       = !write_held && line_end && line_good && have_slot;
-    wire [2:0] lines_next   = write_lines + 3'd1;
 
-    assign write_gray_next = write_peer_seen ? 3'd0
-                           : commit          ? lines_next ^ (lines_next >> 1)
-                           : write_gray;
+    assign commit = !write_held && line_end && line_good && have_slot;
 
     // Slot choice a cycle behind the counts. A frame has six words before
     // its first sample, so the choice is current when it is used.
@@ -697,6 +706,34 @@ module lin_staging_compare (
             assign quiet[slot] = says_nothing(compare_copy[(slot + 2) % 4], compare_copy[slot]);
         end
     endgenerate
+
+endmodule
+// verilator lint_on DECLFILENAME
+
+// ---------------------------------------------------------------------------
+// Committed count step of one copy, kept as its own hierarchy
+// ---------------------------------------------------------------------------
+// The three copies compute the same function of the same registers, so
+// without the boundary synthesis merges them into one LUT set between
+// copies that are placed apart.
+// verilator lint_off DECLFILENAME
+(* keep_hierarchy *)
+module lin_staging_count (
+    input  wire [2:0] own,
+    input  wire [2:0] peer_b,
+    input  wire [2:0] peer_c,
+    input  wire       step,
+    input  wire       clear,
+    output wire [2:0] next
+);
+
+    wire [2:0] voted = (own & peer_b) | (peer_b & peer_c) | (own & peer_c);
+    wire [2:0] lines = {voted[2], voted[2] ^ voted[1], ^voted};
+    wire [2:0] lines_next = lines + 3'd1;
+
+    assign next = clear ? 3'd0 :
+                  step  ? lines_next ^ (lines_next >> 1) :
+                          voted;
 
 endmodule
 // verilator lint_on DECLFILENAME

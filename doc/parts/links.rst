@@ -197,7 +197,9 @@ leaves the committed lines and their count as the read side sees them. A
 commit that meets the asynchronous assertion of the reset settles to the old
 or the new count, which differ in one bit, and the read side agrees with
 either. The count is cleared when the write side sees the reset request of
-the read side, which every sdram reset and the board reset raise.
+the read side, which every sdram reset and the board reset raise. Each copy
+forms its next count from its own vote of the three copies, so the copies
+share no logic and each can be placed beside its register.
 
 Each side of the staging takes its reset through a local stage
 (rst_fanout) of its own, so the reset nets that gate the header and RAM
