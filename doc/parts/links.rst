@@ -796,7 +796,13 @@ link_input_tb      input frames sent by lout_phy, received by lin_phy and
                    Testbenches*, section 6.2). In every link_clk cycle the
                    testbench checks that no RAM write is pending for a slot
                    at its commit and that no write lands in a slot holding
-                   a committed line.
+                   a committed line. Each copy of the committed count and
+                   of the released count's crossing copy may change in only
+                   one bit at a time, except for a clear while the other
+                   side holds, and that side must then hold for three more
+                   of its cycles. Each released count copy must equal the
+                   gray code of the read control's line count outside the
+                   read side's hold.
 link_input_tb      target upsets: the same test at offsets 3 and 5 with one
                    random bit of one random copy flipped every 97 and 41 ns,
                    over every triplicated register, synchronizer and reset
@@ -812,11 +818,21 @@ link_output_tb     three output frames from lout_format through the loop into
                    lin_phy and lin_align, compared word by word with frames
                    built by the testbench, one with a late status word.
 cdc_fifo_tb        distributed and block FIFOs at 100 and 77 MHz with random
-                   traffic and a reset of each side in traffic.
+                   traffic, a reset of each side with traffic stopped, and
+                   twelve resets of one side alone in traffic, asserted at
+                   phases from the clock edge to 0.01 ns before the next.
+                   Words queued at a reset may be lost, and the next word
+                   read must then be the first of the new epoch. Every gray
+                   pointer copy may change in only one bit at a time, except
+                   for a clear while the other side holds, and out of its
+                   side's hold must equal the gray code of its copy's voted
+                   binary pointer.
 =================  ============================================================
 
 Each testbench has a planted fault (a bit flipped on the wire, a wrong
-expected word) and the make target fault checks that it fails. The target
+expected word) and the make target fault checks that it fails. It also moves
+one copy of the committed count and one gray pointer copy of cdc_fifo by two
+bits while the other side runs, which the gray checks must report. The target
 also flips one bit of the last sample register of position 0 during a read,
 and one bit of the held write word at sample 20 of line 1, and the reader
 must see each of those samples with read_parity_error set. It raises the

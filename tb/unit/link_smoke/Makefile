@@ -68,7 +68,7 @@ sim: $(BUILD)/sim/input.vvp $(BUILD)/sim/output.vvp $(BUILD)/sim/fifo.vvp
 	done; \
 	timeout 600 vvp -n fifo.vvp > fifo.log; \
 	grep -q "^PASS cdc_fifo$$" fifo.log || { tail -20 fifo.log; exit 1; }; \
-	grep "^PASS" fifo.log
+	grep "^gray copies\|^PASS" fifo.log
 
 # Planted faults, each testbench must report its failure
 fault: $(BUILD)/sim/input.vvp $(BUILD)/sim/output.vvp $(BUILD)/sim/fifo.vvp
@@ -87,11 +87,19 @@ fault: $(BUILD)/sim/input.vvp $(BUILD)/sim/output.vvp $(BUILD)/sim/fifo.vvp
 	grep -q "^write word upset" fault_word.log || { echo "write word upset not made"; exit 1; }; \
 	grep -q "^FAIL: line 1 sample 20 .* parity error 1$$" fault_word.log || { echo "write word upset not flagged"; exit 1; }; \
 	! grep -q "parity error 0$$" fault_word.log || { echo "write word upset passed unflagged"; exit 1; }; \
+	timeout 600 vvp -n input.vvp +offset=2 +fault=6 > fault_count.log; \
+	grep -q "^committed count copy upset" fault_count.log || { echo "committed count upset not made"; exit 1; }; \
+	grep -q "^FAIL: .* while the other side runs" fault_count.log || { echo "committed count upset not caught"; exit 1; }; \
+	grep -q "^FAIL link_input" fault_count.log || { echo "committed count upset passed"; exit 1; }; \
 	timeout 600 vvp -n output.vvp +offset=2 +fault=1 > fault_output.log; \
 	grep -q "^FAIL link_output" fault_output.log || { echo "output fault not caught"; exit 1; }; \
 	timeout 600 vvp -n fifo.vvp +fault=1 > fault_fifo.log; \
 	grep -q "^FAIL cdc_fifo" fault_fifo.log || { echo "fifo fault not caught"; exit 1; }; \
-	echo "planted faults caught: input, header copy, sample register, write order, write word, output, fifo"
+	timeout 600 vvp -n fifo.vvp +fault=2 > fault_fifo_gray.log; \
+	grep -q "^gray copy upset" fault_fifo_gray.log || { echo "fifo gray copy upset not made"; exit 1; }; \
+	grep -q "^FAIL: .* while the other side runs" fault_fifo_gray.log || { echo "fifo gray copy upset not caught"; exit 1; }; \
+	grep -q "^FAIL cdc_fifo" fault_fifo_gray.log || { echo "fifo gray copy upset passed"; exit 1; }; \
+	echo "planted faults caught: input, header copy, sample register, write order, write word, committed count copy, output, fifo, fifo gray copy"
 
 # Single upsets in every triplicated register of the input link must leave
 # the run passing, and two copies of a chosen bit flipped together must not

@@ -569,6 +569,41 @@ module link_input_tb;
         end
     endtask
 
+    // Gray counts of the staging
+    // The committed count copies and the released count's crossing copies
+    // must move in one bit per clock of their side, except for a clear
+    // while the other side holds. The released count must equal the gray
+    // code of the read control's line count out of the read side's hold.
+    // Upset runs flip single copies, so the watch is off in them.
+    wire        watch_on = upset_period == 0 && double_target < 0;
+    wire [31:0] watch_errors [0:8];
+    wire [31:0] watch_steps  [0:8];
+    wire [31:0] watch_clears [0:8];
+
+    `define STAGING_WATCH(index, one_bit, coded, own_clock, far_clock, own_hold, far_hold, word) \
+        gray_copy_watch #(.ONE_BIT(one_bit), .CODED(coded)) watch_``index ( \
+            .clock       (own_clock), \
+            .other_clock (far_clock), \
+            .enable      (watch_on), \
+            .held        (own_hold), \
+            .other_held  (far_hold), \
+            .gray        (word), \
+            .binary      (dut.staging.read_lines), \
+            .errors      (watch_errors[index]), \
+            .steps       (watch_steps[index]), \
+            .clears      (watch_clears[index]) \
+        );
+
+    `STAGING_WATCH(0, 1, 0, link_clk,  sdram_clk, 1'b0,         staging_held, dut.staging.copy[0].written.q)
+    `STAGING_WATCH(1, 1, 0, link_clk,  sdram_clk, 1'b0,         staging_held, dut.staging.copy[1].written.q)
+    `STAGING_WATCH(2, 1, 0, link_clk,  sdram_clk, 1'b0,         staging_held, dut.staging.copy[2].written.q)
+    `STAGING_WATCH(3, 1, 0, sdram_clk, link_clk,  staging_held, link_held,    dut.staging.copy[0].released_crossing.q)
+    `STAGING_WATCH(4, 1, 0, sdram_clk, link_clk,  staging_held, link_held,    dut.staging.copy[1].released_crossing.q)
+    `STAGING_WATCH(5, 1, 0, sdram_clk, link_clk,  staging_held, link_held,    dut.staging.copy[2].released_crossing.q)
+    `STAGING_WATCH(6, 0, 1, sdram_clk, link_clk,  staging_held, link_held,    dut.staging.copy[0].released.q)
+    `STAGING_WATCH(7, 0, 1, sdram_clk, link_clk,  staging_held, link_held,    dut.staging.copy[1].released.q)
+    `STAGING_WATCH(8, 0, 1, sdram_clk, link_clk,  staging_held, link_held,    dut.staging.copy[2].released.q)
+
     // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
@@ -829,6 +864,24 @@ module link_input_tb;
                  loop.bit_offset, expected, received, crc_errors, dropped, resets_seen);
         if (upset_period > 0)
             $display("upsets: %0d single bits flipped, one every %0d ns", upsets_done, upset_period);
+        if (watch_on) begin : gray_counts
+            integer index, steps, clears, errors;
+            steps  = 0;
+            clears = 0;
+            errors = 0;
+            for (index = 0; index < 9; index = index + 1) begin
+                steps  = steps + watch_steps[index];
+                clears = clears + watch_clears[index];
+                errors = errors + watch_errors[index];
+            end
+            $display("gray counts: %0d one-bit steps, %0d clears while the other side held, %0d errors",
+                     steps, clears, errors);
+            failures = failures + errors;
+            if (steps < 6 * 20 || clears < 3) begin
+                $display("FAIL: the gray watch saw too few steps or clears");
+                failures = failures + 1;
+            end
+        end
         if (received != expected) begin
             $display("FAIL: %0d lines expected, %0d received", expected, received);
             failures = failures + 1;
@@ -944,6 +997,18 @@ module link_input_tb;
         end
     end
 
+    // Planted fault 6 moves one committed count copy by two bits while
+    // the read side runs
+    initial begin
+        #1;
+        if (fault == 6) begin
+            wait (expected == 3);
+            @(negedge link_clk);
+            dut.staging.copy[1].written.q = dut.staging.copy[1].written.q ^ 3'b011;
+            $display("committed count copy upset at %0t", $time);
+        end
+    end
+
     // Counters before the loss
     always @(posedge loss_event) begin
         crc_before     = from_gray(crc_errors_gray);
@@ -961,6 +1026,91 @@ module link_input_tb;
         $display("FAIL link_input time-out");
         $finish;
     end
+
+endmodule
+
+// ---------------------------------------------------------------------------
+// One gray count copy on its own clock
+// ---------------------------------------------------------------------------
+module gray_copy_watch #(
+    parameter WIDTH   = 3,
+    parameter ONE_BIT = 1,
+    parameter CODED   = 0
+) (
+    input  wire             clock,
+    input  wire             other_clock,
+    input  wire             enable,
+    input  wire             held,
+    input  wire             other_held,
+    input  wire [WIDTH-1:0] gray,
+    input  wire [WIDTH-1:0] binary,
+    output reg  [31:0]      errors,
+    output reg  [31:0]      steps,
+    output reg  [31:0]      clears
+);
+
+    reg [WIDTH-1:0] last;
+    integer         changed;
+
+    initial begin
+        errors = 0;
+        steps  = 0;
+        clears = 0;
+        last   = {WIDTH{1'b0}};
+    end
+
+    // Icarus 13.0 miscounts $countones of an expression
+    function integer ones(input [WIDTH-1:0] value);
+        integer bit_index;
+        begin
+            ones = 0;
+            for (bit_index = 0; bit_index < WIDTH; bit_index = bit_index + 1)
+                ones = ones + value[bit_index];
+        end
+    endfunction
+
+    // The code is compared on the values before the edge, those of the
+    // cycle that ends. Every change of the copy is judged as it comes.
+    always @(posedge clock)
+        if (CODED && enable && !held && gray !== (binary ^ (binary >> 1))) begin
+            if (errors < 5)
+                $display("FAIL: %m gray %b out of the hold, binary %b at %0t", gray, binary, $time);
+            errors = errors + 1;
+        end
+
+    always @(gray) begin
+        changed = ones(gray ^ last);
+        if (ONE_BIT && enable && changed == 1)
+            steps = steps + 1;
+        if (ONE_BIT && enable && changed > 1) begin
+            if (!other_held) begin
+                if (errors < 5)
+                    $display("FAIL: %m gray %b to %b while the other side runs at %0t", last, gray, $time);
+                errors = errors + 1;
+            end else begin
+                clears = clears + 1;
+                fork
+                    other_side_holds;
+                join_none
+            end
+        end
+        last = gray;
+    end
+
+    // The other side must hold until both of its synchronizer stages have
+    // taken the clear, and one cycle more
+    task automatic other_side_holds;
+        begin
+            repeat (3) begin
+                @(posedge other_clock);
+                #0.01;
+                if (!other_held) begin
+                    $display("FAIL: %m the other side left its hold within 3 cycles of a clear, %0t", $time);
+                    errors = errors + 1;
+                end
+            end
+        end
+    endtask
 
 endmodule
 
