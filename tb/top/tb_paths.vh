@@ -44,9 +44,9 @@
 
 `define TB_SKEW_FIFO(name, fifo, k) \
     `TB_SKEW(name``_write_``k, 4, fifo.copy[k].read_pointer.clk, fifo.copy[k].read_pointer.rst, \
-             fifo.copy[k].write_pointer.value[11:8], fifo.copy[k].read_pointer.synchronizer.stages[3:0]) \
+             fifo.copy[k].write_gray_pointer.value, fifo.copy[k].read_pointer.synchronizer.stages[3:0]) \
     `TB_SKEW(name``_read_``k, 4, fifo.copy[k].write_pointer.clk, fifo.copy[k].write_pointer.rst, \
-             fifo.copy[k].read_pointer.value[11:8], fifo.copy[k].write_pointer.synchronizer.stages[3:0])
+             fifo.copy[k].read_gray_pointer.value, fifo.copy[k].write_pointer.synchronizer.stages[3:0])
 
 `define TB_GRAY_CROSSINGS \
     `TB_SKEW_SYNC(skew_crc_count, 16, dut.movers.ingest.sync_crc) \
