@@ -110,13 +110,26 @@ module cdc_fifo #(
             assign read_accept[k]  = read_enable[k] & ~read_empty[k];
 
             // Write pointer
-            wire [PW-1:0] write_own  = write_voted[k][2*PW-1:PW];
-            wire [PW-1:0] write_step = write_accept[k] ? write_own + {{(PW-1){1'b0}}, 1'b1} : write_own;
-            wire [PW-1:0] write_next = write_held ? {PW{1'b0}} : write_step;
-            wire [PW-1:0] write_gray_next =
-                !write_held        ? write_step ^ (write_step >> 1) :
-                write_peer_holding ? {PW{1'b0}} :
-                                     write_gray;
+            // Both outcomes of the accept are formed from the votes, and the
+            // accept picks between them in a multiplexer of its own
+            // hierarchy, so that synthesis cannot fold it into the carry and
+            // the encode behind it. An accept is never given while the side
+            // holds, so the stepped outcome needs no hold branch.
+            wire [PW-1:0] write_own       = write_voted[k][2*PW-1:PW];
+            wire [PW-1:0] write_stepped   = write_own + {{(PW-1){1'b0}}, 1'b1};
+            wire [PW-1:0] write_kept      = write_held ? {PW{1'b0}} : write_own;
+            wire [PW-1:0] write_gray_kept = !write_held        ? write_own ^ (write_own >> 1) :
+                                            write_peer_holding ? {PW{1'b0}} :
+                                                                 write_gray;
+            wire [PW-1:0] write_next;
+            wire [PW-1:0] write_gray_next;
+
+            cdc_fifo_choice #(.WIDTH(2 * PW)) write_choice (
+                .choose (write_accept[k]),
+                .chosen ({write_stepped, write_stepped ^ (write_stepped >> 1)}),
+                .other  ({write_kept, write_gray_kept}),
+                .y      ({write_next, write_gray_next})
+            );
 
             cdc_copy #(.WIDTH(3 * PW), .VOTED(2 * PW), .SYNC(2 * PW), .RESET(0)) write_pointer (
                 .clk    (write_clk),
@@ -139,13 +152,21 @@ module cdc_fifo #(
             );
 
             // Read pointer
-            wire [PW-1:0] read_own  = read_voted[k][2*PW-1:PW];
-            wire [PW-1:0] read_step = read_accept[k] ? read_own + {{(PW-1){1'b0}}, 1'b1} : read_own;
-            wire [PW:0]   read_next = read_held ? {(PW+1){1'b0}} : {read_accept[k], read_step};
-            wire [PW-1:0] read_gray_next =
-                !read_held        ? read_step ^ (read_step >> 1) :
-                read_peer_holding ? {PW{1'b0}} :
-                                    read_gray;
+            wire [PW-1:0] read_own       = read_voted[k][2*PW-1:PW];
+            wire [PW-1:0] read_stepped   = read_own + {{(PW-1){1'b0}}, 1'b1};
+            wire [PW-1:0] read_kept      = read_held ? {PW{1'b0}} : read_own;
+            wire [PW-1:0] read_gray_kept = !read_held        ? read_own ^ (read_own >> 1) :
+                                           read_peer_holding ? {PW{1'b0}} :
+                                                               read_gray;
+            wire [PW:0]   read_next;
+            wire [PW-1:0] read_gray_next;
+
+            cdc_fifo_choice #(.WIDTH(2 * PW + 1)) read_choice (
+                .choose (read_accept[k]),
+                .chosen ({1'b1, read_stepped, read_stepped ^ (read_stepped >> 1)}),
+                .other  ({1'b0, read_kept, read_gray_kept}),
+                .y      ({read_next, read_gray_next})
+            );
 
             cdc_copy #(.WIDTH(3 * PW + 1), .VOTED(2 * PW + 1), .SYNC(2 * PW), .RESET(0)) read_pointer (
                 .clk    (read_clk),
@@ -186,5 +207,24 @@ module cdc_fifo #(
     );
 
 endmodule
+
+// ---------------------------------------------------------------------------
+// Accept multiplexer, kept as its own hierarchy
+// ---------------------------------------------------------------------------
+// verilator lint_off DECLFILENAME
+(* keep_hierarchy *)
+module cdc_fifo_choice #(
+    parameter WIDTH = 1
+) (
+    input  wire             choose,
+    input  wire [WIDTH-1:0] chosen,
+    input  wire [WIDTH-1:0] other,
+    output wire [WIDTH-1:0] y
+);
+
+    assign y = choose ? chosen : other;
+
+endmodule
+// verilator lint_on DECLFILENAME
 
 `default_nettype wire
