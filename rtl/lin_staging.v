@@ -727,8 +727,8 @@ module lin_staging_count (
     output wire [2:0] next
 );
 
-    wire [2:0] voted = (own & peer_b) | (peer_b & peer_c) | (own & peer_c);
-    wire [2:0] lines = {voted[2], voted[2] ^ voted[1], ^voted};
+    wire [2:0] voted      = (own & peer_b) | (peer_b & peer_c) | (own & peer_c);
+    wire [2:0] lines      = {voted[2], voted[2] ^ voted[1], ^voted};
     wire [2:0] lines_next = lines + 3'd1;
 
     assign next = clear ? 3'd0 :
