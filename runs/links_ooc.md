@@ -206,6 +206,56 @@ stage or crossing hold through the slot decision into the RAM write enable
 levels) or run from the crossing hold into the committed count (6.5 ns).
 lin_link grew from 2,021 to 2,310 logic cells.
 
+## Committed count copies stepped from their own votes
+
+Routed run 29 (*Routed runs of the ingest and crossing mends*) missed
+link_in by 3.92 ns on seed 1 on the staging's committed count. Its three
+copies (`staging.copy[k].written`) loaded one shared next value formed from
+their vote, and that LUT set lay between copies placed apart:
+
+    link.staging.copy[1].written (6.31 ns) -> shared write_gray_next LUTs (5.44 ns) -> copy[1].written
+
+Each copy now votes its own register with its two peers and forms its next
+count in a lin_staging_count of its own, kept as its own hierarchy so that
+synthesis does not merge the three. The logic is the same, and the count
+still steps from a gray vote, because it is kept in gray code only.
+
+lin_link was placed and routed alone with the command of the `ooc` target,
+seeds 1 to 3, two at a time, on 4468d72 (before) and bfa2f4c (after). The
+figures in MHz and the worst path into a committed count copy are listed
+below.
+
+| Seed | link_clk before | link_clk after | sdram_clk before | sdram_clk after | To a count copy, before | After          |
+|------|-----------------|----------------|------------------|-----------------|-------------------------|----------------|
+| 1    | 149.7           | 152.5          | 178.6            | 175.1           | 4.99 ns, 5 levels       | 5.02 ns, 5 levels |
+| 2    | 161.0           | 165.5          | 170.6            | 176.5           | 4.93 ns, 5 levels       | 4.72 ns, 5 levels |
+| 3    | 157.4           | 161.6          | 176.8            | 174.6           | 4.99 ns, 5 levels       | 4.98 ns, 5 levels |
+
+Out of context the copies lie together and the path has 2.5 ns to spare
+either way, so these runs cannot show the long routes of run 29. They show
+the new shape, in which the copy's own next-value LUT shares its slice:
+
+    staging.write_crossing.copy[2].register.q -> voted -> write_stage.copy[0].next -> staging.commit
+      -> copy[0].step_written.next (0.12 ns) -> copy[0].written .DI   5.02 ns (seed 1)
+
+The commit term (`staging.commit`) is still one LUT that drives the three
+copies. The worst paths of lin_link on both trees lie in the deframer's
+control copies on link_clk and from the staging RAMs into raw_held on
+sdram_clk. Synthesis gives 2,828 LUT4 after against 2,807 before, with 55
+CCU2C and 1,970 flip-flops in both.
+
+The released count was not changed. Its three copies share one next value
+as well, but it is formed in the release multiplexer from the read
+control's registered line count, not from a vote of its own copies, and no
+run has shown it on a failing path.
+
+link_input_tb now checks that each committed count copy and each copy of
+the released count that crosses changes in one bit at a time, except for a
+clear while the other side holds, and that each released count copy is the
+gray code of the read control's line count outside the read side's hold.
+The whole device was not placed, and lout_format and lin_monitor, whose RTL
+is unchanged, were not run.
+
 ## Not checked
 
 - lout_phy and lout_clocks were not placed at all, and lin_phy only in the

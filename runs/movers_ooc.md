@@ -122,3 +122,112 @@ gives 60,477 LUT equivalents, 171 more than in run 27.
 - The full engine upset campaign, the other unit campaigns, coverage, the
   four-state run, the netlist smoke test and `make pack` were not run on
   this tree.
+
+## Queue pointers stepped from the binary successor
+
+### Cause
+
+Routed run 29 (*Routed runs of the ingest and crossing mends*) missed the
+sdram clock by 1.88 ns on seed 4 on a path of the core to sdram queue,
+from the read side's reset vote through the next read pointer into a gray
+pointer copy, seven levels. Each gray pointer copy of cdc_fifo stepped its
+word from its own gray vote (decode, increment, encode) behind the hold and
+clear multiplexers, and synthesis merged that step with the accept. The
+movers with the queue show the same path out of context on 4468d72:
+
+    core_to_sdram.queue.read_gray_pointer.value -> voted -> read_enable (2 LUTs)
+      -> read_gray_next (3 LUTs) -> read_gray_pointer.value .DI   6.30 ns, 7 levels (seed 3)
+
+### Fix
+
+Each gray pointer copy now loads the gray code of the binary successor
+that its copy of the pointer forms. Both outcomes of the accept, the
+stepped pointer and the kept pointer with their gray codes, are formed from
+the votes alone, and the accept picks between them in a multiplexer of its
+own hierarchy (cdc_fifo_choice), one LUT before each pointer bit. The first
+form of the change (f9873ac) formed the gray code from the binary next value
+without that boundary. Synthesis then ran the accept through the carry and
+the encode, and the queue paths kept seven levels (6.39 and 6.34 ns on
+seeds 2 and 3).
+
+The binary pointer copies no longer take the reset. The hold, which the
+reset raises at once, clears them at the next edge. A reset asserted just
+before an edge could otherwise clear a binary copy while the hold had not yet
+reached the gray multiplexer, and the gray copy would load the code of a
+half-cleared pointer. Now the accept and the hold can only choose between
+the old gray word and its step at that edge.
+
+### Result
+
+Commands: `make ooc-movers` and `make ooc-write_buffer` with the nextpnr
+command of the target run by hand, two seeds at a time, on 4468d72 (before)
+and bfa2f4c (after). Seeds 4 and 5 of the movers were added because seeds
+stalled in the static placer at 20 % block RAM overlap, as in the run
+above. Paths were read with `tools/timing_paths.py` at 6.024 and 8.333 ns.
+The routed figures of the movers in MHz and their failing sdram clock
+endpoints are listed below. A stalled seed was stopped after 9 to 10
+minutes, or by the 1,800 s time-out.
+
+| Seed | clk before | core_clk before | Failing before | clk after | core_clk after | Failing after |
+|------|------------|-----------------|----------------|-----------|----------------|---------------|
+| 1    | 154.1      | 151.2           | 7              | 150.3     | 156.8          | 21            |
+| 2    | stalled (time-out) |         |                | 157.6     | 163.0          | 16            |
+| 3    | 157.6      | 155.9           | 8              | stalled   |                |               |
+| 4    | 155.1      | 151.0           | 24             | 154.2     | 150.6          | 6             |
+| 5    | stalled    |                 |                | stalled   |                |               |
+
+The worst path into the queue's pointer copies on each routed seed is
+listed below, with its logic levels.
+
+| Seed | clk before        | clk after          | core_clk before | core_clk after |
+|------|-------------------|--------------------|-----------------|----------------|
+| 1    | 5.81 ns, 7 (+0.22) | 4.90 ns, 5 (+1.12) | 6.62 ns, 8     | 4.96 ns, 5     |
+| 2    |                   | 4.86 ns, 5 (+1.16) |                 | 5.20 ns, 5     |
+| 3    | 6.30 ns, 7 (-0.27) |                   | 6.41 ns, 8      |                |
+| 4    | 6.15 ns, 6 (-0.13) | 4.85 ns, 4 (+1.17) | 6.62 ns, 8     | 4.95 ns, 5     |
+
+The write buffer met both clocks on seeds 1 to 3 before (clk 179.8, 188.2,
+175.2 MHz) and after (185.8, 187.5, 174.3 MHz). Its RTL is not changed,
+and the spread between the two trees comes from cell names that moved in
+synthesis.
+
+The worst queue path on the sdram clock now has 1.12 to 1.17 ns to spare
+where it had +0.22, -0.27 and -0.13 ns, and the run 29 shape is gone:
+
+    core_to_sdram.queue.read_reset.copy[0].register.q -> voted -> read_gray_kept (3 LUTs)
+      -> copy[2].read_choice -> copy[2].read_gray_pointer.value .DI   4.90 ns, 5 levels (seed 1)
+
+No failing endpoint lies in the queue after the change (one each on seeds
+3 and 4 before). All lie in the ingest copies' slot rules (mem_ingest_next),
+except one in the pass mover on seed 1. The worst is
+
+    movers.ingest.copy[0].control.state -> movers.ingest.copy[1].control.state .DI   6.65 ns, 6 levels (seed 1)
+
+so the movers still miss 166 MHz on every routed seed, by 0.32 to 0.63 ns.
+The movers grew from 8,007 to 8,074 LUT4, with 573 CCU2C and
+5,715 flip-flops both before and after.
+
+### Checks
+
+All passed on bfa2f4c: `make -C tb/unit/link_smoke sim fault` (cdc_fifo_tb
+now resets each side alone in traffic and watches every gray pointer
+copy), `make unit-ctl` (the upset run of the message queue: 3,000 single
+upsets, 25,183 words, 0 wrong), `make lint`, `make -C tb/top all` (23 of 23
+cases exact), `make synth postvoter tmr units` and `make mutants-netlist`
+(rows 11 and 15 caught, rows 10, 13 and 14 listed as equivalent).
+
+    postvoter_check: pass, 279 waived, 342 open, 0 failing registers (84, 50 and 0 groups)
+
+Synthesis of the engine gives 61,126 LUT equivalents against 60,886 on the
+tree of run 29. The 240 added are the accept multiplexers and both outcomes
+of each pointer in the four message queues (67 LUT4 in the movers with the
+core to sdram queue) and the staging's separate count steps (21 LUT4 in
+lin_link).
+
+### Not run
+
+- The whole device was not placed, so the effect on run 29's sdram and
+  link_in paths is inferred from these runs.
+- Seeds 2 and 5 before and seeds 3 and 5 after give no figure. The stall
+  moves with the netlist, so no seed was routed on both trees except 1 and 4.
+- The ingest copies' paths were not changed.
