@@ -237,6 +237,14 @@ reset_ctrl, ctrl_reset_*   ctrl_to_core write pointer, core_to_ctrl read pointer
 reset_link_crc_count       CRC error count
 =========================  ==============================================================
 
+On the RTL of bfa2f4c the 23 cases mix the same words, except the CRC error
+count, which a link_in reset no longer clears. reset_clock_stopped and
+reset_clock_stopped_low also mix the committed-line count and both pointers
+of ctrl_to_core and sdram_to_core. From f57755e, which moved the queue's
+gray pointers into cdc_copy modules of their own, to f9873ac, the models of
+the queue pointers watched the binary pointer, which does not cross, so
+they mixed nothing at the queues in that span.
+
 3 Stimulus
 ==========
 
