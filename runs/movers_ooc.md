@@ -231,3 +231,57 @@ lin_link).
 - Seeds 2 and 5 before and seeds 3 and 5 after give no figure. The stall
   moves with the netlist, so no seed was routed on both trees except 1 and 4.
 - The ingest copies' paths were not changed.
+
+## Ingest line records
+
+### Cause
+
+Ingest judged the lines held in the input staging under one record of
+earlier settings and kept the closed, last and waiting blocks by block
+number only. The mend gives each of the four staging positions a record of
+the accept and the expected take, and keeps each kept block's take beside
+its number (*Memory Movers*, section 2.2). Out of context on the first form
+of the mend (7efa3ee) the ingest copies grew by about 400 LUT4 each, and
+the new take comparisons and the closed slot's record were on the worst
+paths:
+
+    ingest.copy[0].control.state -> outputs -> held_take_d carry (16 * slot_q) -> held_d
+      -> ingest.copy[0].control.state .DI   6.61 ns, 5 levels (second form, seed 1)
+    ingest.copy[1] view -> look_third_pair (record and slot take, 4 LUTs)   6.70 ns, 7 levels
+
+The out-of-context wrapper (flow/movers_ooc.v) did not drive the staging's
+lines_held and third_skipped ports until 95d1da7. Yosys took them as
+undriven, so the earlier settings record was never timed out of context,
+including the figures of 32ad331 above. The before figures below are of
+4468d72 with the ports driven.
+
+### Fix
+
+- The closed slot's block and take are written through one enable per
+  slot, so no offset 16 · slot_q is formed by a carry chain.
+- The takes of the closed, last and waiting blocks are compared with the
+  head's record a step ahead and registered. Only a valid head is placed,
+  opened or refused, and its take equals its record's, so the step-one
+  comparisons keep the width they had.
+- The partner check reads one registered bit for the third line's record
+  and the slot's take.
+
+### Result
+
+`make ooc-movers`, seeds 1 to 3 side by side, at 166 MHz (clk) and
+120 MHz (core_clk). The sdram clock in MHz is listed below.
+
+| RTL                              | s1      | s2      | s3    | LUT4   |
+|----------------------------------|---------|---------|-------|--------|
+| 4468d72, ports driven            | 159.4   | 158.1   | 151.8 | 9,563  |
+| 7efa3ee, first form              | 149.7   | stopped | 156.8 | 10,771 |
+| 2dd9d44, partner bit             | 149.3   | 151.0   | 158.4 |        |
+| 7f5e90c, takes a step ahead      | stalled | 160.3   | 156.1 | 10,575 |
+
+Seed 2 of the first form was stopped when the second was ready, and seed 1
+of the last stalled in the static placer until the 1,800 s time-out. On
+the routed seeds of 7f5e90c the failing endpoints lie in the existing phase,
+action and release logic of the ingest copies (six levels), as on 4468d72,
+and none in the records or the kept takes. The movers still miss 166 MHz,
+by 0.2 to 0.6 ns, on both trees. The queue change of the section above and
+this one were not run together out of context.
