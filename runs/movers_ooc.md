@@ -280,8 +280,15 @@ including the figures of 32ad331 above. The before figures below are of
 
 Seed 2 of the first form was stopped when the second was ready, and seed 1
 of the last stalled in the static placer until the 1,800 s time-out. On
-the routed seeds of 7f5e90c the failing endpoints lie in the existing phase,
-action and release logic of the ingest copies (six levels), as on 4468d72,
-and none in the records or the kept takes. The movers still miss 166 MHz,
-by 0.2 to 0.6 ns, on both trees. The queue change of the section above and
-this one were not run together out of context.
+the two routed seeds of 7f5e90c, 3 and 4 endpoints fail, against 19 to 27
+on 4468d72. They are the message word of the ingest copies, formed from the
+greeting flag (-0.38 ns, 6 levels), one queue pointer, and on seed 3 the
+registered comparison of the slot's take with the third line's record
+(-0.30 ns, 6 levels):
+
+    ingest.copy[1].control.state (take_q) -> voted -> take against judge_take, third_skipped
+      -> ingest.copy[0].control.rules.look_slot_judge .DI   6.33 ns (seed 3)
+
+No kept take or line record update is among them. The movers still miss
+166 MHz, by 0.2 to 0.6 ns, on both trees. The queue change of the section
+above and this one were not run together out of context.
