@@ -280,7 +280,7 @@ including the figures of 32ad331 above. The before figures below are of
 
 Seed 2 of the first form was stopped when the second was ready, and seed 1
 of the last stalled in the static placer until the 1,800 s time-out. On
-the two routed seeds of 7f5e90c, 3 and 4 endpoints fail, against 19 to 27
+the two routed seeds of 7f5e90c, 4 endpoints fail on each, against 16 to 22
 on 4468d72. They are the message word of the ingest copies, formed from the
 greeting flag (-0.38 ns, 6 levels), one queue pointer, and on seed 3 the
 registered comparison of the slot's take with the third line's record
