@@ -213,8 +213,10 @@ All passed on bfa2f4c: `make -C tb/unit/link_smoke sim fault` (cdc_fifo_tb
 now resets each side alone in traffic and watches every gray pointer
 copy), `make unit-ctl` (the upset run of the message queue: 3,000 single
 upsets, 25,183 words, 0 wrong), `make lint`, `make -C tb/top all` (23 of 23
-cases exact), `make synth postvoter tmr units` and `make mutants-netlist`
-(rows 11 and 15 caught, rows 10, 13 and 14 listed as equivalent).
+cases exact), `make synth postvoter tmr units`, `make mutants-netlist`
+(rows 11 and 15 caught, rows 10, 13 and 14 listed as equivalent),
+`make unit-link`, `make powerup` and `make fourstate` (normal and
+reset_link_in, no unknown pin, bit-exact).
 
     postvoter_check: pass, 279 waived, 342 open, 0 failing registers (84, 50 and 0 groups)
 
