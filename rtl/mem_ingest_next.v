@@ -390,8 +390,10 @@ module mem_ingest_next #(
     // less the two releases that it does not show yet, this cycle's and the
     // last. A line is seen held about two cycles after it reaches the
     // staging, and its record follows the settings in force until then.
+    // The staging hold empties the staging and is taken here, so that the
+    // registered hold does not reach every record bit.
     wire [3:0] held_after = {1'b0, lines_held} - {3'd0, line_released} - {3'd0, released_q};
-    wire [3:0] look_held_lines = held_after[3] ? 4'd0
+    wire [3:0] look_held_lines = staging_held || held_after[3] ? 4'd0
                                : {held_after >= 4'd4, held_after >= 4'd3, held_after >= 4'd2, held_after != 4'd0};
 
     wire        execute    = look_q[48];
@@ -819,8 +821,7 @@ module mem_ingest_next #(
 
         // Line records
         // A record follows the settings in force until its line is seen
-        // held, and moves with the line towards the head. A link reset
-        // empties the staging.
+        // held, and moves with the line towards the head
         for (position = 0; position < 4; position = position + 1) begin
             if (position == 3) begin
                 record_kept   = !line_released && held_lines[3];
@@ -831,7 +832,7 @@ module mem_ingest_next #(
                 record_accept = line_released ? judge_accept_q[position+1] : judge_accept_q[position];
                 record_take   = line_released ? judge_take_q[16*(position+1) +: 16] : judge_take_q[16*position +: 16];
             end
-            if (record_kept && !staging_held) begin
+            if (record_kept) begin
                 judge_accept_d[position]         = record_accept;
                 judge_take_d[16*position +: 16]  = record_take;
             end else begin
