@@ -254,8 +254,8 @@ paths:
 The out-of-context wrapper (flow/movers_ooc.v) did not drive the staging's
 lines_held and third_skipped ports until 95d1da7. Yosys took them as
 undriven, so the earlier settings record was never timed out of context,
-and neither was the median of 152.0 MHz on 32ad331 in *Routed runs of the
-ingest and crossing mends*. The before figures below are of 4468d72 with
+and the median of 152.0 MHz on 32ad331 in *Routed runs of the ingest and
+crossing mends* was measured without it. The before figures below are of 4468d72 with
 the ports driven.
 
 ### Fix
