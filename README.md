@@ -206,7 +206,8 @@ from the run records in `runs/`.
 | SDRAM controller core alone at 166 MHz (125 MHz) | 166.4 MHz, seed 1                         | 7cfc9a8 | met   |
 | Controller and movers together at 166 / 120 MHz | 166.5, 166.6, 161.6 / 164.5, 146.7, 159.5 MHz, 3 seeds (runs/mem_ooc.md) | 4c4f2d8 | sdram missed on one seed |
 | Movers with the core to sdram queue at 166 / 120 MHz | 144.9, 157.4, 163.2 / 165.8, 158.2, 162.5 MHz, 3 seeds, misses inside the ingest copies (runs/movers_ooc.md) | bb0e65e | sdram missed |
-| Movers with the queue, ingest mend, at 166 MHz | median 152.0 MHz over seeds 1 to 8 (143.9 to 162.5), against 161.3 on 63b4477 (runs/pnr_twelfth.md) | 32ad331 | sdram missed |
+| Movers with the queue, ingest line records, at 166 MHz | stalled, 160.3, 156.1 MHz on seeds 1 to 3, against 159.4, 158.1, 151.8 on 4468d72 with the staging ports driven (runs/movers_ooc.md) | 7f5e90c | sdram missed |
+| Movers with the queue, pointers from the binary successor, at 166 / 120 MHz | 150.3, 157.6, stalled, 154.2 / 156.8, 163.0, -, 150.6 MHz on seeds 1 to 4, no queue path failing (runs/movers_ooc.md) | bfa2f4c | sdram missed |
 | Write buffer alone at 166 / 120 MHz          | 175.1, 174.1, 181.7 / 159.8, 169.7, 173.9 MHz, 3 seeds | bb0e65e | met   |
 | Input link alone at 133 / 166 MHz            | 144.0 to 150.0 / 168.4 to 174.3 MHz, 4 seeds  | 065fb80 | met   |
 | Output formatter alone at 100 MHz (75 MHz)   | 141.1 MHz worst of 4 seeds                    | 7c54c48 | met   |
@@ -402,9 +403,15 @@ its reason.
     to sdram queue reach 144.9, 157.4 and 163.2 MHz, and the write buffer
     alone meets 166 MHz on all three seeds (runs/movers_ooc.md). The
     movers' failing paths all lie inside the ingest copies' slot rules,
-    except one read pointer path of the queue on seed 3. The ingest mend
-    (32ad331) lowered the movers with the queue from a median of 161.3 to
-    152.0 MHz over seeds 1 to 8 (runs/pnr_twelfth.md). The controller
+    except one read pointer path of the queue on seed 3. With the line
+    records of ingest and the queue pointers loaded from the binary
+    successor, the movers with the queue reach 160.3 and 156.1 MHz on seeds
+    2 and 3 (7f5e90c, against 159.4, 158.1 and 151.8 on 4468d72 with the
+    staging ports driven), with 4 failing endpoints each: the ingest
+    copies' phase and message-word logic, one queue pointer, and the
+    comparison of the second or third line with its record, at most
+    0.38 ns short (runs/movers_ooc.md). The
+    controller
     was not run out of context on this tree (*Chirp-Scaling Engine: SDRAM
     Controller* and *Memory Movers*, timing sections).
 13. **The Murphi slot model covers two slots.** It now uses the RTL's

@@ -284,14 +284,15 @@ the ports driven.
 Seed 2 of the first form was stopped when the second was ready, and seed 1
 of the last stalled in the static placer until the 1,800 s time-out. On
 the two routed seeds of 7f5e90c, 4 endpoints fail on each, against 16 to 22
-on 4468d72. They are the message word of the ingest copies, formed from the
-greeting flag (-0.38 ns, 6 levels), one queue pointer, and on seed 3 the
-registered comparison of the slot's take with the third line's record
-(-0.30 ns, 6 levels):
+on 4468d72. They are the phase logic of the ingest copies on seed 2
+(-0.22 ns) and their message word, formed from the greeting flag, on seed 3
+(-0.38 ns), one queue pointer on each seed, and the comparisons of a line
+with its record, of the second line on seed 2 (-0.03 ns) and of the slot's
+take with the third line's record on seed 3 (-0.30 ns, 6 levels):
 
     ingest.copy[1].control.state (take_q) -> voted -> take against judge_take, third_skipped
       -> ingest.copy[0].control.rules.look_slot_judge .DI   6.33 ns (seed 3)
 
-No kept take or line record update is among them. The movers still miss
+No kept take and no update of a line record is among them. The movers still miss
 166 MHz, by 0.2 to 0.6 ns, on both trees. The queue change of the section
 above and this one were not run together out of context.
