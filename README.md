@@ -49,8 +49,8 @@ engine upset campaign, synthesis of the whole engine at LOG2N 12, the logic
 of each unit against the requirements' table, the check of single
 registers after voters, the check that every copy module has three live
 copies in the engine netlist, and a pack for the LFE5U-85F CABGA554.
-A clean clone passed it with an empty HOME in 902 s on a machine
-shared with place-and-route runs (commit 2534390).
+A clean clone passed it with an empty HOME in 1,300 s on a machine
+shared with place-and-route runs (commit 50728fa).
 
 Runs outside CI, each rebuilding its results from committed files:
 
@@ -178,6 +178,19 @@ laid out the tree of 286c914, on which the release checks of the status
 table were repeated, except `make full`, `make spi-table`, `make iq` and
 `make model` (known issue 9).
 
+The RTL then changed for two more ingest defects and for the crossing
+paths that run 29 showed (runs/pnr_thirteenth.md). Ingest keeps a record of
+the accept and the expected take for each input staging position, so a
+line that arrives between two settings snapshots is judged under the
+first, and it keeps the closed, last and waiting blocks by take and block,
+so a new take may reuse the number of the block that it closed. Three new
+top-level cases failed on the RTL before and pass now. The gray pointers of
+the clock-crossing queues load the code of their binary successor, and each
+committed count copy of the input staging forms its next value from its
+own vote. Runs 30 and 31 laid out the trees of b2019c9 and 778d45f, and
+the release checks of the status table were repeated on 778d45f, except
+`make full`, `make spi-table`, `make iq` and `make model` (known issue 9).
+
 ## Status
 
 Each figure names the commit whose tree produced it. Out-of-context figures
@@ -190,17 +203,17 @@ from the run records in `runs/`.
 | ISLR within 0.2 dB of the float reference    | worst difference 0.01 dB                      | 12a2e5f | met   |
 | Resolution within 3 %                        | worst difference 0.04 %                       | 12a2e5f | met   |
 | Seed expansion phase error (0.01 rad)        | 2.2e-5 rad                                    | 12a2e5f | met   |
-| RTL bit-exact with the model, short blocks   | 23 of 23 top-level cases exact at LOG2N 6, with a skew model at every gray crossing (`make tb-top`, and CI) | 286c914 | met   |
+| RTL bit-exact with the model, short blocks   | 26 of 26 top-level cases exact at LOG2N 6, with a skew model at every gray crossing (`make tb-top`, and CI) | 778d45f | met   |
 | Every triplicated bit of the engine flipped in the top-level testbench | 13,593 copy bits in 96 one-copy batches, all masked, 79 not removed before the case ended (`make fault`); with the vote held in every copy all 12,612 bits of c0bde76 removed within 76 ns, at 4,365 LUTs (runs/fault_engine.md) | 286c914, c0bde76 | masked; removal missed |
-| Unit upset campaigns                         | 19 of 19 campaigns pass, 9,702 copy bits masked, 1,034 SECDED errors as required | 286c914 | met for the units tested |
+| Unit upset campaigns                         | 19 of 19 campaigns pass, 10,140 copy bits masked, 1,034 SECDED errors as required | 778d45f | met for the units tested |
 | SECDED single errors corrected, doubles flagged | engine: 319 singles bit-exact, 10 of 16 doubles flagged and 6 never read | 286c914 | met where read |
-| Single registers after voters                | 0 unlisted; 276 waived with their protection, 345 open (`make postvoter`) | 286c914 | open rows listed |
-| Three live copies of every copy module in the engine netlist | 11 modules, fft_tmr_reg 927 instances in 308 groups, core_advance_copy 18 in 6 (`make tmr`) | 286c914 | met   |
-| Planted faults caught by CI's checks         | 12 of 12 run (transform, framing, sequencer, drain mover, SDRAM scheduler, two constraints, synthesis script, two voter-table rows, lint waivers), rows 10, 13 and 14 listed as equivalent, each planted copy built first; the voter-table rows 11 and 15 caught on the netlist of 286c914 | 10c71d9, b63fb90, 286c914 | met   |
+| Single registers after voters                | 0 unlisted; 278 waived with their protection, 343 open (`make postvoter`) | 778d45f | open rows listed |
+| Three live copies of every copy module in the engine netlist | 11 modules, fft_tmr_reg 927 instances in 308 groups, core_advance_copy 18 in 6 (`make tmr`) | 778d45f | met   |
+| Planted faults caught by CI's checks         | 12 of 12 run (transform, framing, sequencer, drain mover, SDRAM scheduler, two constraints, synthesis script, two voter-table rows, lint waivers), rows 10, 13 and 14 listed as equivalent, each planted copy built first; the voter-table rows 11 and 15 caught on the netlist of 778d45f | 10c71d9, b63fb90, 778d45f | met   |
 | Synthesized netlist matches RTL (units)      | transform, multiplier and SDRAM controller, 8 cases | 92cf551, 6c74005 | met for those units |
-| Line coverage of the RTL (90 %)              | 92.7 % of 3,781 lines, nothing excluded, 60 lines not built counted as missed (`make coverage`) | 286c914 | met   |
-| Four-state run, no unknown control output    | normal and reset_link_in: no unknown pin after reset, both bit-exact (`make fourstate`); spi_miso, irq and fault low from time zero (`make powerup`, CI) | 286c914 | met |
-| Netlist smoke test of the whole engine       | fails before the run: the back door's rule finds the sequencer copies' head valid feeding logic besides its register, on the netlists of 286c914 and 63b4477 alike (`make netlist-engine`); it passed on 12a2e5f (128 frames bit-exact, 925 s) | 286c914, 63b4477 | failing, known issue 10 |
+| Line coverage of the RTL (90 %)              | 92.8 % of 3,773 lines, nothing excluded, 60 lines not built counted as missed (`make coverage`) | 778d45f | met   |
+| Four-state run, no unknown control output    | normal and reset_link_in: no unknown pin after reset, both bit-exact (`make fourstate`); spi_miso, irq and fault low from time zero (`make powerup`, CI) | 778d45f | met |
+| Netlist smoke test of the whole engine       | fails before the run: the back door's rule finds the sequencer copies' head valid feeding logic besides its register, on the netlists of 778d45f, 286c914 and 63b4477 alike (`make netlist-engine`); it passed on 12a2e5f (128 frames bit-exact, 925 s) | 778d45f, 63b4477 | failing, known issue 10 |
 | Transform alone at 120 MHz (core 90 MHz)     | 128.5 to 136.1 MHz, 3 seeds                   | 92cf551 | met   |
 | Phase units alone at 120 MHz                 | 135.3 to 141.7 MHz, 3 seeds                   | 36134f9 | met   |
 | SDRAM controller core alone at 166 MHz (125 MHz) | 166.4 MHz, seed 1                         | 7cfc9a8 | met   |
@@ -217,68 +230,80 @@ from the run records in `runs/`.
 | Block period 0.7 s                           | 700.000 ms pass 1 to pass 1 for blocks 1 to 3; passes 1 and 2 373.1 to 403.2 ms, drain 448.2 to 449.3 ms, input staging at most 2 of 4 lines | 34dffe1 | met, not repeated on the current RTL |
 | Take table loaded over SPI at 2.5 MHz        | whole table, normal case bit-exact (`make spi-table`, 2,428 s) | 12a2e5f | met   |
 | Murphi slot and scheduler models             | 1,644,530 and 399,788 states, 12 of 12 broken variants caught | 12a2e5f | met, two slots |
-| Whole device routed, every clock met         | run 29, seeds 1 to 4 routed: link_in 71.8, 93.9, 102.6, 117.5; sdram 100.6, 100.1, 115.3, 101.2; core 84.8, 89.1, 84.5, 91.0 MHz; link_out and ctrl met. Run 28 (75f57c6, the tree before the crossing mend) seed 1 met core at 91.4 MHz with sdram 118.4 (runs/pnr_twelfth.md) | 286c914, 75f57c6 | missed |
-| Hold, worst slack per clock                  | 0.407 ns on every clock of the four routed seeds of run 29, no negative endpoint, agreeing with nextpnr | 286c914 | met   |
-| Routed crossing delays (`make cdc`)          | 18 of 18 checks within their bounds on each routed seed of run 29, the board reset and SDRAM pins included | 286c914 | met   |
-| Logic against the requirements' unit table   | 60,886 LUT equivalents in synthesis, 64,006 logic cells after packing (76.5 %); each unit in the table below | 286c914 | estimates, see table |
-| EBR, multipliers, PLLs                       | 171 of 208, 96 of 156, 2 of 4                 | 286c914 | within device |
-| Compressed image in the 16 Mbit flash slot   | 13,859,856 to 14,047,360 bits (run 29) | 286c914 | met   |
+| Whole device routed, every clock met         | run 31, seeds 1 and 3 routed, 2 and 4 diverged: link_in 101.8, 104.1; sdram 109.3, 102.2; core 83.0, 89.6 MHz; link_out and ctrl met. Run 29 (286c914) routed seeds 1 to 4 at link_in 71.8 to 117.5, sdram 100.1 to 115.3, core 84.5 to 91.0 MHz (runs/pnr_thirteenth.md) | 778d45f, 286c914 | missed |
+| Hold, worst slack per clock                  | 0.327 ns (sdram) to 0.409 ns on the two routed seeds of run 31, no negative endpoint, agreeing with nextpnr | 778d45f | met   |
+| Routed crossing delays (`make cdc`)          | 18 of 18 checks within their bounds on each routed seed of run 31, the board reset and SDRAM pins included | 778d45f | met   |
+| Logic against the requirements' unit table   | 62,208 LUT equivalents in synthesis, 65,316 logic cells after packing (78.1 %); each unit in the table below | 778d45f | estimates, see table |
+| EBR, multipliers, PLLs                       | 171 of 208, 96 of 156, 2 of 4                 | 778d45f | within device |
+| Compressed image in the 16 Mbit flash slot   | 14,116,736 and 14,144,928 bits (run 31) | 778d45f | met   |
 | Copies in separate regions after routing     | with the copy moves of `make pnr` (run 27 seed 5) 67 failures of the copy check, 21 register bits in a shared tile, the largest control units left as placed; seed 6 with the moves did not route | ce99dd7 | missed |
 
 The logic of each unit, from `make units` on the synthesized engine of
-286c914, is listed below against the estimates of the requirements' unit
+778d45f, is listed below against the estimates of the requirements' unit
 table. A LUT equivalent counts a LUT4 as one, a carry cell as two and a
 16 by 4 RAM as six. The estimates are not targets.
 
 | Unit (requirements' line)                   | LUT eq. | Estimate | FF     | EBR | Reason for the difference |
 |---------------------------------------------|---------|----------|--------|-----|---------------------------|
-| Input link receiver, deframer, CRC          | 3,034   | 1,500    | 2,040  | 16  | framer, staging pointers, header view and clock-loss monitor held in three voted copies with one synchronizer per copy, each copy loaded through a LUT of its own so that the packer keeps it beside its logic |
+| Input link receiver, deframer, CRC          | 3,051   | 1,500    | 2,037  | 16  | framer, staging pointers, header view and clock-loss monitor held in three voted copies with one synchronizer per copy, each copy loaded through a LUT of its own so that the packer keeps it beside its logic |
 | SDRAM controller, tiled addressing          | 4,241   | 3,600    | 2,485  | 0   | three controller copies with registered ports, each voting the movers' requests itself, and 16-word write queues written through a stage per copy |
-| Transpose tile buffers                      | 8,812   | 2,400    | 5,219  | 40  | the line counts here include the three movers' triplicated slot rules and walks (ingest about 4,900 on ce99dd7), which the estimate leaves to the address generators, and the presence map with SECDED |
+| Transpose tile buffers                      | 9,900   | 2,400    | 5,664  | 40  | the line counts here include the three movers' triplicated slot rules and walks (ingest about 4,900 on ce99dd7, and about 1,000 more with the line records of 778d45f), which the estimate leaves to the address generators, and the presence map with SECDED |
 | 4,096-point streaming FFT/IFFT (4)          | 24,976  | 24,000   | 21,729 | 78  | within 5 %, each enable copy voting for itself |
-| Phase generator and applier (2)             | 5,890   | 6,400    | 6,297  | 20  | within the line |
-| Output formatter and link transmitter       | 36      | 1,500    | 61     | 0   | most of its cells are named after top-level nets and fall under Other |
-| Triplicated sequencer, registers, scrubber  | 5,417   | 5,400    | 4,212  | 0   | within 1 % |
-| Other (pass control and readers, exponent sets, output buffer, four triplicated crossings, counters, resets) | 8,480 | - | 5,480 | 17 | not in the table |
-| Total                                       | 60,886  | 44,800   | 47,523 | 171 | nextpnr packs 64,006 logic cells (76.5 %) |
+| Phase generator and applier (2)             | 5,881   | 6,400    | 6,298  | 20  | within the line |
+| Output formatter and link transmitter       | 32      | 1,500    | 64     | 0   | most of its cells are named after top-level nets and fall under Other |
+| Triplicated sequencer, registers, scrubber  | 5,416   | 5,400    | 4,209  | 0   | within 1 % |
+| Other (pass control and readers, exponent sets, output buffer, four triplicated crossings, counters, resets) | 8,711 | - | 5,475 | 17 | not in the table |
+| Total                                       | 62,208  | 44,800   | 47,961 | 171 | nextpnr packs 65,316 logic cells (78.1 %) |
 
 ## Known issues
 
 Each item is a missed target, a failing test or a part not yet built, with
 its reason.
 
-1. **Whole-device timing is not met.** The sdram clock (125 MHz) is
-   missed on every routed seed and the core clock (90 MHz) on every routed
-   seed of the last run. Ten rounds of RTL fixes from the path reports
-   (runs/pnr_seventh.md to runs/pnr_tenth.md) removed long single routes
-   one group at a time, most of them at copy flip-flops left without a LUT
-   of their own. The eleventh round (runs/pnr_eleventh.md) found that the
+1. **Whole-device timing is not met.** The sdram clock (125 MHz) is missed
+   on every routed seed and the core clock (90 MHz) on every routed seed of
+   the last run. Ten rounds of RTL fixes from the path reports
+   (runs/pnr_seventh.md to runs/pnr_tenth.md) removed long single routes one
+   group at a time, most of them at copy flip-flops left without a LUT of
+   their own. The eleventh round (runs/pnr_eleventh.md) found that the
    remaining hops were router detours through congested tiles, far longer
    than their distance, and routes with router2's timing-driven rip-up. On
    the placements of run 25 that alone met core on seed 2 (90.8 MHz) with
    sdram at 124.1 MHz, 0.06 ns short on four endpoints (run 26). With this
-   round's RTL as well (run 27, ce99dd7), core missed by 0.09 to 0.17 ns
-   on each routed seed. The loose write-buffer address copies and the
-   voted queue head behind run 27's worst sdram paths were then mended,
-   and seed 1 of run 28 met core (91.4 MHz, sdram 118.4). The mends of
-   the ingest settings rule and of the gray crossings (run 29, 286c914)
-   lengthened the ingest copies' slot rules and put a gray step with seven
-   levels behind each queue pointer's reset vote, so run 29 meets core on
-   seed 4 only (91.0 MHz) and reaches sdram 100.1 to 115.3 MHz, and seed 1
-   misses link_in (71.8 MHz) on the staging's written count copies, which
-   share one next-value LUT (runs/pnr_twelfth.md). The best figures per clock are link_in
-   121.7 (run 22 seed 1), sdram 124.1 (run 26 seed 2) and core 93.3 MHz
-   (run 20 seed 1). Hold is met on every clock.
+   round's RTL as well (run 27, ce99dd7), core missed by 0.09 to 0.17 ns on
+   each routed seed. The loose write-buffer address copies and the voted
+   queue head behind run 27's worst sdram paths were then mended, and seed 1
+   of run 28 met core (91.4 MHz, sdram 118.4). The mends of the ingest
+   settings rule and of the gray crossings (run 29, 286c914) lengthened the
+   ingest copies' slot rules and put a gray step with seven levels behind
+   each queue pointer's reset vote, so run 29 meets core on seed 4 only
+   (91.0 MHz) and reaches sdram 100.1 to 115.3 MHz, and seed 1 misses
+   link_in (71.8 MHz) on the staging's written count copies, which share one
+   next-value LUT (runs/pnr_twelfth.md). With the pointers loaded from the
+   binary successor, each count copy stepped from its own vote and the
+   ingest line records (run 31, 778d45f), link_in is met on both routed
+   seeds (101.8 and 104.1 MHz) and those paths are gone, but sdram reaches
+   109.3 and 102.2 MHz and core 83.0 and 89.6 MHz. The ingest copies' hold
+   and view registers reach the phase rules and block comparisons over 4.8
+   to 6.4 ns routes, and the pass 1 and 2 control copies miss core by 0.94
+   ns on seed 1 (runs/pnr_thirteenth.md). The best figures per clock are
+   link_in 121.7 (run 22 seed 1), sdram 124.1 (run 26 seed 2) and core 93.3
+   MHz (run 20 seed 1). Hold is met on every clock.
 2. **Routing does not converge on every seed.** With the multiplier and
    memory groups fixed before placement (runs/route_study.md), 31 of the 32
    release-flow seeds of runs 18 to 25 routed, in 51 to 147 router2
    iterations. With the timing-driven rip-up of runs 26 to 29, twelve of
-   thirteen release-flow seeds that were let finish routed, but a seed that misses a clock keeps
-   ripping up for 1,500 iterations (2,000 to 3,000 s of router time), and
-   seed 1 of run 27 diverged to 16,226 overused wires by the 90-minute
-   time-out. Its placement diverged without the rip-up as well. Seed 1 of run 23 (7915ed6) did not route either. Without the
-   fixed groups one seed in four routed (runs 13, 14 and the release run
-   on 34dffe1).
+   thirteen release-flow seeds that were let finish routed, but a seed that
+   misses a clock keeps ripping up for 1,500 iterations (2,000 to 3,000 s of
+   router time), and seed 1 of run 27 diverged to 16,226 overused wires by
+   the 90-minute time-out. Its placement diverged without the rip-up as
+   well. Seed 1 of run 23 (7915ed6) did not route either. On the trees with
+   the ingest line records, seeds 2 to 4 of run 30 and seeds 2 and 4 of run
+   31 came down to between 14 and 4,316 overused wires and then rose under
+   the rip-up to 13,000 to 31,000 before they were stopped or timed out
+   (runs/pnr_thirteenth.md).
+   Without the fixed groups one seed in four routed (runs 13, 14 and the
+   release run on 34dffe1).
 3. **The copies are not in separate regions on a routed run.** The three
    copies of each control unit must lie in three disjoint regions, a few
    per clock domain, and no two copies of a register bit may share a logic
@@ -306,21 +331,21 @@ its reason.
    tiles apart and did not route (run C1). The release runs are placed
    without moves, where 1,176 of 1,450 register bits share a tile (run 25
    seed 2).
-4. **Logic use is over the requirements' estimates** (60,886 LUT
-   equivalents, 64,006 logic cells after packing, 76.5 % of the device,
-   286c914; table above). The transforms, phase units and control copies are
-   within their lines. The memory movers take 8,812 against 2,400, because
-   the triplicated slot rules and walks of the three movers are counted
-   there (the ingest mover alone about 4,900 on ce99dd7, and each ingest
-   copy about 110 LUTs more with the settings record of 286c914); the input link and the
-   controller grew with their copies, and the input link's copies take
+4. **Logic use is over the requirements' estimates** (62,208 LUT
+   equivalents, 65,316 logic cells after packing, 78.1 % of the device,
+   778d45f; table above). The transforms, phase units and control copies
+   are within their lines. The memory movers take 9,900 against 2,400,
+   because the triplicated slot rules and walks of the three movers are
+   counted there (the ingest mover alone about 4,900 on ce99dd7, and the
+   movers 1,088 more on 778d45f than on 286c914, mostly the ingest copies'
+   line records and kept takes); the input link and the controller grew with their copies, and the input link's copies take
    about 850 more since each is loaded through a LUT of its own (e38cc89).
    No logic was cut to meet the
    estimates, and none of the movers' rules was found removable without
    losing the masking of a single upset.
 5. **Single control registers after voters remain.** `make postvoter` lists
-   345 registers in open rows of `flow/postvoter_waivers.tsv` (netlist of
-   286c914): the message words and valid bits held in the movers, the
+   343 registers in open rows of `flow/postvoter_waivers.tsv` (netlist of
+   778d45f): the message words and valid bits held in the movers, the
    event counts on the source side of the register file, the transforms'
    per-stage `ahead` registers, the presence map write, the pass read
    pipeline, the ingest tag, the drain read buffer, the pass credit
@@ -363,10 +388,14 @@ its reason.
    case ended. The copy name pattern misses the reset synchronizers, the
    reset fanout stages and the rotator wrap copies, which the campaign adds
    by name. The RTL of the eleventh timing round was run through CI's
-   short subset of this campaign only.
-9. **Release checks not repeated on the current RTL.** On 286c914 the 23
-   top-level cases, the upset campaigns, coverage, the four-state run and
-   the layout (run 29) were repeated. The SPI table load, `make iq` and
+   short subset of this campaign only. On 778d45f the campaign was started
+   beside the layout and stopped unfinished when the tree was handed over,
+   so its figures are of 286c914, and CI's drawn subset passes on
+   778d45f.
+9. **Release checks not repeated on the current RTL.** On 778d45f the 26
+   top-level cases, the unit upset campaigns, coverage, the four-state run
+   and the layout (run 31) were repeated, and the engine upset campaign was
+   started but not let finish (known issue 8). The SPI table load, `make iq` and
    `make model` last ran on 12a2e5f. The model, the tools behind `make iq`
    and the Murphi models have not changed since, but the SPI table load
    runs the RTL. `make full` last completed on 34dffe1, so the full-length
@@ -380,7 +409,7 @@ its reason.
     queue's head valid with their own take (ce99dd7), synthesis feeds the
     masked valid into further logic as well as its register, and the rule
     stops with "ctrl_in_valid of sequencer copy 0 is not registered by a
-    flip-flop" on the netlists of 286c914 and 63b4477 alike. The test last
+    flip-flop" on the netlists of 778d45f, 286c914 and 63b4477 alike. The test last
     passed on 12a2e5f. The load through the netlist's own SPI port
     (`NETLIST_TABLE=spi`, about 3.5 hours) has not finished a run
     (runs/release_checks.md).
