@@ -189,7 +189,8 @@ the clock-crossing queues load the code of their binary successor, and each
 committed count copy of the input staging forms its next value from its
 own vote. Runs 30 and 31 laid out the trees of b2019c9 and 778d45f, and
 the release checks of the status table were repeated on 778d45f, except
-`make full`, `make spi-table`, `make iq` and `make model` (known issue 9).
+the engine upset campaign, which was not let finish, `make full`, `make
+spi-table`, `make iq` and `make model` (known issues 8 and 9).
 
 ## Status
 
