@@ -189,8 +189,7 @@ the clock-crossing queues load the code of their binary successor, and each
 committed count copy of the input staging forms its next value from its
 own vote. Runs 30 and 31 laid out the trees of b2019c9 and 778d45f, and
 the release checks of the status table were repeated on 778d45f, except
-the engine upset campaign, which was not let finish, `make full`, `make
-spi-table`, `make iq` and `make model` (known issues 8 and 9).
+`make full`, `make spi-table`, `make iq` and `make model` (known issue 9).
 
 ## Status
 
@@ -205,9 +204,9 @@ from the run records in `runs/`.
 | Resolution within 3 %                        | worst difference 0.04 %                       | 12a2e5f | met   |
 | Seed expansion phase error (0.01 rad)        | 2.2e-5 rad                                    | 12a2e5f | met   |
 | RTL bit-exact with the model, short blocks   | 26 of 26 top-level cases exact at LOG2N 6, with a skew model at every gray crossing (`make tb-top`, and CI) | 778d45f | met   |
-| Every triplicated bit of the engine flipped in the top-level testbench | 13,593 copy bits in 96 one-copy batches, all masked, 79 not removed before the case ended (`make fault`); with the vote held in every copy all 12,612 bits of c0bde76 removed within 76 ns, at 4,365 LUTs (runs/fault_engine.md) | 286c914, c0bde76 | masked; removal missed |
+| Every triplicated bit of the engine flipped in the top-level testbench | 14,031 copy bits in 96 one-copy batches, all masked, 79 not removed before the case ended (`make fault`); with the vote held in every copy all 12,612 bits of c0bde76 removed within 76 ns, at 4,365 LUTs (runs/fault_engine.md) | 778d45f, c0bde76 | masked; removal missed |
 | Unit upset campaigns                         | 19 of 19 campaigns pass, 10,140 copy bits masked, 1,034 SECDED errors as required | 778d45f | met for the units tested |
-| SECDED single errors corrected, doubles flagged | engine: 319 singles bit-exact, 10 of 16 doubles flagged and 6 never read | 286c914 | met where read |
+| SECDED single errors corrected, doubles flagged | engine: 319 singles bit-exact, 10 of 16 doubles flagged and 6 never read | 778d45f | met where read |
 | Single registers after voters                | 0 unlisted; 278 waived with their protection, 343 open (`make postvoter`) | 778d45f | open rows listed |
 | Three live copies of every copy module in the engine netlist | 11 modules, fft_tmr_reg 927 instances in 308 groups, core_advance_copy 18 in 6 (`make tmr`) | 778d45f | met   |
 | Planted faults caught by CI's checks         | 12 of 12 run (transform, framing, sequencer, drain mover, SDRAM scheduler, two constraints, synthesis script, two voter-table rows, lint waivers), rows 10, 13 and 14 listed as equivalent, each planted copy built first; the voter-table rows 11 and 15 caught on the netlist of 778d45f | 10c71d9, b63fb90, 778d45f | met   |
@@ -377,7 +376,7 @@ its reason.
    long load intervals was not tried. The register file's rings take up to
    15 cycles, as before.
 8. **The engine upset campaign fails its removal check.** The full campaign
-   on 286c914 flipped 13,593 copy bits in 96 one-copy batches and every
+   on 778d45f flipped 14,031 copy bits in 96 one-copy batches and every
    one was masked at the outputs, but 79 bits (rotator markers, position
    and valid copies of the pass 1, 2 and 3 transforms and reorder buffers,
    flipped at 958 to 1,500 µs) still differed from their
@@ -389,20 +388,17 @@ its reason.
    case ended. The copy name pattern misses the reset synchronizers, the
    reset fanout stages and the rotator wrap copies, which the campaign adds
    by name. The RTL of the eleventh timing round was run through CI's
-   short subset of this campaign only. On 778d45f the campaign was started
-   beside the layout and stopped unfinished when the tree was handed over,
-   so its figures are of 286c914, and CI's drawn subset passes on
-   778d45f.
+   short subset of this campaign only.
 9. **Release checks not repeated on the current RTL.** On 778d45f the 26
-   top-level cases, the unit upset campaigns, coverage, the four-state run
-   and the layout (run 31) were repeated, and the engine upset campaign was
-   started but not let finish (known issue 8). The SPI table load, `make iq` and
-   `make model` last ran on 12a2e5f. The model, the tools behind `make iq`
-   and the Murphi models have not changed since, but the SPI table load
-   runs the RTL. `make full` last completed on 34dffe1, so the full-length
-   block period and SDRAM efficiency of the present RTL, which adds a cycle
-   to several message paths, are not measured. The transform alone out of
-   context (`make ooc-fft`) was last run on 92cf551.
+   top-level cases, the unit upset campaigns, coverage, the four-state run,
+   the engine upset campaign and the layout (run 31) were repeated. The SPI
+   table load, `make iq` and `make model` last ran on 12a2e5f. The model,
+   the tools behind `make iq` and the Murphi models have not changed since,
+   but the SPI table load runs the RTL. `make full` last completed on
+   34dffe1, so the full-length block period and SDRAM efficiency of the
+   present RTL, which adds a cycle to several message paths, are not
+   measured. The transform alone out of context (`make ooc-fft`) was last
+   run on 92cf551.
 10. **The netlist smoke test fails before it runs.** Its back door forces
     the head registers inside the three sequencer copies and the crossing's
     data register, found by a rule on the netlist that stops on anything
