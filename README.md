@@ -49,8 +49,8 @@ engine upset campaign, synthesis of the whole engine at LOG2N 12, the logic
 of each unit against the requirements' table, the check of single
 registers after voters, the check that every copy module has three live
 copies in the engine netlist, and a pack for the LFE5U-85F CABGA554.
-A clean clone passed it with an empty HOME in 1,300 s on a machine
-shared with place-and-route runs (commit 50728fa).
+A clean clone passed it with an empty HOME in 1,114 s on a machine
+shared with the engine upset campaign (commit 51696d9).
 
 Runs outside CI, each rebuilding its results from committed files:
 
