@@ -307,7 +307,8 @@ def check_engine(args, log, received):
             k = expect["block"]
             number = expect["number"]
             if expect["outcome"] == "lost":
-                if any(len(f) > 5 and f[2] == number and f[5] == expect["take"] for f in received):
+                if any(len(f) > 2 and f[2] == number and (len(f) <= 5 or f[5] == expect["take"])
+                       for f in received):
                     raise CheckError("block %d was to be lost but sent frames" % k)
                 notes.append("b%d lost" % k)
                 continue
