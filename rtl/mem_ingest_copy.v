@@ -7,7 +7,7 @@
 module mem_ingest_copy #(
     parameter LOG2N       = 12,
     parameter STATE_BITS  = 494 + 6 * LOG2N,
-    parameter LOOK_BITS   = 62,
+    parameter LOOK_BITS   = 63,
     parameter OUTPUT_BITS = 60 + 2 * LOG2N
 ) (
     input  wire                   clk,
@@ -74,6 +74,7 @@ module mem_ingest_copy #(
     // Next state
     wire             release_next;
     reg              release_line;
+    wire             release_record;
     wire             message_out_valid;
     wire [31:0]      message_out;
     wire [LOG2N+2:0] link_next;
@@ -131,16 +132,55 @@ module mem_ingest_copy #(
             view_skipped <= third_skipped;
         end
 
-    // The staging hold is registered here as well. A read in its first
+    // The staging hold is registered here as well, in three registers for
+    // the phase rules, the look step and the read. A read in its first
     // cycle is still good, because the link side writes no word before both
     // sides of the crossing have acknowledged.
-    reg hold_view;
+    wire hold_view;
+    wire hold_look;
+    wire hold_read;
 
-    always @(posedge clk or posedge view_rst[1])
-        if (view_rst[1])
-            hold_view <= 1'b1;
-        else
-            hold_view <= staging_held;
+    mem_view_register #(
+        .RESET       (1),
+        .RESET_VALUE (1'b1)
+    ) hold_phase_register (
+        .clk (clk),
+        .rst (view_rst[1]),
+        .d   (staging_held),
+        .q   (hold_view)
+    );
+
+    mem_view_register #(
+        .RESET       (1),
+        .RESET_VALUE (1'b1)
+    ) hold_look_register (
+        .clk (clk),
+        .rst (view_rst[1]),
+        .d   (staging_held),
+        .q   (hold_look)
+    );
+
+    mem_view_register #(
+        .RESET       (1),
+        .RESET_VALUE (1'b1)
+    ) hold_read_register (
+        .clk (clk),
+        .rst (view_rst[1]),
+        .d   (staging_held),
+        .q   (hold_read)
+    );
+
+    // Head block for the kept-block comparisons
+    wire [15:0] view_kept_block;
+
+    mem_view_register #(
+        .WIDTH (16)
+    ) kept_block_register (
+        .clk (clk),
+        .rst (1'b0),
+        .d   (head_block),
+        .q   (view_kept_block)
+    );
 
     always @(posedge clk) begin
         view_head_line    <= head_line;
@@ -167,6 +207,7 @@ module mem_ingest_copy #(
         .head_line         (view_head_line),
         .head_take         (view_head_take),
         .head_block        (view_head_block),
+        .kept_head_block   (view_kept_block),
         .second_line       (view_second_line),
         .second_take       (view_second_take),
         .second_block      (view_second_block),
@@ -176,10 +217,13 @@ module mem_ingest_copy #(
         .lines_held        (view_held),
         .third_skipped     (view_skipped),
         .staging_held      (hold_view),
+        .staging_held_look (hold_look),
+        .staging_held_read (hold_read),
         .staging_held_next (staging_held),
         .link_reset_event  (link_reset_event),
         .release_next      (release_next),
         .line_released     (release_line),
+        .record_released   (release_record),
         .message_in_valid  (message_in_valid),
         .message_kind      (message_kind),
         .message_in        (message_in),
@@ -234,6 +278,16 @@ module mem_ingest_copy #(
             release_line <= 1'b0;
         else
             release_line <= release_next;
+
+    // Release for the line records, which take most of its load
+    mem_view_register #(
+        .RESET (1)
+    ) release_record_register (
+        .clk (clk),
+        .rst (view_rst[2]),
+        .d   (release_next),
+        .q   (release_record)
+    );
 
 endmodule
 

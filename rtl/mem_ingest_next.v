@@ -6,7 +6,7 @@
 module mem_ingest_next #(
     parameter LOG2N      = 12,
     parameter STATE_BITS = 494 + 6 * LOG2N,
-    parameter LOOK_BITS  = 62
+    parameter LOOK_BITS  = 63
 ) (
     input  wire [STATE_BITS-1:0] state_q,
     output reg  [STATE_BITS-1:0] state_d,
@@ -18,6 +18,7 @@ module mem_ingest_next #(
     input  wire [11:0]      head_line,
     input  wire [15:0]      head_take,
     input  wire [15:0]      head_block,
+    input  wire [15:0]      kept_head_block,
     input  wire [11:0]      second_line,
     input  wire [15:0]      second_take,
     input  wire [15:0]      second_block,
@@ -27,10 +28,13 @@ module mem_ingest_next #(
     input  wire [2:0]       lines_held,
     input  wire             third_skipped,
     input  wire             staging_held,
+    input  wire             staging_held_look,
+    input  wire             staging_held_read,
     input  wire             staging_held_next,
     input  wire             link_reset_event,
     output wire             release_next,
     input  wire             line_released,
+    input  wire             record_released,
 
     // Messages
     input  wire             message_in_valid,
@@ -241,7 +245,7 @@ module mem_ingest_next #(
     wire [15:0] head_judge   = judge_take_q[15:0];
     wire [15:0] second_judge = judge_take_q[31:16];
 
-    wire look_present = lines_ready != 2'd0 && !staging_held;
+    wire look_present = lines_ready != 2'd0 && !staging_held_look;
     wire look_valid   = judge_accept_q[0] && head_take == head_judge && (head_line_wide >> L) == 16'd0;
     wire look_own     = open_q && head_take == take_q && head_block == block_q;
     wire look_old     = placed_any_q && head_line[L-1:0] <= last_line_q;
@@ -254,26 +258,29 @@ module mem_ingest_next #(
     wire       last_take_match = look_q[57];
     wire       wait_take_match = look_q[56];
 
-    wire look_last = last_valid_q && last_take_match && head_block == last_block_q;
-    wire look_wait = wait_valid_q && wait_take_match && head_block == wait_block_q;
+    wire look_last = last_valid_q && last_take_match && kept_head_block == last_block_q;
+    wire look_wait = wait_valid_q && wait_take_match && kept_head_block == wait_block_q;
 
     wire [3:0] look_held;
     genvar s;
     generate
         for (s = 0; s < 4; s = s + 1) begin : held
             assign look_take_match[s+2] = held_take_q[16*s +: 16] == head_judge;
-            assign look_held[s]         = held_q[s] && held_take_match[s] && held_block_q[16*s +: 16] == head_block;
+            assign look_held[s]         = held_q[s] && held_take_match[s] && held_block_q[16*s +: 16] == kept_head_block;
         end
     endgenerate
 
     assign look_take_match[1:0] = {last_take_q == head_judge, wait_take_q == head_judge};
 
     // A partner has the slot's take, so its validity needs only the slot's
-    // take against the record of the third shown line, registered a step
-    // ahead
-    wire look_slot_judge = third_skipped ? judge_accept_q[3] && take_q == judge_take_q[63:48]
-                                         : judge_accept_q[2] && take_q == judge_take_q[47:32];
-    wire slot_judge      = look_q[55];
+    // take against the record of the line shown at position 2. The verdicts
+    // of the third and the fourth record are registered a step ahead and
+    // picked with the present view, because position 2 can turn from the
+    // third line to the fourth without a settle. A record changes only
+    // with a message or a release, which the settle outlasts.
+    wire look_third_judge  = judge_accept_q[2] && take_q == judge_take_q[47:32];
+    wire look_fourth_judge = judge_accept_q[3] && take_q == judge_take_q[63:48];
+    wire slot_judge        = third_skipped ? look_q[62] : look_q[55];
 
     // The partner of an even line is the next valid frame of the block. A
     // frame that cannot be placed (another take, a repeat) says nothing, so
@@ -370,8 +377,9 @@ module mem_ingest_next #(
         end
     end
 
-    // Register layout: the kept takes against the head's record in 61:56,
-    // the slot's take against the third line's record in 55, the lines held
+    // Register layout: the slot's take against the fourth line's record in
+    // 62, the kept takes against the head's record in 61:56, the slot's
+    // take against the third line's record in 55, the lines held
     // in 54:51, the second line in 50:49, the
     // phase checks in 48:30, the action in 29:16, comparisons in 15:1, the
     // valid flag of the head that the action was taken for in bit 0
@@ -392,8 +400,8 @@ module mem_ingest_next #(
     // staging, and its record follows the settings in force until then.
     // The staging hold empties the staging and is taken here, so that the
     // registered hold does not reach every record bit.
-    wire [3:0] held_after = {1'b0, lines_held} - {3'd0, line_released} - {3'd0, released_q};
-    wire [3:0] look_held_lines = staging_held || held_after[3] ? 4'd0
+    wire [3:0] held_after = {1'b0, lines_held} - {3'd0, record_released} - {3'd0, released_q};
+    wire [3:0] look_held_lines = staging_held_look || held_after[3] ? 4'd0
                                : {held_after >= 4'd4, held_after >= 4'd3, held_after >= 4'd2, held_after != 4'd0};
 
     wire        execute    = look_q[48];
@@ -415,7 +423,7 @@ module mem_ingest_next #(
     wire look_execute = phase_q[IDLE] && !greet_q && !answer_q && !message_in_valid
                         && !(execute && act != 6'd0) && !settle_q[1];
 
-    assign look_d = {look_take_match, look_slot_judge, look_held_lines, look_second_valid, look_second_own,
+    assign look_d = {look_fourth_judge, look_take_match, look_third_judge, look_held_lines, look_second_valid, look_second_own,
                      look_execute, look_map_behind, look_full, look_mask,
                      head_wait, action, action_halves, action_source, action_lost, lowest_free,
                      look_present, look_valid, look_own, look_old, look_last, look_wait, look_held,
@@ -824,13 +832,13 @@ module mem_ingest_next #(
         // held, and moves with the line towards the head
         for (position = 0; position < 4; position = position + 1) begin
             if (position == 3) begin
-                record_kept   = !line_released && held_lines[3];
+                record_kept   = !record_released && held_lines[3];
                 record_accept = judge_accept_q[3];
                 record_take   = judge_take_q[63:48];
             end else begin
-                record_kept   = line_released ? held_lines[position+1] : held_lines[position];
-                record_accept = line_released ? judge_accept_q[position+1] : judge_accept_q[position];
-                record_take   = line_released ? judge_take_q[16*(position+1) +: 16] : judge_take_q[16*position +: 16];
+                record_kept   = record_released ? held_lines[position+1] : held_lines[position];
+                record_accept = record_released ? judge_accept_q[position+1] : judge_accept_q[position];
+                record_take   = record_released ? judge_take_q[16*(position+1) +: 16] : judge_take_q[16*position +: 16];
             end
             if (record_kept) begin
                 judge_accept_d[position]         = record_accept;
@@ -920,7 +928,7 @@ module mem_ingest_next #(
     assign read_index   = issued_q[L-1:0];
     assign read_halves  = halves_q;
     assign read_source  = source_q;
-    assign read_zero    = aborted_q || staging_held;
+    assign read_zero    = aborted_q || staging_held_read;
     assign map_address  = {slot_q, map_pointer_q[L-5:0]};
     assign map_bits_out = map_bits_q;
     assign slot_open    = open_q;

@@ -627,10 +627,10 @@ decode. The state of one copy is given below at N = 4,096.
 =========  ======================================================================  ======
 Mover      State                                                                   Bits
 =========  ======================================================================  ======
-ingest     phase, settings, settings of the lines held at a snapshot, open slot    424
-           and its timers, closed, last and waiting blocks, free mask, pair in
-           progress, presence word being filled, word being sent, controller
-           port registers (section 1.4)
+ingest     phase, settings, records of the four staging positions, open slot       566
+           and its timers, closed, last and waiting blocks with their takes,
+           free mask, pair in progress, presence word being filled, word being
+           sent, controller port registers (section 1.4)
 pass       phase, pass, slot, walks issued, walks done, arrival count, flags,       74
            controller port registers
 drain      phase, slot, walks issued, walks done, controller port registers         36
@@ -639,11 +639,15 @@ drain      phase, slot, walks issued, walks done, controller port registers     
 Ingest takes its decision in two registered steps ahead of its use: the
 comparisons of the staging head with the slot table, then the action and
 whether it will be taken. These flags, with the checks of the presence
-pointer, the placed count, a change of take and the lines held for a
-snapshot (58 bits), are registered in
-each copy and used by that copy unvoted. An upset there changes one copy's
-next state only, which the vote removes in the next cycle. The decision waits three cycles after any change, so its flags always
-belong to the present head and state.
+pointer, the placed count and the lines held, the kept takes against the
+head's record and the slot's take against the records of the third and the
+fourth line (63 bits), are registered in each copy and used by that copy
+unvoted. An upset there changes one copy's next state only, which the vote
+removes in the next cycle. The decision waits three cycles after any
+change, so its flags always belong to the present head and state. Position
+2 of the view can turn from the third line to the fourth when a line
+arrives, which starts no settle, so the verdicts of both records are
+registered and the present view picks one of them.
 
 Each ingest copy registers the staging view (lines_ready, lines_held,
 third_skipped and the line, take and block of the three positions) at its
@@ -654,7 +658,11 @@ taken effect in the staging. The settle of three cycles that follows a
 release, a phase change or a message outlasts that delay, so no decision
 is taken on a released line. The hold (staging_held) is registered in
 each copy beside the view, with the value 1 at reset, and masks the view in
-the cycle it arrives. The release register of section 2.5 is a state
+the cycle it arrives. It is held in three registers, for the phase rules,
+the look step and the read, and the head block in a second register for
+the comparisons with the kept blocks, so that each register can be placed
+beside its own loads. The line records take the release from a register
+of their own beside release_line. The release register of section 2.5 is a state
 register of its copy like the others. An upset in it changes one of the
 three votes at the port and is removed at the next edge.
 
