@@ -27,6 +27,7 @@ MAX_MAYBE = 6
 # numbers
 CASE_BLOCKS = {"lost_block_reopen": 8}
 CASE_TAKES = {"take_change_waiting_line": {1: OTHER_TAKE},
+              "other_take_then_enable_clear": {1: OTHER_TAKE},
               "new_take_same_block": {0: 17935, 1: 18520, 2: 18520}}
 CASE_NUMBERS = {"new_take_same_block": {0: 62911, 1: 62911, 2: 62923}}
 

@@ -50,16 +50,17 @@ log, runs the model for each block and compares.
 The input frames are taken from the model's own frame builder, and the
 scoreboard checks that its frames of block 0 equal those of
 ``csar_model frames input``. Block k carries take 7 and block number
-0x100 + k, except in the two cases below.
+0x100 + k, except in the three cases below.
 
-========================  =====  ======  ============
-Case                      Block  Take    Block number
-========================  =====  ======  ============
-take_change_waiting_line  1      8       0x101
-new_take_same_block       0      17,935  62,911
-new_take_same_block       1      18,520  62,911
-new_take_same_block       2      18,520  62,923
-========================  =====  ======  ============
+============================  =====  ======  ============
+Case                          Block  Take    Block number
+============================  =====  ======  ============
+take_change_waiting_line      1      8       0x101
+other_take_then_enable_clear  1      8       0x101
+new_take_same_block           0      17,935  62,911
+new_take_same_block           1      18,520  62,911
+new_take_same_block           2      18,520  62,923
+============================  =====  ======  ============
 
 The frames file ends with a frame whose line number is N and a frame of
 take 8, both with a good CRC.
@@ -501,6 +502,20 @@ frame. S is the output shift of the block.
        lines 0 to 48 and bit 2. LATE_SETTINGS is set, LAST_BLOCK =
        0x80010100, BLOCKS_DONE = 1, FRAMES_RECEIVED = 50, DROPPED_FRAMES =
        1, LINES_MISSING = 15.
+   * - other_take_then_enable_clear
+     - Lines 0 to 10 of block 0, then lines 0 and 1 of block 1, which
+       carries take 8. CONTROL is written with ENABLE clear 5 µs after the
+       last frame ends, line 11 of block 0 follows 5 µs after the write, and
+       CONTROL is written with ENABLE set 5 µs after line 11 ends. No frame
+       follows.
+     - The two frames of take 8 say nothing about line 10, so line 11 is
+       the fourth held line and position 2 shows it (*Chirp-Scaling
+       Engine: Link Units*, section 1.6). It reached the input staging while
+       ENABLE was clear and is dropped, so line 10 is written alone. The
+       frames of take 8 are dropped. Block 0 closes by rule (c) and is
+       complete with lines 0 to 10 and bit 2. IDLE and TABLE_VALID are
+       set, LAST_BLOCK = 0x80010100, BLOCKS_DONE = 1, FRAMES_RECEIVED = 14,
+       DROPPED_FRAMES = 3, LINES_MISSING = 53.
 
 Every case also expects SEQUENCE_ERRORS = 0, because no case sends a
 message that its receiver does not expect, and the reports that a reset

@@ -17,7 +17,8 @@ CASES := normal link_stall_crc clock_loss_midline clock_loss_boundary take_ends_
          ctrl_reset_pass1 ctrl_reset_pass2 ctrl_reset_pass3 strong_target clock_drift \
          settings_change_in_drain short_loss_no_slot reset_link_crc_count enable_clear_waiting_line take_change_waiting_line \
          lost_block_reopen reset_clock_stopped reset_clock_stopped_low \
-         new_take_same_block enable_between_snapshots take_between_snapshots
+         new_take_same_block enable_between_snapshots take_between_snapshots \
+         other_take_then_enable_clear
 
 MODEL   ?= $(ROOT)/build/model/csar_model
 COMPARE := $(PYTHON) $(ROOT)/tools/tb_compare.py

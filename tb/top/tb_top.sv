@@ -1015,6 +1015,30 @@ module tb_top;
                 expect_register(LINES_MISSING, N - 49, 32'hFFFFFFFF);
                 wait_block_done(0, (N + 20) * LINE_PERIOD_NS + 1.0e6);
 
+            // Lines 0 and 1 of block 1, of take 8, follow line 10 and say
+            // nothing about it, so line 11 is the fourth held line and is
+            // shown at position 2. Line 11 comes while ENABLE is clear and
+            // is dropped, and line 10 is written alone.
+            end else if (case_name == "other_take_then_enable_clear") begin
+                send_lines(0, 0, 10);
+                source.frame_tag = "dropped";
+                send_lines(1, 0, 1);
+                source.frame_tag = "good";
+                #(5000.0 - 10.0 * gap_words);
+                host.write(CONTROL, 32'd0);
+                #(5000.0);
+                send_tagged(0, 11, "dropped");
+                #(5000.0 - 10.0 * gap_words);
+                host.write(CONTROL, 32'd1);
+                expect_block(0, "complete", 2, 0, 0);
+                expect_register(STATUS, 32'h3, 32'h3);
+                expect_register(LAST_BLOCK, 32'h8001_0100, 32'hFFFFFFFF);
+                expect_register(BLOCKS_DONE, 1, 32'hFFFFFFFF);
+                expect_register(FRAMES_RECEIVED, 14, 32'hFFFFFFFF);
+                expect_register(DROPPED_FRAMES, 3, 32'hFFFFFFFF);
+                expect_register(LINES_MISSING, N - 11, 32'hFFFFFFFF);
+                wait_block_done(0, (N + 20) * LINE_PERIOD_NS + 1.0e6);
+
             // The new take starts with the block number that the old one
             // ended on. Its first frame closes the old block and opens a
             // slot of its own, so no frame is dropped.
