@@ -43,7 +43,7 @@ control, reset-synchronizer upsets), the
 planted faults of `tests/mutations/table.tsv` (12 rows run, three listed
 as equivalent), the 27 cases of the
 top-level testbench bit-exact against the model with a skew model at every
-gray crossing (other_take_then_enable_clear fails, known issue 22), the
+gray crossing, the
 levels of spi_miso, irq and fault from time zero to the first ctrl reset
 under Icarus, a drawn subset of the
 engine upset campaign, synthesis of the whole engine at LOG2N 12, the logic
@@ -204,7 +204,7 @@ from the run records in `runs/`.
 | ISLR within 0.2 dB of the float reference    | worst difference 0.01 dB                      | 12a2e5f | met   |
 | Resolution within 3 %                        | worst difference 0.04 %                       | 12a2e5f | met   |
 | Seed expansion phase error (0.01 rad)        | 2.2e-5 rad                                    | 12a2e5f | met   |
-| RTL bit-exact with the model, short blocks   | 26 of 26 top-level cases exact at LOG2N 6, with a skew model at every gray crossing (`make tb-top`, and CI); the case added later, other_take_then_enable_clear, fails on the same RTL (known issue 22) | 778d45f | missed in one case |
+| RTL bit-exact with the model, short blocks   | 27 of 27 top-level cases exact at LOG2N 6, with a skew model at every gray crossing (`make tb-top`, and CI): the 26 older cases on 817fa77, other_take_then_enable_clear on its RTL with 37ed628's bench | 817fa77, 37ed628 | met   |
 | Every triplicated bit of the engine flipped in the top-level testbench | 14,031 copy bits in 96 one-copy batches, all masked, 79 not removed before the case ended (`make fault`); with the vote held in every copy all 12,612 bits of c0bde76 removed within 76 ns, at 4,365 LUTs (runs/fault_engine.md) | 778d45f, c0bde76 | masked; removal missed |
 | Unit upset campaigns                         | 19 of 19 campaigns pass, 10,140 copy bits masked, 1,034 SECDED errors as required | 778d45f | met for the units tested |
 | SECDED single errors corrected, doubles flagged | engine: 319 singles bit-exact, 10 of 16 doubles flagged and 6 never read | 778d45f | met where read |
@@ -509,14 +509,3 @@ its reason.
     Icarus, because Verilator asserts the ctrl reset at time zero. The stub
     build of the top-level testbench (`DUT=stub`) does not compile against
     the present clock generator ports.
-22. **A line that arrives while ENABLE is clear, behind two frames of
-    another take, is written as a partner.** In other_take_then_enable_clear, line 10 waits for
-    its partner behind lines 0 and 1 of take 8, ENABLE is cleared, line 11
-    follows and ENABLE is set again. Line 11 reached the staging while
-    ENABLE was clear and must be dropped (*Chirp-Scaling Engine:
-    Interface*, sections 3.2 and 3.3), but the RTL writes it as the partner
-    of line 10. The scoreboard reports "block 0: 4529 words differ in 64
-    lines, first line 0 word 6 (sample 0 I) 0008, expected 0009", the
-    output equals the model's block with lines 0 to 11, and
-    DROPPED_FRAMES and LINES_MISSING read 2 and 52 against 3 and 53. The
-    case fails on the RTL of 778d45f, unchanged at 8cfa388.
