@@ -57,7 +57,7 @@ module mem_ingest #(
 );
 
     localparam STATE_BITS  = 494 + 6 * LOG2N;
-    localparam LOOK_BITS   = 63;
+    localparam LOOK_BITS   = 64;
     localparam OUTPUT_BITS = 60 + 2 * LOG2N;
 
     // =======================================================================

@@ -7,7 +7,7 @@
 module mem_ingest_copy #(
     parameter LOG2N       = 12,
     parameter STATE_BITS  = 494 + 6 * LOG2N,
-    parameter LOOK_BITS   = 63,
+    parameter LOOK_BITS   = 64,
     parameter OUTPUT_BITS = 60 + 2 * LOG2N
 ) (
     input  wire                   clk,
@@ -140,7 +140,7 @@ module mem_ingest_copy #(
     wire hold_look;
     wire hold_read;
 
-    mem_view_register #(
+    mem_copy_register #(
         .RESET       (1),
         .RESET_VALUE (1'b1)
     ) hold_phase_register (
@@ -150,7 +150,7 @@ module mem_ingest_copy #(
         .q   (hold_view)
     );
 
-    mem_view_register #(
+    mem_copy_register #(
         .RESET       (1),
         .RESET_VALUE (1'b1)
     ) hold_look_register (
@@ -160,7 +160,7 @@ module mem_ingest_copy #(
         .q   (hold_look)
     );
 
-    mem_view_register #(
+    mem_copy_register #(
         .RESET       (1),
         .RESET_VALUE (1'b1)
     ) hold_read_register (
@@ -173,7 +173,7 @@ module mem_ingest_copy #(
     // Head block for the kept-block comparisons
     wire [15:0] view_kept_block;
 
-    mem_view_register #(
+    mem_copy_register #(
         .WIDTH (16)
     ) kept_block_register (
         .clk (clk),
@@ -280,7 +280,7 @@ module mem_ingest_copy #(
             release_line <= release_next;
 
     // Release for the line records, which take most of its load
-    mem_view_register #(
+    mem_copy_register #(
         .RESET (1)
     ) release_record_register (
         .clk (clk),

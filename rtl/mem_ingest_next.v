@@ -6,7 +6,7 @@
 module mem_ingest_next #(
     parameter LOG2N      = 12,
     parameter STATE_BITS = 494 + 6 * LOG2N,
-    parameter LOOK_BITS  = 63
+    parameter LOOK_BITS  = 64
 ) (
     input  wire [STATE_BITS-1:0] state_q,
     output reg  [STATE_BITS-1:0] state_d,
@@ -274,13 +274,14 @@ module mem_ingest_next #(
 
     // A partner has the slot's take, so its validity needs only the slot's
     // take against the record of the line shown at position 2. The verdicts
-    // of the third and the fourth record are registered a step ahead and
-    // picked with the present view, because position 2 can turn from the
-    // third line to the fourth without a settle. A record changes only
-    // with a message or a release, which the settle outlasts.
+    // of the third and the fourth record are registered a step ahead, and
+    // the view that the comparisons of step one are taken from picks one,
+    // because position 2 can turn from the third line to the fourth without
+    // a settle. A record changes only with a message or a release, which the
+    // settle outlasts.
     wire look_third_judge  = judge_accept_q[2] && take_q == judge_take_q[47:32];
     wire look_fourth_judge = judge_accept_q[3] && take_q == judge_take_q[63:48];
-    wire slot_judge        = third_skipped ? look_q[62] : look_q[55];
+    wire look_slot_judge   = third_skipped ? look_q[62] : look_q[55];
 
     // The partner of an even line is the next valid frame of the block. A
     // frame that cannot be placed (another take, a repeat) says nothing, so
@@ -292,7 +293,6 @@ module mem_ingest_next #(
     wire look_second_next  = second_line == partner_line;
     wire look_second_older = second_line <= head_line;
     wire look_third_pair   = lines_ready == 2'd3
-                             && slot_judge
                              && third_take == take_q && third_block == block_q
                              && third_line == partner_line;
 
@@ -310,7 +310,7 @@ module mem_ingest_next #(
     wire       second_older = look_q[5];
     wire       second_pair  = second_valid && second_own && second_next;
     wire       second_later = second_valid && !(second_own && second_older);
-    wire       third_pair   = look_q[3];
+    wire       third_pair   = look_q[3] && look_q[63];
     wire       three_lines  = look_q[2];
     wire       head_even    = look_q[1];
 
@@ -377,8 +377,8 @@ module mem_ingest_next #(
         end
     end
 
-    // Register layout: the slot's take against the fourth line's record in
-    // 62, the kept takes against the head's record in 61:56, the slot's
+    // Register layout: the verdict of the line at position 2 in 63, the
+    // slot's take against the fourth line's record in 62, the kept takes against the head's record in 61:56, the slot's
     // take against the third line's record in 55, the lines held
     // in 54:51, the second line in 50:49, the
     // phase checks in 48:30, the action in 29:16, comparisons in 15:1, the
@@ -423,7 +423,7 @@ module mem_ingest_next #(
     wire look_execute = phase_q[IDLE] && !greet_q && !answer_q && !message_in_valid
                         && !(execute && act != 6'd0) && !settle_q[1];
 
-    assign look_d = {look_fourth_judge, look_take_match, look_third_judge, look_held_lines, look_second_valid, look_second_own,
+    assign look_d = {look_slot_judge, look_fourth_judge, look_take_match, look_third_judge, look_held_lines, look_second_valid, look_second_own,
                      look_execute, look_map_behind, look_full, look_mask,
                      head_wait, action, action_halves, action_source, action_lost, lowest_free,
                      look_present, look_valid, look_own, look_old, look_last, look_wait, look_held,

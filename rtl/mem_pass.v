@@ -157,14 +157,23 @@ module mem_pass #(
             // Both crossings' holds, registered in each copy before its
             // rules. The votes behind them sit beside the buffers, far from
             // the copies, and a hold seen a cycle late only delays the flush
-            // by that cycle. The reset sets it, as it sets the holds.
-            reg hold_seen;
+            // by that cycle. The reset sets them, as it sets the holds. They
+            // are combined after the register, so no copy shares its input
+            // logic with another.
+            wire [1:0] holds_seen;
 
-            always @(posedge clk or posedge port_rst[2])
-                if (port_rst[2])
-                    hold_seen <= 1'b1;
-                else
-                    hold_seen <= read_hold || write_hold;
+            mem_copy_register #(
+                .WIDTH       (2),
+                .RESET       (1),
+                .RESET_VALUE (2'b11)
+            ) hold_register (
+                .clk (clk),
+                .rst (port_rst[2]),
+                .d   ({read_hold, write_hold}),
+                .q   (holds_seen)
+            );
+
+            wire hold_seen = holds_seen[1] || holds_seen[0];
 
             mem_pass_copy #(
                 .LOG2N       (LOG2N),

@@ -376,12 +376,15 @@ module mem_write_buffer #(
     wire holding    = hold_voted[0];
     wire fetch_hold = hold_voted[1];
 
-    wire [PW-1:0] fetched_next = fetched + {{(PW-1){1'b0}}, fetch};
-
-    // Both successors are formed before the fetch is known, which then
-    // only selects, because the fetch reaches every RAM and copy late
-    wire [LOG2N-1:0] fetched_one = fetched[LOG2N-1:0] + 1'b1;
-    wire [LOG2N-1:0] fetched_two = fetched[LOG2N-1:0] + {{(LOG2N-2){1'b0}}, 2'd2};
+    // Both successors and their gray words are formed before the fetch is
+    // known, which then only selects, because the fetch reaches every RAM
+    // and copy late
+    wire [PW-1:0]    fetched_plus = fetched + {{(PW-1){1'b0}}, 1'b1};
+    wire [PW-1:0]    fetched_next = fetch ? fetched_plus : fetched;
+    wire [PW-1:0]    gray_plus    = fetched_plus ^ (fetched_plus >> 1);
+    wire [PW-1:0]    gray_kept    = fetched ^ (fetched >> 1);
+    wire [LOG2N-1:0] fetched_one  = fetched[LOG2N-1:0] + 1'b1;
+    wire [LOG2N-1:0] fetched_two  = fetched[LOG2N-1:0] + {{(LOG2N-2){1'b0}}, 2'd2};
 
     assign address_clear = hold_voted[2];
 
@@ -421,7 +424,7 @@ module mem_write_buffer #(
     /* verilator lint_on PROCASSINIT */
 
     always @(posedge clk) begin
-        fetched_gray     <= fetched_next ^ (fetched_next >> 1);
+        fetched_gray     <= fetch ? gray_plus : gray_kept;
         fetched_crossing <= !holding     ? fetched_gray :
                             peer_holding ? {PW{1'b0}} : fetched_crossing;
     end

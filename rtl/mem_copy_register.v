@@ -1,12 +1,13 @@
 // ---------------------------------------------------------------------------
-// mem_view_register.v : duplicate register of an ingest copy's view
+// mem_copy_register.v : register of one copy, kept apart from its twins
 // ---------------------------------------------------------------------------
 `default_nettype none
 
-// Separate hierarchy keeps synthesis from merging a duplicate with the
-// register it repeats, so each can be placed beside its own loads.
+// Separate hierarchy keeps synthesis from merging the register with one of
+// equal input, or sharing the logic in front of it, so each copy can be
+// placed beside its own loads.
 (* keep_hierarchy *)
-module mem_view_register #(
+module mem_copy_register #(
     parameter             WIDTH       = 1,
     parameter             RESET       = 0,
     parameter [WIDTH-1:0] RESET_VALUE = {WIDTH{1'b0}}
