@@ -292,8 +292,12 @@ pnr: $(addprefix pnr-seed,$(SEEDS))
 # On a seed that cannot meet its clocks it does so for 1,500 iterations before
 # the overuse is routed out, about an hour on a loaded machine.
 
-# A seed whose routing does not converge is stopped and fails (status 124)
-PNR_TIMEOUT ?= 5400
+# A seed whose routing does not converge is stopped and fails (status 124).
+# The rip-up's 1,500 iterations take 50 to 75 minutes on a loaded machine,
+# after 20 to 40 minutes of placement, so a seed that has converged needs up
+# to two hours (seed 1 of run 32 was stopped at iteration 1,333 with no
+# overused wire).
+PNR_TIMEOUT ?= 7200
 
 pnr-seed%: $(BUILD)/synth/engine.json
 	rm -rf $(BUILD)/pnr/seed$*

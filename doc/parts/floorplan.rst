@@ -466,6 +466,18 @@ minutes. Seed 2, which met the core clock, converged in 86 iterations.
 
 The rip-up does not always converge. On the netlist of run 27 (commit
 ce99dd7) seed 1 grew to 16,226 overused wires and 13,257 failing arcs by
-iteration 115, and the 90-minute limit of ``make pnr`` stopped it, where
-seeds 2 to 4 routed. The same placement routed without the rip-up diverged
-too, from 160 overused wires at iteration 40 to 10,710 at iteration 107.
+iteration 115, and the 90-minute limit that ``make pnr`` then had stopped
+it, where seeds 2 to 4 routed. The same placement routed without the rip-up
+diverged too, from 160 overused wires at iteration 40 to 10,710 at
+iteration 107. On the netlists with the ingest line records most seeds
+diverge in the same way: the overuse stalls at a few hundred wires and
+then rises with the failing arcs. The wiring demand that
+``tools/congestion.py`` estimates for one such placement is highest in the
+tiles of the range transform, which input link and ingest nets cross
+(*Routed runs of the partner verdict and copy registers*). The router's own
+overused wires were not mapped.
+
+A seed is stopped after two hours (``PNR_TIMEOUT``). The 1,500 iterations
+of the rip-up take 50 to 75 minutes on a loaded machine after 20 to 40
+minutes of placement, so the earlier limit of 90 minutes also stopped
+seeds that had converged.

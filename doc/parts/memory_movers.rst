@@ -641,13 +641,14 @@ comparisons of the staging head with the slot table, then the action and
 whether it will be taken. These flags, with the checks of the presence
 pointer, the placed count and the lines held, the kept takes against the
 head's record and the slot's take against the records of the third and the
-fourth line (63 bits), are registered in each copy and used by that copy
+fourth line (64 bits), are registered in each copy and used by that copy
 unvoted. An upset there changes one copy's next state only, which the vote
 removes in the next cycle. The decision waits three cycles after any
 change, so its flags always belong to the present head and state. Position
 2 of the view can turn from the third line to the fourth when a line
 arrives, which starts no settle, so the verdicts of both records are
-registered and the present view picks one of them.
+registered, and the view of the step-one comparisons picks one of them
+into a register of its own.
 
 Each ingest copy registers the staging view (lines_ready, lines_held,
 third_skipped and the line, take and block of the three positions) at its

@@ -59,7 +59,7 @@ Runs outside CI, each rebuilding its results from committed files:
 |-----------------|---------------------------------------------------------------------|
 | `make iq`       | 4,096 by 4,096 image quality, model against float reference, into `runs/iq/` |
 | `make model`    | both Murphi models and their broken variants (Debian package rumur) |
-| `make pnr`      | synthesis, place and route with router2's timing-driven rip-up (`SEEDS="1 2"` side by side), multiplier and memory groups fixed by `BLOCK_KINDS`, copy moves of `COPY_RULES`, failing-path and hold report, copy placement check and picture, compressed bitstream, summary; a seed still routing after `PNR_TIMEOUT` (5,400 s) fails |
+| `make pnr`      | synthesis, place and route with router2's timing-driven rip-up (`SEEDS="1 2"` side by side), multiplier and memory groups fixed by `BLOCK_KINDS`, copy moves of `COPY_RULES`, failing-path and hold report, copy placement check and picture, compressed bitstream, summary; a seed still routing after `PNR_TIMEOUT` (7,200 s) fails |
 | `make full`     | three 4,096 by 4,096 blocks through the engine in Verilator at the sustained input rate, bit-exact at the pins against the model, block period, step times, SDRAM efficiency and input staging fill, about four hours, with a checkpoint every 5 minutes and `make -C tb/full resume` (runs/full_block.md) |
 | `make spi-table` | the normal top-level case with the whole take table loaded over SPI at 2.5 MHz, bit-exact against the model, about 45 minutes |
 | `make cdc`      | routed delay of every clock-domain pair against `flow/crossings.tsv`, after `make pnr` |
