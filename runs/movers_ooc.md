@@ -296,3 +296,27 @@ take with the third line's record on seed 3 (-0.30 ns, 6 levels):
 No kept take and no update of a line record is among them. The movers still miss
 166 MHz, by 0.2 to 0.6 ns, on both trees. The queue change of the section
 above and this one were not run together out of context.
+
+## Verdict pick and copy registers of ingest
+
+The movers with the queue were run once more on 817fa77, where ingest
+registers the staging hold three times, the head block twice and the
+release twice, and picks the verdict of the line at position 2 with the
+present view (*Routed runs of the partner verdict and copy registers*).
+
+| RTL                              | s1      | s2      | s3      | LUT4   |
+|----------------------------------|---------|---------|---------|--------|
+| 7f5e90c, takes a step ahead      | stalled | 160.3   | 156.1   | 10,575 |
+| 817fa77, copy registers          | stalled | 154.3   | stalled |        |
+
+Seeds 1 and 3 stalled in the static placer until the 1,800 s time-out.
+On seed 2 the 11 failing endpoints (-0.46 ns worst, 6 levels each) all lie
+inside the ingest copies: the action through the settle into the release
+registers, the phase and message-word rules, and the partner comparison
+from a view register. The core clock reaches 155.5 MHz against 120. The
+tree of c2586db, which registers the picked verdict apart, was started
+out of context and stopped during placement, to leave the machine to the
+routing of run 33.
+
+    ingest.copy[0].control.rules.action -> look_execute -> settle_d (3 LUTs)
+      -> look_execute -> release_next -> release_line .M   6.48 ns (seed 2)
