@@ -50,8 +50,8 @@ engine upset campaign, synthesis of the whole engine at LOG2N 12, the logic
 of each unit against the requirements' table, the check of single
 registers after voters, the check that every copy module has three live
 copies in the engine netlist, and a pack for the LFE5U-85F CABGA554.
-A clean clone passed it with an empty HOME in 1,114 s on a machine
-shared with the engine upset campaign (commit 51696d9).
+A clean clone passed it with an empty HOME in 1,511 s on a machine
+shared with a layout run (commit c78690f).
 
 Runs outside CI, each rebuilding its results from committed files:
 
@@ -192,6 +192,20 @@ own vote. Runs 30 and 31 laid out the trees of b2019c9 and 778d45f, and
 the release checks of the status table were repeated on 778d45f, except
 `make full`, `make spi-table`, `make iq` and `make model` (known issue 9).
 
+The RTL then changed for one more ingest defect and for the routes of run
+31 (runs/pnr_fourteenth.md). Ingest registers the verdict of both the
+third and the fourth line record, and the view of the partner comparison
+picks one, so a line that arrives while ENABLE is clear behind two frames
+of another take is no longer written as the partner of a waiting line. The
+new top-level case failed on 778d45f and passes now. Each ingest copy
+registers the staging hold three times and the head block and the release
+twice, each pass copy registers both buffer holds apart, and the write
+buffer selects its fetched pointer after the adder. Runs 32 and 33 laid
+out the trees of 817fa77 and c2586db, and the release checks of the status
+table were repeated on c2586db, except `make full`, `make spi-table`,
+`make iq`, `make model` and the netlist smoke test (known issue 9). `make
+pnr` now stops a seed after two hours instead of 90 minutes.
+
 ## Status
 
 Each figure names the commit whose tree produced it. Out-of-context figures
@@ -204,16 +218,16 @@ from the run records in `runs/`.
 | ISLR within 0.2 dB of the float reference    | worst difference 0.01 dB                      | 12a2e5f | met   |
 | Resolution within 3 %                        | worst difference 0.04 %                       | 12a2e5f | met   |
 | Seed expansion phase error (0.01 rad)        | 2.2e-5 rad                                    | 12a2e5f | met   |
-| RTL bit-exact with the model, short blocks   | 27 of 27 top-level cases exact at LOG2N 6, with a skew model at every gray crossing (`make tb-top`, and CI): the 26 older cases on 817fa77, other_take_then_enable_clear on its RTL with 37ed628's bench | 817fa77, 37ed628 | met   |
-| Every triplicated bit of the engine flipped in the top-level testbench | 14,031 copy bits in 96 one-copy batches, all masked, 79 not removed before the case ended (`make fault`); with the vote held in every copy all 12,612 bits of c0bde76 removed within 76 ns, at 4,365 LUTs (runs/fault_engine.md) | 778d45f, c0bde76 | masked; removal missed |
-| Unit upset campaigns                         | 19 of 19 campaigns pass, 10,140 copy bits masked, 1,034 SECDED errors as required | 778d45f | met for the units tested |
-| SECDED single errors corrected, doubles flagged | engine: 319 singles bit-exact, 10 of 16 doubles flagged and 6 never read | 778d45f | met where read |
-| Single registers after voters                | 0 unlisted; 278 waived with their protection, 343 open (`make postvoter`) | 778d45f | open rows listed |
-| Three live copies of every copy module in the engine netlist | 11 modules, fft_tmr_reg 927 instances in 308 groups, core_advance_copy 18 in 6 (`make tmr`) | 778d45f | met   |
-| Planted faults caught by CI's checks         | 12 of 12 run (transform, framing, sequencer, drain mover, SDRAM scheduler, two constraints, synthesis script, two voter-table rows, lint waivers), rows 10, 13 and 14 listed as equivalent, each planted copy built first; the voter-table rows 11 and 15 caught on the netlist of 778d45f | 10c71d9, b63fb90, 778d45f | met   |
+| RTL bit-exact with the model, short blocks   | 27 of 27 top-level cases exact at LOG2N 6, with a skew model at every gray crossing (`make tb-top`, and CI) | c2586db | met   |
+| Every triplicated bit of the engine flipped in the top-level testbench | 14,097 copy bits in 96 one-copy batches, all masked, 68 not removed before the case ended (`make fault`); with the vote held in every copy all 12,612 bits of c0bde76 removed within 76 ns, at 4,365 LUTs (runs/fault_engine.md) | c2586db, c0bde76 | masked; removal missed |
+| Unit upset campaigns                         | 19 of 19 campaigns pass, 10,206 copy bits masked, 1,034 SECDED errors as required | c2586db | met for the units tested |
+| SECDED single errors corrected, doubles flagged | engine: 319 singles bit-exact, 10 of 16 doubles flagged and 6 never read | c2586db | met where read |
+| Single registers after voters                | 0 unlisted; 282 waived with their protection, 342 open (`make postvoter`) | c2586db | open rows listed |
+| Three live copies of every copy module in the engine netlist | 11 modules, fft_tmr_reg 927 instances in 308 groups, core_advance_copy 18 in 6 (`make tmr`) | c2586db | met   |
+| Planted faults caught by CI's checks         | 12 of 12 run (transform, framing, sequencer, drain mover, SDRAM scheduler, two constraints, synthesis script, two voter-table rows, lint waivers), rows 10, 13 and 14 listed as equivalent, each planted copy built first; all 12 caught again in the clean-clone CI run of c78690f (RTL of c2586db) | 10c71d9, b63fb90, c78690f | met   |
 | Synthesized netlist matches RTL (units)      | transform, multiplier and SDRAM controller, 8 cases | 92cf551, 6c74005 | met for those units |
-| Line coverage of the RTL (90 %)              | 92.8 % of 3,773 lines, nothing excluded, 60 lines not built counted as missed (`make coverage`) | 778d45f | met   |
-| Four-state run, no unknown control output    | normal and reset_link_in: no unknown pin after reset, both bit-exact (`make fourstate`); spi_miso, irq and fault low from time zero (`make powerup`, CI) | 778d45f | met |
+| Line coverage of the RTL (90 %)              | 92.8 % of 3,771 lines, nothing excluded, 60 lines not built counted as missed, 27 cases (`make coverage`) | c2586db | met   |
+| Four-state run, no unknown control output    | normal and reset_link_in: no unknown pin after reset, both bit-exact (`make fourstate`); spi_miso, irq and fault low from time zero (`make powerup`, CI) | c2586db | met |
 | Netlist smoke test of the whole engine       | fails before the run: the back door's rule finds the sequencer copies' head valid feeding logic besides its register, on the netlists of 778d45f, 286c914 and 63b4477 alike (`make netlist-engine`); it passed on 12a2e5f (128 frames bit-exact, 925 s) | 778d45f, 63b4477 | failing, known issue 10 |
 | Transform alone at 120 MHz (core 90 MHz)     | 128.5 to 136.1 MHz, 3 seeds                   | 92cf551 | met   |
 | Phase units alone at 120 MHz                 | 135.3 to 141.7 MHz, 3 seeds                   | 36134f9 | met   |
@@ -222,6 +236,7 @@ from the run records in `runs/`.
 | Movers with the core to sdram queue at 166 / 120 MHz | 144.9, 157.4, 163.2 / 165.8, 158.2, 162.5 MHz, 3 seeds, misses inside the ingest copies (runs/movers_ooc.md) | bb0e65e | sdram missed |
 | Movers with the queue, ingest line records, at 166 MHz | stalled, 160.3, 156.1 MHz on seeds 1 to 3, against 159.4, 158.1, 151.8 on 4468d72 with the staging ports driven (runs/movers_ooc.md) | 7f5e90c | sdram missed |
 | Movers with the queue, pointers from the binary successor, at 166 / 120 MHz | 150.3, 157.6, stalled, 154.2 / 156.8, 163.0, -, 150.6 MHz on seeds 1 to 4, no queue path failing (runs/movers_ooc.md) | bfa2f4c | sdram missed |
+| Movers with the queue, verdict pick and copy registers of ingest, at 166 / 120 MHz | stalled, 154.3, stalled / -, 155.5, - MHz on seeds 1 to 3, 11 failing endpoints inside the ingest copies, at most 0.46 ns short (runs/movers_ooc.md) | 817fa77 | sdram missed |
 | Write buffer alone at 166 / 120 MHz          | 175.1, 174.1, 181.7 / 159.8, 169.7, 173.9 MHz, 3 seeds | bb0e65e | met   |
 | Input link alone at 133 / 166 MHz            | 144.0 to 150.0 / 168.4 to 174.3 MHz, 4 seeds  | 065fb80 | met   |
 | Output formatter alone at 100 MHz (75 MHz)   | 141.1 MHz worst of 4 seeds                    | 7c54c48 | met   |
@@ -231,30 +246,30 @@ from the run records in `runs/`.
 | Block period 0.7 s                           | 700.000 ms pass 1 to pass 1 for blocks 1 to 3; passes 1 and 2 373.1 to 403.2 ms, drain 448.2 to 449.3 ms, input staging at most 2 of 4 lines | 34dffe1 | met, not repeated on the current RTL |
 | Take table loaded over SPI at 2.5 MHz        | whole table, normal case bit-exact (`make spi-table`, 2,428 s) | 12a2e5f | met   |
 | Murphi slot and scheduler models             | 1,644,530 and 399,788 states, 12 of 12 broken variants caught | 12a2e5f | met, two slots |
-| Whole device routed, every clock met         | run 31, seeds 1 and 3 routed, 2 and 4 diverged: link_in 101.8, 104.1; sdram 109.3, 102.2; core 83.0, 89.6 MHz; link_out and ctrl met. Run 29 (286c914) routed seeds 1 to 4 at link_in 71.8 to 117.5, sdram 100.1 to 115.3, core 84.5 to 91.0 MHz (runs/pnr_thirteenth.md) | 778d45f, 286c914 | missed |
-| Hold, worst slack per clock                  | 0.327 ns (sdram) to 0.409 ns on the two routed seeds of run 31, no negative endpoint, agreeing with nextpnr | 778d45f | met   |
-| Routed crossing delays (`make cdc`)          | 18 of 18 checks within their bounds on each routed seed of run 31, the board reset and SDRAM pins included | 778d45f | met   |
-| Logic against the requirements' unit table   | 62,208 LUT equivalents in synthesis, 65,316 logic cells after packing (78.1 %); each unit in the table below | 778d45f | estimates, see table |
-| EBR, multipliers, PLLs                       | 171 of 208, 96 of 156, 2 of 4                 | 778d45f | within device |
-| Compressed image in the 16 Mbit flash slot   | 14,116,736 and 14,144,928 bits (run 31) | 778d45f | met   |
+| Whole device routed, every clock met         | run 33 (c2586db): seed 3 routed under the two-hour limit (run 33b) at link_in 106.3, sdram 100.7, core 77.7 MHz, link_out and ctrl met; seeds 1, 2 and 4 diverged. Run 32 (817fa77): seeds 2 and 3 at link_in 112.9, 98.6; sdram 91.0, 99.6; core 80.7, 82.6 MHz; seed 4 diverged, seed 1 stopped by the old limit. Run 27 (ce99dd7) routed three of four at sdram 102.0 to 115.8 and core 88.7 to 89.3 MHz (runs/pnr_fourteenth.md) | c2586db, 817fa77 | missed |
+| Hold, worst slack per clock                  | 0.407 ns on every clock of the routed seeds of runs 32 and 33b, no negative endpoint, agreeing with nextpnr | c2586db, 817fa77 | met   |
+| Routed crossing delays (`make cdc`)          | 18 of 18 checks within their bounds on each routed seed of runs 32 and 33b, the board reset and SDRAM pins included | c2586db, 817fa77 | met   |
+| Logic against the requirements' unit table   | 62,163 LUT equivalents in synthesis, 65,267 logic cells after packing (78.0 %); each unit in the table below | c2586db | estimates, see table |
+| EBR, multipliers, PLLs                       | 171 of 208, 96 of 156, 2 of 4                 | c2586db | within device |
+| Compressed image in the 16 Mbit flash slot   | 14,207,504 bits (run 33b); 14,076,272 and 14,171,208 bits (run 32) | c2586db, 817fa77 | met   |
 | Copies in separate regions after routing     | with the copy moves of `make pnr` (run 27 seed 5) 67 failures of the copy check, 21 register bits in a shared tile, the largest control units left as placed; seed 6 with the moves did not route | ce99dd7 | missed |
 
 The logic of each unit, from `make units` on the synthesized engine of
-778d45f, is listed below against the estimates of the requirements' unit
+c2586db, is listed below against the estimates of the requirements' unit
 table. A LUT equivalent counts a LUT4 as one, a carry cell as two and a
 16 by 4 RAM as six. The estimates are not targets.
 
 | Unit (requirements' line)                   | LUT eq. | Estimate | FF     | EBR | Reason for the difference |
 |---------------------------------------------|---------|----------|--------|-----|---------------------------|
-| Input link receiver, deframer, CRC          | 3,051   | 1,500    | 2,037  | 16  | framer, staging pointers, header view and clock-loss monitor held in three voted copies with one synchronizer per copy, each copy loaded through a LUT of its own so that the packer keeps it beside its logic |
+| Input link receiver, deframer, CRC          | 3,044   | 1,500    | 2,034  | 16  | framer, staging pointers, header view and clock-loss monitor held in three voted copies with one synchronizer per copy, each copy loaded through a LUT of its own so that the packer keeps it beside its logic |
 | SDRAM controller, tiled addressing          | 4,241   | 3,600    | 2,485  | 0   | three controller copies with registered ports, each voting the movers' requests itself, and 16-word write queues written through a stage per copy |
-| Transpose tile buffers                      | 9,900   | 2,400    | 5,664  | 40  | the line counts here include the three movers' triplicated slot rules and walks (ingest about 4,900 on ce99dd7, and about 1,000 more with the line records of 778d45f), which the estimate leaves to the address generators, and the presence map with SECDED |
-| 4,096-point streaming FFT/IFFT (4)          | 24,976  | 24,000   | 21,729 | 78  | within 5 %, each enable copy voting for itself |
-| Phase generator and applier (2)             | 5,881   | 6,400    | 6,298  | 20  | within the line |
-| Output formatter and link transmitter       | 32      | 1,500    | 64     | 0   | most of its cells are named after top-level nets and fall under Other |
-| Triplicated sequencer, registers, scrubber  | 5,416   | 5,400    | 4,209  | 0   | within 1 % |
-| Other (pass control and readers, exponent sets, output buffer, four triplicated crossings, counters, resets) | 8,711 | - | 5,475 | 17 | not in the table |
-| Total                                       | 62,208  | 44,800   | 47,961 | 171 | nextpnr packs 65,316 logic cells (78.1 %) |
+| Transpose tile buffers                      | 9,892   | 2,400    | 5,734  | 40  | the line counts here include the three movers' triplicated slot rules and walks (ingest about 4,900 on ce99dd7, and about 1,000 more with the line records of 778d45f), which the estimate leaves to the address generators, and the presence map with SECDED |
+| 4,096-point streaming FFT/IFFT (4)          | 24,968  | 24,000   | 21,729 | 78  | within 5 %, each enable copy voting for itself |
+| Phase generator and applier (2)             | 5,893   | 6,400    | 6,298  | 20  | within the line |
+| Output formatter and link transmitter       | 36      | 1,500    | 61     | 0   | most of its cells are named after top-level nets and fall under Other |
+| Triplicated sequencer, registers, scrubber  | 5,424   | 5,400    | 4,227  | 0   | within 1 % |
+| Other (pass control and readers, exponent sets, output buffer, four triplicated crossings, counters, resets) | 8,665 | - | 5,459 | 17 | not in the table |
+| Total                                       | 62,163  | 44,800   | 48,027 | 171 | nextpnr packs 65,267 logic cells (78.0 %) |
 
 ## Known issues
 
@@ -284,10 +299,19 @@ its reason.
    binary successor, each count copy stepped from its own vote and the
    ingest line records (run 31, 778d45f), link_in is met on both routed
    seeds (101.8 and 104.1 MHz) and those paths are gone, but sdram reaches
-   109.3 and 102.2 MHz and core 83.0 and 89.6 MHz. The ingest copies' hold
-   and view registers reach the phase rules and block comparisons over 4.8
-   to 6.4 ns routes, and the pass 1 and 2 control copies miss core by 0.94
-   ns on seed 1 (runs/pnr_thirteenth.md). The best figures per clock are
+   109.3 and 102.2 MHz and core 83.0 and 89.6 MHz (runs/pnr_thirteenth.md).
+   With the ingest hold and head block in registers of their own (run 32,
+   817fa77) those routes are gone too, but the two routed seeds reach sdram
+   91.0 and 99.6 MHz and core 80.7 and 82.6 MHz, and link_in misses on seed
+   3 (98.6 MHz). Their worst paths are long routes between copies and
+   votes in the pass mover and write buffer, the release from ingest into
+   the staging, the exponent set scrub and the pass 1 and 2 control, and a
+   view register at the head of the partner comparison that the run's own
+   change had put there. Run 33 (c2586db) mends the first and the last of
+   these, and its one routed seed (seed 3, run 33b) meets link_in at 106.3
+   MHz but reaches sdram 100.7 and core 77.7 MHz, on the write buffer's
+   fetch and the pass 1 and 2 control copies, behind routes of 2 to 3.7 ns
+   (runs/pnr_fourteenth.md). The best figures per clock are
    link_in 121.7 (run 22 seed 1), sdram 124.1 (run 26 seed 2) and core 93.3
    MHz (run 20 seed 1). Hold is met on every clock.
 2. **Routing does not converge on every seed.** With the multiplier and
@@ -302,7 +326,18 @@ its reason.
    the ingest line records, seeds 2 to 4 of run 30 and seeds 2 and 4 of run
    31 came down to between 14 and 4,316 overused wires and then rose under
    the rip-up to 13,000 to 31,000 before they were stopped or timed out
-   (runs/pnr_thirteenth.md).
+   (runs/pnr_thirteenth.md). Seed 4 of run 32 and seeds 1, 2 and 4 of run
+   33 did the same, from 251 to 692 overused wires at iterations 30 to 45,
+   and seeds 1 of run 32 and 3 of run 33, which had at most one overused
+   wire from iterations 212 and 275, were stopped by the 90-minute limit at
+   iterations 1,333 and 1,414 of the rip-up's 1,500 (runs/pnr_fourteenth.md). Under the present limit
+   of two hours seed 3 of run 33 routes, so one seed of four routes on
+   c2586db. The line records and kept takes
+   thus cost routability as well as speed, against three of four seeds
+   routed on run 27 and four of four on run 29, and no mend of the
+   congestion was found. The wiring demand estimate of one diverged
+   placement is highest in the range transform's tiles, which input link
+   and ingest nets cross.
    Without the fixed groups one seed in four routed (runs 13, 14 and the
    release run on 34dffe1).
 3. **The copies are not in separate regions on a routed run.** The three
@@ -332,9 +367,9 @@ its reason.
    tiles apart and did not route (run C1). The release runs are placed
    without moves, where 1,176 of 1,450 register bits share a tile (run 25
    seed 2).
-4. **Logic use is over the requirements' estimates** (62,208 LUT
-   equivalents, 65,316 logic cells after packing, 78.1 % of the device,
-   778d45f; table above). The transforms, phase units and control copies
+4. **Logic use is over the requirements' estimates** (62,163 LUT
+   equivalents, 65,267 logic cells after packing, 78.0 % of the device,
+   c2586db; table above). The transforms, phase units and control copies
    are within their lines. The memory movers take 9,900 against 2,400,
    because the triplicated slot rules and walks of the three movers are
    counted there (the ingest mover alone about 4,900 on ce99dd7, and the
@@ -345,8 +380,8 @@ its reason.
    estimates, and none of the movers' rules was found removable without
    losing the masking of a single upset.
 5. **Single control registers after voters remain.** `make postvoter` lists
-   343 registers in open rows of `flow/postvoter_waivers.tsv` (netlist of
-   778d45f): the message words and valid bits held in the movers, the
+   342 registers in open rows of `flow/postvoter_waivers.tsv` (netlist of
+   c2586db): the message words and valid bits held in the movers, the
    event counts on the source side of the register file, the transforms'
    per-stage `ahead` registers, the presence map write, the pass read
    pipeline, the ingest tag, the drain read buffer, the pass credit
@@ -377,22 +412,24 @@ its reason.
    long load intervals was not tried. The register file's rings take up to
    15 cycles, as before.
 8. **The engine upset campaign fails its removal check.** The full campaign
-   on 778d45f flipped 14,031 copy bits in 96 one-copy batches and every
-   one was masked at the outputs, but 79 bits (rotator markers, position
-   and valid copies of the pass 1, 2 and 3 transforms and reorder buffers,
-   flipped at 958 to 1,500 µs) still differed from their
-   peers when the normal case ended, so `make fault-engine` exits 1 (66 bits
+   on c2586db flipped 14,097 copy bits in 96 one-copy batches and every
+   one was masked at the outputs, but 68 bits (rotator markers, position
+   and valid copies of the pass 1 and 2 transforms, phase units and reorder
+   buffers, flipped at 958 to 1,500 µs) still differed from their
+   peers when the normal case ended, so `make fault-engine` exits 1 (79 bits
+   on 778d45f, 66 bits
    on the RTL of 7e0b6ac, runs/fault_engine.md, item 7). The campaign uses
    the normal case only, with one time per bit, times removal in nanoseconds
-   rather than cycles of each clock, and finds 25 % of copy bits observable
-   (12 of 48 sampled). Six of 16 double errors were never read before the
-   case ended. The copy name pattern misses the reset synchronizers, the
+   rather than cycles of each clock, and finds 31 % of copy bits observable
+   (15 of 48 sampled on c2586db). Six of 16 double errors were never read
+   before the case ended. The copy name pattern misses the reset synchronizers, the
    reset fanout stages and the rotator wrap copies, which the campaign adds
    by name. The RTL of the eleventh timing round was run through CI's
    short subset of this campaign only.
-9. **Release checks not repeated on the current RTL.** On 778d45f the 26
+9. **Release checks not repeated on the current RTL.** On c2586db the 27
    top-level cases, the unit upset campaigns, coverage, the four-state run,
-   the engine upset campaign and the layout (run 31) were repeated. The SPI
+   the engine upset campaign and the layout (run 33) were repeated. The
+   netlist smoke test was last run on 778d45f (known issue 10). The SPI
    table load, `make iq` and `make model` last ran on 12a2e5f. The model,
    the tools behind `make iq` and the Murphi models have not changed since,
    but the SPI table load runs the RTL. `make full` last completed on
@@ -437,8 +474,10 @@ its reason.
     staging ports driven), with 4 failing endpoints each: the ingest
     copies' phase and message-word logic, one queue pointer, and the
     comparison of the second or third line with its record, at most
-    0.38 ns short (runs/movers_ooc.md). The
-    controller
+    0.38 ns short (runs/movers_ooc.md). With the ingest copy registers of
+    817fa77, seed 2 reaches 154.3 MHz with 11 failing endpoints inside the
+    ingest copies, at most 0.46 ns short, and seeds 1 and 3 stalled in the
+    placer. c2586db was not run out of context. The controller
     was not run out of context on this tree (*Chirp-Scaling Engine: SDRAM
     Controller* and *Memory Movers*, timing sections).
 13. **The Murphi slot model covers two slots.** It now uses the RTL's
@@ -467,7 +506,7 @@ its reason.
     register with the same enable. The netlist tests match the RTL.
 17. **Tool limits.** `tools/unit_usage.py` attributes cells by name, so
     cells named after top-level nets fall under "Other" (the output
-    formatter shows 34 LUTs). `tools/timing_paths.py` takes an unrouted
+    formatter shows 36 LUTs). `tools/timing_paths.py` takes an unrouted
     clock from a port of an out-of-context unit as ideal, as nextpnr does.
     It was run on the movers and write buffer runs only, and the bridge
     and pass 1/2 runs were not repeated with it. The copy placement check
