@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// lin_copy.v : one copy of a triplicated link register
+// lin_copy.v : one copy of a triplicated register
 // ---------------------------------------------------------------------------
 `default_nettype none
 

@@ -140,9 +140,8 @@ module mem_ingest_copy #(
     wire hold_look;
     wire hold_read;
 
-    mem_copy_register #(
-        .RESET       (1),
-        .RESET_VALUE (1'b1)
+    lin_copy #(
+        .INIT (1'b1)
     ) hold_phase_register (
         .clk (clk),
         .rst (view_rst[1]),
@@ -150,9 +149,8 @@ module mem_ingest_copy #(
         .q   (hold_view)
     );
 
-    mem_copy_register #(
-        .RESET       (1),
-        .RESET_VALUE (1'b1)
+    lin_copy #(
+        .INIT (1'b1)
     ) hold_look_register (
         .clk (clk),
         .rst (view_rst[1]),
@@ -160,9 +158,8 @@ module mem_ingest_copy #(
         .q   (hold_look)
     );
 
-    mem_copy_register #(
-        .RESET       (1),
-        .RESET_VALUE (1'b1)
+    lin_copy #(
+        .INIT (1'b1)
     ) hold_read_register (
         .clk (clk),
         .rst (view_rst[1]),
@@ -173,8 +170,9 @@ module mem_ingest_copy #(
     // Head block for the kept-block comparisons
     wire [15:0] view_kept_block;
 
-    mem_copy_register #(
-        .WIDTH (16)
+    lin_copy #(
+        .WIDTH (16),
+        .RESET (0)
     ) kept_block_register (
         .clk (clk),
         .rst (1'b0),
@@ -280,9 +278,7 @@ module mem_ingest_copy #(
             release_line <= release_next;
 
     // Release for the line records, which take most of its load
-    mem_copy_register #(
-        .RESET (1)
-    ) release_record_register (
+    lin_copy release_record_register (
         .clk (clk),
         .rst (view_rst[2]),
         .d   (release_next),

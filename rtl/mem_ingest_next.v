@@ -378,9 +378,9 @@ module mem_ingest_next #(
     end
 
     // Register layout: the verdict of the line at position 2 in 63, the
-    // slot's take against the fourth line's record in 62, the kept takes against the head's record in 61:56, the slot's
-    // take against the third line's record in 55, the lines held
-    // in 54:51, the second line in 50:49, the
+    // slot's take against the fourth line's record in 62, the kept takes
+    // against the head's record in 61:56, the slot's take against the third
+    // line's record in 55, the lines held in 54:51, the second line in 50:49, the
     // phase checks in 48:30, the action in 29:16, comparisons in 15:1, the
     // valid flag of the head that the action was taken for in bit 0
     wire [2:0]   pair_group = pair_q[2:0];

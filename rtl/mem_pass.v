@@ -162,10 +162,9 @@ module mem_pass #(
             // logic with another.
             wire [1:0] holds_seen;
 
-            mem_copy_register #(
-                .WIDTH       (2),
-                .RESET       (1),
-                .RESET_VALUE (2'b11)
+            lin_copy #(
+                .WIDTH (2),
+                .INIT  (2'b11)
             ) hold_register (
                 .clk (clk),
                 .rst (port_rst[2]),

@@ -9,11 +9,12 @@ SEEDS  ?= 1 2 3 4
 
 MOVERS := $(wildcard $(RTL)/mem_*.v)
 COMMON := $(RTL)/cdc_crossing_reset.v $(RTL)/cdc_copy.v $(RTL)/cdc_sync.v $(RTL)/cdc_ram.v $(RTL)/gray_decode.v \
-          $(RTL)/secded_encode.v $(RTL)/secded_decode.v $(RTL)/tmr_vote.v $(RTL)/rst_fanout.v
+          $(RTL)/secded_encode.v $(RTL)/secded_decode.v $(RTL)/tmr_vote.v $(RTL)/rst_fanout.v \
+          $(RTL)/lin_copy.v
 SDRAM  := $(RTL)/sdram_controller.v $(RTL)/sdram_core.v $(RTL)/sdram_control.v \
           $(RTL)/sdram_copy.v $(RTL)/sdram_sched.v $(RTL)/sdram_walk.v $(RTL)/tile_addr.v \
           $(RTL)/sdram_phy.v $(RTL)/sdram_io_reg.v $(RTL)/sdram_pad.v $(RTL)/sdram_clock_out.v
-OTHERS := $(RTL)/lin_staging.v $(RTL)/lin_triple.v $(RTL)/lin_copy.v $(RTL)/ctl_msg_fifo.v $(RTL)/cdc_fifo.v
+OTHERS := $(RTL)/lin_staging.v $(RTL)/lin_triple.v $(RTL)/ctl_msg_fifo.v $(RTL)/cdc_fifo.v
 MODEL  := $(ROOT)/sim/sdram/sdr_sdram.v
 
 .PHONY: all lint smoke repeats presence fault upset synth ooc bridge

@@ -204,7 +204,11 @@ buffer selects its fetched pointer after the adder. Runs 32 and 33 laid
 out the trees of 817fa77 and c2586db, and the release checks of the status
 table were repeated on c2586db, except `make full`, `make spi-table`,
 `make iq`, `make model` and the netlist smoke test (known issue 9). `make
-pnr` now stops a seed after two hours instead of 90 minutes.
+pnr` now stops a seed after two hours instead of 90 minutes. A later
+commit replaced the movers' own copy register module with lin_copy, which
+was the same module; on that tree synthesis gives the same LUT, flip-flop
+and postvoter counts, and the 27 top-level cases and the unit upset
+campaigns pass, but it was not laid out.
 
 ## Status
 

@@ -32,7 +32,7 @@ The RTL changes:
 - Each ingest copy registers the staging hold three times (phase rules,
   look step, read), the head block a second time for the closed, last and
   waiting block comparisons, and the release once more for the line
-  records, in kept hierarchy (mem_copy_register), for the hold and view
+  records, in kept hierarchy, for the hold and view
   routes of run 31.
 - Run 33 only: the picked verdict has a register of its own, so the view's
   select reaches one LUT instead of the head of the partner comparison.
