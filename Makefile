@@ -299,9 +299,18 @@ pnr: $(addprefix pnr-seed,$(SEEDS))
 # overused wire).
 PNR_TIMEOUT ?= 7200
 
+# Router options of the release layout
+PNR_ROUTER_OPTIONS ?= --tmg-ripup
+
+# router2 settings that have no option are written into a copy of the
+# design, whose settings nextpnr reads
+PNR_SETTINGS ?=
+PNR_DESIGN = $(if $(PNR_SETTINGS),$(BUILD)/pnr/seed$*/engine.json,$(BUILD)/synth/engine.json)
+
 pnr-seed%: $(BUILD)/synth/engine.json
 	rm -rf $(BUILD)/pnr/seed$*
 	mkdir -p $(BUILD)/pnr/seed$*
+	$(if $(PNR_SETTINGS),$(PYTHON) tools/design_settings.py --json $< --out $(PNR_DESIGN) $(PNR_SETTINGS))
 	$(if $(BLOCK_KINDS),nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf constraints/engine.lpf \
 	    --placer static --router router2 --seed $* --no-route \
 	    --write $(BUILD)/pnr/seed$*/free.json -l $(BUILD)/pnr/seed$*/free.log > /dev/null)
@@ -312,13 +321,14 @@ pnr-seed%: $(BUILD)/synth/engine.json
 	PLACEMENT_DUMP=$(BUILD)/pnr/seed$*/placement.tsv COPY_REGIONS=$(BUILD)/pnr/seed$*/regions.tsv \
 	COPY_RULES=$(COPY_RULES) COPY_SCOPE=$(COPY_SCOPE) COPY_BUDGET=$(COPY_BUDGET) \
 	BLOCK_GROUPS=$(BUILD)/pnr/seed$*/block_groups.tsv \
-	timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf constraints/engine.lpf \
-	    --placer static --router router2 --tmg-ripup --seed $* \
+	timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE_FLAGS) --json $(PNR_DESIGN) --lpf constraints/engine.lpf \
+	    --placer static --router router2 $(PNR_ROUTER_OPTIONS) --seed $* \
 	    $(if $(BLOCK_KINDS),--pre-place flow/block_place.py) \
 	    --pre-route flow/copy_regions.py --pre-route flow/dump_placement.py \
 	    --textcfg $(BUILD)/pnr/seed$*/engine.config --write $(BUILD)/pnr/seed$*/routed.json \
 	    --report $(BUILD)/pnr/seed$*/report.json --detailed-timing-report \
 	    -l $(BUILD)/pnr/seed$*/nextpnr.log > /dev/null; echo $$? > $(BUILD)/pnr/seed$*/status
+	$(if $(PNR_SETTINGS),rm -f $(PNR_DESIGN))
 	$(PYTHON) tools/placement.py --json $(BUILD)/pnr/seed$*/routed.json \
 	    --png $(BUILD)/pnr/seed$*/placement.png --regions $(BUILD)/pnr/seed$*/regions.tsv \
 	    > $(BUILD)/pnr/seed$*/placement.txt; echo "copy check exit $$?" >> $(BUILD)/pnr/seed$*/placement.txt
@@ -339,6 +349,33 @@ cdc: $(addprefix cdc-seed,$(SEEDS))
 cdc-seed%:
 	$(PYTHON) tools/cdc_check.py --log $(BUILD)/pnr/seed$*/nextpnr.log --table flow/crossings.tsv
 
+# Route a seed again from the placement that make pnr dumped before
+# routing, with other router options and router2's congestion heatmaps.
+# The placement is bound before routing (--no-place), so the placer's LUT
+# input permutation is not applied and the first iterations differ slightly.
+REPLAY_NAME       ?= replay
+REPLAY_OPTIONS    ?= $(PNR_ROUTER_OPTIONS)
+REPLAY_ITERATIONS ?= 10,30
+
+# Settings as for make pnr, such as router2/histCongWeight=2.0
+REPLAY_SETTINGS ?= $(PNR_SETTINGS)
+REPLAY_DESIGN = $(if $(REPLAY_SETTINGS),$(BUILD)/$(REPLAY_NAME)/seed$*/engine.json,$(BUILD)/synth/engine.json)
+
+replay-seed%: $(BUILD)/synth/engine.json
+	rm -rf $(BUILD)/$(REPLAY_NAME)/seed$*
+	mkdir -p $(BUILD)/$(REPLAY_NAME)/seed$*
+	$(if $(REPLAY_SETTINGS),$(PYTHON) tools/design_settings.py --json $< --out $(REPLAY_DESIGN) $(REPLAY_SETTINGS))
+	BIND_PLACEMENT=$(BUILD)/pnr/seed$*/placement.tsv \
+	timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE_FLAGS) --json $(REPLAY_DESIGN) --lpf constraints/engine.lpf \
+	    --placer static --router router2 $(REPLAY_OPTIONS) --seed $* \
+	    --no-place --pre-route flow/bind_placement.py \
+	    --router2-heatmap $(BUILD)/$(REPLAY_NAME)/seed$*/heatmap \
+	    --report $(BUILD)/$(REPLAY_NAME)/seed$*/report.json \
+	    -l $(BUILD)/$(REPLAY_NAME)/seed$*/nextpnr.log > /dev/null; echo $$? > $(BUILD)/$(REPLAY_NAME)/seed$*/status
+	$(PYTHON) tools/heatmap_summary.py --prefix $(BUILD)/$(REPLAY_NAME)/seed$*/heatmap \
+	    --iterations $(REPLAY_ITERATIONS) > $(BUILD)/$(REPLAY_NAME)/seed$*/heatmap.txt
+	cat $(BUILD)/$(REPLAY_NAME)/seed$*/heatmap.txt
+	exit $$(cat $(BUILD)/$(REPLAY_NAME)/seed$*/status)
 
 clean:
 	rm -rf $(BUILD)/*
