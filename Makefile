@@ -302,9 +302,14 @@ PNR_TIMEOUT ?= 7200
 # Router options of the release layout
 PNR_ROUTER_OPTIONS ?= --tmg-ripup
 
-# router2 settings that have no option are written into a copy of the
-# design, whose settings nextpnr reads
-PNR_SETTINGS ?=
+# router2 raises the cost of a wire shared by two nets by currCongWeightMult
+# in every iteration. At its default of 2 the arcs of the longest paths,
+# whose cost is weighted by delay, stay on the hot spots while the others
+# detour ever further, and most seeds of the engine diverged from a few
+# hundred overused wires at iterations 30 to 45. At 0.5 two seeds of four
+# routed and at 0.25 all four (runs/pnr_fifteenth.md). nextpnr has no option
+# for it, so it is written into a copy of the design.
+PNR_SETTINGS ?= router2/currCongWeightMult=0.25
 PNR_DESIGN = $(if $(PNR_SETTINGS),$(BUILD)/pnr/seed$*/engine.json,$(BUILD)/synth/engine.json)
 
 pnr-seed%: $(BUILD)/synth/engine.json
