@@ -26,9 +26,9 @@ and per-copy resets*, commit a5ba26c, ``COPY_RULES=``) were placed as
 listed below. The columns and rows span the 10th to the 90th percentile of
 each unit's logic, block RAM and multiplier cells in tile coordinates, with
 row 0 at the top of the die. ``runs/placement.png`` holds the placement
-picture of seed 3 of run 27 (*Routed runs of the eleventh timing round*,
-commit ce99dd7), which fixes the multiplier and memory groups first
-(section 3). The placer chooses these positions itself, so they
+picture of seed 1 of run 36 (*Where routing diverges, and router2's
+congestion step*, netlist of commit dcbbc5c), which fixes the multiplier
+and memory groups first (section 3). The placer chooses these positions itself, so they
 move from seed to seed and from run to run.
 
 ==========================================  ======  =========  =======  =========================================
@@ -466,16 +466,36 @@ minutes. Seed 2, which met the core clock, converged in 86 iterations.
 
 The rip-up does not always converge. On the netlist of run 27 (commit
 ce99dd7) seed 1 grew to 16,226 overused wires and 13,257 failing arcs by
-iteration 115, and the 90-minute limit that ``make pnr`` then had stopped
-it, where seeds 2 to 4 routed. The same placement routed without the rip-up
-diverged too, from 160 overused wires at iteration 40 to 10,710 at
-iteration 107. On the netlists with the ingest line records most seeds
-diverge in the same way: the overuse stalls at a few hundred wires and
-then rises with the failing arcs. The wiring demand that
-``tools/congestion.py`` estimates for one such placement is highest in the
-tiles of the range transform, which input link and ingest nets cross
-(*Routed runs of the partner verdict and copy registers*). The router's own
-overused wires were not mapped.
+iteration 115, and the same placement diverged without the rip-up too. On
+the netlists with the ingest line records most seeds diverged in the same
+way, from a few hundred overused wires at iterations 30 to 45.
+
+``make replay-seedN`` routes a seed again from the placement that
+``make pnr`` dumped, with router2's congestion heatmaps and other router
+settings. On the diverging seeds of commit dcbbc5c the overuse that router2
+cannot remove sits at one spot per seed, none of them in the ingest mover
+(*Where routing diverges, and router2's congestion step*). The spots are
+listed below with the owners of most of their overused wires.
+
+====  ================  ============================================================
+Seed  Window            Owners
+====  ================  ============================================================
+1     X6-10/Y52-56      register file copies, at the left edge among the input link
+2     X107-111/Y70-74   2D phase table decode and expander, beside its block RAMs
+4     X63-67/Y34-38     range IFFT and azimuth IFFT stages, at the centre
+====  ================  ============================================================
+
+router2 raises the cost of a wire shared by two nets in every iteration, by
+``router2/currCongWeightMult`` (2 by default), and weighs that cost by one
+minus the square of the arc's criticality, so the arcs of each clock pair's
+longest paths keep their wires on a hot spot while the other nets detour
+ever further, until their own paths lengthen. The alternate weights
+stalled, a heavier history diverged on every seed, and routing without the
+rip-up diverged as well. With a smaller step the same placements routed
+on two seeds of four at 0.5 and on all four at 0.25, which ``make pnr``
+therefore writes into a copy of the design (``PNR_SETTINGS``), because
+nextpnr has no option for it. The routed figures of both runs are given in
+the run record.
 
 A seed is stopped after two hours (``PNR_TIMEOUT``). The 1,500 iterations
 of the rip-up take 50 to 75 minutes on a loaded machine after 20 to 40

@@ -58,10 +58,11 @@ Runs outside CI, each rebuilding its results from committed files:
 |-----------------|---------------------------------------------------------------------|
 | `make iq`       | 4,096 by 4,096 image quality, model against float reference, into `runs/iq/` |
 | `make model`    | both Murphi models and their broken variants (Debian package rumur) |
-| `make pnr`      | synthesis, place and route with router2's timing-driven rip-up (`SEEDS="1 2"` side by side), multiplier and memory groups fixed by `BLOCK_KINDS`, copy moves of `COPY_RULES`, failing-path and hold report, copy placement check and picture, compressed bitstream, summary; a seed still routing after `PNR_TIMEOUT` (7,200 s) fails |
+| `make pnr`      | synthesis, place and route with router2's timing-driven rip-up and its congestion step at 0.25 (`PNR_SETTINGS`) (`SEEDS="1 2"` side by side), multiplier and memory groups fixed by `BLOCK_KINDS`, copy moves of `COPY_RULES`, failing-path and hold report, copy placement check and picture, compressed bitstream, summary; a seed still routing after `PNR_TIMEOUT` (7,200 s) fails |
 | `make full`     | three 4,096 by 4,096 blocks through the engine in Verilator at the sustained input rate, bit-exact at the pins against the model, block period, step times, SDRAM efficiency and input staging fill, about four hours, with a checkpoint every 5 minutes and `make -C tb/full resume` (runs/full_block.md) |
 | `make spi-table` | the normal top-level case with the whole take table loaded over SPI at 2.5 MHz, bit-exact against the model, about 45 minutes |
 | `make cdc`      | routed delay of every clock-domain pair against `flow/crossings.tsv`, after `make pnr` |
+| `make replay-seedN` | seed N routed again from the placement that `make pnr` dumped, with `REPLAY_OPTIONS` or `REPLAY_SETTINGS`, and router2's congestion heatmaps summarized at `REPLAY_ITERATIONS` |
 | `make ooc-fft`  | the transform alone at 120 MHz on three seeds                       |
 | `make ooc-movers`, `make ooc-write_buffer` | the movers with the core to sdram queue, and the write buffer alone, at 166 / 120 MHz on three seeds (runs/movers_ooc.md) |
 | `make fault`    | the unit upset campaigns and the engine campaign: every triplicated bit flipped in the top-level testbench, single and double errors in every SECDED RAM |
@@ -204,10 +205,20 @@ out the trees of 817fa77 and c2586db, and the release checks of the status
 table were repeated on c2586db, except `make full`, `make spi-table`,
 `make iq`, `make model` and the netlist smoke test (known issue 9). `make
 pnr` now stops a seed after two hours instead of 90 minutes. A later
-commit replaced the movers' own copy register module with lin_copy, which
-was the same module; on that tree synthesis gives the same LUT, flip-flop
-and postvoter counts, and the 27 top-level cases and the unit upset
-campaigns pass, but it was not laid out.
+commit (dcbbc5c) replaced the movers' own copy register module with
+lin_copy, which was the same module; on that tree synthesis gives the same
+LUT, flip-flop and postvoter counts, and the 27 top-level cases and the
+unit upset campaigns pass.
+
+Run 34 laid out dcbbc5c and placed and routed every seed exactly as run 33
+(runs/pnr_fifteenth.md). Each diverging seed was then routed again from its
+own placement with router2's heatmaps (`make replay-seedN`). The overuse
+that router2 cannot remove sits at one spot per seed, none in the ingest
+mover, and it rises because router2 raises the cost of a shared wire by 2
+in every iteration while the arcs of each clock pair's longest paths are
+weighted by their delay, so the other nets detour ever further. `make pnr`
+now sets that step to 0.25, and with it run 36 routed all four seeds of
+dcbbc5c. The RTL did not change.
 
 ## Status
 
@@ -249,12 +260,12 @@ from the run records in `runs/`.
 | Block period 0.7 s                           | 700.000 ms pass 1 to pass 1 for blocks 1 to 3; passes 1 and 2 373.1 to 403.2 ms, drain 448.2 to 449.3 ms, input staging at most 2 of 4 lines | 34dffe1 | met, not repeated on the current RTL |
 | Take table loaded over SPI at 2.5 MHz        | whole table, normal case bit-exact (`make spi-table`, 2,428 s) | 12a2e5f | met   |
 | Murphi slot and scheduler models             | 1,644,530 and 399,788 states, 12 of 12 broken variants caught | 12a2e5f | met, two slots |
-| Whole device routed, every clock met         | run 33 (c2586db): seed 3 routed under the two-hour limit (run 33b) at link_in 106.3, sdram 100.7, core 77.7 MHz, link_out and ctrl met; seeds 1, 2 and 4 diverged. Run 32 (817fa77): seeds 2 and 3 at link_in 112.9, 98.6; sdram 91.0, 99.6; core 80.7, 82.6 MHz; seed 4 diverged, seed 1 stopped by the old limit. Run 27 (ce99dd7) routed three of four at sdram 102.0 to 115.8 and core 88.7 to 89.3 MHz (runs/pnr_fourteenth.md) | c2586db, 817fa77 | missed |
-| Hold, worst slack per clock                  | 0.407 ns on every clock of the routed seeds of runs 32 and 33b, no negative endpoint, agreeing with nextpnr | c2586db, 817fa77 | met   |
-| Routed crossing delays (`make cdc`)          | 18 of 18 checks within their bounds on each routed seed of runs 32 and 33b, the board reset and SDRAM pins included | c2586db, 817fa77 | met   |
+| Whole device routed, every clock met         | run 36 (netlist of dcbbc5c, flow of d153f80): all four seeds routed, link_in 101.6/105.5/108.4/102.6, sdram 116.3/95.0/116.6/106.8, core 90.0/89.4/78.9/90.3 MHz on seeds 1 to 4, core met on seeds 1 and 4, link_out and ctrl met. Run 34 (dcbbc5c, the flow before) routed seed 3 only, at sdram 100.7 and core 77.7 MHz, as run 33 on c2586db. Run 27 (ce99dd7) routed three of four at sdram 102.0 to 115.8 and core 88.7 to 89.3 MHz (runs/pnr_fifteenth.md) | d153f80, dcbbc5c | missed |
+| Hold, worst slack per clock                  | 0.327 ns worst on the four routed seeds of run 36, no negative endpoint, agreeing with nextpnr | d153f80 | met   |
+| Routed crossing delays (`make cdc`)          | 18 of 18 checks within their bounds on each of the four seeds of run 36, the board reset and SDRAM pins included | d153f80 | met   |
 | Logic against the requirements' unit table   | 62,163 LUT equivalents in synthesis, 65,267 logic cells after packing (78.0 %); each unit in the table below | c2586db | estimates, see table |
 | EBR, multipliers, PLLs                       | 171 of 208, 96 of 156, 2 of 4                 | c2586db | within device |
-| Compressed image in the 16 Mbit flash slot   | 14,207,504 bits (run 33b); 14,076,272 and 14,171,208 bits (run 32) | c2586db, 817fa77 | met   |
+| Compressed image in the 16 Mbit flash slot   | 14,096,216 to 14,211,224 bits on the four seeds of run 36 | d153f80 | met   |
 | Copies in separate regions after routing     | with the copy moves of `make pnr` (run 27 seed 5) 67 failures of the copy check, 21 register bits in a shared tile, the largest control units left as placed; seed 6 with the moves did not route | ce99dd7 | missed |
 
 The logic of each unit, from `make units` on the synthesized engine of
@@ -280,8 +291,8 @@ Each item is a missed target, a failing test or a part not yet built, with
 its reason.
 
 1. **Whole-device timing is not met.** The sdram clock (125 MHz) is missed
-   on every routed seed and the core clock (90 MHz) on every routed seed of
-   the last run. Ten rounds of RTL fixes from the path reports
+   on every routed seed and the core clock (90 MHz) on two of the four seeds
+   of the last run. Ten rounds of RTL fixes from the path reports
    (runs/pnr_seventh.md to runs/pnr_tenth.md) removed long single routes one
    group at a time, most of them at copy flip-flops left without a LUT of
    their own. The eleventh round (runs/pnr_eleventh.md) found that the
@@ -306,43 +317,56 @@ its reason.
    With the ingest hold and head block in registers of their own (run 32,
    817fa77) those routes are gone too, but the two routed seeds reach sdram
    91.0 and 99.6 MHz and core 80.7 and 82.6 MHz, and link_in misses on seed
-   3 (98.6 MHz). Their worst paths are long routes between copies and
-   votes in the pass mover and write buffer, the release from ingest into
-   the staging, the exponent set scrub and the pass 1 and 2 control, and a
-   view register at the head of the partner comparison that the run's own
-   change had put there. Run 33 (c2586db) mends the first and the last of
-   these, and its one routed seed (seed 3, run 33b) meets link_in at 106.3
-   MHz but reaches sdram 100.7 and core 77.7 MHz, on the write buffer's
-   fetch and the pass 1 and 2 control copies, behind routes of 2 to 3.7 ns
-   (runs/pnr_fourteenth.md). The best figures per clock are
-   link_in 121.7 (run 22 seed 1), sdram 124.1 (run 26 seed 2) and core 93.3
-   MHz (run 20 seed 1). Hold is met on every clock.
-2. **Routing does not converge on every seed.** With the multiplier and
-   memory groups fixed before placement (runs/route_study.md), 31 of the 32
-   release-flow seeds of runs 18 to 25 routed, in 51 to 147 router2
-   iterations. With the timing-driven rip-up of runs 26 to 29, twelve of
-   thirteen release-flow seeds that were let finish routed, but a seed that
-   misses a clock keeps ripping up for 1,500 iterations (2,000 to 3,000 s of
-   router time), and seed 1 of run 27 diverged to 16,226 overused wires by
-   the 90-minute time-out. Its placement diverged without the rip-up as
-   well. Seed 1 of run 23 (7915ed6) did not route either. On the trees with
-   the ingest line records, seeds 2 to 4 of run 30 and seeds 2 and 4 of run
-   31 came down to between 14 and 4,316 overused wires and then rose under
-   the rip-up to 13,000 to 31,000 before they were stopped or timed out
-   (runs/pnr_thirteenth.md). Seed 4 of run 32 and seeds 1, 2 and 4 of run
-   33 did the same, from 251 to 692 overused wires at iterations 30 to 45,
-   and seeds 1 of run 32 and 3 of run 33, which had at most one overused
-   wire from iterations 212 and 275, were stopped by the 90-minute limit at
-   iterations 1,333 and 1,414 of the rip-up's 1,500 (runs/pnr_fourteenth.md). Under the present limit
-   of two hours seed 3 of run 33 routes, so one seed of four routes on
-   c2586db. The line records and kept takes
-   thus cost routability as well as speed, against three of four seeds
-   routed on run 27 and four of four on run 29, and no mend of the
-   congestion was found. The wiring demand estimate of one diverged
-   placement is highest in the range transform's tiles, which input link
-   and ingest nets cross.
-   Without the fixed groups one seed in four routed (runs 13, 14 and the
-   release run on 34dffe1).
+   3 (98.6 MHz). Their worst paths are long routes between copies and votes
+   in the pass mover and write buffer, the release from ingest into the
+   staging, the exponent set scrub and the pass 1 and 2 control, and a view
+   register at the head of the partner comparison that the run's own change
+   had put there. Run 33 (c2586db) mends the first and the last of these,
+   and its one routed seed (seed 3, run 33b) meets link_in at 106.3 MHz but
+   reaches sdram 100.7 and core 77.7 MHz, on the write buffer's fetch and
+   the pass 1 and 2 control copies, behind routes of 2 to 3.7 ns
+   (runs/pnr_fourteenth.md). Run 34 (dcbbc5c) repeats run 33 exactly. With
+   router2's congestion step at 0.25 (run 36, d153f80) all four seeds route,
+   and core meets 90 MHz on seeds 1 and 4 (90.0 and 90.3 MHz), but sdram
+   reaches 95.0 to 116.6 MHz and core 89.4 and 78.9 MHz on seeds 2 and 3, on
+   an ingest release path behind a 2.94 ns route, the pass mover and the
+   pass 1 and 2 control copies (runs/pnr_fifteenth.md). The best figures per
+   clock are link_in 121.7 (run 22 seed 1), sdram 124.1 (run 26 seed 2) and
+   core 93.3 MHz (run 20 seed 1). Hold is met on every clock.
+2. **Routing converges on every seed only with a slower congestion step.**
+   With the multiplier and memory groups fixed before placement
+   (runs/route_study.md), 31 of the 32 release-flow seeds of runs 18 to 25
+   routed, in 51 to 147 router2 iterations. With the timing-driven rip-up of
+   runs 26 to 29, twelve of thirteen release-flow seeds that were let finish
+   routed, but a seed that misses a clock keeps ripping up for 1,500
+   iterations (2,000 to 3,000 s of router time), and seed 1 of run 27
+   diverged to 16,226 overused wires by the 90-minute time-out. Its
+   placement diverged without the rip-up as well. Seed 1 of run 23 (7915ed6)
+   did not route either. On the trees with the ingest line records, seeds 2
+   to 4 of run 30 and seeds 2 and 4 of run 31 came down to between 14 and
+   4,316 overused wires and then rose under the rip-up to 13,000 to 31,000
+   before they were stopped or timed out (runs/pnr_thirteenth.md). Seed 4 of
+   run 32 and seeds 1, 2 and 4 of run 33 did the same, from 251 to 692
+   overused wires at iterations 30 to 45, and seeds 1 of run 32 and 3 of run
+   33, which had at most one overused wire from iterations 212 and 275, were
+   stopped by the 90-minute limit at iterations 1,333 and 1,414 of the rip-
+   up's 1,500 (runs/pnr_fourteenth.md). Under the present limit of two hours
+   seed 3 of run 33 routes, so one seed of four routes on c2586db, and
+   dcbbc5c lays out exactly the same (run 34). Routed again from their own
+   placements, the diverging seeds keep their overuse at one spot each, none
+   in the ingest mover: the register file copies at the left edge among the
+   input link (seed 1), the 2D phase table's decode beside its block RAMs
+   (seed 2), and IFFT stages at the centre (seed 4). router2 raises the cost
+   of a shared wire by 2 in every iteration and weighs it by the arc's
+   criticality, so the arcs of each clock pair's longest paths stay on the
+   spot and the other nets detour ever further (runs/pnr_fifteenth.md). With
+   the step at 0.5 two seeds of four route (run 35), and at 0.25 all four
+   (run 36), which `make pnr` now uses. The margin is thin. Seed 1 diverged
+   in its replay at 0.25, which lacks the placer's LUT input permutation,
+   and seed 2 diverged at 0.5 where its replay routed. The alternate weights
+   stalled, and a heavier history diverged on every seed. Without the fixed
+   groups one seed in four routed (runs 13, 14 and the release run on
+   34dffe1).
 3. **The copies are not in separate regions on a routed run.** The three
    copies of each control unit must lie in three disjoint regions, a few
    per clock domain, and no two copies of a register bit may share a logic
