@@ -50,7 +50,7 @@ engine upset campaign, synthesis of the whole engine at LOG2N 12, the logic
 of each unit against the requirements' table, the check of single
 registers after voters, the check that every copy module has three live
 copies in the engine netlist, and a pack for the LFE5U-85F CABGA554.
-A clean clone passed it with an empty HOME in 970 s (commit dcbbc5c).
+A clean clone passed it with an empty HOME in 884 s (commit 74cf9d8).
 
 Runs outside CI, each rebuilding its results from committed files:
 
