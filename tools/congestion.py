@@ -191,14 +191,20 @@ def hot_windows(grid, size, count):
     return windows
 
 
-def read_router_map(path, size):
+def read_router_grid(path):
     rows = []
     with open(path) as handle:
         for text in handle:
             text = text.strip().rstrip(",")
             if text:
                 rows.append([int(value) for value in text.split(",")])
-    grid = numpy.array(rows, dtype=float)
+    if not rows:
+        raise ValueError("router map %s holds no rows" % path)
+    return numpy.array(rows, dtype=float)
+
+
+def read_router_map(path, size):
+    grid = read_router_grid(path)
     if grid.shape[0] < size[0] or grid.shape[1] < size[1]:
         raise ValueError("router map %s is %d x %d, smaller than the %d x %d placement"
                          % (path, grid.shape[0], grid.shape[1], size[0], size[1]))

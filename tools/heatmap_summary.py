@@ -8,6 +8,8 @@ import os
 import re
 import sys
 
+from congestion import hot_windows, read_router_grid
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--prefix", required=True, help="prefix given to --router2-heatmap")
 parser.add_argument("--iterations", required=True, help="comma-separated router iterations")
@@ -16,35 +18,6 @@ parser.add_argument("--windows", type=int, default=6)
 parser.add_argument("--owners", type=int, default=12)
 parser.add_argument("--depth", type=int, default=3, help="hierarchy levels kept in an owner name")
 args = parser.parse_args()
-
-
-def read_grid(path):
-    grid = []
-    with open(path) as handle:
-        for text in handle:
-            fields = text.strip().rstrip(",")
-            if fields:
-                grid.append([int(value) for value in fields.split(",")])
-    if not grid:
-        raise ValueError("%s holds no rows" % path)
-    return grid
-
-
-def hot_windows(grid, size, count):
-    scores = []
-    for x in range(len(grid) - size + 1):
-        for y in range(len(grid[0]) - size + 1):
-            total = sum(grid[i][j] for i in range(x, x + size) for j in range(y, y + size))
-            scores.append((total, x, y))
-    scores.sort(reverse=True)
-    chosen = []
-    for total, x, y in scores:
-        if any(abs(x - a) < size and abs(y - b) < size for _, a, b in chosen):
-            continue
-        chosen.append((total, x, y))
-        if len(chosen) == count:
-            break
-    return chosen
 
 
 # Cell-derived net names carry the packer's suffixes
@@ -62,14 +35,14 @@ for iteration in [int(value) for value in args.iterations.split(",")]:
         print("heatmap_summary: iteration %d has no heatmap (%s)" % (iteration, coordinate_path), file=sys.stderr)
         status = 1
         continue
-    grid = read_grid(coordinate_path)
-    total = sum(map(sum, grid))
+    grid = read_router_grid(coordinate_path)
+    total = int(grid.sum())
     print("iteration %d: overuse %d" % (iteration, total))
 
     # Hot windows
-    for score, x, y in hot_windows(grid, args.window, args.windows):
-        print("  window X%d-%d Y%d-%d  %5d  %4.1f %%" % (x, x + args.window - 1, y, y + args.window - 1,
-                                                      score, 100.0 * score / max(total, 1)))
+    for (x0, y0, x1, y1), mean in hot_windows(grid, args.window, args.windows):
+        score = int(round(mean * args.window * args.window))
+        print("  window X%d-%d Y%d-%d  %5d  %4.1f %%" % (x0, x1, y0, y1, score, 100.0 * score / max(total, 1)))
 
     # Owners
     owners = collections.Counter()
